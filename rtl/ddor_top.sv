@@ -74,13 +74,23 @@ module ddor_top #(
     .ref_clk(ref_clk_10m), .eth_tx_clk, .eth_txc_clk, .locked(pll_b_locked)
   );
 
+  // ADC sample clocks and the reference clock of the power-on counter on buffers of their own (see
+  // clock_buffer); the PLLs take the reference straight from its pin
+  logic adc0_clk;
+  logic adc1_clk;
+  logic ref_por_clk;
+
+  clock_buffer adc0_buffer (.clk_in(adc0_dco),    .clk_out(adc0_clk));
+  clock_buffer adc1_buffer (.clk_in(adc1_dco),    .clk_out(adc1_clk));
+  clock_buffer ref_buffer  (.clk_in(ref_clk_10m), .clk_out(ref_por_clk));
+
   // power-on reset, counted on the reference
   logic [7:0] por_count;
   logic       por;
 
   initial por_count = '0;
 
-  always_ff @(posedge ref_clk_10m)
+  always_ff @(posedge ref_por_clk)
     if (por_count != 8'hff) por_count <= por_count + 8'd1;
 
   assign por = (por_count != 8'hff);
@@ -95,8 +105,8 @@ module ddor_top #(
   localparam int PROC_RESET_COPIES = 20;
   logic [PROC_RESET_COPIES-1:0] proc_rst_copy;
 
-  clock_heartbeat beat_adc0  (.mon_clk(adc0_dco), .por, .beat(beat[0]));
-  clock_heartbeat beat_adc1  (.mon_clk(adc1_dco), .por, .beat(beat[1]));
+  clock_heartbeat beat_adc0  (.mon_clk(adc0_clk), .por, .beat(beat[0]));
+  clock_heartbeat beat_adc1  (.mon_clk(adc1_clk), .por, .beat(beat[1]));
   clock_heartbeat beat_eth0  (.mon_clk(eth0_rxc), .por, .beat(beat[2]));
   clock_heartbeat beat_eth1  (.mon_clk(eth1_rxc), .por, .beat(beat[3]));
 
@@ -120,8 +130,8 @@ module ddor_top #(
   reset_sync proc_reset    (.clk(proc_clk),    .async_rst(proc_async_rst),                          .rst(proc_rst_root));
   reset_sync sram_reset    (.clk(sram_clock),  .async_rst(por || !pll_a_locked || host_reset[2]),   .rst(sram_rst));
   reset_sync eth_tx_reset  (.clk(eth_tx_clk),  .async_rst(por || !pll_b_locked || host_reset[5]),   .rst(eth_tx_rst));
-  reset_sync adc0_reset    (.clk(adc0_dco),    .async_rst(por || clock_lost[0] || host_reset[0]),   .rst(adc0_rst));
-  reset_sync adc1_reset    (.clk(adc1_dco),    .async_rst(por || clock_lost[1] || host_reset[1]),   .rst(adc1_rst));
+  reset_sync adc0_reset    (.clk(adc0_clk),    .async_rst(por || clock_lost[0] || host_reset[0]),   .rst(adc0_rst));
+  reset_sync adc1_reset    (.clk(adc1_clk),    .async_rst(por || clock_lost[1] || host_reset[1]),   .rst(adc1_rst));
   reset_sync eth0_rx_reset (.clk(eth0_rxc),    .async_rst(por || clock_lost[2] || host_reset[3]),   .rst(eth0_rx_rst));
   reset_sync eth1_rx_reset (.clk(eth1_rxc),    .async_rst(por || clock_lost[3] || host_reset[4]),   .rst(eth1_rx_rst));
 
@@ -190,7 +200,7 @@ module ddor_top #(
   logic [1:0]             pcal_invalid;
 
   adc_capture capture0 (
-    .adc_clk(adc0_dco), .adc_rst(adc0_rst), .adc_lane(adc0_d),
+    .adc_clk(adc0_clk), .adc_rst(adc0_rst), .adc_lane(adc0_d),
     .proc_clk, .proc_rst(proc_rst_copy[2]), .tb_running, .tb_second_start, .tb_pps_accept, .dco_lost(clock_lost[0]),
     .align_start(align_start[0]), .align_busy(align_busy[0]), .align_tap(align_tap[0]), .align_fail(align_fail[0]),
     .adc_valid(adc_valid[0]), .adc_sample(adc_sample[0]), .adc_band_valid(adc_band_valid[0]),
@@ -198,7 +208,7 @@ module ddor_top #(
   );
 
   adc_capture capture1 (
-    .adc_clk(adc1_dco), .adc_rst(adc1_rst), .adc_lane(adc1_d),
+    .adc_clk(adc1_clk), .adc_rst(adc1_rst), .adc_lane(adc1_d),
     .proc_clk, .proc_rst(proc_rst_copy[3]), .tb_running, .tb_second_start, .tb_pps_accept, .dco_lost(clock_lost[1]),
     .align_start(align_start[1]), .align_busy(align_busy[1]), .align_tap(align_tap[1]), .align_fail(align_fail[1]),
     .adc_valid(adc_valid[1]), .adc_sample(adc_sample[1]), .adc_band_valid(adc_band_valid[1]),

@@ -8,6 +8,8 @@ module pll_a (
 
 `ifdef SYNTHESIS
   logic feedback;
+  logic sram_clk_pll;
+  logic sram_fwd_clk_pll;
 
   (* BEL="X2/Y94/EHXPLL_LL", FREQUENCY_PIN_CLKI="10", FREQUENCY_PIN_CLKOP="80", FREQUENCY_PIN_CLKOS="100", FREQUENCY_PIN_CLKOS2="100",
      ICP_CURRENT="12", LPF_RESISTOR="8", MFG_ENABLE_FILTEROPAMP="1", MFG_GMCREF_SEL="2" *)
@@ -51,8 +53,8 @@ module pll_a (
     .ENCLKOS2(1'b0),
     .ENCLKOS3(1'b0),
     .CLKOP(proc_clk),
-    .CLKOS(sram_clk),
-    .CLKOS2(sram_fwd_clk),
+    .CLKOS(sram_clk_pll),
+    .CLKOS2(sram_fwd_clk_pll),
     .CLKOS3(),
     .LOCK(locked),
     .INTLOCK(),
@@ -61,6 +63,12 @@ module pll_a (
   );
 
   assign feedback = proc_clk;
+
+  // The two SRAM clocks drive only flip-flops, LUT RAM write clocks and I/O registers. Each has its own
+  // global buffer here, so that nextpnr 0.11 gives the eight fabric-capable globals to the clocks that
+  // also drive block RAM clock pins (proc_clk among them) rather than running out of them.
+  clock_buffer sram_buffer     (.clk_in(sram_clk_pll),     .clk_out(sram_clk));
+  clock_buffer sram_fwd_buffer (.clk_in(sram_fwd_clk_pll), .clk_out(sram_fwd_clk));
 `else
   // simulation: ideal outputs, lock after a few reference edges
   logic [3:0] ref_edges;

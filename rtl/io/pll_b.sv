@@ -7,6 +7,7 @@ module pll_b (
 
 `ifdef SYNTHESIS
   logic feedback;
+  logic eth_txc_clk_pll;
 
   (* BEL="X1/Y4/EHXPLL_UL", FREQUENCY_PIN_CLKI="10", FREQUENCY_PIN_CLKOP="125", FREQUENCY_PIN_CLKOS="125",
      ICP_CURRENT="12", LPF_RESISTOR="8", MFG_ENABLE_FILTEROPAMP="1", MFG_GMCREF_SEL="2" *)
@@ -46,7 +47,7 @@ module pll_b (
     .ENCLKOS2(1'b0),
     .ENCLKOS3(1'b0),
     .CLKOP(eth_tx_clk),
-    .CLKOS(eth_txc_clk),
+    .CLKOS(eth_txc_clk_pll),
     .CLKOS2(),
     .CLKOS3(),
     .LOCK(locked),
@@ -56,6 +57,10 @@ module pll_b (
   );
 
   assign feedback = eth_tx_clk;
+
+  // the transmit clock output drives only the two TXC output registers: a global buffer of its own
+  // keeps it off the eight fabric-capable globals (see pll_a)
+  clock_buffer txc_buffer (.clk_in(eth_txc_clk_pll), .clk_out(eth_txc_clk));
 `else
   logic [3:0] ref_edges;
 

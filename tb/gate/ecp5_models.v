@@ -116,6 +116,11 @@ module EHXPLLL (
   endtask
 endmodule
 
+// global clock buffer, enabled while CE is high
+module DCCA (input CLKI, CE, output CLKO);
+  assign CLKO = CLKI & CE;
+endmodule
+
 // fixed delay of zero, as the USER_DEFINED setting of 0 and the unmoved taps give in these tests
 module DELAYF (input A, LOADN, MOVE, DIRECTION, output Z, output CFLAG);
   parameter DEL_MODE = "USER_DEFINED";
