@@ -29,6 +29,28 @@ PLL_A is placed at the lower-left PLL site next to W2 and takes the reference fr
 
 The PHYs add the receive delay, so RXD is centred on RXC and captured on eth0_rx_clk and eth1_rx_clk as they arrive. On transmit the PHYs add none, so TXC leaves on eth_txc_clk, 90 degrees (2 ns) after TXD and TX_CTL on eth_tx_clk.
 
+Global networks
+---------------
+
+Every clock runs on one of the sixteen primary clock networks through a DCCA. nextpnr 0.11 lets only networks 0 to 7 reach block RAM and multiplier clock pins. It routes the DCCAs it inserts itself before those instantiated in the netlist, and hands each clock the lowest free network whether or not the clock needs that access, so with ten clocks the last one that needs a block RAM network gets none and is routed over general interconnect without a warning. proc_clk, the clock with the most loads, was that one in the first full-size runs. The clocks that drive only flip-flops, LUT RAM write ports and I/O registers therefore pass through a DCCA instantiated in the RTL (``clock_buffer``), and nextpnr promotes the four clocks that also drive block RAM (proc_clk, eth_tx_clk, eth0_rx_clk, eth1_rx_clk) itself. The place-and-route report fails any clock that was promoted without getting a network.
+
+=============  ==================  ===========================================
+Clock          DCCA                Network in the full-size runs
+=============  ==================  ===========================================
+eth1_rx_clk    inserted            0
+eth0_rx_clk    inserted            1
+eth_tx_clk     inserted            2
+proc_clk       inserted            3
+eth_txc_clk    ``clock_buffer``    4
+sram_fwd_clk   ``clock_buffer``    5
+sram_clk       ``clock_buffer``    6
+ref_por_clk    ``clock_buffer``    7 (power-on counter only)
+adc1_clk       ``clock_buffer``    8
+adc0_clk       ``clock_buffer``    9
+=============  ==================  ===========================================
+
+The two PLLs take the reference straight from its pad, and only the power-on counter runs on the buffered copy (``ref_por_clk``).
+
 PLL settings
 ------------
 
