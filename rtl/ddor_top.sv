@@ -501,12 +501,9 @@ module ddor_top #(
 
   // group-delay fit
   logic [15:0]         fit_enable;
-  logic [15:0][23:0]   fit_freq;
-  logic [15:0][6:0]    fit_first;
-  logic [15:0][6:0]    fit_last;
-  logic [15:0][4:0]    fit_comb;
-  logic [15:0][127:0]  fit_mask;
-  logic [15:0][2:0]    fit_tone;
+  logic                fit_setting_write;
+  logic [7:0]          fit_setting_address;
+  logic [31:0]         fit_setting_value;
   logic [31:0]         fit_grid_step;
   logic [9:0]          fit_grid_half;
   logic [1:0][4:0]     fit_shift_sum;
@@ -526,7 +523,7 @@ module ddor_top #(
     .proc_clk, .proc_rst(proc_rst_copy[18]),
     .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin, .fit_tap_word, .fit_tap_data,
     .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
-    .fit_enable, .fit_freq, .fit_first, .fit_last, .fit_comb, .fit_mask, .fit_tone,
+    .fit_enable, .fit_setting_write, .fit_setting_address, .fit_setting_value,
     .fit_grid_step, .fit_grid_half, .fit_shift_sum,
     .pcal_rd_addr, .pcal_rd_data, .pcal_ready, .pcal_second, .pcal_invalid,
     .rpcal_rd_addr, .rpcal_rd_data, .rpcal_present, .rpcal_valid, .rpcal_second0, .rpcal_second1
@@ -574,7 +571,7 @@ module ddor_top #(
     .feed_frame, .frame_lost, .read_miss, .local_hole_valid, .local_hole, .write_drop, .sram_up,
     .period, .local_shift, .remote_shift, .dump_rd_addr, .dump_rd_data, .dump_ready, .dump_spectra,
     .dump_valid_spectra,
-    .fit_enable, .fit_freq, .fit_first, .fit_last, .fit_comb, .fit_mask, .fit_tone, .fit_grid_step,
+    .fit_enable, .fit_setting_write, .fit_setting_address, .fit_setting_value, .fit_grid_step,
     .fit_grid_half, .fit_shift_sum, .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin,
     .fit_tap_word, .fit_tap_data, .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
     .led

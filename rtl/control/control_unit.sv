@@ -130,12 +130,9 @@ module control_unit
 
   // group-delay fit
   output logic [15:0]           fit_enable,
-  output logic [15:0][23:0]     fit_freq,
-  output logic [15:0][6:0]      fit_first,
-  output logic [15:0][6:0]      fit_last,
-  output logic [15:0][4:0]      fit_comb,
-  output logic [15:0][127:0]    fit_mask,
-  output logic [15:0][2:0]      fit_tone,
+  output logic                  fit_setting_write,
+  output logic [7:0]            fit_setting_address,
+  output logic [31:0]           fit_setting_value,
   output logic [31:0]           fit_grid_step,
   output logic [9:0]            fit_grid_half,
   output logic [1:0][4:0]       fit_shift_sum,
@@ -330,12 +327,6 @@ module control_unit
   logic [16*32-1:0]  phase_flat;
   logic [16*32-1:0]  pcal_flat;
   logic [16*16-1:0]  thresh_flat;
-  logic [16*24-1:0]  fit_freq_flat;
-  logic [16*7-1:0]   fit_first_flat;
-  logic [16*7-1:0]   fit_last_flat;
-  logic [16*5-1:0]   fit_comb_flat;
-  logic [16*3-1:0]   fit_tone_flat;
-  logic [16*128-1:0] fit_mask_flat;
   logic [4*4-1:0]    shift_flat;
   logic [2*30-1:0]   start_second_flat;
   logic [2*16-1:0]   start_frame_flat;
@@ -426,22 +417,12 @@ module control_unit
     logic [31:0] phase_q;
     logic [31:0] pcal_q;
     logic [15:0] thresh_q;
-    logic [23:0] fit_freq_q;
-    logic [6:0]  first_q;
-    logic [6:0]  last_q;
-    logic [4:0]  comb_q;
-    logic [2:0]  tone_q;
 
     initial begin
       freq_q     = '0;
       phase_q    = '0;
       pcal_q     = '0;
       thresh_q   = 16'd600;
-      fit_freq_q = '0;
-      first_q    = 7'h40;
-      last_q     = 7'd63;
-      comb_q     = '0;
-      tone_q     = '0;
     end
 
     always_ff @(posedge proc_clk)
@@ -450,45 +431,31 @@ module control_unit
         if (address == A_PHASE_WORD + ADDRESS_WIDTH'(k))  phase_q    <= value;
         if (address == A_PCAL_WORD + ADDRESS_WIDTH'(k))   pcal_q     <= value;
         if (address == A_THRESH_INIT + ADDRESS_WIDTH'(k)) thresh_q   <= value[15:0];
-        if (address == A_FIT_FREQ + ADDRESS_WIDTH'(k))    fit_freq_q <= value[23:0];
-        if (address == A_FIT_FIRST + ADDRESS_WIDTH'(k))   first_q    <= value[6:0];
-        if (address == A_FIT_LAST + ADDRESS_WIDTH'(k))    last_q     <= value[6:0];
-        if (address == A_FIT_COMB + ADDRESS_WIDTH'(k))    comb_q     <= value[4:0];
-        if (address == A_FIT_TONE + ADDRESS_WIDTH'(k))    tone_q     <= value[2:0];
       end
 
     assign freq_flat[32 * k +: 32]     = freq_q;
     assign phase_flat[32 * k +: 32]    = phase_q;
     assign pcal_flat[32 * k +: 32]     = pcal_q;
     assign thresh_flat[16 * k +: 16]   = thresh_q;
-    assign fit_freq_flat[24 * k +: 24] = fit_freq_q;
-    assign fit_first_flat[7 * k +: 7]  = first_q;
-    assign fit_last_flat[7 * k +: 7]   = last_q;
-    assign fit_comb_flat[5 * k +: 5]   = comb_q;
-    assign fit_tone_flat[3 * k +: 3]   = tone_q;
   end
 
-  for (genvar k = 0; k < 64; k++) begin : mask_registers
-    logic [31:0] mask_q;
+  // The channel settings and the mask of the fit live in the fit unit's own RAM. Their
+  // writes are passed on one cycle later, and read-back comes from the shadow below.
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) fit_setting_write <= 1'b0;
+    else          fit_setting_write <= write_apply && (hit(address, A_FIT_FREQ, 4) || hit(address, A_FIT_FIRST, 4)
+                                                       || hit(address, A_FIT_LAST, 4) || hit(address, A_FIT_COMB, 4)
+                                                       || hit(address, A_FIT_TONE, 4) || hit(address, A_FIT_MASK, 6));
 
-    initial mask_q = '0;
-
-    always_ff @(posedge proc_clk)
-      if (write_apply && address == A_FIT_MASK + ADDRESS_WIDTH'(k)) mask_q <= value;
-
-    assign fit_mask_flat[32 * k +: 32] = mask_q;
+  always_ff @(posedge proc_clk) begin
+    fit_setting_address <= address[8] ? {2'b10, address[5:0]} : {1'b0, address[6:0]};
+    fit_setting_value   <= value;
   end
 
   assign freq_word         = freq_flat;
   assign phase_word        = phase_flat;
   assign pcal_word         = pcal_flat;
   assign thresh_init       = thresh_flat;
-  assign fit_freq          = fit_freq_flat;
-  assign fit_first         = fit_first_flat;
-  assign fit_last          = fit_last_flat;
-  assign fit_comb          = fit_comb_flat;
-  assign fit_tone          = fit_tone_flat;
-  assign fit_mask          = fit_mask_flat;
   assign requant_shift     = shift_flat;
   assign slot_start_second = start_second_flat;
   assign slot_start_frame  = start_frame_flat;

@@ -10,11 +10,11 @@ module fit_tap (
   input  logic [39:0]         fit_tap_data,
 
   input  logic [15:0]         fit_enable,
-  input  logic [15:0][6:0]    fit_first,
-  input  logic [15:0][6:0]    fit_last,
-  input  logic [15:0][4:0]    fit_comb,
-  input  logic [15:0][127:0]  fit_mask,
+  input  logic                setting_write,
+  input  logic [7:0]          setting_address,
+  input  logic [31:0]         setting_value,
 
+  output logic                pending,
   output logic                sum_write,
   output logic [3:0]          sum_channel,
   output logic [54:0]         sum_re,
@@ -47,26 +47,45 @@ module fit_tap (
     endcase
   endfunction
 
-  // input register, with the channel's settings
-  logic [16*7-1:0]   first_flat;
-  logic [16*7-1:0]   last_flat;
-  logic [16*5-1:0]   comb_flat;
-  logic [16*128-1:0] mask_flat;
-  logic [3:0]        tap_channel;
-  logic              in_valid;
-  logic [1:0]        in_word;
-  logic [3:0]        in_channel;
-  logic [6:0]        in_bin;
-  logic [39:0]       in_data;
-  logic              in_enable;
-  logic [6:0]        in_first;
-  logic [6:0]        in_last;
-  logic [4:0]        in_comb;
+  // channel settings and mask, written as the host writes the registers
+  logic [6:0]  first_ram [16];
+  logic [6:0]  last_ram [16];
+  logic [4:0]  comb_ram [16];
+  (* ram_style = "block" *)
+  logic [31:0] mask_ram [64];
 
-  assign first_flat  = fit_first;
-  assign last_flat   = fit_last;
-  assign comb_flat   = fit_comb;
-  assign mask_flat   = fit_mask;
+  initial
+    for (int i = 0; i < 16; i++) begin
+      first_ram[i] = 7'h40;
+      last_ram[i]  = 7'd63;
+      comb_ram[i]  = '0;
+    end
+
+  initial for (int i = 0; i < 64; i++) mask_ram[i] = '0;
+
+  always_ff @(posedge proc_clk)
+    if (setting_write) begin
+      if (setting_address[7:4] == 4'd1) first_ram[setting_address[3:0]] <= setting_value[6:0];
+      if (setting_address[7:4] == 4'd2) last_ram[setting_address[3:0]]  <= setting_value[6:0];
+      if (setting_address[7:4] == 4'd3) comb_ram[setting_address[3:0]]  <= setting_value[4:0];
+    end
+
+  always_ff @(posedge proc_clk)
+    if (setting_write && setting_address[7:6] == 2'b10) mask_ram[setting_address[5:0]] <= setting_value;
+
+  // input register, with the channel's settings and its mask word
+  logic [3:0]  tap_channel;
+  logic        in_valid;
+  logic [1:0]  in_word;
+  logic [3:0]  in_channel;
+  logic [6:0]  in_bin;
+  logic [39:0] in_data;
+  logic        in_enable;
+  logic [6:0]  in_first;
+  logic [6:0]  in_last;
+  logic [4:0]  in_comb;
+  logic [31:0] in_mask;
+
   assign tap_channel = {fit_tap_band, fit_tap_channel};
 
   always_ff @(posedge proc_clk or posedge proc_rst)
@@ -79,9 +98,10 @@ module fit_tap (
     in_bin     <= fit_tap_bin;
     in_data    <= fit_tap_data;
     in_enable  <= fit_enable[tap_channel];
-    in_first   <= first_flat[7 * tap_channel +: 7];
-    in_last    <= last_flat[7 * tap_channel +: 7];
-    in_comb    <= comb_flat[5 * tap_channel +: 5];
+    in_first   <= first_ram[tap_channel];
+    in_last    <= last_ram[tap_channel];
+    in_comb    <= comb_ram[tap_channel];
+    in_mask    <= mask_ram[{tap_channel, fit_tap_bin[6:5]}];
   end
 
   // bin selection
@@ -98,7 +118,8 @@ module fit_tap (
   logic [6:0]  select_magnitude;
   logic [39:0] select_data;
   logic        select_range;
-  logic        select_masked;
+  logic        select_comb;
+  logic [7:0]  select_mask;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) select_valid <= 1'b0;
@@ -111,7 +132,8 @@ module fit_tap (
     select_magnitude <= magnitude;
     select_data      <= in_data;
     select_range     <= in_enable && signed_bin >= $signed(in_first) && signed_bin <= $signed(in_last);
-    select_masked    <= mask_flat[{in_channel, in_bin}] || (in_comb[4] && in_bin[3:0] == in_comb[3:0]);
+    select_comb      <= in_comb[4] && in_bin[3:0] == in_comb[3:0];
+    select_mask      <= in_mask[8 * in_bin[4:3] +: 8];
   end
 
   logic        word_valid;
@@ -130,7 +152,7 @@ module fit_tap (
     word_channel <= select_channel;
     word_bin     <= select_bin;
     word_data    <= select_data;
-    word_weight  <= select_range && !select_masked ? bin_weight(select_magnitude) : 8'd0;
+    word_weight  <= select_range && !select_comb && !select_mask[select_bin[2:0]] ? bin_weight(select_magnitude) : 8'd0;
   end
 
   // two lanes, real part on one multiplier and imaginary part on the other; each runs four
@@ -248,6 +270,10 @@ module fit_tap (
     product_channel <= lane_channel;
     sum_channel     <= product_channel;
   end
+
+  // words still on their way to the channel sums
+  assign pending = fit_tap_valid || in_valid || select_valid || word_valid || busy != '0 || product_valid != '0
+                   || sum_write;
 
   assign sum_re       = closed[0];
   assign sum_im       = closed[1];

@@ -18,12 +18,9 @@ module fit_unit #(
   output logic [31:0]         fit_rd_data,
 
   input  logic [15:0]         fit_enable,
-  input  logic [15:0][23:0]   fit_freq,
-  input  logic [15:0][6:0]    fit_first,
-  input  logic [15:0][6:0]    fit_last,
-  input  logic [15:0][4:0]    fit_comb,
-  input  logic [15:0][127:0]  fit_mask,
-  input  logic [15:0][2:0]    fit_tone,
+  input  logic                fit_setting_write,
+  input  logic [7:0]          fit_setting_address,
+  input  logic [31:0]         fit_setting_value,
   input  logic [31:0]         fit_grid_step,
   input  logic [9:0]          fit_grid_half,
   input  logic [1:0][4:0]     fit_shift_sum,
@@ -156,14 +153,25 @@ module fit_unit #(
     endcase
   endfunction
 
-  // flat copies, indexed by part-select
-  logic [16*24-1:0] freq_flat;
-  logic [16*3-1:0]  tone_flat;
-  logic [2*5-1:0]   shift_flat;
+  logic [2*5-1:0] shift_flat;
 
-  assign freq_flat  = fit_freq;
-  assign tone_flat  = fit_tone;
   assign shift_flat = fit_shift_sum;
+
+  // frequency and tone of each channel, written as the host writes the registers
+  logic [23:0] freq_ram [16];
+  logic [2:0]  tone_ram [16];
+
+  initial
+    for (int i = 0; i < 16; i++) begin
+      freq_ram[i] = '0;
+      tone_ram[i] = '0;
+    end
+
+  always_ff @(posedge proc_clk)
+    if (fit_setting_write) begin
+      if (fit_setting_address[7:4] == 4'd0) freq_ram[fit_setting_address[3:0]] <= fit_setting_value[23:0];
+      if (fit_setting_address[7:4] == 4'd4) tone_ram[fit_setting_address[3:0]] <= fit_setting_value[2:0];
+    end
 
   // calibration records
   logic        cal_present;
@@ -200,12 +208,13 @@ module fit_unit #(
   logic [14:0] sum_weight;
   logic [22:0] sum_square;
   logic [15:0] nonzero;
+  logic        tap_pending;
 
   fit_tap tap (
     .proc_clk, .proc_rst,
     .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin, .fit_tap_word, .fit_tap_data,
-    .fit_enable, .fit_first, .fit_last, .fit_comb, .fit_mask,
-    .sum_write, .sum_channel, .sum_re, .sum_im, .sum_centroid, .sum_weight, .sum_square
+    .fit_enable, .setting_write(fit_setting_write), .setting_address(fit_setting_address),
+    .setting_value(fit_setting_value), .pending(tap_pending), .sum_write, .sum_channel, .sum_re, .sum_im, .sum_centroid, .sum_weight, .sum_square
   );
 
   always_ff @(posedge proc_clk or posedge proc_rst)
@@ -326,7 +335,7 @@ module fit_unit #(
 
   // sequencer
   typedef enum logic [5:0] {
-    IDLE, SETUP, PEAK_READ, PEAK_ABS, PEAK_BITS, PEAK_CHECK,
+    IDLE, DRAIN, SETUP, PEAK_READ, PEAK_ABS, PEAK_BITS, PEAK_CHECK,
     CHANNEL, TONE_READ, TONE_HOLD, TONE_MULTIPLY, TONE_WAIT, TONE_ABS, TONE_BITS, TONE_SHIFT, TONE_VECTOR,
     SCALE, SCALE_SHIFT, SCALE_ROTATE, SCALE_DIVIDE,
     GRID_START, GRID_START_WAIT, GRID_POINT, GRID_CHANNEL, GRID_PHASE, GRID_ROTATE, GRID_POWER, GRID_POWER_WAIT,
@@ -413,8 +422,8 @@ module fit_unit #(
 
   always_ff @(posedge proc_clk) begin
     channel_shift <= shift_flat[5 * channel[3] +: 5] - base_shift;
-    channel_freq  <= freq_flat[24 * channel +: 24];
-    tone          <= tone_flat[3 * channel +: 3];
+    channel_freq  <= freq_ram[channel];
+    tone          <= tone_ram[channel];
   end
   // tone times bin, modulo 8
   assign tone_index = (tone_term[1] ? tone : 3'd0) + (tone_term[2] ? {tone[1:0], 1'b0} : 3'd0)
@@ -678,13 +687,20 @@ module fit_unit #(
         IDLE:
           if (fit_start) begin
             busy          <= 1'b1;
-            active        <= nonzero & fit_enable;
             results_valid <= 1'b0;
             fit_invalid   <= 1'b0;
             grid_edge     <= 1'b0;
             early         <= 1'b0;
             weight_sum    <= '0;
-            state         <= SETUP;
+            state         <= DRAIN;
+          end
+
+        // The dump raises fit_start two cycles after its last word, while the last channel
+        // sum is still in the tap, so the taking-part bits wait for the tap to empty.
+        DRAIN:
+          if (!tap_pending) begin
+            active <= nonzero & fit_enable;
+            state  <= SETUP;
           end
 
         // common scale of the channel sums

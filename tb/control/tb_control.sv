@@ -94,11 +94,9 @@ module tb_control;
   logic [1:0]  dump_ready = '0;
   logic [1:0][19:0] dump_spectra = '0, dump_valid_spectra = '0;
   logic [15:0] fit_enable;
-  logic [15:0][23:0] fit_freq;
-  logic [15:0][6:0] fit_first, fit_last;
-  logic [15:0][4:0] fit_comb;
-  logic [15:0][127:0] fit_mask;
-  logic [15:0][2:0] fit_tone;
+  logic        fit_setting_write;
+  logic [7:0]  fit_setting_address;
+  logic [31:0] fit_setting_value;
   logic [31:0] fit_grid_step;
   logic [9:0]  fit_grid_half;
   logic [1:0][4:0] fit_shift_sum;
@@ -136,7 +134,7 @@ module tb_control;
     .feed_frame, .frame_lost, .read_miss, .local_hole_valid, .local_hole, .write_drop, .sram_up,
     .period, .local_shift, .remote_shift, .dump_rd_addr, .dump_rd_data, .dump_ready, .dump_spectra,
     .dump_valid_spectra,
-    .fit_enable, .fit_freq, .fit_first, .fit_last, .fit_comb, .fit_mask, .fit_tone, .fit_grid_step, .fit_grid_half,
+    .fit_enable, .fit_setting_write, .fit_setting_address, .fit_setting_value, .fit_grid_step, .fit_grid_half,
     .fit_shift_sum, .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin, .fit_tap_word, .fit_tap_data,
     .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
     .led
@@ -186,6 +184,26 @@ module tb_control;
     dump_rd_data[0] <= accumulators[{1'b0, corr_address}];
     dump_rd_data[1] <= accumulators[{1'b1, corr_address}];
   end
+
+  // the fit unit's setting memory, written through the control unit's port
+  logic [23:0] fit_freq [16];
+  logic [6:0]  fit_first [16];
+  logic [6:0]  fit_last [16];
+  logic [4:0]  fit_comb [16];
+  logic [2:0]  fit_tone [16];
+  logic [31:0] fit_mask [64];
+
+  always_ff @(posedge proc_clk)
+    if (fit_setting_write)
+      case (fit_setting_address[7:4])
+        4'd0:    fit_freq[fit_setting_address[3:0]]  <= fit_setting_value[23:0];
+        4'd1:    fit_first[fit_setting_address[3:0]] <= fit_setting_value[6:0];
+        4'd2:    fit_last[fit_setting_address[3:0]]  <= fit_setting_value[6:0];
+        4'd3:    fit_comb[fit_setting_address[3:0]]  <= fit_setting_value[4:0];
+        4'd4:    fit_tone[fit_setting_address[3:0]]  <= fit_setting_value[2:0];
+        4'd8, 4'd9, 4'd10, 4'd11: fit_mask[fit_setting_address[5:0]] <= fit_setting_value;
+        default: ;
+      endcase
 
   // fit read port, one cycle
   always_ff @(posedge proc_clk) fit_rd_data <= fit_rd_addr < 10'd602 ? fit_words[fit_rd_addr] : 32'd0;
@@ -494,8 +512,11 @@ module tb_control;
     // the ports carry what was written
     check(freq_word[1][3] == pattern(A_FREQ_WORD + 12'd11), "freq_word port");
     check(thresh_init[0][7] == 16'(pattern(A_THRESH_INIT + 12'd7) | 32'd1), "thresh_init port");
-    check(fit_mask[5][95:64] == pattern(A_FIT_MASK + 12'd22), "fit_mask port");
+    check(fit_mask[22] == pattern(A_FIT_MASK + 12'd22), "fit_mask port");
     check(fit_freq[15] == 24'(pattern(A_FIT_FREQ + 12'd15)), "fit_freq port");
+    check(fit_first[4] == 7'(pattern(A_FIT_FIRST + 12'd4)) && fit_last[9] == 7'(pattern(A_FIT_LAST + 12'd9))
+          && fit_comb[12] == 5'(pattern(A_FIT_COMB + 12'd12)) && fit_tone[1] == 3'(pattern(A_FIT_TONE + 12'd1)),
+          "fit_first, fit_last, fit_comb and fit_tone ports");
     check(slot_delay_rate[1] == {pattern(A_SEGMENT_DELAY_RATE + 12'd3), pattern(A_SEGMENT_DELAY_RATE + 12'd2)},
           "slot_delay_rate port");
     check(own_mac == {16'(pattern(A_OWN_MAC + 12'd1)), pattern(A_OWN_MAC)}, "own_mac port");

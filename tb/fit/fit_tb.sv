@@ -25,12 +25,9 @@ module fit_tb #(
   logic [9:0]          fit_rd_addr = '0;
   logic [31:0]         fit_rd_data;
   logic [15:0]         fit_enable = '0;
-  logic [15:0][23:0]   fit_freq = '0;
-  logic [15:0][6:0]    fit_first = '0;
-  logic [15:0][6:0]    fit_last = '0;
-  logic [15:0][4:0]    fit_comb = '0;
-  logic [15:0][127:0]  fit_mask = '0;
-  logic [15:0][2:0]    fit_tone = '0;
+  logic                fit_setting_write = 1'b0;
+  logic [7:0]          fit_setting_address = '0;
+  logic [31:0]         fit_setting_value = '0;
   logic [31:0]         fit_grid_step = '0;
   logic [9:0]          fit_grid_half = '0;
   logic [1:0][4:0]     fit_shift_sum = '0;
@@ -126,17 +123,25 @@ module fit_tb #(
     rpcal_present[entry] <= 1'b1;
   endtask
 
+  // one register write, as the control unit passes it on
+  task automatic setting(input logic [7:0] address, input logic [31:0] value);
+    @(posedge proc_clk);
+    fit_setting_write   <= 1'b1;
+    fit_setting_address <= address;
+    fit_setting_value   <= value;
+    @(posedge proc_clk);
+    fit_setting_write <= 1'b0;
+  endtask
+
   task automatic configure();
-    logic [127:0] mask;
     fit_enable = 16'(next_word());
     for (int i = 0; i < 16; i++) begin
-      fit_freq[i]  = 24'(next_word());
-      fit_first[i] = 7'(next_word());
-      fit_last[i]  = 7'(next_word());
-      fit_comb[i]  = 5'(next_word());
-      fit_tone[i]  = 3'(next_word());
-      for (int j = 0; j < 4; j++) mask = {32'(next_word()), mask[127:32]};
-      fit_mask[i] = mask;
+      setting({4'd0, 4'(i)}, {8'd0, 24'(next_word())});
+      setting({4'd1, 4'(i)}, {25'd0, 7'(next_word())});
+      setting({4'd2, 4'(i)}, {25'd0, 7'(next_word())});
+      setting({4'd3, 4'(i)}, {27'd0, 5'(next_word())});
+      setting({4'd4, 4'(i)}, {29'd0, 3'(next_word())});
+      for (int j = 0; j < 4; j++) setting({2'b10, 4'(i), 2'(j)}, 32'(next_word()));
     end
     fit_grid_step    = 32'(next_word());
     fit_grid_half    = 10'(next_word());
@@ -173,7 +178,8 @@ module fit_tb #(
     end
     @(posedge proc_clk);
     fit_tap_valid <= 1'b0;
-    repeat (8) @(posedge proc_clk);
+    // the dump raises fit_start in the second cycle after its last word
+    @(posedge proc_clk);
     fit_start              <= 1'b1;
     fit_period_last_second <= last_second;
     @(posedge proc_clk);
