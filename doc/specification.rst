@@ -829,7 +829,17 @@ The fit takes the stored pair at ``fit_start``, which follows the swap cycle onc
 Fit unit
 ^^^^^^^^
 
-The fit unit forms the channel sums from the accumulator words as the dump offers them (``fit_tap_*``), at most one word a cycle, in dump order with all four words of every bin and without back-pressure. ``fit_start`` follows the last word and starts the fit, which ends with a one-cycle pulse on ``fit_done``. The fit of 16 channels takes about 930 cycles per grid point, so G = 1,023 takes 1.91 million cycles (24 ms). The register inputs must hold from the first word to ``fit_done``.
+The fit unit forms the channel sums from the accumulator words as the dump offers them (``fit_tap_*``), at most one word a cycle, in dump order with all four words of every bin and without back-pressure. ``fit_start`` follows the last word and starts the fit, which ends with a one-cycle pulse on ``fit_done``. It may come in the cycle after the last word, because the fit takes the channels that take part only once the last channel sum has left the tap. The fit of 16 channels takes about 930 cycles per grid point, so G = 1,023 takes 1.91 million cycles (24 ms).
+
+The per-channel registers (``fit_freq``, ``fit_first``, ``fit_last``, ``fit_comb``, ``fit_tone``) and ``fit_mask`` are held in the fit unit's own memories. The control unit passes every accepted write of one of them to the fit unit one cycle after the write takes effect, and answers reads from its own copy of the configuration words. The memories start with the reset values of the register map and are never cleared, like every other configuration register. The mask is kept as 64 words of 32 bits in one block RAM, addressed by channel and bits 6:5 of the bin as the words arrive, and the other registers in LUT RAM. ``fit_enable``, ``fit_grid_step``, ``fit_grid_half`` and the requantization shifts remain static inputs. The memories and the inputs must hold from the first word to ``fit_done``, which the ``fit`` write rule ensures.
+
+============================  ===  ===========================================================================
+Signal                        Dir  Meaning
+============================  ===  ===========================================================================
+``fit_setting_write``         in   one-cycle write of a per-channel register or a mask word
+``fit_setting_address[7:0]``  in   with bit 7 clear, the register in bits 6:4 (0 ``fit_freq``, 1 ``fit_first``, 2 ``fit_last``, 3 ``fit_comb``, 4 ``fit_tone``) and the channel in bits 3:0; with bits 7:6 equal to 10, the word of ``fit_mask``, channel in bits 5:2 and word in bits 1:0
+``fit_setting_value[31:0]``   in   the register word as written, bits above the register's width 0
+============================  ===  ===========================================================================
 
 The read port gives the word one cycle after its address. The words hold from ``fit_done`` until the next ``fit_start``.
 
