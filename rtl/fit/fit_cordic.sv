@@ -52,27 +52,15 @@ module fit_cordic (
   logic signed [31:0] y_shifted;
   logic               turn_up;
   logic               fold;
-  logic signed [31:0] x_fold;
-  logic signed [31:0] y_fold;
-  logic signed [31:0] z_fold;
-  logic signed [31:0] x_step;
-  logic signed [31:0] y_step;
-  logic signed [31:0] z_step;
 
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
 
-  // fold the half plane that the 24 steps cannot reach
-  assign fold   = mode ? x[31] : z[31] != z[30];
-  assign x_fold = fold ? -x : x;
-  assign y_fold = fold ? -y : y;
-  assign z_fold = fold ? z - 32'h8000_0000 : z;
+  // vectoring drives y to zero, rotation drives z to zero
+  assign turn_up = mode ? y[31] : !z[31];
 
-  // Vectoring drives y to zero and rotation drives z to zero. The direction of each step is
-  // registered from the values being stored, so it merges with the last shift level.
-  assign x_step = turn_up ? x - y_shifted : x + y_shifted;
-  assign y_step = turn_up ? y + x_shifted : y - x_shifted;
-  assign z_step = turn_up ? z - arctan(step) : z + arctan(step);
+  // fold the half plane that the 24 steps cannot reach
+  assign fold = mode ? x[31] : z[31] != z[30];
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -80,7 +68,6 @@ module fit_cordic (
       loading <= 1'b0;
       step    <= '0;
       mode    <= 1'b0;
-      turn_up <= 1'b0;
       x       <= '0;
       y       <= '0;
       z       <= '0;
@@ -94,16 +81,20 @@ module fit_cordic (
       z       <= vectoring ? 32'd0 : z_in;
     end else if (loading) begin
       loading <= 1'b0;
-      x       <= x_fold;
-      y       <= y_fold;
-      z       <= z_fold;
-      turn_up <= mode ? y_fold[31] : !z_fold[31];
+      x       <= fold ? -x : x;
+      y       <= fold ? -y : y;
+      z       <= fold ? z - 32'h8000_0000 : z;
     end else if (busy) begin
-      x       <= x_step;
-      y       <= y_step;
-      z       <= z_step;
-      turn_up <= mode ? y_step[31] : !z_step[31];
-      step    <= step + 1'b1;
+      if (turn_up) begin
+        x <= x - y_shifted;
+        y <= y + x_shifted;
+        z <= z - arctan(step);
+      end else begin
+        x <= x + y_shifted;
+        y <= y - x_shifted;
+        z <= z + arctan(step);
+      end
+      step <= step + 1'b1;
       if (step == 5'd23) busy <= 1'b0;
     end
 
