@@ -48,6 +48,9 @@ module fit_cordic (
   logic signed [31:0] x;
   logic signed [31:0] y;
   logic signed [31:0] z;
+  logic signed [31:0] x_load;
+  logic signed [31:0] y_load;
+  logic signed [31:0] z_load;
   logic signed [31:0] x_shifted;
   logic signed [31:0] y_shifted;
   logic               turn_up;
@@ -59,8 +62,9 @@ module fit_cordic (
   // vectoring drives y to zero, rotation drives z to zero
   assign turn_up = mode ? y[31] : !z[31];
 
-  // fold the half plane that the 24 steps cannot reach
-  assign fold = mode ? x[31] : z[31] != z[30];
+  // Fold the half plane that the 24 steps cannot reach. The operands wait in their own
+  // registers for this, so the step registers see one multiplexer after their adders.
+  assign fold = mode ? x_load[31] : z_load[31] != z_load[30];
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -76,14 +80,11 @@ module fit_cordic (
       loading <= 1'b1;
       step    <= '0;
       mode    <= vectoring;
-      x       <= x_in;
-      y       <= y_in;
-      z       <= vectoring ? 32'd0 : z_in;
     end else if (loading) begin
       loading <= 1'b0;
-      x       <= fold ? -x : x;
-      y       <= fold ? -y : y;
-      z       <= fold ? z - 32'h8000_0000 : z;
+      x       <= fold ? -x_load : x_load;
+      y       <= fold ? -y_load : y_load;
+      z       <= fold ? z_load - 32'h8000_0000 : z_load;
     end else if (busy) begin
       if (turn_up) begin
         x <= x - y_shifted;
@@ -96,6 +97,13 @@ module fit_cordic (
       end
       step <= step + 1'b1;
       if (step == 5'd23) busy <= 1'b0;
+    end
+
+  always_ff @(posedge proc_clk)
+    if (start) begin
+      x_load <= x_in;
+      y_load <= y_in;
+      z_load <= vectoring ? 32'd0 : z_in;
     end
 
   assign x_out = x;
