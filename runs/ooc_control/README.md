@@ -50,7 +50,25 @@ The new status path also showed a fault in the old read path. The port counters 
 
 The pipeline registers and the two counter stages add about 200 LUT. Synthesized one by one, the submodules take about 1,540 COMB for the dump engine (with its period counters), 730 for the command engine, 350 for the health counters, 170 for the transmit arbiter and 60 for each SPI master. The remaining 2,250 are the register file: a clock-enable decode per configuration word, the status read-back mux and the fringe-phase LUT RAM. About 5,300 configuration bits sit in flops, because every unit port is a static register.
 
-The size stays a known miss. The honest reduction left is to keep the registers that the fit reads one channel at a time (`fit_mask`, 16 x 128 bits, and `fit_freq`, `fit_first`, `fit_last`, `fit_comb`, `fit_tone`) in one DP16KD that the fit unit addresses itself. That removes 144 word enables (about 150 LUT) and 2,784 flops from this unit, and in the fit tap it replaces the 2,048-to-1 mask selection and the per-channel selections with a RAM word, at the cost of one DP16KD over the budget of two. It changes the fit unit, so it has not been done.
+The size stays a known miss. The reduction that this record proposed, the registers that the fit reads one channel at a time kept in RAM that the fit unit addresses itself, is described in the next section.
+
+## Fit settings moved to the fit unit
+
+The per-channel fit registers and `fit_mask` are no longer flip-flops here. The unit passes every accepted write of them to the fit unit one cycle later (`fit_setting_write`, `fit_setting_address`, `fit_setting_value`), whose RAMs hold them, and read-back comes from the shadow as before. This removes the 64 mask words and the 80 per-channel words with their enables. The before run is of 25661e7 and the after run of 3d84f49, whose control RTL is the same as at acef109. Both were synthesized with the commands of `flow/ooc/control/run.sh` (`--freq 107` on seeds 1 to 4, one thread each).
+
+| Run | LUT4 | CCU2C | FF | DPR16X4 | DP16KD | COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 25661e7 | 3,482 | 317 | 8,054 | 136 | 2 | 5,118 | 115.8 | 110.6 | 108.1 | 109.5 |
+| 3d84f49 | 3,361 | 317 | 5,272 | 136 | 2 | 4,997 | 120.2 | 113.6 | 117.2 | 124.0 |
+
+LUT4 to DP16KD are the Yosys `stat` counts and COMB is the TRELLIS_COMB count of nextpnr. The flip-flops fall by 2,782 and the LUTs by 121, which is less than the 150 estimated above, because the write port keeps a decode of its own. The worst paths are now in the dump engine, from the period counter index into its LUT RAM and from the accumulator fetch:
+
+```
+Info: Max frequency for clock 'proc_clk': 113.57 MHz (PASS at 107.00 MHz)
+worst path dump.accumulator_CCU2C_S1_COUT_LUT4_C_B_LUT4_B_Z_TRELLIS_FF_CE_3 -> dump.fetch_fixed_TRELLIS_FF_Q_13 (logic 2.30 ns, routing 6.50 ns)
+```
+
+The unit stays at 3.3 times its estimate in LUTs. Synthesizing it takes about 25 minutes, most of it in the FSM extraction of the command engine.
 
 ## Not run
 

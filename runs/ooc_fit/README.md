@@ -1,0 +1,42 @@
+# Group-delay fit out of context
+
+The fit unit with its record store is synthesized alone with `synth_ecp5 -nowidelut` (Yosys 0.69) and placed and routed with nextpnr-ecp5 0.11.1 `--out-of-context` on the LFE5U-85F, speed 8, CABGA554, at 107 MHz on `proc_clk`. Four seeds run side by side, one thread each. The command is `bash flow/ooc/fit/run.sh`, and `summary.txt` holds the figures of the last run.
+
+## Settings in RAM
+
+The unit was 2.6 times its estimate of 3,000 LUTs, and the largest single part was the selection of one `fit_mask` bit per tap word from 2,048 parallel inputs (about 1,800 LUTs). The mask and the per-channel settings (`fit_freq`, `fit_first`, `fit_last`, `fit_comb`, `fit_tone`) came from flip-flops in the control unit and were multiplexed by channel in the fit.
+
+They now sit in the fit unit. The control unit passes every accepted write of these registers on through `fit_setting_write`, `fit_setting_address` and `fit_setting_value`, and still answers reads from its shadow of the configuration words. The mask is one DP16KD of 64 words of 32 bits, read with the tap inputs at channel and bin bits 6:5. Its word is cut to a byte by bin bits 4:3 on the way into the select stage, and the word stage takes the bit, so the pipeline depth of the tap is unchanged. The range settings, the frequency and the tone are 16-deep LUT RAMs read where the multiplexers were.
+
+The register-to-register path of the step registers in the CORDIC then limited seed 3 to 106.94 MHz. It ran through five LUT levels to the adder and two after it, where the start load and the half-plane fold were multiplexed in. The operands now wait in load registers for one cycle and are folded from there into the step registers, which leaves one multiplexer after the adder:
+
+```
+before  ERROR: Max frequency for clock 'proc_clk': 106.94 MHz (FAIL at 107.00 MHz)
+        cordic.x_TRELLIS_FF_Q_18 -> cordic.y_TRELLIS_FF_Q_17 (logic 2.73 ns, routing 6.62 ns)
+after   seed 3  met   111.58 MHz  worst path cordic.x_TRELLIS_FF_Q_20 -> cordic.y_TRELLIS_FF_Q_30 (logic 3.14 ns, routing 5.82 ns)
+```
+
+| Run | LUT4 | CCU2C | FF | DPR16X4 | DP16KD | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| 26e379c, mask and settings as inputs | 7,786 | 850 | 3,607 | 93 | 4 | 112.07 | 108.99 | 112.28 | 110.10 |
+| 3d84f49, mask and settings in RAM | 5,448 | 847 | 3,687 | 106 | 5 | 107.70 | 110.13 | 106.94 | 111.09 |
+| 71b8927, registered step direction | 5,468 | 847 | 3,687 | 106 | 5 | 104.00 | 103.36 | 105.79 | |
+| acef109, CORDIC load registers | 5,601 | 847 | 3,783 | 106 | 5 | 111.12 | 108.92 | 111.58 | 111.01 |
+
+LUT4 to DP16KD are the Yosys `stat` counts, and the seeds give `proc_clk` in MHz after routing. The fit RTL did not change between 26e379c and the start of this work (25661e7), and its synthesis gives the same counts. Nextpnr counts 8,187 TRELLIS_COMB for acef109 against 10,304 before.
+
+The attempt in 71b8927 registered the direction of the next CORDIC step, so that the add-or-subtract choice could join the last shift level. Yosys kept five levels before the adder, and the other paths of the unit placed worse, so it was reverted. The first run of 3d84f49 was stopped by a SIGTERM on all three seeds (exit 143) from outside the flow and was run again.
+
+The tap change also showed a fault in the fit start. The dump raises `fit_start` in the second cycle after its last tap word, while the sum of channel 15 is still in the tap, and the fit took the channels that take part (`nonzero & fit_enable`) at `fit_start`. Channel 15 therefore took part as in the previous fit, which is wrong for the first fit after a proc reset and whenever a settings change gives it used bins or takes them away. The fit now waits for the tap to empty before it takes them. The testbench started the fit nine cycles after the last word, which hid this; it now uses the dump's own gap, and the old RTL fails it in 3 of 16 fits (`13 passed, 3 failed`, word 519 reads `00007fff` for `0000ffff`).
+
+## Earlier closure
+
+The first netlist reached 60.3 MHz with five multipliers. Three of them came from small products that Yosys mapped to MULT18X18D (tone times bin for the DFT coefficient, and the division by 5 of the read port), which are now sums of shifts and a table. The leading-one search was a chain of 56 multiplexers and is now a nibble stage followed by a 14-way search, each registered. The divider and the CORDIC register their operands before the first step instead of negating them on the way in. This gave 66.8 MHz and then 101.0 MHz. The per-channel reads were then registered, every loop waits one cycle after the channel changes, and the block RAM word of the calibration pair passes one register before it meets the multiplier, which met 107 MHz on all four seeds (26e379c in the table).
+
+## Size
+
+The unit still misses its estimate, now by a factor of 1.9. Synthesized alone before this work, the tap took 2,457 LUT4, of which 1,827 selected the mask bit, the calibration records 628, the CORDIC 660, the divider 623 and the shift-and-add multiplier 361. The sequencer with the operand multiplexers of the 100-bit multiplier and the 116-bit divider and the read port took 3,057, of which about 360 selected `fit_freq`. The mask selection and the settings multiplexers are gone, and the rest is the datapath itself. The multipliers (2) are within the estimate, and the block RAMs (5) are one over it.
+
+## Not checked
+
+The ports are not placed, so the routes from the control unit and the record sources are not included. The paths from `fit_rd_addr` through the result table and the distributed RAM to the read port registers are timed only in the full design, and the full design has not been placed with this change. Hold is not reported by nextpnr for this device.
