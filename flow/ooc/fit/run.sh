@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../../.."
 out=${OOC_OUT:-build/fit/ooc}
 seeds=${OOC_SEEDS:-1 2 3 4}
 export TMPDIR=${TMPDIR:-/tmp}
+export TERM=${TERM:-xterm}
 mkdir -p "$out"
 rm -f "$out"/*.report.json "$out"/*.status
 
