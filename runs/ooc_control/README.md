@@ -54,7 +54,7 @@ The size stays a known miss. The reduction that this record proposed, the regist
 
 ## Fit settings moved to the fit unit
 
-The per-channel fit registers and `fit_mask` are no longer flip-flops here. The unit passes every accepted write of them to the fit unit one cycle later (`fit_setting_write`, `fit_setting_address`, `fit_setting_value`), whose RAMs hold them, and read-back comes from the shadow as before. This removes the 64 mask words and the 80 per-channel words with their enables. The before run is of 25661e7 and the after run of 3d84f49, whose control RTL is the same as at acef109. Both were synthesized with the commands of `flow/ooc/control/run.sh` (`--freq 107` on seeds 1 to 4, one thread each).
+The per-channel fit registers and `fit_mask` are no longer flip-flops here. The unit passes every accepted write of them to the fit unit one cycle later (`fit_setting_write`, `fit_setting_address`, `fit_setting_value`), whose RAMs hold them, and read-back comes from the shadow as before. This removes the 64 mask words and the 80 per-channel words with their enables. The before run is of 25661e7 and the after run of 3d84f49, whose control RTL is the same as at acef109. Both were synthesized and placed with the commands of `flow/ooc/control/run.sh` (`--freq 107` on seeds 1 to 4, one thread each), and the script itself at acef109 gave the same netlist and the same four figures.
 
 | Run | LUT4 | CCU2C | FF | DPR16X4 | DP16KD | COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|---|---|---|---|
