@@ -35,7 +35,7 @@ module pll_a (
     .CLKOS_FPHASE(0),
     .CLKOS2_ENABLE("ENABLED"),
     .CLKOS2_DIV(8),
-    .CLKOS2_CPHASE(13),
+    .CLKOS2_CPHASE(11),
     .CLKOS2_FPHASE(0)
   ) pll (
     .CLKI(ref_clk),
@@ -87,7 +87,7 @@ module pll_a (
 
   initial begin
     sram_fwd_clk = 1'b0;
-    #7.5;
+    #5;
     forever #5 sram_fwd_clk = ~sram_fwd_clk;
   end
 

@@ -17,9 +17,9 @@ module tb_sram_controller;
 
   always #(proc_half) proc_clk = !proc_clk;
   always #5ns sram_clock = !sram_clock;
-  // forwarded clock 270 degrees behind sram_clock
+  // forwarded clock 180 degrees behind sram_clock
   initial begin
-    #12.5ns;
+    #10ns;
     forever begin
       sram_fwd_clock = !sram_fwd_clock;
       #5ns;
@@ -322,11 +322,11 @@ module tb_sram_controller;
     int bus_errors;
     drain();
     bus_errors = sram0.undriven_writes + sram1.undriven_writes + sram0.contentions + sram1.contentions
-               + sram0.bad_commands + sram1.bad_commands;
+               + sram0.bad_commands + sram1.bad_commands + sram0.timing_errors + sram1.timing_errors;
     if (bus_errors != bus_errors_before)
-      fail($sformatf("sram bus errors: undriven writes %0d, contentions %0d, bad commands %0d (totals)",
+      fail($sformatf("sram bus errors: undriven writes %0d, contentions %0d, bad commands %0d, timing %0d (totals)",
                      sram0.undriven_writes + sram1.undriven_writes, sram0.contentions + sram1.contentions,
-                     sram0.bad_commands + sram1.bad_commands));
+                     sram0.bad_commands + sram1.bad_commands, sram0.timing_errors + sram1.timing_errors));
     bus_errors_before = bus_errors;
     if (case_errors == 0) begin
       passed++;

@@ -1,9 +1,19 @@
 `timescale 1ns / 1ps
 
-// pipelined NoBL sram, 2-cycle read and write latency, no bursts or byte writes
+// pipelined NoBL sram, no bursts or byte writes, data sheet read timing
+//
+// A read taken at edge E0 drives its word from tCD after E0 + 1 edge until tOH after E0 + 2 edges,
+// and X from then until the next word or the turn-off, so a word captured a cycle early or late
+// fails the compare. A write pending at E0 + 2 edges is forwarded to a read taken at E0 + 1 edge.
 module zbt_sram #(
-  parameter int ADDR_WIDTH = 21,
-  parameter int DATA_WIDTH = 36
+  parameter int  ADDR_WIDTH = 21,
+  parameter int  DATA_WIDTH = 36,
+  parameter time T_CD       = 3.5ns,
+  parameter time T_OH       = 1.5ns,
+  parameter time T_HZ       = 3.0ns,
+  parameter time T_SETUP    = 1.5ns,
+  parameter time T_HOLD     = 0.5ns,
+  parameter time T_BOARD    = 0.6ns
 ) (
   input  logic                  clk,
   input  logic                  ce1_n,
@@ -24,37 +34,71 @@ module zbt_sram #(
   logic                  write_1 = 1'b0, write_2 = 1'b0;
   logic [ADDR_WIDTH-1:0] addr_1, addr_2;
   logic                  driving = 1'b0;
-  logic                  drove_last = 1'b0;
-  logic [DATA_WIDTH-1:0] out;
+  logic                  enable = 1'b0;
+  logic [DATA_WIDTH-1:0] word = 'x;
 
   int writes = 0;
   int reads = 0;
   int undriven_writes = 0;
   int contentions = 0;
   int bad_commands = 0;
+  int timing_errors = 0;
 
-  assign dq = (driving && !oe_n) ? out : 'z;
+  assign dq = (enable && !oe_n) ? word : 'z;
+
+  // setup and hold of the inputs at the device
+  time input_change = 0;
+  time dq_change = 0;
+  time last_edge = 0;
+  bit  write_edge = 1'b0;
+
+  always @(a or ce1_n or we_n or adv_ld) begin
+    input_change = $time;
+    if (last_edge > 0 && $time - last_edge < T_HOLD)
+      timing_errors++;
+  end
+
+  always @(dq) begin
+    dq_change = $time;
+    if (write_edge && $time - last_edge < T_HOLD)
+      timing_errors++;
+  end
+
+  // the read word must be off the bus for the setup time of a write
+  time enable_off = 0;
+
+  always @(negedge enable)
+    enable_off = $time;
 
   always @(posedge clk) begin
+    last_edge = $time;
+    write_edge = valid_2 && write_2;
+    if (input_change > 0 && $time - input_change < T_SETUP)
+      timing_errors++;
+
     // data phase of the command taken two edges ago
     if (valid_2 && write_2) begin
       writes++;
       if ((^dq) === 1'bx)
         undriven_writes++;
-      // the controller drives write data around this edge, so the read word
-      // still on dq from the last edge would collide with it
-      if (drove_last)
+      if (dq_change > 0 && $time - dq_change < T_SETUP)
+        timing_errors++;
+      if (enable || (enable_off > 0 && $time - enable_off < T_SETUP))
         contentions++;
       memory[addr_2] <= dq;
     end
 
-    // read word from this edge to the next, without clock-to-out or hold time
-    drove_last <= valid_2 && !write_2;
-    driving <= valid_2 && !write_2;
-    if (valid_2 && !write_2) begin
+    // the word on the bus ends tOH after this edge, the next one is valid tCD after it
+    if (driving)
+      word <= #(T_OH + 2 * T_BOARD) 'x;
+    if (valid_1 && !write_1) begin
       reads++;
-      out <= memory[addr_2];
+      enable <= #(T_OH + 2 * T_BOARD) 1'b1;
+      word <= #(T_CD + 2 * T_BOARD) (valid_2 && write_2 && addr_2 == addr_1) ? dq : memory[addr_1];
+    end else begin
+      enable <= #(T_HZ + 2 * T_BOARD) 1'b0;
     end
+    driving <= valid_1 && !write_1;
 
     // address phase
     if ((^{ce1_n, we_n, adv_ld}) === 1'bx || (!ce1_n && adv_ld))

@@ -1,7 +1,8 @@
 module zbt_sram #(
   parameter int  WORDS     = 1 << 21,
-  parameter time T_OUTPUT  = 3.2ns,
+  parameter time T_OUTPUT  = 3.5ns,
   parameter time T_HOLD_OUT = 1.5ns,
+  parameter time T_OFF     = 3.0ns,
   parameter time T_BOARD   = 0.6ns,
   parameter time T_SETUP   = 1.5ns,
   parameter time T_HOLD    = 0.5ns
@@ -24,11 +25,13 @@ module zbt_sram #(
   logic [1:0]  burst;
 
   logic        drive;
+  logic        reading;
   logic [35:0] drive_data;
 
   initial begin
     timing_errors = 0;
     drive = 1'b0;
+    reading = 1'b0;
     drive_data = '0;
     for (int i = 0; i < 2; i++) begin
       operation[i] = 2'd0;
@@ -61,8 +64,9 @@ module zbt_sram #(
     if ($time - last_change < setup && last_change > 0) timing_errors++;
   end
 
-  // issue, then complete the cycle issued two edges earlier; read data leaves the device
-  // after its clock-to-output time and crosses the board twice
+  // Issue, then complete the write issued two edges earlier. A read issued one edge earlier drives
+  // its word from the clock-to-output time after this edge until the output hold time after the
+  // next, as in the data sheet, and X outside that window. Read data cross the board twice.
   always @(posedge clk) begin
     logic [1:0]  issued;
     logic [20:0] issued_address;
@@ -80,12 +84,15 @@ module zbt_sram #(
     if (operation[1] == 2'd2 && int'(operation_address[1]) < WORDS)
       memory[operation_address[1]] = dq;
 
-    if (operation[1] == 2'd1) begin
-      drive_data <= #(T_OUTPUT + 2 * T_BOARD) (int'(operation_address[1]) < WORDS) ? memory[operation_address[1]] : '0;
-      drive      <= #(T_OUTPUT + 2 * T_BOARD) 1'b1;
+    if (reading)
+      drive_data <= #(T_HOLD_OUT + 2 * T_BOARD) 'x;
+    if (operation[0] == 2'd1) begin
+      drive_data <= #(T_OUTPUT + 2 * T_BOARD) (int'(operation_address[0]) < WORDS) ? memory[operation_address[0]] : '0;
+      drive      <= #(T_HOLD_OUT + 2 * T_BOARD) 1'b1;
     end else begin
-      drive      <= #(T_HOLD_OUT + 2 * T_BOARD) 1'b0;
+      drive      <= #(T_OFF + 2 * T_BOARD) 1'b0;
     end
+    reading = operation[0] == 2'd1;
 
     operation[1] = operation[0];
     operation_address[1] = operation_address[0];
