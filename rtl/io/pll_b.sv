@@ -30,7 +30,7 @@ module pll_b (
     .CLKOS_ENABLE("ENABLED"),
     .CLKOS_DIV(5),
     .CLKOS_CPHASE(5),
-    .CLKOS_FPHASE(2)
+    .CLKOS_FPHASE(1)
   ) pll (
     .CLKI(ref_clk),
     .CLKFB(feedback),
@@ -73,7 +73,7 @@ module pll_b (
 
   initial begin
     eth_txc_clk = 1'b0;
-    #2;
+    #1.8;
     forever #4 eth_txc_clk = ~eth_txc_clk;
   end
 

@@ -1,4 +1,9 @@
-module rgmii_io (
+module rgmii_io #(
+  // taps of the receive DELAYF, used by the synthesis branch only
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int RX_DELAY = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic       rx_clk,
   input  logic [3:0] rgmii_rxd,
   input  logic       rgmii_rx_ctl,
@@ -24,12 +29,26 @@ module rgmii_io (
 
 `ifdef SYNTHESIS
 
+  // RXD and RX_CTL pass the input delay, without which the register needs a wider window than the
+  // PHY guarantees
+  logic [4:0] rx_delayed;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] delay_flag;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar i = 0; i < 5; i++) begin : rx_delay
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY)) delay (
+      .A(i == 4 ? rgmii_rx_ctl : rgmii_rxd[i]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0),
+      .Z(rx_delayed[i]), .CFLAG(delay_flag[i])
+    );
+  end
+
   for (genvar i = 0; i < 4; i++) begin : rxd_cell
-    IDDRX1F rxd_ddr (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rx_data[i]), .Q1(rx_data[i + 4]));
+    IDDRX1F rxd_ddr (.D(rx_delayed[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rx_data[i]), .Q1(rx_data[i + 4]));
     ODDRX1F txd_ddr (.D0(tx_data[i]), .D1(tx_data[i + 4]), .SCLK(tx_clk), .RST(1'b0), .Q(rgmii_txd[i]));
   end
 
-  IDDRX1F rx_ctl_ddr (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
+  IDDRX1F rx_ctl_ddr (.D(rx_delayed[4]), .SCLK(rx_clk), .RST(1'b0), .Q0(rx_ctl_rise), .Q1(rx_ctl_fall));
   ODDRX1F tx_ctl_ddr (.D0(tx_en), .D1(tx_en ^ tx_err), .SCLK(tx_clk), .RST(1'b0), .Q(rgmii_tx_ctl));
   ODDRX1F txc_ddr (.D0(1'b1), .D1(1'b0), .SCLK(tx_clk90), .RST(1'b0), .Q(rgmii_txc));
 
