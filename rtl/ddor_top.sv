@@ -140,13 +140,10 @@ module ddor_top #(
     reset_fanout copy (.clk(proc_clk), .async_rst(proc_async_rst), .rst_in(proc_rst_root), .rst_out(proc_rst_copy[r]));
   end
 
-  // pps input register in its I/O cell
-  (* syn_useioff *) logic pps_register;
-  logic                   pps_level;
+  // pps input register in its I/O cell, on the falling edge of proc_clk
+  logic pps_level;
 
-  always_ff @(posedge proc_clk) pps_register <= pps_in;
-
-  assign pps_level = pps_register;
+  pps_io pps_input (.proc_clk, .pps_in, .pps_level);
 
   // time base
   logic        tb_start;
