@@ -16,9 +16,9 @@ adc0_clk      pin N6, adc0_dco (PCLKT7_0)                 80   -      ADC0 captu
 adc1_clk      pin N21, adc1_dco (PCLKT2_0)                80   -      ADC1 capture and lane alignment
 proc_clk      PLL_A CLKOP                                 80   0      processing, registers, PPS input register
 sram_clk      PLL_A CLKOS                                 100  0      SRAM controller and every SRAM I/O register
-sram_fwd_clk  PLL_A CLKOS2                                100  270    the two forwarded SRAM clock outputs
+sram_fwd_clk  PLL_A CLKOS2                                100  180    the two forwarded SRAM clock outputs
 eth_tx_clk    PLL_B CLKOP                                 125  0      both RGMII transmitters
-eth_txc_clk   PLL_B CLKOS                                 125  90     the TXC output registers
+eth_txc_clk   PLL_B CLKOS                                 125  81     the TXC output registers
 eth0_rx_clk   pin A12, eth0_rxc (PCLKT0_0)                125  -      Ethernet port 0 receiver
 eth1_rx_clk   pin D13, eth1_rxc (PCLKT1_0)                125  -      Ethernet port 1 receiver
 ============  ==========================================  ===  =====  ==========================================
@@ -27,7 +27,7 @@ The LPF gives a FREQUENCY to each clock pin (``ref_clk_10m``, ``adc0_dco``, ``ad
 
 PLL_A is placed at the lower-left PLL site next to W2 and takes the reference from the pad over its dedicated input. PLL_B is placed at the upper-left site and takes the reference over a primary clock. The RTL must fix both sites with a BEL attribute on the EHXPLLL instance (``(* BEL="X2/Y94/EHXPLL_LL" *)`` for PLL_A, ``(* BEL="X1/Y4/EHXPLL_UL" *)`` for PLL_B). Without it nextpnr hands out the sites nearest the reference pad in an order of its own, and PLL_B can take the lower-left site, which leaves PLL_A to reach the reference over a primary clock. If the router cannot bring the reference to PLL_B, PLL_B is cascaded from proc_clk instead, with CLKI_DIV 16, CLKFB_DIV 25 and CLKOP_DIV 5, which gives the same 5 MHz PFD and 625 MHz VCO.
 
-The PHYs add the receive delay, so RXD is centred on RXC and captured on eth0_rx_clk and eth1_rx_clk as they arrive. On transmit the PHYs add none, so TXC leaves on eth_txc_clk, 90 degrees (2 ns) after TXD and TX_CTL on eth_tx_clk.
+The PHYs add the receive delay, so RXD is centred on RXC and captured on eth0_rx_clk and eth1_rx_clk after a DELAYF in each data input. On transmit the PHYs add none, so TXC leaves on eth_txc_clk, 81 degrees (1.8 ns) after TXD and TX_CTL on eth_tx_clk. The PPS is taken on the falling edge of proc_clk. The external interface timing sets these choices and the phase of sram_fwd_clk.
 
 PLL settings
 ------------
@@ -56,9 +56,9 @@ CLKOP_CPHASE   9      4
 CLKOP_FPHASE   0      0
 CLKOS_DIV      8      5
 CLKOS_CPHASE   7      5
-CLKOS_FPHASE   0      2
+CLKOS_FPHASE   0      1
 CLKOS2_DIV     8      -
-CLKOS2_CPHASE  13     -
+CLKOS2_CPHASE  11     -
 CLKOS2_FPHASE  0      -
 =============  =====  =====
 
@@ -72,7 +72,7 @@ An output with divider D and phase p degrees is shifted by s = p / 360 x 8D step
    CPHASE = D - 1 + floor(s / 8)
    FPHASE = s mod 8
 
-so CPHASE = D - 1 with FPHASE = 0 is the zero-phase setting. The step is 156.25 ps on PLL_A (5.625 degrees of sram_fwd_clk) and 200 ps on PLL_B (9 degrees of eth_txc_clk). sram_fwd_clk at 270 degrees is s = 48, CPHASE 13 and FPHASE 0. The SRAM timing budget sets its final value, and any change stays on this grid and is entered in both tables. eth_txc_clk at 90 degrees is s = 10, CPHASE 5 and FPHASE 2.
+so CPHASE = D - 1 with FPHASE = 0 is the zero-phase setting. The step is 156.25 ps on PLL_A (5.625 degrees of sram_fwd_clk) and 200 ps on PLL_B (9 degrees of eth_txc_clk). sram_fwd_clk at 180 degrees is s = 32, CPHASE 11 and FPHASE 0, and eth_txc_clk at 81 degrees is s = 9, CPHASE 5 and FPHASE 1. A later change of either stays on this grid and is entered in both tables and in the PLL wrapper.
 
 ecppll
 ^^^^^^
@@ -91,7 +91,7 @@ VCO            560 MHz                 625 MHz
 Outputs        80, 112, 112 MHz        125, 125 MHz
 =============  ======================  ======================
 
-For PLL_B ecppll agrees with the table in every divider and frequency. Its CPHASE values (2 for CLKOP, 3 with FPHASE 2 for CLKOS) count from a different zero, but the shift of CLKOS against CLKOP is the same 1.25 VCO periods.
+For PLL_B ecppll agrees with the table in every divider and frequency. Its CPHASE values (2 for CLKOP, 3 with FPHASE 1 for CLKOS) count from a different zero, but the shift of CLKOS against CLKOP is the same 1.125 VCO periods.
 
 For PLL_A ecppll cannot produce the plan. It chooses the VCO for CLKOP alone, taking the legal VCO nearest 600 MHz (560 MHz), and then truncates the secondary dividers, so CLKOS and CLKOS2 come out at 112 MHz. No VCO in the legal range other than 400 MHz and 800 MHz gives both 80 MHz and 100 MHz, and ecppll never selects either of them for an 80 MHz primary. The table above is legal by the same limits that ecppll applies, but the ecppll comparison fails for PLL_A and stays a known failure of ``pllcheck``.
 

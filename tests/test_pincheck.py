@@ -146,6 +146,14 @@ def test_pll_table_is_legal_and_consistent():
     assert 'pllcheck: PLL_A table: VCO 800 MHz, CLKOP 80 MHz, CLKOS 100 MHz, CLKOS2 100 MHz' in output
     assert 'pllcheck: PLL_B table: VCO 625 MHz, CLKOP 125 MHz, CLKOS 125 MHz' in output
     assert pll_faults(output, 'table') == [], output
+    assert pll_faults(output, 'rtl') == [], output
+
+
+def test_pll_wrapper_that_differs_from_the_table_fails():
+    wrapper = 'tests/cases/pincheck/pll_rtl/pll_a.sv'
+    code, output = run_pllcheck(PLAN, '--rtl', wrapper, 'rtl/io/pll_b.sv')
+    assert code == 1, output
+    assert pll_faults(output, 'rtl') == [f'pllcheck: rtl: PLL_A: {wrapper} sets CLKOS2_CPHASE 13, parameter table has 11']
 
 
 @pytest.mark.xfail(strict=True, reason='ecppll fixes the VCO for CLKOP alone (560 MHz) and cannot give 100 MHz '
@@ -173,7 +181,7 @@ def test_bad_pll_table_fails(name, kind, message):
 
 
 def test_pll_cases_are_listed():
-    assert sorted(p.name for p in CASES.iterdir() if p.name.startswith('pll')) == sorted(c[0] for c in PLL_CASES)
+    assert sorted(p.name for p in CASES.iterdir() if p.name.startswith('pll')) == sorted([c[0] for c in PLL_CASES] + ['pll_rtl'])
 
 
 def test_pllcheck_without_ecppll_fails(tmp_path):

@@ -128,6 +128,37 @@ def check_table(pll, parameters, reference, outputs, found):
     return result
 
 
+def check_rtl(path, parameters, found):
+    faults = Faults(found, 'rtl')
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        faults.append(f'{path}: {error}')
+        return
+    match = re.search(r'EHXPLLL\s*#\((.*?)\)\s*\w+\s*\(', text, re.S)
+    if not match:
+        faults.append(f'{path}: no EHXPLLL instance with parameters')
+        return
+    found_parameters = dict(re.findall(r'\.(\w+)\s*\(\s*"?([^")]*)"?\s*\)', match[1]))
+    pll = next((name for name in ('PLL_A', 'PLL_B') if re.search(rf'\bmodule\s+{name.lower()}\b', text)), None)
+    if pll is None:
+        faults.append(f'{path}: module is neither pll_a nor pll_b')
+        return
+    for name, row in parameters.items():
+        want = row[pll]
+        have = found_parameters.get(name)
+        if want in ('', '-'):
+            enable = re.fullmatch(r'(CLKOP|CLKOS\d?)_DIV', name)
+            if enable and found_parameters.get(f'{enable[1]}_ENABLE', 'DISABLED') != 'DISABLED':
+                faults.append(f'{pll}: {path} enables {enable[1]}, which the parameter table leaves out')
+            continue
+        if have is None:
+            faults.append(f'{pll}: {path} does not set {name}, parameter table has {want}')
+        elif have != want:
+            faults.append(f'{pll}: {path} sets {name} {have}, parameter table has {want}')
+
+
 def run_ecppll(pll, reference, outputs, found):
     faults = Faults(found, 'ecppll')
     command = ['ecppll', '-n', pll.lower(), '-i', f'{reference:g}', '-o', f'{outputs["CLKOP"][1]:g}']
@@ -164,6 +195,8 @@ def run_ecppll(pll, reference, outputs, found):
 def main():
     parser = argparse.ArgumentParser(description='check the EHXPLLL settings of the clock plan, and compare with ecppll')
     parser.add_argument('plan', nargs='?', default='doc/clock_reset_plan.rst')
+    parser.add_argument('--rtl', nargs='+', default=['rtl/io/pll_a.sv', 'rtl/io/pll_b.sv'],
+                        help='PLL wrappers whose EHXPLLL parameters must match the table')
     args = parser.parse_args()
 
     try:
@@ -178,6 +211,8 @@ def main():
         return 2
 
     found = []
+    for path in args.rtl:
+        check_rtl(path, parameters, found)
     faults = Faults(found, 'ecppll')
     for pll, outputs in planned.items():
         if 'CLKOP' not in outputs:
