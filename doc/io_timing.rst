@@ -26,9 +26,9 @@ The PLL figures apply to sram_clk, sram_fwd_clk, proc_clk, eth_tx_clk and eth_tx
 ZBT SRAM at 100 MHz
 -------------------
 
-The two SRAMs share the address and control outputs, and each has its own 36 DQ pins and its own forwarded clock. Every address, control and DQ register runs on sram_clk. The forwarded clocks leave through ODDRX1F registers on sram_fwd_clk, which runs 270 degrees (7.5 ns) behind sram_clk, so the SRAM samples the outputs launched at edge 0 of sram_clk at its own edge E0 = 7.5 + c + f, where c is the clock-to-output time of the forwarded clock pin.
+The two SRAMs share the address and control outputs, and each has its own 36 DQ pins and its own forwarded clock. Every address, control and DQ register runs on sram_clk. The forwarded clocks leave through ODDRX1F registers on sram_fwd_clk, which runs 180 degrees (5.0 ns) behind sram_clk, so the SRAM samples the outputs launched at edge 0 of sram_clk at its own edge E0 = 5.0 + c + f, where c is the clock-to-output time of the forwarded clock pin.
 
-SRAM figures are those of a typical 166 MHz pipelined ZBT-class part, from the AC Timing Characteristics of the K7N803645B 256Kx36 and 512Kx18 Pipelined NtRAM data sheet (speed -16). The 2M x 36 parts on the board are assumed to be at least as fast. A pipelined ZBT SRAM drives read data for the address taken at E0 from tCD after E0 + 10 until tOH after E0 + 20, so the controller samples it at the third clock, where the SRAM also samples write data (IDT application note AN-204, A Comparison of Zero Bus Turn-around (ZBT) SRAMs and Late Write SRAMs, section Comparison).
+SRAM figures are those of a typical 166 MHz pipelined ZBT-class part, from the AC Timing Characteristics of the K7N803645B 256Kx36 and 512Kx18 Pipelined NtRAM data sheet (speed -16). The 2M x 36 parts on the board are assumed to be at least as fast. A pipelined ZBT SRAM drives read data for the address taken at E0 from tCD after E0 + 10 until tOH after E0 + 20, so the controller samples it at the third clock, where the SRAM also samples write data (IDT application note AN-204, A Comparison of Zero Bus Turn-around (ZBT) SRAMs and Late Write SRAMs, section Comparison). The SRAM models of the testbenches drive the word in exactly this window and X outside it.
 
 ====================================  ======  =====  ==================================
 SRAM figure                           Symbol  Value  Source
@@ -40,6 +40,17 @@ address, control and data setup       tS      1.5    K7N803645B data sheet
 address, control and data hold        tH      0.5    assumed, not in the retrieved table
 ====================================  ======  =====  ==================================
 
+The interface runs with these settings:
+
+=============================================  ==========================================
+Setting                                        Value
+=============================================  ==========================================
+sram_fwd_clk phase (PLL_A CLKOS2)              180 degrees, CLKOS2_CPHASE 11, FPHASE 0
+read capture (``CAPTURE_FALLING``)             1, falling edge of sram_clk (IDDRX1F Q1)
+DQ input delay (``DQ_DELAY``)                  0 taps
+``READ_LATENCY``                               3 cycles from the address on the pins
+=============================================  ==========================================
+
 Address, control and write data
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -48,8 +59,8 @@ Address, control and data outputs and the forwarded clock are all I/O registers 
 ===================================  ==========================  ======
 Path                                 Calculation                 Margin
 ===================================  ==========================  ======
-setup at the SRAM                    7.5 - s - tS                5.5
-hold at the SRAM                     10 - 7.5 - s - tH           1.5
+setup at the SRAM                    5.0 - s - tS                3.0
+hold at the SRAM                     10 - 5.0 - s - tH           4.0
 ===================================  ==========================  ======
 
 Read capture
@@ -59,80 +70,89 @@ The read word crosses the board twice and passes the forwarded clock output once
 
 ::
 
-   from  17.5 + c,max + 2f + tCD  = 25.6
-   to    27.5 + c,min + 2f + tOH  = 31.7
+   from  15.0 + c,max + 2f + tCD  = 23.1
+   to    25.0 + c,min + 2f + tOH  = 29.2
 
-Each DQ input passes a DELAYF of ``d`` before its IDDRX1F on sram_clk, which moves the window later by ``d``. The IDDRX1F samples on the rising edge (Q0) and on the falling edge (Q1), and at 270 degrees only the rising edge 30 ns after the address launch falls inside the window:
+Each DQ input passes a DELAYF of ``d`` before its IDDRX1F on sram_clk, which moves the window later by ``d``. The IDDRX1F samples on the rising edge (Q0) and on the falling edge (Q1):
 
 ==============================  ======  ==========================================  =====================
 Capture edge                    d       Calculation                                 Setup, hold margin
 ==============================  ======  ==========================================  =====================
-rising, 30 ns (Q0)              0       30 - 25.6 - tSUPLL, 31.7 - 30 - tHPLL       3.7, 0.9
-rising, 30 ns (Q0)              1.4     same with the window moved by d             2.3, 2.3
-falling, 25 ns (Q1)             0       25 - 25.6 - tSUPLL                          -1.3, -
-falling, 35 ns (Q1)             3.175   31.7 + d - 35 - tHPLL                       -, -0.9
+falling, 25 ns (Q1)             0       25 - 23.1 - tSUPLL, 29.2 - 25 - tHPLL       1.2, 3.4
+rising, 30 ns (Q0)              0       30 - 23.1 - tSUPLL, 29.2 - 30 - tHPLL       6.2, -1.6
+rising, 30 ns (Q0)              3.175   same with the window moved by d             3.0, 1.6
 ==============================  ======  ==========================================  =====================
 
-At 270 degrees the budget therefore takes the read word from Q0 at the third rising edge of sram_clk after the address launch, with DELAYF at 56 taps (1.4 ns), which balances setup and hold at 2.3 ns. The DELAYF range cannot rescue either falling edge.
+The word is taken from Q1 at the falling edge 25 ns after the address launch, with no DELAYF delay. The rising edge with all 127 taps gives slightly more, but only through the absolute delay of the DELAYF, an assumed figure with no stated spread, and a 20% shorter tap would leave it at 0.9 ns of hold. The falling edge does not depend on that figure and returns the word one cycle earlier. The IDDRX1F passes Q1 on at the rising edge 30 ns after the launch, three cycles after the address was on the pins, which is ``READ_LATENCY``.
 
-Bus turnaround
-^^^^^^^^^^^^^^
-
-When a write follows a read, the SRAM drives the read word until tHZC after its edge while the FPGA turns its DQ drivers on for the write data at its own next edge. At 270 degrees the FPGA edge comes 2.5 ns after the SRAM edge that ends the read, less the skew:
+A read that follows a write in the next cycle finds the FPGA still driving DQ. The write data register releases the pins at its next edge, 30 ns after the launch of the read address, and is off by 30 + tCOPLL = 33.4 (tCOPLL taken for the output disable as well). The word of the read is captured at 35 ns:
 
 ===================================  ========================  ======
 Path                                 Calculation               Margin
 ===================================  ========================  ======
-SRAM off before the FPGA drives      2.5 - s - tHZC            -1.0
+read word after a write, setup       35 - 33.4 - tSUPLL        0.9
 ===================================  ========================  ======
 
-Up to 1.0 ns of overlap is possible on a read-to-write turn at 270 degrees.
+Bus turnaround
+^^^^^^^^^^^^^^
+
+When a write follows a read, the SRAM drives the read word until tHZC after its edge while the FPGA turns its DQ drivers on for the write data. For a write in the cycle right after the read, the FPGA edge comes 5.0 ns after the SRAM edge that ends the read, less the skew:
+
+===================================  ========================  ======
+Path                                 Calculation               Margin
+===================================  ========================  ======
+SRAM off before the FPGA drives      5.0 - s - tHZC            1.5
+===================================  ========================  ======
+
+The controller leaves one idle cycle between a read and a write, which adds 10 ns to this margin.
+
+When a read follows a write, the SRAM may drive the new read word from tOH after the edge at which it samples the write data (tCLZ is not in the retrieved table, so tOH is taken as the earliest change of its outputs). The FPGA keeps driving the write data until its own next edge, 5.0 ns after that SRAM edge, so the two drivers can overlap by up to 5.0 + s - tOH = 4.0 ns. With a phase delay of ``p`` ns the overlap is 9.0 - p, which is positive at every phase that keeps the write hold margin (9.0 - p) positive, so no phase removes it. It corrupts no data, because the read word is captured after the release (0.9 ns above), but up to 36 pins per device contend for as long on every write-to-read turn. Releasing DQ at the falling edge after the write data would end the overlap with 1.0 ns to spare at 180 degrees. The controller does not do this, and the overlap is an open item of this budget.
 
 Forwarded clock phase
 ^^^^^^^^^^^^^^^^^^^^^
 
-With a phase delay of ``p`` ns the margins above become ``p - 2.0`` (write setup), ``9.0 - p`` (write hold) and ``6.5 - p`` (turnaround), and the read window moves with ``p``. The smallest margin of the interface for some phases on the 5.625-degree grid of PLL_A:
+With a phase delay of ``p`` ns the margins above become ``p - 2.0`` (write setup), ``9.0 - p`` (write hold), ``6.5 - p`` (turnaround) and ``9.0 - p`` (overlap), and the read window moves with ``p``. A read after a write keeps ``T + 10 - 33.4 - tSUPLL - d`` for a capture edge at ``T``. The smallest margin of the interface for some phases on the 5.625-degree grid of PLL_A, with the DELAYF set to balance the read margins where the rising edge is used:
 
-======  ====  ================  ===========  =======  ===========  ==========  ===============
-Phase   p     Capture           DELAYF taps  Write    Read         Turnaround  Smallest margin
-======  ====  ================  ===========  =======  ===========  ==========  ===============
-180.0   5.0   falling, 25 ns    0            3.0/4.0  1.2/3.4      1.5         1.2
-202.5   5.6   rising, 30 ns     127          3.6/3.4  2.4/2.2      0.9         0.9
-225.0   6.3   rising, 30 ns     106          4.3/2.8  2.3/2.3      0.3         0.3
-270.0   7.5   rising, 30 ns     56           5.5/1.5  2.3/2.3      -1.0        -1.0
-======  ====  ================  ===========  =======  ===========  ==========  ===============
+=====  ===  ==============  ===========  =======  =======  ===========  ==========  ===============  =======
+Phase  p    Capture         DELAYF taps  Write    Read     After write  Turnaround  Smallest margin  Overlap
+=====  ===  ==============  ===========  =======  =======  ===========  ==========  ===============  =======
+180.0  5.0  falling, 25 ns  0            3.0/4.0  1.2/3.4  0.9          1.5         0.9              4.0
+202.5  5.6  rising, 30 ns   127          3.6/3.4  2.4/2.2  2.7          0.9         0.9              3.4
+225.0  6.3  rising, 30 ns   106          4.3/2.8  2.3/2.3  3.2          0.3         0.3              2.8
+270.0  7.5  rising, 30 ns   56           5.5/1.5  2.3/2.3  4.5          -1.0        -1.0             1.5
+=====  ===  ==============  ===========  =======  =======  ===========  ==========  ===============  =======
 
-With the assumed figures 180 degrees (CLKOS2_CPHASE 11, CLKOS2_FPHASE 0) closes every path, with the read word taken from Q1 at the falling edge 25 ns after the address launch and no DELAYF delay. 270 degrees meets the read and write paths but overlaps the drivers at a turn. The phase is left at 270 degrees in the clock tables until the SRAM and ECP5 figures are confirmed, and the final choice must be entered there.
-
-Note that the SRAM controller as written captures on the falling edge (``CAPTURE_FALLING`` = 1) with ``DQ_DELAY`` = 0, which suits 180 degrees and fails at 270 degrees. The SRAM model of its testbench drives a read word from E0 + 20 to E0 + 30, one cycle later than the data sheet timing above, so ``READ_LATENCY`` as fitted to that model is one cycle longer than the part needs. The phase, ``READ_LATENCY``, ``CAPTURE_FALLING`` and ``DQ_DELAY`` must be set together from this budget.
+180 degrees (CLKOS2_CPHASE 11, CLKOS2_FPHASE 0) closes every path with 0.9 ns or more, and it is the only phase of the table whose read margins do not rest on the absolute delay of the DELAYF. At 202.5 degrees the smallest margin is also 0.9 ns, set by a write in the cycle right after a read, which the idle cycle of the controller avoids, but its read hold needs all 127 taps to be as long as assumed. 270 degrees, the phase of the first plan, meets the read and write paths but overlaps the drivers at a turn without the idle cycle. If the SRAM and ECP5 figures change when they are confirmed, the phase, ``CAPTURE_FALLING``, ``DQ_DELAY`` and ``READ_LATENCY`` are set again together from this table, and the phase is entered in the clock and reset plan. A rising-edge capture adds one cycle to ``READ_LATENCY``, because the IDDRX1F passes Q0 on one cycle after it samples.
 
 RGMII receive
 -------------
 
-The PHYs are strapped for their internal receive delay, so RXD and RX_CTL arrive centred on RXC. At the FPGA pins the data is valid for at least TsetupR = 1.0 ns before and TholdR = 1.0 ns after each RXC edge (RGMII Version 2.0 timing table, as given in the RGMII Timing section of the KSZ9031RNX data sheet). RXC enters on a PCLK pin and reaches the IDDRX1F cells over the primary clock network, so the pad figures apply.
+The PHYs are strapped for their internal receive delay, so RXD and RX_CTL arrive centred on RXC. At the FPGA pins the data is valid for at least TsetupR = 1.0 ns before and TholdR = 1.0 ns after each RXC edge (RGMII Version 2.0 timing table, as given in the RGMII Timing section of the KSZ9031RNX data sheet). RXC enters on a PCLK pin and reaches the IDDRX1F cells over the primary clock network, so the pad figures apply. Each RXD and RX_CTL input passes a DELAYF at tap 0 (``RX_DELAY`` of ``rgmii_io``) before its IDDRX1F. The figures with the input delay in the data path are taken to hold at tap 0, and every further tap adds 0.025 ns to the data path.
 
-===========================================  ======================  ==================
-Input path                                   Calculation             Setup, hold margin
-===========================================  ======================  ==================
-no input delay (as built)                    1.0 - tSU, 1.0 - tH     1.0, -1.7
-DELAYF at its default delay                  1.0 - tSU_DEL, 1.0      -0.2, 1.0
-===========================================  ======================  ==================
+=====================================  ===========================  ===========================
+Input path                             Calculation                  Setup, hold margin
+=====================================  ===========================  ===========================
+no input delay                         1.0 - tSU, 1.0 - tH          1.0, -1.7
+DELAYF at tap 0 (as built)             1.0 - tSU_DEL, 1.0 - tH_DEL  -0.2, 1.0
+DELAYF at tap n                        same, data 0.025n later      -0.2 - 0.025n, 1.0 + 0.025n
+DELAYF at tap 0, RX_CLK 0.60 ns later  1.6 - tSU_DEL, 0.4 - tH_DEL  0.4, 0.4
+=====================================  ===========================  ===========================
 
-The receive budget is not closed with the assumed figures. The 2.0 ns data window is only just wider than the 1.2 ns that the I/O register needs with its input delay, so a user-set DELAYF between the two cases above is needed, and its value can only be chosen from the confirmed data sheet figures. Note that rgmii_io as written has no DELAYF on RXD and RX_CTL.
+No FPGA setting closes this budget alone. Without the input delay the register needs a window of tSU + tH = 2.7 ns, wider than the 2.0 ns that the PHY guarantees. With the input delay it needs 1.2 ns, but the window lies 0.2 ns too early, and a DELAYF can only move the data later. The budget is closed at the PHY instead. The KSZ9031RNX can lengthen its RX_CLK delay by up to 1.38 ns beyond the 1.2 ns default through its RGMII pad skew registers (RGMII Timing section of its data sheet). Lengthened by 0.60 ns (10 steps of the RX_CLK pad skew above its default), it moves the data window 0.6 ns earlier against RXC, and both margins become 0.4 ns. The host writes this setting through ``eth_mdio`` after every PHY reset, by the indirect MMD access to the RGMII clock pad skew register (MMD 2, register 8), and leaves the GTX_CLK field at its default. The step size of the pad skew is a data sheet value with no stated tolerance, so this row rests on it as well as on the assumed ECP5 figures.
 
 RGMII transmit
 --------------
 
-The PHYs add no transmit delay, so they need TXC at their pins 1.0 to 2.6 ns after TXD and TX_CTL change (TskewR of the same table). TXD and TX_CTL leave ODDRX1F cells on eth_tx_clk, and TXC leaves an ODDRX1F with constant data on eth_txc_clk, 90 degrees (2.0 ns) later. All three are PLL_B outputs through alike I/O registers, so only the skew ``s`` and the PLL phase step error (taken as 0.1) spread the delay:
+The PHYs add no transmit delay, so they need TXC at their pins 1.0 to 2.6 ns after TXD and TX_CTL change (TskewR of the same table). TXD and TX_CTL leave ODDRX1F cells on eth_tx_clk, and TXC leaves an ODDRX1F with constant data on eth_txc_clk, 81 degrees (1.8 ns, PLL_B CLKOS_CPHASE 5, CLKOS_FPHASE 1) later. All three are PLL_B outputs through alike I/O registers, so only the skew ``s`` and the PLL phase step error (taken as 0.1) spread the delay:
 
 =================================  ========================  ======
 Path                               Calculation               Margin
 =================================  ========================  ======
-clock delay above the minimum      2.0 - s - 0.1 - 1.0       0.4
-clock delay below the maximum      2.6 - (2.0 + s + 0.1)     0.0
+clock delay above the minimum      1.8 - s - 0.1 - 1.0       0.2
+clock delay below the maximum      2.6 - (1.8 + s + 0.1)     0.2
 =================================  ========================  ======
 
-The late side has no margin with the assumed skew. An eth_txc_clk phase of 81 degrees (CLKOS_CPHASE 5, CLKOS_FPHASE 1, a delay of 1.8 ns) would give 0.2 ns on both sides.
+The 200 ps step of PLL_B allows 1.8 ns or 2.0 ns near the middle of the TskewR range. 2.0 ns (90 degrees) leaves 0.4 ns on the early side and none on the late side, so 1.8 ns is used.
 
 ADC LVDS lanes
 --------------
@@ -157,15 +177,15 @@ The eye is wider than the 3.175 ns DELAYF range, so a passing run can reach tap 
 PPS input
 ---------
 
-The PPS is registered once in its I/O cell on proc_clk. proc_clk is CLKOP of PLL_A with zero phase and CLKOP feedback, so its rising edges coincide with rising edges of the 10 MHz reference at the pads, and the station PPS is aligned to the same reference. The PPS edge is assumed to arrive within 1.0 ns of a reference edge, and the PLL static phase error is taken as 0.2.
+The PPS is registered once in its I/O cell on proc_clk, in an IDDRX1F whose falling-edge sample (Q1) is used (``pps_io``). proc_clk is CLKOP of PLL_A with zero phase and CLKOP feedback, so its rising edges coincide with rising edges of the 10 MHz reference at the pads, and the station PPS is aligned to the same reference. The PPS edge is assumed to arrive within 1.0 ns of a reference edge, and the PLL static phase error is taken as 0.2.
 
 ================================================  ========================================  ==================
 Capture                                           Calculation                               Setup, hold margin
 ================================================  ========================================  ==================
-rising edge of proc_clk, no delay (as built)      -1.0 - 0.2 - tSUPLL, same for hold        -1.9, -2.0
+rising edge of proc_clk, no delay                 -1.0 - 0.2 - tSUPLL, same for hold        -1.9, -2.0
 DELAYF at 127 taps (3.175 ns)                     12.5 - 3.175 - 1.2 - tSUPLL,              7.4, 1.2
                                                   3.175 - 1.2 - tHPLL
-falling edge of proc_clk                          6.25 - 1.2 - tSUPLL, 6.25 - 1.2 - tHPLL   4.35, 4.25
+falling edge of proc_clk (as built)               6.25 - 1.2 - tSUPLL, 6.25 - 1.2 - tHPLL   4.35, 4.25
 ================================================  ========================================  ==================
 
-As built, the PPS edge falls inside the capture window of the rising edge, so the cycle in which it is seen can move by one between seconds. Capturing on the falling edge of proc_clk places the edge mid-period as intended and gives more than 4 ns on each side. The half cycle that this adds to the PPS latency is the same in every second and is absorbed by the acceptance window.
+On the rising edge the PPS edge falls inside the capture window, so the cycle in which it is seen could move by one between seconds. The falling edge places it mid-period with more than 4 ns on each side, and it rests on no delay figure. The IDDRX1F passes Q1 on at the next rising edge, so a PPS edge that arrives within 1.2 ns of the rising edge that begins cycle m is seen by the edge detector in cycle m + 1, and cycle m + 2 is cycle 0 of the new second. This fixed offset is the same in every second, and the top-level testbench drives each PPS edge 1 ns before or 1 ns after that rising edge, alternately, to show that both give the same cycle.

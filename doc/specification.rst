@@ -37,7 +37,7 @@ Every unit that runs at the channel rate receives the channel strobe (one proc c
 PPS handling
 ^^^^^^^^^^^^
 
-The PPS is sampled once per proc cycle in its I/O register, and the edge detector sees a rising edge one cycle later. The cycle in which it sees the start edge is the last cycle before the new second, so the next cycle has ``cycle_in_second`` 0. A later edge is accepted when it is seen in a cycle whose ``cycle_in_second`` is ``CYCLES_PER_SECOND`` - 2, ``CYCLES_PER_SECOND`` - 1 or 0, that is within one cycle of the place of the start edge. An edge seen elsewhere sets the ``pps_off`` flag. A second in which no edge is accepted sets ``pps_missing`` when ``cycle_in_second`` reaches 2, so an edge outside the window sets both flags. Neither moves the time base. The edge detector takes its history from the synchronized level when its reset is released, so a PPS that is high at release is not an edge. The time base realigns only at the first accepted PPS after the start bit is set.
+The PPS is sampled once per proc cycle, on the falling edge of proc_clk in its I/O register, and passed on at the next rising edge. A PPS edge that arrives within 1.2 ns of the rising edge that begins cycle ``m`` is therefore seen by the edge detector in cycle ``m + 1``. The cycle in which it sees the start edge is the last cycle before the new second, so the next cycle has ``cycle_in_second`` 0. A later edge is accepted when it is seen in a cycle whose ``cycle_in_second`` is ``CYCLES_PER_SECOND`` - 2, ``CYCLES_PER_SECOND`` - 1 or 0, that is within one cycle of the place of the start edge. An edge seen elsewhere sets the ``pps_off`` flag. A second in which no edge is accepted sets ``pps_missing`` when ``cycle_in_second`` reaches 2, so an edge outside the window sets both flags. Neither moves the time base. The edge detector takes its history from the synchronized level when its reset is released, so a PPS that is high at release is not an edge. The time base realigns only at the first accepted PPS after the start bit is set.
 
 Front end
 ---------
@@ -327,7 +327,7 @@ Bandwidth
 
 At 100 MHz the bus moves 100 Mword/s. Each sample time writes one local word and reads one, and each pair of sample times of a band writes one remote word and reads one, so the average load is 8 + 8 + 8 + 8 = 32 Mword/s. A burst of remote frames at line rate adds 125 Mbyte/s x 1,024 / 1,122 / 8 = 14.3 Mword/s of remote writes against 8 on average, which gives about 40 Mword/s, 40% of the bus.
 
-The controller idles one cycle before a write that follows a read. With 22.3 Mword/s of writes in a burst this costs at most 22.3 M cycles a second, so the bus is at most 62% busy. One queue is served at most every second cycle, 50 Mword/s against the 14.3 Mword/s of a remote burst. A read port keeps up to 16 reads between grant and proc side against a round trip of about 11 sram cycles.
+The controller idles one cycle before a write that follows a read. With 22.3 Mword/s of writes in a burst this costs at most 22.3 M cycles a second, so the bus is at most 62% busy. One queue is served at most every second cycle, 50 Mword/s against the 14.3 Mword/s of a remote burst. A read port keeps up to 16 reads between grant and proc side against a round trip of about 10 sram cycles.
 
 SRAM controller
 ^^^^^^^^^^^^^^^
@@ -357,11 +357,11 @@ Cycle              Action
 ``g + 1``          command stage
 ``g + 2``          address and control on the pins
 ``g + 4``          write data on the pins, and the only cycle in which the controller drives ``sram_dq``
-``g + 6``          read word at the capture register (``READ_LATENCY`` = 4 after the pins)
-``g + 7``          read word enters its return queue
+``g + 5``          read word at the capture register (``READ_LATENCY`` = 3 after the pins)
+``g + 6``          read word enters its return queue
 =================  ==================================================================
 
-The forwarded clocks run 270 degrees behind ``sram_clock`` (an assumed figure, to be set by the SRAM timing budget). The SRAM then takes the command at ``g + 2.75``, takes write data at ``g + 4.75`` and returns a read word from about ``g + 5.05`` to ``g + 5.9``, which the falling edge at ``g + 5.5`` captures (``CAPTURE_FALLING`` = 1). A write granted right after a read would drive ``sram_dq`` from ``g + 4`` while the SRAM still returns the word of the read, hence the idle cycle. Each ``sram_dq`` input passes a DELAYF with the fixed setting ``DQ_DELAY`` before its IDDRX1F.
+The forwarded clocks run 180 degrees behind ``sram_clock``, as the SRAM timing budget sets. The SRAM then takes the command at ``g + 2.5`` and write data at ``g + 4.5``, and the word of a read is valid at the FPGA pins from about ``g + 4.31`` to ``g + 4.92``. The falling edge at ``g + 4.5`` captures it (``CAPTURE_FALLING`` = 1) and the IDDRX1F passes it on at ``g + 5``. Each ``sram_dq`` input passes a DELAYF with the fixed setting ``DQ_DELAY`` = 0 before its IDDRX1F. Because of the idle cycle, a write that follows a read turns the FPGA drivers on 15 ns after the SRAM edge that ends the read word.
 
 Requests of one queue reach the pins in order, and read words return in request order. The bus order between queues is the order of the grants, and a read returns the newest write to its address in bus order, because the SRAM forwards a write whose data phase is still pending. At the ports this gives:
 
