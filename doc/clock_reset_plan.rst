@@ -77,7 +77,7 @@ so CPHASE = D - 1 with FPHASE = 0 is the zero-phase setting. The step is 156.25 
 ecppll
 ^^^^^^
 
-``tools/pllcheck.py`` recomputes every frequency and phase from the parameter table and checks the ranges above. It then asks ecppll for the same frequencies and phases and fails on any VCO or output frequency, or phase, that differs from the table. ecppll proposes:
+``tools/pllcheck.py`` recomputes every frequency and phase from the parameter table and checks the ranges above. It fails when an EHXPLLL parameter of ``pll_a`` or ``pll_b`` differs from the table, or when a wrapper enables an output that the table leaves out. It then asks ecppll for the same frequencies and phases and fails on any VCO or output frequency, or phase, that differs from the table. ecppll proposes:
 
 =============  ======================  ======================
 ecppll         PLL_A                   PLL_B
