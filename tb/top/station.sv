@@ -161,13 +161,14 @@ module station #(
   // PPS, edges on the shared cycle axis. The board PPS follows the reference, so each edge comes
   // near the rising proc_clk edge that begins cycle E - 2 of the edge that the time base sees in
   // cycle E, alternately 1 ns before and 1 ns after it.
-  localparam time PPS_EARLY = 11.5ns;
-  localparam time PPS_LATE = 13.5ns;
+  localparam realtime PPS_EARLY = 11.5ns;
+  localparam realtime PPS_LATE = 13.5ns;
 
-  longint pps_edges [$];
-  longint pps_next_edge;
-  longint pps_fall;
-  bit     pps_early = 1'b1;
+  longint  pps_edges [$];
+  longint  pps_next_edge;
+  longint  pps_fall;
+  bit      pps_early = 1'b1;
+  realtime pps_delay;
 
   initial begin
     int file;
@@ -183,7 +184,10 @@ module station #(
       if (pps_edges.size() > 0 && count + 1 == cycle_of(pps_edges[0] - 3)) begin
         void'(pps_edges.pop_front());
         pps_fall = count + 1 + pps_width;
-        pps_in <= #(pps_early ? PPS_EARLY : PPS_LATE) 1'b1;
+        // the delay is taken into a variable first, because Verilator evaluates an intra-assignment
+        // delay only after the statements that follow it
+        pps_delay = pps_early ? PPS_EARLY : PPS_LATE;
+        pps_in <= #(pps_delay) 1'b1;
         pps_early = !pps_early;
       end else if (count + 1 == pps_fall) begin
         pps_in <= #(PPS_LATE) 1'b0;
