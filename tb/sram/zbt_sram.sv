@@ -8,12 +8,12 @@
 module zbt_sram #(
   parameter int  ADDR_WIDTH = 21,
   parameter int  DATA_WIDTH = 36,
-  parameter time T_CD       = 3.5ns,
-  parameter time T_OH       = 1.5ns,
-  parameter time T_HZ       = 3.0ns,
-  parameter time T_SETUP    = 1.5ns,
-  parameter time T_HOLD     = 0.5ns,
-  parameter time T_BOARD    = 0.6ns
+  parameter realtime T_CD       = 3.5ns,
+  parameter realtime T_OH       = 1.5ns,
+  parameter realtime T_HZ       = 3.0ns,
+  parameter realtime T_SETUP    = 1.5ns,
+  parameter realtime T_HOLD     = 0.5ns,
+  parameter realtime T_BOARD    = 0.6ns
 ) (
   input  logic                  clk,
   input  logic                  ce1_n,
@@ -47,33 +47,33 @@ module zbt_sram #(
   assign dq = (enable && !oe_n) ? word : 'z;
 
   // setup and hold of the inputs at the device
-  time input_change = 0;
-  time dq_change = 0;
-  time last_edge = 0;
+  realtime input_change = 0;
+  realtime dq_change = 0;
+  realtime last_edge = 0;
   bit  write_edge = 1'b0;
 
   always @(a or ce1_n or we_n or adv_ld) begin
-    input_change = $time;
-    if (last_edge > 0 && $time - last_edge < T_HOLD)
+    input_change = $realtime;
+    if (last_edge > 0 && $realtime - last_edge < T_HOLD)
       timing_errors++;
   end
 
   always @(dq) begin
-    dq_change = $time;
-    if (write_edge && $time - last_edge < T_HOLD)
+    dq_change = $realtime;
+    if (write_edge && $realtime - last_edge < T_HOLD)
       timing_errors++;
   end
 
   // the read word must be off the bus for the setup time of a write
-  time enable_off = 0;
+  realtime enable_off = 0;
 
   always @(negedge enable)
-    enable_off = $time;
+    enable_off = $realtime;
 
   always @(posedge clk) begin
-    last_edge = $time;
+    last_edge = $realtime;
     write_edge = valid_2 && write_2;
-    if (input_change > 0 && $time - input_change < T_SETUP)
+    if (input_change > 0 && $realtime - input_change < T_SETUP)
       timing_errors++;
 
     // data phase of the command taken two edges ago
@@ -81,9 +81,9 @@ module zbt_sram #(
       writes++;
       if ((^dq) === 1'bx)
         undriven_writes++;
-      if (dq_change > 0 && $time - dq_change < T_SETUP)
+      if (dq_change > 0 && $realtime - dq_change < T_SETUP)
         timing_errors++;
-      if (enable || (enable_off > 0 && $time - enable_off < T_SETUP))
+      if (enable || (enable_off > 0 && $realtime - enable_off < T_SETUP))
         contentions++;
       memory[addr_2] <= dq;
     end

@@ -1,11 +1,11 @@
 module zbt_sram #(
   parameter int  WORDS     = 1 << 21,
-  parameter time T_OUTPUT  = 3.5ns,
-  parameter time T_HOLD_OUT = 1.5ns,
-  parameter time T_OFF     = 3.0ns,
-  parameter time T_BOARD   = 0.6ns,
-  parameter time T_SETUP   = 1.5ns,
-  parameter time T_HOLD    = 0.5ns
+  parameter realtime T_OUTPUT  = 3.5ns,
+  parameter realtime T_HOLD_OUT = 1.5ns,
+  parameter realtime T_OFF     = 3.0ns,
+  parameter realtime T_BOARD   = 0.6ns,
+  parameter realtime T_SETUP   = 1.5ns,
+  parameter realtime T_HOLD    = 0.5ns
 ) (
   input  logic        clk,
   input  logic [20:0] address,
@@ -47,21 +47,21 @@ module zbt_sram #(
   endtask
 
   // address and control setup and hold at the device, after the same trace delay as the clock
-  time last_change = 0;
-  time last_edge = 0;
+  realtime last_change = 0;
+  realtime last_edge = 0;
 
   always @(address or ce1_n or we_n or adv_ld) begin
-    last_change = $time;
-    if ($time > 0 && $time - last_edge < T_HOLD && last_edge > 0) timing_errors++;
+    last_change = $realtime;
+    if ($realtime > 0 && $realtime - last_edge < T_HOLD && last_edge > 0) timing_errors++;
   end
 
-  time setup = T_SETUP;
+  realtime setup = T_SETUP;
 
   initial if ($test$plusargs("plant_sram_setup")) setup = 8ns;
 
   always @(posedge clk) begin
-    last_edge = $time;
-    if ($time - last_change < setup && last_change > 0) timing_errors++;
+    last_edge = $realtime;
+    if ($realtime - last_change < setup && last_change > 0) timing_errors++;
   end
 
   // Issue, then complete the write issued two edges earlier. A read issued one edge earlier drives
