@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build}
 DEVICE="--85k --package CABGA554 --speed 8"
 SEEDS=${*:-1 2 3 4}
+ROUTER=${ROUTER:-router1}
 netlist=$BUILD/synth/ddor_top.json
 test -f "$netlist" || { echo "pnr: no netlist, run make synth"; exit 1; }
 
@@ -14,7 +15,7 @@ for seed in $SEEDS; do
   out=$BUILD/pnr/seed$seed
   mkdir -p "$out"
   ( /usr/bin/time -v nextpnr-ecp5 $DEVICE --json "$netlist" --lpf constraints/ddor.lpf \
-      --placer static --router router2 --seed "$seed" --threads 1 \
+      --placer static --router "$ROUTER" --seed "$seed" --threads 1 \
       --report "$out/report.json" --detailed-timing-report \
       --write "$out/routed.json" --textcfg "$out/ddor_top.config" \
       --log "$out/nextpnr.log" > "$out/stdout.txt" 2> "$out/time.txt"
