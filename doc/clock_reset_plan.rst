@@ -35,7 +35,7 @@ Global networks
 Every clock runs on one of the sixteen primary clock networks through a DCCA. nextpnr 0.11 lets only networks 0 to 7 reach block RAM and multiplier clock pins. It routes the DCCAs it inserts itself before those instantiated in the netlist, and hands each clock the lowest free network whether or not the clock needs that access, so with ten clocks the last one that needs a block RAM network gets none and is routed over general interconnect without a warning. proc_clk, the clock with the most loads, was that one in the first full-size runs. The clocks that drive only flip-flops, LUT RAM write ports and I/O registers therefore pass through a DCCA instantiated in the RTL (``clock_buffer``), and nextpnr promotes the four clocks that also drive block RAM (proc_clk, eth_tx_clk, eth0_rx_clk, eth1_rx_clk) itself. The place-and-route report fails any clock that was promoted without getting a network.
 
 =============  ==================  ===========================================
-Clock          DCCA                Network in the full-size runs
+Clock          DCCA                Network (runs/pnr, runs 3 and 5)
 =============  ==================  ===========================================
 eth1_rx_clk    inserted            0
 eth0_rx_clk    inserted            1
@@ -135,7 +135,7 @@ static          a value that is held while the destination reads it, under the c
 reset           an asynchronous assertion, released by two flops on the destination clock
 ==============  ===========================================================================================
 
-The limit is one period of the faster of the two clocks. A reset path has no limit, because it is asserted asynchronously and released by its own two flops. The routed delay is the largest net delay of the group in the routed design, and the full place and route fills it in.
+The limit is one period of the faster of the two clocks. A reset path has no limit, because it is asserted asynchronously and released by its own two flops. The routed delay column gives, for each group, the largest delay that nextpnr reported between its two clocks in the one complete full-size route (run 4 of ``runs/pnr``, netlist of commit 25661e7, routed with router1 on a saved placement). That figure bounds every path of the pair, so it is an upper bound for the group, not the group's own delay. Per-group delays from the routed netlist have not been extracted. Every figure is below the limit.
 
 .. list-table::
    :header-rows: 1
@@ -154,210 +154,210 @@ The limit is one period of the faster of the two clocks. A reset path has no lim
      - gray
      - 5
      - 12.5
-     - not yet routed
+     - 5.33 (pair)
    * - proc_clk
      - adc0, adc1 DCO
      - sample FIFO read pointer
      - gray
      - 5
      - 12.5
-     - not yet routed
+     - 3.31 (pair)
    * - adc0, adc1 DCO
      - proc_clk
      - sample FIFO word (LUT RAM)
      - memory
      - 13
      - 12.5
-     - not yet routed
+     - 5.33 (pair)
    * - adc0, adc1 DCO
      - proc_clk
      - FIFO overflow flag
      - two-flop
      - 1
      - 12.5
-     - not yet routed
+     - 5.33 (pair)
    * - proc_clk
      - adc0, adc1 DCO
      - alignment request
      - toggle
      - 1
      - 12.5
-     - not yet routed
+     - 3.31 (pair)
    * - adc0, adc1 DCO
      - proc_clk
      - alignment acknowledge
      - toggle
      - 1
      - 12.5
-     - not yet routed
+     - 5.33 (pair)
    * - adc0, adc1 DCO
      - proc_clk
      - taps and failures to the register read port
      - static
      - 32
      - 12.5
-     - not yet routed
+     - 5.33 (pair)
    * - adc0, adc1 DCO, eth0_rxc, eth1_rxc
      - proc_clk
      - clock heartbeat
      - toggle
      - 1
      - 12.5, 8.0
-     - not yet routed
+     - 5.33 (pair)
    * - proc_clk
      - sram_clock
      - request FIFO write pointers (4 FIFOs)
      - gray
      - 5
      - 10.0
-     - not yet routed
+     - 2.25 (pair)
    * - sram_clock
      - proc_clk
      - request FIFO read pointers (4 FIFOs)
      - gray
      - 5
      - 10.0
-     - not yet routed
+     - 2.40 (pair)
    * - proc_clk
      - sram_clock
      - request FIFO words (LUT RAM) to the command and address registers
      - memory
      - 93
      - 10.0
-     - not yet routed
+     - 2.25 (pair)
    * - sram_clock
      - proc_clk
      - return FIFO write pointers (2 FIFOs)
      - gray
      - 5
      - 10.0
-     - not yet routed
+     - 2.40 (pair)
    * - proc_clk
      - sram_clock
      - return FIFO read pointers (2 FIFOs)
      - gray
      - 5
      - 10.0
-     - not yet routed
+     - 2.25 (pair)
    * - sram_clock
      - proc_clk
      - return FIFO words (LUT RAM) to the feeder
      - memory
      - 72
      - 10.0
-     - not yet routed
+     - 2.40 (pair)
    * - sram_clock
      - proc_clk
      - issued remote-write count
      - gray
      - 8
      - 10.0
-     - not yet routed
+     - 2.40 (pair)
    * - sram_clock
      - proc_clk
      - sram side out of reset
      - two-flop
      - 1
      - 10.0
-     - not yet routed
+     - 2.40 (pair)
    * - proc_clk
      - sram_clock
      - proc side out of reset
      - two-flop
      - 1
      - 10.0
-     - not yet routed
+     - 2.25 (pair)
    * - eth0_rxc, eth1_rxc
      - proc_clk
      - receive FIFO write pointer
      - gray
      - 10
      - 8.0
-     - not yet routed
+     - 2.62 (pair)
    * - proc_clk
      - eth0_rxc, eth1_rxc
      - receive FIFO read pointer
      - gray
      - 10
      - 8.0
-     - not yet routed
+     - 3.79 (pair)
    * - eth0_rxc, eth1_rxc
      - proc_clk
      - receive FIFO word (DP16KD)
      - memory
      - 35
      - 8.0
-     - not yet routed
+     - 2.62 (pair)
    * - eth0_rxc, eth1_rxc
      - proc_clk
      - drop events
      - toggle
      - 4
      - 8.0
-     - not yet routed
+     - 2.62 (pair)
    * - eth0_rxc, eth1_rxc
      - proc_clk
      - link state (link, speed, duplex)
      - two-flop
      - 4
      - 8.0
-     - not yet routed
+     - 2.62 (pair)
    * - eth0_rxc, eth1_rxc
      - eth_tx_clk
      - port up
      - two-flop
      - 1
      - 8.0
-     - not yet routed
+     - 1.02 (pair)
    * - proc_clk
      - eth_tx_clk
      - transmit FIFO write pointer
      - gray
      - 10
      - 8.0
-     - not yet routed
+     - 2.90 (pair)
    * - eth_tx_clk
      - proc_clk
      - transmit FIFO read pointer
      - gray
      - 10
      - 8.0
-     - not yet routed
+     - 4.33 (pair)
    * - proc_clk
      - eth_tx_clk
      - transmit FIFO word (DP16KD)
      - memory
      - 35
      - 8.0
-     - not yet routed
+     - 2.90 (pair)
    * - ref_clk_10m
      - every other clock
      - power-on into the seven domain resets
      - reset
      - 2
      - -
-     - not yet routed
+     - 6.57 (pair)
    * - proc_clk
      - every other clock
      - host reset bits and clock loss
      - reset
      - 2
      - -
-     - not yet routed
+     - 3.79 (pair)
    * - ref_clk_10m
      - adc0, adc1 DCO, eth0_rxc, eth1_rxc
      - power-on into the heartbeat counters
      - reset
      - 5
      - -
-     - not yet routed
+     - 5.75 (pair)
    * - either side
      - other side
      - crossing resets of the ADC FIFO and handshake, the SRAM pair and the Ethernet FIFO joins
      - reset
      - 2
      - -
-     - not yet routed
+     - within each port (pair figures above)
 
 The bit counts are per instance. There is no crossing from sram_clock to sram_fwd_clk or from eth_tx_clk to eth_txc_clk, because the forwarded SRAM clocks and TXC are ODDRX1F registers with constant data. The transmit FIFOs of both ports are released by the same pair of reset flops, because synthesis merges the two identical joins.
 

@@ -58,6 +58,62 @@ run-1 netlist, seed 2:   iter=23 wires=1339324 overused=5902
 
 The runs were stopped after about 50 minutes of routing, before the end of the working session, without a routed result, so no placement picture and no routed crossing delays exist yet. The congestion and the remaining proc_clk gap point at the same nets as run 1b. The next run uses the hierarchical netlist of `runs/synth` (commit 22bb423), in which no net is merged across units and the proc reset has one register per unit; the clear inside each band still drives 7,405 flip-flops and needs a register per channel.
 
+## Run 3: proc_clk was never on a global network
+
+The logs of runs 1 and 2 list ten clocks promoted to global networks but only nine routed on one: proc_clk, with 54,000 flip-flop clock pins, was missing, so the router had to build it from general interconnect. That explains the non-converging routes as much as the merged nets did. nextpnr 0.11.1 lets only networks 0 to 7 reach block RAM and multiplier clock pins, hands each clock the lowest free network whether it needs that access or not, routes the buffers it inserts in the reverse order of their promotion (so the clock with the most loads comes last), and skips a clock without a warning when no such network is left. A ten-clock test design with four block-RAM clocks reproduced it: the largest block-RAM clock was left out.
+
+Fix (commit 25661e7): the six clocks that drive only flip-flops, LUT RAM and I/O registers (sram_clk, sram_fwd_clk, eth_txc_clk, adc0_clk, adc1_clk and the power-on counter's copy of the reference) pass through a DCCA in the RTL (`rtl/io/clock_buffer.sv`), so nextpnr promotes only the four block-RAM clocks itself and gives them networks 0 to 3. `tools/pnr_report.py` now fails a clock that was promoted but not routed on a network. On the run-2 log it reports `clock proc_clk was promoted but not routed on a global network` and fails, as does the hand-written case `tests/cases/pnr/no_global` in `tests/test_pnr_report.py`.
+
+Netlist of commit 25661e7 (hierarchical synthesis, 38,621 LUT4, 10,417 CCU2C, 58,034 FF), seeds 1 to 4, router2. All ten clocks got a network (eth1_rxc 0, eth0_rxc 1, eth_tx_clk 2, proc_clk 3, the six buffered clocks 4 to 9). The placer's estimates:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| proc_clk | 80 | 57.9 | 49.5 | 50.2 | 65.1 |
+| sram_clock | 100 | 86.8 | 88.7 | 89.2 | 84.9 |
+| eth_tx_clk | 125 | 101.2 | 114.2 | 114.9 | 78.5 |
+| eth0_rxc | 125 | 161.9 | 182.0 | 132.4 | 131.5 |
+| eth1_rxc | 125 | 166.9 | 170.5 | 191.2 | 169.5 |
+| adc0_clk | 80 | 145.0 | 165.8 | 150.4 | 159.5 |
+| adc1_clk | 80 | 125.4 | 129.1 | 174.6 | 106.3 |
+
+The design now fills 67,927 of 83,640 TRELLIS_COMB (81%) and 57,864 TRELLIS_FF (69%). router2 again fell to a minimum and then climbed: seed 1 from 92,412 overused wires to 3,473 at iteration 20 and back to 15,556 at iteration 36, the other seeds likewise (13,500 to 24,300 at iterations 26 to 36). The runs were stopped after about 60 minutes of routing.
+
+## Run 4: one placement, two routers
+
+Seed 1 of the run-3 netlist was placed again with `--no-route --write` (40 minutes) and the saved placement was routed twice with `--no-pack --no-place`. On reload nextpnr keeps the DCCAs it had inserted as ordinary cells and walks them in another order, so in these two routes eth0_rxc and eth1_rxc (237 flip-flops each) were left off the global networks, and the PLL-derived clock constraints were not rebuilt (the report compares every clock with the 12 MHz default). The figures below are therefore achieved frequencies, not a verdict.
+
+router2 with `--router2-heatmap` reached 1,987 overused wires at iteration 19 and climbed to 6,118 at iteration 38, when it was stopped. The heat maps put the overuse on the length-2 and length-6 wires (V02, H02, H06, V06) along one row of block RAM and multipliers across the die and over the filter-bank engines on the left half. The nets with the most overuse at iteration 3 were the fit unit's bin and channel selects (`fit.tap.in_bin[0]` 666, `[1]` 633, `[2]` 340, `[3]` 224, `fit.read_channel[3]` 150), a proc reset copy (142), the control unit's register write data (`control.value[5]` 121, `[8]` 116) and a band clear (110). The fit select nets belong to the 2,048-bit mask select, which the next netlist moves into block RAM.
+
+router1 routed the same placement completely in 3,007 s (50 minutes), from 207,600 arcs left after 400 s to 0. The routed result, with the placement in `placement_run4.png`:
+
+| Clock | Target (MHz) | Routed Fmax (MHz) |
+|---|---|---|
+| proc_clk | 80 | 77.60 |
+| sram_clock | 100 | 127.80 |
+| eth_tx_clk | 125 | 106.12 |
+| eth0_rxc | 125 | 163.32 |
+| eth1_rxc | 125 | 172.06 |
+| adc0_clk | 80 | 177.71 |
+| adc1_clk | 80 | 148.24 |
+| ref_por_clk | 10 | 216.68 |
+
+The routed proc_clk is 34% above the placer's estimate of 57.9 MHz for this seed, and only the two Ethernet paths below miss. Both start at a block RAM output without its output register (4.1 ns clock to output) and end at the same FIFO's read enable or a parser enable:
+
+```
+proc_clk, 12.89 ns (5.86 ns logic, 7.02 ns routing)
+  clk-to-q  4.10  4.10 Source port1.mac.receive_fifo.memory.0.0.DOA13
+  routing   1.64  5.74 Net port1.fifo_data[13] (84,22) -> (82,13)
+  ... udp_last compare carry chain, three LUTs ...
+  routing   1.86 12.89 Net port1.parse.udp_last_..._Z (89,11) -> (112,8)
+  setup     0.00 12.89 Sink port1.parse.source_port_TRELLIS_FF_Q_13.CE
+eth_tx_clk, 9.42 ns (5.42 ns logic, 4.00 ns routing)
+  clk-to-q  4.26  4.26 Source port0.mac.transmit_fifo.memory.0.0.DOB16
+  ... fifo_valid, tx_fifo_ready, rd_ready, fetch ...
+  setup     0.26  9.42 Sink port0.mac.transmit_fifo.memory.0.0.CEB
+```
+
+The frame FIFO now loads the block RAM output into a fabric register before its consumer sees it, so the consumer's ready decision starts at a flip-flop (commit following 2796f5c). The routed crossing delays of this run (largest per clock pair) were 1.0 to 6.6 ns, every one below the period of the faster clock; they are listed in `doc/clock_reset_plan.rst`. nextpnr printed no hold analysis.
+
 ## Checks of the report tool
 
-`tools/pnr_report.py` fails when the committed seed does not meet every clock, when none of the other seeds does, when a log is missing, or when a crossing's routed delay exceeds the faster clock's period. It has run only on the unrouted logs above, where it reported every seed as not met.
+`tools/pnr_report.py` fails when the committed seed does not meet every clock, when none of the other seeds does, when a log is missing, or when a crossing's routed delay exceeds the faster clock's period. It ran on the unrouted logs of runs 1 to 3, where it reported every seed as not met, and it fails the run-2 log on the missing proc_clk network.
