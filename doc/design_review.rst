@@ -18,7 +18,7 @@ The plan was read against the requirements before any design work, with concrete
      - SRAM read data registered in the I/O cell on a shifted clock while the output register of the same DQ pin runs on sram_clk. An ECP5 I/O cell has one clock, so none of the 72 DQ pins packs.
      - Every DQ register on sram_clk, the read register on either edge, a DELAYF per DQ input. The read phase moves to the forwarded clocks (sram_fwd_clk).
      - Full-design pack in CI; SRAM timing budget.
-     - DQ registers pack on sram_clk in the CI pack. The SRAM read budget in the I/O timing document misses at 270 degrees with assumed figures and closes at 180 degrees; open.
+     - DQ registers pack on sram_clk in the CI pack. The forwarded clock now runs at 180 degrees with capture on the falling edge and a read latency of 3, which closes every row of the SRAM budget with 0.9 ns or more on the document's assumed figures; the SRAM testbench's ZBT model follows the data-sheet read window and fails a latency of 4. A write-to-read driver overlap of up to 4 ns remains on the bus (no data error); open.
    * - R2
      - serious
      - A CIC-only channel that drops 16 outer bins on each side keeps SNR 20 x sqrt(96/128) = 17.3, so the delay error is 1.155 of the bound. Droop ahead of the 2-bit quantizer costs about 1.4% more.
@@ -30,7 +30,7 @@ The plan was read against the requirements before any design work, with concrete
      - Fringe phase applied once per 16 us spectrum after the FFT. At 18 kHz (0.29 of a bin) coherence falls to 0.80 to 0.87 and the delay error to about 1.4 of the bound.
      - Per-sample rotation of the remote samples ahead of the filter bank. The per-bin phase keeps only the fractional delay.
      - Model delay statistics at 18 kHz; top-level case at the maximum fringe rate.
-     - Delay statistics at 18 kHz: DOR tones 0.953, quasar 1.123. Top-level max_fringe fails on a refused segment write; open.
+     - Delay statistics at 18 kHz: DOR tones 0.953, quasar 1.123 (missed, see R2). Top-level max_fringe passes in the all-scenario run at commit 2796f5c.
    * - R4
      - serious
      - Fractional-delay phase k tau_f / 128 with k from 0 to 127. At tau_f = 0.5 bins 64 to 127 are off by half a turn and cancel the lower half.
@@ -48,19 +48,19 @@ The plan was read against the requirements before any design work, with concrete
      - eth0_rx reset alone with two frames queued. The write pointer returns to 0 while proc keeps its read pointer, so the FIFO then shows a stale or negative fill. A toggle handshake loses its phase the same way.
      - A reset of either side resets the whole FIFO or handshake in both domains. Both ports refuse transfers until both sides are out of reset, and configuration is sent again.
      - Each domain reset alone in mid-traffic, with an access in the first cycle after each reset ends.
-     - Unit testbenches of the Ethernet ports, SRAM controller and control unit reset each domain in mid-traffic and pass; top-level reset_eth0_rx, reset_eth1_rx and reset_sram pass, reset_eth_tx and reset_proc fail; open.
+     - Unit testbenches of the Ethernet ports, SRAM controller and control unit reset each domain in mid-traffic and pass; top-level reset_adc, reset_eth0_rx, reset_eth1_rx, reset_eth_tx, reset_sram and reset_proc pass in the all-scenario run at commit 2796f5c.
    * - R7
      - serious
      - A PPS glitch at 0.5 s restarts frame numbers mid-second and the remote unit drops about 15,625 frames per band. A missing PPS lets frame numbers pass 31,249. A PPS edge on a clock edge moves the marker by one sample. A reset released while the PPS is high reports a false edge.
      - A free-running time base that only compares the PPS with its count, one PPS register on proc_clk with its edge placed mid-period, realignment only at start or on request, and an edge detector whose history loads from the level at release.
      - Top-level cases: PPS glitch, missing PPS, PPS high at reset release.
-     - Time-base testbench passes; top-level pps_glitch and pps_missing pass, pps_high_at_reset fails on a port 1 identification; open.
+     - Time-base testbench passes; top-level pps_glitch, pps_missing and pps_high_at_reset pass in the all-scenario run at commit 2796f5c. The PPS is now taken on the falling edge of proc_clk (4.3 ns each side), and the testbench drives each edge 1 ns before or after a rising edge, which the rising-edge capture fails.
    * - R8
      - serious
      - sram reset for 10 us loses 80 ring writes. Those words still hold data from 262 ms earlier with valid flags, and the feeder accepts them. The same happens at start.
      - Every ring word carries tag bits of its sample index above the ring length, and a tag mismatch marks the word invalid.
      - sram reset in mid-traffic; start-up case; remote ring Murphi model.
-     - SRAM and feeder testbenches pass their outage cases; top-level reset_sram passes; stale_start fails in a dump header; open.
+     - SRAM and feeder testbenches pass their outage cases; top-level reset_sram passes; stale_start fails in a dump header (receive FIFO overflow that the model does not limit) and is a listed miss; open.
    * - R9
      - serious
      - adc0_clk stops, so its domain is reset, which also holds its heartbeat toggle. When the clock returns the heartbeat stays still and band 0 stays invalid. The same holds for eth0_rx at link loss.
@@ -96,7 +96,7 @@ The plan was read against the requirements before any design work, with concrete
      - The plan put the multipliers in columns and the SRAM controller at the bottom centre, and left the feeder out of the resource total. The multipliers lie in rows R10, R34 and R58, and bank 4 is at the bottom right.
      - Plan text corrected and a resource row added.
      - Floorplan of the full-size run.
-     - No full-size run has finished routing yet; the fixed sites and rows are in the floorplan document; open.
+     - One full-size route has finished (run 4 of ``runs/pnr``, router1 on a saved placement), with its placement picture; the fixed sites and rows are in the floorplan document.
    * - R15
      - serious
      - The 7-bit remote tag repeats every 128 x 8.192 ms = 1.05 s. A link dead for 10 s leaves the last 8.192 ms of the ring with matching tags once a second, so about 509 stale spectra a second enter the integration as valid.
