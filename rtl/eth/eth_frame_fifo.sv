@@ -100,25 +100,44 @@ module eth_frame_fifo #(
   eth_sync #(.WIDTH(ADDR_WIDTH + 1)) wr_to_rd (.clk(rd_clk), .rst(rd_side_rst), .in(wr_published_gray), .out(wr_gray_synced));
 
   assign wr_pointer_seen = from_gray(wr_gray_synced);
-  assign fetch = (wr_pointer_seen != rd_pointer) && (!rd_valid || rd_ready);
+
+  // The block RAM output only loads a fabric register. The consumer decides rd_ready from rd_data, and
+  // with rd_data straight from the RAM (4.1 ns clock to output) that decision, looped back into the RAM
+  // clock enable, missed 125 MHz in the full-size run.
+  logic [WIDTH-1:0] ram_data;
+  logic             ram_valid;
+  logic             advance;
+
+  assign advance = ram_valid && (!rd_valid || rd_ready);
+  assign fetch = (wr_pointer_seen != rd_pointer) && (!ram_valid || advance);
 
   always_ff @(posedge rd_clk)
     if (fetch)
-      rd_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
+      ram_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
+
+  always_ff @(posedge rd_clk)
+    if (advance)
+      rd_data <= ram_data;
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
       rd_pointer <= '0;
       rd_pointer_gray <= '0;
+      ram_valid <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
       if (fetch) begin
         rd_pointer <= rd_pointer + 1'b1;
         rd_pointer_gray <= to_gray(rd_pointer + 1'b1);
-        rd_valid <= 1'b1;
-      end else if (rd_ready) begin
-        rd_valid <= 1'b0;
       end
+      if (fetch)
+        ram_valid <= 1'b1;
+      else if (advance)
+        ram_valid <= 1'b0;
+      if (advance)
+        rd_valid <= 1'b1;
+      else if (rd_ready)
+        rd_valid <= 1'b0;
     end
 
 endmodule
