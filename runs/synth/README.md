@@ -44,3 +44,20 @@ The flat netlist let opt_merge join logic that separate units compute alike, whi
 | MULT18X18D | 116 | 116 |
 
 The 1,352 extra LUTs and 1,888 extra flip-flops are the logic that is no longer shared between units. The netlist packs on the frozen pins and passes the clock-crossing check with 631 crossing endpoints in 91 listed groups. It has not been placed and routed yet.
+
+## Fit settings in block RAM and buffered clocks
+
+Three later netlists of `make synth`, same flow:
+
+| Cell | 22bb423 | 25661e7 | 2796f5c | 4861714 |
+|---|---|---|---|---|
+| LUT4 | | 38,621 | 36,131 | 36,155 |
+| CCU2C | | 10,417 | 10,417 | 10,417 |
+| LUT4 + 2 x CCU2C | 59,472 | 59,455 | 56,965 | 56,989 |
+| TRELLIS_FF | 58,018 | 58,034 | 55,425 | 55,565 |
+| TRELLIS_DPR16X4 | | 713 | 726 | 726 |
+| DP16KD | 122 | 122 | 123 | 123 |
+| MULT18X18D | 116 | 116 | 116 | 116 |
+| DCCA | 0 | 6 | 6 | 6 |
+
+Commit 25661e7 adds the six clock buffers. Commit 2796f5c moves the fit mask into one DP16KD and the per-channel fit settings into LUT RAM inside the fit unit, which removes the 2,048-way mask select and 2,784 control flip-flops (out of context the fit went from 7,786 to 5,601 LUT4, `runs/ooc_fit`), and adds the PPS IDDRX1F and ten receive DELAYFs of the I/O budgets. Commit 4861714 adds the frame FIFOs' output registers. The whole design is now 1.8% above the plan's 56,000 LUTs. The per-unit split above was not repeated for these netlists.
