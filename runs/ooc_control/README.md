@@ -1,6 +1,6 @@
 # Control unit out of context at 107 MHz
 
-`runs/ooc_control/run.sh` synthesizes `control_unit` with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --out-of-context` at 107 MHz on seeds 1 to 4, one core per seed. The first run below is of commit 63a2fdb, the last of commit 71d5615 (production parameters in both).
+`flow/ooc/control/run.sh` (earlier kept here as `runs/ooc_control/run.sh`) synthesizes `control_unit` with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --out-of-context` at 107 MHz on seeds 1 to 4, one core per seed. The first run below is of commit 63a2fdb, the last of commit 71d5615 (production parameters in both).
 
 ## Cause
 
