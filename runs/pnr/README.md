@@ -114,6 +114,32 @@ eth_tx_clk, 9.42 ns (5.42 ns logic, 4.00 ns routing)
 
 The frame FIFO now loads the block RAM output into a fabric register before its consumer sees it, so the consumer's ready decision starts at a flip-flop (commit following 2796f5c). The routed crossing delays of this run (largest per clock pair) were 1.0 to 6.6 ns, every one below the period of the faster clock; they are listed in `doc/clock_reset_plan.rst`. nextpnr printed no hold analysis.
 
+## Run 5: full flow with router1
+
+Netlist of commit 2796f5c (fit mask and settings in RAM, PPS and receive I/O cells of the I/O budgets; 56,965 LUTs, 55,425 flip-flops), `ROUTER=router1 flow/pnr.sh 1 2` and `ROUTER=router2 flow/pnr.sh 3 4` side by side. The design filled 65,539 TRELLIS_COMB (78%) and 55,396 TRELLIS_FF (66%), and every clock got its global network in the full flow. router2 again climbed after its minimum (seed 3 from 8,006 overused wires at iteration 14, seed 4 from 4,087 at iteration 16 to 6,560 at 27) and both seeds were stopped. Both router1 seeds routed completely, in 1 h 31 min and 1 h 30 min wall time each (placement 16 and 18 minutes of annealing, routing 3,712 s and 3,524 s), with 2.7 GB each. The placement of seed 1 is in `placement_run5_seed1.png`.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|
+| proc_clk | 80 | 67.49 | 69.13 |
+| sram_clock | 100 | 132.29 | 138.73 |
+| eth_tx_clk | 125 | 102.36 | 112.32 |
+| eth0_rxc | 125 | 181.06 | 166.69 |
+| eth1_rxc | 125 | 172.56 | 162.81 |
+| adc0_clk | 80 | 173.28 | 164.74 |
+| adc1_clk | 80 | 161.06 | 152.93 |
+| ref_por_clk | 10 | 451.88 | 457.46 |
+
+`tools/pnr_report.py` on these two seeds: routed, no error other than the two failing clocks, every crossing within its limit (largest 5.09 ns, adc1_clk to proc_clk), verdict not met. proc_clk and eth_tx_clk fail on the frame-FIFO paths of run 4, now in port 0:
+
+```
+proc_clk, 14.82 ns (6.05 ns logic, 8.77 ns routing)
+  clk-to-q  4.10  4.10 Source port0.mac.receive_fifo.memory.0.0.DOA9
+  ... udp_last compare carry chain, four LUTs ...
+  setup     0.00 14.82 Sink port0.parse.udp_last_..._TRELLIS_FF_Q.CE
+```
+
+The FIFO output register of commit 4861714 was written after run 4 and is in run 6.
+
 ## Checks of the report tool
 
 `tools/pnr_report.py` fails when the committed seed does not meet every clock, when none of the other seeds does, when a log is missing, or when a crossing's routed delay exceeds the faster clock's period. It ran on the unrouted logs of runs 1 to 3, where it reported every seed as not met, and it fails the run-2 log on the missing proc_clk network.
