@@ -53,6 +53,15 @@ gate smoke test passed
 
 A missing netlist (`NETLIST=/nonexistent`) stops the script with `FAIL no netlist`. The DP16KD model was checked alone on a 36-bit write and read and on its initial contents, and not on the 18-bit byte enables or the read-before-write mode beyond what the smoke test uses.
 
+## Rerun at commit 4861714
+
+`bash tb/gate/run.sh` on the netlist of `make synth` at commit 4861714 (buffered clocks, PPS IDDRX1F, fit settings in RAM, frame FIFO output registers), with a DCCA model added to `ecp5_models.v` (the buffer passes its clock while CE is high):
+
+| Run | Result | Time |
+|---|---|---|
+| RTL in Icarus | pass | 130 s |
+| netlist, DP16KD and DCCA of `ecp5_models.v` | pass, 8 VDIF frames, 1 response, 0 errors, 149.8 us from the PPS to frame 3 of both threads | write 30 s, build 752 s, run 89 s |
+
 ## Four-state run
 
 `tb/top/xcheck.sh` runs the top alone in Icarus with the simulation sizes and checks every control output at each proc_clk edge from 30 us to 35 us after power-on, data buses only while their enable is asserted. `tb/gate/xcheck_plant.sh` runs it on an export of HEAD and on a copy whose `adc0_pdwn` comes from a flip-flop with neither reset nor initial value:
