@@ -43,6 +43,6 @@ In the complete netlist the flip-flops of the register read port in `control.com
 ## Not checked
 
 - The netlist of `make synth` itself, which does not build while `BB` is undefined. The complete netlist above differs from it only by that black box.
-- Routed delays of the crossing paths. The clock and reset plan lists them as not yet routed.
+- Routed delays of each crossing group. The clock and reset plan gives only the largest delay between each pair of clocks from run 4 of `runs/pnr`, an upper bound per group.
 - Primary inputs. Paths from pads (PPS, MDIO, PHY interrupt, ADC SDIO) to their first flop are not crossings between clocks and are not traced.
 - The conditions of `static` and `memory` rows, which the check records but cannot prove.

@@ -43,7 +43,7 @@ The flat netlist let opt_merge join logic that separate units compute alike, whi
 | DP16KD | 122 | 122 |
 | MULT18X18D | 116 | 116 |
 
-The 1,352 extra LUTs and 1,888 extra flip-flops are the logic that is no longer shared between units. The netlist packs on the frozen pins and passes the clock-crossing check with 631 crossing endpoints in 91 listed groups. It has not been placed and routed yet.
+The 1,352 extra LUTs and 1,888 extra flip-flops are the logic that is no longer shared between units. The netlist packs on the frozen pins and passes the clock-crossing check with 631 crossing endpoints in 91 listed groups. It was placed in run 3 of `runs/pnr`, which showed that proc_clk had not been given a global network.
 
 ## Fit settings in block RAM and buffered clocks
 
