@@ -25,4 +25,4 @@ Placement of the units
 
 The four filter-bank engines take 64 multipliers and the two correlators 18, so they belong along the multiplier rows, with the local and remote engines of a band next to each other and next to their correlator. The front end takes the other 32 multipliers (two per down-converter) and 26 block RAMs. Its bands belong near their ADC banks at the upper left and upper right, on rows R10 and R34. The feeder sits between the SRAM controller and the engines, because it reads the rings and feeds all four engines. The Ethernet ports sit at the top beside banks 0 and 1, and the control unit and the fit have no fixed place.
 
-The flow gives nextpnr's static placer no region constraints, so the placement follows from the pins, the multiplier and block RAM rows and the netlist. The design fills 78% of the TRELLIS_COMB cells (65,539 of 83,640 in run 5 of ``runs/pnr``), 59% of the block RAMs and 74% of the multipliers. router1 routes it completely in about an hour a seed, and router2 does not converge at this fill. The placement pictures of the routed runs are in ``runs/pnr``. The static placer puts the four filter-bank engines on the left half and the correlators, fit and control unit on the right, with the Ethernet ports near their banks at the top right. Region constraints per unit along the rows above remain the next measure if routing time or the cross-die paths become the limit.
+The flow gives nextpnr's static placer no region constraints, so the placement follows from the pins, the multiplier and block RAM rows and the netlist. The design fills 78% of the TRELLIS_COMB cells (65,539 of 83,640 in run 5 of ``runs/pnr``), 59% of the block RAMs and 74% of the multipliers. router1 routes it completely in about an hour a seed, and router2 does not converge at this fill. The placement pictures of the routed runs are in ``runs/pnr``. In run 5 the static placer put the four filter-bank engines on the left, the front end across the middle, the fit and the correlators on the right and the SRAM controller at the bottom right next to bank 4. Region constraints per unit along the rows above remain the next measure if routing time or the cross-die paths become the limit.
