@@ -140,6 +140,40 @@ proc_clk, 14.82 ns (6.05 ns logic, 8.77 ns routing)
 
 The FIFO output register of commit 4861714 was written after run 4 and is in run 6.
 
+## Run 6: frame FIFO output registers
+
+Netlist of commit 4861714 (56,989 LUTs, 55,565 flip-flops, the frame FIFOs' output registers added), `make pnr SEED="1 2 3 4"` with router1 on all four seeds, now the default of `flow/pnr.sh`. The same fill as run 5 (65,539 TRELLIS_COMB, 78%). Seeds 3 and 4 routed in 1 h 04 min and 1 h 21 min wall time (annealing 589 s and 860 s, routing 2,470 s and 3,217 s). Seeds 1 and 2 were still routing after 3,600 s, seed 2 at about 28,700 arcs left and slowing to 160 to 180 s per 1,000 iterations, when this record was written; they were stopped with the session and gave no result. The placement of seed 4 is in `placement_run6_seed4.png`.
+
+| Clock | Target (MHz) | Seed 3 | Seed 4 |
+|---|---|---|---|
+| proc_clk | 80 | 72.17 | 79.89 |
+| sram_clock | 100 | 139.94 | 141.42 |
+| eth_tx_clk | 125 | 179.47 | 183.18 |
+| eth0_rxc | 125 | 166.86 | 175.13 |
+| eth1_rxc | 125 | 163.51 | 175.75 |
+| adc0_clk | 80 | 137.21 | 165.54 |
+| adc1_clk | 80 | 154.49 | 172.68 |
+| ref_por_clk | 10 | 448.03 | 447.43 |
+
+The FIFO registers took eth_tx_clk from 102 to 112 MHz in run 5 to 179 to 183 MHz. Every clock but proc_clk now meets its target on both seeds, and proc_clk misses by 17 ps on seed 4 (worst slack -17 ps in the slack histogram, 12.52 ns against 12.50). `tools/pnr_report.py build/pnr 3 4` reports both seeds routed, no error but the proc_clk line, every crossing within its limit (largest 5.99 ns, ref_por_clk to proc_clk), and fails with `the committed seed 3 does not meet every clock`.
+
+The worst proc_clk paths of the two seeds are routing, not logic:
+
+```
+seed 4, 12.52 ns (3.13 ns logic, 9.38 ns routing)
+  clk-to-q  0.40  0.40 Source port0.mac.transmit_fifo.wr_commit_TRELLIS_FF_CE_1.Q
+  ... wr_free carry chain, port0.tx_free[8] ...
+  ... framer arp_request compare, head_ready, five LUTs ...
+  setup     0.00 12.52 Sink port0.framer.header_..._TRELLIS_FF_Q.CE
+seed 3, 13.86 ns (3.82 ns logic, 10.03 ns routing)
+  clk-to-q  0.40  0.40 Source fit.tap.lane_data_TRELLIS_FF_Q_6.Q
+  routing   3.94  6.65 Net fit.tap.operand[20] (117,62) -> (36,58)
+  logic     3.07  9.72 Source fit.tap.product[0]_..._MULT18X18D_P9.P24
+  routing   4.14 13.86 Net fit.tap.product[0]_..._DI[24] (36,58) -> (100,87)
+```
+
+On seed 3 the placer put the fit tap's multiplier 81 columns from the fit unit, with 116 of the 156 multiplier sites in use, so both its input and its output cross the die in the same cycle. Which units hold the nearer sites was not checked. What limits closure is therefore the placement of a few cross-die paths in a 78% full device, not the logic depth of any unit: a register on each side of the fit tap multiplier (or a region constraint that keeps it near the fit) and a registered free count in the frame FIFO's write side, whose one-cycle-late value must then be shown never to overstate the space, are the next changes. Neither has been made or placed.
+
 ## Checks of the report tool
 
 `tools/pnr_report.py` fails when the committed seed does not meet every clock, when none of the other seeds does, when a log is missing, or when a crossing's routed delay exceeds the faster clock's period. It ran on the unrouted logs of runs 1 to 3, where it reported every seed as not met, and it fails the run-2 log on the missing proc_clk network.
