@@ -142,7 +142,7 @@ The FIFO output register of commit 4861714 was written after run 4 and is in run
 
 ## Run 6: frame FIFO output registers
 
-Netlist of commit 4861714 (56,989 LUTs, 55,565 flip-flops, the frame FIFOs' output registers added), `make pnr SEED="1 2 3 4"` with router1 on all four seeds, now the default of `flow/pnr.sh`. The same fill as run 5 (65,539 TRELLIS_COMB, 78%). Seeds 3 and 4 routed in 1 h 04 min and 1 h 21 min wall time (annealing 589 s and 860 s, routing 2,470 s and 3,217 s). Seeds 1 and 2 were still routing after 3,600 s, seed 2 at about 28,700 arcs left and slowing to 160 to 180 s per 1,000 iterations, when this record was written; they were stopped with the session and gave no result. The placement of seed 4 is in `placement_run6_seed4.png`.
+Netlist of commit 4861714 (56,989 LUTs, 55,565 flip-flops, the frame FIFOs' output registers added), `make pnr SEED="1 2 3 4"` with router1 on all four seeds, now the default of `flow/pnr.sh`. The same fill as run 5 (65,539 TRELLIS_COMB, 78%). Seeds 3 and 4 routed in 1 h 04 min and 1 h 21 min wall time (annealing 589 s and 860 s, routing 2,470 s and 3,217 s). Seeds 1 and 2 were still routing after 3,600 s, seed 2 at about 28,700 arcs left and slowing to 160 to 180 s per 1,000 iterations, when they were stopped to free the machine for the final CI run; they gave no result. The placement of seed 4 is in `placement_run6_seed4.png`.
 
 | Clock | Target (MHz) | Seed 3 | Seed 4 |
 |---|---|---|---|
