@@ -59,7 +59,7 @@ Figures are from the run records named in each row.
 | Four-state run | no unknown control output after reset; fails on a planted one | `runs/gate` |
 | Full-size place and route | routed at commit 4861714 (run 6, router1, seeds 3 and 4): every clock met except proc_clk at 79.89 MHz (seed 4, 17 ps short) and 72.17 MHz (seed 3); 78% of the logic cells; about 1.1 to 1.4 hours a seed | `runs/pnr` |
 
-A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage in 21 minutes at commit 080ae5e, with the hierarchical synthesis beside the tests.
+A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage in 19 minutes at commit 6f7087f, with the hierarchical synthesis beside the tests.
 
 ## Known issues
 
