@@ -582,21 +582,42 @@ The local writer starts with the word of sample 0 of ``start_second`` (both band
 Polyphase filter bank
 ---------------------
 
-Each band has a local engine and a remote engine, each a 4-tap, 128-point critically sampled filter bank over eight interleaved channels. For FFT frame ``f``, channel ``c`` and input ``x`` (the code value for local, the rotated sample for remote):
+Each band has a local engine and a remote engine, each an 8-tap, 128-point critically sampled filter bank over eight interleaved channels. For FFT frame ``f``, channel ``c`` and input ``x`` (the code value for local, the rotated sample for remote):
 
 ::
 
-   v[p] = sat(rnd(sum over q = 0..3 of h[128q + p] * x[128(f - 3 + q) + p], S), 18)    p = 0..127
+   v[p] = sat(rnd(sum over q = 0..7 of h[128q + p] * x[128(f - 7 + q) + p], S), 18)    p = 0..127
 
-with ``S`` = 5 for the local engine and 12 for the remote engine, which gives both the same scale because the rotation table carries a gain of 127. The coefficients are
+with ``S`` = 5 for the local engine and 12 for the remote engine, which gives both the same scale because the rotation table carries a gain of 127. The prototype is a Kaiser-windowed sinc of 1,024 taps:
 
 ::
 
-   h[i] = round(65536 * w[i] * sinc((i - 255.5) / 128)),   w[i] = 0.5 - 0.5 cos(2 pi (i + 0.5) / 512)
+   h[i] = round(65536 * w[i] * sinc((i - 511.5) / 124.8))
+   w[i] = I0(3 sqrt(1 - ((2i - 1023) / 1023)^2)) / I0(3)
 
-for i = 0 to 511, with sinc(x) = sin(pi x) / (pi x). Samples before the start enter as 0 and count as lost. ``pfb_out_spectrum_good`` of spectrum ``f`` is set when the engine's own 512 input samples of frames ``f - 3`` to ``f`` of that channel were all good.
+for i = 0 to 1023, with sinc(x) = sin(pi x) / (pi x), I0 the modified Bessel function of the first kind and order zero, and rounding half away from zero. The coefficients are symmetric (``h[i] = h[1023 - i]``), lie between -12,264 and 65,534, and the sinc zeros lie 124.8 samples (0.975 of a frame) apart, so the passband is 1.026 bins wide. The table generator computes three figures from the coefficients it writes and fails when one is short of its limit:
 
-Consecutive spectra share three of their four frames, so their noise is correlated. For white inputs, the sum of cross products over spectra reaches 0.947 of the SNR of a plain sum of sample products. This loss is part of the delay-error budget.
+================================================  ========  =====
+Figure                                            Limit     h
+================================================  ========  =====
+efficiency of summed spectra (below)              0.980     0.981
+rejection at one bin from a bin-centred tone      50 dB     53.6 dB
+least rejection beyond 1.5 bins                   50 dB     54.8 dB
+================================================  ========  =====
+
+Samples before the start enter as 0 and count as lost. ``pfb_out_spectrum_good`` of spectrum ``f`` is set when the engine's own 1,024 input samples of frames ``f - 7`` to ``f`` of that channel were all good. Three rules follow from the window of eight frames:
+
+* the first seven spectra after a start are invalid;
+* a lost remote VDIF frame (256 samples, two FFT frames) invalidates nine spectra;
+* an integer delay step between frames ``f - 1`` and ``f`` lies inside the windows of spectra ``f`` to ``f + 6``. Those spectra stay valid, because a step of one sample moves the local stream against the remote one in only part of the window (about 0.1% of the signal at 17 steps a second).
+
+The fractional delay of the newest frame stands for the whole window, because the delay moves by less than 0.003 samples over the 128 us of a window at the largest delay rate.
+
+With every input sample good, an output component of either engine has a standard deviation of about 325 for inputs at the quantizer's optimum (model, white codes with 32% outer samples, 33 spectra of 8 channels), which is 1.067 times that of a 4-tap Hann prototype because of the larger noise gain of the wider window. The requantization shift of 3 keeps it near 41 steps, 6.2 standard deviations inside the 9-bit limit.
+
+Consecutive spectra share seven of their eight frames, so their noise is correlated. For white inputs, the sum of cross products over spectra reaches ``c0 / sqrt(sum over L of cL^2)`` of the SNR of a plain sum of sample products, with ``cL`` the lag-``L`` autocorrelation of each branch's eight taps, summed over the branches. For ``h`` this is 0.981, and it is part of the delay-error budget.
+
+Each engine keeps the seven previous frames of its eight channels in block RAM, one word per beat (1,024 beats, beat ``8p + c``): 42 bits for the local engine (seven 3-bit real and imaginary codes) and 154 bits for the remote engine (seven 11-bit components). The newest frame is in the low field. The local taps use distributed arithmetic on the three bit planes of the code, in two groups of four taps. Because ``h`` is symmetric, the second group of branch ``p`` reads the partial sums of the first group of branch ``127 - p`` with the taps reversed, so one table of 128 rows of 16 sums serves both. It is read twelve times a beat (two groups, three planes, real and imaginary) and is held in six copies read on both ports. The remote taps use 16 multipliers.
 
 FFT
 ^^^
@@ -632,7 +653,7 @@ Correlator
 Requantization
 ^^^^^^^^^^^^^^
 
-Each engine output component is cut to 9 bits with the engine's shift register ``s`` (``requant_shift`` of engines L0, R0, L1 and R1, 0 to 15): ``q = max(-255, min(255, rnd(X, s)))``. With every input sample good, a component of ``X`` has a standard deviation of about 300 on both engines, so ``s`` = 3 keeps it near 38 steps.
+Each engine output component is cut to 9 bits with the engine's shift register ``s`` (``requant_shift`` of engines L0, R0, L1 and R1, 0 to 15): ``q = max(-255, min(255, rnd(X, s)))``. The production setting is ``s`` = 3 on every engine (see the output level in the filter-bank section).
 
 Fractional-delay rotation
 ^^^^^^^^^^^^^^^^^^^^^^^^^

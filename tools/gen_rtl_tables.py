@@ -8,7 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from ddor_model import tables  # noqa: E402
+from ddor_model import pfb, tables  # noqa: E402
 
 OUTPUT = ROOT / "rtl" / "ddor_tables_pkg.sv"
 # a table value this close to x.5 would depend on the rounding of the float library
@@ -44,7 +44,28 @@ def check_range(name, width, values):
         raise SystemExit(f"{name}: {bad[0]} does not fit {width} bits signed")
 
 
+# limits of the filter-bank prototype
+EFFICIENCY_LIMIT = 0.980
+REJECTION_LIMIT_DB = 50.0
+
+
+def prototype_faults(coefficients, taps):
+    efficiency, at_one, beyond = pfb.prototype_figures(coefficients, taps)
+    faults = []
+    if not efficiency >= EFFICIENCY_LIMIT:
+        faults.append(f"prototype efficiency {efficiency:.4f} below {EFFICIENCY_LIMIT}")
+    if not at_one >= REJECTION_LIMIT_DB:
+        faults.append(f"prototype rejection {at_one:.1f} dB at one bin below {REJECTION_LIMIT_DB} dB")
+    if not beyond >= REJECTION_LIMIT_DB:
+        faults.append(f"prototype rejection {beyond:.1f} dB beyond 1.5 bins below {REJECTION_LIMIT_DB} dB")
+    return faults, (efficiency, at_one, beyond)
+
+
 def render():
+    faults, _ = prototype_faults(tables.PFB_COEFFS, tables.PFB_TAPS)
+    if faults:
+        raise SystemExit("\n".join(faults))
+
     margin = tables.tie_distance(tables.exact_values())
     if margin < TIE_MARGIN:
         raise SystemExit(f"a table value lies {margin:.2e} from a rounding tie")
@@ -101,6 +122,8 @@ def main():
         print("\n".join(list(diff)[:40]), file=sys.stderr)
         print(f"{args.output} differs from the generator output", file=sys.stderr)
         return 1
+    _, figures = prototype_faults(tables.PFB_COEFFS, tables.PFB_TAPS)
+    print("filter-bank prototype: efficiency {:.4f}, {:.1f} dB at one bin, {:.1f} dB beyond 1.5 bins".format(*figures))
     print(f"{args.output.relative_to(ROOT)} matches the generator")
     return 0
 

@@ -1,9 +1,9 @@
 import numpy as np
 
-from .tables import PFB_NP, rnd, sat, twiddle
+from .tables import PFB_NP, PFB_TAPS, rnd, sat, twiddle
 
 POINTS = 128
-TAPS = 4
+TAPS = PFB_TAPS
 WIDTH = 18
 LOCAL_SHIFT = 5
 REMOTE_SHIFT = 12
@@ -23,7 +23,7 @@ def signed_bin(k):
 
 
 def pfb_fir(x_re, x_im, shift, history=None):
-    """Filter-bank FIR. x_re, x_im are (..., F, 128) frames; history holds the three
+    """Filter-bank FIR. x_re, x_im are (..., F, 128) frames; history holds the TAPS - 1
     frames before the first (zeros at start). Returns v_re, v_im of the same shape."""
     x_re = np.asarray(x_re, dtype=np.int64)
     x_im = np.asarray(x_im, dtype=np.int64)
@@ -155,6 +155,28 @@ def fft(x_re, x_im):
     y_re, y_im = fft(blocks_re[..., order, :], blocks_im[..., order, :])
     return (np.swapaxes(y_re, -1, -2).reshape(x_re.shape),
             np.swapaxes(y_im, -1, -2).reshape(x_im.shape))
+
+
+def prototype_figures(coefficients=PFB_NP, taps=TAPS, points=POINTS, grid=1 << 20):
+    """Efficiency of summed overlapping spectra and the rejection of a bin-centred tone.
+
+    Returns (efficiency, rejection at one bin in dB, least rejection beyond 1.5 bins in dB).
+    """
+    h = np.asarray(coefficients, dtype=float)
+    branches = h.reshape(taps, points)
+    signal = variance = 0.0
+    for p in range(points):
+        lags = np.correlate(branches[:, p], branches[:, p], "full")
+        signal += lags[taps - 1]
+        variance += (lags ** 2).sum()
+    efficiency = signal / np.sqrt(variance * points)
+
+    response = np.abs(np.fft.rfft(h, grid))
+    response /= response[0]
+    offset = np.arange(response.size) * points / grid
+    at_one = response[np.argmin(np.abs(offset - 1.0))]
+    beyond = response[offset >= 1.5].max()
+    return float(efficiency), float(-20 * np.log10(at_one)), float(-20 * np.log10(beyond))
 
 
 class Engine:

@@ -67,13 +67,34 @@ def _cic_taps():
 CIC_TAPS = _cic_taps()
 
 
-# filter-bank prototype, 512 taps, 18-bit
+# filter-bank prototype, 1,024 taps, 18-bit
 def _sinc(x):
     return 1.0 if x == 0 else math.sin(math.pi * x) / (math.pi * x)
 
 
-_PFB_EXACT = [65536 * (0.5 - 0.5 * math.cos(2 * math.pi * (i + 0.5) / 512)) * _sinc((i - 255.5) / 128)
-              for i in range(512)]
+def bessel_i0(x):
+    total = term = 1.0
+    k = 0
+    while term > 1e-17 * total:
+        k += 1
+        term *= (x / (2 * k)) ** 2
+        total += term
+    return total
+
+
+PFB_TAPS = 8
+PFB_LENGTH = 128 * PFB_TAPS
+PFB_KAISER_BETA = 3.0
+PFB_SINC_WIDTH = 124.8
+
+
+def _kaiser(i):
+    ratio = (2 * i - (PFB_LENGTH - 1)) / (PFB_LENGTH - 1)
+    return bessel_i0(PFB_KAISER_BETA * math.sqrt(1 - ratio * ratio)) / bessel_i0(PFB_KAISER_BETA)
+
+
+_PFB_EXACT = [65536 * _kaiser(i) * _sinc((i - (PFB_LENGTH - 1) / 2) / PFB_SINC_WIDTH)
+              for i in range(PFB_LENGTH)]
 PFB_COEFFS = _rounded(_PFB_EXACT)
 
 
