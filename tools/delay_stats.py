@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from ddor_model import stats  # noqa: E402
+from ddor_model import pfb, stats  # noqa: E402
 
 TARGET = 1.10
 
@@ -165,7 +165,8 @@ def write_record(path, results, comb, efficiency, command, elapsed, processes):
         "",
         "## Results",
         "",
-        f"Command `{command}`, {processes} processes, {elapsed / 60:.1f} minutes.",
+        f"Command `{command}`, {processes} processes, {elapsed / 60:.1f} minutes. The trial counts of each "
+        "case were fixed in the script before the run.",
         "",
         "| Case | Trials | Bound (ps) | RMS (ps) | RMS / bound | 95% interval | Mean / bound | Worst / bound | Target 1.10 |",
         "|---|---|---|---|---|---|---|---|---|",
@@ -184,8 +185,8 @@ def write_record(path, results, comb, efficiency, command, elapsed, processes):
         "",
         "| Loss | SNR factor | Source |",
         "|---|---|---|",
-        f"| filter bank | {stats.pfb_efficiency():.3f} | consecutive spectra overlap by three frames, so their "
-        "noise is correlated |",
+        f"| filter bank | {stats.pfb_efficiency():.3f} | consecutive spectra overlap by {pfb.TAPS - 1} of their "
+        f"{pfb.TAPS} frames, so their noise is correlated |",
         f"| alias weights | {stats.weighting_efficiency(False):.3f} | bins near the channel edge carry "
         "CIC alias power |",
         f"| comb bins | {stats.weighting_efficiency(True) / stats.weighting_efficiency(False):.3f} | "
@@ -228,17 +229,21 @@ def write_record(path, results, comb, efficiency, command, elapsed, processes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--trials", type=int, default=1000)
+    # trial counts fixed before any run: a 1,000-trial RMS scatters by 2.2%, too much at an expected 1.086
+    parser.add_argument("--quasar-trials", type=int, default=10000)
+    parser.add_argument("--trials", type=int, default=1000, help="trials of each DOR-tone case")
     parser.add_argument("--comb-trials", type=int, default=200)
     parser.add_argument("--processes", type=int, default=8)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "runs", "delay_stats"))
     args = parser.parse_args()
-    if args.trials < 1000:
-        print(f"note: {args.trials} trials, fewer than the 1,000 of a release run")
+    if args.trials < 1000 or args.quasar_trials < 10000:
+        print(f"note: {args.quasar_trials} quasar and {args.trials} DOR-tone trials, fewer than the "
+              "10,000 and 1,000 of a release run")
 
     started = time.time()
     cases = list(stats.CASES) + [stats.COMB_BIAS_CASE]
-    counts = [args.trials] * len(stats.CASES) + [args.comb_trials]
+    counts = [args.quasar_trials if case.kind == "quasar" else args.trials for case in stats.CASES]
+    counts.append(args.comb_trials)
     jobs = [(case, 1_000_000 * index + trial) for index, (case, count) in enumerate(zip(cases, counts))
             for trial in range(count)]
     efficiency_jobs = [(stats.quasar_correlation(20, stats.CASES[0].spectra), 128 * stats.CASES[0].spectra, 500, seed)
@@ -265,6 +270,10 @@ def main():
                            float(np.std(values) / math.sqrt(len(values)))))
 
     os.makedirs(args.out, exist_ok=True)
+    raw = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "build", "delay_stats")
+    os.makedirs(raw, exist_ok=True)
+    np.savez(os.path.join(raw, "errors.npz"), **{f"case{i}": np.array([p[0] for p in outcomes[sum(counts[:i]):sum(counts[:i + 1])]])
+                                                  for i in range(len(counts))})
     command = "python3 tools/delay_stats.py" + "".join(f" {a}" for a in sys.argv[1:])
     write_record(os.path.join(args.out, "README.md"), results[:-1], results[-1], efficiency, command, elapsed,
                  args.processes)
