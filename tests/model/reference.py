@@ -49,16 +49,76 @@ def fd_tables():
     return cos, sin
 
 
-def pfb_exact(i):
-    x = (i - 255.5) / 128
-    sinc = math.sin(math.pi * x) / (math.pi * x)
-    window = 0.5 - 0.5 * math.cos(2 * math.pi * (i + 0.5) / 512)
+def round_half_away(value):
+    return int(value + 0.5) if value >= 0 else -int(0.5 - value)
+
+
+def bessel_i0(x):
+    return math.fsum((x / 2) ** (2 * k) / math.factorial(k) ** 2 for k in range(60))
+
+
+PFB_TAPS = 8
+PFB_LENGTH = 1024
+
+
+def pfb_exact(i, width=124.8, beta=3.0, length=PFB_LENGTH):
+    centre = (length - 1) / 2
+    window = bessel_i0(beta * math.sqrt(1 - ((i - centre) / centre) ** 2)) / bessel_i0(beta)
+    x = (i - centre) / width
+    sinc = 1.0 if x == 0 else math.sin(math.pi * x) / (math.pi * x)
     return 65536 * window * sinc
 
 
 @functools.cache
-def pfb_coefficients():
-    return [round_table(pfb_exact(i)) for i in range(512)]
+def pfb_coefficients(width=124.8, beta=3.0):
+    return [round_half_away(pfb_exact(i, width, beta)) for i in range(PFB_LENGTH)]
+
+
+def hann_four_tap_coefficients():
+    out = []
+    for i in range(512):
+        x = (i - 255.5) / 128
+        window = 0.5 - 0.5 * math.cos(2 * math.pi * (i + 0.5) / 512)
+        out.append(round_half_away(65536 * window * math.sin(math.pi * x) / (math.pi * x)))
+    return out
+
+
+def summed_spectra_efficiency(h, taps, points=128):
+    # all-bin sum of cross products over spectra against a plain sum of sample products,
+    # white inputs: branch p contributes c0[p] of signal and sum over L of cL[p]^2 of noise
+    branches = np.asarray(h, dtype=float).reshape(taps, points)
+    signal = branches.__pow__(2).sum()
+    noise = 0.0
+    for lag in range(-(taps - 1), taps):
+        shift = abs(lag)
+        noise += (np.sum(branches[:taps - shift] * branches[shift:], axis=0) ** 2).sum()
+    return signal / math.sqrt(points * noise)
+
+
+def prototype_response(h, bins, points=128):
+    h = np.asarray(h, dtype=float)
+    n = np.arange(h.size)
+    bins = np.atleast_1d(np.asarray(bins, dtype=float))
+    phase = np.exp(-2j * np.pi * np.outer(bins, n) / points)
+    return np.abs(phase @ h) / abs(h.sum())
+
+
+def rejection_db(h, bins):
+    return -20 * np.log10(prototype_response(h, bins))
+
+
+def least_rejection_beyond(h, start=1.5, points=128):
+    coarse = np.arange(start, points / 2 + 1e-9, 1 / 64)
+    response = prototype_response(h, coarse)
+    best = response.max()
+    for centre in coarse[np.argsort(response)[-6:]]:
+        fine = np.clip(np.arange(centre - 1 / 64, centre + 1 / 64, 1 / 8192), start, points / 2)
+        best = max(best, prototype_response(h, fine).max())
+    return -20 * math.log10(best)
+
+
+def prototype_figures(h, taps):
+    return summed_spectra_efficiency(h, taps), float(rejection_db(h, 1.0)[0]), least_rejection_beyond(h)
 
 
 def twiddle(n, e):

@@ -1,6 +1,7 @@
 import math
 
 import numpy as np
+import pytest
 
 from ddor_model import params, tables
 
@@ -61,11 +62,48 @@ def test_cic_impulse_response():
     assert list(tables.CIC_TAPS) == taps
 
 
+def check_prototype(coefficients):
+    h = list(coefficients)
+    assert len(h) == 1024
+    assert h == ref.pfb_coefficients()
+    assert h == h[::-1]
+    assert min(h) == -12_264 and max(h) == 65_534
+    assert h[511] == h[512] == max(h)
+
+
+def check_prototype_figures(coefficients, taps):
+    efficiency, at_one, beyond = ref.prototype_figures(coefficients, taps)
+    assert round(efficiency, 3) == 0.981
+    assert round(at_one, 1) == 53.6
+    assert round(beyond, 1) == 54.8
+    assert efficiency >= 0.980 and at_one >= 50 and beyond >= 50
+
+
 def test_pfb_coefficients():
-    expected = ref.pfb_coefficients()
-    assert list(tables.PFB_COEFFS) == expected
-    assert expected[255] == expected[256] and expected[0] == expected[511]
-    assert max(expected) == expected[255]
+    check_prototype(tables.PFB_COEFFS)
+    assert tables.PFB_TAPS == 8
+
+
+def test_pfb_window_from_numpy():
+    i = np.arange(1024)
+    exact = 65536 * np.kaiser(1024, 3.0) * np.sinc((i - 511.5) / 124.8)
+    rounded = np.where(exact >= 0, np.floor(exact + 0.5), -np.floor(0.5 - exact)).astype(int)
+    assert rounded.tolist() == ref.pfb_coefficients()
+
+
+def test_pfb_prototype_figures():
+    check_prototype_figures(tables.PFB_COEFFS, tables.PFB_TAPS)
+
+
+def test_pfb_checks_fail_on_bad_prototypes():
+    tampered = list(tables.PFB_COEFFS)
+    tampered[300] += 1
+    for bad in (tampered, ref.hann_four_tap_coefficients()):
+        with pytest.raises(AssertionError):
+            check_prototype(bad)
+    for bad, taps in ((ref.hann_four_tap_coefficients(), 4), (ref.pfb_coefficients(128 / 0.975), 8)):
+        with pytest.raises(AssertionError):
+            check_prototype_figures(bad, taps)
 
 
 def test_twiddles():
@@ -80,7 +118,7 @@ def test_no_table_value_is_near_a_rounding_tie():
     exact = [32767 * math.sin(2 * math.pi * a / 1024) for a in range(1024)]
     exact += [127 * f(2 * math.pi * i / 32) for i in range(32) for f in (math.sin, math.cos)]
     exact += [511 * f(2 * math.pi * i / 256) for i in range(256) for f in (math.sin, math.cos)]
-    exact += [ref.pfb_exact(i) for i in range(512)]
+    exact += [ref.pfb_exact(i) for i in range(1024)]
     exact += [65536 * f(2 * math.pi * e / n) for n in (128, 32, 8) for e in range(3 * n // 4)
               for f in (math.sin, math.cos)]
     assert min(abs(abs(v - math.floor(v)) - 0.5) for v in exact) > 1e-6
