@@ -69,8 +69,8 @@ def test_recovery_within_one_period(link_loss):
 def test_link_lost_needs_32_frames_of_both_bands(link_loss):
     run, dumps = link_loss
     by_second = {d['second']: d for d in dumps[1]}
-    # a run of n lost frames spoils 2n spectra and the three that reach back into it
-    expected = {1: ((31, 31), (135, 135), 0), 2: ((32, 32), (133, 133), LINK_LOST), 3: ((40, 0), (117, 200), 0),
+    # a run of n lost frames spoils 2n spectra and the seven that reach back into it
+    expected = {1: ((31, 31), (131, 131), 0), 2: ((32, 32), (129, 129), LINK_LOST), 3: ((40, 0), (113, 200), 0),
                 4: ((0, 0), (200, 200), 0)}
     for offset, (lost, valid, flag) in expected.items():
         d = by_second[run.start_second + offset]
