@@ -303,10 +303,11 @@ def optimal_codes(rng, shape):
     return np.where(rng.random(shape) < 0.5, -magnitude, magnitude)
 
 
-def expected_output_level():
+def check_expected_output_level(coefficients):
     # white codes of variance 3.56, the engine shift of 2^5 and the transform scaling of 1/128
-    h = np.array(ref.pfb_coefficients(), dtype=float)
-    return np.sqrt((0.32 * 9 + 0.68) * np.sum(h ** 2)) / 32 / 128
+    h = np.array(coefficients, dtype=float)
+    level = np.sqrt((0.32 * 9 + 0.68) * np.sum(h ** 2)) / 32 / 128
+    assert abs(level - 325) < 3, level
 
 
 def check_output_level(kind):
@@ -325,7 +326,9 @@ def check_output_level(kind):
 
 
 def test_expected_output_level():
-    assert abs(expected_output_level() - 325) < 3
+    check_expected_output_level(ref.pfb_coefficients())
+    with pytest.raises(AssertionError):
+        check_expected_output_level(ref.hann_four_tap_coefficients())
 
 
 ENGINE_CHECKS = {

@@ -88,7 +88,7 @@ def test_pfb_window_from_numpy():
     i = np.arange(1024)
     exact = 65536 * np.kaiser(1024, 3.0) * np.sinc((i - 511.5) / 124.8)
     rounded = np.where(exact >= 0, np.floor(exact + 0.5), -np.floor(0.5 - exact)).astype(int)
-    assert rounded.tolist() == ref.pfb_coefficients()
+    assert rounded.tolist() == list(tables.PFB_COEFFS)
 
 
 def test_pfb_prototype_figures():
