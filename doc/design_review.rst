@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one.
+The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one. Rows R18 to R20 come from the review of the move to an 8-tap filter bank.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +115,21 @@ The plan was read against the requirements before any design work, with concrete
      - Records are kept with their second and a valid flag. The fit uses the latest second for which both stations have a record and the dump carries that second and a flag.
      - Top-level case that drops thread 2; model fit test.
      - Model fit tests and the fit testbench (cal_stale, cal_none, cal_invalid) pass; top-level pcal_drop passes.
+   * - R18
+     - serious
+     - At the expected quasar ratio of 1.086 a 1,000-trial RMS scatters by 2.2% (0.024), so each quasar case reads above 1.10 with probability 0.28 and both cases pass only about half the time.
+     - Each quasar case runs 10,000 trials (scatter 0.7%, miss probability about 0.04), a count fixed in the statistics script before the run. A sixth CIC stage stays the next measure.
+     - Delay statistics at 10,000 quasar trials per case (``runs/delay_stats``).
+     - The trial counts are fixed in ``tools/delay_stats.py``. The 10,000-trial run has not reported yet; open.
+   * - R19
+     - serious
+     - The local distributed-arithmetic tables were left out of the block RAM count. With eight taps the mirror symmetry no longer folds within a group, so each group needs 128 rows of 16 sums read twelve times a beat. On single ports that is 24 DP16KD per local engine, and the addition is about 50 blocks instead of 16.
+     - One table serves both groups, because group 2 of branch p equals the first group of branch 127 - p with the taps reversed. It is held in six copies read on both ports, about 12 DP16KD per local engine, and the addition is about 28 blocks (151 of 208 on the synthesized basis).
+     - Synthesis record with the engine's block RAM count against the plan (``runs/synth``); model test of the table identity.
+     - The identity holds for every row and 4-bit tap pattern of the model's coefficients, and a table built on it reproduces the local FIR bit for bit (``tests/model/test_pfb.py``). The 8-tap engine has not been synthesized; open.
+   * - R20
+     - minor
+     - "Sinc 0.975 of a bin wide" describes the prototype the wrong way round. Read literally, with the sinc zeros 128 / 0.975 = 131.3 samples apart, it gives an efficiency of 0.974 and 49.3 dB at one bin, both short of their limits, and an expected quasar ratio of 1.093.
+     - The prototype is given as a formula: a Kaiser window (beta 3) times sinc((i - 511.5) / 124.8) over 1,024 taps, passband 1.026 bins.
+     - The table generator computes the efficiency and both rejections from the coefficients it writes and fails when one is short; generator tests.
+     - ``gen_rtl_tables.py --check`` passes on the committed package (0.9811, 53.6 dB, 54.8 dB). The generator rejects the literal reading (0.974, 49.3 dB), the 4-tap Hann sinc (0.947) and three Kaiser variants that each miss one or both rejection limits, through ``prototype_faults`` and on the command line (``tests/test_gen_rtl_tables.py``).
