@@ -186,6 +186,12 @@ def check_every_coefficient(kind):
             v = [ref.sat(ref.rnd(h[128 * q + p] * amplitude[c], shift), 18) if q >= 0 else 0 for p in range(128)]
             assert_spectra(X_re, X_im, spectra_of(v, [0] * 128), f, c)
 
+    # without the shift a unit impulse gives the coefficients themselves
+    unit = np.zeros((frames, 128), dtype=np.int64)
+    unit[0] = 1
+    v_re, _ = pfb.pfb_fir(unit, np.zeros_like(unit), 0)
+    assert np.asarray(v_re)[TAPS - 1::-1].ravel().tolist() == h
+
 
 def check_saturation(kind):
     # neither engine reaches the clamp with inputs in its own range (a branch sums to at most
