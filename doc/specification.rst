@@ -615,7 +615,13 @@ The fractional delay of the newest frame stands for the whole window, because th
 
 With every input sample good, an output component of either engine has a standard deviation of about 325 for inputs at the quantizer's optimum (model, white codes with 32% outer samples, 33 spectra of 8 channels), which is 1.067 times that of a 4-tap Hann prototype because of the larger noise gain of the wider window. The requantization shift of 3 keeps it near 41 steps, 6.2 standard deviations inside the 9-bit limit.
 
-Consecutive spectra share seven of their eight frames, so their noise is correlated. For white inputs, the sum of cross products over spectra reaches ``c0 / sqrt(sum over L of cL^2)`` of the SNR of a plain sum of sample products, with ``cL`` the lag-``L`` autocorrelation of each branch's eight taps, summed over the branches. For ``h`` this is 0.981, and it is part of the delay-error budget.
+Consecutive spectra share seven of their eight frames, so their noise is correlated. For white inputs, the sum of cross products over spectra reaches
+
+::
+
+   E = (sum over p of c_p[0]) / sqrt(128 * sum over p, L of c_p[L]^2)
+
+of the SNR of a plain sum of sample products, where ``c_p[L]`` is the lag-``L`` autocorrelation (L = -7 to 7) of the eight taps ``h[128q + p]`` of branch ``p``. For ``h`` this is 0.981, and it is part of the delay-error budget.
 
 Each engine keeps the seven previous frames of its eight channels in block RAM, one word per beat (1,024 beats, beat ``8p + c``): 42 bits for the local engine (seven 3-bit real and imaginary codes) and 154 bits for the remote engine (seven 11-bit components). The newest frame is in the low field. The local taps use distributed arithmetic on the three bit planes of the code, in two groups of four taps. Because ``h`` is symmetric, the second group of branch ``p`` reads the partial sums of the first group of branch ``127 - p`` with the taps reversed, so one table of 128 rows of 16 sums serves both. It is read twelve times a beat (two groups, three planes, real and imaginary) and is held in six copies read on both ports. The remote taps use 16 multipliers.
 

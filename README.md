@@ -81,4 +81,3 @@ Each missed target, failing test and open item, with its reason.
 14. The feeder testbench's vector script keeps its own copy of the local hole rule in its older form.
 15. nextpnr prints no hold analysis for this device, neither out of context nor at full size, so hold is not checked by any run.
 16. The global network of each clock depends on the order in which nextpnr 0.11 walks its clock buffers (`doc/clock_reset_plan.rst`). The full flow gives every clock a network and the report fails a clock without one, but a design reloaded after placement is walked in another order: in run 4 the two receive clocks lost their networks.
-17. The specification gives the filter-bank efficiency as c0 / sqrt(sum over L of cL^2), with the branch autocorrelations summed over the branches. Summed before squaring, as the sentence reads, that gives 0.994 for the prototype. The specification's table (0.981), the generator and the 4-tap trial runs use the squares of each branch's own autocorrelations, normalized by the 128 branches (`runs/pfb_tests.md`), and the text does not say so.
