@@ -3,6 +3,7 @@ import argparse
 import math
 import multiprocessing
 import os
+import pickle
 import sys
 import time
 
@@ -165,8 +166,8 @@ def write_record(path, results, comb, efficiency, command, elapsed, processes):
         "",
         "## Results",
         "",
-        f"Command `{command}`, {processes} processes, {elapsed / 60:.1f} minutes. The trial counts of each "
-        "case were fixed in the script before the run.",
+        f"Command `{command}`, {processes} processes, {elapsed / 60:.1f} minutes from the first saved chunk of "
+        "trials to the last. The trial counts of each case were fixed in the script before the run.",
         "",
         "| Case | Trials | Bound (ps) | RMS (ps) | RMS / bound | 95% interval | Mean / bound | Worst / bound | Target 1.10 |",
         "|---|---|---|---|---|---|---|---|---|",
@@ -227,6 +228,46 @@ def write_record(path, results, comb, efficiency, command, elapsed, processes):
         handle.write("\n".join(lines))
 
 
+def chunk_path(folder, index, first):
+    return os.path.join(folder, f"case{index}_{first:05d}.pkl")
+
+
+def run_chunks(pool, cases, counts, folder, selected, chunk):
+    for index, (case, count) in enumerate(zip(cases, counts)):
+        if index not in selected:
+            continue
+        for first in range(0, count, chunk):
+            path = chunk_path(folder, index, first)
+            if os.path.exists(path):
+                continue
+            began = time.time()
+            jobs = [(case, 1_000_000 * index + trial) for trial in range(first, min(count, first + chunk))]
+            outcome = pool.map(run_trial, jobs, chunksize=2)
+            with open(path + ".part", "wb") as handle:
+                pickle.dump({"outcome": outcome, "began": began, "ended": time.time()}, handle)
+            os.replace(path + ".part", path)
+            print(f"{case.name}: trials {first} to {first + len(jobs) - 1}, {(time.time() - began) / 60:.1f} min",
+                  flush=True)
+
+
+def load_chunks(cases, counts, folder, chunk):
+    outcomes, spans = [], []
+    for index, count in enumerate(counts):
+        part = []
+        for first in range(0, count, chunk):
+            path = chunk_path(folder, index, first)
+            if not os.path.exists(path):
+                raise SystemExit(f"delay statistics: chunk {path} missing, the run is incomplete")
+            with open(path, "rb") as handle:
+                saved = pickle.load(handle)
+            if len(saved["outcome"]) != min(chunk, count - first):
+                raise SystemExit(f"delay statistics: chunk {path} holds {len(saved['outcome'])} trials")
+            part += saved["outcome"]
+            spans.append((saved["began"], saved["ended"]))
+        outcomes.append(part)
+    return outcomes, spans
+
+
 def main():
     parser = argparse.ArgumentParser()
     # trial counts fixed before any run: a 1,000-trial RMS scatters by 2.2%, too much at an expected 1.086
@@ -234,34 +275,35 @@ def main():
     parser.add_argument("--trials", type=int, default=1000, help="trials of each DOR-tone case")
     parser.add_argument("--comb-trials", type=int, default=200)
     parser.add_argument("--processes", type=int, default=8)
+    parser.add_argument("--chunk", type=int, default=250, help="trials saved together, so a run can resume")
+    parser.add_argument("--cases", help="comma-separated case indices to compute (0 to 4); no record is written")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "runs", "delay_stats"))
     args = parser.parse_args()
     if args.trials < 1000 or args.quasar_trials < 10000:
         print(f"note: {args.quasar_trials} quasar and {args.trials} DOR-tone trials, fewer than the "
               "10,000 and 1,000 of a release run")
 
-    started = time.time()
     cases = list(stats.CASES) + [stats.COMB_BIAS_CASE]
     counts = [args.quasar_trials if case.kind == "quasar" else args.trials for case in stats.CASES]
     counts.append(args.comb_trials)
-    jobs = [(case, 1_000_000 * index + trial) for index, (case, count) in enumerate(zip(cases, counts))
-            for trial in range(count)]
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "build", "delay_stats",
+                          "x".join(str(c) for c in counts))
+    os.makedirs(folder, exist_ok=True)
+    selected = set(range(len(cases))) if args.cases is None else {int(c) for c in args.cases.split(",")}
+
     efficiency_jobs = [(stats.quasar_correlation(20, stats.CASES[0].spectra), 128 * stats.CASES[0].spectra, 500, seed)
                        for seed in range(16)]
     efficiency_jobs += [(0.01, 128 * stats.CASES[0].spectra, 500, 100 + seed) for seed in range(16)]
-    outcomes = []
     with multiprocessing.Pool(args.processes) as pool:
-        for case, count in zip(cases, counts):
-            outcomes += pool.map(run_trial, [job for job in jobs if job[0] == case], chunksize=4)
-            print(f"{case.name}: {count} trials, {(time.time() - started) / 60:.1f} min", flush=True)
+        run_chunks(pool, cases, counts, folder, selected, args.chunk)
+        if args.cases is not None:
+            return 0
         efficiency_values = pool.map(run_efficiency, efficiency_jobs)
-    elapsed = time.time() - started
+    outcomes, spans = load_chunks(cases, counts, folder, args.chunk)
+    elapsed = max(s[1] for s in spans) - min(s[0] for s in spans)
 
     results = []
-    position = 0
-    for index, (case, count) in enumerate(zip(cases, counts)):
-        part = outcomes[position:position + count]
-        position += count
+    for index, (case, part) in enumerate(zip(cases, outcomes)):
         results.append(summarize(case, [p[0] for p in part], [p[1] for p in part], [p[2] for p in part], index))
     efficiency = []
     for rho_value in (efficiency_jobs[0][0], 0.01):
@@ -270,10 +312,6 @@ def main():
                            float(np.std(values) / math.sqrt(len(values)))))
 
     os.makedirs(args.out, exist_ok=True)
-    raw = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "build", "delay_stats")
-    os.makedirs(raw, exist_ok=True)
-    np.savez(os.path.join(raw, "errors.npz"), **{f"case{i}": np.array([p[0] for p in outcomes[sum(counts[:i]):sum(counts[:i + 1])]])
-                                                  for i in range(len(counts))})
     command = "python3 tools/delay_stats.py" + "".join(f" {a}" for a in sys.argv[1:])
     write_record(os.path.join(args.out, "README.md"), results[:-1], results[-1], efficiency, command, elapsed,
                  args.processes)
