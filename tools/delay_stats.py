@@ -232,11 +232,12 @@ def chunk_path(folder, index, first):
     return os.path.join(folder, f"case{index}_{first:05d}.pkl")
 
 
-def run_chunks(pool, cases, counts, folder, selected, chunk):
+def run_chunks(pool, cases, counts, folder, selected, chunk, reverse=False):
     for index, (case, count) in enumerate(zip(cases, counts)):
         if index not in selected:
             continue
-        for first in range(0, count, chunk):
+        firsts = range(0, count, chunk)
+        for first in reversed(firsts) if reverse else firsts:
             path = chunk_path(folder, index, first)
             if os.path.exists(path):
                 continue
@@ -276,6 +277,7 @@ def main():
     parser.add_argument("--comb-trials", type=int, default=200)
     parser.add_argument("--processes", type=int, default=8)
     parser.add_argument("--chunk", type=int, default=250, help="trials saved together, so a run can resume")
+    parser.add_argument("--reverse", action="store_true", help="take the chunks from the last, beside another run")
     parser.add_argument("--cases", help="comma-separated case indices to compute (0 to 4); no record is written")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "runs", "delay_stats"))
     args = parser.parse_args()
@@ -295,7 +297,7 @@ def main():
                        for seed in range(16)]
     efficiency_jobs += [(0.01, 128 * stats.CASES[0].spectra, 500, 100 + seed) for seed in range(16)]
     with multiprocessing.Pool(args.processes) as pool:
-        run_chunks(pool, cases, counts, folder, selected, args.chunk)
+        run_chunks(pool, cases, counts, folder, selected, args.chunk, args.reverse)
         if args.cases is not None:
             return 0
         efficiency_values = pool.map(run_efficiency, efficiency_jobs)
