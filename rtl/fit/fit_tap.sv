@@ -162,13 +162,23 @@ module fit_tap (
   logic [1:0][39:0]         lane_data;
   logic [1:0][7:0]          lane_weight;
   logic [1:0][6:0]          lane_bin;
-  logic [3:0]               lane_channel;
   logic [1:0][17:0]         operand;
-  logic signed [35:0]       product [2];
+
+  logic [1:0]               operand_valid;
+  logic [1:0][17:0]         operand_a;
+  logic [1:0][17:0]         operand_b;
+  logic [1:0][1:0]          operand_phase;
+  logic [1:0][6:0]          operand_bin;
+
   logic [1:0]               product_valid;
+  logic signed [35:0]       product [2];
   logic [1:0][1:0]          product_phase;
   logic [1:0][6:0]          product_bin;
-  logic [3:0]               product_channel;
+
+  logic [1:0]               term_valid;
+  logic signed [35:0]       term [2];
+  logic [1:0][1:0]          term_phase;
+  logic [1:0][6:0]          term_bin;
 
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
     logic start;
@@ -202,18 +212,55 @@ module fit_tap (
         default: operand[lane] = {1'b0, lane_data[lane][16:0]};
       endcase
 
+    // The multiplier can be placed far from the rest of the tap, so its operands and its
+    // product each get a register of their own and a route never spans both sides in one cycle.
     always_ff @(posedge proc_clk or posedge proc_rst)
-      if (proc_rst) product_valid[lane] <= 1'b0;
-      else          product_valid[lane] <= busy[lane];
+      if (proc_rst) begin
+        operand_valid[lane] <= 1'b0;
+        product_valid[lane] <= 1'b0;
+        term_valid[lane]    <= 1'b0;
+      end else begin
+        operand_valid[lane] <= busy[lane];
+        product_valid[lane] <= operand_valid[lane];
+        term_valid[lane]    <= product_valid[lane];
+      end
 
     always_ff @(posedge proc_clk) begin
-      product[lane]         <= $signed({10'd0, lane_weight[lane]}) * $signed(operand[lane]);
-      product_phase[lane]   <= phase[lane];
-      product_bin[lane]     <= lane_bin[lane];
+      operand_a[lane]       <= {10'd0, lane_weight[lane]};
+      operand_b[lane]       <= operand[lane];
+      operand_phase[lane]   <= phase[lane];
+      operand_bin[lane]     <= lane_bin[lane];
+
+      product[lane]         <= $signed(operand_a[lane]) * $signed(operand_b[lane]);
+      product_phase[lane]   <= operand_phase[lane];
+      product_bin[lane]     <= operand_bin[lane];
+
+      term[lane]            <= product[lane];
+      term_phase[lane]      <= product_phase[lane];
+      term_bin[lane]        <= product_bin[lane];
     end
   end
 
-  // accumulation; a bin 0 product starts a channel and a bin 127 product closes it
+  // weight and channel travel with the imaginary lane
+  logic [3:0] lane_channel;
+  logic [7:0] operand_weight;
+  logic [3:0] operand_channel;
+  logic [7:0] product_weight;
+  logic [3:0] product_channel;
+  logic [7:0] term_weight;
+  logic [3:0] term_channel;
+
+  always_ff @(posedge proc_clk) begin
+    if (word_valid && word_kind == 2'd1) lane_channel <= word_channel;
+    operand_weight  <= lane_weight[1];
+    operand_channel <= lane_channel;
+    product_weight  <= operand_weight;
+    product_channel <= operand_channel;
+    term_weight     <= product_weight;
+    term_channel    <= product_channel;
+  end
+
+  // accumulation; a bin 0 term starts a channel and a bin 127 term closes it
   logic signed [30:0]      high [2];
   logic signed [47:0]      full [2];
   logic signed [54:0]      total [2];
@@ -228,15 +275,15 @@ module fit_tap (
   logic [1:0]              last;
 
   for (genvar lane = 0; lane < 2; lane++) begin : sums
-    assign first[lane] = product_bin[lane] == 7'd0;
-    assign last[lane]  = product_bin[lane] == 7'd127;
-    assign full[lane]  = {high[lane], 17'd0} + 48'(product[lane][24:0]);
+    assign first[lane] = term_bin[lane] == 7'd0;
+    assign last[lane]  = term_bin[lane] == 7'd127;
+    assign full[lane]  = {high[lane], 17'd0} + 48'(term[lane][24:0]);
 
     always_ff @(posedge proc_clk)
-      if (product_valid[lane])
-        case (product_phase[lane])
-          2'd1: high[lane] <= 31'(product[lane]);
-          2'd2: high[lane] <= {high[lane][13:0], 17'd0} + 31'(product[lane][24:0]);
+      if (term_valid[lane])
+        case (term_phase[lane])
+          2'd1: high[lane] <= 31'(term[lane]);
+          2'd2: high[lane] <= {high[lane][13:0], 17'd0} + 31'(term[lane][24:0]);
           2'd3: begin
             total[lane] <= (first[lane] ? 55'sd0 : total[lane]) + 55'(full[lane]);
             if (last[lane]) closed[lane] <= total[lane] + 55'(full[lane]);
@@ -246,16 +293,16 @@ module fit_tap (
   end
 
   always_ff @(posedge proc_clk) begin
-    if (product_valid[0] && product_phase[0] == 2'd0) begin
-      square_total <= (first[0] ? 23'sd0 : square_total) + 23'(product[0]);
-      if (last[0]) square_closed <= square_total + 23'(product[0]);
+    if (term_valid[0] && term_phase[0] == 2'd0) begin
+      square_total <= (first[0] ? 23'sd0 : square_total) + 23'(term[0]);
+      if (last[0]) square_closed <= square_total + 23'(term[0]);
     end
-    if (product_valid[1] && product_phase[1] == 2'd0) begin
-      centroid_total <= (first[1] ? 22'sd0 : centroid_total) + 22'(product[1]);
-      weight_total   <= (first[1] ? 15'd0 : weight_total) + 15'(lane_weight[1]);
+    if (term_valid[1] && term_phase[1] == 2'd0) begin
+      centroid_total <= (first[1] ? 22'sd0 : centroid_total) + 22'(term[1]);
+      weight_total   <= (first[1] ? 15'd0 : weight_total) + 15'(term_weight);
       if (last[1]) begin
-        centroid_closed <= centroid_total + 22'(product[1]);
-        weight_closed   <= weight_total + 15'(lane_weight[1]);
+        centroid_closed <= centroid_total + 22'(term[1]);
+        weight_closed   <= weight_total + 15'(term_weight);
       end
     end
   end
@@ -263,17 +310,13 @@ module fit_tap (
   // the imaginary lane closes a channel last
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) sum_write <= 1'b0;
-    else          sum_write <= product_valid[1] && product_phase[1] == 2'd3 && last[1];
+    else          sum_write <= term_valid[1] && term_phase[1] == 2'd3 && last[1];
 
-  always_ff @(posedge proc_clk) begin
-    if (word_valid && word_kind == 2'd1) lane_channel <= word_channel;
-    product_channel <= lane_channel;
-    sum_channel     <= product_channel;
-  end
+  always_ff @(posedge proc_clk) sum_channel <= term_channel;
 
   // words still on their way to the channel sums
-  assign pending = fit_tap_valid || in_valid || select_valid || word_valid || busy != '0 || product_valid != '0
-                   || sum_write;
+  assign pending = fit_tap_valid || in_valid || select_valid || word_valid || busy != '0 || operand_valid != '0
+                   || product_valid != '0 || term_valid != '0 || sum_write;
 
   assign sum_re       = closed[0];
   assign sum_im       = closed[1];
