@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from .pcal import LOCAL_SLOTS, REMOTE_ENTRIES, held_records
 from .pfb import POINTS, signed_bin
 from .tables import wrap
 
@@ -130,15 +131,28 @@ class Calibration:
     remote_invalid: bool = False
 
 
-def select_calibration(local_records, remote_records, last_second):
-    """The stored pair, the latest second with both records, if it is not after last_second.
-    The records are dicts of second -> (bins (2, 8, 8, 2), invalid)."""
-    seconds = sorted(s for s in local_records if s in remote_records)
-    if not seconds or seconds[-1] > last_second:
+def select_calibration(local_arrivals, remote_arrivals, last_second, take=math.inf):
+    """The pair that the fit takes at cycle take, or None.
+
+    Both arguments list records as (cycle, second, bins (2, 8, 8, 2), invalid). The local store
+    keeps the four latest seconds and the receive store one record per parity of the second. A
+    pair forms while both stores hold a record of the same second, and the stored pair is the
+    latest second that formed before take. The fit takes it if it is not after last_second.
+    """
+    best = None
+    for local in held_records(local_arrivals, LOCAL_SLOTS):
+        for remote in held_records(remote_arrivals, REMOTE_ENTRIES):
+            if local.second != remote.second:
+                continue
+            begin = max(local.begin, remote.begin)
+            if begin >= take or begin >= min(local.end, remote.end):
+                continue
+            if best is None or (local.second, -begin) > (best[0].second, -best[2]):
+                best = (local, remote, begin)
+    if best is None or best[0].second > last_second:
         return None
-    s = seconds[-1]
-    return Calibration(s, np.asarray(local_records[s][0]), np.asarray(remote_records[s][0]),
-                       bool(local_records[s][1]), bool(remote_records[s][1]))
+    local, remote, _ = best
+    return Calibration(local.second, local.bins, remote.bins, local.invalid, remote.invalid)
 
 
 FLAG_CAL_STALE = 1

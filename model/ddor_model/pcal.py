@@ -1,9 +1,14 @@
+import math
+from dataclasses import dataclass
+
 import numpy as np
 
 from .frontend import code_value
 from .tables import ROT_COS_NP, ROT_SIN_NP
 
 BINS = 8
+LOCAL_SLOTS = 4
+REMOTE_ENTRIES = 2
 
 
 def rotation_index(rot_word, k):
@@ -68,3 +73,26 @@ def tone_phasors(bins):
     """8-point DFT of the bins: tone m at m MHz modulo 8 MHz of the rotated channel."""
     z = np.asarray(bins)[..., 0] + 1j * np.asarray(bins)[..., 1]
     return np.fft.fft(z, axis=-1)
+
+
+@dataclass
+class HeldRecord:
+    second: int
+    bins: np.ndarray
+    invalid: bool
+    begin: int
+    end: float
+
+
+def held_records(arrivals, slots):
+    """Each record with the cycles [begin, end) in which a store of `slots` entries keeps it.
+
+    arrivals: (cycle, second, bins, invalid). A record takes the entry of its second modulo
+    slots and stays there until the next record for that entry arrives.
+    """
+    ordered = sorted(arrivals, key=lambda item: item[0])
+    held = []
+    for n, (cycle, second, bins, invalid) in enumerate(ordered):
+        end = next((later[0] for later in ordered[n + 1:] if later[1] % slots == second % slots), math.inf)
+        held.append(HeldRecord(int(second), np.asarray(bins), bool(invalid), cycle, end))
+    return held

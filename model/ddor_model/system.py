@@ -243,10 +243,13 @@ class System:
             start = banks[0].start_second
             swap = unit.swap_cycle(epoch, start)
             status = self._status(u, epoch, feed, start, swap)
-            local = {s: (r[0], r[1]) for s, r in self.local_records[u].items() if r[2] < swap}
-            remote = {s: (r[0], r[1]) for s, r in feed.records.items() if r[2] < swap}
+            # a proc reset ends the epoch and clears both record stores
+            local = [(r[2], s, r[0], r[1]) for s, r in self.local_records[u].items()
+                     if epoch.begin <= r[2] <= epoch.end]
+            remote = [(item[0], item[2][1], *feed.records[item[2][1]][:2]) for item in feed.rx_log
+                      if item[1] == "record"]
             last_second = start + self.configs[u].period - 1
-            calibration = fit.select_calibration(local, remote, last_second)
+            calibration = fit.select_calibration(local, remote, last_second, take=swap)
             shifts = self.configs[u].requant_shifts
             result = fit.fit([banks[0].words, banks[1].words], shifts, self.configs[u].fit, calibration, last_second)
             record = dump_format.Dump(self.configs[u].station_id, sequence, start, self.configs[u].period)

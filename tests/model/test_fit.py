@@ -193,9 +193,14 @@ def record(value):
     return np.full((2, 8, 8, 2), value, dtype=np.int64), False
 
 
+def arrivals(records, first_cycle=0):
+    """Records of {second: (bins, invalid)} arriving one a cycle in order of second."""
+    return [(first_cycle + n, s, *records[s]) for n, s in enumerate(sorted(records))]
+
+
 def test_calibration_choice_when_the_latest_record_is_missing():
-    local = {s: record(s) for s in (9, 10, 11, 12)}
-    remote = {s: record(100 + s) for s in (9, 10, 11)}
+    local = arrivals({s: record(s) for s in (9, 10, 11, 12)})
+    remote = arrivals({s: record(100 + s) for s in (9, 10, 11)}, 10)
     chosen = fit.select_calibration(local, remote, 12)
     assert chosen.second == 11
     assert int(chosen.local[0, 0, 0, 0]) == 11 and int(chosen.remote[0, 0, 0, 0]) == 111
@@ -206,13 +211,40 @@ def test_calibration_choice_when_the_latest_record_is_missing():
 
 
 def test_calibration_choice_reports_none():
-    assert fit.select_calibration({12: record(1)}, {11: record(2)}, 12) is None
-    chosen = fit.select_calibration({12: (record(1)[0], True)}, {12: record(2)}, 12)
+    assert fit.select_calibration(arrivals({12: record(1)}), arrivals({11: record(2)}, 5), 12) is None
+    chosen = fit.select_calibration(arrivals({12: (record(1)[0], True)}), arrivals({12: record(2)}, 5), 12)
     assert chosen.second == 12 and chosen.local_invalid and not chosen.remote_invalid
 
 
 def test_calibration_pair_of_a_later_second_replaces_the_older_one():
     # the pair of second 13 replaces that of second 10, and 13 is past the period
-    local = {s: record(s) for s in (10, 11, 12, 13)}
-    remote = {s: record(s) for s in (10, 13)}
+    local = arrivals({s: record(s) for s in (10, 11, 12, 13)})
+    remote = arrivals({s: record(s) for s in (10, 13)}, 10)
     assert fit.select_calibration(local, remote, 12) is None
+
+
+def test_remote_record_older_than_the_four_latest_local_records():
+    # local 14 has taken the slot of 10 before remote 10 arrives, so only 11 pairs
+    local = arrivals({s: record(s) for s in range(10, 15)})
+    assert fit.select_calibration(local, arrivals({10: record(110)}, 10), 14) is None
+    chosen = fit.select_calibration(local, arrivals({10: record(110), 11: record(111)}, 10), 14)
+    assert chosen.second == 11 and int(chosen.remote[0, 0, 0, 0]) == 111
+
+    # remote 10 arriving before local 14 pairs, and the stored pair outlives its local record
+    early = [(3, 10, *record(110))]
+    assert fit.select_calibration(local, early, 14).second == 10
+
+
+def test_remote_record_replaced_before_its_local_record_arrives():
+    # remote 12 takes the entry of 10 before local 10 exists
+    local = [(5, 10, *record(10))]
+    assert fit.select_calibration(local, [(1, 10, *record(110))], 12).second == 10
+    assert fit.select_calibration(local, [(1, 10, *record(110)), (2, 12, *record(112))], 12) is None
+
+
+def test_pair_must_form_before_the_take():
+    local = arrivals({s: record(s) for s in (10, 11)})
+    remote = [(20, 10, *record(110)), (30, 11, *record(111))]
+    assert fit.select_calibration(local, remote, 11, take=30).second == 10
+    assert fit.select_calibration(local, remote, 11, take=31).second == 11
+    assert fit.select_calibration(local, remote, 11, take=20) is None
