@@ -5,7 +5,7 @@ module fit_tb #(
   parameter int    TIMEOUT = 4000000
 );
 
-  localparam int END = 0, LOCAL = 1, REMOTE = 2, CONFIG = 3, FIT = 4, WAIT = 5, RESET = 6;
+  localparam int END = 0, LOCAL = 1, REMOTE = 2, CONFIG = 3, FIT = 4, WAIT = 5, RESET = 6, INPUTS = 7;
   localparam int SCRIPT_WORDS = 1 << 18;
 
   logic proc_clk = 1'b0;
@@ -133,6 +133,13 @@ module fit_tb #(
     fit_setting_write <= 1'b0;
   endtask
 
+  task automatic static_inputs();
+    fit_grid_step    = 32'(next_word());
+    fit_grid_half    = 10'(next_word());
+    fit_shift_sum[0] = 5'(next_word());
+    fit_shift_sum[1] = 5'(next_word());
+  endtask
+
   task automatic configure();
     fit_enable = 16'(next_word());
     for (int i = 0; i < 16; i++) begin
@@ -143,10 +150,7 @@ module fit_tb #(
       setting({4'd4, 4'(i)}, {29'd0, 3'(next_word())});
       for (int j = 0; j < 4; j++) setting({2'b10, 4'(i), 2'(j)}, 32'(next_word()));
     end
-    fit_grid_step    = 32'(next_word());
-    fit_grid_half    = 10'(next_word());
-    fit_shift_sum[0] = 5'(next_word());
-    fit_shift_sum[1] = 5'(next_word());
+    static_inputs();
   endtask
 
   task automatic run_fit();
@@ -243,6 +247,10 @@ module fit_tb #(
         FIT:    run_fit();
         WAIT:   repeat (int'(next_word())) @(posedge proc_clk);
         RESET:  reset_unit();
+        INPUTS: begin
+          fit_enable = 16'(next_word());
+          static_inputs();
+        end
         default: begin
           $display("unknown command %0d at word %0d", command, position - 1);
           failed++;

@@ -7,12 +7,12 @@ import struct
 
 import numpy as np
 
-from ddor_model import fit
+from ddor_model import fit, regmap
 from ddor_model.dump import FIT_FLAG_SHIFT
 from ddor_model.pfb import POINTS, signed_bin
 
 # script commands, one value a line
-END, LOCAL, REMOTE, CONFIG, FIT, WAIT, RESET = range(7)
+END, LOCAL, REMOTE, CONFIG, FIT, WAIT, RESET, INPUTS = range(8)
 
 WORD_MASK = (1 << 64) - 1
 CHANNELS = fit.CHANNELS
@@ -40,9 +40,9 @@ def check_tables(rtl):
 class Script:
     def __init__(self):
         self.lines = []
-        self.local = {}
-        self.remote = {}
-        self.entries = {}
+        self.local = []
+        self.remote = []
+        self.events = 0
         self.fits = 0
         self.names = []
 
@@ -51,9 +51,8 @@ class Script:
 
     def reset(self):
         self.put(RESET)
-        self.local = {}
-        self.remote = {}
-        self.entries = {}
+        self.local = []
+        self.remote = []
 
     def wait(self, cycles):
         self.put(WAIT, cycles)
@@ -61,13 +60,21 @@ class Script:
     def local_record(self, second, bins, invalid=(False, False)):
         self.put(LOCAL, second, int(invalid[0]), int(invalid[1]))
         self.put(*np.asarray(bins, dtype=np.int64).reshape(-1))
-        self.local[second] = (np.asarray(bins), invalid[0] or invalid[1])
+        self.events += 1
+        self.local.append((self.events, second, np.asarray(bins), invalid[0] or invalid[1]))
 
     def remote_record(self, second, bins, invalid=False):
         entry = second % 2
         self.put(REMOTE, entry, second, int(not invalid))
         self.put(*np.asarray(bins, dtype=np.int64).reshape(-1))
-        self.remote[second] = (np.asarray(bins), invalid)
+        self.events += 1
+        self.remote.append((self.events, second, np.asarray(bins), invalid))
+
+    def inputs(self, config, shift_sum):
+        """Only the static inputs, so the settings memories keep what they hold."""
+        self.put(INPUTS, sum(1 << i for i in range(CHANNELS) if config.enable[i]))
+        self.put(config.grid_step, config.grid_half, shift_sum[0], shift_sum[1])
+        self.current = (config, shift_sum)
 
     def config(self, config, shift_sum):
         self.put(CONFIG, sum(1 << i for i in range(CHANNELS) if config.enable[i]))
@@ -150,11 +157,34 @@ def banks_for(rng, freq, delay, cal, amplitude, noise, scale=(1, 1)):
     return banks
 
 
+def power_up_config(**inputs):
+    """Settings memories as the register map's reset values leave them."""
+    def reset(name):
+        return regmap.BY_NAME[name].reset
+
+    def signed(value, bits):
+        return value - (1 << bits) if value >> (bits - 1) else value
+
+    comb = reset("fit_comb")
+    values = dict(freq=(signed(reset("fit_freq"), 24),) * CHANNELS,
+                  first=(signed(reset("fit_first"), 7),) * CHANNELS,
+                  last=(signed(reset("fit_last"), 7),) * CHANNELS,
+                  comb_enable=(bool(comb >> 4),) * CHANNELS, comb_offset=(comb & 15,) * CHANNELS,
+                  mask=(reset("fit_mask"),) * CHANNELS, tone=(reset("fit_tone"),) * CHANNELS)
+    values.update(inputs)
+    return fit.FitConfig(**values)
+
+
+def default_mask(i):
+    """A few masked bins in most bytes, placed so that no byte reads the same in reverse bit order."""
+    return sum(1 << k for k in range(POINTS) if (5 * k + 3 * i) % 11 == 0)
+
+
 def base_config(**changes):
     freq = tuple(int(256 * (300 * i + 37 * (i % 3))) for i in range(CHANNELS))
     values = dict(enable=(True,) * CHANNELS, freq=freq, first=(-64,) * CHANNELS, last=(63,) * CHANNELS,
                   comb_enable=(True,) * CHANNELS, comb_offset=tuple((3 * i) % 16 for i in range(CHANNELS)),
-                  mask=(0,) * CHANNELS, tone=TONES,
+                  mask=tuple(default_mask(i) for i in range(CHANNELS)), tone=TONES,
                   grid_step=1 << 22, grid_half=24)
     values.update(changes)
     return fit.FitConfig(**values)
@@ -175,6 +205,11 @@ def build(small):
         script.local_record(s, record(rng, (remote_phase + cal) % 1))
     script.remote_record(101, record(rng, remote_phase))
     script.remote_record(102, record(rng, remote_phase))
+
+    # settings memories at power-up, every channel at the same frequency, so den is 0
+    script.inputs(power_up_config(enable=config.enable, grid_step=1 << 22, grid_half=24), (6, 6))
+    script.fit("power_up", banks_for(rng, freq, 0.0, cal, amplitude, 4e6), 102, expect=fit.FLAG_FIT_INVALID)
+
     script.config(config, (6, 6))
     delay = 9.5 * (1 << 22) / 2 ** 32
     script.fit("quasar", banks_for(rng, freq, delay, cal, amplitude, 4e6), 102, expect=0)
@@ -247,6 +282,16 @@ def build(small):
     script.fit("after_reset", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 200, expect=0)
     script.reset()
     script.fit("reset_no_pair", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 200, expect=fit.FLAG_CAL_NONE)
+
+    # a remote record older than the four latest local records finds no partner, the next one does
+    for s in range(210, 215):
+        script.local_record(s, record(rng, (remote_phase + cal) % 1))
+    script.remote_record(210, record(rng, remote_phase))
+    script.fit("older_than_four", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 214,
+               expect=fit.FLAG_CAL_NONE)
+    script.remote_record(211, record(rng, remote_phase))
+    script.fit("oldest_of_four", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 214,
+               expect=fit.FLAG_CAL_STALE)
 
     if not small:
         # the largest grid
