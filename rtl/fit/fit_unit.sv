@@ -373,7 +373,7 @@ module fit_unit #(
   logic         tone_im;
   logic [3:0]   tone_term;
   logic [31:0]  local_phase;
-  logic [31:0]  calibration;
+  logic [31:0]  calibration_removal;
   logic [2:0]   tone_index;
 
   // grid
@@ -498,7 +498,7 @@ module fit_unit #(
         cordic_start = count == '0;
         cordic_x     = wide_re[31:0];
         cordic_y     = wide_im[31:0];
-        cordic_z     = -calibration;
+        cordic_z     = calibration_removal;
       end
       SCALE_ROTATE: begin
         divider_start       = !cordic_busy;
@@ -650,7 +650,7 @@ module fit_unit #(
       tone_im       <= 1'b0;
       tone_term     <= '0;
       local_phase   <= '0;
-      calibration   <= '0;
+      calibration_removal <= '0;
       grid_index    <= '0;
       tau           <= '0;
       sum_x         <= '0;
@@ -757,8 +757,8 @@ module fit_unit #(
             tone_term <= '0;
             state     <= TONE_READ;
           end else begin
-            calibration <= '0;
-            state       <= SCALE;
+            calibration_removal <= '0;
+            state               <= SCALE;
           end
         TONE_READ: state <= TONE_HOLD;
         TONE_HOLD: state <= TONE_MULTIPLY;
@@ -802,8 +802,10 @@ module fit_unit #(
               tone_term   <= '0;
               state       <= TONE_READ;
             end else begin
-              calibration <= local_phase - cordic_z_out;
-              state       <= SCALE;
+              // kept negated, so the rotation operand needs no adder of its own that synthesis
+              // would share with the residual phase behind a state multiplexer
+              calibration_removal <= cordic_z_out - local_phase;
+              state               <= SCALE;
             end
           end
 
