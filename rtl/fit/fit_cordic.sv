@@ -99,12 +99,19 @@ module fit_cordic (
       if (step == 5'd23) busy <= 1'b0;
     end
 
+  // The load registers follow their inputs while the unit is idle, so their enable is the busy
+  // register and not the sequencer's start decode. A start therefore must never come while busy.
   always_ff @(posedge proc_clk)
-    if (start) begin
+    if (!busy) begin
       x_load <= x_in;
       y_load <= y_in;
       z_load <= vectoring ? 32'd0 : z_in;
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge proc_clk)
+    if (start && busy) $fatal(1, "fit_cordic: start while busy");
+`endif
 
   assign x_out = x;
   assign y_out = y;

@@ -11,7 +11,7 @@ mkdir -p "$out"
 rm -f "$out"/*.report.json "$out"/*.status
 
 sources="$(ls rtl/fit/*.sv | tr '\n' ' ')"
-yosys -q -l "$out/fit_unit.yosys.log" -p "read_slang $sources --top fit_unit; synth_ecp5 -nowidelut -top fit_unit -json $out/fit_unit.json; tee -o $out/fit_unit.stat stat" > /dev/null
+yosys -q -l "$out/fit_unit.yosys.log" -p "read_slang -D SYNTHESIS $sources --top fit_unit; synth_ecp5 -nowidelut -top fit_unit -json $out/fit_unit.json; tee -o $out/fit_unit.stat stat" > /dev/null
 
 pids=()
 for seed in $seeds; do
