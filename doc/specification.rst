@@ -811,12 +811,12 @@ CORDIC x, y                  2^31              for inputs below 2^29
 ``num``, ``den``             2^97, 2^89        ``num * 2^15`` below 2^112
 ===========================  ================  ============================================
 
-A sequential datapath with two 18 x 18 multipliers can compute the fit in (2G + 1) x 16 x 26 cycles for the grid plus a few thousand for the rest, 11 ms for G = 1,023 at 80 MHz. The divider is used 33 times: 16 centroids, 16 weights and the final quotient.
+The divider is used 33 times: 16 centroids, 16 weights and the final quotient.
 
 Calibration records
 ^^^^^^^^^^^^^^^^^^^
 
-The unit keeps its own phase-calibration records of the four latest seconds. When a remote record arrives for a second whose local record is kept, the two form a calibration pair, which replaces the stored pair if its second is later. At the swap cycle the fit takes the stored pair if its second ``s_cal`` is at most the last second of the period. The dump then carries ``s_cal``, both records, ``cal_stale`` when ``s_cal`` is not the last second of the period and ``cal_invalid`` when either record has its invalid bit. With no such pair the fit runs with ``cal_i`` = 0, sets ``cal_none`` and the dump carries zero records.
+The unit keeps its own phase-calibration records of the four latest seconds, each in the slot of its second modulo 4, and the receive store keeps the latest remote record of each parity of the second. A calibration pair forms for second ``s`` while both stores hold a record of ``s``, in whichever order the two records arrived, and it replaces the stored pair if its second is later. A remote record that arrives after the local record of ``s + 4`` has taken the slot of ``s`` therefore forms no pair, and neither does a local record that arrives after the remote record of ``s + 2`` has taken the entry of ``s``. At the swap cycle the fit takes the stored pair if its second ``s_cal`` is at most the last second of the period. The dump then carries ``s_cal``, both records, ``cal_stale`` when ``s_cal`` is not the last second of the period and ``cal_invalid`` when either record has its invalid bit. With no such pair the fit runs with ``cal_i`` = 0, sets ``cal_none`` and the dump carries zero records.
 
 The remote record of second ``s`` leaves the other unit up to 96 us after ``s`` ends, and the swap cycle comes when the feeder reaches the first frame of the next period. The record of the last second is therefore in time only when the host sets ``latency`` at least 0.1 ms above the largest network delay.
 
@@ -824,12 +824,14 @@ The local record of a second is taken from the front end's read port while the p
 
 A pair is copied into a buffer of 512 words, local record first, which takes 512 cycles. The two receive entries are examined in turn, and an entry starts a copy when it holds a whole record whose second has a kept local record and is later than the stored pair. The copy is kept only when the entry still holds a whole record of the same second and the local record is still kept as the copy ends. Two buffers hold the stored pair and the pair in use, so a pair that forms while a dump is read out does not disturb it. A copy that replaces a stored pair not yet taken leaves no stored pair until it ends.
 
-The fit takes the stored pair at ``fit_start``, which follows the swap cycle once the dump has offered every accumulator word to the fit, about 8,200 cycles later. A remote record stored between the swap cycle and ``fit_start`` is a timing-dependent case.
+The fit takes the stored pair at ``fit_start``, which follows the swap cycle once the dump has offered every accumulator word to the fit, about 8,200 cycles later. A remote record stored between the swap cycle and ``fit_start`` is a timing-dependent case, and so is a pair whose two records are held together for fewer cycles than its copy takes.
 
 Fit unit
 ^^^^^^^^
 
-The fit unit forms the channel sums from the accumulator words as the dump offers them (``fit_tap_*``), at most one word a cycle, in dump order with all four words of every bin and without back-pressure. ``fit_start`` follows the last word and starts the fit, which ends with a one-cycle pulse on ``fit_done``. It may come in the cycle after the last word, because the fit takes the channels that take part only once the last channel sum has left the tap. The fit of 16 channels takes about 930 cycles per grid point, so G = 1,023 takes 1.91 million cycles (24 ms).
+The fit unit forms the channel sums from the accumulator words as the dump offers them (``fit_tap_*``), at most one word a cycle, in dump order with all four words of every bin and without back-pressure. ``fit_start`` follows the last word and starts the fit, which ends with a one-cycle pulse on ``fit_done``. It may come in the cycle after the last word, because the fit takes the channels that take part only once the last channel sum has left the tap.
+
+The multiplier and CORDIC steps of the fit are not overlapped. With 16 channels taking part a grid point takes 919 cycles, and fewer channels take fewer. The rest of the fit took 31,600 to 31,714 cycles in the fit testbench (``tb/fit/run.sh``), and its normalizing shifts can add at most 139 cycles per channel (23 for each tone, 56 for the scale and 37 for the weight) to that, so a fit takes at most (2G + 1) x 919 + 34,000 cycles. For G = 1,023 this is 1.92 million cycles (24 ms at 80 MHz, 1,912,793 cycles in the same testbench). The fit must end before the next ``fit_start``, which comes one period later, so any G up to 1,023 leaves at least 97% of the shortest period unused.
 
 The per-channel registers (``fit_freq``, ``fit_first``, ``fit_last``, ``fit_comb``, ``fit_tone``) and ``fit_mask`` are held in the fit unit's own memories. The control unit passes every accepted write of one of them to the fit unit one cycle after the write takes effect, and answers reads from its own copy of the configuration words. The memories start with the reset values of the register map and are never cleared, like every other configuration register. The mask is kept as 64 words of 32 bits in one block RAM, addressed by channel and bits 6:5 of the bin as the words arrive, and the other registers in LUT RAM. ``fit_enable``, ``fit_grid_step``, ``fit_grid_half`` and the requantization shifts remain static inputs. The memories and the inputs must hold from the first word to ``fit_done``, which the ``fit`` write rule ensures.
 
