@@ -2,6 +2,31 @@
 
 The fit unit with its record store is synthesized alone with `synth_ecp5 -nowidelut` (Yosys 0.69) and placed and routed with nextpnr-ecp5 0.11.1 `--out-of-context` on the LFE5U-85F, speed 8, CABGA554, at 107 MHz on `proc_clk`. Four seeds run side by side, one thread each. The command is `bash flow/ooc/fit/run.sh`, and `summary.txt` holds the figures of the last run.
 
+## Multiplier registers
+
+In the full-size route of run 6 (`runs/pnr`, seed 3) the worst `proc_clk` path was a fit tap multiplier placed 81 columns from the rest of the fit, 13.86 ns against 12.5. The operand multiplexer sat in front of the MULT18X18D and the accumulators behind it, so the route to the multiplier and the route back both fell in one cycle. Each lane of the tap now registers its two operands in front of the multiplier and its product behind it, and the accumulators take the product one register later. The channel sums are unchanged and every fit ends two cycles later, because the fit waits for the tap to empty. The interface rules of the tap (`fit_tap_*` at most one word a cycle, `fit_start` in any cycle after the last word) hold as before, because the fit takes the channels that take part only once the tap's pending flag, which covers the new stages, has cleared.
+
+Out of context the tap change alone (5e88fd2) failed seed 2 at 101.97 MHz. Its worst path ran from a sequencer state register through the operand multiplexer of the CORDIC into its `z_load` register. Synthesis had shared one subtractor between `-calibration` and the residual phase `accumulator - peak_phase` behind a state multiplexer. The fit now keeps the calibration negated, which removed that subtractor (847 to 831 CCU2C). Seed 1 then failed at 106.30 MHz on the enable of the same load registers, which came from the sequencer's start decode with the multiplier's busy flag:
+
+```
+ERROR: Max frequency for clock 'proc_clk': 106.30 MHz (FAIL at 107.00 MHz)
+mac.accumulator_TRELLIS_FF_Q_10.Q -> cordic.z_load_TRELLIS_FF_Q_9 ... (2.19 ns logic, 7.21 ns routing)
+```
+
+The CORDIC load registers now follow their inputs whenever the CORDIC is idle, so their enable is the busy register. The sequencer never starts the CORDIC while it is busy, and a simulation check in `fit_cordic.sv` stops the testbench if it does. With both changes every seed meets 107 MHz, and the worst seed has 2.2 MHz to spare:
+
+| Run | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| acef109, before (the fit RTL of adb466c) | 5,601 | 847 | 3,783 | 111.12 | 108.92 | 111.58 | 111.01 |
+| 5e88fd2, multiplier registers | 5,630 | 847 | 3,953 | 112.40 | 101.97 | 110.27 | 111.94 |
+| 49e33ea, calibration kept negated | 5,571 | 831 | 3,953 | 106.30 | 114.56 | 111.00 | 111.25 |
+| 276e99c, CORDIC load registers enabled by busy | 5,600 | 831 | 3,953 | 109.49 | 109.36 | 113.47 | 109.22 |
+
+The DP16KD (5), MULT18X18D (2) and DPR16X4 (106) counts did not change. The first row was not run again, because the fit RTL and the tools are the same as for acef109.
+
+The fit testbench passed after each step in Verilator, and in Icarus for 5e88fd2 and 276e99c. The register stages add 170 flip-flops. Whether the placer puts the new registers beside the multipliers is decided only in the full design, which has not been placed and routed with this change.
+
+
 ## Settings in RAM
 
 The unit was 2.6 times its estimate of 3,000 LUTs, and the largest single part was the selection of one `fit_mask` bit per tap word from 2,048 parallel inputs (about 1,800 LUTs). The mask and the per-channel settings (`fit_freq`, `fit_first`, `fit_last`, `fit_comb`, `fit_tone`) came from flip-flops in the control unit and were multiplexed by channel in the fit.
@@ -39,4 +64,4 @@ The unit still misses its estimate, now by a factor of 1.9. Synthesized alone be
 
 ## Not checked
 
-The ports are not placed, so the routes from the control unit and the record sources are not included. The paths from `fit_rd_addr` through the result table and the distributed RAM to the read port registers are timed only in the full design, and the full design has not been placed with this change. Hold is not reported by nextpnr for this device.
+The ports are not placed, so the routes from the control unit and the record sources are not included. The paths from `fit_rd_addr` through the result table and the distributed RAM to the read port registers are timed only in the full design, and the full design has not been placed with this change. Hold is not reported by nextpnr for this device. The multiplier registers have not been timed in the full design.
