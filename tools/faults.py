@@ -212,9 +212,11 @@ def run(selected, timeout):
     rows = read_table()
     if not rows:
         sys.exit("faults: the table is empty")
-    active = [row for row in rows if (not selected or row["id"] in selected) and row["status"] == "drawn"]
+    # a chosen row plants a fault that no operator of the draw produces, for a check written against it
+    planted = ("drawn", "chosen")
+    active = [row for row in rows if (not selected or row["id"] in selected) and row["status"] in planted]
     for row in rows:
-        if row["status"] != "drawn":
+        if row["status"] not in planted:
             print("%s %s: %s (%s)" % (row["id"], row["file"], row["status"], row["note"]))
     kinds = {kind_of(row["file"]) for row in active}
     if not selected and (len(active) < 3 or not ({"lpf", "flow"} & kinds)):
