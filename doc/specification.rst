@@ -831,7 +831,7 @@ Fit unit
 
 The fit unit forms the channel sums from the accumulator words as the dump offers them (``fit_tap_*``), at most one word a cycle, in dump order with all four words of every bin and without back-pressure. ``fit_start`` follows the last word and starts the fit, which ends with a one-cycle pulse on ``fit_done``. It may come in the cycle after the last word, because the fit takes the channels that take part only once the last channel sum has left the tap.
 
-The multiplier and CORDIC steps of the fit are not overlapped. With 16 channels taking part a grid point takes 919 cycles, and fewer channels take fewer. The rest of the fit took 31,600 to 31,714 cycles in the fit testbench (``tb/fit/run.sh``), and its normalizing shifts can add at most 139 cycles per channel (23 for each tone, 56 for the scale and 37 for the weight) to that, so a fit takes at most (2G + 1) x 919 + 34,000 cycles. For G = 1,023 this is 1.92 million cycles (24 ms at 80 MHz, 1,912,793 cycles in the same testbench). The fit must end before the next ``fit_start``, which comes one period later, so any G up to 1,023 leaves at least 97% of the shortest period unused.
+The multiplier and CORDIC steps of the fit are not overlapped. With 16 channels taking part a grid point takes 919 cycles, and fewer channels take fewer. With a calibration pair and 16 channels the rest of the fit took 31,247 to 31,714 cycles in the fit testbench (``tb/fit/run.sh``), and its normalizing shifts can add at most 139 cycles per channel (23 for each tone, 56 for the scale and 37 for the weight) to that, so a fit takes at most (2G + 1) x 919 + 34,000 cycles. For G = 1,023 this is 1.92 million cycles (24 ms at 80 MHz, 1,912,793 cycles in the same testbench). The fit must end before the next ``fit_start``, which comes one period later, so any G up to 1,023 leaves at least 97% of the shortest period unused.
 
 The per-channel registers (``fit_freq``, ``fit_first``, ``fit_last``, ``fit_comb``, ``fit_tone``) and ``fit_mask`` are held in the fit unit's own memories. The control unit passes every accepted write of one of them to the fit unit one cycle after the write takes effect, and answers reads from its own copy of the configuration words. The memories start with the reset values of the register map and are never cleared, like every other configuration register. The mask is kept as 64 words of 32 bits in one block RAM, addressed by channel and bits 6:5 of the bin as the words arrive, and the other registers in LUT RAM. ``fit_enable``, ``fit_grid_step``, ``fit_grid_half`` and the requantization shifts remain static inputs. The memories and the inputs must hold from the first word to ``fit_done``, which the ``fit`` write rule ensures.
 
