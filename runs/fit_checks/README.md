@@ -8,7 +8,7 @@ The model paired a remote phase-calibration record with any local record it had 
 
 The fit testbench has two new fits after a reset. Local records of seconds 210 to 214 arrive, then the remote record of 210, whose local partner was replaced by 214 (`older_than_four`, `cal_none`). The remote record of 211 then pairs (`oldest_of_four`, `cal_stale`). The model tests cover the same case and a remote record replaced by the record of `s + 2` before its local record arrives.
 
-The top-level testbench was not run with the new rule. Instead the model was run on all 22 scenarios of `tests/cases/top/` with both rules side by side, and the pair chosen for each of the 165 dumps is the same under both (a throw-away script around `fit.select_calibration`, not committed). In these scenarios every remote record arrives well within a second of its local record, so the bound is never reached.
+The top-level testbench was not run with the new rule. Instead the model of adb466c and the model of this branch were run on all 22 scenarios of `tests/cases/top/`, and all 165 dumps are byte for byte the same, `reset_proc` included (throw-away scripts around `System`, not committed). In these scenarios every remote record arrives well within a second of its local record, so the bound is never reached, and no remote record of a second before a proc reset arrives after it.
 
 ## Mask bit order
 
