@@ -816,7 +816,7 @@ The divider is used 33 times: 16 centroids, 16 weights and the final quotient.
 Calibration records
 ^^^^^^^^^^^^^^^^^^^
 
-The unit keeps its own phase-calibration records of the four latest seconds, each in the slot of its second modulo 4, and the receive store keeps the latest remote record of each parity of the second. A calibration pair forms for second ``s`` while both stores hold a record of ``s``, in whichever order the two records arrived, and it replaces the stored pair if its second is later. A remote record that arrives after the local record of ``s + 4`` has taken the slot of ``s`` therefore forms no pair, and neither does a local record that arrives after the remote record of ``s + 2`` has taken the entry of ``s``. At the swap cycle the fit takes the stored pair if its second ``s_cal`` is at most the last second of the period. The dump then carries ``s_cal``, both records, ``cal_stale`` when ``s_cal`` is not the last second of the period and ``cal_invalid`` when either record has its invalid bit. With no such pair the fit runs with ``cal_i`` = 0, sets ``cal_none`` and the dump carries zero records.
+The unit keeps its own phase-calibration records of the four latest seconds, and the receive store keeps the latest remote record of each parity of the second. A calibration pair forms for second ``s`` while both stores hold a record of ``s``, in whichever order the two records arrived, and it replaces the stored pair if its second is later. A remote record that arrives after the local record of ``s + 4`` has taken the slot of ``s`` therefore forms no pair, and neither does a local record that arrives after the remote record of ``s + 2`` has taken the entry of ``s``. At the swap cycle the fit takes the stored pair if its second ``s_cal`` is at most the last second of the period. The dump then carries ``s_cal``, both records, ``cal_stale`` when ``s_cal`` is not the last second of the period and ``cal_invalid`` when either record has its invalid bit. With no such pair the fit runs with ``cal_i`` = 0, sets ``cal_none`` and the dump carries zero records.
 
 The remote record of second ``s`` leaves the other unit up to 96 us after ``s`` ends, and the swap cycle comes when the feeder reaches the first frame of the next period. The record of the last second is therefore in time only when the host sets ``latency`` at least 0.1 ms above the largest network delay.
 
