@@ -114,4 +114,4 @@ The plan was read against the requirements before any design work, with concrete
      - The thread-2 record of one second is lost while every data frame arrives. The dump shows a valid fraction of 1, and the fit has no remote calibration, with no defined outcome.
      - Records are kept with their second and a valid flag, the local ones for the four latest seconds. The fit uses the latest second for which both stores held a record together, and the dump carries that second and a flag.
      - Top-level case that drops thread 2; model fit test.
-     - Model fit tests and the fit testbench (cal_stale, cal_none, cal_invalid, a remote record older than the four latest local records) pass; top-level pcal_drop passes with the bounded stores and the registered fit tap.
+     - Model fit tests and the fit testbench (cal_stale, cal_none, cal_invalid, a remote record older than the four latest local records) pass; top-level pcal_drop, bad_fcs and reset_proc pass with the bounded stores and the registered fit tap.

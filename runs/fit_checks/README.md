@@ -8,7 +8,15 @@ The model paired a remote phase-calibration record with any local record it had 
 
 The fit testbench has two new fits after a reset. Local records of seconds 210 to 214 arrive, then the remote record of 210, whose local partner was replaced by 214 (`older_than_four`, `cal_none`). The remote record of 211 then pairs (`oldest_of_four`, `cal_stale`). The model tests cover the same case and a remote record replaced by the record of `s + 2` before its local record arrives.
 
-The top-level case `pcal_drop` passes at de222b8 (`1628 passed, 0 failed`, three dumps of each unit compared, run with a copy of `tb/top/run.sh` whose Verilator build uses `-j 4`). The model of adb466c and the model of this branch were run on all 22 scenarios of `tests/cases/top/`, and all 165 dumps are byte for byte the same, `reset_proc` included (throw-away scripts around `System`, not committed). In these scenarios every remote record arrives well within a second of its local record, so the bound is never reached, and no remote record of a second before a proc reset arrives after it.
+The top-level cases `pcal_drop`, `bad_fcs` and `reset_proc` pass at de222b8, run with a copy of `tb/top/run.sh` whose Verilator build uses `-j 4`:
+
+| Case | Checks | Dumps compared (unit 0, unit 1) |
+|---|---|---|
+| pcal_drop | 1628 passed, 0 failed | 3, 3 |
+| bad_fcs | 1224 passed, 0 failed | 2, 2 |
+| reset_proc | 1951 passed, 0 failed | 4, 3 |
+
+ The model of adb466c and the model of this branch were run on all 22 scenarios of `tests/cases/top/`, and all 165 dumps are byte for byte the same, `reset_proc` included (throw-away scripts around `System`, not committed). In these scenarios every remote record arrives well within a second of its local record, so the bound is never reached, and no remote record of a second before a proc reset arrives after it.
 
 ## Mask bit order
 
@@ -35,4 +43,4 @@ Before the masks were added, the known issues listed this fault as failing 1 of 
 
 ## Not run
 
-The other top-level cases, the gate-level smoke test and the full-size place and route were not run with these changes. The fit testbench raises `fit_start` in the second cycle after the last tap word, as the dump does, so the earliest start that the specification allows (the cycle after the last word) is covered only by reasoning: the fit waits until the tap's pending flag, which covers every tap stage, has cleared.
+The other 19 top-level cases, the gate-level smoke test and the full-size place and route were not run with these changes. The fit testbench raises `fit_start` in the second cycle after the last tap word, as the dump does, so the earliest start that the specification allows (the cycle after the last word) is covered only by reasoning: the fit waits until the tap's pending flag, which covers every tap stage, has cleared.
