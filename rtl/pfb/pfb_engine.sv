@@ -70,9 +70,9 @@ module pfb_engine #(
       if (beat_now == 10'd1023) first_frame <= 1'b0;
     end
 
-  // window validity per channel: this frame so far, then the three before
+  // window validity per channel: this frame so far, then the seven before
   logic [7:0] frame_good;
-  logic [2:0] earlier_good [8];
+  logic [6:0] earlier_good [8];
   logic [7:0] spectrum_good;
   logic       good_so_far;
   logic [31:0] spectrum_tag;
@@ -89,7 +89,7 @@ module pfb_engine #(
       frame_good[channel_now] <= good_so_far;
       if (sample_now == 7'd127) begin
         spectrum_good[channel_now] <= good_so_far && &earlier_good[channel_now];
-        earlier_good[channel_now]  <= {earlier_good[channel_now][1:0], good_so_far};
+        earlier_good[channel_now]  <= {earlier_good[channel_now][5:0], good_so_far};
         if (channel_now == 3'd0) spectrum_tag <= tag_r;
       end
     end

@@ -4,18 +4,26 @@ import os
 
 import numpy as np
 
-from ddor_model.pfb import BIN_ORDER, Engine, fft
+from ddor_model.feeder import DelayModel, local_value, segment_for
+from ddor_model.pfb import BIN_ORDER, POINTS, TAPS, Engine, fft
 from ddor_model.tables import PFB_COEFFS
 
 BEATS = 1024
 LATENCY_BEATS = 1016
 
 
-def check_symmetry():
-    """The local engine keeps partial sums of only half the prototype."""
-    for i in range(256):
-        if PFB_COEFFS[i] != PFB_COEFFS[511 - i]:
+def check_prototype():
+    """The local engine reads its second group of taps from the first group's table, and the
+    table holds 18-bit sums."""
+    length = POINTS * TAPS
+    for i in range(length // 2):
+        if PFB_COEFFS[i] != PFB_COEFFS[length - 1 - i]:
             raise SystemExit("filter bank prototype is not symmetric at %d" % i)
+    for p in range(POINTS):
+        for taps in range(16):
+            total = sum(PFB_COEFFS[POINTS * q + p] for q in range(4) if taps >> q & 1)
+            if not -(1 << 17) <= total < 1 << 17:
+                raise SystemExit("partial sum %d of row %d does not fit 18 bits" % (taps, p))
 
 
 class Stream:
@@ -107,7 +115,7 @@ def case_tone(remote, rng):
     # a full-scale tone per channel, on and between bins
     stream = Stream(remote)
     stream.start_segment()
-    frames = 8
+    frames = 10
     n = np.arange(frames * 128)
     re = np.zeros((frames * 128, 8), dtype=np.int64)
     im = np.zeros((frames * 128, 8), dtype=np.int64)
@@ -130,7 +138,7 @@ def case_lost(remote, rng):
     # lost samples enter as 0 and clear the flag of every spectrum whose window holds them
     stream = Stream(remote)
     stream.start_segment()
-    frames = 12
+    frames = 24
     re = random_values(rng, remote, (frames, 128, 8))
     im = random_values(rng, remote, (frames, 128, 8))
     good = np.ones((frames, 128, 8), dtype=bool)
@@ -140,6 +148,8 @@ def case_lost(remote, rng):
     good[8, :, :] = False
     good[10, 64:, 3] = False
     good[11, 127, 0] = False
+    # a lost VDIF frame of 256 samples
+    good[13:15, :, :] = False
     re[~good] = 0
     im[~good] = 0
     stream.frames(re, im, good, tags(rng, frames))
@@ -158,6 +168,31 @@ def case_cadence(remote, rng):
     re[~good] = 0
     im[~good] = 0
     stream.frames(re, im, good, tags(rng, frames), gap=lambda r: int(r.choice([0, 0, 1, 2, 7])), rng=rng)
+    stream.end_segment()
+    return stream
+
+
+def case_delay_step(remote, rng):
+    # the integer delay steps by one sample between two frames, so one sample is skipped
+    model = DelayModel()
+    model.arm(0, segment_for(0, 0.3, 0.1, [0.0] * 16, [0.0] * 16))
+    frames = 16
+    delays = np.array([model.frame(f).integer_delay for f in range(frames)])
+    if sorted(set(np.diff(delays))) != [0, 1] or np.count_nonzero(np.diff(delays)) != 1:
+        raise SystemExit("delay step case: integer delays %s" % delays)
+
+    length = frames * POINTS + delays[-1]
+    if remote:
+        source_re = random_values(rng, remote, (length, 8))
+        source_im = random_values(rng, remote, (length, 8))
+    else:
+        source_re, source_im = local_value(rng.integers(0, 4, size=(length, 8)),
+                                           rng.integers(0, 4, size=(length, 8)), True)
+    index = (POINTS * np.arange(frames)[:, None] + np.arange(POINTS)[None, :] + delays[:, None])
+    stream = Stream(remote)
+    stream.start_segment()
+    good = np.ones((frames, POINTS, 8), dtype=bool)
+    stream.frames(source_re[index], source_im[index], good, tags(rng, frames))
     stream.end_segment()
     return stream
 
@@ -199,7 +234,7 @@ def case_restart(remote, rng):
     # reset, then a frame start in the first cycle after it
     stream.cycle(reset=1)
     stream.start_segment()
-    frames = 5
+    frames = 10
     stream.frames(random_values(rng, remote, (frames, 128, 8)), random_values(rng, remote, (frames, 128, 8)),
                   np.ones((frames, 128, 8), dtype=bool), tags(rng, frames))
     stream.end_segment()
@@ -210,6 +245,7 @@ CASES = {
     "random": case_random,
     "tone": case_tone,
     "lost": case_lost,
+    "delay_step": case_delay_step,
     "cadence": case_cadence,
     "restart": case_restart,
 }
@@ -283,7 +319,7 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
-    check_symmetry()
+    check_prototype()
     for remote, variant in ((False, "local"), (True, "remote")):
         directory = os.path.join(args.directory, variant)
         os.makedirs(directory, exist_ok=True)
