@@ -16,9 +16,9 @@ for variant in local remote; do
   yosys -q -l "$out/$variant.yosys.log" -p "read_slang $sources --top pfb_engine -G REMOTE=$remote; synth_ecp5 -nowidelut -top pfb_engine -json $out/$variant.json" > /dev/null
 done
 
-# one single-threaded nextpnr per variant and seed, side by side
-pids=()
+# one single-threaded nextpnr per seed, the seeds of a variant side by side
 for variant in local remote; do
+  pids=()
   for seed in $seeds; do
     ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 107 --threads 1 \
         --json "$out/$variant.json" --seed "$seed" --report "$out/$variant.$seed.report.json" \
@@ -26,7 +26,7 @@ for variant in local remote; do
       echo $? > "$out/$variant.$seed.status" ) &
     pids+=($!)
   done
+  for pid in "${pids[@]}"; do wait "$pid"; done
 done
-for pid in "${pids[@]}"; do wait "$pid"; done
 
 python3 flow/ooc/pfb/summary.py --target 107 --seeds $seeds -- "$out" local remote
