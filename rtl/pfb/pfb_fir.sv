@@ -74,16 +74,19 @@ module pfb_fir
   logic signed [SUM_WIDTH-1:0] total_re_7, total_im_7;
 
   if (REMOTE) begin : multiply
+    function automatic logic [143:0] coefficient_row(input logic [6:0] p);
+      logic [143:0] row;
+      for (int q = 0; q < 8; q++) row[18*q +: 18] = PFB_COEFFS({3'(q), p});
+      return row;
+    endfunction
+
+    // filled by an initial loop, because Verilator needs gigabytes for the same table as assigns
     logic [143:0] coefficients [128];
     logic [143:0] coefficient_1;
     logic [143:0] coefficient_2;
 
-    for (genvar p = 0; p < 128; p++) begin : coefficient_entry
-      assign coefficients[p] = {PFB_COEFFS(10'(896 + p)), PFB_COEFFS(10'(768 + p)),
-                                PFB_COEFFS(10'(640 + p)), PFB_COEFFS(10'(512 + p)),
-                                PFB_COEFFS(10'(384 + p)), PFB_COEFFS(10'(256 + p)),
-                                PFB_COEFFS(10'(128 + p)), PFB_COEFFS(10'(p))};
-    end
+    initial
+      for (int p = 0; p < 128; p++) coefficients[p] = coefficient_row(7'(p));
 
     always_ff @(posedge proc_clk) begin
       if (in_valid) coefficient_1 <= coefficients[in_beat[9:3]];
