@@ -37,6 +37,20 @@ def table_function(name, width, values):
     return lines
 
 
+# The local filter bank fills six ROM copies from this table in an initial loop. A flat
+# vector keeps that loop to slicing, where calls into PFB_COEFFS cost Yosys about 16 s a copy.
+def partial_sum_vector(name, coefficients, points, groups=4, width=18):
+    rows = []
+    for p in range(points):
+        sums = [sum(coefficients[points * q + p] for q in range(groups) if t >> q & 1) for t in range(1 << groups)]
+        check_range(f"{name} row {p}", width, sums)
+        mask = (1 << width) - 1
+        rows.append(", ".join(f"{width}'h{v & mask:05x}" for v in reversed(sums)))
+    total = width * points << groups
+    return [f"  localparam logic [{total - 1}:0] {name} = {{"] + \
+        [f"    {row}," for row in reversed(rows[1:])] + [f"    {rows[0]}", "  };"]
+
+
 def check_range(name, width, values):
     low, high = -(1 << (width - 1)), (1 << (width - 1)) - 1
     bad = [v for v in values if not low <= v <= high]
@@ -92,6 +106,8 @@ def render():
         check_range(name, width, values)
         lines.append("")
         lines.extend(table_function(name, width, values))
+    lines.append("")
+    lines.extend(partial_sum_vector("PFB_PARTIAL_SUMS", tables.PFB_COEFFS, pfb.POINTS))
     lines.append("")
     lines.append("endpackage")
     return "\n".join(lines) + "\n"

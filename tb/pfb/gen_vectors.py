@@ -12,18 +12,12 @@ BEATS = 1024
 LATENCY_BEATS = 1016
 
 
-def check_prototype():
-    """The local engine reads its second group of taps from the first group's table, and the
-    table holds 18-bit sums."""
+def check_symmetry():
+    """The local engine reads its second group of taps from the first group's table."""
     length = POINTS * TAPS
     for i in range(length // 2):
         if PFB_COEFFS[i] != PFB_COEFFS[length - 1 - i]:
             raise SystemExit("filter bank prototype is not symmetric at %d" % i)
-    for p in range(POINTS):
-        for taps in range(16):
-            total = sum(PFB_COEFFS[POINTS * q + p] for q in range(4) if taps >> q & 1)
-            if not -(1 << 17) <= total < 1 << 17:
-                raise SystemExit("partial sum %d of row %d does not fit 18 bits" % (taps, p))
 
 
 class Stream:
@@ -161,7 +155,7 @@ def case_cadence(remote, rng):
     # back-to-back sample times and long gaps between them
     stream = Stream(remote)
     stream.start_segment()
-    frames = 6
+    frames = 10
     re = random_values(rng, remote, (frames, 128, 8))
     im = random_values(rng, remote, (frames, 128, 8))
     good = rng.random((frames, 128, 8)) > 0.002
@@ -319,7 +313,7 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
-    check_prototype()
+    check_symmetry()
     for remote, variant in ((False, "local"), (True, "remote")):
         directory = os.path.join(args.directory, variant)
         os.makedirs(directory, exist_ok=True)
