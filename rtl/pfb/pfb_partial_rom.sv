@@ -8,7 +8,7 @@ module pfb_partial_rom
   output logic signed [17:0] sum_b
 );
 
-  // Filled by an initial loop, not by assigns, so that yosys keeps one memory with two
+  // filled by an initial loop, not by assigns, so that yosys keeps one memory with two
   // read ports and maps it to both ports of its DP16KD instead of a block per read.
   logic signed [17:0] partial_sums [2048];
 
