@@ -1,17 +1,129 @@
 Filter bank engines out of context
 ==================================
 
-Both engine variants were synthesized alone with ``synth_ecp5 -nowidelut`` (Yosys 0.69) and placed and routed with nextpnr-ecp5 0.11.1 ``--out-of-context`` on the LFE5U-85F, speed 8, CABGA554, at 107 MHz on ``proc_clk``. Four seeds ran side by side, one thread each. The command is ``bash flow/ooc/pfb/run.sh``, and ``summary.txt`` holds its figures for the final run. The check passes when seed 1 and at least one other seed meet 107 MHz.
+Both engine variants are synthesized alone with ``synth_ecp5 -nowidelut`` (Yosys 0.69) and placed and routed with nextpnr-ecp5 0.11.1 ``--out-of-context`` on the LFE5U-85F, speed 8, CABGA554, at 107 MHz on ``proc_clk``. The command is ``bash flow/ooc/pfb/run.sh``, and ``summary.txt`` holds its figures for the latest run. The four seeds of one variant run side by side, one thread each, and the variants run one after the other. The check passes when seed 1 and at least one other seed meet 107 MHz.
+
+8-tap engines
+-------------
+
+The 8-tap engines keep seven frames of history in block RAM (42 bits a beat local, 154 bits remote). The remote FIR multiplies the eight taps of each component on 16 MULT18X18D, with a 144-bit coefficient row read from a ROM for each sample position. The local FIR uses distributed arithmetic in two groups of four taps. Its partial-sum table has 128 rows of 16 sums (2,048 entries of 18 bits, the largest sum 67,592), and the second group reads row 127 - p with its taps reversed. Six copies of the table, each read on both ports, serve the twelve reads of a beat. Both FIRs take eight cycles from input to output, two more than the 4-tap FIRs, so the two engines of a band stay in step. The FFT is unchanged and the output beats still run 1,016 input beats behind the input, so the output bookkeeping of the engine (``out_count``, ``held_good``, ``spectrum_tag``) did not change. The correlator and the top level take the bins by ``pfb_out_valid`` and depend on no latency other than the equal latency of the two engines.
+
+Block RAM mapping
+~~~~~~~~~~~~~~~~~
+
+The first build (commit 7719ed2) wrote the partial-sum table as constant assignments to an array, as the 4-tap RTL did. Yosys turns every read of such an array into a ROM of its own (``memory_bmux2rom``), so the twelve reads became twelve single-port ROMs of 2,048 x 18 bits, 24 DP16KD, and the local engine took 32 DP16KD. The 4-tap local engine had the same one-block-per-read mapping for its six reads.
+
+``pfb_partial_rom`` now fills its table in an initial loop. Yosys then keeps one memory with two read ports per copy and maps it to two DP16KD of 2,048 x 9 bits. In the netlist each of the twelve blocks has 11 address bits live on both ports and both write enables tied low::
+
+   mapping memory pfb_engine.fir.planes.copy[0].table_copy.partial_sums via $__DP16KD_
+   ...
+   mapping memory pfb_engine.fir.planes.copy[5].table_copy.partial_sums via $__DP16KD_
+
+The loop first computed each entry from ``PFB_COEFFS``, which cost ``read_slang`` about 16 s a copy, and the local synthesis took 150 s. The table is now generated as ``PFB_PARTIAL_SUMS`` by ``tools/gen_rtl_tables.py``, which also checks every sum against 18 bits, and the loop only slices it. The local synthesis takes 64 s, 12 s of it in ``read_slang``.
+
+The remote coefficient ROM was first written as assignments too. Yosys mapped it to four blocks either way, but Verilator needed 2.4 GB to build the remote engine of the unit testbench, and the first top-level build grew past 9 GB and was killed by the kernel for lack of memory. Filled in an initial loop, the remote engine builds in 0.3 GB and the top level in 1.4 GB.
+
+Resources
+~~~~~~~~~
+
+===========  =====  =============  ======  ======  ==========
+Engine       Taps   TRELLIS_COMB   FFs     DP16KD  MULT18X18D
+===========  =====  =============  ======  ======  ==========
+local        4      3,658          3,147   12      12
+local        8      3,906          3,595   20      12
+remote       4      3,913          3,709   11      20
+remote       8      4,304          5,025   18      28
+===========  =====  =============  ======  ======  ==========
+
+The block RAMs of one engine split as below. The 8-tap split is read from the mapping lines of the Yosys logs. The 4-tap split is derived from its totals by the same mapping rules and was not rerun.
+
+================================================  =======  =======  ========  ========
+Use                                               local 4  local 8  remote 4  remote 8
+================================================  =======  =======  ========  ========
+frame history, 1,024 beats deep                   1        3        4         9
+partial-sum tables or coefficient ROM             6        12       2         4
+FFT delay lines of 512, 256, 128 and 64 beats     4        4        4         4
+128-point twiddle ROM                             1        1        1         1
+================================================  =======  =======  ========  ========
+
+The coefficient ROM holds 128 rows of 144 bits in four blocks of 512 x 36, so three quarters of each block are empty. Reading the row over the eight beats that share it would fit one block, but that was not built.
+
+For the four engines (two of each) the plan adds about 1,500 LUT4, about 28 DP16KD and 16 MULT18X18D to the 4-tap design: the frame history (14 blocks), the local tables (12 blocks), the coefficients and the remote taps.
+
+=============  =============  ========  ==========
+Four engines   TRELLIS_COMB   DP16KD    MULT18X18D
+=============  =============  ========  ==========
+4 taps         15,142         46        64
+8 taps         16,420         76        80
+added          1,278          30        16
+plan, added    about 1,500    about 28  16
+=============  =============  ========  ==========
+
+The frame history adds 14 blocks and the local tables 12, as planned. The coefficient ROM adds two blocks to each remote engine, which the plan did not count, so the block RAMs are two over its estimate.
+
+Timing
+~~~~~~
+
+The figures are from the run at commit e49ef35 (``summary.txt``).
+
+=========  =====  ===========  ===========  ===========  ===========
+Variant    Taps   seed 1       seed 2       seed 3       seed 4
+=========  =====  ===========  ===========  ===========  ===========
+local      4      155.71 MHz   151.75 MHz   156.84 MHz   158.63 MHz
+local      8      163.75 MHz   156.25 MHz   160.26 MHz   159.82 MHz
+remote     4      157.48 MHz   154.11 MHz   156.62 MHz   156.57 MHz
+remote     8      156.32 MHz   155.59 MHz   156.03 MHz   157.80 MHz
+=========  =====  ===========  ===========  ===========  ===========
+
+Every seed meets 107 MHz, the slowest at 155.59 MHz (remote, seed 2). The pipelined adder trees and table reads are not among the worst paths. The remote engine is limited by 18 x 18 products, in the FIR and in the 128-point twiddle stage. The local engine is limited by a block RAM output (4.26 ns clock to output) into a fabric register, and on seeds 3 and 4 by the beat counter enable of the engine input, which is mostly routing::
+
+   remote seed 2  fir.old_2 -> fir.multiply.product_im_3[0]                 (logic 3.46 ns, routing 2.97 ns)
+   remote seed 3  fft.twiddle_128.im_2 -> fft.twiddle_128.im_wr_3           (logic 3.46 ns, routing 2.95 ns)
+   local  seed 2  fir.history.0.1 -> fir.old_2                              (logic 4.44 ns, routing 1.96 ns)
+   local  seed 3  channel_r -> beat counter enable                          (logic 1.48 ns, routing 4.77 ns)
+
+An earlier run of the same RTL with the table filled from ``PFB_COEFFS`` (commit 5f093c1) gave local 151.65 to 159.97 MHz and remote 145.67 to 154.94 MHz on the four seeds. There the history block RAM output was the worst remote path on three seeds, and on seed 4 that net ran from row 46 to row 11 of the die.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``bash tb/pfb/run.sh`` compares both engines with the model in Verilator and Icarus, 32 runs, all bit-exact at commit e49ef35. The cases are random data, tones, lost samples with a lost VDIF frame (two FFT frames, nine spectra invalid), an integer delay step, a back-to-back and gapped cadence, and a restart with junk before the first frame start and resets in mid-frame. The delay step takes the integer delay of each frame from the model's ``DelayModel`` (a segment of 0.3 samples rising by 0.1 a frame, which steps from 0 to 1 between frames 6 and 7 of 16). The vector script builds the shifted input stream from those delays, and the step lies inside the windows of spectra 7 to 13.
+
+Four faults were planted one at a time in copies of the tree of commit 83b4bf7 and run through the same script. Each of them fails the testbench, with the same counts in Verilator and Icarus:
+
+==============================================  ========  =====================  =====================
+Fault                                           Fails     Wrong per case         Passes
+==============================================  ========  =====================  =====================
+two oldest real history fields swapped          10 of 12  1,526 to 16,390 beats  cadence, both engines
+remote coefficients of taps 4 and 5 in row 5    6 remote  2,562 to 20,488 beats  6 local
+second local group read with taps not reversed  6 local   6,915 to 23,560 beats  6 remote
+``spectrum_good`` over frames f - 6 to f        10 of 12  1,024 or 1,664 flags   cadence, both engines
+==============================================  ========  =====================  =====================
+
+The cadence case then ran six frames, which leaves the two oldest fields zero and gives no spectrum with a full window, so it missed two of the faults. It now runs ten frames.
+
+Top level
+~~~~~~~~~
+
+``bash tb/top/run.sh bad_fcs lost_frames`` ran at commit 83b4bf7, whose engines differ from the final ones only in how the partial-sum table is filled. Both cases are bit-exact against the model: bad_fcs with 1,224 checks in 549 s and lost_frames with 1,628 checks in 827 s. The two-unit testbench also checks in every cycle that the local and remote engines of a band deliver the same channel, bin and tag, and neither log holds such a message.
+
+Not checked
+-----------
+
+These runs place each engine alone, with its ports left unplaced, so routing to the feeder and the correlator and the delay of the clock network are not included. The full-design run covers them. Hold is not analysed, because nextpnr prints no hold figures for this device.
+
+4-tap engines
+-------------
 
 First run
----------
+~~~~~~~~~
 
 Every seed met 107 MHz in the first run (local 150 to 164 MHz, remote 149 to 159 MHz), but the local engine used 4,573 LUTs against an average of 3,600 per engine in the unit estimate. Its taps were built from shifted coefficients, with an adder and a negation per product, and cost about 1,000 LUTs, more than the FFT stage that follows. The remote FIR, which uses multipliers, cost about 430.
 
 Fix
----
+~~~
 
-The local taps now use distributed arithmetic over the three bit planes of the 3-bit input. A block RAM table holds, for every sample position, the sums of the four coefficients for each of the 16 tap patterns, and the FIR adds the three plane sums with weights 1, 2 and -4. The prototype is symmetric, so the table holds 64 rows of 16 sums and rows 64 to 127 read their mirror row with the taps reversed. The vector script refuses a prototype that is not symmetric. The result is exact for every 3-bit input, including -4 and +-2, and the latency is the same as the remote FIR.
+The local taps were moved to distributed arithmetic over the three bit planes of the 3-bit input. A block RAM table held, for every sample position, the sums of the four coefficients for each of the 16 tap patterns, and the FIR added the three plane sums with weights 1, 2 and -4. The 4-tap prototype was symmetric within one group, so the table held 64 rows of 16 sums and rows 64 to 127 read their mirror row with the taps reversed. The result is exact for every 3-bit input, including -4 and +-2.
 
 ==========  ============  ========  ======  ==========  ==================
 Variant     Run           LUTs      FFs     DP16KD      MULT18X18D
@@ -21,24 +133,9 @@ local       final         3,658     3,147   12          12
 remote      final         3,913     3,709   11          20
 ==========  ============  ========  ======  ==========  ==================
 
-Final figures
--------------
-
-=========  ===============  ===============  ===============  ===============
-Variant    seed 1           seed 2           seed 3           seed 4
-=========  ===============  ===============  ===============  ===============
-local      155.71 MHz       151.75 MHz       156.84 MHz       158.63 MHz
-remote     157.48 MHz       154.11 MHz       156.62 MHz       156.57 MHz
-=========  ===============  ===============  ===============  ===============
-
-The worst local path runs from the partial-sum table output (4.10 ns clock to output of the DP16KD) through the 21-bit adder of the planes. The worst remote paths are the 18 x 18 products of the 32-point twiddle stage (3.46 ns of logic) and, on seed 3, the frame alignment counter enable, which is mostly routing::
+The worst 4-tap local path ran from the partial-sum table output (4.10 ns clock to output of the DP16KD) through the 21-bit adder of the planes, and the worst remote paths were the 18 x 18 products of the 32-point twiddle stage::
 
    local  seed 1  fir.planes.plane_re_3_DP16KD_DOA9 -> fir.planes.low_re_4  (logic 5.23 ns, routing 1.19 ns)
    remote seed 1  fft.twiddle_32.wi_2 -> fft.twiddle_32.im_wi_3           (logic 3.46 ns, routing 2.89 ns)
 
-Four engines (two of each) take 15,142 LUTs, 46 DP16KD and 64 MULT18X18D. The unit estimate is 14,400 LUTs, 56 RAMs and 64 multipliers, so the LUTs are 5.2% over it. About 2,900 LUTs of each engine are the FFT: seven butterflies, each with four 19-bit adders and three 36-bit multiplexers, and three twiddle stages with two 37-bit adders and an 18-bit saturation on each component. The FFT carries the 18 bits of the specification. The FIR output stays below 2^15, so a 16-bit FFT would give the same bins for every engine input and save about 300 LUTs per engine, but it would not compute the specified transform for other inputs and was not done.
-
-Not checked
------------
-
-These runs place each engine alone, with its ports left unplaced, so routing to the correlator and the delay of the clock network are not included. The full-design run covers them.
+About 2,900 LUTs of each engine are the FFT: seven butterflies, each with four 19-bit adders and three 36-bit multiplexers, and three twiddle stages with two 37-bit adders and an 18-bit saturation on each component. The FFT carries the 18 bits of the specification. The FIR output stays below 2^15, so a 16-bit FFT would give the same bins for every engine input and save about 300 LUTs per engine, but it would not compute the specified transform for other inputs and was not done.
