@@ -19,7 +19,7 @@ The first build (commit 7719ed2) wrote the partial-sum table as constant assignm
    ...
    mapping memory pfb_engine.fir.planes.copy[5].table_copy.partial_sums via $__DP16KD_
 
-The loop first computed each entry from ``PFB_COEFFS``, which cost ``read_slang`` about 16 s a copy, and the local synthesis took 150 s. The table is now generated as ``PFB_PARTIAL_SUMS`` by ``tools/gen_rtl_tables.py``, which also checks every sum against 18 bits, and the loop only slices it. The local synthesis takes 64 s, 12 s of it in ``read_slang``.
+The loop first computed each entry from ``PFB_COEFFS``, which cost ``read_slang`` about 16 s a copy, and the local synthesis took 150 s. The table is now generated as ``PFB_PARTIAL_SUMS`` by ``tools/gen_rtl_tables.py``, which also checks every sum against 18 bits, and the loop only slices it. The local synthesis takes 64 s, 12 s of it in ``read_slang``. The range check was seen to fail once, with the width set to 17 bits (``row 103: 65708 does not fit 17 bits signed``), and the vector script's symmetry check once, with one coefficient raised by 1 (``not symmetric at 3``).
 
 The remote coefficient ROM was first written as assignments too. Yosys mapped it to four blocks either way, but Verilator needed 2.4 GB to build the remote engine of the unit testbench, and the first top-level build grew past 9 GB and was killed by the kernel for lack of memory. Filled in an initial loop, the remote engine builds in 0.3 GB and the top level in 1.4 GB.
 
@@ -100,17 +100,28 @@ second local group read with taps not reversed  6 local   6,915 to 23,560 beats 
 ``spectrum_good`` over frames f - 6 to f        10 of 12  1,024 or 1,664 flags   cadence, both engines
 ==============================================  ========  =====================  =====================
 
-The cadence case then ran six frames, which leaves the two oldest fields zero and gives no spectrum with a full window, so it missed two of the faults. It now runs ten frames.
+The cadence case then ran six frames, which leaves the two oldest fields zero and gives no spectrum with a full window, so it missed two of the faults. It now runs ten frames. Planted again in the tree of commit d5f72b1, those two faults fail all 12 engine cases in both simulators, and the cadence case catches them with 256 and 512 wrong flags (window) and 3,079 and 3,078 wrong beats (history).
 
 Top level
 ~~~~~~~~~
 
-``bash tb/top/run.sh bad_fcs lost_frames`` ran at commit 83b4bf7, whose engines differ from the final ones only in how the partial-sum table is filled. Both cases are bit-exact against the model: bad_fcs with 1,224 checks in 549 s and lost_frames with 1,628 checks in 827 s. The two-unit testbench also checks in every cycle that the local and remote engines of a band deliver the same channel, bin and tag, and neither log holds such a message.
+The two-unit testbench compares every VDIF frame and dump of both units with the model, and it checks in every cycle that the local and remote engines of a band deliver the same channel, bin and tag. No log below holds a message of that check.
+
+===========  =======  ============  =====  ===================================================
+Case         Commit   Checks        Wall   Command
+===========  =======  ============  =====  ===================================================
+bad_fcs      83b4bf7  1,224 passed  549 s  ``bash tb/top/run.sh bad_fcs lost_frames``
+lost_frames  83b4bf7  1,628 passed  827 s  the same run
+bad_fcs      d5f72b1  1,224 passed  271 s  ``bash tb/top/run.sh bad_fcs``
+lost_frames  d5f72b1  1,628 passed  391 s  ``TOP_KEEP_BUILD=1 bash tb/top/run.sh lost_frames``
+===========  =======  ============  =====  ===================================================
+
+Every case is bit-exact. Commit 83b4bf7 differs from the final engines only in how the partial-sum table is filled.
 
 Not checked
 -----------
 
-These runs place each engine alone, with its ports left unplaced, so routing to the feeder and the correlator and the delay of the clock network are not included. The full-design run covers them. Hold is not analysed, because nextpnr prints no hold figures for this device.
+These runs place each engine alone, with its ports left unplaced, so routing to the feeder and the correlator and the delay of the clock network are not included. The full-design run covers them. Hold is not analysed, because nextpnr prints no hold figures for this device. The whole design was not synthesized with the 8-tap engines on this branch. Adding the engine differences above to the 4-tap synthesis (56,989 LUTs, 123 DP16KD, 116 MULT18X18D at commit 4861714) gives about 58,300 LUTs, 153 DP16KD (74% of 208) and 132 MULT18X18D (85% of 156), which is arithmetic, not a run.
 
 4-tap engines
 -------------
