@@ -100,7 +100,7 @@ class RemoteRing:
         self.tag = np.zeros((2, half), dtype=np.int64)
         self.table = np.full((2, self.slots), -1, dtype=np.int64)
         self.use_table = True
-        self.counts = {name: [0, 0] for name in ("stored", "late", "early", "duplicate", "aborted", "lost")}
+        self.counts = {name: [0, 0] for name in ("stored", "late", "early", "duplicate", "dropped", "cut", "lost")}
 
     def load(self, words):
         """Fill both bands' words (2 x REMOTE_RING_SAMPLES / 2 words, band 0 first)."""
@@ -132,30 +132,34 @@ class RemoteRing:
             return "early"
         return "in"
 
-    def receive(self, band, frame, words, invalid, feed_frame, complete=True):
+    def receive(self, band, frame, words, invalid, feed_frame, crossing_up=True, cut_after=None):
         """One thread 0 or 1 frame from the receive path.
 
-        The frame is checked against the window and the table. A stored frame
-        writes its 128 words, then its table entry, unless complete is False
-        (the SRAM crossing reset under the writes), in which case the entry is
-        left as it was.
+        The frame is checked against the window and the table. A frame that
+        passes is dropped whole when the SRAM crossing is down at its decision.
+        Otherwise it writes its 128 words, then its table entry. cut_after is the
+        number of words written before the crossing went down under the frame,
+        which then gets no entry.
         """
         decision = self.window(frame, feed_frame)
         if decision == "in" and self.table[band, self.slot(frame)] == frame & ENTRY_FRAME_MASK:
             decision = "duplicate"
+        if decision == "in" and not crossing_up:
+            decision = "dropped"
         if decision != "in":
             self.counts[decision][band] += 1
             return decision
 
         t = FRAME_SAMPLES * frame
-        address = (t % self.samples) // 2 + np.arange(FRAME_WORDS)
-        pairs = np.asarray(words, dtype=np.uint32).reshape(FRAME_WORDS, 2)
+        count = FRAME_WORDS if cut_after is None else cut_after
+        address = (t % self.samples) // 2 + np.arange(count)
+        pairs = np.asarray(words, dtype=np.uint32).reshape(FRAME_WORDS, 2)[:count]
         self.data[band, address] = pairs
         self.valid[band, address] = not invalid
         self.tag[band, address] = (t // self.samples) % (1 << REMOTE_TAG_BITS)
-        if not complete:
-            self.counts["aborted"][band] += 1
-            return "aborted"
+        if cut_after is not None:
+            self.counts["cut"][band] += 1
+            return "cut"
         self.table[band, self.slot(frame)] = frame & ENTRY_FRAME_MASK
         self.counts["stored"][band] += 1
         return "stored"

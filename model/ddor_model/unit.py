@@ -244,7 +244,7 @@ class Unit:
             if newest_at_a < local.length:
                 holes.append((a, min((b - epoch.begin) // 10 - 1, local.length - 1)))
 
-        # receive events; a frame committed while the SRAM crossing is down waits for it
+        # receive events; the receive path never waits for the SRAM crossing
         events = []
         for delivery in deliveries:
             if not epoch.begin <= delivery.commit < epoch.end:
@@ -252,11 +252,7 @@ class Unit:
             first_byte = delivery.commit - data_cycles(len(delivery.frame))
             if any(first_byte < b and delivery.commit >= a for a, b in outages.eth_rx):
                 continue
-            decision = delivery.commit + decision_delay
-            for a, b in outages.sram:
-                if a <= decision < b:
-                    decision = b
-            events.append((decision, delivery))
+            events.append((delivery.commit + decision_delay, delivery))
         events.sort(key=lambda item: item[0])
 
         delay = DelayModel()
@@ -281,7 +277,7 @@ class Unit:
                 while event_index < len(events) and events[event_index][0] < n_check:
                     decision, delivery = events[event_index]
                     event_index += 1
-                    self._receive(epoch, remote, decision, delivery, records, out.rx_log)
+                    self._receive(epoch, remote, decision, delivery, records, out.rx_log, outages)
                 if n_check >= epoch.begin:
                     accepted = []
                     for band in range(2):
@@ -334,7 +330,7 @@ class Unit:
             decision, delivery = events[event_index]
             event_index += 1
             if decision < epoch.end:
-                self._receive(epoch, remote, decision, delivery, records, out.rx_log)
+                self._receive(epoch, remote, decision, delivery, records, out.rx_log, outages)
         out.records = records
         out.local = local
         out.remote = remote
@@ -343,7 +339,7 @@ class Unit:
     def fft_cycle(self, epoch, f):
         return epoch.begin + 10 * (FFT_SAMPLES * f + self.config.latency - self.t0(epoch))
 
-    def _receive(self, epoch, remote, decision, delivery, records, rx_log):
+    def _receive(self, epoch, remote, decision, delivery, records, rx_log, outages):
         frame_bytes = delivery.frame
         if delivery.kind == "runt" or len(frame_bytes) < ethernet.MIN_FRAME_BYTES:
             rx_log.append((decision, "bad_fcs", delivery.key))
@@ -365,7 +361,7 @@ class Unit:
             return
         frame = header.second * self.params.FRAMES_PER_SECOND + header.frame
         outcome = remote.receive(header.thread, frame, parsed.words, header.invalid,
-                                 self.feed_frame_at(epoch, decision))
+                                 self.feed_frame_at(epoch, decision), crossing_up=not inside(decision, outages.sram))
         rx_log.append((decision, outcome, delivery.key, header.thread))
 
     # filter banks, correlators and periods

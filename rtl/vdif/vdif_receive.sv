@@ -72,13 +72,21 @@ module vdif_receive #(
   logic [31:0] even_word;
   logic take;
   logic start_pending;
+  logic word_valid;
+  logic cut;
+  logic behind;
+  logic dropping;
 
   assign take = udp_valid && udp_ready;
+
+  // a frame that the crossing cuts, or that the feeder reaches, writes no further word and no entry
+  assign dropping = cut || behind;
+  assign rw_valid = word_valid && !dropping;
 
   always_comb
     case (state)
       IDLE, MULTIPLY, DECIDE, FLUSH, ENTRY: udp_ready = 1'b0;
-      RING: udp_ready = !rw_valid || rw_ready;
+      RING: udp_ready = !word_valid || rw_ready || dropping;
       default: udp_ready = 1'b1;
     endcase
 
@@ -154,9 +162,6 @@ module vdif_receive #(
 
   // the table entry follows the last rw_done of the frame
   logic [7:0] outstanding;
-  logic cut;
-  logic abort_seen;
-  logic abort_cuts;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -166,15 +171,16 @@ module vdif_receive #(
     else
       outstanding <= outstanding + 8'(rw_valid && rw_ready) - 8'(rw_done && outstanding != 8'd0);
 
-  // only a frame with a write in flight or waiting when the crossing drops is cut; one that
-  // begins while it is down waits for rw_ready and keeps its entry
+  // frame F is written only while F > F_feed, as feed_frame showed it one cycle earlier
+  logic [30:0] lead;
+
+  assign lead = 31'(frame - feed_frame);
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      abort_seen <= 1'b1;
+      behind <= 1'b0;
     else
-      abort_seen <= rw_abort;
-
-  assign abort_cuts = rw_abort && !abort_seen && (rw_valid || outstanding != 8'd0);
+      behind <= tb_running && (lead == 31'd0 || lead[30]);
 
   // remote phase-cal store, one entry per second parity
   logic [31:0] pcal_memory [512];
@@ -205,11 +211,11 @@ module vdif_receive #(
       even_word <= '0;
       set_present <= 1'b0;
       cut <= 1'b0;
+      word_valid <= 1'b0;
       ft_write <= 1'b0;
       ft_band <= 1'b0;
       ft_slot <= '0;
       ft_frame <= '0;
-      rw_valid <= 1'b0;
       rw_addr <= '0;
       rw_data <= '0;
       pcal_entry <= 1'b0;
@@ -241,13 +247,13 @@ module vdif_receive #(
       accept_data <= '0;
       accept_pcal <= 1'b0;
 
-      if (rw_valid && rw_ready)
-        rw_valid <= 1'b0;
-      if (abort_cuts)
+      if ((rw_valid && rw_ready) || dropping)
+        word_valid <= 1'b0;
+      if (rw_abort && (state == DECIDE || state == RING || state == ENTRY))
         cut <= 1'b1;
 
       if (rx_flush && state != FLUSH && state != ENTRY)
-        state <= state_t'(rw_valid || outstanding != 8'd0 || state == RING ? FLUSH : IDLE);
+        state <= state_t'(word_valid || outstanding != 8'd0 || state == RING ? FLUSH : IDLE);
       else
       case (state)
         IDLE:
@@ -323,7 +329,7 @@ module vdif_receive #(
               drop_duplicate[band] <= 1'b1;
               state <= DRAIN;
             end else begin
-              accept_data[band] <= 1'b1;
+              accept_data[band] <= !rw_abort;
               state <= RING;
             end
           end
@@ -335,7 +341,7 @@ module vdif_receive #(
             if (!index[0])
               even_word <= udp_data;
             else begin
-              rw_valid <= 1'b1;
+              word_valid <= !dropping;
               rw_addr <= REMOTE_BASE + (band ? BAND_STRIDE : 21'd0) + 21'({slot, 7'd0}) + 21'(index[7:1]);
               rw_data <= {7'(frame >> SLOT_BITS), !invalid, udp_data, even_word};
               if (index[7:0] == 8'd255)
@@ -345,13 +351,13 @@ module vdif_receive #(
 
         // a frame cut by a reset of either crossing gets no table entry
         FLUSH:
-          if (!rw_valid && outstanding == 8'd0)
+          if (!word_valid && outstanding == 8'd0)
             state <= IDLE;
 
         ENTRY:
-          if (cut) begin
+          if (dropping) begin
             state <= IDLE;
-          end else if (!rw_valid && outstanding == 8'd0) begin
+          end else if (!word_valid && outstanding == 8'd0) begin
             ft_write <= 1'b1;
             ft_band <= band;
             ft_slot <= 8'(slot);

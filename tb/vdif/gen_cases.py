@@ -22,9 +22,12 @@ EPOCH = 42
 HOST_MAC = 0x02_00_00_00_00_99
 HOST_IP = 0x0A_00_00_63
 
+# a ring write that the crossing may cut off before it reaches the controller
+MAY_BE_CUT = 1 << 95
+
 # rx stream opcodes, one 32-bit word per rx byte time
 IDLE, DATA, ERROR, FEED, RX_RESET, PROC_RESET, CLOCK_STOP, TX_RESET, STORED, CHECKPOINT, SRAM_ABORT, \
-    DONE_LATENCY = range(12)
+    DONE_LATENCY, STALL = range(13)
 STATUS_UP = 0xD
 
 
@@ -105,33 +108,37 @@ def main(folder):
         stream.command(FEED, (int(running) << 27) | value)
         stream.idle(50)
 
-    def send_data(frame, band, gap=12, abort=False, timed=True, **kwargs):
+    def send_data(frame, band, gap=12, abort=False, crossing_up=True, passed=False, **kwargs):
         data, words = data_frame(rng, frame, band, **kwargs)
         verdict, _ = ethernet.receive(data, receiver)
         if verdict != "accept":
             stream.frame(data, gap=gap)
             counts["other"] += 1
             return
-        decision = ring.receive(band, frame, words, kwargs.get("invalid", False), feed[0], complete=not abort)
-        stream.frame(data, gap=gap, stored=decision == "stored" and timed)
+        cut_after = 0 if abort or passed else None
+        decision = ring.receive(band, frame, words, kwargs.get("invalid", False), feed[0], crossing_up, cut_after)
+        stream.frame(data, gap=gap, stored=decision == "stored")
         if abort:
             # the sram write crossing goes down while the frame's words are being written
             stream.idle(200)
             stream.command(SRAM_ABORT, 20)
             stream.idle(2000)
-            decision = "stored"
 
         if decision in ("late", "early", "duplicate"):
             counts[decision][band] += 1
             return
+        if decision == "dropped":
+            return
         counts["stored"][band] += 1
+        if passed:
+            return
         t = 256 * frame
         for pair in range(128):
             address = ring.sram_address(band, t + 2 * pair)
             tag = (t // P.REMOTE_RING_SAMPLES) % 128
             value = (tag << 65) | ((0 if kwargs.get("invalid") else 1) << 64) \
                 | (int(words[2 * pair + 1]) << 32) | int(words[2 * pair])
-            ring_writes.append((address << 72) | value)
+            ring_writes.append((MAY_BE_CUT if abort else 0) | (address << 72) | value)
         if not abort:
             table_writes.append((band << 39) | (ring.slot(frame) << 31) | (frame & 0x7FFFFFFF))
 
@@ -225,16 +232,21 @@ def main(folder):
     settle()
     stream.command(DONE_LATENCY, 12)
 
-    # sram write crossing reset under a frame: no table entry, so the frame is taken again
+    # sram write crossing reset under a frame: the rest of its words and its entry are dropped, so
+    # the frame is taken again
     settle()
     send_data(1012, 1, abort=True)
     send_data(1012, 1)
 
-    # a frame that begins while the crossing is down waits for it and is stored; its table write
-    # comes after the crossing is up again, so the 700-cycle bound is not checked
+    # two frames back to back while the crossing is down are dropped whole without filling the
+    # fifo, and the next frame after it is stored within the 700-cycle bound
     settle()
-    stream.command(SRAM_ABORT, 1500)
-    send_data(1011, 1, timed=False)
+    stream.command(SRAM_ABORT, 2200)
+    send_data(1011, 1, crossing_up=False)
+    send_data(1013, 1, crossing_up=False)
+    stream.idle(600)
+    send_data(1014, 1)
+    send_data(1011, 1)
 
     # counters and phase-cal store before a proc reset
     def counter_list():
@@ -269,6 +281,22 @@ def main(folder):
     send_data(1020, 0)
     set_feed(1200)
     send_data(1201, 0)
+    settle()
+
+    # writes held back while the feeder passes the frame and comes round to its slot again: the
+    # frame is abandoned, and no word of it may land in the slot that the feeder reads
+    slots = P.REMOTE_RING_SAMPLES // 256
+    stream.command(STALL, 6000)
+    send_data(1202, 0, passed=True)
+    stream.idle(300)
+    stream.command(FEED, 1 << 27 | 1202)
+    stream.idle(300)
+    stream.command(FEED, 1 << 27 | (1202 + slots))
+    stream.idle(8000)
+    for passed_frame in range(1200, 1202 + slots):
+        for band in (0, 1):
+            ring.clear(band, passed_frame)
+    feed[0] = 1202 + slots
     settle()
 
     write_hex(folder / "rx_stream.hex", stream.words + [0xF << 28], 8)

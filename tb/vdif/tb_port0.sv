@@ -203,6 +203,7 @@ module tb_port0;
   int proc_reset_length = 0;
   int done_latency = 12;
   int abort_length = 0;
+  int stall_length = 0;
   int checkpoint_writes = 0;
 
   task automatic proc_reset();
@@ -258,6 +259,12 @@ module tb_port0;
           join_none
         end
         4'd11: done_latency = word[15:0];
+        4'd12: begin
+          stall_length = word[15:0];
+          fork
+            sram_stall();
+          join_none
+        end
         4'd9: begin
           checkpoint_writes = word[27:0];
           fork
@@ -313,13 +320,17 @@ module tb_port0;
   // sram model: random ready, rw_done in order after a fixed latency; a crossing reset refuses writes and
   // loses the rw_done of words in flight
   int ring_index = 0;
+  int words_cut = 0;
   int table_index = 0;
   int done_queue [$];
   int cycle = 0;
   logic ready_draw = 1'b0;
 
-  // ready falls in the first cycle of rw_abort, as the controller's does
-  assign rw_ready = ready_draw && !rw_abort;
+  // ready falls in the first cycle of rw_abort, as the controller's does; a stall holds it low with
+  // the crossing up, as a full queue does
+  logic stalled = 1'b0;
+
+  assign rw_ready = ready_draw && !rw_abort && !stalled;
 
   task automatic sram_abort();
     @(negedge proc_clk);
@@ -328,6 +339,39 @@ module tb_port0;
     rw_abort = 1'b0;
   endtask
 
+  task automatic sram_stall();
+    @(negedge proc_clk);
+    stalled = 1'b1;
+    repeat (stall_length) @(negedge proc_clk);
+    stalled = 1'b0;
+  endtask
+
+  // frame of a ring word from its slot and tag, modulo 128 ring lengths
+  localparam int SLOTS = REMOTE_RING_SAMPLES / 256;
+  localparam int TAG_FRAMES = 128 * SLOTS;
+
+  function automatic int ring_frame(input logic [20:0] address, input logic [6:0] tag);
+    int offset;
+    offset = (int'(address) - LOCAL_RING_WORDS) % (REMOTE_RING_SAMPLES / 2);
+    return int'(tag) * SLOTS + offset / 128;
+  endfunction
+
+  // frame F must lie ahead of feed_frame as the receive path saw it, one cycle earlier
+  function automatic bit ahead_of_feed(input int frame, input logic [31:0] feed);
+    int lead;
+    lead = (frame - int'(feed % TAG_FRAMES) + TAG_FRAMES) % TAG_FRAMES;
+    return lead >= 1 && lead < SLOTS;
+  endfunction
+
+  // the entry follows the receive path's decision by one more cycle
+  logic [31:0] feed_before = '0;
+  logic [31:0] feed_before_entry = '0;
+
+  always @(posedge proc_clk) begin
+    feed_before <= feed_frame;
+    feed_before_entry <= feed_before;
+  end
+
   always @(posedge proc_clk) begin
     cycle <= cycle + 1;
     ready_draw <= ($urandom % 10) < 7;
@@ -335,8 +379,17 @@ module tb_port0;
     if (rw_abort)
       done_queue.delete();
     if (rw_valid && rw_ready) begin
+      check(ahead_of_feed(ring_frame(rw_addr, rw_data[71:65]), feed_before),
+            $sformatf("ring write to %h of frame %0d with feed_frame at %0d", rw_addr,
+                      ring_frame(rw_addr, rw_data[71:65]), feed_before));
+      // words of a cut frame after the cut are never written
+      while (ring_index < ring_count && ring_expected[ring_index][95]
+             && {3'b000, rw_addr, rw_data} != {3'b000, ring_expected[ring_index][92:0]}) begin
+        ring_index = ring_index + 1;
+        words_cut++;
+      end
       if (ring_index < ring_count)
-        check({3'b000, rw_addr, rw_data} == ring_expected[ring_index],
+        check({rw_addr, rw_data} == ring_expected[ring_index][92:0],
               $sformatf("ring write %0d: %h %h, expected %h", ring_index, rw_addr, rw_data, ring_expected[ring_index]));
       else
         check(1'b0, "ring write beyond the expected list");
@@ -348,6 +401,8 @@ module tb_port0;
       rw_done <= 1'b1;
     end
     if (ft_write) begin
+      check(ahead_of_feed(int'(ft_frame % 31'(TAG_FRAMES)), feed_before_entry),
+            $sformatf("table entry of frame %0d with feed_frame at %0d", ft_frame, feed_before_entry));
       if (table_index < table_count)
         check({ft_band, ft_slot, ft_frame} == table_expected[table_index],
               $sformatf("table write %0d: %0d %0d %0d", table_index, ft_band, ft_slot, ft_frame));
@@ -552,7 +607,8 @@ module tb_port0;
     check_counters(12);
     check(rpcal_present == 2'b00, "phase-cal store cleared by the proc reset");
     check(link_up && link_speed == 2'b10 && link_full_duplex, "link status decoded");
-    $display("longest frame to table write: %0.0f proc cycles", worst_latency);
+    $display("longest frame to table write: %0.0f proc cycles, %0d words of cut frames not written", worst_latency,
+             words_cut);
     check(arp_matched == 1, $sformatf("%0d arp replies", arp_matched));
     check(frames_matched + frames_skipped == tx_meta[3], $sformatf("transmit frames %0d matched, %0d lost to resets, %0d expected",
                                                                    frames_matched, frames_skipped, tx_meta[3]));

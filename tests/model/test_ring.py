@@ -182,13 +182,26 @@ def test_remote_duplicate_reorder_and_late_after_clear():
     assert remote.receive(0, 103, remote_words(103), False, 103) == 'late'
 
 
-def test_remote_incomplete_write_leaves_no_entry():
+def test_remote_cut_write_leaves_no_entry():
     remote = ring.RemoteRing(SIMULATION)
-    outcome = remote.receive(0, 50, remote_words(50), False, 45, complete=False)
-    assert outcome not in ('late', 'early', 'duplicate')
+    outcome = remote.receive(0, 50, remote_words(50), False, 45, cut_after=40)
+    assert outcome == 'cut'
     assert not remote.check(0, 50)
     assert remote.receive(0, 50, remote_words(50), False, 45) == 'stored'
     assert remote.check(0, 50)
+
+
+def test_remote_frame_decided_while_crossing_down_is_dropped_whole():
+    remote = ring.RemoteRing(SIMULATION)
+    before = remote.data.copy()
+    assert remote.receive(0, 50, remote_words(50), False, 45, crossing_up=False) == 'dropped'
+    assert np.array_equal(remote.data, before)
+    assert not remote.check(0, 50)
+    assert remote.counts['dropped'] == [1, 0]
+    # the window and the duplicate rule still decide first
+    assert remote.receive(1, 40, remote_words(40), False, 45, crossing_up=False) == 'late'
+    assert remote.receive(0, 50, remote_words(50), False, 45) == 'stored'
+    assert remote.receive(0, 50, remote_words(50), False, 45, crossing_up=False) == 'duplicate'
 
 
 def test_dead_link_for_ten_seconds_gives_no_valid_spectrum():
