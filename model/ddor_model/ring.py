@@ -71,6 +71,31 @@ class LocalRing:
         if 0 <= u_last < self.length:
             self.hole = max(self.hole, int(u_last))
 
+    def outage_holes(self, write_cycles, outages):
+        """Steps of local_hole as (cycle, value) for SRAM crossing outages [a, b).
+
+        write_cycles[u] is the cycle in which index u is issued. An outage that begins
+        while the newest issued index is in the first pass sets the hole, from its first
+        cycle, to the newest index issued up to its last cycle, at most length - 1.
+        """
+        write_cycles = np.asarray(write_cycles, dtype=np.int64)
+        steps = []
+        for a, b in sorted(outages):
+            newest = int(np.searchsorted(write_cycles, a, side="right")) - 1
+            if newest < self.length:
+                last = int(np.searchsorted(write_cycles, b, side="right")) - 1
+                steps.append((a, min(last, self.length - 1)))
+        return steps
+
+    @staticmethod
+    def hole_seen(read_cycles, steps):
+        """local_hole as reads issued in read_cycles see it."""
+        read_cycles = np.asarray(read_cycles, dtype=np.int64)
+        hole = np.full(read_cycles.shape, -1, dtype=np.int64)
+        for a, value in steps:
+            hole[read_cycles >= a] = np.maximum(hole[read_cycles >= a], value)
+        return hole
+
     def read(self, u, served=None, hole=None):
         """Words at indices u (array). Returns (words (n, 2), good (n, 2)).
 

@@ -237,12 +237,8 @@ class Unit:
         written = ~inside_mask(write_cycle, outages.sram)
         written_upto = 0
 
-        # local_hole as reads see it: it moves when the crossing goes down, so earlier reads keep their words
-        holes = []
-        for a, b in sorted(outages.sram):
-            newest_at_a = (a - epoch.begin) // 10 - 1
-            if newest_at_a < local.length:
-                holes.append((a, min((b - epoch.begin) // 10 - 1, local.length - 1)))
+        # local_hole moves when the crossing goes down, so earlier reads keep their words
+        holes = local.outage_holes(write_cycle, outages.sram)
 
         # receive events; the receive path never waits for the SRAM crossing
         events = []
@@ -306,10 +302,7 @@ class Unit:
             read_cycle = processing + 10 * np.arange(FFT_SAMPLES, dtype=np.int64)
             served = ~inside_mask(read_cycle, outages.sram)
             u = FFT_SAMPLES * f + model.integer_delay - t0 + np.arange(FFT_SAMPLES)
-            hole = np.full(FFT_SAMPLES, -1, dtype=np.int64)
-            for a, value in holes:
-                hole[read_cycle >= a] = np.maximum(hole[read_cycle >= a], value)
-            local_words, local_good = local.read(u, served, hole)
+            local_words, local_good = local.read(u, served, local.hole_seen(read_cycle, holes))
             t = FFT_SAMPLES * f + np.arange(FFT_SAMPLES)
             half = slice((f % 2) * FFT_SAMPLES, (f % 2 + 1) * FFT_SAMPLES)
             for band in range(2):

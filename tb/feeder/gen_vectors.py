@@ -219,10 +219,7 @@ class Case:
         for a, b in self.outages:
             written &= ~((epoch.word_cycle >= a) & (epoch.word_cycle < b))
         written_upto = 0
-        # the hole follows the dropped first-pass writes as they happen
-        dropped = ~written & (np.arange(len(words)) < PARAMS.LOCAL_RING_WORDS)
-        dropped_u = np.flatnonzero(dropped)
-        dropped_cycle = epoch.word_cycle[dropped]
+        holes = local.outage_holes(epoch.word_cycle, self.outages)
         edge_words = []
         for a, b in self.outages:
             for edge in (a, b):
@@ -280,12 +277,8 @@ class Case:
                 served &= ~((read_cycle >= a) & (read_cycle < b))
                 near_edge |= (np.abs(read_cycle - a) < EDGE_CYCLES) | (np.abs(read_cycle - b) < EDGE_CYCLES)
             u = FFT * f + model.integer_delay - epoch.t0 + np.arange(FFT)
-            local.hole = -1
-            local_words, local_good = local.read(u, served)
-            seen = np.searchsorted(dropped_cycle, read_cycle, side="right")
-            hole = np.where(seen > 0, dropped_u[np.maximum(seen - 1, 0)] if len(dropped_u) else -1, -1)
-            local_good &= (u > hole)[:, None]
-            local_words[~local_good] = 0
+            hole = local.hole_seen(read_cycle, holes)
+            local_words, local_good = local.read(u, served, hole)
             local_edge = near_edge.copy()
             for edge in edge_words:
                 local_edge |= np.abs(u - edge) <= EDGE_WORDS
