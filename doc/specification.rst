@@ -212,7 +212,13 @@ Each port receives into a frame FIFO of 512 words of 4 bytes in one DP16KD. A fr
 
 Port 0 takes thread 0 and 1 frames one at a time in commit order. It forms ``F`` modulo 2^32 from the header by shift and add and applies the decision of the remote ring against ``feed_frame``. For the duplicate rule it keeps its own copy of the frame table as one present bit per slot and band. A bit is set when the table entry of its frame is written while that frame is still in the window. When ``feed_frame`` advances by less than ``S``, the bits of the slots of frames ``F_feed + 1`` to the new ``F_feed`` are cleared. Any other change clears every bit, and so do a proc reset and every change of ``tb_running``. A decision waits until the clearing is done. The ``S - 1`` frames of the window use different slots, so a set bit in the slot of a frame inside the window means that the table holds exactly that frame, and the copy gives the table's duplicate rule. While ``tb_running`` is low every data frame is early.
 
-A stored frame issues its 128 ring writes in sample order, at most one a cycle, and writes its table entry in the cycle after its last ``rw_done``. The SRAM unit asserts ``rw_abort`` while its write crossing is in reset, and ``rw_ready`` is low for as long. This cancels the outstanding ``rw_done`` count. The frame in progress is cut when, in the first cycle of ``rw_abort``, a ring write has been accepted whose ``rw_done`` has not returned or a ring write waits for ``rw_ready``. A cut frame gets no table entry, although its remaining words are still written once the crossing accepts them. Any other frame, including one that begins while the crossing is down, waits for ``rw_ready`` and is stored normally. An ``eth0_rx`` reset under a frame that is being written ends the frame without an entry, because the rest of the frame is lost with the FIFO.
+A stored frame issues its 128 ring writes in sample order, at most one a cycle, and writes its table entry in the cycle after its last ``rw_done``. The SRAM unit asserts ``rw_abort`` while its write crossing is in reset, and ``rw_ready`` is low for as long. This cancels the outstanding ``rw_done`` count.
+
+The receive path never waits for a crossing that is down. A data frame that passes the window and duplicate rules while ``rw_abort`` is asserted is dropped whole and does not count as stored. A frame is cut when ``rw_abort`` is asserted in any cycle after its decision and before its table entry, and it still counts as stored. A dropped or cut frame writes no further word and no table entry, the rest of it is read from the FIFO and discarded, and the feeder later counts it as lost. The receive FIFO therefore drains at one word a cycle throughout an sram reset of any length, and frames that arrive behind one another during the reset are not lost to a FIFO overflow.
+
+A ring writer issues a word or the table entry of frame ``F`` only while ``F > F_feed``, and a frame that the feeder reaches before its entry is written is abandoned like a cut frame. The receive path takes ``feed_frame`` through a register, so a word can still be accepted in the cycle in which ``feed_frame`` first shows ``F``, and the entry in the cycle after. Both then belong to the frame that the feeder is reading, which its check has already refused.
+
+An ``eth0_rx`` reset under a frame that is being written ends the frame without an entry, because the rest of the frame is lost with the FIFO.
 
 A thread 2 record is stored whole in the remote phase-calibration store, in the entry of its second modulo 2, with its second and its valid flag, the inverse of the VDIF invalid bit. The entry's present flag is clear while the record is being written, so a reader that sees the same second and a set present flag before and after its reads has read one record. Only a proc reset clears the store.
 
@@ -317,10 +323,11 @@ Condition                                          Outcome
 ``d = 0`` or ``d >= 2^30``                         late, dropped
 ``S <= d < 2^30``                                  early, dropped
 entry of the slot present and equal to ``F``       duplicate, dropped
+SRAM write crossing in reset                       dropped without a count
 otherwise                                          stored
 =================================================  ============================================
 
-A stored frame writes its 128 words and, once ``rw_done`` has returned for all of them, its table entry. The decision on the next frame comes after that entry write, so a duplicate is always seen. A reordered frame inside the window is stored normally. If the SRAM crossing goes down before every ``rw_done`` of a frame has returned, the entry is not written and the feeder later counts the frame as lost. Until the time base runs, the window is empty and every data frame is dropped as early.
+A stored frame writes its 128 words and, once ``rw_done`` has returned for all of them, its table entry. The decision on the next frame comes after that entry write, so a duplicate is always seen. A reordered frame inside the window is stored normally. If the SRAM crossing goes down before every ``rw_done`` of a frame has returned, or ``F_feed`` reaches ``F`` first, the frame writes no further word and no entry, and the feeder counts it as lost. Until the time base runs, the window is empty and every data frame is dropped as early.
 
 Bandwidth
 ^^^^^^^^^
@@ -376,7 +383,7 @@ A reset of either domain resets all six queues, the ``rw_done`` count and the re
 The remote ring and this pipeline were model-checked in Murphi at the smallest sizes at which requests collide. The runs found and settled these points:
 
 * Without the frame table a stale frame is taken as data, both from power-up contents and when a slot that was not rewritten meets its own tag again after 128 ring passes.
-* A word of a frame accepted into the window can still land after the feeder has come round to its slot if writes are delayed without bound. The bound on the write delay above and the window make this impossible, and a ring writer issues a word of frame ``F`` only while ``F > F_feed``, so a frame cut by a long crossing reset is abandoned.
+* A word of a frame accepted into the window can still land after the feeder has come round to its slot if writes are delayed without bound. The bound on the write delay above and the window make this impossible, and a ring writer issues a word of frame ``F`` only while ``F > F_feed``, so a frame whose writes are held back until the feeder reaches it is abandoned. A frame cut by a crossing reset writes no further word.
 * A read that was on the pins when a reset began returned its word after the reset. The read return path is therefore reset with the crossings, while the write data path is not.
 * Without the idle cycle after a read the bus is overrun. Without the room check a return queue overflows when the proc side stops taking words. While ``proc_clk`` runs the check never binds, because a queue served every second cycle returns words no faster than the proc side takes them.
 
@@ -390,7 +397,7 @@ Frame timing
 
 A received frame is timed by its commit cycle ``c``, the proc cycle ``n`` of the receiving unit in which the last byte of its FCS arrives at the RGMII pins. A frame of ``L`` bytes with its FCS occupies ``L + 20`` byte times of 8 ns on the wire, so a VDIF frame takes 718.08 proc cycles and a line-rate burst commits one every 718 or 719 cycles.
 
-The receive path takes the decision on a data frame, and writes its table entry if the frame is stored, within 700 cycles after ``c``. It therefore keeps up with a burst at line rate. A phase-calibration record is stored with its second within the same 700 cycles. The model takes every decision and entry write in cycle ``c`` itself. A frame is in time when ``n_(F - S + 1) <= c`` and ``c + 700 < n_F``. The network, with the sender's own latency, must therefore deliver frame ``F`` between ``H - 256S`` and ``H - 326`` sample times after the end of its last sample time.
+The receive path takes the decision on a data frame, and writes its table entry if the frame is stored, within 700 cycles after ``c``. It therefore keeps up with a burst at line rate. The bound holds while the SRAM crossing is down, because a frame decided then is dropped and drains from the FIFO without waiting. A phase-calibration record is stored with its second within the same 700 cycles. The model takes every decision and entry write in cycle ``c`` itself, and drops a frame that passes the window and duplicate rules when ``c`` lies inside an sram reset. A stopped ``sram_clock`` is an exception. The write queue then fills and holds ``rw_ready`` low until the loss of the clock is seen and resets the domain, and a frame that is being written waits that long before it is cut. A frame is in time when ``n_(F - S + 1) <= c`` and ``c + 700 < n_F``. The network, with the sender's own latency, must therefore deliver frame ``F`` between ``H - 256S`` and ``H - 326`` sample times after the end of its last sample time.
 
 Counters and flags
 ^^^^^^^^^^^^^^^^^^
@@ -436,7 +443,7 @@ A reset of one clock domain alone, or the loss of its clock, has the following e
      - The band is invalid from the cycle in which its crossing FIFO stops delivering. Its VDIF frames carry the invalid bit and its local words a clear valid bit.
      - The FIFO restarts at the first accepted PPS after the domain has left reset with its clock running. The next dump flags the restart.
    * - ``sram``
-     - Local writes and feeder reads issued while the crossing is down are lost, and ``local_hole`` is updated. Received frames wait in the receive FIFO. A frame whose word writes were cut is not entered.
+     - Local writes and feeder reads issued while the crossing is down are lost, and ``local_hole`` is updated. Data frames decided while the crossing is down, and a frame whose writes it cuts, are dropped, so the feeder counts them as lost. Phase-calibration records are stored as usual.
      - The crossing accepts requests again once both sides have left reset.
    * - ``eth0_rx``
      - Frames that are on the wire or in the receive FIFO while the domain is in reset are lost without being counted, so the feeder counts them as lost.
