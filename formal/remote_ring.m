@@ -10,6 +10,7 @@ const
   QUEUE_SIZE : 2;
   USE_TABLE  : true;
   PACED      : true;   -- writes land and the feeder keeps up within one frame time
+  GUARD      : true;   -- a word of frame F is issued only while F > F_feed
   CLEARED    : false;  -- sram cleared to a tag no frame uses before the start
 
 type
@@ -302,7 +303,7 @@ rule "writer issues a word"
   writer = W_BUSY & wr_issued < WORDS & sram_up & write_count < QUEUE_SIZE
 ==>
 begin
-  if PACED & wr_frame <= feed_frame then
+  if GUARD & wr_frame <= feed_frame then
     -- the feeder has reached the frame: abandon it and write no entry
     if wr_done = wr_issued then
       writer_idle();

@@ -69,7 +69,9 @@ run ring_no_table     $ring "stale or foreign word taken as data" \
 run ring_tag_wrap     $ring "stale or foreign word taken as data" \
   's/USE_TABLE  : true;/USE_TABLE  : false;/' 's/CLEARED    : false;/CLEARED    : true;/'
 run ring_unpaced      $ring "slot overwritten while the feeder reads it" \
-  's/PACED      : true;/PACED      : false;/'
+  's/PACED      : true;/PACED      : false;/' 's/GUARD      : true;/GUARD      : false;/'
+run ring_no_guard     $ring "slot overwritten while the feeder reads it" \
+  's/GUARD      : true;/GUARD      : false;/'
 
 pipe=sram_pipeline.m
 run pipe_reset        $pipe pass \

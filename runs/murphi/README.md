@@ -27,7 +27,8 @@ The sizes are one address, so that every request meets every other, queues one d
 | `ring` | remote ring | no error | 9,738,704 | 101 s |
 | `ring_no_table` | feeder accepts on word tags alone | must stop: stale word taken as data | | 0 s |
 | `ring_tag_wrap` | as above, SRAM cleared at start | must stop: stale word taken as data | | 0 s |
-| `ring_unpaced` | writes and feeder not paced | must stop: slot overwritten while read | | 1 s |
+| `ring_unpaced` | writes and feeder not paced, no `F > F_feed` check | must stop: slot overwritten while read | | 1 s |
+| `ring_no_guard` | paced, no `F > F_feed` check in the ring writer | must stop: slot overwritten while read | | 0 s |
 | `pipe_reset` | pipeline with a reset | no error | 3,517,357 | 33 s |
 | `pipe_wait_lw` | local write head, bound 6 cycles | no error | 1,074,231 | 12 s |
 | `pipe_wait_lr` | local read head, bound 14 cycles | no error | 2,217,335 | 25 s |
@@ -36,6 +37,8 @@ The sizes are one address, so that every request meets every other, queues one d
 | `pipe_no_credit` | proc side may stop, no read credit | must stop: return queue overflow | | 1 s |
 | `pipe_stray_return` | return path not reset | must stop: read word with no read outstanding | | 0 s |
 
+The four ring runs and `ring_no_guard` were run again after the check got its own constant (`GUARD`): `ring` gave the same 9,738,704 states in 181 s on the loaded machine, and the four must-stop runs stopped on their assertions within a second.
+
 The pipeline rows are from the run with the read latency of 3 (`RETURN_STAGES` 3, seven cycles from grant to return queue), made after the SRAM read path was set from its I/O budget; the earlier model kept a read in flight for eight cycles and took up to 1.6 times as many states. Times are wall clock on the shared 15-core machine with other jobs running, and earlier runs of the same models under heavier load took up to twice as long. `pipe_wait_lr` failed at a bound of 10 cycles in an earlier version of the model, with a read waiting for credit while the proc side missed cycles, and passed at 14. The bounds were not narrowed further. The remote read and remote write queues were not watched separately. They take the other places of the same round robin.
 
 While the models were cut down, two runs went over the limit and were changed: `pipe_reset` with a slow proc side (13.2 million states, 222 s, then a proc side that takes a word every cycle) and `pipe_wait_lr` with two data values (no result in 300 s at 13.3 million states, then one value).
@@ -43,11 +46,11 @@ While the models were cut down, two runs went over the limit and were changed: `
 ## Counterexamples and the tests made from them
 
 1. Tag repeat without the frame table (`ring_no_table`, `ring_tag_wrap`). In the shortest trace the feeder reads frame 0 and takes a power-up word with tag 0 as data. With the SRAM cleared at start, frame 1 writes one word into slot 1 with tag 0, an sram reset cuts the frame, frames 3 and 5 are lost, and the feeder reading frame 5 (slot 1, tag 0) takes the word of frame 1. In production the same happens to a slot that is not rewritten for 128 ring passes (1.05 s). The frame table with its clear after the last read was already specified. The case belongs to the feeder testbench: write frame `F` into its slot without an entry, lose frames `F + S` to `F + 128S`, and check that frame `F + 128S` reads as lost although its words carry the right tag.
-2. Late word in a reused slot (`ring_unpaced`). A frame accepted into the window while the feeder was behind issued its word, the feeder moved on by two frames before the write reached the SRAM, and the word of frame 1 landed in the slot while the feeder read frame 3. The design keeps writes bounded (a write reaches the pins within 128 proc cycles of acceptance), and a ring writer issues a word of frame `F` only while `F > F_feed`. The controller testbench checks the bound on every `rw_done` (case "read after rw_done" and all random cases).
+2. Late word in a reused slot (`ring_unpaced`). A frame accepted into the window while the feeder was behind issued its word, the feeder moved on by two frames before the write reached the SRAM, and the word of frame 1 landed in the slot while the feeder read frame 3. The design keeps writes bounded (a write reaches the pins within 128 proc cycles of acceptance), and a ring writer issues a word of frame `F` only while `F > F_feed`. The controller testbench checks the bound on every `rw_done` (case "read after rw_done" and all random cases). The model first tied the `F > F_feed` check to the pacing flag, so `ring_unpaced` took out both. `ring_no_guard` keeps the pacing and takes out the check alone. In its trace the writer takes frame 0, issues one word and holds the second while the feeder reads frames 0 and 1, and the second word lands in slot 0 while the feeder checks frame 2. The port 0 testbench repeats the case with `rw_ready` held low for 6,000 cycles while `feed_frame` moves to the frame itself and then to the next frame of its slot (`runs/feeder`).
 3. Stray read word after a reset (found in the first pipeline version). A local read granted one cycle before a two-cycle reset was still on the pins, and its word entered the new return queue five cycles after the reset ended. The return path is now reset with the crossings (`pipe_stray_return` keeps the old behaviour as a must-stop run). Testbench case "sram reset with reads on the bus" asserts the reset 0 to 11 sram cycles after a read on each read port and fails on any read word without a read outstanding.
 4. Bus order at a reset (found in the first pipeline version). The model took a write as issued when it was granted, but a reset in the next cycle removed it from the command stage, so the expected value of a later read was wrong. Bus order is now the order on the pins, which is also where `rw_done` is counted. The testbench marks writes accepted shortly before a reset as possibly lost.
 5. Write after read (`pipe_no_turnaround`) and read credit (`pipe_no_credit`) are safeguards of the design rather than findings. Once a queue was served at most every second cycle, the return queues could no longer overflow while the proc side takes a word every cycle or misses one in two, so the credit run needs a proc side that stops. Testbench cases "read and write on one word" (lw, lr and rr on one address every cycle) and "saturated ports" cover both, and the ZBT model counts every write data phase that follows a read word. A stopped proc clock was not simulated.
 
 ## Decisions recorded in the specification
 
-The window check per word, the write bound, the reset of the return path, the pins as the point of bus order, and the idle cycle after a read are stated in the specification under "SRAM controller". The receive path as specified keeps writing the words of a frame cut by a crossing reset once the crossing is back, without checking the window again. That agrees with the model only while the reset is shorter than the time the feeder takes to reach the frame.
+The window check per word, the write bound, the reset of the return path, the pins as the point of bus order, and the idle cycle after a read are stated in the specification under "SRAM controller". A frame cut by a crossing reset writes no further word, and a frame decided while the crossing is down is dropped whole, so no word of a cut frame lands after the reset however long it lasts.
