@@ -171,16 +171,13 @@ module vdif_receive #(
     else
       outstanding <= outstanding + 8'(rw_valid && rw_ready) - 8'(rw_done && outstanding != 8'd0);
 
-  // frame F is written only while F > F_feed, as feed_frame showed it one cycle earlier
-  logic [30:0] lead;
-
-  assign lead = 31'(frame - feed_frame);
-
+  // frame F is written only while F > F_feed; the late test of the decision is reused, so its
+  // copy of feed_frame puts the guard two cycles behind the port
   always_ff @(posedge clk or posedge rst)
     if (rst)
       behind <= 1'b0;
     else
-      behind <= tb_running && (lead == 31'd0 || lead[30]);
+      behind <= is_late;
 
   // remote phase-cal store, one entry per second parity
   logic [31:0] pcal_memory [512];

@@ -356,7 +356,7 @@ module tb_port0;
     return int'(tag) * SLOTS + offset / 128;
   endfunction
 
-  // frame F must lie ahead of feed_frame as the receive path saw it, one cycle earlier
+  // frame F must lie ahead of feed_frame as the receive path saw it, two cycles earlier
   function automatic bit ahead_of_feed(input int frame, input logic [31:0] feed);
     int lead;
     lead = (frame - int'(feed % TAG_FRAMES) + TAG_FRAMES) % TAG_FRAMES;
@@ -364,11 +364,13 @@ module tb_port0;
   endfunction
 
   // the entry follows the receive path's decision by one more cycle
+  logic [31:0] feed_last = '0;
   logic [31:0] feed_before = '0;
   logic [31:0] feed_before_entry = '0;
 
   always @(posedge proc_clk) begin
-    feed_before <= feed_frame;
+    feed_last <= feed_frame;
+    feed_before <= feed_last;
     feed_before_entry <= feed_before;
   end
 
