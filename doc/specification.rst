@@ -214,7 +214,7 @@ Port 0 takes thread 0 and 1 frames one at a time in commit order. It forms ``F``
 
 A stored frame issues its 128 ring writes in sample order, at most one a cycle, and writes its table entry in the cycle after its last ``rw_done``. The SRAM unit asserts ``rw_abort`` while its write crossing is in reset, and ``rw_ready`` is low for as long. This cancels the outstanding ``rw_done`` count.
 
-The receive path never waits for a crossing that is down. A data frame that passes the window and duplicate rules while ``rw_abort`` is asserted is dropped whole and does not count as stored. A frame is cut when ``rw_abort`` is asserted in any cycle after its decision and before its table entry, and it still counts as stored. A dropped or cut frame writes no further word and no table entry, the rest of it is read from the FIFO and discarded, and the feeder later counts it as lost. The receive FIFO therefore drains at one word a cycle throughout an sram reset of any length, and frames that arrive behind one another during the reset are not lost to a FIFO overflow.
+The receive path never waits for a crossing that is down. A data frame that passes the window and duplicate rules is dropped whole, and does not count as stored, when ``rw_abort`` is asserted in any cycle in which it waits for or takes its decision. A frame is cut when ``rw_abort`` is asserted in any cycle after its decision and before its table entry, and it still counts as stored. A dropped or cut frame writes no further word and no table entry, the rest of it is read from the FIFO and discarded, and the feeder later counts it as lost. The receive FIFO therefore drains at one word a cycle throughout an sram reset of any length, and frames that arrive behind one another during the reset are not lost to a FIFO overflow.
 
 A ring writer issues a word or the table entry of frame ``F`` only while ``F > F_feed``, and a frame that the feeder reaches before its entry is written is abandoned like a cut frame. The check reuses the late test of the decision, which compares with a registered copy of ``feed_frame``, and its result is registered again. A word can therefore still be accepted in the cycle in which ``feed_frame`` first shows ``F`` and in the next one, and the entry in the cycle after those. Both then belong to the frame that the feeder is reading, which its check has already refused.
 

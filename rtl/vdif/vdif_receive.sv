@@ -326,7 +326,7 @@ module vdif_receive #(
               drop_duplicate[band] <= 1'b1;
               state <= DRAIN;
             end else begin
-              accept_data[band] <= !rw_abort;
+              accept_data[band] <= !rw_abort && !cut;
               state <= RING;
             end
           end
