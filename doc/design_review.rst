@@ -60,7 +60,7 @@ The plan was read against the requirements before any design work, with concrete
      - sram reset for 10 us loses 80 ring writes. Those words still hold data from 262 ms earlier with valid flags, and the feeder accepts them. The same happens at start.
      - Every ring word carries tag bits of its sample index above the ring length, and a tag mismatch marks the word invalid.
      - sram reset in mid-traffic; start-up case; remote ring Murphi model.
-     - SRAM and feeder testbenches pass their outage cases; top-level reset_sram passes; stale_start fails in a dump header (receive FIFO overflow that the model does not limit) and is a listed miss; open.
+     - SRAM and feeder testbenches pass their outage cases. A frame decided during an sram reset is now dropped and counted lost by the RTL and the model alike, so the receive FIFO no longer overflows behind the reset, and top-level reset_sram and stale_start pass bit-exact at commit 4f5045f (``runs/feeder``).
    * - R9
      - serious
      - adc0_clk stops, so its domain is reset, which also holds its heartbeat toggle. When the clock returns the heartbeat stays still and band 0 stays invalid. The same holds for eth0_rx at link loss.

@@ -46,10 +46,10 @@ Figures are from the run records named in each row.
 | Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs | `make pincheck`, `tests/test_pincheck.py` |
 | Model unit tests | 161 tests written from the specification pass | `tests/model` |
 | Unit testbenches | front end, filter bank, correlator, feeder, SRAM controller, Ethernet ports, control, fit and time base all bit-exact against the model in Verilator and Icarus | `make unit` |
-| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714 | `runs/top` |
+| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start then a listed miss; stale_start and eleven others (the CI set, reset_sram, dead_link, hold_release, ring_wrap, late_early) bit-exact at 4f5045f, the other ten not rerun | `runs/top`, `runs/feeder` |
 | Planted faults | F01, F03 to F06 caught, F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
-| Murphi models | remote ring 9.7 M states and controller pipeline (read latency 3) 1.1 to 3.5 M states, no error; each safeguard shown necessary | `runs/murphi` |
+| Murphi models | remote ring 9.7 M states and controller pipeline (read latency 3) 1.1 to 3.5 M states, no error; each safeguard shown necessary, the ring writer's `F > F_feed` check alone by `ring_no_guard` | `runs/murphi` |
 | Delay statistics | DOR tones 0.977 and 0.953 of the bound (met); quasar 1.122 and 1.123 (missed) | `runs/delay_stats` |
 | Synthesis | 56,989 LUTs (plan 56,000), 123 DP16KD, 116 MULT18X18D, 55,565 flip-flops at commit 4861714 | `runs/synth` |
 | Units out of context | every unit at 107 MHz or above on four seeds (fit 108.9 to 111.6 MHz, control 113.6 to 124.0 MHz after the fit settings moved to RAM, SRAM controller 133 MHz, MACs 167 MHz) | `runs/ooc_*` |
@@ -67,7 +67,6 @@ Each missed target, failing test and open item, with its reason.
 
 1. Full-size timing is not met on proc_clk (`runs/pnr`, run 6, netlist of commit 4861714). Seed 4 reaches 79.89 MHz against 80 (worst slack -17 ps) and seed 3 72.17 MHz, while sram_clock (139.9 and 141.4 MHz), eth_tx_clk (179.5 and 183.2), both receive clocks and both ADC clocks meet their targets. Both worst paths are three quarters routing: on seed 4 the port 0 transmit FIFO's free count through the framer's ARP compare into a header enable (12.52 ns), on seed 3 the fit tap's multiplier, placed 81 columns from the fit, with its input and output crossing the die in one cycle (13.86 ns). Registers on both sides of that multiplier and a registered FIFO free count are the next changes; neither has been made. Seeds 1 and 2 of run 6 had not finished routing after an hour and were stopped. router2 does not converge at this fill (78% of the logic cells) and router1 takes about an hour to route. The earlier runs lacked a global network for proc_clk (fixed by the buffered clocks of 25661e7) and lost eth_tx_clk and proc_clk on frame-FIFO block RAM outputs (fixed in 4861714, eth_tx_clk from 102 to 112 MHz to 179 to 183 MHz). Hold is not analysed (item 15).
 2. Quasar delay statistics miss the 1.10 target at 1.122 (zero rate) and 1.123 (18 kHz), 95% intervals 1.077 to 1.172 and 1.075 to 1.173 (`runs/delay_stats`). Three losses multiply to the expected 1.125: the 4-tap filter bank's correlated consecutive spectra (0.947), the CIC alias share of the edge bins (0.970) and the comb bins left out of quasar sums (0.968). Three attempts were made: a dithered fringe rotation (1.62 to 1.15 in 300 trials), the best Kaiser prototype with 40 dB rejection (1.118) and a plain 128-point transform (1.071, with -13 dB leakage between bins). The plan's 4-tap filter bank and CIC cannot reach 1.10 while the comb bins are left out.
-3. stale_start (top level) is a listed miss: a frame arriving right behind another while an sram reset holds the ring writes overflows the 512-word receive FIFO, which the model does not limit (`tests/cases/top/known_misses.txt`).
 4. LUT estimates: the whole design is 56,989 LUTs against the plan's 56,000. Inside it the group-delay fit uses 7,487 LUTs against 3,000 (5,601 LUT4 alone, now with its mask in block RAM and its settings in LUT RAM; the rest is its multiplier, divider and CORDIC datapath and sequencer) and one more DP16KD than its estimate of 4, the control unit 4,138 against 1,500, the Ethernet ports 5,900 against 4,400, the feeder 3,550 (the plan added 2,500 for three additions). No unit was cut to meet an estimate.
 5. RGMII receive cannot close from FPGA settings alone with the assumed figures (`doc/io_timing.rst`): without an input delay the hold margin is -1.7 ns, and with the DELAYF path the window sits 0.2 ns early, which a delay line cannot correct. Lengthening the PHY's RX_CLK delay by 0.60 ns gives 0.4/0.4 ns, but no host procedure writes that PHY setting yet, `doc/interface.rst` does not describe it, no test covers it, and the step size and register layout used in the document are not confirmed against the PHY data sheet. The receive DELAYFs are built at tap 0.
 6. SRAM write-to-read turns: the FPGA keeps driving DQ until its next edge while the SRAM may start the read word, an overlap of up to 4.0 ns at the 180 degree forwarded clock. No data is corrupted (0.9 ns margin on that row), but it is bus contention that no phase removes. Releasing DQ on the falling edge would clear it with 1.0 ns to spare and is not built. The simulation models are zero-delay, so no testbench flags it.
@@ -77,7 +76,5 @@ Each missed target, failing test and open item, with its reason.
 10. The fit takes 24 ms at the largest grid against the specification's 11 ms estimate, because multiplier and CORDIC steps are not overlapped. Its worst out-of-context seed has 1.9 MHz to spare (108.9 MHz).
 11. The fit testbench covers the mask thinly: reversing the bit order within a mask byte fails only 1 of 16 fits. The power-up values of the fit settings RAMs are typed into the RTL, and no test compares them with the register map.
 12. The model pairs a remote phase-calibration record with any local record it has seen, the RTL only with the four latest; no test covers the difference.
-13. The receive path does not check F > F_feed for each ring write, which the Murphi analysis assumed; a frame cut by a long sram reset is abandoned only through its missing table entry. The 700-cycle decision limit is not defined while the SRAM crossing is down, and the RTL and the model decide at different times then.
-14. The feeder testbench's vector script keeps its own copy of the local hole rule in its older form.
 15. nextpnr prints no hold analysis for this device, neither out of context nor at full size, so hold is not checked by any run.
 16. The global network of each clock depends on the order in which nextpnr 0.11 walks its clock buffers (`doc/clock_reset_plan.rst`). The full flow gives every clock a network and the report fails a clock without one, but a design reloaded after placement is walked in another order: in run 4 the two receive clocks lost their networks.

@@ -50,3 +50,12 @@ cases: 21 passed, 0 failed, 1 known misses, 0 not run, 3061 s
 ```
 
 An earlier attempt at the same tree lost 11 scenarios to "build failed" because a second run of the script in the same checkout deleted the shared Verilator build folder while the first was compiling. It gave no verdict on those scenarios and was repeated.
+
+## stale_start after the receive path change
+
+The receive path now drops a frame decided during an sram reset, and the model drops the same frames, so stale_start left the known misses. Twelve scenarios (the CI set, stale_start, reset_sram, dead_link, hold_release, ring_wrap and late_early) ran four side by side at commit 4f5045f in 5,337 s and all passed bit for bit. `runs/feeder` has the cause, the fix and the per-case figures.
+
+```
+stale_start          pass        455  1224 passed, 0 failed
+cases: 12 passed, 0 failed, 0 known misses, 10 not run, 5337 s
+```
