@@ -153,7 +153,7 @@ def test_pll_wrapper_that_differs_from_the_table_fails():
     wrapper = 'tests/cases/pincheck/pll_rtl/pll_a.sv'
     code, output = run_pllcheck(PLAN, '--rtl', wrapper, 'rtl/io/pll_b.sv')
     assert code == 1, output
-    assert pll_faults(output, 'rtl') == [f'pllcheck: rtl: PLL_A: {wrapper} sets CLKOS2_CPHASE 13, parameter table has 11']
+    assert pll_faults(output, 'rtl') == [f'pllcheck: rtl: PLL_A: {wrapper} sets CLKOS2_CPHASE 13, parameter table has 7']
 
 
 @pytest.mark.xfail(strict=True, reason='ecppll fixes the VCO for CLKOP alone (560 MHz) and cannot give 100 MHz '

@@ -35,7 +35,7 @@ module pll_a (
     .CLKOS_FPHASE(0),
     .CLKOS2_ENABLE("ENABLED"),
     .CLKOS2_DIV(8),
-    .CLKOS2_CPHASE(11),
+    .CLKOS2_CPHASE(7),
     .CLKOS2_FPHASE(0)
   ) pll (
     .CLKI(ref_clk),
@@ -85,9 +85,12 @@ module pll_a (
     forever #5 sram_clk = ~sram_clk;
   end
 
+  // sram_fwd_clk follows CLKOS2_CPHASE above in VCO periods (1.25 ns), 7 being in phase with sram_clk
+  localparam int SRAM_FWD_CPHASE = 7;
+
   initial begin
     sram_fwd_clk = 1'b0;
-    #5;
+    #(1.25 * (SRAM_FWD_CPHASE - 7));
     forever #5 sram_fwd_clk = ~sram_fwd_clk;
   end
 

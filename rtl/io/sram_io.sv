@@ -1,7 +1,7 @@
 module sram_io #(
   parameter int ADDR_WIDTH = 21,
   parameter int DATA_WIDTH = 72,
-  parameter bit CAPTURE_FALLING = 1'b1,
+  parameter bit CAPTURE_FALLING = 1'b0,
   parameter int DQ_DELAY = 0
 ) (
   input  logic                  sram_clock,
@@ -26,16 +26,36 @@ module sram_io #(
 
   // The i/o registers share the cell's LSR, and dq needs it tied off, so no
   // output register here has a reset. The fabric stages in front of them are
-  // in reset instead, and the configuration preset gives ce1_n, we_n, oe_n and
-  // the dq tristate their idle state.
+  // in reset instead, and the configuration preset gives oe_n and the dq
+  // tristate their idle state.
+
+  // Address, control and write data change in the second half of an ODDRX1F
+  // (D1), and the sram samples them on the next rising edge. The dq tristate
+  // register releases the bus on that same edge, before the sram can turn on a
+  // read word, which an output and a tristate register on one edge cannot do.
+  logic [ADDR_WIDTH-1:0] addr_held;
+  logic                  select_held, write_held;
+  logic [DATA_WIDTH-1:0] wdata_held;
+
+  initial begin
+    select_held = 1'b0;
+    write_held = 1'b0;
+  end
+
+  always_ff @(posedge sram_clock) begin
+    addr_held <= bus_addr;
+    select_held <= bus_select;
+    write_held <= bus_select && bus_write;
+    wdata_held <= bus_wdata;
+  end
 
   // address and control
   for (genvar i = 0; i < ADDR_WIDTH; i++) begin : address
-    OFS1P3DX a_reg (.D(bus_addr[i]), .SP(1'b1), .SCLK(sram_clock), .CD(1'b0), .Q(sram_a[i]));
+    ODDRX1F a_reg (.D0(addr_held[i]), .D1(bus_addr[i]), .SCLK(sram_clock), .RST(1'b0), .Q(sram_a[i]));
   end
 
-  OFS1P3BX ce1_reg (.D(!bus_select), .SP(1'b1), .SCLK(sram_clock), .PD(1'b0), .Q(sram_ce1_n));
-  OFS1P3BX we_reg (.D(!(bus_select && bus_write)), .SP(1'b1), .SCLK(sram_clock), .PD(1'b0), .Q(sram_we_n));
+  ODDRX1F ce1_reg (.D0(!select_held), .D1(!bus_select), .SCLK(sram_clock), .RST(1'b0), .Q(sram_ce1_n));
+  ODDRX1F we_reg (.D0(!write_held), .D1(!(bus_select && bus_write)), .SCLK(sram_clock), .RST(1'b0), .Q(sram_we_n));
   OFS1P3DX adv_reg (.D(1'b0), .SP(1'b1), .SCLK(sram_clock), .CD(1'b0), .Q(sram_adv_ld));
   OFS1P3BX oe_reg (.D(!bus_enable), .SP(1'b1), .SCLK(sram_clock), .PD(1'b0), .Q(sram_oe_n));
 
@@ -43,7 +63,7 @@ module sram_io #(
   for (genvar i = 0; i < DATA_WIDTH; i++) begin : data
     logic out_bit, tristate, pad_bit, delayed_bit, rise_bit, fall_bit;
 
-    OFS1P3DX out_reg (.D(bus_wdata[i]), .SP(1'b1), .SCLK(sram_clock), .CD(1'b0), .Q(out_bit));
+    ODDRX1F out_reg (.D0(wdata_held[i]), .D1(bus_wdata[i]), .SCLK(sram_clock), .RST(1'b0), .Q(out_bit));
     OFS1P3BX tristate_reg (.D(!bus_drive), .SP(1'b1), .SCLK(sram_clock), .PD(1'b0), .Q(tristate));
 `ifdef SYNTHESIS
     BB pad (.I(out_bit), .T(tristate), .O(pad_bit), .B(sram_dq[i]));
@@ -63,9 +83,17 @@ module sram_io #(
     assign bus_rdata[i] = CAPTURE_FALLING ? fall_bit : rise_bit;
   end
 
-  // forwarded clocks
+  // Forwarded clocks, held low for the first two edges so that the sram sees
+  // no edge before ce1_n and we_n leave their power-up state.
+  logic [1:0] forward_on;
+
+  initial forward_on = 2'b00;
+
+  always_ff @(posedge sram_fwd_clock)
+    forward_on <= {forward_on[0], 1'b1};
+
   for (genvar i = 0; i < 2; i++) begin : clock
-    ODDRX1F forward (.SCLK(sram_fwd_clock), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk[i]));
+    ODDRX1F forward (.SCLK(sram_fwd_clock), .RST(1'b0), .D0(forward_on[1]), .D1(1'b0), .Q(sram_clk[i]));
   end
 
 endmodule
@@ -138,12 +166,14 @@ endmodule
 `ifndef ECP5_ODDRX1F_MODEL
 `define ECP5_ODDRX1F_MODEL
 module ODDRX1F (input logic SCLK, input logic RST, input logic D0, input logic D1, output logic Q);
-  logic first, second;
-  always @(posedge SCLK) begin
-    first <= D0;
-    second <= D1;
-  end
-  assign Q = SCLK ? first : second;
+  logic second;
+  always @(posedge SCLK or negedge SCLK)
+    if (SCLK) begin
+      Q <= D0;
+      second <= D1;
+    end else begin
+      Q <= second;
+    end
 endmodule
 `endif
 

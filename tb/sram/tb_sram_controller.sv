@@ -17,9 +17,9 @@ module tb_sram_controller;
 
   always #(proc_half) proc_clk = !proc_clk;
   always #5ns sram_clock = !sram_clock;
-  // forwarded clock 180 degrees behind sram_clock
+  // forwarded clock in phase with sram_clock
   initial begin
-    #10ns;
+    #5ns;
     forever begin
       sram_fwd_clock = !sram_fwd_clock;
       #5ns;
@@ -63,14 +63,20 @@ module tb_sram_controller;
     .sram_adv_ld (sram_adv_ld), .sram_oe_n (sram_oe_n), .sram_clk (sram_clk)
   );
 
+  logic [71:0] fpga_drive;
+
+  for (genvar i = 0; i < 72; i++) begin : dq_drive
+    assign fpga_drive[i] = !dut.io.data[i].tristate;
+  end
+
   zbt_sram sram0 (
     .clk (sram_clk[0]), .ce1_n (sram_ce1_n), .we_n (sram_we_n), .adv_ld (sram_adv_ld),
-    .oe_n (sram_oe_n), .a (sram_a), .dq (sram_dq[35:0])
+    .oe_n (sram_oe_n), .a (sram_a), .dq (sram_dq[35:0]), .fpga_drive (|fpga_drive[35:0])
   );
 
   zbt_sram sram1 (
     .clk (sram_clk[1]), .ce1_n (sram_ce1_n), .we_n (sram_we_n), .adv_ld (sram_adv_ld),
-    .oe_n (sram_oe_n), .a (sram_a), .dq (sram_dq[71:36])
+    .oe_n (sram_oe_n), .a (sram_a), .dq (sram_dq[71:36]), .fpga_drive (|fpga_drive[71:36])
   );
 
   // pool addresses spread over both rings and many address bits
@@ -322,11 +328,13 @@ module tb_sram_controller;
     int bus_errors;
     drain();
     bus_errors = sram0.undriven_writes + sram1.undriven_writes + sram0.contentions + sram1.contentions
-               + sram0.bad_commands + sram1.bad_commands + sram0.timing_errors + sram1.timing_errors;
+               + sram0.bad_commands + sram1.bad_commands + sram0.timing_errors + sram1.timing_errors
+               + sram0.two_drivers + sram1.two_drivers;
     if (bus_errors != bus_errors_before)
-      fail($sformatf("sram bus errors: undriven writes %0d, contentions %0d, bad commands %0d, timing %0d (totals)",
+      fail($sformatf("sram bus errors: undriven writes %0d, contentions %0d, bad commands %0d, timing %0d, two drivers %0d (totals)",
                      sram0.undriven_writes + sram1.undriven_writes, sram0.contentions + sram1.contentions,
-                     sram0.bad_commands + sram1.bad_commands, sram0.timing_errors + sram1.timing_errors));
+                     sram0.bad_commands + sram1.bad_commands, sram0.timing_errors + sram1.timing_errors,
+                     sram0.two_drivers + sram1.two_drivers));
     bus_errors_before = bus_errors;
     if (case_errors == 0) begin
       passed++;

@@ -3,7 +3,7 @@
 module sram_io #(
   parameter int ADDR_WIDTH = 21,
   parameter int DATA_WIDTH = 72,
-  parameter bit CAPTURE_FALLING = 1'b1,
+  parameter bit CAPTURE_FALLING = 1'b0,
   parameter int DQ_DELAY = 0
 ) (
   input  logic                  sram_clock,
