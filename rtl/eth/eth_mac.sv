@@ -1,7 +1,10 @@
 module eth_mac #(
   parameter int RX_ADDR_WIDTH = 9,
   parameter int TX_ADDR_WIDTH = 9,
-  parameter int MDIO_HALF_PERIOD = 20
+  parameter int MDIO_HALF_PERIOD = 20,
+  parameter logic [4:0] PHY_ADDRESS = 5'd1,
+  parameter logic [4:0] RX_CLOCK_SKEW = 5'd25,
+  parameter int PHY_WAIT = 80_000
 ) (
   input  logic                     proc_clk,
   input  logic                     proc_rst,
@@ -137,15 +140,78 @@ module eth_mac #(
   // phy management
   logic mdio_out;
   logic mdio_enable;
+  logic master_start, master_write, master_busy;
+  logic [4:0] master_phy, master_register;
+  logic [15:0] master_data;
 
   eth_mdio #(.HALF_PERIOD(MDIO_HALF_PERIOD)) management (
     .clk(proc_clk), .rst(proc_rst),
-    .start(mdio_start), .write(mdio_write), .phy_address(mdio_phy_address), .register_address(mdio_register),
-    .write_data(mdio_write_data), .read_data(mdio_read_data), .busy(mdio_busy),
+    .start(master_start), .write(master_write), .phy_address(master_phy), .register_address(master_register),
+    .write_data(master_data), .read_data(mdio_read_data), .busy(master_busy),
     .mdc, .mdio_out, .mdio_enable, .mdio_in(mdio)
   );
 
   assign mdio = mdio_enable ? mdio_out : 1'bz;
+
+  // The receive window closes only with the PHY's RX_CLK delay lengthened, and port 1 carries the
+  // host's own commands, so the image writes the RGMII clock pad skew (MMD 2, register 8) itself
+  // after reset and after every PHY reset, through the MMD access registers 13 and 14. The host
+  // sees the master busy until the four writes are done.
+  localparam int WAIT_WIDTH = $clog2(PHY_WAIT + 1);
+
+  logic [1:0]            setup_step;
+  logic [WAIT_WIDTH-1:0] setup_wait;
+  logic                  setup_running;
+  logic                  setup_issued;
+  logic [4:0]            setup_register;
+  logic [15:0]           setup_data;
+
+  always_comb
+    unique case (setup_step)
+      2'd0:    {setup_register, setup_data} = {5'd13, 16'h0002};
+      2'd1:    {setup_register, setup_data} = {5'd14, 16'h0008};
+      2'd2:    {setup_register, setup_data} = {5'd13, 16'h4002};
+      default: {setup_register, setup_data} = {5'd14, 6'd0, 5'd15, RX_CLOCK_SKEW};
+    endcase
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
+      setup_step <= '0;
+      setup_wait <= '0;
+      setup_running <= 1'b1;
+      setup_issued <= 1'b0;
+    end else if (phy_reset) begin
+      setup_step <= '0;
+      setup_wait <= WAIT_WIDTH'(PHY_WAIT);
+      setup_running <= 1'b1;
+      setup_issued <= 1'b0;
+    end else if (setup_wait != '0) begin
+      setup_wait <= setup_wait - 1'b1;
+    end else if (setup_running && !master_busy) begin
+      setup_issued <= !setup_issued;
+      if (setup_issued) begin
+        setup_step <= setup_step + 1'b1;
+        if (setup_step == 2'd3)
+          setup_running <= 1'b0;
+      end
+    end
+
+  always_comb begin
+    master_start = mdio_start && !setup_running;
+    master_write = mdio_write;
+    master_phy = mdio_phy_address;
+    master_register = mdio_register;
+    master_data = mdio_write_data;
+    if (setup_running) begin
+      master_start = !phy_reset && setup_wait == '0 && !master_busy && !setup_issued;
+      master_write = 1'b1;
+      master_phy = PHY_ADDRESS;
+      master_register = setup_register;
+      master_data = setup_data;
+    end
+  end
+
+  assign mdio_busy = master_busy || setup_running;
 
   logic interrupt_synced;
 

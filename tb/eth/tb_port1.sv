@@ -448,6 +448,14 @@ module tb_port1;
   initial begin : management
     wait (!proc_rst);
     repeat (100) @(negedge proc_clk);
+
+    // the port's own clock pad skew write comes first and holds the master busy
+    check(mdio_busy, "mdio not busy with the pad skew write after reset");
+    wait (!mdio_busy);
+    repeat (4) @(negedge proc_clk);
+    check(mdio_bits == {32'hFFFF_FFFF, 2'b01, 2'b01, 5'd1, 5'd14, 2'b10, 16'h01F9},
+          $sformatf("pad skew write frame %h", mdio_bits));
+
     mdio_count = 0;
     mdio_write = 1'b1;
     mdio_write_data = 16'h1234;

@@ -362,10 +362,17 @@
       else pass();
     if (sram_timing[0] + sram_timing[1] != 0)
       fail($sformatf("SRAM address or control setup or hold missed %0d times", sram_timing[0] + sram_timing[1]));
+    if (sram_two_drivers[0] + sram_two_drivers[1] != 0)
+      fail($sformatf("FPGA and SRAM drove DQ together %0d times", sram_two_drivers[0] + sram_two_drivers[1]));
+    for (int port = 0; port < 2; port++)
+      if (rx_window_misses[port] != 0)
+        fail($sformatf("port %0d: %0d receive edges of frames outside the FPGA's window", port, rx_window_misses[port]));
     if (!host_done) fail("host commands still pending at the end of the run");
 
     $display("unit %0d: %0d frames and %0d dumps checked, %0d of %0d port 0 frames delivered (%0d lost to a stopped RXC, largest slip %0d byte times), ADC calibrations %0d and %0d",
              UNIT, frames_checked, dumps_checked, deliveries_sent - deliveries_lost, delivery_commit.size(),
              deliveries_lost, delivery_slip, calibrations[0], calibrations[1]);
+    $display("unit %0d: DQ driven by both sides %0d times, receive edges outside the window %0d and %0d", UNIT,
+             sram_two_drivers[0] + sram_two_drivers[1], rx_window_misses[0], rx_window_misses[1]);
     finished = 1'b1;
   end

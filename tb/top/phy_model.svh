@@ -146,3 +146,121 @@
         if (!tx_ctl[port]) transmit_error = 1'b1;
       end
   end
+
+  // PHY management: clause 22 registers with the MMD access through registers 13 and 14, and the
+  // receive window that the RX_CLK field of the clock pad skew (MMD 2, register 8) sets at the FPGA
+  // pins. The FPGA needs the assumed figures of the RGMII receive budget (DELAYF at tap 0).
+  localparam logic [4:0] PHY_ADDRESS = 5'd1;
+  localparam logic [15:0] CLOCK_PAD_SKEW_DEFAULT = 16'h01EF;
+  localparam int RX_SETUP_PHY_PS = 1_000;
+  localparam int RX_HOLD_PHY_PS = 1_000;
+  localparam int RX_SETUP_FPGA_PS = 1_200;
+  localparam int RX_HOLD_FPGA_PS = 0;
+  localparam int SKEW_STEP_PS = 60;
+
+  wire [1:0] rx_window_short;
+  int        rx_window_misses [2];
+
+  for (genvar port = 0; port < 2; port++) begin : management
+    logic [15:0] registers [32];
+    logic [15:0] mmd_address [32];
+    logic [15:0] clock_pad_skew;
+    logic        drive = 1'b0;
+    logic        drive_bit = 1'b1;
+    int          ones = 0;
+    int          position = -1;
+    logic [1:0]  operation;
+    logic [4:0]  phy;
+    logic [4:0]  register_address;
+    logic [15:0] data;
+    logic [15:0] answer;
+
+    assign mdio[port] = drive ? drive_bit : 1'bz;
+
+    function automatic logic [15:0] read_register(input logic [4:0] address);
+      logic [4:0] device;
+      device = registers[13][4:0];
+      if (address == 5'd14 && registers[13][15:14] != 2'b00)
+        return (device == 5'd2 && mmd_address[2] == 16'd8) ? clock_pad_skew : 16'h0000;
+      if (address == 5'd14) return mmd_address[device];
+      return registers[address];
+    endfunction
+
+    task automatic write_register(input logic [4:0] address, input logic [15:0] value);
+      logic [4:0] device;
+      device = registers[13][4:0];
+      if (address == 5'd14 && registers[13][15:14] != 2'b00) begin
+        if (device == 5'd2 && mmd_address[2] == 16'd8) clock_pad_skew = value;
+        if (registers[13][15]) mmd_address[device]++;
+      end else if (address == 5'd14) begin
+        mmd_address[device] = value;
+      end else begin
+        registers[address] = value;
+      end
+    endtask
+
+    task automatic reset_registers;
+      for (int i = 0; i < 32; i++) begin
+        registers[i] = '0;
+        mmd_address[i] = '0;
+      end
+      clock_pad_skew = CLOCK_PAD_SKEW_DEFAULT;
+    endtask
+
+    initial reset_registers();
+
+    // frames after a preamble of 32 ones, sampled on the rising MDC edge, read data driven after it;
+    // position counts from 33 for the start bit 0
+    always @(posedge mdc[port] or negedge phy_rst_n[port]) begin
+      if (!phy_rst_n[port]) begin
+        reset_registers();
+        position = -1;
+        ones = 0;
+      end else if (position < 0) begin
+        if (mdio[port] === 1'b1) ones++;
+        else begin
+          if (ones >= 32) position = 33;
+          ones = 0;
+        end
+      end else begin
+        position++;
+        if (position == 34 && mdio[port] !== 1'b1) position = -1;
+        else if (position == 35 || position == 36) operation = {operation[0], mdio[port]};
+        else if (position >= 37 && position <= 41) phy = {phy[3:0], mdio[port]};
+        else if (position >= 42 && position <= 46) register_address = {register_address[3:0], mdio[port]};
+        else if (position >= 49) data = {data[14:0], mdio[port]};
+
+        if (position > 0 && operation == 2'b10 && phy == PHY_ADDRESS) begin
+          if (position == 46) answer = read_register(register_address);
+          if (position == 47) drive_bit <= #10ns 1'b0;
+          if (position >= 47 && position <= 63) drive <= #10ns 1'b1;
+          if (position >= 48 && position <= 63) drive_bit <= #10ns answer[63 - position];
+          if (position == 64) drive <= #10ns 1'b0;
+        end
+        if (position == 64) begin
+          if (operation == 2'b01 && phy == PHY_ADDRESS) write_register(register_address, data);
+          position = -1;
+        end
+      end
+    end
+
+    // receive window against the FPGA's register, RX_CLK moved by the pad skew steps above 15
+    int shift_ps;
+
+    assign shift_ps = SKEW_STEP_PS * (int'(clock_pad_skew[4:0]) - 15);
+    assign rx_window_short[port] = RX_SETUP_PHY_PS + shift_ps < RX_SETUP_FPGA_PS
+                                   || RX_HOLD_PHY_PS - shift_ps < RX_HOLD_FPGA_PS;
+
+    // a nibble sampled outside its window reads wrong
+    assign rxd_pins[port] = rx_window_short[port] ? ~rxd[port] : rxd[port];
+
+    initial rx_window_misses[port] = 0;
+
+    always @(posedge rxc[port])
+      if (rx_window_short[port] && rx_ctl[port]) begin
+        if (rx_window_misses[port] == 0)
+          fail($sformatf("port %0d: frame received outside the FPGA's receive window, RX_CLK pad skew %0d", port,
+                         clock_pad_skew[4:0]));
+        rx_window_misses[port]++;
+      end
+  end

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import sys
 
@@ -18,6 +19,12 @@ OPERATIONS_PER_DATAGRAM = 120
 ADC_TEST_REGISTER = 0x0D
 ADC_TEST_ON = 0x04
 ALIGN_WAIT = 40_000
+
+# PHY strap address, and the clock pad skew (MMD 2, register 8) that the image writes after reset:
+# GTX_CLK field at its default of 15, RX_CLK field at 25
+PHY_ADDRESS = 1
+CLOCK_PAD_SKEW = 15 << 5 | 25
+MDIO_WAIT = 3_000
 
 
 def read_lines(path):
@@ -113,7 +120,21 @@ def alignment():
     return steps
 
 
-def prepare_unit(vectors, out, unit, fft_per_second, align):
+def phy_check():
+    """Steps that read the clock pad skew of both PHYs back through the MMD access registers."""
+    mdio = regmap.BY_NAME["eth_mdio"]
+    status = regmap.BY_NAME["eth_mdio_status"]
+    steps = []
+    for port in range(2):
+        for register, value in ((13, 0x0002), (14, 0x0008), (13, 0x4002)):
+            steps.append(([("write", mdio.word_address(port), 1 << 26 | PHY_ADDRESS << 21 | register << 16 | value)],
+                          MDIO_WAIT, 0, 0))
+        steps.append(([("write", mdio.word_address(port), PHY_ADDRESS << 21 | 14 << 16)], MDIO_WAIT, 0, 0))
+        steps.append(([("read", status.word_address(port))], 0, 0x1FFFF, CLOCK_PAD_SKEW))
+    return steps
+
+
+def prepare_unit(vectors, out, unit, fft_per_second, align, check_phy):
     rows = read_lines(os.path.join(vectors, f"u{unit}_host.txt"))
     groups = {}
     for cycle, name, index, value in rows:
@@ -127,6 +148,8 @@ def prepare_unit(vectors, out, unit, fft_per_second, align):
 
     per_channel = any(row[1] == "fit_comb_enable" for row in rows)
     steps = alignment() if align else []
+    if check_phy:
+        steps += phy_check()
     for cycle in sorted(groups):
         writes = []
         for name, index, value in groups[cycle]:
@@ -187,8 +210,10 @@ def main():
     for key, value in read_lines(os.path.join(args.vectors, "params.txt")):
         params[key] = int(value)
     os.makedirs(args.out, exist_ok=True)
+    case = os.path.join(ROOT, "tests", "cases", "top", os.path.basename(os.path.normpath(args.vectors)) + ".json")
+    check_phy = os.path.isfile(case) and json.load(open(case)).get("phy_check", False)
     for unit in range(2):
-        prepare_unit(args.vectors, args.out, unit, params["FFT_PER_SECOND"], not args.no_align)
+        prepare_unit(args.vectors, args.out, unit, params["FFT_PER_SECOND"], not args.no_align, check_phy)
 
     plusargs = [f"+vectors={os.path.abspath(args.vectors)}", f"+run={os.path.abspath(args.out)}",
                 f"+run_cycles={params['RUN_CYCLES']}", f"+pps_width={params['PPS_WIDTH']}",

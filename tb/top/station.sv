@@ -84,6 +84,7 @@ module station #(
   logic [1:0]  rxc = '0;
   logic [1:0]  rx_ctl = '0;
   logic [3:0]  rxd [2];
+  wire  [3:0]  rxd_pins [2];
   logic [1:0]  mdc;
   wire  [1:0]  mdio;
   logic [1:0]  phy_rst_n;
@@ -118,9 +119,9 @@ module station #(
     .adc1_dco(dco[1]), .adc1_d(lanes[1]), .adc1_spi_sclk(spi_sclk[1]), .adc1_spi_csn(spi_csn[1]),
     .adc1_spi_sdio(spi_sdio[1]), .adc1_pdwn(adc_pdwn[1]),
     .eth0_txc(txc[0]), .eth0_tx_ctl(tx_ctl[0]), .eth0_txd(txd[0]), .eth0_rxc(rxc[0]), .eth0_rx_ctl(rx_ctl[0]),
-    .eth0_rxd(rxd[0]), .eth0_mdc(mdc[0]), .eth0_mdio(mdio[0]), .eth0_rst_n(phy_rst_n[0]), .eth0_int_n(1'b1),
+    .eth0_rxd(rxd_pins[0]), .eth0_mdc(mdc[0]), .eth0_mdio(mdio[0]), .eth0_rst_n(phy_rst_n[0]), .eth0_int_n(1'b1),
     .eth1_txc(txc[1]), .eth1_tx_ctl(tx_ctl[1]), .eth1_txd(txd[1]), .eth1_rxc(rxc[1]), .eth1_rx_ctl(rx_ctl[1]),
-    .eth1_rxd(rxd[1]), .eth1_mdc(mdc[1]), .eth1_mdio(mdio[1]), .eth1_rst_n(phy_rst_n[1]), .eth1_int_n(1'b1),
+    .eth1_rxd(rxd_pins[1]), .eth1_mdc(mdc[1]), .eth1_mdio(mdio[1]), .eth1_rst_n(phy_rst_n[1]), .eth1_int_n(1'b1),
     .led,
     .sram_dq, .sram_a, .sram_ce1_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_clk
   );
@@ -140,11 +141,18 @@ module station #(
 
   // ZBT SRAM pair on the forwarded clocks
   int sram_timing [2];
+  int sram_two_drivers [2];
+  logic [71:0] fpga_dq_drive;
+
+  for (genvar i = 0; i < 72; i++) begin : dq_drive
+    assign fpga_dq_drive[i] = !dut.sram.io.data[i].tristate;
+  end
 
   for (genvar device = 0; device < 2; device++) begin : sram
     zbt_sram memory (
       .clk(sram_clk[device]), .address(sram_a), .ce1_n(sram_ce1_n), .we_n(sram_we_n), .adv_ld(sram_adv_ld),
-      .oe_n(sram_oe_n), .dq(sram_dq[36 * device +: 36]), .timing_errors(sram_timing[device])
+      .oe_n(sram_oe_n), .dq(sram_dq[36 * device +: 36]), .fpga_drive(|fpga_dq_drive[36 * device +: 36]),
+      .timing_errors(sram_timing[device]), .two_drivers(sram_two_drivers[device])
     );
   end
 

@@ -5,7 +5,9 @@ module zbt_sram #(
   parameter realtime T_OFF     = 3.0ns,
   parameter realtime T_BOARD   = 0.6ns,
   parameter realtime T_SETUP   = 1.5ns,
-  parameter realtime T_HOLD    = 0.5ns
+  parameter realtime T_HOLD    = 0.5ns,
+  parameter realtime T_LOW_Z   = 1.5ns,
+  parameter realtime T_SKEW    = 0.5ns
 ) (
   input  logic        clk,
   input  logic [20:0] address,
@@ -14,7 +16,9 @@ module zbt_sram #(
   input  logic        adv_ld,
   input  logic        oe_n,
   inout  wire  [35:0] dq,
-  output int          timing_errors
+  input  logic        fpga_drive,
+  output int          timing_errors,
+  output int          two_drivers
 );
 
   logic [35:0] memory [WORDS];
@@ -64,6 +68,22 @@ module zbt_sram #(
     if ($realtime - last_change < setup && last_change > 0) timing_errors++;
   end
 
+  // The fpga may release dq on the edge that samples a write, and the undriven net keeps its level,
+  // so a write takes the level from just before its edge.
+  logic [35:0] dq_before;
+
+  always @(dq) dq_before <= #(10ps) dq;
+
+  // Two drivers on dq. The clock and the fpga's dq cross the same board, so both drive windows are
+  // compared at the device on the simulation's zero-delay fpga edges, with the sram window widened
+  // by the output skew on each side.
+  logic outputs_on = 1'b0;
+
+  initial two_drivers = 0;
+
+  always @(posedge outputs_on or posedge fpga_drive)
+    if (outputs_on && !oe_n && fpga_drive) two_drivers++;
+
   // Issue, then complete the write issued two edges earlier. A read issued one edge earlier drives
   // its word from the clock-to-output time after this edge until the output hold time after the
   // next, as in the data sheet, and X outside that window. Read data cross the board twice.
@@ -82,15 +102,17 @@ module zbt_sram #(
     end
 
     if (operation[1] == 2'd2 && int'(operation_address[1]) < WORDS)
-      memory[operation_address[1]] = dq;
+      memory[operation_address[1]] = dq_before;
 
     if (reading)
       drive_data <= #(T_HOLD_OUT + 2 * T_BOARD) 'x;
     if (operation[0] == 2'd1) begin
       drive_data <= #(T_OUTPUT + 2 * T_BOARD) (int'(operation_address[0]) < WORDS) ? memory[operation_address[0]] : '0;
       drive      <= #(T_HOLD_OUT + 2 * T_BOARD) 1'b1;
+      outputs_on <= #(T_LOW_Z - T_SKEW) 1'b1;
     end else begin
       drive      <= #(T_OFF + 2 * T_BOARD) 1'b0;
+      outputs_on <= #(T_OFF + T_SKEW) 1'b0;
     end
     reading = operation[0] == 2'd1;
 
