@@ -16,7 +16,7 @@ adc0_clk      pin N6, adc0_dco (PCLKT7_0)                 80   -      ADC0 captu
 adc1_clk      pin N21, adc1_dco (PCLKT2_0)                80   -      ADC1 capture and lane alignment
 proc_clk      PLL_A CLKOP                                 80   0      processing, registers, PPS input register
 sram_clk      PLL_A CLKOS                                 100  0      SRAM controller and every SRAM I/O register
-sram_fwd_clk  PLL_A CLKOS2                                100  180    the two forwarded SRAM clock outputs
+sram_fwd_clk  PLL_A CLKOS2                                100  0      the two forwarded SRAM clock outputs
 eth_tx_clk    PLL_B CLKOP                                 125  0      both RGMII transmitters
 eth_txc_clk   PLL_B CLKOS                                 125  81     the TXC output registers
 eth0_rx_clk   pin A12, eth0_rxc (PCLKT0_0)                125  -      Ethernet port 0 receiver
@@ -80,7 +80,7 @@ CLKOS_DIV      8      5
 CLKOS_CPHASE   7      5
 CLKOS_FPHASE   0      1
 CLKOS2_DIV     8      -
-CLKOS2_CPHASE  11     -
+CLKOS2_CPHASE  7      -
 CLKOS2_FPHASE  0      -
 =============  =====  =====
 
@@ -94,7 +94,7 @@ An output with divider D and phase p degrees is shifted by s = p / 360 x 8D step
    CPHASE = D - 1 + floor(s / 8)
    FPHASE = s mod 8
 
-so CPHASE = D - 1 with FPHASE = 0 is the zero-phase setting. The step is 156.25 ps on PLL_A (5.625 degrees of sram_fwd_clk) and 200 ps on PLL_B (9 degrees of eth_txc_clk). sram_fwd_clk at 180 degrees is s = 32, CPHASE 11 and FPHASE 0, and eth_txc_clk at 81 degrees is s = 9, CPHASE 5 and FPHASE 1. A later change of either stays on this grid and is entered in both tables and in the PLL wrapper.
+so CPHASE = D - 1 with FPHASE = 0 is the zero-phase setting. The step is 156.25 ps on PLL_A (5.625 degrees of sram_fwd_clk) and 200 ps on PLL_B (9 degrees of eth_txc_clk). sram_fwd_clk at 0 degrees is s = 0, CPHASE 7 and FPHASE 0, the same as sram_clk, and eth_txc_clk at 81 degrees is s = 9, CPHASE 5 and FPHASE 1. A later change of either stays on this grid and is entered in both tables and in the PLL wrapper.
 
 ecppll
 ^^^^^^

@@ -18,7 +18,7 @@ The plan was read against the requirements before any design work, with concrete
      - SRAM read data registered in the I/O cell on a shifted clock while the output register of the same DQ pin runs on sram_clk. An ECP5 I/O cell has one clock, so none of the 72 DQ pins packs.
      - Every DQ register on sram_clk, the read register on either edge, a DELAYF per DQ input. The read phase moves to the forwarded clocks (sram_fwd_clk).
      - Full-design pack in CI; SRAM timing budget.
-     - DQ registers pack on sram_clk in the CI pack. The forwarded clock now runs at 180 degrees with capture on the falling edge and a read latency of 3, which closes every row of the SRAM budget with 0.9 ns or more on the document's assumed figures; the SRAM testbench's ZBT model follows the data-sheet read window and fails a latency of 4. A write-to-read driver overlap of up to 4 ns remains on the bus (no data error); open.
+     - DQ registers pack on sram_clk in the CI pack. Address, control and write data now leave ODDRX1F cells in the second half of the cycle, the tristate register releases DQ on the rising edge, the forwarded clock runs at 0 degrees with capture on the rising edge and a read latency of 4. Every row of the SRAM budget closes with 1.0 ns or more on the document's assumed figures, the write-to-read turn included. The ZBT models of the SRAM and top-level testbenches flag any time both sides drive DQ, which the 180-degree design did on every write-to-read turn (runs/io). Not yet read by a reviewer outside the change.
    * - R2
      - serious
      - A CIC-only channel that drops 16 outer bins on each side keeps SNR 20 x sqrt(96/128) = 17.3, so the delay error is 1.155 of the bound. Droop ahead of the 2-bit quantizer costs about 1.4% more.

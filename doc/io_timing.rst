@@ -26,35 +26,38 @@ The PLL figures apply to sram_clk, sram_fwd_clk, proc_clk, eth_tx_clk and eth_tx
 ZBT SRAM at 100 MHz
 -------------------
 
-The two SRAMs share the address and control outputs, and each has its own 36 DQ pins and its own forwarded clock. Every address, control and DQ register runs on sram_clk. The forwarded clocks leave through ODDRX1F registers on sram_fwd_clk, which runs 180 degrees (5.0 ns) behind sram_clk, so the SRAM samples the outputs launched at edge 0 of sram_clk at its own edge E0 = 5.0 + c + f, where c is the clock-to-output time of the forwarded clock pin.
+The two SRAMs share the address and control outputs, and each has its own 36 DQ pins and its own forwarded clock. Every address, control and DQ register runs on sram_clk. Address, control and write data leave ODDRX1F cells that load a new value on the rising edge of sram_clk and drive it in the second half of the cycle (D1), with the previous value repeated in the first half (D0). Each of these outputs therefore changes 5.0 ns after the rising edge that loads it. The DQ output enable is an SDR register in the same cell, also on the rising edge. The forwarded clocks leave ODDRX1F cells on sram_fwd_clk, which runs in phase with sram_clk. Measured from the rising edge that loads an address, the SRAM samples it at its own edge E0 = 10 + c + f, where c is the clock-to-output time of the forwarded clock pin.
 
-SRAM figures are those of a typical 166 MHz pipelined ZBT-class part, from the AC Timing Characteristics of the K7N803645B 256Kx36 and 512Kx18 Pipelined NtRAM data sheet (speed -16). The 2M x 36 parts on the board are assumed to be at least as fast. A pipelined ZBT SRAM drives read data for the address taken at E0 from tCD after E0 + 10 until tOH after E0 + 20, so the controller samples it at the third clock, where the SRAM also samples write data (IDT application note AN-204, A Comparison of Zero Bus Turn-around (ZBT) SRAMs and Late Write SRAMs, section Comparison). The SRAM models of the testbenches drive the word in exactly this window and X outside it.
+This arrangement comes from the write-to-read turn. An ECP5 I/O cell has one clock and one clock polarity for its output and tristate registers, so DQ cannot be released half a cycle after the write data from two SDR registers. Instead the data move to the falling edge through the ODDRX1F, and the tristate register releases DQ on the rising edge at which the SRAM samples the write data.
 
-====================================  ======  =====  ==================================
+SRAM figures are those of a typical 166 MHz pipelined ZBT-class part, from the AC Timing Characteristics of the K7N803645B 256Kx36 and 512Kx18 Pipelined NtRAM data sheet (speed -16). The 2M x 36 parts on the board are assumed to be at least as fast. A pipelined ZBT SRAM drives read data for the address taken at E0 from tCD after E0 + 10 until tOH after E0 + 20, so the controller samples it at the third clock, where the SRAM also samples write data (IDT application note AN-204, A Comparison of Zero Bus Turn-around (ZBT) SRAMs and Late Write SRAMs, section Comparison). The SRAM models of the testbenches drive the word in exactly this window and X outside it, and they fail a run in which the FPGA's DQ output enable overlaps the SRAM's drive window widened by ``s`` on each side.
+
+====================================  ======  =====  ===============================================
 SRAM figure                           Symbol  Value  Source
-====================================  ======  =====  ==================================
+====================================  ======  =====  ===============================================
 clock to output valid                 tCD     3.5    K7N803645B data sheet
 output hold from clock                tOH     1.5    K7N803645B data sheet
 clock high to output high impedance   tHZC    3.0    K7N803645B data sheet
+clock high to output low impedance    tLZC    1.5    assumed equal to tOH, not in the retrieved table
 address, control and data setup       tS      1.5    K7N803645B data sheet
 address, control and data hold        tH      0.5    assumed, not in the retrieved table
-====================================  ======  =====  ==================================
+====================================  ======  =====  ===============================================
 
 The interface runs with these settings:
 
 =============================================  ==========================================
 Setting                                        Value
 =============================================  ==========================================
-sram_fwd_clk phase (PLL_A CLKOS2)              180 degrees, CLKOS2_CPHASE 11, FPHASE 0
-read capture (``CAPTURE_FALLING``)             1, falling edge of sram_clk (IDDRX1F Q1)
+sram_fwd_clk phase (PLL_A CLKOS2)              0 degrees, CLKOS2_CPHASE 7, FPHASE 0
+read capture (``CAPTURE_FALLING``)             0, rising edge of sram_clk (IDDRX1F Q0)
 DQ input delay (``DQ_DELAY``)                  0 taps
-``READ_LATENCY``                               3 cycles from the address on the pins
+``READ_LATENCY``                               4 cycles from the edge that loads the address
 =============================================  ==========================================
 
 Address, control and write data
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Address, control and data outputs and the forwarded clock are all I/O registers of one device, so their clock-to-output times track each other and the budget uses the skew ``s`` between them rather than the full tCO range. Write data is launched two sram_clk cycles after its address and is sampled at E0 + 20, so it has the same budget as the address.
+Address, control and data outputs and the forwarded clock are all ODDRX1F cells of one device, so their clock-to-output times track each other and the budget uses the skew ``s`` between them rather than the full tCO range. The clock-to-output time of an ODDRX1F from either edge is taken as tCOPLL, an assumed figure like the others. Write data are loaded two cycles after their address and sampled at E0 + 20, so they have the same setup as the address.
 
 ===================================  ==========================  ======
 Path                                 Calculation                 Margin
@@ -63,66 +66,68 @@ setup at the SRAM                    5.0 - s - tS                3.0
 hold at the SRAM                     10 - 5.0 - s - tH           4.0
 ===================================  ==========================  ======
 
+The hold of a write that is followed by another write is also 4.0, because the driver stays on and the next word changes the pins 5.0 ns after the edge. After the last write of a run the tristate register releases DQ on the rising edge at E0 + 20, up to ``s`` before the SRAM edge, while D0 holds the word until then. The word is then kept on the undriven net by its own charge until the SRAM turns its outputs on, no earlier than tLZC after its edge, so the hold of that word rests on tLZC - tH = 1.0 ns of undriven net. This holds only without parallel termination on DQ, which the board must not add.
+
 Read capture
 ^^^^^^^^^^^^
 
-The read word crosses the board twice and passes the forwarded clock output once, so here the absolute range of c (1.5 to 3.4) counts. Measured from the sram_clk edge that launched the address, the word is valid at the FPGA pins
+The read word crosses the board twice and passes the forwarded clock output once, so here the absolute range of c (1.5 to 3.4) counts. Measured from the edge that loaded the address, the word is valid at the FPGA pins
 
 ::
 
-   from  15.0 + c,max + 2f + tCD  = 23.1
-   to    25.0 + c,min + 2f + tOH  = 29.2
+   from  20.0 + c,max + 2f + tCD  = 28.1
+   to    30.0 + c,min + 2f + tOH  = 34.2
 
 Each DQ input passes a DELAYF of ``d`` before its IDDRX1F on sram_clk, which moves the window later by ``d``. The IDDRX1F samples on the rising edge (Q0) and on the falling edge (Q1):
 
 ==============================  ======  ==========================================  =====================
 Capture edge                    d       Calculation                                 Setup, hold margin
 ==============================  ======  ==========================================  =====================
-falling, 25 ns (Q1)             0       25 - 23.1 - tSUPLL, 29.2 - 25 - tHPLL       1.2, 3.4
-rising, 30 ns (Q0)              0       30 - 23.1 - tSUPLL, 29.2 - 30 - tHPLL       6.2, -1.6
-rising, 30 ns (Q0)              3.175   same with the window moved by d             3.0, 1.6
+rising, 30 ns (Q0)              0       30 - 28.1 - tSUPLL, 34.2 - 30 - tHPLL       1.2, 3.4
+falling, 35 ns (Q1)             0       35 - 28.1 - tSUPLL, 34.2 - 35 - tHPLL       6.2, -1.6
 ==============================  ======  ==========================================  =====================
 
-The word is taken from Q1 at the falling edge 25 ns after the address launch, with no DELAYF delay. The rising edge with all 127 taps gives slightly more, but only through the absolute delay of the DELAYF, an assumed figure with no stated spread, and a 20% shorter tap would leave it at 0.9 ns of hold. The falling edge does not depend on that figure and returns the word one cycle earlier. The IDDRX1F passes Q1 on at the rising edge 30 ns after the launch, three cycles after the address was on the pins, which is ``READ_LATENCY``.
+The word is taken from Q0 at the rising edge 30 ns after the address was loaded, with no DELAYF delay, so the capture does not rest on the absolute delay of the DELAYF. The IDDRX1F passes Q0 on at the next rising edge, 40 ns after the load, which is ``READ_LATENCY``.
 
-A read that follows a write in the next cycle finds the FPGA still driving DQ. The write data register releases the pins at its next edge, 30 ns after the launch of the read address, and is off by 30 + tCOPLL = 33.4 (tCOPLL taken for the output disable as well). The word of the read is captured at 35 ns:
+A read that follows a write in the next cycle is captured at 40 ns, while the FPGA stopped driving the write data at 30 + tCOPLL = 33.4 (tCOPLL taken for the output disable as well):
 
 ===================================  ========================  ======
 Path                                 Calculation               Margin
 ===================================  ========================  ======
-read word after a write, setup       35 - 33.4 - tSUPLL        0.9
+read word after a write, setup       40 - 33.4 - tSUPLL        5.9
 ===================================  ========================  ======
 
 Bus turnaround
 ^^^^^^^^^^^^^^
 
-When a write follows a read, the SRAM drives the read word until tHZC after its edge while the FPGA turns its DQ drivers on for the write data. For a write in the cycle right after the read, the FPGA edge comes 5.0 ns after the SRAM edge that ends the read, less the skew:
+When a read follows a write in the next cycle, the SRAM samples the write data and may turn its outputs on for the read word tLZC after the same edge, E0 + 20. The FPGA releases DQ on its rising edge at 30 ns, which comes ``s`` or less after the forwarded clock edge, and both cross the same board to the SRAM.
+
+When a write follows a read, the SRAM drives the read word until tHZC after the edge that ends it, E0 + 20. The controller leaves one idle cycle between a read and a write, so the FPGA turns DQ on at 40 ns, 10 ns after that edge. Because the output enable now turns on half a cycle before the write data, this idle cycle is required: without it the FPGA would turn DQ on at 30 ns and overlap the read word by 3.5 ns.
 
 ===================================  ========================  ======
 Path                                 Calculation               Margin
 ===================================  ========================  ======
-SRAM off before the FPGA drives      5.0 - s - tHZC            1.5
+FPGA off before the SRAM drives      tLZC - s                  1.0
+SRAM off before the FPGA drives      10 - s - tHZC             6.5
 ===================================  ========================  ======
-
-The controller leaves one idle cycle between a read and a write, which adds 10 ns to this margin.
-
-When a read follows a write, the SRAM may drive the new read word from tOH after the edge at which it samples the write data (tCLZ is not in the retrieved table, so tOH is taken as the earliest change of its outputs). The FPGA keeps driving the write data until its own next edge, 5.0 ns after that SRAM edge, so the two drivers can overlap by up to 5.0 + s - tOH = 4.0 ns. With a phase delay of ``p`` ns the overlap is 9.0 - p, which is positive at every phase that keeps the write hold margin (9.0 - p) positive, so no phase removes it. It corrupts no data, because the read word is captured after the release (0.9 ns above), but up to 36 pins per device contend for as long on every write-to-read turn. Releasing DQ at the falling edge after the write data would end the overlap with 1.0 ns to spare at 180 degrees. The controller does not do this, and the overlap is an open item of this budget.
 
 Forwarded clock phase
 ^^^^^^^^^^^^^^^^^^^^^
 
-With a phase delay of ``p`` ns the margins above become ``p - 2.0`` (write setup), ``9.0 - p`` (write hold), ``6.5 - p`` (turnaround) and ``9.0 - p`` (overlap), and the read window moves with ``p``. A read after a write keeps ``T + 10 - 33.4 - tSUPLL - d`` for a capture edge at ``T``. The smallest margin of the interface for some phases on the 5.625-degree grid of PLL_A, with the DELAYF set to balance the read margins where the rising edge is used:
+With sram_fwd_clk delayed by ``p`` ns against sram_clk, the margins above become ``3.0 + p`` (setup), ``4.0 - p`` (hold), ``1.2 - p`` and ``3.4 + p`` (read capture at the rising edge), ``1.0 + p`` (write-to-read turn) and ``6.5 - p`` (read-to-write turn). The turn and the read setup limit each other, and their best balance is 1.1 ns at p = 0.1. On the 5.625-degree grid of PLL_A:
 
-=====  ===  ==============  ===========  =======  =======  ===========  ==========  ===============  =======
-Phase  p    Capture         DELAYF taps  Write    Read     After write  Turnaround  Smallest margin  Overlap
-=====  ===  ==============  ===========  =======  =======  ===========  ==========  ===============  =======
-180.0  5.0  falling, 25 ns  0            3.0/4.0  1.2/3.4  0.9          1.5         0.9              4.0
-202.5  5.6  rising, 30 ns   127          3.6/3.4  2.4/2.2  2.7          0.9         0.9              3.4
-225.0  6.3  rising, 30 ns   106          4.3/2.8  2.3/2.3  3.2          0.3         0.3              2.8
-270.0  7.5  rising, 30 ns   56           5.5/1.5  2.3/2.3  4.5          -1.0        -1.0             1.5
-=====  ===  ==============  ===========  =======  =======  ===========  ==========  ===============  =======
+=======  ======  ===========  ===========  ===============  ===============  ===============
+Phase    p       Write        Read         Write to read    Read to write    Smallest margin
+=======  ======  ===========  ===========  ===============  ===============  ===============
+354.4    -0.16   2.8/4.2      1.4/3.2      0.8              6.7              0.8
+0.0      0.00    3.0/4.0      1.2/3.4      1.0              6.5              1.0
+5.6      0.16    3.2/3.8      1.0/3.6      1.2              6.3              1.0
+11.3     0.31    3.3/3.7      0.9/3.7      1.3              6.2              0.9
+=======  ======  ===========  ===========  ===============  ===============  ===============
 
-180 degrees (CLKOS2_CPHASE 11, CLKOS2_FPHASE 0) closes every path with 0.9 ns or more, and it is the only phase of the table whose read margins do not rest on the absolute delay of the DELAYF. At 202.5 degrees the smallest margin is also 0.9 ns, set by a write in the cycle right after a read, which the idle cycle of the controller avoids, but its read hold needs all 127 taps to be as long as assumed. 270 degrees, the phase of the first plan, meets the read and write paths but overlaps the drivers at a turn without the idle cycle. If the SRAM and ECP5 figures change when they are confirmed, the phase, ``CAPTURE_FALLING``, ``DQ_DELAY`` and ``READ_LATENCY`` are set again together from this table, and the phase is entered in the clock and reset plan. A rising-edge capture adds one cycle to ``READ_LATENCY``, because the IDDRX1F passes Q0 on one cycle after it samples.
+0 degrees (CLKOS2_CPHASE 7, CLKOS2_FPHASE 0) is used. 5.625 degrees gives 0.04 ns more, which is below the resolution of the assumed figures. If the SRAM and ECP5 figures change when they are confirmed, the phase, ``CAPTURE_FALLING``, ``DQ_DELAY`` and ``READ_LATENCY`` are set again together from this table, and the phase is entered in the clock and reset plan.
+
+The first design of this interface kept every output on an SDR register on the rising edge and ran sram_fwd_clk at 180 degrees. It met the data paths with 0.9 ns or more, but the FPGA drove DQ until its next rising edge while the SRAM could already drive the read word, an overlap of up to 5.0 + s - tOH = 4.0 ns on every write-to-read turn that no phase removed.
 
 RGMII receive
 -------------
@@ -133,12 +138,25 @@ The PHYs are strapped for their internal receive delay, so RXD and RX_CTL arrive
 Input path                             Calculation                  Setup, hold margin
 =====================================  ===========================  ===========================
 no input delay                         1.0 - tSU, 1.0 - tH          1.0, -1.7
-DELAYF at tap 0 (as built)             1.0 - tSU_DEL, 1.0 - tH_DEL  -0.2, 1.0
+DELAYF at tap 0, PHY at its default    1.0 - tSU_DEL, 1.0 - tH_DEL  -0.2, 1.0
 DELAYF at tap n                        same, data 0.025n later      -0.2 - 0.025n, 1.0 + 0.025n
-DELAYF at tap 0, RX_CLK 0.60 ns later  1.6 - tSU_DEL, 0.4 - tH_DEL  0.4, 0.4
+DELAYF at tap 0, RX_CLK 0.60 ns later  1.6 - tSU_DEL, 0.4 - tH_DEL  0.4, 0.4 (as built)
 =====================================  ===========================  ===========================
 
-No FPGA setting closes this budget alone. Without the input delay the register needs a window of tSU + tH = 2.7 ns, wider than the 2.0 ns that the PHY guarantees. With the input delay it needs 1.2 ns, but the window lies 0.2 ns too early, and a DELAYF can only move the data later. The budget is closed at the PHY instead. The KSZ9031RNX can lengthen its RX_CLK delay by up to 1.38 ns beyond the 1.2 ns default through its RGMII pad skew registers (RGMII Timing section of its data sheet). Lengthened by 0.60 ns (10 steps of the RX_CLK pad skew above its default), it moves the data window 0.6 ns earlier against RXC, and both margins become 0.4 ns. The host writes this setting through ``eth_mdio`` after every PHY reset, by the indirect MMD access to the RGMII clock pad skew register (MMD 2, register 8), and leaves the GTX_CLK field at its default. The step size of the pad skew is a data sheet value with no stated tolerance, so this row rests on it as well as on the assumed ECP5 figures.
+No FPGA setting closes this budget alone. Without the input delay the register needs a window of tSU + tH = 2.7 ns, wider than the 2.0 ns that the PHY guarantees. With the input delay it needs 1.2 ns, but the window lies 0.2 ns too early, and a DELAYF can only move the data later. The budget is closed at the PHY instead. The KSZ9031RNX adjusts its RX_CLK delay through the RGMII clock pad skew register (MMD 2, register 8), whose RX_CLK field (bits 4:0) defaults to 15 in steps of 0.06 ns. At 25 the clock comes 0.60 ns later, the data window moves 0.6 ns earlier against RXC, and both margins become 0.4 ns. The GTX_CLK field (bits 9:5) stays at its default of 15, because the transmit budget below assumes no PHY delay on transmit.
+
+The image writes this register itself, because port 1 carries the host's own commands and could not reliably receive a command that sets it. Each port's ``eth_mac`` writes it through the MMD access registers 13 and 14 after every proc reset and after every PHY reset that the host asserts through ``phy_reset``, as listed in the Interface document.
+
+======================================  ===============  ==========================================================
+PHY setting                             Value            Source
+======================================  ===============  ==========================================================
+PHY address (``PHY_ADDRESS``)           1                board strap, assumed
+clock pad skew (``RX_CLOCK_SKEW``)      0x01F9           RX_CLK 25, GTX_CLK 15
+pad skew step                           0.06 ns          KSZ9031RNX data sheet, no tolerance stated, assumed
+wait after a PHY reset (``PHY_WAIT``)   1 ms             assumed, the data sheet reset timing was not retrieved
+======================================  ===============  ==========================================================
+
+The last row of the input table rests on the step size of the pad skew as well as on the assumed ECP5 figures. The top-level PHY model checks this window on every RXC edge. It reads the RX_CLK field that the image has written over MDIO, compares the resulting window with tSU_DEL and tH_DEL, inverts every RXD nibble while the window is short, and counts the frame edges received that way as failures.
 
 RGMII transmit
 --------------

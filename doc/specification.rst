@@ -327,7 +327,7 @@ Bandwidth
 
 At 100 MHz the bus moves 100 Mword/s. Each sample time writes one local word and reads one, and each pair of sample times of a band writes one remote word and reads one, so the average load is 8 + 8 + 8 + 8 = 32 Mword/s. A burst of remote frames at line rate adds 125 Mbyte/s x 1,024 / 1,122 / 8 = 14.3 Mword/s of remote writes against 8 on average, which gives about 40 Mword/s, 40% of the bus.
 
-The controller idles one cycle before a write that follows a read. With 22.3 Mword/s of writes in a burst this costs at most 22.3 M cycles a second, so the bus is at most 62% busy. One queue is served at most every second cycle, 50 Mword/s against the 14.3 Mword/s of a remote burst. A read port keeps up to 16 reads between grant and proc side against a round trip of about 10 sram cycles.
+The controller idles one cycle before a write that follows a read. With 22.3 Mword/s of writes in a burst this costs at most 22.3 M cycles a second, so the bus is at most 62% busy. One queue is served at most every second cycle, 50 Mword/s against the 14.3 Mword/s of a remote burst. A read port keeps up to 16 reads between grant and proc side against a round trip of about 11 sram cycles.
 
 SRAM controller
 ^^^^^^^^^^^^^^^
@@ -355,13 +355,13 @@ In each sram cycle the arbiter grants at most one queue, in the round-robin orde
 Cycle              Action
 =================  ==================================================================
 ``g + 1``          command stage
-``g + 2``          address and control on the pins
-``g + 4``          write data on the pins, and the only cycle in which the controller drives ``sram_dq``
-``g + 5``          read word at the capture register (``READ_LATENCY`` = 3 after the pins)
-``g + 6``          read word enters its return queue
+``g + 2``          address and control loaded into their ODDRX1F cells, on the pins from ``g + 2.5``
+``g + 4``          write data on the pins from ``g + 4.5``, and the only cycle in which the controller drives ``sram_dq``
+``g + 6``          read word at the capture register (``READ_LATENCY`` = 4 after the load)
+``g + 7``          read word enters its return queue
 =================  ==================================================================
 
-The forwarded clocks run 180 degrees behind ``sram_clock``, as the SRAM timing budget sets. The SRAM then takes the command at ``g + 2.5`` and write data at ``g + 4.5``, and the word of a read is valid at the FPGA pins from about ``g + 4.31`` to ``g + 4.92``. The falling edge at ``g + 4.5`` captures it (``CAPTURE_FALLING`` = 1) and the IDDRX1F passes it on at ``g + 5``. Each ``sram_dq`` input passes a DELAYF with the fixed setting ``DQ_DELAY`` = 0 before its IDDRX1F. Because of the idle cycle, a write that follows a read turns the FPGA drivers on 15 ns after the SRAM edge that ends the read word.
+Address, control and write data leave the second half of ODDRX1F cells, so they change 5 ns after the rising edge that loads them, and the forwarded clocks run in phase with ``sram_clock``, as the SRAM timing budget sets. The SRAM then takes the command at ``g + 3`` and write data at ``g + 5``, the edge at which the DQ tristate register releases the bus. The word of a read is valid at the FPGA pins from about ``g + 4.81`` to ``g + 5.42``. The rising edge at ``g + 5`` captures it (``CAPTURE_FALLING`` = 0) and the IDDRX1F passes it on at ``g + 6``. Each ``sram_dq`` input passes a DELAYF with the fixed setting ``DQ_DELAY`` = 0 before its IDDRX1F. Because of the idle cycle, a write that follows a read turns the FPGA drivers on 10 ns after the SRAM edge that ends the read word, and the idle cycle is needed for that, since the output enable turns on half a cycle before the write data. The forwarded clocks are held low for the first two edges of ``sram_fwd_clock`` after configuration, so that the SRAM sees no edge before the control outputs leave their power-up state.
 
 Requests of one queue reach the pins in order, and read words return in request order. The bus order between queues is the order of the grants, and a read returns the newest write to its address in bus order, because the SRAM forwards a write whose data phase is still pending. At the ports this gives:
 

@@ -49,11 +49,11 @@ Figures are from the run records named in each row.
 | Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714 | `runs/top` |
 | Planted faults | F01, F03 to F06 caught, F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
-| Murphi models | remote ring 9.7 M states and controller pipeline (read latency 3) 1.1 to 3.5 M states, no error; each safeguard shown necessary | `runs/murphi` |
+| Murphi models | remote ring 9.7 M states and controller pipeline (read latency 4) 1.7 to 5.7 M states, no error; each safeguard shown necessary | `runs/murphi` |
 | Delay statistics | DOR tones 0.977 and 0.953 of the bound (met); quasar 1.122 and 1.123 (missed) | `runs/delay_stats` |
 | Synthesis | 56,989 LUTs (plan 56,000), 123 DP16KD, 116 MULT18X18D, 55,565 flip-flops at commit 4861714 | `runs/synth` |
 | Units out of context | every unit at 107 MHz or above on four seeds (fit 108.9 to 111.6 MHz, control 113.6 to 124.0 MHz after the fit settings moved to RAM, SRAM controller 133 MHz, MACs 167 MHz) | `runs/ooc_*` |
-| I/O budgets | SRAM (180 degree forwarded clock, falling-edge capture, read latency 3) 0.9 ns or more, RGMII transmit at 81 degrees 0.2/0.2 ns, PPS on the falling edge 4.35/4.25 ns, all with assumed figures; RGMII receive open | `doc/io_timing.rst` |
+| I/O budgets | SRAM (ODDRX1F outputs in the second half of the cycle, 0 degree forwarded clock, rising-edge capture, read latency 4) 1.0 ns or more, the write-to-read turn included; RGMII receive 0.4/0.4 ns with the RX_CLK pad skew that each port writes to its PHY; RGMII transmit at 81 degrees 0.2/0.2 ns; PPS on the falling edge 4.35/4.25 ns; all with assumed figures | `doc/io_timing.rst`, `runs/io` |
 | Line coverage | 99.3% of the RTL's lines at commit 6ccffac, no file below 90% | `runs/coverage` |
 | Gate-level smoke test | the synthesized netlist of commit 4861714 answers a port 1 command and sends eight VDIF frames like the RTL | `runs/gate` |
 | Four-state run | no unknown control output after reset; fails on a planted one | `runs/gate` |
@@ -69,8 +69,8 @@ Each missed target, failing test and open item, with its reason.
 2. Quasar delay statistics miss the 1.10 target at 1.122 (zero rate) and 1.123 (18 kHz), 95% intervals 1.077 to 1.172 and 1.075 to 1.173 (`runs/delay_stats`). Three losses multiply to the expected 1.125: the 4-tap filter bank's correlated consecutive spectra (0.947), the CIC alias share of the edge bins (0.970) and the comb bins left out of quasar sums (0.968). Three attempts were made: a dithered fringe rotation (1.62 to 1.15 in 300 trials), the best Kaiser prototype with 40 dB rejection (1.118) and a plain 128-point transform (1.071, with -13 dB leakage between bins). The plan's 4-tap filter bank and CIC cannot reach 1.10 while the comb bins are left out.
 3. stale_start (top level) is a listed miss: a frame arriving right behind another while an sram reset holds the ring writes overflows the 512-word receive FIFO, which the model does not limit (`tests/cases/top/known_misses.txt`).
 4. LUT estimates: the whole design is 56,989 LUTs against the plan's 56,000. Inside it the group-delay fit uses 7,487 LUTs against 3,000 (5,601 LUT4 alone, now with its mask in block RAM and its settings in LUT RAM; the rest is its multiplier, divider and CORDIC datapath and sequencer) and one more DP16KD than its estimate of 4, the control unit 4,138 against 1,500, the Ethernet ports 5,900 against 4,400, the feeder 3,550 (the plan added 2,500 for three additions). No unit was cut to meet an estimate.
-5. RGMII receive cannot close from FPGA settings alone with the assumed figures (`doc/io_timing.rst`): without an input delay the hold margin is -1.7 ns, and with the DELAYF path the window sits 0.2 ns early, which a delay line cannot correct. Lengthening the PHY's RX_CLK delay by 0.60 ns gives 0.4/0.4 ns, but no host procedure writes that PHY setting yet, `doc/interface.rst` does not describe it, no test covers it, and the step size and register layout used in the document are not confirmed against the PHY data sheet. The receive DELAYFs are built at tap 0.
-6. SRAM write-to-read turns: the FPGA keeps driving DQ until its next edge while the SRAM may start the read word, an overlap of up to 4.0 ns at the 180 degree forwarded clock. No data is corrupted (0.9 ns margin on that row), but it is bus contention that no phase removes. Releasing DQ on the falling edge would clear it with 1.0 ns to spare and is not built. The simulation models are zero-delay, so no testbench flags it.
+5. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO after every proc reset and every host PHY reset (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait after a PHY reset are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. The rewrite after a host PHY reset is not covered by any test. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
+6. SRAM write-to-read turns now clear by tLZC - s = 1.0 ns, because DQ is released on the rising edge at which the SRAM samples the write data and the data change in the second half of an ODDRX1F (`runs/io`). The hold of the last write of a run then rests on the undriven DQ net keeping its level for up to 1.0 ns, so the board must not put parallel termination on DQ. tLZC is taken equal to tOH, and the clock-to-output time of an ODDRX1F equal to that of an SDR output register. The read-to-write turn now needs the controller's idle cycle (6.5 ns with it, -3.5 ns without). The new I/O structure has not been read by a reviewer outside the change, and the full-size place and route has not been rerun with it.
 7. The ECP5 I/O figures of every budget are assumed, because the data sheet's table could not be retrieved; they must be checked before release.
 8. ecppll does not reproduce the PLL_A plan (it fixes its VCO for CLKOP alone and gives 112 MHz on CLKOS); the plan is legal by the data-sheet ranges, and the comparison is kept as an expected failure in `tests/test_pincheck.py`.
 9. nextpnr applies no DRIVE setting on 2.5 V banks, so every output keeps its default drive.

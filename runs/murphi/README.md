@@ -28,15 +28,15 @@ The sizes are one address, so that every request meets every other, queues one d
 | `ring_no_table` | feeder accepts on word tags alone | must stop: stale word taken as data | | 0 s |
 | `ring_tag_wrap` | as above, SRAM cleared at start | must stop: stale word taken as data | | 0 s |
 | `ring_unpaced` | writes and feeder not paced | must stop: slot overwritten while read | | 1 s |
-| `pipe_reset` | pipeline with a reset | no error | 3,517,357 | 33 s |
-| `pipe_wait_lw` | local write head, bound 6 cycles | no error | 1,074,231 | 12 s |
-| `pipe_wait_lr` | local read head, bound 14 cycles | no error | 2,217,335 | 25 s |
+| `pipe_reset` | pipeline with a reset | no error | 5,703,249 | 286 s |
+| `pipe_wait_lw` | local write head, bound 6 cycles | no error | 1,655,358 | 98 s |
+| `pipe_wait_lr` | local read head, bound 14 cycles | no error | 3,630,775 | 214 s |
 | `pipe_no_turnaround` | no idle cycle after a read | must stop: write after a read | | 0 s |
-| `pipe_proc_stops` | proc side may stop | no error | 1,100,342 | 13 s |
-| `pipe_no_credit` | proc side may stop, no read credit | must stop: return queue overflow | | 1 s |
+| `pipe_proc_stops` | proc side may stop | no error | 1,676,832 | 113 s |
+| `pipe_no_credit` | proc side may stop, no read credit | must stop: return queue overflow | | 14 s |
 | `pipe_stray_return` | return path not reset | must stop: read word with no read outstanding | | 0 s |
 
-The pipeline rows are from the run with the read latency of 3 (`RETURN_STAGES` 3, seven cycles from grant to return queue), made after the SRAM read path was set from its I/O budget; the earlier model kept a read in flight for eight cycles and took up to 1.6 times as many states. Times are wall clock on the shared 15-core machine with other jobs running, and earlier runs of the same models under heavier load took up to twice as long. `pipe_wait_lr` failed at a bound of 10 cycles in an earlier version of the model, with a read waiting for credit while the proc side missed cycles, and passed at 14. The bounds were not narrowed further. The remote read and remote write queues were not watched separately. They take the other places of the same round robin.
+The pipeline rows are from the run with the read latency of 4 (`RETURN_STAGES` 4, eight cycles from grant to return queue), made after the SRAM outputs moved to ODDRX1F cells. `formal/run.sh` ran all eleven runs on four cores of the shared machine (`taskset -c 8-11`) while other jobs ran, and every run ended as listed. The ring run took 168 s for the same 9,738,704 states as before. The eight-cycle return takes up to 1.6 times the states of the seven-cycle one (3,517,357 for `pipe_reset` at read latency 3, in 33 s), and the rest of the longer times is the load and the four-core limit. `pipe_reset` came within 14 s of the five-minute limit, and on a more heavily loaded machine it can time out, which counts as a failure. `pipe_wait_lr` failed at a bound of 10 cycles in an earlier version of the model, with a read waiting for credit while the proc side missed cycles, and passed at 14. The bounds were not narrowed further. The remote read and remote write queues were not watched separately. They take the other places of the same round robin.
 
 While the models were cut down, two runs went over the limit and were changed: `pipe_reset` with a slow proc side (13.2 million states, 222 s, then a proc side that takes a word every cycle) and `pipe_wait_lr` with two data values (no result in 300 s at 13.3 million states, then one value).
 
