@@ -1,0 +1,53 @@
+# SRAM bus turn and RGMII receive window
+
+## SRAM write-to-read turn
+
+The SRAM interface launched address, control and write data from SDR registers on the rising edge of sram_clk and ran the forwarded clock at 180 degrees. The DQ tristate register could only release the bus on a rising edge, 5 ns after the SRAM edge that samples the write data, while the SRAM may turn on the next read word tLZC after that edge. Every write followed by a read in the next cycle therefore had both sides driving DQ for up to 4.0 ns. An ECP5 I/O cell has one clock and one polarity for its output and tristate registers, so the release cannot move to the falling edge alone.
+
+The fix moves the data instead. Address, control and write data now leave ODDRX1F cells that repeat the previous value in the first half of the cycle and drive the new one in the second half, the forwarded clock runs at 0 degrees, and the tristate register releases DQ on the rising edge at which the SRAM samples the write data. The read word is captured on the rising edge (IDDRX1F Q0), one cycle later than before, so `READ_LATENCY` is 4 and the Murphi pipeline model keeps a read eight cycles from grant to return queue. The budget in `doc/io_timing.rst` gives every row 1.0 ns or more on its assumed figures.
+
+Both ZBT models now take the FPGA's DQ output enable from the testbench and compare it with the window in which the SRAM drives, from tLZC - s after the edge that starts a read word to tHZC + s after the edge that ends it. Any overlap counts as two drivers and fails the case. The models also take write data from just before the sampling edge, because the FPGA now releases DQ on that edge and the undriven net keeps its level.
+
+| Row | Before (180 degrees, SDR outputs) | After (0 degrees, ODDRX1F outputs) |
+|---|---|---|
+| write setup, hold | 3.0, 4.0 | 3.0, 4.0 |
+| read setup, hold | 1.2, 3.4 (falling edge) | 1.2, 3.4 (rising edge) |
+| read after write, setup | 0.9 | 5.9 |
+| FPGA off before the SRAM drives | -4.0 (overlap) | 1.0 |
+| SRAM off before the FPGA drives | 11.5 | 6.5 (needs the idle cycle) |
+| read latency | 3 | 4 |
+
+Runs, all on the tree of this branch unless stated:
+
+| Run | Result |
+|---|---|
+| `bash tb/sram/run.sh` | 7 of 7 cases in Verilator and in Icarus, 7,202 and 7,165 reads checked, no two-driver event |
+| same testbench and new ZBT model, RTL of the previous I/O (sram_io, controller, core and the 180 degree clock of main), Icarus | 5 of 7 cases fail on two drivers alone, 7,046 events in all, every read word still correct |
+| same, current RTL with the idle cycle after a read removed, Icarus | 5 of 7 cases fail, 3,820 two-driver events in the first two cases, while the older contention count stayed at 0 |
+| `formal/run.sh`, four cores | 11 of 11 runs as listed, see `runs/murphi` |
+
+Two cases pass in the old-RTL run because they never turn from a write to a read in the next cycle ("read after rw_done" waits for every `rw_done`, and the reset case only reads).
+
+## RGMII receive window
+
+With the DELAYF at tap 0 the receive register needs 1.2 ns of setup and no hold on the assumed figures, while the PHY guarantees 1.0 ns on each side, so the window is 0.2 ns early and a DELAYF can only make that worse. The budget closes when the PHY's RX_CLK comes 0.60 ns later (RX_CLK pad skew 25 instead of 15 in MMD 2, register 8), which gives 0.4 ns on each side.
+
+A host procedure cannot make this setting alone, because port 1 carries the commands and its own receive window is the one that is short. Each `eth_mac` therefore writes the register itself through the MMD access registers after every proc reset and 1 ms after every host PHY reset, and shows its MDIO master busy meanwhile. The host reads the value back to check it.
+
+The top-level PHY model now answers MDIO frames on the rising edge of MDC, with the MMD access through registers 13 and 14, and resets its registers with the PHY reset pin. It takes the receive window from the RX_CLK field of the pad skew register, compares it with the FPGA's 1.2 ns setup and 0 ns hold, inverts every RXD nibble while the window is short, and counts each RXC edge of a frame received that way as a failure. The host model starts 16,000 proc cycles after power-up, after the four MDIO writes of both ports. The new case `phy_skew` reads the pad skew back from both PHYs of both units (expected 0x01F9) before the usual start.
+
+| Run | Result |
+|---|---|
+| `TOP_JOBS=3 bash tb/top/run.sh bad_fcs reset_sram phy_skew` at 55d372f's tree | all three bit-exact (1,224, 1,224 and 1,244 checks), 0 two-driver events and 0 receive edges outside the window in every unit, read-back 0x01F9 on both ports of both units |
+| `bash tb/top/run.sh reset_sram` with the RTL of the previous SRAM I/O and the 180 degree clock | every frame and dump bit-exact (1,224 checks), failed only on two drivers: "FPGA and SRAM drove DQ together 104682 times" (unit 0) and 104,410 (unit 1) |
+| `bash tb/top/run.sh phy_skew` with the pad skew write left at the default (`RX_CLOCK_SKEW` 15) | "port 1: frame received outside the FPGA's receive window, RX_CLK pad skew 15" on both units, no command answered, setup failed |
+| `bash tb/eth/run.sh` | 7,988 and 8,075 checks pass; the port 1 testbench checks the pad skew frame (0x01F9 to PHY 1, register 14) before its own MDIO accesses |
+| same with `RX_CLOCK_SKEW` 15 | fails on "pad skew write frame ffffffff50ba01ef" |
+| `sh tb/top/xcheck.sh` (Icarus, four-state) | 400 samples, 0 unknown control outputs |
+| `make synth pack cdc` | 57,189 LUT4 and carry, 123 DP16KD, 116 MULT18X18D, 55,611 flip-flops, 109 ODDRX1F and 95 IDDRX1F; the pack takes every DQ output, tristate and input register into its I/O cell (98 IOLOGIC, 36 SIOLOGIC in all) without a clock or mode conflict or a warning; the crossing check passes with 631 endpoints in 91 groups as before |
+
+The first top-level attempt started the host at proc cycle 12,000 and lost the first command on both units, because the four MDIO writes end about 12,300 cycles after power-up (2,040 cycles of power-on reset and 4 x 2,560 cycles of MDIO frames). The host now starts at 16,000.
+
+## Not run or not checked
+
+The full-size place and route, the gate-level smoke test and the out-of-context SRAM run were not repeated with the new SRAM outputs, so the routed delay of the new fabric-to-ODDRX1F paths is not known. The ODDRX1F clock-to-output time, tLZC and every ECP5 figure remain assumed. The rewrite of the pad skew after a host PHY reset is not covered by a test. The write hold of the last write of a run rests on the undriven DQ net, which the models take as holding its level and the board must allow by having no parallel termination on DQ. The SRAM I/O change has not been read by a reviewer outside it.
