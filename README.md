@@ -46,14 +46,14 @@ Figures are from the run records named in each row.
 | Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs | `make pincheck`, `tests/test_pincheck.py` |
 | Model unit tests | 161 tests written from the specification pass | `tests/model` |
 | Unit testbenches | front end, filter bank, correlator, feeder, SRAM controller, Ethernet ports, control, fit and time base all bit-exact against the model in Verilator and Icarus | `make unit` |
-| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714 | `runs/top` |
+| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714; at 55d372f (ODDRX1F SRAM outputs, PHY pad skew) 10 of the 21 default-size cases bit-exact, the new phy_skew among them, and reset_sram in an earlier run of the same RTL, adc_clock_stop timed out at second 3 of 4 without a difference, ten did not finish, dead_link and hold_release not run | `runs/top`, `runs/io` |
 | Planted faults | F01, F03 to F06 caught, F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
 | Murphi models | remote ring 9.7 M states and controller pipeline (read latency 4) 1.7 to 5.7 M states, no error; each safeguard shown necessary | `runs/murphi` |
 | Delay statistics | DOR tones 0.977 and 0.953 of the bound (met); quasar 1.122 and 1.123 (missed) | `runs/delay_stats` |
 | Synthesis | 56,989 LUTs (plan 56,000), 123 DP16KD, 116 MULT18X18D, 55,565 flip-flops at commit 4861714 | `runs/synth` |
 | Units out of context | every unit at 107 MHz or above on four seeds (fit 108.9 to 111.6 MHz, control 113.6 to 124.0 MHz after the fit settings moved to RAM, SRAM controller 133 MHz, MACs 167 MHz) | `runs/ooc_*` |
-| I/O budgets | SRAM (ODDRX1F outputs in the second half of the cycle, 0 degree forwarded clock, rising-edge capture, read latency 4) 1.0 ns or more, the write-to-read turn included; RGMII receive 0.4/0.4 ns with the RX_CLK pad skew that each port writes to its PHY; RGMII transmit at 81 degrees 0.2/0.2 ns; PPS on the falling edge 4.35/4.25 ns; all with assumed figures | `doc/io_timing.rst`, `runs/io` |
+| I/O budgets | SRAM 1.0 ns or more with the write-to-read turn (ODDRX1F outputs in the second half of the cycle, 0 degree forwarded clock, rising-edge capture, read latency 4), RGMII receive 0.4/0.4 ns with the RX_CLK pad skew that each port writes to its PHY, RGMII transmit at 81 degrees 0.2/0.2 ns, PPS on the falling edge 4.35/4.25 ns, all with assumed figures | `doc/io_timing.rst`, `runs/io` |
 | Line coverage | 99.3% of the RTL's lines at commit 6ccffac, no file below 90% | `runs/coverage` |
 | Gate-level smoke test | the synthesized netlist of commit 4861714 answers a port 1 command and sends eight VDIF frames like the RTL | `runs/gate` |
 | Four-state run | no unknown control output after reset; fails on a planted one | `runs/gate` |

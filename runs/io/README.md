@@ -38,15 +38,35 @@ The top-level PHY model now answers MDIO frames on the rising edge of MDC, with 
 
 | Run | Result |
 |---|---|
-| `TOP_JOBS=3 bash tb/top/run.sh bad_fcs reset_sram phy_skew` at 55d372f's tree | all three bit-exact (1,224, 1,224 and 1,244 checks), 0 two-driver events and 0 receive edges outside the window in every unit, read-back 0x01F9 on both ports of both units |
+| `TOP_JOBS=3 bash tb/top/run.sh bad_fcs reset_sram phy_skew` at the RTL of 55d372f, before its last testbench edit (the failure message on the first receive-window miss and the end-of-run line) | all three bit-exact (1,224, 1,224 and 1,244 checks), 0 two-driver events and 0 receive edges outside the window in every unit, read-back 0x01F9 on both ports of both units |
 | `bash tb/top/run.sh reset_sram` with the RTL of the previous SRAM I/O and the 180 degree clock | every frame and dump bit-exact (1,224 checks), failed only on two drivers: "FPGA and SRAM drove DQ together 104682 times" (unit 0) and 104,410 (unit 1) |
 | `bash tb/top/run.sh phy_skew` with the pad skew write left at the default (`RX_CLOCK_SKEW` 15) | "port 1: frame received outside the FPGA's receive window, RX_CLK pad skew 15" on both units, no command answered, setup failed |
-| `bash tb/eth/run.sh` | 7,988 and 8,075 checks pass; the port 1 testbench checks the pad skew frame (0x01F9 to PHY 1, register 14) before its own MDIO accesses |
+| `bash tb/eth/run.sh` | 7,988 and 8,075 checks pass. The port 1 testbench now checks the pad skew frame (0x01F9 to PHY 1, register 14) before its own MDIO accesses |
 | same with `RX_CLOCK_SKEW` 15 | fails on "pad skew write frame ffffffff50ba01ef" |
 | `sh tb/top/xcheck.sh` (Icarus, four-state) | 400 samples, 0 unknown control outputs |
-| `make synth pack cdc` | 57,189 LUT4 and carry, 123 DP16KD, 116 MULT18X18D, 55,611 flip-flops, 109 ODDRX1F and 95 IDDRX1F; the pack takes every DQ output, tristate and input register into its I/O cell (98 IOLOGIC, 36 SIOLOGIC in all) without a clock or mode conflict or a warning; the crossing check passes with 631 endpoints in 91 groups as before |
+| `make synth pack cdc` | 57,189 LUT4 and carry, 123 DP16KD, 116 MULT18X18D, 55,611 flip-flops, 109 ODDRX1F and 95 IDDRX1F. The pack takes every DQ output, tristate and input register into its I/O cell (98 IOLOGIC, 36 SIOLOGIC in all) without a clock or mode conflict or a warning. The crossing check passes with 631 endpoints in 91 groups as before |
 
 The first top-level attempt started the host at proc cycle 12,000 and lost the first command on both units, because the four MDIO writes end about 12,300 cycles after power-up (2,040 cycles of power-on reset and 4 x 2,560 cycles of MDIO frames). The host now starts at 16,000.
+
+## Default-size top-level cases at 55d372f
+
+`TOP_KEEP_BUILD=1 TOP_JOBS=4 bash tb/top/run.sh` ran the 21 cases of `tests/cases/top/` that use the default simulation sizes on the tree of commit 55d372f (the two others, dead_link and hold_release, need builds of their own and were left out). The machine was shared and loaded, and a case took 800 to 1,400 s of wall time for about 330 s of CPU. At the time of this record the results were:
+
+| Case | Result | Wall time (s) | Checks |
+|---|---|---|---|
+| bad_fcs | pass | 1231 | 1224 |
+| dup_reorder | pass | 1223 | 1224 |
+| late_early | pass | 1247 | 1224 |
+| lost_frames | pass | 1383 | 1628 |
+| max_fringe | pass | 1322 | 1634 |
+| pcal_drop | pass | 1336 | 1628 |
+| phy_skew | pass | 1009 | 1244 |
+| pps_glitch | pass | 793 | 1224 |
+| pps_missing | pass | 990 | 1628 |
+| reset_adc | pass | 990 | 1628 |
+| adc_clock_stop | fail, time-out at 1,560 s | 1560 | 1220 passed, 0 failed at second 3 of 4 |
+
+The time-out of adc_clock_stop is the limit of `tb/top/run.sh` for a four-second case run side by side (three times an estimate of 90 s a simulated second, plus 300 s), not a compare failure, but it counts as a failure until the case has run to its end. pps_high_at_reset, reset_eth0_rx, reset_eth1_rx, reset_eth_tx, reset_proc, reset_sram, ring_wrap, rxc_stop, short_runt and stale_start had not finished and were stopped, so they are not run on this tree (reset_sram passed at the same RTL in the run above). Whether the new ZBT and PHY models slow the simulation was not measured.
 
 ## Not run or not checked
 
