@@ -46,7 +46,7 @@ Figures are from the run records named in each row.
 | Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs | `make pincheck`, `tests/test_pincheck.py` |
 | Model unit tests | 161 tests written from the specification pass | `tests/model` |
 | Unit testbenches | front end, filter bank, correlator, feeder, SRAM controller, Ethernet ports, control, fit and time base all bit-exact against the model in Verilator and Icarus | `make unit` |
-| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714; at 55d372f (ODDRX1F SRAM outputs, PHY pad skew) 10 of the 21 default-size cases bit-exact, the new phy_skew among them, and reset_sram in an earlier run of the same RTL, adc_clock_stop timed out at second 3 of 4 without a difference, ten did not finish, dead_link and hold_release not run | `runs/top`, `runs/io` |
+| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714; at 55d372f (ODDRX1F SRAM outputs, PHY pad skew) 11 of the 21 default-size cases bit-exact, the new phy_skew among them, and reset_sram in an earlier run of the same RTL, adc_clock_stop timed out at second 3 of 4 without a difference, nine did not finish, dead_link and hold_release not run | `runs/top`, `runs/io` |
 | Planted faults | F01, F03 to F06 caught, F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
 | Murphi models | remote ring 9.7 M states and controller pipeline (read latency 4) 1.7 to 5.7 M states, no error; each safeguard shown necessary | `runs/murphi` |

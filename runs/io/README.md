@@ -50,7 +50,7 @@ The first top-level attempt started the host at proc cycle 12,000 and lost the f
 
 ## Default-size top-level cases at 55d372f
 
-`TOP_KEEP_BUILD=1 TOP_JOBS=4 bash tb/top/run.sh` ran the 21 cases of `tests/cases/top/` that use the default simulation sizes on the tree of commit 55d372f (the two others, dead_link and hold_release, need builds of their own and were left out). The machine was shared and loaded, and a case took 800 to 1,400 s of wall time for about 330 s of CPU. At the time of this record the results were:
+`TOP_KEEP_BUILD=1 TOP_JOBS=4 bash tb/top/run.sh` ran the 21 cases of `tests/cases/top/` that use the default simulation sizes on the tree of commit 55d372f (the two others, dead_link and hold_release, need builds of their own and were left out). The machine was shared and loaded, and a case took 800 to 1,400 s of wall time for about 330 s of CPU. At the time of this record 11 cases had passed and one had timed out:
 
 | Case | Result | Wall time (s) | Checks |
 |---|---|---|---|
@@ -64,9 +64,10 @@ The first top-level attempt started the host at proc cycle 12,000 and lost the f
 | pps_glitch | pass | 793 | 1224 |
 | pps_missing | pass | 990 | 1628 |
 | reset_adc | pass | 990 | 1628 |
+| pps_high_at_reset | pass | 1223 | 1689 |
 | adc_clock_stop | fail, time-out at 1,560 s | 1560 | 1220 passed, 0 failed at second 3 of 4 |
 
-The time-out of adc_clock_stop is the limit of `tb/top/run.sh` for a four-second case run side by side (three times an estimate of 90 s a simulated second, plus 300 s), not a compare failure, but it counts as a failure until the case has run to its end. pps_high_at_reset, reset_eth0_rx, reset_eth1_rx, reset_eth_tx, reset_proc, reset_sram, ring_wrap, rxc_stop, short_runt and stale_start had not finished and were stopped, so they are not run on this tree (reset_sram passed at the same RTL in the run above). Whether the new ZBT and PHY models slow the simulation was not measured.
+The time-out of adc_clock_stop is the limit of `tb/top/run.sh` for a four-second case run side by side (three times an estimate of 90 s a simulated second, plus 300 s), not a compare failure, but it counts as a failure until the case has run to its end. reset_eth0_rx, reset_eth1_rx, reset_eth_tx, reset_proc, reset_sram, ring_wrap, rxc_stop, short_runt and stale_start had not finished and were stopped, so they are not run on this tree (reset_sram passed at the same RTL in the run above). Whether the new ZBT and PHY models slow the simulation was not measured.
 
 ## Not run or not checked
 
