@@ -74,8 +74,8 @@ module ddor_top #(
     .ref_clk(ref_clk_10m), .eth_tx_clk, .eth_txc_clk, .locked(pll_b_locked)
   );
 
-  // ADC sample clocks and the reference clock of the power-on counter on buffers of their own (see
-  // clock_buffer); the PLLs take the reference straight from its pin
+  // ADC sample clocks and the power-on counter's copy of the reference get global networks of their
+  // own (see clock_buffer); the PLLs take the reference straight from its pin
   logic adc0_clk;
   logic adc1_clk;
   logic ref_por_clk;

@@ -46,7 +46,6 @@ module eth_frame_fifo #(
   logic [ADDR_WIDTH:0] rd_pointer_gray;
   logic [ADDR_WIDTH:0] rd_gray_synced;
   logic [ADDR_WIDTH:0] wr_gray_synced;
-  logic [ADDR_WIDTH:0] rd_pointer_seen;
   logic [ADDR_WIDTH:0] wr_pointer_seen;
   logic fetch;
 
@@ -66,14 +65,21 @@ module eth_frame_fifo #(
     else
       rd_flush <= 1'b0;
 
-  // write side, where the read pointer is decoded a cycle late, which only understates the free space
+  // write side
+  logic [ADDR_WIDTH:0] wr_pointer_next;
+  logic [ADDR_WIDTH:0] rd_pointer_next_seen;
+
+  assign wr_pointer_next = wr_commit ? wr_pointer + wr_commit_words : wr_pointer;
+  assign rd_pointer_next_seen = from_gray(rd_gray_synced);
+
+  // The free count is registered from the next write pointer and the read pointer as synchronized now,
+  // so it carries the same value as a decode of the registered pointers would. The read pointer it
+  // uses is never ahead of the read side, so the count may understate the space but never overstates it.
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst)
-      rd_pointer_seen <= '0;
+      wr_free <= (ADDR_WIDTH + 1)'(DEPTH);
     else
-      rd_pointer_seen <= from_gray(rd_gray_synced);
-
-  assign wr_free = (ADDR_WIDTH + 1)'(DEPTH) - (wr_pointer - rd_pointer_seen);
+      wr_free <= (ADDR_WIDTH + 1)'(DEPTH) - (wr_pointer_next - rd_pointer_next_seen);
 
   always_ff @(posedge wr_clk)
     if (wr_en && wr_ready)
@@ -86,8 +92,7 @@ module eth_frame_fifo #(
       wr_published <= '0;
       wr_published_gray <= '0;
     end else begin
-      if (wr_commit)
-        wr_pointer <= wr_pointer + wr_commit_words;
+      wr_pointer <= wr_pointer_next;
       if (wr_published != wr_pointer) begin
         wr_published <= wr_published + 1'b1;
         wr_published_gray <= to_gray(wr_published + 1'b1);
