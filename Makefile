@@ -11,9 +11,9 @@ LPF := constraints/ddor.lpf
 DEVICE := --85k --package CABGA554 --speed 8
 SEED ?= 1
 
-.PHONY: ci lint tables pincheck pytest unit top synth pack cdc faults pnr ooc model stats release clean
+.PHONY: ci lint tables pincheck pytest unit top proof synth pack cdc faults pnr ooc model stats release clean
 
-ci: tables pincheck lint pytest unit top synth pack cdc faults
+ci: tables pincheck lint pytest unit top proof synth pack cdc faults
 
 tables:
 	$(PYTHON) tools/gen_rtl_tables.py --check
@@ -39,6 +39,9 @@ unit-%:
 
 top:
 	bash tb/top/run.sh
+
+proof:
+	bash formal/frame_fifo/run.sh
 
 synth: $(BUILD)/synth/ddor_top.json
 

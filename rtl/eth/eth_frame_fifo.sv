@@ -145,4 +145,17 @@ module eth_frame_fifo #(
         rd_valid <= 1'b0;
     end
 
+`ifdef FORMAL
+  // free count against the space the read side has really left
+  logic [ADDR_WIDTH:0] formal_used;
+
+  assign formal_used = wr_pointer - rd_pointer;
+
+  always_comb
+    if (!wr_side_rst && !rd_side_rst) begin
+      assert (formal_used <= (ADDR_WIDTH + 1)'(DEPTH));
+      assert (wr_free <= (ADDR_WIDTH + 1)'(DEPTH) - formal_used);
+    end
+`endif
+
 endmodule
