@@ -53,7 +53,7 @@ $(BUILD)/synth/ddor_top.json: $(RTL_SRC) flow/synth.tcl
 
 pack: $(BUILD)/synth/ddor_top.json
 	mkdir -p $(BUILD)/pack
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/pack/nextpnr.log
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-pack flow/clock_networks.py --pack-only --log $(BUILD)/pack/nextpnr.log
 
 cdc: $(BUILD)/synth/ddor_top.json
 	mkdir -p $(BUILD)/cdc

@@ -9,13 +9,19 @@ ROUTER=${ROUTER:-router1}
 netlist=$BUILD/synth/ddor_top.json
 test -f "$netlist" || { echo "pnr: no netlist, run make synth"; exit 1; }
 
+# clock buffers before packing, their order and the unit regions before placing
+scripts="--pre-pack flow/clock_networks.py --pre-place flow/clock_order.py"
+if [ "${FLOORPLAN:-1}" = 1 ]; then
+  scripts="$scripts --pre-place flow/floorplan.py"
+fi
+
 # one nextpnr per seed, side by side
 pids=()
 for seed in $SEEDS; do
   out=$BUILD/pnr/seed$seed
   mkdir -p "$out"
   ( /usr/bin/time -v nextpnr-ecp5 $DEVICE --json "$netlist" --lpf constraints/ddor.lpf \
-      --placer static --router "$ROUTER" --seed "$seed" --threads 1 \
+      $scripts --placer static --router "$ROUTER" --seed "$seed" --threads 1 \
       --report "$out/report.json" --detailed-timing-report \
       --write "$out/routed.json" --textcfg "$out/ddor_top.config" \
       --log "$out/nextpnr.log" > "$out/stdout.txt" 2> "$out/time.txt"
@@ -36,4 +42,5 @@ for seed in $SEEDS; do
 done
 
 python3 tools/pnr_report.py $BUILD/pnr $SEEDS || status=1
+python3 tools/hold_check.py $BUILD/pnr $SEEDS || status=1
 exit $status
