@@ -32,22 +32,16 @@ The PHYs add the receive delay, so RXD is centred on RXC and captured on eth0_rx
 Global networks
 ---------------
 
-Every clock runs on one of the sixteen primary clock networks through a DCCA. nextpnr 0.11 lets only networks 0 to 7 reach block RAM and multiplier clock pins. It routes the DCCAs it inserts itself before those instantiated in the netlist, and hands each clock the lowest free network whether or not the clock needs that access, so with ten clocks the last one that needs a block RAM network gets none and is routed over general interconnect without a warning. proc_clk, the clock with the most loads, was that one in the first full-size runs. The clocks that drive only flip-flops, LUT RAM write ports and I/O registers therefore pass through a DCCA instantiated in the RTL (``clock_buffer``), and nextpnr promotes the four clocks that also drive block RAM (proc_clk, eth_tx_clk, eth0_rx_clk, eth1_rx_clk) itself. The place-and-route report fails any clock that was promoted without getting a network.
+Every clock runs on one of the sixteen primary clock networks through a DCCA. Only networks 0 to 7 reach block RAM and multiplier clock pins, so the four clocks that drive block RAM (proc_clk, eth_tx_clk, eth0_rx_clk, eth1_rx_clk) must each get one of them. The other six drive only flip-flops, LUT RAM write ports and I/O registers and can take any network.
 
-=============  ==================  ===========================================
-Clock          DCCA                Network (runs/pnr, runs 3 and 5)
-=============  ==================  ===========================================
-eth1_rx_clk    inserted            0
-eth0_rx_clk    inserted            1
-eth_tx_clk     inserted            2
-proc_clk       inserted            3
-eth_txc_clk    ``clock_buffer``    4
-sram_fwd_clk   ``clock_buffer``    5
-sram_clk       ``clock_buffer``    6
-ref_por_clk    ``clock_buffer``    7 (power-on counter only)
-adc1_clk       ``clock_buffer``    8
-adc0_clk       ``clock_buffer``    9
-=============  ==================  ===========================================
+nextpnr 0.11 gives each DCCA the lowest free network in the order in which it walks its cell table, from networks 0 to 7 for a clock that needs block RAM access and from all sixteen otherwise. A block RAM clock that finds none of 0 to 7 free is routed over general interconnect without a warning. The walk order follows the packer's edits to the cell table, and a placed design that is written and read again is walked in the reverse order. Any six other clocks walked ahead of a block RAM clock therefore leave it without a network (proc_clk in runs 1 and 2 of ``runs/pnr``, the two receive clocks in the reloaded design of run 4).
+
+The flow does not leave the order to chance. ``clock_buffer`` is a plain connection in the RTL, and the place-and-route flow adds the buffers itself:
+
+#. Before packing, ``flow/clock_networks.py`` inserts one DCCA per clock and moves every clock pin of the clock onto its output net (``$glbnet$<clock>``). The PLL reference and feedback inputs stay on the source net. The script fails on a clock net it cannot find and on a load that is neither a clock pin nor a PLL input.
+#. After packing, ``flow/clock_order.py`` reads the walk order, which no later step changes, and reconnects the buffers so that the block RAM clocks take walk positions 3 to 6, with three other clocks on each side. Each clock keeps the DCCA site that the packer chose for it. Walked forward the block RAM clocks get networks 3 to 6, and walked in reverse they get the same four.
+
+The place-and-route report fails any clock that was promoted without getting a network. ``tests/test_clock_order.py`` places a ten-clock design with four block RAM clocks, writes it and routes it again from the written file. Without ``clock_order.py`` the reloaded design loses the networks of two block RAM clocks, and with it all four stay on networks 3 to 6.
 
 The two PLLs take the reference straight from its pad, and only the power-on counter runs on the buffered copy (``ref_por_clk``).
 

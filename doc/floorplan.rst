@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The LFE5U-85F has a tile grid of 127 columns by 96 rows, as nextpnr reports it. The multipliers lie in three rows, R10, R34 and R58, with 52 MULT18X18D in each, and the block RAMs in four rows, R22, R46, R70 and R82. The lower 37 rows hold no multiplier. The pins fix the ends of every interface, and the flow places the rest without region constraints.
+The LFE5U-85F has a tile grid of 127 columns by 96 rows, as nextpnr reports it. The multipliers lie in three rows, R10, R34 and R58, with 52 MULT18X18D in each, and the block RAMs in four rows, R22, R46, R70 and R82. The lower 37 rows hold no multiplier. The pins fix the ends of every interface, and region constraints keep each unit near its rows and pins.
 
 Fixed sites
 -----------
@@ -24,5 +24,29 @@ Placement of the units
 ----------------------
 
 The four filter-bank engines take 64 multipliers and the two correlators 18, so they belong along the multiplier rows, with the local and remote engines of a band next to each other and next to their correlator. The front end takes the other 32 multipliers (two per down-converter) and 26 block RAMs. Its bands belong near their ADC banks at the upper left and upper right, on rows R10 and R34. The feeder sits between the SRAM controller and the engines, because it reads the rings and feeds all four engines. The Ethernet ports sit at the top beside banks 0 and 1, and the control unit and the fit have no fixed place.
+
+Unit regions
+------------
+
+``flow/floorplan.py`` gives nextpnr a rectangular region per unit before placement (``FLOORPLAN=1``, the default of ``flow/pnr.sh``). Each band keeps its front end, filter-bank engines and correlator on its own half of the die, band 0 on the left beside ADC0 and band 1 on the right beside ADC1. The regions overlap by a few columns at the centre and along row R34, so that no unit is cut off from a multiplier or block RAM row. Only logic, LUT RAM, block RAM and multiplier cells are constrained, because an I/O cell held in a region without pads stops the placer. The script fails when a unit has no cells or has more cells of a type than its region has sites.
+
+=====================  ====================  ==================================  =========================
+Unit                   Region (X, Y)         Rows inside                         Cells of run 7 (mult/RAM)
+=====================  ====================  ==================================  =========================
+``band[0].frontend``   1 to 66, 1 to 44      R10, R34, RAM R22                   16 / 13
+``band[1].frontend``   60 to 125, 1 to 44    R10, R34, RAM R22                   16 / 13
+``capture0``           1 to 50, 1 to 50      bank 7 side                         0 / 0
+``capture1``           76 to 125, 1 to 50    bank 2 side                         0 / 0
+``port0``              1 to 80, 1 to 40      bank 0 side, RAM R22                0 / 5
+``port1``              46 to 125, 1 to 40    bank 1 side, RAM R22                0 / 2
+``back[0]``            1 to 68, 20 to 88     R34, R58, RAM R22 to R82            41 / 41
+``back[1]``            58 to 125, 20 to 88   R34, R58, RAM R22 to R82            41 / 41
+``feed``               20 to 106, 50 to 94   RAM R70, R82                        0 / 1
+``writer``             20 to 106, 56 to 94   beside the SRAM controller          0 / 0
+``sram``               30 to 125, 60 to 94   banks 3 and 4 side                  0 / 0
+``fit``                60 to 125, 48 to 94   R58, RAM R70, R82                   2 / 5
+=====================  ====================  ==================================  =========================
+
+Each half of rows R34 and R58 has 56 multiplier sites within a ``back`` region, against the 41 of a band's two engines and correlator, so the 8 more multipliers per band of the 8-tap filter bank still fit. The block RAM rows inside each ``back`` region hold 112 sites against 41 today and about 55 with the 8-tap bank. The control unit, the time base, the clock monitors and the reset copies have no region.
 
 The flow gives nextpnr's static placer no region constraints, so the placement follows from the pins, the multiplier and block RAM rows and the netlist. The design fills 78% of the TRELLIS_COMB cells (65,539 of 83,640 in run 5 of ``runs/pnr``), 59% of the block RAMs and 74% of the multipliers. router1 routes it completely in about an hour a seed, and router2 does not converge at this fill. The placement pictures of the routed runs are in ``runs/pnr``. In run 5 the static placer put the four filter-bank engines on the left, the front end across the middle, the fit and the correlators on the right and the SRAM controller at the bottom right next to bank 4. Region constraints per unit along the rows above remain the next measure if routing time or the cross-die paths become the limit.

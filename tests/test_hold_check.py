@@ -20,7 +20,7 @@ def table():
 
 def seed_folder(tmp_path, edit=None):
     target = tmp_path / "seed1"
-    target.mkdir()
+    target.mkdir(parents=True)
     shutil.copy(os.path.join(CASE, "routed.json"), target / "routed.json")
     with open(os.path.join(CASE, "report.json")) as handle:
         report = json.load(handle)
@@ -113,3 +113,23 @@ def test_missing_files_and_database_fail(tmp_path):
                              str(tmp_path), str(tmp_path), "1"], capture_output=True, text=True)
     assert result.returncode != 0
     assert "no Trellis database" in result.stderr
+
+
+def test_run_verdicts(tmp_path):
+    def shorten(report):
+        endpoint(report, "count_TRELLIS_FF_Q_1", "M")["delay"] = [0.450, 0.912]
+    good = seed_folder(tmp_path / "good")
+    bad = seed_folder(tmp_path / "bad", shorten)
+    for seed, source in (("seed2", bad / "seed1"), ("seed3", good / "seed1")):
+        (good / seed).mkdir()
+        for name in ("report.json", "routed.json"):
+            shutil.copy(source / name, good / seed / name)
+
+    def run(*seeds):
+        return subprocess.run([sys.executable, os.path.join(ROOT, "tools", "hold_check.py"), str(good), *seeds],
+                              capture_output=True, text=True)
+    assert run("1", "2", "3").returncode == 0
+    result = run("2", "1", "3")
+    assert result.returncode != 0 and "committed seed 2" in result.stderr
+    result = run("1", "2", "4")
+    assert result.returncode != 0 and "any other seed" in result.stderr

@@ -223,18 +223,21 @@ def main():
     except CheckError as error:
         sys.exit("hold_check: %s" % error)
     summary = []
-    failed = []
+    met = {}
     for seed in args.seeds:
-        lines, ok = seed_lines(args.folder, seed, table, args.skew)
+        lines, met[seed] = seed_lines(args.folder, seed, table, args.skew)
         summary.extend(lines)
-        if not ok:
-            failed.append(seed)
     text = "\n".join(summary)
     print(text)
     with open(os.path.join(args.folder, "hold.txt"), "w") as handle:
         handle.write(text + "\n")
-    if failed:
-        sys.exit("hold_check: hold not met or not checked on seed %s" % ", ".join(failed))
+
+    # the same rule as the setup verdict: the committed seed and at least one other
+    committed = args.seeds[0]
+    if not met[committed]:
+        sys.exit("hold_check: hold not met or not checked on the committed seed %s" % committed)
+    if len(args.seeds) > 1 and not any(met[seed] for seed in args.seeds[1:]):
+        sys.exit("hold_check: hold not met or not checked on any other seed")
 
 
 if __name__ == "__main__":
