@@ -79,5 +79,5 @@ Each missed target, failing test and open item, with its reason.
 12. The model pairs a remote phase-calibration record with any local record it has seen, the RTL only with the four latest; no test covers the difference.
 13. The receive path does not check F > F_feed for each ring write, which the Murphi analysis assumed; a frame cut by a long sram reset is abandoned only through its missing table entry. The 700-cycle decision limit is not defined while the SRAM crossing is down, and the RTL and the model decide at different times then.
 14. The feeder testbench's vector script keeps its own copy of the local hole rule in its older form.
-15. nextpnr prints no hold analysis for this device, neither out of context nor at full size, so hold is not checked by any run.
-16. The global network of each clock depends on the order in which nextpnr 0.11 walks its clock buffers (`doc/clock_reset_plan.rst`). The full flow gives every clock a network and the report fails a clock without one, but a design reloaded after placement is walked in another order: in run 4 the two receive clocks lost their networks.
+15. Hold is checked from nextpnr's detailed timing report (`tools/hold_check.py`, called by `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. The report leaves the clock network out, so the check assumes 0.30 ns of clock skew between two loads of a primary network, a figure not taken from a data sheet. On the routed seeds of run 6 every clock meets hold with 0.107 ns beyond that skew (`runs/pnr`). The report does not name the launching clock of an endpoint, so every arrival is checked as if launched by the capturing clock. The delay-line controls of the ADC input delays (36 endpoints) have no hold figure in the timing data and are not checked, and pad inputs and outputs are left to the I/O budgets.
+16. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks in the middle of nextpnr's walk (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`), so they get networks 3 to 6 whether the walk runs forward or, on a reloaded design, in reverse. `tests/test_clock_order.py` shows it on a ten-clock design, where the reloaded design loses two block RAM networks without the reordering. The fix rests on nextpnr 0.11's allocation rule and on the two walk orders seen so far; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails.

@@ -174,6 +174,30 @@ seed 3, 13.86 ns (3.82 ns logic, 10.03 ns routing)
 
 On seed 3 the placer put the fit tap's multiplier 81 columns from the fit unit, with 116 of the 156 multiplier sites in use, so both its input and its output cross the die in the same cycle. Which units hold the nearer sites was not checked. What limits closure is therefore the placement of a few cross-die paths in a 78% full device, not the logic depth of any unit: a register on each side of the fit tap multiplier (or a region constraint that keeps it near the fit) and a registered free count in the frame FIFO's write side, whose one-cycle-late value must then be shown never to overstate the space, are the next changes. Neither has been made or placed.
 
+## Hold from the detailed timing report
+
+nextpnr-ecp5 0.11.1 prints no hold summary for this device. Its analyser does carry minimum arrival times: the report that `flow/pnr.sh` writes with `--detailed-timing-report` gives, for every register endpoint, a pair of minimum and maximum arrival times from clock-to-output, cell and routing delays on the two corners of the speed-8 timing data. It names the capturing clock of each endpoint but not the launching one, and it leaves the clock network out. `tools/hold_check.py` reads that report and the routed netlist (for the cell type of each endpoint), looks up the endpoint's hold time in the Trellis timing data (`ECP5/timing/speed_8/cells.json`, the largest of its three corners) and takes the slack as minimum arrival less hold time less 0.30 ns of clock skew. The skew is assumed, not taken from a data sheet. Every arrival is checked as if launched by the same edge of the capturing clock, which is pessimistic for crossings and for paths between opposite edges. Output pads, input registers fed from their own pads (both belong to the I/O budgets) and the delay-line controls of the input delays, which have no hold figure in the timing data, are counted and listed as not checked. A report without the detailed section, an endpoint without a minimum and maximum, an unpropagated minimum, a cell missing from the netlist and an endpoint without a hold figure each fail the check.
+
+The first pass over the two routed seeds of run 6 failed, because the delay-line controls (`MOVE`, `LOADN`, `DIRECTION` of the ADC input delays) had no figure. They are now listed as not checked. The second pass:
+
+| Clock | Endpoints | Worst slack, seed 3 (ns) | Worst slack, seed 4 (ns) |
+|---|---|---|---|
+| proc_clk | 124,130 | 0.107 | 0.107 |
+| sram_clock | 1,842 | 0.107 | 0.107 |
+| eth_tx_clk | 791 | 0.108 | 0.107 |
+| eth0_rxc, eth1_rxc | 707 each | 0.107 | 0.107 |
+| adc0_clk, adc1_clk | 951 each | 0.107 | 0.107 |
+| ref_por_clk | 16 | 0.241 | 0.395 |
+
+```
+proc_clk  124130 endpoints  worst slack  0.107 ns (arrival 0.639, hold 0.232) at back[0].correlate.address_pipe[0]_TRELLIS_FF_Q_38.M
+not checked: 36 endpoints, delay-line controls of the input delays, which have no hold figure in the timing data
+not checked: 22 endpoints on output pads, covered by the I/O budgets
+not checked: 98 input registers fed from their pads, covered by the I/O budgets
+```
+
+Every clock's worst endpoint is a flip-flop fed straight from a neighbour (0.639 ns minimum arrival against 0.232 ns hold on the M input), so hold is met with 0.107 ns to spare beyond the assumed skew. A skew above 0.41 ns would fail it. The check fails on the hand-written cases of `tests/test_hold_check.py`: a path shortened to 0.45 ns, a 0.45 ns skew, a report without minimum arrivals, without its detailed section, with a cell that the netlist lacks and with an endpoint that has no hold figure.
+
 ## Checks of the report tool
 
 `tools/pnr_report.py` fails when the committed seed does not meet every clock, when none of the other seeds does, when a log is missing, or when a crossing's routed delay exceeds the faster clock's period. It ran on the unrouted logs of runs 1 to 3, where it reported every seed as not met, and it fails the run-2 log on the missing proc_clk network.
