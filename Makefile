@@ -11,9 +11,9 @@ LPF := constraints/ddor.lpf
 DEVICE := --85k --package CABGA554 --speed 8
 SEED ?= 1
 
-.PHONY: ci lint tables pincheck pytest unit top synth pack cdc faults pnr ooc model stats release clean
+.PHONY: ci lint tables pincheck pytest unit top proof synth pack cdc faults pnr ooc model stats release clean
 
-ci: tables pincheck lint pytest unit top synth pack cdc faults
+ci: tables pincheck lint pytest unit top proof synth pack cdc faults
 
 tables:
 	$(PYTHON) tools/gen_rtl_tables.py --check
@@ -40,6 +40,9 @@ unit-%:
 top:
 	bash tb/top/run.sh
 
+proof:
+	bash formal/frame_fifo/run.sh
+
 synth: $(BUILD)/synth/ddor_top.json
 
 $(BUILD)/synth/ddor_top.json: $(RTL_SRC) flow/synth.tcl
@@ -50,7 +53,7 @@ $(BUILD)/synth/ddor_top.json: $(RTL_SRC) flow/synth.tcl
 
 pack: $(BUILD)/synth/ddor_top.json
 	mkdir -p $(BUILD)/pack
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/pack/nextpnr.log
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-pack flow/clock_networks.py --pack-only --log $(BUILD)/pack/nextpnr.log
 
 cdc: $(BUILD)/synth/ddor_top.json
 	mkdir -p $(BUILD)/cdc

@@ -73,6 +73,6 @@ Each missed target, failing test and open item, with its reason.
 7. The ECP5 I/O figures of every budget are assumed, because the data sheet's table could not be retrieved; they must be checked before release.
 8. ecppll does not reproduce the PLL_A plan (it fixes its VCO for CLKOP alone and gives 112 MHz on CLKOS); the plan is legal by the data-sheet ranges, and the comparison is kept as an expected failure in `tests/test_pincheck.py`.
 9. nextpnr applies no DRIVE setting on 2.5 V banks, so every output keeps its default drive.
-12. nextpnr prints no hold analysis for this device, neither out of context nor at full size, so hold is not checked by any run.
-13. The global network of each clock depends on the order in which nextpnr 0.11 walks its clock buffers (`doc/clock_reset_plan.rst`). The full flow gives every clock a network and the report fails a clock without one, but a design reloaded after placement is walked in another order: in run 4 the two receive clocks lost their networks.
+12. Hold is checked from nextpnr's detailed timing report (`tools/hold_check.py`, called by `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. The report leaves the clock network out, so the check assumes 0.30 ns of clock skew between two loads of a primary network, a figure not taken from a data sheet. On the routed seeds of run 6 every clock meets hold with 0.107 ns beyond that skew (`runs/pnr`). The report does not name the launching clock of an endpoint, so every arrival is checked as if launched by the capturing clock. The delay-line controls of the ADC input delays (36 endpoints) have no hold figure in the timing data and are not checked, and pad inputs and outputs are left to the I/O budgets.
+13. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks in the middle of nextpnr's walk (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`), so they get networks 3 to 6 whether the walk runs forward or, on a reloaded design, in reverse. `tests/test_clock_order.py` shows it on a ten-clock design, where the reloaded design loses two block RAM networks without the reordering. The fix rests on nextpnr 0.11's allocation rule and on the two walk orders seen so far; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails.
 14. The model forms a calibration pair as soon as both record stores hold its second, while the RTL keeps a pair only if both records stay through its 512-cycle copy. The top-level timing-dependence check does not flag a pair whose records are held together for fewer cycles. This needs the record that replaces one of the two to arrive within 6.4 us after the later of them.
