@@ -43,4 +43,8 @@ done
 
 python3 tools/pnr_report.py $BUILD/pnr $SEEDS || status=1
 python3 tools/hold_check.py $BUILD/pnr $SEEDS || status=1
+for seed in $SEEDS; do
+  python3 tools/crossing_delays.py "$BUILD/pnr/seed$seed/report.json" \
+    --table "$BUILD/pnr/seed$seed/crossings.csv" || status=1
+done
 exit $status
