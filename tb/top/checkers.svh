@@ -338,6 +338,24 @@
     if (started() && count == start_count && !(dut.time_base.running && dut.time_base.cycle == 0))
       fail($sformatf("time base at cycle %0d (running %0d) in the start period", dut.time_base.cycle, dut.time_base.running));
 
+  // each RXC runs at the offset of its schedule entries, within 1 ppm
+  task automatic check_rxc(input int port, input real measured_time [$], input longint measured_edges [$]);
+    real ppm;
+    for (int i = 0; i < rxc_port.size(); i++)
+      if (rxc_port[i] == port) begin
+        if (measured_edges[i] < 1_000) begin
+          fail($sformatf("RXC %0d: %0d edges at %.1f ppm, too few to measure", port, measured_edges[i], rxc_ppm[i]));
+          continue;
+        end
+        ppm = (8.0 * real'(measured_edges[i]) / measured_time[i] - 1.0) * 1.0e6;
+        $display("unit %0d RXC %0d: %.1f ppm from cycle %0d, measured %.2f ppm over %0d edges", UNIT, port,
+                 rxc_ppm[i], rxc_first[i], ppm, measured_edges[i]);
+        if (ppm - rxc_ppm[i] > 1.0 || rxc_ppm[i] - ppm > 1.0)
+          fail($sformatf("RXC %0d: measured %.2f ppm, scheduled %.1f", port, ppm, rxc_ppm[i]));
+        else pass();
+      end
+  endtask
+
   // closing checks at the end of the run
   initial begin
     int missing;
@@ -363,6 +381,8 @@
     if (sram_timing[0] + sram_timing[1] != 0)
       fail($sformatf("SRAM address or control setup or hold missed %0d times", sram_timing[0] + sram_timing[1]));
     if (!host_done) fail("host commands still pending at the end of the run");
+    check_rxc(0, phy[0].measured_time, phy[0].measured_edges);
+    check_rxc(1, phy[1].measured_time, phy[1].measured_edges);
 
     $display("unit %0d: %0d frames and %0d dumps checked, %0d of %0d port 0 frames delivered (%0d lost to a stopped RXC, largest slip %0d byte times), ADC calibrations %0d and %0d",
              UNIT, frames_checked, dumps_checked, deliveries_sent - deliveries_lost, delivery_commit.size(),

@@ -34,11 +34,31 @@
   // RGMII receive: RXD centred on RXC (PHY delay on), in-band status between frames
   localparam logic [3:0] LINK_STATUS = 4'b1101;
 
-  for (genvar port = 0; port < 2; port++) begin : phy
-    // RXC edges share the times of the transmit clocks (rising at 6 ns + 8k), so the receive
-    // models add no simulation time steps
-    localparam int PHASE_PS = 6_000;
+  // RXC offset schedule of both ports, in ppm against 125 MHz
+  int     rxc_port [$];
+  longint rxc_first [$];
+  real    rxc_ppm [$];
 
+  initial begin
+    int     file;
+    int     port;
+    longint first;
+    real    ppm;
+    file = open_index($sformatf("%s/u%0d_rxc.txt", vectors, UNIT));
+    while ($fscanf(file, "%d %d %f", port, first, ppm) == 3) begin
+      rxc_port.push_back(port);
+      rxc_first.push_back(first);
+      rxc_ppm.push_back(ppm);
+    end
+    $fclose(file);
+  end
+
+  // a receive clock at 125 MHz, to show the offset check failing
+  bit plant_rxc;
+
+  initial plant_rxc = $test$plusargs("plant_rxc_nominal") && UNIT == 0;
+
+  for (genvar port = 0; port < 2; port++) begin : phy
     bit     active = 1'b0;
     int     position;
     int     length;
@@ -46,12 +66,23 @@
     bit     from_commands;
     longint slot = 0;
     longint free_slot = 0;
+    int     schedule_entry = -1;
+    real    period = 8.0;
+    real    rise = 6.0;
 
-    // first slot whose rising RXC edge falls inside proc cycle c of the shared axis
-    function automatic longint last_slot(input longint commit);
-      longint edge_ps;
-      edge_ps = 6_250 + 12_500 * cycle_of(commit) + 500 - PHASE_PS;
-      return (edge_ps + 7_999) / 8_000;
+    // offset of the latest schedule entry that has come due
+    function automatic void follow_schedule();
+      for (int i = 0; i < rxc_port.size(); i++)
+        if (rxc_port[i] == port && i > schedule_entry && (rxc_first[i] < 0 || (started() && count >= cycle_of(rxc_first[i]))))
+          schedule_entry = i;
+      period = 8.0;
+      if (schedule_entry >= 0 && !plant_rxc) period = 8.0 / (1.0 + rxc_ppm[schedule_entry] * 1.0e-6);
+    endfunction
+
+    // The last byte of a frame must reach its rising RXC edge inside proc cycle c of the shared axis, so
+    // the frame starts once the edge that its length puts at the end lies at or after this time (ns).
+    function automatic real commit_time(input longint commit);
+      return 6.75 + 12.5 * real'(cycle_of(commit));
     endfunction
 
     function automatic logic [7:0] frame_byte();
@@ -63,18 +94,20 @@
     initial begin
       logic [7:0] data;
       logic       valid;
-      longint     start;
+      real        end_edge;
 
-      #(PHASE_PS * 1ps - 2ns);
+      follow_schedule();
+      #(rise - period / 4.0);
       forever begin
         // start the next frame that is due
         if (!active && port == 0 && started() && deliveries_sent < delivery_commit.size()) begin
-          start = last_slot(delivery_commit[deliveries_sent]) - delivery_length[deliveries_sent] - 7;
-          if (start <= slot && slot >= free_slot) begin
+          end_edge = rise + period * real'(delivery_length[deliveries_sent] + 7);
+          if (end_edge >= commit_time(delivery_commit[deliveries_sent]) && slot >= free_slot) begin
             if (rxc_stopped[port]) begin
               deliveries_lost++;
             end else begin
-              if (slot - start > delivery_slip) delivery_slip = slot - start;
+              if ((end_edge - commit_time(delivery_commit[deliveries_sent])) / period > real'(delivery_slip))
+                delivery_slip = longint'((end_edge - commit_time(delivery_commit[deliveries_sent])) / period);
               active = 1'b1;
               position = 0;
               length = delivery_length[deliveries_sent];
@@ -107,18 +140,44 @@
           valid = 1'b0;
         end
 
+        // RXD centred on RXC; edges are placed on absolute times, so the 1 ps rounding never accumulates
         rxd[port] = data[3:0];
         rx_ctl[port] = valid;
-        #2ns;
+        #(rise - $realtime);
         if (!rxc_stopped[port]) rxc[port] = 1'b1;
-        #2ns;
+        #(rise + period / 4.0 - $realtime);
         rxd[port] = data[7:4];
         rx_ctl[port] = valid;
-        #2ns;
+        #(rise + period / 2.0 - $realtime);
         rxc[port] = 1'b0;
-        #2ns;
+        rise += period;
+        follow_schedule();
+        #(rise - period / 4.0 - $realtime);
         slot++;
       end
+    end
+
+    // mean RXC period over each schedule entry, from the edges themselves
+    real    measured_time [$];
+    longint measured_edges [$];
+    real    last_rise = -1.0;
+
+    initial begin
+      measured_time = {};
+      measured_edges = {};
+      for (int i = 0; i < rxc_port.size(); i++) begin
+        measured_time.push_back(0.0);
+        measured_edges.push_back(0);
+      end
+    end
+
+    always @(posedge rxc[port]) begin
+      // a gap longer than 9 ns is a stopped clock and is left out
+      if (last_rise >= 0.0 && $realtime - last_rise < 9.0 && schedule_entry >= 0) begin
+        measured_time[schedule_entry] += $realtime - last_rise;
+        measured_edges[schedule_entry]++;
+      end
+      last_rise = $realtime;
     end
 
     // RGMII transmit, sampled on TXC, which the unit sends shifted by 2 ns
