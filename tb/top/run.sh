@@ -1,182 +1,168 @@
-#!/bin/sh
-# Top-level testbench: two units joined by the network model, every VDIF frame and dump against
-# the model. Without arguments it runs the CI cases in order while they fit TOP_BUDGET seconds;
-# --all runs every case in tests/cases/top, and case names run just those.
+#!/usr/bin/env bash
+# Without arguments runs the cases of tests/cases/top/ci_cases.txt, with --all every case, and with
+# names just those. Every selected case must run and finish, or the run fails.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases/top
 out=$root/build/top
-budget=${TOP_BUDGET:-480}
-ci_cases="bad_fcs short_runt reset_eth0_rx lost_frames pps_glitch dup_reorder"
-all_cases=$(ls "$root"/tests/cases/top/*.json | xargs -n 1 basename | sed 's/\.json$//' | tr '\n' ' ')
+jobs=${TOP_JOBS:-6}
+per_second=${TOP_SECOND_LIMIT:-300}
 
 case "${1:-}" in
-  "")    selected=$ci_cases ;;
-  --all) selected=$all_cases; budget=${TOP_BUDGET:-100000} ;;
-  *)     selected="$*"; budget=${TOP_BUDGET:-100000} ;;
+  "")    selected=$(sed -e 's/#.*//' "$cases/ci_cases.txt" | tr -s ' \n' '  ') ;;
+  --all) selected=$(ls "$cases"/*.json | xargs -n 1 basename | sed 's/\.json$//' | tr '\n' ' ') ;;
+  *)     selected="$*" ;;
 esac
+selected=$(echo $selected)
+[ -n "$selected" ] || { echo "no cases selected"; exit 1; }
+
+# one run at a time per checkout, because the runs share build/top
+mkdir -p "$out"
+exec 9> "$out/lock"
+flock -n 9 || { echo "another top-level run holds $out/lock"; exit 1; }
 
 began=$(date +%s)
-mkdir -p "$out/logs" "$out/run"
+rm -rf "$out/obj" "$out/run" "$out/logs" "$out/results"
+mkdir -p "$out/obj" "$out/run" "$out/logs" "$out/results" "$out/vectors"
 summary=$out/summary.txt
 : > "$summary"
 
-note() {
-  printf '%-20s %-8s %6s  %s\n' "$1" "$2" "$3" "$4" | tee -a "$summary"
-}
-
-# vectors from the model, in the background while the simulator builds
-for name in $selected; do rm -rf "$out/vectors/$name"; done
+# vectors from the model, side by side while the default build runs
+present=""
+for name in $selected; do
+  rm -rf "$out/vectors/$name"
+  if [ -f "$cases/$name.json" ]; then
+    present="$present $name"
+  else
+    echo "fail - no case file tests/cases/top/$name.json" > "$out/results/$name"
+  fi
+done
 (
   cd "$root"
-  echo "$selected" | tr ' ' '\n' | grep . | xargs -P 4 -I {} \
-    python3 tools/make_top_vectors.py {} --out "$out/vectors" > "$out/logs/vectors.log" 2>&1
+  for name in $present; do echo "$name"; done | xargs -P "$jobs" -I {} sh -c \
+    'python3 tools/make_top_vectors.py {} --out "$1/vectors" > "$1/logs/{}.vectors" 2>&1' sh "$out"
 ) &
 vectors_job=$!
 
-# verilator build per parameter set; the units not yet written make it fail, and every case with it
 packages="$root/rtl/ddor_tables_pkg.sv $root/rtl/control/regmap_pkg.sv $root/rtl/eth/eth_pkg.sv"
 rtl="$root/rtl/ddor_top.sv $(ls "$root"/rtl/*/*.sv | grep -v '_pkg\.sv$') ${EXTRA_RTL:-}"
 bench="$root/tb/top/zbt_sram.sv $root/tb/top/station.sv $root/tb/top/tb_top.sv"
 
+key_of() {
+  echo "$1" | tr -c 'A-Za-z0-9\n' '_'
+}
+
 build() {
-  key=$(echo "$1" | tr -c 'A-Za-z0-9\n' '_')
-  dir=$out/obj/$key
-  if [ -f "$dir/built" ]; then
-    echo "$dir"
-    return 0
-  fi
-  [ -f "$dir/failed" ] && return 1
+  dir=$out/obj/$(key_of "$1")
   mkdir -p "$dir"
-  if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 -CFLAGS -O2 \
+  if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O2 \
       --top-module tb_top $1 -I"$root/tb/top" --Mdir "$dir" -o tb_top $packages $rtl $bench \
       > "$dir/build.log" 2>&1; then
     touch "$dir/built"
-    echo "$dir"
-    return 0
+  else
+    touch "$dir/failed"
   fi
-  touch "$dir/failed"
-  return 1
 }
 
-# the default simulation sizes first, so the build overlaps the vector generation
 default="-GCYCLES_PER_SECOND=256000 -GLOCAL_RING_WORDS=15872 -GREMOTE_RING_SAMPLES=4096 -GTHRESHOLD_BLOCK=1024"
-[ "${TOP_KEEP_BUILD:-0}" = 1 ] || rm -rf "$out/obj"
-build "$default" > /dev/null
+build "$default" &
+default_job=$!
 wait $vectors_job
 
-# every other size set once, before cases run side by side
-for name in $selected; do
-  [ -f "$out/vectors/$name/summary.json" ] || continue
-  python3 "$root/tb/top/prepare.py" "$out/vectors/$name" "$out/run/$name" > /dev/null 2>&1 || continue
-  build "$(cat "$out/run/$name/parameters")" > /dev/null
+# inputs of every case, then each further parameter set built once before any case starts
+for name in $present; do
+  if [ ! -f "$out/vectors/$name/summary.json" ]; then
+    echo "fail - no vectors: $(grep -m 1 -v '^ok\|passed' "$out/logs/$name.vectors")" > "$out/results/$name"
+  elif ! python3 "$root/tb/top/prepare.py" "$out/vectors/$name" "$out/run/$name" > "$out/logs/$name.log" 2>&1; then
+    echo "fail - testbench inputs not prepared" > "$out/results/$name"
+  fi
 done
+wait $default_job
+builds=""
+for name in $present; do
+  [ -f "$out/run/$name/parameters" ] || continue
+  parameters=$(cat "$out/run/$name/parameters")
+  dir=$out/obj/$(key_of "$parameters")
+  [ -d "$dir" ] && continue
+  mkdir -p "$dir"
+  build "$parameters" &
+  builds="$builds $!"
+done
+[ -z "$builds" ] || wait $builds
+echo "inputs and builds ready after $(($(date +%s) - began)) s"
 
-# one case: inputs, the build of its sizes, the run and a verdict line in results/
 run_case() {
   name=$1
-  estimate=$2
-  vectors=$out/vectors/$name
   run=$out/run/$name
   log=$out/logs/$name.log
-  result_file=$out/results/$name
-
-  if [ ! -f "$vectors/summary.json" ]; then
-    echo "fail - no vectors: $(grep "^$name:" "$out/logs/vectors.log" | head -1)" > "$result_file"
-    return
-  fi
-  if ! python3 "$root/tb/top/prepare.py" "$vectors" "$run" > "$log" 2>&1; then
-    echo "fail - testbench inputs not prepared" > "$result_file"
-    return
-  fi
-  key=$(tr -c 'A-Za-z0-9\n' '_' < "$run/parameters")
-  if ! dir=$(build "$(cat "$run/parameters")"); then
-    echo "fail - build failed: $(grep -m 1 '%Error' "$out/obj/$key/build.log")" > "$result_file"
+  dir=$out/obj/$(key_of "$(cat "$run/parameters")")
+  if [ ! -f "$dir/built" ]; then
+    echo "fail - build failed: $(grep -m 1 '%Error' "$dir/build.log")" > "$out/results/$name"
     return
   fi
 
+  seconds=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['seconds'])" \
+    "$out/vectors/$name/summary.json")
+  limit=$((seconds * per_second + 120))
   started=$(date +%s)
-  timeout $((estimate * 3 + 300)) "$dir/tb_top" $(cat "$run/plusargs") >> "$log" 2>&1
+  (cd "$run" && timeout "$limit" "$dir/tb_top" $(cat "$run/plusargs") >> "$log" 2>&1)
   status=$?
   took=$(($(date +%s) - started))
+
   result=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" | tail -1)
-  model=$(grep "^$name: expectation failed" "$out/logs/vectors.log" > /dev/null && echo "; the model misses its own stated outcome")
-  if [ $status -eq 0 ] && [ -n "$result" ]; then
-    echo "pass $took $result$model" > "$result_file"
-  else
-    reason=$(grep -m 1 -E '^FAIL|setup not finished|%Error' "$log")
-    [ $status -eq 124 ] && reason="time-out after $took s; ${reason}"
-    echo "fail $took ${result:-no closing line}; ${reason:-exit status $status}$model" > "$result_file"
+  model=$(grep -q "expectation failed" "$out/logs/$name.vectors" && echo "; the model misses its own stated outcome")
+  if [ $status -eq 0 ] && [ -n "$result" ] && [ -z "$model" ]; then
+    echo "pass $took $result" > "$out/results/$name"
+    return
   fi
+  reason=$(grep -m 1 -E '^FAIL|setup not finished|%Error' "$log")
+  [ $status -eq 124 ] && reason="time-out after $took s (limit $limit s); $reason"
+  [ $status -gt 128 ] && [ $status -ne 124 ] && reason="killed by signal $((status - 128)); $reason"
+  echo "fail $took ${result:-no closing line}; ${reason:-exit status $status}$model" > "$out/results/$name"
 }
 
-seconds_of() {
-  python3 -c "import json; print(json.load(open('$out/vectors/$1/summary.json'))['seconds'])" 2>/dev/null || echo 1
-}
-
-# CI cases one after another, the first always and the others while the estimate fits the budget;
-# other selections TOP_JOBS at a time
-rm -rf "$out/results"
-mkdir -p "$out/results"
-rate=90
-jobs=${TOP_JOBS:-1}
-pids=""
-for name in $all_cases; do
-  if ! echo " $selected " | grep -q " $name "; then
-    echo "not_run - outside the selected cases" > "$out/results/$name"
-    continue
+# longest cases first, TOP_JOBS at a time
+order=$(for name in $present; do
+  [ -f "$out/results/$name" ] && continue
+  python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['seconds'], sys.argv[2])" \
+    "$out/vectors/$name/summary.json" "$name"
+done | sort -k1,1nr -k2 | cut -d' ' -f2)
+running=0
+for name in $order; do
+  if [ $running -ge "$jobs" ]; then
+    wait -n
+    running=$((running - 1))
   fi
-  seconds=$(seconds_of "$name")
-  estimate=$((seconds * rate + 60))
-  if [ "$jobs" -gt 1 ]; then
-    while :; do
-      running=0
-      for pid in $pids; do kill -0 "$pid" 2> /dev/null && running=$((running + 1)); done
-      [ $running -lt "$jobs" ] && break
-      sleep 5
-    done
-    run_case "$name" "$estimate" &
-    pids="$pids $!"
-    continue
-  fi
-  elapsed=$(($(date +%s) - began))
-  if [ -n "${ran_one:-}" ] && [ $((elapsed + estimate)) -gt "$budget" ]; then
-    echo "not_run - estimated ${estimate} s would pass the budget of ${budget} s" > "$out/results/$name"
-    continue
-  fi
-  run_case "$name" "$estimate"
-  ran_one=1
-  took=$(cut -d' ' -f2 "$out/results/$name")
-  [ "$took" != "-" ] && rate=$(((took + seconds - 1) / seconds))
+  run_case "$name" &
+  running=$((running + 1))
 done
 wait
 
-# a case listed in known_misses.txt must fail until it is fixed and taken off the list
-misses=$root/tests/cases/top/known_misses.txt
+# a listed miss must fail until it is fixed and taken off known_misses.txt
 passed=0
 failed=0
 known=0
-not_run=0
-for name in $all_cases; do
-  read -r verdict took reason < "$out/results/$name"
-  listed=$(grep -E "^$name( |$)" "$misses" 2> /dev/null)
+for name in $selected; do
+  if [ -f "$out/results/$name" ]; then
+    read -r verdict took reason < "$out/results/$name"
+  else
+    verdict=fail took=- reason="did not run"
+  fi
+  listed=$(grep -E "^$name( |$)" "$cases/known_misses.txt" 2> /dev/null)
+  if [ "$verdict" = pass ] && [ -n "$listed" ]; then
+    verdict=fail reason="passes but is listed in known_misses.txt; $reason"
+  elif [ "$verdict" = fail ] && [ -n "$listed" ]; then
+    verdict=known reason="listed miss: ${listed#$name }; $reason"
+  fi
   case $verdict in
-    pass)
-      if [ -n "$listed" ]; then
-        failed=$((failed + 1)); verdict="fail"; reason="passes but is listed in known_misses.txt; $reason"
-      else
-        passed=$((passed + 1))
-      fi ;;
-    fail)
-      if [ -n "$listed" ]; then
-        known=$((known + 1)); verdict="known"; reason="listed miss: ${listed#$name }; $reason"
-      else
-        failed=$((failed + 1))
-      fi ;;
-    *)       not_run=$((not_run + 1)); verdict="not run" ;;
+    pass)  passed=$((passed + 1)) ;;
+    known) known=$((known + 1)) ;;
+    *)     failed=$((failed + 1)) ;;
   esac
-  note "$name" "$verdict" "$took" "$reason"
+  printf '%-20s %-6s %6s  %s\n' "$name" "$verdict" "$took" "$reason" | tee -a "$summary"
 done
 
-echo "cases: $passed passed, $failed failed, $known known misses, $not_run not run, $(($(date +%s) - began)) s" | tee -a "$summary"
-[ $failed -eq 0 ] && [ $passed -gt 0 ]
+echo "cases: $passed passed, $failed failed, $known known misses, $(($(date +%s) - began)) s with $jobs jobs" \
+  | tee -a "$summary"
+[ $failed -eq 0 ]
