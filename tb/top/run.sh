@@ -73,7 +73,7 @@ wait $vectors_job
 # inputs of every case, then each further parameter set built once before any case starts
 for name in $present; do
   if [ ! -f "$out/vectors/$name/summary.json" ]; then
-    echo "fail - no vectors: $(grep -m 1 -v '^ok\|passed' "$out/logs/$name.vectors")" > "$out/results/$name"
+    echo "fail - no vectors: $(head -1 "$out/logs/$name.vectors")" > "$out/results/$name"
   elif ! python3 "$root/tb/top/prepare.py" "$out/vectors/$name" "$out/run/$name" > "$out/logs/$name.log" 2>&1; then
     echo "fail - testbench inputs not prepared" > "$out/results/$name"
   fi
@@ -111,9 +111,10 @@ run_case() {
   took=$(($(date +%s) - started))
 
   result=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" | tail -1)
+  cpu=$(sed -n 's/.*Verilator: cpu \([0-9]*\).* s on.*/, cpu \1 s/p' "$log" | tail -1)
   model=$(grep -q "expectation failed" "$out/logs/$name.vectors" && echo "; the model misses its own stated outcome")
   if [ $status -eq 0 ] && [ -n "$result" ] && [ -z "$model" ]; then
-    echo "pass $took $result" > "$out/results/$name"
+    echo "pass $took $result$cpu" > "$out/results/$name"
     return
   fi
   reason=$(grep -m 1 -E '^FAIL|setup not finished|%Error' "$log")
