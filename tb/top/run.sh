@@ -23,7 +23,7 @@ exec 9> "$out/lock"
 flock -n 9 || { echo "another top-level run holds $out/lock"; exit 1; }
 
 began=$(date +%s)
-rm -rf "$out/obj" "$out/run" "$out/logs" "$out/results"
+rm -rf "$out/run" "$out/logs" "$out/results"
 mkdir -p "$out/obj" "$out/run" "$out/logs" "$out/results" "$out/vectors"
 summary=$out/summary.txt
 : > "$summary"
@@ -53,9 +53,12 @@ key_of() {
   echo "$1" | tr -c 'A-Za-z0-9\n' '_'
 }
 
+# Verilator skips its own run when the sources and options are unchanged, and make then compiles
+# only what changed, so a build folder is kept from one run to the next
 build() {
   dir=$out/obj/$(key_of "$1")
   mkdir -p "$dir"
+  rm -f "$dir/built" "$dir/failed"
   if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O2 \
       --top-module tb_top $1 -I"$root/tb/top" --Mdir "$dir" -o tb_top $packages $rtl $bench \
       > "$dir/build.log" 2>&1; then
@@ -80,12 +83,13 @@ for name in $present; do
 done
 wait $default_job
 builds=""
+claimed=$(key_of "$default")
 for name in $present; do
   [ -f "$out/run/$name/parameters" ] || continue
   parameters=$(cat "$out/run/$name/parameters")
-  dir=$out/obj/$(key_of "$parameters")
-  [ -d "$dir" ] && continue
-  mkdir -p "$dir"
+  key=$(key_of "$parameters")
+  case " $claimed " in *" $key "*) continue ;; esac
+  claimed="$claimed $key"
   build "$parameters" &
   builds="$builds $!"
 done
