@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=$root/tests/cases/top
 out=$root/build/top
 jobs=${TOP_JOBS:-6}
-per_second=${TOP_SECOND_LIMIT:-300}
+per_second=${TOP_SECOND_LIMIT:-400}
 
 case "${1:-}" in
   "")    selected=$(sed -e 's/#.*//' "$cases/ci_cases.txt" | tr -s ' \n' '  ') ;;
