@@ -21,7 +21,7 @@ The documents in `doc/` are the hand-off: `specification.rst` (formats and bit-e
 
 ## Build and test
 
-The test command is `bash .ci/run`. It checks that the tools are installed (Yosys with read_slang, nextpnr-ecp5, ecppack, ecppll, Verilator, Icarus Verilog), makes a Python virtual environment under `build/` with numpy and pytest, and runs `make -j8 ci`:
+The test command is `bash .ci/run`. It checks that the tools are installed (Yosys with read_slang, nextpnr-ecp5, ecppack, ecppll, Verilator, Icarus Verilog), makes a Python virtual environment under `build/` with numpy and pytest, and runs `make -j8 ci`. The environment is made by the first of `python3`, `python3.14`, `python3.13`, `python3.12` and `python3.11` on the path that is 3.11 or newer and can make one. If none can, and `python3` or `python3-venv` is not installed, the script installs it with `apt-get` (as root or through `sudo -n`) with `--no-remove`, so apt stops rather than remove a package. The Trellis database is looked up beside `ecppack` unless `TRELLIS_DB` is set.
 
 | Target | What it runs |
 |---|---|
@@ -30,12 +30,16 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make lint` | Verilator lint of the whole RTL with `-Wall` |
 | `make pytest` | model unit tests, pin-check and crossing-check tests |
 | `make unit` | every unit testbench against vectors from the model, side by side |
-| `make top` | the two-unit top-level testbench, first CI scenario (bad_fcs) and more while a 480 s budget lasts |
+| `make top` | the two-unit top-level testbench on the cases of `tests/cases/top/ci_cases.txt`, six side by side |
 | `make synth`, `make pack` | Yosys synthesis of the whole design and a nextpnr pack on the frozen pins |
 | `make cdc` | the clock-crossing check of the synthesized netlist |
 | `make faults` | the planted-fault check (`tests/faults/table.csv`) |
 
-A CI run takes about 20 minutes, most of it the 15-minute synthesis, which runs beside the tests. Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics, and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 22 top-level scenarios.
+A CI run takes about 20 minutes, most of it the 15-minute synthesis, which runs beside the tests. Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics, and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 23 top-level cases.
+
+Every top-level case runs each PHY receive clock at an offset from 125 MHz, in ppm: +100 on port 0 and -100 on port 1 of unit 0, the opposite on unit 1, unless the case sets its own with `rx_clocks`. rxc_step changes the offsets in mid-run. The ADC clocks keep their phase wander and no frequency offset, because they are locked to the station reference like proc_clk (`runs/top`).
+
+The top-level runner builds each parameter set once, then runs the cases `TOP_JOBS` at a time (6 by default), each in its own folder under `build/top/run`. A selected case fails the run when its case file or vectors are missing, its build fails, it crashes, it does not finish within 400 s of wall time per simulated second plus 120 s (`TOP_SECOND_LIMIT`), or it ends with a mismatch or without its closing count. A case in `tests/cases/top/known_misses.txt` must fail, and fails the run if it passes. CI runs the eleven three-second cases other than the listed miss. The release run adds adc_clock_stop, dead_link, lost_frames, max_fringe, pcal_drop, pps_high_at_reset, pps_missing, reset_adc, reset_proc, ring_wrap, rxc_stop and stale_start.
 
 ## Status
 
