@@ -9,8 +9,8 @@ from .system import HOST_RESTART_DELAY, System, load_scenario
 
 TX_TAIL = 8_000
 
-# receive clock offsets from power-up, per unit and port, so every case runs each unit's ports
-# at the two ends of the 1000BASE-T tolerance and each direction of port 0 sees both signs
+# receive clock offsets from power-up, per unit and port, at the two ends of the 1000BASE-T
+# tolerance, so the two VDIF directions are received at opposite offsets
 RXC_PPM = ((100.0, -100.0), (-100.0, 100.0))
 
 

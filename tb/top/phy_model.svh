@@ -140,7 +140,7 @@
           valid = 1'b0;
         end
 
-        // RXD centred on RXC; edges are placed on absolute times, so the 1 ps rounding never accumulates
+        // RXD centred on RXC, every edge at its absolute time so that the 1 ps rounding does not build up
         rxd[port] = data[3:0];
         rx_ctl[port] = valid;
         #(rise - $realtime);

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Without arguments runs the cases of tests/cases/top/ci_cases.txt, with --all every case, and with
-# names just those. Every selected case must run and finish, or the run fails.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -50,3 +50,58 @@ cases: 21 passed, 0 failed, 1 known misses, 0 not run, 3061 s
 ```
 
 An earlier attempt at the same tree lost 11 scenarios to "build failed" because a second run of the script in the same checkout deleted the shared Verilator build folder while the first was compiling. It gave no verdict on those scenarios and was repeated.
+
+## Drifting receive clocks and the case list
+
+The PHY models of the top-level testbench now drive each RXC from its own clock at 125 MHz times (1 + offset), with the offset in ppm taken from `u<unit>_rxc.txt`, which `tools/make_top_vectors.py` writes from the case (`rx_clocks`). Every edge is placed at its absolute time rounded to 1 ps, so the rounding does not accumulate. Unless the case says otherwise, unit 0 receives on port 0 at +100 ppm and on port 1 at -100 ppm and unit 1 the opposite, so one VDIF direction is received on a fast clock and the other on a slow one. At 100 ppm an RXC edge moves by 320 ns against proc_clk in each simulated second (3.2 ms), so it passes through every phase of proc_clk about 25 times a second. The earlier models kept RXC on the edges of the transmit clock, which gave the receive crossings a fixed set of phases.
+
+The model has no clocks and did not change. A frame is started at the byte slot that brings its last byte to the commit cycle of the model, so at -100 ppm the last byte can land one byte time later than that cycle ("largest slip 1 byte times" in every log below), far inside the 700-cycle decision limit that the model checks its outcomes against.
+
+rxc_step is hold_release with the offsets of all four ports reversed at 1.25 s and unit 1 port 0 set back to -100 ppm at 1.72 s, which is inside the burst that the hold releases at line rate from cycle 438,400. The testbench measures the mean period of each RXC over each entry of its schedule and fails a measured offset more than 1 ppm away from the entry. With `+plant_rxc_nominal`, unit 0 runs both of its receive clocks at exactly 125 MHz, and the check fails on both.
+
+The ADC clocks keep their phase wander (10 ns in 250 ps steps) and get no frequency offset. Each ADC is clocked from the station reference like proc_clk, and 100 ppm would overrun the 16-deep crossing FIFO within 2 ms (16 samples at 8,000 samples a second of difference), which the design is not meant to absorb.
+
+### Runner
+
+`tb/top/run.sh` now runs a fixed list, `tests/cases/top/ci_cases.txt`, without arguments, every case with `--all`, and named cases otherwise. It generates the vectors and builds the default parameter set side by side, builds every further parameter set once, and only then starts the cases, `TOP_JOBS` at a time (6), longest first, each in its own run folder. A selected case with no case file, no vectors, a failed build, a crash, a time-out, a mismatch or no closing count line fails the run. A second run in the same checkout is refused through a lock on `build/top`, because two runs once shared one build folder and the second deleted the first one's build. Verilator skips an unchanged build, so the build folders are kept from one run to the next and only their verdict markers are cleared. The time limit of a case is `TOP_SECOND_LIMIT` (400 s) per simulated second plus 120 s.
+
+### Runs
+
+| Run | Commit | Result |
+|---|---|---|
+| bad_fcs, earlier runner, one case | 9825644 | pass, 1228 checks, 428 s wall and 403 s CPU |
+| rxc_step, the testbench started by hand | 9825644 | pass, 1233 checks, 1723 s wall and 466 s CPU |
+| bad_fcs, first 100,000 cycles, without and with `+plant_rxc_nominal` | 9825644 | without, every RXC within 0.01 ppm. With, both RXC checks of unit 0 fail |
+| runner with the list `bad_fcs no_such_case` and `TOP_SECOND_LIMIT=20` | 1d4f809 | both fail, exit status 1 |
+| two runners started together in one checkout | 1d4f809 | the second is refused, exit status 1 |
+
+The cut bad_fcs runs stop after 100,000 of 768,000 cycles, so both also fail on about 1,040 frames that were never sent. The RXC lines are:
+
+```
+unit 0 RXC 0: 100.0 ppm from cycle -1, measured 0.00 ppm over 247543 edges
+FAIL unit 0: RXC 0: measured 0.00 ppm, scheduled 100.0
+unit 0 RXC 1: -100.0 ppm from cycle -1, measured 0.00 ppm over 247543 edges
+FAIL unit 0: RXC 1: measured 0.00 ppm, scheduled -100.0
+unit 1 RXC 0: -100.0 ppm from cycle -1, measured -100.00 ppm over 247519 edges
+```
+
+rxc_step, unit 1:
+
+```
+unit 1 RXC 0: -100.0 ppm from cycle -1, measured -100.00 ppm over 591235 edges
+unit 1 RXC 0: 100.0 ppm from cycle 320000, measured 100.00 ppm over 188018 edges
+unit 1 RXC 0: -100.0 ppm from cycle 440320, measured -100.00 ppm over 511950 edges
+unit 1: 600 frames and 2 dumps checked, 588 of 600 port 0 frames delivered (0 lost to a stopped RXC, largest slip 1 byte times), ADC calibrations 2 and 2
+1233 passed, 0 failed
+```
+
+The runner on the cut list:
+
+```
+inputs and builds ready after 25 s
+bad_fcs              fail      180  no closing line; time-out after 180 s (limit 180 s);
+no_such_case         fail        -  no case file tests/cases/top/no_such_case.json
+cases: 0 passed, 2 failed, 0 known misses, 205 s with 6 jobs
+```
+
+The machine was shared with other work throughout, at a load average of 35 to 90 on 15 cores, so the wall times here are two to four times the CPU times. The runner therefore adds each case's CPU time to its verdict, and the CI list was chosen from CPU times.
