@@ -39,7 +39,7 @@ A CI run takes about 20 minutes, most of it the 15-minute synthesis, which runs 
 
 Every top-level case runs each PHY receive clock at an offset from 125 MHz, in ppm: +100 on port 0 and -100 on port 1 of unit 0, the opposite on unit 1, unless the case sets its own with `rx_clocks`. rxc_step changes the offsets in mid-run. The ADC clocks keep their phase wander and no frequency offset, because they are locked to the station reference like proc_clk (`runs/top`).
 
-The top-level runner builds each parameter set once, then runs the cases `TOP_JOBS` at a time (6 by default), each in its own folder under `build/top/run`. A selected case fails the run when its case file or vectors are missing, its build fails, it crashes, it does not finish within 400 s of wall time per simulated second plus 120 s (`TOP_SECOND_LIMIT`), or it ends with a mismatch or without its closing count. A case in `tests/cases/top/known_misses.txt` must fail, and fails the run if it passes. CI runs the eleven three-second cases other than the listed miss. The release run adds adc_clock_stop, dead_link, lost_frames, max_fringe, pcal_drop, pps_high_at_reset, pps_missing, reset_adc, reset_proc, ring_wrap, rxc_stop and stale_start.
+The top-level runner builds each parameter set once, then runs the cases `TOP_JOBS` at a time (6 by default), each in its own folder under `build/top/run`. A selected case fails the run when its case file or vectors are missing, its build fails, it crashes, it does not finish within 400 s of wall time per simulated second plus 120 s (`TOP_SECOND_LIMIT`), or it ends with a mismatch or without its closing count. A case in `tests/cases/top/known_misses.txt` must fail, and fails the run if it passes. CI runs six cases, one on each of its six jobs: bad_fcs, dup_reorder, reset_eth0_rx, reset_sram, rxc_step and short_runt. A second round of six would take the top-level step to about 23 minutes (`runs/top`). The release run adds the other seventeen: adc_clock_stop, dead_link, hold_release, late_early, lost_frames, max_fringe, pcal_drop, pps_glitch, pps_high_at_reset, pps_missing, reset_adc, reset_eth1_rx, reset_eth_tx, reset_proc, ring_wrap, rxc_stop and stale_start.
 
 ## Status
 
@@ -85,3 +85,6 @@ Each missed target, failing test and open item, with its reason.
 14. The feeder testbench's vector script keeps its own copy of the local hole rule in its older form.
 15. nextpnr prints no hold analysis for this device, neither out of context nor at full size, so hold is not checked by any run.
 16. The global network of each clock depends on the order in which nextpnr 0.11 walks its clock buffers (`doc/clock_reset_plan.rst`). The full flow gives every clock a network and the report fails a clock without one, but a design reloaded after placement is walked in another order: in run 4 the two receive clocks lost their networks.
+17. The CI case list has not been timed in a CI run. `bash .ci/run` with the new runner was started on a clean clone (CI=true, empty HOME, no standard input) and stopped by hand while the unit testbenches ran, because the shared machine stood at a load average of 50 to 90 and the run could not have finished in time. The tables, pin and unit stages that had ended had passed. The list was chosen from CPU times instead (`runs/top`).
+18. The apt-get branch of `.ci/run` has not run in its final form, because python3 and python3-venv are installed on the machine that ran it. The Python search was run on a clean clone with an empty HOME and no standard input, with the path finding the 3.11 interpreter first, with it left off the path (3.13 found), and with every candidate broken (the script stops with its message).
+19. The top-level PHY models read the RXC offset schedule in one initial block and size the measurement in another, so they rely on Verilator running initial blocks in source order. Under the other order the offset check fails with too few edges, and does not pass.
