@@ -71,7 +71,8 @@ build "$default" &
 default_job=$!
 wait $vectors_job
 
-# inputs of every case, then each further parameter set built once before any case starts
+# inputs of every case, then each further parameter set built once, beside the default build,
+# before any case starts
 for name in $present; do
   if [ ! -f "$out/vectors/$name/summary.json" ]; then
     echo "fail - no vectors: $(head -1 "$out/logs/$name.vectors")" > "$out/results/$name"
@@ -79,8 +80,7 @@ for name in $present; do
     echo "fail - testbench inputs not prepared" > "$out/results/$name"
   fi
 done
-wait $default_job
-builds=""
+builds=$default_job
 claimed=$(key_of "$default")
 for name in $present; do
   [ -f "$out/run/$name/parameters" ] || continue
@@ -91,7 +91,7 @@ for name in $present; do
   build "$parameters" &
   builds="$builds $!"
 done
-[ -z "$builds" ] || wait $builds
+wait $builds
 echo "inputs and builds ready after $(($(date +%s) - began)) s"
 
 run_case() {

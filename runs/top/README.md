@@ -105,3 +105,22 @@ cases: 0 passed, 2 failed, 0 known misses, 205 s with 6 jobs
 ```
 
 The machine was shared with other work throughout, at a load average of 35 to 90 on 15 cores, so the wall times here are two to four times the CPU times. The runner therefore adds each case's CPU time to its verdict, and the CI list was chosen from CPU times.
+
+### CI case list
+
+The list is chosen so that the top-level step ends beside the 15 to 20 minutes of synthesis. A three-second case takes 403 s (bad_fcs) to 466 s (rxc_step) of CPU here, and took 338 to 434 s of wall time at commit 2796f5c with five side by side. The default build took 8 minutes here at a load average of 20 to 30, and the runner now builds the other parameter sets beside it. One round of six cases therefore ends about 16 minutes after the start, and a second round would bring it to about 23 minutes.
+
+| In CI | Covers |
+|---|---|
+| bad_fcs | data frames with a bad FCS |
+| dup_reorder | duplicated and reordered frames |
+| reset_eth0_rx | a receive domain reset in mid-traffic |
+| reset_sram | an sram domain reset in mid-traffic |
+| rxc_step | offset steps of every RXC, one inside a line-rate burst after a network hold |
+| short_runt | runts and short frames |
+
+The other seventeen cases run at release. The side-by-side builds were started in a copy of the tree with the cases `hold_release bad_fcs` and a limit of 1 s per simulated second. Both parameter sets were seen compiling at once, but at the load of the machine neither build had finished when this record was committed, so the start of the cases after both builds has not been seen.
+
+### All cases
+
+`TOP_JOBS=6 TOP_SECOND_LIMIT=1200 bash tb/top/run.sh --all` was started at commit 5054038, with the longer limit because of the load. Its inputs and builds were ready after 1,673 s, most of it vector generation at about a tenth of a core per process. After 26 minutes the six longest cases (ring_wrap, dead_link, pps_high_at_reset, reset_proc, adc_clock_stop and lost_frames) had each used 5 minutes of CPU and passed their first simulated second with no failure, at about 19% of a core each. The run had not finished when this record was committed, so it gives no per-case times and no verdict on the 21 cases other than bad_fcs and rxc_step.
