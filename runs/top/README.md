@@ -123,4 +123,15 @@ The other seventeen cases run at release. The side-by-side builds were started i
 
 ### All cases
 
-`TOP_JOBS=6 TOP_SECOND_LIMIT=1200 bash tb/top/run.sh --all` was started at commit 5054038, with the longer limit because of the load. Its inputs and builds were ready after 1,673 s, most of it vector generation at about a tenth of a core per process. After 26 minutes the six longest cases (ring_wrap, dead_link, pps_high_at_reset, reset_proc, adc_clock_stop and lost_frames) had each used 5 minutes of CPU and passed their first simulated second with no failure, at about 19% of a core each. The run had not finished when this record was committed, so it gives no per-case times and no verdict on the 21 cases other than bad_fcs and rxc_step.
+`TOP_JOBS=6 TOP_SECOND_LIMIT=1200 bash tb/top/run.sh --all` was started at commit 5054038, with the longer limit because of the load. Its inputs and builds were ready after 1,673 s, most of it vector generation at about a tenth of a core per process. The run had not finished when this record was committed. The six longest cases had passed bit for bit with the default offsets, each at about a fifth of a core:
+
+| Case | Simulated seconds | Wall time (s) | CPU time (s) | Checks |
+|---|---|---|---|---|
+| ring_wrap | 6 | 3808 | 766 | 2440 |
+| dead_link | 6 | 3778 | 755 | 2440 |
+| pps_high_at_reset | 5 | 3500 | 665 | 1693 |
+| reset_proc | 5 | 3502 | 664 | 1955 |
+| adc_clock_stop | 4 | 3179 | 579 | 1632 |
+| lost_frames | 4 | 3081 | 556 | 1632 |
+
+Each passes with four checks more than at commit 2796f5c, which are the four RXC offset checks. max_fringe, pcal_drop, pps_missing, reset_adc, rxc_stop and bad_fcs were running with no failure so far, and the other eleven had not started. There are no per-case times and no verdicts yet for those seventeen, apart from the earlier bad_fcs and rxc_step runs above.
