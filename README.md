@@ -50,7 +50,7 @@ Figures are from the run records named in each row.
 | Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs | `make pincheck`, `tests/test_pincheck.py` |
 | Model unit tests | 161 tests written from the specification pass | `tests/model` |
 | Unit testbenches | front end, filter bank, correlator, feeder, SRAM controller, Ethernet ports, control, fit and time base all bit-exact against the model in Verilator and Icarus | `make unit` |
-| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714; with the receive clocks at +100 and -100 ppm, bad_fcs and rxc_step bit-exact at 9825644 and ring_wrap, dead_link, pps_high_at_reset, reset_proc, adc_clock_stop and lost_frames at 5054038, the other 15 cases not yet run to the end with the offsets (known issue 20) | `runs/top` |
+| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714; with the receive clocks at +100 and -100 ppm, bad_fcs and rxc_step bit-exact at 9825644 and ring_wrap, dead_link, pps_high_at_reset, reset_proc, adc_clock_stop, lost_frames and max_fringe at 5054038, the other 14 cases not yet run to the end with the offsets (known issue 20) | `runs/top` |
 | Planted faults | F01, F03 to F06 caught, F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
 | Murphi models | remote ring 9.7 M states and controller pipeline (read latency 3) 1.1 to 3.5 M states, no error; each safeguard shown necessary | `runs/murphi` |
@@ -88,4 +88,4 @@ Each missed target, failing test and open item, with its reason.
 17. The CI case list has not been timed in a CI run. `bash .ci/run` with the new runner was started on a clean clone (CI=true, empty HOME, no standard input) and stopped by hand while the unit testbenches ran, because the shared machine stood at a load average of 50 to 90 and the run could not have finished in time. The tables, pin and unit stages that had ended had passed. The list was chosen from CPU times instead (`runs/top`).
 18. The apt-get branch of `.ci/run` has not run in its final form, because python3 and python3-venv are installed on the machine that ran it. The Python search was run on a clean clone with an empty HOME and no standard input, with the path finding the 3.11 interpreter first, with it left off the path (3.13 found), and with every candidate broken (the script stops with its message).
 19. The top-level PHY models read the RXC offset schedule in one initial block and size the measurement in another, so they rely on Verilator running initial blocks in source order. Under the other order the offset check fails with too few edges, and does not pass.
-20. The run of all 23 top-level cases with the receive clock offsets was started at commit 5054038 and had not finished when this was written, because each simulation got about a fifth of a core on the shared machine. Eight cases have run to the end with the offsets and passed (`runs/top`). The other 15, among them the CI cases dup_reorder, reset_eth0_rx, reset_sram and short_runt, have not yet been shown bit-exact with them.
+20. The run of all 23 top-level cases with the receive clock offsets was started at commit 5054038 and had not finished when this was written, because each simulation got about a fifth of a core on the shared machine. Nine cases have run to the end with the offsets and passed (`runs/top`). The other 14, among them the CI cases dup_reorder, reset_eth0_rx, reset_sram and short_runt, have not yet been shown bit-exact with them.

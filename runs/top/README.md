@@ -123,7 +123,7 @@ The other seventeen cases run at release. The side-by-side builds were started i
 
 ### All cases
 
-`TOP_JOBS=6 TOP_SECOND_LIMIT=1200 bash tb/top/run.sh --all` was started at commit 5054038, with the longer limit because of the load. Its inputs and builds were ready after 1,673 s, most of it vector generation at about a tenth of a core per process. The run had not finished when this record was committed. The six longest cases had passed bit for bit with the default offsets, each at about a fifth of a core:
+`TOP_JOBS=6 TOP_SECOND_LIMIT=1200 bash tb/top/run.sh --all` was started at commit 5054038, with the longer limit because of the load. Its inputs and builds were ready after 1,673 s, most of it vector generation at about a tenth of a core per process. The run had not finished when this record was committed. Seven cases had passed bit for bit with the default offsets, the first six at about a fifth of a core each:
 
 | Case | Simulated seconds | Wall time (s) | CPU time (s) | Checks |
 |---|---|---|---|---|
@@ -133,5 +133,6 @@ The other seventeen cases run at release. The side-by-side builds were started i
 | reset_proc | 5 | 3502 | 664 | 1955 |
 | adc_clock_stop | 4 | 3179 | 579 | 1632 |
 | lost_frames | 4 | 3081 | 556 | 1632 |
+| max_fringe | 4 | 1474 | 452 | 1638 |
 
-Each passes with four checks more than at commit 2796f5c, which are the four RXC offset checks. max_fringe, pcal_drop, pps_missing, reset_adc, rxc_stop and bad_fcs were running with no failure so far, and the other eleven had not started. There are no per-case times and no verdicts yet for those seventeen, apart from the earlier bad_fcs and rxc_step runs above.
+Each passes with four checks more than at commit 2796f5c, which are the four RXC offset checks. pcal_drop, pps_missing, reset_adc, rxc_stop, bad_fcs and dup_reorder were running with no failure so far, and the other ten had not started. There are no per-case times and no verdicts yet for those sixteen, apart from the earlier bad_fcs and rxc_step runs above.
