@@ -21,7 +21,7 @@ The documents in `doc/` are the hand-off: `specification.rst` (formats and bit-e
 
 ## Build and test
 
-The test command is `bash .ci/run`. It checks that the tools are installed (Yosys with read_slang, nextpnr-ecp5, ecppack, ecppll, Verilator, Icarus Verilog), makes a Python virtual environment under `build/` with numpy and pytest, and runs `make -j8 ci`:
+The test command is `bash .ci/run`. It checks that the tools are installed (Yosys with read_slang, nextpnr-ecp5, ecppack, ecppll, Verilator, Icarus Verilog), makes a Python virtual environment under `build/` with numpy and pytest, and runs `make -j8 ci`. The environment is made by the first of `python3`, `python3.14`, `python3.13`, `python3.12` and `python3.11` on the path that is 3.11 or newer and can make one. If none can, and `python3` or `python3-venv` is not installed, the script installs it with `apt-get` (as root or through `sudo -n`) with `--no-remove`, so apt stops rather than remove a package. The Trellis database is looked up beside `ecppack` unless `TRELLIS_DB` is set.
 
 | Target | What it runs |
 |---|---|
@@ -30,12 +30,16 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make lint` | Verilator lint of the whole RTL with `-Wall` |
 | `make pytest` | model unit tests, pin-check and crossing-check tests |
 | `make unit` | every unit testbench against vectors from the model, side by side |
-| `make top` | the two-unit top-level testbench, first CI scenario (bad_fcs) and more while a 480 s budget lasts |
+| `make top` | the two-unit top-level testbench on the cases of `tests/cases/top/ci_cases.txt`, six side by side |
 | `make synth`, `make pack` | Yosys synthesis of the whole design and a nextpnr pack on the frozen pins |
 | `make cdc` | the clock-crossing check of the synthesized netlist |
 | `make faults` | the planted-fault check (`tests/faults/table.csv`) |
 
-A CI run takes about 20 minutes, most of it the 15-minute synthesis, which runs beside the tests. Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics, and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 22 top-level scenarios.
+A CI run took 19 minutes at commit 6f7087f, most of it the 15-minute synthesis, which runs beside the tests. The top-level step with the current case list is estimated at about 16 minutes and has not been timed in CI (known issue 17). Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics, and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 23 top-level cases.
+
+Every top-level case runs each PHY receive clock at an offset from 125 MHz, in ppm: +100 on port 0 and -100 on port 1 of unit 0, the opposite on unit 1, unless the case sets its own with `rx_clocks`. rxc_step changes the offsets in mid-run. The ADC clocks keep their phase wander and no frequency offset, because they are locked to the station reference like proc_clk (`runs/top`).
+
+The top-level runner builds each parameter set once, then runs the cases `TOP_JOBS` at a time (6 by default), each in its own folder under `build/top/run`. A selected case fails the run when its case file or vectors are missing, its build fails, it crashes, it does not finish within 400 s of wall time per simulated second plus 120 s (`TOP_SECOND_LIMIT`), or it ends with a mismatch or without its closing count. A case in `tests/cases/top/known_misses.txt` must fail, and fails the run if it passes. CI runs six cases, one on each of its six jobs: bad_fcs, dup_reorder, reset_eth0_rx, reset_sram, rxc_step and short_runt. A second round of six would take the top-level step to about 23 minutes (`runs/top`). The release run adds the other seventeen: adc_clock_stop, dead_link, hold_release, late_early, lost_frames, max_fringe, pcal_drop, pps_glitch, pps_high_at_reset, pps_missing, reset_adc, reset_eth1_rx, reset_eth_tx, reset_proc, ring_wrap, rxc_stop and stale_start.
 
 ## Status
 
@@ -46,7 +50,7 @@ Figures are from the run records named in each row.
 | Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs | `make pincheck`, `tests/test_pincheck.py` |
 | Model unit tests | 164 tests written from the specification pass | `tests/model` |
 | Unit testbenches | front end, filter bank, correlator, feeder, SRAM controller, Ethernet ports, control, fit and time base all bit-exact against the model in Verilator and Icarus | `make unit` |
-| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start then a listed miss; stale_start and eleven others (the CI set, reset_sram, dead_link, hold_release, ring_wrap, late_early) bit-exact at 4f5045f, the other ten not rerun | `runs/top`, `runs/feeder` |
+| Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714; with the receive clocks at +100 and -100 ppm, bad_fcs and rxc_step bit-exact at 9825644 and ring_wrap, dead_link, pps_high_at_reset, reset_proc, adc_clock_stop, lost_frames and max_fringe at 5054038, the other 14 cases not yet run to the end with the offsets (known issue 20) | `runs/top` |
 | Planted faults | F01, F03 to F06 caught, F02 does not build and left the run; F07, a chosen mask bit-order fault in the fit tap, caught in 31 of 37 fits | `tests/faults/table.csv`, `make faults`, `runs/fit_checks` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
 | Murphi models | remote ring 9.7 M states and controller pipeline (read latency 4) 1.7 to 5.7 M states, no error; each safeguard shown necessary | `runs/murphi` |
@@ -76,3 +80,7 @@ Each missed target, failing test and open item, with its reason.
 12. Hold is checked from nextpnr's detailed timing report (`tools/hold_check.py`, called by `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. The report leaves the clock network out, so the check assumes 0.30 ns of clock skew between two loads of a primary network, a figure not taken from a data sheet. On the routed seeds of run 6 every clock meets hold with 0.107 ns beyond that skew (`runs/pnr`). The report does not name the launching clock of an endpoint, so every arrival is checked as if launched by the capturing clock. The delay-line controls of the ADC input delays (36 endpoints) have no hold figure in the timing data and are not checked, and pad inputs and outputs are left to the I/O budgets.
 13. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks in the middle of nextpnr's walk (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`), so they get networks 3 to 6 whether the walk runs forward or, on a reloaded design, in reverse. `tests/test_clock_order.py` shows it on a ten-clock design, where the reloaded design loses two block RAM networks without the reordering. The fix rests on nextpnr 0.11's allocation rule and on the two walk orders seen so far; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails.
 14. The model forms a calibration pair as soon as both record stores hold its second, while the RTL keeps a pair only if both records stay through its 512-cycle copy. The top-level timing-dependence check does not flag a pair whose records are held together for fewer cycles. This needs the record that replaces one of the two to arrive within 6.4 us after the later of them.
+17. The CI case list has not been timed in a CI run. `bash .ci/run` with the new runner was started on a clean clone (CI=true, empty HOME, no standard input) and stopped by hand while the unit testbenches ran, because the shared machine stood at a load average of 50 to 90 and the run could not have finished in time. The tables, pin and unit stages that had ended had passed. The list was chosen from CPU times instead (`runs/top`).
+18. The apt-get branch of `.ci/run` has not run in its final form, because python3 and python3-venv are installed on the machine that ran it. The Python search was run on a clean clone with an empty HOME and no standard input, with the path finding the 3.11 interpreter first, with it left off the path (3.13 found), and with every candidate broken (the script stops with its message).
+19. The top-level PHY models read the RXC offset schedule in one initial block and size the measurement in another, so they rely on Verilator running initial blocks in source order. Under the other order the offset check fails with too few edges, and does not pass.
+20. The run of all 23 top-level cases with the receive clock offsets was started at commit 5054038 and had not finished when this was written, because each simulation got about a fifth of a core on the shared machine. Nine cases have run to the end with the offsets and passed (`runs/top`). The other 14, among them the CI cases dup_reorder, reset_eth0_rx, reset_sram and short_runt, have not yet been shown bit-exact with them.
