@@ -61,3 +61,40 @@ Three later netlists of `make synth`, same flow:
 | DCCA | 0 | 6 | 6 | 6 |
 
 Commit 25661e7 adds the six clock buffers. Commit 2796f5c moves the fit mask into one DP16KD and the per-channel fit settings into LUT RAM inside the fit unit, which removes the 2,048-way mask select and 2,784 control flip-flops (out of context the fit went from 7,786 to 5,601 LUT4, `runs/ooc_fit`), and adds the PPS IDDRX1F and ten receive DELAYFs of the I/O budgets. Commit 4861714 adds the frame FIFOs' output registers. The whole design is now 1.8% above the plan's 56,000 LUTs. The per-unit split above was not repeated for these netlists.
+
+## 8-tap filter bank
+
+`make synth` on the RTL of commit 9507af9 (the 8-tap engines, the registered fit tap, the new receive path, the ODDRX1F SRAM outputs and the registered frame FIFO free count) took 20.7 minutes on the loaded machine (1,206 s of CPU, 1.3 GB). The per-instance split comes from `python3 tools/unit_utilization.py build/synth/hierarchy.txt`, whose total is taken before the final flatten.
+
+| Cell | 4861714 (4 taps) | 9507af9 (8 taps) | Plan | Device | Share |
+|---|---|---|---|---|---|
+| LUT4 | 36,155 | 36,868 | | | |
+| CCU2C | 10,417 | 10,759 | | | |
+| LUT4 + 2 x CCU2C | 56,989 | 58,386 | 57,500 | 83,640 | 70% |
+| TRELLIS_FF | 55,565 | 59,313 | | 83,640 | 71% |
+| TRELLIS_DPR16X4 | 726 | 726 | | | |
+| DP16KD | 123 | 153 | 174 | 208 | 74% |
+| MULT18X18D | 116 | 132 | 148 | 156 | 85% |
+
+The plan column adds the architecture's two rows of additions (2,500 LUTs, 2 RAMs and 16 multipliers, then 1,500 LUTs, about 28 RAMs and 16 multipliers for the 8-tap bank) to the customer's 53,500, 144 and 116.
+
+| Instance | LUT4 + 2 x CCU2C | FF | LUT RAM | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| band[0], band[1] (front end, each) | 7,453 | 10,614 | 0 | 13 | 16 |
+| fit | 7,447 | 3,953 | 106 | 5 | 2 |
+| control | 4,145 | 5,272 | 136 | 2 | 0 |
+| back[b].engine_remote (each) | 3,838 | 5,025 | 36 | 18 | 28 |
+| back[b].engine_local (each) | 3,464 | 3,595 | 36 | 20 | 12 |
+| feed | 3,552 | 1,881 | 148 | 1 | 0 |
+| port0 | 3,546 | 2,623 | 48 | 5 | 0 |
+| port1 | 2,572 | 1,629 | 16 | 2 | 0 |
+| back[b].correlate (each) | 2,520 | 1,815 | 0 | 18 | 9 |
+| sram | 531 | 970 | 96 | 0 | 0 |
+| capture0, capture1 (each) | 450 | 368 | 4 | 0 | 0 |
+| time_base | 292 | 126 | 0 | 0 | 0 |
+| back[b].marker (each) | 287 | 96 | 0 | 0 | 0 |
+| writer | 210 | 126 | 24 | 0 | 0 |
+| resets, heartbeats, clock monitors | 116 | 106 | 0 | 0 | 0 |
+| total before flattening | 58,454 | 59,720 | 726 | 153 | 132 |
+
+The four engines take 14,603 LUTs, 76 DP16KD and 80 MULT18X18D, against 13,434, 46 and 64 with 4 taps and the customer's filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers. The 30 added block RAMs are the seven-frame histories (3 blocks a local and 9 a remote engine, 14 more than before), the six two-port copies of the local partial-sum table (12 blocks a local engine, 6 more each) and the remote coefficient ROM (4 blocks, which the plan counted as 2). The plan expected about 28. The 16 added multipliers are the remote engines' eight more taps on both components. Each local engine's 12 table blocks are read on both ports with their write ports tied off, as the plan assumes. The estimates are not targets, and nothing was cut or padded to meet one.
