@@ -120,13 +120,13 @@ The plan was read against the requirements before any design work, with concrete
      - At the expected quasar ratio of 1.086 a 1,000-trial RMS scatters by 2.2% (0.024), so each quasar case reads above 1.10 with probability 0.28 and both cases pass only about half the time.
      - Each quasar case runs 10,000 trials (scatter 0.7%, miss probability about 0.04), a count fixed in the statistics script before the run. A sixth CIC stage stays the next measure.
      - Delay statistics at 10,000 quasar trials per case (``runs/delay_stats``).
-     - The trial counts are fixed in ``tools/delay_stats.py``. The 10,000-trial run has not reported yet; open.
+     - 10,000 trials per quasar case with the 8-tap bank: zero rate 1.103 (95% interval 1.088 to 1.120), missed by 0.003, and 18 kHz 1.097 (1.082 to 1.112), met (``runs/delay_stats``). The sixth CIC stage has not been run; open.
    * - R19
      - serious
      - The local distributed-arithmetic tables were left out of the block RAM count. With eight taps the mirror symmetry no longer folds within a group, so each group needs 128 rows of 16 sums read twelve times a beat. On single ports that is 24 DP16KD per local engine, and the addition is about 50 blocks instead of 16.
      - One table serves both groups, because group 2 of branch p equals the first group of branch 127 - p with the taps reversed. It is held in six copies read on both ports, about 12 DP16KD per local engine, and the addition is about 28 blocks (151 of 208 on the synthesized basis).
      - Synthesis record with the engine's block RAM count against the plan (``runs/synth``); model test of the table identity.
-     - The identity holds for every row and 4-bit tap pattern of the model's coefficients, and a table built on it reproduces the local FIR bit for bit (``tests/model/test_pfb.py``). The 8-tap engine has not been synthesized; open.
+     - The identity holds for every row and 4-bit tap pattern of the model's coefficients, and a table built on it reproduces the local FIR bit for bit (``tests/model/test_pfb.py``). The synthesis of commit 9507af9 gives 20 DP16KD per local engine, 12 of them the table copies read on both ports with their write ports tied off, and 30 blocks more for the four engines than with 4 taps (153 of 208 in all, ``runs/synth``).
    * - R20
      - minor
      - "Sinc 0.975 of a bin wide" describes the prototype the wrong way round. Read literally, with the sinc zeros 128 / 0.975 = 131.3 samples apart, it gives an efficiency of 0.974 and 49.3 dB at one bin, both short of their limits, and an expected quasar ratio of 1.093.
