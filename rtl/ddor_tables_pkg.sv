@@ -2942,6 +2942,7 @@ package ddor_tables_pkg;
     endcase
   endfunction
 
+  /* verilator lint_off UNUSEDPARAM */
   localparam logic [36863:0] PFB_PARTIAL_SUMS = {
     18'h0fb17, 18'h0fe27, 18'h0f61e, 18'h0f92e, 18'h101e7, 18'h104f7, 18'h0fcee, 18'h0fffe, 18'h3fb19, 18'h3fe29, 18'h3f620, 18'h3f930, 18'h001e9, 18'h004f9, 18'h3fcf0, 18'h00000,
     18'h0f9af, 18'h0fd04, 18'h0f40a, 18'h0f75f, 18'h10240, 18'h10595, 18'h0fc9b, 18'h0fff0, 18'h3f9bf, 18'h3fd14, 18'h3f41a, 18'h3f76f, 18'h00250, 18'h005a5, 18'h3fcab, 18'h00000,
@@ -3072,5 +3073,6 @@ package ddor_tables_pkg;
     18'h3ff0d, 18'h3fde5, 18'h0018d, 18'h00065, 18'h3fb77, 18'h3fa4f, 18'h3fdf7, 18'h3fccf, 18'h0023e, 18'h00116, 18'h004be, 18'h00396, 18'h3fea8, 18'h3fd80, 18'h00128, 18'h00000,
     18'h3fdb9, 18'h3fc7b, 18'h00082, 18'h3ff44, 18'h3f970, 18'h3f832, 18'h3fc39, 18'h3fafb, 18'h002be, 18'h00180, 18'h00587, 18'h00449, 18'h3fe75, 18'h3fd37, 18'h0013e, 18'h00000
   };
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -47,8 +47,9 @@ def partial_sum_vector(name, coefficients, points, groups=4, width=18):
         mask = (1 << width) - 1
         rows.append(", ".join(f"{width}'h{v & mask:05x}" for v in reversed(sums)))
     total = width * points << groups
-    return [f"  localparam logic [{total - 1}:0] {name} = {{"] + \
-        [f"    {row}," for row in reversed(rows[1:])] + [f"    {rows[0]}", "  };"]
+    # every unit reads this package, and only the local filter bank uses the table
+    return ["  /* verilator lint_off UNUSEDPARAM */", f"  localparam logic [{total - 1}:0] {name} = {{"] + \
+        [f"    {row}," for row in reversed(rows[1:])] + [f"    {rows[0]}", "  };", "  /* verilator lint_on UNUSEDPARAM */"]
 
 
 def check_range(name, width, values):
