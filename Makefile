@@ -11,7 +11,7 @@ LPF := constraints/ddor.lpf
 DEVICE := --85k --package CABGA554 --speed 8
 SEED ?= 1
 
-.PHONY: ci lint tables pincheck pytest unit top synth pack cdc faults pnr ooc model stats release clean
+.PHONY: ci lint tables pincheck pytest unit top synth pack cdc faults pnr ooc model stats rates release clean
 
 ci: tables pincheck lint pytest unit top synth pack cdc faults
 
@@ -70,6 +70,9 @@ model:
 
 stats:
 	$(PYTHON) tools/delay_stats.py
+
+rates:
+	bash tb/rates/run.sh
 
 release:
 	bash flow/release.sh

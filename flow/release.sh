@@ -44,6 +44,7 @@ step "coverage" bash tb/coverage/run.sh
 step "gate smoke test" bash tb/gate/run.sh
 step "four-state run" bash tb/top/xcheck.sh
 step "top-level cases" bash tb/top/run.sh --all
+step "make rates" make rates
 step "ecppack seed 1" ecppack --compress build/pnr/seed1/ddor_top.config build/release/ddor_top.bit
 
 echo "release: every step passed in $(($(date +%s) - began)) s" | tee -a build/release/steps.txt

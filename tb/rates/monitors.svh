@@ -219,7 +219,6 @@
     check("SRAM setup and hold errors", 0, sram_timing[0] + sram_timing[1], 0, 0);
     $display("line-rate arithmetic of the burst: %0d words in 1 ms; request peak at cycle %0d", burst_expected,
              proc_load_peak_cycle);
-    $display("pin load sum %0d cycle %0d", pin_load_sum, pin_cycle);
     $display("SRAM bus: %0d reads, %0d writes, %0d cycles in the window", pin_reads, pin_writes, pin_cycles);
     $display("%0d passed, %0d failed", passed, failed);
   endtask

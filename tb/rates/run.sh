@@ -13,8 +13,8 @@ fi
 
 # the quick run keeps the full ring depths and every real-time figure, only its second is shorter
 case $mode in
-  full)  cycles_per_second=80000000 ;;
-  quick) cycles_per_second=2560000 ;;
+  full)  cycles_per_second=80000000; limit=${RATES_TIMEOUT:-21600} ;;
+  quick) cycles_per_second=2560000; limit=${RATES_TIMEOUT:-3600} ;;
 esac
 
 threads=${RATES_THREADS:-1}
@@ -35,7 +35,7 @@ sources+=("$root/tb/top/zbt_sram.sv" "$here/tb_rates.sv")
 thread_flags=()
 [ "$threads" -gt 1 ] && thread_flags=(--threads "$threads")
 
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O2 \
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "${RATES_JOBS:-4}" -CFLAGS -O2 \
     "${thread_flags[@]}" --top-module tb_rates -GCYCLES_PER_SECOND=$cycles_per_second -I"$here" \
     --Mdir "$obj" -o tb_rates "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -m 5 '%Error' "$out/build.log"
@@ -46,9 +46,10 @@ fi
 
 log=$out/run.log
 started=$(date +%s)
-"$obj/tb_rates" "$@" > "$log" 2>&1
+timeout "$limit" "$obj/tb_rates" "$@" > "$log" 2>&1
 status=$?
 took=$(($(date +%s) - started))
+[ $status -eq 124 ] && echo "time-out after $took s" | tee -a "$log"
 
 simulated=$(grep -m 1 '^window:' "$log" | sed -E 's/.*stopped at ([0-9]+).*/\1/')
 grep -E '^(window|item|port|RTL|local|remote|SRAM|largest|line|engine|frames|read|line-rate|[0-9]+ passed)' "$log"
