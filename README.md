@@ -35,7 +35,7 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make cdc` | the clock-crossing check of the synthesized netlist |
 | `make faults` | the planted-fault check (`tests/faults/table.csv`) |
 
-A CI run takes about 20 minutes, most of it the 15-minute synthesis, which runs beside the tests. Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics, and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 22 top-level scenarios.
+A CI run takes about 20 minutes, most of it the 15-minute synthesis, which runs beside the tests. Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics, `make rates` the rate bench for one station second at full size (about 1.6 hours), and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 22 top-level scenarios.
 
 ## Status
 
@@ -47,6 +47,7 @@ Figures are from the run records named in each row.
 | Model unit tests | 161 tests written from the specification pass | `tests/model` |
 | Unit testbenches | front end, filter bank, correlator, feeder, SRAM controller, Ethernet ports, control, fit and time base all bit-exact against the model in Verilator and Icarus | `make unit` |
 | Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714 | `runs/top` |
+| Stated rates | one station second at full size in the rate bench: 31,250 frames/s of each thread sent and received on port 0, 8,000,000 words/s on each of the four ring streams (32,000,000 of 100,000,000 bus cycles), 38,348 words in the busiest 1 ms of a line-rate burst against 40,000, 64,000,000 samples/s into each engine, no loss, drop or read miss; the two-unit top level is not run at full length | `runs/rates`, `make rates` |
 | Planted faults | F01, F03 to F06 caught, F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
 | Murphi models | remote ring 9.7 M states and controller pipeline (read latency 3) 1.1 to 3.5 M states, no error; each safeguard shown necessary | `runs/murphi` |
@@ -81,3 +82,4 @@ Each missed target, failing test and open item, with its reason.
 14. The feeder testbench's vector script keeps its own copy of the local hole rule in its older form.
 15. nextpnr prints no hold analysis for this device, neither out of context nor at full size, so hold is not checked by any run.
 16. The global network of each clock depends on the order in which nextpnr 0.11 walks its clock buffers (`doc/clock_reset_plan.rst`). The full flow gives every clock a network and the report fails a clock without one, but a design reloaded after placement is walked in another order: in run 4 the two receive clocks lost their networks.
+17. The two-unit top-level testbench is not run at full length. At full size it simulates 1,637 to 2,381 proc cycles a second on one thread, and three threads were slower still (`runs/rates`), so one station second with its start-up second would take 19 to 27 hours. The stated rates are shown by the rate bench instead, which leaves out the ADC capture and front end, the phase-calibration extractors, the correlators, the fit, the control unit, port 1 and the second unit, returns the unit's own frames as the remote stream and keeps the delay model at zero.
