@@ -1,6 +1,4 @@
-  // Network: every frame that port 0 sends comes back to its receiver network_delay proc cycles
-  // after its last byte, except that frames due inside the hold are kept until it ends and then
-  // leave back to back at line rate.
+  // network model
   localparam int STORE_BYTES = 1 << 22;
   localparam int LINE_SLOTS  = 1_122;
 
@@ -40,6 +38,7 @@
     thread = thread_of(frame_first, length);
     tx_frames[thread]++;
     if (in_window()) tx_window_frames[thread]++;
+    // frames due inside the hold wait for its end and then leave back to back at line rate
     due = cycle + network_delay;
     if (due >= hold_start && due < hold_start + hold_cycles) due = hold_start + hold_cycles;
     if (net_written - net_read > STORE_BYTES / 2) begin

@@ -9,7 +9,7 @@ cycles=${2:-750000}
 out=${RATES_OUT:-$root/build/rates}/top_speed_t$threads
 mkdir -p "$out"
 
-# stimulus of the hold_release case; at full size its frames no longer match, only the load counts
+# stimulus of the hold_release case, whose frames no longer match at full size, so only the load counts
 python3 "$root/tools/make_top_vectors.py" hold_release --out "$out/vectors" > "$out/vectors.log" 2>&1 \
   || { echo "FAIL vectors, see $out/vectors.log"; exit 1; }
 python3 "$root/tb/top/prepare.py" "$out/vectors/hold_release" "$out/run" > /dev/null \

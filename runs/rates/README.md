@@ -56,11 +56,12 @@ The last two rows show the checks failing. With 1,000 idle bytes after every fra
 | Bench | Threads | Speed (proc cycles a second) | Time for one station second |
 |---|---|---|---|
 | rate bench, full run above | 1 | 13,711 of wall time, 24,090 of CPU time | 1.6 hours |
+| rate bench, `bash tb/rates/run.sh --quick +stop_cycles=600000`, two runs side by side | 1 and 2 | 17,647 and 6,250 | 1.3 and 3.6 hours |
 | two-unit top level at full size, `bash tb/rates/top_speed.sh 1` | 1 | 1,637 | 13.6 hours |
 | two-unit top level at full size, earlier run of the same build | 1 | 2,381 | 9.3 hours |
 | two-unit top level at full size, `bash tb/rates/top_speed.sh 3` | 3 | about 170 over its first 250,000 cycles | stopped |
 
-`tb/rates/top_speed.sv` runs `tb_top` with the production parameters and the stimulus of the `hold_release` case. Its frames no longer match the model at that size, but the load on the simulator (ADC models, both PHYs, host traffic and every unit running) is that of a real case. The machine ran other jobs throughout, at a load average of 50 to 97 on 15 cores, so the wall-time figures vary by about half. With three threads the top level took 24 minutes for its first 250,000 cycles, against about 140 s on one thread, and was stopped there. At the best single-thread figure one station second and the start-up second of the two-unit top level take about 19 hours, far beyond the 2.5 hours that a release run may take, so the top level was not run at full length and the rates come from the rate bench.
+`tb/rates/top_speed.sv` runs `tb_top` with the production parameters and the stimulus of the `hold_release` case. Its frames no longer match the model at that size, but the load on the simulator (ADC models, both PHYs, host traffic and every unit running) is that of a real case. The machine ran other jobs throughout, at a load average of 50 to 97 on 15 cores, so the wall-time figures vary by about half. Verilator's threads did not help either bench on this machine. With three threads the top level took 24 minutes for its first 250,000 cycles, against about 140 s on one thread, and was stopped there. At the best single-thread figure one station second and the start-up second of the two-unit top level take about 19 hours, far beyond the 2.5 hours that a release run may take, so the top level was not run at full length and the rates come from the rate bench.
 
 ## Not run or not checked
 
