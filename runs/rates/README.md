@@ -45,6 +45,7 @@ ok   rates full
 | Command (`bash tb/rates/run.sh --quick ...`) | Commit | Result | Wall time |
 |---|---|---|---|
 | no arguments | 3ecb673 | 39 passed, 38,348 words in the busiest 1 ms | 155 s |
+| no arguments | 3457698 | 39 passed, 38,348 words in the busiest 1 ms | 92 s |
 | `+latency=64000 +hold_cycles=560000 +hold_start=1200000` | 24184f3 | 39 passed, a 7 ms hold at an 8 ms latency released as 997 frames at line rate with no loss, 38,348 words in the busiest 1 ms | 340 s |
 | `+throttle_bytes=1000` | 3ecb673 | 31 passed, 8 failed, as intended | 173 s |
 | `+stop_cycles=2080000` | 3ecb673 | 10 passed, 29 failed, as intended | 121 s |
@@ -61,12 +62,12 @@ The last two rows show the checks failing. With 1,000 idle bytes after every fra
 | two-unit top level at full size, earlier run of the same build | 1 | 2,381 | 9.3 hours |
 | two-unit top level at full size, `bash tb/rates/top_speed.sh 3` | 3 | about 170 over its first 250,000 cycles | stopped |
 
-`tb/rates/top_speed.sv` runs `tb_top` with the production parameters and the stimulus of the `hold_release` case. Its frames no longer match the model at that size, but the load on the simulator (ADC models, both PHYs, host traffic and every unit running) is that of a real case. The machine ran other jobs throughout, at a load average of 50 to 97 on 15 cores, so the wall-time figures vary by about half. Verilator's threads did not help either bench on this machine. With three threads the top level took 24 minutes for its first 250,000 cycles, against about 140 s on one thread, and was stopped there. At the best single-thread figure one station second and the start-up second of the two-unit top level take about 19 hours, far beyond the 2.5 hours that a release run may take, so the top level was not run at full length and the rates come from the rate bench.
+`tb/rates/top_speed.sv` runs `tb_top` with the production parameters and the stimulus of the `hold_release` case. Its frames no longer match the model at that size, but the load on the simulator (ADC models, both PHYs, host traffic and every unit running) is that of a real case. The machine ran other jobs throughout, at a load average of 50 to 97 on 15 cores, so the wall-time figures vary by about half. Verilator's threads did not help either bench on this machine. With three threads the top level took 24 minutes for its first 250,000 cycles, against about 140 s on one thread, and was stopped there. At the best single-thread figure one station second and the start-up second of the two-unit top level take about 19 hours, so the top level was not run at full length and the rates come from the rate bench.
 
 ## Not run or not checked
 
 * The two-unit top level was not run at full length (speed above).
 * The ADC capture and front end, the phase-calibration extractors, the correlators, the group-delay fit, the control unit and port 1 are not in the rate bench. The front end's rate is fixed by the channel strobe, which the bench replaces with its own. No full-length run shows the dumps or the correlator input.
-* The remote stream is the unit's own stream, and the feeder runs with a zero delay model and zero fringe phase. A delay step moves the local reads by whole FFT frames but does not change their number, and no such case was run at full length.
-* The network delays and holds frames but never loses, duplicates, reorders or corrupts one in these runs. Those cases are covered at the simulation size by the top-level cases.
+* The remote stream is the unit's own stream, and the feeder runs with a zero delay model and zero fringe phase. By the feeder's read rule a delay step moves the local reads but keeps 128 of them per FFT frame. No such case was run at full length.
+* The network delays and holds frames but never loses, duplicates, reorders or corrupts one in these runs. Those cases run at the simulation size in the top-level cases (`runs/top`).
 * The SRAM models have zero-delay data paths apart from their output windows, so the bus counts show capacity, not the I/O timing of `doc/io_timing.rst`.
