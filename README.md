@@ -9,7 +9,7 @@ Production image of a Delta-DOR correlating receiver on an LFE5U-85F-8BG554. Eac
 | `rtl/` | SystemVerilog of the image, top module `ddor_top` |
 | `constraints/` | frozen pin table and the LPF |
 | `model/ddor_model/` | bit-exact Python model of both units and the network |
-| `tb/` | self-checking unit testbenches and the two-unit top-level testbench |
+| `tb/` | self-checking unit testbenches, the two-unit top-level testbench and the rate bench |
 | `tests/` | pytest suites (model, pin check, crossing check), planted-fault table, test cases |
 | `formal/` | Murphi models of the remote ring and the SRAM controller pipeline |
 | `flow/` | synthesis, place and route and out-of-context flows |
