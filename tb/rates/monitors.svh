@@ -187,6 +187,8 @@
           STATED_RING_WORDS + word_margin);
     check("remote ring reads", STATED_RING_WORDS, remote_reads, STATED_RING_WORDS - word_margin,
           STATED_RING_WORDS + word_margin);
+    check("remote writes completed", STATED_RING_WORDS, write_dones, STATED_RING_WORDS - word_margin,
+          STATED_RING_WORDS + word_margin);
     check("local read words returned", STATED_RING_WORDS, local_returns, STATED_RING_WORDS - word_margin,
           STATED_RING_WORDS + word_margin);
     check("remote read words returned", STATED_RING_WORDS, remote_returns, STATED_RING_WORDS - word_margin,

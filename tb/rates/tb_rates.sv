@@ -7,7 +7,6 @@ module tb_rates #(
   localparam int SAMPLES_PER_SECOND = CYCLES_PER_SECOND / 10;
   localparam int FRAMES_PER_SECOND  = SAMPLES_PER_SECOND / 256;
   localparam int START_SECOND       = 1000;
-  localparam int RESET_CYCLES       = 200;
   localparam int SETTLE_CYCLES      = 4_000;
 
   // stated rates, per second of the measurement window
