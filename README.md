@@ -35,7 +35,7 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make cdc` | the clock-crossing check of the synthesized netlist |
 | `make faults` | the planted-fault check (`tests/faults/table.csv`) |
 
-A CI run takes about 20 minutes, most of it the 15-minute synthesis, which runs beside the tests. Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics, `make rates` the rate bench for one station second at full size (about 1.6 hours), and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 22 top-level scenarios.
+A CI run takes about 20 minutes, most of it the 15-minute synthesis, which runs beside the tests. Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics, `make rates` the rate bench for one station second at full size (1 to 1.6 hours), and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 22 top-level scenarios.
 
 ## Status
 

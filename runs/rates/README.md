@@ -8,7 +8,7 @@ Every count is taken over a window of exactly 80,000,000 proc cycles (one statio
 
 ## Full-length run
 
-`make rates` (`bash tb/rates/run.sh`) at commit 3ecb673 simulated 80,800,100 proc cycles in 5,893 s of wall time and 3,354 s of CPU time, on one thread. All 39 checks passed.
+`make rates` (`bash tb/rates/run.sh`) at commit 603ecb0 simulated 80,800,100 proc cycles in 3,143 s of wall time and 3,129 s of CPU time, on one thread. All 40 checks passed. An earlier run at commit 3ecb673, which lacked the check of completed remote writes, gave the same figures in 5,893 s on a busier machine.
 
 | Item | Stated | Measured |
 |---|---|---|
@@ -17,6 +17,7 @@ Every count is taken over a window of exactly 80,000,000 proc cycles (one statio
 | VDIF frames received on port 0, thread 0 and thread 1 | 31,250 each | 31,250 and 31,250 |
 | port counters: data frames sent, accepted in band 0 and band 1 | 62,500, 31,250, 31,250 | 62,500, 31,250, 31,250 |
 | local ring writes, remote ring writes | 8,000,000 each | 8,000,000 and 8,000,000 |
+| remote ring writes completed (`rw_done`) | 8,000,000 | 8,000,000 |
 | local ring reads, remote ring reads (issued and returned) | 8,000,000 each | 8,000,000 and 8,000,000 |
 | SRAM words, all four streams | 32,000,000 | 32,000,000 (16,000,000 reads, 16,000,000 writes) |
 | SRAM bus cycles with a word, of 100,000,000 | 32,000,000 | 32,000,000 |
@@ -33,8 +34,8 @@ At line rate the remote ring takes 128 words every 718.08 proc cycles, so 1 ms o
 ```
 line-rate arithmetic of the burst: 38260 words in 1 ms; request peak at cycle 40971520
 SRAM bus: 16000000 reads, 16000000 writes, 100000000 cycles in the window
-39 passed, 0 failed
-wall time 5893 s, 13711 proc cycles a second, 1 thread(s)
+40 passed, 0 failed
+wall time 3143 s, 25707 proc cycles a second, 1 thread(s)
 ok   rates full
 ```
 
@@ -45,18 +46,19 @@ ok   rates full
 | Command (`bash tb/rates/run.sh --quick ...`) | Commit | Result | Wall time |
 |---|---|---|---|
 | no arguments | 3ecb673 | 39 passed, 38,348 words in the busiest 1 ms | 155 s |
-| no arguments | 3457698 | 39 passed, 38,348 words in the busiest 1 ms | 92 s |
+| no arguments | 603ecb0 | 40 passed, 38,348 words in the busiest 1 ms | 109 s |
 | `+latency=64000 +hold_cycles=560000 +hold_start=1200000` | 24184f3 | 39 passed, a 7 ms hold at an 8 ms latency released as 997 frames at line rate with no loss, 38,348 words in the busiest 1 ms | 340 s |
 | `+throttle_bytes=1000` | 3ecb673 | 31 passed, 8 failed, as intended | 173 s |
 | `+stop_cycles=2080000` | 3ecb673 | 10 passed, 29 failed, as intended | 121 s |
 
-The last two rows show the checks failing. With 1,000 idle bytes after every frame the receive link carries 942 frames of each thread in the window where 1,000 are sent, so the received frames, the accepted frames, the remote ring writes, both SRAM totals and the line-rate run fail, while the feeder has not yet lost a frame because the growing queue is still within its latency. A run cut short halfway through its window fails on every count that has a rate.
+The last two rows show the checks failing (39 checks at that commit). With 1,000 idle bytes after every frame the receive link carries 942 frames of each thread in the window where 1,000 are sent, so the received frames, the accepted frames, the remote ring writes, both SRAM totals and the line-rate run fail, while the feeder has not yet lost a frame because the growing queue is still within its latency. A run cut short halfway through its window fails on every count that has a rate.
 
 ## Simulation speed
 
 | Bench | Threads | Speed (proc cycles a second) | Time for one station second |
 |---|---|---|---|
-| rate bench, full run above | 1 | 13,711 of wall time, 24,090 of CPU time | 1.6 hours |
+| rate bench, full run above | 1 | 25,707 of wall time, 25,823 of CPU time | 0.9 hours |
+| rate bench, earlier full run | 1 | 13,711 of wall time, 24,090 of CPU time | 1.6 hours |
 | rate bench, `bash tb/rates/run.sh --quick +stop_cycles=600000`, two runs side by side | 1 and 2 | 17,647 and 6,250 | 1.3 and 3.6 hours |
 | two-unit top level at full size, `bash tb/rates/top_speed.sh 1` | 1 | 1,637 | 13.6 hours |
 | two-unit top level at full size, earlier run of the same build | 1 | 2,381 | 9.3 hours |
