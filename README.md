@@ -9,7 +9,7 @@ Production image of a Delta-DOR correlating receiver on an LFE5U-85F-8BG554. Eac
 | `rtl/` | SystemVerilog of the image, top module `ddor_top` |
 | `constraints/` | frozen pin table and the LPF |
 | `model/ddor_model/` | bit-exact Python model of both units and the network |
-| `tb/` | self-checking unit testbenches and the two-unit top-level testbench |
+| `tb/` | self-checking unit testbenches, the two-unit top-level testbench and the rate bench |
 | `tests/` | pytest suites (model, pin check, crossing check), planted-fault table, test cases |
 | `formal/` | Murphi models of the remote ring and the SRAM controller pipeline |
 | `flow/` | synthesis, place and route and out-of-context flows |
@@ -52,6 +52,7 @@ Figures are from the run records named in each row.
 | Unit testbenches | front end, filter bank, correlator, feeder, SRAM controller, Ethernet ports, control, fit and time base all bit-exact against the model in Verilator and Icarus | `make unit` |
 | Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714; with the receive clocks at +100 and -100 ppm, bad_fcs and rxc_step bit-exact at 9825644 and ring_wrap, dead_link, pps_high_at_reset, reset_proc, adc_clock_stop, lost_frames and max_fringe at 5054038, the other 14 cases not yet run to the end with the offsets (known issue 20) | `runs/top` |
 | Planted faults | F01, F03 to F06 caught, F02 does not build and left the run; F07, a chosen mask bit-order fault in the fit tap, caught in 31 of 37 fits | `tests/faults/table.csv`, `make faults`, `runs/fit_checks` |
+| Stated rates | one station second at full size in the rate bench: 31,250 frames/s of each thread sent and received on port 0, 8,000,000 words/s on each of the four ring streams (32,000,000 of 100,000,000 bus cycles), 38,348 words in the busiest 1 ms of a line-rate burst against 40,000, 64,000,000 samples/s into each engine, no loss, drop or read miss; the two-unit top level is not run at full length | `runs/rates`, `make rates` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
 | Murphi models | remote ring 9.7 M states and controller pipeline (read latency 4) 1.7 to 5.7 M states, no error; each safeguard shown necessary | `runs/murphi` |
 | Delay statistics | DOR tones 0.977 and 0.953 of the bound (met); quasar 1.122 and 1.123 (missed) | `runs/delay_stats` |
@@ -84,3 +85,4 @@ Each missed target, failing test and open item, with its reason.
 18. The apt-get branch of `.ci/run` has not run in its final form, because python3 and python3-venv are installed on the machine that ran it. The Python search was run on a clean clone with an empty HOME and no standard input, with the path finding the 3.11 interpreter first, with it left off the path (3.13 found), and with every candidate broken (the script stops with its message).
 19. The top-level PHY models read the RXC offset schedule in one initial block and size the measurement in another, so they rely on Verilator running initial blocks in source order. Under the other order the offset check fails with too few edges, and does not pass.
 20. The run of all 23 top-level cases with the receive clock offsets was started at commit 5054038 and had not finished when this was written, because each simulation got about a fifth of a core on the shared machine. Nine cases have run to the end with the offsets and passed (`runs/top`). The other 14, among them the CI cases dup_reorder, reset_eth0_rx, reset_sram and short_runt, have not yet been shown bit-exact with them.
+21. The two-unit top-level testbench is not run at full length. At full size it simulates 1,637 to 2,381 proc cycles a second on one thread, and three threads were slower still (`runs/rates`), so one station second with its start-up second would take 19 to 27 hours. The stated rates are shown by the rate bench instead, which leaves out the ADC capture and front end, the phase-calibration extractors, the correlators, the fit, the control unit, port 1 and the second unit, returns the unit's own frames as the remote stream and keeps the delay model at zero.
