@@ -1,3 +1,4 @@
+import functools
 import math
 from dataclasses import dataclass, field
 
@@ -22,22 +23,27 @@ DFT_COS = (32768, 23170, 0, -23170, -32768, -23170, 0, 23170)
 DFT_SIN = tuple(DFT_COS[(i - 2) % 8] for i in range(8))
 
 
-def _cic_power(freq_hz):
+def _cic_power(freq_hz, order=5):
     x = math.pi * freq_hz / 80e6
     if abs(math.sin(x)) < 1e-15:
         return 1e10
-    return (math.sin(10 * x) / math.sin(x)) ** 10
+    return (math.sin(10 * x) / math.sin(x)) ** (2 * order)
 
 
-def alias_fraction(kk):
+def alias_fraction(kk, order=5):
     """Share of the CIC output power at signed bin kk that comes from the channel itself."""
     nu = kk * 62.5e3
-    total = sum(_cic_power(nu + 8e6 * m) for m in range(10))
-    return _cic_power(nu) / total
+    total = sum(_cic_power(nu + 8e6 * m, order) for m in range(10))
+    return _cic_power(nu, order) / total
 
 
-# bin weights, natural bin order
-WEIGHTS = tuple(int(math.floor(255 * alias_fraction(int(kk)) + 0.5)) for kk in signed_bin(np.arange(POINTS)))
+@functools.lru_cache(maxsize=None)
+def bin_weights(order=5):
+    """Bin weights in natural bin order."""
+    return tuple(int(math.floor(255 * alias_fraction(int(kk), order) + 0.5)) for kk in signed_bin(np.arange(POINTS)))
+
+
+WEIGHTS = bin_weights(5)
 
 
 def bit_length(value):
@@ -181,13 +187,13 @@ class FitResult:
         return self.delay / TURN / sample_rate
 
 
-def channel_sums(banks, config):
+def channel_sums(banks, config, bin_table=WEIGHTS):
     """Weighted sums V, centroid numerator m, weight sum w and square sum n per channel."""
     sums = []
     for i in range(CHANNELS):
         band, c = divmod(i, 8)
         used = config.used_bins(i) if config.enable[i] else np.zeros(POINTS, dtype=bool)
-        weights = np.where(used, np.array(WEIGHTS, dtype=np.int64), 0)
+        weights = np.where(used, np.array(bin_table, dtype=np.int64), 0)
         cross = np.asarray(banks[band])[c]
         v_re = int((weights * cross[:, 0]).sum())
         v_im = int((weights * cross[:, 1]).sum())
@@ -196,11 +202,12 @@ def channel_sums(banks, config):
     return sums
 
 
-def fit(banks, shifts, config, calibration, last_second):
+def fit(banks, shifts, config, calibration, last_second, bin_table=WEIGHTS):
     """Group-delay fit of one dump.
 
     banks: per band the (8, 128, 4) accumulator words. shifts: per band the
     (local, remote) requantization shifts. calibration: a Calibration or None.
+    bin_table: the bin weights, other than WEIGHTS only for a CIC order that the RTL does not have.
     """
     result = FitResult()
     if calibration is None:
@@ -213,7 +220,7 @@ def fit(banks, shifts, config, calibration, last_second):
             result.flags |= FLAG_CAL_INVALID
 
     # channel sums at a common scale
-    sums = channel_sums(banks, config)
+    sums = channel_sums(banks, config, bin_table)
     active = [i for i in range(CHANNELS) if config.enable[i] and sums[i][3] > 0]
     if not active:
         result.flags |= FLAG_FIT_INVALID

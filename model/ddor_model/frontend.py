@@ -86,14 +86,14 @@ def cic_to_droop(c):
     return rnd(c, 15)
 
 
-def droop(d, history=None):
+def droop(d, history=None, taps=DROOP_NP):
     d = np.asarray(d, dtype=np.int64)
     if history is None:
         history = np.zeros(DROOP_LENGTH - 1, dtype=np.int64)
     padded = np.concatenate([history, d])
     total = np.zeros(len(d), dtype=np.int64)
     for j in range(DROOP_LENGTH):
-        total += DROOP_NP[j] * padded[DROOP_LENGTH - 1 - j:DROOP_LENGTH - 1 - j + len(d)]
+        total += int(taps[j]) * padded[DROOP_LENGTH - 1 - j:DROOP_LENGTH - 1 - j + len(d)]
     return sat(rnd(total, 12), 16)
 
 

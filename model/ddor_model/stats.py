@@ -1,9 +1,10 @@
+import functools
 import math
 from dataclasses import dataclass
 
 import numpy as np
 
-from . import correlator, feeder, fit, pfb
+from . import correlator, feeder, fit, pfb, tables
 from .frontend import code_value, droop, quantize_codes
 
 SAMPLE_RATE = 8e6
@@ -23,6 +24,7 @@ GRID_HALF = 100
 RESIDUAL_SPAN = 5e-9
 TONE_BIN = 12
 COMB_BIN = 4
+CIC_ORDER = 5
 
 
 @dataclass(frozen=True)
@@ -76,11 +78,30 @@ def cramer_rao(frequencies, snr):
     return 1 / (2 * math.pi * snr * math.sqrt(((f - f.mean()) ** 2).sum()))
 
 
-def cic_response(freq_hz):
+def cic_response(freq_hz, order=CIC_ORDER):
     x = np.pi * np.asarray(freq_hz) / 80e6
     with np.errstate(invalid="ignore", divide="ignore"):
         h = np.where(np.abs(np.sin(x)) < 1e-12, 10.0, np.sin(10 * x) / np.sin(x))
-    return (h / 10.0) ** 5
+    return (h / 10.0) ** order
+
+
+def droop_shift(order):
+    """Smallest shift from the CIC output to the droop input that keeps a full-scale mixer output in 16 bits."""
+    shift = 0
+    while (8192 * 10 ** order + (1 << shift >> 1)) >> shift > 32767:
+        shift += 1
+    return shift
+
+
+def droop_level(order):
+    """LEVEL for the same ADC signal through a CIC of the given order."""
+    return LEVEL * 10 ** (order - CIC_ORDER) * 2.0 ** (droop_shift(CIC_ORDER) - droop_shift(order))
+
+
+@functools.lru_cache(maxsize=None)
+def droop_taps(order):
+    taps = tables.DROOP_TAPS if order == CIC_ORDER else tables.droop_fit(order)
+    return np.array(taps, dtype=np.int64)
 
 
 def fit_config(kind, comb_excluded=True):
@@ -101,8 +122,12 @@ def _normal(rng, shape):
     return (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) / math.sqrt(2)
 
 
-def simulate(case, seed):
-    """One trial. Returns the fit result, the true residual delay (s) and diagnostics."""
+def simulate(case, seed, cic_order=CIC_ORDER):
+    """One trial. Returns the fit result, the true residual delay (s) and diagnostics.
+
+    cic_order other than 5 changes the channel response, the droop taps and input level and the fit's
+    bin weights together, for a front end that the RTL does not have.
+    """
     rng = np.random.default_rng(seed)
     centres = channel_plan(case.kind)
     channels = len(centres)
@@ -133,7 +158,7 @@ def simulate(case, seed):
     for m in ALIAS_ZONES:
         zone = nu + 8e6 * m
         sky_freq = (zone + 40e6) % 80e6 - 40e6
-        zones.append((cic_response(zone), np.exp(-2j * np.pi * sky_freq * tau0)))
+        zones.append((cic_response(zone, cic_order), np.exp(-2j * np.pi * sky_freq * tau0)))
     for c in range(channels):
         sky_local = np.zeros(length, dtype=complex)
         noise = {"local": np.zeros(length, dtype=complex), "remote": np.zeros(length, dtype=complex)}
@@ -144,7 +169,7 @@ def simulate(case, seed):
             noise["local"] += h * _normal(rng, length) * math.sqrt(1 - rho)
         for index in comb_index:
             for station in noise:
-                noise[station][index] += math.sqrt(COMB_POWER * length) * cic_response(nu[index])
+                noise[station][index] += math.sqrt(COMB_POWER * length) * cic_response(nu[index], cic_order)
         scale = math.sqrt(length)
 
         # sky with its fringe phase, noise and comb, instrument phase
@@ -153,7 +178,7 @@ def simulate(case, seed):
         local += np.fft.ifft(noise["local"])[u % length]
         remote = np.fft.ifft(noise["remote"])
         if case.kind == "dor":
-            amplitude = math.sqrt(tone_power) * cic_response(TONE_BIN * BIN_HZ) / scale
+            amplitude = math.sqrt(tone_power) * cic_response(TONE_BIN * BIN_HZ, cic_order) / scale
             tone_hz = TONE_BIN * BIN_HZ + centres[c] * delay_rate
             phase0 = rng.uniform(0, 1)
             remote += amplitude * np.exp(2j * np.pi * (tone_hz * t / SAMPLE_RATE + phase0))
@@ -174,11 +199,13 @@ def simulate(case, seed):
     # droop compensator and 2-bit quantizer
     codes = {}
     thresholds = []
+    level = droop_level(cic_order)
+    taps = droop_taps(cic_order)
     for station, x in streams.items():
-        d_re = np.rint(LEVEL * x.real).astype(np.int64)
-        d_im = np.rint(LEVEL * x.imag).astype(np.int64)
-        y_re = np.stack([droop(d_re[:, c]) for c in range(channels)], axis=1)
-        y_im = np.stack([droop(d_im[:, c]) for c in range(channels)], axis=1)
+        d_re = np.rint(level * x.real).astype(np.int64)
+        d_im = np.rint(level * x.imag).astype(np.int64)
+        y_re = np.stack([droop(d_re[:, c], taps=taps) for c in range(channels)], axis=1)
+        y_im = np.stack([droop(d_im[:, c], taps=taps) for c in range(channels)], axis=1)
         magnitude = np.abs(np.concatenate([y_re, y_im]))
         threshold = np.quantile(magnitude, 1 - OUTER_FRACTION, axis=0).astype(np.int64)
         codes[station] = (quantize_codes(y_re, threshold), quantize_codes(y_im, threshold))
@@ -220,14 +247,15 @@ def simulate(case, seed):
 
     calibration = fit.Calibration(0, records["local"], records["remote"])
     shifts = [(REQUANTIZE_SHIFT, REQUANTIZE_SHIFT)] * 2
-    result = fit.fit(banks, shifts, fit_config(case.kind, case.comb_excluded), calibration, 0)
+    result = fit.fit(banks, shifts, fit_config(case.kind, case.comb_excluded), calibration, 0,
+                     fit.bin_weights(cic_order))
     diagnostics = {"valid": valid, "peak": int(peak), "spread": spread, "clipped": clipped,
                    "threshold": thresholds}
     return result, residual, diagnostics
 
 
-def delay_error(case, seed):
-    result, residual, diagnostics = simulate(case, seed)
+def delay_error(case, seed, cic_order=CIC_ORDER):
+    result, residual, diagnostics = simulate(case, seed, cic_order)
     return result.delay_seconds(SAMPLE_RATE) - residual, result.flags, diagnostics
 
 
@@ -245,12 +273,12 @@ def pfb_efficiency():
     return signal / math.sqrt(variance * pfb.POINTS)
 
 
-def weighting_efficiency(comb_excluded):
+def weighting_efficiency(comb_excluded, cic_order=CIC_ORDER):
     """SNR of the weighted channel sum over that of all 128 bins of an ideal channel, counting
     the alias fraction of each bin and the bins left out."""
     kk = pfb.signed_bin(np.arange(pfb.POINTS))
-    share = np.array([fit.alias_fraction(int(k)) for k in kk])
-    weights = np.array(fit.WEIGHTS, dtype=float)
+    share = np.array([fit.alias_fraction(int(k), cic_order) for k in kk])
+    weights = np.array(fit.bin_weights(cic_order), dtype=float)
     if comb_excluded:
         weights[(np.arange(pfb.POINTS) & 15) == COMB_BIN] = 0
     return (weights * share).sum() / math.sqrt(pfb.POINTS * (weights ** 2).sum())

@@ -55,6 +55,25 @@ FD_COS = _rounded(_FD_COS_EXACT)
 FD_SIN = _rounded(_FD_SIN_EXACT)
 
 DROOP_TAPS = (-287, 1102, -3306, 9004, -3306, 1102, -287)
+DROOP_BAND = 0.375
+DROOP_FIT_POINTS = 401
+
+
+def cic_response(f, order):
+    """CIC response normalized to 1 at DC, f in channel-rate units."""
+    f = np.asarray(f, dtype=float)
+    with np.errstate(invalid="ignore", divide="ignore"):
+        h = np.where(f == 0, 1.0, np.sin(np.pi * f) / (10 * np.sin(np.pi * f / 10)))
+    return h ** order
+
+
+def droop_fit(order, points=DROOP_FIT_POINTS):
+    """Symmetric 7-tap least-squares fit to the inverse CIC response over the droop band, scale 2^12."""
+    f = np.linspace(0, DROOP_BAND, points)
+    basis = np.stack([np.ones_like(f)] + [2 * np.cos(2 * np.pi * j * f) for j in (1, 2, 3)], axis=1)
+    centre, *_ = np.linalg.lstsq(basis, 1 / cic_response(f, order), rcond=None)
+    half = [round_half_away(4096 * c) for c in centre[::-1]]
+    return tuple(half + half[-2::-1])
 
 
 def _cic_taps():
