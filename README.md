@@ -35,7 +35,7 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make cdc` | the clock-crossing check of the synthesized netlist |
 | `make faults` | the planted-fault check (`tests/faults/table.csv`) |
 
-A CI run took 19 minutes at commit 6f7087f, most of it the 15-minute synthesis, which runs beside the tests. The top-level step with the current case list is estimated at about 16 minutes and has not been timed in CI (known issue 17). Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics, and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 23 top-level cases.
+A CI run took 19 minutes at commit 6f7087f, most of it the 15-minute synthesis, which runs beside the tests. The top-level step with the current case list is estimated at about 16 minutes and has not been timed in CI (known issue 17). Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1, about 1.5 hours a seed), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur), `make stats` the delay-error statistics (`tools/delay_stats.py --cic-order 6` runs them with a sixth-order CIC in the model alone and writes `runs/delay_stats/cic6.md`), and `make release` all of them from a clean checkout through `flow/release.sh`. `tb/top/run.sh --all` runs all 23 top-level cases.
 
 Every top-level case runs each PHY receive clock at an offset from 125 MHz, in ppm: +100 on port 0 and -100 on port 1 of unit 0, the opposite on unit 1, unless the case sets its own with `rx_clocks`. rxc_step changes the offsets in mid-run. The ADC clocks keep their phase wander and no frequency offset, because they are locked to the station reference like proc_clk (`runs/top`).
 
@@ -84,3 +84,4 @@ Each missed target, failing test and open item, with its reason.
 18. The apt-get branch of `.ci/run` has not run in its final form, because python3 and python3-venv are installed on the machine that ran it. The Python search was run on a clean clone with an empty HOME and no standard input, with the path finding the 3.11 interpreter first, with it left off the path (3.13 found), and with every candidate broken (the script stops with its message).
 19. The top-level PHY models read the RXC offset schedule in one initial block and size the measurement in another, so they rely on Verilator running initial blocks in source order. Under the other order the offset check fails with too few edges, and does not pass.
 20. The run of all 23 top-level cases with the receive clock offsets was started at commit 5054038 and had not finished when this was written, because each simulation got about a fifth of a core on the shared machine. Nine cases have run to the end with the offsets and passed (`runs/top`). The other 14, among them the CI cases dup_reorder, reset_eth0_rx, reset_sram and short_runt, have not yet been shown bit-exact with them.
+21. The droop compensator taps fitted for a sixth-order CIC (model only, `--cic-order 6`) leave a ripple of 0.964 to 1.027 over 0 to 0.375 of the channel rate, against 0.972 to 1.017 for the fifth order, because seven taps cannot follow the deeper droop. The test that asks for the fifth-order ripple is kept as an expected failure, and the ripple's effect on the 2-bit loss has not been measured alone (`runs/delay_stats/cic6_model.md`).
