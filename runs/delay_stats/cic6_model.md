@@ -25,7 +25,7 @@ Seven taps cannot follow the deeper droop of the sixth order as closely, and the
 
 ## Default order unchanged
 
-The short run below was made with the tool and model of main (commit 028061e) and with this branch. All 72 trial outcomes (delay error, flags and diagnostics) of the five cases are identical, and the two records differ only in the elapsed time. `make tables` passes, because `DROOP_TAPS` and `WEIGHTS` keep their values.
+The short run below was made with the tool and model of commit 028061e and again at commit d45be9c. All 72 trial outcomes (delay error, flags and diagnostics) of the five cases are identical, and the two records differ only in the elapsed time. `make tables` passes, because `DROOP_TAPS` and `WEIGHTS` keep their values.
 
 ## Short runs
 
@@ -40,7 +40,7 @@ The short run below was made with the tool and model of main (commit 028061e) an
 | loss budget, alias weights | 0.970 | 0.975 |
 | loss budget, expected RMS / bound | 1.086 | 1.080 |
 
-The order-5 run took 2.4 minutes on three processes, most of it the quantizer efficiency table, and the order-6 record gives 1.0 minute from its first saved chunk to its last. Running the order-6 command again with `--cases 0,1,2,3,4` recomputed nothing, and after one chunk was deleted it recomputed that chunk alone.
+The order-5 run took 2.2 to 2.4 minutes on three processes, most of it the quantizer efficiency table, and the order-6 record gives 1.0 minute from its first saved chunk to its last. Running the order-6 command again with `--cases 0,1,2,3,4` recomputed nothing, and after one chunk was deleted it recomputed that chunk alone.
 
 ## Checks seen failing
 
