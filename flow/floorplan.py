@@ -1,3 +1,5 @@
+import os
+
 # nextpnr --pre-place script: a region per unit along the multiplier rows (R10, R34, R58) and the block
 # RAM rows (R22, R46, R70, R82). Regions may overlap. Only logic, block RAM and multiplier cells are
 # constrained, because an I/O cell held in a region without pads stops the placer.
@@ -17,6 +19,11 @@ REGIONS = [
     ("sram.",              30,  60, 125,  94),
     ("fit.",               60,  48, 125,  94),
 ]
+
+# FLOORPLAN_UNITS (comma-separated prefixes) keeps only those regions
+chosen = os.environ.get("FLOORPLAN_UNITS")
+if chosen:
+    REGIONS = [region for region in REGIONS if region[0] in chosen.split(",")]
 
 PLACED_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
 
