@@ -28,7 +28,7 @@ The four filter-bank engines take 64 multipliers and the two correlators 18, so 
 Unit regions
 ------------
 
-``flow/floorplan.py`` gives nextpnr a rectangular region per unit before placement (``FLOORPLAN=1``, the default of ``flow/pnr.sh``). Each band keeps its front end, filter-bank engines and correlator on its own half of the die, band 0 on the left beside ADC0 and band 1 on the right beside ADC1. The regions overlap by a few columns at the centre and along row R34, so that no unit is cut off from a multiplier or block RAM row. Only logic, LUT RAM, block RAM and multiplier cells are constrained, because an I/O cell held in a region without pads stops the placer. The script fails when a unit has no cells or has more cells of a type than its region has sites.
+``flow/floorplan.py`` gives nextpnr a rectangular region per unit before placement when ``flow/pnr.sh`` runs with ``FLOORPLAN=1``. Each band keeps its front end, filter-bank engines and correlator on its own half of the die, band 0 on the left beside ADC0 and band 1 on the right beside ADC1. The regions overlap by a few columns at the centre and along row R34, so that no unit is cut off from a multiplier or block RAM row. Only logic, LUT RAM, block RAM and multiplier cells are constrained, because an I/O cell held in a region without pads stops the placer. The script fails when a unit has no cells or has more cells of a type than its region has sites.
 
 =====================  ====================  ==================================  =========================
 Unit                   Region (X, Y)         Rows inside                         Cells of run 7 (mult/RAM)

@@ -11,7 +11,7 @@ test -f "$netlist" || { echo "pnr: no netlist, run make synth"; exit 1; }
 
 # clock buffers before packing, their order and the unit regions before placing
 scripts="--pre-pack flow/clock_networks.py --pre-place flow/clock_order.py"
-if [ "${FLOORPLAN:-1}" = 1 ]; then
+if [ "${FLOORPLAN:-0}" = 1 ]; then
   scripts="$scripts --pre-place flow/floorplan.py"
 fi
 
