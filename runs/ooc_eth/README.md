@@ -39,6 +39,31 @@ The UDP transmitter summed nine 16-bit terms of the IPv4 checksum and folded the
 | eth_udp_tx | 88.1 | 177.4 |
 | vdif_framer | 106.1 | 131.0 |
 
+## Registered free count
+
+The frame FIFO's free count is now a register, loaded from the write pointer of the next cycle and the read pointer as it comes out of the synchronizer, so it carries the value that the combinational decode of the registered pointers gave before and the framer's room compare starts at a flip-flop. The read pointer it uses is never ahead of the read side, so the count can understate the space but never overstate it. The change is cycle-identical: the Ethernet and VDIF unit testbenches (`bash tb/eth/run.sh`, `bash tb/vdif/run.sh`) pass bit-exact in Verilator and Icarus on it.
+
+`formal/frame_fifo/run.sh` (`make proof`, in CI) proves with SymbiYosys (`abc pdr`, both clocks free, either reset at any time, a writer that commits no more than the count) that the count never exceeds the space the read side has left, at four words (ADDR_WIDTH 2). The logic is the same at 512 words, which the proof does not cover. The proof passes in 75 s. The same run on a count registered from the current write pointer, which overstates the space for one cycle after each commit, fails as it must:
+
+```
+frame_fifo: registered: PASS (expected PASS)
+frame_fifo: overstating: FAIL (expected FAIL)
+failed assertion frame_fifo_harness._witness_.check_106 at eth_frame_fifo.sv:157.7-157.66 step 12
+```
+
+The Ethernet units were timed again with `flow/ooc/eth/run.sh` on the RTL of commit 289c018, seeds one at a time on a loaded machine:
+
+| Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | COMB |
+|---|---|---|---|---|---|---|---|
+| eth_frame_fifo, before | write | 167 | 230.3 | 228.3 | 248.3 | 261.1 | 153 |
+| eth_frame_fifo, after | write | 167 | 187.7 | 194.0 | 189.3 | 189.5 | 174 |
+| eth_frame_fifo, before | read | 167 | 221.0 | 183.5 | 194.4 | 198.3 | 153 |
+| eth_frame_fifo, after | read | 167 | 195.2 | 189.6 | 174.4 | 194.9 | 174 |
+| vdif_framer, after | proc | 107 | 131.0 | 140.3 | 133.8 | 138.0 | 1,427 |
+| vdif_receive, after | proc | 107 | 120.2 | 123.8 | 125.3 | 120.4 | 912 |
+
+The write side lost about 50 MHz to the pointer sum and subtract in front of the new register and still clears 167 MHz on every seed. The other units are within a few MHz of the table above, and every unit meets its target on all four seeds.
+
 ## Size against the estimate
 
 The requirements give 4,400 LUTs and 8 RAMs for both MACs with VDIF framing. The whole ports, synthesized with `synth_ecp5 -nowidelut`, come to:
