@@ -34,14 +34,16 @@ Global networks
 
 Every clock runs on one of the sixteen primary clock networks through a DCCA. Only networks 0 to 7 reach block RAM and multiplier clock pins, so the four clocks that drive block RAM (proc_clk, eth_tx_clk, eth0_rx_clk, eth1_rx_clk) must each get one of them. The other six drive only flip-flops, LUT RAM write ports and I/O registers and can take any network.
 
-nextpnr 0.11 gives each DCCA the lowest free network in the order in which it walks its cell table, from networks 0 to 7 for a clock that needs block RAM access and from all sixteen otherwise. A block RAM clock that finds none of 0 to 7 free is routed over general interconnect without a warning. The walk order follows the packer's edits to the cell table, and a placed design that is written and read again is walked in the reverse order. Any six other clocks walked ahead of a block RAM clock therefore leave it without a network (proc_clk in runs 1 and 2 of ``runs/pnr``, the two receive clocks in the reloaded design of run 4).
+nextpnr 0.11 walks the DCCA cells in the order of its cell table and gives the k-th buffer network k, except that a block RAM clock walked after the eighth buffer gets none and is routed over general interconnect without a warning. A fresh run walks the table in the order that the packer leaves. A placed or routed design that is read back from its file is walked in reverse order of cell names, because the file's cells are read in name order. Both orders put proc_clk or the receive clocks late in earlier runs of ``runs/pnr`` (proc_clk in runs 1 and 2, the two receive clocks in the reloaded design of run 4).
 
-The flow does not leave the order to chance. ``clock_buffer`` is a plain connection in the RTL, and the place-and-route flow adds the buffers itself:
+The flow therefore inserts the buffers itself and chooses which buffer carries which clock. ``clock_buffer`` is a plain connection in the RTL.
 
-#. Before packing, ``flow/clock_networks.py`` inserts one DCCA per clock and moves every clock pin of the clock onto its output net (``$glbnet$<clock>``). The PLL reference and feedback inputs stay on the source net. The script fails on a clock net it cannot find and on a load that is neither a clock pin nor a PLL input.
-#. After packing, ``flow/clock_order.py`` reads the walk order, which no later step changes, and reconnects the buffers so that the block RAM clocks take walk positions 3 to 6, with three other clocks on each side. Each clock keeps the DCCA site that the packer chose for it. Walked forward the block RAM clocks get networks 3 to 6, and walked in reverse they get the same four.
+#. Before packing, ``flow/clock_networks.py`` inserts one DCCA per clock (``clock_buffer_<clock>``) and moves every clock pin of the clock onto its output net (``$glbnet$<clock>``). The PLL reference and feedback inputs stay on the source net. The script fails on a clock net it cannot find and on a load that is neither a clock pin nor a PLL input.
+#. After packing, ``flow/clock_order.py`` reads the fresh walk order, which no later step changes, and the reload order from the cell names. It reconnects the buffers so that the four block RAM clocks sit on buffers that come among the first eight in both orders. With ten buffers at least six qualify. Each clock keeps the DCCA site that the packer chose for it, and the script fails when fewer buffers qualify than there are block RAM clocks.
 
-The place-and-route report fails any clock that was promoted without getting a network. ``tests/test_clock_order.py`` places a ten-clock design with four block RAM clocks, writes it and routes it again from the written file. Without ``clock_order.py`` the reloaded design loses the networks of two block RAM clocks, and with it all four stay on networks 3 to 6.
+Because the buffers are reconnected, a buffer's name does not tell its clock. The output net does.
+
+The place-and-route report fails any clock that was promoted without getting a network. ``tests/test_clock_order.py`` places a ten-clock design with four block RAM clocks, whose buffer names are out of creation order, writes it and routes it again from the written file. Without ``clock_order.py`` the reloaded design loses one block RAM network, and with it every clock keeps a network. An earlier form of the script that used only the fresh walk lost two block RAM networks on that design and proc_clk in a reloaded full-size placement (``runs/pnr``, run 7).
 
 The two PLLs take the reference straight from its pad, and only the power-on counter runs on the buffered copy (``ref_por_clk``).
 

@@ -1,12 +1,12 @@
-# nextpnr --pre-place script: hand the clocks to the DCCA cells by their place in nextpnr's walk.
+# nextpnr --pre-place script: hand the clocks to the DCCA cells by their place in nextpnr's walks.
 #
-# nextpnr 0.11 walks the DCCA cells in the order of its cell table and gives each clock the lowest free
-# global network, from networks 0 to 7 if the clock drives anything but flip-flop, LUT RAM and I/O
-# clocks (block RAM and multipliers), from all sixteen otherwise. A clock that needs one of 0 to 7 and
-# finds none is left to general routing. The packer reorders the table, and a design reloaded from a
-# written file is walked in the reverse order. Once packing is done the order is fixed, so this script
-# reconnects the buffers such that the block RAM clocks take the middle of the walk and get a network
-# walked either way. Each clock keeps the DCCA site that the packer chose for it.
+# nextpnr 0.11 walks the DCCA cells in the order of its cell table and gives the k-th buffer global
+# network k. Only networks 0 to 7 reach block RAM and multiplier clock pins, and a clock that needs one
+# and is walked later is left to general routing without a warning. The packer reorders the table, so a
+# fresh run walks the buffers in the order that this script finds after packing, which no later step
+# changes. A placed or routed design read back from its file is walked in reverse order of cell names.
+# The block RAM clocks are therefore put on buffers that come among the first eight in both walks; with
+# ten buffers at least six qualify. Each clock keeps the DCCA site that the packer chose for it.
 
 # ports that nextpnr counts as plain clock pins (Ecp5GlobalRouter::is_clock_port)
 PLAIN_CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("IOLOGIC", "CLK"), ("SIOLOGIC", "CLK")}
@@ -39,10 +39,20 @@ for buffer in buffers:
 
 fabric_clocks = [clock for clock in clocks if clock["fabric"]]
 other_clocks = [clock for clock in clocks if not clock["fabric"]]
-first = (len(clocks) - len(fabric_clocks)) // 2
-if max(first, len(other_clocks) - first) + len(fabric_clocks) > FABRIC_NETWORKS:
-    fail("%d block RAM clocks and %d others cannot all get a network in either walk" % (len(fabric_clocks), len(other_clocks)))
-order = other_clocks[:first] + fabric_clocks + other_clocks[first:]
+names = sorted((buffer.name for buffer in buffers), reverse=True)
+rank = []
+for walk, buffer in enumerate(buffers):
+    reload = names.index(buffer.name)
+    if walk < FABRIC_NETWORKS and reload < FABRIC_NETWORKS:
+        rank.append((max(walk, reload), walk))
+rank.sort()
+if len(rank) < len(fabric_clocks):
+    fail("only %d buffers come among the first %d in both walks, against %d block RAM clocks"
+         % (len(rank), FABRIC_NETWORKS, len(fabric_clocks)))
+chosen = sorted(walk for _, walk in rank[:len(fabric_clocks)])
+order = []
+for walk in range(len(buffers)):
+    order.append(fabric_clocks.pop(0) if walk in chosen else other_clocks.pop(0))
 
 # reconnect every buffer first, then place each at its clock's site
 for buffer in buffers:
@@ -54,5 +64,5 @@ for buffer, clock in zip(buffers, order):
     ctx.connectPort(clock["network"], buffer.name, "CLKO")
 for buffer, clock in zip(buffers, order):
     ctx.bindBel(clock["bel"], buffer, STRENGTH_LOCKED)
-    print("clock_order: walk %d %s at %s%s" % (buffers.index(buffer), clock["network"], clock["bel"],
-                                                ", block RAM" if clock["fabric"] else ""))
+    print("clock_order: walk %d, reload walk %d: %s at %s%s" % (
+        buffers.index(buffer), names.index(buffer.name), clock["network"], clock["bel"], ", block RAM" if clock["fabric"] else ""))

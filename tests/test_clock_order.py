@@ -7,7 +7,10 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN = os.path.join(ROOT, "tests", "cases", "pnr", "ten_clocks", "ten_clocks.v")
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
-BLOCK_RAM_CLOCKS = {"c0", "c1", "c2", "c3"}
+# buffer names out of creation order, so that the walk of a reloaded design (reverse order of names)
+# differs from the fresh walk; clk[0] to clk[3] drive block RAM
+NAMES = ["c", "d", "e", "a", "b", "f", "g", "h", "i", "j"]
+BLOCK_RAM_CLOCKS = set(NAMES[:4])
 
 
 def networks(log_path):
@@ -17,7 +20,7 @@ def networks(log_path):
 
 
 def faults(found):
-    lost = ["%s has no network" % name for name in sorted("c%d" % i for i in range(10)) if name not in found]
+    lost = ["%s has no network" % name for name in sorted(NAMES) if name not in found]
     slow = ["%s is on network %d" % (name, found[name]) for name in sorted(BLOCK_RAM_CLOCKS & set(found))
             if found[name] > 7]
     return lost + slow
@@ -38,7 +41,8 @@ def netlist(tmp_path_factory):
     start = script.index("CLOCKS = [")
     end = script.index("]\n", start) + 2
     with open(os.path.join(folder, "networks.py"), "w") as handle:
-        handle.write(script[:start] + 'CLOCKS = [("c%d" % i, "clk[%d]" % i) for i in range(10)]\n' + script[end:])
+        handle.write(script[:start] + 'CLOCKS = %r\n' % [(name, "clk[%d]" % index) for index, name in enumerate(NAMES)]
+                     + script[end:])
     subprocess.run(["yosys", "-q", "-p", "synth_ecp5 -top ten_clocks -json ten_clocks.json", DESIGN],
                    check=True, cwd=folder)
     return folder
@@ -56,6 +60,5 @@ def test_reloaded_design_keeps_block_ram_networks(netlist, ordered):
     assert faults(networks(routed)) == []
     if ordered:
         assert faults(networks(reloaded)) == []
-        assert {networks(reloaded)[name] for name in BLOCK_RAM_CLOCKS} == {3, 4, 5, 6}
     else:
-        assert faults(networks(reloaded)) == ["c0 has no network", "c1 has no network"]
+        assert faults(networks(reloaded)) == ["a has no network"]

@@ -80,4 +80,4 @@ Each missed target, failing test and open item, with its reason.
 13. The receive path does not check F > F_feed for each ring write, which the Murphi analysis assumed; a frame cut by a long sram reset is abandoned only through its missing table entry. The 700-cycle decision limit is not defined while the SRAM crossing is down, and the RTL and the model decide at different times then.
 14. The feeder testbench's vector script keeps its own copy of the local hole rule in its older form.
 15. Hold is checked from nextpnr's detailed timing report (`tools/hold_check.py`, called by `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. The report leaves the clock network out, so the check assumes 0.30 ns of clock skew between two loads of a primary network, a figure not taken from a data sheet. On the routed seeds of run 6 every clock meets hold with 0.107 ns beyond that skew (`runs/pnr`). The report does not name the launching clock of an endpoint, so every arrival is checked as if launched by the capturing clock. The delay-line controls of the ADC input delays (36 endpoints) have no hold figure in the timing data and are not checked, and pad inputs and outputs are left to the I/O budgets.
-16. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks in the middle of nextpnr's walk (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`), so they get networks 3 to 6 whether the walk runs forward or, on a reloaded design, in reverse. `tests/test_clock_order.py` shows it on a ten-clock design, where the reloaded design loses two block RAM networks without the reordering. The fix rests on nextpnr 0.11's allocation rule and on the two walk orders seen so far; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails.
+16. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks on buffers that come among the first eight both in a fresh run's walk and in the walk of a design read back from its file, which runs in reverse order of cell names (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`). `tests/test_clock_order.py` shows it on a ten-clock design. The rule rests on nextpnr 0.11's allocation and on these two walk orders; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails. The full-size reload with the final script is recorded in run 7 of `runs/pnr`.
