@@ -9,7 +9,7 @@ RTL_PKG := $(sort $(shell find rtl -name '*_pkg.sv'))
 RTL_SRC := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(shell find rtl -name '*.sv')))
 LPF := constraints/ddor.lpf
 DEVICE := --85k --package CABGA554 --speed 8
-SEED ?= 1
+SEED ?=
 
 .PHONY: ci lint tables pincheck pytest unit top proof synth pack cdc faults pnr ooc model stats release clean
 
