@@ -25,10 +25,15 @@ Placement of the units
 
 The four filter-bank engines take 64 multipliers and the two correlators 18, so they belong along the multiplier rows, with the local and remote engines of a band next to each other and next to their correlator. The front end takes the other 32 multipliers (two per down-converter) and 26 block RAMs. Its bands belong near their ADC banks at the upper left and upper right, on rows R10 and R34. The feeder sits between the SRAM controller and the engines, because it reads the rings and feeds all four engines. The Ethernet ports sit at the top beside banks 0 and 1, and the control unit and the fit have no fixed place.
 
+Placement without regions
+-------------------------
+
+The committed flow places without regions, so the placement follows from the pins, the multiplier and block RAM rows and the netlist. With all the regions above, nextpnr's static placer did not get through its strict legalisation in 46 minutes on two seeds (run 7 of ``runs/pnr``), and they gave no result. The fit's region alone placed in the usual time and kept the fit and its two multipliers on the lower right beside row R58, but it was not routed. Without regions seed 3 of run 7 meets every clock, and its placement is in ``runs/pnr/placement_run7_seed3.png``: the four filter-bank engines on the left, the front end across the upper half, the correlators and the fit on the right and the SRAM controller and feeder along the bottom. The design fills 78% of the TRELLIS_COMB cells (65,611 of 83,640), 59% of the block RAMs and 74% of the multipliers, and router1 routes it in about an hour of CPU a seed. router2 does not converge at this fill.
+
 Unit regions
 ------------
 
-``flow/floorplan.py`` gives nextpnr a rectangular region per unit before placement when ``flow/pnr.sh`` runs with ``FLOORPLAN=1``. Each band keeps its front end, filter-bank engines and correlator on its own half of the die, band 0 on the left beside ADC0 and band 1 on the right beside ADC1. The regions overlap by a few columns at the centre and along row R34, so that no unit is cut off from a multiplier or block RAM row. Only logic, LUT RAM, block RAM and multiplier cells are constrained, because an I/O cell held in a region without pads stops the placer. The script fails when a unit has no cells or has more cells of a type than its region has sites.
+``flow/floorplan.py`` gives nextpnr a rectangular region per unit before placement when ``flow/pnr.sh`` runs with ``FLOORPLAN=1``, or only the regions listed in ``FLOORPLAN_UNITS``. Each band keeps its front end, filter-bank engines and correlator on its own half of the die, band 0 on the left beside ADC0 and band 1 on the right beside ADC1. The regions overlap by a few columns at the centre and along row R34, so that no unit is cut off from a multiplier or block RAM row. Only logic, LUT RAM, block RAM and multiplier cells are constrained, because an I/O cell held in a region without pads stops the placer. The script fails when a unit has no cells or has more cells of a type than its region has sites.
 
 =====================  ====================  ==================================  =========================
 Unit                   Region (X, Y)         Rows inside                         Cells of run 7 (mult/RAM)
@@ -47,6 +52,4 @@ Unit                   Region (X, Y)         Rows inside                        
 ``fit``                60 to 125, 48 to 94   R58, RAM R70, R82                   2 / 5
 =====================  ====================  ==================================  =========================
 
-Each half of rows R34 and R58 has 56 multiplier sites within a ``back`` region, against the 41 of a band's two engines and correlator, so the 8 more multipliers per band of the 8-tap filter bank still fit. The block RAM rows inside each ``back`` region hold 112 sites against 41 today and about 55 with the 8-tap bank. The control unit, the time base, the clock monitors and the reset copies have no region.
-
-The flow gives nextpnr's static placer no region constraints, so the placement follows from the pins, the multiplier and block RAM rows and the netlist. The design fills 78% of the TRELLIS_COMB cells (65,539 of 83,640 in run 5 of ``runs/pnr``), 59% of the block RAMs and 74% of the multipliers. router1 routes it completely in about an hour a seed, and router2 does not converge at this fill. The placement pictures of the routed runs are in ``runs/pnr``. In run 5 the static placer put the four filter-bank engines on the left, the front end across the middle, the fit and the correlators on the right and the SRAM controller at the bottom right next to bank 4. Region constraints per unit along the rows above remain the next measure if routing time or the cross-die paths become the limit.
+Each ``back`` region holds 56 multiplier sites of rows R34 and R58, against the 41 of a band's two engines and correlator, so the 8 more multipliers per band of the 8-tap filter bank still fit. The block RAM rows inside each ``back`` region hold 112 sites against 41 today and about 55 with the 8-tap bank. The control unit, the time base, the clock monitors and the reset copies have no region.

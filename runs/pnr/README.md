@@ -174,6 +174,87 @@ seed 3, 13.86 ns (3.82 ns logic, 10.03 ns routing)
 
 On seed 3 the placer put the fit tap's multiplier 81 columns from the fit unit, with 116 of the 156 multiplier sites in use, so both its input and its output cross the die in the same cycle. Which units hold the nearer sites was not checked. What limits closure is therefore the placement of a few cross-die paths in a 78% full device, not the logic depth of any unit: a register on each side of the fit tap multiplier (or a region constraint that keeps it near the fit) and a registered free count in the frame FIFO's write side, whose one-cycle-late value must then be shown never to overstate the space, are the next changes. Neither has been made or placed.
 
+## Run 7: registered free count and ordered clock buffers
+
+Netlist of commit 289c018 (`make synth`, 20 minutes: 36,227 LUT4, 10,417 CCU2C, 55,565 flip-flops, 123 DP16KD, 116 MULT18X18D), which registers the frame FIFO's free count (`runs/ooc_eth`) and leaves the clock buffers to the flow (`doc/clock_reset_plan.rst`). The fit tap has no extra pipeline registers in this netlist. `FLOORPLAN=1 flow/pnr.sh 1 2` and `FLOORPLAN=0 flow/pnr.sh 3 4` ran side by side with router1, on a machine whose load average stayed between 30 and 50 on 15 cores, so each nextpnr got about a third of a core. The design filled 65,611 TRELLIS_COMB (78%).
+
+Seeds 1 and 2 carried every region of `flow/floorplan.py`. The static placer's strict legaliser ran on them for 46 minutes (about 13 minutes of CPU) without finishing, while seeds 3 and 4 passed the same step in a few minutes, and both were stopped so that the unconstrained seeds could finish in the session. The legaliser searches outward from each cell's analytic position and checks the region only at the candidate site, so a cell that the analytic step put far from its region is found a site slowly; that reading of the code was not checked further. `pnr.sh` now places without regions unless `FLOORPLAN=1` is set.
+
+Seed 3 routed completely and meets every clock. Seed 4 is listed below as far as it went.
+
+| Clock | Target (MHz) | Seed 3 | Seed 4 |
+|---|---|---|---|
+| proc_clk | 80 | 81.76 | SEED4_PROC |
+| sram_clock | 100 | 141.12 | SEED4_SRAM |
+| eth_tx_clk | 125 | 190.80 | SEED4_TX |
+| eth0_rxc | 125 | 181.32 | SEED4_RX0 |
+| eth1_rxc | 125 | 177.87 | SEED4_RX1 |
+| adc0_clk | 80 | 161.42 | SEED4_ADC0 |
+| adc1_clk | 80 | 163.96 | SEED4_ADC1 |
+| ref_por_clk | 10 | 485.44 | SEED4_REF |
+| Worst hold slack beyond 0.30 ns assumed skew (ns) | 0 | 0.027 | SEED4_HOLD |
+| Placement, routing (s) | | 2,461, 3,776 | SEED4_TIME |
+
+`tools/pnr_report.py build/pnr 3` reports seed 3 routed, no error, every crossing within its limit (largest 5.54 ns, adc1_clk to proc_clk), verdict met. `tools/hold_check.py build/pnr 3` reports hold met on every clock, with the smallest margin on a block RAM address input of a front-end sine table:
+
+```
+proc_clk  124110 endpoints  worst slack  0.027 ns (arrival 0.413, hold 0.086) at band[0].frontend.channels[7].ddc.sine.0.0.ADB6  violations 0
+sram_clock  1842 endpoints  worst slack  0.107 ns (arrival 0.639, hold 0.232) at sram_reset.rst_TRELLIS_FF_Q.M  violations 0
+```
+
+The free-count path of run 6 is gone from the top of the list. The worst proc_clk path of seed 3 now runs from the SRAM remote-write queue's full flag through the port 0 receive path's ready chain into a clock enable, again mostly routing:
+
+```
+seed 3, 12.23 ns (2.88 ns logic, 9.35 ns routing)
+  clk-to-q  0.40  0.40 Source sram.rw_queue.read_gray_sync_TRELLIS_FF_Q.Q
+  ... write_level carry chain, sram.rw_full, rw_ready ...
+  logic     0.18  8.44 Source port0.receive.udp_last_..._LUT4_D.F
+  routing   2.39 10.83 Net port0.receive.udp_last_..._Z[1] (71,69) -> (96,86)
+  routing   1.23 12.23 Net port0.receive.udp_last_..._CE (96,86) -> (88,79)
+```
+
+The fit tap's two multipliers sat on row R58 at columns 118 and 83, against the fit unit's median at column 104, so the cross-die tap path of run 6 seed 3 did not recur on this seed. The placement of seed 3 is in `placement_run7_seed3.png`.
+
+| Figure | Run 6, seed 4 (best) | Run 7, seed 3 |
+|---|---|---|
+| proc_clk (MHz) | 79.89 | 81.76 |
+| Worst proc_clk path | FIFO free count into the framer, 12.52 ns | SRAM queue full flag into port 0 receive, 12.23 ns |
+| eth_tx_clk (MHz) | 183.18 | 190.80 |
+| sram_clock (MHz) | 141.42 | 141.12 |
+
+The global networks came out as `flow/clock_order.py` had set them: on seed 3 and seed 4 proc_clk, eth1_rxc, eth0_rxc and eth_tx_clk took networks 3 to 6 and the other six clocks 0 to 2 and 7 to 9.
+
+### Reloaded placement
+
+The first form of `clock_order.py` put the block RAM clocks in the middle of the fresh walk, on the assumption that a reloaded design is walked in reverse. A placement of seed 1 written with `--no-route --write` and routed again with `--no-pack --no-place` showed otherwise. The reload walked the buffers in reverse order of their names, and proc_clk, whose buffer came ninth in that order, got no network:
+
+```
+routing clock net $glbnet$sram_fwd_clk using global 0
+...
+routing clock net $glbnet$eth_tx_clk using global 7
+routing clock net $glbnet$adc0_clk using global 8
+```
+
+with no line for proc_clk. The script now puts the block RAM clocks on buffers that come among the first eight in both orders, and the ten-clock test names its buffers out of creation order, which fails the earlier form (two block RAM clocks lost on reload). RELOAD_RESULT
+
+### Unit regions, placement only
+
+Because the full set of regions did not get through legalisation, the fit's own region (the unit whose multiplier crossed the die in run 6) was placed alone on seed 1 with `FLOORPLAN_UNITS=fit.` and `--no-route`, beside the same seed without regions. Both have the ordered clock buffers. The figures are the placer's estimates, which came out about a quarter below the routed figures in runs 4 and 7, and they were not routed:
+
+| Figure | Seed 1, no region | Seed 1, fit region |
+|---|---|---|
+| Fit unit, middle 90% of its cells (columns, rows) | 75 to 119, 24 to 77 | 69 to 123, 52 to 91 |
+| Fit tap multipliers (column, row) | (119, 34), (106, 34) | (92, 58), (101, 58) |
+| proc_clk estimate (MHz) | 50.45 | 55.30 |
+| sram_clock estimate (MHz) | 85.38 | 102.81 |
+| SA placement (s) | 1,108 | 1,205 |
+
+The region keeps the fit and its multipliers on the lower right, next to row R58. Without it the placer also kept the multipliers near the fit on this seed, so the placement alone does not show whether the region helps the routed result. The routed comparison is not made.
+
+### Not checked
+
+Seeds 1 and 2 gave no result. The release rule needs a second seed to meet every clock; seed 4's outcome is given above. The regions of the other units were not placed to completion. The hold check assumes the clock skew and leaves the delay-line controls and the pad paths out, as described below. No routed result exists with the regions.
+
 ## Hold from the detailed timing report
 
 nextpnr-ecp5 0.11.1 prints no hold summary for this device. Its analyser does carry minimum arrival times: the report that `flow/pnr.sh` writes with `--detailed-timing-report` gives, for every register endpoint, a pair of minimum and maximum arrival times from clock-to-output, cell and routing delays on the two corners of the speed-8 timing data. It names the capturing clock of each endpoint but not the launching one, and it leaves the clock network out. `tools/hold_check.py` reads that report and the routed netlist (for the cell type of each endpoint), looks up the endpoint's hold time in the Trellis timing data (`ECP5/timing/speed_8/cells.json`, the largest of its three corners) and takes the slack as minimum arrival less hold time less 0.30 ns of clock skew. The skew is assumed, not taken from a data sheet. Every arrival is checked as if launched by the same edge of the capturing clock, which is pessimistic for crossings and for paths between opposite edges. Output pads, input registers fed from their own pads (both belong to the I/O budgets) and the delay-line controls of the input delays, which have no hold figure in the timing data, are counted and listed as not checked. A report without the detailed section, an endpoint without a minimum and maximum, an unpropagated minimum, a cell missing from the netlist and an endpoint without a hold figure each fail the check.
