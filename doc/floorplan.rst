@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The LFE5U-85F has a tile grid of 127 columns by 96 rows, as nextpnr reports it. The multipliers lie in three rows, R10, R34 and R58, with 52 MULT18X18D in each, and the block RAMs in four rows, R22, R46, R70 and R82. The lower 37 rows hold no multiplier. The pins fix the ends of every interface, and region constraints keep each unit near its rows and pins.
+The LFE5U-85F has a tile grid of 127 columns by 96 rows, as nextpnr reports it. The multipliers lie in three rows, R10, R34 and R58, with 52 MULT18X18D in each, and the block RAMs in four rows, R22, R46, R70 and R82. The lower 37 rows hold no multiplier. The pins fix the ends of every interface, and the flow places the rest without region constraints unless they are asked for.
 
 Fixed sites
 -----------

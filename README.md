@@ -31,6 +31,7 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make pytest` | model unit tests, pin-check and crossing-check tests |
 | `make unit` | every unit testbench against vectors from the model, side by side |
 | `make top` | the two-unit top-level testbench, first CI scenario (bad_fcs) and more while a 480 s budget lasts |
+| `make proof` | the frame FIFO free-count proof and its failing overstating run (`formal/frame_fifo`) |
 | `make synth`, `make pack` | Yosys synthesis of the whole design and a nextpnr pack on the frozen pins |
 | `make cdc` | the clock-crossing check of the synthesized netlist |
 | `make faults` | the planted-fault check (`tests/faults/table.csv`) |
@@ -49,6 +50,7 @@ Figures are from the run records named in each row.
 | Top-level testbench | 21 of 22 scenarios bit-exact in the all-scenario run at commit 2796f5c, stale_start the listed miss; the six CI-set scenarios bit-exact again at 4861714 | `runs/top` |
 | Planted faults | F01, F03 to F06 caught, F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
+| Frame FIFO free count | registered, proved never to overstate the space at four words with both clocks free (SymbiYosys), and the proof fails on a count registered from the current write pointer | `make proof`, `runs/ooc_eth` |
 | Murphi models | remote ring 9.7 M states and controller pipeline (read latency 3) 1.1 to 3.5 M states, no error; each safeguard shown necessary | `runs/murphi` |
 | Delay statistics | DOR tones 0.977 and 0.953 of the bound (met); quasar 1.122 and 1.123 (missed) | `runs/delay_stats` |
 | Synthesis | 56,989 LUTs (plan 56,000), 123 DP16KD, 116 MULT18X18D, 55,565 flip-flops at commit 4861714 | `runs/synth` |
@@ -57,7 +59,7 @@ Figures are from the run records named in each row.
 | Line coverage | 99.3% of the RTL's lines at commit 6ccffac, no file below 90% | `runs/coverage` |
 | Gate-level smoke test | the synthesized netlist of commit 4861714 answers a port 1 command and sends eight VDIF frames like the RTL | `runs/gate` |
 | Four-state run | no unknown control output after reset; fails on a planted one | `runs/gate` |
-| Full-size place and route | routed at commit 4861714 (run 6, router1, seeds 3 and 4): every clock met except proc_clk at 79.89 MHz (seed 4, 17 ps short) and 72.17 MHz (seed 3); 78% of the logic cells; about 1.1 to 1.4 hours a seed | `runs/pnr` |
+| Full-size place and route | committed seed 3 of run 7 (netlist of commit 289c018, router1) meets every clock: proc_clk 81.76 MHz, sram_clock 141.1, eth_tx_clk 190.8, receive clocks 177.9 and 181.3, ADC clocks 161.4 and 164.0; hold met on every clock with 0.027 ns beyond 0.30 ns assumed skew; 78% of the logic cells; seed 4 misses proc_clk at 76.18 MHz and seeds 1 and 2 (with unit regions) gave no result, so no second seed meets | `runs/pnr` |
 
 A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage in 19 minutes at commit 6f7087f, with the hierarchical synthesis beside the tests.
 
@@ -65,7 +67,7 @@ A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/ru
 
 Each missed target, failing test and open item, with its reason.
 
-1. Full-size timing is not met on proc_clk (`runs/pnr`, run 6, netlist of commit 4861714). Seed 4 reaches 79.89 MHz against 80 (worst slack -17 ps) and seed 3 72.17 MHz, while sram_clock (139.9 and 141.4 MHz), eth_tx_clk (179.5 and 183.2), both receive clocks and both ADC clocks meet their targets. Both worst paths are three quarters routing: on seed 4 the port 0 transmit FIFO's free count through the framer's ARP compare into a header enable (12.52 ns), on seed 3 the fit tap's multiplier, placed 81 columns from the fit, with its input and output crossing the die in one cycle (13.86 ns). Registers on both sides of that multiplier and a registered FIFO free count are the next changes; neither has been made. Seeds 1 and 2 of run 6 had not finished routing after an hour and were stopped. router2 does not converge at this fill (78% of the logic cells) and router1 takes about an hour to route. The earlier runs lacked a global network for proc_clk (fixed by the buffered clocks of 25661e7) and lost eth_tx_clk and proc_clk on frame-FIFO block RAM outputs (fixed in 4861714, eth_tx_clk from 102 to 112 MHz to 179 to 183 MHz). Hold is not analysed (item 15).
+1. Full-size timing meets every clock on the committed seed 3 of run 7 (`runs/pnr`, netlist of commit 289c018, proc_clk 81.76 MHz, hold met with 0.027 ns beyond an assumed 0.30 ns skew), but the release rule's second seed is not shown: seeds 1 and 2 of run 7 carried the unit regions and never got through the static placer's legalisation, and seed 4 reaches 76.18 MHz, its worst path a filter-bank engine's enable to a tag register that the placer put 114 columns away (13.13 ns, 12.01 ns of it routing). The margin is small. The worst proc_clk path of seed 3 (12.23 ns, 9.35 ns of it routing) runs from the SRAM remote-write queue's full flag through the port 0 receive ready chain, and in run 6 seed 3 the fit tap's multiplier was placed 81 columns from the fit. Registers on both sides of that multiplier are not in this netlist. The frame FIFO's free count, the worst path of run 6 seed 4, is now registered. router2 does not converge at this fill (78% of the logic cells) and router1 takes about an hour of CPU a seed. Unit regions (`flow/floorplan.py`) are not used by the committed flow, because with all of them the legaliser stalled; the fit's region alone placed but was not routed.
 2. Quasar delay statistics miss the 1.10 target at 1.122 (zero rate) and 1.123 (18 kHz), 95% intervals 1.077 to 1.172 and 1.075 to 1.173 (`runs/delay_stats`). Three losses multiply to the expected 1.125: the 4-tap filter bank's correlated consecutive spectra (0.947), the CIC alias share of the edge bins (0.970) and the comb bins left out of quasar sums (0.968). Three attempts were made: a dithered fringe rotation (1.62 to 1.15 in 300 trials), the best Kaiser prototype with 40 dB rejection (1.118) and a plain 128-point transform (1.071, with -13 dB leakage between bins). The plan's 4-tap filter bank and CIC cannot reach 1.10 while the comb bins are left out.
 3. stale_start (top level) is a listed miss: a frame arriving right behind another while an sram reset holds the ring writes overflows the 512-word receive FIFO, which the model does not limit (`tests/cases/top/known_misses.txt`).
 4. LUT estimates: the whole design is 56,989 LUTs against the plan's 56,000. Inside it the group-delay fit uses 7,487 LUTs against 3,000 (5,601 LUT4 alone, now with its mask in block RAM and its settings in LUT RAM; the rest is its multiplier, divider and CORDIC datapath and sequencer) and one more DP16KD than its estimate of 4, the control unit 4,138 against 1,500, the Ethernet ports 5,900 against 4,400, the feeder 3,550 (the plan added 2,500 for three additions). No unit was cut to meet an estimate.

@@ -180,23 +180,22 @@ Netlist of commit 289c018 (`make synth`, 20 minutes: 36,227 LUT4, 10,417 CCU2C, 
 
 Seeds 1 and 2 carried every region of `flow/floorplan.py`. The static placer's strict legaliser ran on them for 46 minutes (about 13 minutes of CPU) without finishing, while seeds 3 and 4 passed the same step in a few minutes, and both were stopped so that the unconstrained seeds could finish in the session. The legaliser searches outward from each cell's analytic position and checks the region only at the candidate site, so a cell that the analytic step put far from its region is found a site slowly; that reading of the code was not checked further. `pnr.sh` now places without regions unless `FLOORPLAN=1` is set.
 
-Seed 3 routed completely and meets every clock. Seed 4 is listed below as far as it went.
+Both seeds routed completely, in 2 h 35 min and 2 h 47 min wall time on the loaded machine (2.7 GB each). Seed 3 meets every clock. Seed 4 misses proc_clk.
 
 | Clock | Target (MHz) | Seed 3 | Seed 4 |
 |---|---|---|---|
-| proc_clk | 80 | 81.76 | SEED4_PROC |
-| sram_clock | 100 | 141.12 | SEED4_SRAM |
-| eth_tx_clk | 125 | 190.80 | SEED4_TX |
-| eth0_rxc | 125 | 181.32 | SEED4_RX0 |
-| eth1_rxc | 125 | 177.87 | SEED4_RX1 |
-| adc0_clk | 80 | 161.42 | SEED4_ADC0 |
-| adc1_clk | 80 | 163.96 | SEED4_ADC1 |
-| ref_por_clk | 10 | 485.44 | SEED4_REF |
-| Worst hold slack beyond 0.30 ns assumed skew (ns) | 0 | 0.027 | SEED4_HOLD |
-| Placement, routing (s) | | 2,461, 3,776 | SEED4_TIME |
+| proc_clk | 80 | 81.76 | 76.18 |
+| sram_clock | 100 | 141.12 | 138.89 |
+| eth_tx_clk | 125 | 190.80 | 164.66 |
+| eth0_rxc | 125 | 181.32 | 148.21 |
+| eth1_rxc | 125 | 177.87 | 184.13 |
+| adc0_clk | 80 | 161.42 | 165.21 |
+| adc1_clk | 80 | 163.96 | 170.01 |
+| ref_por_clk | 10 | 485.44 | 417.54 |
+| Worst hold slack beyond 0.30 ns assumed skew (ns) | 0 | 0.027 | 0.107 |
+| Placement, routing (s) | | 2,461, 3,776 | 1,975, 5,252 |
 
-`tools/pnr_report.py build/pnr 3` reports seed 3 routed, no error, every crossing within its limit (largest 5.54 ns, adc1_clk to proc_clk), verdict met. `tools/hold_check.py build/pnr 3` reports hold met on every clock, with the smallest margin on a block RAM address input of a front-end sine table:
-
+`flow/pnr.sh 3 4` ended with `tools/pnr_report.py` reporting seed 3 routed, no error, every crossing within its limit (largest 5.54 ns, adc1_clk to proc_clk), verdict met, and seed 4 not met, so the run fails with `none of the other seeds meets every clock`. `tools/hold_check.py` reports hold met on both seeds, with the smallest margin on a block RAM address input of a front-end sine table on seed 3: 
 ```
 proc_clk  124110 endpoints  worst slack  0.027 ns (arrival 0.413, hold 0.086) at band[0].frontend.channels[7].ddc.sine.0.0.ADB6  violations 0
 sram_clock  1842 endpoints  worst slack  0.107 ns (arrival 0.639, hold 0.232) at sram_reset.rst_TRELLIS_FF_Q.M  violations 0
@@ -212,6 +211,19 @@ seed 3, 12.23 ns (2.88 ns logic, 9.35 ns routing)
   routing   2.39 10.83 Net port0.receive.udp_last_..._Z[1] (71,69) -> (96,86)
   routing   1.23 12.23 Net port0.receive.udp_last_..._CE (96,86) -> (88,79)
 ```
+
+On seed 4 the worst path stays inside one filter-bank engine but crosses the die: the placer put part of `back[1].engine_local`'s spectrum tag register at column 121, while the engine sits at columns 2 to 45, so the enable that the engine decodes near column 7 reaches it over 12 ns of routing:
+
+```
+seed 4, 13.13 ns (1.12 ns logic, 12.01 ns routing)
+  clk-to-q  0.40  0.40 Source back[1].engine_local.channel_r_TRELLIS_FF_Q_1.Q
+  routing   2.39  3.57 Net back[1].engine_local.beat_now_..._C[1] (7,55) -> (10,16)
+  routing   2.94  7.36 Net back[1].engine_local.beat_now_..._CE[0] (10,16) -> (49,40)
+  routing   5.58 13.13 Net back[1].engine_local.beat_now_..._Z (49,40) -> (121,89)
+  setup     0.00 13.13 Sink back[1].engine_local.spectrum_tag_TRELLIS_FF_Q_29.CE
+```
+
+The tag register feeds the correlator on the right, so the placer pulled it there. A region per engine, or a register stage on the tag's enable, would keep that path local. Neither was made.
 
 The fit tap's two multipliers sat on row R58 at columns 118 and 83, against the fit unit's median at column 104, so the cross-die tap path of run 6 seed 3 did not recur on this seed. The placement of seed 3 is in `placement_run7_seed3.png`.
 
@@ -253,7 +265,7 @@ The region keeps the fit and its multipliers on the lower right, next to row R58
 
 ### Not checked
 
-Seeds 1 and 2 gave no result. The release rule needs a second seed to meet every clock; seed 4's outcome is given above. The regions of the other units were not placed to completion. The hold check assumes the clock skew and leaves the delay-line controls and the pad paths out, as described below. No routed result exists with the regions.
+Seeds 1 and 2 gave no result and seed 4 misses proc_clk at 76.18 MHz, so the release rule's second seed is not shown. The regions of the other units were not placed to completion. The hold check assumes the clock skew and leaves the delay-line controls and the pad paths out, as described below. No routed result exists with the regions.
 
 ## Hold from the detailed timing report
 
