@@ -223,7 +223,7 @@ seed 4, 13.13 ns (1.12 ns logic, 12.01 ns routing)
   setup     0.00 13.13 Sink back[1].engine_local.spectrum_tag_TRELLIS_FF_Q_29.CE
 ```
 
-The tag register feeds the correlator on the right, so the placer pulled it there. A region per engine, or a register stage on the tag's enable, would keep that path local. Neither was made.
+Why the placer put it there (its loads) was not traced. A region per engine, or a register stage on the tag's enable, would keep that path local. Neither was made.
 
 The fit tap's two multipliers sat on row R58 at columns 118 and 83, against the fit unit's median at column 104, so the cross-die tap path of run 6 seed 3 did not recur on this seed. The placement of seed 3 is in `placement_run7_seed3.png`.
 
