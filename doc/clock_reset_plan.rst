@@ -43,6 +43,23 @@ The flow therefore inserts the buffers itself and chooses which buffer carries w
 
 Because the buffers are reconnected, a buffer's name does not tell its clock. The output net does.
 
+=============  =====================  ==========================
+Clock          Block RAM network      Network (runs/pnr, run 7)
+=============  =====================  ==========================
+eth_txc_clk    no                     0
+adc1_clk       no                     1
+adc0_clk       no                     2
+proc_clk       yes                    3
+eth1_rx_clk    yes                    4
+eth0_rx_clk    yes                    5
+eth_tx_clk     yes                    6
+sram_clk       no                     7
+ref_por_clk    no                     8 (power-on counter only)
+sram_fwd_clk   no                     9
+=============  =====================  ==========================
+
+The networks follow the packer's walk order, so another netlist can get another assignment with the same guarantee.
+
 The place-and-route report fails any clock that was promoted without getting a network. ``tests/test_clock_order.py`` places a ten-clock design with four block RAM clocks, whose buffer names are out of creation order, writes it and routes it again from the written file. Without ``clock_order.py`` the reloaded design loses one block RAM network, and with it every clock keeps a network. An earlier form of the script that used only the fresh walk lost two block RAM networks on that design and proc_clk in a reloaded full-size placement (``runs/pnr``, run 7).
 
 The two PLLs take the reference straight from its pad, and only the power-on counter runs on the buffered copy (``ref_por_clk``).
