@@ -247,7 +247,18 @@ routing clock net $glbnet$eth_tx_clk using global 7
 routing clock net $glbnet$adc0_clk using global 8
 ```
 
-with no line for proc_clk. The script now puts the block RAM clocks on buffers that come among the first eight in both orders, and the ten-clock test names its buffers out of creation order, which fails the earlier form (two block RAM clocks lost on reload). RELOAD_RESULT
+with no line for proc_clk. The script now puts the block RAM clocks on buffers that come among the first eight in both orders, and the ten-clock test names its buffers out of creation order, which fails the earlier form (two block RAM clocks lost on reload). With the final script a placement of seed 2 (`--no-route --write`) was read back with `--no-pack --no-place` and routed until the global networks were assigned. Every clock kept a network, the block RAM clocks on the four that the script had predicted for the reload walk:
+
+```
+clock_order: walk 0, reload walk 4: $glbnet$proc_clk at X3/Y46/LDCC3, block RAM
+...
+routing clock net $glbnet$eth0_rxc using global 1
+routing clock net $glbnet$eth1_rxc using global 3
+routing clock net $glbnet$proc_clk using global 4
+routing clock net $glbnet$eth_tx_clk using global 6
+```
+
+The fresh walk of the same placement put them on networks 0, 1, 4 and 5. The reloaded route was stopped once the networks were assigned.
 
 ### Unit regions, placement only
 
