@@ -31,6 +31,7 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make pytest` | model unit tests, pin-check and crossing-check tests |
 | `make unit` | every unit testbench against vectors from the model, side by side |
 | `make top` | the two-unit top-level testbench on the cases of `tests/cases/top/ci_cases.txt`, six side by side |
+| `make proof` | the frame FIFO free-count proof and its failing overstating run (`formal/frame_fifo`) |
 | `make synth`, `make pack` | Yosys synthesis of the whole design and a nextpnr pack on the frozen pins |
 | `make cdc` | the clock-crossing check of the synthesized netlist |
 | `make faults` | the planted-fault check (`tests/faults/table.csv`) |
@@ -55,6 +56,7 @@ Figures are from the run records named in each row.
 | Stated rates | one station second at full size in the rate bench: 31,250 frames/s of each thread sent and received on port 0, 8,000,000 words/s on each of the four ring streams (32,000,000 of 100,000,000 bus cycles), 38,348 words in the busiest 1 ms of a line-rate burst against 40,000, 64,000,000 samples/s into each engine, no loss, drop or read miss; the two-unit top level is not run at full length | `runs/rates`, `make rates` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups, every one synchronized or listed with its condition; routed delays of run 4 below every limit | `runs/cdc`, `make cdc`, `doc/clock_reset_plan.rst` |
 | Murphi models | remote ring 9.7 M states and controller pipeline (read latency 4) 1.7 to 5.7 M states, no error; each safeguard shown necessary | `runs/murphi` |
+| Frame FIFO free count | registered, proved never to overstate the space at four words with both clocks free (SymbiYosys), and the proof fails on a count registered from the current write pointer | `make proof`, `runs/ooc_eth` |
 | Delay statistics | DOR tones 0.977 and 0.953 of the bound (met); quasar 1.122 and 1.123 (missed) | `runs/delay_stats` |
 | Synthesis | 56,989 LUTs (plan 56,000), 123 DP16KD, 116 MULT18X18D, 55,565 flip-flops at commit 4861714 | `runs/synth` |
 | Units out of context | every unit at 107 MHz or above on four seeds (fit 109.2 to 113.5 MHz with the tap's multiplier registers, control 113.6 to 124.0 MHz after the fit settings moved to RAM, SRAM controller 133 MHz, MACs 167 MHz) | `runs/ooc_*` |
@@ -62,7 +64,7 @@ Figures are from the run records named in each row.
 | Line coverage | 99.3% of the RTL's lines at commit 6ccffac, no file below 90% | `runs/coverage` |
 | Gate-level smoke test | the synthesized netlist of commit 4861714 answers a port 1 command and sends eight VDIF frames like the RTL | `runs/gate` |
 | Four-state run | no unknown control output after reset; fails on a planted one | `runs/gate` |
-| Full-size place and route | routed at commit 4861714 (run 6, router1, seeds 3 and 4): every clock met except proc_clk at 79.89 MHz (seed 4, 17 ps short) and 72.17 MHz (seed 3); 78% of the logic cells; about 1.1 to 1.4 hours a seed | `runs/pnr` |
+| Full-size place and route | committed seed 3 of run 7 (netlist of commit 289c018, router1) meets every clock: proc_clk 81.76 MHz, sram_clock 141.1, eth_tx_clk 190.8, receive clocks 177.9 and 181.3, ADC clocks 161.4 and 164.0; hold met on every clock with 0.027 ns beyond 0.30 ns assumed skew; 78% of the logic cells; seed 4 misses proc_clk at 76.18 MHz and seeds 1 and 2 (with unit regions) gave no result, so no second seed meets | `runs/pnr` |
 
 A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage in 19 minutes at commit 6f7087f, with the hierarchical synthesis beside the tests.
 
@@ -70,7 +72,7 @@ A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/ru
 
 Each missed target, failing test and open item, with its reason.
 
-1. Full-size timing is not met on proc_clk (`runs/pnr`, run 6, netlist of commit 4861714). Seed 4 reaches 79.89 MHz against 80 (worst slack -17 ps) and seed 3 72.17 MHz, while sram_clock (139.9 and 141.4 MHz), eth_tx_clk (179.5 and 183.2), both receive clocks and both ADC clocks meet their targets. Both worst paths are three quarters routing: on seed 4 the port 0 transmit FIFO's free count through the framer's ARP compare into a header enable (12.52 ns), on seed 3 the fit tap's multiplier, placed 81 columns from the fit, with its input and output crossing the die in one cycle (13.86 ns). The fit tap now registers the operands and the product of each multiplier (commits 5e88fd2 to 276e99c, out of context in `runs/ooc_fit`), but the full design has not been placed and routed with it. A registered FIFO free count has not been made. Seeds 1 and 2 of run 6 had not finished routing after an hour and were stopped. router2 does not converge at this fill (78% of the logic cells) and router1 takes about an hour to route. The earlier runs lacked a global network for proc_clk (fixed by the buffered clocks of 25661e7) and lost eth_tx_clk and proc_clk on frame-FIFO block RAM outputs (fixed in 4861714, eth_tx_clk from 102 to 112 MHz to 179 to 183 MHz). Hold is not analysed (item 12).
+1. Full-size timing meets every clock on the committed seed 3 of run 7 (`runs/pnr`, netlist of commit 289c018, proc_clk 81.76 MHz, hold met with 0.027 ns beyond an assumed 0.30 ns skew), but the release rule's second seed is not shown: seeds 1 and 2 of run 7 carried the unit regions and never got through the static placer's legalisation, and seed 4 reaches 76.18 MHz, its worst path a filter-bank engine's enable to a tag register that the placer put 114 columns away (13.13 ns, 12.01 ns of it routing). The margin is small. The worst proc_clk path of seed 3 (12.23 ns, 9.35 ns of it routing) runs from the SRAM remote-write queue's full flag through the port 0 receive ready chain, and in run 6 seed 3 the fit tap's multiplier was placed 81 columns from the fit. Registers on both sides of that multiplier are not in this netlist. The frame FIFO's free count, the worst path of run 6 seed 4, is now registered. router2 does not converge at this fill (78% of the logic cells) and router1 takes about an hour of CPU a seed. Unit regions (`flow/floorplan.py`) are not used by the committed flow, because with all of them the legaliser stalled; the fit's region alone placed but was not routed.
 2. Quasar delay statistics miss the 1.10 target at 1.122 (zero rate) and 1.123 (18 kHz), 95% intervals 1.077 to 1.172 and 1.075 to 1.173 (`runs/delay_stats`). Three losses multiply to the expected 1.125: the 4-tap filter bank's correlated consecutive spectra (0.947), the CIC alias share of the edge bins (0.970) and the comb bins left out of quasar sums (0.968). Three attempts were made: a dithered fringe rotation (1.62 to 1.15 in 300 trials), the best Kaiser prototype with 40 dB rejection (1.118) and a plain 128-point transform (1.071, with -13 dB leakage between bins). The plan's 4-tap filter bank and CIC cannot reach 1.10 while the comb bins are left out.
 4. LUT estimates: the whole design is 56,989 LUTs against the plan's 56,000. Inside it the group-delay fit uses 7,487 LUTs against 3,000 (5,600 LUT4 alone out of context at commit 276e99c, with its mask in block RAM and its settings in LUT RAM; the rest is its multiplier, divider and CORDIC datapath and sequencer) and one more DP16KD than its estimate of 4, the control unit 4,138 against 1,500, the Ethernet ports 5,900 against 4,400, the feeder 3,550 (the plan added 2,500 for three additions). No unit was cut to meet an estimate.
 5. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO after every proc reset and every host PHY reset (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait after a PHY reset are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. The rewrite after a host PHY reset is not covered by any test. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
@@ -79,7 +81,7 @@ Each missed target, failing test and open item, with its reason.
 8. ecppll does not reproduce the PLL_A plan (it fixes its VCO for CLKOP alone and gives 112 MHz on CLKOS); the plan is legal by the data-sheet ranges, and the comparison is kept as an expected failure in `tests/test_pincheck.py`.
 9. nextpnr applies no DRIVE setting on 2.5 V banks, so every output keeps its default drive.
 12. Hold is checked from nextpnr's detailed timing report (`tools/hold_check.py`, called by `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. The report leaves the clock network out, so the check assumes 0.30 ns of clock skew between two loads of a primary network, a figure not taken from a data sheet. On the routed seeds of run 6 every clock meets hold with 0.107 ns beyond that skew (`runs/pnr`). The report does not name the launching clock of an endpoint, so every arrival is checked as if launched by the capturing clock. The delay-line controls of the ADC input delays (36 endpoints) have no hold figure in the timing data and are not checked, and pad inputs and outputs are left to the I/O budgets.
-13. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks in the middle of nextpnr's walk (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`), so they get networks 3 to 6 whether the walk runs forward or, on a reloaded design, in reverse. `tests/test_clock_order.py` shows it on a ten-clock design, where the reloaded design loses two block RAM networks without the reordering. The fix rests on nextpnr 0.11's allocation rule and on the two walk orders seen so far; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails.
+13. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks on buffers that come among the first eight both in a fresh run's walk and in the walk of a design read back from its file, which runs in reverse order of cell names (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`). `tests/test_clock_order.py` shows it on a ten-clock design. The rule rests on nextpnr 0.11's allocation and on these two walk orders; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails. The full-size reload with the final script is recorded in run 7 of `runs/pnr`.
 14. The model forms a calibration pair as soon as both record stores hold its second, while the RTL keeps a pair only if both records stay through its 512-cycle copy. The top-level timing-dependence check does not flag a pair whose records are held together for fewer cycles. This needs the record that replaces one of the two to arrive within 6.4 us after the later of them.
 17. The CI case list has not been timed in a CI run. `bash .ci/run` with the new runner was started on a clean clone (CI=true, empty HOME, no standard input) and stopped by hand while the unit testbenches ran, because the shared machine stood at a load average of 50 to 90 and the run could not have finished in time. The tables, pin and unit stages that had ended had passed. The list was chosen from CPU times instead (`runs/top`).
 18. The apt-get branch of `.ci/run` has not run in its final form, because python3 and python3-venv are installed on the machine that ran it. The Python search was run on a clean clone with an empty HOME and no standard input, with the path finding the 3.11 interpreter first, with it left off the path (3.13 found), and with every candidate broken (the script stops with its message).
