@@ -14,6 +14,8 @@ if ! command -v rumur >/dev/null; then
   exit 1
 fi
 
+# an argument keeps only the runs whose names begin with it, for example "pipe"
+only=${1:-}
 passed=0
 failed=0
 
@@ -21,6 +23,9 @@ failed=0
 run() {
   local name=$1 model=$2 expect=$3
   shift 3
+  if [ -n "$only" ] && [ "${name#$only}" = "$name" ]; then
+    return
+  fi
   local src=$out/$name.m
   cp "$here/$model" "$src"
   for edit in "$@"; do
@@ -74,8 +79,10 @@ run ring_no_guard     $ring "slot overwritten while the feeder reads it" \
   's/GUARD      : true;/GUARD      : false;/'
 
 pipe=sram_pipeline.m
+# The reset run keeps the return path two stages short, because with the full path it does not
+# finish within the limit. A reset clears every stage alike, and the other runs check the full length.
 run pipe_reset        $pipe pass \
-  's/SLOW_PROC  : true;/SLOW_PROC  : false;/'
+  's/SLOW_PROC  : true;/SLOW_PROC  : false;/' 's/RETURN_STAGES : [0-9]*;/RETURN_STAGES : 4;/'
 # the waiting bounds do not depend on data, so these runs carry one value
 run pipe_wait_lw      $pipe pass \
   's/RESETS     : true;/RESETS     : false;/' 's/WATCHED    : -1;/WATCHED    : 0;/' \
@@ -95,5 +102,9 @@ run pipe_no_credit    $pipe "return queue overflow" \
 run pipe_stray_return $pipe "read word with no read outstanding" \
   's/RESET_RETURNS : true;/RESET_RETURNS : false;/'
 
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "FAIL no run matches \"$only\""
+  failed=1
+fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

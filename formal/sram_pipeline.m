@@ -2,7 +2,7 @@
 --
 -- queues 0 lw, 1 rw, 2 lr, 3 rr.  The command stage between the arbiter and
 -- the pins is left out: the arbiter writes the pins directly, and one more
--- return stage keeps a read in flight for the same eight cycles as the rtl.
+-- return stage keeps a read in flight for the same ten cycles as the rtl.
 
 const
   DEPTH      : 1;      -- request queue depth; the arbiter sees only the heads
@@ -13,7 +13,7 @@ const
   HEAD_BOUND : 6;      -- cycles a request may wait at the head of its queue
   WATCHED    : -1;     -- queue whose head wait is measured, -1 for none
   RESETS     : true;
-  RETURN_STAGES : 4;   -- cycles from the sram output to the return queue
+  RETURN_STAGES : 6;   -- cycles from the sram output to the return queue
   TURNAROUND : true;   -- no write command right after a read command
   CREDIT     : true;   -- a read is issued only with room in its return queue
   RESET_RETURNS : true; -- a reset also drops reads already on the bus
@@ -234,7 +234,7 @@ begin
     pop_line[r][SYNC] := popped[r];
   end;
 
-  -- return path: t7 into the return queue
+  -- return path: last stage into the return queue
   if words[RETURN_STAGES].valid then
     r := words[RETURN_STAGES].queue;
     assert ret_fill[r] < RET_DEPTH "return queue overflow";

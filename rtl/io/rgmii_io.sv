@@ -75,15 +75,27 @@ module rgmii_io #(
   assign rx_ctl_rise = rise_hold[4];
   assign rx_ctl_fall = fall_hold[4];
 
-  // transmit drives the first input in the high half of the clock
+  // Transmit drives the first input in the high half of the clock, after the
+  // same two stages as the ODDRX1F cells of the synthesis branch.
   logic [4:0] tx_rise;
   logic [4:0] tx_pending;
   logic [4:0] tx_fall;
   logic [4:0] tx_pin;
+  logic [4:0] rise_stage [2];
+  logic [4:0] fall_stage [2];
+
+  initial begin
+    rise_stage = '{default: '0};
+    fall_stage = '{default: '0};
+  end
 
   always_ff @(posedge tx_clk) begin
-    tx_rise <= {tx_en, tx_data[3:0]};
-    tx_pending <= {tx_en ^ tx_err, tx_data[7:4]};
+    rise_stage[0] <= {tx_en, tx_data[3:0]};
+    fall_stage[0] <= {tx_en ^ tx_err, tx_data[7:4]};
+    rise_stage[1] <= rise_stage[0];
+    fall_stage[1] <= fall_stage[0];
+    tx_rise <= rise_stage[1];
+    tx_pending <= fall_stage[1];
   end
 
   always_ff @(negedge tx_clk)

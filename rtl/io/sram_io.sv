@@ -33,13 +33,18 @@ module sram_io #(
   // (D1), and the sram samples them on the next rising edge. The dq tristate
   // register releases the bus on that same edge, before the sram can turn on a
   // read word, which an output and a tristate register on one edge cannot do.
+  // An ODDRX1F drives its inputs two sram_clk cycles later than an SDR output
+  // register would, so the tristate control passes two fabric flops first.
   logic [ADDR_WIDTH-1:0] addr_held;
   logic                  select_held, write_held;
   logic [DATA_WIDTH-1:0] wdata_held;
 
+  logic [1:0]            drive_delay;
+
   initial begin
     select_held = 1'b0;
     write_held = 1'b0;
+    drive_delay = 2'b00;
   end
 
   always_ff @(posedge sram_clock) begin
@@ -47,6 +52,7 @@ module sram_io #(
     select_held <= bus_select;
     write_held <= bus_select && bus_write;
     wdata_held <= bus_wdata;
+    drive_delay <= {drive_delay[0], bus_drive};
   end
 
   // address and control
@@ -64,7 +70,7 @@ module sram_io #(
     logic out_bit, tristate, pad_bit, delayed_bit, rise_bit, fall_bit;
 
     ODDRX1F out_reg (.D0(wdata_held[i]), .D1(bus_wdata[i]), .SCLK(sram_clock), .RST(1'b0), .Q(out_bit));
-    OFS1P3BX tristate_reg (.D(!bus_drive), .SP(1'b1), .SCLK(sram_clock), .PD(1'b0), .Q(tristate));
+    OFS1P3BX tristate_reg (.D(!drive_delay[1]), .SP(1'b1), .SCLK(sram_clock), .PD(1'b0), .Q(tristate));
 `ifdef SYNTHESIS
     BB pad (.I(out_bit), .T(tristate), .O(pad_bit), .B(sram_dq[i]));
 `else
@@ -165,14 +171,25 @@ endmodule
 
 `ifndef ECP5_ODDRX1F_MODEL
 `define ECP5_ODDRX1F_MODEL
+// Two sclk stages ahead of the output pair, as in the vendor's own simulation
+// model of the ODDRX1F, all cleared at configuration.
 module ODDRX1F (input logic SCLK, input logic RST, input logic D0, input logic D1, output logic Q);
-  logic second;
+  logic [1:0] first, second;
+  logic       last;
+  initial begin
+    first = 2'b00;
+    second = 2'b00;
+    last = 1'b0;
+    Q = 1'b0;
+  end
   always @(posedge SCLK or negedge SCLK)
     if (SCLK) begin
-      Q <= D0;
-      second <= D1;
+      first <= {first[0], D0};
+      second <= {second[0], D1};
+      Q <= first[1];
+      last <= second[1];
     end else begin
-      Q <= second;
+      Q <= last;
     end
 endmodule
 `endif

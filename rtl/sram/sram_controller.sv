@@ -3,7 +3,7 @@ module sram_controller #(
   parameter int DATA_WIDTH = 72,
   parameter int REQUEST_DEPTH_LOG2 = 4,
   parameter int RETURN_DEPTH_LOG2 = 4,
-  parameter int READ_LATENCY = 4,
+  parameter int READ_LATENCY = 6,
   parameter bit CAPTURE_FALLING = 1'b0,
   parameter int DQ_DELAY = 0
 ) (

@@ -2,7 +2,7 @@ module sram_core #(
   parameter int ADDR_WIDTH = 21,
   parameter int DATA_WIDTH = 72,
   parameter int RETURN_DEPTH_LOG2 = 4,
-  parameter int READ_LATENCY = 4
+  parameter int READ_LATENCY = 6
 ) (
   input  logic                        sram_clock,
   input  logic                        sram_link_rst,

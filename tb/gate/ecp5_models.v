@@ -142,16 +142,16 @@ module IDDRX1F (input D, SCLK, RST, output reg Q0, Q1);
   end
 endmodule
 
-// D0 in the high half of SCLK, D1 in the low half, one cycle after they were taken
+// D0 in the high half of SCLK, D1 in the low half, two cycles after the edge that took them
 module ODDRX1F (input SCLK, RST, D0, D1, output Q);
   parameter GSR = "ENABLED";
-  reg first;
-  reg second;
+  reg [2:0] first = 3'b000;
+  reg [2:0] second = 3'b000;
   always @(posedge SCLK) begin
-    first <= D0;
-    second <= D1;
+    first <= {first[1:0], D0};
+    second <= {second[1:0], D1};
   end
-  assign Q = SCLK ? first : second;
+  assign Q = SCLK ? first[2] : second[2];
 endmodule
 
 module MULT18X18D (

@@ -28,6 +28,7 @@ module sram_io #(
 
   logic [DATA_WIDTH-1:0] out_data, rise_data, fall_data, fall_hold;
   logic                  drive;
+  logic [1:0]            drive_delay;
 
   always_ff @(posedge sram_clock) begin
     sram_a <= bus_addr;
@@ -36,7 +37,8 @@ module sram_io #(
     sram_adv_ld <= 1'b0;
     sram_oe_n <= !bus_enable;
     out_data <= bus_wdata;
-    drive <= bus_drive;
+    drive_delay <= {drive_delay[0], bus_drive};
+    drive <= drive_delay[1];
     rise_data <= sram_dq;
     fall_hold <= fall_data;
   end
