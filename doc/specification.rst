@@ -362,13 +362,14 @@ In each sram cycle the arbiter grants at most one queue, in the round-robin orde
 Cycle              Action
 =================  ==================================================================
 ``g + 1``          command stage
-``g + 2``          address and control loaded into their ODDRX1F cells, on the pins from ``g + 2.5``
-``g + 4``          write data on the pins from ``g + 4.5``, and the only cycle in which the controller drives ``sram_dq``
-``g + 6``          read word at the capture register (``READ_LATENCY`` = 4 after the load)
-``g + 7``          read word enters its return queue
+``g + 2``          address and control loaded into their ODDRX1F cells, on the pins from ``g + 4.5``
+``g + 4``          write data loaded into their ODDRX1F cells, on the pins from ``g + 6.5``
+``g + 6``          the only cycle in which the controller drives ``sram_dq``
+``g + 8``          read word at the capture register (``READ_LATENCY`` = 6 after the load)
+``g + 9``          read word enters its return queue
 =================  ==================================================================
 
-Address, control and write data leave the second half of ODDRX1F cells, so they change 5 ns after the rising edge that loads them, and the forwarded clocks run in phase with ``sram_clock``, as the SRAM timing budget sets. The SRAM then takes the command at ``g + 3`` and write data at ``g + 5``, the edge at which the DQ tristate register releases the bus. The word of a read is valid at the FPGA pins from about ``g + 4.81`` to ``g + 5.42``. The rising edge at ``g + 5`` captures it (``CAPTURE_FALLING`` = 0) and the IDDRX1F passes it on at ``g + 6``. Each ``sram_dq`` input passes a DELAYF with the fixed setting ``DQ_DELAY`` = 0 before its IDDRX1F. Because of the idle cycle, a write that follows a read turns the FPGA drivers on 10 ns after the SRAM edge that ends the read word, and the idle cycle is needed for that, since the output enable turns on half a cycle before the write data. The forwarded clocks are held low for the first two edges of ``sram_fwd_clock`` after configuration, so that the SRAM sees no edge before the control outputs leave their power-up state.
+Address, control and write data leave the second half of ODDRX1F cells, which drive their inputs two cycles after the edge that loads them, so they change 5 ns after the rising edge two cycles after the load. The DQ output enable passes two flops before its SDR register, so that it drives in the cycle of the write data. The forwarded clocks run in phase with ``sram_clock``, as the SRAM timing budget sets. The SRAM then takes the command at ``g + 5`` and write data at ``g + 7``, the edge at which the DQ tristate register releases the bus. The word of a read is valid at the FPGA pins from about ``g + 6.81`` to ``g + 7.42``. The rising edge at ``g + 7`` captures it (``CAPTURE_FALLING`` = 0) and the IDDRX1F passes it on at ``g + 8``. Each ``sram_dq`` input passes a DELAYF with the fixed setting ``DQ_DELAY`` = 0 before its IDDRX1F. Because of the idle cycle, a write that follows a read turns the FPGA drivers on 10 ns after the SRAM edge that ends the read word, and the idle cycle is needed for that, since the output enable turns on half a cycle before the write data. The forwarded clocks are held low for the first two edges of ``sram_fwd_clock`` after configuration, and for two more by the cleared stages of their ODDRX1F cells, so that the SRAM sees no edge before the control outputs, which pass the same stages, leave their power-up state.
 
 Requests of one queue reach the pins in order, and read words return in request order. The bus order between queues is the order of the grants, and a read returns the newest write to its address in bus order, because the SRAM forwards a write whose data phase is still pending. At the ports this gives:
 

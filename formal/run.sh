@@ -89,7 +89,7 @@ run pipe_wait_lw      $pipe pass \
   's/HEAD_BOUND : [0-9]*;/HEAD_BOUND : 6;/' 's/VALUES     : 2;/VALUES     : 1;/'
 run pipe_wait_lr      $pipe pass \
   's/RESETS     : true;/RESETS     : false;/' 's/WATCHED    : -1;/WATCHED    : 2;/' \
-  's/HEAD_BOUND : [0-9]*;/HEAD_BOUND : 14;/' 's/VALUES     : 2;/VALUES     : 1;/'
+  's/HEAD_BOUND : [0-9]*;/HEAD_BOUND : 16;/' 's/VALUES     : 2;/VALUES     : 1;/'
 run pipe_no_turnaround $pipe "write command in the cycle after a read" \
   's/TURNAROUND : true;/TURNAROUND : false;/'
 # the credit matters only when the proc side stops taking read words
