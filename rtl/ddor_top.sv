@@ -2,7 +2,8 @@ module ddor_top #(
   parameter int CYCLES_PER_SECOND   = 80_000_000,
   parameter int LOCAL_RING_WORDS    = 2_031_616,
   parameter int REMOTE_RING_SAMPLES = 65_536,
-  parameter int THRESHOLD_BLOCK     = 65_536
+  parameter int THRESHOLD_BLOCK     = 65_536,
+  parameter int PHY_WAIT            = 80_000
 ) (
   input  logic        ref_clk_10m,
   input  logic        pps_in,
@@ -296,7 +297,7 @@ module ddor_top #(
 
   eth_port0 #(
     .FRAMES_PER_SECOND(FRAMES_PER_SECOND), .LOCAL_RING_WORDS(LOCAL_RING_WORDS),
-    .REMOTE_RING_SAMPLES(REMOTE_RING_SAMPLES)
+    .REMOTE_RING_SAMPLES(REMOTE_RING_SAMPLES), .PHY_WAIT(PHY_WAIT)
   ) port0 (
     .proc_clk, .proc_rst(proc_rst_copy[6]), .eth_tx_clk, .eth_tx_rst, .eth_txc_clk, .rx_clk(eth0_rxc), .rx_rst(eth0_rx_rst),
     .rgmii_txc(eth0_txc), .rgmii_tx_ctl(eth0_tx_ctl), .rgmii_txd(eth0_txd),
@@ -342,7 +343,7 @@ module ddor_top #(
   logic [31:0] ctrl_tx_destination_ip;
   logic [15:0] ctrl_tx_destination_port;
 
-  eth_port1 port1 (
+  eth_port1 #(.PHY_WAIT(PHY_WAIT)) port1 (
     .proc_clk, .proc_rst(proc_rst_copy[7]), .eth_tx_clk, .eth_tx_rst, .eth_txc_clk, .rx_clk(eth1_rxc), .rx_rst(eth1_rx_rst),
     .rgmii_txc(eth1_txc), .rgmii_tx_ctl(eth1_tx_ctl), .rgmii_txd(eth1_txd),
     .rgmii_rx_ctl(eth1_rx_ctl), .rgmii_rxd(eth1_rxd),

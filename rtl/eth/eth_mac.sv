@@ -4,7 +4,8 @@ module eth_mac #(
   parameter int MDIO_HALF_PERIOD = 20,
   parameter logic [4:0] PHY_ADDRESS = 5'd1,
   parameter logic [4:0] RX_CLOCK_SKEW = 5'd25,
-  parameter int PHY_WAIT = 80_000
+  parameter int PHY_WAIT = 80_000,
+  parameter int SETUP_ATTEMPTS = 8
 ) (
   input  logic                     proc_clk,
   input  logic                     proc_rst,
@@ -155,44 +156,56 @@ module eth_mac #(
 
   // The receive window closes only with the PHY's RX_CLK delay lengthened, and port 1 carries the
   // host's own commands, so the image writes the RGMII clock pad skew (MMD 2, register 8) itself
-  // after reset and after every PHY reset, through the MMD access registers 13 and 14. The host
-  // sees the master busy until the four writes are done.
+  // through the MMD access registers 13 and 14. It waits PHY_WAIT after a proc reset as well as
+  // after a host PHY reset, because the board may release the PHY's reset at configuration, and a
+  // PHY ignores MDIO for a while after its reset. The value is read back and the sequence repeated
+  // until it matches, at most SETUP_ATTEMPTS times. The host sees the master busy meanwhile.
   localparam int WAIT_WIDTH = $clog2(PHY_WAIT + 1);
+  localparam logic [15:0] PAD_SKEW = {6'd0, 5'd15, RX_CLOCK_SKEW};
 
-  logic [1:0]            setup_step;
+  logic [2:0]            setup_step;
   logic [WAIT_WIDTH-1:0] setup_wait;
   logic                  setup_running;
   logic                  setup_issued;
+  logic [3:0]            setup_attempt;
   logic [4:0]            setup_register;
   logic [15:0]           setup_data;
 
   always_comb
     unique case (setup_step)
-      2'd0:    {setup_register, setup_data} = {5'd13, 16'h0002};
-      2'd1:    {setup_register, setup_data} = {5'd14, 16'h0008};
-      2'd2:    {setup_register, setup_data} = {5'd13, 16'h4002};
-      default: {setup_register, setup_data} = {5'd14, 6'd0, 5'd15, RX_CLOCK_SKEW};
+      3'd0:    {setup_register, setup_data} = {5'd13, 16'h0002};
+      3'd1:    {setup_register, setup_data} = {5'd14, 16'h0008};
+      3'd2:    {setup_register, setup_data} = {5'd13, 16'h4002};
+      default: {setup_register, setup_data} = {5'd14, PAD_SKEW};
     endcase
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
       setup_step <= '0;
-      setup_wait <= '0;
+      setup_wait <= WAIT_WIDTH'(PHY_WAIT);
       setup_running <= 1'b1;
       setup_issued <= 1'b0;
+      setup_attempt <= '0;
     end else if (phy_reset) begin
       setup_step <= '0;
       setup_wait <= WAIT_WIDTH'(PHY_WAIT);
       setup_running <= 1'b1;
       setup_issued <= 1'b0;
+      setup_attempt <= '0;
     end else if (setup_wait != '0) begin
       setup_wait <= setup_wait - 1'b1;
     end else if (setup_running && !master_busy) begin
       setup_issued <= !setup_issued;
       if (setup_issued) begin
         setup_step <= setup_step + 1'b1;
-        if (setup_step == 2'd3)
-          setup_running <= 1'b0;
+
+        // read-back of register 14
+        if (setup_step == 3'd4) begin
+          setup_step <= '0;
+          setup_attempt <= setup_attempt + 1'b1;
+          if (mdio_read_data == PAD_SKEW || setup_attempt == 4'(SETUP_ATTEMPTS - 1))
+            setup_running <= 1'b0;
+        end
       end
     end
 
@@ -204,7 +217,7 @@ module eth_mac #(
     master_data = mdio_write_data;
     if (setup_running) begin
       master_start = !phy_reset && setup_wait == '0 && !master_busy && !setup_issued;
-      master_write = 1'b1;
+      master_write = setup_step != 3'd4;
       master_phy = PHY_ADDRESS;
       master_register = setup_register;
       master_data = setup_data;

@@ -2,7 +2,8 @@ module eth_port0 #(
   parameter int FRAMES_PER_SECOND = 31250,
   parameter int LOCAL_RING_WORDS = 2031616,
   parameter int REMOTE_RING_SAMPLES = 65536,
-  parameter int MDIO_HALF_PERIOD = 20
+  parameter int MDIO_HALF_PERIOD = 20,
+  parameter int PHY_WAIT = 80_000
 ) (
   input  logic        proc_clk,
   input  logic        proc_rst,
@@ -113,7 +114,8 @@ module eth_port0 #(
   logic drop_oversize;
   logic unused_sent_arp;
 
-  eth_mac #(.RX_ADDR_WIDTH(9), .TX_ADDR_WIDTH(TX_ADDR_WIDTH), .MDIO_HALF_PERIOD(MDIO_HALF_PERIOD)) mac (
+  eth_mac #(.RX_ADDR_WIDTH(9), .TX_ADDR_WIDTH(TX_ADDR_WIDTH), .MDIO_HALF_PERIOD(MDIO_HALF_PERIOD),
+          .PHY_WAIT(PHY_WAIT)) mac (
     .proc_clk, .proc_rst, .eth_tx_clk, .eth_tx_rst, .eth_txc_clk, .rx_clk, .rx_rst,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rx_ctl, .rgmii_rxd, .mdc, .mdio, .phy_rst_n, .phy_int_n,
     .rx_flush, .rx_valid, .rx_data, .rx_ready,

@@ -1,5 +1,6 @@
 module eth_port1 #(
-  parameter int MDIO_HALF_PERIOD = 20
+  parameter int MDIO_HALF_PERIOD = 20,
+  parameter int PHY_WAIT = 80_000
 ) (
   input  logic        proc_clk,
   input  logic        proc_rst,
@@ -71,7 +72,8 @@ module eth_port1 #(
   logic [9:0] events;
   logic rx_flush;
 
-  eth_mac #(.RX_ADDR_WIDTH(9), .TX_ADDR_WIDTH(TX_ADDR_WIDTH), .MDIO_HALF_PERIOD(MDIO_HALF_PERIOD)) mac (
+  eth_mac #(.RX_ADDR_WIDTH(9), .TX_ADDR_WIDTH(TX_ADDR_WIDTH), .MDIO_HALF_PERIOD(MDIO_HALF_PERIOD),
+          .PHY_WAIT(PHY_WAIT)) mac (
     .proc_clk, .proc_rst, .eth_tx_clk, .eth_tx_rst, .eth_txc_clk, .rx_clk, .rx_rst,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rx_ctl, .rgmii_rxd, .mdc, .mdio, .phy_rst_n, .phy_int_n,
     .rx_flush, .rx_valid(fifo_valid), .rx_data(fifo_data), .rx_ready(fifo_ready),

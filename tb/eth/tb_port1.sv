@@ -7,6 +7,7 @@ module tb_port1;
   localparam logic [47:0] OWN_MAC = 48'h02_00_00_00_00_11;
   localparam logic [31:0] OWN_IP = 32'h0A_00_01_01;
   localparam logic [15:0] CTRL_PORT = 16'h4000;
+  localparam int PHY_WAIT = 300;
 
   int passed = 0;
   int failed = 0;
@@ -74,7 +75,7 @@ module tb_port1;
   logic phy_interrupt;
   logic phy_int_n = 1'b1;
 
-  eth_port1 #(.MDIO_HALF_PERIOD(4)) dut (
+  eth_port1 #(.MDIO_HALF_PERIOD(4), .PHY_WAIT(PHY_WAIT)) dut (
     .proc_clk, .proc_rst, .eth_tx_clk, .eth_tx_rst, .eth_txc_clk, .rx_clk, .rx_rst,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rx_ctl, .rgmii_rxd, .mdc, .mdio, .phy_rst_n, .phy_int_n,
     .own_mac(OWN_MAC), .own_ip(OWN_IP), .ctrl_port(CTRL_PORT),
@@ -419,44 +420,82 @@ module tb_port1;
     tx_position += length + 1;
   endtask
 
-  // phy management: the phy answers a read of register 9 with a fixed value
+  // phy management: register 14 reads back the pad skew, as zero the first time, and any other
+  // read returns a fixed value
+  localparam logic [31:0] SKEW_WRITE = {2'b01, 2'b01, 5'd1, 5'd14, 2'b10, 16'h01F9};
+
   logic [63:0] mdio_bits;
-  int mdio_count = 0;
-  logic mdio_drive = 1'b0;
-  logic mdio_value = 1'b0;
+  logic [31:0] frame_bits;
+  logic [31:0] last_write = '0;
+  logic [15:0] answer;
+  int          frame_bit = -1;
+  int          preamble = 0;
+  logic        mdio_drive = 1'b0;
+  logic        mdio_value = 1'b0;
+  int          skew_writes = 0;
+  int          skew_reads = 0;
+  int          early_frames = 0;
+  realtime     released = 0;
+  bit          awaiting_first = 1'b0;
+  bit          management_done = 1'b0;
 
   assign mdio = mdio_drive ? mdio_value : 1'bz;
 
-  always @(posedge mdc) begin
-    mdio_bits <= {mdio_bits[62:0], mdio};
-    mdio_count <= mdio_count + 1;
+  // the setup may start PHY_WAIT cycles after a proc reset or a PHY reset ends
+  always @(negedge proc_rst or posedge phy_rst_n) begin
+    released = $realtime;
+    awaiting_first = 1'b1;
   end
 
-  logic phy_read = 1'b0;
+  always @(posedge mdc) begin
+    if (awaiting_first) begin
+      if ($realtime - released < (PHY_WAIT - 2) * 12.5) early_frames++;
+      awaiting_first = 1'b0;
+    end
 
-  always @(posedge mdc)
-    if (mdio_count == 46)
-      phy_read <= mdio_bits[11:10] == 2'b10;
-
-  always @(posedge mdc)
-    if (mdio_count >= 46 && mdio_count < 63 && (mdio_count == 46 ? mdio_bits[11:10] == 2'b10 : phy_read)) begin
-      mdio_drive <= #20 1'b1;
-      mdio_value <= #20 mdio_count == 46 ? 1'b0 : 16'hBEEF >> (62 - mdio_count);
+    if (frame_bit < 0) begin
+      if (mdio === 1'b0 && preamble >= 32) frame_bit = 0;
+      preamble = mdio === 1'b1 ? preamble + 1 : 0;
     end else
-      mdio_drive <= #20 1'b0;
+      frame_bit++;
+
+    if (frame_bit >= 0) begin
+      frame_bits[31 - frame_bit] = mdio;
+      if (frame_bit == 13 && frame_bits[29:28] == 2'b10) begin
+        answer = 16'hBEEF;
+        if (frame_bits[22:18] == 5'd14) begin
+          answer = skew_reads == 0 ? 16'h0000 : 16'h01F9;
+          skew_reads++;
+        end
+      end
+      if (frame_bits[29:28] == 2'b10 && frame_bit >= 14 && frame_bit < 31) begin
+        mdio_drive <= #20 1'b1;
+        mdio_value <= #20 frame_bit == 14 ? 1'b0 : answer[30 - frame_bit];
+      end else
+        mdio_drive <= #20 1'b0;
+      if (frame_bit == 31) begin
+        mdio_bits = {32'hFFFF_FFFF, frame_bits};
+        if (frame_bits[29:28] == 2'b01) last_write = frame_bits;
+        if (frame_bits == SKEW_WRITE) skew_writes++;
+        frame_bit = -1;
+        preamble = 0;
+      end
+    end
+  end
 
   initial begin : management
+    int writes_before;
     wait (!proc_rst);
     repeat (100) @(negedge proc_clk);
 
-    // the port's own clock pad skew write comes first and holds the master busy
-    check(mdio_busy, "mdio not busy with the pad skew write after reset");
+    // the port's own pad skew setup comes first, waits PHY_WAIT, and runs again after a wrong read-back
+    check(mdio_busy, "mdio not busy with the pad skew setup after reset");
     wait (!mdio_busy);
     repeat (4) @(negedge proc_clk);
-    check(mdio_bits == {32'hFFFF_FFFF, 2'b01, 2'b01, 5'd1, 5'd14, 2'b10, 16'h01F9},
-          $sformatf("pad skew write frame %h", mdio_bits));
+    check(last_write == SKEW_WRITE, $sformatf("pad skew write frame %h", last_write));
+    check(skew_reads >= 2 && skew_writes >= 2,
+          $sformatf("pad skew not written again after a wrong read-back (%0d writes, %0d reads)", skew_writes, skew_reads));
 
-    mdio_count = 0;
     mdio_write = 1'b1;
     mdio_write_data = 16'h1234;
     mdio_start = 1'b1;
@@ -465,13 +504,14 @@ module tb_port1;
     wait (!mdio_busy);
     repeat (4) @(negedge proc_clk);
     check(mdio_bits == {32'hFFFF_FFFF, 2'b01, 2'b01, 5'd3, 5'd9, 2'b10, 16'h1234}, $sformatf("mdio write frame %h", mdio_bits));
-    mdio_count = 0;
     mdio_write = 1'b0;
     mdio_start = 1'b1;
     @(negedge proc_clk);
     mdio_start = 1'b0;
     wait (!mdio_busy);
     check(mdio_read_data == 16'hBEEF, $sformatf("mdio read %h", mdio_read_data));
+
+    writes_before = skew_writes;
     phy_reset = 1'b1;
     repeat (3) @(negedge proc_clk);
     check(!phy_rst_n, "phy reset asserted");
@@ -480,10 +520,17 @@ module tb_port1;
     repeat (4) @(negedge proc_clk);
     check(phy_rst_n && phy_interrupt, "phy reset released and interrupt seen");
     phy_int_n = 1'b1;
+
+    // the setup runs again after a host PHY reset
+    check(mdio_busy, "mdio not busy with the pad skew setup after a phy reset");
+    wait (!mdio_busy);
+    check(skew_writes > writes_before, "pad skew not written after a phy reset");
+    check(early_frames == 0, $sformatf("%0d pad skew setups started before PHY_WAIT", early_frames));
+    management_done = 1'b1;
   end
 
   initial begin
-    wait (rx_done && tx_done);
+    wait (rx_done && tx_done && management_done);
     #40us;
     check(byte_index == expected_bytes, $sformatf("delivered %0d bytes of %0d", byte_index, expected_bytes));
     for (int i = 0; i < 7; i++) begin

@@ -81,8 +81,8 @@
     longint deadline;
 
     offset = 0;
-    // after the image's own PHY writes, four MDIO frames from the end of reset
-    wait (count >= 16_000);
+    // after the image's own PHY setup, PHY_WAIT and five MDIO frames from the end of reset
+    wait (count >= 24_000);
     for (int index = 0; index < command_cycle.size(); index++) begin
       if (command_cycle[index] >= 0) begin
         host_ready = 1'b1;

@@ -209,11 +209,28 @@
 
     initial reset_registers();
 
+    // A PHY ignores MDIO for a while after its reset ends, and after power-up too, because the
+    // board may hold the PHY in reset until the FPGA is configured.
+    realtime quiet_length;
+    realtime quiet_until;
+
+    initial begin
+      int quiet_us;
+      quiet_length = 50us;
+      if ($value$plusargs("phy_mdio_quiet_us=%d", quiet_us)) quiet_length = quiet_us * 1us;
+      quiet_until = quiet_length;
+    end
+
+    always @(posedge phy_rst_n[port]) quiet_until = $realtime + quiet_length;
+
     // frames after a preamble of 32 ones, sampled on the rising MDC edge, read data driven after it;
     // position counts from 33 for the start bit 0
     always @(posedge mdc[port] or negedge phy_rst_n[port]) begin
       if (!phy_rst_n[port]) begin
         reset_registers();
+        position = -1;
+        ones = 0;
+      end else if ($realtime < quiet_until) begin
         position = -1;
         ones = 0;
       end else if (position < 0) begin

@@ -15,6 +15,7 @@ module station #(
 );
 
   localparam int MAX_CYCLES     = 8 * 256_000;
+  localparam int PHY_WAIT       = 8_000;
   localparam int MAX_BYTES      = 4 << 20;
   localparam int MAX_DUMP_BYTES = 1 << 20;
   localparam int DUMP_BYTES     = 68_016;
@@ -111,7 +112,7 @@ module station #(
 
   ddor_top #(
     .CYCLES_PER_SECOND(CYCLES_PER_SECOND), .LOCAL_RING_WORDS(LOCAL_RING_WORDS),
-    .REMOTE_RING_SAMPLES(REMOTE_RING_SAMPLES), .THRESHOLD_BLOCK(THRESHOLD_BLOCK)
+    .REMOTE_RING_SAMPLES(REMOTE_RING_SAMPLES), .THRESHOLD_BLOCK(THRESHOLD_BLOCK), .PHY_WAIT(PHY_WAIT)
   ) dut (
     .ref_clk_10m, .pps_in,
     .adc0_dco(dco[0]), .adc0_d(lanes[0]), .adc0_spi_sclk(spi_sclk[0]), .adc0_spi_csn(spi_csn[0]),
