@@ -81,12 +81,12 @@ module rgmii_io #(
   logic [4:0] tx_pending;
   logic [4:0] tx_fall;
   logic [4:0] tx_pin;
-  logic [4:0] rise_stage [2];
-  logic [4:0] fall_stage [2];
+  logic [1:0][4:0] rise_stage;
+  logic [1:0][4:0] fall_stage;
 
   initial begin
-    rise_stage = '{default: '0};
-    fall_stage = '{default: '0};
+    rise_stage = '0;
+    fall_stage = '0;
   end
 
   always_ff @(posedge tx_clk) begin

@@ -499,6 +499,9 @@ module tb_sram_controller;
 
     $display("reads checked %0d, longest rw_done %0d proc cycles, sram writes %0d reads %0d",
              reads_checked, done_latency_max, sram0.writes, sram0.reads);
+    $display("sram bus totals: undriven writes %0d, contentions %0d, timing %0d, two drivers %0d",
+             sram0.undriven_writes + sram1.undriven_writes, sram0.contentions + sram1.contentions,
+             sram0.timing_errors + sram1.timing_errors, sram0.two_drivers + sram1.two_drivers);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "sram controller testbench failed");
