@@ -22,7 +22,7 @@ LEDs                   4          ``led[3:0]``, below
 
 The SPI masters send a 24-bit frame MSB first at proc_clk / 16 (5 MHz). SDIO changes after the falling edge of SCLK and is sampled by the ADC on the rising edge. In a read (frame bit 23 set) the master releases SDIO after the 16 instruction bits and samples the ADC's 8 data bits at the end of each high phase of SCLK. CSN stays low for exactly 24 SCLK periods.
 
-The MDIO masters send clause 22 frames at proc_clk / 40 (2 MHz). The host reaches them through ``eth_mdio`` (one write starts one frame) and ``eth_mdio_status`` (busy flag and the data of the last read). Each port also writes its PHY on its own, because the RGMII receive budget closes only with the PHY's RX_CLK delay lengthened (see the I/O timing document). After every proc reset, and 1 ms after the host clears its bit of ``phy_reset``, the port sends these four writes to PHY address 1, and ``eth_mdio_status`` reads busy until the last one ends, about 130 us later:
+The MDIO masters send clause 22 frames at proc_clk / 40 (2 MHz). The host reaches them through ``eth_mdio`` (one write starts one frame) and ``eth_mdio_status`` (busy flag and the data of the last read). Each port also writes its PHY on its own, because the RGMII receive budget closes only with the PHY's RX_CLK delay lengthened (see the I/O timing document). Because the PHY ignores MDIO for a time after its own reset, which the board may release at configuration, the port waits 1 ms after every proc reset and after the host clears its bit of ``phy_reset``. It then sends these four writes to PHY address 1 and reads register 14 back. If the read-back is not 0x01F9 it sends the four writes and the read again, up to eight sequences in all. ``eth_mdio_status`` reads busy from the reset until the last sequence ends, about 1.16 ms after the reset when the first read-back matches:
 
 ========  ========  ==========================================================
 Register  Value     Meaning
@@ -33,7 +33,7 @@ Register  Value     Meaning
 14        0x01F9    RX_CLK pad skew 25 (0.60 ns above the default), GTX_CLK 15
 ========  ========  ==========================================================
 
-Until these writes are done, frames that the PHY passes to the port may be received corrupt. The host therefore sends no command for 2 ms after it resets the PHY of port 1, and repeats a command that was not answered. It can read the setting back with the same first three writes, a read of register 14 (``eth_mdio`` bit 26 clear) and then ``eth_mdio_status``, whose bits 15:0 must read 0x01F9. Each ``eth_mdio`` write waits until ``eth_mdio_status`` bit 16 is clear, because a write to a busy master is refused. The top-level case ``phy_skew`` runs this read-back on both ports.
+Until these writes are done, frames that the PHY passes to the port may be received corrupt. The host therefore sends no command for 2 ms after a proc reset or after it resets the PHY of port 1, and repeats a command that was not answered. After eight sequences without a match the port stops trying and releases the master, and the host can then read the setting back itself to find the fault. It can read the setting back with the same first three writes, a read of register 14 (``eth_mdio`` bit 26 clear) and then ``eth_mdio_status``, whose bits 15:0 must read 0x01F9. Each ``eth_mdio`` write waits until ``eth_mdio_status`` bit 16 is clear, because a write to a busy master is refused. The top-level case ``phy_skew`` runs this read-back on both ports.
 
 ==========  ===================================================================================================
 LED         Lit when

@@ -26,7 +26,9 @@ The PLL figures apply to sram_clk, sram_fwd_clk, proc_clk, eth_tx_clk and eth_tx
 ZBT SRAM at 100 MHz
 -------------------
 
-The two SRAMs share the address and control outputs, and each has its own 36 DQ pins and its own forwarded clock. Every address, control and DQ register runs on sram_clk. Address, control and write data leave ODDRX1F cells that load a new value on the rising edge of sram_clk and drive it in the second half of the cycle (D1), with the previous value repeated in the first half (D0). Each of these outputs therefore changes 5.0 ns after the rising edge that loads it. The DQ output enable is an SDR register in the same cell, also on the rising edge. The forwarded clocks leave ODDRX1F cells on sram_fwd_clk, which runs in phase with sram_clk. Measured from the rising edge that loads an address, the SRAM samples it at its own edge E0 = 10 + c + f, where c is the clock-to-output time of the forwarded clock pin.
+The two SRAMs share the address and control outputs, and each has its own 36 DQ pins and its own forwarded clock. Every address, control and DQ register runs on sram_clk. Address, control and write data leave ODDRX1F cells. An ODDRX1F takes D0 and D1 on a rising edge of sram_clk and drives them two cycles later, D0 in the high half of that cycle and D1 in the low half. Each new value goes to D1, with the previous value repeated on D0, so each of these outputs changes 5.0 ns after the rising edge at which its output cycle begins. The DQ output enable is an SDR register in the same cell, which drives its input one cycle after it is loaded. Its input therefore passes two fabric flops on sram_clk first, so that it changes on the same edge as the output cycle of the write data. The forwarded clocks leave ODDRX1F cells on sram_fwd_clk, which runs in phase with sram_clk. Times in this section are measured from the rising edge at which the output cycle of an address begins, two cycles after the edge that loads it. The SRAM samples the address at its own edge E0 = 10 + c + f, where c is the clock-to-output time of the forwarded clock pin.
+
+The ECP5 data sheet does not give the latency of the ODDRX1F. The two cycles are taken from public reports instead: the vendor's simulation model of the ODDRX1F has two register stages on SCLK ahead of the output, and the amaranth project had to delay the SDR output enable of an ECP5 DDR output by two cycles to match it, tested on hardware (amaranth-lang/amaranth issue "ECP5 DDRBuffer has broken OE handling" and pull request "vendor._lattice: delay OE for ECP5 DDR buffer"). The behavioural ODDRX1F of the RTL simulation and of the gate-level run have the same two stages.
 
 This arrangement comes from the write-to-read turn. An ECP5 I/O cell has one clock and one clock polarity for its output and tristate registers, so DQ cannot be released half a cycle after the write data from two SDR registers. Instead the data move to the falling edge through the ODDRX1F, and the tristate register releases DQ on the rising edge at which the SRAM samples the write data.
 
@@ -51,13 +53,13 @@ Setting                                        Value
 sram_fwd_clk phase (PLL_A CLKOS2)              0 degrees, CLKOS2_CPHASE 7, FPHASE 0
 read capture (``CAPTURE_FALLING``)             0, rising edge of sram_clk (IDDRX1F Q0)
 DQ input delay (``DQ_DELAY``)                  0 taps
-``READ_LATENCY``                               4 cycles from the edge that loads the address
+``READ_LATENCY``                               6 cycles from the edge that loads the address
 =============================================  ==========================================
 
 Address, control and write data
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Address, control and data outputs and the forwarded clock are all ODDRX1F cells of one device, so their clock-to-output times track each other and the budget uses the skew ``s`` between them rather than the full tCO range. The clock-to-output time of an ODDRX1F from either edge is taken as tCOPLL, an assumed figure like the others. Write data are loaded two cycles after their address and sampled at E0 + 20, so they have the same setup as the address.
+Address, control and data outputs and the forwarded clock are all ODDRX1F cells of one device with the same latency, so their clock-to-output times track each other and the budget uses the skew ``s`` between them rather than the full tCO range. The clock-to-output time of an ODDRX1F from either edge is taken as tCOPLL, an assumed figure like the others. Write data are loaded two cycles after their address and sampled at E0 + 20, so they have the same setup as the address.
 
 ===================================  ==========================  ======
 Path                                 Calculation                 Margin
@@ -71,7 +73,7 @@ The hold of a write that is followed by another write is also 4.0, because the d
 Read capture
 ^^^^^^^^^^^^
 
-The read word crosses the board twice and passes the forwarded clock output once, so here the absolute range of c (1.5 to 3.4) counts. Measured from the edge that loaded the address, the word is valid at the FPGA pins
+The read word crosses the board twice and passes the forwarded clock output once, so here the absolute range of c (1.5 to 3.4) counts. Measured from the start of the address output cycle, the word is valid at the FPGA pins
 
 ::
 
@@ -87,9 +89,9 @@ rising, 30 ns (Q0)              0       30 - 28.1 - tSUPLL, 34.2 - 30 - tHPLL   
 falling, 35 ns (Q1)             0       35 - 28.1 - tSUPLL, 34.2 - 35 - tHPLL       6.2, -1.6
 ==============================  ======  ==========================================  =====================
 
-The word is taken from Q0 at the rising edge 30 ns after the address was loaded, with no DELAYF delay, so the capture does not rest on the absolute delay of the DELAYF. The IDDRX1F passes Q0 on at the next rising edge, 40 ns after the load, which is ``READ_LATENCY``.
+The word is taken from Q0 at the rising edge 30 ns after the output cycle of the address began, with no DELAYF delay, so the capture does not rest on the absolute delay of the DELAYF. The IDDRX1F passes Q0 on at the next rising edge, 40 ns after the output cycle began and 60 ns after the load, so ``READ_LATENCY`` is 6. The IDDRX1F latency of one cycle is that of the project's behavioural model and has not been checked against the vendor's model.
 
-A read that follows a write in the next cycle is captured at 40 ns, while the FPGA stopped driving the write data at 30 + tCOPLL = 33.4 (tCOPLL taken for the output disable as well):
+A read that follows a write in the next cycle is captured at 40 ns, while the FPGA stopped driving the write data at 30 + tCOPLL = 33.4 (tCOPLL taken for the output disable as well, and both counted from the output cycle of the write):
 
 ===================================  ========================  ======
 Path                                 Calculation               Margin
@@ -129,6 +131,8 @@ Phase    p       Write        Read         Write to read    Read to write    Sma
 
 The first design of this interface kept every output on an SDR register on the rising edge and ran sram_fwd_clk at 180 degrees. It met the data paths with 0.9 ns or more, but the FPGA drove DQ until its next rising edge while the SRAM could already drive the read word, an overlap of up to 5.0 + s - tOH = 4.0 ns on every write-to-read turn that no phase removed.
 
+The second design took the ODDRX1F to drive its inputs in the cycle in which they were loaded, and fed the DQ output enable without the two flops and the controller with ``READ_LATENCY`` 4. For a write command presented from T0 to T1 and loaded at T1, address and control then reach the pins in the cycle after T3 and the write data in the cycle after T5, while the output enable drives DQ only from T3 to T4. An isolated write is sampled from a released bus, the last two words of a write run are lost, and at a read-idle-write turn the FPGA drives DQ from T3 to T4 while the SRAM still drives the read word until about T4 + 6.4 ns. The word of a read presented in the same cycle is valid at the FPGA from T5 + 8.1 ns to T6 + 4.2 ns but is captured at T4. The SRAM testbench and the ZBT models see all three failures once the behavioural ODDRX1F has its two stages (``runs/io``).
+
 RGMII receive
 -------------
 
@@ -145,23 +149,24 @@ DELAYF at tap 0, RX_CLK 0.60 ns later  1.6 - tSU_DEL, 0.4 - tH_DEL  0.4, 0.4 (as
 
 No FPGA setting closes this budget alone. Without the input delay the register needs a window of tSU + tH = 2.7 ns, wider than the 2.0 ns that the PHY guarantees. With the input delay it needs 1.2 ns, but the window lies 0.2 ns too early, and a DELAYF can only move the data later. The budget is closed at the PHY instead. The KSZ9031RNX adjusts its RX_CLK delay through the RGMII clock pad skew register (MMD 2, register 8), whose RX_CLK field (bits 4:0) defaults to 15 in steps of 0.06 ns. At 25 the clock comes 0.60 ns later, the data window moves 0.6 ns earlier against RXC, and both margins become 0.4 ns. The GTX_CLK field (bits 9:5) stays at its default of 15, because the transmit budget below assumes no PHY delay on transmit.
 
-The image writes this register itself, because port 1 carries the host's own commands and could not reliably receive a command that sets it. Each port's ``eth_mac`` writes it through the MMD access registers 13 and 14 after every proc reset and after every PHY reset that the host asserts through ``phy_reset``, as listed in the Interface document.
+The image writes this register itself, because port 1 carries the host's own commands and could not reliably receive a command that sets it. Each port's ``eth_mac`` waits ``PHY_WAIT`` after every proc reset and after every PHY reset that the host asserts through ``phy_reset``, writes the register through the MMD access registers 13 and 14, reads register 14 back and repeats the writes until it reads 0x01F9, as listed in the Interface document. The wait applies after a proc reset too, because the board may hold the PHY in reset until the FPGA is configured, and a PHY ignores MDIO for a time after its reset ends.
 
-======================================  ===============  ==========================================================
-PHY setting                             Value            Source
-======================================  ===============  ==========================================================
-PHY address (``PHY_ADDRESS``)           1                board strap, assumed
-clock pad skew (``RX_CLOCK_SKEW``)      0x01F9           RX_CLK 25, GTX_CLK 15
-pad skew step                           0.06 ns          KSZ9031RNX data sheet, no tolerance stated, assumed
-wait after a PHY reset (``PHY_WAIT``)   1 ms             assumed, the data sheet reset timing was not retrieved
-======================================  ===============  ==========================================================
+==========================================  ===============  ==========================================================
+PHY setting                                 Value            Source
+==========================================  ===============  ==========================================================
+PHY address (``PHY_ADDRESS``)               1                board strap, assumed
+clock pad skew (``RX_CLOCK_SKEW``)          0x01F9           RX_CLK 25, GTX_CLK 15
+pad skew step                               0.06 ns          KSZ9031RNX data sheet, no tolerance stated, assumed
+wait after a reset (``PHY_WAIT``)           1 ms             assumed, the data sheet reset timing was not retrieved
+write sequences (``SETUP_ATTEMPTS``)        at most 8        until the read-back matches, then the port gives up
+==========================================  ===============  ==========================================================
 
-The last row of the input table rests on the step size of the pad skew as well as on the assumed ECP5 figures. The top-level PHY model checks this window on every RXC edge. It reads the RX_CLK field that the image has written over MDIO, compares the resulting window with tSU_DEL and tH_DEL, inverts every RXD nibble while the window is short, and counts the frame edges received that way as failures.
+The last row of the input table rests on the step size of the pad skew as well as on the assumed ECP5 figures. The top-level PHY model checks this window on every RXC edge. It reads the RX_CLK field that the image has written over MDIO, compares the resulting window with tSU_DEL and tH_DEL, inverts every RXD nibble while the window is short, and counts the frame edges received that way as failures. It ignores MDIO for 50 us after power-up and after each PHY reset (plusarg ``phy_mdio_quiet_us``), and the top-level testbench sets ``PHY_WAIT`` to 8,000 cycles (100 us).
 
 RGMII transmit
 --------------
 
-The PHYs add no transmit delay, so they need TXC at their pins 1.0 to 2.6 ns after TXD and TX_CTL change (TskewR of the same table). TXD and TX_CTL leave ODDRX1F cells on eth_tx_clk, and TXC leaves an ODDRX1F with constant data on eth_txc_clk, 81 degrees (1.8 ns, PLL_B CLKOS_CPHASE 5, CLKOS_FPHASE 1) later. All three are PLL_B outputs through alike I/O registers, so only the skew ``s`` and the PLL phase step error (taken as 0.1) spread the delay:
+The PHYs add no transmit delay, so they need TXC at their pins 1.0 to 2.6 ns after TXD and TX_CTL change (TskewR of the same table). TXD and TX_CTL leave ODDRX1F cells on eth_tx_clk, and TXC leaves an ODDRX1F with constant data on eth_txc_clk, 81 degrees (1.8 ns, PLL_B CLKOS_CPHASE 5, CLKOS_FPHASE 1) later. All three are PLL_B outputs through alike I/O registers with the same two-cycle ODDRX1F latency, so only the skew ``s`` and the PLL phase step error (taken as 0.1) spread the delay:
 
 =================================  ========================  ======
 Path                               Calculation               Margin

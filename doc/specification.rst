@@ -377,7 +377,7 @@ Requests of one queue reach the pins in order, and read words return in request 
 * A write reaches the pins within 128 proc cycles (1.6 us) of being accepted, and a read within 256 proc cycles, while the proc side takes read words every cycle. A read returns the newest write to its address that was accepted 128 cycles or more before it. A write accepted less than 128 cycles before the read, or up to 256 cycles after it, may or may not be seen.
 * Writes of the two write ports to one address are in free order. The rings never share an address.
 
-The bounds come from the waiting time at the head of a queue, at most 6 sram cycles for a write and 14 for a read, plus one cycle between two grants of a queue, over 16 entries and the crossing.
+The bounds come from the waiting time at the head of a queue, at most 6 sram cycles for a write and 16 for a read, plus one cycle between two grants of a queue, over 16 entries and the crossing.
 
 A reset of either domain resets all six queues, the ``rw_done`` count and the read return path in both domains at once, and ``sram_ready`` and every ready fall in the same cycle. Queued requests are dropped, and no read word or ``rw_done`` follows for a request accepted before the reset. A command already on the pins completes with its write data, so a word is written whole or not at all. Each side leaves reset two of its own cycles after both resets have ended, and ``sram_ready`` rises about three proc cycles after the sram side.
 

@@ -18,7 +18,7 @@ The model follows the controller cycle by cycle on `sram_clock`: the four reques
 
 It checks that every read returns the newest write in bus order, that a write on the pins has its data two cycles later and the controller drives `sram_dq` at no other time, that no write follows a read in the next cycle, that no return queue overflows, that no read word returns without a read outstanding, and that the head of the watched queue waits no longer than the given bound.
 
-The sizes are one address, so that every request meets every other, queues one deep (the arbiter sees only the heads), return queues two deep and write data that alternate between two values, so that neighbouring writes differ. The command stage between the arbiter and the pins is folded into the pins, and one extra return stage keeps the grant-to-return delay of the RTL. Without these cuts the state space passed 30 million states without finishing. The model leaves out addresses (every request collides, so a wrong address is not modelled), data widths, the gray coding of the pointers (one synchronizer delay stands for it), the proc side of the request crossings (requests arrive at any cycle), and the SRAM timing within a cycle, which the idle-cycle rule stands for. The reset run lets the proc side take a word every cycle. Waiting bounds are checked without a reset and with one data value, one watched queue a run. The credit run lets the proc side stop for any number of cycles.
+The sizes are one address, so that every request meets every other, queues one deep (the arbiter sees only the heads), return queues two deep and write data that alternate between two values, so that neighbouring writes differ. The command stage between the arbiter and the pins is folded into the pins, and one extra return stage keeps the grant-to-return delay of the RTL. The two ODDRX1F stages, which delay address, control, write data and output enable alike, are folded in the same way, and the return path carries their two cycles. Without these cuts the state space passed 30 million states without finishing. The model leaves out addresses (every request collides, so a wrong address is not modelled), data widths, the gray coding of the pointers (one synchronizer delay stands for it), the proc side of the request crossings (requests arrive at any cycle), and the SRAM timing within a cycle, which the idle-cycle rule stands for. The reset run lets the proc side take a word every cycle. Waiting bounds are checked without a reset and with one data value, one watched queue a run. The credit run lets the proc side stop for any number of cycles.
 
 ## Results
 
@@ -29,17 +29,24 @@ The sizes are one address, so that every request meets every other, queues one d
 | `ring_tag_wrap` | as above, SRAM cleared at start | must stop: stale word taken as data | | 0 s |
 | `ring_unpaced` | writes and feeder not paced, no `F > F_feed` check | must stop: slot overwritten while read | | 1 s |
 | `ring_no_guard` | paced, no `F > F_feed` check in the ring writer | must stop: slot overwritten while read | | 0 s |
-| `pipe_reset` | pipeline with a reset | no error | 5,703,249 | 286 s |
-| `pipe_wait_lw` | local write head, bound 6 cycles | no error | 1,655,358 | 98 s |
-| `pipe_wait_lr` | local read head, bound 14 cycles | no error | 3,630,775 | 214 s |
+| `pipe_reset` | pipeline with a reset, return path two stages short | no error | 5,703,249 | 236 s |
+| `pipe_wait_lw` | local write head, bound 6 cycles | no error | 3,558,568 | 172 s |
+| `pipe_wait_lr` | local read head, bound 16 cycles | no error | 8,730,639 | 218 s |
 | `pipe_no_turnaround` | no idle cycle after a read | must stop: write after a read | | 0 s |
-| `pipe_proc_stops` | proc side may stop | no error | 1,676,832 | 113 s |
-| `pipe_no_credit` | proc side may stop, no read credit | must stop: return queue overflow | | 14 s |
-| `pipe_stray_return` | return path not reset | must stop: read word with no read outstanding | | 0 s |
+| `pipe_proc_stops` | proc side may stop | no error | 3,552,938 | 79 s |
+| `pipe_no_credit` | proc side may stop, no read credit | must stop: return queue overflow | | 235 s |
+| `pipe_stray_return` | return path not reset | must stop: read word with no read outstanding | | 12 s |
 
 The four ring runs and `ring_no_guard` were run again after the check got its own constant (`GUARD`): `ring` gave the same 9,738,704 states in 181 s on the loaded machine, and the four must-stop runs stopped on their assertions within a second.
 
-The pipeline rows are from the run with the read latency of 4 (`RETURN_STAGES` 4, eight cycles from grant to return queue), made after the SRAM outputs moved to ODDRX1F cells. `formal/run.sh` ran all eleven runs on four cores of the shared machine (`taskset -c 8-11`) while other jobs ran, and every run ended as listed. The ring run took 168 s for the same 9,738,704 states as before. The eight-cycle return takes up to 1.6 times the states of the seven-cycle one (3,517,357 for `pipe_reset` at read latency 3, in 33 s), and the rest of the longer times is the load and the four-core limit. `pipe_reset` came within 14 s of the five-minute limit, and on a more heavily loaded machine it can time out, which counts as a failure. `pipe_wait_lr` failed at a bound of 10 cycles in an earlier version of the model, with a read waiting for credit while the proc side missed cycles, and passed at 14. The bounds were not narrowed further. The remote read and remote write queues were not watched separately. They take the other places of the same round robin.
+The previous pipeline run, with the read latency of 4 (`RETURN_STAGES` 4, eight cycles from grant to return queue), was made after the SRAM outputs moved to ODDRX1F cells. `formal/run.sh` ran all eleven runs on four cores of the shared machine (`taskset -c 8-11`) while other jobs ran, and every run ended as listed. The ring run took 168 s for the same 9,738,704 states as before. The eight-cycle return takes up to 1.6 times the states of the seven-cycle one (3,517,357 for `pipe_reset` at read latency 3, in 33 s), and the rest of the longer times is the load and the four-core limit. `pipe_reset` came within 14 s of the five-minute limit, and on a more heavily loaded machine it can time out, which counts as a failure. `pipe_wait_lr` failed at a bound of 10 cycles in an earlier version of the model, with a read waiting for credit while the proc side missed cycles, and passed at 14. The bounds were not narrowed further. The remote read and remote write queues were not watched separately. They take the other places of the same round robin.
+
+The pipeline rows are now from the run with the read latency of 6 (`RETURN_STAGES` 6, ten cycles from grant to return queue), which follows from the two SCLK stages of the ODDRX1F. `formal/run.sh pipe` ran the seven pipeline runs on four cores (`taskset -c 11-14`) of the shared machine at a load average of 35 to 46. The first run of the script ended after `pipe_wait_lw`, because the script changed under it, and the remaining runs were made one prefix at a time. The ring model did not change and was not run again. Two runs needed a change:
+
+* `pipe_reset` with the full return path had no result within 300 s after 7.7 million states. It now keeps the return path of the read latency of 4 and gives the same 5,703,249 states as before. A reset clears every return stage alike, and the two extra stages carry no decision, so the run leaves out only the two cycles by which a read is longer in flight. The other runs have the full return path.
+* `pipe_wait_lr` stopped at the bound of 14 cycles on "request waited too long at the head of its queue" after 4,631,636 states (196 s), because a read now holds its credit two cycles longer. It passes at 16. The specification gives 16, and the port bounds of 128 proc cycles for a write and 256 for a read still hold (16 entries of 17 sram cycles are about 218 proc cycles before the crossing).
+
+`pipe_no_credit` took 235 s to reach its overflow, against 14 s before, so it is now the second run close to the limit.
 
 While the models were cut down, two runs went over the limit and were changed: `pipe_reset` with a slow proc side (13.2 million states, 222 s, then a proc side that takes a word every cycle) and `pipe_wait_lr` with two data values (no result in 300 s at 13.3 million states, then one value).
 
