@@ -68,8 +68,8 @@ Each missed target, failing test and open item, with its reason.
 1. Full-size timing is not met on proc_clk (`runs/pnr`, run 6, netlist of commit 4861714). Seed 4 reaches 79.89 MHz against 80 (worst slack -17 ps) and seed 3 72.17 MHz, while sram_clock (139.9 and 141.4 MHz), eth_tx_clk (179.5 and 183.2), both receive clocks and both ADC clocks meet their targets. Both worst paths are three quarters routing: on seed 4 the port 0 transmit FIFO's free count through the framer's ARP compare into a header enable (12.52 ns), on seed 3 the fit tap's multiplier, placed 81 columns from the fit, with its input and output crossing the die in one cycle (13.86 ns). The fit tap now registers the operands and the product of each multiplier (commits 5e88fd2 to 276e99c, out of context in `runs/ooc_fit`), but the full design has not been placed and routed with it. A registered FIFO free count has not been made. Seeds 1 and 2 of run 6 had not finished routing after an hour and were stopped. router2 does not converge at this fill (78% of the logic cells) and router1 takes about an hour to route. The earlier runs lacked a global network for proc_clk (fixed by the buffered clocks of 25661e7) and lost eth_tx_clk and proc_clk on frame-FIFO block RAM outputs (fixed in 4861714, eth_tx_clk from 102 to 112 MHz to 179 to 183 MHz). Hold is not analysed (item 12).
 2. Quasar delay statistics miss the 1.10 target at 1.122 (zero rate) and 1.123 (18 kHz), 95% intervals 1.077 to 1.172 and 1.075 to 1.173 (`runs/delay_stats`). Three losses multiply to the expected 1.125: the 4-tap filter bank's correlated consecutive spectra (0.947), the CIC alias share of the edge bins (0.970) and the comb bins left out of quasar sums (0.968). Three attempts were made: a dithered fringe rotation (1.62 to 1.15 in 300 trials), the best Kaiser prototype with 40 dB rejection (1.118) and a plain 128-point transform (1.071, with -13 dB leakage between bins). The plan's 4-tap filter bank and CIC cannot reach 1.10 while the comb bins are left out.
 4. LUT estimates: the whole design is 56,989 LUTs against the plan's 56,000. Inside it the group-delay fit uses 7,487 LUTs against 3,000 (5,600 LUT4 alone out of context at commit 276e99c, with its mask in block RAM and its settings in LUT RAM; the rest is its multiplier, divider and CORDIC datapath and sequencer) and one more DP16KD than its estimate of 4, the control unit 4,138 against 1,500, the Ethernet ports 5,900 against 4,400, the feeder 3,550 (the plan added 2,500 for three additions). No unit was cut to meet an estimate.
-5. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO after every proc reset and every host PHY reset (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait after a PHY reset are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. The rewrite after a host PHY reset is not covered by any test. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
-6. SRAM write-to-read turns now clear by tLZC - s = 1.0 ns, because DQ is released on the rising edge at which the SRAM samples the write data and the data change in the second half of an ODDRX1F (`runs/io`). The hold of the last write of a run then rests on the undriven DQ net keeping its level for up to 1.0 ns, so the board must not put parallel termination on DQ. tLZC is taken equal to tOH, and the clock-to-output time of an ODDRX1F equal to that of an SDR output register. The read-to-write turn now needs the controller's idle cycle (6.5 ns with it, -3.5 ns without). The new I/O structure has not been read by a reviewer outside the change, and the full-size place and route has not been rerun with it.
+5. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO 1 ms after every proc reset and every host PHY reset, reads back, and writes again until the read-back matches, at most eight times (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. After eight sequences without a match the port gives up with no status bit of its own, so the host learns of it only by reading the setting back, which on port 1 needs commands that may not get through. The top-level testbench runs with a wait of 8,000 cycles (100 us) and a PHY that ignores MDIO for 50 us after power-up and after its reset, not with the production 1 ms. The repeat after a wrong read-back and the rewrite after a host PHY reset are covered by the port 1 testbench only. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
+6. The SRAM interface rests on a two-cycle latency of the ECP5 ODDRX1F, to which the DQ output enable (two more sram_clk flops) and `READ_LATENCY` 6 are matched. The data sheet does not give this latency. It is taken from public reports of the vendor's simulation model and from an open-source project that matched it on hardware (`doc/io_timing.rst`), and the one-cycle latency of the IDDRX1F rests on the project's own model. Both must be confirmed on the board. Write-to-read turns clear by tLZC - s = 1.0 ns, because DQ is released on the rising edge at which the SRAM samples the write data and the data change in the second half of an ODDRX1F (`runs/io`). The hold of the last write of a run then rests on the undriven DQ net keeping its level for up to 1.0 ns, so the board must not put parallel termination on DQ. tLZC is taken equal to tOH, and the clock-to-output time of an ODDRX1F equal to that of an SDR output register. The read-to-write turn needs the controller's idle cycle (6.5 ns with it, -3.5 ns without). The Murphi reset run keeps the read-latency-4 return path to finish within five minutes (`runs/murphi`). Synthesis, the full-size place and route and the gate-level smoke test have not been rerun with the two extra flops and the new ODDRX1F models.
 7. The ECP5 I/O figures of every budget are assumed, because the data sheet's table could not be retrieved; they must be checked before release.
 8. ecppll does not reproduce the PLL_A plan (it fixes its VCO for CLKOP alone and gives 112 MHz on CLKOS); the plan is legal by the data-sheet ranges, and the comparison is kept as an expected failure in `tests/test_pincheck.py`.
 9. nextpnr applies no DRIVE setting on 2.5 V banks, so every output keeps its default drive.

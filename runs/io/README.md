@@ -72,3 +72,31 @@ The time-out of adc_clock_stop is the limit of `tb/top/run.sh` for a four-second
 ## Not run or not checked
 
 The full-size place and route, the gate-level smoke test and the out-of-context SRAM run were not repeated with the new SRAM outputs, so the routed delay of the new fabric-to-ODDRX1F paths is not known. The ODDRX1F clock-to-output time, tLZC and every ECP5 figure remain assumed. The rewrite of the pad skew after a host PHY reset is not covered by a test. The write hold of the last write of a run rests on the undriven DQ net, which the models take as holding its level and the board must allow by having no parallel termination on DQ. The SRAM I/O change has not been read by a reviewer outside it.
+
+## ODDRX1F latency and the PHY setup after a proc reset
+
+A review of the I/O change by a reader outside it found two faults (design review R21 and R22).
+
+The SRAM outputs assumed that an ODDRX1F drives D0 and D1 in the cycle in which it loads them. The cell has two more register stages on SCLK, as the vendor's simulation model shows and as the amaranth project found on an ECP5 (issue "ECP5 DDRBuffer has broken OE handling", pull request "vendor._lattice: delay OE for ECP5 DDR buffer"). Address, control and write data therefore reached the pins two cycles after the SDR output enable, and the read word two cycles after it was captured. The behavioural ODDRX1F had no extra stages, so no testbench could see it. Every behavioural ODDRX1F now has the two stages (`rtl/io/sram_io.sv`, `tb/gate/ecp5_models.v`, and the transmit model of `rtl/io/rgmii_io.sv`), the DQ output enable passes two more sram_clk flops, `READ_LATENCY` is 6 and `RETURN_STAGES` of the pipeline model 6 (commits 7dc9841 and fbaa1e8). The budget margins do not change, because every output and the forwarded clock move together.
+
+Each port wrote its PHY's pad skew at once after a proc reset, and only a host PHY reset got the 1 ms wait. A PHY released from reset at configuration ignores MDIO for a time, so the writes were lost. The port now waits `PHY_WAIT` after a proc reset as well, reads register 14 back and repeats the sequence until it reads 0x01F9, at most eight times (commit 7902e84). The top-level PHY model ignores MDIO for 50 us after power-up and after its reset in every case, and the top-level testbench sets `PHY_WAIT` to 8,000 cycles.
+
+SRAM controller testbench (`bash tb/sram/run.sh`) with the two-stage ODDRX1F model. The bus totals come from the last lines of each log and are summed over both SRAMs. Undriven writes are seen in Icarus only, because Verilator has no X.
+
+| RTL | Verilator | Icarus | Two drivers (Verilator, Icarus) | Undriven writes (Icarus) | Timing errors (Verilator, Icarus) |
+|---|---|---|---|---|---|
+| output enable through two flops, `READ_LATENCY` 6 (this branch) | 7 of 7 pass, 7,191 reads checked | 7 of 7 pass, 7,150 reads | 0 | 0 | 0 |
+| output enable without the flops, `READ_LATENCY` 4 (previous I/O) | 1 of 7 pass | 1 of 7 pass | 7,104, 7,102 | 14,032 | 176, 214 |
+| output enable without the flops, `READ_LATENCY` 6 | 1 of 7 pass | 1 of 7 pass | 7,104, 7,102 | 14,032 | 176, 214 |
+| output enable through two flops, `READ_LATENCY` 4 | 1 of 7 pass | 1 of 7 pass | 0 | 0 | 0 |
+
+The case that passes in every failing row is "sram reset with reads on the bus", which writes nothing and checks only that no read word returns after the reset. In the last row every other case fails on wrong read words alone (for example "read of pool word 17 accepted at 49 returned 000000000000000000" in the first row), which is the read window of the ZBT model seeing a capture two cycles early.
+
+Port 1 testbench (`bash tb/eth/run.sh`). Its PHY now answers the first read of register 14 with 0, and the testbench checks that the setup waits `PHY_WAIT` (300 cycles there) after each reset, runs again after the wrong read-back, and runs again after a host PHY reset.
+
+| RTL | Result |
+|---|---|
+| this branch | 7,992 checks in Verilator and 8,079 in Icarus, all pass |
+| previous `eth_mac` | Verilator 7,990 pass, 2 fail: "pad skew not written again after a wrong read-back (1 writes, 0 reads)" and "1 pad skew setups started before PHY_WAIT" |
+
+PENDING_TOP
