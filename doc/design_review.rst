@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one. Rows R18 to R20 come from the review of the move to an 8-tap filter bank.
+The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one. Rows R18 to R20 come from the review of the move to an 8-tap filter bank, and rows R21 and R22 from a review of the SRAM and RGMII I/O change by a reader who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ The plan was read against the requirements before any design work, with concrete
      - SRAM read data registered in the I/O cell on a shifted clock while the output register of the same DQ pin runs on sram_clk. An ECP5 I/O cell has one clock, so none of the 72 DQ pins packs.
      - Every DQ register on sram_clk, the read register on either edge, a DELAYF per DQ input. The read phase moves to the forwarded clocks (sram_fwd_clk).
      - Full-design pack in CI; SRAM timing budget.
-     - DQ registers pack on sram_clk in the CI pack. Address, control and write data now leave ODDRX1F cells in the second half of the cycle, the tristate register releases DQ on the rising edge, the forwarded clock runs at 0 degrees with capture on the rising edge and a read latency of 4. Every row of the SRAM budget closes with 1.0 ns or more on the document's assumed figures, the write-to-read turn included. The ZBT models of the SRAM and top-level testbenches flag any time both sides drive DQ, which the 180-degree design did on every write-to-read turn (runs/io). Not yet read by a reviewer outside the change.
+     - DQ registers pack on sram_clk in the CI pack. Address, control and write data now leave ODDRX1F cells in the second half of the cycle, the tristate register releases DQ on the rising edge, the forwarded clock runs at 0 degrees with capture on the rising edge and a read latency of 6 (R21). Every row of the SRAM budget closes with 1.0 ns or more on the document's assumed figures, the write-to-read turn included. The ZBT models of the SRAM and top-level testbenches flag any time both sides drive DQ, which the 180-degree design did on every write-to-read turn (runs/io).
    * - R2
      - serious
      - A CIC-only channel that drops 16 outer bins on each side keeps SNR 20 x sqrt(96/128) = 17.3, so the delay error is 1.155 of the bound. Droop ahead of the 2-bit quantizer costs about 1.4% more.
@@ -133,3 +133,15 @@ The plan was read against the requirements before any design work, with concrete
      - The prototype is given as a formula: a Kaiser window (beta 3) times sinc((i - 511.5) / 124.8) over 1,024 taps, passband 1.026 bins.
      - The table generator computes the efficiency and both rejections from the coefficients it writes and fails when one is short; generator tests.
      - ``gen_rtl_tables.py --check`` passes on the committed package (0.9811, 53.6 dB, 54.8 dB). The generator rejects the literal reading (0.974, 49.3 dB), the 4-tap Hann sinc (0.947) and three Kaiser variants that each miss one or both rejection limits, through ``prototype_faults`` and on the command line (``tests/test_gen_rtl_tables.py``).
+   * - R21
+     - serious
+     - The I/O change took an ECP5 ODDRX1F to drive D0 and D1 in the cycle in which it loads them, but the cell has two more SCLK stages. For a write command presented from T0 to T1, address and control reach the pins after T3 and the write data after T5, while the DQ output enable, an SDR register, drives only from T3 to T4. An isolated write is sampled from a released bus, the last two words of a write run are lost, and at a read-idle-write turn the FPGA drives all 72 DQ lines from T3 to T4 while the SRAM still drives the read word until about T4 + 6.4 ns. A read word is valid at the FPGA from T5 + 8.1 ns to T6 + 4.2 ns but is captured at T4 with ``READ_LATENCY`` 4. The behavioural ODDRX1F had no extra latency, so no testbench could see it.
+     - Every behavioural ODDRX1F (RTL simulation, gate-level models and the RGMII transmit model) has the two stages. The DQ output enable passes two more sram_clk flops, ``READ_LATENCY`` is 6 and the pipeline model's ``RETURN_STAGES`` 6. The latency is marked in the I/O timing document as taken from public reports, not the data sheet.
+     - SRAM controller testbench with the ZBT model's two-driver, undriven-write and read-window checks; Murphi pipeline runs; top-level bad_fcs, reset_sram and phy_skew.
+     - Fixed. The SRAM testbench passes 7 of 7 cases in Verilator and Icarus with no two-driver, undriven-write or timing event, and fails 6 of 7 with the old output enable and ``READ_LATENCY`` 4 (7,104 two-driver events in Verilator, 14,032 undriven writes in Icarus). The Murphi pipeline runs pass at ``RETURN_STAGES`` 6, the reset run with the shorter return path. Top-level bad_fcs, reset_sram and phy_skew are bit-exact with no two-driver event (``runs/io``). Synthesis, place and route and the gate-level run have not been repeated, and the latency rests on public reports.
+   * - R22
+     - serious
+     - After a proc reset the pad skew writes start at once, and only a host PHY reset gets the 1 ms wait. A board that holds the PHY in reset through configuration releases it at FPGA wake-up, so the first write comes within about 26 us, inside the PHY's post-reset MDIO wait. The writes are dropped, the receive window stays short on both ports, and port 1, which would carry the command to repair it, receives corrupt frames.
+     - The port waits ``PHY_WAIT`` after a proc reset as after a host PHY reset, reads register 14 back after the four writes and repeats the sequence until it reads 0x01F9, at most eight times.
+     - Port 1 testbench (wait, repeat after a wrong read-back, rewrite after a host PHY reset); top-level PHY model that ignores MDIO for 50 us after power-up and after its reset, in every case.
+     - Fixed. The port 1 testbench passes, and fails with the previous ``eth_mac`` on the wait and the repeat. Top-level phy_skew passes, and fails with the previous ``eth_mac`` on "frame received outside the FPGA's receive window, RX_CLK pad skew 15" in both units (``runs/io``). The production wait of 1 ms is not simulated.
