@@ -28,7 +28,7 @@ ZBT SRAM at 100 MHz
 
 The two SRAMs share the address and control outputs, and each has its own 36 DQ pins and its own forwarded clock. Every address, control and DQ register runs on sram_clk. Address, control and write data leave ODDRX1F cells. An ODDRX1F takes D0 and D1 on a rising edge of sram_clk and drives them two cycles later, D0 in the high half of that cycle and D1 in the low half. Each new value goes to D1, with the previous value repeated on D0, so each of these outputs changes 5.0 ns after the rising edge at which its output cycle begins. The DQ output enable is an SDR register in the same cell, which drives its input one cycle after it is loaded. Its input therefore passes two fabric flops on sram_clk first, so that it changes on the same edge as the output cycle of the write data. The forwarded clocks leave ODDRX1F cells on sram_fwd_clk, which runs in phase with sram_clk. Times in this section are measured from the rising edge at which the output cycle of an address begins, two cycles after the edge that loads it. The SRAM samples the address at its own edge E0 = 10 + c + f, where c is the clock-to-output time of the forwarded clock pin.
 
-The ECP5 data sheet does not give the latency of the ODDRX1F. The two cycles are taken from public reports instead: the vendor's simulation model of the ODDRX1F has two register stages on SCLK ahead of the output, and the amaranth project had to delay the SDR output enable of an ECP5 DDR output by two cycles to match it, tested on hardware (amaranth-lang/amaranth issue "ECP5 DDRBuffer has broken OE handling" and pull request "vendor._lattice: delay OE for ECP5 DDR buffer"). The behavioural ODDRX1F of the RTL simulation and of the gate-level run have the same two stages.
+The two-cycle latency of the ODDRX1F is a figure from public reports, not from the data sheet. The amaranth project found that the output enable of an ECP5 DDR output had to be delayed by two cycles against an SDR register, tested it on hardware, and read the same two register stages on SCLK in the vendor's simulation model of the ODDRX1F (amaranth-lang/amaranth issue "ECP5 DDRBuffer has broken OE handling" and pull request "vendor._lattice: delay OE for ECP5 DDR buffer"). The behavioural ODDRX1F of the RTL simulation and of the gate-level run have the same two stages.
 
 This arrangement comes from the write-to-read turn. An ECP5 I/O cell has one clock and one clock polarity for its output and tristate registers, so DQ cannot be released half a cycle after the write data from two SDR registers. Instead the data move to the falling edge through the ODDRX1F, and the tristate register releases DQ on the rising edge at which the SRAM samples the write data.
 

@@ -77,7 +77,7 @@ The full-size place and route, the gate-level smoke test and the out-of-context 
 
 A review of the I/O change by a reader outside it found two faults (design review R21 and R22).
 
-The SRAM outputs assumed that an ODDRX1F drives D0 and D1 in the cycle in which it loads them. The cell has two more register stages on SCLK, as the vendor's simulation model shows and as the amaranth project found on an ECP5 (issue "ECP5 DDRBuffer has broken OE handling", pull request "vendor._lattice: delay OE for ECP5 DDR buffer"). Address, control and write data therefore reached the pins two cycles after the SDR output enable, and the read word two cycles after it was captured. The behavioural ODDRX1F had no extra stages, so no testbench could see it. Every behavioural ODDRX1F now has the two stages (`rtl/io/sram_io.sv`, `tb/gate/ecp5_models.v`, and the transmit model of `rtl/io/rgmii_io.sv`), the DQ output enable passes two more sram_clk flops, `READ_LATENCY` is 6 and `RETURN_STAGES` of the pipeline model 6 (commits 7dc9841 and fbaa1e8). The budget margins do not change, because every output and the forwarded clock move together.
+The SRAM outputs assumed that an ODDRX1F drives D0 and D1 in the cycle in which it loads them. The cell has two more register stages on SCLK, according to public reports of the vendor's simulation model and of a hardware test on an ECP5 (amaranth-lang/amaranth issue "ECP5 DDRBuffer has broken OE handling" and pull request "vendor._lattice: delay OE for ECP5 DDR buffer"). Address, control and write data therefore reached the pins two cycles after the SDR output enable, and the read word two cycles after it was captured. The behavioural ODDRX1F had no extra stages, so no testbench could see it. Every behavioural ODDRX1F now has the two stages (`rtl/io/sram_io.sv`, `tb/gate/ecp5_models.v`, and the transmit model of `rtl/io/rgmii_io.sv`), the DQ output enable passes two more sram_clk flops, `READ_LATENCY` is 6 and `RETURN_STAGES` of the pipeline model 6 (commits 7dc9841 and fbaa1e8). The budget margins do not change, because every output and the forwarded clock move together.
 
 Each port wrote its PHY's pad skew at once after a proc reset, and only a host PHY reset got the 1 ms wait. A PHY released from reset at configuration ignores MDIO for a time, so the writes were lost. The port now waits `PHY_WAIT` after a proc reset as well, reads register 14 back and repeats the sequence until it reads 0x01F9, at most eight times (commit 7902e84). The top-level PHY model ignores MDIO for 50 us after power-up and after its reset in every case, and the top-level testbench sets `PHY_WAIT` to 8,000 cycles.
 
@@ -99,4 +99,19 @@ Port 1 testbench (`bash tb/eth/run.sh`). Its PHY now answers the first read of r
 | this branch | 7,992 checks in Verilator and 8,079 in Icarus, all pass |
 | previous `eth_mac` | Verilator 7,990 pass, 2 fail: "pad skew not written again after a wrong read-back (1 writes, 0 reads)" and "1 pad skew setups started before PHY_WAIT" |
 
-PENDING_TOP
+Top-level cases, `TOP_JOBS=3 bash tb/top/run.sh` with the case names, and the previous RTL in separate copies of the tree. bad_fcs, reset_sram and phy_skew ran on commit 7902e84, whose transmit model stages differ from cfb7148 only in a form that Icarus rejects. The CI cases ran on commit 38920a2.
+
+| Run | Result | Wall time (s) |
+|---|---|---|
+| bad_fcs | pass, 1,224 checks | 646 |
+| reset_sram | pass, 1,224 checks | 654 |
+| phy_skew | pass, 1,244 checks, read-back 0x01F9 on both ports of both units | 653 |
+| phy_skew with the previous `eth_mac` | fail: "port 1: frame received outside the FPGA's receive window, RX_CLK pad skew 15" in both units, then "command 1 not answered" and "setup failed" | 181 |
+| PENDING_SRAM_OLD | | |
+| PENDING_CI | | |
+
+Every passing case ends with "DQ driven by both sides 0 times, receive edges outside the window 0 and 0" in both units. The host model now starts at proc cycle 24,000, after the wait of 8,000 cycles and five MDIO frames.
+
+Other runs on this branch: `formal/run.sh pipe` as listed in `runs/murphi`, `bash tb/vdif/run.sh` (30,596 checks in Verilator and 30,590 in Icarus, all pass), `sh tb/top/xcheck.sh` (400 samples, 0 unknown control outputs) and `make pytest` (296 passed, 1 expected failure).
+
+Not run: synthesis, pack, the crossing check, the full-size place and route, the gate-level smoke test and the out-of-context SRAM run with the two new flops and the new ODDRX1F models, and the top-level cases outside the list above. The start-up with the forwarded clock held low is checked only through the ZBT models, which count no bad command and, in Icarus, no undriven write at power-up. No run removes the hold to show that these counts would catch an early edge. The two-cycle ODDRX1F latency and the one-cycle IDDRX1F latency are not from the data sheet and have not been seen on the board.
