@@ -171,8 +171,8 @@ endmodule
 
 `ifndef ECP5_ODDRX1F_MODEL
 `define ECP5_ODDRX1F_MODEL
-// Two sclk stages ahead of the output pair, as in the vendor's own simulation
-// model of the ODDRX1F, all cleared at configuration.
+// Two sclk stages ahead of the output pair, as the vendor's simulation model is
+// reported to have, all cleared at configuration.
 module ODDRX1F (input logic SCLK, input logic RST, input logic D0, input logic D1, output logic Q);
   logic [1:0] first, second;
   logic       last;
