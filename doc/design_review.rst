@@ -138,7 +138,7 @@ The plan was read against the requirements before any design work, with concrete
      - The I/O change took an ECP5 ODDRX1F to drive D0 and D1 in the cycle in which it loads them, but the cell has two more SCLK stages. For a write command presented from T0 to T1, address and control reach the pins after T3 and the write data after T5, while the DQ output enable, an SDR register, drives only from T3 to T4. An isolated write is sampled from a released bus, the last two words of a write run are lost, and at a read-idle-write turn the FPGA drives all 72 DQ lines from T3 to T4 while the SRAM still drives the read word until about T4 + 6.4 ns. A read word is valid at the FPGA from T5 + 8.1 ns to T6 + 4.2 ns but is captured at T4 with ``READ_LATENCY`` 4. The behavioural ODDRX1F had no extra latency, so no testbench could see it.
      - Every behavioural ODDRX1F (RTL simulation, gate-level models and the RGMII transmit model) has the two stages. The DQ output enable passes two more sram_clk flops, ``READ_LATENCY`` is 6 and the pipeline model's ``RETURN_STAGES`` 6. The latency is marked in the I/O timing document as taken from public reports, not the data sheet.
      - SRAM controller testbench with the ZBT model's two-driver, undriven-write and read-window checks; Murphi pipeline runs; top-level bad_fcs, reset_sram and phy_skew.
-     - Fixed. The SRAM testbench passes 7 of 7 cases in Verilator and Icarus with no two-driver, undriven-write or timing event, and fails 6 of 7 with the old output enable and ``READ_LATENCY`` 4 (7,104 two-driver events in Verilator, 14,032 undriven writes in Icarus). The Murphi pipeline runs pass at ``RETURN_STAGES`` 6, the reset run with the shorter return path. Top-level bad_fcs, reset_sram and phy_skew are bit-exact with no two-driver event (``runs/io``). Synthesis, place and route and the gate-level run have not been repeated, and the latency rests on public reports.
+     - Fixed. The SRAM testbench passes 7 of 7 cases in Verilator and Icarus with no two-driver, undriven-write or timing event, and fails 6 of 7 with the old output enable and ``READ_LATENCY`` 4 (7,104 two-driver events in Verilator, 14,032 undriven writes in Icarus). The Murphi pipeline runs pass at ``RETURN_STAGES`` 6, the reset run with the shorter return path. Top-level bad_fcs, reset_sram, phy_skew and the rest of the CI list are bit-exact with no two-driver event, and reset_sram with the old output enable and latency fails on two drivers (about 107,000 events a unit) and wrong dump headers (``runs/io``). Synthesis, place and route and the gate-level run have not been repeated, and the latency rests on public reports.
    * - R22
      - serious
      - After a proc reset the pad skew writes start at once, and only a host PHY reset gets the 1 ms wait. A board that holds the PHY in reset through configuration releases it at FPGA wake-up, so the first write comes within about 26 us, inside the PHY's post-reset MDIO wait. The writes are dropped, the receive window stays short on both ports, and port 1, which would carry the command to repair it, receives corrupt frames.

@@ -107,10 +107,14 @@ Top-level cases, `TOP_JOBS=3 bash tb/top/run.sh` with the case names, and the pr
 | reset_sram | pass, 1,224 checks | 654 |
 | phy_skew | pass, 1,244 checks, read-back 0x01F9 on both ports of both units | 653 |
 | phy_skew with the previous `eth_mac` | fail: "port 1: frame received outside the FPGA's receive window, RX_CLK pad skew 15" in both units, then "command 1 not answered" and "setup failed" | 181 |
-| PENDING_SRAM_OLD | | |
-| PENDING_CI | | |
+| reset_sram with the previous output enable and `READ_LATENCY` 4 | fail: "dump 1 (second 1000) byte 21, header: expected 00, got 02" in both units and the same in dump 2, then "FPGA and SRAM drove DQ together 107612 times" (unit 0) and 107,258 (unit 1), 1,222 checks passed | 553 |
+| dup_reorder | pass, 1,224 checks | 982 |
+| lost_frames | pass, 1,628 checks | 1,190 |
+| pps_glitch | pass, 1,224 checks | 958 |
+| reset_eth0_rx | pass, 1,224 checks | 589 |
+| short_runt | pass, 1,224 checks | 569 |
 
-Every passing case ends with "DQ driven by both sides 0 times, receive edges outside the window 0 and 0" in both units. The host model now starts at proc cycle 24,000, after the wait of 8,000 cycles and five MDIO frames.
+The last five rows and bad_fcs are the CI list of `tb/top/run.sh`, all bit-exact. Every passing case ends with "DQ driven by both sides 0 times, receive edges outside the window 0 and 0" in both units. The host model now starts at proc cycle 24,000, after the wait of 8,000 cycles and five MDIO frames.
 
 Other runs on this branch: `formal/run.sh pipe` as listed in `runs/murphi`, `bash tb/vdif/run.sh` (30,596 checks in Verilator and 30,590 in Icarus, all pass), `sh tb/top/xcheck.sh` (400 samples, 0 unknown control outputs) and `make pytest` (296 passed, 1 expected failure).
 
