@@ -72,3 +72,50 @@ The time-out of adc_clock_stop is the limit of `tb/top/run.sh` for a four-second
 ## Not run or not checked
 
 The full-size place and route, the gate-level smoke test and the out-of-context SRAM run were not repeated with the new SRAM outputs, so the routed delay of the new fabric-to-ODDRX1F paths is not known. The ODDRX1F clock-to-output time, tLZC and every ECP5 figure remain assumed. The rewrite of the pad skew after a host PHY reset is not covered by a test. The write hold of the last write of a run rests on the undriven DQ net, which the models take as holding its level and the board must allow by having no parallel termination on DQ. The SRAM I/O change has not been read by a reviewer outside it.
+
+## ODDRX1F latency and the PHY setup after a proc reset
+
+A review of the I/O change by a reader outside it found two faults (design review R21 and R22).
+
+The SRAM outputs assumed that an ODDRX1F drives D0 and D1 in the cycle in which it loads them. The cell has two more register stages on SCLK, according to public reports of the vendor's simulation model and of a hardware test on an ECP5 (amaranth-lang/amaranth issue "ECP5 DDRBuffer has broken OE handling" and pull request "vendor._lattice: delay OE for ECP5 DDR buffer"). Address, control and write data therefore reached the pins two cycles after the SDR output enable, and the read word two cycles after it was captured. The behavioural ODDRX1F had no extra stages, so no testbench could see it. Every behavioural ODDRX1F now has the two stages (`rtl/io/sram_io.sv`, `tb/gate/ecp5_models.v`, and the transmit model of `rtl/io/rgmii_io.sv`), the DQ output enable passes two more sram_clk flops, `READ_LATENCY` is 6 and `RETURN_STAGES` of the pipeline model 6 (commits 7dc9841 and fbaa1e8). The budget margins do not change, because every output and the forwarded clock move together.
+
+Each port wrote its PHY's pad skew at once after a proc reset, and only a host PHY reset got the 1 ms wait. A PHY released from reset at configuration ignores MDIO for a time, so the writes were lost. The port now waits `PHY_WAIT` after a proc reset as well, reads register 14 back and repeats the sequence until it reads 0x01F9, at most eight times (commit 7902e84). The top-level PHY model ignores MDIO for 50 us after power-up and after its reset in every case, and the top-level testbench sets `PHY_WAIT` to 8,000 cycles.
+
+SRAM controller testbench (`bash tb/sram/run.sh`) with the two-stage ODDRX1F model. The bus totals come from the last lines of each log and are summed over both SRAMs. Undriven writes are seen in Icarus only, because Verilator has no X.
+
+| RTL | Verilator | Icarus | Two drivers (Verilator, Icarus) | Undriven writes (Icarus) | Timing errors (Verilator, Icarus) |
+|---|---|---|---|---|---|
+| output enable through two flops, `READ_LATENCY` 6 (this branch) | 7 of 7 pass, 7,191 reads checked | 7 of 7 pass, 7,150 reads | 0 | 0 | 0 |
+| output enable without the flops, `READ_LATENCY` 4 (previous I/O) | 1 of 7 pass | 1 of 7 pass | 7,104, 7,102 | 14,032 | 176, 214 |
+| output enable without the flops, `READ_LATENCY` 6 | 1 of 7 pass | 1 of 7 pass | 7,104, 7,102 | 14,032 | 176, 214 |
+| output enable through two flops, `READ_LATENCY` 4 | 1 of 7 pass | 1 of 7 pass | 0 | 0 | 0 |
+
+The case that passes in every failing row is "sram reset with reads on the bus", which writes nothing and checks only that no read word returns after the reset. In the last row every other case fails on wrong read words alone (for example "read of pool word 17 accepted at 49 returned 000000000000000000" in the first row), which is the read window of the ZBT model seeing a capture two cycles early.
+
+Port 1 testbench (`bash tb/eth/run.sh`). Its PHY now answers the first read of register 14 with 0, and the testbench checks that the setup waits `PHY_WAIT` (300 cycles there) after each reset, runs again after the wrong read-back, and runs again after a host PHY reset.
+
+| RTL | Result |
+|---|---|
+| this branch | 7,992 checks in Verilator and 8,079 in Icarus, all pass |
+| previous `eth_mac` | Verilator 7,990 pass, 2 fail: "pad skew not written again after a wrong read-back (1 writes, 0 reads)" and "1 pad skew setups started before PHY_WAIT" |
+
+Top-level cases, `TOP_JOBS=3 bash tb/top/run.sh` with the case names, and the previous RTL in separate copies of the tree. bad_fcs, reset_sram and phy_skew ran on commit 7902e84, whose transmit model stages differ from cfb7148 only in a form that Icarus rejects. The CI cases ran on commit 38920a2.
+
+| Run | Result | Wall time (s) |
+|---|---|---|
+| bad_fcs | pass, 1,224 checks | 646 |
+| reset_sram | pass, 1,224 checks | 654 |
+| phy_skew | pass, 1,244 checks, read-back 0x01F9 on both ports of both units | 653 |
+| phy_skew with the previous `eth_mac` | fail: "port 1: frame received outside the FPGA's receive window, RX_CLK pad skew 15" in both units, then "command 1 not answered" and "setup failed" | 181 |
+| reset_sram with the previous output enable and `READ_LATENCY` 4 | fail: "dump 1 (second 1000) byte 21, header: expected 00, got 02" in both units and the same in dump 2, then "FPGA and SRAM drove DQ together 107612 times" (unit 0) and 107,258 (unit 1), 1,222 checks passed | 553 |
+| dup_reorder | pass, 1,224 checks | 982 |
+| lost_frames | pass, 1,628 checks | 1,190 |
+| pps_glitch | pass, 1,224 checks | 958 |
+| reset_eth0_rx | pass, 1,224 checks | 589 |
+| short_runt | pass, 1,224 checks | 569 |
+
+The last five rows and bad_fcs are the CI list of `tb/top/run.sh`, all bit-exact. Every passing case ends with "DQ driven by both sides 0 times, receive edges outside the window 0 and 0" in both units. The host model now starts at proc cycle 24,000, after the wait of 8,000 cycles and five MDIO frames.
+
+Other runs on this branch: `formal/run.sh pipe` as listed in `runs/murphi`, `bash tb/vdif/run.sh` (30,596 checks in Verilator and 30,590 in Icarus, all pass), `sh tb/top/xcheck.sh` (400 samples, 0 unknown control outputs) and `make pytest` (296 passed, 1 expected failure).
+
+Not run: synthesis, pack, the crossing check, the full-size place and route, the gate-level smoke test and the out-of-context SRAM run with the two new flops and the new ODDRX1F models, and the top-level cases outside the list above. The start-up with the forwarded clock held low is checked only through the ZBT models, which count no bad command and, in Icarus, no undriven write at power-up. No run removes the hold to show that these counts would catch an early edge. The two-cycle ODDRX1F latency and the one-cycle IDDRX1F latency are not from the data sheet and have not been seen on the board.
