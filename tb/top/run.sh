@@ -108,7 +108,9 @@ run_case() {
     "$out/vectors/$name/summary.json")
   limit=$((seconds * per_second + 120))
   started=$(date +%s)
-  (cd "$run" && timeout "$limit" "$dir/tb_top" $(cat "$run/plusargs") >> "$log" 2>&1)
+  # the limit is on CPU time, so that a loaded machine does not fail a case that runs normally;
+  # four times as much wall time stops a case that waits without running
+  (cd "$run" && ulimit -t "$limit" && timeout "$((4 * limit))" "$dir/tb_top" $(cat "$run/plusargs") >> "$log" 2>&1)
   status=$?
   took=$(($(date +%s) - started))
 
@@ -120,8 +122,9 @@ run_case() {
     return
   fi
   reason=$(grep -m 1 -E '^FAIL|setup not finished|%Error' "$log")
-  [ $status -eq 124 ] && reason="time-out after $took s (limit $limit s); $reason"
-  [ $status -gt 128 ] && [ $status -ne 124 ] && reason="killed by signal $((status - 128)); $reason"
+  [ $status -eq 124 ] && reason="wall-time limit after $took s (limit $((4 * limit)) s); $reason"
+  [ $status -eq 152 ] && reason="CPU-time limit of $limit s reached after $took s; $reason"
+  [ $status -gt 128 ] && [ $status -ne 152 ] && reason="killed by signal $((status - 128)); $reason"
   echo "fail $took ${result:-no closing line}; ${reason:-exit status $status}$model" > "$out/results/$name"
 }
 
