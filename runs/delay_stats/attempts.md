@@ -6,10 +6,19 @@ The quasar cases must reach an RMS delay error of at most 1.10 of the bound. Eac
 |---|---|---|---|---|---|---|
 | 4-tap Hann-windowed sinc | commit 6f7087f | 1,000 | 1.122 (1.077 to 1.172) | 1.123 (1.075 to 1.173) | 1.125 | `four_tap.md` |
 | 8-tap Kaiser-windowed sinc | commits 2d2e07c and 6d4ad5e | 10,000 | 1.103 (1.088 to 1.120) | 1.097 (1.082 to 1.112) | 1.086 | `README.md` |
-| sixth CIC stage | commit d45be9c, `--cic-order 6` | | | | 1.080 | `cic6.md` when run, model side in `cic6_model.md` |
+| sixth CIC stage | commit 0952e89, `--cic-order 6` | 2,500 of 10,000, stopped | 1.106 | 1.086 | 1.080 | unfinished, below; model side in `cic6_model.md` |
 
 Figures in parentheses are 95% bootstrap intervals. The 8-tap filter bank moved both cases down by 0.02 to 0.03, about as the budget predicted (1.125 to 1.086), and the 18 kHz case now meets the target. The zero-rate case misses it by 0.003, and its interval lies wholly above the budget's 1.086. Both cases sit about 1.3% above the budget, so some loss of about that size is not in it. The losses that the budget leaves out are the 32-step fringe rotation table, the droop compensator's ripple, the quantizer threshold held fixed over a trial and the requantization to 9 bits; none of them has been measured alone.
 
 The 8-tap run was computed in chunks of 250 trials by several invocations side by side on the shared machine: the two quasar cases by four invocations (`--cases 0`, `--cases 0 --reverse`, `--cases 1`, `--cases 1 --reverse`) from the model of commit 2d2e07c, and the DOR-tone and comb-bias cases by three more (`--cases 2 --reverse`, `--cases 3 --reverse`, `--cases 4 --reverse`, and the end of the `--cases 1` invocation) from the model of commit 6d4ad5e. The two models differ only in the fit's pairing of phase-calibration records, which a trial does not use, because each trial hands the fit one pair of one-second records. The record was then written from the saved chunks by `python3 tools/delay_stats.py --processes 8`, which computed the quantizer efficiency table.
 
-The sixth CIC stage is the plan's next measure. Its model side (the stage in the simulated channel response, droop compensator taps fitted for it and the fit's alias weights for it) is in place, and its 22,000 trials have not been run. The RTL of the down-converters would follow only if it meets the target.
+The sixth CIC stage is the plan's next measure. Its model side (the stage in the simulated channel response, droop compensator taps fitted for it and the fit's alias weights for it) is in place. Its run (`python3 tools/delay_stats.py --cic-order 6`, two invocations `--cases 0` and `--cases 1` at low priority, commit 0952e89) was stopped after 2,500 of the 10,000 trials of each quasar case, to free the machine for the top-level runs, so it gives no verdict on the target. Its chunks stay under `build/delay_stats/cic6_10000x10000x1000x1000x200`, and the same command resumes it.
+
+Every sixth-stage trial uses the seed of the matching fifth-stage trial, so the two runs can be compared trial by trial, which is far more precise than comparing two separate RMS figures. `python3 tools/delay_pairs.py build/delay_stats/10000x10000x1000x1000x200 build/delay_stats/cic6_10000x10000x1000x1000x200` on the 2,500 trials both hold:
+
+```
+quasar, zero rate: 2500 paired trials, 1.1000 and 1.1063 of the bound, ratio 1.0058 (95% 0.9873 to 1.0247)
+quasar, 18 kHz: 2500 paired trials, 1.0894 and 1.0859 of the bound, ratio 0.9967 (95% 0.9782 to 1.0159)
+```
+
+The budget expects a ratio of 0.970 / 0.975 = 0.995. Both intervals contain it and also contain 1, so 2,500 trials cannot show the gain, and the sixth stage's larger droop ripple (0.964 to 1.027 against 0.972 to 1.017) may take back part of it. Even at the full 0.5% the zero-rate case would reach only about 1.097. The larger lever is the loss of about 1.3% that the budget does not account for, and the RTL of the down-converters has not been changed.
