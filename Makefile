@@ -30,7 +30,7 @@ lint:
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-UNIT_TB := $(filter-out top coverage gate,$(notdir $(patsubst %/run.sh,%,$(wildcard tb/*/run.sh))))
+UNIT_TB := $(filter-out top coverage gate rates,$(notdir $(patsubst %/run.sh,%,$(wildcard tb/*/run.sh))))
 
 unit: $(addprefix unit-,$(UNIT_TB))
 
