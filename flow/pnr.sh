@@ -4,9 +4,9 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 DEVICE="--85k --package CABGA554 --speed 8"
-# seed 3 meets every clock in run 7 of runs/pnr; the first seed listed is the committed one
-COMMITTED_SEED=3
-SEEDS=${*:-$COMMITTED_SEED 1 2 4}
+# seed 4 meets every clock in run 8 of runs/pnr; the first seed listed is the committed one
+COMMITTED_SEED=4
+SEEDS=${*:-$COMMITTED_SEED 1 2 3}
 ROUTER=${ROUTER:-router1}
 netlist=$BUILD/synth/ddor_top.json
 test -f "$netlist" || { echo "pnr: no netlist, run make synth"; exit 1; }

@@ -305,3 +305,46 @@ Every clock's worst endpoint is a flip-flop fed straight from a neighbour (0.639
 ## Checks of the report tool
 
 `tools/pnr_report.py` fails when the committed seed does not meet every clock, when none of the other seeds does, when a log is missing, or when a crossing's routed delay exceeds the faster clock's period. It ran on the unrouted logs of runs 1 to 3, where it reported every seed as not met, and it fails the run-2 log on the missing proc_clk network.
+
+## Run 8: the 8-tap filter bank
+
+Netlist of commit 9507af9 (`make synth`, 20.7 minutes: 58,386 LUTs, 59,313 flip-flops, 153 DP16KD, 132 MULT18X18D, `runs/synth`), which adds the 8-tap engines, the registered fit tap multipliers, the new receive path, the ODDRX1F SRAM outputs and the registered frame FIFO free count to run 7. `flow/pnr.sh` of commit 6d4ad5e, router1, one thread a seed, on a machine at a load average of 30 to 90. The design fills 80% of the logic cells (67,036 TRELLIS_COMB), 73% of the block RAMs and 84% of the multipliers.
+
+Seeds 1 and 2 were started with every unit region (`FLOORPLAN=1`). As in run 7, the static placer's strict legaliser did not finish: both were stopped after 25 minutes in it and started again without regions, 25 minutes behind seeds 3 and 4. Seed 4 routed completely in 1 h 55 min (903 s of placement, 5,139 s of routing, 2.8 GB) and meets every clock. Seeds 1, 2 and 3 were still routing when this record was written (117,028, 109,464 and 134,109 arcs overused), so the release rule's second seed is not shown for this netlist.
+
+| Clock | Target (MHz) | Seed 4 |
+|---|---|---|
+| proc_clk | 80 | 83.96 |
+| sram_clock | 100 | 127.02 |
+| eth_tx_clk | 125 | 177.78 |
+| eth0_rxc | 125 | 152.46 |
+| eth1_rxc | 125 | 174.95 |
+| adc0_clk | 80 | 169.26 |
+| adc1_clk | 80 | 154.97 |
+| ref_por_clk | 10 | 398.41 |
+| sram_fwd_clk | 100 | 585.82 |
+| Worst hold slack beyond 0.30 ns assumed skew (ns) | | 0.027 (proc_clk), 0.107 or more on every other clock |
+
+`tools/pnr_report.py build/pnr 4` gives every clock on a global network, the four block RAM clocks on networks 3 to 6 (eth_tx_clk, eth0_rxc, eth1_rxc, proc_clk) as `flow/clock_order.py` set them, and verdict met. `tools/hold_check.py build/pnr 4` checks 135,872 endpoints, none violated, and lists as unchecked the 36 delay-line controls without a hold figure, 22 output pads and 98 pad-fed input registers, which the I/O budgets cover. `tools/crossing_delays.py` on the seed's report finds every routed cross-domain endpoint in a listed group: 45 groups routed, the largest arrival 9.94 ns of 12.50 (the static alignment status into the control unit) and the largest gray-pointer bit skew 1.08 ns of 8.00 (port 1 transmit FIFO read pointer into eth_tx_clk). Those reports were run by hand on the seed, because `flow/pnr.sh` runs them only after every seed of its invocation has ended.
+
+The worst proc_clk path stays inside one remote engine but crosses the die: the placer put a history register of `back[1].engine_remote` at column 9 and the multiplier it feeds at column 96.
+
+```
+seed 4, 11.91 ns (3.46 ns logic, 8.45 ns routing)
+  clk-to-q  0.40  0.40 Source back[1].engine_remote.fir.old_2_TRELLIS_FF_Q_103.Q
+  routing   5.71  6.10 Net back[1].engine_remote.fir.old_2[103] (9,77) -> (96,34)
+  logic     3.07  9.17 Source ...multiply.product_im_3[1]..._MULT18X18D_P9.P28
+  routing   2.74 11.91 Net ...product_im_3[1]..._DI[28] (96,34) -> (52,41)
+```
+
+A register beside each multiplier's input, fed from the history read, would halve that path; it was not made. The worst hold endpoint is the address input of a remote engine's coefficient ROM.
+
+| Figure | Run 7, seed 3 (4 taps) | Run 8, seed 4 (8 taps) |
+|---|---|---|
+| proc_clk (MHz) | 81.76 | 83.96 |
+| sram_clock (MHz) | 141.12 | 127.02 |
+| eth_tx_clk (MHz) | 190.80 | 177.78 |
+| Logic cells | 78% | 80% |
+| Worst proc_clk path | SRAM queue full flag into port 0 receive, 12.23 ns | remote engine history into its multiplier, 11.91 ns |
+
+The RTL of the last commit differs from this netlist in the SRAM I/O (two more flops on the DQ output enable, read latency 6) and in the Ethernet MAC's PHY setup (wait, read-back and repeat), which were made after the synthesis; neither has been synthesized or placed. The placement picture is `placement_run8_seed4.png`.
