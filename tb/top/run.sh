@@ -110,7 +110,7 @@ run_case() {
   started=$(date +%s)
   # the limit is on CPU time, so that a loaded machine does not fail a case that runs normally;
   # four times as much wall time stops a case that waits without running
-  (cd "$run" && ulimit -t "$limit" && timeout "$((4 * limit))" "$dir/tb_top" $(cat "$run/plusargs") >> "$log" 2>&1)
+  (cd "$run" && ulimit -S -t "$limit" && timeout "$((4 * limit))" "$dir/tb_top" $(cat "$run/plusargs") >> "$log" 2>&1)
   status=$?
   took=$(($(date +%s) - started))
 
