@@ -145,3 +145,16 @@ The other seventeen cases run at release. The side-by-side builds were started i
 | max_fringe | 4 | 1474 | 452 | 1638 |
 
 Each passes with four checks more than at commit 2796f5c, which are the four RXC offset checks. pcal_drop, pps_missing, reset_adc, rxc_stop, bad_fcs and dup_reorder were running with no failure so far, and the other ten had not started. There are no per-case times and no verdicts yet for those sixteen, apart from the earlier bad_fcs and rxc_step runs above.
+
+## 8-tap filter bank, new receive path and I/O
+
+The RTL of commit be4edef carries the 8-tap engines, the receive path that drains during a down SRAM crossing, the ring writer's `F > F_feed` guard, the registered fit tap, the ODDRX1F SRAM outputs at read latency 6 and the PHY pad-skew setup. The vectors come from the model of the same commit.
+
+| Run | Commit | Result |
+|---|---|---|
+| clean-clone CI run (`bash .ci/run`, CI=true, empty HOME, no standard input), six CI cases on six jobs | be4edef | all six bit-exact: bad_fcs, dup_reorder, reset_eth0_rx, reset_sram (1,228 checks each), rxc_step (1,233), short_runt (1,228), 430 to 469 s of CPU, 601 to 676 s of wall time |
+| `TOP_JOBS=6 bash tb/top/run.sh` with the other 18 cases | be4edef | 14 pass: dead_link, hold_release, late_early, lost_frames, max_fringe, pcal_drop, phy_skew, pps_glitch, pps_missing, reset_eth1_rx, reset_eth_tx, reset_proc, ring_wrap, rxc_stop. 4 fail only on the model's stated outcome, with every frame and dump bit-exact |
+
+The four failures were outcome figures written for the 4-tap window. adc_clock_stop, pps_high_at_reset and reset_adc asked for at least 195 valid spectra of 200 in the second after a band restart and got 191 or 192, and stale_start asked for exactly 159 in unit 0's first second and got 151. With the 8-frame window a restart costs one VDIF frame, which invalidates nine spectra instead of five, so the figures are now 191 for every restart case (reset_proc and rxc_stop too) and 151 for stale_start (the start and the sram reset each invalidate four spectra more). `TOP_JOBS=4 bash tb/top/run.sh adc_clock_stop pps_high_at_reset reset_adc stale_start` at commit 419fbf4 (the RTL of be4edef, the new outcome figures): all four pass (1,632, 1,693, 1,632 and 1,228 checks, 474 to 801 s of CPU). Every one of the 24 cases is therefore bit-exact on the RTL of be4edef with its stated outcome.
+
+The runner's time limit moved from wall time to CPU time (`ulimit -S -t`, `TOP_SECOND_LIMIT` per simulated second plus 120 s, with four times that in wall time behind it), because six cases at about a fifth of a core each timed out at 1,320 s of wall time in an earlier clean-clone run on the loaded machine while running normally. `TOP_SECOND_LIMIT=0 bash tb/top/run.sh bad_fcs` at commit 35d7818 fails as it must: `bad_fcs fail 121 no closing line; CPU-time limit of 120 s reached after 121 s`. The first form of the change (`ulimit -t`, hard limit) also stopped the case at 120 s but reported it as killed by signal 9, so the soft limit is set instead.
