@@ -67,7 +67,7 @@ Figures are from the run records named in each row. The RTL of the image is that
 | Gate-level smoke test | the synthesized netlist of commit 4861714 answers a port 1 command and sends eight VDIF frames like the RTL; not repeated since | `runs/gate` |
 | Four-state run | no unknown control output after reset at commit d786317; fails on a planted one | `runs/gate`, `runs/io` |
 
-A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit be4edef on the loaded machine, the six top-level cases in 1,484 s with six jobs (430 to 469 s of CPU each), apart from the full-length rate bench, which `make unit` then picked up as a unit testbench; commit 08342ec leaves it to `make rates`. CIRUN
+A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit 08342ec in 29 minutes on the shared machine while place and route and other simulations ran beside it, the six top-level cases in 1,351 s with six jobs (516 to 540 s of CPU each). The commits after it change documents, run records, outcome figures of cases outside the CI list, the committed seed of `flow/pnr.sh` and the runner's CPU limit.
 
 ## Known issues
 
@@ -84,7 +84,7 @@ Each missed target, failing test and open item, with its reason.
 9. Hold is checked from nextpnr's detailed timing report (`tools/hold_check.py`, called by `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. The report leaves the clock network out, so the check assumes 0.30 ns of clock skew between two loads of a primary network, a figure not taken from a data sheet. Every routed seed of runs 6 to 8 meets hold on every clock, the smallest margin 0.027 ns beyond that skew on proc_clk (run 7 seed 3 and run 8 seed 4, `runs/pnr`), so a real skew above 0.33 ns would fail it. The report does not name the launching clock of an endpoint, so every arrival is checked as if launched by the capturing clock. The delay-line controls of the ADC input delays (36 endpoints) have no hold figure in the timing data and are not checked, and pad inputs and outputs are left to the I/O budgets.
 10. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks on buffers that come among the first eight both in a fresh run's walk and in the walk of a design read back from its file, which runs in reverse order of cell names (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`). `tests/test_clock_order.py` shows it on a ten-clock design. The rule rests on nextpnr 0.11's allocation and on these two walk orders; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails. The full-size reload with the final script is recorded in run 7 of `runs/pnr`.
 11. The model forms a calibration pair as soon as both record stores hold its second, while the RTL keeps a pair only if both records stay through its 512-cycle copy. The top-level timing-dependence check does not flag a pair whose records are held together for fewer cycles. This needs the record that replaces one of the two to arrive within 6.4 us after the later of them.
-12. CI's time is not known for a machine of its own. The clean-clone runs of this session shared the machine with place and route and simulations at a load average of 30 to 90, and the top-level build and six cases alone took about 35 minutes there. On the earlier, unloaded run the whole of CI took 19 minutes at commit 6f7087f with the smaller design.
+12. CI's time is not known for a machine of its own. The clean-clone run at commit 08342ec took 29 minutes while place and route and simulations ran beside it at a load average of 30 to 90. The earlier, unloaded run took 19 minutes at commit 6f7087f with the smaller design.
 13. The apt-get branch of `.ci/run` has not run in its final form, because python3 and python3-venv are installed on the machine that ran it. The Python search was run on a clean clone with an empty HOME and no standard input, with the path finding the 3.11 interpreter first, with it left off the path (3.13 found), and with every candidate broken (the script stops with its message).
 14. The top-level PHY models read the RXC offset schedule in one initial block and size the measurement in another, so they rely on Verilator running initial blocks in source order. Under the other order the offset check fails with too few edges, and does not pass.
 15. The outcome figures of the top-level cases that restart a band or start over stale rings were written for the 4-tap window. They were set from the 8-tap window's rule (191 of 200 valid spectra after a restart, 151 in stale_start) after those cases had run bit-exact against the model and failed only the old figures, so the new figures were checked against one run each (`runs/top`).
