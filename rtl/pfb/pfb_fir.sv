@@ -93,8 +93,11 @@ module pfb_fir
       coefficient_2 <= coefficient_1;
     end
 
-    logic signed [PRODUCT_WIDTH-1:0] product_re_3 [8];
-    logic signed [PRODUCT_WIDTH-1:0] product_im_3 [8];
+    // stage 3 registers the multiplier inputs, so that a multiplier placed away from the history
+    // read has one register on each side of its long wire; stage 4 is the product
+    logic signed [XW-1:0]            tap_re_3 [8];
+    logic signed [XW-1:0]            tap_im_3 [8];
+    logic [143:0]                    coefficient_3;
     logic signed [PRODUCT_WIDTH-1:0] product_re_4 [8];
     logic signed [PRODUCT_WIDTH-1:0] product_im_4 [8];
     logic signed [SUM_WIDTH-1:0]     pair_re_5 [4];
@@ -104,12 +107,13 @@ module pfb_fir
 
     always_ff @(posedge proc_clk) begin
       for (int q = 0; q < 8; q++) begin
-        product_re_3[q] <= tap_re[q] * signed'(coefficient_2[18*q +: 18]);
-        product_im_3[q] <= tap_im[q] * signed'(coefficient_2[18*q +: 18]);
+        tap_re_3[q] <= tap_re[q];
+        tap_im_3[q] <= tap_im[q];
       end
+      coefficient_3 <= coefficient_2;
       for (int q = 0; q < 8; q++) begin
-        product_re_4[q] <= product_re_3[q];
-        product_im_4[q] <= product_im_3[q];
+        product_re_4[q] <= tap_re_3[q] * signed'(coefficient_3[18*q +: 18]);
+        product_im_4[q] <= tap_im_3[q] * signed'(coefficient_3[18*q +: 18]);
       end
       for (int i = 0; i < 4; i++) begin
         pair_re_5[i] <= SUM_WIDTH'(product_re_4[2*i]) + SUM_WIDTH'(product_re_4[2*i+1]);
