@@ -10,6 +10,7 @@ RTL_SRC := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(shell find rtl -name '*.s
 LPF := constraints/ddor.lpf
 DEVICE := --85k --package CABGA554 --speed 8
 SEED ?=
+STATS_PROCESSES ?= 8
 
 .PHONY: ci lint tables pincheck pytest unit top proof synth pack cdc faults pnr ooc model stats rates release clean
 
@@ -72,7 +73,7 @@ model:
 	bash formal/run.sh
 
 stats:
-	$(PYTHON) tools/delay_stats.py
+	$(PYTHON) tools/delay_stats.py --processes $(STATS_PROCESSES)
 
 rates:
 	bash tb/rates/run.sh
