@@ -148,11 +148,11 @@ static          a value that is held while the destination reads it, under the c
 reset           an asynchronous assertion, released by two flops on the destination clock
 ==============  ===========================================================================================
 
-The limit is one period of the faster of the two clocks. A reset path has no limit, because it is asserted asynchronously and released by its own two flops. The routed delay column gives, for each group, the largest delay that nextpnr reported between its two clocks in the one complete full-size route (run 4 of ``runs/pnr``, netlist of commit 25661e7, routed with router1 on a saved placement). That figure bounds every path of the pair, so it is an upper bound for the group, not the group's own delay. Per-group delays from the routed netlist have not been extracted. Every figure is below the limit.
+The limit is one period of the faster of the two clocks, and it bounds both the routed arrival at the first synchronizer flop and the skew between the bits of a gray-coded pointer. A reset path has no limit, because it is asserted asynchronously and released by its own two flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 36 10 6 10 14
+   :widths: 18 18 40 10 6 8
 
    * - From
      - To
@@ -160,221 +160,654 @@ The limit is one period of the faster of the two clocks. A reset path has no lim
      - Mechanism
      - Bits
      - Limit (ns)
-     - Routed delay
    * - adc0, adc1 DCO
      - proc_clk
      - sample FIFO write pointer
      - gray
      - 5
      - 12.5
-     - 5.33 (pair)
    * - proc_clk
      - adc0, adc1 DCO
      - sample FIFO read pointer
      - gray
      - 5
      - 12.5
-     - 3.31 (pair)
    * - adc0, adc1 DCO
      - proc_clk
      - sample FIFO word (LUT RAM)
      - memory
      - 13
      - 12.5
-     - 5.33 (pair)
    * - adc0, adc1 DCO
      - proc_clk
      - FIFO overflow flag
      - two-flop
      - 1
      - 12.5
-     - 5.33 (pair)
    * - proc_clk
      - adc0, adc1 DCO
      - alignment request
      - toggle
      - 1
      - 12.5
-     - 3.31 (pair)
    * - adc0, adc1 DCO
      - proc_clk
      - alignment acknowledge
      - toggle
      - 1
      - 12.5
-     - 5.33 (pair)
    * - adc0, adc1 DCO
      - proc_clk
      - taps and failures to the register read port
      - static
      - 32
      - 12.5
-     - 5.33 (pair)
    * - adc0, adc1 DCO, eth0_rxc, eth1_rxc
      - proc_clk
      - clock heartbeat
      - toggle
      - 1
      - 12.5, 8.0
-     - 5.33 (pair)
    * - proc_clk
      - sram_clock
      - request FIFO write pointers (4 FIFOs)
      - gray
      - 5
      - 10.0
-     - 2.25 (pair)
    * - sram_clock
      - proc_clk
      - request FIFO read pointers (4 FIFOs)
      - gray
      - 5
      - 10.0
-     - 2.40 (pair)
    * - proc_clk
      - sram_clock
      - request FIFO words (LUT RAM) to the command and address registers
      - memory
      - 93
      - 10.0
-     - 2.25 (pair)
    * - sram_clock
      - proc_clk
      - return FIFO write pointers (2 FIFOs)
      - gray
      - 5
      - 10.0
-     - 2.40 (pair)
    * - proc_clk
      - sram_clock
      - return FIFO read pointers (2 FIFOs)
      - gray
      - 5
      - 10.0
-     - 2.25 (pair)
    * - sram_clock
      - proc_clk
      - return FIFO words (LUT RAM) to the feeder
      - memory
      - 72
      - 10.0
-     - 2.40 (pair)
    * - sram_clock
      - proc_clk
      - issued remote-write count
      - gray
      - 8
      - 10.0
-     - 2.40 (pair)
    * - sram_clock
      - proc_clk
      - sram side out of reset
      - two-flop
      - 1
      - 10.0
-     - 2.40 (pair)
    * - proc_clk
      - sram_clock
      - proc side out of reset
      - two-flop
      - 1
      - 10.0
-     - 2.25 (pair)
    * - eth0_rxc, eth1_rxc
      - proc_clk
      - receive FIFO write pointer
      - gray
      - 10
      - 8.0
-     - 2.62 (pair)
    * - proc_clk
      - eth0_rxc, eth1_rxc
      - receive FIFO read pointer
      - gray
      - 10
      - 8.0
-     - 3.79 (pair)
    * - eth0_rxc, eth1_rxc
      - proc_clk
      - receive FIFO word (DP16KD)
      - memory
      - 35
      - 8.0
-     - 2.62 (pair)
    * - eth0_rxc, eth1_rxc
      - proc_clk
      - drop events
      - toggle
      - 4
      - 8.0
-     - 2.62 (pair)
    * - eth0_rxc, eth1_rxc
      - proc_clk
      - link state (link, speed, duplex)
      - two-flop
      - 4
      - 8.0
-     - 2.62 (pair)
    * - eth0_rxc, eth1_rxc
      - eth_tx_clk
      - port up
      - two-flop
      - 1
      - 8.0
-     - 1.02 (pair)
    * - proc_clk
      - eth_tx_clk
      - transmit FIFO write pointer
      - gray
      - 10
      - 8.0
-     - 2.90 (pair)
    * - eth_tx_clk
      - proc_clk
      - transmit FIFO read pointer
      - gray
      - 10
      - 8.0
-     - 4.33 (pair)
    * - proc_clk
      - eth_tx_clk
      - transmit FIFO word (DP16KD)
      - memory
      - 35
      - 8.0
-     - 2.90 (pair)
    * - ref_clk_10m
      - every other clock
      - power-on into the seven domain resets
      - reset
      - 2
      - -
-     - 6.57 (pair)
    * - proc_clk
      - every other clock
      - host reset bits and clock loss
      - reset
      - 2
      - -
-     - 3.79 (pair)
    * - ref_clk_10m
      - adc0, adc1 DCO, eth0_rxc, eth1_rxc
      - power-on into the heartbeat counters
      - reset
      - 5
      - -
-     - 5.75 (pair)
    * - either side
      - other side
      - crossing resets of the ADC FIFO and handshake, the SRAM pair and the Ethernet FIFO joins
      - reset
      - 2
      - -
-     - within each port (pair figures above)
+
+Routed delays
+^^^^^^^^^^^^^
+
+``tools/crossing_delays.py`` maps every routed endpoint of a cross-domain path in the detailed timing report of a seed to its group of the crossing list, fails on an endpoint that no group names, and writes the largest arrival and gray-pointer bit skew of each group. ``flow/pnr.sh`` runs it on every seed. The table below is written from those files by ``tools/gen_crossing_table.py``, which fails when a figure is missing or not below its limit.
+
+.. routed crossing table, generated by tools/gen_crossing_table.py
+
+Largest routed arrival and gray-pointer bit skew of each group over seeds run8seed4 of the netlist of commit 9507af9. A memory group is read only behind its synchronized pointer, so its word has no routed limit of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 9 5 8 10 10
+
+   * - Destination
+     - From
+     - To
+     - Mechanism
+     - Bits
+     - Limit (ns)
+     - Arrival (ns)
+     - Skew (ns)
+   * - ``monitor[0].watch.beat_sync*``
+     - adc0_dco
+     - proc_clk
+     - toggle
+     - 1
+     - 12.50
+     - 1.15
+     - 
+   * - ``monitor[1].watch.beat_sync*``
+     - adc1_dco
+     - proc_clk
+     - toggle
+     - 1
+     - 12.50
+     - 1.74
+     - 
+   * - ``monitor[2].watch.beat_sync*``
+     - eth0_rxc
+     - proc_clk
+     - toggle
+     - 1
+     - 8.00
+     - 0.97
+     - 
+   * - ``monitor[3].watch.beat_sync*``
+     - eth1_rxc
+     - proc_clk
+     - toggle
+     - 1
+     - 8.00
+     - 1.32
+     - 
+   * - ``capture0.request_sync*``
+     - proc_clk
+     - adc0_dco
+     - toggle
+     - 1
+     - 12.50
+     - 1.17
+     - 
+   * - ``capture0.acknowledge_sync*``
+     - adc0_dco
+     - proc_clk
+     - toggle
+     - 1
+     - 12.50
+     - 1.43
+     - 
+   * - ``capture0.read_gray_adc*``
+     - proc_clk
+     - adc0_dco
+     - gray
+     - 5
+     - 12.50
+     - 1.13
+     - 0.43
+   * - ``capture0.write_gray_proc*``
+     - adc0_dco
+     - proc_clk
+     - gray
+     - 5
+     - 12.50
+     - 1.25
+     - 0.47
+   * - ``capture0.overflow_sync*``
+     - adc0_dco
+     - proc_clk
+     - two-flop
+     - 1
+     - 12.50
+     - 0.97
+     - 
+   * - ``capture0.entry*``
+     - adc0_dco
+     - proc_clk
+     - memory
+     - 0
+     - 12.50
+     - 
+     - 
+   * - ``capture1.request_sync*``
+     - proc_clk
+     - adc1_dco
+     - toggle
+     - 1
+     - 12.50
+     - 2.47
+     - 
+   * - ``capture1.acknowledge_sync*``
+     - adc1_dco
+     - proc_clk
+     - toggle
+     - 1
+     - 12.50
+     - 1.59
+     - 
+   * - ``capture1.read_gray_adc*``
+     - proc_clk
+     - adc1_dco
+     - gray
+     - 5
+     - 12.50
+     - 1.59
+     - 0.70
+   * - ``capture1.write_gray_proc*``
+     - adc1_dco
+     - proc_clk
+     - gray
+     - 5
+     - 12.50
+     - 1.41
+     - 0.49
+   * - ``capture1.overflow_sync*``
+     - adc1_dco
+     - proc_clk
+     - two-flop
+     - 1
+     - 12.50
+     - 1.41
+     - 
+   * - ``capture1.entry*``
+     - adc1_dco
+     - proc_clk
+     - memory
+     - 0
+     - 12.50
+     - 
+     - 
+   * - ``control.status_q*``
+     - adc0_dco
+     - proc_clk
+     - static
+     - 9
+     - 12.50
+     - 9.94
+     - 
+   * - ``control.status_q*``
+     - adc1_dco
+     - proc_clk
+     - static
+     - 9
+     - 12.50
+     - 8.43
+     - 
+   * - ``port0.mac.receive_fifo.wr_to_rd.meta*``
+     - eth0_rxc
+     - proc_clk
+     - gray
+     - 10
+     - 8.00
+     - 1.52
+     - 0.46
+   * - ``port0.mac.receive_fifo.rd_to_wr.meta*``
+     - proc_clk
+     - eth0_rxc
+     - gray
+     - 10
+     - 8.00
+     - 1.43
+     - 0.36
+   * - ``port0.mac.receive_fifo.memory*``
+     - eth0_rxc
+     - proc_clk
+     - memory
+     - 0
+     - 8.00
+     - 
+     - 
+   * - ``port0.mac.drop_events.sync.meta*``
+     - eth0_rxc
+     - proc_clk
+     - toggle
+     - 4
+     - 8.00
+     - 1.12
+     - 
+   * - ``port0.mac.link_to_proc.meta*``
+     - eth0_rxc
+     - proc_clk
+     - two-flop
+     - 4
+     - 8.00
+     - 1.01
+     - 
+   * - ``port0.mac.port_up_to_tx.meta*``
+     - eth0_rxc
+     - eth_tx_clk
+     - two-flop
+     - 1
+     - 8.00
+     - 1.20
+     - 
+   * - ``port0.mac.transmit_fifo.wr_to_rd.meta*``
+     - proc_clk
+     - eth_tx_clk
+     - gray
+     - 10
+     - 8.00
+     - 1.36
+     - 0.49
+   * - ``port0.mac.transmit_fifo.rd_to_wr.meta*``
+     - eth_tx_clk
+     - proc_clk
+     - gray
+     - 10
+     - 8.00
+     - 1.80
+     - 0.96
+   * - ``port0.mac.transmit_fifo.memory*``
+     - proc_clk
+     - eth_tx_clk
+     - memory
+     - 0
+     - 8.00
+     - 
+     - 
+   * - ``port1.mac.receive_fifo.wr_to_rd.meta*``
+     - eth1_rxc
+     - proc_clk
+     - gray
+     - 10
+     - 8.00
+     - 1.18
+     - 0.31
+   * - ``port1.mac.receive_fifo.rd_to_wr.meta*``
+     - proc_clk
+     - eth1_rxc
+     - gray
+     - 10
+     - 8.00
+     - 1.34
+     - 0.49
+   * - ``port1.mac.receive_fifo.memory*``
+     - eth1_rxc
+     - proc_clk
+     - memory
+     - 0
+     - 8.00
+     - 
+     - 
+   * - ``port1.mac.drop_events.sync.meta*``
+     - eth1_rxc
+     - proc_clk
+     - toggle
+     - 4
+     - 8.00
+     - 1.62
+     - 
+   * - ``port1.mac.link_to_proc.meta*``
+     - eth1_rxc
+     - proc_clk
+     - two-flop
+     - 4
+     - 8.00
+     - 1.33
+     - 
+   * - ``port1.mac.port_up_to_tx.meta*``
+     - eth1_rxc
+     - eth_tx_clk
+     - two-flop
+     - 1
+     - 8.00
+     - 1.60
+     - 
+   * - ``port1.mac.transmit_fifo.wr_to_rd.meta*``
+     - proc_clk
+     - eth_tx_clk
+     - gray
+     - 10
+     - 8.00
+     - 1.79
+     - 0.61
+   * - ``port1.mac.transmit_fifo.rd_to_wr.meta*``
+     - eth_tx_clk
+     - proc_clk
+     - gray
+     - 10
+     - 8.00
+     - 1.79
+     - 1.08
+   * - ``port1.mac.transmit_fifo.memory*``
+     - proc_clk
+     - eth_tx_clk
+     - memory
+     - 0
+     - 8.00
+     - 
+     - 
+   * - ``sram.reset_pair.sram_seen*``
+     - sram_clock
+     - proc_clk
+     - two-flop
+     - 1
+     - 10.00
+     - 1.17
+     - 
+   * - ``sram.reset_pair.proc_seen*``
+     - proc_clk
+     - sram_clock
+     - two-flop
+     - 1
+     - 10.00
+     - 1.38
+     - 
+   * - ``sram.issued_meta*``
+     - sram_clock
+     - proc_clk
+     - gray
+     - 8
+     - 10.00
+     - 1.19
+     - 0.31
+   * - ``sram.lw_queue.write_gray_meta*``
+     - proc_clk
+     - sram_clock
+     - gray
+     - 5
+     - 10.00
+     - 1.13
+     - 0.43
+   * - ``sram.lw_queue.read_gray_meta*``
+     - sram_clock
+     - proc_clk
+     - gray
+     - 5
+     - 10.00
+     - 1.12
+     - 0.27
+   * - ``sram.rw_queue.write_gray_meta*``
+     - proc_clk
+     - sram_clock
+     - gray
+     - 5
+     - 10.00
+     - 1.30
+     - 0.40
+   * - ``sram.rw_queue.read_gray_meta*``
+     - sram_clock
+     - proc_clk
+     - gray
+     - 5
+     - 10.00
+     - 1.35
+     - 0.46
+   * - ``sram.lr_queue.write_gray_meta*``
+     - proc_clk
+     - sram_clock
+     - gray
+     - 5
+     - 10.00
+     - 1.35
+     - 0.50
+   * - ``sram.lr_queue.read_gray_meta*``
+     - sram_clock
+     - proc_clk
+     - gray
+     - 5
+     - 10.00
+     - 1.31
+     - 0.61
+   * - ``sram.rr_queue.write_gray_meta*``
+     - proc_clk
+     - sram_clock
+     - gray
+     - 5
+     - 10.00
+     - 1.16
+     - 0.32
+   * - ``sram.rr_queue.read_gray_meta*``
+     - sram_clock
+     - proc_clk
+     - gray
+     - 5
+     - 10.00
+     - 1.16
+     - 0.46
+   * - ``sram.lr_return.write_gray_meta*``
+     - sram_clock
+     - proc_clk
+     - gray
+     - 5
+     - 10.00
+     - 1.18
+     - 0.39
+   * - ``sram.lr_return.read_gray_meta*``
+     - proc_clk
+     - sram_clock
+     - gray
+     - 5
+     - 10.00
+     - 1.31
+     - 0.37
+   * - ``sram.rr_return.write_gray_meta*``
+     - sram_clock
+     - proc_clk
+     - gray
+     - 5
+     - 10.00
+     - 0.97
+     - 0.12
+   * - ``sram.rr_return.read_gray_meta*``
+     - proc_clk
+     - sram_clock
+     - gray
+     - 5
+     - 10.00
+     - 1.39
+     - 0.53
+   * - ``sram.core.command_data*``
+     - proc_clk
+     - sram_clock
+     - memory
+     - 0
+     - 10.00
+     - 
+     - 
+   * - ``sram.io.bus_addr*``
+     - proc_clk
+     - sram_clock
+     - memory
+     - 0
+     - 10.00
+     - 
+     - 
+   * - ``feed.lr_rdata*``
+     - sram_clock
+     - proc_clk
+     - memory
+     - 0
+     - 10.00
+     - 
+     - 
+   * - ``feed.rr_rdata*``
+     - sram_clock
+     - proc_clk
+     - memory
+     - 0
+     - 10.00
+     - 
+     - 
+
+.. end of routed crossing table
 
 The bit counts are per instance. There is no crossing from sram_clock to sram_fwd_clk or from eth_tx_clk to eth_txc_clk, because the forwarded SRAM clocks and TXC are ODDRX1F registers with constant data. The transmit FIFOs of both ports are released by the same pair of reset flops, because synthesis merges the two identical joins.
 
-Two groups fail the check and are design faults. ``link_up`` is formed as ``status_seen && link_bit`` in front of the two-flop synchronizer into proc_clk, and ``port_up`` is a function of four receive registers in front of its synchronizer into eth_tx_clk, both in ``eth_mac_rx``. When the receive status changes, a glitch on either can be captured. For ``port_up`` this matters: a transmitter that sees the port down for one cycle discards the frame it is about to start. Both signals must be registered on the receive clock before they cross.
+``link_up`` and ``port_up`` of ``eth_mac_rx`` are registered on the receive clock before their synchronizers, so a change of the receive status cannot reach them as a glitch.
 
 The power-on release of the heartbeat counters is taken directly on the monitored clock. It is listed because the first edge after the release can only advance the counter from zero, so at worst the first heartbeat moves by one cycle.
 
