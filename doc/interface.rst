@@ -59,7 +59,10 @@ To change an ``idle`` register after a start, the host resets the proc domain (`
 Concurrent requests
 -------------------
 
-Where two requests can meet on one register or resource, the outcome is fixed as follows.
+Where two requests can meet on one register or resource, the outcome is fixed as follows, or the order is stated to be free.
+
+Host requests
+^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -69,30 +72,78 @@ Where two requests can meet on one register or resource, the outcome is fixed as
      - Outcome
    * - Register read during a dump
      - The read is executed at once and returns the live value. Its response leaves between two dump segments. The dump content is not affected, because its counters were taken at the swap cycle and its accumulators come from the finished banks.
-   * - Write to the active segment slot
-     - Refused with ``busy`` while the slot is armed or in force, with nothing changed. The slot that is not in force and not armed takes the write.
-   * - Segment armed during a switch
-     - The arm reaches the feeder in the cycle after the write and counts for the FFT frames whose boundary comes after it. An arm in the cycle of a switch is taken at the next frame boundary. If its start frame has then passed, the segment starts late and sets ``segment_late``. A write to the slot that the switch puts in force is refused or accepted by the cycle in which it executes, and its status says which.
-   * - Host reset bit during traffic
-     - The domain is reset 64 cycles after the response of the command has been handed to the transmitter, for ``reset_hold`` cycles. Its effect on data and counters is that of the Domain resets table of the Specification.
-   * - ``fit`` register written during a fit
-     - Refused with ``busy``. The fit sees one configuration throughout.
-   * - ``idle`` register written after the start
-     - Refused with ``running``.
+   * - Counter or status read in the cycle of its event
+     - The read returns the value from before or after the event, in free order. A status register of two words (``adc_align_tap``) is read one word at a time and is consistent only while its unit is not busy.
    * - Command while a response is pending
      - The command is dropped and counted in ``cmd_dropped``. It is not executed, so the host can repeat it with the same sequence number.
    * - Repeated sequence number
      - The stored response is sent again, also after a proc reset, and nothing is executed.
-   * - Response and dump segment ready together
-     - The response goes first.
-   * - Period ends during a dump
-     - The older dump completes. The newer is not sent, counts in ``dump_overrun`` and takes a sequence number.
    * - Proc reset in mid-command
      - Operations executed before the reset keep their effect and the command has no response. A datagram may begin in the first cycle after the reset ends. The next command is executed even if it repeats the cut one.
+   * - Response and dump segment ready together
+     - The response goes first. A pending ARP reply goes ahead of both, and an ARP request that arrives while a reply is still pending gets no reply.
+   * - Write to an armed or running segment slot
+     - Refused with ``busy``, with nothing changed, from the write of the slot's arm bit until the feeder shows it armed, while it is armed and while it is in force. A slot is therefore locked without a break from its arm until the next switch, and a write never reaches a slot that a switch is taking. The other slot takes the write.
+   * - Segment armed during a switch
+     - The arm reaches the feeder in the cycle after the write and counts for the FFT frames whose boundary comes after it. An arm in the cycle of a switch is taken at the next frame boundary. If its start frame has then passed, the segment starts late and sets ``segment_late``.
+   * - Both slots due at one frame
+     - The slot with the later start is taken, slot 1 on a tie. The other slot is disarmed without running, and its registers take writes again.
+   * - ``fit`` register written during a fit
+     - Refused with ``busy``. The fit sees one configuration throughout.
+   * - ``idle`` register written after the start
+     - Refused with ``running``.
+   * - ``host_mac``, ``host_ip`` or ``host_port`` written during a dump
+     - The destination is taken at the first byte of every port 1 datagram, so a segment that has begun keeps it and the later segments go to the new one. A register of two words changes one word at a time.
+   * - ``ctrl_mac``, ``ctrl_ip`` or ``ctrl_port`` written
+     - The response of the command leaves from the new address, and later commands must be sent to it. A datagram that port 1 is building when ``ctrl_ip`` changes leaves with the new address and an IP header checksum over the old one, so the host drops it. These registers are therefore changed only while ``dump_enable`` is clear and no dump is in progress.
+   * - ``dump_enable`` cleared during a dump
+     - The dump in progress is completed. Later periods are not sent and still take sequence numbers.
+   * - Period ends during a dump
+     - The older dump completes. The newer is not sent, counts in ``dump_overrun`` and takes a sequence number. Each correlator keeps a single finished bank, so the accumulator words that the older dump sends after the newer period's swap come from the newer period, while its header and fit results remain those of its own period.
    * - Event in the swap cycle
      - Counted in the next period.
-   * - SPI or MDIO write while the master is busy
-     - Refused with ``busy``.
+   * - Host reset bit during traffic
+     - The domain is reset 64 cycles after the response of the command has been handed to the transmitter, for ``reset_hold`` cycles. Its effect on data and counters is that of the Domain resets table of the Specification.
+   * - Several ``domain_reset`` bits
+     - Bits written in one command, or in a later command while earlier bits still wait for their response, are applied together and held for ``reset_hold`` cycles, the proc bit for 16. Bits written while earlier ones are held start a new hold of ``reset_hold`` cycles for all of them.
+   * - Host reset and loss of clock in one domain
+     - Both drive the asynchronous reset of the domain, which leaves reset when the later one ends.
+   * - Action written while its unit is busy
+     - ``adc_spi``, ``adc_align`` and ``eth_mdio`` are refused with ``busy`` and start nothing. Each ADC and each Ethernet port has its own SPI or MDIO master.
+   * - ``eth_mdio`` during the pad skew setup
+     - The setup holds the MDIO master of its port from every proc reset, and from every write that sets the port's bit of ``phy_reset``, until its last sequence ends. ``eth_mdio`` is refused with ``busy`` meanwhile. A host frame already under way is finished before the setup starts, and is lost when the PHY is held in reset.
+   * - ``eth_mdio_status`` data
+     - The data of the latest read, by the host or by the setup. A host read must therefore be collected before the next proc or PHY reset. The setup leaves registers 13 and 14 pointing at device 2, register 8, so a host MMD access cut by a reset is started again from its first write.
+
+Shared resources inside the unit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ports named here are those of the unit interfaces in the Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - SRAM requests of several ports
+     - One queue is granted in each sram cycle, in the round-robin order lw, rw, lr, rr after the queue granted last. A queue granted in one cycle sits out the next, a read queue waits for room in its return queue, and a write that would follow a read waits one cycle and is then arbitrated again. The head of a queue waits at most 6 sram cycles for a write and 16 for a read.
+   * - SRAM read and write of one address
+     - A read returns the newest write accepted 128 proc cycles or more before it, or whose ``rw_done`` came before it. A write accepted less than 128 cycles before the read, or up to 256 cycles after it, may or may not be seen. Writes of the two write ports to one address are in free order, and the rings share no address.
+   * - Local ring word written and read
+     - Every sample time is written once, and the host keeps ``800 <= H - I_f <= LOCAL_RING_WORDS - 800``, so the feeder reads a word after its write and before the next pass writes it again. A word that finds the writer's queue full is dropped and recorded in ``local_hole``.
+   * - Remote ring slot written and read
+     - The ring writer issues a word or the table entry of frame ``F`` only while ``F > F_feed``, so a frame that the feeder reaches first is abandoned without an entry and counted as lost. The check uses a registered copy of ``feed_frame``, so a word can still be accepted in the cycle in which ``feed_frame`` first shows ``F`` and in the next, and the entry one cycle later. They belong to a frame that the feeder's check has already refused.
+   * - Frame table
+     - Entry writes, the feeder's check and clears, and the scrub after a proc reset share one write port. An entry written in cycle ``n_F`` or earlier is seen by the check of frame ``F``. One written in cycles ``n_F + 1`` to ``n_F + 5``, or during the scrub, waits in a queue of two entries and is written after them.
+   * - Receive decision as ``feed_frame`` advances
+     - The decision waits until port 0 has cleared the present bits of the frames that ``feed_frame`` has passed, so the frame is judged against the new ``F_feed``.
+   * - Port 0 transmitter
+     - A pending ARP reply goes first, then the data frames of band 0 and then band 1 up to the second of a pending phase-calibration record, then the record, then later data frames. A data frame that begins while both halves of its band buffer still wait is skipped and counted in data frames skipped.
+   * - Phase-calibration pair copy
+     - A copy is checked as it ends and kept only if the receive entry still holds a whole record of the same second and the local record is still kept. A record that rewrites the entry during the copy therefore discards it. A copy that replaces a stored pair not yet taken leaves no stored pair until it is kept.
+   * - ``fit_start`` during a pair copy
+     - The fit takes the stored pair as it stands at ``fit_start``, so a copy that is replacing a pair not yet taken leaves the fit without one (``cal_none``). A copy never writes the pair in use, which the dump reads until its last segment.
 
 Dumps
 -----
