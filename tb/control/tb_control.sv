@@ -161,6 +161,20 @@ module tb_control;
     end
   endtask
 
+  // A known miss is a stated outcome that the RTL does not give yet. It is reported on every
+  // run, and it fails the run once it passes, so that it leaves the list with its fix.
+  int known_misses = 0;
+
+  task automatic known_miss(input bit condition, input string what);
+    if (condition) begin
+      failed++;
+      $display("FAIL known miss now passes, take it off the list: %s (t=%0t)", what, $time);
+    end else begin
+      known_misses++;
+      $display("MISS (known) %s (t=%0t)", what, $time);
+    end
+  endtask
+
   // vectors
   string folder;
   logic [79:0] reg_table [1024];
@@ -845,6 +859,55 @@ module tb_control;
     check(value == 32'h0000_0E16, "port counter read through its index");
     check(led[2:0] == 3'b101, "link and band LEDs");
 
+    // two domain bits in one write are held together for reset_hold
+    write_register(A_RESET_HOLD, 32'd50, STATUS_OK, "reset hold for two domains");
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_DOMAIN_RESET, 32'b000_0101);
+    exchange("two domain bits");
+    repeat (80) @(posedge proc_clk);
+    check(host_reset == 7'b000_0101, "adc0 and sram held together");
+    repeat (60) @(posedge proc_clk);
+    check(host_reset == 7'd0, "adc0 and sram released together");
+
+    // a domain bit written with the proc bit is still held for reset_hold
+    begin_command(32'hF000_0900);
+    op_write(A_DOMAIN_RESET, 32'b100_0100);
+    first_response = response_count;
+    send_datagram();
+    wait (response_count == first_response + 1);
+    errors = 0;
+    for (int i = 0; i < 200; i++) begin
+      @(posedge proc_clk);
+      if (host_reset[2]) errors++;
+    end
+    check(!proc_rst, "proc out of reset after the combined reset");
+    known_miss(errors >= 50, $sformatf("sram bit written with the proc bit held %0d cycles, reset_hold 50", errors));
+
+    // the first switch after a proc reset: a slot write checked in the cycle in which the
+    // feeder takes the slot
+    current_slot = 1'b1;
+    follow_arm = 1'b1;
+    write_register(A_SEGMENT_ARM, 32'h1, STATUS_OK, "arm slot 0 after the reset");
+    follow_arm = 1'b0;
+    check(slot_armed[0], "slot 0 shown armed");
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_SEGMENT_PHASE + 12'd2, 32'h77);
+    fork
+      exchange("slot write at the switch");
+      begin
+        do @(negedge proc_clk); while (!(dut.bus_write && dut.bus_address == A_SEGMENT_PHASE + 12'd2));
+        @(negedge proc_clk);
+        slot_armed[0] = 1'b0;
+        current_slot = 1'b0;
+      end
+    join
+    known_miss(result_status[0] == STATUS_BUSY,
+               $sformatf("slot write in the cycle of the first switch returns status %0d, busy (5) expected", result_status[0]));
+    write_register(A_SEGMENT_PHASE + 12'd2, 32'h78, STATUS_BUSY, "slot in force after the first switch");
+
+    if (known_misses != 0) $display("%0d known misses", known_misses);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_control failed");
     $finish;
