@@ -434,6 +434,7 @@ module tb_port1;
   logic        mdio_value = 1'b0;
   int          skew_writes = 0;
   int          skew_reads = 0;
+  int          host_frames = 0;
   int          early_frames = 0;
   realtime     released = 0;
   bit          awaiting_first = 1'b0;
@@ -477,6 +478,7 @@ module tb_port1;
         mdio_bits = {32'hFFFF_FFFF, frame_bits};
         if (frame_bits[29:28] == 2'b01) last_write = frame_bits;
         if (frame_bits == SKEW_WRITE) skew_writes++;
+        if (frame_bits[27:23] == 5'd3) host_frames++;
         frame_bit = -1;
         preamble = 0;
       end
@@ -485,6 +487,7 @@ module tb_port1;
 
   initial begin : management
     int writes_before;
+    int frames_before;
     wait (!proc_rst);
     repeat (100) @(negedge proc_clk);
 
@@ -526,6 +529,39 @@ module tb_port1;
     wait (!mdio_busy);
     check(skew_writes > writes_before, "pad skew not written after a phy reset");
     check(early_frames == 0, $sformatf("%0d pad skew setups started before PHY_WAIT", early_frames));
+
+    // a host start while the setup holds the master starts nothing
+    writes_before = skew_writes;
+    frames_before = host_frames;
+    phy_reset = 1'b1;
+    repeat (3) @(negedge proc_clk);
+    phy_reset = 1'b0;
+    repeat (10) @(negedge proc_clk);
+    mdio_write = 1'b1;
+    mdio_write_data = 16'h5678;
+    mdio_start = 1'b1;
+    @(negedge proc_clk);
+    mdio_start = 1'b0;
+    wait (!mdio_busy);
+    repeat (4) @(negedge proc_clk);
+    check(host_frames == frames_before, "host frame started while the setup held the master");
+    check(skew_writes > writes_before, "pad skew not written after the refused host start");
+
+    // a host read under way at a PHY reset ends first, and the setup's read-back replaces its data
+    writes_before = skew_writes;
+    mdio_write = 1'b0;
+    mdio_start = 1'b1;
+    @(negedge proc_clk);
+    mdio_start = 1'b0;
+    repeat (40) @(negedge proc_clk);
+    phy_reset = 1'b1;
+    repeat (3) @(negedge proc_clk);
+    phy_reset = 1'b0;
+    wait (!mdio_busy);
+    repeat (4) @(negedge proc_clk);
+    check(host_frames == frames_before + 1 && mdio_bits[15:0] == 16'h01F9 && skew_writes > writes_before,
+          $sformatf("host read and setup on one master: %0d host frames, last frame %h", host_frames - frames_before, mdio_bits));
+    check(mdio_read_data == 16'h01F9, $sformatf("status data %h after the setup, its read-back expected", mdio_read_data));
     management_done = 1'b1;
   end
 
