@@ -164,6 +164,8 @@ module tb_control;
   // A known miss is a stated outcome that the RTL does not give yet. It is reported on every
   // run, and it fails the run once it passes, so that it leaves the list with its fix.
   int known_misses = 0;
+  int write_latency;
+  bit aligned;
 
   task automatic known_miss(input bit condition, input string what);
     if (condition) begin
@@ -906,6 +908,47 @@ module tb_control;
     known_miss(result_status[0] == STATUS_BUSY,
                $sformatf("slot write in the cycle of the first switch returns status %0d, busy (5) expected", result_status[0]));
     write_register(A_SEGMENT_PHASE + 12'd2, 32'h78, STATUS_BUSY, "slot in force after the first switch");
+
+    // a domain_reset write that executes in the last cycle of an earlier write's wait
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_SCRATCH, 32'h51);
+    fork
+      exchange("write latency");
+      begin
+        write_latency = 0;
+        do begin
+          @(negedge proc_clk);
+          write_latency++;
+        end while (!dut.write_apply);
+      end
+    join
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_DOMAIN_RESET, 32'b000_1000);
+    exchange("eth0_rx reset");
+    check(dut.reset_waiting && dut.reset_wait > 7'(write_latency + 1), "eth0_rx reset still waits");
+    do @(negedge proc_clk); while (!(dut.reset_waiting && dut.reset_wait == 7'(write_latency + 1)));
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_DOMAIN_RESET, 32'b001_0000);
+    errors = 0;
+    aligned = 1'b0;
+    fork
+      exchange("eth1_rx reset at the end of the wait");
+      begin
+        do @(negedge proc_clk); while (!dut.write_apply);
+        aligned = dut.reset_waiting && dut.reset_wait == 7'd1;
+      end
+      for (int i = 0; i < 600; i++) begin
+        @(posedge proc_clk);
+        if (host_reset[4]) errors++;
+      end
+    join
+    check(aligned, "eth1_rx reset write executed in the last cycle of the wait");
+    check(result_status[0] == STATUS_OK, "eth1_rx reset write accepted");
+    known_miss(errors >= 50, $sformatf("eth1_rx bit written in the last cycle of an earlier wait held %0d cycles, reset_hold 50",
+                                       errors));
 
     if (known_misses != 0) $display("%0d known misses", known_misses);
     $display("%0d passed, %0d failed", passed, failed);
