@@ -111,7 +111,7 @@ Host requests
    * - Action written while its unit is busy
      - ``adc_spi``, ``adc_align`` and ``eth_mdio`` are refused with ``busy`` and start nothing. Each ADC and each Ethernet port has its own SPI or MDIO master.
    * - ``eth_mdio`` during the pad skew setup
-     - The setup holds the MDIO master of its port from every proc reset, and from every write that sets the port's bit of ``phy_reset``, until its last sequence ends. ``eth_mdio`` is refused with ``busy`` meanwhile. A host frame already under way is finished before the setup starts, and is lost when the PHY is held in reset.
+     - The setup holds the MDIO master of its port from every proc reset, and from every write that sets the port's bit of ``phy_reset``, until its last sequence ends. ``eth_mdio`` is refused with ``busy`` meanwhile. A host frame under way at a PHY reset is finished before the setup starts, and is lost on the PHY held in reset. One under way at a proc reset is cut off.
    * - ``eth_mdio_status`` data
      - The data of the latest read, by the host or by the setup. A host read must therefore be collected before the next proc or PHY reset. The setup leaves registers 13 and 14 pointing at device 2, register 8, so a host MMD access cut by a reset is started again from its first write.
 

@@ -167,6 +167,15 @@ module tb_control;
   int write_latency;
   bit aligned;
 
+  // action starts, counted to see that a refused action starts nothing
+  int mdio_starts = 0;
+  int align_starts = 0;
+
+  always @(posedge proc_clk) begin
+    if (mdio_start[1]) mdio_starts++;
+    if (align_start[0]) align_starts++;
+  end
+
   task automatic known_miss(input bit condition, input string what);
     if (condition) begin
       failed++;
@@ -949,6 +958,53 @@ module tb_control;
     check(result_status[0] == STATUS_OK, "eth1_rx reset write accepted");
     known_miss(errors >= 50, $sformatf("eth1_rx bit written in the last cycle of an earlier wait held %0d cycles, reset_hold 50",
                                        errors));
+
+    // actions on a busy unit start nothing
+    align_busy[0] = 1'b1;
+    mdio_busy[1] = 1'b1;
+    write_register(A_ADC_ALIGN, 32'h1, STATUS_BUSY, "alignment refused while a sweep runs");
+    write_register(A_ETH_MDIO + 12'd1, 32'h0461_2345, STATUS_BUSY, "mdio refused while its master is held");
+    repeat (4) @(negedge proc_clk);
+    check(align_starts == 0 && mdio_starts == 0, "a refused action started nothing");
+    align_busy[0] = 1'b0;
+    mdio_busy[1] = 1'b0;
+    write_register(A_ETH_MDIO + 12'd1, 32'h0461_2345, STATUS_OK, "mdio taken once its master is free");
+    repeat (4) @(negedge proc_clk);
+    check(mdio_starts == 1 && mdio_write[1] && mdio_phy_address[1] == 5'd3 && mdio_register[1] == 5'd1
+          && mdio_write_data[1] == 16'h2345, "mdio frame started with its fields");
+
+    // dump_enable cleared during a dump: that dump completes, the next period is not sent
+    begin
+      int segments_before;
+      int starts_before;
+      logic [31:0] sequence_before;
+
+      segments_before = segment_count;
+      starts_before = fit_starts;
+      read_register(A_DUMP_SEQUENCE, sequence_before, "sequence before the last dumps");
+      @(negedge proc_clk);
+      dump_ready = 2'b11;
+      @(negedge proc_clk);
+      dump_ready = 2'b00;
+      wait (fit_starts == starts_before + 1);
+      repeat (20) @(negedge proc_clk);
+      fit_done = 1'b1;
+      @(negedge proc_clk);
+      fit_done = 1'b0;
+      wait (segment_count == segments_before + 3);
+      write_register(A_DUMP_ENABLE, 32'd0, STATUS_OK, "dump_enable cleared during a dump");
+      for (int i = 0; i < 200_000 && segment_count < segments_before + 48; i++) @(negedge proc_clk);
+      check(segment_count == segments_before + 48, $sformatf("dump completed after dump_enable was cleared, %0d segments",
+                                                             segment_count - segments_before));
+      @(negedge proc_clk);
+      dump_ready = 2'b11;
+      @(negedge proc_clk);
+      dump_ready = 2'b00;
+      repeat (20_000) @(negedge proc_clk);
+      check(segment_count == segments_before + 48 && fit_starts == starts_before + 1, "no dump while dump_enable is clear");
+      read_register(A_DUMP_SEQUENCE, value, "sequence after the last dumps");
+      check(value == sequence_before + 2, "a period without a dump still takes a sequence number");
+    end
 
     if (known_misses != 0) $display("%0d known misses", known_misses);
     $display("%0d passed, %0d failed", passed, failed);

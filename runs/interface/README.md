@@ -15,13 +15,15 @@ Three stated outcomes fail in the control testbench. They are kept as known miss
 
 ## Testbench changes
 
-`tb/control/tb_control.sv` adds two domain bits held together and released together, and the three known misses. The switch case drives `slot_armed` and `current_slot` as the feeder does, in the cycle after the write is on the register bus (`dut.bus_write`). The wait case first measures the cycles from a datagram to its write and asserts that the second write lands in the last cycle of the wait. `tb/eth/tb_port1.sv` adds a host start while the pad skew setup holds the MDIO master, and a host read under way at a PHY reset, which must end before the setup and whose data the setup's read-back then replaces.
+`tb/control/tb_control.sv` adds two domain bits held together and released together, `adc_align` and `eth_mdio` refused while their units are busy and then taken with their fields, a dump that completes after `dump_enable` is cleared under it while the next period sends nothing and still takes a sequence number, and the three known misses. The switch case drives `slot_armed` and `current_slot` as the feeder does, in the cycle after the write is on the register bus (`dut.bus_write`). The wait case first measures the cycles from a datagram to its write and asserts that the second write lands in the last cycle of the wait. `tb/eth/tb_port1.sv` adds a host start while the pad skew setup holds the MDIO master, and a host read under way at a PHY reset, which must end before the setup and whose data the setup's read-back then replaces.
 
 Each new check was seen to fail on a bad input, built from copies under `build/plant` with Verilator:
 
 | Check | Bad input | Result |
 |---|---|---|
 | two domain bits held together | sram bit masked in `host_reset[5:0]` | `FAIL adc0 and sram held together` |
+| `adc_align` and `eth_mdio` refused while busy | `action_busy` leaves out the alignment and MDIO bits | 4 failed, from `FAIL alignment refused while a sweep runs: write status` |
+| dump completes after `dump_enable` is cleared | the dump engine leaves SEND when `dump_enable` falls | 7 failed, among them `FAIL dump completed after dump_enable was cleared, 3 segments` |
 | proc with sram, known miss | sram bit written without the proc bit | `FAIL known miss now passes ... held 50 cycles` |
 | first switch, known miss | `slot_locked` also covers `armed_before & ~slot_armed` | `FAIL known miss now passes ... returns status 5` |
 | wait end, known miss | `reset_pending` keeps a write made in the last cycle | `FAIL known miss now passes ... held 50 cycles` |
@@ -33,11 +35,11 @@ The host start is blocked twice in `eth_mac` (the host start is gated by `setup_
 
 | Run | Before | After |
 |---|---|---|
-| `bash tb/control/run.sh` (Verilator, Icarus) | 6,394 passed, 0 failed | 6,428 passed, 0 failed, 3 known misses, in both |
+| `bash tb/control/run.sh` (Verilator, Icarus) | 6,394 passed, 0 failed | 6,457 passed, 0 failed, 3 known misses, in both |
 | `bash tb/eth/run.sh` (Verilator, Icarus) | 7,992 and 8,079 passed | 7,996 and 8,083 passed |
 
 ## Not covered by any test
 
-The outcomes of these rows rest on reading the RTL alone: a counter read in the cycle of its event, `host_mac` or `host_ip` written during a dump, `ctrl_ip` written while a port 1 datagram is built (the header checksum is summed from `own_ip` in the idle state and the header takes it later, `eth_udp_tx.sv` lines 73 and 79 to 81), `dump_enable` cleared during a dump, the content of the older dump after an overrun (the control testbench's correlator model has one bank), a later `domain_reset` joining a held one, a host reset during a loss of clock, `adc_align` or `eth_mdio` refused at the control unit (its testbench holds both busy inputs low), an MMD access of the host cut by the setup, ARP requests meeting on either port, the slot tie of the two segment slots, and the pair copy against `fit_start`. The SPI refusal, the slot and fit refusals, the overrun count, the response between dump segments, the swap-cycle event, the arm at a switch, the later start of two due slots, the entry at `n_F` and the frame table queue after a reset are covered by the existing control and feeder testbenches, the ring writer guard by `runs/murphi` and the port 0 testbench, and the SRAM arbitration and one-address order by the Murphi pipeline runs and `tb/sram`.
+The outcomes of these rows rest on reading the RTL alone: a counter read in the cycle of its event, `host_mac` or `host_ip` written during a dump, `ctrl_ip` written while a port 1 datagram is built (the header checksum is summed from `own_ip` in the idle state and the header takes it later, `eth_udp_tx.sv` lines 73 and 79 to 81), the content of the older dump after an overrun (the control testbench's correlator model has one bank), a later `domain_reset` joining a held one, a host reset during a loss of clock, an MMD access of the host cut by the setup, ARP requests meeting on either port, the slot tie of the two segment slots, and the pair copy against `fit_start`. The SPI refusal, the slot and fit refusals, the overrun count, the response between dump segments, the swap-cycle event, the arm at a switch, the later start of two due slots, the entry at `n_F` and the frame table queue after a reset are covered by the existing control and feeder testbenches, the ring writer guard by `runs/murphi` and the port 0 testbench, and the SRAM arbitration and one-address order by the Murphi pipeline runs and `tb/sram`.
 
 The specification says that a write which the round robin selects in the cycle after a read "goes in the next cycle". In `sram_core.sv` (lines 97 to 110) the round robin starts again from the read queue in that next cycle, so a remote read that has become ready there is granted first and the write follows two cycles later. The waiting bounds of the Murphi runs include this, and the interface row is written to match the RTL.
