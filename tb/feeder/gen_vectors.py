@@ -366,6 +366,12 @@ def tracking_case():
     phase, rates, accel = case.random_phases()
     case.segment(epoch, epoch.fft_cycle(f0 + 48) + 300, 0, f0 + 49, -100.75, 30.0, phase, rates)
 
+    # both slots due with the same start: slot 1 wins
+    phase, rates, accel = case.random_phases()
+    case.segment(epoch, epoch.fft_cycle(f0 + 51) + 100, 1, f0 + 54, 310.5, -2.25, phase, rates)
+    phase, rates, accel = case.random_phases()
+    case.segment(epoch, epoch.fft_cycle(f0 + 51) + 300, 0, f0 + 54, -220.25, 4.5, phase, rates)
+
     first_frame = f0 // 2 + 1
     last_frame = (epoch.first_fft() + 2 * 31) // 2
     for frame in range(first_frame, last_frame):
