@@ -261,11 +261,13 @@ module tb_port1;
   initial begin : transmit_driver
     int position;
     int first;
+    bit scramble;
     wait (!proc_rst);
     repeat (3000) @(negedge proc_clk);
     position = 0;
     for (int number = 0; number < meta[0]; number++) begin
       first = position;
+      scramble = 1'b0;
       tx_destination_mac = tx_destinations[number][95:48];
       tx_destination_ip = tx_destinations[number][47:16];
       tx_destination_port = tx_destinations[number][15:0];
@@ -273,9 +275,21 @@ module tb_port1;
         if (proc_rst) begin
           position = first;
           tx_valid = 1'b0;
+          scramble = 1'b0;
+          tx_destination_mac = tx_destinations[number][95:48];
+          tx_destination_ip = tx_destinations[number][47:16];
+          tx_destination_port = tx_destinations[number][15:0];
           wait (!proc_rst);
         end
         @(negedge proc_clk);
+
+        // the destination is taken with the first byte, so later changes reach only the next datagram
+        if (scramble) begin
+          scramble = 1'b0;
+          tx_destination_mac = ~tx_destination_mac;
+          tx_destination_ip = ~tx_destination_ip;
+          tx_destination_port = ~tx_destination_port;
+        end
         tx_valid = ($urandom % 4) != 0;
         tx_data = tx_bytes[position][7:0];
         tx_last = tx_bytes[position][8];
@@ -288,6 +302,7 @@ module tb_port1;
             tx_reset_request = 1'b1;
           end
           position++;
+          scramble = position == first + 1;
           if (tx_bytes[position - 1][8]) begin
             tx_valid = 1'b0;
             break;

@@ -15,7 +15,7 @@ Three stated outcomes fail in the control testbench. They are kept as known miss
 
 ## Testbench changes
 
-`tb/control/tb_control.sv` adds two domain bits held together and released together, `adc_align` and `eth_mdio` refused while their units are busy and then taken with their fields, a dump that completes after `dump_enable` is cleared under it while the next period sends nothing and still takes a sequence number, and the three known misses. The switch case drives `slot_armed` and `current_slot` as the feeder does, in the cycle after the write is on the register bus (`dut.bus_write`). The wait case first measures the cycles from a datagram to its write and asserts that the second write lands in the last cycle of the wait. The feeder's tracking case adds two slots armed with the same start, where slot 1 must be taken. `tb/eth/tb_port1.sv` adds a host start while the pad skew setup holds the MDIO master, and a host read under way at a PHY reset, which must end before the setup and whose data the setup's read-back then replaces.
+`tb/control/tb_control.sv` adds two domain bits held together and released together, `adc_align` and `eth_mdio` refused while their units are busy and then taken with their fields, a dump that completes after `dump_enable` is cleared under it while the next period sends nothing and still takes a sequence number, and the three known misses. The switch case drives `slot_armed` and `current_slot` as the feeder does, in the cycle after the write is on the register bus (`dut.bus_write`). The wait case first measures the cycles from a datagram to its write and asserts that the second write lands in the last cycle of the wait. The feeder's tracking case adds two slots armed with the same start, where slot 1 must be taken. `tb/eth/tb_port1.sv` adds a host start while the pad skew setup holds the MDIO master, and a host read under way at a PHY reset, which must end before the setup and whose data the setup's read-back then replaces. Its transmit driver now inverts the destination MAC, IP address and port after the first byte of every datagram, and every frame must still match the model. A first version inverted them in the same time step as the edge that takes the first byte, raced the RTL's sampling and failed every frame. They now change at the next falling edge.
 
 Each new check was seen to fail on a bad input, built from copies under `build/plant` with Verilator:
 
@@ -31,6 +31,7 @@ Each new check was seen to fail on a bad input, built from copies under `build/p
 | same start in both slots (feeder, tracking case) | `slot0_later` true on a tie | 13,527 of 63,051 samples differ from the model from cycle 70,302 |
 | host start during the setup, host read at a PHY reset | setup not restarted by a PHY reset | all four new checks fail with two older ones (6 failed) |
 | status data after the setup | setup read-back made a write | `FAIL status data beef after the setup, its read-back expected` |
+| destination taken with the first byte | header built from the live destination | 11 failed, `FAIL transmit frames 1 matched, 6 lost to resets, 12 expected` |
 
 The host start is blocked twice in `eth_mac` (the host start is gated by `setup_running`, and the setup's own request replaces it). Removing only the second guard left the check passing, as it should.
 
@@ -42,6 +43,6 @@ The host start is blocked twice in `eth_mac` (the host start is gated by `setup_
 
 ## Not covered by any test
 
-The outcomes of these rows rest on reading the RTL alone: a counter read in the cycle of its event, `host_mac` or `host_ip` written during a dump, `ctrl_ip` written while a port 1 datagram is built (the header checksum is summed from `own_ip` in the idle state and the header takes it later, `eth_udp_tx.sv` lines 73 and 79 to 81), the content of the older dump after an overrun (the control testbench's correlator model has one bank), a later `domain_reset` joining a held one, a host reset during a loss of clock, an MMD access of the host cut by the setup, ARP requests meeting on either port, and the pair copy against `fit_start`. The SPI refusal, the slot and fit refusals, the overrun count, the response between dump segments, the swap-cycle event, the arm at a switch, the later start of two due slots, the entry at `n_F` and the frame table queue after a reset are covered by the existing control and feeder testbenches, the ring writer guard by `runs/murphi` and the port 0 testbench, and the SRAM arbitration and one-address order by the Murphi pipeline runs and `tb/sram`.
+The outcomes of these rows rest on reading the RTL alone: a counter read in the cycle of its event, `host_mac` or `host_ip` written during a dump at the control unit (the port 1 testbench covers the transmitter's side), `ctrl_ip` written while a port 1 datagram is built (the header checksum is summed from `own_ip` in the idle state and the header takes it later, `eth_udp_tx.sv` lines 73 and 79 to 81), the content of the older dump after an overrun (the control testbench's correlator model has one bank), a later `domain_reset` joining a held one, a host reset during a loss of clock, an MMD access of the host cut by the setup, ARP requests meeting on either port, and the pair copy against `fit_start`. The SPI refusal, the slot and fit refusals, the overrun count, the response between dump segments, the swap-cycle event, the arm at a switch, the later start of two due slots, the entry at `n_F` and the frame table queue after a reset are covered by the existing control and feeder testbenches, the ring writer guard by `runs/murphi` and the port 0 testbench, and the SRAM arbitration and one-address order by the Murphi pipeline runs and `tb/sram`.
 
 The specification says that a write which the round robin selects in the cycle after a read "goes in the next cycle". In `sram_core.sv` (lines 97 to 110) the round robin starts again from the read queue in that next cycle, so a remote read that has become ready there is granted first and the write follows two cycles later. The waiting bounds of the Murphi runs include this, and the interface row is written to match the RTL.
