@@ -92,6 +92,8 @@ Host requests
      - Refused with ``busy``. The fit sees one configuration throughout.
    * - ``idle`` register written after the start
      - Refused with ``running``.
+   * - Start and a PPS edge together
+     - The time base receives its start input about 31 cycles after the ``start`` write and takes the first PPS edge seen in a later cycle. An edge in the cycle of that input or before it starts nothing.
    * - ``host_mac``, ``host_ip`` or ``host_port`` written during a dump
      - The destination is taken at the first byte of every port 1 datagram, so a segment that has begun keeps it and the later segments go to the new one. A register of two words changes one word at a time.
    * - ``ctrl_mac``, ``ctrl_ip`` or ``ctrl_port`` written

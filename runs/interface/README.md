@@ -1,6 +1,6 @@
 # Concurrent requests against the RTL
 
-The table "Concurrent requests" in `doc/interface.rst` was read against the RTL of commit 872036f. Every register, memory, bus master and queue that two requesters can reach in one cycle or window was listed from `rtl/`, and its outcome was read from the RTL. The table now has two parts, host requests and shared resources inside the unit, with 31 rows against 13 before. Two old rows were corrected:
+The table "Concurrent requests" in `doc/interface.rst` was read against the RTL of commit 872036f. Every register, memory, bus master and queue that two requesters can reach in one cycle or window was listed from `rtl/`, and its outcome was read from the RTL. The table now has two parts, host requests and shared resources inside the unit, with 32 rows against 13 before. Two old rows were corrected:
 
 * "Segment armed during a switch" allowed a write to the slot that the switch puts in force to be accepted. A slot is locked from its arm until the next switch (`control_unit.sv` lines 631 and 632), so the row now says such a write is refused.
 * "Period ends during a dump" said that the older dump completes. It does, but each correlator reads its finished bank through `!active_bank` (`correlator.sv` line 237), so the accumulator words that the older dump sends after the newer period's swap come from the newer period. The row says so.
@@ -43,6 +43,6 @@ The host start is blocked twice in `eth_mac` (the host start is gated by `setup_
 
 ## Not covered by any test
 
-The outcomes of these rows rest on reading the RTL alone: a counter read in the cycle of its event, `host_mac` or `host_ip` written during a dump at the control unit (the port 1 testbench covers the transmitter's side), `ctrl_ip` written while a port 1 datagram is built (the header checksum is summed from `own_ip` in the idle state and the header takes it later, `eth_udp_tx.sv` lines 73 and 79 to 81), the content of the older dump after an overrun (the control testbench's correlator model has one bank), a later `domain_reset` joining a held one, a host reset during a loss of clock, an MMD access of the host cut by the setup, ARP requests meeting on either port, and the pair copy against `fit_start`. The SPI refusal, the slot and fit refusals, the overrun count, the response between dump segments, the swap-cycle event, the arm at a switch, the later start of two due slots, the entry at `n_F` and the frame table queue after a reset are covered by the existing control and feeder testbenches, the ring writer guard by `runs/murphi` and the port 0 testbench, and the SRAM arbitration and one-address order by the Murphi pipeline runs and `tb/sram`.
+The outcomes of these rows rest on reading the RTL alone: a counter read in the cycle of its event, `host_mac` or `host_ip` written during a dump at the control unit (the port 1 testbench covers the transmitter's side), `ctrl_ip` written while a port 1 datagram is built (the header checksum is summed from `own_ip` in the idle state and the header takes it later, `eth_udp_tx.sv` lines 73 and 79 to 81), the content of the older dump after an overrun (the control testbench's correlator model has one bank), a later `domain_reset` joining a held one, a host reset during a loss of clock, a PPS edge in the cycle of the time base start (`timebase.sv` lines 45 to 48 and 80), an MMD access of the host cut by the setup, ARP requests meeting on either port, and the pair copy against `fit_start`. The SPI refusal, the slot and fit refusals, the overrun count, the response between dump segments, the swap-cycle event, the arm at a switch, the later start of two due slots, the entry at `n_F` and the frame table queue after a reset are covered by the existing control and feeder testbenches, the ring writer guard by `runs/murphi` and the port 0 testbench, and the SRAM arbitration and one-address order by the Murphi pipeline runs and `tb/sram`.
 
 The specification says that a write which the round robin selects in the cycle after a read "goes in the next cycle". In `sram_core.sv` (lines 97 to 110) the round robin starts again from the read queue in that next cycle, so a remote read that has become ready there is granted first and the write follows two cycles later. The waiting bounds of the Murphi runs include this, and the interface row is written to match the RTL.
