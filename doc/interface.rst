@@ -131,9 +131,9 @@ The ports named here are those of the unit interfaces in the Specification.
    * - SRAM requests of several ports
      - One queue is granted in each sram cycle, in the round-robin order lw, rw, lr, rr after the queue granted last. A queue granted in one cycle sits out the next, a read queue waits for room in its return queue, and a write that would follow a read waits one cycle and is then arbitrated again. The head of a queue waits at most 6 sram cycles for a write and 16 for a read.
    * - SRAM read and write of one address
-     - A read returns the newest write accepted 128 proc cycles or more before it, or whose ``rw_done`` came before it. A write accepted less than 128 cycles before the read, or up to 256 cycles after it, may or may not be seen. Writes of the two write ports to one address are in free order, and the rings share no address.
+     - A read returns the newest write accepted 128 proc cycles or more before it, or, for a remote write, whose ``rw_done`` came before it. A write accepted less than 128 cycles before the read, or up to 256 cycles after it, may or may not be seen. Writes of the two write ports to one address are in free order, and the rings share no address.
    * - Local ring word written and read
-     - Every sample time is written once, and the host keeps ``800 <= H - I_f <= LOCAL_RING_WORDS - 800``, so the feeder reads a word after its write and before the next pass writes it again. A word that finds the writer's queue full is dropped and recorded in ``local_hole``.
+     - Every sample time is written once, and the host keeps ``800 <= H - I_f <= LOCAL_RING_WORDS - 800``, so the feeder reads a word after its write and before the next pass writes it again. A word that finds the writer's queue full is dropped, and in the first ring pass it is recorded in ``local_hole``.
    * - Remote ring slot written and read
      - The ring writer issues a word or the table entry of frame ``F`` only while ``F > F_feed``, so a frame that the feeder reaches first is abandoned without an entry and counted as lost. The check uses a registered copy of ``feed_frame``, so a word can still be accepted in the cycle in which ``feed_frame`` first shows ``F`` and in the next, and the entry one cycle later. They belong to a frame that the feeder's check has already refused.
    * - Frame table
@@ -141,9 +141,9 @@ The ports named here are those of the unit interfaces in the Specification.
    * - Receive decision as ``feed_frame`` advances
      - The decision waits until port 0 has cleared the present bits of the frames that ``feed_frame`` has passed, so the frame is judged against the new ``F_feed``.
    * - Port 0 transmitter
-     - A pending ARP reply goes first, then the data frames of band 0 and then band 1 up to the second of a pending phase-calibration record, then the record, then later data frames. A data frame that begins while both halves of its band buffer still wait is skipped and counted in data frames skipped.
+     - A pending ARP reply goes first, and a second ARP request meanwhile gets no reply. Then come a data frame of band 0 and one of band 1, each only up to the second of a pending phase-calibration record, then the record, so later data frames wait for it. A data frame that begins while both halves of its band buffer still wait is skipped and counted in data frames skipped.
    * - Phase-calibration pair copy
-     - A copy is checked as it ends and kept only if the receive entry still holds a whole record of the same second and the local record is still kept. A record that rewrites the entry during the copy therefore discards it. A copy that replaces a stored pair not yet taken leaves no stored pair until it is kept.
+     - A copy is checked as it ends and kept only if the receive entry still holds a whole record of the same second and the local record is still kept. A record of another second written into the entry during the copy, or one still being written as it ends, therefore discards it. A copy that replaces a stored pair not yet taken leaves no stored pair until it is kept.
    * - ``fit_start`` during a pair copy
      - The fit takes the stored pair as it stands at ``fit_start``, so a copy that is replacing a pair not yet taken leaves the fit without one (``cal_none``). A copy never writes the pair in use, which the dump reads until its last segment.
 
