@@ -141,7 +141,7 @@ The ports named here are those of the unit interfaces in the Specification.
    * - Receive decision as ``feed_frame`` advances
      - The decision waits until port 0 has cleared the present bits of the frames that ``feed_frame`` has passed, so the frame is judged against the new ``F_feed``.
    * - Port 0 transmitter
-     - A pending ARP reply goes first, and a second ARP request meanwhile gets no reply. Then come a data frame of band 0 and one of band 1, each only up to the second of a pending phase-calibration record, then the record, so later data frames wait for it. A data frame that begins while both halves of its band buffer still wait is skipped and counted in data frames skipped.
+     - A pending ARP reply goes first, and a second ARP request meanwhile gets no reply. Data frames follow, band 0 ahead of band 1 when both are ready, but only up to the second of a pending phase-calibration record. The record goes next, and later data frames wait for it. A data frame that begins while both halves of its band buffer still wait is skipped and counted in data frames skipped.
    * - Phase-calibration pair copy
      - A copy is checked as it ends and kept only if the receive entry still holds a whole record of the same second and the local record is still kept. A record of another second written into the entry during the copy, or one still being written as it ends, therefore discards it. A copy that replaces a stored pair not yet taken leaves no stored pair until it is kept.
    * - ``fit_start`` during a pair copy
