@@ -33,7 +33,7 @@ Each new check was seen to fail on a bad input, built from copies under `build/p
 | status data after the setup | setup read-back made a write | `FAIL status data beef after the setup, its read-back expected` |
 | destination taken with the first byte | header built from the live destination | 11 failed, `FAIL transmit frames 1 matched, 6 lost to resets, 12 expected` |
 
-The host start is blocked twice in `eth_mac` (the host start is gated by `setup_running`, and the setup's own request replaces it). Removing only the second guard left the check passing, as it should.
+The host start is blocked twice in `eth_mac` (the host start is gated by `setup_running`, and the setup's own request replaces it). Weakening only the second guard (the setup yields to a host start) left the check passing, as it should.
 
 | Run | Before | After |
 |---|---|---|
