@@ -161,6 +161,31 @@ module tb_control;
     end
   endtask
 
+  // A known miss is a stated outcome that the RTL does not give yet. It is reported on every
+  // run, and it fails the run once it passes, so that it leaves the list with its fix.
+  int known_misses = 0;
+  int write_latency;
+  bit aligned;
+
+  // action starts, counted to see that a refused action starts nothing
+  int mdio_starts = 0;
+  int align_starts = 0;
+
+  always @(posedge proc_clk) begin
+    if (mdio_start[1]) mdio_starts++;
+    if (align_start[0]) align_starts++;
+  end
+
+  task automatic known_miss(input bit condition, input string what);
+    if (condition) begin
+      failed++;
+      $display("FAIL known miss now passes, take it off the list: %s (t=%0t)", what, $time);
+    end else begin
+      known_misses++;
+      $display("MISS (known) %s (t=%0t)", what, $time);
+    end
+  endtask
+
   // vectors
   string folder;
   logic [79:0] reg_table [1024];
@@ -845,6 +870,143 @@ module tb_control;
     check(value == 32'h0000_0E16, "port counter read through its index");
     check(led[2:0] == 3'b101, "link and band LEDs");
 
+    // two domain bits in one write are held together for reset_hold
+    write_register(A_RESET_HOLD, 32'd50, STATUS_OK, "reset hold for two domains");
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_DOMAIN_RESET, 32'b000_0101);
+    exchange("two domain bits");
+    repeat (80) @(posedge proc_clk);
+    check(host_reset == 7'b000_0101, "adc0 and sram held together");
+    repeat (60) @(posedge proc_clk);
+    check(host_reset == 7'd0, "adc0 and sram released together");
+
+    // a domain bit written with the proc bit is still held for reset_hold
+    begin_command(32'hF000_0900);
+    op_write(A_DOMAIN_RESET, 32'b100_0100);
+    first_response = response_count;
+    send_datagram();
+    wait (response_count == first_response + 1);
+    errors = 0;
+    for (int i = 0; i < 200; i++) begin
+      @(posedge proc_clk);
+      if (host_reset[2]) errors++;
+    end
+    check(!proc_rst, "proc out of reset after the combined reset");
+    known_miss(errors >= 50, $sformatf("sram bit written with the proc bit held %0d cycles, reset_hold 50", errors));
+
+    // the first switch after a proc reset: a slot write checked in the cycle in which the
+    // feeder takes the slot
+    current_slot = 1'b1;
+    follow_arm = 1'b1;
+    write_register(A_SEGMENT_ARM, 32'h1, STATUS_OK, "arm slot 0 after the reset");
+    follow_arm = 1'b0;
+    check(slot_armed[0], "slot 0 shown armed");
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_SEGMENT_PHASE + 12'd2, 32'h77);
+    fork
+      exchange("slot write at the switch");
+      begin
+        do @(negedge proc_clk); while (!(dut.bus_write && dut.bus_address == A_SEGMENT_PHASE + 12'd2));
+        @(negedge proc_clk);
+        slot_armed[0] = 1'b0;
+        current_slot = 1'b0;
+      end
+    join
+    known_miss(result_status[0] == STATUS_BUSY,
+               $sformatf("slot write in the cycle of the first switch returns status %0d, busy (5) expected", result_status[0]));
+    write_register(A_SEGMENT_PHASE + 12'd2, 32'h78, STATUS_BUSY, "slot in force after the first switch");
+
+    // a domain_reset write that executes in the last cycle of an earlier write's wait
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_SCRATCH, 32'h51);
+    fork
+      exchange("write latency");
+      begin
+        write_latency = 0;
+        do begin
+          @(negedge proc_clk);
+          write_latency++;
+        end while (!dut.write_apply);
+      end
+    join
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_DOMAIN_RESET, 32'b000_1000);
+    exchange("eth0_rx reset");
+    check(dut.reset_waiting && dut.reset_wait > 7'(write_latency + 1), "eth0_rx reset still waits");
+    do @(negedge proc_clk); while (!(dut.reset_waiting && dut.reset_wait == 7'(write_latency + 1)));
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_DOMAIN_RESET, 32'b001_0000);
+    errors = 0;
+    aligned = 1'b0;
+    fork
+      exchange("eth1_rx reset at the end of the wait");
+      begin
+        do @(negedge proc_clk); while (!dut.write_apply);
+        aligned = dut.reset_waiting && dut.reset_wait == 7'd1;
+      end
+      for (int i = 0; i < 600; i++) begin
+        @(posedge proc_clk);
+        if (host_reset[4]) errors++;
+      end
+    join
+    check(aligned, "eth1_rx reset write executed in the last cycle of the wait");
+    check(result_status[0] == STATUS_OK, "eth1_rx reset write accepted");
+    known_miss(errors >= 50, $sformatf("eth1_rx bit written in the last cycle of an earlier wait held %0d cycles, reset_hold 50",
+                                       errors));
+
+    // actions on a busy unit start nothing
+    align_busy[0] = 1'b1;
+    mdio_busy[1] = 1'b1;
+    write_register(A_ADC_ALIGN, 32'h1, STATUS_BUSY, "alignment refused while a sweep runs");
+    write_register(A_ETH_MDIO + 12'd1, 32'h0461_2345, STATUS_BUSY, "mdio refused while its master is held");
+    repeat (4) @(negedge proc_clk);
+    check(align_starts == 0 && mdio_starts == 0, "a refused action started nothing");
+    align_busy[0] = 1'b0;
+    mdio_busy[1] = 1'b0;
+    write_register(A_ETH_MDIO + 12'd1, 32'h0461_2345, STATUS_OK, "mdio taken once its master is free");
+    repeat (4) @(negedge proc_clk);
+    check(mdio_starts == 1 && mdio_write[1] && mdio_phy_address[1] == 5'd3 && mdio_register[1] == 5'd1
+          && mdio_write_data[1] == 16'h2345, "mdio frame started with its fields");
+
+    // dump_enable cleared during a dump: that dump completes, the next period is not sent
+    begin
+      int segments_before;
+      int starts_before;
+      logic [31:0] sequence_before;
+
+      segments_before = segment_count;
+      starts_before = fit_starts;
+      read_register(A_DUMP_SEQUENCE, sequence_before, "sequence before the last dumps");
+      @(negedge proc_clk);
+      dump_ready = 2'b11;
+      @(negedge proc_clk);
+      dump_ready = 2'b00;
+      wait (fit_starts == starts_before + 1);
+      repeat (20) @(negedge proc_clk);
+      fit_done = 1'b1;
+      @(negedge proc_clk);
+      fit_done = 1'b0;
+      wait (segment_count == segments_before + 3);
+      write_register(A_DUMP_ENABLE, 32'd0, STATUS_OK, "dump_enable cleared during a dump");
+      for (int i = 0; i < 200_000 && segment_count < segments_before + 48; i++) @(negedge proc_clk);
+      check(segment_count == segments_before + 48, $sformatf("dump completed after dump_enable was cleared, %0d segments",
+                                                             segment_count - segments_before));
+      @(negedge proc_clk);
+      dump_ready = 2'b11;
+      @(negedge proc_clk);
+      dump_ready = 2'b00;
+      repeat (20_000) @(negedge proc_clk);
+      check(segment_count == segments_before + 48 && fit_starts == starts_before + 1, "no dump while dump_enable is clear");
+      read_register(A_DUMP_SEQUENCE, value, "sequence after the last dumps");
+      check(value == sequence_before + 2, "a period without a dump still takes a sequence number");
+    end
+
+    if (known_misses != 0) $display("%0d known misses", known_misses);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_control failed");
     $finish;
