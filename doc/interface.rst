@@ -107,7 +107,7 @@ Host requests
    * - Host reset bit during traffic
      - The domain is reset 64 cycles after the response of the command has been handed to the transmitter, for ``reset_hold`` cycles. Its effect on data and counters is that of the Domain resets table of the Specification.
    * - Several ``domain_reset`` bits
-     - Bits written in one command are applied together and held for ``reset_hold`` cycles, the proc bit for 16. Bits written in a later command within the 64 cycles in which earlier bits wait join them, so the later response can be lost to a reset of ``eth_tx``, ``eth1_rx`` or proc. Bits written while earlier ones are held start a new hold of ``reset_hold`` cycles for all of them.
+     - Bits written in one command are applied together and held for ``reset_hold`` cycles, the proc bit for 16. Bits written in a later command within the 64 cycles in which earlier bits wait join them, so the later response can be lost to a reset of ``eth_tx``, ``eth1_rx`` or proc. Bits written while earlier ones are held start a new hold of ``reset_hold`` cycles for all of them. A write that executes in the last cycle of the wait waits for its own response instead. The holds of bits 0 to 5 run outside the proc reset, so bits written with the proc bit are held for ``reset_hold`` cycles too.
    * - Host reset and loss of clock in one domain
      - Both drive the asynchronous reset of the domain, which leaves reset when the later one ends.
    * - Action written while its unit is busy

@@ -528,6 +528,7 @@ module control_unit
   logic [6:0]  reset_pending;
   logic [6:0]  reset_wait;
   logic        reset_waiting;
+  logic [5:0]  hold_request;
   logic [5:0]  hold_bits;
   logic [23:0] hold_count;
   logic        holding;
@@ -552,9 +553,6 @@ module control_unit
       reset_pending    <= '0;
       reset_wait       <= '0;
       reset_waiting    <= 1'b0;
-      hold_bits        <= '0;
-      hold_count       <= '0;
-      holding          <= 1'b0;
       proc_request     <= 1'b0;
     end else begin
       start_request <= 1'b0;
@@ -601,23 +599,13 @@ module control_unit
         reset_waiting <= 1'b1;
         reset_wait    <= 7'd64;
       end
+      // a write in the last cycle of the wait stays pending for a wait of its own
       if (reset_waiting) begin
         reset_wait <= reset_wait - 1'b1;
         if (reset_wait == 7'd1) begin
           reset_waiting <= 1'b0;
-          reset_pending <= '0;
+          reset_pending <= write_apply && address == A_DOMAIN_RESET ? value[6:0] : '0;
           proc_request  <= reset_pending[6];
-          if (reset_pending[5:0] != '0) begin
-            hold_bits  <= hold_bits | reset_pending[5:0];
-            hold_count <= reset_hold;
-            holding    <= 1'b1;
-          end
-        end
-      end else if (holding) begin
-        hold_count <= hold_count - 1'b1;
-        if (hold_count <= 24'd1) begin
-          holding   <= 1'b0;
-          hold_bits <= '0;
         end
       end
     end
@@ -628,7 +616,8 @@ module control_unit
     assign mdio_write_data[p]  = mdio_fields[26 * p +: 16];
   end
 
-  assign slot_locked = slot_armed | arm_recent | arm_older
+  // the slot taken at the first switch after a proc reset is locked in the cycle before in_force rises
+  assign slot_locked = slot_armed | arm_recent | arm_older | (armed_before & ~slot_armed)
                        | (in_force ? (current_slot ? 2'b10 : 2'b01) : 2'b00);
 
   // The proc reset request is held by a counter outside the proc reset, because the
@@ -641,9 +630,31 @@ module control_unit
     if (proc_request)            proc_hold <= 5'd16;
     else if (proc_hold != 5'd0)  proc_hold <= proc_hold - 1'b1;
 
-  always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) host_reset[5:0] <= '0;
-    else          host_reset[5:0] <= holding ? hold_bits : 6'd0;
+  assign hold_request = reset_waiting && reset_wait == 7'd1 ? reset_pending[5:0] : 6'd0;
+
+  // The domain holds are kept outside the proc reset too, so a proc bit written with
+  // other bits does not cut their reset_hold short. A hold pauses during a later wait.
+  initial begin
+    hold_bits       = '0;
+    hold_count      = '0;
+    holding         = 1'b0;
+    host_reset[5:0] = '0;
+  end
+
+  always_ff @(posedge proc_clk) begin
+    if (hold_request != '0) begin
+      hold_bits  <= hold_bits | hold_request;
+      hold_count <= reset_hold;
+      holding    <= 1'b1;
+    end else if (holding && !reset_waiting) begin
+      hold_count <= hold_count - 1'b1;
+      if (hold_count <= 24'd1) begin
+        holding   <= 1'b0;
+        hold_bits <= '0;
+      end
+    end
+    host_reset[5:0] <= holding ? hold_bits : 6'd0;
+  end
 
   assign host_reset[6] = proc_hold != 5'd0;
 

@@ -161,9 +161,6 @@ module tb_control;
     end
   endtask
 
-  // A known miss is a stated outcome that the RTL does not give yet. It is reported on every
-  // run, and it fails the run once it passes, so that it leaves the list with its fix.
-  int known_misses = 0;
   int write_latency;
   bit aligned;
 
@@ -176,15 +173,6 @@ module tb_control;
     if (align_start[0]) align_starts++;
   end
 
-  task automatic known_miss(input bit condition, input string what);
-    if (condition) begin
-      failed++;
-      $display("FAIL known miss now passes, take it off the list: %s (t=%0t)", what, $time);
-    end else begin
-      known_misses++;
-      $display("MISS (known) %s (t=%0t)", what, $time);
-    end
-  endtask
 
   // vectors
   string folder;
@@ -893,7 +881,7 @@ module tb_control;
       if (host_reset[2]) errors++;
     end
     check(!proc_rst, "proc out of reset after the combined reset");
-    known_miss(errors >= 50, $sformatf("sram bit written with the proc bit held %0d cycles, reset_hold 50", errors));
+    check(errors >= 50, $sformatf("sram bit written with the proc bit held %0d cycles, reset_hold 50", errors));
 
     // the first switch after a proc reset: a slot write checked in the cycle in which the
     // feeder takes the slot
@@ -914,8 +902,8 @@ module tb_control;
         current_slot = 1'b0;
       end
     join
-    known_miss(result_status[0] == STATUS_BUSY,
-               $sformatf("slot write in the cycle of the first switch returns status %0d, busy (5) expected", result_status[0]));
+    check(result_status[0] == STATUS_BUSY,
+          $sformatf("slot write in the cycle of the first switch returns status %0d, busy (5) expected", result_status[0]));
     write_register(A_SEGMENT_PHASE + 12'd2, 32'h78, STATUS_BUSY, "slot in force after the first switch");
 
     // a domain_reset write that executes in the last cycle of an earlier write's wait
@@ -956,8 +944,8 @@ module tb_control;
     join
     check(aligned, "eth1_rx reset write executed in the last cycle of the wait");
     check(result_status[0] == STATUS_OK, "eth1_rx reset write accepted");
-    known_miss(errors >= 50, $sformatf("eth1_rx bit written in the last cycle of an earlier wait held %0d cycles, reset_hold 50",
-                                       errors));
+    check(errors >= 50, $sformatf("eth1_rx bit written in the last cycle of an earlier wait held %0d cycles, reset_hold 50",
+                                  errors));
 
     // actions on a busy unit start nothing
     align_busy[0] = 1'b1;
@@ -1006,7 +994,6 @@ module tb_control;
       check(value == sequence_before + 2, "a period without a dump still takes a sequence number");
     end
 
-    if (known_misses != 0) $display("%0d known misses", known_misses);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_control failed");
     $finish;
