@@ -97,7 +97,7 @@ Host requests
    * - ``host_mac``, ``host_ip`` or ``host_port`` written during a dump
      - The destination is taken at the first byte of every port 1 datagram, so a segment that has begun keeps it and the later segments go to the new one. A register of two words changes one word at a time.
    * - ``ctrl_mac``, ``ctrl_ip`` or ``ctrl_port`` written
-     - The response of the command leaves from the new address, and later commands must be sent to it. A datagram that port 1 is building when ``ctrl_ip`` changes leaves with the new address and an IP header checksum over the old one, so the host drops it. These registers are therefore changed only while ``dump_enable`` is clear and no dump is in progress.
+     - The response of the command leaves from the new address, and later commands must be sent to it. A datagram that port 1 is already building keeps the source MAC and IP address that it started with, because they are taken with the IP header checksum in the cycle before its first byte. The change reaches the next datagram, which may be a dump segment, so the host changes these registers while no dump is in progress.
    * - ``dump_enable`` cleared during a dump
      - The dump in progress is completed. Later periods are not sent and still take sequence numbers.
    * - Period ends during a dump

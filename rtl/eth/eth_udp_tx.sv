@@ -53,6 +53,8 @@ module eth_udp_tx #(
   logic [15:0] identification;
   logic [15:0] checksum;
   logic [19:0] address_sum;
+  logic [47:0] source_mac;
+  logic [31:0] source_ip;
   logic [19:0] checksum_sum;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
@@ -70,15 +72,19 @@ module eth_udp_tx #(
   assign last_byte = count - 1'b1;
 
   // one header multiplexer serves datagrams and arp replies
-  assign header = header_word(index, state == ARP, state == ARP ? arp_target_mac : destination_mac, own_mac, own_ip,
+  assign header = header_word(index, state == ARP, state == ARP ? arp_target_mac : destination_mac, source_mac, source_ip,
                               state == ARP ? arp_target_ip : destination_ip, identification, checksum, source_port,
                               destination_port, ip_length, udp_length);
 
-  // the checksum is summed over three cycles, the address part while the payload streams in
+  // The checksum is summed over three cycles, the address part while the payload streams in.
+  // The source address is held with it, so a register write during a datagram cannot change one without the other.
   always_ff @(posedge clk)
-    if (state == IDLE)
+    if (state == IDLE) begin
       address_sum <= 20'h0C511 + 20'(own_ip[31:16]) + 20'(own_ip[15:0])
                      + 20'(tx_destination_ip[31:16]) + 20'(tx_destination_ip[15:0]);
+      source_mac  <= own_mac;
+      source_ip   <= own_ip;
+    end
 
   always_comb begin
     word_next = word;

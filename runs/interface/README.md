@@ -46,3 +46,9 @@ The host start is blocked twice in `eth_mac` (the host start is gated by `setup_
 The outcomes of these rows rest on reading the RTL alone: a counter read in the cycle of its event, `host_mac` or `host_ip` written during a dump at the control unit (the port 1 testbench covers the transmitter's side), `ctrl_ip` written while a port 1 datagram is built (the header checksum is summed from `own_ip` in the idle state and the header takes it later, `eth_udp_tx.sv` lines 73 and 79 to 81), the content of the older dump after an overrun (the control testbench's correlator model has one bank), a later `domain_reset` joining a held one, a host reset during a loss of clock, a PPS edge in the cycle of the time base start (`timebase.sv` lines 45 to 48 and 80), an MMD access of the host cut by the setup, ARP requests meeting on either port, and the pair copy against `fit_start`. The SPI refusal, the slot and fit refusals, the overrun count, the response between dump segments, the swap-cycle event, the arm at a switch, the later start of two due slots, the entry at `n_F` and the frame table queue after a reset are covered by the existing control and feeder testbenches, the ring writer guard by `runs/murphi` and the port 0 testbench, and the SRAM arbitration and one-address order by the Murphi pipeline runs and `tb/sram`.
 
 The specification says that a write which the round robin selects in the cycle after a read "goes in the next cycle". In `sram_core.sv` (lines 97 to 110) the round robin starts again from the read queue in that next cycle, so a remote read that has become ready there is granted first and the write follows two cycles later. The waiting bounds of the Murphi runs include this, and the interface row is written to match the RTL.
+
+## Fixes
+
+Commit ba729d8 fixes the three outcomes above in `control_unit.sv`. The holds of bits 0 to 5 (`hold_bits`, `hold_count`, `holding` and `host_reset[5:0]`) are now registers outside the proc reset, like the proc bit's own counter, and take their request in the last cycle of the wait. `slot_locked` also covers `armed_before & ~slot_armed`. A `domain_reset` write that executes in the last cycle of a wait stays in `reset_pending` and waits for its own response. The three known misses of `tb/control` became plain checks, and `bash tb/control/run.sh` passes 6,460 checks in Verilator and in Icarus with none failing. Each was seen failing before the fix, as the known misses above.
+
+The next commit takes the source MAC and IP address of a port 1 datagram into registers in the cycle in which the IP header checksum's address part is summed (`eth_udp_tx.sv`), so a `ctrl_ip` write during a datagram reaches the next one with a matching checksum. `bash tb/eth/run.sh` passes (7,996 and 8,083 checks). No test changes `ctrl_ip` during a datagram, because the receive filter of the port testbench compares against the same address, so this fix rests on reading the RTL.
