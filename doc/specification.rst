@@ -356,7 +356,7 @@ Signal                         Dir  Meaning
 ``sram_clk[1:0]``              out  forwarded clock of SRAM0 and SRAM1
 =============================  ===  =======================================================================
 
-In each sram cycle the arbiter grants at most one queue, in the round-robin order lw, rw, lr, rr, starting after the queue granted last. A queue takes part when its head was present at the start of the previous cycle and it was not granted in that cycle. A read queue also needs room for the word: the reads it has issued less the words that the proc side has taken must be below 16, or below 15 in the cycle after its own grant. When the queue that the round robin selects is a write queue and the previous cycle granted a read, no queue is granted and the write goes in the next cycle. Every stage has a fixed delay from the grant in cycle ``g``:
+In each sram cycle the arbiter grants at most one queue, in the round-robin order lw, rw, lr, rr, starting after the queue granted last. A queue takes part when its head was present at the start of the previous cycle and it was not granted in that cycle. A read queue also needs room for the word: the reads it has issued less the words that the proc side has taken must be below 16, or below 15 in the cycle after its own grant. When the queue that the round robin selects is a write queue and the previous cycle granted a read, no queue is granted. The round robin selects again in the next cycle from the same starting point, so a read queue that has become ready by then still goes ahead of the write. Every stage has a fixed delay from the grant in cycle ``g``:
 
 =================  ==================================================================
 Cycle              Action
