@@ -313,19 +313,20 @@ module DP16KD (
   always @(*) {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
   always @(*) {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
 
-  // 1,024 words of 18 bits; a 36-bit word a is the pair 2a + 1, 2a
+  // 1,024 words of 18 bits, each held in 18 adjacent bits of a 20-bit field of INITVAL as yosys
+  // writes them; a 36-bit word a is the pair 2a + 1, 2a, and a 9-bit word w is half w[0] of word w / 2
   reg [17:0] memory [0:1023];
   localparam [64 * 320 - 1:0] INIT_BITS = {INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38, INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30, INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28, INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20, INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18, INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10, INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08, INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
   integer i;
 
   initial begin
     for (i = 0; i < 1024; i = i + 1)
-      memory[i] = {INIT_BITS[20 * i + 10 +: 9], INIT_BITS[20 * i +: 9]};
+      memory[i] = INIT_BITS[20 * i +: 18];
     doa = 18'd0;
     dob = 18'd0;
     if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000"
         || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" || DATA_WIDTH_A != DATA_WIDTH_B
-        || (DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36)) begin
+        || (DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36)) begin
       $display("FAIL DP16KD %m: configuration without a model");
       $finish(1);
     end
@@ -345,6 +346,20 @@ module DP16KD (
         if (CEB) begin
           doa <= memory[{adb[13:5], 1'b0}];
           dob <= memory[{adb[13:5], 1'b1}];
+        end
+    end else if (DATA_WIDTH_A == 9) begin : byte_wide
+      always @(posedge CLKA)
+        if (CEA) begin
+          if (WEA) memory[ada[13:4]][9 * ada[3] +: 9] <= dia[8:0];
+          if (!WEA || WRITEMODE_A == "READBEFOREWRITE") doa <= {9'd0, memory[ada[13:4]][9 * ada[3] +: 9]};
+          else if (WRITEMODE_A == "WRITETHROUGH") doa <= {9'd0, dia[8:0]};
+        end
+
+      always @(posedge CLKB)
+        if (CEB) begin
+          if (WEB) memory[adb[13:4]][9 * adb[3] +: 9] <= dib[8:0];
+          if (!WEB || WRITEMODE_B == "READBEFOREWRITE") dob <= {9'd0, memory[adb[13:4]][9 * adb[3] +: 9]};
+          else if (WRITEMODE_B == "WRITETHROUGH") dob <= {9'd0, dib[8:0]};
         end
     end else begin : true_dual_port
       always @(posedge CLKA)

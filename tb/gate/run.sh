@@ -18,7 +18,7 @@ for model in ecp5/common_sim.vh ecp5/ccu2c_sim.vh simcells.v; do
   [ -f "$cells/$model" ] || { echo "FAIL no $cells/$model"; exit 1; }
 done
 
-rm -rf "$out/rtl" "$out/netlist"
+rm -rf "$out/rtl" "$out/netlist" "$out/bram"
 mkdir -p "$out/rtl" "$out/netlist"
 newer=$(find "$root/rtl" -name '*.sv' -newer "$json" | head -3)
 [ -z "$newer" ] || echo "note: the netlist is older than $(echo $newer | tr '\n' ' ')"
@@ -35,6 +35,24 @@ judge() {
   echo "FAIL $name (exit $status), see $log"
   return 1
 }
+
+# block RAM model against a small synthesized netlist with x9 and x18 tables
+mkdir -p "$out/bram"
+yosys -q -l "$out/bram/yosys.log" -p "read_slang $root/tb/gate/bram/bram_tables.sv --top bram_tables;
+  synth_ecp5 -nowidelut -top bram_tables; splitnets; write_verilog -noattr $out/bram/bram_tables.v" > /dev/null 2>&1 \
+  || { tail -5 "$out/bram/yosys.log"; echo "FAIL block RAM netlist"; exit 1; }
+iverilog -g2012 -I"$cells/ecp5" -o "$out/bram/tb_bram.vvp" -s tb_bram "$root/tb/gate/bram/tb_bram.sv" \
+  "$root/tb/gate/ecp5_models.v" "$cells/ecp5/common_sim.vh" "$cells/ecp5/ccu2c_sim.vh" "$out/bram/bram_tables.v" \
+  -l "$cells/simcells.v" > "$out/bram/build.log" 2>&1 || { cat "$out/bram/build.log"; echo "FAIL block RAM build"; exit 1; }
+vvp -n "$out/bram/tb_bram.vvp" > "$out/bram/run.log" 2>&1
+status=$?
+if [ $status -eq 0 ] && grep -q '^block RAM check passed' "$out/bram/run.log" && ! grep -q '^FAIL' "$out/bram/run.log"; then
+  echo "pass block RAM model"
+else
+  grep -m 6 '^FAIL' "$out/bram/run.log"
+  echo "FAIL block RAM model (exit $status), see $out/bram/run.log"
+  exit 1
+fi
 
 # testbench on the RTL
 packages="$root/rtl/ddor_tables_pkg.sv $root/rtl/control/regmap_pkg.sv $root/rtl/eth/eth_pkg.sv"
