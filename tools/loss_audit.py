@@ -759,6 +759,12 @@ def main():
             case_results[case.name] = {name: jackknife(statistics, name, weights, rho)
                                        for name, _, _ in configurations()}
 
+        # comb tones at the quantizer: the same draws without the comb
+        comb_configs = [("model", frozenset(), 1.0), ("quantizer ideal", frozenset(["quantizer"]), 1.0)]
+        jobs = [(stats.CASES[0], seed, {"comb": False}, comb_configs) for seed in seeds(0, args.trials)]
+        statistics = pool.map(run_trial, jobs)
+        without_comb = {name: jackknife(statistics, name, fit_weights(), rho) for name, _, _ in comb_configs}
+
         # fit on synthetic banks at the model chain's SNR
         snr = 20 * case_results[stats.CASES[0].name]["model"]["efficiency"] / stats.QUANTIZATION_LOSS
         jobs = [(stats.CASES[0], seed, snr, args.fit_draws) for seed in seeds(0, args.fit_trials)]
@@ -779,6 +785,18 @@ def main():
         lines += [f"{name}, {args.trials} trials:", ""]
         lines += table(["Chain", "Efficiency", "Over the model", "0.88 / efficiency", "Phase scatter check"], rows)
         lines += [""]
+
+    with_comb = case_results[stats.CASES[0].name]
+    rows = []
+    for name in ("model", "quantizer ideal"):
+        rows.append([name, f"{with_comb[name]['efficiency']:.4f} ± {with_comb[name]['error']:.4f}",
+                     f"{without_comb[name]['efficiency']:.4f} ± {without_comb[name]['error']:.4f}",
+                     f"{with_comb[name]['efficiency'] / without_comb[name]['efficiency']:.4f}"])
+    quantizer_with = with_comb["model"]["efficiency"] / with_comb["quantizer ideal"]["efficiency"]
+    quantizer_without = without_comb["model"]["efficiency"] / without_comb["quantizer ideal"]["efficiency"]
+    lines += [f"{stats.CASES[0].name}, comb tones at the quantizer:", ""]
+    lines += table(["Chain", "Comb present", "No comb", "Ratio"], rows)
+    lines += ["", f"2-bit quantizer over its ideal: {quantizer_with:.4f} with the comb, {quantizer_without:.4f} without.", ""]
 
     profile = profile_weights()
     for name, statistics in case_statistics.items():
