@@ -11,21 +11,9 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from ddor_model import correlator, feeder, fit, pfb, stats, tables  # noqa: E402
-from ddor_model.frontend import droop, quantize_codes  # noqa: E402
 
 STAGES = ("droop_input", "droop_rounding", "droop_shape", "quantizer", "fringe_table",
           "pfb_rounding", "fft_rounding", "requantize", "fraction_table")
-STAGE_NAMES = {
-    "droop_input": "rounding to the droop input",
-    "droop_rounding": "droop compensator rounding and saturation",
-    "droop_shape": "droop compensator response (7 taps against a flat spectrum)",
-    "quantizer": "2-bit quantizer",
-    "fringe_table": "fringe rotation table (32 steps, 8 bits)",
-    "pfb_rounding": "filter-bank FIR rounding and saturation",
-    "fft_rounding": "FFT scaling, rounding and twiddles",
-    "requantize": "requantization to 9 bits",
-    "fraction_table": "fractional-delay table (256 steps, 10 bits)",
-}
 LAGS = pfb.TAPS - 1
 BIN_SPREAD = 2
 CODE_POWER = 1 - stats.OUTER_FRACTION + 9 * stats.OUTER_FRACTION
@@ -346,10 +334,6 @@ def lag_products(a, b):
             shifted = np.roll(b[first + lag:last + lag], -d, axis=-1)
             out[i, j] = np.einsum("sck,sck->k", a[first:last], shifted.conj())
     return out
-
-
-def lag_counts(spectra, channels):
-    return np.array([(spectra - abs(lag)) * channels for lag in range(-LAGS, LAGS + 1)], dtype=float)
 
 
 
