@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Release runs from a clean checkout into an empty build folder. The CI stages run first (bash .ci/run,
 # which also makes build/venv); the full-size steps that do not depend on each other then run side by
-# side in five lanes, each lane's steps in order, and the run fails if any step fails.
+# side in six lanes, each lane's steps in order, and the run fails if any step fails.
 # Lanes and their cores: place and route (four seeds, one core each), delay statistics
-# (STATS_PROCESSES, default 3), the rate bench (one), the unit timing, proofs and the gate-level and
-# four-state runs (OOC seeds side by side, four), and the top-level cases then coverage (TOP_JOBS, 4).
+# (STATS_PROCESSES, default 5, about ten CPU hours in all), the rate bench (one), the unit timing
+# (four seeds side by side), the Murphi models then the gate-level and four-state runs (one to four),
+# and the top-level cases then coverage (TOP_JOBS, default 4).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,7 +49,7 @@ export PATH="$PWD/build/venv/bin:$PATH"
   || { echo "release: matplotlib could not be installed" | tee -a "$log"; exit 1; }
 
 export TOP_JOBS=${TOP_JOBS:-4}
-stats_processes=${STATS_PROCESSES:-2}
+stats_processes=${STATS_PROCESSES:-5}
 
 lane_pnr() {
   step "make pnr" make pnr PYTHON="$python" || return 1
