@@ -72,3 +72,30 @@ A missing netlist (`NETLIST=/nonexistent`) stops the script with `FAIL no netlis
 | planted `adc0_pdwn` | fail, `FAIL adc0_pdwn is ...x at 30006000` and on every later sample |
 
 The run has no traffic, no ADC data and no command, and it checks 5 us only, so an output that turns unknown later or under traffic is not seen.
+
+## Release netlist, commit 2a6e85b
+
+The release run (`runs/release`) stopped its gate-level step at a model gap: the local filter-bank engines' partial-sum tables are 2,048 x 18 read on both ports, which yosys maps to two DP16KD in the x9 mode, and `ecp5_models.v` modelled only x18 and x36.
+
+```
+netlist build 1121 s
+FAIL DP16KD tb_gate.dut.back[0].engine_local.fir.planes.copy[0].table_copy.partial_sums.0.0: configuration without a model
+```
+
+Adding the mode showed a fault in the model itself. It read the high byte of each 18-bit word from bits 10 to 18 of the word's 20-bit field in INITVAL, while yosys writes the 18 bits adjacent, from bit 0 (`init_slice` in the installed `lattice/brams_map_16kd.v`, 18 bits placed at 20 i). The earlier passes did not see it, because no table whose high byte mattered to the smoke test's frames was read with that byte wrong. Commit 01d2934 reads the 18 adjacent bits, adds the x9 mode (word w is half w[0] of the 18-bit word w / 2, addressed by ADA[13:3]), and makes `tb/gate/run.sh` check the model first against a small synthesized netlist (`tb/gate/bram`): a 2,048 x 18 table read on two ports, mapped to two x9 blocks, and a 1,024 x 18 table in one x18 block, with pseudo-random contents of both signs, compared at every address.
+
+| Block RAM check | Result |
+|---|---|
+| model of 01d2934 | `block RAM check passed, 2048 reads on each port` |
+| the old layout (high byte from bit 10) | `FAIL block RAM check, 2048 of 2048 reads differ` |
+| x9 half selected by ADA[4] instead of ADA[3] | `FAIL block RAM check, 1024 of 2048 reads differ` |
+
+`NETLIST=<release netlist> bash tb/gate/run.sh` at 01d2934 (the RTL of 2a6e85b, unchanged) then passed on the release netlist, with the same frames and timing as the RTL:
+
+| Run | Result | Time |
+|---|---|---|
+| block RAM model | pass | |
+| RTL in Icarus | pass | 314 s |
+| release netlist | pass, 8 VDIF frames, 1 response, 0 errors, 149.8 us from the PPS to frame 3 of both threads | write 20 s, build 920 s, run 151 s |
+
+`bash tb/top/xcheck.sh` at the same RTL: 400 samples, 0 unknown control outputs.
