@@ -158,3 +158,36 @@ The RTL of commit be4edef carries the 8-tap engines, the receive path that drain
 The four failures were outcome figures written for the 4-tap window. adc_clock_stop, pps_high_at_reset and reset_adc asked for at least 195 valid spectra of 200 in the second after a band restart and got 191 or 192, and stale_start asked for exactly 159 in unit 0's first second and got 151. With the 8-frame window a restart costs one VDIF frame, which invalidates nine spectra instead of five, so the figures are now 191 for every restart case (reset_proc and rxc_stop too) and 151 for stale_start (the start and the sram reset each invalidate four spectra more). `TOP_JOBS=4 bash tb/top/run.sh adc_clock_stop pps_high_at_reset reset_adc stale_start` at commit 419fbf4 (the RTL of be4edef, the new outcome figures): all four pass (1,632, 1,693, 1,632 and 1,228 checks, 474 to 801 s of CPU). Every one of the 24 cases is therefore bit-exact on the RTL of be4edef with its stated outcome.
 
 The runner's time limit moved from wall time to CPU time (`ulimit -S -t`, `TOP_SECOND_LIMIT` per simulated second plus 120 s, with four times that in wall time behind it), because six cases at about a fifth of a core each timed out at 1,320 s of wall time in an earlier clean-clone run on the loaded machine while running normally. `TOP_SECOND_LIMIT=0 bash tb/top/run.sh bad_fcs` at commit 35d7818 fails as it must: `bad_fcs fail 121 no closing line; CPU-time limit of 120 s reached after 121 s`. The first form of the change (`ulimit -t`, hard limit) also stopped the case at 120 s but reported it as killed by signal 9, so the soft limit is set instead.
+
+## Release run at commit 2a6e85b
+
+The release run (`runs/release`) ran every case with `bash tb/top/run.sh --all` on four jobs, on the RTL of commit 2a6e85b (the remote engine's registered multiplier inputs and the control unit's domain-reset and slot-lock fixes added to be4edef) with vectors from the model of the same commit, beside place and route and the other release steps. All 24 cases are bit-exact with their stated outcomes, and none is a known miss:
+
+| Case | Wall (s) | Checks | CPU (s) |
+|---|---|---|---|
+| adc_clock_stop | 718 | 1,632 | 701 |
+| bad_fcs | 555 | 1,228 | 520 |
+| dead_link | 1,193 | 2,440 | 965 |
+| dup_reorder | 566 | 1,228 | 526 |
+| hold_release | 543 | 1,228 | 507 |
+| late_early | 564 | 1,228 | 523 |
+| lost_frames | 682 | 1,632 | 672 |
+| max_fringe | 673 | 1,638 | 661 |
+| pcal_drop | 664 | 1,632 | 652 |
+| phy_skew | 580 | 1,248 | 540 |
+| pps_glitch | 525 | 1,228 | 490 |
+| pps_high_at_reset | 1,072 | 1,693 | 841 |
+| pps_missing | 723 | 1,632 | 675 |
+| reset_adc | 731 | 1,632 | 677 |
+| reset_eth0_rx | 536 | 1,228 | 503 |
+| reset_eth1_rx | 523 | 1,228 | 490 |
+| reset_eth_tx | 524 | 1,225 | 475 |
+| reset_proc | 1,091 | 1,955 | 852 |
+| reset_sram | 519 | 1,228 | 494 |
+| ring_wrap | 1,237 | 2,440 | 1,000 |
+| rxc_step | 541 | 1,233 | 516 |
+| rxc_stop | 720 | 1,632 | 679 |
+| short_runt | 523 | 1,228 | 498 |
+| stale_start | 505 | 1,228 | 496 |
+
+`cases: 24 passed, 0 failed, 0 known misses, 4993 s with 4 jobs`, after 795 s to make the vectors and the builds. The clean-clone CI run at the same commit passed the six CI cases in 1,014 s on six jobs.
