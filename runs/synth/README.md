@@ -98,3 +98,19 @@ The plan column adds the architecture's two rows of additions (2,500 LUTs, 2 RAM
 | total before flattening | 58,454 | 59,720 | 726 | 153 | 132 |
 
 The four engines take 14,603 LUTs, 76 DP16KD and 80 MULT18X18D, against 13,434, 46 and 64 with 4 taps and the customer's filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers. The 30 added block RAMs are the seven-frame histories (3 blocks a local and 9 a remote engine, 14 more than before), the six two-port copies of the local partial-sum table (12 blocks a local engine, 6 more each) and the remote coefficient ROM (4 blocks, which the plan counted as 2). The plan expected about 28. The 16 added multipliers are the remote engines' eight more taps on both components. Each local engine's 12 table blocks are read on both ports with their write ports tied off, as the plan assumes. The estimates are not targets, and nothing was cut or padded to meet one.
+
+## Release commit 2a6e85b
+
+`make synth` in the release run's CI stage (`runs/release`), on the RTL of commit 2a6e85b: the remote engines register their multiplier inputs in place of the delay after the product, the SRAM DQ output enable has its two more flops for the ODDRX1F latency, the Ethernet MAC writes the PHY pad skew, the control unit holds domain resets outside the proc reset, and port 1 holds a datagram's source address. 1,197 s of wall time, 1,177 s of CPU, 1.3 GB.
+
+| Cell | 9507af9 | 2a6e85b | Plan | Device | Share |
+|---|---|---|---|---|---|
+| LUT4 | 36,868 | 36,835 | | | |
+| CCU2C | 10,759 | 10,762 | | | |
+| LUT4 + 2 x CCU2C | 58,386 | 58,359 | 57,500 | 83,640 | 70% |
+| TRELLIS_FF | 59,313 | 58,813 | | 83,640 | 70% |
+| TRELLIS_DPR16X4 | 726 | 726 | | | |
+| DP16KD | 153 | 153 | 174 | 208 | 74% |
+| MULT18X18D | 132 | 132 | 148 | 156 | 85% |
+
+Per instance (`tools/unit_utilization.py` on `build/synth/hierarchy.txt`) the remote engines lose 298 flip-flops each, because the 29-bit product delay (464 bits) gives way to 320 bits of multiplier inputs, and the other units change by a few cells: control 4,127 LUTs, port0 3,563, port1 2,587 (with 85 more flip-flops for the held source address), sram 490. The total before flattening is 58,427 LUTs, 59,220 flip-flops, 726 LUT RAMs, 153 DP16KD and 132 MULT18X18D.
