@@ -113,4 +113,4 @@ The four engines take 14,603 LUTs, 76 DP16KD and 80 MULT18X18D, against 13,434, 
 | DP16KD | 153 | 153 | 174 | 208 | 74% |
 | MULT18X18D | 132 | 132 | 148 | 156 | 85% |
 
-Per instance (`tools/unit_utilization.py` on `build/synth/hierarchy.txt`) the remote engines lose 298 flip-flops each, because the 29-bit product delay (464 bits) gives way to 320 bits of multiplier inputs, and the other units change by a few cells: control 4,127 LUTs, port0 3,563, port1 2,587 (with 85 more flip-flops for the held source address), sram 490. The total before flattening is 58,427 LUTs, 59,220 flip-flops, 726 LUT RAMs, 153 DP16KD and 132 MULT18X18D.
+Per instance (`tools/unit_utilization.py` on `build/synth/hierarchy.txt`) the remote engines lose 298 flip-flops each, more than the 144 that the register change accounts for (464 bits of product delay against 320 of multiplier inputs), and the rest was not traced. The other units change by a few cells: control 4,127 LUTs, port0 3,563, port1 2,587 (with 85 more flip-flops for the held source address), sram 490. The total before flattening is 58,427 LUTs, 59,220 flip-flops, 726 LUT RAMs, 153 DP16KD and 132 MULT18X18D.
