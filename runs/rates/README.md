@@ -73,3 +73,19 @@ The last two rows show the checks failing (39 checks at that commit). With 1,000
 * The remote stream is the unit's own stream, and the feeder runs with a zero delay model and zero fringe phase. By the feeder's read rule a delay step moves the local reads but keeps 128 of them per FFT frame. No such case was run at full length.
 * The network delays and holds frames but never loses, duplicates, reorders or corrupts one in these runs. Those cases run at the simulation size in the top-level cases (`runs/top`).
 * The SRAM models have zero-delay data paths apart from their output windows, so the bus counts show capacity, not the I/O timing of `doc/io_timing.rst`.
+
+## Release commit 2a6e85b
+
+`make rates` in the release run (`runs/release`), on the RTL of commit 2a6e85b with the 8-tap engines, the ODDRX1F SRAM outputs at read latency 6 and the registered multiplier inputs, ran one full station second beside place and route and the other release steps: 80,800,100 proc cycles in 5,928 s of wall time (13,630 cycles a second, one thread). All 40 checks pass with the same figures as at commit 603ecb0:
+
+| Item | Stated | Measured |
+|---|---|---|
+| port 0 frames sent and received, each thread each way | 31,250 | 31,250 |
+| ring writes and reads, each of the four streams | 8,000,000 | 8,000,000 |
+| SRAM words, all four streams, and bus cycles with a word | 32,000,000 | 32,000,000 |
+| largest load in 1 ms, requests and bus | 40,000 | 38,348 |
+| line-rate run of frames | 111 | 144 |
+| samples in, good samples in and bins out, each of the four engines | 64,000,000 | 64,000,000 |
+| frames lost, read misses, ring drops and holes, late, bad or dropped frames, SRAM setup and hold errors | 0 | 0 |
+
+The SRAM bus carried 16,000,000 reads and 16,000,000 writes in the 100,000,000 sram_clock cycles of the window.
