@@ -9,9 +9,15 @@ out=${MURPHI_OUT:-$here/../build/sram/formal}
 limit=${MURPHI_LIMIT:-300}
 mkdir -p "$out"
 
+# rumur comes from Debian's packages; install it when it is missing, as root or through sudo -n
 if ! command -v rumur >/dev/null; then
-  echo "rumur not found (apt-get install rumur)"
-  exit 1
+  command -v apt-get >/dev/null || { echo "rumur not found, and no apt-get to install it"; exit 1; }
+  as_root=()
+  [ "$(id -u)" -eq 0 ] || as_root=(sudo -n)
+  "${as_root[@]}" apt-get update -q < /dev/null \
+    && "${as_root[@]}" apt-get install -y -q --no-install-recommends --no-remove rumur < /dev/null \
+    || { echo "rumur not found and could not be installed (apt-get install rumur)"; exit 1; }
+  command -v rumur >/dev/null || { echo "rumur not found after installing it"; exit 1; }
 fi
 
 # an argument keeps only the runs whose names begin with it, for example "pipe"
