@@ -820,7 +820,7 @@ The check runs on the netlist of ``make synth``:
 Resets
 ------
 
-Each clock domain has one reset, ``<domain>_rst``, asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) on its own clock. PLL lock is one of its sources, so the five PLL domains stay in reset until their PLL reports lock. Power-on (``por``) is high for the first 255 cycles of the 10 MHz reference after configuration. It comes from a counter on ref_clk_10m that stops at 255, so it cannot pulse again once released. The host bits come from the ``domain_reset`` register. Bits 0 to 5 hold their domain in reset for ``reset_hold`` proc cycles, and bit 6 holds proc for 16 cycles through a counter that proc_rst does not clear, so the reset cannot cut its own request short.
+Each clock domain has one reset, ``<domain>_rst``, asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) on its own clock. PLL lock is one of its sources, so the five PLL domains stay in reset until their PLL reports lock. Power-on (``por``) is high for the first 255 cycles of the 10 MHz reference after configuration. It comes from a counter on ref_clk_10m that stops at 255, so it cannot pulse again once released. The host bits come from the ``domain_reset`` register. Bits 0 to 5 hold their domain in reset for ``reset_hold`` proc cycles, and bit 6 holds proc for 16 cycles. proc_rst clears neither counter, so a proc reset cuts short neither its own request nor the domain bits written with it.
 
 =============  ============  ======================================================  ============================================
 Reset          Clock         Sources                                                 Release
@@ -899,5 +899,5 @@ A lost clock acts as a reset of its domain until the heartbeat is seen again. Co
      - Both transmit FIFOs are reset in both domains. Every frame queued or being sent on either port is lost, including a dump in transmission, and a frame cut on the wire ends without its FCS.
      - The first frame begun after the release. The IPv4 identification of each port restarts at 0.
    * - proc
-     - Everything in proc stops: the time base, frame table, counters, integration, remote phase-calibration store and host reset bits are cleared. Every crossing is reset on both sides, and adc0, adc1, eth0_rx and eth1_rx are held until their heartbeats are seen again.
+     - Everything in proc stops: the time base, frame table, counters, integration, remote phase-calibration store and the host reset bits that still wait for their response are cleared. Domain bits already applied keep their hold of ``reset_hold`` cycles, because the holds run outside the proc reset. Every crossing is reset on both sides, and adc0, adc1, eth0_rx and eth1_rx are held until their heartbeats are seen again.
      - The host writes ``start_second`` and sets the start bit.

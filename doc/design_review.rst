@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one. Rows R18 to R20 come from the review of the move to an 8-tap filter bank, and rows R21 and R22 from a review of the SRAM and RGMII I/O change by a reader who had no part in it.
+The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one. Rows R18 to R20 come from the review of the move to an 8-tap filter bank, and rows R21 and R22 from a review of the SRAM and RGMII I/O change by a reader who had no part in it. Rows R23 to R25 come from checks of the release candidate: the interface's concurrent requests read against the RTL, the gate-level block RAM model read against the synthesized netlist, and the quasar loss budget measured stage by stage.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,21 @@ The plan was read against the requirements before any design work, with concrete
      - The port waits ``PHY_WAIT`` after a proc reset as after a host PHY reset, reads register 14 back after the four writes and repeats the sequence until it reads 0x01F9, at most eight times.
      - Port 1 testbench (wait, repeat after a wrong read-back, rewrite after a host PHY reset); top-level PHY model that ignores MDIO for 50 us after power-up and after its reset, in every case.
      - Fixed. The port 1 testbench passes, and fails with the previous ``eth_mac`` on the wait and the repeat. Top-level phy_skew passes, and fails with the previous ``eth_mac`` on "frame received outside the FPGA's receive window, RX_CLK pad skew 15" in both units (``runs/io``). The production wait of 1 ms is not simulated.
+   * - R23
+     - moderate
+     - Three outcomes that ``doc/interface.rst`` states were not given by the control unit: a domain bit written together with the proc bit was cleared by the proc reset instead of being held for ``reset_hold``; in the first switch after a proc reset the slot that the switch puts in force was unlocked for one cycle, so a ``segment_phase`` write reached the segment being loaded; a ``domain_reset`` write executed in the last cycle of an earlier write's wait was lost with status ``ok``. A ``ctrl_ip`` write during a port 1 datagram gave a header checksum of one address and a header of the other.
+     - The domain holds are registers outside the proc reset and take their request in the last cycle of the wait; the slot lock also covers the cycle after the arm falls; a write in the last wait cycle stays pending; port 1 holds a datagram's source MAC and IP address from the cycle in which the checksum sums them.
+     - Control testbench (two domain bits held together, the three cases above, alignment and MDIO refused while busy, a dump completed after ``dump_enable`` is cleared) and port 1 testbench; the interface table lists every row with its outcome (32 rows).
+     - Fixed at commits ba729d8 and 2a6e85b. ``tb/control`` passes 6,460 checks in Verilator and Icarus, and each new check fails on its planted fault (``runs/interface``). Ten rows rest on reading the RTL alone and have no test; they are listed in the README's known issues. The ``ctrl_ip`` fix has no test, because the port testbench's receive filter compares against the same address.
+   * - R24
+     - serious
+     - The gate-level testbench's DP16KD model read the high byte of each 18-bit INITVAL word one bit too high and had no x9 mode, while synthesis maps the local engines' partial-sum tables to DP16KD in x9. The smoke test of the release netlist failed on the model, not on the netlist.
+     - The model reads 18 adjacent bits per 20-bit field, as yosys writes them, and models the x9 mode (word w is half w[0] of word w/2).
+     - ``tb/gate/bram``: a small synthesized netlist of an x9 and an x18 table, checked against the table contents before the smoke test runs.
+     - Fixed at commit 01d2934. The check fails on the old layout (2,048 of 2,048 words differ) and on a wrong half select (1,024 of 2,048); the smoke test then passes on the release netlist (``runs/gate``).
+   * - R25
+     - serious
+     - The quasar cases sit about 1.3% above the loss budget (1.103 and 1.097 against 1.086) with a loss that the budget does not hold.
+     - Stage-by-stage measurement of the channel-sum SNR on the trial chain (``tools/loss_audit.py``). It finds the droop response under alias-share weights (0.95%), the comb tones at the quantizer (0.47%), the dithered 32-step fringe table (0.31%) and the fit (0.47%), and predicts 1.101 and 1.100. Fit weights of alias share over the expected bin power and a 64-step fringe table would recover 0.63% (predicted 1.096 and 1.090); neither is in the release.
+     - ``runs/delay_stats/loss_audit.md``, ``runs/delay_stats/attempts.md``, ``tests/test_loss_audit.py``.
+     - Open. The audit's prediction matches the measured figures within 0.3%. The recovery was measured on 1,000 paired trials per case for the weights alone (pooled ratio 0.9959, 95% 0.9904 to 1.0014, against 0.9961 predicted) and not in the release.

@@ -23,7 +23,7 @@ The SRAM bus therefore spans the bottom edge and the lower parts of both sides, 
 Placement of the units
 ----------------------
 
-The four filter-bank engines take 64 multipliers and the two correlators 18, so they belong along the multiplier rows, with the local and remote engines of a band next to each other and next to their correlator. The front end takes the other 32 multipliers (two per down-converter) and 26 block RAMs. Its bands belong near their ADC banks at the upper left and upper right, on rows R10 and R34. The feeder sits between the SRAM controller and the engines, because it reads the rings and feeds all four engines. The Ethernet ports sit at the top beside banks 0 and 1, and the control unit and the fit have no fixed place.
+The four filter-bank engines take 80 multipliers and the two correlators 18, so they belong along the multiplier rows, with the local and remote engines of a band next to each other and next to their correlator. The front end takes the other 32 multipliers (two per down-converter) and 26 block RAMs. Its bands belong near their ADC banks at the upper left and upper right, on rows R10 and R34. The feeder sits between the SRAM controller and the engines, because it reads the rings and feeds all four engines. The Ethernet ports sit at the top beside banks 0 and 1, and the control unit and the fit have no fixed place.
 
 Placement without regions
 -------------------------
@@ -36,7 +36,7 @@ Unit regions
 ``flow/floorplan.py`` gives nextpnr a rectangular region per unit before placement when ``flow/pnr.sh`` runs with ``FLOORPLAN=1``, or only the regions listed in ``FLOORPLAN_UNITS``. Each band keeps its front end, filter-bank engines and correlator on its own half of the die, band 0 on the left beside ADC0 and band 1 on the right beside ADC1. The regions overlap by a few columns at the centre and along row R34, so that no unit is cut off from a multiplier or block RAM row. Only logic, LUT RAM, block RAM and multiplier cells are constrained, because an I/O cell held in a region without pads stops the placer. The script fails when a unit has no cells or has more cells of a type than its region has sites.
 
 =====================  ====================  ==================================  =========================
-Unit                   Region (X, Y)         Rows inside                         Cells of run 7 (mult/RAM)
+Unit                   Region (X, Y)         Rows inside                         Cells, 8-tap (mult/RAM)
 =====================  ====================  ==================================  =========================
 ``band[0].frontend``   1 to 66, 1 to 44      R10, R34, RAM R22                   16 / 13
 ``band[1].frontend``   60 to 125, 1 to 44    R10, R34, RAM R22                   16 / 13
@@ -44,12 +44,12 @@ Unit                   Region (X, Y)         Rows inside                        
 ``capture1``           76 to 125, 1 to 50    bank 2 side                         0 / 0
 ``port0``              1 to 80, 1 to 40      bank 0 side, RAM R22                0 / 5
 ``port1``              46 to 125, 1 to 40    bank 1 side, RAM R22                0 / 2
-``back[0]``            1 to 68, 20 to 88     R34, R58, RAM R22 to R82            41 / 41
-``back[1]``            58 to 125, 20 to 88   R34, R58, RAM R22 to R82            41 / 41
+``back[0]``            1 to 68, 20 to 88     R34, R58, RAM R22 to R82            49 / 56
+``back[1]``            58 to 125, 20 to 88   R34, R58, RAM R22 to R82            49 / 56
 ``feed``               20 to 106, 50 to 94   RAM R70, R82                        0 / 1
 ``writer``             20 to 106, 56 to 94   beside the SRAM controller          0 / 0
 ``sram``               30 to 125, 60 to 94   banks 3 and 4 side                  0 / 0
 ``fit``                60 to 125, 48 to 94   R58, RAM R70, R82                   2 / 5
 =====================  ====================  ==================================  =========================
 
-Each ``back`` region holds 56 multiplier sites of rows R34 and R58, against the 41 of a band's two engines and correlator, so the 8 more multipliers per band of the 8-tap filter bank still fit. The block RAM rows inside each ``back`` region hold 112 sites against 41 today and about 55 with the 8-tap bank. The control unit, the time base, the clock monitors and the reset copies have no region.
+Each ``back`` region holds 56 multiplier sites of rows R34 and R58 against the 49 multipliers of a band's two engines and correlator, and 112 block RAM sites against their 56 (``runs/synth``, commit 9507af9, the same counts at 2a6e85b). The control unit, the time base, the clock monitors and the reset copies have no region.

@@ -150,7 +150,7 @@ The ports named here are those of the unit interfaces in the Specification.
 Dumps
 -----
 
-A dump leaves port 1 as 48 UDP datagrams from ``ctrl_port`` to ``host_mac``, ``host_ip`` and ``host_port``, in segment order. Each payload is an 8-byte segment header followed by the next 1,432 bytes of the dump, and the last carries 712 bytes. The header, the accumulators, the calibration records and the fit results are laid out as in the Specification, section Dump. The unit sends a dump for every period while ``dump_enable`` is set. A dump starts when both correlators report their finished banks, and its segments follow once the fit of the period is done, which takes at most about 12 ms. ``dump_sequence`` reads the sequence number that the next period will take.
+A dump leaves port 1 as 48 UDP datagrams from ``ctrl_port`` to ``host_mac``, ``host_ip`` and ``host_port``, in segment order. Each payload is an 8-byte segment header followed by the next 1,432 bytes of the dump, and the last carries 712 bytes. The header, the accumulators, the calibration records and the fit results are laid out as in the Specification, section Dump. The unit sends a dump for every period while ``dump_enable`` is set. A dump starts when both correlators report their finished banks, and its segments follow once the fit of the period is done, which takes up to 24 ms with the largest grid (Specification, Fit unit). ``dump_sequence`` reads the sequence number that the next period will take.
 
 Registers
 ---------

@@ -136,7 +136,7 @@ The second design took the ODDRX1F to drive its inputs in the cycle in which the
 RGMII receive
 -------------
 
-The PHYs are strapped for their internal receive delay, so RXD and RX_CTL arrive centred on RXC. At the FPGA pins the data is valid for at least TsetupR = 1.0 ns before and TholdR = 1.0 ns after each RXC edge (RGMII Version 2.0 timing table, as given in the RGMII Timing section of the KSZ9031RNX data sheet). RXC enters on a PCLK pin and reaches the IDDRX1F cells over the primary clock network, so the pad figures apply. Each RXD and RX_CTL input passes a DELAYF at tap 0 (``RX_DELAY`` of ``rgmii_io``) before its IDDRX1F. The figures with the input delay in the data path are taken to hold at tap 0, and every further tap adds 0.025 ns to the data path.
+The PHYs are strapped for their internal receive delay, so RXD and RX_CTL arrive centred on RXC. At the FPGA pins the data is valid for at least TsetupR = 1.0 ns before and TholdR = 1.0 ns after each RXC edge (RGMII Version 2.0 timing table, as given in the RGMII timing section of the PHY's data sheet). RXC enters on a PCLK pin and reaches the IDDRX1F cells over the primary clock network, so the pad figures apply. Each RXD and RX_CTL input passes a DELAYF at tap 0 (``RX_DELAY`` of ``rgmii_io``) before its IDDRX1F. The figures with the input delay in the data path are taken to hold at tap 0, and every further tap adds 0.025 ns to the data path.
 
 =====================================  ===========================  ===========================
 Input path                             Calculation                  Setup, hold margin
@@ -147,7 +147,7 @@ DELAYF at tap n                        same, data 0.025n later      -0.2 - 0.025
 DELAYF at tap 0, RX_CLK 0.60 ns later  1.6 - tSU_DEL, 0.4 - tH_DEL  0.4, 0.4 (as built)
 =====================================  ===========================  ===========================
 
-No FPGA setting closes this budget alone. Without the input delay the register needs a window of tSU + tH = 2.7 ns, wider than the 2.0 ns that the PHY guarantees. With the input delay it needs 1.2 ns, but the window lies 0.2 ns too early, and a DELAYF can only move the data later. The budget is closed at the PHY instead. The KSZ9031RNX adjusts its RX_CLK delay through the RGMII clock pad skew register (MMD 2, register 8), whose RX_CLK field (bits 4:0) defaults to 15 in steps of 0.06 ns. At 25 the clock comes 0.60 ns later, the data window moves 0.6 ns earlier against RXC, and both margins become 0.4 ns. The GTX_CLK field (bits 9:5) stays at its default of 15, because the transmit budget below assumes no PHY delay on transmit.
+No FPGA setting closes this budget alone. Without the input delay the register needs a window of tSU + tH = 2.7 ns, wider than the 2.0 ns that the PHY guarantees. With the input delay it needs 1.2 ns, but the window lies 0.2 ns too early, and a DELAYF can only move the data later. The budget is closed at the PHY instead. The board's PHY adjusts its RX_CLK delay through the RGMII clock pad skew register (MMD 2, register 8), whose RX_CLK field (bits 4:0) defaults to 15 in steps of 0.06 ns. At 25 the clock comes 0.60 ns later, the data window moves 0.6 ns earlier against RXC, and both margins become 0.4 ns. The GTX_CLK field (bits 9:5) stays at its default of 15, because the transmit budget below assumes no PHY delay on transmit.
 
 The image writes this register itself, because port 1 carries the host's own commands and could not reliably receive a command that sets it. Each port's ``eth_mac`` waits ``PHY_WAIT`` after every proc reset and after every PHY reset that the host asserts through ``phy_reset``, writes the register through the MMD access registers 13 and 14, reads register 14 back and repeats the writes until it reads 0x01F9, as listed in the Interface document. The wait applies after a proc reset too, because the board may hold the PHY in reset until the FPGA is configured, and a PHY ignores MDIO for a time after its reset ends.
 
@@ -155,8 +155,8 @@ The image writes this register itself, because port 1 carries the host's own com
 PHY setting                                 Value            Source
 ==========================================  ===============  ==========================================================
 PHY address (``PHY_ADDRESS``)               1                board strap, assumed
-clock pad skew (``RX_CLOCK_SKEW``)          0x01F9           RX_CLK 25, GTX_CLK 15
-pad skew step                               0.06 ns          KSZ9031RNX data sheet, no tolerance stated, assumed
+RX_CLK pad skew (``RX_CLOCK_SKEW``)        25               register word 0x01F9, GTX_CLK left at 15
+pad skew step                               0.06 ns          PHY data sheet, no tolerance stated, assumed
 wait after a reset (``PHY_WAIT``)           1 ms             assumed, the data sheet reset timing was not retrieved
 write sequences (``SETUP_ATTEMPTS``)        at most 8        until the read-back matches, then the port gives up
 ==========================================  ===============  ==========================================================

@@ -334,7 +334,7 @@ Bandwidth
 
 At 100 MHz the bus moves 100 Mword/s. Each sample time writes one local word and reads one, and each pair of sample times of a band writes one remote word and reads one, so the average load is 8 + 8 + 8 + 8 = 32 Mword/s. A burst of remote frames at line rate adds 125 Mbyte/s x 1,024 / 1,122 / 8 = 14.3 Mword/s of remote writes against 8 on average, which gives about 40 Mword/s, 40% of the bus.
 
-The controller idles one cycle before a write that follows a read. With 22.3 Mword/s of writes in a burst this costs at most 22.3 M cycles a second, so the bus is at most 62% busy. One queue is served at most every second cycle, 50 Mword/s against the 14.3 Mword/s of a remote burst. A read port keeps up to 16 reads between grant and proc side against a round trip of about 11 sram cycles.
+The controller idles one cycle before a write that follows a read. With 22.3 Mword/s of writes in a burst this costs at most 22.3 M cycles a second, so the bus is at most 62% busy. One queue is served at most every second cycle, 50 Mword/s against the 14.3 Mword/s of a remote burst. A read port keeps up to 16 reads between grant and proc side against a round trip of about 13 sram cycles at read latency 6.
 
 SRAM controller
 ^^^^^^^^^^^^^^^
@@ -621,7 +621,7 @@ Samples before the start enter as 0 and count as lost. ``pfb_out_spectrum_good``
 
 The fractional delay of the newest frame stands for the whole window, because the delay moves by less than 0.003 samples over the 128 us of a window at the largest delay rate.
 
-With every input sample good, an output component of either engine has a standard deviation of about 325 for inputs at the quantizer's optimum (model, white codes with 32% outer samples, 33 spectra of 8 channels), which is 1.067 times that of a 4-tap Hann prototype because of the larger noise gain of the wider window. The requantization shift of 3 keeps it near 41 steps, 6.2 standard deviations inside the 9-bit limit.
+With every input sample good, an output component of either engine has a standard deviation of about 325 for inputs at the quantizer's optimum (model, white codes with 32% outer samples, 33 spectra of 8 channels, ``runs/pfb_tests.md``), which is 1.067 times that of a 4-tap Hann prototype because of the larger noise gain of the wider window. The requantization shift of 3 keeps it near 41 steps, 6.2 standard deviations inside the 9-bit limit.
 
 Consecutive spectra share seven of their eight frames, so their noise is correlated. For white inputs, the sum of cross products over spectra reaches
 
@@ -866,7 +866,7 @@ Fit unit
 
 The fit unit forms the channel sums from the accumulator words as the dump offers them (``fit_tap_*``), at most one word a cycle, in dump order with all four words of every bin and without back-pressure. ``fit_start`` follows the last word and starts the fit, which ends with a one-cycle pulse on ``fit_done``. It may come in the cycle after the last word, because the fit takes the channels that take part only once the last channel sum has left the tap.
 
-The multiplier and CORDIC steps of the fit are not overlapped. With 16 channels taking part a grid point takes 919 cycles, and fewer channels take fewer. With a calibration pair and 16 channels the rest of the fit took 31,247 to 31,714 cycles in the fit testbench (``tb/fit/run.sh``), and its normalizing shifts can add at most 139 cycles per channel (23 for each tone, 56 for the scale and 37 for the weight) to that, so a fit takes at most (2G + 1) x 919 + 34,000 cycles. For G = 1,023 this is 1.92 million cycles (24 ms at 80 MHz, 1,912,793 cycles in the same testbench). The fit must end before the next ``fit_start``, which comes one period later, so any G up to 1,023 leaves at least 97% of the shortest period unused.
+The multiplier and CORDIC steps of the fit are not overlapped. With 16 channels taking part a grid point takes 919 cycles, and fewer channels take fewer. With a calibration pair and 16 channels the rest of the fit took 31,247 to 31,714 cycles in the fit testbench (``tb/fit/run.sh``) at commit e8963a4, and its normalizing shifts can add at most 139 cycles per channel (23 for each tone, 56 for the scale and 37 for the weight) to that, so a fit takes at most (2G + 1) x 919 + 34,000 cycles. For G = 1,023 this is 1.92 million cycles (24 ms at 80 MHz, 1,912,793 cycles in the same testbench in the CI stage of the release run, ``runs/release``). The fit must end before the next ``fit_start``, which comes one period later, so any G up to 1,023 leaves at least 97% of the shortest period unused.
 
 The per-channel registers (``fit_freq``, ``fit_first``, ``fit_last``, ``fit_comb``, ``fit_tone``) and ``fit_mask`` are held in the fit unit's own memories. The control unit passes every accepted write of one of them to the fit unit one cycle after the write takes effect, and answers reads from its own copy of the configuration words. The memories start with the reset values of the register map and are never cleared, like every other configuration register. The mask is kept as 64 words of 32 bits in one block RAM, addressed by channel and bits 6:5 of the bin as the words arrive, and the other registers in LUT RAM. ``fit_enable``, ``fit_grid_step``, ``fit_grid_half`` and the requantization shifts remain static inputs. The memories and the inputs must hold from the first word to ``fit_done``, which the ``fit`` write rule ensures.
 
@@ -902,7 +902,7 @@ Each channel sum with signal-to-noise ratio SNR has a phase error of 1/SNR radia
 
    sigma_tau = 1 / (2 pi SNR sqrt(sum (f_i - f_mean)^2))
 
-SNR 20 is defined for an ideal flat 8 MHz channel with the 2-bit loss of 0.88 for a quasar, and as the phase SNR of the tone bin for a DOR tone. The RMS delay error of the model must stay within 1.10 times this bound at zero fringe rate and at 18 kHz, over at least 1,000 trials for each case.
+SNR 20 is defined for an ideal flat 8 MHz channel with the 2-bit loss of 0.88 for a quasar, and as the phase SNR of the tone bin for a DOR tone. The RMS delay error of the model must stay within 1.10 times this bound at zero fringe rate and at 18 kHz, over 10,000 trials in each quasar case and 1,000 in each DOR-tone case, with the counts fixed before the run.
 
 Dump
 ----

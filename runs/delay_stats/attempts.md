@@ -7,6 +7,7 @@ The quasar cases must reach an RMS delay error of at most 1.10 of the bound. Eac
 | 4-tap Hann-windowed sinc | commit 6f7087f | 1,000 | 1.122 (1.077 to 1.172) | 1.123 (1.075 to 1.173) | 1.125 | `four_tap.md` |
 | 8-tap Kaiser-windowed sinc | commits 2d2e07c and 6d4ad5e | 10,000 | 1.103 (1.088 to 1.120) | 1.097 (1.082 to 1.112) | 1.086 | `README.md` |
 | sixth CIC stage | commit 0952e89, `--cic-order 6` | 2,500 of 10,000, stopped | 1.106 | 1.086 | 1.080 | unfinished, below; model side in `cic6_model.md` |
+| fit bin weights of alias share over the expected bin power | model and RTL outside the release, below | 1,000, paired with the 8-tap run | 0.9979 of the 8-tap run on the same trials | 0.9939 | 0.9961 of the 8-tap run (loss audit) | below |
 
 Figures in parentheses are 95% bootstrap intervals. The 8-tap filter bank moved both cases down by 0.02 to 0.03, about as the budget predicted (1.125 to 1.086), and the 18 kHz case now meets the target. The zero-rate case misses it by 0.003, and its interval lies wholly above the budget's 1.086. Both cases sit about 1.3% above the budget, so some loss of about that size is not in it. The losses that the budget leaves out are the 32-step fringe rotation table, the droop compensator's ripple, the quantizer threshold held fixed over a trial and the requantization to 9 bits; none of them has been measured alone.
 
@@ -22,3 +23,18 @@ quasar, 18 kHz: 2500 paired trials, 1.0894 and 1.0859 of the bound, ratio 0.9967
 ```
 
 The budget expects a ratio of 0.970 / 0.975 = 0.995. Both intervals contain it and also contain 1, so 2,500 trials cannot show the gain, and the sixth stage's larger droop ripple (0.964 to 1.027 against 0.972 to 1.017) may take back part of it. Even at the full 0.5% the zero-rate case would reach only about 1.097. The larger lever is the loss of about 1.3% that the budget does not account for, and the RTL of the down-converters has not been changed.
+
+The saved chunks of the sixth-stage run were kept in a build folder of a machine that has since been replaced, so the run cannot resume; a new run would start from its first trial.
+
+## Loss audit and the third measure
+
+`loss_audit.md` measures the channel-sum SNR of the trial chain stage by stage and accounts for the quasar cases' excess over the budget to within 0.3%: it predicts 1.101 and 1.100 of the bound against the measured 1.103 and 1.097. The losses that the budget leaves out are the droop compensator's response under alias-share weights (0.95% of the SNR), the comb tones at the quantizer (0.47%), the dithered 32-step fringe table (0.31%) and the fit (0.47%). Two of them can be recovered without new hardware: fit bin weights of alias share over the expected bin power after the droop compensator and the quantizer (gain 1.0039), and a fringe table of 64 steps with the dither one bit lower (gain 1.0023). With both, the audit's prediction moves to 1.094 and 1.093, which scaled to the measured figures gives 1.096 and 1.090.
+
+Both changes were made in the model, the specification, the table generator and the RTL (a 65-entry weight table in the fit tap, a 64-entry table pair in each feeder band), with the fit and feeder testbenches bit-exact against the changed model, but not in the release commit: the release run had begun on the RTL without them, and the top-level vectors (every dump with a fit changes), the statistics, synthesis and place and route would all have had to be repeated. On the audit's 12 trials per case the changed chain gave a gain of 1.0063 at both rates against the 1.0063 and 1.0064 predicted. The bin weights alone were run in the delay statistics on the first 1,000 trials of each quasar case, with the seeds of the 8-tap run, and compared trial by trial (`tools/delay_pairs.py`):
+
+```
+quasar, zero rate: 1000 paired trials, 1.0951 and 1.0928 of the bound, ratio 0.9979 (95% 0.9895 to 1.0066)
+quasar, 18 kHz: 1000 paired trials, 1.0978 and 1.0910 of the bound, ratio 0.9939 (95% 0.9863 to 1.0012)
+```
+
+Both cases pooled (2,000 pairs) give 0.9959 (95% 0.9904 to 1.0014) against the predicted 0.9961. The run agrees with the prediction but is too short to tell it from no gain, and the fringe table was not run in the statistics. The three measures together leave the zero-rate case of the release at its 10,000-trial figure of the 8-tap bank, with the cause of the excess located and a change predicted to meet the target that is not in the release.

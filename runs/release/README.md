@@ -1,0 +1,60 @@
+# Release runs
+
+`make release` (`flow/release.sh`) runs `bash .ci/run` on a clean clone with an empty build folder, and then the full-size steps in six lanes side by side: place and route of four seeds, the delay statistics, the rate bench, the unit timing, the Murphi models with the gate-level and four-state runs, and the top-level cases with line coverage. Each step writes its log and its time to `build/release`.
+
+## First attempt, commit 872036f
+
+The run began at 01:09 UTC. Its CI stage passed in 1,616 s and `make model` in 569 s. It was stopped 11 minutes into the lanes, because a check of the interface's concurrent requests against the RTL found three outcomes that the control unit did not give (`runs/interface`). The fixes and the port 1 source-address register went into commit 2a6e85b, and the run was started again on it.
+
+## Second attempt, commit 2a6e85b
+
+Clone of commit 2a6e85b, begun at 01:49 UTC on the shared machine (load average 10 to 24 on 15 cores), with the sixth-order statistics run and two other model runs beside it at lower priority.
+
+| Step | Result | Time (s) |
+|---|---|---|
+| `bash .ci/run` (make ci: tables, pin check, lint, 313 pytest tests passing and 2 expected failures, unit testbenches, six top-level cases, frame FIFO proof, synthesis, pack, crossing check, planted faults) | pass | 1,376 |
+| `make model` (Murphi: ring 9,738,704 states, four pipeline runs, each safeguard's failing run) | pass, 12 runs | 453 |
+| gate smoke test | fail, the DP16KD model had no x9 mode (`runs/gate`) | 1,462 |
+| four-state run | not run by the lane, which stops at its first failure | |
+| `make stats` | stopped after 1,750 of 10,000 zero-rate trials, see below | 2,637 |
+| `make ooc` | pass, every unit at its target on every seed but one SRAM seed, see below | 4,581 |
+| top-level cases (`tb/top/run.sh --all`, four jobs) | pass, 24 of 24 bit-exact (`runs/top`) | 4,993 |
+| `make rates` | pass, 40 of 40 checks over one full station second (`runs/rates`) | 5,975 |
+| `make pnr` | no result: still routing when the machine that ran it was replaced, about 4,500 s into routing, with 13,800, 36,000, 57,000 and 79,000 arcs overused on seeds 1 to 4 | |
+| coverage | no result: its unit parts had passed and its top-level part was running when the machine was replaced | |
+| bitstream of the committed seed | not reached | |
+
+The run did not end: the machine that ran it was replaced, and its build folder with it, while place and route and coverage were running. The figures below come from its step logs, read before then. The synthesized netlist has 58,359 LUTs, 58,813 flip-flops, 153 DP16KD and 132 MULT18X18D (`runs/synth`).
+
+### Gate-level step
+
+The local engines' partial-sum tables map to DP16KD in the x9 mode, which the testbench's block RAM model did not have, and the model also read the high byte of every initialized 18-bit word from the wrong bits. Commit 01d2934 fixes the model and checks it first against a small synthesized netlist. The smoke test then passed on the release netlist with the testbench of 01d2934 and the unchanged RTL of 2a6e85b, and the four-state run passed on the same RTL (`runs/gate`). Both were run by hand beside the release run, not by its lane.
+
+### Delay statistics
+
+The statistics lane had two processes, and at that rate the 10,000-trial run would have taken about nine hours. It was stopped after 7 chunks of 250 zero-rate trials. Those 1,750 trials are bit for bit the trials of the recorded run at commit 028061e (`runs/delay_stats`), compared chunk by chunk on every saved outcome, so the model of 2a6e85b gives the recorded trials, but the remaining 8,250 zero-rate trials, the 18 kHz case and the DOR-tone cases were not recomputed at the release commit. The release script now gives the lane five processes.
+
+### Unit timing
+
+| Unit | Target (MHz) | Seeds 1 to 4 (MHz) |
+|---|---|---|
+| control_unit | 107 | 107.33, 116.71, 119.45, 118.68 |
+| correlator | 107 | 113.64, 112.70, 116.05, 116.21 |
+| fit_unit | 107 | 109.49, 109.36, 113.47, 109.22 |
+| frontend band (proc_clk) | 107 | 108.8, 108.1, 112.0, 113.7 |
+| pfb_engine, local | 107 | 163.75, 156.25, 160.26, 159.82 |
+| pfb_engine, remote | 107 | 157.75, 159.03, 157.43, 155.38 |
+| feeder | 107 | 118.8, 124.6, 117.0, 124.0 |
+| local_writer | 107 | 215.3, 212.4, 227.0, 207.7 |
+| eth_mac_rx, eth_mac_tx | 167 | 173.7 to 193.4, 207.6 to 220.5 |
+| eth_frame_fifo, write and read clocks | 167 | 187.7 to 194.0, 174.4 to 195.2 |
+| eth_rx_parse, eth_udp_tx | 107 | 144.1 to 151.4, 180.7 to 192.3 |
+| vdif_receive, vdif_framer | 107 | 115.8 to 123.9, 131.0 to 140.3 |
+| sram_controller, proc_clk | 133 | 143.4, 123.2 (missed), 139.5, 141.5 |
+| sram_controller, sram_clock | 133 | 148.4, 140.3, 162.4, 149.4 |
+
+The SRAM controller's script asks for 133 MHz on three of four seeds, and seed 2 misses it on proc_clk.
+
+## Third attempt, commit 94edd2d
+
+Clone of commit 94edd2d (the RTL of 2a6e85b with later testbench, tool and record changes) on the replacement machine, begun at 12:55 UTC on 22 December. Its CI stage passed in 484 s on the idle machine, with synthesis inside it. `make model` then failed at once because rumur was not installed on the new machine, and `formal/run.sh` only named the package. The run was stopped, and commit 2a7d340 makes the script install rumur from Debian's packages when it is missing and fail when it cannot. The install path ran once by hand (`bash formal/run.sh ring_no`, which installed rumur 2025.02.02 and passed both runs).
