@@ -38,6 +38,7 @@
   int     rxc_port [$];
   longint rxc_first [$];
   real    rxc_ppm [$];
+  bit     rxc_loaded = 1'b0;
 
   initial begin
     int     file;
@@ -51,6 +52,7 @@
       rxc_ppm.push_back(ppm);
     end
     $fclose(file);
+    rxc_loaded = 1'b1;
   end
 
   // a receive clock at 125 MHz, to show the offset check failing
@@ -96,6 +98,8 @@
       logic       valid;
       real        end_edge;
 
+      // initial blocks may run in any order
+      wait (rxc_loaded);
       follow_schedule();
       #(rise - period / 4.0);
       forever begin
@@ -163,6 +167,7 @@
     real    last_rise = -1.0;
 
     initial begin
+      wait (rxc_loaded);
       measured_time = {};
       measured_edges = {};
       for (int i = 0; i < rxc_port.size(); i++) begin

@@ -191,3 +191,15 @@ The release run (`runs/release`) ran every case with `bash tb/top/run.sh --all` 
 | stale_start | 505 | 1,228 | 496 |
 
 `cases: 24 passed, 0 failed, 0 known misses, 4993 s with 4 jobs`, after 795 s to make the vectors and the builds. The clean-clone CI run at the same commit passed the six CI cases in 1,014 s on six jobs.
+
+## Receive clock schedule and initial-block order
+
+The PHY models read the receive clock schedule in one initial block, while the clock generator and the offset measurement of each port start from their own. They relied on Verilator running the reader first, as it comes first in the source. Both now wait for the schedule to be loaded (`rxc_loaded` in `tb/top/phy_model.svh`). bad_fcs was run at the changed testbench three ways, each with `TOP_JOBS=1 bash tb/top/run.sh bad_fcs` in its own export of the tree:
+
+| Testbench | Result |
+|---|---|
+| with the wait | pass, 1,228 checks, 207 s of CPU |
+| without the wait, reader block moved to the end of the file | fail, `FAIL unit 0: RXC 1: 0 edges at -100.0 ppm, too few to measure` and the same for unit 1 |
+| with the wait, reader block moved to the end of the file | pass, 1,228 checks |
+
+The release run's top-level cases ran on the testbench before this change.
