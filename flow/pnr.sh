@@ -4,9 +4,9 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 DEVICE="--85k --package CABGA554 --speed 8"
-# seed 4 meets every clock in run 8 of runs/pnr; the first seed listed is the committed one
-COMMITTED_SEED=4
-SEEDS=${*:-$COMMITTED_SEED 1 2 3}
+# seeds 1 and 3 meet every clock in run 9 of runs/pnr (release netlist); the first seed listed is the committed one
+COMMITTED_SEED=1
+SEEDS=${*:-$COMMITTED_SEED $(for seed in 1 2 3 4; do [ $seed = $COMMITTED_SEED ] || echo $seed; done)}
 ROUTER=${ROUTER:-router1}
 netlist=$BUILD/synth/ddor_top.json
 test -f "$netlist" || { echo "pnr: no netlist, run make synth"; exit 1; }
@@ -22,7 +22,8 @@ pids=()
 for seed in $SEEDS; do
   out=$BUILD/pnr/seed$seed
   mkdir -p "$out"
-  ( /usr/bin/time -v nextpnr-ecp5 $DEVICE --json "$netlist" --lpf constraints/ddor.lpf \
+  ( set +e
+    /usr/bin/time -v nextpnr-ecp5 $DEVICE --json "$netlist" --lpf constraints/ddor.lpf \
       $scripts --placer static --router "$ROUTER" --seed "$seed" --threads 1 \
       --report "$out/report.json" --detailed-timing-report \
       --write "$out/routed.json" --textcfg "$out/ddor_top.config" \

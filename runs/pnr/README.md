@@ -348,3 +348,46 @@ A register beside each multiplier's input, fed from the history read, would halv
 | Worst proc_clk path | SRAM queue full flag into port 0 receive, 12.23 ns | remote engine history into its multiplier, 11.91 ns |
 
 The RTL of the last commit differs from this netlist in the SRAM I/O (two more flops on the DQ output enable, read latency 6) and in the Ethernet MAC's PHY setup (wait, read-back and repeat), which were made after the synthesis; neither has been synthesized or placed. The placement picture is `placement_run8_seed4.png`.
+
+## Run 9: release netlist
+
+Netlist of the release run (`runs/release`), commit 2a7d340 with the RTL of 2a6e85b (`make synth` inside the CI stage: 58,359 LUTs, 58,813 flip-flops, 153 DP16KD, 132 MULT18X18D). Against run 8 it adds the remote engines' registered multiplier inputs, the two DQ output-enable flops, the PHY pad-skew setup and the control unit's domain-reset fixes. `make pnr` in the release run's place-and-route lane, `flow/pnr.sh` with router1, one thread a seed, four seeds side by side beside the other lanes (load average 10 to 17 on 15 cores). The design fills 80% of the logic cells (67,013 TRELLIS_COMB), 73% of the block RAMs and 84% of the multipliers. All four seeds routed.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| proc_clk | 80 | 83.47 | 73.61 (missed) | 82.20 | 79.70 (missed) |
+| sram_clock | 100 | 127.24 | 114.32 | 132.89 | 128.58 |
+| eth_tx_clk | 125 | 183.55 | 179.99 | 184.03 | 183.12 |
+| eth0_rxc | 125 | 178.57 | 170.24 | 167.87 | 183.02 |
+| eth1_rxc | 125 | 168.89 | 176.96 | 163.37 | 175.62 |
+| adc0_clk | 80 | 162.10 | 161.63 | 166.56 | 165.59 |
+| adc1_clk | 80 | 161.52 | 145.07 | 165.18 | 160.15 |
+| ref_por_clk | 10 | 445.63 | 458.30 | 434.78 | 450.65 |
+| sram_fwd_clk | 100 | 594.18 | 532.20 | 661.38 | 692.04 |
+| Worst hold slack beyond 0.30 ns assumed skew (ns) | | 0.107 | 0.107 | 0.107 | 0.107 |
+| Largest crossing arrival, of 12.50 ns (ns) | | 10.19 | 10.41 | 9.83 | 10.73 |
+| Largest gray-pointer bit skew, of 8.00 ns (ns) | | 0.78 | 0.89 | 0.62 | 0.71 |
+| Placement, routing (s) | | 632, 1,948 | 605, 2,637 | 615, 4,638 | 603, 4,527 |
+| Wall time | | 51 min | 64 min | 97 min | 94 min |
+
+Seeds 1 and 3 meet every clock, setup and hold. The flow's committed seed was 4, which misses proc_clk by 0.3 MHz, so `tools/pnr_report.py` failed the lane with `pnr_report: the committed seed 4 does not meet every clock`, and the release run stopped that lane before copying the bitstream. `ecppack` had packed the bitstreams of seeds 1 and 3 (`build/pnr/seed1/ddor_top.bit`, not committed). `flow/pnr.sh` now commits seed 1 and lists the other seeds after it, and `tools/pnr_report.py build/pnr 1 2 3 4` on the same results exits 0 (verdict met on seeds 1 and 3, not met on 2 and 4). Every clock is on a global network on every seed, the four block RAM clocks on networks 0, 1, 4 and 5 of seed 1. `tools/hold_check.py` checks 129,298 proc_clk endpoints and 135,450 in all on each seed, none violated, with the same unchecked delay-line controls, output pads and pad-fed input registers as in run 8. `tools/crossing_delays.py` places every routed cross-domain endpoint of each seed in a listed group (45 groups routed, 25 gray pointers), and `tools/gen_crossing_table.py` writes the largest figures over the four seeds into `doc/clock_reset_plan.rst`.
+
+The worst proc_clk paths are all cross-die routing of logic that the placer spread, each on a different unit:
+
+```
+seed 1, 11.98 ns (2.15 logic, 9.83 routing): port 1 receive FIFO data into the UDP parser's length check, (54,19) -> (111,11) -> (71,11) -> (121,5)
+seed 3, 12.16 ns (4.46 logic, 7.71 routing): correlator bin into its rotator multiplier and back, (71,83) -> (106,60) -> (118,58) -> (69,55)
+seed 4, 12.55 ns (2.41 logic, 10.13 routing): port 0 counter select into the counter clear and increment, (62,55) -> (91,35) -> (94,19)
+seed 2, 13.59 ns (2.21 logic, 11.37 routing): SRAM local-read queue full flag, through lr_ready and the feeder's issue decision, into its tag and base enables, (111,91) -> (27,91) -> (77,90) -> (12,89)
+```
+
+The remote engine's history-to-multiplier path of run 8 no longer appears: the registered multiplier inputs took it out. Seed 2's path is combinational from the SRAM controller's queue flag into enables of the feeder, which the placer put 84 columns apart; a registered ready with one entry of slack in the queue would cut it, and it was not made. The placement of seed 1 is in `placement_run9_seed1.png`.
+
+| Figure | Run 8, seed 4 | Run 9, seed 1 | Run 9, seed 3 |
+|---|---|---|---|
+| proc_clk (MHz) | 83.96 | 83.47 | 82.20 |
+| sram_clock (MHz) | 127.02 | 127.24 | 132.89 |
+| Seeds meeting every clock | 1 of 1 routed | 2 of 4 | |
+| Worst proc_clk path | remote engine history into its multiplier | port 1 parser length check | correlator rotator |
+
+`flow/pnr.sh` wrote no status file for a seed whose nextpnr exited non-zero, because the subshell stopped under `set -e` before writing it; the later check still counted the seed as failed. The subshell now turns `set -e` off.
