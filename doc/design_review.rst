@@ -24,13 +24,13 @@ The plan was read against the requirements before any design work, with concrete
      - A CIC-only channel that drops 16 outer bins on each side keeps SNR 20 x sqrt(96/128) = 17.3, so the delay error is 1.155 of the bound. Droop ahead of the 2-bit quantizer costs about 1.4% more.
      - A 7-tap droop compensator per band ahead of the quantizer. The fit weights each bin by its CIC alias fraction instead of dropping bins.
      - Model delay statistics, quasar case.
-     - Delay statistics, quasar case: 1.122 at zero rate and 1.123 at 18 kHz against 1.10; missed (filter-bank overlap loss 0.947).
+     - Delay statistics, quasar case, with the 8-tap filter bank in the release run: 1.103 at zero rate (missed by 0.003) and 1.097 at 18 kHz (met) against 1.10, 10,000 trials each (``runs/delay_stats``, ``runs/release``). The 4-tap bank gave 1.122 and 1.123 (filter-bank overlap loss 0.947). The remaining excess is located by the loss audit (R25).
    * - R3
      - serious
      - Fringe phase applied once per 16 us spectrum after the FFT. At 18 kHz (0.29 of a bin) coherence falls to 0.80 to 0.87 and the delay error to about 1.4 of the bound.
      - Per-sample rotation of the remote samples ahead of the filter bank. The per-bin phase keeps only the fractional delay.
      - Model delay statistics at 18 kHz; top-level case at the maximum fringe rate.
-     - Delay statistics at 18 kHz: DOR tones 0.953, quasar 1.123 (missed, see R2). Top-level max_fringe passes in the all-scenario run at commit 2796f5c.
+     - Delay statistics at 18 kHz in the release run: DOR tones 0.956 and quasar 1.097, both met. Top-level max_fringe passes bit-exact in the release run.
    * - R4
      - serious
      - Fractional-delay phase k tau_f / 128 with k from 0 to 127. At tau_f = 0.5 bins 64 to 127 are off by half a turn and cancel the lower half.
@@ -72,7 +72,7 @@ The plan was read against the requirements before any design work, with concrete
      - A DOR tone with SNR 20 in its bin, summed over the 96 usable bins of its channel, gives SNR 2.04, so the delay error is 9.8 times the bound.
      - A host-set bin range per channel. Tone channels sum only their tone bins, and the test SNR is defined in the tone bin.
      - Model delay statistics, DOR-tone case.
-     - Delay statistics, DOR-tone case: 0.977 at zero rate and 0.953 at 18 kHz; met.
+     - Delay statistics, DOR-tone case, in the release run: 0.999 at zero rate and 0.956 at 18 kHz, 1,000 trials each; met.
    * - R11
      - minor
      - A ring addressed by the index within the second wraps at each PPS, because 8,000,000 mod 2^21 = 1,708,544, so the ring is only 213.6 ms deep just after a PPS.
@@ -96,7 +96,7 @@ The plan was read against the requirements before any design work, with concrete
      - The plan put the multipliers in columns and the SRAM controller at the bottom centre, and left the feeder out of the resource total. The multipliers lie in rows R10, R34 and R58, and bank 4 is at the bottom right.
      - Plan text corrected and a resource row added.
      - Floorplan of the full-size run.
-     - One full-size route has finished (run 4 of ``runs/pnr``, router1 on a saved placement), with its placement picture; the fixed sites and rows are in the floorplan document.
+     - The release netlist routes on four seeds and meets every clock on seeds 1 and 3 (run 9 of ``runs/pnr``), with the placement picture of the committed seed; the fixed sites and rows are in the floorplan document. Seeds 2 and 4 miss proc_clk on cross-die paths (README, known issues).
    * - R15
      - serious
      - The 7-bit remote tag repeats every 128 x 8.192 ms = 1.05 s. A link dead for 10 s leaves the last 8.192 ms of the ring with matching tags once a second, so about 509 stale spectra a second enter the integration as valid.
@@ -108,7 +108,7 @@ The plan was read against the requirements before any design work, with concrete
      - At zero fringe rate the two stations' 1 MHz combs correlate. With a comb of 1% of channel power each tone adds 0.125% against a quasar correlation of about 0.7% at SNR 20 in 1 s, which moves a channel phase by about 0.18 rad against 0.05 rad of noise, and longer integration does not remove it.
      - The bins that hold comb tones are left out of quasar channel sums in the fit, in the RTL and the model alike.
      - Model delay statistics at zero fringe rate with the comb present.
-     - Delay statistics with the comb present: 3.48 of the bound without the exclusion, 1.122 with it.
+     - Delay statistics with the comb present, 8-tap filter bank, release run: 2.722 of the bound without the exclusion (200 trials), 1.103 with it. With the 4-tap bank the figures were 3.48 and 1.122.
    * - R17
      - serious
      - The thread-2 record of one second is lost while every data frame arrives. The dump shows a valid fraction of 1, and the fit has no remote calibration, with no defined outcome.
@@ -120,7 +120,7 @@ The plan was read against the requirements before any design work, with concrete
      - At the expected quasar ratio of 1.086 a 1,000-trial RMS scatters by 2.2% (0.024), so each quasar case reads above 1.10 with probability 0.28 and both cases pass only about half the time.
      - Each quasar case runs 10,000 trials (scatter 0.7%, miss probability about 0.04), a count fixed in the statistics script before the run. A sixth CIC stage stays the next measure.
      - Delay statistics at 10,000 quasar trials per case (``runs/delay_stats``).
-     - 10,000 trials per quasar case with the 8-tap bank: zero rate 1.103 (95% interval 1.088 to 1.120), missed by 0.003, and 18 kHz 1.097 (1.082 to 1.112), met (``runs/delay_stats``). The sixth CIC stage has not been run; open.
+     - 10,000 trials per quasar case with the 8-tap bank: zero rate 1.103 (95% interval 1.088 to 1.120), missed by 0.003, and 18 kHz 1.097 (1.082 to 1.112), met (``runs/delay_stats``), and the same figures in the release run. The sixth CIC stage was run in the model to 2,500 trials per case and cannot resolve its expected gain (``runs/delay_stats/attempts.md``); open, with R25.
    * - R19
      - serious
      - The local distributed-arithmetic tables were left out of the block RAM count. With eight taps the mirror symmetry no longer folds within a group, so each group needs 128 rows of 16 sums read twelve times a beat. On single ports that is 24 DP16KD per local engine, and the addition is about 50 blocks instead of 16.

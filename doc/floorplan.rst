@@ -28,7 +28,9 @@ The four filter-bank engines take 80 multipliers and the two correlators 18, so 
 Placement without regions
 -------------------------
 
-The committed flow places without regions, so the placement follows from the pins, the multiplier and block RAM rows and the netlist. With all the regions above, nextpnr's static placer did not get through its strict legalisation in 46 minutes on two seeds (run 7 of ``runs/pnr``), and they gave no result. The fit's region alone placed in the usual time and kept the fit and its two multipliers on the lower right beside row R58, but it was not routed. Without regions seed 3 of run 7 meets every clock, and its placement is in ``runs/pnr/placement_run7_seed3.png``: the four filter-bank engines on the left, the front end across the upper half, the correlators and the fit on the right and the SRAM controller and feeder along the bottom. The design fills 78% of the TRELLIS_COMB cells (65,611 of 83,640), 59% of the block RAMs and 74% of the multipliers, and router1 routes it in about an hour of CPU a seed. router2 does not converge at this fill. With the 8-tap filter bank the design fills 80% of the TRELLIS_COMB cells (67,036), 73% of the block RAMs and 84% of the multipliers, and seed 4 of run 8 meets every clock without regions (``runs/pnr/placement_run8_seed4.png``). Its worst proc_clk path runs from a remote engine's history register, placed at column 9, to the multiplier it feeds at column 96, so a region per engine or a register beside each multiplier input is the next measure for that path.
+The committed flow places without regions, so the placement follows from the pins, the multiplier and block RAM rows and the netlist. The release netlist fills 80% of the TRELLIS_COMB cells (67,013 of 83,640), 73% of the block RAMs and 84% of the multipliers. Without regions it meets every clock on seeds 1 and 3 of run 9 of ``runs/pnr``, and seed 1 is the committed seed of ``flow/pnr.sh``. Its placement is in ``runs/pnr/placement_run9_seed1.png``: the four filter-bank engines on the left, the front end across the upper half, the correlators and the fit on the right, and the SRAM controller and feeder along the bottom. router1 took 32 to 77 minutes of routing a seed in run 9, and router2 does not converge at this fill.
+
+The worst proc_clk path of each seed is routing across the die inside or between units that the placer spread: the port 1 parser on seed 1 (11.98 ns), a correlator's rotator on seed 3 (12.16 ns), the port 0 counters on seed 4 (12.55 ns, missed by 0.3 MHz) and the SRAM local-read queue's full flag into the feeder on seed 2 (13.59 ns, missed). The remote engine path of run 8, from a history register at column 9 to its multiplier at column 96, is gone since the engines register their multiplier inputs.
 
 Unit regions
 ------------
