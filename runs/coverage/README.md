@@ -93,3 +93,18 @@ Other misses worth a test are the response-full stop of `control_command.sv` (li
 * The full run above failed on the top-level testbench, whose script exited with status 1.
 
 Line coverage says nothing about toggle, branch or expression coverage, and none of these was measured.
+
+## Release run, commit 2a7d340
+
+`bash tb/coverage/run.sh` in the release run (`runs/release`), on the RTL of 2a6e85b, after the top-level lane's own run: every unit testbench, the rate bench and all 24 top-level cases passed and wrote their data (24 top-level data files, 2,109 s on four jobs). 4,744 line points, 4,721 hit, 99.5%, no file below 90%, 4,948 s in all. The lowest files:
+
+| File | Lines | Hit | Cover |
+|---|---|---|---|
+| `frontend/quantizer.sv` | 41 | 37 | 90.2% |
+| `top/period_marker.sv` | 47 | 43 | 91.5% |
+| `eth/eth_mac_tx.sv` | 75 | 72 | 96.0% |
+| `fit/fit_cordic.sv` | 64 | 63 | 98.4% |
+| `control/control_command.sv` | 296 | 292 | 98.6% |
+| `vdif/vdif_receive.sv` | 214 | 211 | 98.6% |
+
+The unhit lines were not examined one by one in this run. `rtl/io/` keeps its behavioural models out of the figure (96 excluded lines in all), as before.

@@ -58,3 +58,23 @@ The SRAM controller's script asks for 133 MHz on three of four seeds, and seed 2
 ## Third attempt, commit 94edd2d
 
 Clone of commit 94edd2d (the RTL of 2a6e85b with later testbench, tool and record changes) on the replacement machine, begun at 12:55 UTC on 22 December. Its CI stage passed in 484 s on the idle machine, with synthesis inside it. `make model` then failed at once because rumur was not installed on the new machine, and `formal/run.sh` only named the package. The run was stopped, and commit 2a7d340 makes the script install rumur from Debian's packages when it is missing and fail when it cannot. The install path ran once by hand (`bash formal/run.sh ring_no`, which installed rumur 2025.02.02 and passed both runs).
+
+## Release run, commit 2a7d340
+
+`make release` on a clone of commit 2a7d340 (the RTL of 2a6e85b) into an empty build folder, begun at 13:04:49 UTC on 22 December on the replacement machine, with other work beside it from about 14:00 (two place-and-route runs of unit regions and a statistics run at lower priority, load average 10 to 17 on 15 cores).
+
+| Step | Result | Time (s) |
+|---|---|---|
+| `bash .ci/run` (tables, pin check, lint, 324 pytest tests passing and 2 expected failures, unit testbenches, six top-level cases, frame FIFO proof, synthesis, pack, crossing check with 631 endpoints in 91 groups, planted faults) | pass | 501 |
+| `make model` (ring 9,738,704 states, pipeline runs, each safeguard's failing run) | pass, 12 of 12 | 299 |
+| gate smoke test (block RAM model check, RTL and release netlist in Icarus) | pass, 8 VDIF frames, 1 response, 0 errors | 721 |
+| four-state run | pass, 400 samples, 0 unknown control outputs | 57 |
+| `make ooc` | pass, every unit at 107 MHz on four seeds; the SRAM controller's 133 MHz on three of four | 1,884 |
+| top-level cases (`tb/top/run.sh --all`, four jobs) | pass, 24 of 24 bit-exact, no known miss | 2,095 |
+| `make rates` | pass, 40 of 40 over one full station second | 2,260 |
+| `make stats` (five processes) | fail: quasar at zero rate 1.103 of the bound against 1.10 (`delay statistics: 1 of 4 cases above 1.1`) | 3,914 |
+| `make pnr` | fail: seeds 1 and 3 meet every clock, the committed seed 4 misses proc_clk at 79.70 MHz (`pnr_report: the committed seed 4 does not meet every clock`) | 5,864 |
+| bitstream of the committed seed | not reached; `ecppack` packed seeds 1 and 3 inside `make pnr` | |
+| coverage (`tb/coverage/run.sh`, every unit testbench, the rate bench and all 24 top-level cases) | pass, 99.5% of 4,744 line points, no file below 90% (`runs/coverage`) | 4,948 |
+
+The run ended after 7,549 s with two of six lanes failed (`release: 2 of 6 lanes failed after 7549 s`). The statistics lane fails on the quasar target, which stays missed (README, known issues). The place-and-route lane failed only on the choice of the committed seed: seeds 1 and 3 meet every clock, setup and hold, and `tools/pnr_report.py build/pnr 1 2 3 4` on the same results exits 0 with seed 1 committed, as `flow/pnr.sh` now has it (run 9 of `runs/pnr`). The figures of every step were the same as those of the second attempt where both ran (unit timing to the hundredth of a MHz, the top-level and rate checks), and the statistics reproduce the recorded 8-tap run: 1.103 (95% 1.088 to 1.120) and 1.097 (1.082 to 1.112) in the quasar cases, 0.999 and 0.956 in the DOR-tone cases. The CI stage, the top-level cases and the rate bench took a third to a half of their time on the earlier, loaded machine.
