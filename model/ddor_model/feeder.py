@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .frontend import code_value
-from .tables import ROT_COS_NP, ROT_SIN_NP, wrap
+from .tables import fringe_table, wrap
 
 CHANNELS = 16
 FRAME = 128
@@ -22,6 +22,10 @@ def bit_reverse(value, width):
 
 # rounding offset of the fringe table index for each sample of a frame
 DITHER = np.array([(bit_reverse(j, 7) << 20) + (1 << 19) for j in range(FRAME)], dtype=np.int64)
+FRINGE_STEPS = 32
+
+# the 64-step table of the statistics option takes the dither one bit lower
+DITHERS = {32: DITHER, 64: DITHER >> 1}
 
 
 @dataclass
@@ -122,19 +126,21 @@ class DelayModel:
         return model
 
 
-def rotation_index(theta, position):
+def rotation_index(theta, position, steps=FRINGE_STEPS):
     """Table index for phase theta of the sample at position 0..127 in its frame."""
     theta = np.asarray(theta, dtype=np.int64)
-    return ((theta + DITHER[np.asarray(position) & (FRAME - 1)]) >> 27) & 31
+    shift = 33 - steps.bit_length()
+    return ((theta + DITHERS[steps][np.asarray(position) & (FRAME - 1)]) >> shift) & (steps - 1)
 
 
-def fringe_rotate(code_re, code_im, theta, good, position):
+def fringe_rotate(code_re, code_im, theta, good, position, steps=FRINGE_STEPS):
     """Turn remote samples (2-bit codes) by -theta. Lost samples give (0, 0)."""
-    index = rotation_index(theta, position)
+    index = rotation_index(theta, position, steps)
     value_re = code_value(code_re)
     value_im = code_value(code_im)
-    cos = ROT_COS_NP[index]
-    sin = ROT_SIN_NP[index]
+    cos, sin = fringe_table(steps)
+    cos = cos[index]
+    sin = sin[index]
     good = np.asarray(good, dtype=bool)
     re = np.where(good, value_re * cos + value_im * sin, 0)
     im = np.where(good, value_im * cos - value_re * sin, 0)

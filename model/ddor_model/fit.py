@@ -4,9 +4,10 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from .frontend import quantizer_efficiency
 from .pcal import LOCAL_SLOTS, REMOTE_ENTRIES, held_records
 from .pfb import POINTS, signed_bin
-from .tables import wrap
+from .tables import droop_taps, wrap
 
 CHANNELS = 16
 CORDIC_STEPS = 24
@@ -26,7 +27,7 @@ DFT_SIN = tuple(DFT_COS[(i - 2) % 8] for i in range(8))
 def _cic_power(freq_hz, order=5):
     x = math.pi * freq_hz / 80e6
     if abs(math.sin(x)) < 1e-15:
-        return 1e10
+        return 10.0 ** (2 * order)
     return (math.sin(10 * x) / math.sin(x)) ** (2 * order)
 
 
@@ -44,6 +45,36 @@ def bin_weights(order=5):
 
 
 WEIGHTS = bin_weights(5)
+
+
+def expected_power(order=5):
+    """Power of each natural bin after the droop compensator and the 2-bit quantizer, mean 1.
+
+    The channel's own and aliased noise pass the droop response, and the quantizer keeps the
+    efficiency's share of that profile and adds the rest as white noise.
+    """
+    kk = signed_bin(np.arange(POINTS))
+    response = np.exp(-2j * np.pi * np.outer(kk / POINTS, np.arange(7))) @ (np.array(droop_taps(order)) / 4096)
+    zones = np.array([sum(_cic_power(int(k) * 62.5e3 + 8e6 * m, order) for m in range(10)) for k in kk])
+    profile = np.abs(response) ** 2 * zones / _cic_power(0.0, order)
+    efficiency = quantizer_efficiency()
+    return efficiency * profile / profile.mean() + 1 - efficiency
+
+
+def exact_power_weights(order=5):
+    """Alias share over the expected bin power, before scaling and rounding."""
+    share = np.array([alias_fraction(int(kk), order) for kk in signed_bin(np.arange(POINTS))])
+    return share / expected_power(order)
+
+
+@functools.lru_cache(maxsize=None)
+def power_weights(order=5):
+    """Bin weights of the statistics option in natural bin order, the largest scaled to 255.
+
+    The RTL keeps WEIGHTS, the alias share alone.
+    """
+    values = exact_power_weights(order)
+    return tuple(int(math.floor(255 * v / values.max() + 0.5)) for v in values)
 
 
 def bit_length(value):

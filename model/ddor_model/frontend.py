@@ -1,3 +1,4 @@
+import math
 from dataclasses import dataclass, field
 from fractions import Fraction
 
@@ -95,6 +96,20 @@ def droop(d, history=None, taps=DROOP_NP):
     for j in range(DROOP_LENGTH):
         total += int(taps[j]) * padded[DROOP_LENGTH - 1 - j:DROOP_LENGTH - 1 - j + len(d)]
     return sat(rnd(total, 12), 16)
+
+
+# share of components at the outer levels that the threshold loop holds
+OUTER_FRACTION = 0.32
+
+
+def quantizer_efficiency(outer_fraction=OUTER_FRACTION):
+    """Small-signal SNR factor of the 2-bit quantizer (levels 1 and 3) on a Gaussian input."""
+    low, high = 0.0, 8.0
+    for _ in range(100):
+        middle = (low + high) / 2
+        low, high = (middle, high) if math.erfc(middle / math.sqrt(2)) > outer_fraction else (low, middle)
+    slope = 2 * (1 + 2 * math.exp(-low * low / 2)) / math.sqrt(2 * math.pi)
+    return slope ** 2 / (1 - outer_fraction + 9 * outer_fraction)
 
 
 def quantize_codes(y, threshold):

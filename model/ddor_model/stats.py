@@ -5,13 +5,12 @@ from dataclasses import dataclass
 import numpy as np
 
 from . import correlator, feeder, fit, pfb, tables
-from .frontend import code_value, droop, quantize_codes
+from .frontend import OUTER_FRACTION, code_value, droop, quantize_codes
 
 SAMPLE_RATE = 8e6
 BIN_HZ = SAMPLE_RATE / 128
 REFERENCE_HZ = 8.4e9
 QUANTIZATION_LOSS = 0.88
-OUTER_FRACTION = 0.32
 RATE_18K = 18e3
 COMB_POWER = 0.005
 PCAL_TONE = 1.5e7
@@ -100,8 +99,16 @@ def droop_level(order):
 
 @functools.lru_cache(maxsize=None)
 def droop_taps(order):
-    taps = tables.DROOP_TAPS if order == CIC_ORDER else tables.droop_fit(order)
-    return np.array(taps, dtype=np.int64)
+    return np.array(tables.droop_taps(order), dtype=np.int64)
+
+
+def trial_weights(cic_order=CIC_ORDER, recovery=False):
+    """Fit bin weights of a trial: the alias share of the RTL, or alias share over expected power."""
+    return fit.power_weights(cic_order) if recovery else fit.bin_weights(cic_order)
+
+
+def fringe_steps(recovery=False):
+    return 64 if recovery else feeder.FRINGE_STEPS
 
 
 def fit_config(kind, comb_excluded=True):
@@ -122,11 +129,13 @@ def _normal(rng, shape):
     return (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) / math.sqrt(2)
 
 
-def simulate(case, seed, cic_order=CIC_ORDER):
+def simulate(case, seed, cic_order=CIC_ORDER, recovery=False):
     """One trial. Returns the fit result, the true residual delay (s) and diagnostics.
 
     cic_order other than 5 changes the channel response, the droop taps and input level and the fit's
-    bin weights together, for a front end that the RTL does not have.
+    bin weights together, for a front end that the RTL does not have. recovery takes the fit's bin
+    weights from the expected bin power and rotates the remote samples on a 64-step fringe table,
+    which the RTL does not have either. Neither changes the random draws of a trial.
     """
     rng = np.random.default_rng(seed)
     centres = channel_plan(case.kind)
@@ -222,7 +231,7 @@ def simulate(case, seed, cic_order=CIC_ORDER):
     position = np.arange(128)[None, :, None]
     remote_re, remote_im = feeder.fringe_rotate(codes["remote"][0].reshape(frames, 128, channels),
                                                 codes["remote"][1].reshape(frames, 128, channels),
-                                                theta, True, position)
+                                                theta, True, position, fringe_steps(recovery))
     read = (np.arange(frames)[:, None] * 128 + np.arange(128)[None, :]
             + np.array([m.integer_delay for m in frame_models])[:, None])
     local_re = code_value(codes["local"][0][read])
@@ -248,14 +257,14 @@ def simulate(case, seed, cic_order=CIC_ORDER):
     calibration = fit.Calibration(0, records["local"], records["remote"])
     shifts = [(REQUANTIZE_SHIFT, REQUANTIZE_SHIFT)] * 2
     result = fit.fit(banks, shifts, fit_config(case.kind, case.comb_excluded), calibration, 0,
-                     fit.bin_weights(cic_order))
+                     trial_weights(cic_order, recovery))
     diagnostics = {"valid": valid, "peak": int(peak), "spread": spread, "clipped": clipped,
                    "threshold": thresholds}
     return result, residual, diagnostics
 
 
-def delay_error(case, seed, cic_order=CIC_ORDER):
-    result, residual, diagnostics = simulate(case, seed, cic_order)
+def delay_error(case, seed, cic_order=CIC_ORDER, recovery=False):
+    result, residual, diagnostics = simulate(case, seed, cic_order, recovery)
     return result.delay_seconds(SAMPLE_RATE) - residual, result.flags, diagnostics
 
 

@@ -48,6 +48,12 @@ _ROT_SIN_EXACT = [127 * math.sin(2 * math.pi * i / 32) for i in range(32)]
 ROT_COS = _rounded(_ROT_COS_EXACT)
 ROT_SIN = _rounded(_ROT_SIN_EXACT)
 
+# fringe rotation on 64 steps, for the statistics option only
+_FRINGE64_COS_EXACT = [127 * math.cos(2 * math.pi * i / 64) for i in range(64)]
+_FRINGE64_SIN_EXACT = [127 * math.sin(2 * math.pi * i / 64) for i in range(64)]
+FRINGE64_COS = _rounded(_FRINGE64_COS_EXACT)
+FRINGE64_SIN = _rounded(_FRINGE64_SIN_EXACT)
+
 # fractional-delay rotation, 256 steps, 10-bit
 _FD_COS_EXACT = [511 * math.cos(2 * math.pi * i / 256) for i in range(256)]
 _FD_SIN_EXACT = [511 * math.sin(2 * math.pi * i / 256) for i in range(256)]
@@ -74,6 +80,11 @@ def droop_fit(order, points=DROOP_FIT_POINTS):
     centre, *_ = np.linalg.lstsq(basis, 1 / cic_response(f, order), rcond=None)
     half = [round_half_away(4096 * c) for c in centre[::-1]]
     return tuple(half + half[-2::-1])
+
+
+def droop_taps(order):
+    """The committed taps for the fifth-order CIC, the fitted ones for another order."""
+    return DROOP_TAPS if order == 5 else droop_fit(order)
 
 
 def _cic_taps():
@@ -146,8 +157,19 @@ SIN_NP = np.array(SIN_TABLE, dtype=np.int64)
 COS_NP = np.array(COS_TABLE, dtype=np.int64)
 ROT_COS_NP = np.array(ROT_COS, dtype=np.int64)
 ROT_SIN_NP = np.array(ROT_SIN, dtype=np.int64)
+FRINGE64_COS_NP = np.array(FRINGE64_COS, dtype=np.int64)
+FRINGE64_SIN_NP = np.array(FRINGE64_SIN, dtype=np.int64)
 FD_COS_NP = np.array(FD_COS, dtype=np.int64)
 FD_SIN_NP = np.array(FD_SIN, dtype=np.int64)
 DROOP_NP = np.array(DROOP_TAPS, dtype=np.int64)
 CIC_NP = np.array(CIC_TAPS, dtype=np.int64)
 PFB_NP = np.array(PFB_COEFFS, dtype=np.int64)
+
+
+def fringe_table(steps):
+    """Cosine and sine tables of the feeder's fringe rotation: the RTL's 32 steps, or 64."""
+    if steps == 32:
+        return ROT_COS_NP, ROT_SIN_NP
+    if steps == 64:
+        return FRINGE64_COS_NP, FRINGE64_SIN_NP
+    raise ValueError(f"no fringe table of {steps} steps")

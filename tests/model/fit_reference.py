@@ -1,4 +1,5 @@
 import math
+import statistics
 
 import reference as ref
 
@@ -53,6 +54,34 @@ def alias_fraction(kk):
 
 def bin_weights():
     return [ref.round_table(255 * alias_fraction(ref.signed_bin(k))) for k in range(128)]
+
+
+DROOP_TAPS = (-287, 1102, -3306, 9004, -3306, 1102, -287)
+
+
+def zone_power(kk):
+    """Summed CIC power of the ten zones at bin kk, 1 at the channel centre."""
+    total = 0.0
+    for m in range(10):
+        x = math.pi * (62.5e3 * kk + 8e6 * m) / 80e6
+        total += 1.0 if abs(math.sin(x)) < 1e-12 else (math.sin(10 * x) / (10 * math.sin(x))) ** 10
+    return total
+
+
+def quantizer_efficiency():
+    t = statistics.NormalDist().inv_cdf(1 - 0.32 / 2)
+    return 2 * (1 + 2 * math.exp(-t * t / 2)) ** 2 / (math.pi * (0.68 + 9 * 0.32))
+
+
+def power_weights():
+    h = DROOP_TAPS
+    droop = [(h[3] + 2 * sum(h[3 + j] * math.cos(2 * math.pi * j * ref.signed_bin(k) / 128) for j in (1, 2, 3))) ** 2
+             / 4096 ** 2 for k in range(128)]
+    profile = [d * zone_power(ref.signed_bin(k)) for k, d in enumerate(droop)]
+    mean = sum(profile) / 128
+    eta = quantizer_efficiency()
+    value = [alias_fraction(ref.signed_bin(k)) / (eta * p / mean + 1 - eta) for k, p in enumerate(profile)]
+    return [ref.round_table(255 * v / max(value)) for v in value]
 
 
 def tone(bins, m):
