@@ -1,3 +1,7 @@
+import os
+import pickle
+import sys
+
 import numpy as np
 import pytest
 
@@ -6,6 +10,11 @@ from ddor_model import feeder, fit, frontend, stats, tables
 import fit_reference as lit
 import reference as ref
 
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
+
+import delay_stats  # noqa: E402
+
 # power weights by |kk| from 0 to 64
 POWER_WEIGHTS_BY_MAGNITUDE = (
     189, 189, 188, 188, 187, 186, 185, 184, 182, 181, 180, 179, 178, 178, 177, 177,
@@ -13,6 +22,9 @@ POWER_WEIGHTS_BY_MAGNITUDE = (
     187, 186, 185, 184, 183, 182, 180, 179, 179, 178, 178, 178, 179, 181, 183, 186,
     190, 195, 200, 206, 214, 221, 229, 238, 245, 251, 255, 255, 250, 240, 224, 202,
     176)
+
+COUNTS = [16, 16, 16, 16, 8]
+RECOVERY = {"weights": fit.power_weights(), "fringe_steps": 64}
 
 
 def test_power_weight_table():
@@ -69,6 +81,81 @@ def test_64_step_dither_hand_values():
     assert steps[:4] == [False, True, False, True]
     expected = [ref.fringe64_rotate(3, 1, 6 if up else 5) for up in steps]
     assert list(zip(ref.as_int_list(r_re), ref.as_int_list(r_im))) == expected
+
+
+def test_recovery_keeps_its_own_files():
+    assert delay_stats.record_files(5, True) == ("recovery_stats.md", "recovery_stats.png")
+    assert delay_stats.record_files(5) == ("README.md", "delay_error.png")
+    assert os.path.basename(delay_stats.chunk_folder(COUNTS, 5, True)) == "recovery_16x16x16x16x8"
+    assert os.path.basename(delay_stats.chunk_folder(COUNTS, 5)) == "16x16x16x16x8"
+
+
+def save_chunk(folder, saved, index=0, first=0):
+    with open(delay_stats.chunk_path(folder, index, first), "wb") as handle:
+        pickle.dump({"outcome": [(0.0, 0, {})], "began": 0.0, "ended": 1.0, **saved}, handle)
+
+
+@pytest.mark.parametrize("saved, message", [
+    ({}, "other bin weights"),
+    ({"weights": fit.WEIGHTS, "fringe_steps": 64}, "other bin weights"),
+    ({"weights": fit.power_weights(), "fringe_steps": 32}, "fringe table of 32 steps, not 64"),
+    ({"weights": fit.power_weights()}, "fringe table of 32 steps, not 64"),
+    ({**RECOVERY, "cic_order": 6}, "CIC order 6, not 5"),
+])
+def test_recovery_run_refuses_chunks_of_another_setting(tmp_path, saved, message):
+    save_chunk(tmp_path, saved)
+    with pytest.raises(SystemExit, match=message):
+        delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 250, 5, True)
+
+
+def test_default_run_refuses_a_recovery_chunk(tmp_path):
+    save_chunk(tmp_path, RECOVERY)
+    outcomes, _ = delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 250, 5, True)
+    assert len(outcomes[0]) == 1
+    with pytest.raises(SystemExit, match="other bin weights"):
+        delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 250, 5)
+    save_chunk(tmp_path, {"weights": fit.WEIGHTS, "fringe_steps": 64})
+    with pytest.raises(SystemExit, match="fringe table of 64 steps, not 32"):
+        delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 250, 5)
+
+
+@pytest.mark.parametrize("saved", [{}, {"cic_order": 5, "weights": fit.WEIGHTS, "fringe_steps": 32}])
+def test_default_run_takes_chunks_with_and_without_a_setting(tmp_path, saved):
+    save_chunk(tmp_path, saved)
+    outcomes, _ = delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 250, 5)
+    assert len(outcomes[0]) == 1
+
+
+class RecordingPool:
+    def __init__(self):
+        self.jobs = []
+
+    def map(self, function, jobs, chunksize=1):
+        self.jobs += jobs
+        return [(0.0, 0, {}) for _ in jobs]
+
+
+def test_resumed_run_refuses_a_chunk_of_another_setting_before_adding_to_it(tmp_path):
+    save_chunk(tmp_path, {})
+    pool = RecordingPool()
+    with pytest.raises(SystemExit, match="other bin weights"):
+        delay_stats.run_chunks(pool, [stats.CASES[0]], [2], tmp_path, {0}, 1, 5, recovery=True)
+    assert pool.jobs == []
+
+
+def test_new_chunks_carry_their_setting(tmp_path):
+    for recovery in (False, True):
+        folder = tmp_path / str(recovery)
+        folder.mkdir()
+        pool = RecordingPool()
+        delay_stats.run_chunks(pool, [stats.CASES[0], stats.CASES[1]], [2, 1], folder, {1}, 1, 5,
+                               recovery=recovery)
+        assert [job[1:] for job in pool.jobs] == [(1_000_000, 5, recovery)]
+        with open(delay_stats.chunk_path(folder, 1, 0), "rb") as handle:
+            saved = pickle.load(handle)
+        assert saved["cic_order"] == 5
+        assert saved["weights"] == stats.trial_weights(5, recovery)
+        assert saved["fringe_steps"] == (64 if recovery else 32)
 
 
 @pytest.fixture
