@@ -36,7 +36,7 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make cdc` | the clock-crossing check of the synthesized netlist |
 | `make faults` | the planted-fault check (`tests/faults/table.csv`) |
 
-The CI stage of the release run took 501 s at commit 2a7d340 on an otherwise idle machine, synthesis included (`runs/release`). Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur from Debian's packages when it is missing), `make stats` the delay-error statistics (`tools/delay_stats.py --cic-order 6` runs them with a sixth-order CIC in the model alone and writes `runs/delay_stats/cic6.md`), `make rates` the rate bench over one station second, and `make release` all of them from a clean checkout into an empty build folder through `flow/release.sh`, with the gate-level smoke test, the four-state run, every top-level case and line coverage. `tb/top/run.sh --all` runs all 24 top-level cases.
+The CI stage of the release run took 501 s at commit 2a7d340 on an otherwise idle machine, synthesis included (`runs/release`). Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur from Debian's packages when it is missing), `make stats` the delay-error statistics (`tools/delay_stats.py --cic-order 6` runs them with a sixth-order CIC in the model alone and writes `runs/delay_stats/cic6.md`, and `--recovery` with the power bin weights and a 64-step fringe table in the model alone and writes `runs/delay_stats/recovery_stats.md`), `make rates` the rate bench over one station second, and `make release` all of them from a clean checkout into an empty build folder through `flow/release.sh`, with the gate-level smoke test, the four-state run, every top-level case and line coverage. `tb/top/run.sh --all` runs all 24 top-level cases.
 
 Every top-level case runs each PHY receive clock at an offset from 125 MHz, in ppm: +100 on port 0 and -100 on port 1 of unit 0, the opposite on unit 1, unless the case sets its own with `rx_clocks`. rxc_step changes the offsets in mid-run. The ADC clocks keep their phase wander and no frequency offset, because they are locked to the station reference like proc_clk (`runs/top`).
 
@@ -74,7 +74,7 @@ A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/ru
 Each missed target, failing test and open item, with its reason.
 
 1. Full-size timing is met on one seed only for each netlist, while the release rule asks for the committed seed and one of three others. Run 8 (netlist of commit 9507af9, the 8-tap bank) meets every clock, hold too, on seed 4 (proc_clk 83.96 MHz, 3.96 MHz to spare), and seeds 1 to 3 had not finished routing when recorded (`runs/pnr`). Run 7 (4-tap netlist) met on seed 3 and missed on seed 4 at 76.18 MHz. The worst proc_clk paths of both runs are three quarters routing across the die: on run 8 seed 4 a remote engine's history register placed 87 columns from the multiplier it feeds (11.91 ns), on run 7 seed 4 a filter-bank engine's tag enable (13.13 ns). A register beside each engine multiplier's input is the next change and has not been made. The SRAM I/O and PHY setup changes made after commit 9507af9 have not been synthesized or placed. router2 does not converge at 80% fill, and router1 takes one to two hours a seed on a loaded machine.
-2. Quasar delay statistics, zero rate, miss the 1.10 target at 1.103 of the bound (95% interval 1.088 to 1.120, 10,000 trials) with the 8-tap filter bank, while the 18 kHz case meets it at 1.097 (1.082 to 1.112) and both DOR-tone cases meet theirs (`runs/delay_stats`). The loss budget expects 1.086 (filter bank 0.981, alias weights 0.970, comb bins 0.968), and both quasar cases sit about 1.3% above it, so a loss of that size is not in the budget. It was not found: the 32-step fringe rotation table, the droop ripple, the threshold held fixed within a trial and the 9-bit requantization have not been measured alone. The measures so far are the 4-tap prototypes of earlier runs (1.122 and 1.123, with a dithered rotation, a 40 dB Kaiser prototype and a plain transform tried, `runs/delay_stats/quasar_losses.md`) and the 8-tap bank. The plan's next measure, a sixth CIC stage, exists in the model as a statistics option (`--cic-order 6`); its run was stopped at 2,500 of 10,000 trials per quasar case, and a trial-by-trial comparison with the fifth-order run cannot yet resolve the expected gain of 0.5% (ratio 1.006 and 0.997, 95% intervals about 0.98 to 1.02, `runs/delay_stats/attempts.md`). The RTL of the down-converters has not been changed for it.
+2. Quasar delay statistics, zero rate, miss the 1.10 target at 1.103 of the bound (95% interval 1.088 to 1.120, 10,000 trials) with the 8-tap filter bank, while the 18 kHz case meets it at 1.097 (1.082 to 1.112) and both DOR-tone cases meet theirs (`runs/delay_stats`). The loss budget expects 1.086 (filter bank 0.981, alias weights 0.970, comb bins 0.968), and both quasar cases sit about 1.3% above it, so a loss of that size is not in the budget. It was not found: the 32-step fringe rotation table, the droop ripple, the threshold held fixed within a trial and the 9-bit requantization have not been measured alone. The measures so far are the 4-tap prototypes of earlier runs (1.122 and 1.123, with a dithered rotation, a 40 dB Kaiser prototype and a plain transform tried, `runs/delay_stats/quasar_losses.md`) and the 8-tap bank. The plan's next measure, a sixth CIC stage, exists in the model as a statistics option (`--cic-order 6`); its run was stopped at 2,500 of 10,000 trials per quasar case, and a trial-by-trial comparison with the fifth-order run cannot yet resolve the expected gain of 0.5% (ratio 1.006 and 0.997, 95% intervals about 0.98 to 1.02, `runs/delay_stats/attempts.md`). The RTL of the down-converters has not been changed for it. The loss audit's two recoverable losses, fit bin weights of alias share over the expected bin power and a 64-step fringe table, exist in the model as the statistics option `--recovery`. On the release seeds it brings the quasar cases to 1.096 (1.080 to 1.111) and 1.087 (1.073 to 1.102), paired ratios 0.9929 and 0.9915 against the release run (`runs/delay_stats/recovery.md`), but the RTL does not have either change.
 3. Estimates: the whole design is 58,386 LUTs at commit 9507af9 against the plan's 57,500 (the customer's 53,500 with the plan's two rows of additions), 153 DP16KD against about 174 and 132 multipliers against 148 (`runs/synth`). The four 8-tap engines take 14,603 LUTs, 76 DP16KD and 80 MULT18X18D against the customer's filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers, because the quasar delay target needs eight taps (architecture, Filter bank and correlator): the seven-frame histories, the two-port copies of the local partial-sum table and the remote coefficient ROM take the added block RAMs, and the remote engines' eight more taps the multipliers. Inside the design the group-delay fit uses 7,447 LUTs against 3,000 (its multiplier, divider and CORDIC datapath and sequencer, with the mask in block RAM and the settings in LUT RAM) and one more DP16KD than its estimate of 4, the control unit 4,145 against 1,500 and the Ethernet ports 6,118 against 4,400. No unit was cut or padded to meet an estimate.
 4. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO 1 ms after every proc reset and every host PHY reset, reads back, and writes again until the read-back matches, at most eight times (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. After eight sequences without a match the port gives up with no status bit of its own, so the host learns of it only by reading the setting back, which on port 1 needs commands that may not get through. The top-level testbench runs with a wait of 8,000 cycles (100 us) and a PHY that ignores MDIO for 50 us after power-up and after its reset, not with the production 1 ms. The repeat after a wrong read-back and the rewrite after a host PHY reset are covered by the port 1 testbench only. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
 5. The SRAM interface rests on a two-cycle latency of the ECP5 ODDRX1F, to which the DQ output enable (two more sram_clk flops) and `READ_LATENCY` 6 are matched. The data sheet does not give this latency. It is taken from public reports of the vendor's simulation model and from an open-source project that matched it on hardware (`doc/io_timing.rst`), and the one-cycle latency of the IDDRX1F rests on the project's own model. Both must be confirmed on the board. Write-to-read turns clear by tLZC - s = 1.0 ns, because DQ is released on the rising edge at which the SRAM samples the write data and the data change in the second half of an ODDRX1F (`runs/io`). The hold of the last write of a run then rests on the undriven DQ net keeping its level for up to 1.0 ns, so the board must not put parallel termination on DQ. tLZC is taken equal to tOH, and the clock-to-output time of an ODDRX1F equal to that of an SDR output register. The read-to-write turn needs the controller's idle cycle (6.5 ns with it, -3.5 ns without). The Murphi reset run keeps the read-latency-4 return path to finish within five minutes (`runs/murphi`). Synthesis, the full-size place and route and the gate-level smoke test have not been rerun with the two extra flops and the new ODDRX1F models.

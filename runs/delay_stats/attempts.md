@@ -8,6 +8,7 @@ The quasar cases must reach an RMS delay error of at most 1.10 of the bound. Eac
 | 8-tap Kaiser-windowed sinc | commits 2d2e07c and 6d4ad5e | 10,000 | 1.103 (1.088 to 1.120) | 1.097 (1.082 to 1.112) | 1.086 | `README.md` |
 | sixth CIC stage | commit 0952e89, `--cic-order 6` | 2,500 of 10,000, stopped | 1.106 | 1.086 | 1.080 | unfinished, below; model side in `cic6_model.md` |
 | fit bin weights of alias share over the expected bin power | model and RTL outside the release, below | 1,000, paired with the 8-tap run | 0.9979 of the 8-tap run on the same trials | 0.9939 | 0.9961 of the 8-tap run (loss audit) | below |
+| the same weights and a fringe table of 64 steps | model option `--recovery`, commit 0bec37f | 10,000, paired with the 8-tap run | 1.096 (1.080 to 1.111), 0.9929 of the 8-tap run | 1.087 (1.073 to 1.102), 0.9915 | 1.096 and 1.090, ratios 0.9937 and 0.9936 (loss audit) | `recovery.md` |
 
 Figures in parentheses are 95% bootstrap intervals. The 8-tap filter bank moved both cases down by 0.02 to 0.03, about as the budget predicted (1.125 to 1.086), and the 18 kHz case now meets the target. The zero-rate case misses it by 0.003, and its interval lies wholly above the budget's 1.086. Both cases sit about 1.3% above the budget, so some loss of about that size is not in it. The losses that the budget leaves out are the 32-step fringe rotation table, the droop compensator's ripple, the quantizer threshold held fixed over a trial and the requantization to 9 bits; none of them has been measured alone.
 
@@ -38,3 +39,5 @@ quasar, 18 kHz: 1000 paired trials, 1.0978 and 1.0910 of the bound, ratio 0.9939
 ```
 
 Both cases pooled (2,000 pairs) give 0.9959 (95% 0.9904 to 1.0014) against the predicted 0.9961. The run agrees with the prediction but is too short to tell it from no gain, and the fringe table was not run in the statistics. The three measures together leave the zero-rate case of the release at its 10,000-trial figure of the 8-tap bank, with the cause of the excess located and a change predicted to meet the target that is not in the release.
+
+Both changes were then made a statistics option of the model (`--recovery`), which leaves the default model and the RTL as released. Its full run on the release seeds meets 1.10 in both quasar cases, at 1.096 and 1.087, with paired ratios of 0.9929 and 0.9915 against the release run, close to the predicted 0.9937 and 0.9936 (`recovery.md`). The zero-rate interval still reaches 1.111.
