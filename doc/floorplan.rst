@@ -55,3 +55,5 @@ Unit                   Region (X, Y)         Rows inside                        
 =====================  ====================  ==================================  =========================
 
 Each ``back`` region holds 56 multiplier sites of rows R34 and R58 against the 49 multipliers of a band's two engines and correlator, and 112 block RAM sites against their 56 (``runs/synth``, commit 9507af9, the same counts at 2a6e85b). The control unit, the time base, the clock monitors and the reset copies have no region.
+
+Partial region sets were routed on seed 1 of run 9 (``runs/pnr``). The two ``back`` regions alone and the fit's region alone pass legalisation in the usual time, but both routes reach only 71.5 and 71.3 MHz on proc_clk against 83.47 MHz without regions. In both the worst path runs from an SRAM request queue's full flag through its writer's ready into port 0, because the regions push port 0 or the feeder away from the SRAM controller. A registered ready on each SRAM request queue would remove that path; until then the committed flow places without regions.

@@ -61,3 +61,7 @@ While the models were cut down, two runs went over the limit and were changed: `
 ## Decisions recorded in the specification
 
 The window check per word, the write bound, the reset of the return path, the pins as the point of bus order, and the idle cycle after a read are stated in the specification under "SRAM controller". A frame cut by a crossing reset writes no further word, and a frame decided while the crossing is down is dropped whole, so no word of a cut frame lands after the reset however long it lasts.
+
+## rumur on a new machine
+
+`formal/run.sh` installs rumur from Debian's packages when it is missing, as root or through `sudo -n`, and fails when it cannot. On the replacement machine the first release attempt stopped because rumur was not installed (`runs/release`). After the change, `bash formal/run.sh ring_no` installed rumur 2025.02.02 and passed both of its runs. With a path that holds neither rumur nor apt-get the script stops with `rumur not found, and no apt-get to install it`, and with an apt-get that fails it stops with `rumur not found and could not be installed (apt-get install rumur)`, both with exit status 1. The release run's `make model` then passed 12 of 12 runs in 299 s at commit 2a7d340.

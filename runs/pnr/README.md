@@ -391,3 +391,28 @@ The remote engine's history-to-multiplier path of run 8 no longer appears: the r
 | Worst proc_clk path | remote engine history into its multiplier | port 1 parser length check | correlator rotator |
 
 `flow/pnr.sh` wrote no status file for a seed whose nextpnr exited non-zero, because the subshell stopped under `set -e` before writing it; the later check still counted the seed as failed. The subshell now turns `set -e` off.
+
+### Unit regions, routed
+
+Seed 1 of the run-9 netlist was placed and routed twice more with `flow/pnr.sh 1` and a share of the regions of `flow/floorplan.py`: the two band back ends (`FLOORPLAN_UNITS=back[0].,back[1].`) and the fit alone (`FLOORPLAN_UNITS=fit.`). Both got through the strict legaliser in the usual time, unlike the full set in runs 7 and 8. The runs shared the machine with the release run and a statistics run.
+
+| Figure | Seed 1, no region | Seed 1, back regions | Seed 1, fit region |
+|---|---|---|---|
+| proc_clk (MHz) | 83.47 | 71.51 (missed) | 71.26 (missed) |
+| sram_clock (MHz) | 127.24 | 113.35 | 115.87 |
+| eth_tx_clk (MHz) | 183.55 | 175.53 | 152.00 |
+| SA placement, routing (s) | 632, 1,948 | 531, 2,956 | 456, 3,993 |
+| Worst proc_clk path | port 1 parser length check, 11.98 ns | SRAM remote-write queue full flag into port 0's receive ready and parser, 13.98 ns | SRAM remote-write queue full flag into port 0's receive ready and FIFO fetch, 14.03 ns |
+
+```
+back regions, 13.98 ns (2.75 logic, 11.23 routing)
+  routing  2.58  5.61 Net sram.rw_full (86,92) -> (29,91)
+  routing  1.11  6.90 Net rw_ready (29,91) -> (29,75)
+  routing  1.99  9.06 Net port0.udp_ready (29,75) -> (13,60)
+fit region, 14.03 ns (2.65 logic, 11.38 routing)
+  routing  2.72  5.84 Net sram.rw_full (82,92) -> (57,63)
+  routing  1.67  9.48 Net port0.rx_ready (50,54) -> (50,25)
+  routing  2.21 13.78 Net port0.mac.receive_fifo.fetch (42,8) -> (69,22)
+```
+
+Neither set of regions helps: both lose 12 MHz on proc_clk against the same seed without regions. In both, and on seed 2 without regions, the worst path is the same kind: an SRAM request queue's full flag, computed from its synchronized read pointer, runs combinationally through the ready of its writer (`rw_ready` into port 0's receive path, `lr_ready` into the feeder) to enables at the far side of the die. The regions move port 0 or the feeder farther from the SRAM controller at the bottom right, and that path takes the slack. The fix is in the RTL, not in the regions: a registered ready with one queue entry of slack on each SRAM request queue. It was not made.
