@@ -120,7 +120,7 @@ The plan was read against the requirements before any design work, with concrete
      - At the expected quasar ratio of 1.086 a 1,000-trial RMS scatters by 2.2% (0.024), so each quasar case reads above 1.10 with probability 0.28 and both cases pass only about half the time.
      - Each quasar case runs 10,000 trials (scatter 0.7%, miss probability about 0.04), a count fixed in the statistics script before the run. A sixth CIC stage stays the next measure.
      - Delay statistics at 10,000 quasar trials per case (``runs/delay_stats``).
-     - 10,000 trials per quasar case with the 8-tap bank: zero rate 1.103 (95% interval 1.088 to 1.120), missed by 0.003, and 18 kHz 1.097 (1.082 to 1.112), met (``runs/delay_stats``), and the same figures in the release run. The sixth CIC stage was run in the model to 2,500 trials per case and cannot resolve its expected gain (``runs/delay_stats/attempts.md``); open, with R25.
+     - 10,000 trials per quasar case with the 8-tap bank: zero rate 1.103 (95% interval 1.088 to 1.120), missed by 0.003, and 18 kHz 1.097 (1.082 to 1.112), met (``runs/delay_stats``), and the same figures in the release run. The sixth CIC stage, in the model over 10,000 trials per case, gives 1.102 and 1.094, paired ratios 0.9990 and 0.9974, so it does not reach the target (``runs/delay_stats/attempts.md``); open, with R25.
    * - R19
      - serious
      - The local distributed-arithmetic tables were left out of the block RAM count. With eight taps the mirror symmetry no longer folds within a group, so each group needs 128 rows of 16 sums read twelve times a beat. On single ports that is 24 DP16KD per local engine, and the addition is about 50 blocks instead of 16.

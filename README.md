@@ -76,7 +76,7 @@ A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/ru
 Each missed target, failing test and open item, with its reason.
 
 1. Full-size timing meets every clock on seeds 1 and 3 of the four seeds of the release netlist (run 9 of `runs/pnr`), and misses proc_clk on seed 4 (79.70 MHz, the committed seed when the release run began) and seed 2 (73.61 MHz). Each seed's worst path is routing across the die between or inside units that the placer spread: on seed 2 the SRAM local-read queue's full flag runs combinationally through `lr_ready` and the feeder's issue decision into its enables, 84 columns apart (13.59 ns), and on seed 4 the port 0 counter select into its clear and increment (12.55 ns). The same kind of path, an SRAM request queue's full flag into port 0, limits both routed runs with unit regions (71.5 and 71.3 MHz). A registered ready with one queue entry of slack on each SRAM request queue would cut these paths; it was not made, and the margin of the meeting seeds is 2.2 to 3.5 MHz. router1 takes 32 to 77 minutes of routing a seed, and router2 does not converge at 80% fill. Because the committed seed missed, the release run's place-and-route lane failed before copying a bitstream; the flow now commits seed 1 (`runs/release`).
-2. Quasar delay statistics, zero rate, miss the 1.10 target at 1.103 of the bound (95% interval 1.088 to 1.120, 10,000 trials, release run), while the 18 kHz case meets it at 1.097 (1.082 to 1.112) and both DOR-tone cases meet theirs (`runs/delay_stats`, `runs/release`). The loss audit (`runs/delay_stats/loss_audit.md`) accounts for the excess over the budget of 1.086 within 0.3%: the droop compensator's response under alias-share weights (0.95% of the SNR), the comb tones at the quantizer (0.47%), the dithered 32-step fringe table (0.31%) and the fit (0.47%). Three measures were made (`runs/delay_stats/attempts.md`). The 8-tap filter bank took the cases from 1.122 and 1.123 to the figures above. A sixth CIC stage, in the model alone (`--cic-order 6`), was stopped at 2,500 of 10,000 trials per case with paired ratios of 1.006 and 0.997 against the fifth order, which cannot resolve its expected gain of 0.5%. Fit bin weights of alias share over the expected bin power with a 64-step fringe table, in the model alone (`--recovery`), bring the quasar cases to 1.096 (1.080 to 1.111) and 1.087 (1.073 to 1.102) on the release seeds, paired ratios 0.9929 and 0.9915 against the release run as the audit predicts (`runs/delay_stats/recovery.md`). The RTL does not have that change: it needs a 65-entry weight table in the fit tap and a 64-entry table pair in each feeder band, new top-level vectors and a new place and route, and the zero-rate interval still reaches 1.111.
+2. Quasar delay statistics, zero rate, miss the 1.10 target at 1.103 of the bound (95% interval 1.088 to 1.120, 10,000 trials, release run), while the 18 kHz case meets it at 1.097 (1.082 to 1.112) and both DOR-tone cases meet theirs (`runs/delay_stats`, `runs/release`). The loss audit (`runs/delay_stats/loss_audit.md`) accounts for the excess over the budget of 1.086 within 0.3%: the droop compensator's response under alias-share weights (0.95% of the SNR), the comb tones at the quantizer (0.47%), the dithered 32-step fringe table (0.31%) and the fit (0.47%). Three measures were made (`runs/delay_stats/attempts.md`). The 8-tap filter bank took the cases from 1.122 and 1.123 to the figures above. A sixth CIC stage, in the model alone (`--cic-order 6`), gives 1.102 (1.087 to 1.118) and 1.094 over 10,000 trials per case, paired ratios 0.9990 and 0.9974 against the fifth order, so its larger droop ripple takes back most of the expected 0.5% (`runs/delay_stats/cic6.md`). Fit bin weights of alias share over the expected bin power with a 64-step fringe table, in the model alone (`--recovery`), bring the quasar cases to 1.096 (1.080 to 1.111) and 1.087 (1.073 to 1.102) on the release seeds, paired ratios 0.9929 and 0.9915 against the release run as the audit predicts (`runs/delay_stats/recovery.md`). The RTL does not have that change: it needs a 65-entry weight table in the fit tap and a 64-entry table pair in each feeder band, new top-level vectors and a new place and route, and the zero-rate interval still reaches 1.111.
 3. Estimates: the whole design is 58,359 LUTs at the release commit against an estimate of 57,500 (the requirements' 53,500 with the architecture's two rows of additions), 153 DP16KD against about 174 and 132 multipliers against 148 (`runs/synth`). The four 8-tap engines take about 14,600 LUTs, 76 DP16KD and 80 MULT18X18D against the requirements' filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers, because the quasar delay target needs eight taps (`runs/delay_stats/attempts.md`): the seven-frame histories, the two-port copies of the local partial-sum table and the remote coefficient ROM take the added block RAMs, and the remote engines' eight more taps the multipliers. Inside the design the group-delay fit uses about 7,400 LUTs against 3,000 (its multiplier, divider and CORDIC datapath and sequencer, with the mask in block RAM and the settings in LUT RAM), the control unit 4,127 against 1,500 and the Ethernet ports 6,150 against 4,400. No unit was cut or padded to meet an estimate.
 4. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO 1 ms after every proc reset and every host PHY reset, reads back, and writes again until the read-back matches, at most eight times (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. After eight sequences without a match the port gives up with no status bit of its own, so the host learns of it only by reading the setting back, which on port 1 needs commands that may not get through. The top-level testbench runs with a wait of 8,000 cycles (100 us) and a PHY that ignores MDIO for 50 us after power-up and after its reset, not with the production 1 ms. The repeat after a wrong read-back and the rewrite after a host PHY reset are covered by the port 1 testbench only. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
 5. The SRAM interface rests on a two-cycle latency of the ECP5 ODDRX1F, to which the DQ output enable (two more sram_clk flops) and `READ_LATENCY` 6 are matched. The data sheet does not give this latency. It is taken from public reports of the vendor's simulation model and from an open-source project that matched it on hardware (`doc/io_timing.rst`), and the one-cycle latency of the IDDRX1F rests on the project's own model. Both must be confirmed on the board. Write-to-read turns clear by tLZC - s = 1.0 ns, because DQ is released on the rising edge at which the SRAM samples the write data and the data change in the second half of an ODDRX1F (`runs/io`). The hold of the last write of a run then rests on the undriven DQ net keeping its level for up to 1.0 ns, so the board must not put parallel termination on DQ. tLZC is taken equal to tOH, and the clock-to-output time of an ODDRX1F equal to that of an SDR output register. The read-to-write turn needs the controller's idle cycle (6.5 ns with it, -3.5 ns without). The Murphi reset run keeps the read-latency-4 return path to finish within five minutes (`runs/murphi`).

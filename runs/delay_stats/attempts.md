@@ -6,7 +6,7 @@ The quasar cases must reach an RMS delay error of at most 1.10 of the bound. Eac
 |---|---|---|---|---|---|---|
 | 4-tap Hann-windowed sinc | commit 6f7087f | 1,000 | 1.122 (1.077 to 1.172) | 1.123 (1.075 to 1.173) | 1.125 | `four_tap.md` |
 | 8-tap Kaiser-windowed sinc | commits 2d2e07c and 6d4ad5e | 10,000 | 1.103 (1.088 to 1.120) | 1.097 (1.082 to 1.112) | 1.086 | `README.md` |
-| sixth CIC stage | commit 0952e89, `--cic-order 6` | 2,500 of 10,000, stopped | 1.106 | 1.086 | 1.080 | unfinished, below; model side in `cic6_model.md` |
+| sixth CIC stage | `--cic-order 6`, model of commit 8d3e4c3 | 10,000, paired with the 8-tap run | 1.102 (1.087 to 1.118), 0.9990 of the 8-tap run | 1.094 (1.079 to 1.109), 0.9974 | 1.080, ratio 0.995 | `cic6.md`, below; model side in `cic6_model.md` |
 | fit bin weights of alias share over the expected bin power | model and RTL outside the release, below | 1,000, paired with the 8-tap run | 0.9979 of the 8-tap run on the same trials | 0.9939 | 0.9961 of the 8-tap run (loss audit) | below |
 | the same weights and a fringe table of 64 steps | model option `--recovery`, commit 0bec37f | 10,000, paired with the 8-tap run | 1.096 (1.080 to 1.111), 0.9929 of the 8-tap run | 1.087 (1.073 to 1.102), 0.9915 | 1.096 and 1.090, ratios 0.9937 and 0.9936 (loss audit) | `recovery.md` |
 
@@ -25,7 +25,14 @@ quasar, 18 kHz: 2500 paired trials, 1.0894 and 1.0859 of the bound, ratio 0.9967
 
 The budget expects a ratio of 0.970 / 0.975 = 0.995. Both intervals contain it and also contain 1, so 2,500 trials cannot show the gain, and the sixth stage's larger droop ripple (0.964 to 1.027 against 0.972 to 1.017) may take back part of it. Even at the full 0.5% the zero-rate case would reach only about 1.097. The larger lever is the loss of about 1.3% that the budget does not account for, and the RTL of the down-converters has not been changed.
 
-The saved chunks of the sixth-stage run were kept in a build folder of a machine that has since been replaced, so the run cannot resume; a new run would start from its first trial.
+The saved chunks of that stopped run were kept in a build folder of a machine that has since been replaced. The run was therefore made again from its first trial, `python3 tools/delay_stats.py --cic-order 6 --processes 6` on the model of commit 8d3e4c3, all 10,000 trials of each quasar case and 1,000 of each DOR-tone case in about 50 minutes (the record and its figure were written by a second invocation that found every chunk saved, because the first one's Python had no matplotlib). Against the 8-tap fifth-order run of the release (`tools/delay_pairs.py`):
+
+```
+quasar, zero rate: 10000 paired trials, 1.1034 and 1.1022 of the bound, ratio 0.9990 (95% 0.9899 to 1.0085)
+quasar, 18 kHz: 10000 paired trials, 1.0967 and 1.0939 of the bound, ratio 0.9974 (95% 0.9877 to 1.0065)
+```
+
+The sixth stage gains 0.1% and 0.3%, against the 0.5% that the alias weights of the budget predict, and both intervals contain 1. The zero-rate case stays above 1.10 at 1.102. The larger droop ripple of the seven-tap compensator for the sixth order (0.964 to 1.027) takes back most of the alias gain, as the loss audit's droop term suggests, so the sixth stage is not worth its RTL change.
 
 ## Loss audit and the third measure
 
