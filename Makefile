@@ -14,6 +14,9 @@ STATS_PROCESSES ?= 8
 
 .PHONY: ci lint tables pincheck pytest unit top proof synth pack cdc faults pnr ooc model stats rates release clean
 
+# every top-level case in CI, twelve side by side
+TOP_JOBS ?= 12
+
 ci: tables pincheck lint pytest unit top proof synth pack cdc faults
 
 tables:
@@ -39,7 +42,7 @@ unit-%:
 	bash tb/$*/run.sh
 
 top:
-	bash tb/top/run.sh
+	TOP_JOBS=$(TOP_JOBS) bash tb/top/run.sh
 
 proof:
 	bash formal/frame_fifo/run.sh
