@@ -30,7 +30,7 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make lint` | Verilator lint of the whole RTL with `-Wall` |
 | `make pytest` | model unit tests, pin-check and crossing-check tests |
 | `make unit` | every unit testbench against vectors from the model, side by side |
-| `make top` | the two-unit top-level testbench on the cases of `tests/cases/top/ci_cases.txt`, six side by side |
+| `make top` | the two-unit top-level testbench on every case of `tests/cases/top/ci_cases.txt`, twelve side by side |
 | `make proof` | the frame FIFO free-count proof and its failing overstating run (`formal/frame_fifo`) |
 | `make synth`, `make pack` | Yosys synthesis of the whole design and a nextpnr pack on the frozen pins |
 | `make cdc` | the clock-crossing check of the synthesized netlist |
@@ -40,7 +40,7 @@ The CI stage of the release run took 501 s at commit 2a7d340 on an otherwise idl
 
 Every top-level case runs each PHY receive clock at an offset from 125 MHz, in ppm: +100 on port 0 and -100 on port 1 of unit 0, the opposite on unit 1, unless the case sets its own with `rx_clocks`. rxc_step changes the offsets in mid-run. The ADC clocks keep their phase wander and no frequency offset, because they are locked to the station reference like proc_clk (`runs/top`).
 
-The top-level runner builds each parameter set once, then runs the cases `TOP_JOBS` at a time (6 by default), each in its own folder under `build/top/run`. A selected case fails the run when its case file or vectors are missing, its build fails, it crashes, it uses more than 400 s of CPU time per simulated second plus 120 s (`TOP_SECOND_LIMIT`) or four times that in wall time, or it ends with a mismatch or without its closing count. A case in `tests/cases/top/known_misses.txt` must fail, and fails the run if it passes. CI runs six cases, one on each of its six jobs: bad_fcs, dup_reorder, reset_eth0_rx, reset_sram, rxc_step and short_runt. A second round of six would take the top-level step to about 23 minutes (`runs/top`). The release run adds the other eighteen: adc_clock_stop, dead_link, hold_release, late_early, lost_frames, max_fringe, pcal_drop, phy_skew, pps_glitch, pps_high_at_reset, pps_missing, reset_adc, reset_eth1_rx, reset_eth_tx, reset_proc, ring_wrap, rxc_stop and stale_start.
+The top-level runner builds each parameter set once, then runs the cases `TOP_JOBS` at a time (6 by default, 12 from `make top`), each in its own folder under `build/top/run`. A selected case fails the run when its case file or vectors are missing, its build fails, it crashes, it uses more than 400 s of CPU time per simulated second plus 120 s (`TOP_SECOND_LIMIT`) or four times that in wall time, or it ends with a mismatch or without its closing count. A case in `tests/cases/top/known_misses.txt` must fail, and fails the run if it passes. CI runs every one of the 24 cases, listed in `tests/cases/top/ci_cases.txt`, twelve side by side (`TOP_JOBS`, 12 in the Makefile): on a clean clone the top-level step took 896 s after 241 s of vectors and builds, and the whole CI run 945 s, the longest case ring_wrap with 426 s of CPU (`runs/top`).
 
 ## Status
 
@@ -69,7 +69,7 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 | Four-state run | no unknown control output after reset at 2a7d340 (400 samples, 57 s in the release run); fails on a planted one | `runs/gate`, `runs/release` |
 | Bitstream | `ecppack` packs seeds 1 and 3 of run 9 (not committed) | `runs/release` |
 
-A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit f2ab9a6 in 749 s, beside a statistics run and a place-and-route run on the same machine, the six top-level cases in 508 s on six jobs. The commits after it add the model's `--recovery` option with its tests, documents and run records.
+A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage with all 24 top-level cases in 945 s at commit a166428 on an otherwise idle machine. An earlier run with the six cases of the former list took 749 s at commit f2ab9a6 beside other work.
 
 ## Known issues
 
@@ -86,7 +86,7 @@ Each missed target, failing test and open item, with its reason.
 9. Hold is checked from nextpnr's detailed timing report (`tools/hold_check.py`, called by `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. The report leaves the clock network out, so the check assumes 0.30 ns of clock skew between two loads of a primary network, a figure not taken from a data sheet. Every seed of run 9 meets hold on every clock with 0.107 ns beyond that skew, so a real skew above 0.41 ns would fail it. The report does not name the launching clock of an endpoint, so every arrival is checked as if launched by the capturing clock. The delay-line controls of the ADC input delays (36 endpoints) have no hold figure in the timing data and are not checked, and pad inputs and outputs are left to the I/O budgets.
 10. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks on buffers that come among the first eight both in a fresh run's walk and in the walk of a design read back from its file, which runs in reverse order of cell names (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`). `tests/test_clock_order.py` shows it on a ten-clock design. The rule rests on nextpnr 0.11's allocation and on these two walk orders; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails.
 11. The model forms a calibration pair as soon as both record stores hold its second, while the RTL keeps a pair only if both records stay through its 512-cycle copy. The top-level timing-dependence check does not flag a pair whose records are held together for fewer cycles. This needs the record that replaces one of the two to arrive within 6.4 us after the later of them.
-12. CI's time is known from this machine only: 501 s for the release run's CI stage on an idle machine (`runs/release`) and 749 s for a clean-clone run beside other work.
+12. CI's time is known from this machine only: 945 s for a clean-clone run with all 24 top-level cases on an idle machine, 749 s with six cases beside other work, and 501 s for the release run's CI stage with six cases (`runs/release`). Under load the top-level step grows fastest, because its twelve jobs share the cores with synthesis and the unit testbenches.
 13. The apt-get branch of `.ci/run` has not run in its final form, because python3 and python3-venv are installed on the machines that ran it. The Python search was run on a clean clone with an empty HOME and no standard input, with the path finding the 3.11 interpreter first, with it left off the path (3.13 found), and with every candidate broken (the script stops with its message). The apt-get branch of `formal/run.sh` ran once, on the replacement machine, and installed rumur.
 14. The outcome figures of the top-level cases that restart a band or start over stale rings were written for the 4-tap window. They were set from the 8-tap window's rule (191 of 200 valid spectra after a restart, 151 in stale_start) after those cases had run bit-exact against the model and failed only the old figures. They have passed with the new figures at commit 419fbf4 and in the release run.
 15. The two-unit top-level testbench is not run at full length. At full size it simulates 1,637 to 2,381 proc cycles a second on one thread (`runs/rates`), so one station second with its start-up second would take 19 to 27 hours. The stated rates are shown by the rate bench instead, over one full station second at the release commit. The bench leaves out the ADC capture and front end, the phase-calibration extractors, the correlators, the fit, the control unit, port 1 and the second unit, returns the unit's own frames as the remote stream and keeps the delay model at zero.

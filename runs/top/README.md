@@ -203,3 +203,14 @@ The PHY models read the receive clock schedule in one initial block, while the c
 | with the wait, reader block moved to the end of the file | pass, 1,228 checks |
 
 The release run's top-level cases ran on the testbench before this change.
+
+## Every case in CI
+
+On the replacement machine a top-level case takes 210 to 430 s of CPU, about 40% of the times above, so the whole list fits in CI. `tests/cases/top/ci_cases.txt` now names all 24 cases and `make top` runs them twelve side by side. A clean-clone CI run (`bash .ci/run`, CI=true, empty HOME, no standard input) at commit a166428 on an otherwise idle machine:
+
+```
+inputs and builds ready after 241 s
+cases: 24 passed, 0 failed, 0 known misses, 896 s with 12 jobs
+```
+
+The whole CI run took 945 s. The longest cases were ring_wrap (427 s wall, 426 s CPU), dead_link (419 s), reset_proc (365 s) and pps_high_at_reset (359 s), the shortest dup_reorder (212 s). The runner's checks on missing, crashed, unfinished and mismatching cases are those shown failing above, unchanged.
