@@ -69,7 +69,7 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 | Four-state run | no unknown control output after reset at 2a7d340 (400 samples, 57 s in the release run); fails on a planted one | `runs/gate`, `runs/release` |
 | Bitstream | `ecppack` packs seeds 1 and 3 of run 9 (not committed) | `runs/release` |
 
-A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage with all 24 top-level cases in 945 s at commit a166428 on an otherwise idle machine. An earlier run with the six cases of the former list took 749 s at commit f2ab9a6 beside other work.
+A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit 7c388f2 in 1,029 s on an otherwise idle machine, with 343 pytest tests passing and 2 expected failures and all 24 top-level cases bit-exact in 975 s on twelve jobs; the commit after it changes only this paragraph. A run at commit a166428 took 945 s. An earlier run with the six cases of the former list took 749 s at commit f2ab9a6 beside other work.
 
 ## Known issues
 
