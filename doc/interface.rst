@@ -33,7 +33,7 @@ Register  Value     Meaning
 14        0x01F9    RX_CLK pad skew 25 (0.60 ns above the default), GTX_CLK 15
 ========  ========  ==========================================================
 
-Until these writes are done, frames that the PHY passes to the port may be received corrupt. The host therefore sends no command for 2 ms after a proc reset or after it resets the PHY of port 1, and repeats a command that was not answered. After eight sequences without a match the port stops trying and releases the master, and the host can then read the setting back itself to find the fault. It can read the setting back with the same first three writes, a read of register 14 (``eth_mdio`` bit 26 clear) and then ``eth_mdio_status``, whose bits 15:0 must read 0x01F9. Each ``eth_mdio`` write waits until ``eth_mdio_status`` bit 16 is clear, because a write to a busy master is refused. The top-level case ``phy_skew`` runs this read-back on both ports.
+Until these writes are done, frames that the PHY passes to the port may be received corrupt. The host therefore sends no command for 2 ms after a proc reset or after it resets the PHY of port 1, and repeats a command that was not answered. After eight sequences without a match the port stops trying, releases the master and sets its status bit ``eth0_phy_setup_failed`` or ``eth1_phy_setup_failed``, which the next setup clears as it starts and which the dump of every period in which it was set carries as ``phy_setup_0`` or ``phy_setup_1``. The host can then read the setting back itself to find the fault. It can read the setting back with the same first three writes, a read of register 14 (``eth_mdio`` bit 26 clear) and then ``eth_mdio_status``, whose bits 15:0 must read 0x01F9. Each ``eth_mdio`` write waits until ``eth_mdio_status`` bit 16 is clear, because a write to a busy master is refused. The top-level case ``phy_skew`` runs this read-back on both ports.
 
 ==========  ===================================================================================================
 LED         Lit when
@@ -101,7 +101,13 @@ Host requests
    * - ``dump_enable`` cleared during a dump
      - The dump in progress is completed. Later periods are not sent and still take sequence numbers.
    * - Period ends during a dump
-     - The older dump completes. The newer is not sent, counts in ``dump_overrun`` and takes a sequence number. Each correlator keeps a single finished bank, so the accumulator words that the older dump sends after the newer period's swap come from the newer period, while its header and fit results remain those of its own period.
+     - The older dump goes on until the correlators open the next period, which reuses its bank and mask slot. In that deciding cycle it is cut off: the segment being handed to the transmitter is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun``. The dump of the period that has just finished then starts with its own sequence number. A segment that has left always carries words and mask bits of its own period.
+   * - ``mask_commit`` and the deciding cycle
+     - A commit executed before the deciding cycle of a period takes effect with that period, one executed in the deciding cycle or later with the next. A second commit before the deciding cycle replaces the first, which is never applied.
+   * - ``mask_load`` written after a commit
+     - The write goes to the new load slot and never reaches the committed, pending or finished masks.
+   * - ``mask_commit`` and a proc reset
+     - A commit executed before the proc reset is dropped by it and ``mask_pending`` bit 16 reads 0. The mask in force and its generation are kept. A commit in the first cycle after the reset ends is pending as usual.
    * - Event in the swap cycle
      - Counted in the next period.
    * - Host reset bit during traffic
@@ -150,7 +156,7 @@ The ports named here are those of the unit interfaces in the Specification.
 Dumps
 -----
 
-A dump leaves port 1 as 48 UDP datagrams from ``ctrl_port`` to ``host_mac``, ``host_ip`` and ``host_port``, in segment order. Each payload is an 8-byte segment header followed by the next 1,432 bytes of the dump, and the last carries 712 bytes. The header, the accumulators, the calibration records and the fit results are laid out as in the Specification, section Dump. The unit sends a dump for every period while ``dump_enable`` is set. A dump starts when both correlators report their finished banks, and its segments follow once the fit of the period is done, which takes up to 24 ms with the largest grid (Specification, Fit unit). ``dump_sequence`` reads the sequence number that the next period will take.
+A dump leaves port 1 as 48 UDP datagrams from ``ctrl_port`` to ``host_mac``, ``host_ip`` and ``host_port``, in segment order. Each payload is an 8-byte segment header followed by the next 1,432 bytes of the dump, and the last carries 972 bytes. The header, the accumulators, the calibration records and the fit results are laid out as in the Specification, section Dump. The unit sends a dump for every period while ``dump_enable`` is set. A dump starts when both correlators report their finished banks, and its segments follow once the fit of the period is done, which takes up to 24 ms with the largest grid (Specification, Fit unit). ``dump_sequence`` reads the sequence number that the next period will take.
 
 Registers
 ---------
@@ -602,7 +608,7 @@ State
      - 32
      - 1
      - ro
-     - 1
+     - 2
      - control
      - -
      - version of this register map
@@ -617,7 +623,7 @@ State
      - 0 idle, 1 waiting for the start PPS, 2 running
    * - 0x203
      - ``status``
-     - 14
+     - 16
      - 1
      - ro
      - 0
@@ -669,6 +675,24 @@ State
      - feeder
      - -
      - bit 31 valid, bits 20:0 local_hole
+   * - 0x209
+     - ``mask_active``
+     - 16
+     - 1
+     - ro
+     - 0
+     - correlator
+     - -
+     - generation of the interference mask in force
+   * - 0x20A
+     - ``mask_pending``
+     - 17
+     - 1
+     - ro
+     - 0
+     - correlator
+     - -
+     - bit 16 a committed mask waits for the next period, bits 15:0 its generation
 
 Actions
 ^^^^^^^
@@ -740,6 +764,15 @@ Actions
      - eth
      - action
      - MDIO access on port p: bit 26 write, 25:21 PHY, 20:16 register, 15:0 data
+   * - 0x21A
+     - ``mask_commit``
+     - 16
+     - 1
+     - wo
+     - 0
+     - correlator
+     - action
+     - commits the load slot as the next interference mask, with this generation number
 
 Unit status
 ^^^^^^^^^^^
@@ -990,6 +1023,15 @@ Counters
      - eth
      - -
      - port 1: bad FCS, length drop, overflow drop, link drop, address drop, format drop, datagrams delivered, datagrams sent, ARP replies, datagrams truncated
+   * - 0x280
+     - ``mask_load``
+     - 128
+     - 16
+     - wo
+     - 0
+     - correlator
+     - live
+     - load slot of the interference mask, bit k of channel 8b + c excludes natural bin k
 
 Status bits
 ^^^^^^^^^^^
@@ -1011,6 +1053,8 @@ Bit    Meaning
 11     ``dump_busy``
 12     ``fit_busy``
 13     ``correlating``
+14     ``eth0_phy_setup_failed``
+15     ``eth1_phy_setup_failed``
 =====  ========================
 
 .. end of generated register tables

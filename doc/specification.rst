@@ -494,18 +494,19 @@ The integer delay of frame ``f`` is ``I_f = D >> 32`` (signed) and its fractiona
 Fringe rotation
 ^^^^^^^^^^^^^^^
 
-Each remote sample is turned by ``-theta`` with the table of the phase-calibration extractor. The table index is rounded with a dither that runs through the 128 positions of the frame in bit-reversed order:
+Each remote sample is turned by ``-theta`` with a table of 64 steps. The table index is rounded with a dither that runs through the 128 positions of the frame in bit-reversed order:
 
 ::
 
-   i  = ((theta + dither[j]) >> 27) mod 32
-   dither[j] = bitrev7(j) * 2^20 + 2^19
-   re = I * ROT_COS[i] + Q * ROT_SIN[i]
-   im = Q * ROT_COS[i] - I * ROT_SIN[i]
+   i  = ((theta + dither[j]) >> 26) mod 64
+   dither[j] = bitrev7(j) * 2^19 + 2^18
+   re = I * FR_COS[i] + Q * FR_SIN[i]
+   im = Q * FR_COS[i] - I * FR_SIN[i]
+   FR_COS[i] = round(127 cos(2 pi i / 64)),  FR_SIN[i] = round(127 sin(2 pi i / 64))
 
-where ``bitrev7`` reverses the 7 bits of ``j``. Each component fits 11 bits signed. A lost remote sample gives (0, 0).
+where ``bitrev7`` reverses the 7 bits of ``j`` and rounding is half away from zero. Each component fits 11 bits signed. A lost remote sample gives (0, 0).
 
-The dither is needed at low fringe rates. With a fixed rounding offset, a constant ``theta`` would leave each channel with its own phase error of up to 1/64 turn, which biases the group delay. The dither spreads the index over the two nearest steps in proportion, so the mean phasor of a frame follows ``theta`` to within 10^-3 turn, the accuracy of the table itself.
+The dither is needed at low fringe rates. With a fixed rounding offset, a constant ``theta`` would leave each channel with its own phase error of up to 1/128 turn, which biases the group delay. The dither spreads the index over the two nearest steps in proportion, so the mean phasor of a frame follows ``theta`` to within 10^-3 turn, the accuracy of the table itself. The dithered phase error is triangular over two steps, which costs (2 pi / 64)^2 / 12 = 0.08% of the remote station's signal power against 0.32% with the 32 steps of the phase-calibration table.
 
 Sample validity
 ^^^^^^^^^^^^^^^
@@ -686,7 +687,7 @@ with ``FD_COS[i] = round(511 cos(2 pi i / 256))`` and ``FD_SIN[i] = round(511 si
 Products and accumulation
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-For each channel and bin of a spectrum whose local and remote ``spectrum_good`` are both set, with ``L`` the requantized local bin and ``R`` the requantized remote bin before rotation:
+For each channel and bin of a spectrum whose local and remote ``spectrum_good`` are both set and whose bin is not excluded by the interference mask of the spectrum's period, with ``L`` the requantized local bin and ``R`` the requantized remote bin before rotation:
 
 ::
 
@@ -695,7 +696,7 @@ For each channel and bin of a spectrum whose local and remote ``spectrum_good`` 
    auto_local  += L.re^2 + L.im^2
    auto_remote += R.re^2 + R.im^2
 
-The accumulators are 40 bits, signed for the cross product. A product is at most 2 x 255 x 361 = 184,110, and 16 s holds 10^6 spectra, so a sum stays below 1.9 x 10^11, inside 2^39. Every spectrum of the period counts in the band's ``total``, and it counts in ``valid`` when both flags of channel 0 are set. The valid fraction of the band is ``valid / total``.
+An excluded bin adds zero to all four words, as a bin of an invalid spectrum does, so it reads zero in the dump of its period. The accumulators are 40 bits, signed for the cross product. A product is at most 2 x 255 x 361 = 184,110, and 16 s holds 10^6 spectra, so a sum stays below 1.9 x 10^11, inside 2^39. Every spectrum of the period counts in the band's ``total``, and it counts in ``valid`` when both flags of channel 0 are set. The valid fraction of the band is ``valid / total``.
 
 Integration periods
 ^^^^^^^^^^^^^^^^^^^
@@ -722,6 +723,33 @@ Signal                     Dir    Use
 =========================  =====  ==============================================================================
 
 Words 0 to 3 are the cross product real and imaginary parts (two's complement), the local and the remote auto product (unsigned). The finished bank can be read from ``dump_ready`` until the next swap, in any order and as often as needed. A full read-out takes 4,096 cycles, and the shortest period is one second.
+
+Interference mask
+-----------------
+
+The host can exclude bins that carry interference from the integrations and the fit. A mask holds one bit for each natural bin ``k`` of each channel ``i`` = 8b + c, 2,048 bits in all, and a set bit excludes the bin. Every period is integrated, fitted and dumped under exactly one mask.
+
+Loading and commit
+^^^^^^^^^^^^^^^^^^
+
+The host writes the 64 words of ``mask_load`` (word ``4i + w`` holds bins ``32w`` to ``32w + 31`` of channel ``i``, bin ``32w + j`` in bit ``j``) and then writes ``mask_commit`` with a 16-bit generation number of its choice. The commit turns the load slot into the pending mask with that generation and hands the host a new load slot. The new load slot holds an older mask, so the host writes all 64 words before every commit. A commit while another is pending replaces it, and the replaced mask is never applied. ``mask_load`` writes are accepted at any time and ``mask_commit`` is never refused.
+
+Taking effect
+^^^^^^^^^^^^^
+
+The deciding cycle of a period is the cycle in which the correlators take the first bin (channel 0, bin 0) of the spectrum that opens its bank, a spectrum that starts a period or is the first after a proc reset. Both correlators take that bin in the same cycle. A commit executed before the deciding cycle takes effect at that spectrum, and one executed in the deciding cycle or later waits for the next opening spectrum. At each opening spectrum the mask of the closing period becomes the finished mask and the pending mask, if there is one, becomes the mask in force. Without a pending commit the mask in force carries on into the new period.
+
+The deciding cycle is ``g_f + D_OPEN`` for the opening frame ``f`` of the feeder timing, with ``D_OPEN`` the fixed latency from the feeder's frame to the correlator input, given in the correlator pipeline below. ``mask_active`` changes in the cycle after the deciding cycle and ``mask_pending`` bit 16 clears with it.
+
+Storage and use
+^^^^^^^^^^^^^^^
+
+The masks are held in four slots (load, pending, in force and finished) whose roles move at the opening spectrum, so the fit and the dump of a finished period keep its mask while the next period runs under another. Each correlator reads the bit of every bin from the mask in force of the bin's spectrum, in the pipeline ahead of its read-modify-write adder. The fit and the dump read the finished mask.
+
+Power-up and resets
+^^^^^^^^^^^^^^^^^^^
+
+At configuration every slot is clear (no bin excluded) and the mask in force has generation 0. The mask is configuration. A proc reset keeps the mask in force, its generation and the load slot, and drops a pending commit, which the host sees as ``mask_pending`` bit 16 clear. A reset of any other domain leaves the mask alone.
 
 Group-delay fit
 ---------------
@@ -779,20 +807,34 @@ The shifts ``>>`` in both are arithmetic, taken from the values before the step.
 Steps
 ^^^^^
 
-1. Bin weights. Each natural bin ``k`` has the weight ``W[k] = round(255 a(kk))``, where ``a`` is the share of the CIC output power at ``nu = 62.5 kHz x kk`` that comes from the channel itself, ``a = Pc(nu) / (Pc(nu) + Pc(nu + 8 MHz) + ... + Pc(nu + 72 MHz))`` with ``Pc(f) = (sin(10 pi f / 80 MHz) / sin(pi f / 80 MHz))^10``. The table is 255 for ``|kk| <= 44`` and falls towards the edge (64 stands for kk = -64):
+1. Bin weights. Each natural bin ``k`` has the weight ``W[k] = round(255 x(kk) / max x)``, the largest scaled to 255 (rounding half away from zero). ``x(kk) = a(kk) / Pq(kk)`` is the share ``a`` of the CIC output power at ``nu = 62.5 kHz x kk`` that comes from the channel itself over the expected power ``Pq`` of the bin after the droop compensator and the 2-bit quantizer. With ``Pc(f) = (sin(10 pi f / 80 MHz) / sin(pi f / 80 MHz))^10``, ``Z(nu) = Pc(nu) + Pc(nu + 8 MHz) + ... + Pc(nu + 72 MHz)`` and ``Hd`` the response of the seven droop taps at ``kk / 128`` of the channel rate,
 
-   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
-   ``|kk|``  45   46   47   48   49   50   51   52   53   54   55   56   57   58   59   60   61   62   63   64
-   W         254  254  254  253  253  252  251  249  247  244  240  236  229  221  210  198  183  166  147  127
-   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   ::
 
-2. Channel sums. Bin ``k`` of channel ``i`` is used when ``fit_first[i] <= kk <= fit_last[i]``, bit ``k`` of ``fit_mask[i]`` is clear and, if bit 4 of ``fit_comb[i]`` is set, ``k mod 16`` differs from ``o``. Over the used bins, with ``X`` the cross accumulator:
+      a(kk)  = Pc(nu) / Z(nu)
+      D(kk)  = |Hd(kk)|^2 Z(nu) / Pc(0)
+      Pq(kk) = eta D(kk) / mean(D) + 1 - eta
+
+   where ``eta`` = 0.881 is the small-signal efficiency of the 2-bit quantizer and the mean is over the 128 bins. The table depends on ``|kk|`` alone (64 stands for kk = -64), and the table generator writes it and fails when its largest entry is not 255:
+
+   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   ``|kk|``  0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15   16   17   18   19   20   21
+   W         189  189  188  188  187  186  185  184  182  181  180  179  178  178  177  177  177  178  178  179  180  181
+   ``|kk|``  22   23   24   25   26   27   28   29   30   31   32   33   34   35   36   37   38   39   40   41   42   43
+   W         182  183  184  185  186  187  188  188  188  188  187  186  185  184  183  182  180  179  179  178  178  178
+   ``|kk|``  44   45   46   47   48   49   50   51   52   53   54   55   56   57   58   59   60   61   62   63   64
+   W         179  181  183  186  190  195  200  206  214  221  229  238  245  251  255  255  250  240  224  202  176
+   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+   Weighting the raw cross products by the alias share alone would weight the bins beyond the droop compensator's flat band down twice, because they already carry less power.
+
+2. Channel sums. Bin ``k`` of channel ``i`` is used when ``fit_first[i] <= kk <= fit_last[i]``, bit ``k`` of ``fit_mask[i]`` is clear, bit ``k`` of channel ``i`` of the period's interference mask is clear and, if bit 4 of ``fit_comb[i]`` is set, ``k mod 16`` differs from ``o``. An unused bin leaves ``V``, ``m``, ``w`` and ``n`` alike. Over the used bins, with ``X`` the cross accumulator:
 
    ::
 
       V_i = sum W[k] X_i[k]    m_i = sum W[k] kk    w_i = sum W[k]    n_i = sum W[k]^2
 
-   A channel takes part when its ``fit_enable`` bit is set and ``w_i > 0``. Let ``e_b`` be the sum of the requantization shifts of the two engines of band ``b`` and ``e0`` the smallest ``e_b`` among the bands that take part. Then ``V'_i = V_i * 2^(e_b - e0)``, ``r = norm(M, 28)`` with ``M`` the largest magnitude of a component of any ``V'_i``, and ``U_i = V'_i >> r``. With no channel taking part, or ``M`` = 0, the fit stops and sets ``fit_invalid``.
+   A channel takes part when its ``fit_enable`` bit is set and ``w_i > 0``, so a channel whose bins are all excluded drops out. Let ``e_b`` be the sum of the requantization shifts of the two engines of band ``b`` and ``e0`` the smallest ``e_b`` among the bands that take part. Then ``V'_i = V_i * 2^(e_b - e0)``, ``r = norm(M, 28)`` with ``M`` the largest magnitude of a component of any ``V'_i``, and ``U_i = V'_i >> r``. With no channel taking part, or ``M`` = 0, the fit stops and sets ``fit_invalid``.
 
 3. Calibration. For each record (local and remote) the tone of channel ``i`` is the 8-point DFT of its bins ``B[n]``:
 
@@ -907,13 +949,13 @@ SNR 20 is defined for an ideal flat 8 MHz channel with the 2-bit loss of 0.88 fo
 Dump
 ----
 
-A dump leaves on port 1 after every period. It holds the counters and flags of the period, the finished banks of both bands, the calibration records used and the fit results, 68,016 bytes in all. Every field is little-endian, and signed fields are two's complement.
+A dump leaves on port 1 after every period. It holds the counters and flags of the period, the finished banks of both bands, the calibration records used, the fit results and the interference mask of the period, 68,276 bytes in all. Every field is little-endian, and signed fields are two's complement.
 
 ================  ======  ============================================================================
 Offset            Bytes   Field
 ================  ======  ============================================================================
 0                 4       identifier 0x524F4444 (the bytes ``DDOR``)
-4                 2       format version, 1
+4                 2       format version, 2
 6                 2       ``station_id``
 8                 4       dump sequence number, 0 for the first dump after a start
 12                4       first second of the period (bits 29:0)
@@ -929,6 +971,8 @@ Offset            Bytes   Field
 65,616            1,024   local calibration record
 66,640            1,024   remote calibration record
 67,664            352     fit results
+68,016            4       generation of the period's interference mask (bits 15:0)
+68,020            256     the period's interference mask, 16 bytes per channel ``i``, bin ``k`` in bit ``k mod 8`` of byte ``16i + k / 8``
 ================  ======  ============================================================================
 
 A frame is counted as lost when the feeder reads it as not accepted and its sample times lie in the period. Late, early, duplicate and bad-FCS frames are counted by the receive path between the previous bank swap and this one, and the flags below cover the same interval unless stated.
@@ -947,6 +991,8 @@ Bit    Flag                   Set when
 8      ``cal_invalid``        a record of the pair has its invalid bit
 9      ``fit_invalid``        no channel took part, all sums were zero, or ``den`` <= 0
 10     ``grid_edge``          the grid peak lies at its first or last point
+11     ``phy_setup_0``        the pad skew setup of port 0 had given up (status bit ``eth0_phy_setup_failed``)
+12     ``phy_setup_1``        the pad skew setup of port 1 had given up (status bit ``eth1_phy_setup_failed``)
 =====  =====================  ==========================================================================
 
 The accumulators are 64-bit words, sign-extended from 40 bits, in the order band, channel, natural bin ``k``, word, with the words cross real, cross imaginary, local auto and remote auto. A calibration record is the payload of the phase-calibration VDIF record in the order band, channel, bin, real, imaginary, each 32-bit signed.
@@ -973,7 +1019,7 @@ Channels that did not take part carry zeros.
 Segments
 ^^^^^^^^
 
-The dump is cut into UDP payloads of at most 1,440 bytes. Each starts with an 8-byte segment header and carries the next 1,432 bytes of the dump, so a dump takes 48 segments and the last carries 712 bytes.
+The dump is cut into UDP payloads of at most 1,440 bytes. Each starts with an 8-byte segment header and carries the next 1,432 bytes of the dump, so a dump takes 48 segments and the last carries 972 bytes.
 
 ======  ======  ==============================
 Offset  Bytes   Field
@@ -1045,7 +1091,7 @@ A write to ``domain_reset`` takes effect 64 cycles after the response of its com
 Dump transmission
 ^^^^^^^^^^^^^^^^^
 
-When both correlators report their finished banks, the dump of the period starts if ``dump_enable`` is set. Its sequence number counts periods from 0 after a start, including periods whose dump was skipped, so a gap in the sequence marks a missing dump. The dump offers every accumulator word once to the fit, in dump order, then waits for ``fit_done`` and only then sends its segments, because the header carries the fit flags and ``s_cal``. Segments go to ``host_mac``, ``host_ip`` and ``host_port`` from ``ctrl_port``. A period that ends while the previous dump is still in progress counts in ``dump_overrun`` and is not sent, and the older dump completes. A dump therefore must leave within one period, and the second read of the finished banks relies on it.
+When both correlators report their finished banks, the dump of the period starts if ``dump_enable`` is set. Its sequence number counts periods from 0 after a start, including periods whose dump was skipped, so a gap in the sequence marks a missing dump. The dump offers every accumulator word once to the fit, in dump order, then waits for ``fit_done`` and only then sends its segments, because the header carries the fit flags and ``s_cal``. Segments go to ``host_mac``, ``host_ip`` and ``host_port`` from ``ctrl_port``. A dump must leave before the correlators open the period after next, because that opening reuses the bank and the mask slot of the dump's period. A dump that has not handed its last segment to the transmitter by the deciding cycle of that opening is cut off in that cycle: the segment being handed over is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun`` instead of ``dump_sent``. Every segment that leaves therefore carries words and mask bits of its own period. The fit of a period ends long before that opening (Fit unit), so a dump is cut off only while it sends its segments, for example while port 1 has no link. The dump of the period that has just finished then starts as usual.
 
 The period counters of a dump are taken between swap cycles, where the swap cycle is the cycle in which ``feed_frame`` first shows the first frame of a period. An event in the swap cycle belongs to the new period.
 

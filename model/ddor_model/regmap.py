@@ -6,7 +6,7 @@ of ``count`` elements takes ``count`` such groups in index order. Bits above
 ``width`` read as 0 and are ignored on write.
 
 Write rules:
-  live    accepted at any time
+  live    accepted at any time (mask_load is write-only and reads as 0)
   idle    accepted only while the unit is idle (before the start bit is set)
   fit     refused while the fit is busy (from the first tap word to fit_done)
   slot    refused while the segment slot of the element is armed or in force
@@ -17,7 +17,7 @@ from dataclasses import dataclass
 
 ADDRESS_WIDTH = 12
 CONFIG_WORDS = 0x200
-VERSION = 1
+VERSION = 2
 IDENTIFIER = 0x524F4444
 
 
@@ -117,13 +117,16 @@ REGISTERS = (
     _r("ident", 0x200, 32, "ro", IDENTIFIER, "control", "", "0x524F4444, the bytes DDOR"),
     _r("regmap_version", 0x201, 32, "ro", VERSION, "control", "", "version of this register map"),
     _r("run_state", 0x202, 2, "ro", 0, "control", "", "0 idle, 1 waiting for the start PPS, 2 running"),
-    _r("status", 0x203, 14, "ro", 0, "control", "", "status bits, see the status table"),
+    _r("status", 0x203, 16, "ro", 0, "control", "", "status bits, see the status table"),
     _r("second", 0x204, 30, "ro", 0, "timebase", "", "current station second"),
     _r("feed_frame", 0x205, 32, "ro", 0, "feeder", "", "F_feed modulo 2^32"),
     _r("segment_status", 0x206, 4, "ro", 0, "feeder", "",
        "bits 1:0 slot armed, bit 2 current slot, bit 3 a segment is in force"),
     _r("dump_sequence", 0x207, 32, "ro", 0, "control", "", "sequence number of the next period's dump"),
     _r("local_hole", 0x208, 32, "ro", 0, "feeder", "", "bit 31 valid, bits 20:0 local_hole"),
+    _r("mask_active", 0x209, 16, "ro", 0, "correlator", "", "generation of the interference mask in force"),
+    _r("mask_pending", 0x20A, 17, "ro", 0, "correlator", "",
+       "bit 16 a committed mask waits for the next period, bits 15:0 its generation"),
 
     # actions
     _r("start", 0x210, 1, "wo", 0, "timebase", "idle", "1 starts the unit at the next accepted PPS"),
@@ -135,6 +138,8 @@ REGISTERS = (
        "SPI frame to ADC b: bit 23 read, bits 22:8 instruction, bits 7:0 data", 2),
     _r("eth_mdio", 0x218, 27, "wo", 0, "eth", "action",
        "MDIO access on port p: bit 26 write, 25:21 PHY, 20:16 register, 15:0 data", 2),
+    _r("mask_commit", 0x21A, 16, "wo", 0, "correlator", "action",
+       "commits the load slot as the next interference mask, with this generation number"),
 
     # unit status
     _r("adc_spi_status", 0x220, 9, "ro", 0, "adc", "", "bit 8 busy, bits 7:0 data of the last read", 2),
@@ -171,6 +176,10 @@ REGISTERS = (
     _r("eth1_counter", 0x270, 32, "ro", 0, "eth", "",
        "port 1: bad FCS, length drop, overflow drop, link drop, address drop, format drop, datagrams delivered, "
        "datagrams sent, ARP replies, datagrams truncated", 10),
+
+    # interference mask load slot
+    _r("mask_load", 0x280, 128, "wo", 0, "correlator", "live",
+       "load slot of the interference mask, bit k of channel 8b + c excludes natural bin k", 16),
 )
 
 HEALTH_BASE = 0x240
@@ -179,7 +188,7 @@ HEALTH_COUNTERS = 22
 STATUS_BITS = (
     "running", "start_pending", "adc0_valid", "adc1_valid", "eth0_link", "eth1_link", "sram_up",
     "adc0_clock_lost", "adc1_clock_lost", "eth0_rx_clock_lost", "eth1_rx_clock_lost", "dump_busy", "fit_busy",
-    "correlating",
+    "correlating", "eth0_phy_setup_failed", "eth1_phy_setup_failed",
 )
 
 OPCODES = {"write": 1, "read": 2, "write_block": 3}
