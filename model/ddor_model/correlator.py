@@ -1,3 +1,4 @@
+import functools
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -39,6 +40,20 @@ def products(L_re, L_im, R_re, R_im, Rr_re, Rr_im):
     return np.stack([cross_re, cross_im, auto_local, auto_remote], axis=-1)
 
 
+def excluded_bins(mask, channels=8):
+    """(channels, 128) bool array of the set bits of a band's mask (None is clear)."""
+    if mask is None:
+        return np.zeros((channels, POINTS), dtype=bool)
+    return _excluded(tuple(int(m) for m in mask[:channels]))
+
+
+@functools.lru_cache(maxsize=64)
+def _excluded(mask):
+    bits = np.array([[(m >> k) & 1 for k in range(POINTS)] for m in mask], dtype=bool)
+    bits.flags.writeable = False
+    return bits
+
+
 def period_of(second, period):
     return second - second % period
 
@@ -52,11 +67,14 @@ class Bank:
     total: int = 0
     valid: int = 0
 
-    def add(self, spectrum_products, channel_good, counted_good):
+    def add(self, spectrum_products, channel_good, counted_good, excluded=None):
         self.total += 1
         if counted_good:
             self.valid += 1
-        self.words += np.where(np.asarray(channel_good, dtype=bool)[:, None, None], spectrum_products, 0)
+        gate = np.asarray(channel_good, dtype=bool)[:, None]
+        if excluded is not None:
+            gate = gate & ~excluded
+        self.words += np.where(gate[:, :, None], spectrum_products, 0)
         self.words[..., 0:2] = wrap(self.words[..., 0:2], ACCUMULATOR_BITS)
         self.words[..., 2:4] &= (1 << ACCUMULATOR_BITS) - 1
 
@@ -76,10 +94,12 @@ class Correlator:
     def second_of(self, frame):
         return (POINTS * frame) // self.samples_per_second
 
-    def spectrum(self, frame, L_re, L_im, R_re, R_im, tau_f, local_good, remote_good):
+    def spectrum(self, frame, L_re, L_im, R_re, R_im, tau_f, local_good, remote_good, mask=None):
         """Add spectrum f, arrays (8, 128) natural order, goods (8,).
 
-        Returns the finished bank when this spectrum opens a new period, else None.
+        mask is the band's part of the interference mask in force for this spectrum (8 ints, bit k
+        of channel c excludes natural bin k), None when clear. Returns the finished bank when this
+        spectrum opens a new period, else None.
         """
         start = period_of(self.second_of(frame), self.period)
         finished = None
@@ -92,17 +112,23 @@ class Correlator:
         Rq_im = requantize(R_im, self.remote_shift)
         Rr_re, Rr_im = frac_rotate(Rq_re, Rq_im, tau_f)
         good = np.asarray(local_good, dtype=bool) & np.asarray(remote_good, dtype=bool)
-        self.bank.add(products(Lq_re, Lq_im, Rq_re, Rq_im, Rr_re, Rr_im), good, bool(good[0]))
+        self.bank.add(products(Lq_re, Lq_im, Rq_re, Rq_im, Rr_re, Rr_im), good, bool(good[0]),
+                      None if mask is None else excluded_bins(mask))
         return finished
+
+    def opens(self, frame):
+        """True when spectrum frame opens a bank."""
+        return self.bank is None or period_of(self.second_of(frame), self.period) != self.bank.start_second
 
     def flush(self):
         finished, self.bank = self.bank, None
         return finished
 
 
-def correlate(L_re, L_im, R_re, R_im, tau_f, local_good, remote_good, local_shift, remote_shift):
+def correlate(L_re, L_im, R_re, R_im, tau_f, local_good, remote_good, local_shift, remote_shift, mask=None):
     """Sum of a run of spectra (F, 8, 128) with goods (F, 8) and tau_f (F,), ignoring periods.
 
+    mask, when given, is one interference mask of the band (one int per channel) for every spectrum.
     Returns the (8, 128, 4) words and the count of valid spectra.
     """
     Lq_re = requantize(L_re, local_shift)
@@ -112,5 +138,8 @@ def correlate(L_re, L_im, R_re, R_im, tau_f, local_good, remote_good, local_shif
     Rr_re, Rr_im = frac_rotate(Rq_re, Rq_im, np.asarray(tau_f, dtype=np.int64)[:, None, None])
     good = np.asarray(local_good, dtype=bool) & np.asarray(remote_good, dtype=bool)
     each = products(Lq_re, Lq_im, Rq_re, Rq_im, Rr_re, Rr_im)
-    total = np.where(good[..., None, None], each, 0).sum(axis=0)
+    gate = good[..., None]
+    if mask is not None:
+        gate = gate & ~excluded_bins(mask, good.shape[-1])
+    total = np.where(gate[..., None], each, 0).sum(axis=0)
     return total, int(good[:, 0].sum())

@@ -6,12 +6,14 @@ import numpy as np
 from .fit import CHANNELS, FitResult
 
 IDENTIFIER = 0x524F4444
-VERSION = 1
+VERSION = 2
 HEADER_BYTES = 80
 ACCUMULATOR_BYTES = 2 * 8 * 128 * 4 * 8
 RECORD_BYTES = 2 * 8 * 8 * 2 * 4
 FIT_BYTES = 32 + CHANNELS * 20
-DUMP_BYTES = HEADER_BYTES + ACCUMULATOR_BYTES + 2 * RECORD_BYTES + FIT_BYTES
+MASK_OFFSET = HEADER_BYTES + ACCUMULATOR_BYTES + 2 * RECORD_BYTES + FIT_BYTES
+MASK_BYTES = 4 + CHANNELS * 16
+DUMP_BYTES = MASK_OFFSET + MASK_BYTES
 SEGMENT_HEADER_BYTES = 8
 SEGMENT_PAYLOAD = 1440
 SEGMENT_DATA = SEGMENT_PAYLOAD - SEGMENT_HEADER_BYTES
@@ -22,8 +24,11 @@ FLAG_LINK_LOST = 1 << 2
 FLAG_PPS_OFF = 1 << 3
 FLAG_PPS_MISSING = 1 << 4
 FLAG_SEGMENT_LATE = 1 << 5
-# fit flags sit above, shifted by FIT_FLAG_SHIFT
+FLAG_PHY_SETUP_0 = 1 << 11
+FLAG_PHY_SETUP_1 = 1 << 12
+# the five fit flags sit in bits 10:6
 FIT_FLAG_SHIFT = 6
+FIT_FLAG_BITS = 0x1F
 
 
 @dataclass
@@ -49,6 +54,8 @@ class Dump:
     local_record: np.ndarray = field(default_factory=lambda: np.zeros((2, 8, 8, 2), dtype=np.int64))
     remote_record: np.ndarray = field(default_factory=lambda: np.zeros((2, 8, 8, 2), dtype=np.int64))
     fit: FitResult = field(default_factory=FitResult)
+    mask_generation: int = 0
+    mask_bits: tuple = (0,) * CHANNELS
 
     @property
     def all_flags(self):
@@ -84,6 +91,10 @@ def encode(dump):
     out += struct.pack("<i", fit.peak_index) + _u32(fit.peak_phase) + _u32(fit.weight_sum) + _u32(fit.used)
     for i in range(CHANNELS):
         out += struct.pack("<iiiiI", fit.sums[i][0], fit.sums[i][1], fit.freqs[i], fit.phases[i], fit.weights[i])
+
+    out += _u32(dump.mask_generation & 0xFFFF)
+    for bits in dump.mask_bits:
+        out += int(bits).to_bytes(16, "little")
     assert len(out) == DUMP_BYTES
     return bytes(out)
 
@@ -97,8 +108,8 @@ def decode(data):
     fit = FitResult()
     dump = Dump(station=words[1] >> 16, sequence=words[2], start_second=words[3], period=words[4])
     all_flags = words[5]
-    dump.flags = all_flags & ((1 << FIT_FLAG_SHIFT) - 1)
-    fit.flags = all_flags >> FIT_FLAG_SHIFT
+    dump.flags = all_flags & ~(FIT_FLAG_BITS << FIT_FLAG_SHIFT)
+    fit.flags = (all_flags >> FIT_FLAG_SHIFT) & FIT_FLAG_BITS
     fit.cal_second = words[6]
     dump.bands = [BandCounters(words[7 + 2 * b], words[8 + 2 * b], *words[11 + 4 * b:15 + 4 * b]) for b in (0, 1)]
     dump.bad_fcs = words[19]
@@ -122,6 +133,9 @@ def decode(data):
         fit.phases.append(phase)
         fit.weights.append(weight)
     dump.fit = fit
+    dump.mask_generation = struct.unpack_from("<I", data, MASK_OFFSET)[0] & 0xFFFF
+    dump.mask_bits = tuple(int.from_bytes(data[MASK_OFFSET + 4 + 16 * i:MASK_OFFSET + 20 + 16 * i], "little")
+                           for i in range(CHANNELS))
     return dump
 
 

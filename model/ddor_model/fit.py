@@ -218,12 +218,18 @@ class FitResult:
         return self.delay / TURN / sample_rate
 
 
-def channel_sums(banks, config, bin_table=WEIGHTS):
-    """Weighted sums V, centroid numerator m, weight sum w and square sum n per channel."""
+def channel_sums(banks, config, interference=None, bin_table=WEIGHTS):
+    """Weighted sums V, centroid numerator m, weight sum w and square sum n per channel.
+
+    interference is the period's interference mask, 16 ints with bit k of channel i excluding natural
+    bin k (None is clear).
+    """
     sums = []
     for i in range(CHANNELS):
         band, c = divmod(i, 8)
         used = config.used_bins(i) if config.enable[i] else np.zeros(POINTS, dtype=bool)
+        if interference is not None and interference[i]:
+            used = used & ~np.array([(int(interference[i]) >> k) & 1 for k in range(POINTS)], dtype=bool)
         weights = np.where(used, np.array(bin_table, dtype=np.int64), 0)
         cross = np.asarray(banks[band])[c]
         v_re = int((weights * cross[:, 0]).sum())
@@ -233,11 +239,12 @@ def channel_sums(banks, config, bin_table=WEIGHTS):
     return sums
 
 
-def fit(banks, shifts, config, calibration, last_second, bin_table=WEIGHTS):
+def fit(banks, shifts, config, calibration, last_second, interference=None, bin_table=WEIGHTS):
     """Group-delay fit of one dump.
 
     banks: per band the (8, 128, 4) accumulator words. shifts: per band the
     (local, remote) requantization shifts. calibration: a Calibration or None.
+    interference: the period's interference mask, 16 ints, or None when clear.
     bin_table: the bin weights, other than WEIGHTS only for a CIC order that the RTL does not have.
     """
     result = FitResult()
@@ -251,7 +258,7 @@ def fit(banks, shifts, config, calibration, last_second, bin_table=WEIGHTS):
             result.flags |= FLAG_CAL_INVALID
 
     # channel sums at a common scale
-    sums = channel_sums(banks, config, bin_table)
+    sums = channel_sums(banks, config, interference, bin_table)
     active = [i for i in range(CHANNELS) if config.enable[i] and sums[i][3] > 0]
     if not active:
         result.flags |= FLAG_FIT_INVALID

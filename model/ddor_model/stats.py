@@ -257,7 +257,7 @@ def simulate(case, seed, cic_order=CIC_ORDER, recovery=False):
     calibration = fit.Calibration(0, records["local"], records["remote"])
     shifts = [(REQUANTIZE_SHIFT, REQUANTIZE_SHIFT)] * 2
     result = fit.fit(banks, shifts, fit_config(case.kind, case.comb_excluded), calibration, 0,
-                     trial_weights(cic_order, recovery))
+                     bin_table=trial_weights(cic_order, recovery))
     diagnostics = {"valid": valid, "peak": int(peak), "spread": spread, "clipped": clipped,
                    "threshold": thresholds}
     return result, residual, diagnostics

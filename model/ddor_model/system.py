@@ -6,16 +6,47 @@ import numpy as np
 from . import dump as dump_format
 from . import fit, host, signals
 from .frontend import sample_valid
-from .network import Network, NetworkConfig, data_cycles
+from .mask import MaskHost, bits_from_bins
+from .network import Network, NetworkConfig, data_cycles, wire_cycles
 from .params import SIMULATION
 from .ring import LocalRing, RemoteRing
-from .unit import (EDGE_GUARD, LINK_LOST_FRAMES, RECEIVE_LIMIT, Epoch, FrontEndOutput, Outages,
+from .unit import (D_OPEN, EDGE_GUARD, LINK_LOST_FRAMES, RECEIVE_LIMIT, Epoch, FrontEndOutput, Outages,
                    TimingDependent, Unit)
 
 DOMAINS = ("adc0", "adc1", "sram", "eth0_rx", "eth1_rx", "eth_tx", "proc")
 PPS_WIDTH = 800
 HOST_RESTART_DELAY = 20_000
 TX_GUARD = 2_000
+
+# mask commands: a command sent at a given time is executed about COMMAND_LATENCY cycles later,
+# and one of the exact cases is sent DECISION_LEAD cycles ahead for the testbench to hold back
+COMMAND_LATENCY = 1_000
+DECISION_LEAD = 5_000
+MASK_GUARD = 20_000
+
+# dump transmission on port 1: the fit starts about DUMP_READOUT cycles after the deciding cycle,
+# a segment takes SEGMENT_CYCLES on the wire and the transmitter holds up to TX_SEGMENTS segments
+DUMP_READOUT = 8_200
+SEGMENT_CYCLES = wire_cycles(14 + 20 + 8 + 1_440 + 4)
+TX_SEGMENTS = 2
+DUMP_SEGMENTS = 48
+
+
+def fit_cycles(grid_half):
+    """Longest fit for a grid of 2 grid_half + 1 points."""
+    return (2 * grid_half + 1) * 919 + 34_000
+
+
+@dataclass
+class MaskCommand:
+    """One host datagram of 64 mask_load words and an optional mask_commit."""
+    unit: int
+    send: int
+    execute: int
+    exact: bool
+    bits: tuple
+    generation: object
+    offset: int = 0
 
 
 @dataclass
@@ -76,6 +107,9 @@ class System:
         self.configs = [self._config(unit) for unit in range(2)]
         self.units = [Unit(u, self.configs[u], params, self.outages[u], self.pps[u]) for u in range(2)]
         self.epochs = [self._epochs(unit) for unit in range(2)]
+        self.port1_off = [self._port1_off(unit) for unit in range(2)]
+        self.phy_setup = [self._phy_setup(unit) for unit in range(2)]
+        self.mask_commands = [self._mask_commands(unit) for unit in range(2)]
 
     # scenario parsing
 
@@ -130,6 +164,63 @@ class System:
             second = self.start_second + edge // self.cps
         epochs.append(Epoch(second, begin, self.total_cycles))
         return epochs
+
+    def _port1_off(self, unit):
+        """Port 1 link-down intervals; an entry [at, seconds] holds both units, [at, seconds, unit] one."""
+        out = []
+        for entry in self.scenario.get("port1_off", []):
+            if len(entry) > 2 and int(entry[2]) != unit:
+                continue
+            a = self.cycles(entry[0])
+            out.append((a, a + self.cycles(entry[1])))
+        return sorted(out)
+
+    def _phy_setup(self, unit):
+        """Dump flag bits 11 and 12 per period start second, from entries [unit, port, scenario second]."""
+        out = {}
+        for entry in self.scenario.get("phy_setup_failed", []):
+            if int(entry[0]) == unit:
+                second = self.start_second + int(entry[2])
+                out[second] = out.get(second, 0) | dump_format.FLAG_PHY_SETUP_0 << int(entry[1])
+        return out
+
+    def deciding_cycle(self, unit, second):
+        """Deciding cycle of the period that opens at scenario second."""
+        absolute = self.start_second + second
+        if absolute % self.period:
+            raise ValueError(f"no period opens at scenario second {second}")
+        frame = absolute * self.params.FFT_PER_SECOND
+        for epoch in self.epochs[unit]:
+            g = self.units[unit].fft_cycle(epoch, frame)
+            if epoch.begin <= g < epoch.end:
+                return g + D_OPEN
+        raise ValueError(f"unit {unit} does not run at scenario second {second}")
+
+    def _mask_commands(self, unit):
+        out = []
+        for entry in self.scenario.get("masks", []):
+            if int(entry.get("unit", 0)) != unit:
+                continue
+            bits = bits_from_bins(entry.get("bins", {}))
+            generation = int(entry["generation"]) & 0xFFFF if entry.get("commit", True) else None
+            if "decision" in entry:
+                second, offset = entry["decision"]
+                if int(offset) not in (-1, 0):
+                    raise ValueError("a decision offset is -1 or 0")
+                execute = self.deciding_cycle(unit, int(second)) + int(offset)
+                out.append(MaskCommand(unit, execute - DECISION_LEAD, execute, True, bits, generation, int(offset)))
+            else:
+                send = self.cycles(entry["at"])
+                out.append(MaskCommand(unit, send, send + COMMAND_LATENCY, False, bits, generation))
+        return sorted(out, key=lambda command: command.execute)
+
+    def mask_host(self, unit):
+        masks = MaskHost()
+        for command in self.mask_commands[unit]:
+            masks.command(command.execute, command.bits, command.generation)
+        for event in self._unit_events(unit, "proc"):
+            masks.reset(self._interval(event)[0])
+        return masks
 
     def network(self, direction):
         config = self.scenario.get("network", {}).get(direction, {})
@@ -187,6 +278,7 @@ class System:
 
         self.problems = []
         self.dumps = [[], []]
+        self.masks = [self.mask_host(u) for u in range(2)]
         for u in range(2):
             rings = (LocalRing(self.params), RemoteRing(self.params))
             if self.scenario.get("stale_start"):
@@ -199,7 +291,9 @@ class System:
                 if check:
                     self._check_variants(u, e, epoch, feed)
                 self.dumps[u] += self._dumps(u, epoch, feed)
+            self._dump_delivery(u)
         if check:
+            self._check_masks()
             self._check_edges()
         if self.problems:
             raise TimingDependent("\n".join(self.problems))
@@ -237,9 +331,9 @@ class System:
     def _dumps(self, u, epoch, feed):
         unit = self.units[u]
         params = self.params
-        finished = unit.back_end(epoch, feed)
+        finished = unit.back_end(epoch, feed, self.masks[u])
         out = []
-        for sequence, (banks, first_fft) in enumerate(finished):
+        for sequence, (banks, first_fft, generation, bits) in enumerate(finished):
             start = banks[0].start_second
             swap = unit.swap_cycle(epoch, start)
             status = self._status(u, epoch, feed, start, swap)
@@ -251,9 +345,11 @@ class System:
             last_second = start + self.configs[u].period - 1
             calibration = fit.select_calibration(local, remote, last_second, take=swap)
             shifts = self.configs[u].requant_shifts
-            result = fit.fit([banks[0].words, banks[1].words], shifts, self.configs[u].fit, calibration, last_second)
-            record = dump_format.Dump(self.configs[u].station_id, sequence, start, self.configs[u].period)
-            record.flags = status["flags"]
+            result = fit.fit([banks[0].words, banks[1].words], shifts, self.configs[u].fit, calibration, last_second,
+                             interference=bits)
+            record = dump_format.Dump(self.configs[u].station_id, sequence, start, self.configs[u].period,
+                                      mask_generation=generation, mask_bits=bits)
+            record.flags = status["flags"] | self.phy_setup[u].get(start, 0)
             for b in range(2):
                 record.bands[b] = dump_format.BandCounters(banks[b].total, banks[b].valid, status["lost"][b],
                                                            status["late"][b], status["early"][b],
@@ -266,9 +362,71 @@ class System:
             record.fit = result
             payload = dump_format.encode(record)
             compare_fit = calibration is None or not (calibration.local_invalid or calibration.remote_invalid)
-            out.append(dict(unit=u, sequence=sequence, start_second=start, swap_cycle=swap, dump=record,
-                            payload=payload, compare_fit=compare_fit, status=status))
+            out.append(dict(unit=u, sequence=sequence, start_second=start, swap_cycle=swap,
+                            deciding_cycle=unit.fft_cycle(epoch, first_fft) + D_OPEN, epoch_end=epoch.end,
+                            dump=record, payload=payload, compare_fit=compare_fit, status=status))
         return out
+
+    def _link_time(self, u, begin, need):
+        """Cycle at which port 1 of unit u has had its link up for need cycles from begin."""
+        cycle = begin
+        for a, b in self.port1_off[u]:
+            if b <= cycle:
+                continue
+            if cycle + need <= a:
+                break
+            if a > cycle:
+                need -= a - cycle
+            cycle = b
+        return cycle + need
+
+    def _dump_delivery(self, u):
+        """What the host receives of each dump: "whole", "cut" (a prefix of its segments) or "late".
+
+        A dump is cut at the next deciding cycle when it cannot have handed its last segment to the
+        transmitter by then, which happens only while port 1 has no link. Where the bounds of the
+        dump's timing straddle that cycle the outcome is timing-dependent.
+        """
+        decidings = self.masks[u].deciding
+        fit_longest = fit_cycles(self.configs[u].fit.grid_half)
+        for item in self.dumps[u]:
+            start = item["deciding_cycle"] + DUMP_READOUT
+            earliest = self._link_time(u, start, (DUMP_SEGMENTS - TX_SEGMENTS) * SEGMENT_CYCLES)
+            latest = self._link_time(u, start + fit_longest, DUMP_SEGMENTS * SEGMENT_CYCLES)
+            following = [x for x in decidings if item["deciding_cycle"] < x < item["epoch_end"]]
+            item["delivery"] = "whole"
+            if following:
+                cut = following[0]
+                if latest + MASK_GUARD <= cut:
+                    pass
+                elif earliest >= cut + MASK_GUARD:
+                    item["delivery"] = "cut"
+                else:
+                    self.problems.append(f"unit {u}: dump {item['sequence']} may or may not leave before the "
+                                         f"deciding cycle {cut} (between {earliest} and {latest})")
+            elif latest > min(item["epoch_end"], self.total_cycles):
+                item["delivery"] = "late"
+
+    def _check_masks(self):
+        for u in range(2):
+            decidings = self.masks[u].deciding
+            resets = [self._interval(e) for e in self._unit_events(u, "proc")]
+            for command in self.mask_commands[u]:
+                if command.exact:
+                    if command.execute - command.offset not in decidings:
+                        raise ValueError(f"unit {u}: no opening at cycle {command.execute}")
+                    continue
+                for x in decidings:
+                    if abs(command.execute - x) < MASK_GUARD:
+                        self.problems.append(f"unit {u}: mask command at {command.execute} is near the "
+                                             f"deciding cycle {x}")
+                for a, b in resets:
+                    if a - MASK_GUARD < command.execute < b + MASK_GUARD:
+                        self.problems.append(f"unit {u}: mask command at {command.execute} is near a proc reset")
+            for command in self.mask_commands[u]:
+                if any(a - MASK_GUARD < command.send and command.execute < b + MASK_GUARD
+                       for a, b in self.port1_off[u]):
+                    self.problems.append(f"unit {u}: mask command at {command.send} while port 1 has no link")
 
     def _status(self, u, epoch, feed, start, swap):
         unit = self.units[u]

@@ -6,6 +6,7 @@ from . import ethernet, vdif
 from .correlator import Correlator
 from .feeder import DelayModel, feed_frame
 from .frontend import BandChain, split_word
+from .mask import MaskHost
 from .network import Packet, data_cycles, wire_cycles
 from .pcal import pcal_bins
 from .pfb import Engine
@@ -16,6 +17,9 @@ RECEIVE_LIMIT = 700
 EDGE_GUARD = 200
 TX_START = 64
 LINK_LOST_FRAMES = 32
+
+# cycles from g_f of an opening frame to its deciding cycle at the correlators
+D_OPEN = 1_500
 
 
 class TimingDependent(Exception):
@@ -359,7 +363,14 @@ class Unit:
 
     # filter banks, correlators and periods
 
-    def back_end(self, epoch, feed):
+    def back_end(self, epoch, feed, masks=None):
+        """Banks of the periods that end within the epoch.
+
+        Returns (banks of both bands, opening frame, finished generation, finished mask bits) for
+        each, with the mask taken at the deciding cycle of the opening frame.
+        """
+        if masks is None:
+            masks = MaskHost()
         config = self.config
         params = self.params
         frames = len(feed.models)
@@ -384,14 +395,18 @@ class Unit:
         finished = []
         for index, model in enumerate(feed.models):
             f = feed.first_fft + index
+            if correlators[0].opens(f):
+                closed = masks.open_period(self.fft_cycle(epoch, f) + D_OPEN)
             done = []
             for band in range(2):
                 L_re, L_im, L_good, R_re, R_im, R_good = spectra[band]
+                bits = masks.store.band_bits(band)
                 result = correlators[band].spectrum(f, L_re[index], L_im[index], R_re[index], R_im[index],
-                                                    model.fractional_delay, L_good[index], R_good[index])
+                                                    model.fractional_delay, L_good[index], R_good[index],
+                                                    mask=bits if any(bits) else None)
                 done.append(result)
             if done[0] is not None:
-                finished.append((done, f))
+                finished.append((done, f, *closed))
         return finished
 
     def swap_cycle(self, epoch, period_start):

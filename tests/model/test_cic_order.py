@@ -114,9 +114,9 @@ def test_dor_trial_of_each_order(monkeypatch):
     tables_used = []
     group_delay_fit = fit.fit
 
-    def recorded_fit(*args):
-        tables_used.append(args[5])
-        return group_delay_fit(*args)
+    def recorded_fit(*args, **keywords):
+        tables_used.append(keywords["bin_table"])
+        return group_delay_fit(*args, **keywords)
 
     monkeypatch.setattr(fit, "fit", recorded_fit)
 

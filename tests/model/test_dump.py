@@ -28,15 +28,17 @@ def sample_dump():
         accumulators=accumulators,
         local_record=rng.integers(-(1 << 31), 1 << 31, (2, 8, 8, 2)),
         remote_record=rng.integers(-(1 << 31), 1 << 31, (2, 8, 8, 2)),
-        fit=result)
+        fit=result,
+        mask_generation=0xC0DE,
+        mask_bits=tuple((1 << (127 - i)) | (1 << i) | (0x5A << 64) for i in range(16)))
 
 
 def test_dump_layout():
     source = sample_dump()
     data = dump.encode(source)
-    assert len(data) == 68_016
+    assert len(data) == 68_276
     assert data[:4] == b'DDOR'
-    assert struct.unpack_from('<IHHIIIII', data, 0) == (0x524F_4444, 1, 0xA1B2, 77, 0x3FFF_FFF0, 16, 0b10_0001,
+    assert struct.unpack_from('<IHHIIIII', data, 0) == (0x524F_4444, 2, 0xA1B2, 77, 0x3FFF_FFF0, 16, 0b10_0001,
                                                          0x3FFF_FFF0)
     assert struct.unpack_from('<8I', data, 28)[:4] == (1_000_000, 999_999, 62_500, 0)
     assert struct.unpack_from('<8I', data, 44) == (1, 2, 3, 4, 31_250, 0xFFFF_FFFF, 7, 8)
@@ -56,11 +58,31 @@ def test_dump_layout():
         assert struct.unpack_from('<iiiiI', data, block + 32 + 20 * i) == \
             (*result.sums[i], result.freqs[i], result.phases[i], result.weights[i])
 
+    assert struct.unpack_from('<I', data, 68_016) == (0xC0DE,)
+    assert data[68_020:68_036] == bytes([1] + [0] * 7 + [0x5A] + [0] * 6 + [0x80])
+    assert data[68_260:68_276] == bytes([0, 0x80] + [0] * 6 + [0x5A] + [0] * 5 + [1, 0])
+    for i in range(16):
+        field = data[68_020 + 16 * i:68_036 + 16 * i]
+        for k in range(128):
+            assert (field[k // 8] >> (k % 8)) & 1 == (source.mask_bits[i] >> k) & 1
+
 
 def test_dump_round_trip():
     source = sample_dump()
     data = dump.encode(source)
     assert dump.encode(dump.decode(data)) == data
+    back = dump.decode(data)
+    assert (back.mask_generation, back.mask_bits) == (source.mask_generation, source.mask_bits)
+
+
+def test_phy_setup_flags_beside_the_fit_flags():
+    source = sample_dump()
+    source.flags = dump.FLAG_PHY_SETUP_0 | dump.FLAG_PHY_SETUP_1 | dump.FLAG_LINK_LOST
+    source.fit.flags = fit.FLAG_GRID_EDGE | fit.FLAG_CAL_NONE
+    data = dump.encode(source)
+    assert struct.unpack_from('<I', data, 20) == (1 << 12 | 1 << 11 | 1 << 10 | 1 << 7 | 1 << 2,)
+    back = dump.decode(data)
+    assert (back.flags, back.fit.flags) == (source.flags, source.fit.flags)
 
 
 def test_segments():
@@ -68,7 +90,7 @@ def test_segments():
     payloads = dump.segments(data, 77)
     assert len(payloads) == 48
     assert all(len(p) <= 1440 for p in payloads)
-    assert [len(p) for p in payloads] == [1440] * 47 + [720]
+    assert [len(p) for p in payloads] == [1440] * 47 + [980]
     for index, payload in enumerate(payloads):
         assert struct.unpack_from('<IHH', payload, 0) == (77, index, 48)
         assert payload[8:] == data[1432 * index:1432 * (index + 1)]

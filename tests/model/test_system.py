@@ -11,7 +11,7 @@ LINK_LOST = 1 << 2
 
 
 def fields(payload):
-    assert len(payload) == 68_016 and payload[:4] == b'DDOR'
+    assert len(payload) == 68_276 and payload[:4] == b'DDOR'
     sequence, first_second, period, flags = struct.unpack_from('<IIII', payload, 8)
     total_0, valid_0, total_1, valid_1 = struct.unpack_from('<4I', payload, 28)
     lost_0, lost_1 = struct.unpack_from('<I12xI', payload, 44)
