@@ -4,7 +4,8 @@ import time
 
 import numpy as np
 
-from . import host, vdif
+from . import host, regmap, vdif
+from .mask import CHANNELS
 from .system import HOST_RESTART_DELAY, System, load_scenario
 
 TX_TAIL = 8_000
@@ -32,14 +33,19 @@ def write(scenario_path, out_dir):
     u<u>_pps.txt      cycle of each PPS rising edge as the unit sees it (high for PPS_WIDTH)
     u<u>_events.txt   domain, reset or clock_stop, first cycle, end cycle (exclusive)
     u<u>_rxc.txt      port, first cycle (-1 from power-up), RXC offset against 125 MHz in ppm
-    u<u>_host.txt     cycle (-1 before the start), register, index, hex value
+    u<u>_host.txt     cycle (-1 before the start), register, index, hex value; the writes of one
+                      cycle go in one command datagram
+    u<u>_masks.txt    mask commands: send cycle, execute cycle, exact or estimate, generation
+                      (- for a load without commit); an exact command must execute in its cycle
+    u<u>_port1.txt    port 1 link down: first cycle, end cycle (exclusive); segments wait for the link
     u<u>_sram.hex     72-bit words of the local ring and then both halves of the remote ring
     u<u>_rx.idx/.hex  frames for port 0: commit cycle of the last FCS byte, length, kind,
                       and the bytes from destination MAC to FCS, one a line
     u<u>_tx.idx/.hex  VDIF frames the unit sends: thread, second, frame number, invalid,
                       all or header (what is compared), required or optional, length
     u<u>_dumps.idx/.hex  dumps: sequence, period start second, swap cycle, length,
-                      all or no_fit, required or optional, then the dump bytes
+                      all or no_fit, required, optional or cut, then the dump bytes; of a cut
+                      dump the host receives a prefix of its segments, of unknown length
     """
     started = time.time()
     name = os.path.splitext(os.path.basename(scenario_path))[0]
@@ -110,10 +116,32 @@ def write(scenario_path, out_dir):
                 writes += [(restart, w) for w in host.segment_writes(slot, segment)]
 
             writes += [(restart, w) for w in host.start_writes(epoch.start_second)]
+
+        taken = {cycle for cycle, _ in writes}
+        masks = []
+        for command in system.mask_commands[u]:
+            # a mask command is a datagram of its own
+            send = command.send
+            while send in taken:
+                send += 1
+            taken.add(send)
+            writes += [(send, ("mask_load", channel, command.bits[channel])) for channel in range(CHANNELS)]
+            if command.generation is not None:
+                writes.append((send, ("mask_commit", 0, command.generation)))
+            masks.append((send, command))
         with open(prefix + "host.txt", "w") as handle:
             handle.write(head)
             for cycle, (register, index, value) in sorted(writes, key=lambda item: item[0]):
-                handle.write(f"{cycle} {register} {index} {value & ((1 << 64) - 1):x}\n")
+                handle.write(f"{cycle} {register} {index} {value & ((1 << regmap.BY_NAME[register].width) - 1):x}\n")
+        with open(prefix + "masks.txt", "w") as handle:
+            handle.write(head)
+            for send, command in masks:
+                generation = "-" if command.generation is None else f"{command.generation}"
+                handle.write(f"{send} {command.execute} {'exact' if command.exact else 'estimate'} {generation}\n")
+        with open(prefix + "port1.txt", "w") as handle:
+            handle.write(head)
+            for a, b in system.port1_off[u]:
+                handle.write(f"{a} {b}\n")
 
         # initial SRAM image of both rings
         with open(prefix + "sram.hex", "w") as handle:
@@ -152,7 +180,9 @@ def write(scenario_path, out_dir):
             data.write(head)
             for item in system.dumps[u]:
                 required = "required" if item["swap_cycle"] + params.CYCLES_PER_SECOND <= system.total_cycles \
-                    and not item.get("optional") else "optional"
+                    and not item.get("optional") and item["delivery"] == "whole" else "optional"
+                if item["delivery"] == "cut":
+                    required = "cut"
                 compare = "all" if item["compare_fit"] else "no_fit"
                 index.write(f"{item['sequence']} {item['start_second']} {item['swap_cycle']} "
                             f"{len(item['payload'])} {compare} {required}\n")
@@ -166,7 +196,10 @@ def write(scenario_path, out_dir):
                  early=[b.early for b in item["dump"].bands],
                  duplicate=[b.duplicate for b in item["dump"].bands],
                  bad_fcs=item["dump"].bad_fcs,
-                 flags=item["dump"].all_flags)
+                 flags=item["dump"].all_flags,
+                 mask_generation=item["dump"].mask_generation,
+                 masked_bins=sum(bin(bits).count("1") for bits in item["dump"].mask_bits),
+                 cut=int(item["delivery"] == "cut"))
             for item in system.dumps[u]]
         summary["units"].append(unit_summary)
 

@@ -14,7 +14,7 @@ def literal_products(l_re, l_im, r_re, r_im, rr_re, rr_im):
             l_re * l_re + l_im * l_im, r_re * r_re + r_im * r_im)
 
 
-def literal_correlate(L_re, L_im, R_re, R_im, tau, local_good, remote_good, local_shift, remote_shift):
+def literal_correlate(L_re, L_im, R_re, R_im, tau, local_good, remote_good, local_shift, remote_shift, masks=None):
     frames = L_re.shape[0]
     words = np.zeros((8, 128, 4), dtype=object)
     for f in range(frames):
@@ -22,6 +22,8 @@ def literal_correlate(L_re, L_im, R_re, R_im, tau, local_good, remote_good, loca
             if not (local_good[f, c] and remote_good[f, c]):
                 continue
             for k in range(128):
+                if masks is not None and (masks[f][c] >> k) & 1:
+                    continue
                 l_re = literal_requantize(L_re[f, c, k], local_shift)
                 l_im = literal_requantize(L_im[f, c, k], local_shift)
                 r_re = literal_requantize(R_re[f, c, k], remote_shift)
@@ -187,3 +189,52 @@ def test_valid_count_follows_channel_zero():
     counts = np.array([3, 3, 3, 2, 3, 3, 3, 3])
     counts[0] = 2
     assert np.array_equal(bank.words, counts[:, None, None] * per_spectrum)
+
+
+def test_correlate_leaves_out_masked_bins():
+    rng = np.random.default_rng(78)
+    frames = 4
+    L_re, L_im, R_re, R_im = (rng.integers(-4000, 4000, (frames, 8, 128)) for _ in range(4))
+    tau = rng.integers(0, 1 << 16, frames)
+    good = np.ones((frames, 8), dtype=bool)
+    mask = (1 << 0 | 1 << 63 | 1 << 64 | 1 << 127, 0, (1 << 128) - 1, 0, 0, 1 << 17, 0, 1 << 100)
+    words, count = correlator.correlate(L_re, L_im, R_re, R_im, tau, good, good, 3, 3, mask=mask)
+    expected = literal_correlate(L_re, L_im, R_re, R_im, tau, good, good, 3, 3, [mask] * frames)
+    assert np.asarray(words).tolist() == expected.tolist()
+    assert count == frames
+    assert not np.asarray(words)[2].any() and not np.asarray(words)[0, [0, 63, 64, 127]].any()
+    assert np.asarray(words)[0, 1].any()
+
+
+def test_mask_of_each_spectrum_and_an_opening_spectrum():
+    # five spectra a second; the opening spectrum 5 carries its own mask, the rest of its period none
+    rng = np.random.default_rng(79)
+    spectra_per_second = 5
+    corr = correlator.Correlator(1, 128 * spectra_per_second, 2, 3)
+    frames = 2 * spectra_per_second
+    L_re, L_im, R_re, R_im = (rng.integers(-2000, 2000, (frames, 8, 128)) for _ in range(4))
+    tau = rng.integers(0, 1 << 16, frames)
+    good = np.ones((frames, 8), dtype=bool)
+    masks = [(0,) * 8] * frames
+    masks[2] = (1 << 7,) + (0,) * 7
+    masks[5] = (0, 0, 1 << 7, 0, 0, 0, (1 << 128) - 1, 0)
+    finished = []
+    for f in range(frames):
+        bank = corr.spectrum(f, L_re[f], L_im[f], R_re[f], R_im[f], int(tau[f]), good[f], good[f],
+                             mask=masks[f] if any(masks[f]) else None)
+        if bank is not None:
+            finished.append(bank)
+    last = corr.flush()
+    assert len(finished) == 1
+    first_period = slice(0, spectra_per_second)
+    second_period = slice(spectra_per_second, frames)
+    for bank, part in ((finished[0], first_period), (last, second_period)):
+        expected = literal_correlate(L_re[part], L_im[part], R_re[part], R_im[part], tau[part], good[part],
+                                     good[part], 2, 3, masks[part])
+        assert bank.words.tolist() == expected.tolist()
+        assert (bank.total, bank.valid) == (spectra_per_second, spectra_per_second)
+
+    # bin 7 of channel 2 holds the four later spectra alone, channel 0 keeps its bin 7 in the new period
+    alone = literal_correlate(L_re[6:], L_im[6:], R_re[6:], R_im[6:], tau[6:], good[6:], good[6:], 2, 3)
+    assert last.words[2, 7].tolist() == alone[2, 7].tolist()
+    assert last.words[0, 7].tolist() != alone[0, 7].tolist()
