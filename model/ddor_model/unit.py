@@ -19,7 +19,7 @@ TX_START = 64
 LINK_LOST_FRAMES = 32
 
 # cycles from g_f of an opening frame to its deciding cycle at the correlators
-D_OPEN = 1_500
+D_OPEN = 1_420
 
 
 class TimingDependent(Exception):

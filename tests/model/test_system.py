@@ -201,16 +201,18 @@ def test_dump_cut_off_while_port_one_is_down(mask_run):
 
 def test_commit_near_a_deciding_cycle_is_timing_dependent():
     scenario = system.load_scenario(MASK_CASE)
-    scenario['masks'] = [{'unit': 0, 'at': 297_500 / 256_000, 'generation': 9, 'bins': {}}]
+    deciding = system.System(scenario).deciding_cycle(0, 1)
+    assert deciding == 256_000 + 10 * 4_000 + system.D_OPEN
+    scenario['masks'] = [{'unit': 0, 'at': deciding / 256_000, 'generation': 9, 'bins': {}}]
     near = system.System(scenario)
     near.masks = [near.mask_host(u) for u in range(2)]
     near.masks[0].deciding = [near.deciding_cycle(0, s) for s in range(6)]
     near.masks[1].deciding = []
     near.problems = []
     near._check_masks()
-    assert len(near.problems) == 1 and 'deciding cycle 297500' in near.problems[0]
+    assert len(near.problems) == 1 and f'deciding cycle {deciding}' in near.problems[0]
 
-    scenario['masks'][0]['at'] = (297_500 - system.MASK_GUARD - system.COMMAND_LATENCY) / 256_000
+    scenario['masks'][0]['at'] = (deciding - system.MASK_GUARD - system.COMMAND_LATENCY) / 256_000
     far = system.System(scenario)
     far.masks = near.masks
     far.problems = []
