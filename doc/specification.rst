@@ -746,6 +746,8 @@ Storage and use
 
 The masks are held in four slots (load, pending, in force and finished) whose roles move at the opening spectrum, so the fit and the dump of a finished period keep its mask while the next period runs under another. Each correlator reads the bit of every bin from the mask in force of the bin's spectrum, in the pipeline ahead of its read-modify-write adder. The fit and the dump read the finished mask.
 
+At configuration slot 0 is the load slot, slot 1 holds the mask in force and slot 2 the finished mask. At an opening the finished role moves to the slot in force, so without a pending commit both roles name one slot. A commit gives the pending role to the load slot, and the new load slot is the slot of the commit it replaces or, without one, the lowest-numbered slot that has no role. Its contents are therefore those of an older mask, which the host overwrites with the 64 words of the next mask.
+
 Power-up and resets
 ^^^^^^^^^^^^^^^^^^^
 
@@ -1091,7 +1093,7 @@ A write to ``domain_reset`` takes effect 64 cycles after the response of its com
 Dump transmission
 ^^^^^^^^^^^^^^^^^
 
-When both correlators report their finished banks, the dump of the period starts if ``dump_enable`` is set. Its sequence number counts periods from 0 after a start, including periods whose dump was skipped, so a gap in the sequence marks a missing dump. The dump offers every accumulator word once to the fit, in dump order, then waits for ``fit_done`` and only then sends its segments, because the header carries the fit flags and ``s_cal``. Segments go to ``host_mac``, ``host_ip`` and ``host_port`` from ``ctrl_port``. A dump must leave before the correlators open the period after next, because that opening reuses the bank and the mask slot of the dump's period. A dump that has not handed its last segment to the transmitter by the deciding cycle of that opening is cut off in that cycle: the segment being handed over is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun`` instead of ``dump_sent``. Every segment that leaves therefore carries words and mask bits of its own period. The fit of a period ends long before that opening (Fit unit), so a dump is cut off only while it sends its segments, for example while port 1 has no link. The dump of the period that has just finished then starts as usual.
+When both correlators report their finished banks, the dump of the period starts if ``dump_enable`` is set. Its sequence number counts periods from 0 after a start, including periods whose dump was skipped, so a gap in the sequence marks a missing dump. The dump offers every accumulator word once to the fit, in dump order, then waits for ``fit_done`` and only then sends its segments, because the header carries the fit flags and ``s_cal``. Segments go to ``host_mac``, ``host_ip`` and ``host_port`` from ``ctrl_port``. A dump must leave before the correlators open the period after next, because that opening reuses the bank and the mask slot of the dump's period. A dump that has not handed its last segment to the transmitter by the deciding cycle of that opening is cut off in that cycle: the segment being handed over is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun`` instead of ``dump_sent``. Every segment that leaves therefore carries words and mask bits of its own period. The fit of a period ends long before that opening (Fit unit), so a dump is cut off only while it sends its segments and the port 1 transmitter takes none of them for most of a period. A port without link discards what is queued for it (Ethernet encapsulation), so a lost link does not hold a dump back: its segments are lost and it counts as sent. The dump of the period that has just finished then starts as usual.
 
 The period counters of a dump are taken between swap cycles, where the swap cycle is the cycle in which ``feed_frame`` first shows the first frame of a period. An event in the swap cycle belongs to the new period.
 

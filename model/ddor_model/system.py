@@ -166,7 +166,11 @@ class System:
         return epochs
 
     def _port1_off(self, unit):
-        """Port 1 link-down intervals; an entry [at, seconds] holds both units, [at, seconds, unit] one."""
+        """Intervals in which the port 1 transmitter takes no frame and loses none, so a dump waits.
+
+        An entry [at, seconds] holds both units, [at, seconds, unit] one. A port without link would
+        discard its queue instead, so the testbench holds the transmitter itself.
+        """
         out = []
         for entry in self.scenario.get("port1_off", []):
             if len(entry) > 2 and int(entry[2]) != unit:
@@ -211,6 +215,8 @@ class System:
                 out.append(MaskCommand(unit, execute - DECISION_LEAD, execute, True, bits, generation, int(offset)))
             else:
                 send = self.cycles(entry["at"])
+                if send < 0:
+                    raise ValueError("a mask command is sent after the start PPS")
                 out.append(MaskCommand(unit, send, send + COMMAND_LATENCY, False, bits, generation))
         return sorted(out, key=lambda command: command.execute)
 
@@ -367,8 +373,8 @@ class System:
                             dump=record, payload=payload, compare_fit=compare_fit, status=status))
         return out
 
-    def _link_time(self, u, begin, need):
-        """Cycle at which port 1 of unit u has had its link up for need cycles from begin."""
+    def _transmit_time(self, u, begin, need):
+        """Cycle at which the port 1 transmitter of unit u has run for need cycles from begin."""
         cycle = begin
         for a, b in self.port1_off[u]:
             if b <= cycle:
@@ -384,15 +390,15 @@ class System:
         """What the host receives of each dump: "whole", "cut" (a prefix of its segments) or "late".
 
         A dump is cut at the next deciding cycle when it cannot have handed its last segment to the
-        transmitter by then, which happens only while port 1 has no link. Where the bounds of the
-        dump's timing straddle that cycle the outcome is timing-dependent.
+        transmitter by then, which happens only while the port 1 transmitter is held off. Where the
+        bounds of the dump's timing straddle that cycle the outcome is timing-dependent.
         """
         decidings = self.masks[u].deciding
         fit_longest = fit_cycles(self.configs[u].fit.grid_half)
         for item in self.dumps[u]:
             start = item["deciding_cycle"] + DUMP_READOUT
-            earliest = self._link_time(u, start, (DUMP_SEGMENTS - TX_SEGMENTS) * SEGMENT_CYCLES)
-            latest = self._link_time(u, start + fit_longest, DUMP_SEGMENTS * SEGMENT_CYCLES)
+            earliest = self._transmit_time(u, start, (DUMP_SEGMENTS - TX_SEGMENTS) * SEGMENT_CYCLES)
+            latest = self._transmit_time(u, start + fit_longest, DUMP_SEGMENTS * SEGMENT_CYCLES)
             following = [x for x in decidings if item["deciding_cycle"] < x < item["epoch_end"]]
             item["delivery"] = "whole"
             if following:
@@ -426,7 +432,7 @@ class System:
             for command in self.mask_commands[u]:
                 if any(a - MASK_GUARD < command.send and command.execute < b + MASK_GUARD
                        for a, b in self.port1_off[u]):
-                    self.problems.append(f"unit {u}: mask command at {command.send} while port 1 has no link")
+                    self.problems.append(f"unit {u}: mask command at {command.send} while port 1 is held off")
 
     def _status(self, u, epoch, feed, start, swap):
         unit = self.units[u]

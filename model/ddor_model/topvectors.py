@@ -37,7 +37,8 @@ def write(scenario_path, out_dir):
                       cycle go in one command datagram
     u<u>_masks.txt    mask commands: send cycle, execute cycle, exact or estimate, generation
                       (- for a load without commit); an exact command must execute in its cycle
-    u<u>_port1.txt    port 1 link down: first cycle, end cycle (exclusive); segments wait for the link
+    u<u>_port1.txt    port 1 transmitter held off: first cycle, end cycle (exclusive); it takes no
+                      frame from its queue and loses none, so dump segments and responses wait
     u<u>_sram.hex     72-bit words of the local ring and then both halves of the remote ring
     u<u>_rx.idx/.hex  frames for port 0: commit cycle of the last FCS byte, length, kind,
                       and the bytes from destination MAC to FCS, one a line

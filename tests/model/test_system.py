@@ -229,7 +229,7 @@ def test_dump_cut_off_bounds():
     send = system.DUMP_SEGMENTS * system.SEGMENT_CYCLES
     run.dumps = [[], []]
     outcomes = {}
-    # link back early enough, too late by any bound, and in between
+    # transmitter released early enough, too late by any bound, and in between
     for name, back in (('whole', deciding[2] - system.MASK_GUARD - send - fit_longest),
                        ('cut', deciding[2] + system.MASK_GUARD),
                        ('problem', deciding[2] - send)):
