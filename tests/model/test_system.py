@@ -140,11 +140,11 @@ def test_mask_generation_of_each_period(mask_run):
         {-1: 0, 0: 0, 1: 1, 2: 2, 3: 2, 4: 3, 5: 5}
     assert struct.unpack_from('<I', unit0[4]['payload'], 68_016) == (3,)
 
-    # unit 1: the commit of 1.3 s is dropped by the proc reset, the one made while idle opens the restart
+    # unit 1: the commit of 1.3 s is dropped by the proc reset and the restart keeps the mask in force
     epochs = [(item['start_second'] - mask_run.start_second, item['dump'].mask_generation)
               for item in mask_run.dumps[1]]
-    assert epochs == [(-1, 0), (0, 0), (1, 8), (2, 8), (3, 8), (4, 8), (5, 8)]
-    assert all(item['dump'].mask_generation != 7 for item in mask_run.dumps[1])
+    assert epochs == [(-1, 0), (0, 0), (1, 0), (2, 0), (3, 8), (4, 8), (5, 8)]
+    assert not any(any(item['dump'].mask_bits) for item in mask_run.dumps[1][:4])
 
 
 def test_registers_after_the_run(mask_run):
