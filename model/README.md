@@ -15,6 +15,7 @@ The package `ddor_model` is plain Python 3.11 with numpy. Every function compute
 | `signals` | synthetic IF bands of both stations |
 | `vectors` | stimulus and expected files for the unit testbenches |
 | `ring`, `network`, `feeder`, `pfb`, `correlator`, `fit`, `dump`, `unit`, `system`, `host`, `stats` | the back end and the two-unit system |
+| `mask` | `MaskStore`, the four interference mask slots of a unit, and `MaskHost`, which applies the host's mask commands and proc resets to it in cycle order |
 
 `tools/gen_rtl_tables.py` writes `rtl/ddor_tables_pkg.sv` from `tables`. Each table is a function of its index there (`SIN_TABLE(index)`), because Icarus reads no array parameters. `make tables` fails when the committed package differs from the generator output.
 
@@ -58,3 +59,9 @@ On one core the front end takes about 0.3 s per band for a simulated second (256
 | `frames` | `words` (32), `sample_valid` (1), `registers` (48) | `vdif` (8), `pcal_record` (8), `ethernet` (8), `ethernet_length` (16) |
 
 `config` of `ddc` and `pcal` lists, per channel 0 to 7, `freq_word`, `phase_word`, `rot_word` and `thresh_init`. `config` of `quantizer` lists `thresh_init` per channel. `bins` runs over second, channel, bin, then real and imaginary part. `registers` lists `station_id`, `vdif_epoch`, `start_second`, `own_mac`, `peer_mac`, `own_ip`, `peer_ip`, `vdif_port` and the first IPv4 identification. `vdif` holds the band 0 data frames back to back, and `ethernet` holds every frame sent on port 0, with the record of second 0 after its last data frame. The `ddc` input contains one outage and full-scale runs that drive the mixer into saturation.
+
+## Interference mask
+
+Each unit keeps one `MaskStore`. `write(channel, word, value)` and `commit(generation)` are the host writes, `open_period()` is the deciding cycle of an opening spectrum and `proc_reset()` drops a pending commit. The correlator takes the band's eight channel masks of the mask in force with every spectrum (`Correlator.spectrum(..., mask=)`), the fit the finished mask (`fit.fit(..., interference=)`), and `dump.Dump` carries its generation and bits in format version 2.
+
+`Unit.back_end` opens the mask at `g_f + D_OPEN` of every opening frame (`unit.D_OPEN`, 1,420 cycles at the correlator ports), after every mask command executed in an earlier cycle. A top-level scenario gives the commands under `masks`, each with `unit`, `generation`, `bins` (channel to a list of natural bins or `"all"`, other channels clear) and optionally `"commit": false`, timed either by `at` (seconds after the start PPS, executed about 1,000 cycles later) or by `decision` (`[s, offset]`, exactly `offset` cycles from the deciding cycle of the period that opens at scenario second `s`). A command timed by `at` within 20,000 cycles of a deciding cycle or a proc reset is timing-dependent. `port1_off` (`[at, seconds]` for both units, `[at, seconds, unit]` for one) holds the port 1 transmitter off, and a dump that cannot leave before the next deciding cycle is cut off there. The vectors mark it `cut`, because the host receives an unknown number of its first segments. `phy_setup_failed` (`[unit, port, scenario second]`) sets dump flag 11 or 12 of that period.
