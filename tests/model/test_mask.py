@@ -785,13 +785,23 @@ def scenario_bits(entry):
 def expected_masks(case, unit, start_second, samples_per_second):
     """Generation and bits of the period of each second, from the commits sent before its opening."""
     lag = case["latency"] / samples_per_second
-    commits = sorted((e["at"], e["generation"], scenario_bits(e)) for e in case["masks"]
-                     if e["unit"] == unit and e.get("commit", True))
+    commits = []
+    for entry in case["masks"]:
+        if entry["unit"] != unit or not entry.get("commit", True):
+            continue
+        if "decision" in entry:
+            # a commit in the deciding cycle itself waits for the next opening
+            second, cycles = entry["decision"]
+            sent = (second + lag, cycles)
+        else:
+            sent = (entry["at"], -1)
+        commits.append((sent, entry["generation"], scenario_bits(entry)))
+    commits.sort()
     expected = {}
     for offset in range(-1, case["seconds"]):
         opening = offset + lag
-        assert all(abs(e["at"] - opening) > 0.05 for e in case["masks"]), "commit too close to an opening"
-        sent = [c for c in commits if c[0] < opening]
+        assert all(abs(e["at"] - opening) > 0.05 for e in case["masks"] if "at" in e), "commit too close to an opening"
+        sent = [c for c in commits if c[0] < (opening, 0)]
         expected[start_second + offset] = sent[-1][1:] if sent else (0, CLEAR)
     return expected
 
