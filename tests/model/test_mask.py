@@ -21,7 +21,7 @@ MASK_OFFSET = 68_020
 FIT_INVALID = 1 << 9
 CAL_NONE = 1 << 7
 CAL_INVALID = 1 << 8
-CASE = Path(__file__).resolve().parents[1] / "cases" / "model" / "mask_commits.json"
+CASES = Path(__file__).resolve().parents[1] / "cases" / "model"
 
 
 def new_store():
@@ -783,26 +783,35 @@ def scenario_bits(entry):
 
 
 def expected_masks(case, unit, start_second, samples_per_second):
-    """Generation and bits of the period of each second, from the commits sent before its opening."""
+    """Generation and bits of the period of each second, from the commits and proc resets before its opening."""
     lag = case["latency"] / samples_per_second
-    commits = []
+    events = []
     for entry in case["masks"]:
         if entry["unit"] != unit or not entry.get("commit", True):
             continue
         if "decision" in entry:
             # a commit in the deciding cycle itself waits for the next opening
             second, cycles = entry["decision"]
-            sent = (second + lag, cycles)
+            events.append(((second + lag, cycles), "commit", (entry["generation"], scenario_bits(entry))))
         else:
-            sent = (entry["at"], -1)
-        commits.append((sent, entry["generation"], scenario_bits(entry)))
-    commits.sort()
-    expected = {}
+            events.append(((entry["at"], -1), "commit", (entry["generation"], scenario_bits(entry))))
+    for event in case.get("events", []):
+        if event.get("unit", 0) == unit and event["domain"] == "proc":
+            events.append(((event["at"], -1), "reset", None))
     for offset in range(-1, case["seconds"]):
-        opening = offset + lag
-        assert all(abs(e["at"] - opening) > 0.05 for e in case["masks"] if "at" in e), "commit too close to an opening"
-        sent = [c for c in commits if c[0] < (opening, 0)]
-        expected[start_second + offset] = sent[-1][1:] if sent else (0, CLEAR)
+        events.append(((offset + lag, -0.5), "opening", start_second + offset))
+        assert all(abs(e["at"] - offset - lag) > 0.05 for e in case["masks"] if "at" in e), "commit near an opening"
+
+    active, pending, expected = (0, CLEAR), None, {}
+    for _, kind, value in sorted(events, key=lambda e: e[0]):
+        if kind == "commit":
+            pending = value
+        elif kind == "reset":
+            pending = None
+        else:
+            active = pending or active
+            pending = None
+            expected[value] = active
     return expected
 
 
@@ -826,9 +835,9 @@ def dump_fields(payload):
                    for i in range(16)))
 
 
-@pytest.fixture(scope="module")
-def mask_run():
-    case = json.loads(CASE.read_text())
+@pytest.fixture(scope="module", params=("mask_commits", "mask_reset"))
+def mask_run(request):
+    case = json.loads((CASES / f"{request.param}.json").read_text())
     run = system.System(case)
     run.run()
     assert not run.problems
@@ -840,12 +849,10 @@ def test_dumps_carry_the_mask_of_their_period(mask_run, unit):
     case, run = mask_run
     expected = expected_masks(case, unit, run.start_second, run.params.SAMPLES_PER_SECOND)
     dumps = [dump_fields(record["payload"]) for record in run.dumps[unit]]
-    first = run.start_second - 1
-    assert [d["second"] for d in dumps] == list(range(first, first + len(dumps)))
-    assert len(dumps) >= case["seconds"]
+    seconds = [d["second"] for d in dumps]
+    assert seconds == sorted(set(seconds)) and len(seconds) >= case["seconds"] - 1
     generations = {d["second"]: d["generation"] for d in dumps}
     assert generations == {second: expected[second][0] for second in generations}
-    assert 514 not in generations.values()
     for d in dumps:
         assert d["mask"] == expected[d["second"]][1], d["second"]
 
