@@ -201,6 +201,31 @@ def test_new_load_slot_holds_an_older_mask():
     assert (store.active_generation, tuple(store.active_bits)) == (6, fresh)
 
 
+def test_load_slot_follows_the_slot_roles():
+    # an opening without a pending commit leaves two slots without a role, and a commit takes the lower
+    rng = np.random.default_rng(310)
+    first, second, third = (random_mask(rng) for _ in range(3))
+    store = new_store()
+    load(store, first)
+    store.commit(1)
+    store.open_period()
+    load(store, second)
+    store.commit(2)
+    store.open_period()
+    store.open_period()
+    assert state(store) == (2, second, None, 2, second)
+    load(store, third)
+    store.commit(3)
+    store.open_period()
+
+    applied = []
+    for generation in (4, 5, 6):
+        store.commit(generation)
+        store.open_period()
+        applied.append((store.active_generation, tuple(store.active_bits)))
+    assert applied == [(4, first), (5, CLEAR), (6, second)]
+
+
 def test_load_writes_after_a_commit_reach_only_the_load_slot():
     rng = np.random.default_rng(307)
     committed, later, latest = (random_mask(rng) for _ in range(3))
@@ -576,8 +601,7 @@ def test_channel_masked_whole_drops_out():
     compare_fit(result, expected)
 
 
-def test_band_masked_whole_moves_the_common_scale():
-    # band 1 has the smaller shift sum, so it sets e0 until it drops out
+def test_band_masked_whole_drops_out():
     banks, shifts, config, calibration = fit_scenario(324, delay=0.37)
     interference = (0,) * 8 + (ALL_BINS,) * 8
     result = fit.fit(banks, shifts, config, calibration, 77, interference=interference)
