@@ -708,19 +708,44 @@ Correlator pipeline
 
 Each band has one correlator. It takes the bins of its local and remote engines in the same cycle, with ``tau_f`` from tag bits 15:0. The input ``pfb_period_start`` marks a spectrum that is the first of a period and is read only with the spectrum's first bin. At the top level it comes from the period marker. The marker rebuilds the full second from ``start_second`` and the tag's second modulo 2^14, counts it on at every new second of the tag, and marks the first spectrum of every second ``s`` with ``s mod P = 0`` (a ``period`` of 0 acts as 1). It needs 31 cycles after the first tag and after a change of ``period`` before it marks again, which the start and the rule that ``period`` changes only while idle make harmless. Its ports ``local_shift`` and ``remote_shift`` carry ``requant_shift`` of the two engines.
 
-The bank and an opening flag are fixed for a whole spectrum at its first bin (channel 0, bin 0) and travel with every bin down the pipeline. A spectrum opens a bank when it starts a period or is the first spectrum after a proc reset. At an opening spectrum that is not the first after a reset, the banks swap. A bin of an opening spectrum writes its products (zero for an invalid spectrum) over the stored word instead of adding to it, so a bank needs no clearing pass and the finished bank keeps its sums until the next swap. Bins of the old period still in the pipeline at a swap finish in the old bank. A word is read three cycles before it is written and is next read 1,024 bins later, so the read-modify-write needs no bypass.
+The bank, an opening flag and the mask slot are fixed for a whole spectrum at its first bin (channel 0, bin 0) and travel with every bin down the pipeline. A spectrum opens a bank when it starts a period or is the first spectrum after a proc reset. At an opening spectrum that is not the first after a reset, the banks swap. A bin of an opening spectrum writes its products (zero for an invalid spectrum or an excluded bin) over the stored word instead of adding to it, so a bank needs no clearing pass and the finished bank keeps its sums until the next swap. Bins of the old period still in the pipeline at a swap finish in the old bank. A word is read three cycles before it is written and is next read 1,024 bins later, so the read-modify-write needs no bypass.
+
+A bin is in the input register in the cycle after it is at the inputs, and that cycle is its cycle c0. The table gives the cycle in which each result is held.
+
+=====  ================================================================================================
+Cycle  Result
+=====  ================================================================================================
+c0     the bin, and at the first bin of a spectrum the bank, the opening flag and ``mask_open``
+c3     requantized bins
+c5     rotated remote bin, and the mask word of the bin's slot, channel and word ``k / 32``
+c6     products, while the accumulator word is addressed
+c7     sums of the products, and mask bit ``k mod 32``
+c8     products, set to zero for an invalid spectrum or an excluded bin, and the stored word
+c9     new word, written at the end of the cycle
+=====  ================================================================================================
+
+The deciding cycle of an opening spectrum is c0 of its first bin, and ``mask_open`` is high in it. The mask word is addressed in c4, and the first bin of every spectrum takes its slot from ``mask_active_slot`` in that cycle, so the control unit can register the slot pointer up to three times after the deciding cycle. The products are gated on their way into c8, ahead of the adder, so the read-modify-write loop carries no mask logic.
+
+Each correlator holds the four mask slots of its band in one DP16KD, as 4 slots x 8 channels x 4 words of 32 bits. A reset never clears them. A word on the mask bus is kept when bit 3 of ``mask_write_channel`` equals the band (parameter ``BAND``), and it is stored at the end of the cycle after it is at the inputs. A word written no later than two cycles after a deciding cycle is used from that opening spectrum on. The words of a slot must not change while spectra read it.
 
 The first dump after a reset covers the spectra from the first spectrum after it, which may be part of a period. A reset drops the bins in the pipeline and the open bank, and a finished bank that has not been read yet.
 
-=========================  =====  ==============================================================================
-Signal                     Dir    Use
-=========================  =====  ==============================================================================
-``dump_ready``             out    one-cycle pulse once the last bin of the finished period has been written
-``dump_spectra[19:0]``     out    spectra in the finished period, set with ``dump_ready``
-``dump_valid_spectra``     out    spectra of the finished period whose channel 0 was valid, 20 bits
-``dump_rd_addr[11:0]``     in     channel (11:9), natural bin (8:2) and word (1:0) of the finished bank
-``dump_rd_data[39:0]``     out    the word addressed two cycles earlier
-=========================  =====  ==============================================================================
+===========================  =====  =========================================================================
+Signal                       Dir    Use
+===========================  =====  =========================================================================
+``dump_ready``               out    one-cycle pulse once the last bin of the finished period has been written
+``dump_spectra[19:0]``       out    spectra in the finished period, set with ``dump_ready``
+``dump_valid_spectra``       out    spectra of the finished period whose channel 0 was valid, 20 bits
+``dump_rd_addr[11:0]``       in     channel (11:9), natural bin (8:2) and word (1:0) of the finished bank
+``dump_rd_data[39:0]``       out    the word addressed two cycles earlier
+``mask_write``               in     one-cycle write of a mask word into a slot
+``mask_write_slot[1:0]``     in     slot of the word
+``mask_write_channel[3:0]``  in     channel ``i`` = 8b + c of the word
+``mask_write_word[1:0]``     in     word ``w`` of the channel, bins ``32w`` to ``32w + 31``
+``mask_write_data[31:0]``    in     bin ``32w + j`` in bit ``j``, a set bit excludes the bin
+``mask_active_slot[1:0]``    in     slot of the mask in force, taken in c4 of the first bin of every spectrum
+``mask_open``                out    one-cycle pulse in the deciding cycle of an opening spectrum
+===========================  =====  =========================================================================
 
 Words 0 to 3 are the cross product real and imaginary parts (two's complement), the local and the remote auto product (unsigned). The finished bank can be read from ``dump_ready`` until the next swap, in any order and as often as needed. A full read-out takes 4,096 cycles, and the shortest period is one second.
 
@@ -739,7 +764,7 @@ Taking effect
 
 The deciding cycle of a period is the cycle in which the correlators take the first bin (channel 0, bin 0) of the spectrum that opens its bank, a spectrum that starts a period or is the first after a proc reset. Both correlators take that bin in the same cycle. A commit executed before the deciding cycle takes effect at that spectrum, and one executed in the deciding cycle or later waits for the next opening spectrum. At each opening spectrum the mask of the closing period becomes the finished mask and the pending mask, if there is one, becomes the mask in force. Without a pending commit the mask in force carries on into the new period.
 
-The deciding cycle is ``g_f + D_OPEN`` for the opening frame ``f`` of the feeder timing, with ``D_OPEN`` the fixed latency from the feeder's frame to the correlator input, given in the correlator pipeline below. ``mask_active`` changes in the cycle after the deciding cycle and ``mask_pending`` bit 16 clears with it.
+The deciding cycle is ``g_f + D_OPEN`` for the opening frame ``f`` of the feeder timing, with ``D_OPEN`` = 1,420. The first bin of spectrum ``f`` leaves the filter-bank engines and is at the correlator inputs in cycle ``g_f + 1419``, and the correlator registers it in the deciding cycle (Correlator pipeline). The figure was taken from a simulation of the engines driven on the input schedule of the feeder timing, and the top-level case ``bad_fcs`` showed the same cycle for all 599 spectra of its run. ``mask_active`` changes in the cycle after the deciding cycle and ``mask_pending`` bit 16 clears with it.
 
 Storage and use
 ^^^^^^^^^^^^^^^

@@ -1,4 +1,6 @@
-module correlator (
+module correlator #(
+  parameter bit BAND = 1'b0
+) (
   input  logic               proc_clk,
   input  logic               proc_rst,
 
@@ -17,6 +19,14 @@ module correlator (
   input  logic signed [17:0] remote_im,
   input  logic               remote_good,
 
+  input  logic               mask_write,
+  input  logic [1:0]         mask_write_slot,
+  input  logic [3:0]         mask_write_channel,
+  input  logic [1:0]         mask_write_word,
+  input  logic [31:0]        mask_write_data,
+  input  logic [1:0]         mask_active_slot,
+  output logic               mask_open,
+
   input  logic [11:0]        dump_rd_addr,
   output logic [39:0]        dump_rd_data,
   output logic               dump_ready,
@@ -29,19 +39,31 @@ module correlator (
   logic [2:0]         channel_0;
   logic [6:0]         bin_0;
   logic [15:0]        tau_0;
-  logic               period_start;
   logic signed [17:0] local_re_0, local_im_0, remote_re_0, remote_im_0;
   logic               good_0;
 
+  // the first bin and the opening are decided off the ports, so mask_open leaves a register
+  logic running;
+  logic first_0;
+  logic first_bin;
+
+  assign first_bin = pfb_valid && pfb_channel == 3'd0 && pfb_bin == 7'd0;
+
   always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) valid_0 <= 1'b0;
-    else          valid_0 <= pfb_valid;
+    if (proc_rst) begin
+      valid_0   <= 1'b0;
+      first_0   <= 1'b0;
+      mask_open <= 1'b0;
+    end else begin
+      valid_0   <= pfb_valid;
+      first_0   <= first_bin;
+      mask_open <= first_bin && (pfb_period_start || !running);
+    end
 
   always_ff @(posedge proc_clk) begin
     channel_0    <= pfb_channel;
     bin_0        <= pfb_bin;
     tau_0        <= pfb_tau;
-    period_start <= pfb_period_start;
     local_re_0   <= local_re;
     local_im_0   <= local_im;
     remote_re_0  <= remote_re;
@@ -52,7 +74,6 @@ module correlator (
   // banks and periods
   // every beat carries its bank and init flag down the pipeline, so the beats of the
   // old period still in flight at a swap finish in the old bank
-  logic running;
   logic active_bank;
   logic opening;
   logic spectrum_start;
@@ -62,10 +83,10 @@ module correlator (
   logic bank_0;
   logic init_0;
 
-  assign spectrum_start = valid_0 && channel_0 == 3'd0 && bin_0 == 7'd0;
+  assign spectrum_start = first_0;
   assign beat_0         = valid_0 && (running || spectrum_start);
-  assign open_0         = spectrum_start && (!running || period_start);
-  assign swap_0         = spectrum_start && running && period_start;
+  assign open_0         = mask_open;
+  assign swap_0         = mask_open && running;
   assign bank_0         = swap_0 ? !active_bank : active_bank;
   assign init_0         = spectrum_start ? open_0 : opening;
 
@@ -108,15 +129,18 @@ module correlator (
   logic [9:1] beat_pipe, bank_pipe, swap_pipe;
   logic [8:1] init_pipe;
   logic [7:1] good_pipe;
+  logic [4:1] first_pipe;
   logic [9:0] address_pipe [9:1];
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
-      beat_pipe <= '0;
-      swap_pipe <= '0;
+      beat_pipe  <= '0;
+      swap_pipe  <= '0;
+      first_pipe <= '0;
     end else begin
-      beat_pipe <= {beat_pipe[8:1], beat_0};
-      swap_pipe <= {swap_pipe[8:1], beat_0 && swap_0};
+      beat_pipe  <= {beat_pipe[8:1], beat_0};
+      swap_pipe  <= {swap_pipe[8:1], beat_0 && swap_0};
+      first_pipe <= {first_pipe[3:1], spectrum_start};
     end
 
   always_ff @(posedge proc_clk) begin
@@ -200,14 +224,31 @@ module correlator (
     auto_remote_7 <= 17'(square_6[2]) + 17'(square_6[3]);
   end
 
+  // interference mask, c4 to c7
+  // the slot is taken with the first bin four cycles after the deciding cycle, so that the control
+  // unit can move and register its pointers first, and holds for the whole spectrum
+  logic [1:0] spectrum_slot;
+  logic [1:0] slot_4;
+  logic       excluded_7;
+
+  assign slot_4 = first_pipe[4] ? mask_active_slot : spectrum_slot;
+
+  always_ff @(posedge proc_clk)
+    if (first_pipe[4]) spectrum_slot <= mask_active_slot;
+
+  corr_mask #(.BAND(BAND)) mask (
+    .proc_clk, .mask_write, .mask_write_slot, .mask_write_channel, .mask_write_word, .mask_write_data,
+    .slot(slot_4), .channel(address_pipe[4][9:7]), .bin(address_pipe[4][6:0]), .excluded(excluded_7));
+
   // accumulation: read at c6, add at c9, write at the end of c9
+  // an excluded bin is gated here, ahead of the adder, and adds zero like an invalid spectrum
   logic [159:0] increment_8;
   logic [159:0] stored_8;
   logic [159:0] sum_9;
   logic [159:0] bank_out [2];
 
   always_ff @(posedge proc_clk) begin
-    increment_8 <= good_pipe[7] ? {23'd0, auto_remote_7, 23'd0, auto_local_7,
+    increment_8 <= (good_pipe[7] && !excluded_7) ? {23'd0, auto_remote_7, 23'd0, auto_local_7,
                                    40'(cross_im_7), 40'(cross_re_7)} : '0;
     stored_8    <= bank_out[bank_pipe[7]];
     for (int w = 0; w < 4; w++)

@@ -18,12 +18,29 @@ module corr_tb;
   logic               pfb_period_start = 1'b0;
   logic signed [17:0] local_re = '0, local_im = '0, remote_re = '0, remote_im = '0;
   logic               local_good = 1'b0, remote_good = 1'b0;
+  logic               mask_write = 1'b0;
+  logic [1:0]         mask_write_slot = '0;
+  logic [3:0]         mask_write_channel = '0;
+  logic [1:0]         mask_write_word = '0;
+  logic [31:0]        mask_write_data = '0;
+  logic [1:0]         mask_active_slot = '0;
+  logic [1:0]         mask_open;
   logic [11:0]        dump_rd_addr = '0;
-  logic [39:0]        dump_rd_data;
-  logic               dump_ready;
-  logic [19:0]        dump_spectra, dump_valid_spectra;
+  logic [1:0][39:0]   dump_rd_data;
+  logic [1:0]         dump_ready;
+  logic [1:0][19:0]   dump_spectra, dump_valid_spectra;
 
-  correlator dut (.*);
+  // one correlator per band on the same bins and mask bus
+  for (genvar b = 0; b < 2; b++) begin : band
+    correlator #(.BAND(1'(b))) dut (
+      .proc_clk, .proc_rst, .local_shift, .remote_shift,
+      .pfb_valid, .pfb_channel, .pfb_bin, .pfb_tau, .pfb_period_start,
+      .local_re, .local_im, .local_good, .remote_re, .remote_im, .remote_good,
+      .mask_write, .mask_write_slot, .mask_write_channel, .mask_write_word, .mask_write_data,
+      .mask_active_slot, .mask_open(mask_open[b]),
+      .dump_rd_addr, .dump_rd_data(dump_rd_data[b]), .dump_ready(dump_ready[b]),
+      .dump_spectra(dump_spectra[b]), .dump_valid_spectra(dump_valid_spectra[b]));
+  end
 
   int  expected_file;
   int  errors, dumps, shown;
@@ -34,7 +51,7 @@ module corr_tb;
   task automatic read_dump();
     string line;
     int total, valid;
-    logic [39:0] want [4];
+    logic [39:0] want [8];
     logic [39:0] got;
     if ($fgets(line, expected_file) == 0 || $sscanf(line, "dump %d %d", total, valid) != 2) begin
       errors++;
@@ -42,31 +59,35 @@ module corr_tb;
       return;
     end
     dumps++;
-    if (dump_spectra != 20'(total) || dump_valid_spectra != 20'(valid)) begin
-      errors++;
-      $display("  dump %0d: %0d of %0d spectra valid, expected %0d of %0d", dumps, dump_valid_spectra,
-               dump_spectra, valid, total);
-    end
+    for (int b = 0; b < 2; b++)
+      if (dump_spectra[b] != 20'(total) || dump_valid_spectra[b] != 20'(valid)) begin
+        errors++;
+        $display("  dump %0d band %0d: %0d of %0d spectra valid, expected %0d of %0d", dumps, b,
+                 dump_valid_spectra[b], dump_spectra[b], valid, total);
+      end
     // the word addressed before one negedge is on dump_rd_data after the next
     for (int address = 0; address <= 4096; address++) begin
       if (address < 4096) dump_rd_addr = 12'(address);
       @(negedge proc_clk);
-      if (dump_ready) begin
+      if (dump_ready != 2'b00) begin
         errors++;
         $display("  dump_ready during a read-out");
       end
       if (address >= 1) begin
         if (address % 4 == 1) begin
           void'($fgets(line, expected_file));
-          void'($sscanf(line, "%h %h %h %h", want[0], want[1], want[2], want[3]));
+          void'($sscanf(line, "%h %h %h %h %h %h %h %h", want[0], want[1], want[2], want[3], want[4], want[5],
+                        want[6], want[7]));
         end
-        got = dump_rd_data;
-        if (got !== want[(address - 1) % 4]) begin
-          errors++;
-          if (shown++ < 10)
-            $display("  dump %0d channel %0d bin %0d word %0d: got %010h, expected %010h", dumps,
-                     (address - 1) / 512, ((address - 1) / 4) % 128, (address - 1) % 4, got,
-                     want[(address - 1) % 4]);
+        for (int b = 0; b < 2; b++) begin
+          got = dump_rd_data[b];
+          if (got !== want[4 * b + (address - 1) % 4]) begin
+            errors++;
+            if (shown++ < 10)
+              $display("  dump %0d band %0d channel %0d bin %0d word %0d: got %010h, expected %010h", dumps, b,
+                       (address - 1) / 512, ((address - 1) / 4) % 128, (address - 1) % 4, got,
+                       want[4 * b + (address - 1) % 4]);
+          end
         end
       end
     end
@@ -75,6 +96,9 @@ module corr_tb;
   task automatic run_case(string name, output bit pass);
     int input_file;
     int reset, valid, channel, bin, tau, start, lre, lim, lgood, rre, rim, rgood;
+    int opens, write, slot, write_channel, word, active;
+    logic [31:0] data;
+    bit opened;
     string line;
 
     input_file    = $fopen({DIRECTORY, "/", name, ".in"}, "r");
@@ -94,20 +118,31 @@ module corr_tb;
     remote_shift = 4'(rre);
     proc_rst = 1'b1;
     pfb_valid = 1'b0;
+    mask_write = 1'b0;
+    mask_active_slot = '0;
     repeat (4) @(negedge proc_clk);
     proc_rst = 1'b0;
+    opened = 1'b0;
 
     input_done = 1'b0;
     fork
       begin
         while ($fgets(line, input_file) != 0) begin
-          void'($sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %d", reset, valid, channel, bin, tau, start,
-                        lre, lim, lgood, rre, rim, rgood));
+          void'($sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %h %d", reset, valid, channel,
+                        bin, tau, start, lre, lim, lgood, rre, rim, rgood, opens, write, slot, write_channel,
+                        word, data, active));
           @(negedge proc_clk);
           if (reset != 0 && reading) begin
             errors++;
             $display("  reset during a read-out");
           end
+          // the deciding cycle follows the cycle of the opening bin at the ports, in both bands
+          if (mask_open !== {2{opened}}) begin
+            errors++;
+            if (shown++ < 10)
+              $display("  mask_open %b at %0t, expected %b", mask_open, $time, {2{opened}});
+          end
+          opened = opens != 0;
           proc_rst         = reset != 0;
           pfb_valid        = valid != 0;
           pfb_channel      = 3'(channel);
@@ -120,16 +155,31 @@ module corr_tb;
           remote_re        = 18'(rre);
           remote_im        = 18'(rim);
           remote_good      = rgood != 0;
+          mask_write         = write != 0;
+          mask_write_slot    = 2'(slot);
+          mask_write_channel = 4'(write_channel);
+          mask_write_word    = 2'(word);
+          mask_write_data    = data;
+          mask_active_slot   = 2'(active);
         end
         @(negedge proc_clk);
         pfb_valid = 1'b0;
+        mask_write = 1'b0;
+        if (mask_open !== {2{opened}}) begin
+          errors++;
+          $display("  mask_open %b after the last input, expected %b", mask_open, {2{opened}});
+        end
         repeat (50) @(negedge proc_clk);
         input_done = 1'b1;
       end
       begin
         while (!input_done) begin
           @(negedge proc_clk);
-          if (dump_ready && !proc_rst) begin
+          if (dump_ready != 2'b00 && !proc_rst) begin
+            if (dump_ready != 2'b11) begin
+              errors++;
+              $display("  dump_ready %b, the bands out of step", dump_ready);
+            end
             reading = 1'b1;
             read_dump();
             reading = 1'b0;

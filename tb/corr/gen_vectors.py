@@ -12,6 +12,8 @@ from ddor_model.tables import FD_COS, FD_SIN
 SPECTRA_PER_SECOND = 5
 SAMPLES_PER_SECOND = SPECTRA_PER_SECOND * POINTS
 WORD_MASK = (1 << 40) - 1
+# reset, valid, channel, bin, tau, start, six data, opens, write, slot, channel, word, data, active slot
+FIELDS = 19
 
 
 def check_quarter_symmetry():
@@ -25,53 +27,119 @@ def check_quarter_symmetry():
 
 
 class Run:
-    """Input cycles of one case and the dumps that the correlator must give."""
+    """Input cycles of one case and the dumps that the correlators of both bands must give."""
 
     def __init__(self, period, local_shift, remote_shift):
         self.period = period
         self.shifts = (local_shift, remote_shift)
         self.cycles = []
         self.dumps = []
-        self.model = None
+        self.models = None
         self.previous_frame = None
+        self.slots = [[[0] * 8 for _ in range(4)] for _ in range(2)]
+        self.active_slot = 0
+        self.slot_changes = []
 
     def restart(self, reset_cycles=3):
-        self.cycles += ["1 0 0 0 0 0 0 0 0 0 0 0"] * reset_cycles
-        self.model = None
+        for _ in range(reset_cycles):
+            self.cycles.append([1] + [0] * (FIELDS - 1))
+        self.models = None
         self.previous_frame = None
 
     def idle(self, count):
-        self.cycles += ["0 0 0 0 0 0 0 0 0 0 0 0"] * count
+        for _ in range(count):
+            self.cycles.append([0] * FIELDS)
 
-    def spectrum(self, frame, L, R, tau, local_good, remote_good, gap=2):
-        """L, R: (re, im) arrays (8, 128) in natural bin order; goods (8,)."""
-        if self.model is None:
-            self.model = Correlator(self.period, SAMPLES_PER_SECOND, *self.shifts)
+    def beat(self, channel, k, tau, start, L, R, local_good, remote_good, opens=0):
+        self.cycles.append([0, 1, channel, k, tau, start, L[0], L[1], int(local_good), R[0], R[1],
+                            int(remote_good), opens] + [0] * (FIELDS - 13))
+
+    def write(self, line, slot, channel, word, value):
+        """A mask_load word on the broadcast bus in cycle line; channel 0 to 15 (8b + c)."""
+        while len(self.cycles) <= line:
+            self.idle(1)
+        if self.cycles[line][13]:
+            raise ValueError("two mask writes in cycle %d" % line)
+        self.cycles[line][13:18] = [1, slot, channel, word, value]
+        band, c = divmod(channel, 8)
+        bits = self.slots[band][slot][c]
+        self.slots[band][slot][c] = bits & ~(0xFFFFFFFF << 32 * word) | value << 32 * word
+
+    def load(self, line, slot, masks, spacing=1):
+        """All 64 words of a mask (16 channel masks of 128 bits) into a slot, one every spacing cycles."""
+        for index in range(64):
+            channel, word = divmod(index, 4)
+            self.write(line + spacing * index, slot, channel, word, (masks[channel] >> 32 * word) & 0xFFFFFFFF)
+
+    def spectrum(self, frame, L, R, tau, local_good, remote_good, gap=2, slot=None, slot_delay=1,
+                 writes=()):
+        """L, R: (re, im) arrays (8, 128) in natural bin order; goods (8,).
+
+        An opening spectrum puts slot in force, shown on mask_active_slot slot_delay cycles after the
+        deciding cycle. writes: (offset, slot, channel, word, value) with offset counted from the
+        cycle of the first bin. A write to the slot that this spectrum reads must come no later than
+        two cycles after the deciding cycle.
+        """
+        if self.models is None:
+            self.models = [Correlator(self.period, SAMPLES_PER_SECOND, *self.shifts) for _ in range(2)]
         second = frame // SPECTRA_PER_SECOND
         opens = self.previous_frame is None or \
             second // self.period != (self.previous_frame // SPECTRA_PER_SECOND) // self.period
         self.previous_frame = frame
+        first = len(self.cycles)
+        if opens and slot is not None:
+            self.slot_changes.append((first + 1 + slot_delay, slot))
+            self.active_slot = slot
+        elif slot is not None and slot != self.active_slot:
+            raise ValueError("the slot in force changes only at an opening")
+        # the period marker flags the first spectrum of a period's first second, never a spectrum
+        # that opens only because it follows a reset
+        start = int(frame % SPECTRA_PER_SECOND == 0 and second % self.period == 0)
         for position in range(POINTS):
             k = BIN_ORDER[position]
             for c in range(8):
-                self.cycles.append("0 1 %d %d %d %d %d %d %d %d %d %d" % (
-                    c, k, tau, int(opens), L[0][c, k], L[1][c, k], int(local_good[c]),
-                    R[0][c, k], R[1][c, k], int(remote_good[c])))
+                self.beat(c, k, tau, start, (L[0][c, k], L[1][c, k]), (R[0][c, k], R[1][c, k]),
+                          local_good[c], remote_good[c], opens=int(opens and position == 0 and c == 0))
             self.idle(gap)
-        finished = self.model.spectrum(frame, L[0], L[1], R[0], R[1], tau, local_good, remote_good)
-        if finished is not None:
-            self.dumps.append(finished)
+        for offset, write_slot, channel, word, value in writes:
+            if write_slot == self.active_slot and offset > 3:
+                raise ValueError("a write to the slot in force after the slot was read")
+            self.write(first + offset, write_slot, channel, word, value)
+        for band, model in enumerate(self.models):
+            finished = model.spectrum(frame, *masked(L, R, self.slots[band][self.active_slot]), tau,
+                                      local_good, remote_good)
+            if finished is not None:
+                if band == 0:
+                    self.dumps.append([finished])
+                else:
+                    self.dumps[-1].append(finished)
 
-    def write(self, directory, name):
+    def write_files(self, directory, name):
+        slot, changes = 0, iter(sorted(self.slot_changes) + [(len(self.cycles), None)])
+        change = next(changes)
         with open(os.path.join(directory, name + ".in"), "w") as handle:
             handle.write("shift %d %d\n" % self.shifts)
-            handle.write("\n".join(self.cycles) + "\n")
+            for line, fields in enumerate(self.cycles):
+                while line >= change[0] and change[1] is not None:
+                    slot = change[1]
+                    change = next(changes)
+                fields[18] = slot
+                handle.write(" ".join("%d" % value for value in fields[:17]) + " %x %d\n" % (fields[17], slot))
         with open(os.path.join(directory, name + ".out"), "w") as handle:
-            for bank in self.dumps:
-                handle.write("dump %d %d\n" % (bank.total, bank.valid))
+            for banks in self.dumps:
+                if banks[0].total != banks[1].total or banks[0].valid != banks[1].valid:
+                    raise ValueError("bands disagree on the spectrum counts")
+                handle.write("dump %d %d\n" % (banks[0].total, banks[0].valid))
                 for c in range(8):
                     for k in range(POINTS):
-                        handle.write(" ".join("%010x" % (int(w) & WORD_MASK) for w in bank.words[c, k]) + "\n")
+                        handle.write(" ".join("%010x" % (int(w) & WORD_MASK)
+                                              for bank in banks for w in bank.words[c, k]) + "\n")
+
+
+def masked(L, R, mask):
+    """Spectra with every excluded bin zeroed, which gives the products of an excluded bin."""
+    excluded = np.array([[(mask[c] >> k) & 1 for k in range(POINTS)] for c in range(8)], dtype=bool)
+    return tuple(np.where(excluded, 0, part) for part in (L[0], L[1], R[0], R[1]))
 
 
 def spectra_values(rng, scale, shape=(8, POINTS)):
@@ -144,11 +212,85 @@ def case_swap(rng):
     # let the read-out end, cut the next spectrum short with a reset, then start again in mid-period
     run.idle(4200)
     for beat in range(37):
-        run.cycles.append("0 1 %d %d 0 0 5 5 1 5 5 1" % (beat % 8, BIN_ORDER[beat // 8]))
+        run.beat(beat % 8, BIN_ORDER[beat // 8], 0, 0, (5, 5), (5, 5), True, True)
     run.restart()
     for frame in range(17, 17 + 2 * SPECTRA_PER_SECOND + 1):
         run.spectrum(frame, spectra_values(rng, 1000), spectra_values(rng, 1000), int(rng.integers(0, 1 << 16)),
                      all_good(), all_good())
+    return run
+
+
+def random_masks(rng, share):
+    """16 channel masks of 128 bits, each bin excluded with the given probability."""
+    return [sum(1 << k for k in range(POINTS) if rng.random() < share) for _ in range(16)]
+
+
+def case_mask_bins(rng):
+    # a new slot at every opening: random bins, a whole channel, then every bin, so that masked bins of
+    # the opening spectra land on words of the bank two periods earlier
+    run = Run(period=1, local_shift=3, remote_shift=3)
+    everything = (1 << POINTS) - 1
+    masks = [random_masks(rng, 0.3) for _ in range(3)] + [[everything] * 16]
+    masks[0][0] |= 1
+    masks[1][0] &= ~1
+    masks[1][5] = everything
+    masks[2][12] = everything
+    masks[2][8] |= 1
+    for slot in range(4):
+        run.load(len(run.cycles), slot, masks[slot])
+    run.idle(20)
+    order = [0, 1, 2, 0, 3, 1, 2]
+    for frame in range(3, 6 * SPECTRA_PER_SECOND + 1):
+        run.spectrum(frame, spectra_values(rng, 3000), spectra_values(rng, 3000), int(rng.integers(0, 1 << 16)),
+                     all_good(), all_good(), slot=order[frame // SPECTRA_PER_SECOND])
+    return run
+
+
+def case_mask_writes(rng):
+    # words of both bands written into the other slots on almost every cycle while a slot is in force;
+    # at each opening the first words of the new slot are rewritten up to two cycles after the
+    # deciding cycle, the last cycle from which the opening spectrum can still take them
+    run = Run(period=1, local_shift=3, remote_shift=3)
+    run.load(0, 0, random_masks(rng, 0.25))
+    run.idle(10)
+    slot = 0
+    for frame in range(0, 4 * SPECTRA_PER_SECOND + 1):
+        opens = frame % SPECTRA_PER_SECOND == 0
+        writes = []
+        if opens and frame > 0:
+            slot = (slot + 1) % 4
+            writes = [(1, slot, 8, 0, int(rng.integers(0, 1 << 32))),
+                      (2, slot, 8, 0, int(rng.integers(0, 1 << 32)) | 1),
+                      (3, slot, 0, 0, int(rng.integers(0, 1 << 32)) | 1)]
+        for offset in range(4, 1270):
+            other = (slot + int(rng.integers(1, 4))) % 4
+            writes.append((offset, other, int(rng.integers(0, 16)), int(rng.integers(0, 4)),
+                           int(rng.integers(0, 1 << 32))))
+        run.spectrum(frame, spectra_values(rng, 2500), spectra_values(rng, 2500), int(rng.integers(0, 1 << 16)),
+                     all_good(), all_good(), slot=slot if opens else None, writes=writes)
+    return run
+
+
+def case_mask_reset(rng):
+    # the slot shown up to four cycles after the deciding cycle, with bins given back to back, a mask
+    # that differs between the slots in the first bins, and a proc reset that keeps the slots
+    run = Run(period=1, local_shift=2, remote_shift=2)
+    masks = [random_masks(rng, 0.5) for _ in range(4)]
+    for slot in range(4):
+        masks[slot][0] = masks[slot][0] & ~0xF | (0x5, 0xA, 0x3, 0xC)[slot]
+        run.load(len(run.cycles), slot, masks[slot], spacing=3)
+    run.idle(20)
+    for index, frame in enumerate(range(4, 4 + 3 * SPECTRA_PER_SECOND)):
+        run.spectrum(frame, spectra_values(rng, 2000), spectra_values(rng, 2000), int(rng.integers(0, 1 << 16)),
+                     all_good(), all_good(), gap=0 if index % 2 else 2, slot=(1, 2, 3, 0)[frame // SPECTRA_PER_SECOND],
+                     slot_delay=4 if frame // SPECTRA_PER_SECOND == 2 else 1)
+    run.idle(4200)
+    for beat in range(60):
+        run.beat(beat % 8, BIN_ORDER[beat // 8], 0, 0, (7, 7), (7, 7), True, True)
+    run.restart()
+    for index, frame in enumerate(range(27, 27 + 2 * SPECTRA_PER_SECOND)):
+        run.spectrum(frame, spectra_values(rng, 2000), spectra_values(rng, 2000), int(rng.integers(0, 1 << 16)),
+                     all_good(), all_good(), gap=0, slot=(2, 1)[index // 3 > 0], slot_delay=4)
     return run
 
 
@@ -158,6 +300,9 @@ CASES = {
     "half_sample": case_half_sample,
     "extremes": case_extremes,
     "swap": case_swap,
+    "mask_bins": case_mask_bins,
+    "mask_writes": case_mask_writes,
+    "mask_reset": case_mask_reset,
 }
 
 
@@ -170,7 +315,7 @@ def main():
     os.makedirs(args.directory, exist_ok=True)
     rng = np.random.default_rng(args.seed)
     for name, build in CASES.items():
-        build(rng).write(args.directory, name)
+        build(rng).write_files(args.directory, name)
     with open(os.path.join(args.directory, "cases.txt"), "w") as handle:
         handle.write("\n".join(CASES) + "\n")
 

@@ -13,7 +13,7 @@ mkdir -p "$build/sim"
 
 verilator --lint-only -Wall --top-module correlator "${sources[@]}"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module corr_tb \
+verilator --binary --timing -j "${BUILD_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module corr_tb \
   -GDIRECTORY="\"$build/vectors\"" -Mdir "$build/sim/verilator" "${sources[@]}" tb/corr/corr_tb.sv \
   > "$build/sim/build.log" 2>&1 || { cat "$build/sim/build.log"; exit 1; }
 iverilog -g2012 -P "corr_tb.DIRECTORY=\"$build/vectors\"" -o "$build/sim/icarus" "${sources[@]}" tb/corr/corr_tb.sv
