@@ -106,8 +106,8 @@ class Run:
                 raise ValueError("a write to the slot in force after the slot was read")
             self.write(first + offset, write_slot, channel, word, value)
         for band, model in enumerate(self.models):
-            finished = model.spectrum(frame, *masked(L, R, self.slots[band][self.active_slot]), tau,
-                                      local_good, remote_good)
+            finished = model.spectrum(frame, L[0], L[1], R[0], R[1], tau, local_good, remote_good,
+                                      mask=tuple(self.slots[band][self.active_slot]))
             if finished is not None:
                 if band == 0:
                     self.dumps.append([finished])
@@ -134,12 +134,6 @@ class Run:
                     for k in range(POINTS):
                         handle.write(" ".join("%010x" % (int(w) & WORD_MASK)
                                               for bank in banks for w in bank.words[c, k]) + "\n")
-
-
-def masked(L, R, mask):
-    """Spectra with every excluded bin zeroed, which gives the products of an excluded bin."""
-    excluded = np.array([[(mask[c] >> k) & 1 for k in range(POINTS)] for c in range(8)], dtype=bool)
-    return tuple(np.where(excluded, 0, part) for part in (L[0], L[1], R[0], R[1]))
 
 
 def spectra_values(rng, scale, shape=(8, POINTS)):
