@@ -249,7 +249,7 @@ module correlator #(
 
   always_ff @(posedge proc_clk) begin
     increment_8 <= (good_pipe[7] && !excluded_7) ? {23'd0, auto_remote_7, 23'd0, auto_local_7,
-                                   40'(cross_im_7), 40'(cross_re_7)} : '0;
+                                                    40'(cross_im_7), 40'(cross_re_7)} : '0;
     stored_8    <= bank_out[bank_pipe[7]];
     for (int w = 0; w < 4; w++)
       sum_9[40*w +: 40] <= (init_pipe[8] ? 40'd0 : stored_8[40*w +: 40]) + increment_8[40*w +: 40];
