@@ -764,7 +764,7 @@ Taking effect
 
 The deciding cycle of a period is the cycle in which the correlators take the first bin (channel 0, bin 0) of the spectrum that opens its bank, a spectrum that starts a period or is the first after a proc reset. Both correlators take that bin in the same cycle. A commit executed before the deciding cycle takes effect at that spectrum, and one executed in the deciding cycle or later waits for the next opening spectrum. At each opening spectrum the mask of the closing period becomes the finished mask and the pending mask, if there is one, becomes the mask in force. Without a pending commit the mask in force carries on into the new period.
 
-The deciding cycle is ``g_f + D_OPEN`` for the opening frame ``f`` of the feeder timing, with ``D_OPEN`` = 1,420. The first bin of spectrum ``f`` leaves the filter-bank engines and is at the correlator inputs in cycle ``g_f + 1419``, and the correlator registers it in the deciding cycle (Correlator pipeline). The figure was taken from a simulation of the engines driven on the input schedule of the feeder timing, and the top-level case ``bad_fcs`` showed the same cycle for all 599 spectra of its run. ``mask_active`` changes in the cycle after the deciding cycle and ``mask_pending`` bit 16 clears with it.
+The deciding cycle is ``g_f + D_OPEN`` for the opening frame ``f`` of the feeder timing, with ``D_OPEN`` = 1,420. The first bin of spectrum ``f`` leaves the filter-bank engines and is at the correlator inputs in cycle ``g_f + 1419``, and the correlator registers it in the deciding cycle (Correlator pipeline). The figure was taken from a simulation of the engines driven on the input schedule of the feeder timing. In the top-level case ``bad_fcs`` the first bins of all 599 spectra of unit 0 reached the correlators at the same offset from ``g_f``, and ``mask_open`` of both correlators was high in ``g_f + 1420`` at each of the four openings. ``mask_active`` changes in the cycle after the deciding cycle and ``mask_pending`` bit 16 clears with it.
 
 Storage and use
 ^^^^^^^^^^^^^^^
