@@ -36,6 +36,7 @@ module eth_port1 #(
   input  logic [7:0]  tx_data,
   input  logic        tx_last,
   output logic        tx_ready,
+  input  logic        tx_abort,
   input  logic [47:0] tx_destination_mac,
   input  logic [31:0] tx_destination_ip,
   input  logic [15:0] tx_destination_port,
@@ -117,7 +118,7 @@ module eth_port1 #(
   // transmit
   eth_udp_tx #(.ADDR_WIDTH(TX_ADDR_WIDTH)) send (
     .clk(proc_clk), .rst(proc_rst), .own_mac, .own_ip, .source_port(ctrl_port),
-    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
+    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
     .arp_request, .arp_mac, .arp_ip,
     .fifo_ready(fifo_wr_ready), .fifo_free, .fifo_wr_en, .fifo_wr_offset, .fifo_wr_data,
     .fifo_commit, .fifo_commit_words,

@@ -13,6 +13,7 @@ module eth_udp_tx #(
   input  logic [7:0]            tx_data,
   input  logic                  tx_last,
   output logic                  tx_ready,
+  input  logic                  tx_abort,
   input  logic [47:0]           tx_destination_mac,
   input  logic [31:0]           tx_destination_ip,
   input  logic [15:0]           tx_destination_port,
@@ -173,8 +174,11 @@ module eth_udp_tx #(
           end
         end
 
+        // an aborted datagram is never committed, so the bytes written for it are overwritten later
         PAYLOAD:
-          if (take && tx_last)
+          if (tx_abort)
+            state <= IDLE;
+          else if (take && tx_last)
             state <= TAIL;
 
         TAIL: begin
@@ -221,7 +225,7 @@ module eth_udp_tx #(
         end
 
         ABORT:
-          if (take && tx_last)
+          if (tx_abort || (take && tx_last))
             state <= IDLE;
 
         // the fifo free count trails a commit by a few cycles

@@ -58,6 +58,7 @@ module tb_port1;
   logic [7:0] tx_data = '0;
   logic tx_last = 1'b0;
   logic tx_ready;
+  logic tx_abort = 1'b0;
   logic [47:0] tx_destination_mac = '0;
   logic [31:0] tx_destination_ip = '0;
   logic [15:0] tx_destination_port = '0;
@@ -80,8 +81,8 @@ module tb_port1;
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rx_ctl, .rgmii_rxd, .mdc, .mdio, .phy_rst_n, .phy_int_n,
     .own_mac(OWN_MAC), .own_ip(OWN_IP), .ctrl_port(CTRL_PORT),
     .rx_valid, .rx_data, .rx_start, .rx_end, .rx_source_mac, .rx_source_ip, .rx_source_port,
-    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
-    .link_up, .link_speed, .link_full_duplex, .counter_index, .counter_value,
+    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort, .tx_destination_mac, .tx_destination_ip,
+    .tx_destination_port, .link_up, .link_speed, .link_full_duplex, .counter_index, .counter_value,
     .mdio_start, .mdio_write, .mdio_phy_address(5'd3), .mdio_register(5'd9), .mdio_write_data,
     .mdio_read_data, .mdio_busy, .phy_reset, .phy_interrupt
   );
@@ -257,6 +258,7 @@ module tb_port1;
   // control path sends datagrams with stalls and starts a datagram again after a proc reset
   bit tx_done = 1'b0;
   bit tx_reset_in_datagram = 1'b0;
+  int aborted_taken = 0;
 
   initial begin : transmit_driver
     int position;
@@ -266,6 +268,24 @@ module tb_port1;
     repeat (3000) @(negedge proc_clk);
     position = 0;
     for (int number = 0; number < meta[0]; number++) begin
+      // ahead of the last datagram one is aborted after 150 bytes, so it must never leave and the
+      // last must leave whole
+      if (number == meta[0] - 1) begin
+        while (aborted_taken < 150) begin
+          @(negedge proc_clk);
+          tx_valid = 1'b1;
+          tx_data = 8'(aborted_taken);
+          tx_last = 1'b0;
+          @(posedge proc_clk);
+          if (tx_ready && !proc_rst) aborted_taken++;
+        end
+        @(negedge proc_clk);
+        tx_valid = 1'b0;
+        tx_abort = 1'b1;
+        @(negedge proc_clk);
+        tx_abort = 1'b0;
+        repeat (20) @(negedge proc_clk);
+      end
       first = position;
       scramble = 1'b0;
       tx_destination_mac = tx_destinations[number][95:48];
