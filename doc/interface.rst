@@ -101,7 +101,7 @@ Host requests
    * - ``dump_enable`` cleared during a dump
      - The dump in progress is completed. Later periods are not sent and still take sequence numbers.
    * - Period ends during a dump
-     - The older dump goes on until the correlators open the next period, which reuses its bank and mask slot. In that deciding cycle it is cut off: the segment being handed to the transmitter is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun``. The dump of the period that has just finished then starts with its own sequence number. A segment that has left always carries words and mask bits of its own period.
+     - The older dump goes on until the correlators open the next period, which reuses its bank and mask slot. In that deciding cycle it is cut off: the segment being handed to the transmitter is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun``. The dump of the period that has just finished then starts with its own sequence number. A segment has been handed over once the port 1 transmitter has taken its last byte, so a segment whose last byte is taken in the deciding cycle still leaves, and when it is the last segment the dump counts in ``dump_sent``. A dump whose fit is still running at that opening sends no segment once the fit ends and counts in ``dump_overrun``, and a period that ends while that fit runs is not sent and counts there too. The fit time of the Specification rules this case out. A segment that has left always carries words and mask bits of its own period.
    * - ``mask_commit`` and the deciding cycle
      - A commit executed before the deciding cycle of a period takes effect with that period, one executed in the deciding cycle or later with the next. A second commit before the deciding cycle replaces the first, which is never applied.
    * - ``mask_load`` written after a commit

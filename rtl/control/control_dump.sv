@@ -23,6 +23,12 @@ module control_dump #(
   input  logic [1:0]            adc_restart,
   input  logic                  pps_off,
   input  logic                  pps_missing,
+  input  logic [1:0]            phy_setup_failed,
+
+  input  logic                  mask_open,
+  input  logic [15:0]           mask_generation,
+  output logic [5:0]            mask_rd_word,
+  input  logic [31:0]           mask_rd_data,
 
   output logic [11:0]           dump_rd_addr,
   input  logic [1:0][39:0]      dump_rd_data,
@@ -36,6 +42,7 @@ module control_dump #(
   output logic [6:0]            fit_tap_bin,
   output logic [1:0]            fit_tap_word,
   output logic [39:0]           fit_tap_data,
+  output logic                  fit_tap_excluded,
   output logic                  fit_start,
   output logic [29:0]           fit_period_last_second,
   input  logic                  fit_done,
@@ -47,6 +54,8 @@ module control_dump #(
   output logic [31:0]           segment_word,
   output logic                  segment_last,
   input  logic                  segment_ready,
+  output logic                  segment_cut,
+  input  logic                  segment_taken,
 
   output logic                  dump_busy,
   output logic                  fit_busy,
@@ -60,12 +69,15 @@ module control_dump #(
   localparam int FRAMES_PER_SECOND = SAMPLES_PER_SECOND / 256;
   localparam logic [31:0] IDENTIFIER = 32'h524F4444;
 
-  // dump words: 20 header words, 8,192 accumulators of two words, 600 fit words
+  // dump words: 20 header words, 8,192 accumulators of two words, 600 fit words, the mask generation
+  // and 64 mask words
   localparam int ACC_FIRST = 20;
   localparam int FIT_FIRST = ACC_FIRST + 16384;
+  localparam int MASK_FIRST = FIT_FIRST + 600;
+  localparam int DUMP_WORDS = MASK_FIRST + 65;
   localparam int SEGMENTS = 48;
   localparam int SEGMENT_WORDS = 358;
-  localparam int LAST_SEGMENT_WORDS = FIT_FIRST + 600 - (SEGMENTS - 1) * SEGMENT_WORDS;
+  localparam int LAST_SEGMENT_WORDS = DUMP_WORDS - (SEGMENTS - 1) * SEGMENT_WORDS;
 
   // first feeder second and its place in the period, computed before the time base starts
   logic        starting;
@@ -168,9 +180,9 @@ module control_dump #(
   logic [31:0]      count_value;
   logic [3:0]       header_index;
   logic [31:0]      header_count;
-  logic [5:0]       flag_live;
-  logic [5:0]       flag_event;
-  logic [5:0]       flag_done;
+  logic [7:0]       flag_live;
+  logic [7:0]       flag_event;
+  logic [7:0]       flag_done;
   logic [1:0][5:0]  lost_run;
   logic [1:0]       lost_seen;
   logic [1:0]       run_hit;
@@ -180,7 +192,7 @@ module control_dump #(
   // that the peer sends, and those counts must not reach the first dump after a restart.
   assign count_event = running ? {frame_bad_fcs, frame_duplicate[1], frame_early[1], frame_late[1], frame_lost[1],
                                   frame_duplicate[0], frame_early[0], frame_late[0], frame_lost[0]} : 9'd0;
-  assign flag_event  = running ? {segment_late, pps_missing, pps_off, 1'b0, adc_restart} : 6'd0;
+  assign flag_event  = running ? {phy_setup_failed, segment_late, pps_missing, pps_off, 1'b0, adc_restart} : 8'd0;
 
   initial for (int i = 0; i < 32; i++) count_ram[i] = '0;
 
@@ -209,7 +221,7 @@ module control_dump #(
     if (swap)      live_next = live_next & (bank ? 32'hFFFF0000 : 32'h0000FFFF);
   end
 
-  // the finished bank, for the dump header
+  // the finished bank, copied for the dump header while the fit is fed
   assign header_count = count_live[{!bank, header_index}] ? count_ram[{!bank, header_index}] : 32'd0;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
@@ -238,7 +250,7 @@ module control_dump #(
         bank              <= !bank;
         pending_old       <= pending_new & ~(pick_old ? 9'd0 : lowest_new);
         pending_new       <= count_event;
-        flag_done         <= flag_live | {3'd0, &run_hit, 2'd0};
+        flag_done         <= flag_live | {5'd0, &run_hit, 2'd0};
         flag_live         <= flag_event;
         done_first_second <= period_first_second;
       end else begin
@@ -272,6 +284,7 @@ module control_dump #(
   logic        fetch_last [4];
   logic [31:0] fetch_fixed [4];
   logic [31:0] fit_data_held;
+  logic [31:0] mask_data_held;
   logic [13:0] accumulator;
   logic [31:0] header_word;
   logic [39:0] accumulator_data;
@@ -291,6 +304,28 @@ module control_dump #(
   logic [2:0]  tap_pipe;
   logic [12:0] tap_tag [3];
   logic [2:0]  flag_step;
+  logic [7:0]  dump_flags;
+  logic [29:0] dump_first_second;
+  logic [3:0]  copy_step;
+  logic [31:0] header_counts [16];
+  logic        dump_finish;
+  logic        stale;
+  logic        excluded;
+
+  // The header is taken at the start, because the counters of the period are reused at the next
+  // swap, which comes before the opening that cuts the dump off.
+  assign header_index = copy_step;
+
+  always_ff @(posedge proc_clk)
+    if (state == TAP && copy_step != 4'd9) header_counts[copy_step] <= header_count;
+
+  // A segment is handed over once the transmitter has taken its last byte. The opening that reuses
+  // the bank and mask slot of the period cuts off a dump that is still sending.
+  assign dump_finish = state == SEND && segment_taken && segment_index == 6'(SEGMENTS);
+  assign segment_cut = mask_open && (state == FIT_FLAGS || state == SEND) && !dump_finish;
+
+  // The fit unit takes no second tap while it runs, so a dump whose fit is still running at that
+  // opening waits for fit_done and is then dropped. The fit time bound makes this a fault case.
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -308,6 +343,10 @@ module control_dump #(
       fit_flags       <= '0;
       cal_second      <= '0;
       flag_step       <= '0;
+      dump_flags      <= '0;
+      dump_first_second <= '0;
+      copy_step       <= '0;
+      stale           <= 1'b0;
     end else begin
       overrun_pulse <= 1'b0;
       fit_start     <= 1'b0;
@@ -315,24 +354,9 @@ module control_dump #(
 
       if (start_request) sequence_number <= '0;
 
-      if (&(ready_seen | dump_ready)) begin
-        ready_seen      <= '0;
-        sequence_number <= sequence_number + 1'b1;
-        correlating     <= dump_valid_spectra[0] != '0 && dump_valid_spectra[1] != '0;
-        if (state != IDLE) begin
-          overrun_pulse <= 1'b1;
-        end else if (dump_enable) begin
-          state       <= TAP;
-          dump_number <= sequence_number;
-          total       <= dump_spectra;
-          valid       <= dump_valid_spectra;
-          tap_address <= '0;
-          tap_issue   <= 1'b1;
-        end
-      end
-
       case (state)
         TAP: begin
+          if (copy_step != 4'd9) copy_step <= copy_step + 1'b1;
           if (tap_issue) begin
             tap_address <= tap_address + 1'b1;
             if (tap_address == 14'd8191) tap_issue <= 1'b0;
@@ -346,6 +370,7 @@ module control_dump #(
           if (fit_done) begin
             state     <= FIT_FLAGS;
             flag_step <= '0;
+            if (stale) state <= IDLE;
           end
         FIT_FLAGS: begin
           flag_step <= flag_step + 1'b1;
@@ -354,15 +379,44 @@ module control_dump #(
           if (flag_step == 3'd3) state      <= SEND;
         end
         SEND:
-          if (segment_valid && segment_ready && segment_last && segment_index == 6'(SEGMENTS))
-            state <= IDLE;
+          if (dump_finish) state <= IDLE;
         default: ;
       endcase
+
+      if (segment_cut) begin
+        state         <= IDLE;
+        overrun_pulse <= 1'b1;
+      end
+      if (mask_open && (state == TAP || state == FIT_WAIT) && !stale) begin
+        stale         <= 1'b1;
+        overrun_pulse <= 1'b1;
+      end
+
+      // a period that ends while an older dump still runs is not sent, unless that dump is cut off now
+      if (&(ready_seen | dump_ready)) begin
+        ready_seen      <= '0;
+        sequence_number <= sequence_number + 1'b1;
+        correlating     <= dump_valid_spectra[0] != '0 && dump_valid_spectra[1] != '0;
+        if (state != IDLE && !segment_cut) begin
+          overrun_pulse <= 1'b1;
+        end else if (dump_enable) begin
+          state             <= TAP;
+          dump_number       <= sequence_number;
+          total             <= dump_spectra;
+          valid             <= dump_valid_spectra;
+          dump_flags        <= flag_done;
+          dump_first_second <= done_first_second;
+          copy_step         <= '0;
+          stale             <= 1'b0;
+          tap_address       <= '0;
+          tap_issue         <= 1'b1;
+        end
+      end
     end
 
   assign dump_busy = state != IDLE;
   assign fit_busy  = state == TAP || state == FIT_WAIT;
-  assign fit_period_last_second = done_first_second + 30'(period) - 1'b1;
+  assign fit_period_last_second = dump_first_second + 30'(period) - 1'b1;
 
   // correlator address in cycle k, data in cycle k + 2
   always_ff @(posedge proc_clk or posedge proc_rst)
@@ -382,31 +436,34 @@ module control_dump #(
   assign fit_tap_bin     = tap_tag[2][8:2];
   assign fit_tap_word    = tap_tag[2][1:0];
   assign fit_tap_data    = dump_rd_data[tap_tag[2][12]];
+  assign fit_tap_excluded = excluded;
+
+  // mask word of the tap address in cycle k + 2, its bin's bit with the tap word in cycle k + 3
+  always_ff @(posedge proc_clk) excluded <= mask_rd_data[tap_tag[1][6:2]];
 
   localparam logic [1:0] KIND_FIXED = 2'd0;
   localparam logic [1:0] KIND_ACCUMULATOR = 2'd1;
   localparam logic [1:0] KIND_FIT = 2'd2;
+  localparam logic [1:0] KIND_MASK = 2'd3;
 
   assign last_position = (segment_index == 6'(SEGMENTS - 1)) ? 9'(LAST_SEGMENT_WORDS + 1) : 9'(SEGMENT_WORDS + 1);
   assign accumulator = 14'(dump_word - 15'(ACC_FIRST));
   assign segment_request = state == SEND;
 
-  assign header_index = 4'(dump_word[4:0] - 5'd11);
-
   always_comb
     case (dump_word[4:0])
       5'd0:  header_word = IDENTIFIER;
-      5'd1:  header_word = {station_id, 16'd1};
+      5'd1:  header_word = {station_id, 16'd2};
       5'd2:  header_word = dump_number;
-      5'd3:  header_word = {2'd0, done_first_second};
+      5'd3:  header_word = {2'd0, dump_first_second};
       5'd4:  header_word = {27'd0, period};
-      5'd5:  header_word = {21'd0, fit_flags, flag_done};
+      5'd5:  header_word = {19'd0, dump_flags[7:6], fit_flags, dump_flags[5:0]};
       5'd6:  header_word = {2'd0, cal_second};
       5'd7:  header_word = {12'd0, total[0]};
       5'd8:  header_word = {12'd0, valid[0]};
       5'd9:  header_word = {12'd0, total[1]};
       5'd10: header_word = {12'd0, valid[1]};
-      default: header_word = header_count;
+      default: header_word = header_counts[4'(dump_word[4:0] - 5'd11)];
     endcase
 
   assign accumulator_data = dump_rd_data[fetch_band[3]];
@@ -423,6 +480,8 @@ module control_dump #(
       dump_rd_addr  <= '0;
       fit_rd_addr   <= '0;
       fit_data_held <= '0;
+      mask_rd_word  <= '0;
+      mask_data_held <= '0;
       sent_pulse    <= 1'b0;
       for (int i = 0; i < 4; i++) begin
         fetch_kind[i]  <= KIND_FIXED;
@@ -432,7 +491,6 @@ module control_dump #(
         fetch_fixed[i] <= '0;
       end
     end else begin
-      sent_pulse <= 1'b0;
       fetch_pipe <= {fetch_pipe[2:0], 1'b0};
       for (int i = 1; i < 4; i++) begin
         fetch_kind[i]  <= fetch_kind[i-1];
@@ -441,10 +499,12 @@ module control_dump #(
         fetch_last[i]  <= fetch_last[i-1];
         fetch_fixed[i] <= fetch_fixed[i-1];
       end
-      fit_data_held <= fit_rd_data;
+      fit_data_held  <= fit_rd_data;
+      mask_data_held <= mask_rd_data;
 
       if (state == TAP) begin
         dump_rd_addr <= tap_address[11:0];
+        mask_rd_word <= tap_address[12:7];
       end else if (state == FIT_FLAGS) begin
         fit_rd_addr <= flag_step == 3'd0 ? 10'd600 : 10'd601;
       end
@@ -470,9 +530,14 @@ module control_dump #(
           fetch_half[0] <= accumulator[0];
           fetch_band[0] <= accumulator[13];
           dump_rd_addr  <= accumulator[12:1];
-        end else begin
+        end else if (dump_word < 15'(MASK_FIRST)) begin
           fetch_kind[0] <= KIND_FIT;
           fit_rd_addr   <= 10'(dump_word - 15'(FIT_FIRST));
+        end else if (dump_word == 15'(MASK_FIRST)) begin
+          fetch_fixed[0] <= {16'd0, mask_generation};
+        end else begin
+          fetch_kind[0] <= KIND_MASK;
+          mask_rd_word  <= 6'(dump_word - 15'(MASK_FIRST + 1));
         end
         if (position >= 9'd2) dump_word <= dump_word + 1'b1;
         if (position == last_position) begin
@@ -490,11 +555,18 @@ module control_dump #(
           KIND_ACCUMULATOR: segment_word <= fetch_half[3] ? {{24{accumulator_data[39]}}, accumulator_data[39:32]}
                                                           : accumulator_data[31:0];
           KIND_FIT:         segment_word <= fit_data_held;
+          KIND_MASK:        segment_word <= mask_data_held;
           default:          segment_word <= fetch_fixed[3];
         endcase
       end else if (segment_valid && segment_ready) begin
         segment_valid <= 1'b0;
-        if (segment_last && segment_index == 6'(SEGMENTS)) sent_pulse <= 1'b1;
+      end
+      sent_pulse <= dump_finish;
+
+      // words of a cut dump still in the fetch are dropped
+      if (segment_cut) begin
+        fetch_pipe    <= '0;
+        segment_valid <= 1'b0;
       end
     end
 

@@ -18,6 +18,8 @@ module control_tx (
   input  logic [31:0] dump_word,
   input  logic        dump_last,
   output logic        dump_ready,
+  input  logic        dump_cut,
+  output logic        dump_taken,
   input  logic [47:0] dump_mac,
   input  logic [31:0] dump_ip,
   input  logic [15:0] dump_port,
@@ -26,6 +28,7 @@ module control_tx (
   output logic [7:0]  tx_data,
   output logic        tx_last,
   input  logic        tx_ready,
+  output logic        tx_abort,
   output logic [47:0] tx_destination_mac,
   output logic [31:0] tx_destination_ip,
   output logic [15:0] tx_destination_port
@@ -50,6 +53,8 @@ module control_tx (
   assign tx_last  = word_last && lane == 2'd3;
   assign take     = tx_valid && tx_ready;
 
+  assign dump_taken = take && tx_last && from_dump;
+
   assign tx_destination_mac  = from_dump ? dump_mac : response_mac;
   assign tx_destination_ip   = from_dump ? dump_ip : response_ip;
   assign tx_destination_port = from_dump ? dump_port : response_port;
@@ -62,12 +67,13 @@ module control_tx (
       word      <= '0;
       word_last <= 1'b0;
       lane      <= '0;
+      tx_abort  <= 1'b0;
     end else begin
       if (!open) begin
         if (response_request) begin
           open      <= 1'b1;
           from_dump <= 1'b0;
-        end else if (dump_request) begin
+        end else if (dump_request && !dump_cut) begin
           open      <= 1'b1;
           from_dump <= 1'b1;
         end
@@ -84,6 +90,14 @@ module control_tx (
           held <= 1'b0;
           if (word_last) open <= 1'b0;
         end
+      end
+
+      // A cut-off dump closes its datagram here, and the transmitter drops what it has taken of it.
+      tx_abort <= 1'b0;
+      if (dump_cut && open && from_dump) begin
+        open     <= 1'b0;
+        held     <= 1'b0;
+        tx_abort <= !(take && tx_last);
       end
     end
 

@@ -20,6 +20,7 @@ module control_unit
   output logic [7:0]            tx_data,
   output logic                  tx_last,
   input  logic                  tx_ready,
+  output logic                  tx_abort,
   output logic [47:0]           tx_destination_mac,
   output logic [31:0]           tx_destination_ip,
   output logic [15:0]           tx_destination_port,
@@ -56,6 +57,7 @@ module control_unit
   input  logic [1:0]            mdio_busy,
   output logic [1:0]            phy_reset,
   input  logic [1:0]            phy_interrupt,
+  input  logic [1:0]            phy_setup_failed,
 
   // time base
   output logic                  start,
@@ -128,6 +130,15 @@ module control_unit
   input  logic [1:0][19:0]      dump_spectra,
   input  logic [1:0][19:0]      dump_valid_spectra,
 
+  // interference mask: write bus to the correlators, slot in force, deciding cycle
+  output logic                  mask_write,
+  output logic [1:0]            mask_write_slot,
+  output logic [3:0]            mask_write_channel,
+  output logic [1:0]            mask_write_word,
+  output logic [31:0]           mask_write_data,
+  output logic [1:0]            mask_active_slot,
+  input  logic                  mask_open,
+
   // group-delay fit
   output logic [15:0]           fit_enable,
   output logic                  fit_setting_write,
@@ -142,6 +153,7 @@ module control_unit
   output logic [6:0]            fit_tap_bin,
   output logic [1:0]            fit_tap_word,
   output logic [39:0]           fit_tap_data,
+  output logic                  fit_tap_excluded,
   output logic                  fit_start,
   output logic [29:0]           fit_period_last_second,
   input  logic                  fit_done,
@@ -667,12 +679,38 @@ module control_unit
     );
   end
 
+  // interference mask slots
+  logic [15:0] mask_active_generation;
+  logic        mask_pending;
+  logic [15:0] mask_pending_generation;
+  logic [15:0] mask_finished_generation;
+  logic [5:0]  mask_rd_word;
+  logic [31:0] mask_rd_data;
+  logic        mask_load_write;
+  logic        mask_commit_write;
+
+  assign mask_load_write   = write_apply && hit(address, A_MASK_LOAD, 6);
+  assign mask_commit_write = write_apply && address == A_MASK_COMMIT;
+
+  control_mask mask (
+    .proc_clk, .proc_rst,
+    .load_write(mask_load_write), .load_word(address[5:0]), .load_value(value),
+    .commit(mask_commit_write), .commit_generation(value[15:0]),
+    .open(mask_open),
+    .active_generation(mask_active_generation), .pending(mask_pending),
+    .pending_generation(mask_pending_generation), .finished_generation(mask_finished_generation),
+    .mask_write, .mask_write_slot, .mask_write_channel, .mask_write_word, .mask_write_data, .mask_active_slot,
+    .read_word(mask_rd_word), .read_data(mask_rd_data)
+  );
+
   // dump engine and period status
   logic        segment_request;
   logic        segment_valid;
   logic [31:0] segment_word;
   logic        segment_last;
   logic        segment_ready;
+  logic        segment_cut;
+  logic        segment_taken;
   logic        correlating;
   logic [31:0] dump_sequence;
   logic        dump_sent_pulse;
@@ -682,11 +720,12 @@ module control_unit
     .proc_clk, .proc_rst,
     .start_request, .start, .running, .start_second, .latency, .period, .dump_enable, .station_id,
     .feed_frame, .frame_lost, .segment_late, .frame_late, .frame_early, .frame_duplicate, .frame_bad_fcs,
-    .adc_restart, .pps_off, .pps_missing,
+    .adc_restart, .pps_off, .pps_missing, .phy_setup_failed,
+    .mask_open, .mask_generation(mask_finished_generation), .mask_rd_word, .mask_rd_data,
     .dump_rd_addr, .dump_rd_data, .dump_ready, .dump_spectra, .dump_valid_spectra,
     .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin, .fit_tap_word, .fit_tap_data,
-    .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
-    .segment_request, .segment_valid, .segment_word, .segment_last, .segment_ready,
+    .fit_tap_excluded, .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
+    .segment_request, .segment_valid, .segment_word, .segment_last, .segment_ready, .segment_cut, .segment_taken,
     .dump_busy, .fit_busy, .correlating, .sequence_number(dump_sequence),
     .sent_pulse(dump_sent_pulse), .overrun_pulse(dump_overrun_pulse)
   );
@@ -696,9 +735,9 @@ module control_unit
     .response_request, .response_valid, .response_word, .response_last, .response_ready,
     .response_mac, .response_ip, .response_port,
     .dump_request(segment_request), .dump_valid(segment_valid), .dump_word(segment_word),
-    .dump_last(segment_last), .dump_ready(segment_ready),
+    .dump_last(segment_last), .dump_ready(segment_ready), .dump_cut(segment_cut), .dump_taken(segment_taken),
     .dump_mac(host_mac), .dump_ip(host_ip), .dump_port(host_port),
-    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_destination_mac, .tx_destination_ip, .tx_destination_port
+    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort, .tx_destination_mac, .tx_destination_ip, .tx_destination_port
   );
 
   // health counters
@@ -716,7 +755,7 @@ module control_unit
   // cycle after their index, so every source is selected at the bus in the third cycle.
   logic [31:0]              status_value;
   logic [31:0]              status_q;
-  logic [13:0]              status_bits;
+  logic [15:0]              status_bits;
   logic [1:0]               run_state;
   logic [4:0]               source;
 
@@ -726,7 +765,7 @@ module control_unit
   assign align_tap_flat = align_tap;
   assign threshold_flat = threshold;
   assign run_state = running ? 2'd2 : (start_requested ? 2'd1 : 2'd0);
-  assign status_bits = {correlating, fit_busy, dump_busy, clock_lost, sram_up, link_up, adc_band_valid,
+  assign status_bits = {phy_setup_failed, correlating, fit_busy, dump_busy, clock_lost, sram_up, link_up, adc_band_valid,
                         start_requested && !running, running};
 
   always_ff @(posedge proc_clk or posedge proc_rst)
@@ -739,12 +778,14 @@ module control_unit
       A_IDENT:          status_value = IDENTIFIER;
       A_REGMAP_VERSION: status_value = VERSION;
       A_RUN_STATE:      status_value = {30'd0, run_state};
-      A_STATUS:         status_value = {18'd0, status_bits};
+      A_STATUS:         status_value = {16'd0, status_bits};
       A_SECOND:         status_value = {2'd0, second};
       A_FEED_FRAME:     status_value = feed_frame;
       A_SEGMENT_STATUS: status_value = {28'd0, in_force, current_slot, slot_armed};
       A_DUMP_SEQUENCE:  status_value = dump_sequence;
       A_LOCAL_HOLE:     status_value = {local_hole_valid, 10'd0, local_hole};
+      A_MASK_ACTIVE:    status_value = {16'd0, mask_active_generation};
+      A_MASK_PENDING:   status_value = {15'd0, mask_pending, mask_pending ? mask_pending_generation : 16'd0};
       default: ;
     endcase
     for (int i = 0; i < 2; i++) begin

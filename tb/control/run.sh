@@ -10,8 +10,8 @@ python3 "$root/tools/gen_regmap.py" --check
 python3 "$root/tb/control/gen_vectors.py" "$out/vectors"
 
 rtl="$root/rtl/control/regmap_pkg.sv $root/rtl/control/control_counters.sv $root/rtl/control/control_spi.sv
-     $root/rtl/control/control_tx.sv $root/rtl/control/control_command.sv $root/rtl/control/control_dump.sv
-     $root/rtl/control/control_unit.sv"
+     $root/rtl/control/control_mask.sv $root/rtl/control/control_tx.sv $root/rtl/control/control_command.sv
+     $root/rtl/control/control_dump.sv $root/rtl/control/control_unit.sv"
 
 verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_control \
   --Mdir "$out/verilator" -o tb_control $rtl "$root/tb/control/tb_control.sv" > "$out/verilator.log" 2>&1 \

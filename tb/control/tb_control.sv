@@ -34,6 +34,7 @@ module tb_control;
   logic [7:0]  tx_data;
   logic        tx_last;
   logic        tx_ready = 1'b1;
+  logic        tx_abort;
   logic [47:0] tx_destination_mac;
   logic [31:0] tx_destination_ip;
   logic [15:0] tx_destination_port;
@@ -56,6 +57,7 @@ module tb_control;
   logic [1:0]  mdio_busy = '0;
   logic [1:0]  phy_reset;
   logic [1:0]  phy_interrupt = '0;
+  logic [1:0]  phy_setup_failed = '0;
   logic        start;
   logic [29:0] start_second;
   logic        running = 1'b0;
@@ -93,6 +95,13 @@ module tb_control;
   logic [1:0][39:0] dump_rd_data;
   logic [1:0]  dump_ready = '0;
   logic [1:0][19:0] dump_spectra = '0, dump_valid_spectra = '0;
+  logic        mask_write;
+  logic [1:0]  mask_write_slot;
+  logic [3:0]  mask_write_channel;
+  logic [1:0]  mask_write_word;
+  logic [31:0] mask_write_data;
+  logic [1:0]  mask_active_slot;
+  logic        mask_open = 1'b0;
   logic [15:0] fit_enable;
   logic        fit_setting_write;
   logic [7:0]  fit_setting_address;
@@ -105,6 +114,7 @@ module tb_control;
   logic [6:0]  fit_tap_bin;
   logic [1:0]  fit_tap_word;
   logic [39:0] fit_tap_data;
+  logic        fit_tap_excluded;
   logic        fit_start;
   logic [29:0] fit_period_last_second;
   logic        fit_done = 1'b0;
@@ -116,13 +126,13 @@ module tb_control;
     .proc_clk, .proc_rst,
     .rx_valid, .rx_data, .rx_start, .rx_end, .rx_source_mac(HOST_MAC), .rx_source_ip(HOST_IP),
     .rx_source_port(HOST_PORT),
-    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
-    .ctrl_mac, .ctrl_ip, .ctrl_port,
+    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort, .tx_destination_mac, .tx_destination_ip,
+    .tx_destination_port, .ctrl_mac, .ctrl_ip, .ctrl_port,
     .own_mac, .peer_mac, .own_ip, .peer_ip, .vdif_port, .station_id, .peer_station, .vdif_epoch,
     .frame_bad_fcs, .frame_late, .frame_early, .frame_duplicate,
     .link_up, .link_speed, .link_full_duplex, .counter_index, .counter_value,
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register, .mdio_write_data, .mdio_read_data, .mdio_busy,
-    .phy_reset, .phy_interrupt,
+    .phy_reset, .phy_interrupt, .phy_setup_failed,
     .start, .start_second, .running, .second, .pps_accept, .pps_off, .pps_missing,
     .freq_word, .phase_word, .pcal_word, .thresh_init, .threshold,
     .align_start, .align_busy, .align_tap, .align_fail, .adc_band_valid, .adc_restart, .fifo_slip,
@@ -134,9 +144,11 @@ module tb_control;
     .feed_frame, .frame_lost, .read_miss, .local_hole_valid, .local_hole, .write_drop, .sram_up,
     .period, .local_shift, .remote_shift, .dump_rd_addr, .dump_rd_data, .dump_ready, .dump_spectra,
     .dump_valid_spectra,
+    .mask_write, .mask_write_slot, .mask_write_channel, .mask_write_word, .mask_write_data, .mask_active_slot,
+    .mask_open,
     .fit_enable, .fit_setting_write, .fit_setting_address, .fit_setting_value, .fit_grid_step, .fit_grid_half,
     .fit_shift_sum, .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin, .fit_tap_word, .fit_tap_data,
-    .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
+    .fit_tap_excluded, .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
     .led
   );
 
@@ -178,10 +190,18 @@ module tb_control;
   string folder;
   logic [79:0] reg_table [1024];
   logic [31:0] reg_count [1];
-  logic [39:0] accumulators [8192];
+  logic [39:0] accumulators [16384];
   logic [31:0] fit_words [602];
-  logic [7:0]  dump_expected [70000];
-  logic [31:0] scenario [21];
+  logic [7:0]  dump_expected [3 * 70000];
+  logic [31:0] scenario [29];
+  logic [31:0] masks [9 * 64];
+  logic [31:0] generations [9];
+  logic [31:0] mask_checks [2 * 32];
+  logic [31:0] mask_active_bits [32 * 64];
+  logic [31:0] dump_masks [3 * 64];
+
+  localparam int MASK_A = 0, MASK_B = 1, MASK_C = 2, MASK_D1 = 3, MASK_D2 = 4, MASK_E = 5, MASK_F = 6, MASK_G = 7,
+                 MASK_H = 8;
 
   // port counters, index as value, one cycle after the index as the ports answer
   always_ff @(posedge proc_clk) begin
@@ -189,13 +209,49 @@ module tb_control;
     counter_value[1] <= {28'h0E1, counter_index[1]};
   end
 
-  // correlator read-out: address to data in two cycles
+  // correlator read-out: address to data in two cycles, from the bank that the last opening finished
   logic [11:0] corr_address;
+  int          opens = 0;
+  logic        finished_bank;
+
+  assign finished_bank = opens[0];
 
   always_ff @(posedge proc_clk) begin
+    if (mask_open) opens <= opens + 1;
     corr_address    <= dump_rd_addr;
-    dump_rd_data[0] <= accumulators[{1'b0, corr_address}];
-    dump_rd_data[1] <= accumulators[{1'b1, corr_address}];
+    dump_rd_data[0] <= accumulators[{finished_bank, 1'b0, corr_address}];
+    dump_rd_data[1] <= accumulators[{finished_bank, 1'b1, corr_address}];
+  end
+
+  // a correlator's copy of the mask slots, written from the bus; the bus must never write the
+  // slot in force or the finished slot
+  logic [31:0] bus_copy [256];
+  logic [1:0]  finished_seen = 2'd2;
+  int          bus_writes = 0;
+  int          bus_errors = 0;
+
+  initial for (int i = 0; i < 256; i++) bus_copy[i] = '0;
+
+  always_ff @(posedge proc_clk) begin
+    if (mask_open) finished_seen <= mask_active_slot;
+    if (mask_write) begin
+      bus_copy[{mask_write_slot, mask_write_channel, mask_write_word}] <= mask_write_data;
+      bus_writes <= bus_writes + 1;
+      if (mask_write_slot == mask_active_slot || mask_write_slot == finished_seen) bus_errors <= bus_errors + 1;
+    end
+  end
+
+  // cycles of an executed commit and of a deciding cycle, taken in mid-cycle
+  longint cycle = 0;
+  longint commit_cycle = -100;
+  longint open_cycle = -100;
+
+  always @(posedge proc_clk) cycle++;
+
+  always @(negedge proc_clk) begin
+    #1;
+    if (dut.write_apply && dut.address == A_MASK_COMMIT) commit_cycle = cycle;
+    if (mask_open) open_cycle = cycle;
   end
 
   // the fit unit's setting memory, written through the control unit's port
@@ -221,16 +277,25 @@ module tb_control;
   // fit read port, one cycle
   always_ff @(posedge proc_clk) fit_rd_data <= fit_rd_addr < 10'd602 ? fit_words[fit_rd_addr] : 32'd0;
 
-  // fit tap, checked word by word
+  // fit tap, checked word by word; the first three dumps also check the excluded bit of the finished mask
   int tap_count = 0;
   int tap_errors = 0;
+  int excluded_errors = 0;
+  int excluded_count = 0;
   int fit_starts = 0;
+  int tap_dump;
+  logic [31:0] tap_mask_word;
+
+  assign tap_dump = tap_count / 8192;
+  assign tap_mask_word = dump_masks[(tap_dump % 3) * 64 + {fit_tap_band, fit_tap_channel, fit_tap_bin[6:5]}];
 
   always_ff @(posedge proc_clk) begin
     if (fit_tap_valid) begin
       if ({fit_tap_band, fit_tap_channel, fit_tap_bin, fit_tap_word} != 13'(tap_count)
-          || fit_tap_data != accumulators[tap_count % 8192])
+          || fit_tap_data != accumulators[{finished_bank, 13'(tap_count)}])
         tap_errors <= tap_errors + 1;
+      if (tap_dump < 3 && fit_tap_excluded !== tap_mask_word[fit_tap_bin[4:0]]) excluded_errors <= excluded_errors + 1;
+      if (tap_dump < 3 && fit_tap_excluded) excluded_count <= excluded_count + 1;
       tap_count <= tap_count + 1;
     end
     if (fit_start) fit_starts <= fit_starts + 1;
@@ -243,15 +308,27 @@ module tb_control;
   int response_length = 0;
   int response_count = 0;
   int segment_count = 0;
-  int dump_offset = 0;
   int dump_errors = 0;
+  int order_errors = 0;
+  int dump_segments [3] = '{0, 0, 0};
+  int dump_bytes [3] = '{0, 0, 0};
   int segments_since_response = 0;
   int response_between_segments = 0;
+  int aborts = 0;
+  int aborted_bytes = 0;
   logic [47:0] last_mac;
   logic [31:0] last_ip;
   int gap = 0;
+  bit hold_tx = 1'b0;
 
+  // Dump segments are checked against the expected dump of their sequence number at the offset of
+  // their index, and must arrive in index order. An aborted datagram is dropped with its bytes.
   always @(posedge proc_clk) begin
+    if (tx_abort) begin
+      aborts = aborts + 1;
+      aborted_bytes = datagram_length;
+      datagram_length = 0;
+    end
     if (tx_valid && tx_ready) begin
       datagram[datagram_length] = tx_data;
       datagram_length = datagram_length + 1;
@@ -259,10 +336,19 @@ module tb_control;
         last_mac = tx_destination_mac;
         last_ip = tx_destination_ip;
         if (tx_destination_port == DUMP_PORT) begin
-          for (int i = 0; i < datagram_length; i++)
-            if (dump_offset + i >= 70000 || datagram[i] !== dump_expected[dump_offset + i])
-              dump_errors = dump_errors + 1;
-          dump_offset = dump_offset + datagram_length;
+          int dump_index;
+          int segment_index;
+          dump_index = int'({datagram[3], datagram[2], datagram[1], datagram[0]});
+          segment_index = int'({datagram[5], datagram[4]});
+          if (dump_index < 3) begin
+            if (segment_index != dump_segments[dump_index]) order_errors = order_errors + 1;
+            for (int i = 0; i < datagram_length; i++)
+              if (segment_index * 1440 + i >= 70000
+                  || datagram[i] !== dump_expected[dump_index * 70000 + segment_index * 1440 + i])
+                dump_errors = dump_errors + 1;
+            dump_segments[dump_index] = dump_segments[dump_index] + 1;
+            dump_bytes[dump_index] = dump_bytes[dump_index] + datagram_length;
+          end
           segment_count = segment_count + 1;
           segments_since_response = segments_since_response + 1;
         end else begin
@@ -279,7 +365,7 @@ module tb_control;
     if (gap > 0) gap = gap - 1;
   end
 
-  always @(negedge proc_clk) tx_ready = gap == 0;
+  always @(negedge proc_clk) tx_ready = gap == 0 && !hold_tx;
 
   // host model
   logic [7:0]  command [4096];
@@ -393,6 +479,77 @@ module tb_control;
     value = result_data[0];
   endtask
 
+  // mask commands: the words of a mask (only those of channels 0 to 7 for D2 and H) and its commit
+  task automatic load_mask(input int index, input bit commit, input string what);
+    int words;
+    words = (index == MASK_D2 || index == MASK_H) ? 32 : 64;
+    begin_command(next_sequence);
+    next_sequence = next_sequence + 1;
+    put({OP_WRITE_BLOCK, 12'(words), 4'd0, A_MASK_LOAD});
+    for (int i = 0; i < words; i++) put(masks[64 * index + i]);
+    if (commit) op_write(A_MASK_COMMIT, generations[index]);
+    exchange(what);
+    check(result_status[0] == STATUS_OK && result_done[0] == 16'(words)
+          && (!commit || (result_count == 2 && result_status[1] == STATUS_OK)), {what, ": mask words and commit taken"});
+  endtask
+
+  // registers and the correlators' copy of the mask in force against the model after its step c
+  task automatic mask_check(input int c, input string what);
+    logic [31:0] active;
+    logic [31:0] pending;
+    int errors;
+    begin_command(next_sequence);
+    next_sequence = next_sequence + 1;
+    op_read(A_MASK_ACTIVE);
+    op_read(A_MASK_PENDING);
+    exchange(what);
+    active = result_data[0];
+    pending = result_data[1];
+    check(active == mask_checks[2 * c] && pending == mask_checks[2 * c + 1],
+          $sformatf("%s: mask_active %h and mask_pending %h, model %h and %h", what, active, pending,
+                    mask_checks[2 * c], mask_checks[2 * c + 1]));
+    errors = 0;
+    for (int i = 0; i < 64; i++) if (bus_copy[{mask_active_slot, 6'(i)}] != mask_active_bits[64 * c + i]) errors++;
+    check(errors == 0, $sformatf("%s: mask in force as the correlators hold it, %0d words differ", what, errors));
+  endtask
+
+  task automatic open_period();
+    @(negedge proc_clk);
+    mask_open = 1'b1;
+    @(negedge proc_clk);
+    mask_open = 1'b0;
+  endtask
+
+  // a commit executed offset cycles after the deciding cycle (-1 or 0), with the slot in force and
+  // the generation of mask_active seen in the deciding cycle and in the next
+  logic [1:0]  slot_deciding, slot_next;
+  logic [15:0] generation_deciding, generation_next;
+
+  task automatic commit_at_open(input int index, input int offset, input string what);
+    begin_command(next_sequence);
+    next_sequence = next_sequence + 1;
+    op_write(A_MASK_COMMIT, generations[index]);
+    fork
+      exchange(what);
+      begin
+        do @(negedge proc_clk); while (!(dut.bus_write && dut.bus_address == A_MASK_COMMIT));
+        // a write is executed two cycles after its bus request
+        repeat (2 - offset) @(negedge proc_clk);
+        mask_open = 1'b1;
+        #1;
+        slot_deciding = mask_active_slot;
+        generation_deciding = dut.mask_active_generation;
+        @(negedge proc_clk);
+        mask_open = 1'b0;
+        #1;
+        slot_next = mask_active_slot;
+        generation_next = dut.mask_active_generation;
+      end
+    join
+    check(open_cycle - commit_cycle == longint'(-offset),
+          $sformatf("%s: commit executed %0d cycles before the deciding cycle", what, open_cycle - commit_cycle));
+  endtask
+
   // ADC SPI model: records the frame and answers reads with 0xA5
   logic [23:0] spi_seen [2];
   int          spi_bits [2];
@@ -466,6 +623,7 @@ module tb_control;
   int          first_response;
   logic [31:0] saved [1024];
   int          saved_length;
+  int          held_segments;
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) folder = ".";
@@ -473,8 +631,13 @@ module tb_control;
     $readmemh({folder, "/reg_count.hex"}, reg_count);
     $readmemh({folder, "/accumulators.hex"}, accumulators);
     $readmemh({folder, "/fit.hex"}, fit_words);
-    $readmemh({folder, "/dump_expected.hex"}, dump_expected);
+    for (int i = 0; i < 3; i++) $readmemh($sformatf("%s/dump_expected_%0d.hex", folder, i), dump_expected, i * 70000);
     $readmemh({folder, "/scenario.hex"}, scenario);
+    $readmemh({folder, "/masks.hex"}, masks);
+    $readmemh({folder, "/generations.hex"}, generations);
+    $readmemh({folder, "/mask_checks.hex"}, mask_checks);
+    $readmemh({folder, "/mask_active_bits.hex"}, mask_active_bits);
+    $readmemh({folder, "/dump_masks.hex"}, dump_masks);
 
     repeat (5) @(posedge proc_clk);
     tb_rst = 1'b0;
@@ -735,6 +898,13 @@ module tb_control;
     read_register(A_SEGMENT_STATUS, value, "segment status");
     check(value == 32'b1100, "segment status");
 
+    // mask registers at power-up, and a first mask committed while idle
+    mask_check(0, "mask at power-up");
+    load_mask(MASK_A, 1'b1, "mask A");
+    mask_check(1, "mask A pending");
+    read_register(A_MASK_LOAD + 12'd5, value, "mask_load read");
+    check(value == 0, "mask_load reads 0");
+
     // start: static registers close, the time base start follows the period arithmetic
     write_register(A_START_SECOND, scenario[0], STATUS_OK, "start second");
     write_register(A_LATENCY, scenario[1], STATUS_OK, "latency");
@@ -751,6 +921,12 @@ module tb_control;
     write_register(A_START, 32'd1, STATUS_RUNNING, "second start refused");
     read_register(A_RUN_STATE, value, "run state");
     check(value == 2, "running");
+
+    // the first spectrum after the start opens A, and B waits for the next period
+    open_period();
+    mask_check(2, "mask A in force");
+    load_mask(MASK_B, 1'b1, "mask B");
+    mask_check(3, "mask B pending");
 
     // one period: events before the swap count, the one in the swap cycle does not
     for (int f = 0; f < 111; f++) begin
@@ -774,6 +950,8 @@ module tb_control;
     @(negedge proc_clk);
     events = '0;
     repeat (100) @(negedge proc_clk);
+    open_period();
+    mask_check(4, "mask B in force, A finished");
     dump_spectra = {scenario[16][19:0], scenario[14][19:0]};
     dump_valid_spectra = {scenario[17][19:0], scenario[15][19:0]};
     @(negedge proc_clk);
@@ -781,10 +959,13 @@ module tb_control;
     @(negedge proc_clk);
     dump_ready = 2'b00;
 
-    // the fit sees every word once, then runs
+    // the fit sees every word once, with the bins that the finished mask excludes, then runs
     wait (fit_starts == 1);
     check(tap_count == 8192 && tap_errors == 0, "fit tap carries every accumulator once, in dump order");
-    check(fit_period_last_second == scenario[18][29:0], "period last second");
+    check(excluded_errors == 0 && excluded_count > 0,
+          $sformatf("fit tap excluded bit follows mask A, %0d words differ, %0d excluded", excluded_errors,
+                    excluded_count));
+    check(fit_period_last_second == scenario[26][29:0], "period last second");
     read_register(A_FIT_ENABLE, value, "fit register read while the fit runs");
     write_register(A_FIT_ENABLE, 32'h1, STATUS_BUSY, "fit register refused while the fit runs");
     repeat (50) @(negedge proc_clk);
@@ -792,26 +973,123 @@ module tb_control;
     @(negedge proc_clk);
     fit_done = 1'b0;
 
-    // a register access while the dump is sent, and a period that ends meanwhile
+    // a register access and a mask command while the dump is sent
     wait (segment_count == 5);
     read_register(A_DUMP_SEQUENCE, value, "read during the dump");
     check(value == 1, "sequence during the dump");
-    @(negedge proc_clk);
-    dump_ready = 2'b11;
-    @(negedge proc_clk);
-    dump_ready = 2'b00;
-    wait (segment_count == 48);
+    load_mask(MASK_C, 1'b1, "mask C during the dump");
+    mask_check(5, "mask C pending");
+    wait (dump_segments[0] == 48);
     repeat (50) @(posedge proc_clk);
     check(response_between_segments >= 1, "response went out between dump segments");
-    check(dump_errors == 0 && dump_offset == int'(scenario[20]), "dump bytes match the model, every segment");
+    check(dump_errors == 0 && order_errors == 0 && dump_bytes[0] == int'(scenario[27]),
+          "first dump matches the model in every segment, mask A and its generation included");
     if (dump_errors != 0) $display("  %0d dump bytes differ", dump_errors);
     check(last_mac == HOST_MAC && last_ip == HOST_IP, "dump destination");
     read_register(A_DUMP_SENT, value, "dumps sent");
     check(value == 1, "one dump sent");
+
+    // second period, with the port 1 pad skew setup failed for a while
+    phy_setup_failed = 2'b10;
+    read_register(A_STATUS, value, "status with a failed setup");
+    check(value[15:14] == 2'b10, $sformatf("status bits 15:14 read %b", value[15:14]));
+    for (int f = 0; f < 199; f++) begin
+      step_frame();
+      if (f == 50) phy_setup_failed = 2'b00;
+    end
+    read_register(A_STATUS, value, "status after the setup");
+    check(value[15:14] == 2'b00, "status bits 15:14 clear again");
+    step_frame();
+    repeat (100) @(negedge proc_clk);
+    open_period();
+    mask_check(6, "mask C in force, B finished");
+    dump_spectra = {scenario[20][19:0], scenario[18][19:0]};
+    dump_valid_spectra = {scenario[21][19:0], scenario[19][19:0]};
+    @(negedge proc_clk);
+    dump_ready = 2'b11;
+    @(negedge proc_clk);
+    dump_ready = 2'b00;
+    wait (fit_starts == 2);
+    check(tap_errors == 0 && excluded_errors == 0, "fit tap of the second dump follows mask B");
+
+    // a commit replaced before it takes effect; D2 loads only channels 0 to 7 into the load slot
+    load_mask(MASK_D1, 1'b1, "mask D1");
+    mask_check(7, "mask D1 pending");
+    load_mask(MASK_D2, 1'b1, "mask D2 replaces D1");
+    mask_check(8, "mask D2 pending");
+    phy_setup_failed = 2'b01;
+
+    // The transmitter is off from before the first segment until after the next swap, so the header
+    // leaves after the counters of its period were reused. It then stops in the middle of a segment
+    // and stays off across the next opening, which cuts the dump off.
+    hold_tx = 1'b1;
+    @(negedge proc_clk);
+    fit_done = 1'b1;
+    @(negedge proc_clk);
+    fit_done = 1'b0;
+    for (int f = 0; f < 200; f++) step_frame();
+    check(dump_segments[1] == 0, "no segment before the swap");
+    hold_tx = 1'b0;
+    wait (dump_segments[1] >= 3);
+    wait (datagram_length >= 100 && tx_destination_port == DUMP_PORT);
+    hold_tx = 1'b1;
+    held_segments = dump_segments[1];
+    repeat (100) @(negedge proc_clk);
+    check(aborts == 0, "nothing aborted before the opening");
+    open_period();
+    repeat (20) @(negedge proc_clk);
+    check(aborts == 1 && aborted_bytes > 0, $sformatf("segment in progress discarded at the opening, %0d aborts",
+                                                      aborts));
+    hold_tx = 1'b0;
+    repeat (20) @(negedge proc_clk);
+    mask_check(9, "mask D2 in force, C finished");
+    dump_spectra = {scenario[24][19:0], scenario[22][19:0]};
+    dump_valid_spectra = {scenario[25][19:0], scenario[23][19:0]};
+    @(negedge proc_clk);
+    dump_ready = 2'b11;
+    @(negedge proc_clk);
+    dump_ready = 2'b00;
+    wait (fit_starts == 3);
+    check(tap_errors == 0 && excluded_errors == 0, "fit tap of the third dump follows mask C");
+    repeat (20) @(negedge proc_clk);
+    fit_done = 1'b1;
+    @(negedge proc_clk);
+    fit_done = 1'b0;
+    wait (dump_segments[2] == 48);
+    repeat (50) @(posedge proc_clk);
+    check(dump_segments[1] == held_segments && held_segments < 48,
+          $sformatf("cut dump sent %0d whole segments, %0d before the hold", dump_segments[1], held_segments));
+    check(dump_errors == 0 && order_errors == 0 && dump_bytes[2] == int'(scenario[27]),
+          "segments of the cut dump and the whole next dump match the model");
+    if (dump_errors != 0) $display("  %0d dump bytes differ", dump_errors);
+    read_register(A_DUMP_SENT, value, "dumps sent");
+    check(value == 2, "two dumps sent");
     read_register(A_DUMP_OVERRUN, value, "overruns");
-    check(value == 1, "overrun counted");
-    read_register(A_DUMP_SEQUENCE, value, "sequence after overrun");
-    check(value == 2, "overrun advances the sequence");
+    check(value == 1, "cut-off counted as an overrun");
+    read_register(A_DUMP_SEQUENCE, value, "sequence after the cut-off");
+    check(value == 3, "each period took its sequence number");
+    phy_setup_failed = 2'b00;
+
+    // a commit executed in the cycle before the deciding cycle takes effect with it
+    load_mask(MASK_E, 1'b0, "mask E words");
+    commit_at_open(MASK_E, -1, "commit one cycle before the deciding cycle");
+    check(slot_deciding != slot_next && generation_deciding == 16'(mask_checks[2 * 9])
+          && generation_next == 16'(generations[MASK_E]),
+          "slot in force and mask_active change in the cycle after the deciding cycle");
+    mask_check(11, "mask E in force");
+
+    // one executed in the deciding cycle waits for the next opening
+    load_mask(MASK_F, 1'b0, "mask F words");
+    commit_at_open(MASK_F, 0, "commit in the deciding cycle");
+    check(slot_deciding == slot_next && generation_next == 16'(generations[MASK_E]),
+          "a commit in the deciding cycle leaves the mask in force");
+    mask_check(13, "mask F pending after the deciding cycle");
+    open_period();
+    mask_check(14, "mask F in force");
+    check(bus_writes == 64 * 6 + 32 && bus_errors == 0,
+          $sformatf("%0d mask words on the bus, %0d into a slot in use", bus_writes, bus_errors));
+    load_mask(MASK_G, 1'b1, "mask G");
+    mask_check(15, "mask G pending");
 
     // proc reset in mid-command, then a command in the first cycle after it ends
     write_register(A_SCRATCH, 32'hCAFE, STATUS_OK, "scratch before reset");
@@ -833,6 +1111,29 @@ module tb_control;
     check(result_data[1] == 0, "unit idle after a proc reset");
     read_register(A_CMD_EXECUTED, value, "counters after reset");
     check(value == 1, "counters cleared by a proc reset");
+
+    // the reset dropped G and kept F in force
+    mask_check(16, "pending mask dropped by a proc reset");
+    open_period();
+    mask_check(17, "mask F still in force after the reset");
+
+    // a mask command as the first command after a proc reset is taken as usual
+    @(negedge proc_clk);
+    tb_rst = 1'b1;
+    repeat (3) @(negedge proc_clk);
+    tb_rst = 1'b0;
+    while (proc_rst) @(negedge proc_clk);
+    begin_command(next_sequence);
+    next_sequence = next_sequence + 1;
+    put({OP_WRITE_BLOCK, 12'd32, 4'd0, A_MASK_LOAD});
+    for (int i = 0; i < 32; i++) put(masks[64 * MASK_H + i]);
+    op_write(A_MASK_COMMIT, generations[MASK_H]);
+    exchange("mask H in the first cycle after a proc reset", 1'b1);
+    check(result_count == 2 && result_status[0] == STATUS_OK && result_status[1] == STATUS_OK, "mask H taken");
+    mask_check(18, "mask H pending after a reset");
+    open_period();
+    mask_check(19, "mask H in force");
+    check(bus_errors == 0, "no mask word reached a slot in use");
 
     // a host proc reset: the response leaves first, and its repeat does not reset again
     begin_command(32'hF000_0800);
@@ -960,6 +1261,33 @@ module tb_control;
     repeat (4) @(negedge proc_clk);
     check(mdio_starts == 1 && mdio_write[1] && mdio_phy_address[1] == 5'd3 && mdio_register[1] == 5'd1
           && mdio_write_data[1] == 16'h2345, "mdio frame started with its fields");
+
+    // an opening while the fit still runs: that dump waits for fit_done and sends nothing
+    begin
+      int segments_before;
+      int starts_before;
+      logic [31:0] overruns_before;
+
+      segments_before = segment_count;
+      starts_before = fit_starts;
+      read_register(A_DUMP_OVERRUN, overruns_before, "overruns before an opening during the fit");
+      @(negedge proc_clk);
+      dump_ready = 2'b11;
+      @(negedge proc_clk);
+      dump_ready = 2'b00;
+      wait (fit_starts == starts_before + 1);
+      open_period();
+      repeat (20) @(negedge proc_clk);
+      fit_done = 1'b1;
+      @(negedge proc_clk);
+      fit_done = 1'b0;
+      repeat (3000) @(negedge proc_clk);
+      check(segment_count == segments_before, "no segment of a dump whose period was reopened during its fit");
+      read_register(A_DUMP_OVERRUN, value, "overruns after an opening during the fit");
+      check(value == overruns_before + 1, "that dump counted as an overrun");
+      read_register(A_STATUS, value, "status after the dropped dump");
+      check(!value[STATUS_BIT_DUMP_BUSY], "dump engine idle again");
+    end
 
     // dump_enable cleared during a dump: that dump completes, the next period is not sent
     begin
