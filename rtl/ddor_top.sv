@@ -290,6 +290,7 @@ module ddor_top #(
   logic [1:0]       mdio_busy;
   logic [1:0]       phy_reset;
   logic [1:0]       phy_interrupt;
+  logic [1:0]       phy_setup_failed;
   logic             frame_bad_fcs;
   logic [1:0]       frame_late;
   logic [1:0]       frame_early;
@@ -339,6 +340,7 @@ module ddor_top #(
   logic [7:0]  ctrl_tx_data;
   logic        ctrl_tx_last;
   logic        ctrl_tx_ready;
+  logic        ctrl_tx_abort;
   logic [47:0] ctrl_tx_destination_mac;
   logic [31:0] ctrl_tx_destination_ip;
   logic [15:0] ctrl_tx_destination_port;
@@ -352,14 +354,17 @@ module ddor_top #(
     .rx_valid(ctrl_rx_valid), .rx_data(ctrl_rx_data), .rx_start(ctrl_rx_start), .rx_end(ctrl_rx_end),
     .rx_source_mac(ctrl_rx_source_mac), .rx_source_ip(ctrl_rx_source_ip), .rx_source_port(ctrl_rx_source_port),
     .tx_valid(ctrl_tx_valid), .tx_data(ctrl_tx_data), .tx_last(ctrl_tx_last), .tx_ready(ctrl_tx_ready),
-    .tx_destination_mac(ctrl_tx_destination_mac), .tx_destination_ip(ctrl_tx_destination_ip),
-    .tx_destination_port(ctrl_tx_destination_port),
+    .tx_abort(ctrl_tx_abort), .tx_destination_mac(ctrl_tx_destination_mac),
+    .tx_destination_ip(ctrl_tx_destination_ip), .tx_destination_port(ctrl_tx_destination_port),
     .link_up(link_up[1]), .link_speed(link_speed[1]), .link_full_duplex(link_full_duplex[1]),
     .counter_index(counter_index[1]), .counter_value(counter_value[1]),
     .mdio_start(mdio_start[1]), .mdio_write(mdio_write[1]), .mdio_phy_address(mdio_phy_address[1]),
     .mdio_register(mdio_register[1]), .mdio_write_data(mdio_write_data[1]), .mdio_read_data(mdio_read_data[1]),
     .mdio_busy(mdio_busy[1]), .phy_reset(phy_reset[1]), .phy_interrupt(phy_interrupt[1])
   );
+
+  // the ports do not report their pad skew setup yet
+  assign phy_setup_failed = 2'b00;
 
   // sram delay buffer
   sram_controller sram (
@@ -441,6 +446,23 @@ module ddor_top #(
   logic [1:0][19:0]  dump_spectra;
   logic [1:0][19:0]  dump_valid_spectra;
 
+  // interference mask: one write bus to every copy, and the deciding cycle from the correlators
+  logic              mask_write;
+  logic [1:0]        mask_write_slot;
+  logic [3:0]        mask_write_channel;
+  logic [1:0]        mask_write_word;
+  logic [31:0]       mask_write_data;
+  logic [1:0]        mask_active_slot;
+  logic [1:0]        band_open;
+  logic              mask_open;
+
+  assign mask_open = |band_open;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge proc_clk)
+    if (band_open[0] != band_open[1]) $error("correlators opened their banks in different cycles");
+`endif
+
   for (genvar b = 0; b < 2; b++) begin : back
     logic               local_valid;
     logic [2:0]         local_channel;
@@ -487,11 +509,13 @@ module ddor_top #(
         $error("band %0d: local and remote filter bank outputs out of step", b);
 `endif
 
-    correlator correlate (
+    correlator #(.BAND(b)) correlate (
       .proc_clk, .proc_rst(proc_rst_copy[16 + b]), .local_shift(local_shift[b]), .remote_shift(remote_shift[b]),
       .pfb_valid(local_valid), .pfb_channel(local_channel), .pfb_bin(local_bin),
       .pfb_tau(local_tag[15:0]), .pfb_period_start(period_start),
       .local_re, .local_im, .local_good, .remote_re, .remote_im, .remote_good,
+      .mask_write, .mask_write_slot, .mask_write_channel, .mask_write_word, .mask_write_data, .mask_active_slot,
+      .mask_open(band_open[b]),
       .dump_rd_addr, .dump_rd_data(dump_rd_data[b]), .dump_ready(dump_ready[b]),
       .dump_spectra(dump_spectra[b]), .dump_valid_spectra(dump_valid_spectra[b])
     );
@@ -511,6 +535,10 @@ module ddor_top #(
   logic [6:0]          fit_tap_bin;
   logic [1:0]          fit_tap_word;
   logic [39:0]         fit_tap_data;
+  // the fit unit has no port for the excluded bit of a tap word yet
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                fit_tap_excluded;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                fit_start;
   logic [29:0]         fit_period_last_second;
   logic                fit_done;
@@ -551,13 +579,14 @@ module ddor_top #(
     .rx_valid(ctrl_rx_valid), .rx_data(ctrl_rx_data), .rx_start(ctrl_rx_start), .rx_end(ctrl_rx_end),
     .rx_source_mac(ctrl_rx_source_mac), .rx_source_ip(ctrl_rx_source_ip), .rx_source_port(ctrl_rx_source_port),
     .tx_valid(ctrl_tx_valid), .tx_data(ctrl_tx_data), .tx_last(ctrl_tx_last), .tx_ready(ctrl_tx_ready),
-    .tx_destination_mac(ctrl_tx_destination_mac), .tx_destination_ip(ctrl_tx_destination_ip),
-    .tx_destination_port(ctrl_tx_destination_port), .ctrl_mac, .ctrl_ip, .ctrl_port,
+    .tx_abort(ctrl_tx_abort), .tx_destination_mac(ctrl_tx_destination_mac),
+    .tx_destination_ip(ctrl_tx_destination_ip), .tx_destination_port(ctrl_tx_destination_port),
+    .ctrl_mac, .ctrl_ip, .ctrl_port,
     .own_mac, .peer_mac, .own_ip, .peer_ip, .vdif_port, .station_id, .peer_station, .vdif_epoch,
     .frame_bad_fcs, .frame_late, .frame_early, .frame_duplicate,
     .link_up, .link_speed, .link_full_duplex, .counter_index, .counter_value,
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register, .mdio_write_data, .mdio_read_data,
-    .mdio_busy, .phy_reset, .phy_interrupt,
+    .mdio_busy, .phy_reset, .phy_interrupt, .phy_setup_failed,
     .start(tb_start), .start_second(tb_start_second), .running(tb_running), .second(tb_second),
     .pps_accept(tb_pps_accept), .pps_off(tb_pps_off), .pps_missing(tb_pps_missing),
     .freq_word, .phase_word, .pcal_word, .thresh_init, .threshold,
@@ -569,9 +598,12 @@ module ddor_top #(
     .feed_frame, .frame_lost, .read_miss, .local_hole_valid, .local_hole, .write_drop, .sram_up,
     .period, .local_shift, .remote_shift, .dump_rd_addr, .dump_rd_data, .dump_ready, .dump_spectra,
     .dump_valid_spectra,
+    .mask_write, .mask_write_slot, .mask_write_channel, .mask_write_word, .mask_write_data, .mask_active_slot,
+    .mask_open,
     .fit_enable, .fit_setting_write, .fit_setting_address, .fit_setting_value, .fit_grid_step,
     .fit_grid_half, .fit_shift_sum, .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin,
-    .fit_tap_word, .fit_tap_data, .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
+    .fit_tap_word, .fit_tap_data, .fit_tap_excluded, .fit_start, .fit_period_last_second, .fit_done,
+    .fit_rd_addr, .fit_rd_data,
     .led
   );
 
