@@ -1262,7 +1262,8 @@ module tb_control;
     check(mdio_starts == 1 && mdio_write[1] && mdio_phy_address[1] == 5'd3 && mdio_register[1] == 5'd1
           && mdio_write_data[1] == 16'h2345, "mdio frame started with its fields");
 
-    // an opening while the fit still runs: that dump waits for fit_done and sends nothing
+    // an opening while the fit still runs: that dump waits for fit_done and sends nothing, and the
+    // period that ends meanwhile is not sent either
     begin
       int segments_before;
       int starts_before;
@@ -1278,13 +1279,18 @@ module tb_control;
       wait (fit_starts == starts_before + 1);
       open_period();
       repeat (20) @(negedge proc_clk);
+      dump_ready = 2'b11;
+      @(negedge proc_clk);
+      dump_ready = 2'b00;
+      repeat (20) @(negedge proc_clk);
       fit_done = 1'b1;
       @(negedge proc_clk);
       fit_done = 1'b0;
       repeat (3000) @(negedge proc_clk);
-      check(segment_count == segments_before, "no segment of a dump whose period was reopened during its fit");
+      check(segment_count == segments_before && fit_starts == starts_before + 1,
+            "no segment of a dump whose period was reopened during its fit, and no later dump");
       read_register(A_DUMP_OVERRUN, value, "overruns after an opening during the fit");
-      check(value == overruns_before + 1, "that dump counted as an overrun");
+      check(value == overruns_before + 2, $sformatf("both periods counted as overruns, %0d", value - overruns_before));
       read_register(A_STATUS, value, "status after the dropped dump");
       check(!value[STATUS_BIT_DUMP_BUSY], "dump engine idle again");
     end
