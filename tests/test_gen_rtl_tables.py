@@ -139,3 +139,48 @@ def test_generator_fails_on_short_prototype(tmp_path, old, new, expected):
     for kind, value in expected.items():
         assert round(kinds[kind], 3 if kind == 'efficiency' else 1) == value
     assert (root / 'rtl' / 'ddor_tables_pkg.sv').read_text() == PACKAGE.read_text()
+
+
+def test_weight_table_of_the_definition():
+    table = gen_rtl_tables.weight_table()
+    assert gen_rtl_tables.weight_faults(table) == []
+    assert table[0] == 189 and table[25] == 185 and table[58] == table[59] == 255 and table[64] == 176
+    assert gen_rtl_tables.model_weight_table() == table
+
+
+def unscaled_weights(reference_bin=None):
+    exact = gen_rtl_tables.exact_weights()
+    scale = 1.0 if reference_bin is None else exact[reference_bin]
+    return [gen_rtl_tables.tables.round_half_away(255 * exact[-m] / scale) for m in range(65)]
+
+
+@pytest.mark.parametrize('reference_bin, largest', [(None, 330), (0, 344)])
+def test_weight_check_fails_without_the_normalisation(reference_bin, largest):
+    # round(255 x) as it stands, and with the centre bin scaled to 255, overflow the 8-bit weights
+    table = unscaled_weights(reference_bin)
+    assert max(table) == largest
+    faults = gen_rtl_tables.weight_faults(table)
+    assert any(f'the largest must be 255' in fault for fault in faults)
+    if reference_bin == 0:
+        assert any(fault.startswith('V reaches 2^54.') for fault in faults)
+
+
+def test_weight_check_fails_on_the_alias_share_alone():
+    exact = {kk: gen_rtl_tables.cic_power(kk * 62.5e3) / sum(gen_rtl_tables.cic_power(kk * 62.5e3 + 8e6 * m)
+                                                               for m in range(10)) for kk in range(-64, 64)}
+    table = [gen_rtl_tables.tables.round_half_away(255 * exact[-m]) for m in range(65)]
+    faults = gen_rtl_tables.weight_faults(table)
+    assert len(faults) == 1 and 'not within 181 to 197' in faults[0]
+
+
+def test_generator_fails_on_weights_without_the_normalisation(tmp_path):
+    root = model_copy(tmp_path, 'PFB_TAPS = 8', 'PFB_TAPS = 8')
+    generator = root / 'tools' / 'gen_rtl_tables.py'
+    text = generator.read_text()
+    assert text.count('WEIGHT_LARGEST * exact[-m] / largest') == 1
+    generator.write_text(text.replace('WEIGHT_LARGEST * exact[-m] / largest', 'WEIGHT_LARGEST * exact[-m]'))
+    code, out, err = run_generator(root, '--check')
+    assert code != 0 and 'matches the generator' not in out
+    assert 'weights span 228 to 330, the largest must be 255' in err
+    assert "the model's fit weights differ" in err
+    assert (root / 'rtl' / 'ddor_tables_pkg.sv').read_text() == PACKAGE.read_text()

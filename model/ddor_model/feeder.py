@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .frontend import code_value
-from .tables import fringe_table, wrap
+from .tables import FR_COS_NP, FR_SIN_NP, FRINGE_STEPS, wrap
 
 CHANNELS = 16
 FRAME = 128
@@ -21,11 +21,8 @@ def bit_reverse(value, width):
 
 
 # rounding offset of the fringe table index for each sample of a frame
-DITHER = np.array([(bit_reverse(j, 7) << 20) + (1 << 19) for j in range(FRAME)], dtype=np.int64)
-FRINGE_STEPS = 32
-
-# the 64-step table of the statistics option takes the dither one bit lower
-DITHERS = {32: DITHER, 64: DITHER >> 1}
+DITHER = np.array([(bit_reverse(j, 7) << 19) + (1 << 18) for j in range(FRAME)], dtype=np.int64)
+INDEX_SHIFT = 26
 
 
 @dataclass
@@ -126,21 +123,24 @@ class DelayModel:
         return model
 
 
-def rotation_index(theta, position, steps=FRINGE_STEPS):
+def rotation_index(theta, position):
     """Table index for phase theta of the sample at position 0..127 in its frame."""
     theta = np.asarray(theta, dtype=np.int64)
-    shift = 33 - steps.bit_length()
-    return ((theta + DITHERS[steps][np.asarray(position) & (FRAME - 1)]) >> shift) & (steps - 1)
+    return ((theta + DITHER[np.asarray(position) & (FRAME - 1)]) >> INDEX_SHIFT) & (FRINGE_STEPS - 1)
 
 
 def fringe_rotate(code_re, code_im, theta, good, position, steps=FRINGE_STEPS):
-    """Turn remote samples (2-bit codes) by -theta. Lost samples give (0, 0)."""
-    index = rotation_index(theta, position, steps)
+    """Turn remote samples (2-bit codes) by -theta. Lost samples give (0, 0).
+
+    steps only accepts the table's own 64 while the statistics still pass it.
+    """
+    if steps != FRINGE_STEPS:
+        raise ValueError(f"the fringe table has {FRINGE_STEPS} steps, not {steps}")
+    index = rotation_index(theta, position)
     value_re = code_value(code_re)
     value_im = code_value(code_im)
-    cos, sin = fringe_table(steps)
-    cos = cos[index]
-    sin = sin[index]
+    cos = FR_COS_NP[index]
+    sin = FR_SIN_NP[index]
     good = np.asarray(good, dtype=bool)
     re = np.where(good, value_re * cos + value_im * sin, 0)
     im = np.where(good, value_im * cos - value_re * sin, 0)

@@ -4,7 +4,6 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .frontend import quantizer_efficiency
 from .pcal import LOCAL_SLOTS, REMOTE_ENTRIES, held_records
 from .pfb import POINTS, signed_bin
 from .tables import droop_taps, wrap
@@ -38,13 +37,9 @@ def alias_fraction(kk, order=5):
     return _cic_power(nu, order) / total
 
 
-@functools.lru_cache(maxsize=None)
-def bin_weights(order=5):
-    """Bin weights in natural bin order."""
-    return tuple(int(math.floor(255 * alias_fraction(int(kk), order) + 0.5)) for kk in signed_bin(np.arange(POINTS)))
-
-
-WEIGHTS = bin_weights(5)
+# small-signal efficiency of the 2-bit quantizer, as the weight table is defined with it
+QUANTIZER_EFFICIENCY = 0.88115
+WEIGHT_MAX = 255
 
 
 def expected_power(order=5):
@@ -57,24 +52,27 @@ def expected_power(order=5):
     response = np.exp(-2j * np.pi * np.outer(kk / POINTS, np.arange(7))) @ (np.array(droop_taps(order)) / 4096)
     zones = np.array([sum(_cic_power(int(k) * 62.5e3 + 8e6 * m, order) for m in range(10)) for k in kk])
     profile = np.abs(response) ** 2 * zones / _cic_power(0.0, order)
-    efficiency = quantizer_efficiency()
-    return efficiency * profile / profile.mean() + 1 - efficiency
+    return QUANTIZER_EFFICIENCY * profile / profile.mean() + 1 - QUANTIZER_EFFICIENCY
 
 
-def exact_power_weights(order=5):
+def exact_bin_weights(order=5):
     """Alias share over the expected bin power, before scaling and rounding."""
     share = np.array([alias_fraction(int(kk), order) for kk in signed_bin(np.arange(POINTS))])
     return share / expected_power(order)
 
 
 @functools.lru_cache(maxsize=None)
-def power_weights(order=5):
-    """Bin weights of the statistics option in natural bin order, the largest scaled to 255.
+def bin_weights(order=5):
+    """Bin weights in natural bin order, the largest scaled to 255."""
+    values = exact_bin_weights(order)
+    return tuple(int(math.floor(WEIGHT_MAX * v / values.max() + 0.5)) for v in values)
 
-    The RTL keeps WEIGHTS, the alias share alone.
-    """
-    values = exact_power_weights(order)
-    return tuple(int(math.floor(255 * v / values.max() + 0.5)) for v in values)
+
+WEIGHTS = bin_weights(5)
+
+# the names of the former statistics option, until the statistics call bin_weights
+power_weights = bin_weights
+exact_power_weights = exact_bin_weights
 
 
 def bit_length(value):

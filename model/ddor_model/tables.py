@@ -42,17 +42,18 @@ _SIN_EXACT = [32767 * math.sin(2 * math.pi * a / 1024) for a in range(1024)]
 SIN_TABLE = _rounded(_SIN_EXACT)
 COS_TABLE = tuple(SIN_TABLE[(a + 256) % 1024] for a in range(1024))
 
-# phase-cal and fringe rotation, 32 steps, 8-bit
+# phase-cal rotation, 32 steps, 8-bit
 _ROT_COS_EXACT = [127 * math.cos(2 * math.pi * i / 32) for i in range(32)]
 _ROT_SIN_EXACT = [127 * math.sin(2 * math.pi * i / 32) for i in range(32)]
 ROT_COS = _rounded(_ROT_COS_EXACT)
 ROT_SIN = _rounded(_ROT_SIN_EXACT)
 
-# fringe rotation on 64 steps, for the statistics option only
-_FRINGE64_COS_EXACT = [127 * math.cos(2 * math.pi * i / 64) for i in range(64)]
-_FRINGE64_SIN_EXACT = [127 * math.sin(2 * math.pi * i / 64) for i in range(64)]
-FRINGE64_COS = _rounded(_FRINGE64_COS_EXACT)
-FRINGE64_SIN = _rounded(_FRINGE64_SIN_EXACT)
+# fringe rotation, 64 steps, 8-bit
+FRINGE_STEPS = 64
+_FR_COS_EXACT = [127 * math.cos(2 * math.pi * i / FRINGE_STEPS) for i in range(FRINGE_STEPS)]
+_FR_SIN_EXACT = [127 * math.sin(2 * math.pi * i / FRINGE_STEPS) for i in range(FRINGE_STEPS)]
+FR_COS = _rounded(_FR_COS_EXACT)
+FR_SIN = _rounded(_FR_SIN_EXACT)
 
 # fractional-delay rotation, 256 steps, 10-bit
 _FD_COS_EXACT = [511 * math.cos(2 * math.pi * i / 256) for i in range(256)]
@@ -146,7 +147,8 @@ def twiddle_count(n):
 
 def exact_values():
     """Unrounded table values, for the tie check of the generator."""
-    values = _SIN_EXACT + _ROT_COS_EXACT + _ROT_SIN_EXACT + _FD_COS_EXACT + _FD_SIN_EXACT + _PFB_EXACT
+    values = _SIN_EXACT + _ROT_COS_EXACT + _ROT_SIN_EXACT + _FR_COS_EXACT + _FR_SIN_EXACT
+    values += _FD_COS_EXACT + _FD_SIN_EXACT + _PFB_EXACT
     for n in TWIDDLE_SIZES:
         for e in range(twiddle_count(n)):
             values.extend(_twiddle_exact(n, e))
@@ -157,8 +159,8 @@ SIN_NP = np.array(SIN_TABLE, dtype=np.int64)
 COS_NP = np.array(COS_TABLE, dtype=np.int64)
 ROT_COS_NP = np.array(ROT_COS, dtype=np.int64)
 ROT_SIN_NP = np.array(ROT_SIN, dtype=np.int64)
-FRINGE64_COS_NP = np.array(FRINGE64_COS, dtype=np.int64)
-FRINGE64_SIN_NP = np.array(FRINGE64_SIN, dtype=np.int64)
+FR_COS_NP = np.array(FR_COS, dtype=np.int64)
+FR_SIN_NP = np.array(FR_SIN, dtype=np.int64)
 FD_COS_NP = np.array(FD_COS, dtype=np.int64)
 FD_SIN_NP = np.array(FD_SIN, dtype=np.int64)
 DROOP_NP = np.array(DROOP_TAPS, dtype=np.int64)
@@ -166,10 +168,8 @@ CIC_NP = np.array(CIC_TAPS, dtype=np.int64)
 PFB_NP = np.array(PFB_COEFFS, dtype=np.int64)
 
 
-def fringe_table(steps):
-    """Cosine and sine tables of the feeder's fringe rotation: the RTL's 32 steps, or 64."""
-    if steps == 32:
-        return ROT_COS_NP, ROT_SIN_NP
-    if steps == 64:
-        return FRINGE64_COS_NP, FRINGE64_SIN_NP
-    raise ValueError(f"no fringe table of {steps} steps")
+def fringe_table(steps=FRINGE_STEPS):
+    """Cosine and sine tables of the feeder's fringe rotation."""
+    if steps != FRINGE_STEPS:
+        raise ValueError(f"the fringe table has {FRINGE_STEPS} steps, not {steps}")
+    return FR_COS_NP, FR_SIN_NP

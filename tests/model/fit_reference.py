@@ -52,10 +52,6 @@ def alias_fraction(kk):
     return power(nu) / sum(power(nu + 8e6 * m) for m in range(10))
 
 
-def bin_weights():
-    return [ref.round_table(255 * alias_fraction(ref.signed_bin(k))) for k in range(128)]
-
-
 DROOP_TAPS = (-287, 1102, -3306, 9004, -3306, 1102, -287)
 
 
@@ -73,14 +69,16 @@ def quantizer_efficiency():
     return 2 * (1 + 2 * math.exp(-t * t / 2)) ** 2 / (math.pi * (0.68 + 9 * 0.32))
 
 
-def power_weights():
+ETA = 0.88115
+
+
+def bin_weights():
     h = DROOP_TAPS
     droop = [(h[3] + 2 * sum(h[3 + j] * math.cos(2 * math.pi * j * ref.signed_bin(k) / 128) for j in (1, 2, 3))) ** 2
              / 4096 ** 2 for k in range(128)]
     profile = [d * zone_power(ref.signed_bin(k)) for k, d in enumerate(droop)]
     mean = sum(profile) / 128
-    eta = quantizer_efficiency()
-    value = [alias_fraction(ref.signed_bin(k)) / (eta * p / mean + 1 - eta) for k, p in enumerate(profile)]
+    value = [alias_fraction(ref.signed_bin(k)) / (ETA * p / mean + 1 - ETA) for k, p in enumerate(profile)]
     return [ref.round_table(255 * v / max(value)) for v in value]
 
 

@@ -43,7 +43,7 @@ def rot_tables():
 
 
 @functools.cache
-def fringe64_tables():
+def fringe_tables():
     cos = [round_table(127 * math.cos(2 * math.pi * i / 64)) for i in range(64)]
     sin = [round_table(127 * math.sin(2 * math.pi * i / 64)) for i in range(64)]
     return cos, sin
@@ -175,15 +175,11 @@ def bit_reverse(value, width):
 
 
 def fringe_index(theta, j):
-    return ((theta + bit_reverse(j, 7) * (1 << 20) + (1 << 19)) >> 27) % 32
-
-
-def fringe64_index(theta, j):
     return ((theta + bit_reverse(j, 7) * (1 << 19) + (1 << 18)) >> 26) % 64
 
 
-def fringe64_rotate(i_value, q_value, index):
-    cos, sin = fringe64_tables()
+def fringe_rotate(i_value, q_value, index):
+    cos, sin = fringe_tables()
     return (i_value * cos[index] + q_value * sin[index],
             q_value * cos[index] - i_value * sin[index])
 

@@ -59,10 +59,9 @@ def test_droop_input_level():
 
 
 def test_alias_efficiency():
-    assert round(stats.weighting_efficiency(False), 3) == 0.970
-    assert abs(stats.weighting_efficiency(False, 6) - 0.975) <= 0.001
-    # the fifth-order weights give 0.97461 on the sixth-order response
-    assert round(stats.weighting_efficiency(False, 6), 5) == 0.97468
+    # the bin weights rated on the alias share alone, without the droop compensator's power profile
+    assert round(stats.weighting_efficiency(False), 5) == 0.95335
+    assert round(stats.weighting_efficiency(False, 6), 5) == 0.93800
 
 
 def test_default_order_is_unchanged():
@@ -77,9 +76,9 @@ def test_default_order_is_unchanged():
 
 def test_sixth_order_weights():
     weights = fit.bin_weights(6)
-    assert len(weights) == 128 and weights[0] == 255
-    assert weights.count(255) == 95
-    assert weights[48:65] == (254, 254, 254, 253, 252, 251, 249, 247, 243, 238, 230, 221, 208, 192, 173, 151, 127)
+    assert len(weights) == 128 and weights[0] == 150
+    assert weights.count(255) == 2 and weights[60] == weights[68] == 255
+    assert weights[48:65] == (151, 157, 163, 171, 180, 190, 201, 213, 226, 238, 248, 254, 255, 248, 233, 209, 178)
     assert weights[64:] == weights[64:0:-1]
 
 
@@ -120,10 +119,9 @@ def test_dor_trial_of_each_order(monkeypatch):
 
     monkeypatch.setattr(fit, "fit", recorded_fit)
 
-    # value of the same trial before the order became a parameter
     error, flags, diagnostics = stats.delay_error(case, seed)
-    assert error == pytest.approx(2.0110795248156635e-10, rel=1e-9)
-    assert flags == 0 and diagnostics["threshold"] == [1038, 1040] and diagnostics["peak"] == 1755
+    assert error == pytest.approx(1.8281520550927363e-10, rel=1e-9)
+    assert flags == 0 and diagnostics["threshold"] == [1038, 1040] and diagnostics["peak"] == 1763
 
     # same draws through the sixth-order channel, droop and weights
     error, flags, diagnostics = stats.delay_error(case, seed, 6)

@@ -174,7 +174,7 @@ def test_fringe_rotation_of_remote_samples():
                 i_value = ref.CODE_VALUE[int(remote[0][j, c])]
                 q_value = ref.CODE_VALUE[int(remote[1][j, c])]
                 index = ref.fringe_index(state.theta(8 * band + c, j), j)
-                expected = ref.rotate(i_value, q_value, index) if remote_good[j] else (0, 0)
+                expected = ref.fringe_rotate(i_value, q_value, index) if remote_good[j] else (0, 0)
                 assert (int(r_re[j, c]), int(r_im[j, c])) == expected
                 expected = (ref.CODE_VALUE[int(local[0][j, c])], ref.CODE_VALUE[int(local[1][j, c])]) \
                     if local_good[j] else (0, 0)
@@ -185,16 +185,16 @@ def test_fringe_rotation_of_remote_samples():
 
 def test_fringe_dither_hand_values():
     model = feeder.DelayModel()
-    model.arm(0, segment(0, phase=[(2 << 43) + (1 << 42)] + [0] * 15))
+    # halfway between steps 5 and 6
+    model.arm(0, segment(0, phase=[(2 << 43) + (1 << 42) + (1 << 41)] + [0] * 15))
     frame = model.frame(0)
     theta = np.asarray(frame.fringe_phase())
-    assert int(theta[0, 0]) == (1 << 28) + (1 << 26)
+    assert int(theta[0, 0]) == (1 << 28) + (1 << 26) + (1 << 25)
     ones = (np.full((128, 8), 3), np.full((128, 8), 2))
     _, (r_re, r_im), _, _ = feeder.feed_frame(frame, 0, ones, np.ones(128, bool), ones, np.ones(128, bool))
-    cos, sin = ref.rot_tables()
     steps = [ref.bit_reverse(j, 7) >= 64 for j in range(128)]
     assert steps[:4] == [False, True, False, True]
-    expected = [ref.rotate(3, 1, 3 if up else 2) for up in steps]
+    expected = [ref.fringe_rotate(3, 1, 6 if up else 5) for up in steps]
     assert list(zip(ref.as_int_list(r_re[:, 0]), ref.as_int_list(r_im[:, 0]))) == expected
 
 

@@ -8,9 +8,6 @@ from ddor_model import dump, fit
 import fit_reference as lit
 import reference as ref
 
-EDGE_WEIGHTS = {45: 254, 46: 254, 47: 254, 48: 253, 49: 253, 50: 252, 51: 251, 52: 249, 53: 247, 54: 244,
-                55: 240, 56: 236, 57: 229, 58: 221, 59: 210, 60: 198, 61: 183, 62: 166, 63: 147, 64: 127}
-
 
 FREQ_BINS = (0, 23, 61, 130, 190, 260, 333, 410, 480, 555, 640, 720, 800, 890, 990, 1100)
 
@@ -108,11 +105,9 @@ def test_div_rounds_halves_up():
         assert fit.div(a, b) == expected
 
 
-def test_bin_weight_table():
-    weights = lit.bin_weights()
-    for k in range(128):
-        kk = abs(ref.signed_bin(k))
-        assert weights[k] == EDGE_WEIGHTS.get(kk, 255), k
+def test_bin_weights_against_definition():
+    assert list(fit.WEIGHTS) == lit.bin_weights()
+    assert fit.WEIGHTS[0] == 189 and max(fit.WEIGHTS) == fit.WEIGHTS[58] == fit.WEIGHTS[128 - 59] == 255
     for kk in (-64, -50, -1, 0, 17, 63):
         assert fit.alias_fraction(kk) == pytest.approx(lit.alias_fraction(kk), rel=1e-9)
 
