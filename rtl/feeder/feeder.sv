@@ -1025,7 +1025,7 @@ module feeder
     logic [56:0] bank_entry;
     logic [31:0] theta;
     logic [8:0]  dither_sum;
-    logic [4:0]  index;
+    logic [5:0]  index;
     logic [3:0]  local_code;
     logic [3:0]  remote_code;
 
@@ -1033,7 +1033,7 @@ module feeder
     logic [3:0]  s1_local_code;
     logic        s1_remote_good;
     logic [3:0]  s1_remote_code;
-    logic [4:0]  s1_index;
+    logic [5:0]  s1_index;
     logic        s2_local_good;
     logic [3:0]  s2_local_code;
     logic        s2_remote_good;
@@ -1048,8 +1048,8 @@ module feeder
     end
 
     assign theta       = (out_sample == 7'd0) ? bank_entry[31:0] : phase_now[emit_channel];
-    assign dither_sum  = {1'b0, theta[26:19]} + {1'b0, sample_reversed, 1'b1};
-    assign index       = theta[31:27] + 5'(dither_sum > 9'd255);
+    assign dither_sum  = {1'b0, theta[25:18]} + {1'b0, sample_reversed, 1'b1};
+    assign index       = theta[31:26] + 6'(dither_sum > 9'd255);
     assign local_code  = local_word[32 * b + 4 * emit_channel +: 4];
     assign remote_code = remote_word[b][32 * out_sample[0] + 4 * emit_channel +: 4];
 
@@ -1087,8 +1087,8 @@ module feeder
         s2_local_code  <= s1_local_code;
         s2_remote_good <= s1_remote_good;
         s2_remote_code <= s1_remote_code;
-        s2_cos         <= ROT_COS(s1_index);
-        s2_sin         <= ROT_SIN(s1_index);
+        s2_cos         <= FR_COS(s1_index);
+        s2_sin         <= FR_SIN(s1_index);
 
         pfb_local_good[b]  <= s2_local_good;
         pfb_local_re[b]    <= s2_local_good ? {s2_local_code[1:0], 1'b1} - 3'd4 : 3'd0;
