@@ -166,27 +166,66 @@ class Calibration:
     remote_invalid: bool = False
 
 
-def select_calibration(local_arrivals, remote_arrivals, last_second, take=math.inf):
+# A pair copy runs from the cycle that finds its entry to the cycle that checks it, both included.
+PAIR_COPY_CYCLES = 514
+# Record cycles of the system model are those of the frame commits, and the receive path stores a
+# record up to 700 cycles later, so a decision this close to a copy's edges is timing-dependent.
+PAIR_MARGIN = 1_000
+# cycles from the swap cycle, where the model takes the pair, to fit_start, where the RTL does
+TAKE_SPAN = 9_000
+
+
+def _timing_dependent(message):
+    from .unit import TimingDependent
+    raise TimingDependent(message)
+
+
+def select_calibration(local_arrivals, remote_arrivals, last_second, take=math.inf, margin=PAIR_MARGIN,
+                       take_span=TAKE_SPAN):
     """The pair that the fit takes at cycle take, or None.
 
-    Both arguments list records as (cycle, second, bins (2, 8, 8, 2), invalid). The local store
-    keeps the four latest seconds and the receive store one record per parity of the second. A
-    pair forms while both stores hold a record of the same second, and the stored pair is the
-    latest second that formed before take. The fit takes it if it is not after last_second.
+    Both argument lists hold records as held_records takes them, with bins (2, 8, 8, 2). The local
+    store keeps the four latest seconds and the receive store one record per parity of the second.
+    While both hold a record of a second later than the stored pair, one copy at a time starts,
+    and it becomes the stored pair only if both records stay held for all PAIR_COPY_CYCLES of it.
+    The fit takes the stored pair if it is not after last_second. Raises TimingDependent when a
+    decision lies within margin cycles of a cycle that the specification leaves free, or a copy
+    ends between take and take + take_span.
     """
-    best = None
+    windows = []
     for local in held_records(local_arrivals, LOCAL_SLOTS):
         for remote in held_records(remote_arrivals, REMOTE_ENTRIES):
-            if local.second != remote.second:
-                continue
-            begin = max(local.begin, remote.begin)
-            if begin >= take or begin >= min(local.end, remote.end):
-                continue
-            if best is None or (local.second, -begin) > (best[0].second, -best[2]):
-                best = (local, remote, begin)
-    if best is None or best[0].second > last_second:
+            begin, end = max(local.begin, remote.begin), min(local.end, remote.end)
+            if local.second == remote.second and begin < end:
+                windows.append((begin, end, local, remote))
+
+    kept = []
+    free = -math.inf
+    while True:
+        floor = kept[-1][1].second if kept else -math.inf
+        starts = sorted((max(begin, free), begin, end, local, remote) for begin, end, local, remote in windows
+                        if local.second > floor and max(begin, free) < end)
+        if not starts or starts[0][0] >= take + take_span + margin:
+            break
+        start, _, end, local, remote = starts[0]
+        if len(starts) > 1 and starts[1][0] - start < margin:
+            _timing_dependent(f"pairs of seconds {local.second} and {starts[1][3].second} are found together")
+        if start > free and start - free < margin:
+            _timing_dependent(f"the pair of second {local.second} is found as the previous copy ends")
+        finish = start + PAIR_COPY_CYCLES
+        if abs(end - finish) < margin:
+            _timing_dependent(f"a record of the pair of second {local.second} is replaced as its copy ends")
+        if end >= finish and take - margin < finish < take + take_span + margin:
+            _timing_dependent(f"the pair of second {local.second} is stored as the fit takes its pair")
+        free = finish
+        if end >= finish:
+            kept.append((finish, local, remote))
+
+    stored = [(local, remote) for finish, local, remote in kept if finish <= take]
+    stored = stored[-1] if stored else None
+    if stored is None or stored[0].second > last_second:
         return None
-    local, remote, _ = best
+    local, remote = stored
     return Calibration(local.second, local.bins, remote.bins, local.invalid, remote.invalid)
 
 

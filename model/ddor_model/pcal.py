@@ -87,12 +87,15 @@ class HeldRecord:
 def held_records(arrivals, slots):
     """Each record with the cycles [begin, end) in which a store of `slots` entries keeps it.
 
-    arrivals: (cycle, second, bins, invalid). A record takes the entry of its second modulo
-    slots and stays there until the next record for that entry arrives.
+    arrivals: (cycle, second, bins, invalid) or (cycle, second, bins, invalid, written), where
+    cycle is the first cycle in which the store holds the whole record and written the cycle in
+    which its writing began (cycle when not given). A record takes the entry of its second modulo
+    slots and stays there until the next record for that entry begins to be written.
     """
     ordered = sorted(arrivals, key=lambda item: item[0])
     held = []
-    for n, (cycle, second, bins, invalid) in enumerate(ordered):
-        end = next((later[0] for later in ordered[n + 1:] if later[1] % slots == second % slots), math.inf)
+    for n, (cycle, second, bins, invalid, *rest) in enumerate(ordered):
+        end = next((later[4] if len(later) > 4 else later[0] for later in ordered[n + 1:]
+                    if later[1] % slots == second % slots), math.inf)
         held.append(HeldRecord(int(second), np.asarray(bins), bool(invalid), cycle, end))
     return held

@@ -117,19 +117,26 @@ module fit_records #(
     local1_q <= local1[local_read];
   end
 
-  // stored pair and the pair in use, each in a RAM of its own
+  // three pair buffers hold the pair in use, the stored pair and a copy, so a discarded copy
+  // never costs the stored pair
   logic [31:0] pair0 [512];
   logic [31:0] pair1 [512];
+  logic [31:0] pair2 [512];
   logic [31:0] pair0_q;
   logic [31:0] pair1_q;
+  logic [31:0] pair2_q;
   logic [31:0] pair_data;
-  logic        pair_target;
+  logic [1:0]  pair_target;
+  logic [1:0]  free_slot;
 
   logic        stored_valid;
-  logic        stored_slot;
+  logic [1:0]  stored_slot;
   logic [29:0] stored_second;
   logic        stored_invalid;
-  logic        used_slot;
+  logic [1:0]  used_slot;
+
+  assign free_slot = stored_valid && stored_slot != used_slot ? 2'd3 - used_slot - stored_slot
+                   : used_slot == 2'd2 ? 2'd0 : used_slot + 2'd1;
 
   // the two receive entries are looked at in turn, one query of the local slots a cycle
   logic        entry;
@@ -137,12 +144,14 @@ module fit_records #(
   logic        entry_present;
   logic        entry_valid;
   logic        entry_kept;
+  logic        entry_held;
   logic        candidate;
   logic        copying;
   logic [9:0]  copy_count;
   logic        copy_write;
   logic [8:0]  copy_address;
   logic        copy_done;
+  logic        copy_broken;
   logic [29:0] copy_second;
 
   assign entry_second  = entry ? rpcal_second1 : rpcal_second0;
@@ -150,6 +159,7 @@ module fit_records #(
   assign entry_valid   = entry ? rpcal_valid[1] : rpcal_valid[0];
   assign entry_kept    = slot_complete0[entry_second[1:0]] && slot_complete1[entry_second[1:0]]
                          && slot_second[entry_second[1:0]] == entry_second[29:2];
+  assign entry_held    = entry_present && entry_kept && entry_second == copy_second;
   assign candidate     = entry_present && entry_kept && (!stored_valid || entry_second > stored_second);
 
   // words 0 to 255 from the local store, 256 to 511 from the receive store
@@ -164,10 +174,11 @@ module fit_records #(
       copy_write     <= 1'b0;
       copy_address   <= '0;
       copy_done      <= 1'b0;
+      copy_broken    <= 1'b0;
       copy_second    <= '0;
-      pair_target    <= 1'b0;
+      pair_target    <= 2'd1;
       stored_valid   <= 1'b0;
-      stored_slot    <= 1'b0;
+      stored_slot    <= '0;
       stored_second  <= '0;
       stored_invalid <= 1'b0;
     end else begin
@@ -180,8 +191,7 @@ module fit_records #(
           copying     <= 1'b1;
           copy_count  <= '0;
           copy_second <= entry_second;
-          pair_target <= !used_slot;
-          if (stored_slot != used_slot) stored_valid <= 1'b0;
+          pair_target <= free_slot;
         end else begin
           entry <= !entry;
         end
@@ -190,8 +200,11 @@ module fit_records #(
         if (copy_count == 10'd511) copying <= 1'b0;
       end
 
-      // the receive store clears present while it rewrites an entry, so a changed entry means a torn copy
-      if (copy_done && entry_present && entry_kept && entry_second == copy_second) begin
+      // both records must stay held in every cycle from the start of the copy to its check
+      if (!copying && !copy_write) copy_broken <= 1'b0;
+      else if (!entry_held)         copy_broken <= 1'b1;
+
+      if (copy_done && !copy_broken && entry_held) begin
         stored_valid   <= 1'b1;
         stored_slot    <= pair_target;
         stored_second  <= entry_second;
@@ -207,28 +220,33 @@ module fit_records #(
     endcase
 
   always_ff @(posedge proc_clk) begin
-    if (copy_write && !pair_target) pair0[copy_address] <= pair_data;
+    if (copy_write && pair_target == 2'd0) pair0[copy_address] <= pair_data;
     pair0_q <= pair0[read_address];
   end
 
   always_ff @(posedge proc_clk) begin
-    if (copy_write && pair_target) pair1[copy_address] <= pair_data;
+    if (copy_write && pair_target == 2'd1) pair1[copy_address] <= pair_data;
     pair1_q <= pair1[read_address];
   end
 
+  always_ff @(posedge proc_clk) begin
+    if (copy_write && pair_target == 2'd2) pair2[copy_address] <= pair_data;
+    pair2_q <= pair2[read_address];
+  end
+
   // the pair is taken when the fit starts
-  logic used_valid;
-  logic read_slot;
-  logic read_valid;
+  logic       used_valid;
+  logic [1:0] read_slot;
+  logic       read_valid;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
       used_valid  <= 1'b0;
-      used_slot   <= 1'b0;
+      used_slot   <= '0;
       cal_second  <= '0;
       cal_stale   <= 1'b0;
       cal_invalid <= 1'b0;
-      read_slot   <= 1'b0;
+      read_slot   <= '0;
       read_valid  <= 1'b0;
     end else begin
       read_slot  <= used_slot;
@@ -243,6 +261,6 @@ module fit_records #(
     end
 
   assign cal_present = used_valid;
-  assign read_data   = !read_valid ? 32'd0 : read_slot ? pair1_q : pair0_q;
+  assign read_data   = !read_valid ? 32'd0 : read_slot == 2'd2 ? pair2_q : read_slot == 2'd1 ? pair1_q : pair0_q;
 
 endmodule

@@ -1,4 +1,6 @@
-module fit_tap (
+module fit_tap
+  import ddor_tables_pkg::*;
+(
   input  logic                proc_clk,
   input  logic                proc_rst,
 
@@ -8,6 +10,7 @@ module fit_tap (
   input  logic [6:0]          fit_tap_bin,
   input  logic [1:0]          fit_tap_word,
   input  logic [39:0]         fit_tap_data,
+  input  logic                fit_tap_excluded,
 
   input  logic [15:0]         fit_enable,
   input  logic                setting_write,
@@ -23,29 +26,6 @@ module fit_tap (
   output logic [14:0]         sum_weight,
   output logic [22:0]         sum_square
 );
-
-  function automatic logic [7:0] bin_weight(input logic [6:0] magnitude);
-    case (magnitude)
-      7'd45, 7'd46, 7'd47: bin_weight = 8'd254;
-      7'd48, 7'd49:        bin_weight = 8'd253;
-      7'd50:               bin_weight = 8'd252;
-      7'd51:               bin_weight = 8'd251;
-      7'd52:               bin_weight = 8'd249;
-      7'd53:               bin_weight = 8'd247;
-      7'd54:               bin_weight = 8'd244;
-      7'd55:               bin_weight = 8'd240;
-      7'd56:               bin_weight = 8'd236;
-      7'd57:               bin_weight = 8'd229;
-      7'd58:               bin_weight = 8'd221;
-      7'd59:               bin_weight = 8'd210;
-      7'd60:               bin_weight = 8'd198;
-      7'd61:               bin_weight = 8'd183;
-      7'd62:               bin_weight = 8'd166;
-      7'd63:               bin_weight = 8'd147;
-      7'd64:               bin_weight = 8'd127;
-      default:             bin_weight = 8'd255;
-    endcase
-  endfunction
 
   // channel settings and mask, written as the host writes the registers
   logic [6:0]  first_ram [16];
@@ -80,6 +60,7 @@ module fit_tap (
   logic [3:0]  in_channel;
   logic [6:0]  in_bin;
   logic [39:0] in_data;
+  logic        in_excluded;
   logic        in_enable;
   logic [6:0]  in_first;
   logic [6:0]  in_last;
@@ -93,15 +74,16 @@ module fit_tap (
     else          in_valid <= fit_tap_valid;
 
   always_ff @(posedge proc_clk) begin
-    in_word    <= fit_tap_word;
-    in_channel <= tap_channel;
-    in_bin     <= fit_tap_bin;
-    in_data    <= fit_tap_data;
-    in_enable  <= fit_enable[tap_channel];
-    in_first   <= first_ram[tap_channel];
-    in_last    <= last_ram[tap_channel];
-    in_comb    <= comb_ram[tap_channel];
-    in_mask    <= mask_ram[{tap_channel, fit_tap_bin[6:5]}];
+    in_word     <= fit_tap_word;
+    in_channel  <= tap_channel;
+    in_bin      <= fit_tap_bin;
+    in_data     <= fit_tap_data;
+    in_excluded <= fit_tap_excluded;
+    in_enable   <= fit_enable[tap_channel];
+    in_first    <= first_ram[tap_channel];
+    in_last     <= last_ram[tap_channel];
+    in_comb     <= comb_ram[tap_channel];
+    in_mask     <= mask_ram[{tap_channel, fit_tap_bin[6:5]}];
   end
 
   // bin selection
@@ -131,7 +113,7 @@ module fit_tap (
     select_bin       <= in_bin;
     select_magnitude <= magnitude;
     select_data      <= in_data;
-    select_range     <= in_enable && signed_bin >= $signed(in_first) && signed_bin <= $signed(in_last);
+    select_range     <= in_enable && !in_excluded && signed_bin >= $signed(in_first) && signed_bin <= $signed(in_last);
     select_comb      <= in_comb[4] && in_bin[3:0] == in_comb[3:0];
     select_mask      <= in_mask[8 * in_bin[4:3] +: 8];
   end
@@ -152,7 +134,7 @@ module fit_tap (
     word_channel <= select_channel;
     word_bin     <= select_bin;
     word_data    <= select_data;
-    word_weight  <= select_range && !select_comb && !select_mask[select_bin[2:0]] ? bin_weight(select_magnitude) : 8'd0;
+    word_weight  <= select_range && !select_comb && !select_mask[select_bin[2:0]] ? FIT_WEIGHT(select_magnitude) : 8'd0;
   end
 
   // two lanes, real part on one multiplier and imaginary part on the other; each runs four

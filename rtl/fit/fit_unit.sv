@@ -10,6 +10,7 @@ module fit_unit #(
   input  logic [6:0]          fit_tap_bin,
   input  logic [1:0]          fit_tap_word,
   input  logic [39:0]         fit_tap_data,
+  input  logic                fit_tap_excluded,
 
   input  logic                fit_start,
   input  logic [29:0]         fit_period_last_second,
@@ -213,7 +214,7 @@ module fit_unit #(
   fit_tap tap (
     .proc_clk, .proc_rst,
     .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin, .fit_tap_word, .fit_tap_data,
-    .fit_enable, .setting_write(fit_setting_write), .setting_address(fit_setting_address),
+    .fit_tap_excluded, .fit_enable, .setting_write(fit_setting_write), .setting_address(fit_setting_address),
     .setting_value(fit_setting_value), .pending(tap_pending), .sum_write, .sum_channel, .sum_re, .sum_im, .sum_centroid, .sum_weight, .sum_square
   );
 

@@ -19,6 +19,7 @@ module fit_tb #(
   logic [6:0]          fit_tap_bin = '0;
   logic [1:0]          fit_tap_word = '0;
   logic [39:0]         fit_tap_data = '0;
+  logic                fit_tap_excluded = 1'b0;
   logic                fit_start = 1'b0;
   logic [29:0]         fit_period_last_second = '0;
   logic                fit_done;
@@ -68,6 +69,7 @@ module fit_tb #(
   int          fits = 0;
   logic [31:0] expected [604];
   logic [31:0] pending [256];
+  logic [31:0] interference [64];
 
   function automatic logic [63:0] next_word();
     next_word = script[position];
@@ -161,6 +163,7 @@ module fit_tb #(
     logic [31:0] seed;
     last_second = 30'(next_word());
     gap         = int'(next_word());
+    for (int i = 0; i < 64; i++) interference[i] = 32'(next_word());
     seed        = 32'(position);
 
     // tap in dump order
@@ -172,6 +175,7 @@ module fit_tb #(
       fit_tap_bin     <= i[8:2];
       fit_tap_word    <= i[1:0];
       fit_tap_data    <= 40'(next_word());
+      fit_tap_excluded <= interference[i[12:7]][i[6:2]];
       if (gap != 0) begin
         seed = seed * 1103515245 + 12345;
         repeat (int'(seed[20:16]) % (gap + 1)) begin

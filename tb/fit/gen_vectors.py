@@ -4,6 +4,7 @@ import math
 import os
 import re
 import struct
+from dataclasses import replace
 
 import numpy as np
 
@@ -21,20 +22,30 @@ TONES = tuple((5 * i) % 8 for i in range(CHANNELS))
 
 
 def check_tables(rtl):
-    """The RTL types in the arctangent and bin-weight tables; both must follow the model."""
-    cordic = open(os.path.join(rtl, "fit_cordic.sv")).read()
+    """The arctangent table typed into the RTL and the generated weights must follow the model."""
+    cordic = open(os.path.join(rtl, "fit", "fit_cordic.sv")).read()
     table = dict((int(step), int(value)) for step, value in re.findall(r"5'd(\d+):\s+arctan = 32'd(\d+);", cordic))
     if [table.get(i) for i in range(fit.CORDIC_STEPS)] != list(fit.ATAN):
         raise SystemExit("fit_cordic.sv arctangent table differs from the model")
-    tap = open(os.path.join(rtl, "fit_tap.sv")).read()
-    weights = {}
-    for labels, value in re.findall(r"((?:7'd\d+,?\s*)+):\s+bin_weight = 8'd(\d+);", tap):
-        for label in re.findall(r"7'd(\d+)", labels):
-            weights[int(label)] = int(value)
+    package = open(os.path.join(rtl, "ddor_tables_pkg.sv")).read()
+    body = re.search(r"function automatic logic \[7:0\] FIT_WEIGHT\(.*?endfunction", package, re.S)
+    weights = dict((int(m), int(w)) for m, w in re.findall(r"7'd(\d+): return 8'd(\d+);", body[0] if body else ""))
     for k in range(POINTS):
-        magnitude = abs(int(KK[k]))
-        if weights.get(magnitude, 255) != fit.WEIGHTS[k]:
-            raise SystemExit("fit_tap.sv weight of bin %d differs from the model" % k)
+        if weights.get(abs(int(KK[k]))) != fit.WEIGHTS[k]:
+            raise SystemExit("FIT_WEIGHT of bin %d differs from the model" % k)
+
+
+# Clock edges that each testbench task takes, and the edges after its start at which the fit
+# unit sees a record begin to be written and held whole. The model's pair decisions keep
+# PAIR_MARGIN edges clear of these counts.
+RESET_EDGES = 4
+SETTING_EDGES = 2
+LOCAL_EDGES, LOCAL_WRITTEN, LOCAL_HELD = 267, 3, 142
+REMOTE_EDGES, REMOTE_WRITTEN, REMOTE_HELD = 258, 2, 259
+TAP_EDGES = 8194
+PAIR_MARGIN = 16
+# a fit and its read-out take fewer edges than this
+FIT_EDGES = 10_000_000
 
 
 class Script:
@@ -42,7 +53,7 @@ class Script:
         self.lines = []
         self.local = []
         self.remote = []
-        self.events = 0
+        self.clock = 0
         self.fits = 0
         self.names = []
 
@@ -53,22 +64,26 @@ class Script:
         self.put(RESET)
         self.local = []
         self.remote = []
+        self.clock += RESET_EDGES
 
     def wait(self, cycles):
         self.put(WAIT, cycles)
+        self.clock += cycles
 
     def local_record(self, second, bins, invalid=(False, False)):
         self.put(LOCAL, second, int(invalid[0]), int(invalid[1]))
         self.put(*np.asarray(bins, dtype=np.int64).reshape(-1))
-        self.events += 1
-        self.local.append((self.events, second, np.asarray(bins), invalid[0] or invalid[1]))
+        self.local.append((self.clock + LOCAL_HELD, second, np.asarray(bins), invalid[0] or invalid[1],
+                           self.clock + LOCAL_WRITTEN))
+        self.clock += LOCAL_EDGES
 
     def remote_record(self, second, bins, invalid=False):
         entry = second % 2
         self.put(REMOTE, entry, second, int(not invalid))
         self.put(*np.asarray(bins, dtype=np.int64).reshape(-1))
-        self.events += 1
-        self.remote.append((self.events, second, np.asarray(bins), invalid))
+        self.remote.append((self.clock + REMOTE_HELD, second, np.asarray(bins), invalid,
+                            self.clock + REMOTE_WRITTEN))
+        self.clock += REMOTE_EDGES
 
     def inputs(self, config, shift_sum):
         """Only the static inputs, so the settings memories keep what they hold."""
@@ -77,6 +92,7 @@ class Script:
         self.current = (config, shift_sum)
 
     def config(self, config, shift_sum):
+        self.clock += 9 * CHANNELS * SETTING_EDGES
         self.put(CONFIG, sum(1 << i for i in range(CHANNELS) if config.enable[i]))
         for i in range(CHANNELS):
             comb = (16 if config.comb_enable[i] else 0) | config.comb_offset[i]
@@ -85,14 +101,20 @@ class Script:
         self.put(config.grid_step, config.grid_half, shift_sum[0], shift_sum[1])
         self.current = (config, shift_sum)
 
-    def fit(self, name, banks, last_second, gap=0, expect=None, ignore=0):
+    def fit(self, name, banks, last_second, gap=0, expect=None, ignore=0, excluded=(0,) * CHANNELS):
+        """excluded: the period's interference mask, 128 bits a channel, on fit_tap_excluded."""
         config, shift_sum = self.current
-        calibration = fit.select_calibration(self.local, self.remote, last_second)
+        calibration = fit.select_calibration(self.local, self.remote, last_second, take=self.clock + TAP_EDGES,
+                                             margin=PAIR_MARGIN, take_span=0)
         shifts = [(shift_sum[0], 0), (shift_sum[1], 0)]
-        result = fit.fit(banks, shifts, config, calibration, last_second)
+        # an excluded bin leaves the sums as a fit_mask bit does
+        masked = replace(config, mask=tuple(m | x for m, x in zip(config.mask, excluded)))
+        result = fit.fit(banks, shifts, masked, calibration, last_second)
         self.put(FIT, last_second, gap)
+        self.put(*[(excluded[i] >> (32 * j)) & 0xFFFFFFFF for i in range(CHANNELS) for j in range(4)])
         words = np.stack([banks[0], banks[1]]).reshape(-1)
         self.put(*[int(w) & ((1 << 40) - 1) for w in words])
+        self.clock += FIT_EDGES
         self.put(*expected_words(result, calibration))
         self.fits += 1
         self.names.append(name)
@@ -293,6 +315,72 @@ def build(small):
     script.fit("oldest_of_four", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 214,
                expect=fit.FLAG_CAL_STALE)
 
+    # the period's interference mask on the tap: a few bins of every channel, and channel 3 whole
+    excluded = tuple((1 << POINTS) - 1 if i == 3 else sum(1 << ((7 * i + 11 * j) % POINTS) for j in range(9))
+                     for i in range(CHANNELS))
+    result = script.fit("interference", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 214, gap=2,
+                        expect=fit.FLAG_CAL_STALE, excluded=excluded)
+    if result.used != 0xFFF7:
+        raise SystemExit("case interference: channels %04x take part" % result.used)
+    script.fit("all_excluded", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 214,
+               expect=fit.FLAG_CAL_STALE | fit.FLAG_FIT_INVALID, excluded=((1 << POINTS) - 1,) * CHANNELS)
+
+    # Remote 220 is rewritten by 222 a hundred edges into its copy, so the pair of 220 is discarded
+    # and the stored pair of 219 stays. Remote 221 has replaced 219 first, so 219 cannot be copied again.
+    script.reset()
+    for s in (219, 220):
+        script.local_record(s, record(rng, (remote_phase + cal) % 1))
+    script.remote_record(219, record(rng, remote_phase))
+    script.wait(1000)
+    script.remote_record(221, record(rng, remote_phase))
+    script.wait(1000)
+    script.remote_record(220, record(rng, remote_phase))
+    script.wait(100)
+    script.remote_record(222, record(rng, remote_phase))
+    script.config(config, (6, 6))
+    result = script.fit("replaced_in_copy", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 222,
+                        expect=fit.FLAG_CAL_STALE)
+    if result.cal_second != 219:
+        raise SystemExit("case replaced_in_copy: pair of %d" % result.cal_second)
+
+    # rewritten 700 edges after it is held, the remote record of 224 has been copied whole
+    script.local_record(224, record(rng, (remote_phase + cal) % 1))
+    script.remote_record(224, record(rng, remote_phase))
+    script.wait(700)
+    script.remote_record(226, record(rng, remote_phase))
+    result = script.fit("replaced_after_copy", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 226,
+                        expect=fit.FLAG_CAL_STALE)
+    if result.cal_second != 224:
+        raise SystemExit("case replaced_after_copy: pair of %d" % result.cal_second)
+
+    # The entry of 228 is written again with the same second during its copy, which is discarded,
+    # and the rewritten record is copied after it. The testbench writes a record at the rate the
+    # copy reads it, so this copy could not be torn, and the case passes without the break check.
+    script.local_record(228, record(rng, (remote_phase + cal) % 1))
+    script.remote_record(228, record(rng, remote_phase))
+    script.wait(50)
+    rewritten = record(rng, remote_phase)
+    script.remote_record(228, rewritten)
+    result = script.fit("rewritten_in_copy", banks_for(rng, freq, -2e-3, cal, amplitude, 4e6), 228, expect=0)
+    if result.cal_second != 228 or not np.array_equal(script.remote[-1][2], rewritten):
+        raise SystemExit("case rewritten_in_copy: pair of %d" % result.cal_second)
+
+    # largest words of either sign on every bin, so V comes within a factor of 1.6 of 2^54
+    script.config(base_config(enable=tuple(i in (0, 5, 9, 14) for i in range(CHANNELS)), mask=(0,) * CHANNELS,
+                              comb_enable=(False,) * CHANNELS, grid_half=3), (0, 30))
+    largest = []
+    for b in range(2):
+        bank = np.zeros((8, POINTS, 4), dtype=np.int64)
+        for c in range(8):
+            bank[c, :, 0] = -(1 << 39) if c % 2 == b else (1 << 39) - 1
+            bank[c, :, 1] = (1 << 39) - 1 if c < 4 else -(1 << 39)
+            bank[c, :, 2:] = (1 << 39) - 1
+        largest.append(bank)
+    result = script.fit("largest_sums", largest, 226, expect=None)
+    bound = max(abs(v) for v in fit.channel_sums(largest, script.current[0])[0][:2])
+    if not (1 << 53) < bound < (1 << 54):
+        raise SystemExit("case largest_sums: V reaches %d" % bound)
+
     if not small:
         # the largest grid
         script.local_record(300, record(rng, (remote_phase + cal) % 1))
@@ -311,7 +399,7 @@ def main():
     parser.add_argument("--small", action="store_true", help="leave out the largest grid")
     args = parser.parse_args()
     here = os.path.dirname(os.path.abspath(__file__))
-    check_tables(os.path.join(here, "..", "..", "rtl", "fit"))
+    check_tables(os.path.join(here, "..", "..", "rtl"))
     script = build(args.small)
     os.makedirs(args.folder, exist_ok=True)
     with open(os.path.join(args.folder, "script.hex"), "w") as out:

@@ -4,6 +4,7 @@ import numpy as np
 import pytest
 
 from ddor_model import dump, fit
+from ddor_model.unit import TimingDependent
 
 import fit_reference as lit
 import reference as ref
@@ -188,14 +189,17 @@ def record(value):
     return np.full((2, 8, 8, 2), value, dtype=np.int64), False
 
 
+SPACING = 100_000
+
+
 def arrivals(records, first_cycle=0):
-    """Records of {second: (bins, invalid)} arriving one a cycle in order of second."""
-    return [(first_cycle + n, s, *records[s]) for n, s in enumerate(sorted(records))]
+    """Records of {second: (bins, invalid)} arriving SPACING cycles apart in order of second."""
+    return [(first_cycle + SPACING * n, s, *records[s]) for n, s in enumerate(sorted(records))]
 
 
 def test_calibration_choice_when_the_latest_record_is_missing():
     local = arrivals({s: record(s) for s in (9, 10, 11, 12)})
-    remote = arrivals({s: record(100 + s) for s in (9, 10, 11)}, 10)
+    remote = arrivals({s: record(100 + s) for s in (9, 10, 11)}, 10 * SPACING)
     chosen = fit.select_calibration(local, remote, 12)
     assert chosen.second == 11
     assert int(chosen.local[0, 0, 0, 0]) == 11 and int(chosen.remote[0, 0, 0, 0]) == 111
@@ -214,15 +218,15 @@ def test_calibration_choice_reports_none():
 def test_calibration_pair_of_a_later_second_replaces_the_older_one():
     # the pair of second 13 replaces that of second 10, and 13 is past the period
     local = arrivals({s: record(s) for s in (10, 11, 12, 13)})
-    remote = arrivals({s: record(s) for s in (10, 13)}, 10)
+    remote = arrivals({s: record(s) for s in (10, 13)}, 10 * SPACING)
     assert fit.select_calibration(local, remote, 12) is None
 
 
 def test_remote_record_older_than_the_four_latest_local_records():
     # local 14 has taken the slot of 10 before remote 10 arrives, so only 11 pairs
     local = arrivals({s: record(s) for s in range(10, 15)})
-    assert fit.select_calibration(local, arrivals({10: record(110)}, 10), 14) is None
-    chosen = fit.select_calibration(local, arrivals({10: record(110), 11: record(111)}, 10), 14)
+    assert fit.select_calibration(local, arrivals({10: record(110)}, 10 * SPACING), 14) is None
+    chosen = fit.select_calibration(local, arrivals({10: record(110), 11: record(111)}, 10 * SPACING), 14)
     assert chosen.second == 11 and int(chosen.remote[0, 0, 0, 0]) == 111
 
     # remote 10 arriving before local 14 pairs, and the stored pair outlives its local record
@@ -232,14 +236,60 @@ def test_remote_record_older_than_the_four_latest_local_records():
 
 def test_remote_record_replaced_before_its_local_record_arrives():
     # remote 12 takes the entry of 10 before local 10 exists
-    local = [(5, 10, *record(10))]
+    local = [(5 * SPACING, 10, *record(10))]
     assert fit.select_calibration(local, [(1, 10, *record(110))], 12).second == 10
     assert fit.select_calibration(local, [(1, 10, *record(110)), (2, 12, *record(112))], 12) is None
 
 
-def test_pair_must_form_before_the_take():
+def test_pair_must_be_stored_before_the_take():
     local = arrivals({s: record(s) for s in (10, 11)})
-    remote = [(20, 10, *record(110)), (30, 11, *record(111))]
-    assert fit.select_calibration(local, remote, 11, take=30).second == 10
-    assert fit.select_calibration(local, remote, 11, take=31).second == 11
-    assert fit.select_calibration(local, remote, 11, take=20) is None
+    remote = [(20 * SPACING, 10, *record(110)), (30 * SPACING, 11, *record(111))]
+    stored = 30 * SPACING + fit.PAIR_COPY_CYCLES
+    assert fit.select_calibration(local, remote, 11, take=stored - fit.TAKE_SPAN - fit.PAIR_MARGIN).second == 10
+    assert fit.select_calibration(local, remote, 11, take=stored + fit.PAIR_MARGIN).second == 11
+    assert fit.select_calibration(local, remote, 11, take=10 * SPACING) is None
+    # the RTL takes its pair at fit_start, up to TAKE_SPAN cycles after the model's take
+    for take in (stored - fit.TAKE_SPAN, stored, stored + fit.PAIR_MARGIN - 1):
+        with pytest.raises(TimingDependent, match="as the fit takes its pair"):
+            fit.select_calibration(local, remote, 11, take=take)
+
+
+# Remote 20 arrives at cycle HELD with local 20 kept, and remote 22 begins to rewrite the same
+# entry `replaced` cycles later. The copy of 20 takes cycles HELD to HELD + 513.
+HELD = 50 * SPACING
+
+
+def replaced_within(replaced, margin=0):
+    local = arrivals({s: record(s) for s in (19, 20)})
+    remote = [(20 * SPACING, 19, *record(119)), (HELD, 20, *record(120)),
+              (HELD + replaced + 258, 22, *record(122), HELD + replaced)]
+    return fit.select_calibration(local, remote, 22, margin=margin)
+
+
+def test_record_replaced_within_the_copy_keeps_the_stored_pair():
+    for replaced in (1, 100, 513):
+        chosen = replaced_within(replaced)
+        assert chosen.second == 19 and int(chosen.remote[0, 0, 0, 0]) == 119
+    for replaced in (514, 515, 600, 10_000):
+        chosen = replaced_within(replaced)
+        assert chosen.second == 20 and int(chosen.remote[0, 0, 0, 0]) == 120
+
+
+def test_record_replaced_near_the_end_of_the_copy_is_timing_dependent():
+    assert replaced_within(100, margin=16).second == 19
+    assert replaced_within(600, margin=16).second == 20
+    for replaced in (499, 514, 529):
+        with pytest.raises(TimingDependent, match="replaced as its copy ends"):
+            replaced_within(replaced, margin=16)
+    with pytest.raises(TimingDependent):
+        replaced_within(600, margin=fit.PAIR_MARGIN)
+
+
+def test_pairs_found_together_are_timing_dependent():
+    local = arrivals({s: record(s) for s in (19, 20)})
+    remote = [(HELD, 19, *record(119)), (HELD + 10, 20, *record(120))]
+    with pytest.raises(TimingDependent, match="found together"):
+        fit.select_calibration(local, remote, 20)
+    # the later pair is copied once the earlier one is stored
+    remote = [(HELD, 19, *record(119)), (HELD + 300, 20, *record(120))]
+    assert fit.select_calibration(local, remote, 20, margin=16).second == 20
