@@ -149,9 +149,9 @@ The ports named here are those of the unit interfaces in the Specification.
    * - Port 0 transmitter
      - A pending ARP reply goes first, and a second ARP request meanwhile gets no reply. Data frames follow, band 0 ahead of band 1 when both are ready, but only up to the second of a pending phase-calibration record. The record goes next, and later data frames wait for it. A data frame that begins while both halves of its band buffer still wait is skipped and counted in data frames skipped.
    * - Phase-calibration pair copy
-     - A copy is checked as it ends and kept only if the receive entry still holds a whole record of the same second and the local record is still kept. A record of another second written into the entry during the copy, or one still being written as it ends, therefore discards it. A copy that replaces a stored pair not yet taken leaves no stored pair until it is kept.
+     - A copy is kept only if the receive entry has held the record, and the local store its local record, in every cycle of the copy. A record written into the entry during the copy, of another second or the same, therefore discards it, and the stored pair stays as it was.
    * - ``fit_start`` during a pair copy
-     - The fit takes the stored pair as it stands at ``fit_start``, so a copy that is replacing a pair not yet taken leaves the fit without one (``cal_none``). A copy never writes the pair in use, which the dump reads until its last segment.
+     - The fit takes the stored pair as it stands at ``fit_start``, and a copy that ends later is taken by the next fit. A copy never writes the stored pair or the pair in use, which the dump reads until its last segment.
 
 Dumps
 -----

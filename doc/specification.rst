@@ -467,6 +467,7 @@ Some outcomes depend on cycles that this specification leaves free, so model and
 * a data frame commits within 700 cycles before ``n_F`` of its own frame, before ``n_(F - S + 1)``, or before a swap cycle;
 * moving a reset edge, a clock stop or return, or a PPS edge by up to 200 cycles either way changes which samples, frames or spectra are valid, or which dump carries a count or flag;
 * a frame is on the wire or being written to the remote ring within 200 cycles of an edge of an sram, ``eth0_rx`` or ``eth_tx`` reset;
+* a calibration pair is stored or discarded near a free cycle (Group-delay fit, Calibration records);
 * a phase-calibration record carries its invalid bit, because its bins depend on the cycles at which the outage began and ended, so the records of a dump with ``cal_invalid`` are compared by header only;
 * an ``eth_tx`` reset begins less than 2,000 cycles after the last sample time of a frame ends, or an ``eth_tx`` or proc reset begins within the second after a swap cycle, when a dump may be in transmission.
 
@@ -815,7 +816,7 @@ Steps
       D(kk)  = |Hd(kk)|^2 Z(nu) / Pc(0)
       Pq(kk) = eta D(kk) / mean(D) + 1 - eta
 
-   where ``eta`` = 0.881 is the small-signal efficiency of the 2-bit quantizer and the mean is over the 128 bins. The table depends on ``|kk|`` alone (64 stands for kk = -64), and the table generator writes it and fails when its largest entry is not 255:
+   where ``eta`` = 0.88115 is the small-signal efficiency of the 2-bit quantizer with 32% of the samples at the outer levels and the mean is over the 128 bins. Five places of ``eta`` are needed, because the entry of ``|kk|`` = 25 lies 0.005 from a rounding tie (185.495) and ``eta`` = 0.881 would make it 186. The table depends on ``|kk|`` alone (64 stands for kk = -64). The table generator computes it from this definition, writes it as ``FIT_WEIGHT`` and fails when its largest entry is not 255, when an entry of ``|kk|`` up to 8 lies outside 181 to 197, or when 128 bins of 40-bit words would take ``V_i`` to 2^54:
 
    ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
    ``|kk|``  0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15   16   17   18   19   20   21
@@ -834,7 +835,7 @@ Steps
 
       V_i = sum W[k] X_i[k]    m_i = sum W[k] kk    w_i = sum W[k]    n_i = sum W[k]^2
 
-   A channel takes part when its ``fit_enable`` bit is set and ``w_i > 0``, so a channel whose bins are all excluded drops out. Let ``e_b`` be the sum of the requantization shifts of the two engines of band ``b`` and ``e0`` the smallest ``e_b`` among the bands that take part. Then ``V'_i = V_i * 2^(e_b - e0)``, ``r = norm(M, 28)`` with ``M`` the largest magnitude of a component of any ``V'_i``, and ``U_i = V'_i >> r``. With no channel taking part, or ``M`` = 0, the fit stops and sets ``fit_invalid``.
+   A channel takes part when its ``fit_enable`` bit is set and ``w_i > 0``, so a channel whose bins are all excluded drops out. The largest sums reach ``|V_i|`` = 2^39 x 24,753 (about 2^53.6) with every bin used. Let ``e_b`` be the sum of the requantization shifts of the two engines of band ``b`` and ``e0`` the smallest ``e_b`` among the bands that take part. Then ``V'_i = V_i * 2^(e_b - e0)``, ``r = norm(M, 28)`` with ``M`` the largest magnitude of a component of any ``V'_i``, and ``U_i = V'_i >> r``. With no channel taking part, or ``M`` = 0, the fit stops and sets ``fit_invalid``.
 
 3. Calibration. For each record (local and remote) the tone of channel ``i`` is the 8-point DFT of its bins ``B[n]``:
 
@@ -899,9 +900,9 @@ The remote record of second ``s`` leaves the other unit up to 96 us after ``s`` 
 
 The local record of a second is taken from the front end's read port while the port 0 framer reads it. After ``pcal_ready`` of a band, each address from 0 to 127 is taken once, in increasing order, the first time it appears on ``pcal_rd_addr``, with the word that follows it two cycles later. The record is kept in the slot of its second modulo 4 once both bands have delivered all 128 words for that second, and it is invalid when either band reports its second invalid. A second whose bands report different seconds is not kept.
 
-A pair is copied into a buffer of 512 words, local record first, which takes 512 cycles. The two receive entries are examined in turn, and an entry starts a copy when it holds a whole record whose second has a kept local record and is later than the stored pair. The copy is kept only when the entry still holds a whole record of the same second and the local record is still kept as the copy ends. Two buffers hold the stored pair and the pair in use, so a pair that forms while a dump is read out does not disturb it. A copy that replaces a stored pair not yet taken leaves no stored pair until it ends.
+A pair is copied into a buffer of 512 words, local record first. The copy takes 514 cycles, from the cycle in which the fit unit finds its entry to the cycle in which it checks the copy. The two receive entries are examined in turn, one a cycle, and an entry starts a copy when no copy runs and the entry holds a whole record whose second has a kept local record and is later than the stored pair. The copy becomes the stored pair only when the entry has held that record, and the local store has kept its local record, in every one of its 514 cycles. Otherwise it is discarded and the stored pair stays as it was. A record written into the entry during the copy therefore discards it, even a rewrite of the same second, whose own copy can start once it is whole. Three buffers hold the pair in use, the stored pair and the copy, so a copy never disturbs the other two.
 
-The fit takes the stored pair at ``fit_start``, which follows the swap cycle once the dump has offered every accumulator word to the fit, about 8,200 cycles later. A remote record stored between the swap cycle and ``fit_start`` is a timing-dependent case, and so is a pair whose two records are held together for fewer cycles than its copy takes.
+The fit takes the stored pair at ``fit_start``, which follows the swap cycle once the dump has offered every accumulator word to the fit, about 8,200 cycles later. The model applies the same rule at the cycles at which it holds the records. It takes a remote record at the commit cycle of its frame, which the receive path may store up to 700 cycles later, so it reports a timing-dependent case when, within 1,000 cycles, a record of a pair is replaced as its copy ends, two pairs are found together or one is found as a copy ends, or a pair is stored before the swap cycle. A pair stored in the 9,000 cycles after the swap cycle, before ``fit_start``, is timing-dependent too.
 
 Fit unit
 ^^^^^^^^
@@ -909,6 +910,8 @@ Fit unit
 The fit unit forms the channel sums from the accumulator words as the dump offers them (``fit_tap_*``), at most one word a cycle, in dump order with all four words of every bin and without back-pressure. ``fit_start`` follows the last word and starts the fit, which ends with a one-cycle pulse on ``fit_done``. It may come in the cycle after the last word, because the fit takes the channels that take part only once the last channel sum has left the tap.
 
 The multiplier and CORDIC steps of the fit are not overlapped. With 16 channels taking part a grid point takes 919 cycles, and fewer channels take fewer. With a calibration pair and 16 channels the rest of the fit took 31,247 to 31,714 cycles in the fit testbench (``tb/fit/run.sh``) at commit e8963a4, and its normalizing shifts can add at most 139 cycles per channel (23 for each tone, 56 for the scale and 37 for the weight) to that, so a fit takes at most (2G + 1) x 919 + 34,000 cycles. For G = 1,023 this is 1.92 million cycles (24 ms at 80 MHz, 1,912,793 cycles in the same testbench in the CI stage of the release run, ``runs/release``). The fit must end before the next ``fit_start``, which comes one period later, so any G up to 1,023 leaves at least 97% of the shortest period unused.
+
+With every word the dump drives ``fit_tap_excluded``, which is set when the word's bin is excluded by the interference mask of the period and is the same for the four words of a bin. The tap gives an excluded bin the weight 0, so it leaves ``V``, ``m``, ``w`` and ``n`` as a ``fit_mask`` bit does.
 
 The per-channel registers (``fit_freq``, ``fit_first``, ``fit_last``, ``fit_comb``, ``fit_tone``) and ``fit_mask`` are held in the fit unit's own memories. The control unit passes every accepted write of one of them to the fit unit one cycle after the write takes effect, and answers reads from its own copy of the configuration words. The memories start with the reset values of the register map and are never cleared, like every other configuration register. The mask is kept as 64 words of 32 bits in one block RAM, addressed by channel and bits 6:5 of the bin as the words arrive, and the other registers in LUT RAM. ``fit_enable``, ``fit_grid_step``, ``fit_grid_half`` and the requantization shifts remain static inputs. The memories and the inputs must hold from the first word to ``fit_done``, which the ``fit`` write rule ensures.
 
