@@ -520,6 +520,7 @@ module ddor_top #(
   fit_unit fit (
     .proc_clk, .proc_rst(proc_rst_copy[18]),
     .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin, .fit_tap_word, .fit_tap_data,
+    .fit_tap_excluded(1'b0),
     .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
     .fit_enable, .fit_setting_write, .fit_setting_address, .fit_setting_value,
     .fit_grid_step, .fit_grid_half, .fit_shift_sum,
