@@ -28,6 +28,18 @@ Frequencies are in MHz, taken from each run's report. The feeder occupies 4,774 
 
 The worst paths after the fix run from the read-queue pointers through the head-entry match to the queue flush (seeds 1 and 4, about 8.5 ns with two thirds of it routing). They have about 0.8 ns of slack at 107 MHz.
 
+## Fringe table of 64 steps
+
+The feeder of release 1.1 turns the remote samples on the 64-step table `FR_COS`/`FR_SIN` of `ddor_tables_pkg.sv`, with one more index bit and the dither one bit lower. The run used the same command once per seed (`OOC_SEEDS=1` to `4` in turn, the feeder and the local writer side by side) at commit 2318351.
+
+| Unit | LUT4 | FF | DPR16X4 | CCU2C | DP16KD | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| feeder, 32 steps (release 1.0) | 2,326 | 1,881 | 148 | 611 | 1 | 117.9 | 129.6 | 128.7 | 116.0 |
+| feeder, 64 steps | 2,374 | 1,883 | 148 | 611 | 1 | 131.2 | 127.9 | 122.1 | 130.2 |
+| local_writer | 182 | 126 | 24 | 14 | 0 | 215.3 | 212.4 | 227.0 | 207.7 |
+
+The two 64-entry ROMs of each band cost 48 LUT4. Every seed meets 107 MHz, the worst with 15 MHz to spare. On seeds 1 and 3 the worst path is now the rotation's last stage, from the registered remote code through the code-times-table sum to `pfb_remote_re` or `pfb_remote_im` (7.62 and 8.19 ns against 9.35 ns), and on seeds 2 and 4 it is the read-queue bookkeeping as before (7.82 and 7.68 ns).
+
 ## Not checked
 
 The runs are out of context, so the paths from the SRAM controller's ports and into the filter-bank engines are unconstrained here and are timed only in the full design. The block RAM's own output register was not tried as an alternative to the fabric register.

@@ -2,6 +2,24 @@
 
 The fit unit with its record store is synthesized alone with `synth_ecp5 -nowidelut` (Yosys 0.69) and placed and routed with nextpnr-ecp5 0.11.1 `--out-of-context` on the LFE5U-85F, speed 8, CABGA554, at 107 MHz on `proc_clk`. Four seeds run side by side, one thread each. The command is `bash flow/ooc/fit/run.sh`, and `summary.txt` holds the figures of the last run.
 
+## Weight table, exclusion input and third pair buffer
+
+Release 1.1 takes the bin weights from the generated `FIT_WEIGHT` function of `ddor_tables_pkg.sv` instead of the typed table of the tap, gives the tap the input `fit_tap_excluded`, and adds a third 512-word pair buffer to the record store, so a discarded copy keeps the stored pair. The break check of the copy is one flag. The run used the same command in two batches of two seeds (`OOC_SEEDS="1 2"`, then `"3 4"`), so that no more than two routes ran at once, at commit 0dca33f with the ports of the tie-off commit unchanged.
+
+| Run | LUT4 | CCU2C | FF | DPR16X4 | DP16KD | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| 276e99c, release 1.0 | 5,600 | 831 | 3,953 | 106 | 5 | 109.49 | 109.36 | 113.47 | 109.22 |
+| 0dca33f, release 1.1 tables and records | 5,653 | 831 | 3,961 | 106 | 6 | 112.30 | 108.55 | 112.69 | 108.58 |
+
+Every seed meets 107 MHz, the worst with 1.55 MHz to spare. The worst paths are the CORDIC step registers (seed 1) and the load of `z_load` and `strength` behind the sequencer (seeds 2 to 4), as before the change:
+
+```
+fit_unit    seed 2  met   108.55 MHz  TRELLIS_COMB 8203  TRELLIS_FF 3961  DP16KD 6  MULT18X18D 2
+                    worst path cordic.z_load_TRELLIS_FF_Q_12_DI_... -> strength_value_..._TRELLIS_FF_Q (logic 2.02 ns, routing 7.20 ns)
+```
+
+The new DP16KD is the third pair buffer. The weight ROM and the exclusion flag add 53 LUT4 and 8 flip-flops. The ports are still unplaced, so `fit_tap_excluded` from the control unit is timed only in the full design, which has not been placed with this change.
+
 ## Multiplier registers
 
 In the full-size route of run 6 (`runs/pnr`, seed 3) the worst `proc_clk` path was a fit tap multiplier placed 81 columns from the rest of the fit, 13.86 ns against 12.5. The operand multiplexer sat in front of the MULT18X18D and the accumulators behind it, so the route to the multiplier and the route back both fell in one cycle. Each lane of the tap now registers its two operands in front of the multiplier and its product behind it, and the accumulators take the product one register later. The channel sums are unchanged and every fit ends two cycles later, because the fit waits for the tap to empty. The interface rules of the tap (`fit_tap_*` at most one word a cycle, `fit_start` in any cycle after the last word) hold as before, because the fit takes the channels that take part only once the tap's pending flag, which covers the new stages, has cleared.
