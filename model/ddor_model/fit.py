@@ -4,7 +4,6 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .frontend import quantizer_efficiency
 from .pcal import LOCAL_SLOTS, REMOTE_ENTRIES, held_records
 from .pfb import POINTS, signed_bin
 from .tables import droop_taps, wrap
@@ -38,13 +37,9 @@ def alias_fraction(kk, order=5):
     return _cic_power(nu, order) / total
 
 
-@functools.lru_cache(maxsize=None)
-def bin_weights(order=5):
-    """Bin weights in natural bin order."""
-    return tuple(int(math.floor(255 * alias_fraction(int(kk), order) + 0.5)) for kk in signed_bin(np.arange(POINTS)))
-
-
-WEIGHTS = bin_weights(5)
+# small-signal efficiency of the 2-bit quantizer, as the weight table is defined with it
+QUANTIZER_EFFICIENCY = 0.88115
+WEIGHT_MAX = 255
 
 
 def expected_power(order=5):
@@ -57,24 +52,27 @@ def expected_power(order=5):
     response = np.exp(-2j * np.pi * np.outer(kk / POINTS, np.arange(7))) @ (np.array(droop_taps(order)) / 4096)
     zones = np.array([sum(_cic_power(int(k) * 62.5e3 + 8e6 * m, order) for m in range(10)) for k in kk])
     profile = np.abs(response) ** 2 * zones / _cic_power(0.0, order)
-    efficiency = quantizer_efficiency()
-    return efficiency * profile / profile.mean() + 1 - efficiency
+    return QUANTIZER_EFFICIENCY * profile / profile.mean() + 1 - QUANTIZER_EFFICIENCY
 
 
-def exact_power_weights(order=5):
+def exact_bin_weights(order=5):
     """Alias share over the expected bin power, before scaling and rounding."""
     share = np.array([alias_fraction(int(kk), order) for kk in signed_bin(np.arange(POINTS))])
     return share / expected_power(order)
 
 
 @functools.lru_cache(maxsize=None)
-def power_weights(order=5):
-    """Bin weights of the statistics option in natural bin order, the largest scaled to 255.
+def bin_weights(order=5):
+    """Bin weights in natural bin order, the largest scaled to 255."""
+    values = exact_bin_weights(order)
+    return tuple(int(math.floor(WEIGHT_MAX * v / values.max() + 0.5)) for v in values)
 
-    The RTL keeps WEIGHTS, the alias share alone.
-    """
-    values = exact_power_weights(order)
-    return tuple(int(math.floor(255 * v / values.max() + 0.5)) for v in values)
+
+WEIGHTS = bin_weights(5)
+
+# the names of the former statistics option, until the statistics call bin_weights
+power_weights = bin_weights
+exact_power_weights = exact_bin_weights
 
 
 def bit_length(value):
@@ -168,27 +166,66 @@ class Calibration:
     remote_invalid: bool = False
 
 
-def select_calibration(local_arrivals, remote_arrivals, last_second, take=math.inf):
+# A pair copy runs from the cycle that finds its entry to the cycle that checks it, both included.
+PAIR_COPY_CYCLES = 514
+# Record cycles of the system model are those of the frame commits, and the receive path stores a
+# record up to 700 cycles later, so a decision this close to a copy's edges is timing-dependent.
+PAIR_MARGIN = 1_000
+# cycles from the swap cycle, where the model takes the pair, to fit_start, where the RTL does
+TAKE_SPAN = 9_000
+
+
+def _timing_dependent(message):
+    from .unit import TimingDependent
+    raise TimingDependent(message)
+
+
+def select_calibration(local_arrivals, remote_arrivals, last_second, take=math.inf, margin=PAIR_MARGIN,
+                       take_span=TAKE_SPAN):
     """The pair that the fit takes at cycle take, or None.
 
-    Both arguments list records as (cycle, second, bins (2, 8, 8, 2), invalid). The local store
-    keeps the four latest seconds and the receive store one record per parity of the second. A
-    pair forms while both stores hold a record of the same second, and the stored pair is the
-    latest second that formed before take. The fit takes it if it is not after last_second.
+    Both argument lists hold records as held_records takes them, with bins (2, 8, 8, 2). The local
+    store keeps the four latest seconds and the receive store one record per parity of the second.
+    While both hold a record of a second later than the stored pair, one copy at a time starts,
+    and it becomes the stored pair only if both records stay held for all PAIR_COPY_CYCLES of it.
+    The fit takes the stored pair if it is not after last_second. Raises TimingDependent when a
+    decision lies within margin cycles of a cycle that the specification leaves free, or a copy
+    ends between take and take + take_span.
     """
-    best = None
+    windows = []
     for local in held_records(local_arrivals, LOCAL_SLOTS):
         for remote in held_records(remote_arrivals, REMOTE_ENTRIES):
-            if local.second != remote.second:
-                continue
-            begin = max(local.begin, remote.begin)
-            if begin >= take or begin >= min(local.end, remote.end):
-                continue
-            if best is None or (local.second, -begin) > (best[0].second, -best[2]):
-                best = (local, remote, begin)
-    if best is None or best[0].second > last_second:
+            begin, end = max(local.begin, remote.begin), min(local.end, remote.end)
+            if local.second == remote.second and begin < end:
+                windows.append((begin, end, local, remote))
+
+    kept = []
+    free = -math.inf
+    while True:
+        floor = kept[-1][1].second if kept else -math.inf
+        starts = sorted((max(begin, free), begin, end, local, remote) for begin, end, local, remote in windows
+                        if local.second > floor and max(begin, free) < end)
+        if not starts or starts[0][0] >= take + take_span + margin:
+            break
+        start, _, end, local, remote = starts[0]
+        if len(starts) > 1 and starts[1][0] - start < margin:
+            _timing_dependent(f"pairs of seconds {local.second} and {starts[1][3].second} are found together")
+        if start > free and start - free < margin:
+            _timing_dependent(f"the pair of second {local.second} is found as the previous copy ends")
+        finish = start + PAIR_COPY_CYCLES
+        if abs(end - finish) < margin:
+            _timing_dependent(f"a record of the pair of second {local.second} is replaced as its copy ends")
+        if end >= finish and take - margin < finish < take + take_span + margin:
+            _timing_dependent(f"the pair of second {local.second} is stored as the fit takes its pair")
+        free = finish
+        if end >= finish:
+            kept.append((finish, local, remote))
+
+    stored = [(local, remote) for finish, local, remote in kept if finish <= take]
+    stored = stored[-1] if stored else None
+    if stored is None or stored[0].second > last_second:
         return None
-    local, remote, _ = best
+    local, remote = stored
     return Calibration(local.second, local.bins, remote.bins, local.invalid, remote.invalid)
 
 
