@@ -46,6 +46,7 @@ top:
 
 proof:
 	bash formal/frame_fifo/run.sh
+	bash formal/sram_queue/run.sh
 
 synth: $(BUILD)/synth/ddor_top.json
 

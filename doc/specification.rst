@@ -339,7 +339,7 @@ The controller idles one cycle before a write that follows a read. With 22.3 Mwo
 SRAM controller
 ^^^^^^^^^^^^^^^
 
-Each request port feeds its own 16-entry queue, which crosses from ``proc_clk`` to ``sram_clock`` with gray-coded pointers. A port is ready when its queue has room and the crossings are up. Each read port has a 16-entry return queue back to the proc domain. A read word leaves on ``lr_rdata_valid`` or ``rr_rdata_valid`` as soon as it reaches the proc side, one a cycle per port, and cannot be held back. Besides the ports of the unit interfaces the controller has these:
+Each request port feeds its own 16-entry queue, which crosses from ``proc_clk`` to ``sram_clock`` with gray-coded pointers. The ready of a port is a register. It is set in a cycle when, at the start of the previous cycle, ``sram_ready`` was set and the queue held at most 14 entries as its write side saw them. The ready cannot see the request that it accepts, so a port can accept one more request after its queue has reached 15 entries, and the 16th entry is kept for that request. Each read port has a 16-entry return queue back to the proc domain. A read word leaves on ``lr_rdata_valid`` or ``rr_rdata_valid`` as soon as it reaches the proc side, one a cycle per port, and cannot be held back. Besides the ports of the unit interfaces the controller has these:
 
 =============================  ===  =======================================================================
 Signal                         Dir  Meaning
@@ -379,13 +379,14 @@ Requests of one queue reach the pins in order, and read words return in request 
 
 The bounds come from the waiting time at the head of a queue, at most 6 sram cycles for a write and 16 for a read, plus one cycle between two grants of a queue, over 16 entries and the crossing.
 
-A reset of either domain resets all six queues, the ``rw_done`` count and the read return path in both domains at once, and ``sram_ready`` and every ready fall in the same cycle. Queued requests are dropped, and no read word or ``rw_done`` follows for a request accepted before the reset. A command already on the pins completes with its write data, so a word is written whole or not at all. Each side leaves reset two of its own cycles after both resets have ended, and ``sram_ready`` rises about three proc cycles after the sram side.
+A reset of either domain resets all six queues, the ``rw_done`` count and the read return path in both domains at once, and ``sram_ready`` and every ready fall in the same cycle. Queued requests are dropped, and no read word or ``rw_done`` follows for a request accepted before the reset. A command already on the pins completes with its write data, so a word is written whole or not at all. Each side leaves reset two of its own cycles after both resets have ended, ``sram_ready`` rises about three proc cycles after the sram side, and the ready of each port one cycle after ``sram_ready``.
 
 The remote ring and this pipeline were model-checked in Murphi at the smallest sizes at which requests collide. The runs found and settled these points:
 
 * Without the frame table a stale frame is taken as data, both from power-up contents and when a slot that was not rewritten meets its own tag again after 128 ring passes.
 * A word of a frame accepted into the window can still land after the feeder has come round to its slot if writes are delayed without bound. The bound on the write delay above and the window make this impossible, and a ring writer issues a word of frame ``F`` only while ``F > F_feed``, so a frame whose writes are held back until the feeder reaches it is abandoned. A frame cut by a crossing reset writes no further word.
 * A read that was on the pins when a reset began returned its word after the reset. The read return path is therefore reset with the crossings, while the write data path is not.
+* A request queue whose registered ready falls only at 16 entries overflows. A writer that asks in every cycle pushes a 17th request in the cycle after the queue has filled, because the ready did not see the 16th. The ready therefore falls at 15 entries. A second model of one request queue checks this with proc and sram edges in any order and every delay of the pointer synchronizers, and a proof on the RTL checks it at four entries.
 * Without the idle cycle after a read the bus is overrun. Without the room check a return queue overflows when the proc side stops taking words. While ``proc_clk`` runs the check never binds, because a queue served every second cycle returns words no faster than the proc side takes them.
 
 Network and frame handling

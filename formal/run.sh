@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Murphi runs of the remote ring and the sram controller pipeline.
+# Murphi runs of the remote ring, the sram controller pipeline and its request queues.
 # Each run must end as listed within five minutes. The runs marked "fail" take
 # out one safeguard and must stop on the named assertion.
 set -u
@@ -107,6 +107,11 @@ run pipe_no_credit    $pipe "return queue overflow" \
   's/RESETS     : true;/RESETS     : false;/' 's/VALUES     : 2;/VALUES     : 1;/'
 run pipe_stray_return $pipe "read word with no read outstanding" \
   's/RESET_RETURNS : true;/RESET_RETURNS : false;/'
+
+queue=request_queue.m
+run queue             $queue pass
+run queue_two         $queue pass 's/DEPTH      : 16;/DEPTH      : 2;/'
+run queue_no_slack    $queue "request queue overflow" 's/SLACK      : 1;/SLACK      : 0;/'
 
 if [ $((passed + failed)) -eq 0 ]; then
   echo "FAIL no run matches \"$only\""

@@ -66,45 +66,39 @@ module sram_controller #(
 
   // request queues, unused levels and flags left open
   /* verilator lint_off PINCONNECTEMPTY */
-  logic                   lw_full, rw_full, lr_full, rr_full;
   logic                   lw_empty, rw_empty, lr_empty, rr_empty;
   logic                   lw_pop, rw_pop, lr_pop, rr_pop;
   logic [WRITE_WIDTH-1:0] lw_head, rw_head;
   logic [ADDR_WIDTH-1:0]  lr_head, rr_head;
 
-  assign lw_ready = proc_up && !lw_full;
-  assign rw_ready = proc_up && !rw_full;
-  assign lr_ready = proc_up && !lr_full;
-  assign rr_ready = proc_up && !rr_full;
-
   sram_fifo #(.WIDTH(WRITE_WIDTH), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) lw_queue (
-    .write_clk (proc_clk), .write_rst (proc_link_rst),
+    .write_clk (proc_clk), .write_rst (proc_link_rst), .write_open (proc_up), .write_ready (lw_ready),
     .write_enable (lw_valid && lw_ready), .write_data ({lw_addr, lw_data}),
-    .write_full (lw_full), .write_level (), .write_read_pointer (),
+    .write_level (), .write_read_pointer (),
     .read_clk (sram_clock), .read_rst (sram_link_rst),
     .read_enable (lw_pop), .read_empty (lw_empty), .read_data (lw_head)
   );
 
   sram_fifo #(.WIDTH(WRITE_WIDTH), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) rw_queue (
-    .write_clk (proc_clk), .write_rst (proc_link_rst),
+    .write_clk (proc_clk), .write_rst (proc_link_rst), .write_open (proc_up), .write_ready (rw_ready),
     .write_enable (rw_valid && rw_ready), .write_data ({rw_addr, rw_data}),
-    .write_full (rw_full), .write_level (), .write_read_pointer (),
+    .write_level (), .write_read_pointer (),
     .read_clk (sram_clock), .read_rst (sram_link_rst),
     .read_enable (rw_pop), .read_empty (rw_empty), .read_data (rw_head)
   );
 
   sram_fifo #(.WIDTH(ADDR_WIDTH), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) lr_queue (
-    .write_clk (proc_clk), .write_rst (proc_link_rst),
+    .write_clk (proc_clk), .write_rst (proc_link_rst), .write_open (proc_up), .write_ready (lr_ready),
     .write_enable (lr_valid && lr_ready), .write_data (lr_addr),
-    .write_full (lr_full), .write_level (), .write_read_pointer (),
+    .write_level (), .write_read_pointer (),
     .read_clk (sram_clock), .read_rst (sram_link_rst),
     .read_enable (lr_pop), .read_empty (lr_empty), .read_data (lr_head)
   );
 
   sram_fifo #(.WIDTH(ADDR_WIDTH), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) rr_queue (
-    .write_clk (proc_clk), .write_rst (proc_link_rst),
+    .write_clk (proc_clk), .write_rst (proc_link_rst), .write_open (proc_up), .write_ready (rr_ready),
     .write_enable (rr_valid && rr_ready), .write_data (rr_addr),
-    .write_full (rr_full), .write_level (), .write_read_pointer (),
+    .write_level (), .write_read_pointer (),
     .read_clk (sram_clock), .read_rst (sram_link_rst),
     .read_enable (rr_pop), .read_empty (rr_empty), .read_data (rr_head)
   );
@@ -117,17 +111,17 @@ module sram_controller #(
   logic [DATA_WIDTH-1:0]        lr_return_head, rr_return_head;
 
   sram_fifo #(.WIDTH(DATA_WIDTH), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) lr_return (
-    .write_clk (sram_clock), .write_rst (sram_link_rst),
+    .write_clk (sram_clock), .write_rst (sram_link_rst), .write_open (1'b0), .write_ready (),
     .write_enable (lr_return_push), .write_data (return_data),
-    .write_full (), .write_level (), .write_read_pointer (lr_return_taken),
+    .write_level (), .write_read_pointer (lr_return_taken),
     .read_clk (proc_clk), .read_rst (proc_link_rst),
     .read_enable (proc_up), .read_empty (lr_return_empty), .read_data (lr_return_head)
   );
 
   sram_fifo #(.WIDTH(DATA_WIDTH), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) rr_return (
-    .write_clk (sram_clock), .write_rst (sram_link_rst),
+    .write_clk (sram_clock), .write_rst (sram_link_rst), .write_open (1'b0), .write_ready (),
     .write_enable (rr_return_push), .write_data (return_data),
-    .write_full (), .write_level (), .write_read_pointer (rr_return_taken),
+    .write_level (), .write_read_pointer (rr_return_taken),
     .read_clk (proc_clk), .read_rst (proc_link_rst),
     .read_enable (proc_up), .read_empty (rr_return_empty), .read_data (rr_return_head)
   );

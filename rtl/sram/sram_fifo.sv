@@ -4,9 +4,10 @@ module sram_fifo #(
 ) (
   input  logic                  write_clk,
   input  logic                  write_rst,
+  input  logic                  write_open,
+  output logic                  write_ready,
   input  logic                  write_enable,
   input  logic [WIDTH-1:0]      write_data,
-  output logic                  write_full,
   output logic [DEPTH_LOG2:0]   write_level,
   output logic [DEPTH_LOG2:0]   write_read_pointer,
 
@@ -39,15 +40,15 @@ module sram_fifo #(
   // write side
   logic [DEPTH_LOG2:0] read_gray_meta, read_gray_sync;
   logic [DEPTH_LOG2:0] read_pointer_seen;
-  logic                push;
 
   assign read_pointer_seen = from_gray(read_gray_sync);
   assign write_level = write_pointer - read_pointer_seen;
-  assign write_full = write_level[DEPTH_LOG2];
-  assign push = write_enable && !write_full;
 
+  // The registered ready cannot see a push in its own cycle, so it falls at DEPTH - 1 entries
+  // and leaves the last entry for that push. No push is refused here, so a writer without the
+  // ready (the return path) must count its own room.
   always_ff @(posedge write_clk) begin
-    if (push)
+    if (write_enable)
       memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
   end
 
@@ -58,11 +59,13 @@ module sram_fifo #(
       read_gray_meta <= '0;
       read_gray_sync <= '0;
       write_read_pointer <= '0;
+      write_ready <= 1'b0;
     end else begin
       read_gray_meta <= read_gray;
       read_gray_sync <= read_gray_meta;
       write_read_pointer <= read_pointer_seen;
-      if (push) begin
+      write_ready <= write_open && write_level < (DEPTH_LOG2 + 1)'(DEPTH - 1);
+      if (write_enable) begin
         write_pointer <= write_pointer + 1'b1;
         write_gray <= to_gray(write_pointer + 1'b1);
       end
@@ -90,5 +93,16 @@ module sram_fifo #(
       end
     end
   end
+
+`ifdef FORMAL
+  // a push finds its slot read
+  logic [DEPTH_LOG2:0] formal_held;
+
+  assign formal_held = write_pointer - read_pointer;
+
+  always_comb
+    if (!write_rst && !read_rst && write_enable)
+      assert (formal_held < (DEPTH_LOG2 + 1)'(DEPTH));
+`endif
 
 endmodule

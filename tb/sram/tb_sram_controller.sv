@@ -268,6 +268,30 @@ module tb_sram_controller;
     end
   end
 
+  // A push must find its slot read already. The pointers are taken before the edge, so a slot
+  // that the sram side reads at the same edge counts as still held.
+  int queue_peak [4];
+  int request_pushes = 0;
+
+  task automatic check_room(input int queue, input bit push, input logic [4:0] write_at, input logic [4:0] read_at);
+    int held;
+    held = 5'(write_at - read_at);
+    if (held > queue_peak[queue])
+      queue_peak[queue] = held;
+    if (push) begin
+      request_pushes++;
+      if (held >= 16)
+        fail($sformatf("push into request queue %0d holding %0d entries", queue, held));
+    end
+  endtask
+
+  always @(posedge proc_clk) begin
+    check_room(0, dut.lw_queue.write_enable, dut.lw_queue.write_pointer, dut.lw_queue.read_pointer);
+    check_room(1, dut.rw_queue.write_enable, dut.rw_queue.write_pointer, dut.rw_queue.read_pointer);
+    check_room(2, dut.lr_queue.write_enable, dut.lr_queue.write_pointer, dut.lr_queue.read_pointer);
+    check_room(3, dut.rr_queue.write_enable, dut.rr_queue.write_pointer, dut.rr_queue.read_pointer);
+  end
+
   always @(posedge proc_clk) begin
     cycle <= cycle + 1;
     if (!proc_rst && !reset_since_sample) begin
@@ -388,6 +412,8 @@ module tb_sram_controller;
   int order [8];
 
   initial begin
+    for (int queue = 0; queue < 4; queue++)
+      queue_peak[queue] = 0;
     for (int index = 0; index < POOL; index++) begin
       history_count[index] = 1;
       history_data[index][0] = '0;
@@ -499,6 +525,8 @@ module tb_sram_controller;
 
     $display("reads checked %0d, longest rw_done %0d proc cycles, sram writes %0d reads %0d",
              reads_checked, done_latency_max, sram0.writes, sram0.reads);
+    $display("request pushes %0d, most entries found by a push lw %0d rw %0d lr %0d rr %0d",
+             request_pushes, queue_peak[0], queue_peak[1], queue_peak[2], queue_peak[3]);
     $display("sram bus totals: undriven writes %0d, contentions %0d, timing %0d, two drivers %0d",
              sram0.undriven_writes + sram1.undriven_writes, sram0.contentions + sram1.contentions,
              sram0.timing_errors + sram1.timing_errors, sram0.two_drivers + sram1.two_drivers);
