@@ -10,43 +10,51 @@ module eth_counters #(
 
   localparam int INDEX_WIDTH = $clog2(COUNT);
 
-  // one adder serves every counter, events wait as pending bits
+  // One adder serves every counter, events wait as pending bits. The lowest pending bit is
+  // taken in one cycle and its counter incremented in the next, so the select never reaches
+  // the counter memory in the cycle it is formed.
   logic [31:0] value [COUNT];
   logic [COUNT-1:0] pending;
+  logic [COUNT-1:0] lowest;
   logic [INDEX_WIDTH-1:0] selected;
-  logic any_pending;
+  logic [INDEX_WIDTH-1:0] taken;
+  logic taken_valid;
   logic clearing;
   logic [INDEX_WIDTH:0] clear_index;
 
+  assign lowest = pending & ~(pending - 1'b1);
+
   always_comb begin
     selected = '0;
-    any_pending = 1'b0;
-    for (int i = COUNT - 1; i >= 0; i--)
-      if (pending[i]) begin
-        selected = INDEX_WIDTH'(i);
-        any_pending = 1'b1;
-      end
+    for (int i = 0; i < COUNT; i++)
+      if (lowest[i])
+        selected = selected | INDEX_WIDTH'(i);
   end
 
   always_ff @(posedge clk)
     if (clearing)
       value[clear_index[INDEX_WIDTH-1:0]] <= '0;
-    else if (any_pending)
-      value[selected] <= value[selected] + 1'b1;
+    else if (taken_valid)
+      value[taken] <= value[taken] + 1'b1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pending <= '0;
       clearing <= 1'b1;
       clear_index <= '0;
+      taken <= '0;
+      taken_valid <= 1'b0;
     end else begin
       pending <= pending | event_pulse;
+      taken_valid <= 1'b0;
       if (clearing) begin
         clear_index <= clear_index + 1'b1;
         if (clear_index == (INDEX_WIDTH + 1)'(COUNT - 1))
           clearing <= 1'b0;
-      end else if (any_pending) begin
-        pending <= (pending & ~(COUNT'(1) << selected)) | event_pulse;
+      end else if (pending != '0) begin
+        pending <= (pending & (pending - 1'b1)) | event_pulse;
+        taken <= selected;
+        taken_valid <= 1'b1;
       end
     end
 

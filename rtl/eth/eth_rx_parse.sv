@@ -31,7 +31,7 @@ module eth_rx_parse (
   output logic        drop_format
 );
 
-  typedef enum logic [1:0] {HEADER, PAYLOAD, DRAIN} state_t;
+  typedef enum logic [1:0] {HEADER, DECIDE, PAYLOAD, DRAIN} state_t;
 
   state_t state;
   logic [3:0] index;
@@ -43,6 +43,7 @@ module eth_rx_parse (
   logic [31:0] word7;
   logic [31:0] word8;
   logic [31:0] word9;
+  logic [31:0] word10;
   logic [9:0] payload_words;
   logic [9:0] payload_index;
   logic take;
@@ -63,6 +64,7 @@ module eth_rx_parse (
 
   always_comb
     case (state)
+      DECIDE:  in_ready = 1'b0;
       PAYLOAD: in_ready = udp_ready;
       default: in_ready = 1'b1;
     endcase
@@ -71,7 +73,9 @@ module eth_rx_parse (
   assign udp_data = data;
   assign udp_last = payload_index == payload_words - 1'b1;
 
-  // header checks on word 10, where both arp and udp headers are complete
+  // Header checks on word 10, where both arp and udp headers are complete. Word 10 is
+  // registered and the checks take the cycle after it, while the fifo waits, because its output
+  // register is often placed far from the parser's enables.
   logic broadcast;
   logic for_own_mac;
   logic is_arp_request;
@@ -85,12 +89,12 @@ module eth_rx_parse (
 
   assign broadcast = destination_mac == 48'hFFFF_FFFF_FFFF;
   assign for_own_mac = destination_mac == own_mac;
-  assign arp_target_ip = {data[7:0], data[15:8], data[23:16], data[31:24]};
+  assign arp_target_ip = {word10[7:0], word10[15:8], word10[23:16], word10[31:24]};
   assign is_arp_request = (for_own_mac || broadcast) && ether_type == 16'h0806
                           && word4 == 32'h0008_0100 && word5 == 32'h0100_0406 && arp_target_ip == own_ip;
   assign destination_ip = {word8[7:0], word8[15:8], word8[23:16], word8[31:24]};
   assign destination_port = be16(word9[23:16], word9[31:24]);
-  assign udp_length_now = be16(data[7:0], data[15:8]);
+  assign udp_length_now = be16(word10[7:0], word10[15:8]);
   assign is_ipv4 = ether_type == 16'h0800;
   assign ipv4_for_us = for_own_mac && is_ipv4 && word6[15:8] == 8'd17 && destination_ip == own_ip
                        && destination_port == udp_port;
@@ -111,6 +115,7 @@ module eth_rx_parse (
       word7 <= '0;
       word8 <= '0;
       word9 <= '0;
+      word10 <= '0;
       payload_words <= '0;
       payload_index <= '0;
       arp_request <= 1'b0;
@@ -133,6 +138,27 @@ module eth_rx_parse (
       if (flush) begin
         state <= HEADER;
         index <= '0;
+      end else if (state == DECIDE) begin
+        state <= DRAIN;
+        if (is_arp_request) begin
+          arp_request <= 1'b1;
+          arp_mac <= {word6[7:0], word6[15:8], word6[23:16], word6[31:24], word7[7:0], word7[15:8]};
+          arp_ip <= {word7[23:16], word7[31:24], word8[7:0], word8[15:8]};
+        end else if (!ipv4_for_us) begin
+          drop_address <= 1'b1;
+        end else if (!header_ok) begin
+          drop_format <= 1'b1;
+        end else begin
+          udp_start <= 1'b1;
+          source_ip <= {word7[7:0], word7[15:8], word7[23:16], word7[31:24]};
+          source_port <= be16(word9[7:0], word9[15:8]);
+          udp_length <= udp_length_now;
+          ip_length <= be16(word4[23:16], word4[31:24]);
+          payload_words <= 10'((udp_length_now - 16'd5) >> 2);
+          payload_index <= '0;
+          if (udp_length_now != 16'd8)
+            state <= PAYLOAD;
+        end
       end else if (take)
         case (state)
           HEADER: begin
@@ -154,32 +180,14 @@ module eth_rx_parse (
               4'd7: word7 <= data;
               4'd8: word8 <= data;
               4'd9: word9 <= data;
+              4'd10: word10 <= data;
               default: ;
             endcase
 
             // a frame has at least 17 words and its fcs follows the udp payload, so neither ends early
             if (index == 4'd10) begin
               index <= '0;
-              state <= DRAIN;
-              if (is_arp_request) begin
-                arp_request <= 1'b1;
-                arp_mac <= {word6[7:0], word6[15:8], word6[23:16], word6[31:24], word7[7:0], word7[15:8]};
-                arp_ip <= {word7[23:16], word7[31:24], word8[7:0], word8[15:8]};
-              end else if (!ipv4_for_us) begin
-                drop_address <= 1'b1;
-              end else if (!header_ok) begin
-                drop_format <= 1'b1;
-              end else begin
-                udp_start <= 1'b1;
-                source_ip <= {word7[7:0], word7[15:8], word7[23:16], word7[31:24]};
-                source_port <= be16(word9[7:0], word9[15:8]);
-                udp_length <= udp_length_now;
-                ip_length <= be16(word4[23:16], word4[31:24]);
-                payload_words <= 10'((udp_length_now - 16'd5) >> 2);
-                payload_index <= '0;
-                if (udp_length_now != 16'd8)
-                  state <= PAYLOAD;
-              end
+              state <= DECIDE;
             end
           end
 

@@ -20,9 +20,11 @@ module eth_udp_rx (
   logic [1:0] lane;
   logic active;
   logic first;
+  logic final_byte;
 
-  // one byte a cycle, the word is taken after its last byte
-  assign udp_ready = active && (lane == 2'd3 || remaining == 16'd1);
+  // one byte a cycle, the word is taken after its last byte; the last byte of the datagram is
+  // flagged a cycle ahead, because the ready runs on to the receive fifo
+  assign udp_ready = active && (lane == 2'd3 || final_byte);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -30,6 +32,7 @@ module eth_udp_rx (
       lane <= '0;
       active <= 1'b0;
       first <= 1'b0;
+      final_byte <= 1'b0;
       rx_valid <= 1'b0;
       rx_data <= '0;
       rx_start <= 1'b0;
@@ -48,6 +51,7 @@ module eth_udp_rx (
       end else if (udp_start && udp_length > 16'd8) begin
         active <= 1'b1;
         remaining <= udp_length - 16'd8;
+        final_byte <= udp_length == 16'd9;
         lane <= '0;
         first <= 1'b1;
       end else if (active && udp_valid) begin
@@ -57,7 +61,8 @@ module eth_udp_rx (
         first <= 1'b0;
         lane <= lane + 1'b1;
         remaining <= remaining - 1'b1;
-        if (remaining == 16'd1) begin
+        final_byte <= remaining == 16'd2;
+        if (final_byte) begin
           rx_end <= 1'b1;
           active <= 1'b0;
           delivered <= 1'b1;
