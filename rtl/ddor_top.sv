@@ -322,7 +322,7 @@ module ddor_top #(
     .mdio_busy(mdio_busy[0]), .phy_reset(phy_reset[0]), .phy_interrupt(phy_interrupt[0]),
     .tb_running, .rw_abort, .frame_bad_fcs,
     /* verilator lint_off PINCONNECTEMPTY */
-    .frame_other(),
+    .frame_other(), .phy_setup_failed(),
     /* verilator lint_on PINCONNECTEMPTY */
     .frame_late, .frame_early, .frame_duplicate
   );
@@ -358,7 +358,10 @@ module ddor_top #(
     .counter_index(counter_index[1]), .counter_value(counter_value[1]),
     .mdio_start(mdio_start[1]), .mdio_write(mdio_write[1]), .mdio_phy_address(mdio_phy_address[1]),
     .mdio_register(mdio_register[1]), .mdio_write_data(mdio_write_data[1]), .mdio_read_data(mdio_read_data[1]),
-    .mdio_busy(mdio_busy[1]), .phy_reset(phy_reset[1]), .phy_interrupt(phy_interrupt[1])
+    .mdio_busy(mdio_busy[1]), .phy_reset(phy_reset[1]), .phy_interrupt(phy_interrupt[1]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .phy_setup_failed()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // sram delay buffer

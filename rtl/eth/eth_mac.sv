@@ -54,7 +54,8 @@ module eth_mac #(
   output logic [15:0]              mdio_read_data,
   output logic                     mdio_busy,
   input  logic                     phy_reset,
-  output logic                     phy_interrupt
+  output logic                     phy_interrupt,
+  output logic                     phy_setup_failed
 );
 
   // pins
@@ -159,7 +160,8 @@ module eth_mac #(
   // through the MMD access registers 13 and 14. It waits PHY_WAIT after a proc reset as well as
   // after a host PHY reset, because the board may release the PHY's reset at configuration, and a
   // PHY ignores MDIO for a while after its reset. The value is read back and the sequence repeated
-  // until it matches, at most SETUP_ATTEMPTS times. The host sees the master busy meanwhile.
+  // until it matches, at most SETUP_ATTEMPTS times. The host sees the master busy meanwhile, and
+  // phy_setup_failed from a setup that gave up until the next one starts.
   localparam int WAIT_WIDTH = $clog2(PHY_WAIT + 1);
   localparam logic [15:0] PAD_SKEW = {6'd0, 5'd15, RX_CLOCK_SKEW};
 
@@ -186,12 +188,14 @@ module eth_mac #(
       setup_running <= 1'b1;
       setup_issued <= 1'b0;
       setup_attempt <= '0;
+      phy_setup_failed <= 1'b0;
     end else if (phy_reset) begin
       setup_step <= '0;
       setup_wait <= WAIT_WIDTH'(PHY_WAIT);
       setup_running <= 1'b1;
       setup_issued <= 1'b0;
       setup_attempt <= '0;
+      phy_setup_failed <= 1'b0;
     end else if (setup_wait != '0) begin
       setup_wait <= setup_wait - 1'b1;
     end else if (setup_running && !master_busy) begin
@@ -205,6 +209,8 @@ module eth_mac #(
           setup_attempt <= setup_attempt + 1'b1;
           if (mdio_read_data == PAD_SKEW || setup_attempt == 4'(SETUP_ATTEMPTS - 1))
             setup_running <= 1'b0;
+          if (mdio_read_data != PAD_SKEW && setup_attempt == 4'(SETUP_ATTEMPTS - 1))
+            phy_setup_failed <= 1'b1;
         end
       end
     end

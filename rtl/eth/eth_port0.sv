@@ -94,7 +94,8 @@ module eth_port0 #(
   output logic [15:0] mdio_read_data,
   output logic        mdio_busy,
   input  logic        phy_reset,
-  output logic        phy_interrupt
+  output logic        phy_interrupt,
+  output logic        phy_setup_failed
 );
 
   localparam int TX_ADDR_WIDTH = 9;
@@ -123,7 +124,7 @@ module eth_port0 #(
     .link_up, .link_speed, .link_full_duplex,
     .drop_fcs(events[0]), .drop_length(drop_oversize), .drop_overflow(events[11]), .drop_link(events[12]),
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register, .mdio_write_data, .mdio_read_data, .mdio_busy,
-    .phy_reset, .phy_interrupt
+    .phy_reset, .phy_interrupt, .phy_setup_failed
   );
 
   // receive

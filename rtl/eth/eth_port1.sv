@@ -54,7 +54,8 @@ module eth_port1 #(
   output logic [15:0] mdio_read_data,
   output logic        mdio_busy,
   input  logic        phy_reset,
-  output logic        phy_interrupt
+  output logic        phy_interrupt,
+  output logic        phy_setup_failed
 );
 
   localparam int TX_ADDR_WIDTH = 9;
@@ -82,7 +83,7 @@ module eth_port1 #(
     .link_up, .link_speed, .link_full_duplex,
     .drop_fcs(events[0]), .drop_length(events[1]), .drop_overflow(events[2]), .drop_link(events[3]),
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register, .mdio_write_data, .mdio_read_data, .mdio_busy,
-    .phy_reset, .phy_interrupt
+    .phy_reset, .phy_interrupt, .phy_setup_failed
   );
 
   // receive

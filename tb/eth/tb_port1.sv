@@ -74,6 +74,7 @@ module tb_port1;
   logic phy_reset = 1'b0;
   logic phy_interrupt;
   logic phy_int_n = 1'b1;
+  logic phy_setup_failed;
 
   eth_port1 #(.MDIO_HALF_PERIOD(4), .PHY_WAIT(PHY_WAIT)) dut (
     .proc_clk, .proc_rst, .eth_tx_clk, .eth_tx_rst, .eth_txc_clk, .rx_clk, .rx_rst,
@@ -83,7 +84,7 @@ module tb_port1;
     .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
     .link_up, .link_speed, .link_full_duplex, .counter_index, .counter_value,
     .mdio_start, .mdio_write, .mdio_phy_address(5'd3), .mdio_register(5'd9), .mdio_write_data,
-    .mdio_read_data, .mdio_busy, .phy_reset, .phy_interrupt
+    .mdio_read_data, .mdio_busy, .phy_reset, .phy_interrupt, .phy_setup_failed
   );
 
   // vectors
@@ -435,8 +436,8 @@ module tb_port1;
     tx_position += length + 1;
   endtask
 
-  // phy management: register 14 reads back the pad skew, as zero the first time, and any other
-  // read returns a fixed value
+  // phy management: register 14 reads back the pad skew, as zero the first time and always while
+  // the phy is broken, and any other read returns a fixed value
   localparam logic [31:0] SKEW_WRITE = {2'b01, 2'b01, 5'd1, 5'd14, 2'b10, 16'h01F9};
 
   logic [63:0] mdio_bits;
@@ -454,6 +455,7 @@ module tb_port1;
   realtime     released = 0;
   bit          awaiting_first = 1'b0;
   bit          management_done = 1'b0;
+  bit          phy_broken = 1'b0;
 
   assign mdio = mdio_drive ? mdio_value : 1'bz;
 
@@ -480,7 +482,7 @@ module tb_port1;
       if (frame_bit == 13 && frame_bits[29:28] == 2'b10) begin
         answer = 16'hBEEF;
         if (frame_bits[22:18] == 5'd14) begin
-          answer = skew_reads == 0 ? 16'h0000 : 16'h01F9;
+          answer = skew_reads == 0 || phy_broken ? 16'h0000 : 16'h01F9;
           skew_reads++;
         end
       end
@@ -502,6 +504,7 @@ module tb_port1;
 
   initial begin : management
     int writes_before;
+    int reads_before;
     int frames_before;
     wait (!proc_rst);
     repeat (100) @(negedge proc_clk);
@@ -577,6 +580,27 @@ module tb_port1;
     check(host_frames == frames_before + 1 && mdio_bits[15:0] == 16'h01F9 && skew_writes > writes_before,
           $sformatf("host read and setup on one master: %0d host frames, last frame %h", host_frames - frames_before, mdio_bits));
     check(mdio_read_data == 16'h01F9, $sformatf("status data %h after the setup, its read-back expected", mdio_read_data));
+    check(!phy_setup_failed, "setup failure reported although every setup matched");
+
+    // a phy that never reads back the pad skew: the setup gives up after eight sequences and
+    // reports it until the next setup starts; the receive stream is over, so no proc reset interferes
+    wait (rx_done);
+    phy_broken = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      writes_before = skew_writes;
+      reads_before = skew_reads;
+      phy_reset = 1'b1;
+      @(negedge proc_clk);
+      check(!phy_setup_failed, $sformatf("setup failure still reported as setup %0d starts", round));
+      repeat (2) @(negedge proc_clk);
+      phy_reset = 1'b0;
+      wait (!mdio_busy);
+      repeat (4) @(negedge proc_clk);
+      check(phy_setup_failed, $sformatf("setup %0d gave up without reporting it", round));
+      check(skew_writes - writes_before == 8 && skew_reads - reads_before == 8,
+            $sformatf("setup gave up after %0d writes and %0d read-backs, 8 expected",
+                      skew_writes - writes_before, skew_reads - reads_before));
+    end
     management_done = 1'b1;
   end
 
@@ -595,6 +619,12 @@ module tb_port1;
     check(frames_matched + frames_skipped == meta[1], $sformatf("transmit frames %0d matched, %0d lost to resets, %0d expected",
                                                                 frames_matched, frames_skipped, meta[1]));
     check(frames_skipped <= 4, "frames lost only around a reset");
+
+    // a proc reset starts the next setup, which clears the report
+    check(phy_setup_failed, "setup failure not held until the next setup");
+    proc_reset_length = 3;
+    proc_reset();
+    check(!phy_setup_failed, "setup failure kept through a proc reset");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1);
