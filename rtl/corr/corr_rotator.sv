@@ -10,32 +10,34 @@ module corr_rotator
   output logic signed [9:0] out_im
 );
 
-  // phase -kk tau in 2^-23 turn, with kk the bin read as signed
-  logic signed [7:0]  minus_bin;
-  logic signed [24:0] phase_1;
+  // The phase multiplier has a register on each side and no logic, because the placer may put
+  // it far from the correlator. The sign and the rounding of the phase move to the table stage.
+  logic signed [6:0]  bin_1;
+  logic [15:0]        tau_1;
+  logic signed [23:0] product_2;
 
-  assign minus_bin = -8'(signed'(bin));
+  always_ff @(posedge proc_clk) begin
+    bin_1     <= signed'(bin);
+    tau_1     <= tau;
+    product_2 <= bin_1 * signed'({1'b0, tau_1});
+  end
 
-  always_ff @(posedge proc_clk)
-    phase_1 <= minus_bin * signed'({1'b0, tau});
+  // table index of the phase -kk tau in 2^-23 turn, rounded to 1/256 turn
+  logic [7:0] index;
 
-  // table index, rounded to 1/256 turn
-  logic [7:0] index_2;
-
-  always_ff @(posedge proc_clk)
-    index_2 <= 8'((phase_1 + 25'sd16384) >>> 15);
+  assign index = 8'((25'sd16384 - 25'(product_2)) >>> 15);
 
   // quarter-wave tables, which the full tables match exactly
   logic [5:0]        step;
   logic signed [9:0] sine_step, cosine_step;
   logic signed [9:0] cosine_3, sine_3;
 
-  assign step        = index_2[5:0];
+  assign step        = index[5:0];
   assign sine_step   = FD_SIN({2'b00, step});
   assign cosine_step = FD_COS({2'b00, step});
 
   always_ff @(posedge proc_clk)
-    case (index_2[7:6])
+    case (index[7:6])
       2'd0: begin cosine_3 <= cosine_step;  sine_3 <= sine_step;    end
       2'd1: begin cosine_3 <= -sine_step;   sine_3 <= cosine_step;  end
       2'd2: begin cosine_3 <= -cosine_step; sine_3 <= -sine_step;   end
