@@ -73,9 +73,9 @@ module eth_rx_parse (
   assign udp_data = data;
   assign udp_last = payload_index == payload_words - 1'b1;
 
-  // Header checks on word 10, where both arp and udp headers are complete. Word 10 is
-  // registered and the checks take the cycle after it, while the fifo waits, because its output
-  // register is often placed far from the parser's enables.
+  // Header checks on word 10, where both arp and udp headers are complete. They take the cycle
+  // after it from registers while the fifo waits, because the fifo output is often placed far
+  // from the enables below.
   logic broadcast;
   logic for_own_mac;
   logic is_arp_request;

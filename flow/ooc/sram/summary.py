@@ -17,11 +17,22 @@ def cells(stat_path):
     return counts
 
 
-def clocks(report_path):
-    fmax = json.loads(Path(report_path).read_text()).get("fmax", {})
+def clocks(report):
+    fmax = report.get("fmax", {})
     if not fmax:
-        raise ValueError("no fmax section in %s" % report_path)
+        raise ValueError("no fmax section")
     return {name: entry["achieved"] for name, entry in fmax.items()}
+
+
+def worst_path(report, clock):
+    for path in report.get("critical_paths", []):
+        steps = path.get("path", [])
+        if path.get("to", "").split()[-1:] == [clock] and steps:
+            logic = sum(step["delay"] for step in steps if step["type"] != "routing")
+            routing = sum(step["delay"] for step in steps if step["type"] == "routing")
+            return "%s -> %s (logic %.2f ns, routing %.2f ns)" % (
+                steps[0]["from"]["cell"], steps[-1]["to"]["cell"], logic, routing)
+    return "no path reported"
 
 
 def main():
@@ -41,12 +52,14 @@ def main():
     print("%s: %s" % (args.unit, ", ".join("%s %d" % item for item in sorted(counts.items()))))
 
     met = 0
+    paths = []
     print("| Seed | Clock | MHz | Result |")
     print("|---|---|---|---|")
     for seed in args.seeds:
         try:
             status = int((folder / ("%s.%s.status" % (args.unit, seed))).read_text())
-            achieved = clocks(folder / ("%s.%s.report.json" % (args.unit, seed)))
+            report = json.loads((folder / ("%s.%s.report.json" % (args.unit, seed))).read_text())
+            achieved = clocks(report)
         except (OSError, ValueError, KeyError) as error:
             print("| %s | | | no result (%s) |" % (seed, error))
             continue
@@ -54,8 +67,11 @@ def main():
         met += ok
         for name, value in sorted(achieved.items()):
             print("| %s | %s | %.1f | %s |" % (seed, name, value, "met" if value >= args.target else "missed"))
+            paths.append("seed %s %s: %s" % (seed, name, worst_path(report, name)))
     print("target %.0f MHz met on %d of %d seeds" % (args.target, met, len(args.seeds)))
-    return 0 if met > 0 else 1
+    print("\n".join(paths))
+    # every seed must meet, because the full design does not choose its seed for one unit
+    return 0 if met == len(args.seeds) else 1
 
 
 if __name__ == "__main__":
