@@ -27,38 +27,46 @@ module corr_rotator
 
   assign index = 8'((25'sd16384 - 25'(product_2)) >>> 15);
 
-  // quarter-wave tables, which the full tables match exactly
+  // Quarter-wave tables, which the full tables match exactly. The quadrant picks the table and
+  // the signs, and the signs are applied in the sums, so no negation follows the table.
   logic [5:0]        step;
   logic signed [9:0] sine_step, cosine_step;
   logic signed [9:0] cosine_3, sine_3;
+  logic              cosine_minus_3, sine_minus_3;
 
   assign step        = index[5:0];
   assign sine_step   = FD_SIN({2'b00, step});
   assign cosine_step = FD_COS({2'b00, step});
 
-  always_ff @(posedge proc_clk)
-    case (index[7:6])
-      2'd0: begin cosine_3 <= cosine_step;  sine_3 <= sine_step;    end
-      2'd1: begin cosine_3 <= -sine_step;   sine_3 <= cosine_step;  end
-      2'd2: begin cosine_3 <= -cosine_step; sine_3 <= -sine_step;   end
-      default: begin cosine_3 <= sine_step; sine_3 <= -cosine_step; end
-    endcase
+  always_ff @(posedge proc_clk) begin
+    cosine_3       <= index[6] ? sine_step : cosine_step;
+    sine_3         <= index[6] ? cosine_step : sine_step;
+    cosine_minus_3 <= index[6] ^ index[7];
+    sine_minus_3   <= index[7];
+  end
 
   // products
   // the sample arrives three cycles after its bin and tau, together with the table entry
   logic signed [18:0] re_cos_4, im_sin_4, re_sin_4, im_cos_4;
+  logic               cosine_minus_4, sine_minus_4;
 
   always_ff @(posedge proc_clk) begin
-    re_cos_4 <= in_re * cosine_3;
-    im_sin_4 <= in_im * sine_3;
-    re_sin_4 <= in_re * sine_3;
-    im_cos_4 <= in_im * cosine_3;
+    re_cos_4       <= in_re * cosine_3;
+    im_sin_4       <= in_im * sine_3;
+    re_sin_4       <= in_re * sine_3;
+    im_cos_4       <= in_im * cosine_3;
+    cosine_minus_4 <= cosine_minus_3;
+    sine_minus_4   <= sine_minus_3;
   end
 
   // sums, rounded
+  function automatic logic signed [19:0] signed_term(input logic signed [18:0] value, input logic minus);
+    return minus ? -20'(value) : 20'(value);
+  endfunction
+
   always_ff @(posedge proc_clk) begin
-    out_re <= 10'((20'(re_cos_4) - 20'(im_sin_4) + 20'sd256) >>> 9);
-    out_im <= 10'((20'(re_sin_4) + 20'(im_cos_4) + 20'sd256) >>> 9);
+    out_re <= 10'((signed_term(re_cos_4, cosine_minus_4) - signed_term(im_sin_4, sine_minus_4) + 20'sd256) >>> 9);
+    out_im <= 10'((signed_term(re_sin_4, sine_minus_4) + signed_term(im_cos_4, cosine_minus_4) + 20'sd256) >>> 9);
   end
 
 endmodule
