@@ -10,53 +10,63 @@ module corr_rotator
   output logic signed [9:0] out_im
 );
 
-  // phase -kk tau in 2^-23 turn, with kk the bin read as signed
-  logic signed [7:0]  minus_bin;
-  logic signed [24:0] phase_1;
+  // The phase multiplier has a register on each side and no logic, because the placer may put
+  // it far from the correlator. The sign and the rounding of the phase move to the table stage.
+  logic signed [6:0]  bin_1;
+  logic [15:0]        tau_1;
+  logic signed [23:0] product_2;
 
-  assign minus_bin = -8'(signed'(bin));
+  always_ff @(posedge proc_clk) begin
+    bin_1     <= signed'(bin);
+    tau_1     <= tau;
+    product_2 <= bin_1 * signed'({1'b0, tau_1});
+  end
 
-  always_ff @(posedge proc_clk)
-    phase_1 <= minus_bin * signed'({1'b0, tau});
+  // table index of the phase -kk tau in 2^-23 turn, rounded to 1/256 turn
+  logic [7:0] index;
 
-  // table index, rounded to 1/256 turn
-  logic [7:0] index_2;
+  assign index = 8'((25'sd16384 - 25'(product_2)) >>> 15);
 
-  always_ff @(posedge proc_clk)
-    index_2 <= 8'((phase_1 + 25'sd16384) >>> 15);
-
-  // quarter-wave tables, which the full tables match exactly
+  // Quarter-wave tables, which the full tables match exactly. The quadrant picks the table and
+  // the signs, and the signs are applied in the sums, so no negation follows the table.
   logic [5:0]        step;
   logic signed [9:0] sine_step, cosine_step;
   logic signed [9:0] cosine_3, sine_3;
+  logic              cosine_minus_3, sine_minus_3;
 
-  assign step        = index_2[5:0];
+  assign step        = index[5:0];
   assign sine_step   = FD_SIN({2'b00, step});
   assign cosine_step = FD_COS({2'b00, step});
 
-  always_ff @(posedge proc_clk)
-    case (index_2[7:6])
-      2'd0: begin cosine_3 <= cosine_step;  sine_3 <= sine_step;    end
-      2'd1: begin cosine_3 <= -sine_step;   sine_3 <= cosine_step;  end
-      2'd2: begin cosine_3 <= -cosine_step; sine_3 <= -sine_step;   end
-      default: begin cosine_3 <= sine_step; sine_3 <= -cosine_step; end
-    endcase
+  always_ff @(posedge proc_clk) begin
+    cosine_3       <= index[6] ? sine_step : cosine_step;
+    sine_3         <= index[6] ? cosine_step : sine_step;
+    cosine_minus_3 <= index[6] ^ index[7];
+    sine_minus_3   <= index[7];
+  end
 
   // products
   // the sample arrives three cycles after its bin and tau, together with the table entry
   logic signed [18:0] re_cos_4, im_sin_4, re_sin_4, im_cos_4;
+  logic               cosine_minus_4, sine_minus_4;
 
   always_ff @(posedge proc_clk) begin
-    re_cos_4 <= in_re * cosine_3;
-    im_sin_4 <= in_im * sine_3;
-    re_sin_4 <= in_re * sine_3;
-    im_cos_4 <= in_im * cosine_3;
+    re_cos_4       <= in_re * cosine_3;
+    im_sin_4       <= in_im * sine_3;
+    re_sin_4       <= in_re * sine_3;
+    im_cos_4       <= in_im * cosine_3;
+    cosine_minus_4 <= cosine_minus_3;
+    sine_minus_4   <= sine_minus_3;
   end
 
   // sums, rounded
+  function automatic logic signed [19:0] signed_term(input logic signed [18:0] value, input logic minus);
+    return minus ? -20'(value) : 20'(value);
+  endfunction
+
   always_ff @(posedge proc_clk) begin
-    out_re <= 10'((20'(re_cos_4) - 20'(im_sin_4) + 20'sd256) >>> 9);
-    out_im <= 10'((20'(re_sin_4) + 20'(im_cos_4) + 20'sd256) >>> 9);
+    out_re <= 10'((signed_term(re_cos_4, cosine_minus_4) - signed_term(im_sin_4, sine_minus_4) + 20'sd256) >>> 9);
+    out_im <= 10'((signed_term(re_sin_4, sine_minus_4) + signed_term(im_cos_4, cosine_minus_4) + 20'sd256) >>> 9);
   end
 
 endmodule
