@@ -323,8 +323,9 @@ module ddor_top #(
     .mdio_busy(mdio_busy[0]), .phy_reset(phy_reset[0]), .phy_interrupt(phy_interrupt[0]),
     .tb_running, .rw_abort, .frame_bad_fcs,
     /* verilator lint_off PINCONNECTEMPTY */
-    .frame_other(), .phy_setup_failed(),
+    .frame_other(),
     /* verilator lint_on PINCONNECTEMPTY */
+    .phy_setup_failed(phy_setup_failed[0]),
     .frame_late, .frame_early, .frame_duplicate
   );
 
@@ -361,13 +362,8 @@ module ddor_top #(
     .mdio_start(mdio_start[1]), .mdio_write(mdio_write[1]), .mdio_phy_address(mdio_phy_address[1]),
     .mdio_register(mdio_register[1]), .mdio_write_data(mdio_write_data[1]), .mdio_read_data(mdio_read_data[1]),
     .mdio_busy(mdio_busy[1]), .phy_reset(phy_reset[1]), .phy_interrupt(phy_interrupt[1]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .phy_setup_failed()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .phy_setup_failed(phy_setup_failed[1])
   );
-
-  // the ports do not report their pad skew setup yet
-  assign phy_setup_failed = 2'b00;
 
   // sram delay buffer
   sram_controller sram (
@@ -551,7 +547,7 @@ module ddor_top #(
   fit_unit fit (
     .proc_clk, .proc_rst(proc_rst_copy[18]),
     .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin, .fit_tap_word, .fit_tap_data,
-    .fit_tap_excluded(1'b0),
+    .fit_tap_excluded,
     .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
     .fit_enable, .fit_setting_write, .fit_setting_address, .fit_setting_value,
     .fit_grid_step, .fit_grid_half, .fit_shift_sum,
