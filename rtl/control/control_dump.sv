@@ -438,8 +438,17 @@ module control_dump #(
   assign fit_tap_data    = dump_rd_data[tap_tag[2][12]];
   assign fit_tap_excluded = excluded;
 
-  // mask word of the tap address in cycle k + 2, its bin's bit with the tap word in cycle k + 3
-  always_ff @(posedge proc_clk) excluded <= mask_rd_data[tap_tag[1][6:2]];
+  // The mask word of tap address k is read in cycle k and registered off the block RAM before its
+  // bin's bit is selected, so the bit meets the tap word in cycle k + 3.
+  logic [31:0] tap_mask_word;
+  logic [5:0]  send_mask_word;
+
+  assign mask_rd_word = state == TAP ? tap_address[12:7] : send_mask_word;
+
+  always_ff @(posedge proc_clk) begin
+    tap_mask_word <= mask_rd_data;
+    excluded      <= tap_mask_word[tap_tag[1][6:2]];
+  end
 
   localparam logic [1:0] KIND_FIXED = 2'd0;
   localparam logic [1:0] KIND_ACCUMULATOR = 2'd1;
@@ -480,7 +489,7 @@ module control_dump #(
       dump_rd_addr  <= '0;
       fit_rd_addr   <= '0;
       fit_data_held <= '0;
-      mask_rd_word  <= '0;
+      send_mask_word <= '0;
       mask_data_held <= '0;
       sent_pulse    <= 1'b0;
       for (int i = 0; i < 4; i++) begin
@@ -504,7 +513,6 @@ module control_dump #(
 
       if (state == TAP) begin
         dump_rd_addr <= tap_address[11:0];
-        mask_rd_word <= tap_address[12:7];
       end else if (state == FIT_FLAGS) begin
         fit_rd_addr <= flag_step == 3'd0 ? 10'd600 : 10'd601;
       end
@@ -537,7 +545,7 @@ module control_dump #(
           fetch_fixed[0] <= {16'd0, mask_generation};
         end else begin
           fetch_kind[0] <= KIND_MASK;
-          mask_rd_word  <= 6'(dump_word - 15'(MASK_FIRST + 1));
+          send_mask_word <= 6'(dump_word - 15'(MASK_FIRST + 1));
         end
         if (position >= 9'd2) dump_word <= dump_word + 1'b1;
         if (position == last_position) begin
