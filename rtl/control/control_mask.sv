@@ -94,7 +94,9 @@ module control_mask (
 
   assign mask_active_slot = active_slot;
 
-  // A word on the bus is never cut by a proc reset, so every copy takes it or none does.
+  // A word on the bus is never cut by a proc reset, so every copy takes it or none does. Command
+  // words arrive at least four cycles apart, so a word is in every copy before a commit that
+  // follows it is executed.
   initial mask_write = 1'b0;
 
   always_ff @(posedge proc_clk) begin
