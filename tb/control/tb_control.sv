@@ -243,6 +243,7 @@ module tb_control;
 
   // cycles of an executed commit and of a deciding cycle, taken in mid-cycle
   longint cycle = 0;
+  longint mid_cycle = 0;
   longint commit_cycle = -100;
   longint open_cycle = -100;
 
@@ -250,6 +251,7 @@ module tb_control;
 
   always @(negedge proc_clk) begin
     #1;
+    mid_cycle = cycle;
     if (dut.write_apply && dut.address == A_MASK_COMMIT) commit_cycle = cycle;
     if (mask_open) open_cycle = cycle;
   end
@@ -316,6 +318,8 @@ module tb_control;
   int response_between_segments = 0;
   int aborts = 0;
   int aborted_bytes = 0;
+  int last_length = 0;
+  longint last_byte_cycle = -1;
   logic [47:0] last_mac;
   logic [31:0] last_ip;
   int gap = 0;
@@ -335,6 +339,8 @@ module tb_control;
       if (tx_last) begin
         last_mac = tx_destination_mac;
         last_ip = tx_destination_ip;
+        last_length = datagram_length;
+        last_byte_cycle = mid_cycle;
         if (tx_destination_port == DUMP_PORT) begin
           int dump_index;
           int segment_index;
@@ -1261,6 +1267,47 @@ module tb_control;
     repeat (4) @(negedge proc_clk);
     check(mdio_starts == 1 && mdio_write[1] && mdio_phy_address[1] == 5'd3 && mdio_register[1] == 5'd1
           && mdio_write_data[1] == 16'h2345, "mdio frame started with its fields");
+
+    // the last byte of a dump taken in the deciding cycle: that dump has left and counts as sent
+    begin
+      int segments_before;
+      int starts_before;
+      logic [31:0] sent_before;
+      logic [31:0] overruns_before;
+
+      read_register(A_DUMP_SENT, sent_before, "dumps sent before a last byte at the deciding cycle");
+      read_register(A_DUMP_OVERRUN, overruns_before, "overruns before a last byte at the deciding cycle");
+      segments_before = segment_count;
+      starts_before = fit_starts;
+      @(negedge proc_clk);
+      dump_ready = 2'b11;
+      @(negedge proc_clk);
+      dump_ready = 2'b00;
+      wait (fit_starts == starts_before + 1);
+      repeat (20) @(negedge proc_clk);
+      fit_done = 1'b1;
+      @(negedge proc_clk);
+      fit_done = 1'b0;
+      wait (segment_count == segments_before + 47);
+      wait (datagram_length == 979);
+      hold_tx = 1'b1;
+      repeat (10) @(negedge proc_clk);
+      check(datagram_length == 979, $sformatf("last segment held %0d bytes into its 980", datagram_length));
+      @(posedge proc_clk);
+      hold_tx = 1'b0;
+      @(negedge proc_clk);
+      mask_open = 1'b1;
+      @(negedge proc_clk);
+      mask_open = 1'b0;
+      check(segment_count == segments_before + 48 && last_length == 980 && open_cycle == last_byte_cycle,
+            $sformatf("last segment of %0d bytes left with its last byte in the deciding cycle", last_length));
+      repeat (50) @(negedge proc_clk);
+      check(aborts == 1, "no abort after a segment whose last byte left in the deciding cycle");
+      read_register(A_DUMP_SENT, value, "dumps sent after a last byte at the deciding cycle");
+      check(value == sent_before + 1, "that dump counted as sent");
+      read_register(A_DUMP_OVERRUN, value, "overruns after a last byte at the deciding cycle");
+      check(value == overruns_before, "and not as an overrun");
+    end
 
     // an opening while the fit still runs: that dump waits for fit_done and sends nothing, and the
     // period that ends meanwhile is not sent either
