@@ -26,6 +26,23 @@ The worst path on every seed is the read-out: the DP16KD output (4.26 ns clock t
 
 Two correlators take 5,346 LUTs, 36 DP16KD and 18 MULT18X18D against the estimate of 5,000 LUTs, 36 RAMs and 18 multipliers, so the LUTs are 6.9% over it. A requantizer that selects the nine result bits instead of shifting the whole word was tried and saved only about 40 LUTs, so the plain shifter was kept.
 
+Rotator
+-------
+
+On seed 3 of place-and-route run 9 the worst ``proc_clk`` path ran from the correlator's input register of the bin through the negation of the bin into the rotator's phase multiplier and back to the phase register, 12.16 ns with 7.71 ns of routing, because the placer put the multiplier 47 columns from the correlator. The multiplier now takes a registered bin and delay of its own and feeds a register directly, and the sign and rounding of the phase moved into the next stage, as ``(16384 - kk tau) >>> 15``. The latency from bin to rotated sample stays five cycles. That stage first also negated the table entry for its quadrant, and it became the rotator's worst path. The table now gives the quarter-wave entry with two sign bits, and the sums of the rotation apply them.
+
+The rotator was timed alone between registers (a wrapper with input and output registers, ``--freq 107``, four seeds, not part of the flow) and inside the correlator with ``bash flow/ooc/corr/run.sh``:
+
+======================================  ==============================  ==============================  ===============
+Rotator                                 Alone, seeds 1 to 4 (MHz)       Correlator, seeds 1 to 4 (MHz)  Correlator LUTs
+======================================  ==============================  ==============================  ===============
+release 1.0                             133.96, 132.40, 143.12, 130.21  113.64, 112.70, 116.05, 116.21  2,673
+registered multiplier                   125.49, 129.47, 128.12, 129.00  117.79, 117.29, 116.08, 115.54  2,668
+registered multiplier, signs in sums    159.72, 168.55, 159.57, 165.04  118.23, 116.96, 117.92, 116.74  2,739
+======================================  ==============================  ==============================  ===============
+
+The release 1.0 figures of the correlator are those of the table above. Alone, the worst path of release 1.0 is the bin through the negation and the multiplier (6.99 to 7.68 ns), that of the registered multiplier the rounding, table and negation (7.72 to 7.97 ns), and with the signs in the sums the table stage or the sums (5.93 to 6.27 ns). Inside the correlator the registered multiplier alone still put the table stage first on seed 3 (``rotator.product_2`` to ``rotator.cosine_3``, 8.61 ns with 5.82 ns of routing). With the signs in the sums the read-out is the worst path on every seed again. Each correlator takes 66 LUTs more than in release 1.0. ``bash tb/corr/run.sh`` matches the model bit for bit on each version and fails with the rounding constant one low or a sign bit taken from the wrong index bit. The full design has not been placed with the new rotator, so the cross-die route of run 9 is not measured.
+
 Not checked
 -----------
 

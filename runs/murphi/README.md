@@ -20,6 +20,10 @@ It checks that every read returns the newest write in bus order, that a write on
 
 The sizes are one address, so that every request meets every other, queues one deep (the arbiter sees only the heads), return queues two deep and write data that alternate between two values, so that neighbouring writes differ. The command stage between the arbiter and the pins is folded into the pins, and one extra return stage keeps the grant-to-return delay of the RTL. The two ODDRX1F stages, which delay address, control, write data and output enable alike, are folded in the same way, and the return path carries their two cycles. Without these cuts the state space passed 30 million states without finishing. The model leaves out addresses (every request collides, so a wrong address is not modelled), data widths, the gray coding of the pointers (one synchronizer delay stands for it), the proc side of the request crossings (requests arrive at any cycle), and the SRAM timing within a cycle, which the idle-cycle rule stands for. The reset run lets the proc side take a word every cycle. Waiting bounds are checked without a reset and with one data value, one watched queue a run. The credit run lets the proc side stop for any number of cycles.
 
+## Request queue (`formal/request_queue.m`)
+
+Each request queue has a registered ready, which cannot see the push it accepts, and keeps one entry for that push. The model follows one queue at its RTL depth of 16 entries with `proc_clk` and `sram_clock` edges in any order. The writer may ask in any proc cycle and is taken when the ready is set, the ready is set from the pointers of the previous cycle as in `sram_fifo.sv`, and the sram side may take its head or leave it. Each side sees the other's pointer through its synchronizer as any value between the last one seen and the present one, which covers every delay of the gray-coded pointers. A reset clears both sides at once and may come at any time. Each entry holds the write pointer it was pushed at. The model checks that every push finds its slot read (`request queue overflow`), that every entry taken is the one pushed at that pointer, that no seen pointer passes the pointer it follows, and, as liveness, that the ready can always be set again. It leaves out the data, the arbiter (the head may wait any number of cycles) and the clock ratio, which only narrow the orders that the model already allows.
+
 ## Results
 
 | Run | Model | Expected | States | Time |
@@ -36,6 +40,9 @@ The sizes are one address, so that every request meets every other, queues one d
 | `pipe_proc_stops` | proc side may stop | no error | 3,552,938 | 79 s |
 | `pipe_no_credit` | proc side may stop, no read credit | must stop: return queue overflow | | 235 s |
 | `pipe_stray_return` | return path not reset | must stop: read word with no read outstanding | | 12 s |
+| `queue` | one request queue, 16 entries | no error | 57,121 | 4 s |
+| `queue_two` | one request queue, 2 entries | no error | 57 | 0 s |
+| `queue_no_slack` | ready falls only at 16 entries | must stop: request queue overflow | | 0 s |
 
 The four ring runs and `ring_no_guard` were run again after the check got its own constant (`GUARD`): `ring` gave the same 9,738,704 states in 181 s on the loaded machine, and the four must-stop runs stopped on their assertions within a second.
 
@@ -49,6 +56,8 @@ The pipeline rows are now from the run with the read latency of 6 (`RETURN_STAGE
 `pipe_no_credit` took 235 s to reach its overflow, against 14 s before, so it is now the second run close to the limit.
 
 While the models were cut down, two runs went over the limit and were changed: `pipe_reset` with a slow proc side (13.2 million states, 222 s, then a proc side that takes a word every cycle) and `pipe_wait_lr` with two data values (no result in 300 s at 13.3 million states, then one value).
+
+The three queue runs were added with the registered ready. `formal/run.sh` then ran all 15 runs on two cores (`taskset -c 11,12`) of a machine at a load average of 30 to 60. Fourteen ended as listed, with the ring at 130 s and the pipeline runs within 168 s. `pipe_wait_lr` had no result within the limit (8.19 million of its 8.73 million states at 287 s), which counts as a failure, and passed on three cores (`taskset -c 10-12`) in 209 s with the 8,730,639 states of the table. The pipeline model did not change. In the shortest trace of `queue_no_slack` the writer pushes in 17 proc cycles in a row while the sram side takes nothing, and the 17th push finds its slot unread, because the ready of that cycle was set from 15 entries.
 
 ## Counterexamples and the tests made from them
 

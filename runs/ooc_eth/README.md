@@ -64,6 +64,49 @@ The Ethernet units were timed again with `flow/ooc/eth/run.sh` on the RTL of com
 
 The write side lost about 50 MHz to the pointer sum and subtract in front of the new register and still clears 167 MHz on every seed. The other units are within a few MHz of the table above, and every unit meets its target on all four seeds.
 
+## Paths named by release 1.0
+
+Two of the worst `proc_clk` paths of place-and-route run 9 were in the ports. On seed 1 the port 1 receive FIFO's output register fed the parser's UDP length check (a 17-bit sum and compare against the frame length), whose result enabled the start, source and length registers of the datagram, 11.98 ns with 9.83 ns of routing. On seed 4 the priority select of port 0's counter bank ran into the clear of its pending bit and through the counter read and increment into the counter memory, 12.55 ns with 10.13 ns of routing. Three changes take the logic out of those cycles:
+
+* The parser registers word 10 and takes the header decision in the cycle after it, from registers only, while the FIFO waits one cycle. Every frame therefore takes one cycle more in the parser, with the same decisions and payload. Word 10 is the earliest word that holds every field the decision needs.
+* The UDP receiver of port 1 keeps the test for the last byte of a datagram as a register, set a cycle ahead, so its ready to the FIFO starts at a flip-flop.
+* The counter bank takes the lowest pending event and clears its bit in one cycle (a decrement and two ANDs in place of the priority encoder and decoder) and increments the counter of that event in the next, so the select is a register by the time it addresses the counter memory. An event is counted one cycle later than before, and `counter_value` still follows `counter_index` by one cycle.
+
+The whole ports were added to `flow/ooc/eth/run.sh`, because the paths run between units, and `eth_udp_rx` and `eth_counters` were added as units. The ports take the simulation branch of `rgmii_io`, whose falling-edge register stands in for the IDDRX1F cells and halves the receive clock's period for one path, so their MAC clocks are constrained at 125 MHz and judged by the MAC units' own runs at 167 MHz. The summary now fails unless every seed meets. Both runs below were made with that script, the first on the RTL of commit ebc43e8 and the second on commit 58b464e, four seeds side by side on a machine at a load average of 15 to 64:
+
+| Unit, clock | Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 | COMB |
+|---|---|---|---|---|---|---|
+| `eth_port0`, `proc_clk` | before | 119.6 | 111.0 | 117.9 | 116.2 | 4,082 |
+| `eth_port0`, `proc_clk` | after | 124.3 | 127.6 | 119.0 | 122.4 | 4,106 |
+| `eth_port1`, `proc_clk` | before | 131.1 | 130.4 | 130.3 | 133.0 | 2,797 |
+| `eth_port1`, `proc_clk` | after | 141.6 | 148.5 | 140.4 | 135.1 | 2,892 |
+| `eth_counters` | before | 116.3 | 117.9 | 123.2 | 119.1 | 227 |
+| `eth_counters` | after | 178.3 | 184.2 | 181.8 | 171.9 | 241 |
+| `eth_rx_parse` | before | 151.4 | 144.1 | 148.7 | 147.2 | 363 |
+| `eth_rx_parse` | after | 145.3 | 154.3 | 147.2 | 135.8 | 355 |
+| `eth_udp_rx` | before | 293.3 | 300.7 | 317.3 | 311.9 | 105 |
+| `eth_udp_rx` | after | 336.6 | 321.9 | 342.1 | 321.2 | 106 |
+
+Frequencies are in MHz and the cells (TRELLIS_COMB) are those of seed 1. The units that did not change gave the same figures in both runs. Every unit meets its target on all four seeds in both runs. Before the change the worst `proc_clk` path of both ports was the counter bank:
+
+```
+eth_port0 seed 2, 9.01 ns (2.86 ns logic, 6.15 ns routing)
+  frame_other pulse -> pending -> select -> counter memory read -> increment -> counters.value.0.5$DPRAM_COMB3.WD
+eth_port1 seed 3, 7.67 ns (2.62 ns logic, 5.06 ns routing)
+  rx_end pulse -> pending -> select -> counter memory read -> increment -> counters.value.1.7$DPRAM_COMB3.WD
+```
+
+After it, the counter bank's worst path starts at the registered select (5.82 ns on seed 4 of the unit), port 0's worst path lies in the VDIF receiver's present-bit table and port 1's in the parser's ARP decision, both inside one unit:
+
+```
+eth_port0 seed 3, 8.40 ns (2.82 ns logic, 5.59 ns routing)
+  receive.frame_TRELLIS_FF_Q_8 -> receive.present.0.13$DPRAM_COMB3.WRE
+eth_port1 seed 4, 7.40 ns (1.65 ns logic, 5.75 ns routing)
+  parser registers -> ARP request compare -> parse.arp_mac_TRELLIS_FF_Q_37.CE
+```
+
+The parser alone lost 8 MHz on its worst seed (135.8 against 144.1), with its worst path from the new word 10 register through the payload length into `udp_last`, still 29 MHz above its target. Out of context the FIFO output register is placed next to the parser, so these runs cannot show the cross-die route of run 9. What they show is that no path from the FIFO output or from the counter select reaches those enables in one cycle any more. The port 1 and port 0 testbenches (`bash tb/eth/run.sh`, `bash tb/vdif/run.sh`) pass in Verilator and Icarus on the new RTL, including the 700-cycle bound on the table entry of every stored frame.
+
 ## Size against the estimate
 
 The requirements give 4,400 LUTs and 8 RAMs for both MACs with VDIF framing. The whole ports, synthesized with `synth_ecp5 -nowidelut`, come to:

@@ -43,7 +43,7 @@ clk-to-q  0.40  0.40 Source lw_ready_LUT4_Z_D_CCU2C_S0_B0_TRELLIS_FF_Q_1.Q   (re
 
 In the full design the same full flag runs on through the writer's ready into enables across the die, which was the worst path of seed 2 of place-and-route run 9 and of both region runs. Each request queue now has a ready register. It is set when the queue held at most 14 entries at the start of the cycle, as the write side saw them, and `sram_ready` was set. The ready cannot see a push in its own cycle, so a writer can push once more after the queue has reached 15 entries, and the 16th entry is kept for that push. The queue no longer refuses a push itself, so the write enable is the writer's valid and the ready register alone. The ready rises one cycle after `sram_ready`, and a reset of either domain clears it with `sram_ready`, asynchronously.
 
-`bash flow/ooc/sram/run.sh` on commit fbe3f91, four seeds side by side at a load average of 10 to 19:
+`bash flow/ooc/sram/run.sh` on commit fbe3f91, four seeds side by side on the shared machine:
 
 | Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
@@ -61,7 +61,7 @@ clk-to-q  0.40  0.40 Source rr_ready_TRELLIS_FF_Q_DI_LUT4_Z_C_CCU2C_S0_B0_TRELLI
    setup  0.00  6.05 Sink rr_ready_TRELLIS_FF_Q.DI
 ```
 
-The worst `sram_clock` path on every seed runs from a return queue's synchronized read pointer through the read credit and the round robin to a request queue's read pointer, as before. The summary now fails unless every seed meets both clocks, because the full design does not pick its seed for one unit. On the release run's results it reports `target 133 MHz met on 3 of 4 seeds` and exits 1.
+The worst `sram_clock` path of every seed starts at the synchronized read pointer of a return queue, as in the release run, and ends at a request queue's read pointer through the read credit and the round robin. The summary now fails unless every seed meets both clocks, because the full design does not pick its seed for one unit. On the release run's results it reports `target 133 MHz met on 3 of 4 seeds` and exits 1.
 
 ### The bound on the queue
 
