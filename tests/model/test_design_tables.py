@@ -68,9 +68,9 @@ def recorded(monkeypatch):
     group_delay_fit = fit.fit
     rotate = feeder.fringe_rotate
 
-    def recorded_fit(*args):
-        used["weights"].append(args[5])
-        return group_delay_fit(*args)
+    def recorded_fit(*args, **keywords):
+        used["weights"].append(keywords["bin_table"] if "bin_table" in keywords else args[5])
+        return group_delay_fit(*args, **keywords)
 
     def recorded_rotate(*args):
         used["steps"].append(args[5] if len(args) > 5 else tables.FRINGE_STEPS)
