@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# concurrent requests of the interface, each against the unit that owns it, in verilator and icarus
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
+out=${BUILD:-$root/build}/interface
+jobs=${INTERFACE_JOBS:-3}
+tb=$root/tb/interface
+
+rm -rf "$out"
+mkdir -p "$out"
+
+control="$rtl/control/regmap_pkg.sv $rtl/control/control_counters.sv $rtl/control/control_spi.sv
+         $rtl/control/control_tx.sv $rtl/control/control_command.sv $rtl/control/control_dump.sv
+         $rtl/control/control_unit.sv"
+eth="$rtl/eth/eth_pkg.sv $rtl/eth/eth_sync.sv $rtl/eth/eth_reset_join.sv $rtl/eth/eth_toggle_pulse.sv
+     $rtl/eth/eth_frame_fifo.sv $rtl/eth/eth_mac_rx.sv $rtl/eth/eth_mac_tx.sv $rtl/eth/eth_mdio.sv
+     $rtl/eth/eth_mac.sv $rtl/io/rgmii_io.sv"
+
+declare -A sources
+sources[tb_start_pps]="$rtl/top/timebase.sv"
+sources[tb_pair_copy]="$rtl/fit/fit_records.sv"
+
+benches=(tb_start_pps tb_pair_copy)
+if [ -n "${INTERFACE_BENCHES:-}" ]; then
+  read -r -a benches <<< "$INTERFACE_BENCHES"
+fi
+
+build_and_run() {
+  local bench=$1
+  local dir=$out/$bench
+  mkdir -p "$dir"
+  # shellcheck disable=SC2086
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+       --Mdir "$dir/verilator" -o "$bench" ${sources[$bench]} "$tb/$bench.sv" > "$dir/verilator_build.log" 2>&1; then
+    "$dir/verilator/$bench" > "$dir/verilator.log" 2>&1 || true
+  else
+    cp "$dir/verilator_build.log" "$dir/verilator.log"
+  fi
+  # shellcheck disable=SC2086
+  if iverilog -g2012 -o "$dir/$bench.vvp" -s "$bench" ${sources[$bench]} "$tb/$bench.sv" > "$dir/icarus_build.log" 2>&1; then
+    vvp -n "$dir/$bench.vvp" > "$dir/icarus.log" 2>&1 || true
+  else
+    cp "$dir/icarus_build.log" "$dir/icarus.log"
+  fi
+}
+
+running=0
+for bench in "${benches[@]}"; do
+  build_and_run "$bench" &
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then
+    wait -n || true
+    running=$((running - 1))
+  fi
+done
+wait
+
+passed=0
+failed=0
+for bench in "${benches[@]}"; do
+  for simulator in verilator icarus; do
+    log=$out/$bench/$simulator.log
+    result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" 2>/dev/null | tail -1 || true)
+    if [ -z "$result" ]; then
+      echo "== $bench ($simulator): no result"
+      tail -20 "$log" 2>/dev/null || true
+      failed=$((failed + 1))
+      continue
+    fi
+    echo "== $bench ($simulator): $result"
+    grep -E '^(FAIL|MISS)' "$log" || true
+    passed=$((passed + $(echo "$result" | cut -d' ' -f1)))
+    failed=$((failed + $(echo "$result" | cut -d' ' -f3)))
+  done
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
