@@ -11,6 +11,9 @@ tb=$root/tb/interface
 rm -rf "$out"
 mkdir -p "$out"
 
+# the top level's own reset lines for the monitored domains
+python3 "$tb/domain_resets.py" "$rtl/ddor_top.sv" "$out/domain_resets.sv"
+
 control="$rtl/control/regmap_pkg.sv $rtl/control/control_counters.sv $rtl/control/control_spi.sv
          $rtl/control/control_tx.sv $rtl/control/control_command.sv $rtl/control/control_dump.sv
          $rtl/control/control_unit.sv"
@@ -21,8 +24,9 @@ eth="$rtl/eth/eth_pkg.sv $rtl/eth/eth_sync.sv $rtl/eth/eth_reset_join.sv $rtl/et
 declare -A sources
 sources[tb_start_pps]="$rtl/top/timebase.sv"
 sources[tb_pair_copy]="$rtl/fit/fit_records.sv"
+sources[tb_domain_reset]="$rtl/top/reset_sync.sv $rtl/top/clock_heartbeat.sv $rtl/top/clock_monitor.sv $out/domain_resets.sv"
 
-benches=(tb_start_pps tb_pair_copy)
+benches=(tb_start_pps tb_pair_copy tb_domain_reset)
 if [ -n "${INTERFACE_BENCHES:-}" ]; then
   read -r -a benches <<< "$INTERFACE_BENCHES"
 fi
