@@ -26,10 +26,11 @@ sources[tb_start_pps]="$rtl/top/timebase.sv"
 sources[tb_pair_copy]="$rtl/fit/fit_records.sv"
 sources[tb_mdio_setup]="$eth"
 sources[tb_host_requests]="$control $rtl/eth/eth_pkg.sv $rtl/eth/eth_counters.sv $rtl/eth/eth_udp_tx.sv"
+sources[tb_source_address]="$rtl/eth/eth_pkg.sv $rtl/eth/eth_udp_tx.sv"
 sources[tb_arp]="$rtl/eth/eth_pkg.sv $rtl/eth/eth_udp_tx.sv $rtl/vdif/vdif_band_buffer.sv $rtl/vdif/vdif_framer.sv"
 sources[tb_domain_reset]="$rtl/top/reset_sync.sv $rtl/top/clock_heartbeat.sv $rtl/top/clock_monitor.sv $out/domain_resets.sv"
 
-benches=(tb_host_requests tb_start_pps tb_pair_copy tb_domain_reset tb_mdio_setup tb_arp)
+benches=(tb_host_requests tb_source_address tb_start_pps tb_pair_copy tb_domain_reset tb_mdio_setup tb_arp)
 if [ -n "${INTERFACE_BENCHES:-}" ]; then
   read -r -a benches <<< "$INTERFACE_BENCHES"
 fi
