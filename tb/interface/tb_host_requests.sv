@@ -607,6 +607,22 @@ module tb_host_requests;
     known_miss(mixed == 0, $sformatf("ctrl_port written while a segment is built reaches that segment: source port %0d, %0d before",
                                      sent_source_port[(first_segment + 5) % 512], CTRL_PORT_A));
 
+    // the time base start input follows the start write by the period arithmetic
+    begin
+      int started;
+      started = -1;
+      fork
+        write_register(A_START, 32'd1, "start");
+        for (int i = 0; i < 400 && started < 0; i++) begin
+          @(negedge proc_clk);
+          if (start) started = count;
+        end
+      join
+      check(started - delivered >= 31 && started - delivered <= 36,
+            $sformatf("start input %0d cycles after the last byte of the start write", started - delivered));
+      $display("- start input %0d cycles after the last byte of the start write", started - delivered);
+    end
+
     $display("%0d known misses", misses);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_host_requests failed");
