@@ -150,7 +150,7 @@ The plan was read against the requirements before any design work, with concrete
      - Three outcomes that ``doc/interface.rst`` states were not given by the control unit: a domain bit written together with the proc bit was cleared by the proc reset instead of being held for ``reset_hold``; in the first switch after a proc reset the slot that the switch puts in force was unlocked for one cycle, so a ``segment_phase`` write reached the segment being loaded; a ``domain_reset`` write executed in the last cycle of an earlier write's wait was lost with status ``ok``. A ``ctrl_ip`` write during a port 1 datagram gave a header checksum of one address and a header of the other.
      - The domain holds are registers outside the proc reset and take their request in the last cycle of the wait; the slot lock also covers the cycle after the arm falls; a write in the last wait cycle stays pending; port 1 holds a datagram's source MAC and IP address from the cycle in which the checksum sums them.
      - Control testbench (two domain bits held together, the three cases above, alignment and MDIO refused while busy, a dump completed after ``dump_enable`` is cleared) and port 1 testbench; the interface table lists every row with its outcome (32 rows).
-     - Fixed at commits ba729d8 and 2a6e85b. ``tb/control`` passes 6,460 checks in Verilator and Icarus, and each new check fails on its planted fault (``runs/interface``). Ten rows rest on reading the RTL alone and have no test; they are listed in the README's known issues. The ``ctrl_ip`` fix has no test, because the port testbench's receive filter compares against the same address.
+     - Fixed at commits ba729d8 and 2a6e85b. ``tb/control`` passes 6,460 checks in Verilator and Icarus, and each new check fails on its planted fault (``runs/interface``). The rows that rested on reading the RTL alone, the ``ctrl_ip`` fix among them, are tested in ``tb/interface``, where two outcomes are kept as known misses listed in the README's known issues.
    * - R24
      - serious
      - The gate-level testbench's DP16KD model read the high byte of each 18-bit INITVAL word one bit too high and had no x9 mode, while synthesis maps the local engines' partial-sum tables to DP16KD in x9. The smoke test of the release netlist failed on the model, not on the netlist.

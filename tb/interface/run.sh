@@ -39,16 +39,14 @@ build_and_run() {
   local bench=$1
   local dir=$out/$bench
   mkdir -p "$dir"
-  # shellcheck disable=SC2086
   if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
        --Mdir "$dir/verilator" -o "$bench" ${sources[$bench]} "$tb/$bench.sv" > "$dir/verilator_build.log" 2>&1; then
-    "$dir/verilator/$bench" > "$dir/verilator.log" 2>&1 || true
+    "$dir/verilator/$bench" > "$dir/verilator.log" 2>&1 && echo 0 > "$dir/verilator.rc" || echo $? > "$dir/verilator.rc"
   else
     cp "$dir/verilator_build.log" "$dir/verilator.log"
   fi
-  # shellcheck disable=SC2086
   if iverilog -g2012 -o "$dir/$bench.vvp" -s "$bench" ${sources[$bench]} "$tb/$bench.sv" > "$dir/icarus_build.log" 2>&1; then
-    vvp -n "$dir/$bench.vvp" > "$dir/icarus.log" 2>&1 || true
+    vvp -n "$dir/$bench.vvp" > "$dir/icarus.log" 2>&1 && echo 0 > "$dir/icarus.rc" || echo $? > "$dir/icarus.rc"
   else
     cp "$dir/icarus_build.log" "$dir/icarus.log"
   fi
@@ -81,6 +79,11 @@ for bench in "${benches[@]}"; do
     grep -E '^(FAIL|MISS)' "$log" || true
     passed=$((passed + $(echo "$result" | cut -d' ' -f1)))
     failed=$((failed + $(echo "$result" | cut -d' ' -f3)))
+    # a simulator that exits badly after its result line still fails the run
+    if [ "$(cat "$out/$bench/$simulator.rc" 2>/dev/null)" != 0 ] && [ "$(echo "$result" | cut -d' ' -f3)" = 0 ]; then
+      echo "== $bench ($simulator): exit status $(cat "$out/$bench/$simulator.rc" 2>/dev/null)"
+      failed=$((failed + 1))
+    fi
   done
 done
 

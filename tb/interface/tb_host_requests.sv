@@ -463,6 +463,7 @@ module tb_host_requests;
       if (offset == 12) check(outcome == 0, "adc_align_tap changed well after its reads reads old");
     end
     check(mixed > 0, "adc_align_tap is read one word at a time, so a change between its words mixes them");
+    $display("- adc_align_tap read mixed for %0d of 21 change cycles", mixed);
 
     // two domain_reset writes, the second within the wait of the first, and a third while both are held
     write_register(A_RESET_HOLD, 32'd300, "reset_hold");

@@ -92,7 +92,7 @@ Each missed target, failing test and open item, with its reason.
 15. The two-unit top-level testbench is not run at full length. At full size it simulates 1,637 to 2,381 proc cycles a second on one thread (`runs/rates`), so one station second with its start-up second would take 19 to 27 hours. The stated rates are shown by the rate bench instead, over one full station second at the release commit. The bench leaves out the ADC capture and front end, the phase-calibration extractors, the correlators, the fit, the control unit, port 1 and the second unit, returns the unit's own frames as the remote stream and keeps the delay model at zero.
 16. The droop compensator taps fitted for a sixth-order CIC (model only, `--cic-order 6`) leave a ripple of 0.964 to 1.027 over 0 to 0.375 of the channel rate, against 0.972 to 1.017 for the fifth order, because seven taps cannot follow the deeper droop. The test that asks for the fifth-order ripple is kept as an expected failure, and the ripple's effect on the 2-bit loss has not been measured alone (`runs/delay_stats/cic6_model.md`).
 17. Unit regions (`flow/floorplan.py`, `FLOORPLAN=1`) stall nextpnr's static placer in its strict legalisation: seeds 1 and 2 of run 7 and of run 8 were stopped there after 25 to 46 minutes. Partial sets place and route: the two band back ends alone and the fit alone on seed 1 of run 9 reach 71.5 and 71.3 MHz on proc_clk against 83.47 MHz without regions, both limited by an SRAM request queue's full flag running combinationally into port 0 across the die. The committed flow places without regions (`doc/floorplan.rst`, `runs/pnr`).
-18. Ten outcomes of the interface's concurrent-requests table rest on reading the RTL alone and have no test: a counter read in the cycle of its event, `host_mac` or `host_ip` written during a dump (at the control unit), `ctrl_ip` written while a port 1 datagram is built, the content of the older dump after an overrun, a later `domain_reset` joining a held one, a host reset during a loss of clock, a PPS edge in the cycle of the time base start, a host MMD access cut by the PHY setup, ARP requests meeting on either port, and the pair copy against `fit_start` (`runs/interface`).
+18. Two outcomes of the interface's concurrent-requests table are not given by the RTL and are kept as known misses of `tb/interface`: a `ctrl_port` write reaches the port 1 datagram being built, and a proc reset that cuts a host MDIO frame to device 2 in its data can leave the pad skew in the host's MMD register, because the PHY takes the setup's preamble as the rest of the cut frame and loses the setup's first write, which the read-back through the same pointer does not see. The other rows that rested on reading the RTL alone are tested there, except the older dump after an overrun, which the dump cut-off replaced (`runs/interface`).
 19. When a period ends while its dump is still being sent (an overrun), the older dump completes, but the accumulator words that it sends after the swap are read from the newer period's bank, because each correlator reads its finished bank through the current bank select. Its header and fit results stay those of its own period, and only `dump_overrun` and the skipped sequence number of the newer dump show the mix, so the host must discard the older dump's accumulator words after an overrun (`doc/interface.rst`).
 20. The SRAM controller's out-of-context script asks for 133 MHz on both of its clocks, and seed 2 reaches 123.2 MHz on proc_clk (`runs/release`); the other three seeds meet it. At full size the controller's request queue full flags start the worst path of seed 2 and of both region runs (item 1).
 21. `make release` does not pass in one piece while the quasar target is missed, because the statistics step fails on it. The release run on commit 2a7d340 passed every other lane except place and route, which failed on the committed seed of that time (`runs/release`).
