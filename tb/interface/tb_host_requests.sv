@@ -403,7 +403,6 @@ module tb_host_requests;
   endfunction
 
   initial begin
-    logic [31:0] value;
     logic [31:0] counted;
     int outcome;
     int previous;
@@ -411,6 +410,7 @@ module tb_host_requests;
     int written;
     int segments;
     int mixed;
+    int port_changed;
     int errors;
     int rise [7];
     int fall [7];
@@ -440,7 +440,6 @@ module tb_host_requests;
     end
 
     // adc_align_tap read as two words in one command, the taps changing between them
-    previous = 0;
     mixed = 0;
     for (int offset = -8; offset <= 12; offset++) begin
       logic [41:0] old_tap;
@@ -584,7 +583,7 @@ module tb_host_requests;
     errors = 0;
     written = 0;
     segments = 0;
-    mixed = 0;
+    port_changed = 0;
     for (int i = first_segment; i < sent; i++) begin
       bit changed;
       changed = written > 0 || !is_segment(i);
@@ -597,7 +596,7 @@ module tb_host_requests;
                  sent_source_mac[i], sent_source_ip[i], sent_checksum_good[i]);
       end
       if (sent_source_port[i] != (changed ? CTRL_PORT_B : CTRL_PORT_A)) begin
-        if (i == first_segment + 5) mixed++;
+        if (i == first_segment + 5) port_changed++;
         else errors++;
       end
     end
@@ -605,7 +604,7 @@ module tb_host_requests;
     check(errors == 0, $sformatf("%0d datagrams not from the source in force at their first byte", errors));
     check(sent_first_byte[(first_segment + 5) % 512] < delivered && !is_segment(first_segment + 6),
           "unit addresses written while segment 5 was built, its response next");
-    known_miss(mixed == 0, $sformatf("ctrl_port written while a segment is built reaches that segment: source port %0d, %0d before",
+    known_miss(port_changed == 0, $sformatf("ctrl_port written while a segment is built reaches that segment: source port %0d, %0d before",
                                      sent_source_port[(first_segment + 5) % 512], CTRL_PORT_A));
 
     // the time base start input follows the start write by the period arithmetic
