@@ -24,9 +24,14 @@ module eth_mdio #(
   logic [5:0] slot;
   logic [COUNT_WIDTH-1:0] count;
   logic reading;
+  logic leading;
+  logic flushed;
   logic mdio_synced;
 
   eth_sync mdio_sync (.clk, .rst, .in(mdio_in), .out(mdio_synced));
+
+  // The first frame after a reset gets 32 more preamble bits, so that a PHY still inside a frame that
+  // the reset cut takes them as the rest of that frame and then sees a whole preamble.
 
   // slot: mdc low half then high half, the output changes as mdc falls
   always_ff @(posedge clk or posedge rst)
@@ -35,6 +40,8 @@ module eth_mdio #(
       slot <= '0;
       count <= '0;
       reading <= 1'b0;
+      leading <= 1'b0;
+      flushed <= 1'b0;
       busy <= 1'b0;
       mdc <= 1'b0;
       mdio_out <= 1'b1;
@@ -46,6 +53,8 @@ module eth_mdio #(
       if (start) begin
         busy <= 1'b1;
         reading <= !write;
+        leading <= !flushed;
+        flushed <= 1'b1;
         frame <= {32'hFFFF_FFFF, 2'b01, write ? 2'b01 : 2'b10, phy_address, register_address, 2'b10, write_data};
         slot <= '0;
         count <= '0;
@@ -53,7 +62,7 @@ module eth_mdio #(
     end else begin
       count <= count + 1'b1;
       if (count == COUNT_WIDTH'(0) && !mdc) begin
-        mdio_out <= frame[63];
+        mdio_out <= leading || frame[63];
         mdio_enable <= !(reading && slot >= 6'd46);
       end
       if (count == COUNT_WIDTH'(HALF_PERIOD - 1)) begin
@@ -62,6 +71,12 @@ module eth_mdio #(
         if (!mdc) begin
           if (reading && slot >= 6'd48)
             read_data <= {read_data[14:0], mdio_synced};
+        end else if (leading) begin
+          slot <= slot + 1'b1;
+          if (slot == 6'd31) begin
+            leading <= 1'b0;
+            slot <= '0;
+          end
         end else begin
           frame <= frame << 1;
           slot <= slot + 1'b1;

@@ -56,6 +56,7 @@ module eth_udp_tx #(
   logic [19:0] address_sum;
   logic [47:0] source_mac;
   logic [31:0] source_ip;
+  logic [15:0] held_source_port;
   logic [19:0] checksum_sum;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
@@ -74,17 +75,18 @@ module eth_udp_tx #(
 
   // one header multiplexer serves datagrams and arp replies
   assign header = header_word(index, state == ARP, state == ARP ? arp_target_mac : destination_mac, source_mac, source_ip,
-                              state == ARP ? arp_target_ip : destination_ip, identification, checksum, source_port,
+                              state == ARP ? arp_target_ip : destination_ip, identification, checksum, held_source_port,
                               destination_port, ip_length, udp_length);
 
   // The checksum is summed over three cycles, the address part while the payload streams in.
-  // The source address is held with it, so a register write during a datagram cannot change one without the other.
+  // The source address and port are held with it, so a register write during a datagram cannot change one without the other.
   always_ff @(posedge clk)
     if (state == IDLE) begin
       address_sum <= 20'h0C511 + 20'(own_ip[31:16]) + 20'(own_ip[15:0])
                      + 20'(tx_destination_ip[31:16]) + 20'(tx_destination_ip[15:0]);
       source_mac  <= own_mac;
       source_ip   <= own_ip;
+      held_source_port <= source_port;
     end
 
   always_comb begin

@@ -14,7 +14,7 @@ mkdir -p "$out"
 # the top level's own reset lines for the monitored domains
 python3 "$tb/domain_resets.py" "$rtl/ddor_top.sv" "$out/domain_resets.sv"
 
-control="$rtl/control/regmap_pkg.sv $rtl/control/control_counters.sv $rtl/control/control_spi.sv
+control="$rtl/control/regmap_pkg.sv $rtl/control/control_counters.sv $rtl/control/control_spi.sv $rtl/control/control_mask.sv
          $rtl/control/control_tx.sv $rtl/control/control_command.sv $rtl/control/control_dump.sv
          $rtl/control/control_unit.sv"
 eth="$rtl/eth/eth_pkg.sv $rtl/eth/eth_sync.sv $rtl/eth/eth_reset_join.sv $rtl/eth/eth_toggle_pulse.sv

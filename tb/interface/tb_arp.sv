@@ -94,7 +94,7 @@ module tb_arp;
   /* verilator lint_off PINCONNECTEMPTY */
   eth_udp_tx #(.ADDR_WIDTH(9)) port1 (
     .clk, .rst, .own_mac(OWN_MAC), .own_ip(OWN_IP), .source_port(16'd50000),
-    .tx_valid, .tx_data, .tx_last, .tx_ready,
+    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort(1'b0),
     .tx_destination_mac(HOST_MAC), .tx_destination_ip(HOST_IP), .tx_destination_port(16'd40000),
     .arp_request(arp_request[1]), .arp_mac(arp_mac[1]), .arp_ip(arp_ip[1]),
     .fifo_ready(1'b1), .fifo_free(10'd512), .fifo_wr_en(udp_wr_en), .fifo_wr_offset(udp_wr_offset),

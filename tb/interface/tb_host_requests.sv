@@ -116,6 +116,7 @@ module tb_host_requests;
   logic        fit_start;
   logic [29:0] fit_period_last_second;
   logic        fit_done = 1'b0;
+  logic        tx_abort;
   logic [9:0]  fit_rd_addr;
   logic [31:0] fit_rd_data;
   logic [3:0]  led;
@@ -146,6 +147,7 @@ module tb_host_requests;
     .fit_enable, .fit_setting_write, .fit_setting_address, .fit_setting_value, .fit_grid_step, .fit_grid_half,
     .fit_shift_sum, .fit_tap_valid, .fit_tap_band, .fit_tap_channel, .fit_tap_bin, .fit_tap_word, .fit_tap_data,
     .fit_start, .fit_period_last_second, .fit_done, .fit_rd_addr, .fit_rd_data,
+    .mask_open(1'b0), .phy_setup_failed(2'b00), .tx_abort,
     .led
   );
 
@@ -175,7 +177,7 @@ module tb_host_requests;
   /* verilator lint_off PINCONNECTEMPTY */
   eth_udp_tx #(.ADDR_WIDTH(9)) transmit (
     .clk(proc_clk), .rst(proc_rst), .own_mac(ctrl_mac), .own_ip(ctrl_ip), .source_port(ctrl_port),
-    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
+    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
     .arp_request(1'b0), .arp_mac('0), .arp_ip('0),
     .fifo_ready(1'b1), .fifo_free(10'd512), .fifo_wr_en, .fifo_wr_offset, .fifo_wr_data, .fifo_commit,
     .fifo_commit_words(), .sent_udp(), .sent_arp(), .truncated()
@@ -604,8 +606,8 @@ module tb_host_requests;
     check(errors == 0, $sformatf("%0d datagrams not from the source in force at their first byte", errors));
     check(sent_first_byte[(first_segment + 5) % 512] < delivered && !is_segment(first_segment + 6),
           "unit addresses written while segment 5 was built, its response next");
-    known_miss(port_changed == 0, $sformatf("ctrl_port written while a segment is built reaches that segment: source port %0d, %0d before",
-                                     sent_source_port[(first_segment + 5) % 512], CTRL_PORT_A));
+    check(port_changed == 0, $sformatf("ctrl_port written while a segment is built stays off that segment: source port %0d, %0d before",
+                                sent_source_port[(first_segment + 5) % 512], CTRL_PORT_A));
 
     // the time base start input follows the start write by the period arithmetic
     begin

@@ -137,7 +137,8 @@ module tb_mdio_setup;
     end
 
   // Wire monitor: MDC runs at a fixed period inside a frame and pauses between frames, so every
-  // burst is one frame, of 64 periods unless it was cut. Its data tells a host frame from a setup frame.
+  // burst is one frame, of 64 periods unless it was cut, or 96 for the first frame after a reset with its
+  // longer preamble. Its data tells a host frame from a setup frame.
   int          burst = 0;
   logic [63:0] burst_bits;
   int          frames = 0;
@@ -158,7 +159,7 @@ module tb_mdio_setup;
   task automatic close_burst();
     if (burst == 0) return;
     frames++;
-    if (burst != 64) cut_frames++;
+    if (burst != 64 && burst != 96) cut_frames++;
     else if (is_setup(burst_bits[31:0])) begin
       setup_frames++;
       if (first_setup_frame == 0) first_setup_frame = burst_start;
@@ -329,7 +330,7 @@ module tb_mdio_setup;
     settle();
     check(mdio_read_data == PAD_SKEW, $sformatf("setup after a frame to device 2 cut in its data reads back %h",
                                                 mdio_read_data));
-    known_miss(control_13 == 16'h4002 && mmd_address[2] == 16'h0008 && mmd_register[2][4] == 16'h0000,
+    check(control_13 == 16'h4002 && mmd_address[2] == 16'h0008 && mmd_register[2][4] == 16'h0000,
                $sformatf("setup after a proc reset cut a host frame to device 2: register 13 %h, device 2 address %h, register 4 %h",
                          control_13, mmd_address[2], mmd_register[2][4]));
 

@@ -201,7 +201,7 @@ module tb_pair_copy;
       check(result >= 0, $sformatf("%s: pair of second %0d, present %0d", tag, cal_second, cal_present));
       check(result >= previous, $sformatf("%s: outcome %0d after %0d at an earlier offset", tag, result, previous));
       if (offset <= -3) check(result == 0, $sformatf("%s: the stored pair expected, outcome %0d", tag, result));
-      if (offset >= 3 && offset <= 509) check(result == 1, $sformatf("%s: no pair (cal_none) expected, outcome %0d", tag, result));
+      if (offset >= 3 && offset <= 509) check(result == 0, $sformatf("%s: the stored pair expected during the copy, outcome %0d", tag, result));
       if (offset >= 520) check(result == 2, $sformatf("%s: the new pair expected, outcome %0d", tag, result));
       check(cal_stale == (result == 0) && !cal_invalid, $sformatf("%s: stale %0d invalid %0d", tag, cal_stale, cal_invalid));
       if (result != previous) $display("- %s: outcome %0d", tag, result);
