@@ -11,8 +11,8 @@ ROUTER=${ROUTER:-router1}
 netlist=$BUILD/synth/ddor_top.json
 test -f "$netlist" || { echo "pnr: no netlist, run make synth"; exit 1; }
 
-# clock buffers before packing, their order and the unit regions before placing
-scripts="--pre-pack flow/clock_networks.py --pre-place flow/clock_order.py"
+# clock buffers before packing, their order and the unit regions before placing, clock delays after routing
+scripts="--pre-pack flow/clock_networks.py --pre-place flow/clock_order.py --post-route flow/clock_delays.py"
 if [ "${FLOORPLAN:-0}" = 1 ]; then
   scripts="$scripts --pre-place flow/floorplan.py"
 fi
@@ -23,7 +23,7 @@ for seed in $SEEDS; do
   out=$BUILD/pnr/seed$seed
   mkdir -p "$out"
   ( set +e
-    /usr/bin/time -v nextpnr-ecp5 $DEVICE --json "$netlist" --lpf constraints/ddor.lpf \
+    CLOCK_DELAYS="$out/clock_delays.json" /usr/bin/time -v nextpnr-ecp5 $DEVICE --json "$netlist" --lpf constraints/ddor.lpf \
       $scripts --placer static --router "$ROUTER" --seed "$seed" --threads 1 \
       --report "$out/report.json" --detailed-timing-report \
       --write "$out/routed.json" --textcfg "$out/ddor_top.config" \
