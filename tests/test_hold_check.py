@@ -8,6 +8,7 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE = os.path.join(ROOT, "tests", "cases", "pnr", "hold")
+TOOL = os.path.join(ROOT, "tools", "hold_check.py")
 sys.path.insert(0, os.path.join(ROOT, "tools"))
 
 import hold_check  # noqa: E402
@@ -18,15 +19,16 @@ def table():
     return hold_check.load_hold_table(hold_check.find_database())
 
 
-def seed_folder(tmp_path, edit=None):
+def seed_folder(tmp_path, edit=None, edit_delays=None):
     target = tmp_path / "seed1"
     target.mkdir(parents=True)
     shutil.copy(os.path.join(CASE, "routed.json"), target / "routed.json")
-    with open(os.path.join(CASE, "report.json")) as handle:
-        report = json.load(handle)
-    if edit:
-        edit(report)
-    (target / "report.json").write_text(json.dumps(report))
+    for name, change in (("report.json", edit), ("clock_delays.json", edit_delays)):
+        with open(os.path.join(CASE, name)) as handle:
+            document = json.load(handle)
+        if change:
+            change(document)
+        (target / name).write_text(json.dumps(document))
     return tmp_path
 
 
@@ -36,6 +38,16 @@ def endpoint(report, cell, port):
             if entry["cell"] == cell and entry["port"] == port:
                 return entry
     raise KeyError(cell + "." + port)
+
+
+def late_capture(delay):
+    """Move the capturing flip-flop of count[0] onto a branch of its own that adds delay."""
+    def edit(delays):
+        nodes = delays["nodes"]
+        nodes.append(["X40/Y81/MUXCLK2", 10, delay, delay, 0])
+        nodes.append(["X40/Y81/CLK2_SLICE", len(nodes) - 1, 0.024, 0.034, 0])
+        delays["pins"]["count_TRELLIS_FF_Q_1"]["CLK"][1] = len(nodes) - 1
+    return edit
 
 
 def test_hold_times_come_from_the_timing_data(table):
@@ -48,29 +60,98 @@ def test_hold_times_come_from_the_timing_data(table):
 
 
 def test_good_case_meets(tmp_path, table):
-    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path)), 1, table, 0.30)
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path)), 1, table)
     assert ok, lines
-    assert any("proc_clk" in line and "6 endpoints" in line and "worst slack  0.107" in line for line in lines)
+    assert any("proc_clk" in line and "6 endpoints" in line and "worst slack  0.407" in line for line in lines)
     assert "  not checked: 1 input registers fed from their pads, covered by the I/O budgets" in lines
+    assert "  launched through logic: 3 endpoints, against every register behind the logic" in lines
+
+
+def test_clock_delays_enter_the_slack(tmp_path, table):
+    # the block RAM's clock pin is 0.074 ns earlier than the launching flip-flop's below their shared
+    # spine wire, which adds to the slack of its address input
+    delays = hold_check.ClockDelays(os.path.join(CASE, "clock_delays.json"))
+    assert delays.skew(12, 19) == pytest.approx((0.174, 0.100, 0.250))
+    folder = seed_folder(tmp_path) / "seed1"
+    result = hold_check.check_seed(str(folder / "report.json"), str(folder / "routed.json"),
+                                   str(folder / "clock_delays.json"), table)
+    ram = [figures for figures in [result["tightest"]] + result["below"] if figures.endpoint.startswith("table")]
+    assert not ram
+    assert result["clocks"]["proc_clk"]["worst"].endpoint == "count_TRELLIS_FF_Q_1.M"
 
 
 def test_short_path_fails(tmp_path, table):
     def shorten(report):
-        endpoint(report, "count_TRELLIS_FF_Q_1", "M")["delay"] = [0.450, 0.912]
-    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, shorten)), 1, table, 0.30)
+        endpoint(report, "count_TRELLIS_FF_Q_1", "M")["delay"] = [0.200, 0.912]
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, shorten)), 1, table)
     assert not ok
-    assert any("worst slack -0.082" in line and "violations 1" in line for line in lines)
+    assert any("worst slack -0.032" in line and "violations 1" in line for line in lines)
+    assert lines[-1] == "  hold: not met"
 
 
-def test_larger_skew_fails(tmp_path, table):
-    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path)), 1, table, 0.45)
+def test_clock_skew_breaks_hold(tmp_path, table):
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, edit_delays=late_capture(0.5))), 1, table)
     assert not ok
+    assert any("worst slack -0.053" in line and "violations 1" in line for line in lines), lines
+    assert lines[-1] == "  hold: not met"
+
+
+def test_margin_below_uncertainty_is_not_shown(tmp_path, table):
+    # a late branch of six placeholder pips: 0.181 ns of slack against 0.350 ns of uncertainty
+    def placeholders(delays):
+        nodes = delays["nodes"]
+        parent = 10
+        for step in range(6):
+            nodes.append(["X40/Y81/STEP%d" % step, parent, 0.05, 0.05, 1])
+            parent = len(nodes) - 1
+        delays["pins"]["count_TRELLIS_FF_Q_1"]["CLK"][1] = parent
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, edit_delays=placeholders)), 1, table)
+    assert not ok
+    assert any(line.startswith("  margin below uncertainty on proc_clk: 0.181 ns at count_TRELLIS_FF_Q_1.M")
+               for line in lines), lines
+    assert lines[-1] == "  hold: not shown, 1 endpoints with a margin below their uncertainty"
+
+
+def test_missing_clock_delay_file_fails(tmp_path, table):
+    folder = seed_folder(tmp_path)
+    os.remove(folder / "seed1" / "clock_delays.json")
+    lines, ok = hold_check.seed_lines(str(folder), 1, table)
+    assert not ok
+    assert "no clock delays at" in lines[1] and "flow/clock_delays.py" in lines[1]
+    assert lines[-1] == "  hold: not checked"
+
+
+def test_failed_clock_delay_script_fails(tmp_path, table):
+    def failed(delays):
+        delays.clear()
+        delays["error"] = "ClockDelayError: net $glbnet$proc_clk is not routed to X59/Y41/G_VPTX0900"
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, edit_delays=failed)), 1, table)
+    assert not ok
+    assert "flow/clock_delays.py failed" in lines[1] and "not routed" in lines[1]
+
+
+def test_endpoint_without_clock_delay_fails(tmp_path, table):
+    def drop(delays):
+        del delays["pins"]["table.mem.0.0"]
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, edit_delays=drop)), 1, table)
+    assert not ok
+    assert "  table.mem.0.0.ADA5: no clock delay for proc_clk at the endpoint" in lines
+    assert lines[-1] == "  hold: not checked"
+
+
+def test_launching_register_without_clock_delay_fails(tmp_path, table):
+    def drop(delays):
+        del delays["pins"]["count_TRELLIS_FF_Q"]
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, edit_delays=drop)), 1, table)
+    assert not ok
+    assert "  no clock delay at the launching register count_TRELLIS_FF_Q" in lines
+    assert lines[-1] == "  hold: not checked"
 
 
 def test_report_without_minimum_fails(tmp_path, table):
     def drop_minimum(report):
         endpoint(report, "count_TRELLIS_FF_Q", "DI")["delay"] = [3.870]
-    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, drop_minimum)), 1, table, 0.30)
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, drop_minimum)), 1, table)
     assert not ok
     assert "  count_TRELLIS_FF_Q.DI: no minimum and maximum arrival in the report" in lines
 
@@ -78,13 +159,13 @@ def test_report_without_minimum_fails(tmp_path, table):
 def test_unpropagated_minimum_fails(tmp_path, table):
     def sentinel(report):
         endpoint(report, "count_TRELLIS_FF_Q", "DI")["delay"] = [2147483.647, 3.870]
-    assert not hold_check.seed_lines(str(seed_folder(tmp_path, sentinel)), 1, table, 0.30)[1]
+    assert not hold_check.seed_lines(str(seed_folder(tmp_path, sentinel)), 1, table)[1]
 
 
 def test_report_without_detail_fails(tmp_path, table):
     def strip(report):
         del report["detailed_net_timings"]
-    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, strip)), 1, table, 0.30)
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, strip)), 1, table)
     assert not ok
     assert lines[-1] == "  hold: not checked"
     assert "--detailed-timing-report" in lines[-2]
@@ -93,7 +174,7 @@ def test_report_without_detail_fails(tmp_path, table):
 def test_endpoint_without_hold_figure_fails(tmp_path, table):
     def retype(report):
         endpoint(report, "count_TRELLIS_FF_Q_1", "CE")["port"] = "CLK"
-    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, retype)), 1, table, 0.30)
+    lines, ok = hold_check.seed_lines(str(seed_folder(tmp_path, retype)), 1, table)
     assert not ok
     assert "  count_TRELLIS_FF_Q_1.CLK (TRELLIS_FF): no hold time in the timing data" in lines
 
@@ -101,33 +182,41 @@ def test_endpoint_without_hold_figure_fails(tmp_path, table):
 def test_cell_missing_from_netlist_fails(tmp_path, table):
     def rename(report):
         endpoint(report, "table.mem.0.0", "ADA5")["cell"] = "table.mem.0.1"
-    assert not hold_check.seed_lines(str(seed_folder(tmp_path, rename)), 1, table, 0.30)[1]
+    assert not hold_check.seed_lines(str(seed_folder(tmp_path, rename)), 1, table)[1]
+
+
+def test_worst_figure_leads_the_seed(tmp_path):
+    # adc0_clk sorts first and meets with more to spare; the line that a record quotes must be proc_clk's
+    folder = seed_folder(tmp_path)
+    result = subprocess.run([sys.executable, TOOL, str(folder), "1"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = (folder / "hold.txt").read_text().splitlines()
+    assert lines[1].startswith("  smallest margin over uncertainty 0.407 ns on proc_clk")
+    assert lines[2].startswith("  worst slack on proc_clk: 0.407 ns at count_TRELLIS_FF_Q_1.M")
 
 
 def test_missing_files_and_database_fail(tmp_path):
-    result = subprocess.run([sys.executable, os.path.join(ROOT, "tools", "hold_check.py"), str(tmp_path), "1"],
-                            capture_output=True, text=True)
+    result = subprocess.run([sys.executable, TOOL, str(tmp_path), "1"], capture_output=True, text=True)
     assert result.returncode != 0
     assert "no timing report" in result.stdout
-    result = subprocess.run([sys.executable, os.path.join(ROOT, "tools", "hold_check.py"), "--database",
-                             str(tmp_path), str(tmp_path), "1"], capture_output=True, text=True)
+    result = subprocess.run([sys.executable, TOOL, "--database", str(tmp_path), str(tmp_path), "1"],
+                            capture_output=True, text=True)
     assert result.returncode != 0
     assert "no Trellis database" in result.stderr
 
 
 def test_run_verdicts(tmp_path):
     def shorten(report):
-        endpoint(report, "count_TRELLIS_FF_Q_1", "M")["delay"] = [0.450, 0.912]
+        endpoint(report, "count_TRELLIS_FF_Q_1", "M")["delay"] = [0.200, 0.912]
     good = seed_folder(tmp_path / "good")
     bad = seed_folder(tmp_path / "bad", shorten)
     for seed, source in (("seed2", bad / "seed1"), ("seed3", good / "seed1")):
         (good / seed).mkdir()
-        for name in ("report.json", "routed.json"):
+        for name in ("report.json", "routed.json", "clock_delays.json"):
             shutil.copy(source / name, good / seed / name)
 
     def run(*seeds):
-        return subprocess.run([sys.executable, os.path.join(ROOT, "tools", "hold_check.py"), str(good), *seeds],
-                              capture_output=True, text=True)
+        return subprocess.run([sys.executable, TOOL, str(good), *seeds], capture_output=True, text=True)
     assert run("1", "2", "3").returncode == 0
     result = run("2", "1", "3")
     assert result.returncode != 0 and "committed seed 2" in result.stderr
