@@ -36,7 +36,9 @@ class CheckError(Exception):
     pass
 
 
-Figures = collections.namedtuple("Figures", "slack arrival launch capture hold uncertainty endpoint driver clock crossing")
+Figures = collections.namedtuple("Figures",
+                                 "slack arrival launch capture hold uncertainty endpoint driver clock crossing")
+
 
 
 def find_database(explicit=None):
@@ -260,9 +262,9 @@ class Launches:
             if not nodes:
                 raise CheckError("no clock delay at the launching register %s" % cell)
             return nodes
-        if cell_type in ("IOLOGIC", "SIOLOGIC"):
-            return frozenset()
-        if cell_type in ("TRELLIS_IO", "DCCA", "EHXPLLL"):
+        if cell_type in ("MULT18X18D", "ALU54B") and pins:
+            return frozenset(node for _, node in pins)
+        if cell_type in ("IOLOGIC", "SIOLOGIC", "TRELLIS_IO", "DCCA", "EHXPLLL"):
             return frozenset()
         return None
 
