@@ -817,6 +817,74 @@ The check runs on the netlist of ``make synth``:
 
    python3 tools/cdc_check.py build/synth/ddor_top.json tools/cdc_crossings.csv --report build/cdc/crossings.csv
 
+Hold
+----
+
+nextpnr 0.11 prints no hold analysis for this device. ``tools/hold_check.py`` therefore checks hold on every seed that ``flow/pnr.sh`` routes, from three files of the seed: the detailed timing report, the routed netlist and the routed clock delays. The report gives the minimum data arrival at every register input, from the clock-to-output, cell and routing delays of the speed-8 timing data, but not the clock network.
+
+Clock delays
+^^^^^^^^^^^^
+
+``flow/clock_delays.py`` runs inside nextpnr after routing (``--post-route``) and writes ``clock_delays.json`` beside the report. It follows the routed clock net of every clock pin back to the source of its clock, a PLL output or a clock pad: the tile's clock mux, the row branch, the tap, the spine, the quadrant wire, the DCCA and the route from the source to the DCCA. It records every wire of that tree once, with its parent, the minimum and maximum delay of the pip that drives it, and whether that delay is a placeholder, and it names the wire of every clock pin. The same script runs with ``--run`` on a routed design read back from its file and then gives the same delays, which is how the seeds of run 9 were measured after their run.
+
+nextpnr binds a global network in pieces. A tile's branch wire (``G_HPBX``) is bound with no pip from the tap wire of its row, the tap's pip starts from a spine wire (``G_VPTX``) bound under the name of its spine tile, and the spine's input wire (``G_HPRX``) is not bound at all, although the quadrant wire (``G_<quadrant>PCLK``) drives it. The script joins these pieces from the tap, spine and quadrant tables of the Trellis database, and the joins carry no delay. A clock pin whose path cannot be joined, or a routing gap of any other kind, is written into the file as a failure. nextpnr then still writes the routed design, and the hold check fails on the file.
+
+Slack
+^^^^^
+
+For every register input the check traces the routed netlist back through logic to every register whose output can reach it: flip-flops, block RAM outputs and I/O registers launch, LUTs, carry cells, multipliers without clocks and the write-port cells of LUT RAM pass values on, and a LUT RAM also launches on its own write clock. For each launching register the clock paths of launch and capture share a part from the source down to the deepest wire on both. That part is one delay, so it cancels, and
+
+::
+
+   slack = minimum data arrival + launch clock delay - capture clock delay - hold time
+
+with the launch clock delay at its minimum and the capture clock delay at its maximum, both counted from the shared wire. The hold time is the largest of the three corners of the Trellis timing data. The endpoint's slack is the smallest over its launching registers, all taken with the endpoint's one minimum arrival.
+
+nextpnr has no timing class for the pips of the global networks and gives each a placeholder of 50 ps, minimum and maximum. Only the last pip into a slice clock (24 to 34 ps), the block RAM clock input (0 ps) and the fabric route from a pad to its DCCA carry figures of the timing data. The routed skew between two loads of one clock is therefore mostly a count of pips. The check takes the placeholder delay on the parts of the two clock paths below the shared wire as the uncertainty of that skew, as if each placeholder pip could lie anywhere between zero and twice its value. The uncertainty is a rule of the check, not a device figure, and no primary clock skew from the ECP5 data sheet is used, because its switching characteristics could not be retrieved (``doc/io_timing.rst``).
+
+The shared wire of two flip-flops of one clock, and the uncertainty that follows from it, are these. A block RAM clock pin has one placeholder pip less below its row branch than a slice, so a path into block RAM carries 0.05 ns less.
+
+=================================  ===========================  ================
+Flip-flops                         Shared wire                  Uncertainty (ns)
+=================================  ===========================  ================
+in one slice                       slice clock                  0
+in two slices of one tile          tile clock                   0.10
+in two tiles of one row branch     tap wire of the row          0.20
+on two rows of one spine           spine wire                   0.30
+on two spines of one quadrant      quadrant wire                0.40
+in two quadrants                   DCCA output                  0.50
+=================================  ===========================  ================
+
+A seed meets hold when no endpoint has a negative slack and every endpoint keeps a slack of at least its uncertainty. An endpoint with a positive slack below its uncertainty is not shown to meet hold, and it fails the seed as a violation does.
+
+A launching register on a clock of another source (another PLL output or a clock pad) shares no part of the clock path with the capture. Such an endpoint is compared as if both sources switched together and fails only on a negative slack. These endpoints are the first flops of the listed crossings, so the uncertainty rule does not apply to them, because the two sources have no fixed phase.
+
+Output pads, input registers fed from their own pads (both belong to the I/O budgets) and the delay-line controls of the ADC input delays, which have no hold figure in the timing data, are counted and listed as not checked. A report without minimum arrivals or without its detailed section, a cell missing from the netlist, an endpoint without a hold figure, a missing or failed clock-delay file and an endpoint or launching register without a clock delay each fail the check.
+
+Results
+^^^^^^^
+
+Seeds 1 to 4 of run 9 in ``runs/pnr`` (the release netlist) were measured from their routed designs read back with ``--run``, and seed 1 of the netlist of commit ebc43e8 (the release RTL with register map version 2) was placed and routed with the script in the flow. Every seed checks 135,450 endpoints, 129,298 of them on proc_clk, and 789 of them are launched from another clock source.
+
+================  ================  =========================  ===================  ===============================
+Seed              Worst slack (ns)  Smallest margin over       Endpoints below      Worst slack from another
+                                    uncertainty (ns)           uncertainty          clock source (ns)
+================  ================  =========================  ===================  ===============================
+run 9, seed 1     0.397             -0.037                     6                    0.356
+run 9, seed 2     0.397             -0.037                     2                    0.363
+run 9, seed 3     0.397             -0.037                     5                    0.456
+run 9, seed 4     0.397             -0.037                     7                    0.463
+ebc43e8, seed 1   0.397             -0.044                     5                    0.456
+================  ================  =========================  ===================  ===============================
+
+No endpoint has a negative slack. The worst slack is a flip-flop fed straight from a flip-flop of the same tile (minimum arrival 0.639 ns, hold 0.232 ns, capture clock 0.010 ns later). The block RAM address inputs that the assumed skew of 0.30 ns had left at 0.027 ns beyond it gain the 0.074 ns by which a block RAM clock pin is earlier than a slice clock pin below the shared wire, for example 0.401 ns with an uncertainty of 0.25 ns at ``back[1].engine_local.fft.stage_32_first.line.0.0.ADB6`` of run 9, seed 1.
+
+Every endpoint below its uncertainty is a flip-flop fed straight from another proc_clk flip-flop one to three columns away, across the boundary between the left and right quadrants (columns 67 and 68). The two clock paths share only the DCCA output, so the uncertainty is 0.50 ns against slacks of 0.456 to 0.477 ns. A skew between the two quadrant networks of 0.456 ns or less would show hold on every seed. The paths are these, and none has been changed:
+
+* the CIC comb delay lines of the down-converters (``band[*].frontend.channels[*].ddc.delay_re`` and ``delay_im``) and the history rings of the droop compensators (``band[*].frontend.droop.lanes[*].history``), which shift words from flip-flop to flip-flop and can be held in LUT RAM rings addressed by a counter instead;
+* the registers with which synthesis makes a block RAM return the old word when a read meets a write of the same address (``fit.records.local0``, ``band[1].frontend.pcal.bins_im_1``), which it leaves out when the memory carries the yosys attribute ``no_rw_check``, allowed only where the unit never reads a word in the cycle it is written;
+* single pipeline stages and the second flop of a synchronizer (``feed.pfb_in_tag``, ``band[0].frontend.meta_droop``, ``band[0].frontend.chan_sample_in_second``, ``back[0].correlate.local_re_5``, ``port1.mac.link_to_proc``), for which no RTL change keeps the two flops off the boundary. A region in ``flow/floorplan.py`` that keeps each unit on one side would.
+
 Resets
 ------
 

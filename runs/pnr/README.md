@@ -364,13 +364,13 @@ Netlist of the release run (`runs/release`), commit 2a7d340 with the RTL of 2a6e
 | adc1_clk | 80 | 161.52 | 145.07 | 165.18 | 160.15 |
 | ref_por_clk | 10 | 445.63 | 458.30 | 434.78 | 450.65 |
 | sram_fwd_clk | 100 | 594.18 | 532.20 | 661.38 | 692.04 |
-| Worst hold slack beyond 0.30 ns assumed skew (ns) | | 0.107 | 0.107 | 0.107 | 0.107 |
+| Worst hold slack beyond 0.30 ns assumed skew (ns) | | 0.027 | 0.107 | 0.107 | 0.027 |
 | Largest crossing arrival, of 12.50 ns (ns) | | 10.19 | 10.41 | 9.83 | 10.73 |
 | Largest gray-pointer bit skew, of 8.00 ns (ns) | | 0.78 | 0.89 | 0.62 | 0.71 |
 | Placement, routing (s) | | 632, 1,948 | 605, 2,637 | 615, 4,638 | 603, 4,527 |
 | Wall time | | 51 min | 64 min | 97 min | 94 min |
 
-Seeds 1 and 3 meet every clock, setup and hold. The flow's committed seed was 4, which misses proc_clk by 0.3 MHz, so `tools/pnr_report.py` failed the lane with `pnr_report: the committed seed 4 does not meet every clock`, and the release run stopped that lane before copying the bitstream. `ecppack` had packed the bitstreams of seeds 1 and 3 (`build/pnr/seed1/ddor_top.bit`, not committed). `flow/pnr.sh` now commits seed 1 and lists the other seeds after it, and `tools/pnr_report.py build/pnr 1 2 3 4` on the same results exits 0 (verdict met on seeds 1 and 3, not met on 2 and 4). Every clock is on a global network on every seed, the four block RAM clocks on networks 0, 1, 4 and 5 of seed 1. `tools/hold_check.py` checks 129,298 proc_clk endpoints and 135,450 in all on each seed, none violated, with the same unchecked delay-line controls, output pads and pad-fed input registers as in run 8. `tools/crossing_delays.py` places every routed cross-domain endpoint of each seed in a listed group (45 groups routed, 25 gray pointers), and `tools/gen_crossing_table.py` writes the largest figures over the four seeds into `doc/clock_reset_plan.rst`.
+Seeds 1 and 3 meet every clock, setup and hold. The flow's committed seed was 4, which misses proc_clk by 0.3 MHz, so `tools/pnr_report.py` failed the lane with `pnr_report: the committed seed 4 does not meet every clock`, and the release run stopped that lane before copying the bitstream. `ecppack` had packed the bitstreams of seeds 1 and 3 (`build/pnr/seed1/ddor_top.bit`, not committed). `flow/pnr.sh` now commits seed 1 and lists the other seeds after it, and `tools/pnr_report.py build/pnr 1 2 3 4` on the same results exits 0 (verdict met on seeds 1 and 3, not met on 2 and 4). Every clock is on a global network on every seed, the four block RAM clocks on networks 0, 1, 4 and 5 of seed 1. `tools/hold_check.py` checks 129,298 proc_clk endpoints and 135,450 in all on each seed, none violated, with the same unchecked delay-line controls, output pads and pad-fed input registers as in run 8. Run 10 corrects the hold row of the table and measures these seeds again with the routed clock delays. `tools/crossing_delays.py` places every routed cross-domain endpoint of each seed in a listed group (45 groups routed, 25 gray pointers), and `tools/gen_crossing_table.py` writes the largest figures over the four seeds into `doc/clock_reset_plan.rst`.
 
 The worst proc_clk paths are all cross-die routing of logic that the placer spread, each on a different unit:
 
@@ -416,3 +416,53 @@ fit region, 14.03 ns (2.65 logic, 11.38 routing)
 ```
 
 Neither set of regions helps: both lose 12 MHz on proc_clk against the same seed without regions. In both, and on seed 2 without regions, the worst path is the same kind: an SRAM request queue's full flag, computed from its synchronized read pointer, runs combinationally through the ready of its writer (`rw_ready` into port 0's receive path, `lr_ready` into the feeder) to enables at the far side of the die. The regions move port 0 or the feeder farther from the SRAM controller at the bottom right, and that path takes the slack. The fix is in the RTL, not in the regions: a registered ready with one queue entry of slack on each SRAM request queue. It was not made.
+
+## Run 10: hold with routed clock delays
+
+The hold row of run 9 gave 0.107 ns beyond the 0.30 ns of assumed skew on every seed. The release run's own `hold.txt` gives 0.027 ns on proc_clk on seeds 1 and 4, as run 8 had and as seed 1 of commit ebc43e8 below gives with the same form of the check:
+
+```
+seed 1: hold with 0.30 ns assumed clock skew
+  adc0_clk             951 endpoints  worst slack  0.107 ns (arrival 0.639, hold 0.232) at capture0.fifo_reset_adc.rst_TRELLIS_FF_Q.M  violations 0
+  proc_clk          129298 endpoints  worst slack  0.027 ns (arrival 0.413, hold 0.086) at back[1].engine_local.fft.stage_32_first.line.0.0.ADB6  violations 0
+seed 4: hold with 0.30 ns assumed clock skew
+  proc_clk          129298 endpoints  worst slack  0.027 ns (arrival 0.413, hold 0.086) at band[0].frontend.channels[1].ddc.sine.0.0.ADB4  violations 0
+```
+
+The check had read the release run's reports and had included the block RAM inputs (5,476 endpoints a seed). It printed one line per clock in name order and no figure for the seed, and 0.107 ns is the figure of the first line of every seed's block (adc0_clk) and of every clock but proc_clk. The proc_clk lines of seeds 1 and 4 name a block RAM address input fed straight from a flip-flop. The run-9 table now gives 0.027, 0.107, 0.107 and 0.027 ns. Every seed's block in `hold.txt` now opens with the seed's smallest margin and worst slack over all clocks, and `tests/test_hold_check.py` fails the release form of the check on a case whose worst clock sorts after another (`test_worst_figure_leads_the_seed`).
+
+The assumed skew is replaced by the routed delay of the clock network (`doc/clock_reset_plan.rst`, Hold). `flow/clock_delays.py` runs in every nextpnr of `flow/pnr.sh` after routing and writes the routed delay of every clock pin from its clock's source into `clock_delays.json`, and `tools/hold_check.py` traces each endpoint back through logic to its launching registers and takes the slack below the clock wire that launch and capture share. nextpnr gives every pip of the global networks a placeholder of 50 ps, so the skew between two loads is mostly a count of pips. The check therefore counts the placeholder delay below the shared wire as the uncertainty of the skew and fails an endpoint whose slack is below it. The seeds of run 9 were measured by reading their routed designs back with `--run`. Seed 1 of commit ebc43e8 (the release RTL with register map version 2, `make synth`: 36,809 LUT4, 10,762 CCU2C, 58,813 flip-flops) was placed and routed with `flow/pnr.sh 1`, and reading its routed design back gives the same delays for all 62,069 clock pins as the post-route script.
+
+| Seed | Assumed 0.30 ns, as recorded (ns) | Assumed 0.30 ns, `hold.txt` (ns) | Routed clock delays, worst slack (ns) | Smallest margin over uncertainty (ns) | Endpoints below uncertainty | Hold |
+|---|---|---|---|---|---|---|
+| Run 9, seed 1 | 0.107 | 0.027 | 0.397 | -0.037 | 6 | not shown |
+| Run 9, seed 2 | 0.107 | 0.107 | 0.397 | -0.037 | 2 | not shown |
+| Run 9, seed 3 | 0.107 | 0.107 | 0.397 | -0.037 | 5 | not shown |
+| Run 9, seed 4 | 0.107 | 0.027 | 0.397 | -0.037 | 7 | not shown |
+| ebc43e8, seed 1 | | 0.027 | 0.397 | -0.044 | 5 | not shown |
+
+```
+seed 1: hold with routed clock delays
+  smallest margin over uncertainty -0.044 ns on proc_clk: 0.456 ns at band[1].frontend.channels[7].ddc.delay_re_TRELLIS_FF_Q_64.M from band[1].frontend.channels[7].ddc.delay_re_TRELLIS_FF_Q_127 (arrival 0.698, launch clock 0.274, capture clock 0.284, hold 0.232, uncertainty 0.500)
+  worst slack on adc0_clk: 0.397 ns at capture0.fifo_reset_adc.rst_TRELLIS_FF_Q.M from capture0.fifo_reset_adc.stage_TRELLIS_FF_Q (arrival 0.639, launch clock 0.074, capture clock 0.084, hold 0.232, uncertainty 0.100)
+  proc_clk          129298 endpoints  worst slack  0.397 ns at back[0].correlate.address_pipe[0]_TRELLIS_FF_Q_24.M  from another source 495, worst 0.456 ns  violations 0  below uncertainty 5
+  launched from another clock source: 789 endpoints, compared as if both sources switched together, worst 0.456 ns at sram.lw_queue.write_gray_meta_TRELLIS_FF_Q_2.M from sram.lw_queue.write_gray_TRELLIS_FF_Q_1
+  hold: not shown, 5 endpoints with a margin below their uncertainty
+```
+
+No endpoint of any seed has a negative slack, and the block RAM address inputs of the old worst figure gain the 0.074 ns by which a block RAM clock pin is earlier than a slice clock pin (0.401 ns at the run-9 seed-1 endpoint, uncertainty 0.25 ns). Every endpoint below its uncertainty is a flip-flop fed straight from another proc_clk flip-flop one to three columns away across the boundary between the left and right quadrants (columns 67 and 68), where the two clock paths share only the DCCA output (0.50 ns of uncertainty against 0.456 to 0.477 ns of slack). A skew of 0.456 ns or less between the two quadrant networks would show hold on every seed. The paths are the CIC comb delay lines and droop history rings of the front end, the read bypass registers of two block RAMs, single pipeline stages of the feeder, front end and correlator, and the second flop of the port 1 link synchronizer. The clock and reset plan names them with the RTL change that would remove each kind. None was made, so hold is not shown on any seed of this netlist or of run 9, and `flow/pnr.sh 1` on ebc43e8 exits 1 with `hold_check: hold not met or not checked on the committed seed 1`.
+
+The ebc43e8 seed meets every clock (`tools/pnr_report.py`: verdict met), with 759 s of placement, 4,557 s of routing and 1 h 38 min wall time beside other jobs (load average 13 to 31):
+
+| Clock | Target (MHz) | Run 9, seed 1 | ebc43e8, seed 1 |
+|---|---|---|---|
+| proc_clk | 80 | 83.47 | 83.15 |
+| sram_clock | 100 | 127.24 | 127.68 |
+| eth_tx_clk | 125 | 183.55 | 186.19 |
+| eth0_rxc | 125 | 178.57 | 162.73 |
+| eth1_rxc | 125 | 168.89 | 174.67 |
+| Largest crossing arrival, of 12.50 ns (ns) | | 10.19 | 9.77 |
+
+The post-route script took 42.6 s inside that run, and 4.1 to 4.4 s on a design read back from its file, whose loading brings the run to 47 to 55 s and 3.6 GB. The run's peak of 3.79 GB against 2.81 GB for run 9, seed 1 was not split between the script and the longer routing. `tools/hold_check.py` takes 27 s and 570 MB a seed against 9 s and 180 MB before, most of it in reading the routed netlist and tracing the logic.
+
+Not checked: the uncertainty rule is the check's own, because no primary clock skew figure of the data sheet was at hand, and the skew between the two quadrant networks, on which every open endpoint rests, is not known. An endpoint launched from another clock source (789 a seed, the first flops of the listed crossings) is compared as if both sources switched together and fails only on a negative slack. The timing report names no launching register, so an endpoint behind logic is taken against every register behind it with its one minimum arrival, which can only lower its slack and raise its uncertainty. Two endpoints a seed have no register behind their logic and are taken against every pin of the launching clock. The DCCA and the PLL outputs have no delay in the timing data. Seeds 2 to 4 of ebc43e8 were not placed.
