@@ -72,12 +72,17 @@ def test_clock_delays_enter_the_slack(tmp_path, table):
     # spine wire, which adds to the slack of its address input
     delays = hold_check.ClockDelays(os.path.join(CASE, "clock_delays.json"))
     assert delays.skew(12, 19) == pytest.approx((0.174, 0.100, 0.250))
-    folder = seed_folder(tmp_path) / "seed1"
+
+    def shorten(report):
+        endpoint(report, "table.mem.0.0", "ADA5")["delay"] = [0.300, 2.731]
+    folder = seed_folder(tmp_path, shorten) / "seed1"
     result = hold_check.check_seed(str(folder / "report.json"), str(folder / "routed.json"),
                                    str(folder / "clock_delays.json"), table)
-    ram = [figures for figures in [result["tightest"]] + result["below"] if figures.endpoint.startswith("table")]
-    assert not ram
-    assert result["clocks"]["proc_clk"]["worst"].endpoint == "count_TRELLIS_FF_Q_1.M"
+    worst = result["clocks"]["proc_clk"]["worst"]
+    hold = hold_check.hold_time(table, "DP16KD", "ADA5")
+    assert worst.endpoint == "table.mem.0.0.ADA5"
+    assert worst.slack == pytest.approx(0.300 + 0.074 - hold)
+    assert worst.uncertainty == pytest.approx(0.250)
 
 
 def test_short_path_fails(tmp_path, table):
