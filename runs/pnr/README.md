@@ -429,7 +429,7 @@ seed 4: hold with 0.30 ns assumed clock skew
   proc_clk          129298 endpoints  worst slack  0.027 ns (arrival 0.413, hold 0.086) at band[0].frontend.channels[1].ddc.sine.0.0.ADB4  violations 0
 ```
 
-The check had read the release run's reports and had included the block RAM inputs (5,476 endpoints a seed). It printed one line per clock in name order and no figure for the seed, and 0.107 ns is the figure of the first line of every seed's block (adc0_clk) and of every clock but proc_clk. The proc_clk lines of seeds 1 and 4 name a block RAM address input fed straight from a flip-flop. The run-9 table now gives 0.027, 0.107, 0.107 and 0.027 ns. Every seed's block in `hold.txt` now opens with the seed's smallest margin and worst slack over all clocks, and `tests/test_hold_check.py` fails the release form of the check on a case whose worst clock sorts after another (`test_worst_figure_leads_the_seed`).
+The check had read the release run's reports and had included the block RAM inputs (5,476 endpoints a seed). It printed one line per clock in name order and no figure for the seed, and 0.107 ns is the figure of the first line of every seed's block (adc0_clk) and of most other clocks. The proc_clk lines of seeds 1 and 4 name a block RAM address input fed straight from a flip-flop. The run-9 table now gives 0.027, 0.107, 0.107 and 0.027 ns. Every seed's block in `hold.txt` now opens with the seed's smallest margin and worst slack over all clocks, and `tests/test_hold_check.py` fails the release form of the check on a case whose worst clock sorts after another (`test_worst_figure_leads_the_seed`).
 
 The assumed skew is replaced by the routed delay of the clock network (`doc/clock_reset_plan.rst`, Hold). `flow/clock_delays.py` runs in every nextpnr of `flow/pnr.sh` after routing and writes the routed delay of every clock pin from its clock's source into `clock_delays.json`, and `tools/hold_check.py` traces each endpoint back through logic to its launching registers and takes the slack below the clock wire that launch and capture share. nextpnr gives every pip of the global networks a placeholder of 50 ps, so the skew between two loads is mostly a count of pips. The check therefore counts the placeholder delay below the shared wire as the uncertainty of the skew and fails an endpoint whose slack is below it. The seeds of run 9 were measured by reading their routed designs back with `--run`. Seed 1 of commit ebc43e8 (the release RTL with register map version 2, `make synth`: 36,809 LUT4, 10,762 CCU2C, 58,813 flip-flops) was placed and routed with `flow/pnr.sh 1`, and reading its routed design back gives the same delays for all 62,069 clock pins as the post-route script.
 
@@ -463,6 +463,6 @@ The ebc43e8 seed meets every clock (`tools/pnr_report.py`: verdict met), with 75
 | eth1_rxc | 125 | 168.89 | 174.67 |
 | Largest crossing arrival, of 12.50 ns (ns) | | 10.19 | 9.77 |
 
-The post-route script took 42.6 s inside that run, and 4.1 to 4.4 s on a design read back from its file, whose loading brings the run to 47 to 55 s and 3.6 GB. The run's peak of 3.79 GB against 2.81 GB for run 9, seed 1 was not split between the script and the longer routing. `tools/hold_check.py` takes 27 s and 570 MB a seed against 9 s and 180 MB before, most of it in reading the routed netlist and tracing the logic.
+The post-route script took 42.6 s inside that run, and 4.1 to 4.4 s on a design read back from its file, whose loading brings the run to 47 to 55 s and 3.6 GB. The run's peak of 3.79 GB against 2.81 GB for run 9, seed 1 was not split between the script and the longer routing. `tools/hold_check.py` takes 27 s and 570 MB a seed against 9 s and 180 MB before.
 
-Not checked: the uncertainty rule is the check's own, because no primary clock skew figure of the data sheet was at hand, and the skew between the two quadrant networks, on which every open endpoint rests, is not known. An endpoint launched from another clock source (789 a seed, the first flops of the listed crossings) is compared as if both sources switched together and fails only on a negative slack. The timing report names no launching register, so an endpoint behind logic is taken against every register behind it with its one minimum arrival, which can only lower its slack and raise its uncertainty. Two endpoints a seed have no register behind their logic and are taken against every pin of the launching clock. The DCCA and the PLL outputs have no delay in the timing data. Seeds 2 to 4 of ebc43e8 were not placed.
+Not checked: the uncertainty rule is the check's own, because no primary clock skew figure of the data sheet was at hand, and the skew between the two quadrant networks, on which every open endpoint rests, is not known. An endpoint launched from another clock source (789 a seed, the first flops of the listed crossings) is compared as if both sources switched together and fails only on a negative slack. The timing report names no launching register, so an endpoint behind logic is taken against every register behind it with its one minimum arrival, which can only lower its margin. Two endpoints a seed have no register behind their logic and are taken against every pin of the launching clock. The DCCA and the PLL outputs have no delay in the timing data. Seeds 2 to 4 of ebc43e8 were not placed.
