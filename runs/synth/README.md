@@ -114,3 +114,21 @@ The four engines take 14,603 LUTs, 76 DP16KD and 80 MULT18X18D, against 13,434, 
 | MULT18X18D | 132 | 132 | 148 | 156 | 85% |
 
 Per instance (`tools/unit_utilization.py` on `build/synth/hierarchy.txt`) the remote engines lose 298 flip-flops each, more than the 144 that the register change accounts for (464 bits of product delay against 320 of multiplier inputs), and the rest was not traced. The other units change by a few cells: control 4,127 LUTs, port0 3,563, port1 2,587 (with 85 more flip-flops for the held source address), sram 490. The total before flattening is 58,427 LUTs, 59,220 flip-flops, 726 LUT RAMs, 153 DP16KD and 132 MULT18X18D.
+
+## Release 1.1 RTL
+
+`make synth` on the RTL of commit 2a3de61 (interference mask, power bin weights, 64-step fringe table, registered SRAM request ready, retimed port paths and rotator, third calibration pair buffer) took 11.8 minutes on the loaded machine and gives 58,875 LUTs, 157 DP16KD, 132 MULT18X18D and 59,383 flip-flops after the flatten (70%, 75% and 85% of the device). Per instance, from `tools/unit_utilization.py` on the hierarchy of that run, against the release 1.0 synthesis (commit 2a6e85b, the release run):
+
+| Instance | LUT4 + 2 x CCU2C, 1.0 | 1.1 | FF, 1.0 | 1.1 | DP16KD, 1.0 | 1.1 |
+|---|---|---|---|---|---|---|
+| fit | 7,447 | 7,504 | 3,953 | 3,961 | 5 | 6 |
+| control | 4,127 | 4,302 | 5,272 | 5,531 | 2 | 3 |
+| back[0].correlate, back[1].correlate (each) | 2,520 | 2,606 | 1,815 | 1,924 | 18 | 19 |
+| feed | 3,552 | 3,612 | 1,881 | 1,883 | 1 | 1 |
+| port0 | 3,563 | 3,602 | 2,628 | 2,667 | 5 | 5 |
+| port1 | 2,587 | 2,599 | 1,714 | 1,754 | 2 | 2 |
+| sram | 490 | 511 | 976 | 982 | 0 | 0 |
+| every other instance | unchanged | | | | | |
+| total before the flatten | 58,427 | 58,965 | 59,220 | 59,792 | 153 | 157 |
+
+The mask takes three DP16KD, one in each correlator for its band's four slots and one in the control unit for the dump and the fit, against the plan's two to four. The fourth new block is the fit's third calibration pair buffer. The mask adds 86 LUTs to each correlator (36 for the store and gate, the rest the rotator's retiming) and 175 to the control unit, the weight table 57 LUTs to the fit, and the 64-step fringe table 60 LUTs to the feeder, about 500 LUTs in all against the plan's allowance of about 500. The multipliers are unchanged. The later commits of the release 1.1 RTL (the dump engine's registered mask word, the port 1 source port and the MDIO preamble) change a few registers and were not synthesized apart.
