@@ -131,4 +131,4 @@ Per instance (`tools/unit_utilization.py` on `build/synth/hierarchy.txt`) the re
 | every other instance | unchanged | | | | | |
 | total before the flatten | 58,427 | 58,965 | 59,220 | 59,792 | 153 | 157 |
 
-The mask takes three DP16KD, one in each correlator for its band's four slots and one in the control unit for the dump and the fit, against the plan's two to four. The fourth new block is the fit's third calibration pair buffer. The mask adds 86 LUTs to each correlator (36 for the store and gate, the rest the rotator's retiming) and 175 to the control unit, the weight table 57 LUTs to the fit, and the 64-step fringe table 60 LUTs to the feeder, about 500 LUTs in all against the plan's allowance of about 500. The multipliers are unchanged. The later commits of the release 1.1 RTL (the dump engine's registered mask word, the port 1 source port and the MDIO preamble) change a few registers and were not synthesized apart.
+The mask takes three DP16KD, one in each correlator for its band's four slots and one in the control unit for the dump and the fit, against the plan's two to four. The fourth new block is the fit's third calibration pair buffer. The correlators grow by 86 LUTs each (the unit runs gave 36 for the mask store and gate and 66 for the rotator's retiming) and 175 to the control unit, the weight table 57 LUTs to the fit, and the 64-step fringe table 60 LUTs to the feeder, about 500 LUTs in all against the plan's allowance of about 500. The multipliers are unchanged. The later commits of the release 1.1 RTL (the dump engine's registered mask word, the port 1 source port and the MDIO preamble) change a few registers and were not synthesized apart.
