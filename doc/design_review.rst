@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one. Rows R18 to R20 come from the review of the move to an 8-tap filter bank, and rows R21 and R22 from a review of the SRAM and RGMII I/O change by a reader who had no part in it. Rows R23 to R25 come from checks of the release candidate: the interface's concurrent requests read against the RTL, the gate-level block RAM model read against the synthesized netlist, and the quasar loss budget measured stage by stage.
+The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one. Rows R18 to R20 come from the review of the move to an 8-tap filter bank, and rows R21 and R22 from a review of the SRAM and RGMII I/O change by a reader who had no part in it. Rows R23 to R25 come from checks of the release candidate: the interface's concurrent requests read against the RTL, the gate-level block RAM model read against the synthesized netlist, and the quasar loss budget measured stage by stage. Rows R26 to R29 come from the review of the interference mask and the other changes of release 1.1 by a reader who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,27 @@ The plan was read against the requirements before any design work, with concrete
      - Stage-by-stage measurement of the channel-sum SNR on the trial chain (``tools/loss_audit.py``). It finds the droop response under alias-share weights (0.95%), the comb tones at the quantizer (0.47%), the dithered 32-step fringe table (0.31%) and the fit (0.47%), and predicts 1.101 and 1.100. Fit weights of alias share over the expected bin power and a 64-step fringe table would recover 0.63% (predicted 1.096 and 1.090); neither is in the release.
      - ``runs/delay_stats/loss_audit.md``, ``runs/delay_stats/attempts.md``, ``tests/test_loss_audit.py``.
      - Open. The audit's prediction matches the measured figures within 0.3%. The recovery was measured on 1,000 paired trials per case for the weights alone (pooled ratio 0.9959, 95% 0.9904 to 1.0014, against 0.9961 predicted) and not in the release.
+   * - R26
+     - serious
+     - An interferer with half the quantizer input power (p = 0.5) in 8 bins. Counting its share as a loss of 1 - p doubles the bound, while the 2-bit quantizer keeps 0.893 of the efficiency of the bins left in, so the masked case would pass at about 1.96 of its true bound and could not catch a masked bin left in the fit sums.
+     - The bound of the masked case takes the 2-bit efficiency of the bins left in, 0.88(1 - p) / (0.88(1 - p) + 0.12), and the statistics check that figure against a noise-only run of the model before the trials.
+     - Masked and unmasked interference cases of the delay statistics with the noise-only check (``runs/delay_stats``).
+     - STATE_R26
+   * - R27
+     - serious
+     - With the power weights and the 64-step fringe table the zero-rate quasar case reads 1.096 over 10,000 trials. At a scatter of 0.7% a run reads above 1.10 with probability 0.30, and the masked case runs through the same chain.
+     - The remaining losses that the loss audit names are measured and taken where a well-founded measure exists, and the trial count of each quasar case and of the masked case is fixed in the specification before the run, so that 1.10 lies at least two standard errors above the expected figure.
+     - Delay statistics at the counts of the specification with their 95% intervals (``runs/delay_stats``).
+     - STATE_R27
+   * - R28
+     - minor
+     - Alias share over expected bin power peaks at 1.34 times its centre value at abs(kk) = 58 and 59, so weights of round(255 a) would reach 343 and the channel sums would pass the specification's 2^54 bound, which rests on 8-bit weights.
+     - The weight table is scaled so that its largest entry is 255, which puts the flat bins near 189.
+     - The table generator's checks of the largest entry, the flat bins and the sum bound; the fit testbench case at the largest accumulator values.
+     - Fixed. ``gen_rtl_tables.py --check`` passes on the committed table (largest 255, centre 189, V below 2^53.60) and fails on the unnormalised tables (largest 330 and 344). The fit testbench's ``largest_sums`` case puts plus and minus 2^39 on every bin and passes bit-exact, and fails with the V accumulator cut to 54 bits (``runs/ooc_fit``).
+   * - R29
+     - serious
+     - Port 1 loses its link for 1.5 s in the middle of period N's dump with P = 1 s. At the swap that ends N + 1 each correlator reopens N's bank and the mask slot of N is freed, so a dump of N kept whole would send N + 1's words and mask bits under N's header.
+     - A dump still in progress at the deciding cycle of the opening that reuses its bank is cut off in that cycle: the segment being handed to the transmitter is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun``. A port without link discards its queue, so a lost link never holds a dump back, and a cut needs a transmitter that stops taking bytes.
+     - Control testbench (the transmitter held across an opening, a dump finishing in the deciding cycle); port 1 testbench (aborted datagram); top-level dump_cutoff with the transmitter held off across a swap.
+     - STATE_R29

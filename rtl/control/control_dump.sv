@@ -13,7 +13,7 @@ module control_dump #(
   input  logic                  dump_enable,
   input  logic [15:0]           station_id,
 
-  input  logic [31:0]           feed_frame,
+  input  logic                  feed_frame_low,
   input  logic [1:0]            frame_lost,
   input  logic                  segment_late,
   input  logic [1:0]            frame_late,
@@ -116,7 +116,7 @@ module control_dump #(
   // feeder frame tracking, started one cycle after the time base so that feed_frame holds its first frame
   logic        running_seen;
   logic        tracking;
-  logic [31:0] previous_frame;
+  logic        previous_frame;
   logic        frame_step;
   logic [14:0] frame_in_second;
   logic [29:0] feed_second;
@@ -125,7 +125,9 @@ module control_dump #(
   logic        swap;
   logic        second_end;
 
-  assign frame_step = tracking && feed_frame != previous_frame;
+  // While the unit runs, feed_frame only steps by one, so its lowest bit (feed_frame_low) marks every step. A full
+  // compare put the feeder's output and a 32-bit tree in front of the swap on the worst routed path.
+  assign frame_step = tracking && feed_frame_low != previous_frame;
   assign second_end = frame_in_second == 15'(FRAMES_PER_SECOND - 1);
   assign swap = frame_step && second_end && second_in_period == period - 1'b1;
 
@@ -140,7 +142,7 @@ module control_dump #(
       period_first_second <= '0;
     end else begin
       running_seen   <= running;
-      previous_frame <= feed_frame;
+      previous_frame <= feed_frame_low;
       if (running_seen && !tracking) begin
         tracking            <= 1'b1;
         frame_in_second     <= latency == 23'd0 ? 15'd0 : 15'((23'(SAMPLES_PER_SECOND) - latency) >> 8);

@@ -719,7 +719,7 @@ module control_unit
   control_dump #(.CYCLES_PER_SECOND(CYCLES_PER_SECOND)) dump (
     .proc_clk, .proc_rst,
     .start_request, .start, .running, .start_second, .latency, .period, .dump_enable, .station_id,
-    .feed_frame, .frame_lost, .segment_late, .frame_late, .frame_early, .frame_duplicate, .frame_bad_fcs,
+    .feed_frame_low(feed_frame[0]), .frame_lost, .segment_late, .frame_late, .frame_early, .frame_duplicate, .frame_bad_fcs,
     .adc_restart, .pps_off, .pps_missing, .phy_setup_failed,
     .mask_open, .mask_generation(mask_finished_generation), .mask_rd_word, .mask_rd_data,
     .dump_rd_addr, .dump_rd_data, .dump_ready, .dump_spectra, .dump_valid_spectra,
