@@ -944,7 +944,41 @@ Each channel sum with signal-to-noise ratio SNR has a phase error of 1/SNR radia
 
    sigma_tau = 1 / (2 pi SNR sqrt(sum (f_i - f_mean)^2))
 
-SNR 20 is defined for an ideal flat 8 MHz channel with the 2-bit loss of 0.88 for a quasar, and as the phase SNR of the tone bin for a DOR tone. The RMS delay error of the model must stay within 1.10 times this bound at zero fringe rate and at 18 kHz, over 10,000 trials in each quasar case and 1,000 in each DOR-tone case, with the counts fixed before the run.
+SNR 20 is defined for an ideal flat 8 MHz channel with the 2-bit loss of 0.88 for a quasar, and as the phase SNR of the tone bin for a DOR tone. The RMS delay error of the model must stay within 1.10 times this bound at zero fringe rate and at 18 kHz, and in the masked interference case within 1.10 times its own bound, over the trial counts given below. The trials run the design's chain, with the bin weights of the fit and the 64-step fringe table of the feeder.
+
+Interference case
+"""""""""""""""""
+
+Each station adds its own interferer, drawn independently of the other station's, so the two never correlate. The interferer is complex Gaussian noise, flat at the droop compensator input from the centre of bin kk = 24 to the centre of bin kk = 31 of every quasar channel, and it holds the share p = 0.5 of the expected power at the quantizer input. It lies between the comb bins kk = 20 and 36, and because the filter bank rejects by at least 50 dB from one bin on, bins 23 and 32 see no measurable part of it. The trials are those of the zero-rate quasar case, with the same seeds, plus the interferer.
+
+The masked case sets bins 24 to 31 of every channel in the interference mask, so those bins add nothing to the accumulators and leave the fit's sums. The unmasked case runs the same trials without the mask and has no target. The bound of both cases is the Cramer-Rao bound over the 120 bins left in, with the 2-bit efficiency ``e`` of those bins in place of 0.88:
+
+::
+
+   e     = 0.88 (1 - p) / (0.88 (1 - p) + 0.12) = 0.7857
+   SNR_m = 20 (e / 0.88) sqrt(120 / 128)        = 17.29
+
+which gives 49.9 ps against the 43.2 ps of the quasar cases. The formula counts the quantizer's noise as white, so the bins left in keep their share 0.88 (1 - p) of its output as a scaled copy of the input and all of the 0.12 of quantization noise.
+
+Before the trials, ``e`` is checked against a noise-only run of the model. Two stations of white complex Gaussian noise at the trial correlation (0.0888), each with its own interferer of share p in the same bins, are quantized by the model's quantizer with its threshold at 32% outer samples. The SNR of their cross spectrum summed over the bins left in, over that of the same draws unquantized, is measured on 51,200 estimates of 32,768 samples, and its standard error is taken by a jackknife over 64 blocks. When the measured efficiency and ``e`` differ by more than two standard errors, the statistics fail and give no verdict on the interference cases.
+
+Trial counts
+""""""""""""
+
+The RMS over N trials scatters by about 1/sqrt(2N) of itself, so a case with the expected figure E has the standard error E / sqrt(2N). 1.10 lies two standard errors above E when N = 2 E^2 / (1.10 - E)^2. Each count below follows that rule, rounded up to whole chunks of 250 trials, and is at least 10,000 for a quasar case and the masked case and 1,000 for the other cases.
+
+=============================  ========  =====================  ========  ==============  ==========
+Case                           E         N by the rule          Count     Standard error  E + 2 SE
+=============================  ========  =====================  ========  ==============  ==========
+quasar, zero rate              1.096     150,152                150,250   0.0020          1.100
+quasar, 18 kHz                 1.087     13,984                 14,000    0.0065          1.100
+interference, masked           1.102     none, E above 1.10     10,000    0.0078          1.118
+interference, unmasked                   no target              1,000
+DOR tones, zero rate           0.991                            1,000     0.022           1.035
+DOR tones, 18 kHz              0.955                            1,000     0.021           0.998
+=============================  ========  =====================  ========  ==============  ==========
+
+The expected figures of the quasar and DOR-tone cases are those of 10,000 and 1,000 trials of the design's chain, whose seeds are the first trials of each case. The masked case loses 0.55% more than its bound allows, because the eight bins it leaves out carry the full alias share while the bound scales the SNR by sqrt(120/128) as if they were average bins, so its expected figure is 1.096 x 1.0055 = 1.102. No count meets the rule for it, and its count stays at 10,000 until a change to the chain lowers E below 1.10.
 
 Dump
 ----

@@ -24,6 +24,9 @@ RESIDUAL_SPAN = 5e-9
 TONE_BIN = 12
 COMB_BIN = 4
 CIC_ORDER = 5
+FRINGE_STEPS = 64
+INTERFERENCE_BINS = tuple(range(24, 32))
+INTERFERENCE_SHARE = 0.5
 
 
 @dataclass(frozen=True)
@@ -34,15 +37,22 @@ class Case:
     comb_excluded: bool = True
     spectra: int = 256
     snr: float = 20.0
+    seed_base: int = 0
+    interference: bool = False
+    masked: bool = False
 
 
 CASES = (
     Case("quasar, zero rate", "quasar", 0.0),
-    Case("quasar, 18 kHz", "quasar", RATE_18K),
-    Case("DOR tones, zero rate", "dor", 0.0),
-    Case("DOR tones, 18 kHz", "dor", RATE_18K),
+    Case("quasar, 18 kHz", "quasar", RATE_18K, seed_base=1_000_000),
+    Case("DOR tones, zero rate", "dor", 0.0, seed_base=2_000_000),
+    Case("DOR tones, 18 kHz", "dor", RATE_18K, seed_base=3_000_000),
 )
-COMB_BIAS_CASE = Case("quasar, zero rate, comb bins kept", "quasar", 0.0, comb_excluded=False)
+COMB_BIAS_CASE = Case("quasar, zero rate, comb bins kept", "quasar", 0.0, comb_excluded=False, seed_base=4_000_000)
+
+# same draws as the zero-rate quasar case, plus an interferer at each station
+MASKED_CASE = Case("interference, masked", "quasar", 0.0, interference=True, masked=True)
+UNMASKED_CASE = Case("interference, unmasked", "quasar", 0.0, interference=True)
 
 
 def channel_plan(kind):
@@ -77,6 +87,28 @@ def cramer_rao(frequencies, snr):
     return 1 / (2 * math.pi * snr * math.sqrt(((f - f.mean()) ** 2).sum()))
 
 
+def interference_efficiency(share=INTERFERENCE_SHARE):
+    """2-bit efficiency of the bins left in when an interferer holds share of the quantizer input power."""
+    kept = QUANTIZATION_LOSS * (1 - share)
+    return kept / (kept + 1 - QUANTIZATION_LOSS)
+
+
+def bound_snr(case):
+    """Channel SNR of the bound: over the bins left in, with their own 2-bit efficiency."""
+    if not case.interference:
+        return case.snr
+    left = pfb.POINTS - len(INTERFERENCE_BINS)
+    return case.snr * interference_efficiency() / QUANTIZATION_LOSS * math.sqrt(left / pfb.POINTS)
+
+
+def bound(case):
+    return cramer_rao(effective_frequencies(case.kind), bound_snr(case))
+
+
+def interference_mask():
+    return sum(1 << k for k in INTERFERENCE_BINS)
+
+
 def cic_response(freq_hz, order=CIC_ORDER):
     x = np.pi * np.asarray(freq_hz) / 80e6
     with np.errstate(invalid="ignore", divide="ignore"):
@@ -102,16 +134,11 @@ def droop_taps(order):
     return np.array(tables.droop_taps(order), dtype=np.int64)
 
 
-def trial_weights(cic_order=CIC_ORDER, recovery=False):
-    """Fit bin weights of a trial: the alias share of the RTL, or alias share over expected power."""
-    return fit.power_weights(cic_order) if recovery else fit.bin_weights(cic_order)
+def trial_weights(cic_order=CIC_ORDER):
+    return fit.power_weights(cic_order)
 
 
-def fringe_steps(recovery=False):
-    return 64 if recovery else feeder.FRINGE_STEPS
-
-
-def fit_config(kind, comb_excluded=True):
+def fit_config(kind, comb_excluded=True, mask=0):
     centres = channel_plan(kind)
     count = len(centres)
     enable = [i < count for i in range(16)]
@@ -122,25 +149,51 @@ def fit_config(kind, comb_excluded=True):
         first, last = (TONE_BIN,) * 16, (TONE_BIN,) * 16
     return fit.FitConfig(enable=tuple(enable), freq=tuple(freq), first=first, last=last,
                          comb_enable=(comb_excluded,) * 16, comb_offset=(COMB_BIN,) * 16,
-                         tone=(0,) * 16, grid_step=GRID_STEP, grid_half=GRID_HALF)
+                         mask=(mask,) * 16, tone=(0,) * 16, grid_step=GRID_STEP, grid_half=GRID_HALF)
 
 
 def _normal(rng, shape):
     return (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) / math.sqrt(2)
 
 
-def simulate(case, seed, cic_order=CIC_ORDER, recovery=False):
+def droop_power(freq_hz, cic_order=CIC_ORDER):
+    f = np.asarray(freq_hz) / SAMPLE_RATE
+    taps = droop_taps(cic_order) / 4096
+    return np.abs(np.exp(-2j * np.pi * np.outer(f, np.arange(len(taps)))) @ taps) ** 2
+
+
+def interference_lines(frames):
+    """Spectral lines of a trial that carry the interferer, bin centre to bin centre."""
+    return np.arange(INTERFERENCE_BINS[0] * frames, INTERFERENCE_BINS[-1] * frames + 1)
+
+
+@functools.lru_cache(maxsize=None)
+def interference_power(frames, cic_order=CIC_ORDER, share=INTERFERENCE_SHARE):
+    """Power of each interferer line at the droop input that gives the interferer share of the
+    expected power at the quantizer input."""
+    length = 128 * frames
+    nu = np.fft.fftfreq(length, 1 / SAMPLE_RATE)
+    droop_gain = droop_power(nu, cic_order)
+    zones = sum(cic_response(nu + 8e6 * m, cic_order) ** 2 for m in ALIAS_ZONES)
+    comb = [(COMB_BIN + 16 * m) * frames for m in range(-4, 4)]
+    rest = (zones * droop_gain).mean() + COMB_POWER * (cic_response(nu[comb], cic_order) ** 2 * droop_gain[comb]).sum()
+    lines = interference_lines(frames)
+    return share / (1 - share) * rest * length / droop_gain[lines].sum()
+
+
+def simulate(case, seed, cic_order=CIC_ORDER):
     """One trial. Returns the fit result, the true residual delay (s) and diagnostics.
 
     cic_order other than 5 changes the channel response, the droop taps and input level and the fit's
-    bin weights together, for a front end that the RTL does not have. recovery takes the fit's bin
-    weights from the expected bin power and rotates the remote samples on a 64-step fringe table,
-    which the RTL does not have either. Neither changes the random draws of a trial.
+    bin weights together, for a front end that the RTL does not have, with the same random draws.
     """
     rng = np.random.default_rng(seed)
     centres = channel_plan(case.kind)
     channels = len(centres)
     frames = case.spectra + pfb.TAPS - 1
+
+    # the interferer has its own generator, so the other draws stay those of the same seed without it
+    interferer = np.random.default_rng([seed, 1]) if case.interference else None
     length = 128 * frames
     nu = np.fft.fftfreq(length, 1 / SAMPLE_RATE)
 
@@ -179,6 +232,10 @@ def simulate(case, seed, cic_order=CIC_ORDER, recovery=False):
         for index in comb_index:
             for station in noise:
                 noise[station][index] += math.sqrt(COMB_POWER * length) * cic_response(nu[index], cic_order)
+        if interferer is not None:
+            lines = interference_lines(frames)
+            for station in noise:
+                noise[station][lines] += math.sqrt(interference_power(frames, cic_order)) * _normal(interferer, len(lines))
         scale = math.sqrt(length)
 
         # sky with its fringe phase, noise and comb, instrument phase
@@ -231,7 +288,7 @@ def simulate(case, seed, cic_order=CIC_ORDER, recovery=False):
     position = np.arange(128)[None, :, None]
     remote_re, remote_im = feeder.fringe_rotate(codes["remote"][0].reshape(frames, 128, channels),
                                                 codes["remote"][1].reshape(frames, 128, channels),
-                                                theta, True, position, fringe_steps(recovery))
+                                                theta, True, position, FRINGE_STEPS)
     read = (np.arange(frames)[:, None] * 128 + np.arange(128)[None, :]
             + np.array([m.integer_delay for m in frame_models])[:, None])
     local_re = code_value(codes["local"][0][read])
@@ -248,6 +305,10 @@ def simulate(case, seed, cic_order=CIC_ORDER, recovery=False):
         R_re, R_im, R_good = pfb.Engine.remote(width).run(remote_re[..., part], remote_im[..., part], good)
         total, valid = correlator.correlate(L_re, L_im, R_re, R_im, tau_f, L_good, R_good,
                                             REQUANTIZE_SHIFT, REQUANTIZE_SHIFT)
+
+        # a masked bin adds nothing to any of its words
+        if case.masked:
+            total[:, list(INTERFERENCE_BINS), :] = 0
         banks[band][:width] = total
         if band == 0:
             peak = max(np.abs(L_re).max(), np.abs(R_re).max())
@@ -256,15 +317,16 @@ def simulate(case, seed, cic_order=CIC_ORDER, recovery=False):
 
     calibration = fit.Calibration(0, records["local"], records["remote"])
     shifts = [(REQUANTIZE_SHIFT, REQUANTIZE_SHIFT)] * 2
-    result = fit.fit(banks, shifts, fit_config(case.kind, case.comb_excluded), calibration, 0,
-                     trial_weights(cic_order, recovery))
+    mask = interference_mask() if case.masked else 0
+    result = fit.fit(banks, shifts, fit_config(case.kind, case.comb_excluded, mask), calibration, 0,
+                     trial_weights(cic_order))
     diagnostics = {"valid": valid, "peak": int(peak), "spread": spread, "clipped": clipped,
                    "threshold": thresholds}
     return result, residual, diagnostics
 
 
-def delay_error(case, seed, cic_order=CIC_ORDER, recovery=False):
-    result, residual, diagnostics = simulate(case, seed, cic_order, recovery)
+def delay_error(case, seed, cic_order=CIC_ORDER):
+    result, residual, diagnostics = simulate(case, seed, cic_order)
     return result.delay_seconds(SAMPLE_RATE) - residual, result.flags, diagnostics
 
 
@@ -313,3 +375,44 @@ def quantizer_efficiency(rho, samples, trials, seed):
     snr = estimates.real.mean() / estimates.imag.std()
     ideal = rho * math.sqrt(2 * samples)
     return snr / ideal
+
+
+def masked_quantizer_estimates(seed, count, rho=None, samples=32768, share=INTERFERENCE_SHARE):
+    """Normalized cross-spectrum sums over the bins left in, 2-bit and unquantized, of two stations
+    of white noise at correlation rho, each with its own interferer of the given share.
+
+    The streams are periodic over their length, so the long transform leaks nothing from the
+    interferer into the bins left in.
+    """
+    if rho is None:
+        rho = quasar_correlation(CASES[0].snr, CASES[0].spectra)
+    rng = np.random.default_rng(seed)
+    bins = np.fft.fftfreq(samples, 1 / pfb.POINTS)
+    lines = (bins >= INTERFERENCE_BINS[0]) & (bins <= INTERFERENCE_BINS[-1])
+    left = ~((bins >= INTERFERENCE_BINS[0] - 0.5) & (bins < INTERFERENCE_BINS[-1] + 0.5))
+    power = share / (1 - share) * samples / lines.sum()
+    estimates = np.zeros((count, 2), dtype=complex)
+    for n in range(count):
+        common = _normal(rng, samples) * math.sqrt(rho)
+        spectra = []
+        for _ in range(2):
+            x = common + _normal(rng, samples) * math.sqrt(1 - rho)
+            interferer = np.zeros(samples, dtype=complex)
+            interferer[lines] = _normal(rng, lines.sum()) * math.sqrt(power)
+            x = x + np.fft.ifft(interferer) * math.sqrt(samples)
+            y_re = np.rint(LEVEL * x.real).astype(np.int64)
+            y_im = np.rint(LEVEL * x.imag).astype(np.int64)
+            threshold = int(np.quantile(np.abs(np.concatenate([y_re, y_im])), 1 - OUTER_FRACTION))
+            q = code_value(quantize_codes(y_re, threshold)) + 1j * code_value(quantize_codes(y_im, threshold))
+            spectra.append((np.fft.fft(q)[left], np.fft.fft(x)[left]))
+        for column in range(2):
+            a, b = spectra[0][column], spectra[1][column]
+            estimates[n, column] = (a * b.conj()).sum() / math.sqrt((np.abs(a) ** 2).sum() * (np.abs(b) ** 2).sum())
+    return estimates
+
+
+def efficiency_of_estimates(estimates):
+    """SNR of the 2-bit column over that of the unquantized one."""
+    def snr(values):
+        return values.real.mean() / values.imag.std()
+    return snr(estimates[:, 0]) / snr(estimates[:, 1])
