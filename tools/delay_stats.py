@@ -424,10 +424,11 @@ def check_chunk(path, saved, order, case):
         raise SystemExit(f"delay statistics: chunk {path} holds trials of {saved['case']}, not {case.name}")
 
 
-def run_chunks(pool, cases, counts, folder, order_of_cases, order):
+def run_chunks(pool, cases, counts, folder, order_of_cases, order, reverse=False):
     for index in order_of_cases:
         case, count = cases[index], counts[index]
-        for first in range(0, count, CHUNK):
+        firsts = range(0, count, CHUNK)
+        for first in reversed(firsts) if reverse else firsts:
             path = chunk_path(folder, index, first)
             if os.path.exists(path):
                 # refuse a chunk of another setting before the run adds to it
@@ -493,6 +494,7 @@ def main():
     parser.add_argument("--processes", type=int, default=8)
     parser.add_argument("--cases", help="comma-separated case indices (0 to 6) to compute, in this order; "
                                         "no record is written")
+    parser.add_argument("--reverse", action="store_true", help="take the chunks from the last, beside another run")
     parser.add_argument("--record", action="store_true", help="write the record from the saved chunks only")
     parser.add_argument("--counts", help="comma-separated trial counts of the seven cases instead of the "
                                          "specification's, for short runs")
@@ -524,7 +526,7 @@ def main():
                 check = noise_check(pool, folder)
                 print(f"2-bit efficiency of the bins left in: {check['value']:.4f} ± {check['error']:.4f}, "
                       f"bound's {check['expected']:.4f}", flush=True)
-            run_chunks(pool, CASES, counts, folder, order_of_cases, args.cic_order)
+            run_chunks(pool, CASES, counts, folder, order_of_cases, args.cic_order, args.reverse)
             if args.cases is not None:
                 return 0
         check = noise_check(pool, folder)
