@@ -84,28 +84,30 @@ def test_sixth_order_weights():
 
 
 def test_order_six_keeps_its_own_files(tmp_path):
-    counts = [16, 16, 16, 16, 8]
     assert delay_stats.record_files(5) == ("README.md", "delay_error.png")
     assert delay_stats.record_files(6) == ("cic6.md", "cic6.png")
-    assert os.path.basename(delay_stats.chunk_folder(counts, 5)) == "16x16x16x16x8"
-    assert os.path.basename(delay_stats.chunk_folder(counts, 6)) == "cic6_16x16x16x16x8"
+    assert os.path.basename(delay_stats.chunk_folder(5)) == "design"
+    assert os.path.basename(delay_stats.chunk_folder(6)) == "design_cic6"
+
+
+def save_chunk(folder, saved):
+    with open(delay_stats.chunk_path(folder, 0, 0), "wb") as handle:
+        pickle.dump({"outcome": [(0.0, 0, {})], "began": 0.0, "ended": 1.0, "fringe_steps": 64, **saved}, handle)
 
 
 def test_chunk_of_another_order_is_refused(tmp_path):
-    with open(delay_stats.chunk_path(tmp_path, 0, 0), "wb") as handle:
-        pickle.dump({"outcome": [(0.0, 0, {})], "began": 0.0, "ended": 1.0, "cic_order": 6}, handle)
+    save_chunk(tmp_path, {"cic_order": 6, "weights": fit.power_weights(6)})
     with pytest.raises(SystemExit, match="CIC order 6, not 5"):
-        delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 250, 5)
-    outcomes, _ = delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 250, 6)
+        delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 5)
+    outcomes, _ = delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 6)
     assert len(outcomes[0]) == 1
 
 
 def test_chunk_without_an_order_is_fifth_order(tmp_path):
-    with open(delay_stats.chunk_path(tmp_path, 0, 0), "wb") as handle:
-        pickle.dump({"outcome": [(0.0, 0, {})], "began": 0.0, "ended": 1.0}, handle)
-    delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 250, 5)
+    save_chunk(tmp_path, {"weights": fit.power_weights(5)})
+    delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 5)
     with pytest.raises(SystemExit, match="CIC order 5, not 6"):
-        delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 250, 6)
+        delay_stats.load_chunks([stats.CASES[0]], [1], tmp_path, 6)
 
 
 def test_dor_trial_of_each_order(monkeypatch):
@@ -120,14 +122,14 @@ def test_dor_trial_of_each_order(monkeypatch):
 
     monkeypatch.setattr(fit, "fit", recorded_fit)
 
-    # value of the same trial before the order became a parameter
+    # value of the same trial with the design's weights and fringe table
     error, flags, diagnostics = stats.delay_error(case, seed)
-    assert error == pytest.approx(2.0110795248156635e-10, rel=1e-9)
-    assert flags == 0 and diagnostics["threshold"] == [1038, 1040] and diagnostics["peak"] == 1755
+    assert error == pytest.approx(1.8281520550927363e-10, rel=1e-9)
+    assert flags == 0 and diagnostics["threshold"] == [1038, 1040] and diagnostics["peak"] == 1763
 
     # same draws through the sixth-order channel, droop and weights
     error, flags, diagnostics = stats.delay_error(case, seed, 6)
     assert flags == 0 and diagnostics["valid"] == 256
     assert diagnostics["threshold"] == [1284, 1284]
     assert abs(error) < 3 * stats.cramer_rao(stats.effective_frequencies("dor"), case.snr)
-    assert tables_used == [fit.WEIGHTS, fit.bin_weights(6)]
+    assert tables_used == [fit.power_weights(5), fit.power_weights(6)]
