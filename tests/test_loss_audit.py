@@ -106,3 +106,47 @@ def test_profile_weights_leave_the_comb_out():
     assert weights.max() == 255
     assert np.all(weights[(np.arange(128) & 15) == stats.COMB_BIN] == 0)
     assert np.all(weights[pfb.signed_bin(np.arange(128)) == 0] > 0)
+
+
+def records_of(instrument, seed, noise=stats.PCAL_NOISE):
+    rng = np.random.default_rng(seed)
+    saved = stats.PCAL_NOISE
+    try:
+        stats.PCAL_NOISE = noise
+        return loss_audit.pcal_records(instrument, 16, rng)
+    finally:
+        stats.PCAL_NOISE = saved
+
+
+def test_comb_calibration_takes_every_tone():
+    rng = np.random.default_rng(4)
+    instrument = {"local": rng.uniform(0, 1, 16), "remote": rng.uniform(0, 1, 16)}
+    truth = np.angle(np.exp(2j * np.pi * (instrument["local"] - instrument["remote"])))
+    clean = records_of(instrument, 5, noise=0.0)
+    for c in range(16):
+        phase = loss_audit.comb_phase_float(clean["local"][c // 8, c % 8], clean["remote"][c // 8, c % 8])
+        assert np.angle(np.exp(1j * (phase - truth[c]))) == pytest.approx(0.0, abs=1e-6)
+
+    # eight tones of equal power leave an eighth of the phase variance of tone 0
+    one, every = [], []
+    for seed in range(200):
+        noisy = records_of(instrument, 100 + seed, noise=20 * stats.PCAL_NOISE)
+        for c in range(16):
+            local, remote = noisy["local"][c // 8, c % 8], noisy["remote"][c // 8, c % 8]
+            one.append(np.angle(np.exp(1j * (loss_audit.tone_phase_float(local) - loss_audit.tone_phase_float(remote)
+                                              - truth[c]))))
+            every.append(np.angle(np.exp(1j * (loss_audit.comb_phase_float(local, remote) - truth[c]))))
+    assert np.var(every) / np.var(one) == pytest.approx(1 / 8, rel=0.15)
+
+
+def test_fit_on_turned_banks_matches_the_fit():
+    case = stats.CASES[0]
+    trial = loss_audit.generate(case, 0)
+    every = frozenset(loss_audit.STAGES)
+    reference, gains = loss_audit.chain(trial, every)
+    zone, _ = loss_audit.chain(trial, every, streams=trial["sky_zones"][0], gains=gains)
+    sky = np.einsum("sck,sck->ck", zone["local"], zone["remote"].conj())
+    errors, bound = loss_audit.fit_draws(trial, sky, 18.0, 6, 9)
+    assert errors.shape == (6, 8)
+    assert np.allclose(errors[:, 7], errors[:, 3], rtol=0, atol=0.02 * bound)
+    assert np.sqrt((errors[:, 6] ** 2).mean()) < 4 * bound

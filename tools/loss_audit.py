@@ -30,7 +30,7 @@ def configurations():
     every = frozenset(STAGES)
     runs = [("model", frozenset(), 1.0)]
     runs += [(f"{stage} ideal", frozenset([stage]), 1.0) for stage in STAGES]
-    runs += [("fringe table of 64 steps", frozenset(["fringe_table_64"]), 1.0),
+    runs += [("comb cancelled at the quantizer input", frozenset(["comb_cancel"]), 1.0),
              ("all ideal", every, 1.0), ("all ideal but droop response", every - {"droop_shape"}, 1.0),
              ("threshold high by 1/32", frozenset(), 1 + THRESHOLD_STEP),
              ("threshold low by 1/32", frozenset(), 1 - THRESHOLD_STEP)]
@@ -79,6 +79,7 @@ def generate(case, seed, flat=False, comb=True, residual_zero=False, integer_del
     streams = {"local": np.zeros((span, channels), dtype=complex), "remote": np.zeros((length, channels), dtype=complex)}
     sky_zones = [{"local": np.zeros((span, channels), dtype=complex), "remote": np.zeros((length, channels), dtype=complex)}
                  for _ in stats.ALIAS_ZONES]
+    combs = {"local": np.zeros((span, channels), dtype=complex), "remote": np.zeros((length, channels), dtype=complex)}
     instrument = {"local": rng.uniform(0, 1, channels), "remote": rng.uniform(0, 1, channels)}
     records = {"local": np.zeros((2, 8, 8, 2), dtype=np.int64), "remote": np.zeros((2, 8, 8, 2), dtype=np.int64)}
     fringe_start = np.zeros(channels)
@@ -101,10 +102,12 @@ def generate(case, seed, flat=False, comb=True, residual_zero=False, integer_del
             coherent.append({"local": h * sky * envelope, "remote": h * sky})
             noise["remote"] += h * (sky + stats._normal(rng, length) * math.sqrt(1 - rho))
             noise["local"] += h * stats._normal(rng, length) * math.sqrt(1 - rho)
+        comb_lines = np.zeros(length, dtype=complex)
         for index in comb_index:
-            for station in noise:
-                if comb:
-                    noise[station][index] += math.sqrt(stats.COMB_POWER * length) * stats.cic_response(nu[index])
+            if comb:
+                comb_lines[index] = math.sqrt(stats.COMB_POWER * length) * stats.cic_response(nu[index])
+        for station in noise:
+            noise[station] += comb_lines
 
         # sky with its fringe phase, noise and comb, instrument phase
         fringe = centres[c] * (tau0 + delay_rate * u / stats.SAMPLE_RATE)
@@ -113,6 +116,8 @@ def generate(case, seed, flat=False, comb=True, residual_zero=False, integer_del
         turn = {station: scale * np.exp(2j * np.pi * instrument[station][c]) for station in streams}
         streams["local"][:, c] = local * turn["local"]
         streams["remote"][:, c] = np.fft.ifft(noise["remote"]) * turn["remote"]
+        combs["local"][:, c] = np.fft.ifft(comb_lines)[u % length] * turn["local"]
+        combs["remote"][:, c] = np.fft.ifft(comb_lines) * turn["remote"]
         for zone, part in zip(sky_zones, coherent):
             zone["local"][:, c] = np.fft.ifft(part["local"])[u % length] * rotate * turn["local"]
             zone["remote"][:, c] = np.fft.ifft(part["remote"]) * turn["remote"]
@@ -132,7 +137,7 @@ def generate(case, seed, flat=False, comb=True, residual_zero=False, integer_del
                                     list(rate_turns) + [0.0] * (16 - channels)))
     frame_models = [model.frame(f) for f in range(frames)]
     return {
-        "streams": streams, "sky_zones": sky_zones, "records": records, "residual": residual, "channels": channels,
+        "streams": streams, "sky_zones": sky_zones, "combs": combs, "records": records, "residual": residual, "channels": channels,
         "frames": frames, "theta": np.stack([m.fringe_phase()[:channels].T for m in frame_models]),
         "read": (np.arange(frames)[:, None] * 128 + np.arange(128)[None, :]
                  + np.array([m.integer_delay for m in frame_models])[:, None]),
@@ -190,16 +195,9 @@ def rotation_stage(v_re, v_im, theta, ideal):
     if "fringe_table" in ideal:
         angle = 2 * np.pi * theta / 2.0 ** 32
         cos, sin = 127 * np.cos(angle), 127 * np.sin(angle)
-    elif "fringe_table_64" in ideal:
-        # one more index bit, with the dither of the model scaled to the finer step
-        dither = (feeder.DITHER >> 1)[np.arange(128)][None, :, None]
-        index = ((np.asarray(theta, dtype=np.int64) + dither) >> 26) & 63
-        table = np.array([tables.round_half_away(127 * f(2 * np.pi * i / 64)) for f in (math.cos, math.sin)
-                          for i in range(64)], dtype=float).reshape(2, 64)
-        cos, sin = table[0][index], table[1][index]
     else:
-        index = feeder.rotation_index(theta, np.arange(128)[None, :, None])
-        cos, sin = tables.ROT_COS_NP[index].astype(float), tables.ROT_SIN_NP[index].astype(float)
+        index = feeder.rotation_index(theta, np.arange(128)[None, :, None], stats.FRINGE_STEPS)
+        cos, sin = (table[index].astype(float) for table in tables.fringe_table(stats.FRINGE_STEPS))
     return v_re * cos + v_im * sin, v_im * cos - v_re * sin
 
 
@@ -287,6 +285,10 @@ def chain(trial, ideal, threshold_scale=1.0, streams=None, gains=None):
         d = stats.LEVEL * x
         if "droop_input" not in ideal:
             d = np.rint(d.real) + 1j * np.rint(d.imag)
+        if "comb_cancel" in ideal and streams is None:
+            # a replica of the comb, rounded to the droop input's integers, taken off ahead of the quantizer
+            replica = stats.LEVEL * trial["combs"][station]
+            d = d - (np.rint(replica.real) + 1j * np.rint(replica.imag))
         y_re, y_im, _ = droop_stage(d, ideal, trial["zones"], length)
         if gains is not None:
             gain = gains[station]
@@ -321,7 +323,7 @@ def fit_weights(kind="quasar", comb_excluded=True, every_bin=False):
     if every_bin:
         return np.ones(128)
     config = stats.fit_config(kind, comb_excluded)
-    return np.where(config.used_bins(0), np.array(fit.WEIGHTS, dtype=float), 0.0)
+    return np.where(config.used_bins(0), np.array(stats.trial_weights(), dtype=float), 0.0)
 
 
 def lag_products(a, b):
@@ -471,6 +473,16 @@ def tone_phase_float(bins):
     return np.angle(value)
 
 
+def comb_phase_float(local, remote):
+    """Calibration phase from every tone of the comb: the phase of the sum over the eight tones of
+    local times conjugate remote, the phase at the tones' mean frequency when the instrumental
+    phase runs linearly across the channel."""
+    n = np.arange(8)
+    turn = np.exp(-2j * np.pi * np.outer(n, n) / 8)
+    tones = {name: turn @ (bins[:, 0] + 1j * bins[:, 1]) for name, bins in (("local", local), ("remote", remote))}
+    return np.angle((tones["local"] * tones["remote"].conj()).sum())
+
+
 def pcal_records(instrument, channels, rng):
     records = {"local": np.zeros((2, 8, 8, 2), dtype=np.int64), "remote": np.zeros((2, 8, 8, 2), dtype=np.int64)}
     n = np.arange(8)
@@ -484,10 +496,13 @@ def pcal_records(instrument, channels, rng):
 
 
 def fit_draws(trial, sky, snr, draws, seed, noise_level=27000.0):
-    """Delay errors (s) of four estimators on banks with the trial's sky cross spectrum and fresh
-    bin and phase-calibration noise, the bin noise giving each channel sum the SNR snr: least
-    squares with the true calibration, the same with the calibration from the records, weighted
-    least squares with weights |V|^2 as the fit takes them, and the fit itself."""
+    """Delay errors (s) of eight estimators on banks with the trial's sky cross spectrum and fresh
+    bin and phase-calibration noise, the bin noise giving each channel sum the SNR snr.
+
+    Columns: least squares with the true calibration; least squares, weighted least squares with
+    weights |V|^2 as the fit takes them, and the fit, each with the calibration of tone 0 of the
+    records; the same three with the calibration of all eight tones; the fit on banks turned by
+    the tone-0 calibration beforehand, which must match the fit itself."""
     rng = np.random.default_rng(seed)
     weights = fit_weights()
     config = stats.fit_config("quasar")
@@ -509,13 +524,16 @@ def fit_draws(trial, sky, snr, draws, seed, noise_level=27000.0):
         records = pcal_records(trial["instrument"], channels, rng)
         record_cal = np.array([tone_phase_float(records["local"][c // 8, c % 8])
                                - tone_phase_float(records["remote"][c // 8, c % 8]) for c in range(channels)])
+        comb_cal = np.array([comb_phase_float(records["local"][c // 8, c % 8], records["remote"][c // 8, c % 8])
+                             for c in range(channels)])
         banks = [np.zeros((8, 128, 4), dtype=np.int64) for _ in range(2)]
         for c in range(channels):
             banks[c // 8][c % 8, :, 0] = cross[c].real.astype(np.int64)
             banks[c // 8][c % 8, :, 1] = cross[c].imag.astype(np.int64)
         sums = (weights * cross).sum(axis=1)
         row = []
-        for cal, weighted in ((true_cal, False), (record_cal, False), (record_cal, True)):
+        for cal, weighted in ((true_cal, False), (record_cal, False), (record_cal, True), (comb_cal, False),
+                              (comb_cal, True)):
             turned = sums * np.exp(-1j * cal) * np.exp(2j * np.pi * freq_hz * truth)
             w = np.abs(sums) ** 2 if weighted else np.ones(channels)
             phase = np.angle(turned * np.conj((w * turned / np.abs(turned)).sum()))
@@ -523,8 +541,17 @@ def fit_draws(trial, sky, snr, draws, seed, noise_level=27000.0):
             slope = (w * f * phase).sum() / (w * f ** 2).sum()
             row.append(-slope / (2 * np.pi))
         calibration = fit.Calibration(0, records["local"], records["remote"])
-        result = fit.fit(banks, [(stats.REQUANTIZE_SHIFT,) * 2] * 2, config, calibration, 0)
-        row.append(result.delay_seconds(stats.SAMPLE_RATE) - truth)
+        shifts = [(stats.REQUANTIZE_SHIFT,) * 2] * 2
+        result = fit.fit(banks, shifts, config, calibration, 0, stats.trial_weights())
+        row.insert(3, result.delay_seconds(stats.SAMPLE_RATE) - truth)
+        for cal in (comb_cal, record_cal):
+            turned = [np.zeros((8, 128, 4), dtype=np.int64) for _ in range(2)]
+            for c in range(channels):
+                rotated = cross[c] * np.exp(-1j * cal[c])
+                turned[c // 8][c % 8, :, 0] = np.rint(rotated.real).astype(np.int64)
+                turned[c // 8][c % 8, :, 1] = np.rint(rotated.imag).astype(np.int64)
+            result = fit.fit(turned, shifts, config, None, 0, stats.trial_weights())
+            row.append(result.delay_seconds(stats.SAMPLE_RATE) - truth)
         errors.append(row)
     return np.array(errors), stats.cramer_rao(centred + stats.REFERENCE_HZ, snr)
 
@@ -568,7 +595,8 @@ def check_reproduction(case, seed):
         banks[c // 8][c % 8, :, 0] = np.rint(cross[c].real).astype(np.int64)
         banks[c // 8][c % 8, :, 1] = np.rint(cross[c].imag).astype(np.int64)
     calibration = fit.Calibration(0, trial["records"]["local"], trial["records"]["remote"])
-    ours = fit.fit(banks, [(stats.REQUANTIZE_SHIFT,) * 2] * 2, stats.fit_config(case.kind), calibration, 0)
+    ours = fit.fit(banks, [(stats.REQUANTIZE_SHIFT,) * 2] * 2, stats.fit_config(case.kind), calibration, 0,
+                   stats.trial_weights())
     model, residual, _ = stats.simulate(case, seed)
     if residual != trial["residual"] or ours.delay != model.delay or ours.sums != model.sums:
         raise AuditError(f"{case.name}, seed {seed}: the audit chain does not reproduce the model's fit "
@@ -782,24 +810,19 @@ def main():
     lines += table(["Chain", "Comb present", "No comb", "Ratio"], rows)
     lines += ["", f"2-bit quantizer over its ideal: {quantizer_with:.4f} with the comb, {quantizer_without:.4f} without.", ""]
 
-    profile = profile_weights()
+    alias_only = np.where(stats.fit_config("quasar").used_bins(0), np.array(fit.WEIGHTS, dtype=float), 0.0)
     for name, statistics in case_statistics.items():
         model = case_results[name]["model"]["efficiency"]
         matched = matched_weights(statistics, "model")
         rows = []
-        for label, config, weights in (("fit weights (alias share)", "model", fit_weights()),
+        for label, config, weights in (("fit weights (alias share over the expected power)", "model", fit_weights()),
                                        ("matched to the measured bin SNR", "model", matched),
-                                       ("alias share over the expected power", "model", profile),
-                                       ("the same, fringe table of 64 steps", "fringe table of 64 steps", profile)):
+                                       ("alias share alone", "model", alias_only)):
             r = jackknife(statistics, config, weights, rho)
             rows.append([label, f"{r['efficiency']:.4f} ± {r['error']:.4f}", f"{r['efficiency'] / model:.4f}",
                          f"{stats.QUANTIZATION_LOSS / r['efficiency']:.4f}"])
         lines += [f"{name}, bin weights of the model chain:", ""]
         lines += table(["Weights", "Efficiency", "Over the model", "0.88 / efficiency"], rows) + [""]
-    kk = pfb.signed_bin(np.arange(128))
-    order = np.argsort(kk)
-    lines += ["Weights of alias share over the expected power, signed bins -64 to 63:", "",
-              "```", ", ".join(str(int(profile[k])) for k in order), "```", ""]
 
     errors = np.concatenate([f[0] for f in fits])
     bound = fits[0][1]
@@ -814,6 +837,13 @@ def main():
     total_error = math.sqrt(ls_cal_error ** 2 + wls_error ** 2 + fixed_error ** 2)
     spread = 1 / math.sqrt(2 * len(errors))
     limit("least squares against the bound", ls_true, 1.0, max(0.01, 3 * spread))
+    added_all = (errors[:, 4] - errors[:, 0]) ** 2 / (errors[:, 0] ** 2).mean()
+    ls_all = math.sqrt(1 + added_all.mean())
+    ls_all_error = added_all.std() / math.sqrt(len(added_all)) / (2 * ls_all)
+    fit_all, fit_all_error = paired_ratio(errors, 6, 3)
+    equal_all, equal_all_error = paired_ratio(errors, 4, 5)
+    turned, turned_error = paired_ratio(errors, 7, 3)
+    limit("fit on banks turned beforehand against the fit", turned, 1.0, max(0.001, 3 * turned_error))
     lines += [f"Fit on {len(errors)} synthetic dumps at channel SNR {snr:.2f}:", ""]
     lines += table(["Estimator", "RMS ratio", "Against"], [
         ["least squares, true calibration", f"{ls_true:.4f} ± {spread:.4f}", "bound at that SNR"],
@@ -822,6 +852,14 @@ def main():
         ["model fit (grid, CORDIC, fixed point)", f"{fixed:.4f} ± {fixed_error:.4f}", "the row above"],
         ["model fit, product of the three rows above", f"{total:.4f} ± {total_error:.4f}",
          "least squares, true calibration"],
+        ["least squares, calibration from all eight tones", f"{ls_all:.4f} ± {ls_all_error:.4f}",
+         "least squares, true calibration"],
+        ["model fit, calibration from all eight tones", f"{fit_all:.4f} ± {fit_all_error:.4f}",
+         "model fit"],
+        ["least squares over weighted least squares, eight tones", f"{equal_all:.4f} ± {equal_all_error:.4f}",
+         "weighted least squares, eight tones"],
+        ["model fit on banks turned by the tone-0 calibration", f"{turned:.4f} ± {turned_error:.4f}",
+         "model fit"],
     ]) + [""]
 
     weights = fit_weights()
