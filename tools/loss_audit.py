@@ -659,7 +659,7 @@ def paired_ratio(errors, index, reference):
 SETUPS = {
     "flat channel, every bin": dict(flat=True, comb=False, residual_zero=True, integer_delay=True, every_bin=True),
     "CIC and aliases, every bin": dict(comb=False, residual_zero=True, integer_delay=True, every_bin=True),
-    "alias weights": dict(comb=False, residual_zero=True, integer_delay=True, comb_excluded=False),
+    "fit weights": dict(comb=False, residual_zero=True, integer_delay=True, comb_excluded=False),
     "comb bins left out": dict(comb=False, residual_zero=True, integer_delay=True),
     "comb tones present": dict(residual_zero=True, integer_delay=True),
     "fractional model delay": dict(residual_zero=True),

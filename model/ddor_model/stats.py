@@ -109,6 +109,23 @@ def interference_mask():
     return sum(1 << k for k in INTERFERENCE_BINS)
 
 
+def mask_loss(cic_order=CIC_ORDER):
+    """SNR of the weighted channel sum with the comb bins left out, over that with the interference
+    bins left out as well, both per root of the bins that the bound counts. It exceeds 1 because the
+    masked bins carry the full alias share while the bound treats them as average bins."""
+    kk = pfb.signed_bin(np.arange(pfb.POINTS))
+    share = np.array([fit.alias_fraction(int(k), cic_order) for k in kk])
+    weights = np.array(trial_weights(cic_order), dtype=float)
+    weights[(np.arange(pfb.POINTS) & 15) == COMB_BIN] = 0
+    masked = weights.copy()
+    masked[list(INTERFERENCE_BINS)] = 0
+    left = pfb.POINTS - len(INTERFERENCE_BINS)
+
+    def efficiency(w, count):
+        return (w * share).sum() / math.sqrt((w ** 2).sum() * count)
+    return efficiency(weights, pfb.POINTS) / efficiency(masked, left)
+
+
 def cic_response(freq_hz, order=CIC_ORDER):
     x = np.pi * np.asarray(freq_hz) / 80e6
     with np.errstate(invalid="ignore", divide="ignore"):

@@ -67,6 +67,11 @@ def test_interference_bound():
     assert stats.bound(stats.CASES[0]) == stats.cramer_rao(stats.effective_frequencies("quasar"), 20)
 
 
+def test_mask_loss_gives_the_expected_figure():
+    assert round(stats.mask_loss(), 4) == 1.0055
+    assert round(1.096 * stats.mask_loss(), 3) == 1.102
+
+
 def test_interferer_bins_are_clear_of_the_comb():
     bins = np.array(stats.INTERFERENCE_BINS)
     assert len(bins) == 8 and np.all(np.diff(bins) == 1)
