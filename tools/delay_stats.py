@@ -95,8 +95,8 @@ def plot(results, path):
     matplotlib.use("Agg")
     import matplotlib.pyplot as plt
 
-    # the comb-bias case is far off scale and is named in the record instead
-    results = [r for r in results if r["case"].comb_excluded]
+    # the cases without a target are far off scale and are named in the record instead
+    results = [r for r in results if has_target(r["case"])]
     figure, axis = plt.subplots(figsize=(6.4, 3.2), dpi=100)
     names = [r["case"].name + ("" if r["trials"] >= r["count"] else " (part)") for r in results]
     y = np.arange(len(results))[::-1]
@@ -292,9 +292,10 @@ def write_record(path, results, efficiency, check, command, elapsed, processes, 
     lines += [
         "## Results",
         "",
-        f"Command `{command}`, {processes} processes, {elapsed / 60:.1f} minutes from the first saved chunk of "
-        "trials to the last. The trial counts are those fixed in the specification before the run, and a "
-        "case with fewer trials saved is reported as incomplete.",
+        f"Command `{command}`, {processes} processes. The record takes every saved chunk of trials, which "
+        "several invocations may have computed side by side or one after another, and the chunks span "
+        f"{elapsed / 60:.1f} minutes from the first to the last. The trial counts are those fixed in the "
+        "specification before the run, and a case with fewer trials saved is reported as incomplete.",
         "",
         "| Case | Trials | Bound (ps) | RMS (ps) | RMS / bound | 95% interval | Mean / bound | Worst / bound | Target 1.10 |",
         "|---|---|---|---|---|---|---|---|---|",

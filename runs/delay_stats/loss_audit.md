@@ -148,6 +148,73 @@ They are the values of `loss_audit.profile_weights()`, which sets the comb bins 
 
 The bin weights lose more than their share. Taking the weight of a bin as its alias share over the power that the bin is expected to carry after the droop compensator and the 2-bit quantizer (quantizer noise taken as white) recovers 0.39% of the 0.47% that weights matched to the measured bin SNR reach. The model change is the fit's weight table (`fit.bin_weights`), with the weight formula of the specification and the fit's test vectors. The RTL change is the `bin_weight` function of `fit_tap`, which becomes a table of 65 entries instead of 20, with no change to the datapath. The weights depend on the droop taps, and a DOR-tone channel, whose sum holds one bin, is not affected beyond the scale of its sum. A fringe table of 64 steps with the dither shifted one bit gains another 0.23%. In the RTL the feeder's rotator would take one more index bit and a table of its own with 64 entries, generated with the others by `tools/gen_rtl_tables.py`, while the phase-calibration extractor keeps the 32-step table. Together the two changes are expected to bring the zero-rate case from 1.103 to about 1.096 and the 18 kHz case from 1.097 to about 1.090. A 10,000-trial RMS scatters by about 0.8%, so a run at an expected 1.096 would still read above 1.10 about a third of the time. A flat droop response needs more taps in every band and overlaps with the weight change, so it is not proposed. The comb costs 0.47% at the stated injection level of 0.005 of the channel power per tone, which is a station setting: half the comb power would recover about a quarter of a percent but lower the calibration tone SNR from 250 to 177, which costs about as much. None of these changes has been made to the model or the RTL.
 
+## Design chain and the remaining losses
+
+With the power weights and the 64-step fringe table in the trial chain, the audit was run again at commit 8b8b2c7 (`python3 tools/loss_audit.py --trials 12 --processes 2`, 9.8 minutes, every check met). The audit chain now follows the design chain, and it reproduced the model's fit exactly on the first trial of each quasar case.
+
+| Chain | E, zero rate | Gain | E, 18 kHz | Gain |
+|---|---|---|---|---|
+| model | 0.8083 ± 0.0004 | | 0.8089 ± 0.0006 | |
+| fringe table ideal | 0.8090 | 1.0008 | 0.8096 | 1.0008 |
+| droop response flat | 0.7934 | 0.9816 | 0.7942 | 0.9818 |
+| 2-bit quantizer ideal | 0.9223 | 1.1411 | 0.9231 | 1.1412 |
+| comb replica taken off ahead of the quantizer | 0.8122 | 1.0049 | 0.8129 | 1.0050 |
+| model without the comb tones (zero rate only) | 0.8122 | 1.0049 | | |
+| weights matched to the measured bin SNR | 0.8089 | 1.0008 | 0.8095 | 1.0006 |
+| alias-share weights of release 1.0 | 0.8051 | 0.9960 | 0.8057 | 0.9960 |
+| every stage ideal | 0.9064 ± 0.0006 | 1.1214 | 0.9073 ± 0.0007 | 1.1217 |
+
+The model chain gains 1.0063 at both rates on the release 1.0 chain (0.8032 and 0.8038), as predicted. A flat droop response now costs 1.8% instead of gaining, because the weights are matched to the design's droop response, and the weights come within 0.08% of weights matched to the measured bin SNR. The fixed-point steps other than the quantizer and the fringe table still cost less than 0.01% each.
+
+| Estimator, 6,400 synthetic dumps at channel SNR 18.37 | RMS ratio | Against |
+|---|---|---|
+| least squares, true calibration | 0.9891 ± 0.0088 | bound at that SNR |
+| least squares, calibration from tone 0 of the records | 1.0028 | the row above |
+| weighted least squares, weights abs(V)^2 | 1.0021 ± 0.0013 | the row above |
+| model fit | 1.0000 ± 0.0000 | the row above |
+| model fit | 1.0048 ± 0.0013 | least squares, true calibration |
+| least squares, calibration from all eight tones | 1.0003 | least squares, true calibration |
+| model fit, calibration from all eight tones | 0.9987 ± 0.0010 | model fit |
+| least squares, eight tones | 0.9980 ± 0.0013 | weighted least squares, eight tones |
+| model fit on banks turned by the tone-0 calibration beforehand | 1.0000 ± 0.0000 | model fit |
+
+The prediction of the statistic becomes 1.0887 x 1.0048 = 1.0940 at zero rate and 1.0931 at 18 kHz, against 1.096 and 1.087 measured over 10,000 trials each. Two losses of about 0.5% remain, and each has a measure that the RTL can carry. Neither measure is in the model's chain or the RTL, and neither was run in the delay statistics, so their gains rest on the paired trials and dumps of this audit.
+
+### Comb tones at the quantizer
+
+The comb carries 8 x 0.005 = 4% of the channel power. The 2-bit quantizer keeps 0.881 of its output as a scaled copy of its input and spreads the rest as noise over every bin, so the comb takes 4% of the copy while its own bins are left out of the sums. The bins left in therefore lose the same share as under an interferer of p = 0.04, which the formula of the interference case puts at e(0.04) / e(0) = 0.9950, against the measured 0.9951 (0.8083 with the comb, 0.8122 without). No threshold recovers it, because a threshold 1/32 off costs another 0.02 to 0.03%.
+
+The measure takes a replica of the comb off each channel ahead of its quantizer. The host tunes every channel so that the comb falls on bin centres, so the comb of a channel repeats every 128 samples and its replica is a table of 128 complex values. The replica is refreshed every second from the extractor's fold bins, and because the extractor then folds only the residual comb, the phase-calibration record must add the replica's own fold back, so that the records sent to the other station are unchanged. The replica is then the running estimate of a loop that moves by the residual fold each second. One second of fold bins gives the comb to about 1/190 of a tone's amplitude, which leaves about 3e-5 of its power. The audit takes the exact comb, rounded to the droop input's integers, off the droop input, and gains 1.0049 and 1.0050, the same as a chain without a comb. In the masked interference case a channel-level calculation (quantized output spectrum and gain over 128 trials of one station, with and without the comb) gives 1.0045.
+
+| RTL part | Cost |
+|---|---|
+| replica tables, 16 channels x 128 entries x 2 x 12 bits (49 kbit) | 4 DP16KD in 36-bit words |
+| subtraction at the droop compensator output, one complex sample a cycle per band | two 16-bit subtractors per band, about 70 LUT |
+| table address from the sample index and the channel | 7-bit counter per band, a few LUT |
+| refresh once a second, 2,048 complex products of fold bins and the comb-offset rotation | the fit's two multipliers between fits (about 8,200 cycles), or the host over port 1 |
+| record assembly, replica fold added to the residual fold | 16 x 8 complex additions a second |
+| total | about 300 to 500 LUT, 4 DP16KD (159 to 161 of 208 with the mask), no new multiplier |
+
+Whether the comb bins could then return to the channel sums, worth 3.2% (the comb-bin factor 0.968), was not measured. The comb-bias case shows the two stations' combs at 2.7 times the bound when those bins are summed, and the bias of a residual comb was not simulated.
+
+### Fit
+
+The fit loses 0.48% in two parts. The calibration phase of a channel comes from one tone of one pair of one-second records, each with a tone SNR of about 250, which adds 0.28%. The channel weights W_i come from each channel's own noisy amplitude, whose square scatters by about 2 / SNR = 11% at SNR 18, and cost 0.21% in a trial where every channel has the same SNR. The grid, CORDIC and fixed-point steps cost nothing measurable.
+
+The first measure takes the calibration phase from all eight tones, as the phase of the sum over the tones of T_local conj(T_remote). The records already hold all eight tones, and eight tones of equal amplitude cut the record noise to an eighth of its variance: least squares comes to 1.0003 of the true calibration instead of 1.0028, and the model fit with banks turned by the eight-tone phase to 0.9987 ± 0.0010 of the model fit, within 1.2 standard errors of the 0.9975 that least squares implies. For an instrumental phase that runs linearly across the channel the sum gives the phase at the tones' mean frequency (kk = -4 for the comb on bins 4 + 16m), as one tone gives it at its own, so it matches the channel's centroid no worse. The RTL computes the DFT of all eight tones of both records (224 more real products per channel and record, 7,168 per fit on the fit's two multipliers, about 3,600 cycles) and four products per tone into a pair of 48-bit accumulators, then one CORDIC vectoring as now. That is about 200 LUT and 100 registers, with no new multiplier or block RAM, and a register bit to select it, which changes the interface.
+
+The second measure lets the host set a fixed weight per channel (`fit_weight[i]`, 16 bits) from the channel's expected SNR (system temperature and source spectrum), which the fit takes in place of q_i. In the trial, where every channel has the same SNR, least squares with equal weights gains 0.9980 ± 0.0013 on weighted least squares, both with the eight-tone calibration. The RTL cost is 16 x 16 bits of LUT RAM in the fit unit and a multiplexer ahead of W_i, about 40 LUT, with no multiplier or block RAM and a new register and mode bit. The weights must be right to about 10%: one channel's weight 10% off costs 0.03%, a factor of two 2.6%.
+
+| Measure | Gain in RMS, zero rate | 18 kHz | Masked | RTL |
+|---|---|---|---|---|
+| comb replica ahead of the quantizer | 0.9951 | 0.9950 | 0.9955 | 4 DP16KD, about 300 to 500 LUT |
+| calibration from all eight tones | 0.9975 (fit 0.9987 ± 0.0010) | the same | the same | about 200 LUT, fit cycles |
+| fixed channel weights from the host | 0.9980 | the same | the same | about 40 LUT, one register |
+| all three | 0.9907 | 0.9906 | 0.9911 | |
+| expected figure with all three | 1.086 | 1.077 | 1.092 | |
+
+The expected figures scale the 10,000-trial figures (1.096 and 1.087) and the masked case's expected 1.102. With all three the count rule of the specification would give 12,250 trials at zero rate and 37,500 in the masked case.
+
 ## Runs and checks
 
 | Run | Result |
@@ -160,6 +227,9 @@ The bin weights lose more than their share. Taking the weight of a bin as its al
 | `python3 -m pytest -q tests/test_loss_audit.py` | 11 passed in 0.5 s, among them the stage check failing on a truncating rnd |
 | `python3 -m pytest -q tests` with the model on the path | 318 passed and the 2 expected failures in 166 s |
 | `python3 tools/loss_audit.py --trials 2 --setup-trials 2 --fit-trials 2 --fit-draws 20` after unused names were removed | exit 0 in 2.6 minutes |
+| `python3 tools/loss_audit.py --trials 2 --setup-trials 2 --fit-trials 2 --fit-draws 10 --processes 2`, design chain | exit 0 in 1.4 minutes |
+| `python3 tools/loss_audit.py --trials 12 --processes 2` at commit 8b8b2c7 | exit 0 in 9.8 minutes, every check met, the figures of the design chain above |
+| `python3 -m pytest -q tests/test_loss_audit.py` | 13 passed, the eight-tone calibration test failing with tone 0 alone and the turned-bank test failing with the banks turned the wrong way |
 
 The tool fails on a stage it cannot measure: an efficiency that is not finite, one whose jackknife error exceeds 0.003, a known case outside its tolerance (0.003 for the filter bank, 0.005 for the quantizer, or three standard errors if larger), least squares off the bound by more than 1% or three standard errors, whichever is larger, a chain that does not reproduce the model's fit, and a crash all end with exit 1.
 

@@ -2,6 +2,8 @@
 
 `tools/delay_stats.py --recovery` runs every trial of the delay statistics with the two recoverable losses of the loss audit (`loss_audit.md`) removed, while the RTL, the default model, `rtl/ddor_tables_pkg.sv` and every bit-exact test keep the design as released. Each trial keeps the seed of the same trial in the default run, so the two runs see the same signal and noise draws and can be compared trial by trial.
 
+The option was removed at commit b47e4cd, when the statistics took these weights and this table as their only chain. Its chunks are the first trials of that chain (`attempts.md`).
+
 | Part | Default and RTL | `--recovery` |
 |---|---|---|
 | fit bin weights | alias share alone (`fit.WEIGHTS`) | alias share over the expected bin power after the droop compensator and the 2-bit quantizer (`fit.power_weights`), 189 at kk = 0, 185 at abs(kk) = 25, 255 at abs(kk) = 58 and 59, 176 at kk = -64 |
