@@ -23,11 +23,11 @@ def recorded(monkeypatch):
     group_delay_fit = fit.fit
     rotate = feeder.fringe_rotate
 
-    def recorded_fit(*args):
+    def recorded_fit(*args, **keywords):
         used["banks"].append([np.array(b) for b in args[0]])
         used["config"].append(args[2])
-        used["weights"].append(args[5])
-        return group_delay_fit(*args)
+        used["weights"].append(keywords["bin_table"])
+        return group_delay_fit(*args, **keywords)
 
     def recorded_rotate(*args):
         used["steps"].append(args[5])
@@ -195,7 +195,7 @@ def save_chunk(folder, saved, index=0, first=0, trials=1):
 
 @pytest.mark.parametrize("saved, message", [
     ({}, "other bin weights"),
-    ({"weights": fit.WEIGHTS, "fringe_steps": 64}, "other bin weights"),
+    ({"weights": tuple(w - 1 for w in fit.WEIGHTS), "fringe_steps": 64}, "other bin weights"),
     ({"weights": fit.power_weights(), "fringe_steps": 32}, "fringe table of 32 steps, not 64"),
     ({"weights": fit.power_weights()}, "fringe table of 32 steps, not 64"),
     ({**DESIGN, "cic_order": 6}, "CIC order 6, not 5"),
