@@ -50,6 +50,20 @@ class MaskCommand:
 
 
 @dataclass
+class RegisterRead:
+    """One host read of a status register, with the value the model expects."""
+    unit: int
+    send: int
+    execute: int
+    register: str
+    value: int = 0
+
+
+# registers that a scenario can read back, with the bits that are compared
+READ_REGISTERS = {"mask_active": 0xFFFF, "mask_pending": 0x1FFFF, "dump_overrun": 0x7FFFFFFF}
+
+
+@dataclass
 class Pps:
     """PPS edges seen by one unit, on the scenario cycle axis."""
     cycles_per_second: int
@@ -110,6 +124,7 @@ class System:
         self.port1_off = [self._port1_off(unit) for unit in range(2)]
         self.phy_setup = [self._phy_setup(unit) for unit in range(2)]
         self.mask_commands = [self._mask_commands(unit) for unit in range(2)]
+        self.reads = [self._reads(unit) for unit in range(2)]
 
     # scenario parsing
 
@@ -220,6 +235,40 @@ class System:
                 out.append(MaskCommand(unit, send, send + COMMAND_LATENCY, False, bits, generation))
         return sorted(out, key=lambda command: command.execute)
 
+    def _reads(self, unit):
+        """Register reads from entries {"unit", "at", "register"}, each a datagram of its own."""
+        out = []
+        for entry in self.scenario.get("reads", []):
+            if int(entry.get("unit", 0)) != unit:
+                continue
+            if entry["register"] not in READ_REGISTERS:
+                raise ValueError(f"no read of {entry['register']} in a scenario")
+            send = self.cycles(entry["at"])
+            if send < 0:
+                raise ValueError("a register read is sent after the start PPS")
+            out.append(RegisterRead(unit, send, send + COMMAND_LATENCY, entry["register"]))
+        return sorted(out, key=lambda read: read.send)
+
+    def _read_values(self, u):
+        """Register values at each read, from the mask commands, resets and openings before it."""
+        resets = [self._interval(e)[0] for e in self._unit_events(u, "proc")]
+        for read in self.reads[u]:
+            if read.register == "dump_overrun":
+                # a proc reset clears the counter
+                cleared = max([a for a in resets if a < read.execute], default=-1)
+                read.value = sum(1 for item in self.dumps[u] if item["delivery"] == "cut"
+                                 and cleared < item["cut_cycle"] < read.execute)
+                continue
+            masks = self.mask_host(u)
+            for x in self.masks[u].deciding:
+                if x < read.execute:
+                    masks.open_period(x)
+            masks.advance(read.execute)
+            if read.register == "mask_active":
+                read.value = masks.store.mask_active_register()
+            else:
+                read.value = masks.store.mask_pending_register()
+
     def mask_host(self, unit):
         masks = MaskHost()
         for command in self.mask_commands[unit]:
@@ -298,6 +347,7 @@ class System:
                     self._check_variants(u, e, epoch, feed)
                 self.dumps[u] += self._dumps(u, epoch, feed)
             self._dump_delivery(u)
+            self._read_values(u)
         if check:
             self._check_masks()
             self._check_edges()
@@ -407,6 +457,7 @@ class System:
                     pass
                 elif earliest >= cut + MASK_GUARD:
                     item["delivery"] = "cut"
+                    item["cut_cycle"] = cut
                 else:
                     self.problems.append(f"unit {u}: dump {item['sequence']} may or may not leave before the "
                                          f"deciding cycle {cut} (between {earliest} and {latest})")
@@ -433,6 +484,18 @@ class System:
                 if any(a - MASK_GUARD < command.send and command.execute < b + MASK_GUARD
                        for a, b in self.port1_off[u]):
                     self.problems.append(f"unit {u}: mask command at {command.send} while port 1 is held off")
+
+            # a read must see one value, so it keeps clear of every event that changes it
+            changes = list(decidings) + [c.execute for c in self.mask_commands[u]]
+            changes += [item["cut_cycle"] for item in getattr(self, "dumps", [[], []])[u] if "cut_cycle" in item]
+            for read in self.reads[u]:
+                if any(abs(read.execute - x) < MASK_GUARD for x in changes):
+                    self.problems.append(f"unit {u}: read of {read.register} at {read.execute} is near a "
+                                         f"mask command, an opening or a cut-off")
+                if any(a - MASK_GUARD < read.execute < b + MASK_GUARD for a, b in resets):
+                    self.problems.append(f"unit {u}: read of {read.register} at {read.execute} is near a proc reset")
+                if any(a - MASK_GUARD < read.send < b + MASK_GUARD for a, b in self.port1_off[u]):
+                    self.problems.append(f"unit {u}: read of {read.register} at {read.send} while port 1 is held off")
 
     def _status(self, u, epoch, feed, start, swap):
         unit = self.units[u]

@@ -6,7 +6,7 @@ import numpy as np
 
 from . import host, regmap, vdif
 from .mask import CHANNELS
-from .system import HOST_RESTART_DELAY, System, load_scenario
+from .system import HOST_RESTART_DELAY, READ_REGISTERS, System, load_scenario
 
 TX_TAIL = 8_000
 
@@ -39,6 +39,9 @@ def write(scenario_path, out_dir):
                       (- for a load without commit); an exact command must execute in its cycle
     u<u>_port1.txt    port 1 transmitter held off: first cycle, end cycle (exclusive); it takes no
                       frame from its queue and loses none, so dump segments and responses wait
+    u<u>_reads.txt    register reads, each a datagram of its own: send cycle, register, compared
+                      bits and expected value in hex
+    u<u>_deciding.txt deciding cycle of every opening spectrum
     u<u>_sram.hex     72-bit words of the local ring and then both halves of the remote ring
     u<u>_rx.idx/.hex  frames for port 0: commit cycle of the last FCS byte, length, kind,
                       and the bytes from destination MAC to FCS, one a line
@@ -139,6 +142,18 @@ def write(scenario_path, out_dir):
             for send, command in masks:
                 generation = "-" if command.generation is None else f"{command.generation}"
                 handle.write(f"{send} {command.execute} {'exact' if command.exact else 'estimate'} {generation}\n")
+        with open(prefix + "reads.txt", "w") as handle:
+            handle.write(head)
+            for read in system.reads[u]:
+                send = read.send
+                while send in taken:
+                    send += 1
+                taken.add(send)
+                handle.write(f"{send} {read.register} {READ_REGISTERS[read.register]:x} {read.value:x}\n")
+        with open(prefix + "deciding.txt", "w") as handle:
+            handle.write(head)
+            for cycle in system.masks[u].deciding:
+                handle.write(f"{cycle}\n")
         with open(prefix + "port1.txt", "w") as handle:
             handle.write(head)
             for a, b in system.port1_off[u]:
