@@ -65,7 +65,7 @@
   int         dump_offset [$];
   int         dump_length [$];
   bit         dump_with_fit [$];
-  bit         dump_required [$];
+  int         dump_kind [$];
   bit         dump_seen [$];
 
   initial begin
@@ -75,17 +75,17 @@
     longint swap;
     int     length;
     int     with_fit;
-    int     required;
+    int     kind;
     int     offset;
     offset = 0;
     file = open_index($sformatf("%s/u%0d_dumps.idx", run, UNIT));
-    while ($fscanf(file, "%d %d %d %d %d %d", sequence_number, second, swap, length, with_fit, required) == 6) begin
+    while ($fscanf(file, "%d %d %d %d %d %d", sequence_number, second, swap, length, with_fit, kind) == 6) begin
       dump_sequence.push_back(sequence_number);
       dump_second.push_back(second);
       dump_offset.push_back(offset);
       dump_length.push_back(length);
       dump_with_fit.push_back(with_fit != 0);
-      dump_required.push_back(required != 0);
+      dump_kind.push_back(kind);
       dump_seen.push_back(1'b0);
       offset += length;
     end
@@ -260,6 +260,7 @@
       index = int'({frame[47], frame[46]});
       total = int'({frame[49], frame[48]});
       if (index == 0) begin
+        dump_unfinished();
         dump_buffer.delete();
         segment_sequence = int'(word_le(frame, 42));
         segment_next = 0;
@@ -297,41 +298,116 @@
     end
     if (at < 66_640) return "local calibration record";
     if (at < 67_664) return "remote calibration record";
-    return "fit results";
+    if (at < MASK_OFFSET) return "fit results";
+    if (at < MASK_OFFSET + 4) return "mask generation";
+    return $sformatf("mask bits of channel %0d", (at - MASK_OFFSET - 4) / 16);
+  endfunction
+
+  // Compares the first count bytes of a dump. Without a fit the fit results are left out, and a record
+  // with its invalid bit holds the bins of a second with an outage, whose edge cycles are free.
+  function automatic bit dump_matches(input int found, input int count);
+    int sequence_number;
+    int limit;
+    sequence_number = int'(word_le(dump_buffer, 8));
+    limit = dump_with_fit[found] ? dump_length[found] : FIT_OFFSET;
+    if (!dump_with_fit[found] && dump_store[dump_offset[found] + 21][0]) limit = 65_616;
+    for (int i = 0; i < count; i++)
+      if ((i < limit || i >= MASK_OFFSET) && dump_buffer[i] != dump_store[dump_offset[found] + i]) begin
+        fail($sformatf("dump %0d (second %0d) byte %0d, %s: expected %02x, got %02x", sequence_number,
+                       dump_second[found], i, dump_field(i), dump_store[dump_offset[found] + i], dump_buffer[i]));
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic int dump_entry(input int sequence_number, input int second);
+    for (int i = 0; i < dump_sequence.size(); i++)
+      if (!dump_seen[i] && dump_sequence[i] == sequence_number && dump_second[i] == second) return i;
+    return -1;
+  endfunction
+
+  // A dump whose last segment never came. One that the model cuts off must show a prefix of its own
+  // whole segments; one that may be lost in a reset goes unchecked.
+  int cut_dumps_checked = 0;
+
+  function automatic void dump_unfinished();
+    int sequence_number;
+    int second;
+    int found;
+    if (segment_next <= 0 || dump_buffer.size() < 16) return;
+    sequence_number = int'(word_le(dump_buffer, 8));
+    second = int'(word_le(dump_buffer, 12) & 32'h3FFF_FFFF);
+    found = dump_entry(sequence_number, second);
+    if (found < 0) begin
+      fail($sformatf("unexpected dump, sequence %0d second %0d, ended after %0d segments", sequence_number, second,
+                     segment_next));
+      return;
+    end
+    dump_seen[found] = 1'b1;
+    if (dump_kind[found] == DUMP_REQUIRED) begin
+      fail($sformatf("dump %0d (second %0d) ended after %0d segments", sequence_number, second, segment_next));
+      return;
+    end
+    if (dump_kind[found] != DUMP_CUT) return;
+    if (!dump_matches(found, dump_buffer.size())) return;
+    $display("unit %0d: dump %0d (second %0d) cut off after %0d whole segments, each as the model has it", UNIT,
+             sequence_number, second, segment_next);
+    cut_dumps_checked++;
+    pass();
   endfunction
 
   function automatic void dump_done();
     int sequence_number;
     int second;
     int found;
-    int limit;
 
     sequence_number = int'(word_le(dump_buffer, 8));
     second = int'(word_le(dump_buffer, 12) & 32'h3FFF_FFFF);
-    found = -1;
-    for (int i = 0; i < dump_sequence.size(); i++)
-      if (!dump_seen[i] && dump_sequence[i] == sequence_number && dump_second[i] == second) found = i;
+    found = dump_entry(sequence_number, second);
+    segment_next = -1;
     if (found < 0) begin
       fail($sformatf("unexpected dump, sequence %0d second %0d", sequence_number, second));
       return;
     end
     dump_seen[found] = 1'b1;
+    if (dump_kind[found] == DUMP_CUT) begin
+      fail($sformatf("dump %0d (second %0d) sent whole, where the model cuts it off", sequence_number, second));
+      return;
+    end
     if (dump_buffer.size() != dump_length[found]) begin
       fail($sformatf("dump %0d of %0d bytes, expected %0d", sequence_number, dump_buffer.size(), dump_length[found]));
       return;
     end
-    limit = dump_with_fit[found] ? dump_length[found] : FIT_OFFSET;
-    // a record with its invalid bit holds the bins of a second with an outage, whose edge cycles are free
-    if (!dump_with_fit[found] && dump_store[dump_offset[found] + 21][0]) limit = 65_616;
-    for (int i = 0; i < limit; i++)
-      if (dump_buffer[i] != dump_store[dump_offset[found] + i]) begin
-        fail($sformatf("dump %0d (second %0d) byte %0d, %s: expected %02x, got %02x", sequence_number, second, i,
-                       dump_field(i), dump_store[dump_offset[found] + i], dump_buffer[i]));
-        return;
-      end
+    if (!dump_matches(found, dump_length[found])) return;
     dumps_checked++;
     pass();
   endfunction
+
+  // deciding cycles of the correlators, each in the cycle that the model gives
+  longint deciding_cycles [$];
+  bit     deciding_listed [longint];
+  bit     deciding_seen [longint];
+
+  initial begin
+    int     file;
+    longint cycle;
+    file = open_index($sformatf("%s/u%0d_deciding.txt", vectors, UNIT));
+    while ($fscanf(file, "%d", cycle) == 1) begin
+      deciding_cycles.push_back(cycle);
+      deciding_listed[cycle] = 1'b1;
+    end
+    $fclose(file);
+  end
+
+  always @(negedge dut.proc_clk)
+    if (started() && dut.mask_open) begin
+      if (!deciding_listed.exists(count - start_count)) begin
+        fail($sformatf("opening decided in cycle %0d, which the model does not have", count - start_count));
+      end else begin
+        deciding_seen[count - start_count] = 1'b1;
+        pass();
+      end
+    end
 
   // time base at cycle 0 in the period chosen for the start PPS
   always @(posedge dut.proc_clk)
@@ -371,9 +447,13 @@
         else failed++;
         missing++;
       end
+    dump_unfinished();
     for (int i = 0; i < dump_sequence.size(); i++)
-      if (!dump_seen[i] && dump_required[i])
+      if (!dump_seen[i] && dump_kind[i] == DUMP_REQUIRED)
         fail($sformatf("dump %0d (second %0d) never sent", dump_sequence[i], dump_second[i]));
+    for (int i = 0; i < deciding_cycles.size(); i++)
+      if (deciding_cycles[i] < run_cycles && !deciding_seen.exists(deciding_cycles[i]))
+        fail($sformatf("no opening decided in cycle %0d", deciding_cycles[i]));
     for (int band = 0; band < 2; band++)
       if (capture_errors[band] != 0)
         fail($sformatf("ADC %0d: %0d samples captured wrongly", band, capture_errors[band]));
@@ -389,6 +469,8 @@
     check_rxc(0, phy[0].measured_time, phy[0].measured_edges);
     check_rxc(1, phy[1].measured_time, phy[1].measured_edges);
 
+    $display("unit %0d: %0d openings decided as the model has them, %0d cut dumps checked, %0d mask commits executed",
+             UNIT, deciding_seen.num(), cut_dumps_checked, commit_count);
     $display("unit %0d: %0d frames and %0d dumps checked, %0d of %0d port 0 frames delivered (%0d lost to a stopped RXC, largest slip %0d byte times), ADC calibrations %0d and %0d",
              UNIT, frames_checked, dumps_checked, deliveries_sent - deliveries_lost, delivery_commit.size(),
              deliveries_lost, delivery_slip, calibrations[0], calibrations[1]);

@@ -18,8 +18,10 @@ module station #(
   localparam int PHY_WAIT       = 8_000;
   localparam int MAX_BYTES      = 4 << 20;
   localparam int MAX_DUMP_BYTES = 1 << 20;
-  localparam int DUMP_BYTES     = 68_016;
   localparam int FIT_OFFSET     = 67_664;
+  localparam int MASK_OFFSET    = 68_016;
+  localparam int DUMP_REQUIRED  = 1;
+  localparam int DUMP_CUT       = 2;
   localparam int PRINT_LIMIT    = 8;
   localparam int COMMAND_PORT   = 50_001;
   localparam int DUMP_PORT      = 50_002;
