@@ -466,3 +466,43 @@ The ebc43e8 seed meets every clock (`tools/pnr_report.py`: verdict met), with 75
 The post-route script took 42.6 s inside that run, and 4.1 to 4.4 s on a design read back from its file, whose loading brings the run to 47 to 55 s and 3.6 GB. The run's peak of 3.79 GB against 2.81 GB for run 9, seed 1 was not split between the script and the longer routing. `tools/hold_check.py` takes 27 s and 570 MB a seed against 9 s and 180 MB before.
 
 Not checked: the uncertainty rule is the check's own, because no primary clock skew figure of the data sheet was at hand, and the skew between the two quadrant networks, on which every open endpoint rests, is not known. An endpoint launched from another clock source (789 a seed, the first flops of the listed crossings) is compared as if both sources switched together and fails only on a negative slack. The timing report names no launching register, so an endpoint behind logic is taken against every register behind it with its one minimum arrival, which can only lower its margin. Two endpoints a seed have no register behind their logic and are taken against every pin of the launching clock. The DCCA and the PLL outputs have no delay in the timing data. Seeds 2 to 4 of ebc43e8 were not placed.
+
+## Run 11: release 1.1 candidate
+
+The RTL of commit 2a3de61 (interference mask, power bin weights, 64-step fringe table, registered SRAM request ready, retimed port 1 parser, port 0 counter bank and correlator rotator, third calibration pair buffer) was synthesized with `make synth` (58,875 LUTs, 157 DP16KD, 132 MULT18X18D) and placed and routed with `flow/pnr.sh` on all four seeds side by side, router1, no allow option, on the frozen pins. `git diff 2a6e85b 2a3de61 -- constraints/` is empty, so the pin table and every pin, bank, I/O standard and frequency line of the LPF are those of release 1.0. The seeds took 1,027 to 1,337 s to place and 3,425 to 5,051 s to route on a machine loaded with 15 to 25 other jobs. The design fills 80% of the logic cells (67,609 TRELLIS_COMB), 75% of the block RAMs and 85% of the multipliers.
+
+Every seed routes and meets every clock but proc_clk, which every seed misses:
+
+| Clock (target MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| proc_clk (80) | **79.73** | **76.28** | **75.53** | **73.19** |
+| sram_clock (100) | 123.06 | 127.57 | 132.12 | 128.07 |
+| eth_tx_clk (125) | 182.62 | 176.52 | 191.20 | 177.12 |
+| eth0_rxc, eth1_rxc (125) | 173.82, 177.68 | 148.26, 174.70 | 157.28, 178.16 | 176.52, 179.60 |
+| adc0_clk, adc1_clk (80) | 144.38, 160.00 | 165.02, 162.44 | 166.83, 164.26 | 165.34, 144.55 |
+
+None of the four release-1.0 paths is the worst path of any seed. Each worst path now crosses the die in a different unit:
+
+```
+seed 1, 12.54 ns (1.84 logic, 10.71 routing): feeder frame index -> feed_frame -> 32-bit compare and swap decision of the dump -> counter enable, (110,85) -> (103,85) -> (107,45) -> (113,86) -> (108,50)
+seed 2, 13.11 ns (1.29 logic, 11.81 routing): local engine channel register -> beat decode -> clock enables, (9,88) -> (22,33) -> (89,55) -> (36,42)
+seed 3, 13.24 ns (3.46 logic, 9.78 routing): remote engine tap register -> multiplier -> product register, (10,83) -> (87,34) -> (40,69)
+seed 4, 13.66 ns (1.22 logic, 12.44 routing): PPS input register -> edge and start decision -> enable of the time base's second register, (0,92) -> (22,45) -> (46,45) -> (27,28) -> (94,69)
+```
+
+The committed seed misses by 42 ps on the dump's period tracking, which compared all 32 bits of `feed_frame`. While the unit runs `feed_frame` only steps by one, so commit 0d5d277 takes the step from its lowest bit and the compare leaves the path; `tb/control` passes 6,938 checks with it. Seeds 2 to 4 are limited by units that the placer spread over the die (a local engine between columns 9 and 89, a remote engine's multiplier 77 columns from its tap register, the time base between the PPS pad and column 94). Their paths have at most one LUT between registers where the routing is long, except the engine's beat decode, so a fix needs more pipeline registers inside the engines and the time base, whose latencies the specification fixes, or a placement that keeps each unit together, which the regions of runs 7 and 8 did not give.
+
+Hold, with the routed clock delays of every seed (`flow/clock_delays.py` read back with `--run` on each routed design, because the run began before the script joined the flow): no endpoint has a negative slack, the worst slack is 0.397 ns on every seed, and 3, 3, 7 and 1 endpoints keep less slack than their uncertainty (smallest margins -0.037, -0.033, -0.037 and -0.030 ns), so hold is not shown on any seed. Every one is a flip-flop fed from a flip-flop across the boundary of the left and right quadrants, as in run 9 (CIC comb delay lines, droop history, FFT stages, and the held source MAC of port 1).
+
+Crossings: every routed cross-domain endpoint lies in a listed group on every seed (`tools/pnr_report.py`), the largest arrival of a synchronizer's first stage is 2.63 ns of 8.00 (seed 4, `port1.mac.port_up_to_tx`), and the largest gray-pointer bit skew 0.86 ns of 8.00 (seed 1). The ten clocks take global networks 0 to 9 with the block RAM clocks among the first eight. The mask's configuration paths into the correlators (the write bus and `mask_active_slot`) and the control unit's own copy are proc_clk paths inside one domain, and `make cdc` lists no crossing for them. The failed seeds were not packed, because `flow/pnr.sh` packs only a seed whose nextpnr run ends without error.
+
+The placement picture of the committed seed is `placement_run11_seed1.png`.
+
+| Figure | Run 9, seed 1 (release 1.0) | Run 11, seed 1 |
+|---|---|---|
+| proc_clk | 83.47 MHz | 79.73 MHz |
+| Logic cells | 67,013 | 67,609 |
+| Worst path | port 1 parser length check | dump period tracking from `feed_frame` |
+| Seeds meeting every clock | 1 and 3 | none |
+
+Run 12 places the RTL of commit 0d5d277 with the dump change on the same four seeds.
