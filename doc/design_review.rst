@@ -168,13 +168,13 @@ The plan was read against the requirements before any design work, with concrete
      - An interferer with half the quantizer input power (p = 0.5) in 8 bins. Counting its share as a loss of 1 - p doubles the bound, while the 2-bit quantizer keeps 0.893 of the efficiency of the bins left in, so the masked case would pass at about 1.96 of its true bound and could not catch a masked bin left in the fit sums.
      - The bound of the masked case takes the 2-bit efficiency of the bins left in, 0.88(1 - p) / (0.88(1 - p) + 0.12), and the statistics check that figure against a noise-only run of the model before the trials.
      - Masked and unmasked interference cases of the delay statistics with the noise-only check (``runs/delay_stats``).
-     - STATE_R26
+     - Fixed in the specification before the run (interferer in bins 24 to 31 of every channel, p = 0.5, e = 0.7857, bound 49.9 ps). The noise-only check measured 0.7900 plus or minus 0.0022 and passed at 1.95 standard errors, and it fails the statistics when the efficiency is planted as 0.44. The masked case reads 1.099 (95% 1.084 to 1.114, 10,000 trials), met, and the unmasked case 4.200 (1,000 trials), so the mask takes the error down by a factor of 3.69 (``runs/delay_stats``). A finer single-station measurement puts the model's efficiency 0.6% above the formula, so the bound is about 0.6% generous (README, known issues).
    * - R27
      - serious
      - With the power weights and the 64-step fringe table the zero-rate quasar case reads 1.096 over 10,000 trials. At a scatter of 0.7% a run reads above 1.10 with probability 0.30, and the masked case runs through the same chain.
      - The remaining losses that the loss audit names are measured and taken where a well-founded measure exists, and the trial count of each quasar case and of the masked case is fixed in the specification before the run, so that 1.10 lies at least two standard errors above the expected figure.
      - Delay statistics at the counts of the specification with their 95% intervals (``runs/delay_stats``).
-     - STATE_R27
+     - Open. The counts are fixed in the specification: 150,250 trials at zero rate (expected 1.096), 14,000 at 18 kHz (1.087), and 10,000 for the masked case, whose expected 1.102 no count can bring under the rule. The 18 kHz case reads 1.095 (1.082 to 1.107), met; the zero-rate case has run 46,000 of its trials, 1.094 (1.087 to 1.101). The audit on the design chain names three measures for the remaining losses (a comb replica taken off ahead of the quantizer, the calibration from all eight comb tones, host-set channel weights in the fit), measured on paired trials at 0.9951, 0.9975 and 0.9980 of the RMS; none is in the chain or the RTL (``runs/delay_stats/attempts.md``).
    * - R28
      - minor
      - Alias share over expected bin power peaks at 1.34 times its centre value at abs(kk) = 58 and 59, so weights of round(255 a) would reach 343 and the channel sums would pass the specification's 2^54 bound, which rests on 8-bit weights.
@@ -186,4 +186,4 @@ The plan was read against the requirements before any design work, with concrete
      - Port 1 loses its link for 1.5 s in the middle of period N's dump with P = 1 s. At the swap that ends N + 1 each correlator reopens N's bank and the mask slot of N is freed, so a dump of N kept whole would send N + 1's words and mask bits under N's header.
      - A dump still in progress at the deciding cycle of the opening that reuses its bank is cut off in that cycle: the segment being handed to the transmitter is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun``. A port without link discards its queue, so a lost link never holds a dump back, and a cut needs a transmitter that stops taking bytes.
      - Control testbench (the transmitter held across an opening, a dump finishing in the deciding cycle); port 1 testbench (aborted datagram); top-level dump_cutoff with the transmitter held off across a swap.
-     - STATE_R29
+     - Fixed. ``tb/control`` holds the transmitter across an opening and cuts the dump there, and lets a dump whose last byte leaves in the deciding cycle count as sent; ``tb/eth`` aborts a port 1 datagram before its commit, and fails with the abort ignored. Top-level dump_cutoff holds port 1's transmitter across the deciding cycle of second 0's opening, one whole segment of the cut dump leaves bit-exact, ``dump_overrun`` reads 1 and the next dump leaves whole under its own mask (``runs/top``). The review's own case, a lost link, no longer holds a dump, because a port without link discards its queue.

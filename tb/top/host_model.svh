@@ -84,7 +84,7 @@
   // forced low, and is let go COMMIT_LATENCY cycles ahead of the cycle in which its commit must
   // execute. From the FIFO on a command runs on proc_clk alone, so the latency is fixed for the
   // 65 operations of a mask datagram.
-  localparam longint COMMIT_LATENCY = 539;
+  localparam longint COMMIT_LATENCY = 540;
 
   longint commit_executed = -1;
   longint commit_count = 0;

@@ -44,55 +44,51 @@ The top-level runner builds each parameter set once, then runs the cases `TOP_JO
 
 ## Status
 
-Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2a7d340, with the misses listed in the known issues. The commits after it change the committed seed of `flow/pnr.sh`, the start-up of the top-level PHY models, documents and run records. Figures are from the run records named in each row. The RTL of the image is that of commit 2a6e85b, and the release run (`make release`, `runs/release`) ran on commit 2a7d340, which adds only the rumur install of `formal/run.sh` and records to it. Rows that name an earlier commit were not repeated on the release RTL.
+Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2a7d340 (`runs/release`). Release 1.1 is not declared. Its RTL is in this tree: the host-loaded interference mask, the power bin weights and the 64-step fringe table of the quasar measure, the registered ready of the SRAM request queues, the retimed port 1 parser, port 0 counter bank and correlator rotator, the dump cut-off at the opening that reuses its bank, the PHY setup status bits, one calibration pair rule in the model and the RTL, and the port 1 source port and MDIO preamble fixes found by the interface tests. It does not yet close at full size, and `make release` has not run on it. Each figure below names the commit and run that made it. The RTL changed last at commit 0d5d277, whose only change is the dump's period tracking, so rows that name an earlier commit of the release 1.1 RTL (2a3de61, 03d88ac) hold for every other unit.
 
 | Item | Result | Run |
 |---|---|---|
-| Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs | `make pincheck`, `tests/test_pincheck.py` |
-| Model and check tests | 324 pytest tests pass and 2 are expected failures (the ecppll comparison and the sixth-order droop ripple) at 2a7d340 | `make pytest`, `runs/release` |
-| Filter-bank prototype | 8-tap Kaiser-windowed sinc: efficiency 0.981, 53.6 dB at one bin, 54.8 dB beyond 1.5 bins, checked by the table generator against 0.980 and 50 dB and seen failing on five short prototypes | `make tables`, `runs/pfb_tests.md` |
-| Unit testbenches | front end, filter bank (8 taps, with lost samples, a start and an integer delay step), correlator, feeder, SRAM controller (ODDRX1F outputs, read latency 6, no two-driver event), Ethernet ports, control, fit and time base all bit-exact against the model in Verilator and Icarus at 2a7d340 | `make unit`, `runs/release` |
-| Top-level testbench | all 24 cases bit-exact with their stated outcomes in the release run (2,095 s on four jobs), with the receive clocks at +100 and -100 ppm and rxc_step changing them in mid-run; no known miss. bad_fcs also passes on the later PHY model start-up | `runs/top`, `runs/release` |
-| Planted faults | F01, F03 to F07 caught (F07, a chosen mask bit-order fault in the fit tap, in 31 of 37 fits), F02 does not build and left the run | `tests/faults/table.csv`, `make faults`, `runs/fit_checks` |
-| Stated rates | one full station second at the release commit (80,000,000 proc cycles, 2,260 s): 31,250 frames/s of each thread sent and received on port 0, 8,000,000 words/s on each of the four ring streams, 38,348 words in the busiest 1 ms of a line-rate burst against 40,000, 64,000,000 samples/s into each engine, no loss, drop or read miss, 40 of 40 checks | `runs/rates`, `runs/release` |
-| Delay statistics | recomputed in the release run (3,914 s, five processes): quasar at zero rate 1.103 of the bound (95% 1.088 to 1.120, 10,000 trials), **missed** by 0.003; quasar at 18 kHz 1.097 (1.082 to 1.112, 10,000), met; DOR tones 0.999 and 0.956 (1,000 each), met. The same figures as the earlier 8-tap run. In the model alone, with power bin weights and a 64-step fringe table (`--recovery`), 1.096 and 1.087 on the same seeds | `runs/delay_stats`, `runs/release` |
-| Synthesis | 58,359 LUTs, 153 DP16KD, 132 MULT18X18D, 58,813 flip-flops at the release RTL (70%, 74% and 85% of the device), 501 s for the whole CI stage with synthesis; the four engines 14,603 LUTs, 76 DP16KD and 80 multipliers at commit 9507af9 | `runs/synth`, `runs/release` |
-| Units out of context | in the release run (1,884 s) every unit meets 107 MHz on four seeds: 8-tap engines 155.4 to 163.8 MHz, correlator 112.7 to 116.2, fit 109.2 to 113.5, control 107.3 to 119.5, front-end band 108.1 to 113.7, feeder 117.0 to 124.6; the SRAM controller's own 133 MHz target is met on three seeds and missed on seed 2 (proc_clk 123.2 MHz) | `runs/release`, `runs/ooc_*` |
-| Full-size place and route | run 9, the release netlist, router1, all four seeds routed: seeds 1 and 3 meet every clock (proc_clk 83.47 and 82.20 MHz, sram_clock 127.2 and 132.9, eth_tx_clk 183.6 and 184.0, receive clocks 163.4 or more, ADC clocks 161.5 or more); seeds 2 and 4 miss proc_clk at 73.61 and 79.70 MHz. Seed 1 is the committed seed. 80% of the logic cells, 73% of the block RAMs, 84% of the multipliers | `runs/pnr`, `runs/release` |
-| Hold | every seed of run 9 meets hold on every clock, worst slack 0.107 ns beyond 0.30 ns of assumed clock skew over 135,450 endpoints a seed | `runs/pnr` |
-| Clock crossings | 631 crossing endpoints in 91 listed groups at 2a7d340, every one synchronized or listed with its condition (`make cdc`); on the four seeds of run 9 every routed cross-domain endpoint lies in a listed group, the largest arrival 10.73 ns of 12.50 and the largest gray-pointer bit skew 0.89 ns of 8.00 | `runs/cdc`, `runs/pnr`, `doc/clock_reset_plan.rst` |
-| Frame FIFO free count | registered, proved never to overstate the space at four words with both clocks free (SymbiYosys), and the proof fails on a count registered from the current write pointer | `make proof`, `runs/ooc_eth` |
-| Murphi models | in the release run: remote ring 9,738,704 states with the ring writer's `F > F_feed` check and the controller pipeline at read latency 6, no error; each safeguard's run stops on its assertion (12 of 12 as expected) | `runs/murphi`, `runs/release` |
-| I/O budgets | SRAM 1.0 ns or more at every turn (ODDRX1F outputs with the two-cycle latency matched by the output enable, 0 degree forwarded clock, read latency 6), RGMII receive 0.4/0.4 ns with the RX_CLK pad skew that each port writes to its PHY and reads back, RGMII transmit at 81 degrees 0.2/0.2 ns, PPS on the falling edge 4.35/4.25 ns, all with assumed figures | `doc/io_timing.rst`, `runs/io` |
-| Line coverage | 99.5% of the RTL's 4,744 line points in the release run over every unit testbench, the rate bench and all 24 top-level cases, no file below 90% (lowest `quantizer.sv` 90.2%) | `runs/coverage`, `runs/release` |
-| Gate-level smoke test | the release netlist answers a port 1 command and sends eight VDIF frames like the RTL, 0 errors, after the block RAM model passes its check against a small synthesized x9 and x18 netlist (721 s in the release run) | `runs/gate`, `runs/release` |
-| Four-state run | no unknown control output after reset at 2a7d340 (400 samples, 57 s in the release run); fails on a planted one | `runs/gate`, `runs/release` |
-| Bitstream | `ecppack` packs seeds 1 and 3 of run 9 (not committed) | `runs/release` |
-
-A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit 7c388f2 in 1,029 s on an otherwise idle machine, with 343 pytest tests passing and 2 expected failures and all 24 top-level cases bit-exact in 975 s on twelve jobs; the commit after it changes only this paragraph. A run at commit a166428 took 945 s. An earlier run with the six cases of the former list took 749 s at commit f2ab9a6 beside other work.
+| Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs; the pin table and the LPF are those of release 1.0 (`git diff 2a6e85b -- constraints/` is empty) | `make pincheck`, `tests/test_pincheck.py`, `runs/pnr` (run 11) |
+| Model and check tests | see the CI paragraph below | `make pytest` |
+| Interference mask in the model | four-slot store, correlator gate, fit exclusion, dump version 2 (68,276 bytes); 45 tests written from the specification apart from the model code pass, and thirteen faults planted in the model are each caught | `tests/model/test_mask.py`, `tests/model/test_mask_slots.py` |
+| Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at 03d88ac, the control unit again at 0d5d277 (6,938 checks): the correlator with masked bins, a masked opening spectrum and slot changes at an opening, the control unit with the commit one cycle before and in the deciding cycle, a replaced commit, the proc reset and the cut-off with the transmitter held, the fit with excluded bins and at the largest sums, the feeder on the 64-step table | `make unit` |
+| Interface tests | nine concurrent-request outcomes that rested on reading the RTL alone have directed tests in `tb/interface` (2,680 checks at 03d88ac); the tenth, the older dump after an overrun, gave way to the cut-off, which the control and top-level testbenches cover | `runs/interface` |
+| Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off (commits over port 1 in mid-run, exactly one cycle before and in a deciding cycle, a replaced commit, a commit dropped by a proc reset, a channel and every bin masked, port 1 held off across a swap); at 0d5d277 the 24 and two mask cases pass bit-exact and the six cases of exact-cycle commits fail on a latency constant of the testbench, which the parser's retiming moved by one cycle (see the CI paragraph for the run after the fix) | `runs/top` |
+| Planted faults | F01, F03 to F09 caught; F08 (mask bit of the bit-reversed bin in the correlator) and F09 (dump and fit reading the mask in force instead of the finished one) are new, both chosen; F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
+| Stated rates | one full station second on the release 1.1 RTL of 03d88ac: 40 of 40 checks, 2,386 s | `make rates` |
+| Delay statistics | design chain (power weights, 64-step fringe table) at the counts that the specification fixed before the run: quasar at 18 kHz 1.095 of the bound (95% 1.082 to 1.107, 14,000 trials), met; masked interference case 1.099 (1.084 to 1.114, 10,000), met, with the unmasked case at 4.200 (1,000); DOR tones 0.991 and 0.955 (1,000 each), met; quasar at zero rate **incomplete**, 1.094 (1.087 to 1.101) over 46,000 of its 150,250 trials | `runs/delay_stats` |
+| Synthesis | 58,875 LUTs, 157 DP16KD, 132 MULT18X18D, 59,383 flip-flops at 2a3de61 (70%, 75% and 85% of the device); the mask takes three DP16KD against the plan's two to four | `runs/synth` |
+| Units out of context | four seeds each on the release 1.1 RTL: SRAM controller 165.2 to 176.2 MHz (proc_clk) and 158.3 to 173.7 (sram_clock) against its own 133; correlator with mask and rotator 112.8 to 116.7; control 110.3 to 116.9; fit 108.6 to 112.7; feeder 122.1 to 131.2; port 0 119.0 to 127.6; port 1 135.1 to 148.5. The filter-bank engines and the front end are unchanged since the release 1.0 runs (155.4 to 163.8 and 108.1 to 113.7) | `runs/ooc_*` |
+| Full-size place and route | run 11 (2a3de61, router1, frozen pins): all four seeds route, and every clock but proc_clk is met on every seed; proc_clk **missed** at 79.73, 76.28, 75.53 and 73.19 MHz. Run 12 places 0d5d277 | `runs/pnr` |
+| Hold | not shown on any seed: with the routed clock delays no endpoint of run 9 or run 11 has a negative slack (worst 0.397 ns), but 1 to 7 flip-flop hops a seed across the boundary of the left and right quadrants keep less slack than the uncertainty of the clock delays (smallest margins -0.030 to -0.044 ns) | `runs/pnr` (runs 10 and 11), `doc/clock_reset_plan.rst` |
+| Clock crossings | 631 crossing endpoints in 91 listed groups at 0d5d277 (`make cdc`); the mask adds no crossing. On the four seeds of run 11 every routed cross-domain endpoint lies in a listed group, largest first-stage arrival 2.63 ns of 8.00, largest gray-pointer bit skew 0.86 ns | `runs/pnr` |
+| SRAM request queues | ready registered with one entry kept for the push it cannot see; the Murphi queue model passes (57,121 states) and stops on overflow without the kept entry; the SymbiYosys proof on the RTL passes at four entries and fails without it | `formal/request_queue.m`, `formal/sram_queue`, `runs/ooc_sram`, `runs/murphi` |
+| Murphi models | 14 of 15 runs of `formal/run.sh` passed on the timing branch of the release 1.1 RTL; `pipe_wait_lr` (unchanged) timed out at 287 s on two loaded cores and passed on three in 209 s | `runs/murphi` |
+| Four-state run | no unknown control output after reset on the release 1.1 RTL of 03d88ac (400 samples) | `tb/top/xcheck.sh` |
+| Line coverage, gate-level smoke test with a mask, bitstream | not run on the release 1.1 RTL; release 1.0 figures in `runs/release` | |
 
 ## Known issues
 
 Each missed target, failing test and open item, with its reason.
 
-1. Full-size timing meets every clock on seeds 1 and 3 of the four seeds of the release netlist (run 9 of `runs/pnr`), and misses proc_clk on seed 4 (79.70 MHz, the committed seed when the release run began) and seed 2 (73.61 MHz). Each seed's worst path is routing across the die between or inside units that the placer spread: on seed 2 the SRAM local-read queue's full flag runs combinationally through `lr_ready` and the feeder's issue decision into its enables, 84 columns apart (13.59 ns), and on seed 4 the port 0 counter select into its clear and increment (12.55 ns). The same kind of path, an SRAM request queue's full flag into port 0, limits both routed runs with unit regions (71.5 and 71.3 MHz). A registered ready with one queue entry of slack on each SRAM request queue would cut these paths; it was not made, and the margin of the meeting seeds is 2.2 to 3.5 MHz. router1 takes 32 to 77 minutes of routing a seed, and router2 does not converge at 80% fill. Because the committed seed missed, the release run's place-and-route lane failed before copying a bitstream; the flow now commits seed 1 (`runs/release`).
-2. Quasar delay statistics, zero rate, miss the 1.10 target at 1.103 of the bound (95% interval 1.088 to 1.120, 10,000 trials, release run), while the 18 kHz case meets it at 1.097 (1.082 to 1.112) and both DOR-tone cases meet theirs (`runs/delay_stats`, `runs/release`). The loss audit (`runs/delay_stats/loss_audit.md`) accounts for the excess over the budget of 1.086 within 0.3%: the droop compensator's response under alias-share weights (0.95% of the SNR), the comb tones at the quantizer (0.47%), the dithered 32-step fringe table (0.31%) and the fit (0.47%). Three measures were made (`runs/delay_stats/attempts.md`). The 8-tap filter bank took the cases from 1.122 and 1.123 to the figures above. A sixth CIC stage, in the model alone (`--cic-order 6`), gives 1.102 (1.087 to 1.118) and 1.094 over 10,000 trials per case, paired ratios 0.9990 and 0.9974 against the fifth order, so its larger droop ripple takes back most of the expected 0.5% (`runs/delay_stats/cic6.md`). Fit bin weights of alias share over the expected bin power with a 64-step fringe table, in the model alone (`--recovery`), bring the quasar cases to 1.096 (1.080 to 1.111) and 1.087 (1.073 to 1.102) on the release seeds, paired ratios 0.9929 and 0.9915 against the release run as the audit predicts (`runs/delay_stats/recovery.md`). The RTL does not have that change: it needs a 65-entry weight table in the fit tap and a 64-entry table pair in each feeder band, new top-level vectors and a new place and route, and the zero-rate interval still reaches 1.111.
-3. Estimates: the whole design is 58,359 LUTs at the release commit against an estimate of 57,500 (the requirements' 53,500 with the architecture's two rows of additions), 153 DP16KD against about 174 and 132 multipliers against 148 (`runs/synth`). The four 8-tap engines take about 14,600 LUTs, 76 DP16KD and 80 MULT18X18D against the requirements' filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers, because the quasar delay target needs eight taps (`runs/delay_stats/attempts.md`): the seven-frame histories, the two-port copies of the local partial-sum table and the remote coefficient ROM take the added block RAMs, and the remote engines' eight more taps the multipliers. Inside the design the group-delay fit uses about 7,400 LUTs against 3,000 (its multiplier, divider and CORDIC datapath and sequencer, with the mask in block RAM and the settings in LUT RAM), the control unit 4,127 against 1,500 and the Ethernet ports 6,150 against 4,400. No unit was cut or padded to meet an estimate.
-4. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO 1 ms after every proc reset and every host PHY reset, reads back, and writes again until the read-back matches, at most eight times (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. After eight sequences without a match the port gives up with no status bit of its own, so the host learns of it only by reading the setting back, which on port 1 needs commands that may not get through. The top-level testbench runs with a wait of 8,000 cycles (100 us) and a PHY that ignores MDIO for 50 us after power-up and after its reset, not with the production 1 ms. The repeat after a wrong read-back and the rewrite after a host PHY reset are covered by the port 1 testbench only. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
-5. The SRAM interface rests on a two-cycle latency of the ECP5 ODDRX1F, to which the DQ output enable (two more sram_clk flops) and `READ_LATENCY` 6 are matched. The data sheet does not give this latency. It is taken from public reports of the vendor's simulation model and from an open-source project that matched it on hardware (`doc/io_timing.rst`), and the one-cycle latency of the IDDRX1F rests on the project's own model. Both must be confirmed on the board. Write-to-read turns clear by tLZC - s = 1.0 ns, because DQ is released on the rising edge at which the SRAM samples the write data and the data change in the second half of an ODDRX1F (`runs/io`). The hold of the last write of a run then rests on the undriven DQ net keeping its level for up to 1.0 ns, so the board must not put parallel termination on DQ. tLZC is taken equal to tOH, and the clock-to-output time of an ODDRX1F equal to that of an SDR output register. The read-to-write turn needs the controller's idle cycle (6.5 ns with it, -3.5 ns without). The Murphi reset run keeps the read-latency-4 return path to finish within five minutes (`runs/murphi`).
-6. The ECP5 I/O figures of every budget are assumed, because the data sheet's table could not be retrieved; they must be checked before the board is built.
-7. ecppll does not reproduce the PLL_A plan (it fixes its VCO for CLKOP alone and gives 112 MHz on CLKOS); the plan is legal by the data-sheet ranges, and the comparison is kept as an expected failure in `tests/test_pincheck.py`.
-8. nextpnr applies no DRIVE setting on 2.5 V banks, so every output keeps its default drive.
-9. Hold is checked from nextpnr's detailed timing report (`tools/hold_check.py`, called by `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. The report leaves the clock network out, so the check assumes 0.30 ns of clock skew between two loads of a primary network, a figure not taken from a data sheet. Every seed of run 9 meets hold on every clock with 0.107 ns beyond that skew, so a real skew above 0.41 ns would fail it. The report does not name the launching clock of an endpoint, so every arrival is checked as if launched by the capturing clock. The delay-line controls of the ADC input delays (36 endpoints) have no hold figure in the timing data and are not checked, and pad inputs and outputs are left to the I/O budgets.
-10. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks on buffers that come among the first eight both in a fresh run's walk and in the walk of a design read back from its file, which runs in reverse order of cell names (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`). `tests/test_clock_order.py` shows it on a ten-clock design. The rule rests on nextpnr 0.11's allocation and on these two walk orders; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails.
-11. The model forms a calibration pair as soon as both record stores hold its second, while the RTL keeps a pair only if both records stay through its 512-cycle copy. The top-level timing-dependence check does not flag a pair whose records are held together for fewer cycles. This needs the record that replaces one of the two to arrive within 6.4 us after the later of them.
-12. CI's time is known from this machine only: 945 s for a clean-clone run with all 24 top-level cases on an idle machine, 749 s with six cases beside other work, and 501 s for the release run's CI stage with six cases (`runs/release`). Under load the top-level step grows fastest, because its twelve jobs share the cores with synthesis and the unit testbenches.
+1. Full-size timing of the release 1.1 RTL misses proc_clk on all four seeds of run 11 (79.73, 76.28, 75.53 and 73.19 MHz, `runs/pnr`). The four paths of release 1.0 are gone from the reports. The committed seed's worst path, the dump's 32-bit compare of `feed_frame`, is removed at commit 0d5d277, which run 12 places. The other seeds are limited by units that the placer spread across the die: a local engine's beat decode between columns 9 and 89, a remote engine's multiplier 77 columns from its tap register, and the time base between the PPS pad and its second register at column 94. Each has at most one LUT on its long route except the beat decode, so a fix needs more pipeline registers in the engines and the time base (whose latencies the specification fixes, and the deciding cycle with them) or a placement that keeps each unit together, which the unit regions of runs 7 and 8 did not give (item 17). Release 1.0 met every clock on seeds 1 and 3 of run 9 (83.47 and 82.20 MHz).
+2. Hold is checked from nextpnr's detailed timing report and the routed clock delays (`tools/hold_check.py`, with `flow/clock_delays.py` as a post-route script of `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. nextpnr gives every pip of the global networks a placeholder delay of 50 ps, so the check counts the placeholder delay of the clock pips that launch and capture do not share as the uncertainty of the skew. That is a rule of the check, not a data-sheet figure. No endpoint of the four seeds of run 9 or run 11 has a negative slack, but on every seed 1 to 7 flip-flops fed straight from a flip-flop across the boundary between the left and right quadrants keep less slack (0.456 to 0.470 ns) than their 0.50 ns of uncertainty. Hold is therefore not shown on any seed, and `flow/pnr.sh` fails on it. A skew of 0.456 ns or less between the two quadrant networks would show it. `doc/clock_reset_plan.rst` names the paths and the RTL or region change that removes each kind; none was made. The earlier record of 0.107 ns beyond an assumed 0.30 ns on every seed of run 9 was the first clock line of each seed; the check's own proc_clk figures were 0.027 ns on seeds 1 and 4 (`runs/pnr`, run 10). Crossings from another clock source are compared as if both sources switched together and fail only on a negative slack. The delay-line controls of the input delays (36 endpoints) and the pad inputs and outputs are not checked.
+3. The quasar delay statistic at zero rate is incomplete: 46,000 of the 150,250 trials that the specification fixes give 1.094 of the bound (95% 1.087 to 1.101). The count follows the rule that puts 1.10 two standard errors above the expected 1.096, and the remaining 104,250 trials need 29 to 58 process-hours on this machine; the run resumes from its saved chunks (`tools/delay_stats.py --cases 0`). The loss audit on the design chain (`runs/delay_stats/loss_audit.md`, `attempts.md`) finds three measures for the two remaining losses, none in the model chain or the RTL: a comb replica taken off each channel ahead of the quantizer from the phase-calibration fold bins (RMS ratio 0.9951, about 4 DP16KD and 300 to 500 LUTs), the calibration taken from all eight comb tones (0.9975, about 200 LUTs and 3,600 fit cycles) and host-set channel weights in the fit (0.9980, about 40 LUTs and a register). With all three the expected figures become 1.086 at zero rate, 1.077 at 18 kHz and 1.092 masked, which need 12,250, 10,000 and 37,500 trials by the rule.
+4. The masked interference case meets 1.10 at 1.099 (1.084 to 1.114, 10,000 trials), but its expected figure is 1.102, so no trial count meets the two-standard-error rule, and its count stays at 10,000 (specification, Delay error). The eight bins it leaves out carry the full alias share while the bound counts them as average bins, a loss of 0.55%. The noise-only check of the 2-bit efficiency of the bins left in passed at 1.95 standard errors (0.7900 against 0.7857), and a finer single-station measurement puts the model's efficiency 0.6% above the formula, so the bound is about 0.6% generous and a longer check would likely fail it. The 18 kHz quasar case meets 1.10 at 1.095 (1.082 to 1.107) over its 14,000 trials, with less margin than the rule intends, because its last 4,000 trials read 1.113 alone. The expected figures that set the counts come from the first trials of each case, so those cases are not independent of their counts.
+5. Estimates: the whole design is 58,875 LUTs at commit 2a3de61 (58,359 in release 1.0) against an estimate of 57,500 (the requirements' 53,500 with the architecture's two rows of additions), 157 DP16KD against about 177 (the plan adds 2 to 4 for the mask) and 132 multipliers against 148 (`runs/synth`). The four 8-tap engines take about 14,600 LUTs, 76 DP16KD and 80 MULT18X18D against the requirements' filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers, because the quasar delay target needs eight taps (`runs/delay_stats/attempts.md`): the seven-frame histories, the two-port copies of the local partial-sum table and the remote coefficient ROM take the added block RAMs, and the remote engines' eight more taps the multipliers. Inside the design the group-delay fit uses about 7,500 LUTs against 3,000 (its multiplier, divider and CORDIC datapath and sequencer, with the mask in block RAM and the settings in LUT RAM), the control unit 4,302 against 1,500 and the Ethernet ports 6,200 against 4,400. No unit was cut or padded to meet an estimate.
+6. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO 1 ms after every proc reset and every host PHY reset, reads back, and writes again until the read-back matches, at most eight times (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. After eight sequences without a match the port gives up and sets its status bit, which the next dump carries as a flag; on port 1 the host may still not reach the unit to read it. The top-level testbench runs with a wait of 8,000 cycles (100 us) and a PHY that ignores MDIO for 50 us after power-up and after its reset, not with the production 1 ms. The repeat after a wrong read-back and the rewrite after a host PHY reset are covered by the port 1 testbench only. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
+7. The SRAM interface rests on a two-cycle latency of the ECP5 ODDRX1F, to which the DQ output enable (two more sram_clk flops) and `READ_LATENCY` 6 are matched. The data sheet does not give this latency. It is taken from public reports of the vendor's simulation model and from an open-source project that matched it on hardware (`doc/io_timing.rst`), and the one-cycle latency of the IDDRX1F rests on the project's own model. Both must be confirmed on the board. Write-to-read turns clear by tLZC - s = 1.0 ns, because DQ is released on the rising edge at which the SRAM samples the write data and the data change in the second half of an ODDRX1F (`runs/io`). The hold of the last write of a run then rests on the undriven DQ net keeping its level for up to 1.0 ns, so the board must not put parallel termination on DQ. tLZC is taken equal to tOH, and the clock-to-output time of an ODDRX1F equal to that of an SDR output register. The read-to-write turn needs the controller's idle cycle (6.5 ns with it, -3.5 ns without). The Murphi reset run keeps the read-latency-4 return path to finish within five minutes (`runs/murphi`).
+8. The ECP5 I/O figures of every budget are assumed, because the data sheet's table could not be retrieved; they must be checked before the board is built.
+9. ecppll does not reproduce the PLL_A plan (it fixes its VCO for CLKOP alone and gives 112 MHz on CLKOS); the plan is legal by the data-sheet ranges, and the comparison is kept as an expected failure in `tests/test_pincheck.py`.
+10. nextpnr applies no DRIVE setting on 2.5 V banks, so every output keeps its default drive.
+11. The global networks no longer depend on nextpnr's buffer order: the flow inserts one DCCA per clock and puts the four block RAM clocks on buffers that come among the first eight both in a fresh run's walk and in the walk of a design read back from its file, which runs in reverse order of cell names (`flow/clock_networks.py`, `flow/clock_order.py`, `doc/clock_reset_plan.rst`). `tests/test_clock_order.py` shows it on a ten-clock design. The rule rests on nextpnr 0.11's allocation and on these two walk orders; a tool version that walks the buffers in another order can still leave a clock off, which the report then fails.
+12. CI's time with the 32 top-level cases is given by the clean-clone run in the CI paragraph; under load the top-level step grows fastest, because its twelve jobs share the cores with synthesis and the unit testbenches. The eight mask cases add about 2,400 s of CPU to the 7,100 s of the other 24.
 13. The apt-get branch of `.ci/run` has not run in its final form, because python3 and python3-venv are installed on the machines that ran it. The Python search was run on a clean clone with an empty HOME and no standard input, with the path finding the 3.11 interpreter first, with it left off the path (3.13 found), and with every candidate broken (the script stops with its message). The apt-get branch of `formal/run.sh` ran once, on the replacement machine, and installed rumur.
 14. The outcome figures of the top-level cases that restart a band or start over stale rings were written for the 4-tap window. They were set from the 8-tap window's rule (191 of 200 valid spectra after a restart, 151 in stale_start) after those cases had run bit-exact against the model and failed only the old figures. They have passed with the new figures at commit 419fbf4 and in the release run.
 15. The two-unit top-level testbench is not run at full length. At full size it simulates 1,637 to 2,381 proc cycles a second on one thread (`runs/rates`), so one station second with its start-up second would take 19 to 27 hours. The stated rates are shown by the rate bench instead, over one full station second at the release commit. The bench leaves out the ADC capture and front end, the phase-calibration extractors, the correlators, the fit, the control unit, port 1 and the second unit, returns the unit's own frames as the remote stream and keeps the delay model at zero.
 16. The droop compensator taps fitted for a sixth-order CIC (model only, `--cic-order 6`) leave a ripple of 0.964 to 1.027 over 0 to 0.375 of the channel rate, against 0.972 to 1.017 for the fifth order, because seven taps cannot follow the deeper droop. The test that asks for the fifth-order ripple is kept as an expected failure, and the ripple's effect on the 2-bit loss has not been measured alone (`runs/delay_stats/cic6_model.md`).
-17. Unit regions (`flow/floorplan.py`, `FLOORPLAN=1`) stall nextpnr's static placer in its strict legalisation: seeds 1 and 2 of run 7 and of run 8 were stopped there after 25 to 46 minutes. Partial sets place and route: the two band back ends alone and the fit alone on seed 1 of run 9 reach 71.5 and 71.3 MHz on proc_clk against 83.47 MHz without regions, both limited by an SRAM request queue's full flag running combinationally into port 0 across the die. The committed flow places without regions (`doc/floorplan.rst`, `runs/pnr`).
-18. Two outcomes of the interface's concurrent-requests table are not given by the RTL and are kept as known misses of `tb/interface`: a `ctrl_port` write reaches the port 1 datagram being built, and a proc reset that cuts a host MDIO frame to device 2 in its data can leave the pad skew in the host's MMD register, because the PHY takes the setup's preamble as the rest of the cut frame and loses the setup's first write, which the read-back through the same pointer does not see. The other rows that rested on reading the RTL alone are tested there, except the older dump after an overrun, which the dump cut-off replaced (`runs/interface`).
-19. When a period ends while its dump is still being sent (an overrun), the older dump completes, but the accumulator words that it sends after the swap are read from the newer period's bank, because each correlator reads its finished bank through the current bank select. Its header and fit results stay those of its own period, and only `dump_overrun` and the skipped sequence number of the newer dump show the mix, so the host must discard the older dump's accumulator words after an overrun (`doc/interface.rst`).
-20. The SRAM controller's out-of-context script asks for 133 MHz on both of its clocks, and seed 2 reaches 123.2 MHz on proc_clk (`runs/release`); the other three seeds meet it. At full size the controller's request queue full flags start the worst path of seed 2 and of both region runs (item 1).
-21. `make release` does not pass in one piece while the quasar target is missed, because the statistics step fails on it. The release run on commit 2a7d340 passed every other lane except place and route, which failed on the committed seed of that time (`runs/release`).
+17. Unit regions (`flow/floorplan.py`, `FLOORPLAN=1`) stall nextpnr's static placer in its strict legalisation: seeds 1 and 2 of run 7 and of run 8 were stopped there after 25 to 46 minutes. Partial sets place and route: the two band back ends alone and the fit alone on seed 1 of run 9 reach 71.5 and 71.3 MHz on proc_clk against 83.47 MHz without regions, both limited by an SRAM request queue's full flag running combinationally into port 0 across the die, a path that the registered ready of release 1.1 removes. Regions were not tried on the release 1.1 RTL. The committed flow places without regions (`doc/floorplan.rst`, `runs/pnr`).
+18. A dump is cut off only while the port 1 transmitter stops taking bytes, because a port without link discards its queue, so a lost link never holds a dump. The top-level dump_cutoff case holds the transmitter and sees one whole segment leave before the cut; a cut in the middle of a segment, which discards the datagram through `tx_abort`, is covered by the control and port 1 testbenches only. The exact-cycle mask cases release a held command a fixed 540 cycles before its commit must execute, and that constant must be measured again when the command path changes; the testbench fails when it is off.
+19. The interface tests (`runs/interface`) leave these open: a two-word status register (`adc_align_tap`) read while it changes can mix an old low word with a new high word, as the interface allows; the control and Ethernet counter banks merge a second event of one counter that arrives while the first is still queued, which loses a count but was not reached at the real event rates (read from the RTL, not tested); the host-requests bench uses a stand-in correlator and fit and has no receive path, so a command sent to a new `ctrl_ip` is not tested; the MDIO cases rest on the project's PHY model, not checked against a PHY data sheet.
+20. The calibration pair copy is kept only if both records stay held for its 514 cycles, and a discarded copy keeps the stored pair in a third buffer. The one-bit break check is not exercised by the fit testbench, which writes a record at the rate the copy reads it, so a torn copy cannot happen there; it passes with and without the flag. The model's timing-dependence margins for pairs (1,000 cycles of a boundary, 9,000 cycles between the swap and `fit_start`) are estimates.
+21. `make release` has not run on the release 1.1 RTL, and the line coverage, the gate-level smoke test with a committed mask and a bitstream of a seed that meets every clock are missing for it. It would not pass in one piece while the zero-rate statistic is incomplete and proc_clk is missed. The release 1.0 run on commit 2a7d340 passed every lane except place and route and the statistics (`runs/release`).
