@@ -214,3 +214,77 @@ cases: 24 passed, 0 failed, 0 known misses, 896 s with 12 jobs
 ```
 
 The whole CI run took 945 s. The longest cases were ring_wrap (427 s wall, 426 s CPU), dead_link (419 s), reset_proc (365 s) and pps_high_at_reset (359 s), the shortest dup_reorder (212 s). The runner's checks on missing, crashed, unfinished and mismatching cases are those shown failing above, unchanged.
+
+## Interference mask and dump cut-off
+
+Eight cases test the mask and the cut-off of release 1.1 at the top level, each in the CI list. The RTL is that of the control unit with the mask slots and the cut-off and of the correlator with its mask store, as merged at commit 4f55a02.
+
+| Case | Seconds | Shows |
+|---|---|---|
+| mask_midrun | 4 | masks with several channels partly masked, committed over port 1 in mid-run (unit 1 twice), each dump with the generation and bits of its own period |
+| mask_decide_before | 3 | commits executed one cycle before the deciding cycle of second 0 reach that period |
+| mask_decide_at | 4 | commits executed in the deciding cycle wait one period, `mask_pending` and `mask_active` read back in between |
+| mask_replace | 4 | a pending commit replaced before the deciding cycle is never applied, and a load after a commit never reaches the committed mask |
+| mask_proc_reset | 4 | a proc reset drops the pending commit (`mask_pending` reads 0) and keeps the mask in force into the restarted run |
+| mask_channel | 3 | one channel masked whole leaves the fit, its words read zero |
+| mask_all | 3 | every bin masked sets `fit_invalid` |
+| dump_cutoff | 4 | port 1 of unit 0 held from cycle 330,000 to 600,000 across the deciding cycle 553,420, the dump of second 0 is cut off there and counted in `dump_overrun`, the dump of second 1 leaves whole |
+
+The first opening after a start comes at cycle 1,740 and the opening of second 0 at 41,420, less than the model's guard of 20,000 cycles on either side, so a mask for second 0 can only be committed at an exact cycle. The dump of second 1 of a three-second case is optional in the vectors, which is why the cases whose evidence lies in that dump run four seconds.
+
+The testbench gained these checks:
+
+- A mask command timed to a deciding cycle (`decision` in the case) is sent 5,000 cycles early and held in the port 1 receive FIFO by forcing the parser's `in_ready` low. It is let go 539 cycles before the cycle named for its commit, and the cycle in which `mask_commit` is executed must be exactly that cycle. The latency was measured: let go 1,000 cycles ahead, the commits executed in cycle 40,958 instead of 41,419.
+- Every opening of the correlators (`mask_open` at the top level) must fall in a deciding cycle of the model, and every deciding cycle of the model within the run must be seen.
+- Port 1 held off keeps the transmitter's state at idle between frames, so it takes no frame and loses none.
+- A dump that the model cuts off must never arrive whole, and the segments that do arrive must be a bit-exact prefix of it. A required dump that stops short fails.
+- The mask generation and bits of a dump version 2 are compared also in dumps whose fit results are left out.
+- Register reads (`reads` in the case) compare `mask_active`, `mask_pending` and `dump_overrun` with the model's values at the time of the read.
+
+### Runs
+
+`TOP_JOBS=6 bash tb/top/run.sh` at commit dfcf38e ran all 32 cases in 3,066 s, after 548 s to make the vectors and the build. The 24 earlier cases pass with eight checks more each (the deciding cycles of both units). The eight new ones fail, each only in the fit results of its masked periods:
+
+```
+mask_decide_before   fail      310  1238 passed, 2 failed; FAIL unit 0: dump 1 (second 1000) byte 67664, fit results: expected b4, got c2
+dump_cutoff          fail      613  1644 passed, 2 failed; FAIL unit 0: dump 2 (second 1001) byte 67664, fit results: expected ef, got 86
+cases: 24 passed, 8 failed, 0 known misses, 3066 s with 6 jobs
+```
+
+The fit unit on this branch has no input for the excluded bit of a tap word, and `ddor_top` leaves `fit_tap_excluded` open, so a masked bin is fitted as a zero word with its weight, where the model leaves it out of V, m, w and n. Every header and accumulator byte before the fit results matched, the masked bins read zero, the timed commits executed in their cycles and the cut dump showed its first segment. The eight cases are therefore listed in `known_misses.txt`.
+
+The same eight cases ran in a scratch tree of commit 4f55a02 with the release 1.1 fit unit merged (weight ROM, exclusion input, fit-fringe at cd02478) and `fit_tap_excluded` connected from the control unit to the fit unit, with vectors from the model of that tree. All eight pass bit for bit:
+
+| Case | Wall (s) | CPU (s) | Checks |
+|---|---|---|---|
+| mask_midrun | 681 | 324 | 1,646 |
+| mask_decide_before | 274 | 260 | 1,240 |
+| mask_decide_at | 665 | 320 | 1,650 |
+| mask_replace | 684 | 325 | 1,650 |
+| mask_proc_reset | 653 | 317 | 1,569 |
+| mask_channel | 374 | 278 | 1,240 |
+| mask_all | 498 | 238 | 1,242 |
+| dump_cutoff | 681 | 327 | 1,646 |
+
+`cases: 8 passed, 0 failed, 0 known misses, 1127 s with 6 jobs`. The CPU times lie within those of the earlier cases on the same machine (229 to 454 s in the run above). A clean-clone CI run with all 32 cases twelve side by side has not been made, so its time is not known. The eight cases add 2,389 s of CPU (scratch run) to the 7,123 s of the other 24 (run above), a third more.
+
+### Planted faults
+
+Each new check was seen failing on a planted fault, each in its own copy of the passing scratch tree:
+
+| Fault | Case | First failures |
+|---|---|---|
+| held command let go one cycle late (latency 538) | mask_decide_before | `command 9 executed its mask commit in cycle 41420, 1 cycles from cycle 41419` on both units, then accumulator bytes of the masked bins |
+| control unit takes the opening one cycle late | mask_decide_at | `command 10 read 00000000, expected 00010401 under mask 0001ffff`, `mask_active` 0x401 where 0 is expected, accumulator bytes of the masked bins |
+| a pending mask is applied one opening late | mask_midrun | `dump 1 (second 1000) byte 8432, accumulator band 0 channel 2 bin 5 word 0: expected 00, got 1f` and the same in both dumps of second 1001 |
+| the model's deciding cycles moved one cycle on | mask_all | `opening decided in cycle 1740, which the model does not have` and `no opening decided in cycle 1741`, 16 failures |
+| the opening never cuts a dump off | dump_cutoff | `dump 1 (second 1000) sent whole, where the model cuts it off`, `dump 2 (second 1001) never sent` |
+| port 1 not held | dump_cutoff | `dump 1 (second 1000) sent whole, where the model cuts it off`, `command 10 read 00000000, expected 00000001 under mask 7fffffff` |
+| a proc reset keeps the pending commit | mask_proc_reset | `command 12 read 00010602, expected 00000000`, `mask_active` 0x602 where 0x601 is expected, mask generation of the first dump after the restart |
+
+### Open
+
+- The cases pass only with the fit unit's exclusion input connected, which this branch does not have.
+- In dump_cutoff the cut dump left one whole segment, the one queued in the transmit FIFO when the hold began. A cut-off that leaves several segments, or one in the middle of a segment that is being sent, has not been run at the top level.
+- The exact commits test offsets -1 and 0 only at the opening of second 0. `mask_proc_reset` commits before the reset, and a commit in the first cycle after a proc reset ends is not run at the top level.
+- `dump_sent` is not read back, because its increment has no fixed cycle against a read.
