@@ -243,7 +243,7 @@ The testbench gained these checks:
 
 ### Runs
 
-`TOP_JOBS=6 bash tb/top/run.sh` at commit dfcf38e ran all 32 cases in 3,066 s, after 548 s to make the vectors and the build. The 24 earlier cases pass with eight checks more each (the deciding cycles of both units). The eight new ones fail, each only in the fit results of its masked periods:
+`TOP_JOBS=6 bash tb/top/run.sh` at commit 9610670 ran all 32 cases in 3,066 s, after 548 s to make the vectors and the build. The 24 earlier cases pass with eight checks more each (the deciding cycles of both units). The eight new ones fail, each only in the fit results of its masked periods:
 
 ```
 mask_decide_before   fail      310  1238 passed, 2 failed; FAIL unit 0: dump 1 (second 1000) byte 67664, fit results: expected b4, got c2
