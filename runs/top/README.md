@@ -288,3 +288,19 @@ Each new check was seen failing on a planted fault, each in its own copy of the 
 - In dump_cutoff the cut dump left one whole segment, the one queued in the transmit FIFO when the hold began. A cut-off that leaves several segments, or one in the middle of a segment that is being sent, has not been run at the top level.
 - The exact commits test offsets -1 and 0 only at the opening of second 0. `mask_proc_reset` commits before the reset, and a commit in the first cycle after a proc reset ends is not run at the top level.
 - `dump_sent` is not read back, because its increment has no fixed cycle against a read.
+
+## Mask cases on the release 1.1 RTL
+
+With the fit unit that takes `fit_tap_excluded` and the signal connected, the eight mask cases leave the known misses. On the integrated RTL (commit 0d5d277) the 24 earlier cases and mask_replace and dump_cutoff passed, and the six cases that time a commit to a deciding cycle failed on their own assertion, for example `FAIL unit 0: command 9 executed its mask commit in cycle 41420, 1 cycles from cycle 41419`. The port 1 parser now takes its header decision a cycle after word 10 (`runs/ooc_eth`), so a held command runs one cycle longer from the receive FIFO to its commit. The testbench's release latency is now 540 cycles, and the six cases pass:
+
+```
+mask_all             pass      254  1242 passed, 0 failed, cpu 253 s
+mask_channel         pass      256  1240 passed, 0 failed, cpu 255 s
+mask_decide_at       pass      334  1650 passed, 0 failed, cpu 334 s
+mask_decide_before   pass      251  1240 passed, 0 failed, cpu 250 s
+mask_midrun          pass      347  1646 passed, 0 failed, cpu 345 s
+mask_proc_reset      pass      338  1569 passed, 0 failed, cpu 337 s
+cases: 6 passed, 0 failed, 0 known misses, 497 s with 6 jobs
+```
+
+The first full run of the 32 cases on that commit took 1,364 s on ten jobs beside place and route (26 passed, 6 failed as above).
