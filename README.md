@@ -40,7 +40,7 @@ The CI stage of the release run took 501 s at commit 2a7d340 on an otherwise idl
 
 Every top-level case runs each PHY receive clock at an offset from 125 MHz, in ppm: +100 on port 0 and -100 on port 1 of unit 0, the opposite on unit 1, unless the case sets its own with `rx_clocks`. rxc_step changes the offsets in mid-run. The ADC clocks keep their phase wander and no frequency offset, because they are locked to the station reference like proc_clk (`runs/top`).
 
-The top-level runner builds each parameter set once, then runs the cases `TOP_JOBS` at a time (6 by default, 12 from `make top`), each in its own folder under `build/top/run`. A selected case fails the run when its case file or vectors are missing, its build fails, it crashes, it uses more than 400 s of CPU time per simulated second plus 120 s (`TOP_SECOND_LIMIT`) or four times that in wall time, or it ends with a mismatch or without its closing count. A case in `tests/cases/top/known_misses.txt` must fail, and fails the run if it passes. CI runs every one of the 24 cases, listed in `tests/cases/top/ci_cases.txt`, twelve side by side (`TOP_JOBS`, 12 in the Makefile): on a clean clone the top-level step took 896 s after 241 s of vectors and builds, and the whole CI run 945 s, the longest case ring_wrap with 426 s of CPU (`runs/top`).
+The top-level runner builds each parameter set once, then runs the cases `TOP_JOBS` at a time (6 by default, 12 from `make top`), each in its own folder under `build/top/run`. A selected case fails the run when its case file or vectors are missing, its build fails, it crashes, it uses more than 400 s of CPU time per simulated second plus 120 s (`TOP_SECOND_LIMIT`) or four times that in wall time, or it ends with a mismatch or without its closing count. A case in `tests/cases/top/known_misses.txt` must fail, and fails the run if it passes. CI runs every one of the 32 cases, listed in `tests/cases/top/ci_cases.txt`, twelve side by side (`TOP_JOBS`, 12 in the Makefile): with the 24 cases of release 1.0 the top-level step took 896 s on a clean clone of an idle machine and the whole CI run 945 s (`runs/top`); with all 32 at commit 9496647, beside four nextpnr runs, 1,337 s and 1,417 s.
 
 ## Status
 
@@ -49,11 +49,11 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 | Item | Result | Run |
 |---|---|---|
 | Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs; the pin table and the LPF are those of release 1.0 (`git diff 2a6e85b -- constraints/` is empty) | `make pincheck`, `tests/test_pincheck.py`, `runs/pnr` (run 11) |
-| Model and check tests | see the CI paragraph below | `make pytest` |
+| Model and check tests | 436 pytest tests pass and 2 are expected failures (the ecppll comparison and the sixth-order droop ripple) in the clean-clone CI run at 9496647 | `make pytest` |
 | Interference mask in the model | four-slot store, correlator gate, fit exclusion, dump version 2 (68,276 bytes); 45 tests written from the specification apart from the model code pass, and thirteen faults planted in the model are each caught | `tests/model/test_mask.py`, `tests/model/test_mask_slots.py` |
 | Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at 03d88ac, the control unit again at 0d5d277 (6,938 checks): the correlator with masked bins, a masked opening spectrum and slot changes at an opening, the control unit with the commit one cycle before and in the deciding cycle, a replaced commit, the proc reset and the cut-off with the transmitter held, the fit with excluded bins and at the largest sums, the feeder on the 64-step table | `make unit` |
 | Interface tests | nine concurrent-request outcomes that rested on reading the RTL alone have directed tests in `tb/interface` (2,680 checks at 03d88ac); the tenth, the older dump after an overrun, gave way to the cut-off, which the control and top-level testbenches cover | `runs/interface` |
-| Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off (commits over port 1 in mid-run, exactly one cycle before and in a deciding cycle, a replaced commit, a commit dropped by a proc reset, a channel and every bin masked, port 1 held off across a swap); at 0d5d277 the 24 and two mask cases pass bit-exact and the six cases of exact-cycle commits fail on a latency constant of the testbench, which the parser's retiming moved by one cycle (see the CI paragraph for the run after the fix) | `runs/top` |
+| Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off (commits over port 1 in mid-run, exactly one cycle before and in a deciding cycle, a replaced commit, a commit dropped by a proc reset, a channel and every bin masked, port 1 held off across a swap); all 32 bit-exact in the clean-clone CI run at 9496647 (1,337 s on twelve jobs), after the testbench's release latency of a timed commit moved to 540 cycles with the parser's retiming | `runs/top` |
 | Planted faults | F01, F03 to F09 caught; F08 (mask bit of the bit-reversed bin in the correlator) and F09 (dump and fit reading the mask in force instead of the finished one) are new, both chosen; F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
 | Stated rates | one full station second on the release 1.1 RTL of 03d88ac: 40 of 40 checks, 2,386 s | `make rates` |
 | Delay statistics | design chain (power weights, 64-step fringe table) at the counts that the specification fixed before the run: quasar at 18 kHz 1.095 of the bound (95% 1.082 to 1.107, 14,000 trials), met; masked interference case 1.099 (1.084 to 1.114, 10,000), met, with the unmasked case at 4.200 (1,000); DOR tones 0.991 and 0.955 (1,000 each), met; quasar at zero rate **incomplete**, 1.094 (1.087 to 1.101) over 46,000 of its 150,250 trials | `runs/delay_stats` |
@@ -66,6 +66,8 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 | Murphi models | 14 of 15 runs of `formal/run.sh` passed on the timing branch of the release 1.1 RTL; `pipe_wait_lr` (unchanged) timed out at 287 s on two loaded cores and passed on three in 209 s | `runs/murphi` |
 | Four-state run | no unknown control output after reset on the release 1.1 RTL of 03d88ac (400 samples) | `tb/top/xcheck.sh` |
 | Line coverage, gate-level smoke test with a mask, bitstream | not run on the release 1.1 RTL; release 1.0 figures in `runs/release` | |
+
+A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit 9496647 in 1,417 s, beside four nextpnr runs, with 436 pytest tests passing and 2 expected failures, every unit testbench including `tb/interface`, all 32 top-level cases bit-exact (1,337 s on twelve jobs after 316 s of vectors and builds), synthesis, the pack, the crossing check (631 endpoints in 91 groups) and the planted faults F01 and F03 to F09 caught. The commits after it change documents and run records only.
 
 ## Known issues
 
