@@ -506,3 +506,7 @@ The placement picture of the committed seed is `placement_run11_seed1.png`.
 | Seeds meeting every clock | 1 and 3 | none |
 
 Run 12 places the RTL of commit 0d5d277 with the dump change on the same four seeds.
+
+## Run 12: dump period tracking from the lowest frame bit (unfinished)
+
+The RTL of commit 0d5d277 differs from run 11 only in the dump's period tracking (58,839 LUTs, 157 DP16KD, 132 MULT18X18D). It was synthesized and placed on the same four seeds with `flow/pnr.sh` and stopped unfinished by the end of the working session, after 70 to 80 minutes of routing, so it decides nothing about closure. The static placer took 400 to 465 s a seed on the less loaded machine, and its proc_clk estimates were 61.82, 51.21, 49.99 and 51.07 MHz (run 11 seed 1: 60.00 MHz, routed to 79.73). When it was stopped, router1 on seed 1 had been at about 218,000 overused wires for 40 minutes without progress, and seeds 2 to 4 had come down to 38,000 to 41,000. The placement of seed 1 therefore differs from run 11's, and a one-path change in the RTL does not carry the other seeds' figures over. The next full-size run starts from this RTL.
