@@ -59,7 +59,7 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 | Delay statistics | design chain (power weights, 64-step fringe table) at the counts that the specification fixed before the run: quasar at 18 kHz 1.095 of the bound (95% 1.082 to 1.107, 14,000 trials), met; masked interference case 1.099 (1.084 to 1.114, 10,000), met, with the unmasked case at 4.200 (1,000); DOR tones 0.991 and 0.955 (1,000 each), met; quasar at zero rate **incomplete**, 1.094 (1.087 to 1.101) over 46,000 of its 150,250 trials | `runs/delay_stats` |
 | Synthesis | 58,875 LUTs, 157 DP16KD, 132 MULT18X18D, 59,383 flip-flops at 2a3de61 (70%, 75% and 85% of the device); the mask takes three DP16KD against the plan's two to four | `runs/synth` |
 | Units out of context | four seeds each on the release 1.1 RTL: SRAM controller 165.2 to 176.2 MHz (proc_clk) and 158.3 to 173.7 (sram_clock) against its own 133; correlator with mask and rotator 112.8 to 116.7; control 110.3 to 116.9; fit 108.6 to 112.7; feeder 122.1 to 131.2; port 0 119.0 to 127.6; port 1 135.1 to 148.5. The filter-bank engines and the front end are unchanged since the release 1.0 runs (155.4 to 163.8 and 108.1 to 113.7) | `runs/ooc_*` |
-| Full-size place and route | run 11 (2a3de61, router1, frozen pins): all four seeds route, and every clock but proc_clk is met on every seed; proc_clk **missed** at 79.73, 76.28, 75.53 and 73.19 MHz. Run 12 places 0d5d277 | `runs/pnr` |
+| Full-size place and route | run 11 (2a3de61, router1, frozen pins): all four seeds route, and every clock but proc_clk is met on every seed; proc_clk **missed** at 79.73, 76.28, 75.53 and 73.19 MHz. Run 12 (0d5d277) was stopped unfinished, with seed 1's router not converging | `runs/pnr` |
 | Hold | not shown on any seed: with the routed clock delays no endpoint of run 9 or run 11 has a negative slack (worst 0.397 ns), but 1 to 7 flip-flop hops a seed across the boundary of the left and right quadrants keep less slack than the uncertainty of the clock delays (smallest margins -0.030 to -0.044 ns) | `runs/pnr` (runs 10 and 11), `doc/clock_reset_plan.rst` |
 | Clock crossings | 631 crossing endpoints in 91 listed groups at 0d5d277 (`make cdc`); the mask adds no crossing. On the four seeds of run 11 every routed cross-domain endpoint lies in a listed group, largest first-stage arrival 2.63 ns of 8.00, largest gray-pointer bit skew 0.86 ns | `runs/pnr` |
 | SRAM request queues | ready registered with one entry kept for the push it cannot see; the Murphi queue model passes (57,121 states) and stops on overflow without the kept entry; the SymbiYosys proof on the RTL passes at four entries and fails without it | `formal/request_queue.m`, `formal/sram_queue`, `runs/ooc_sram`, `runs/murphi` |
@@ -73,7 +73,7 @@ A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/ru
 
 Each missed target, failing test and open item, with its reason.
 
-1. Full-size timing of the release 1.1 RTL misses proc_clk on all four seeds of run 11 (79.73, 76.28, 75.53 and 73.19 MHz, `runs/pnr`). The four paths of release 1.0 are gone from the reports. The committed seed's worst path, the dump's 32-bit compare of `feed_frame`, is removed at commit 0d5d277, which run 12 places. The other seeds are limited by units that the placer spread across the die: a local engine's beat decode between columns 9 and 89, a remote engine's multiplier 77 columns from its tap register, and the time base between the PPS pad and its second register at column 94. Each has at most one LUT on its long route except the beat decode, so a fix needs more pipeline registers in the engines and the time base (whose latencies the specification fixes, and the deciding cycle with them) or a placement that keeps each unit together, which the unit regions of runs 7 and 8 did not give (item 17). Release 1.0 met every clock on seeds 1 and 3 of run 9 (83.47 and 82.20 MHz).
+1. Full-size timing of the release 1.1 RTL misses proc_clk on all four seeds of run 11 (79.73, 76.28, 75.53 and 73.19 MHz, `runs/pnr`). The four paths of release 1.0 are gone from the reports. The committed seed's worst path, the dump's 32-bit compare of `feed_frame`, is removed at commit 0d5d277. Run 12 placed that commit and was stopped unfinished, with seed 1's router not converging after 70 minutes, so no full-size figure of 0d5d277 exists. The other seeds are limited by units that the placer spread across the die: a local engine's beat decode between columns 9 and 89, a remote engine's multiplier 77 columns from its tap register, and the time base between the PPS pad and its second register at column 94. Each has at most one LUT on its long route except the beat decode, so a fix needs more pipeline registers in the engines and the time base (whose latencies the specification fixes, and the deciding cycle with them) or a placement that keeps each unit together, which the unit regions of runs 7 and 8 did not give (item 17). Release 1.0 met every clock on seeds 1 and 3 of run 9 (83.47 and 82.20 MHz).
 2. Hold is checked from nextpnr's detailed timing report and the routed clock delays (`tools/hold_check.py`, with `flow/clock_delays.py` as a post-route script of `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. nextpnr gives every pip of the global networks a placeholder delay of 50 ps, so the check counts the placeholder delay of the clock pips that launch and capture do not share as the uncertainty of the skew. That is a rule of the check, not a data-sheet figure. No endpoint of the four seeds of run 9 or run 11 has a negative slack, but on every seed 1 to 7 flip-flops fed straight from a flip-flop across the boundary between the left and right quadrants keep less slack (0.456 to 0.470 ns) than their 0.50 ns of uncertainty. Hold is therefore not shown on any seed, and `flow/pnr.sh` fails on it. A skew of 0.456 ns or less between the two quadrant networks would show it. `doc/clock_reset_plan.rst` names the paths and the RTL or region change that removes each kind; none was made. The earlier record of 0.107 ns beyond an assumed 0.30 ns on every seed of run 9 was the first clock line of each seed; the check's own proc_clk figures were 0.027 ns on seeds 1 and 4 (`runs/pnr`, run 10). Crossings from another clock source are compared as if both sources switched together and fail only on a negative slack. The delay-line controls of the input delays (36 endpoints) and the pad inputs and outputs are not checked.
 3. The quasar delay statistic at zero rate is incomplete: 46,000 of the 150,250 trials that the specification fixes give 1.094 of the bound (95% 1.087 to 1.101). The count follows the rule that puts 1.10 two standard errors above the expected 1.096, and the remaining 104,250 trials need 29 to 58 process-hours on this machine; the run resumes from its saved chunks (`tools/delay_stats.py --cases 0`). The loss audit on the design chain (`runs/delay_stats/loss_audit.md`, `attempts.md`) finds three measures for the two remaining losses, none in the model chain or the RTL: a comb replica taken off each channel ahead of the quantizer from the phase-calibration fold bins (RMS ratio 0.9951, about 4 DP16KD and 300 to 500 LUTs), the calibration taken from all eight comb tones (0.9975, about 200 LUTs and 3,600 fit cycles) and host-set channel weights in the fit (0.9980, about 40 LUTs and a register). With all three the expected figures become 1.086 at zero rate, 1.077 at 18 kHz and 1.092 masked, which need 12,250, 10,000 and 37,500 trials by the rule.
 4. The masked interference case meets 1.10 at 1.099 (1.084 to 1.114, 10,000 trials), but its expected figure is 1.102, so no trial count meets the two-standard-error rule, and its count stays at 10,000 (specification, Delay error). The eight bins it leaves out carry the full alias share while the bound counts them as average bins, a loss of 0.55%. The noise-only check of the 2-bit efficiency of the bins left in passed at 1.95 standard errors (0.7900 against 0.7857), and a finer single-station measurement puts the model's efficiency 0.6% above the formula, so the bound is about 0.6% generous and a longer check would likely fail it. The 18 kHz quasar case meets 1.10 at 1.095 (1.082 to 1.107) over its 14,000 trials, with less margin than the rule intends, because its last 4,000 trials read 1.113 alone. The expected figures that set the counts come from the first trials of each case, so those cases are not independent of their counts.
