@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Smoke test of the synthesized netlist: power-on, PLL lock, one command on port 1, the start
-# PPS and the first VDIF frames on port 0. The testbench runs on the RTL first, in Icarus, and then on
-# the netlist in Verilator.
+# Smoke test of the synthesized netlist: power-on, PLL lock, configuration and an interference mask
+# committed over port 1, the start PPS, the opening that applies the mask and the first VDIF frames on
+# port 0. The testbench runs on the RTL first, in Icarus, and then on the netlist in Verilator, and the
+# two runs must print the same trace.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -74,8 +75,10 @@ echo "netlist written in $(($(date +%s) - began)) s"
 # Verilator, because Icarus had not finished elaborating the flat netlist after 25 minutes, and without
 # optimization, because the C++ takes over an hour to compile with it and the run is short
 began=$(date +%s)
+jobs=${GATE_JOBS:-4}
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-MODDUP \
-  -Wno-SPECIFYIGN --top-module tb_gate -j 4 -CFLAGS -O0 --Mdir "$out/netlist/obj" -o tb_gate -I"$cells/ecp5" \
+  -Wno-SPECIFYIGN --top-module tb_gate -DNETLIST -j $jobs -CFLAGS -O0 --Mdir "$out/netlist/obj" -o tb_gate \
+  -I"$cells/ecp5" \
   "$root/tb/gate/tb_gate.sv" "$root/tb/gate/verilator_io.v" "$root/tb/gate/ecp5_models.v" \
   "$cells/ecp5/common_sim.vh" "$cells/ecp5/ccu2c_sim.vh" -v "$cells/simcells.v" \
   "$out/netlist/ddor_top.v" > "$out/netlist/build.log" 2>&1 \
@@ -86,5 +89,20 @@ began=$(date +%s)
 timeout $limit "$out/netlist/obj/tb_gate" > "$out/netlist/run.log" 2>&1
 status=$?
 echo "netlist run $(($(date +%s) - began)) s"
-grep -E '^(port|start|[0-9])' "$out/netlist/run.log" | tail -4
-judge netlist "$out/netlist/run.log" $status
+grep -E '^(port|start|band|[0-9])' "$out/netlist/run.log" | tail -6
+judge netlist "$out/netlist/run.log" $status || exit 1
+
+# responses, deciding cycle, mask bits of the opening spectrum and frame FCS, line for line
+grep '^trace ' "$out/rtl/run.log" > "$out/rtl/trace.txt"
+grep '^trace ' "$out/netlist/run.log" > "$out/netlist/trace.txt"
+lines=$(wc -l < "$out/rtl/trace.txt")
+if [ "$lines" -lt 13 ]; then
+  echo "FAIL RTL trace of $lines lines, expected 3 responses, 2 bands and 8 frames"
+  exit 1
+fi
+if ! diff "$out/rtl/trace.txt" "$out/netlist/trace.txt" > "$out/trace.diff"; then
+  head -8 "$out/trace.diff"
+  echo "FAIL the netlist trace differs from the RTL trace, see $out/trace.diff"
+  exit 1
+fi
+echo "pass trace, $lines lines alike"

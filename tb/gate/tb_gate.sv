@@ -23,6 +23,29 @@ module tb_gate;
   localparam logic [29:0] START_SECOND = 30'd12345;
   localparam logic [31:0] SCRATCH = 32'h5AC3_96E1;
 
+  // interference mask: a few bins of two channels in each band, bit k of channel 8b + c excluding natural bin k
+  localparam logic [15:0] GENERATION = 16'h3A5C;
+
+  // The first spectrum after the start opens the banks. With latency 0 its frame has g_f = 0, so its
+  // deciding cycle is D_OPEN counted from the first cycle of tb_running.
+  localparam int D_OPEN = 1420;
+  logic [127:0] mask [16];
+  int           masked_bins [2] = '{0, 0};
+
+  initial begin
+    for (int i = 0; i < 16; i++) mask[i] = '0;
+    mask[0][0] = 1'b1;
+    mask[0][1] = 1'b1;
+    mask[0][63] = 1'b1;
+    mask[0][64] = 1'b1;
+    mask[0][127] = 1'b1;
+    mask[5][47:40] = '1;
+    mask[8][96] = 1'b1;
+    mask[13][21:20] = '1;
+    mask[13][100] = 1'b1;
+    for (int i = 0; i < 16; i++) masked_bins[i / 8] += $countones(mask[i]);
+  end
+
   logic        ref_clk_10m = 1'b0;
   logic        pps_in = 1'b0;
   logic [1:0]  dco = '0;
@@ -104,9 +127,15 @@ module tb_gate;
     return crc;
   endfunction
 
-  // port 1 command frame
-  logic [7:0] command [0:255];
-  int         command_length = 0;
+  // port 1 commands: payload words, the response they must get, and the frame on the wire
+  logic [31:0] payload [$];
+  logic [31:0] block [$];
+  logic [31:0] expected [$];
+  int          operations;
+  logic [7:0]  command [0:1023];
+  int          command_length = 0;
+  int          commands_requested = 0;
+  int          commands_sent = 0;
 
   task automatic put8(input logic [7:0] value);
     command[command_length] = value;
@@ -135,17 +164,47 @@ module tb_gate;
     put32(value[31:0]);
   endtask
 
-  localparam int OPERATIONS = 6;
-  localparam int WORDS = 20;
+  task automatic begin_command(input logic [31:0] number);
+    payload.delete();
+    expected.delete();
+    payload.push_back(number);
+    expected.push_back(number);
+    expected.push_back(32'd0);
+    operations = 0;
+  endtask
 
-  task automatic build_command();
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    payload.push_back({4'd1, 12'd0, address});
+    payload.push_back(value);
+    expected.push_back({16'd1, 4'd1, 4'd0, 8'd0});
+    operations++;
+  endtask
+
+  // the words are taken from block
+  task automatic write_block(input logic [15:0] address);
+    payload.push_back({4'd3, 12'(block.size()), address});
+    foreach (block[i]) payload.push_back(block[i]);
+    expected.push_back({16'(block.size()), 4'd3, 4'd0, 8'd0});
+    operations++;
+  endtask
+
+  task automatic read_register(input logic [15:0] address, input logic [31:0] value);
+    payload.push_back({4'd2, 12'd0, address});
+    expected.push_back({16'd1, 4'd2, 4'd0, 8'd0});
+    expected.push_back(value);
+    operations++;
+  endtask
+
+  task automatic finish_command();
     logic [31:0] sum;
     logic [31:0] crc;
+    expected[1] = operations;
+    command_length = 0;
     put_mac(CTRL_MAC);
     put_mac(HOST_MAC);
     put16(16'h0800);
     put16(16'h4500);
-    put16(16'(20 + 8 + 4 * WORDS));
+    put16(16'(20 + 8 + 4 * payload.size()));
     put16(16'h0001);
     put16(16'h4000);
     put16(16'h4011);
@@ -159,31 +218,13 @@ module tb_gate;
     {command[24], command[25]} = ~sum[15:0];
     put16(HOST_PORT);
     put16(CTRL_PORT);
-    put16(16'(8 + 4 * WORDS));
+    put16(16'(8 + 4 * payload.size()));
     put16(16'h0000);
+    foreach (payload[i]) put_word(payload[i]);
+    if (command_length != 42 + 4 * payload.size()) $fatal(1, "command of %0d bytes", command_length);
 
-    // sequence, then write, write block, write, read, read, start
-    put_word(32'd7);
-    put_word({4'd1, 12'd0, 16'h000});
-    put_word(SCRATCH);
-    put_word({4'd3, 12'd10, 16'h008});
-    put_word({16'd0, STATION});
-    put_word({16'd0, PEER_STATION});
-    put_word({26'd0, EPOCH});
-    put_word({16'd0, VDIF_PORT});
-    put_word(OWN_IP);
-    put_word(PEER_IP);
-    put_word(OWN_MAC[31:0]);
-    put_word({16'd0, OWN_MAC[47:32]});
-    put_word(PEER_MAC[31:0]);
-    put_word({16'd0, PEER_MAC[47:32]});
-    put_word({4'd1, 12'd0, 16'h001});
-    put_word({2'd0, START_SECOND});
-    put_word({4'd2, 12'd0, 16'h000});
-    put_word({4'd2, 12'd0, 16'h00E});
-    put_word({4'd1, 12'd0, 16'h210});
-    put_word(32'd1);
-    if (command_length != 42 + 4 * WORDS) $fatal(1, "command of %0d bytes", command_length);
+    // a frame shorter than 64 bytes is dropped, so a short command is padded
+    while (command_length < 60) put8(8'h00);
 
     crc = 32'hFFFF_FFFF;
     for (int i = 0; i < command_length; i++) crc = crc_step(crc, command[i]);
@@ -192,8 +233,6 @@ module tb_gate;
 
   // RGMII receive of both PHYs: in-band status of a 1000 Mb/s full-duplex link while idle, and the
   // command frame on port 1 once it is requested, data centred on RXC
-  bit send_command = 1'b0;
-  bit command_sent = 1'b0;
 
   for (genvar port = 0; port < 2; port++) begin : phy_rx
     initial begin
@@ -204,14 +243,14 @@ module tb_gate;
       rxd[port] = 4'hD;
       #(0.9 + 0.4 * port);
       forever begin
-        if (port == 1 && position < 0 && send_command && !command_sent) position = 0;
+        if (port == 1 && position < 0 && commands_sent < commands_requested) position = 0;
         if (position >= 0) begin
           data = position < 7 ? 8'h55 : position == 7 ? 8'hD5 : command[position - 8];
           valid = 1'b1;
           position++;
           if (position == command_length + 8) begin
             position = -1;
-            command_sent = 1'b1;
+            commands_sent++;
           end
         end else begin
           data = 8'hDD;
@@ -240,7 +279,6 @@ module tb_gate;
   int first_identification = -1;
   int datagrams = 0;
   int responses = 0;
-  bit response_ok = 1'b0;
 
   initial begin
     for (int port = 0; port < 2; port++) begin
@@ -377,14 +415,16 @@ module tb_gate;
 
     $display("port 0 VDIF thread %0d frame %0d, second %0d, identification %0d", thread, header[1][23:0],
              header[0][29:0], net16(port, 26));
+    $display("trace VDIF thread %0d frame %0d identification %0d FCS %h", thread, header[1][23:0], net16(port, 26),
+             byte_word(port, 4 + length));
     next_frame[thread]++;
     vdif_frames[thread]++;
   endtask
 
   task automatic check_response(input int port, input string name, input int length);
-    logic [31:0] word [0:15];
-    logic [31:0] expected [0:15];
+    logic [31:0] word;
     int count;
+    string words;
     responses++;
     if (net48(port, 8) != HOST_MAC || net48(port, 14) != CTRL_MAC)
       fail($sformatf("%s MAC addresses %h %h", name, net48(port, 8), net48(port, 14)));
@@ -393,37 +433,190 @@ module tb_gate;
     if (net16(port, 42) != CTRL_PORT || net16(port, 44) != HOST_PORT) fail($sformatf("%s UDP ports", name));
 
     // sequence, summary, then a status per operation and the data of each read
-    expected[0] = 32'd7;
-    expected[1] = OPERATIONS;
-    expected[2] = {16'd1, 4'd1, 4'd0, 8'd0};
-    expected[3] = {16'd10, 4'd3, 4'd0, 8'd0};
-    expected[4] = {16'd1, 4'd1, 4'd0, 8'd0};
-    expected[5] = {16'd1, 4'd2, 4'd0, 8'd0};
-    expected[6] = SCRATCH;
-    expected[7] = {16'd1, 4'd2, 4'd0, 8'd0};
-    expected[8] = OWN_MAC[31:0];
-    expected[9] = {16'd1, 4'd1, 4'd0, 8'd0};
     count = (net16(port, 46) - 8) / 4;
-    if (count != 10) fail($sformatf("%s has %0d words, expected 10", name, count));
-    for (int i = 0; i < count && i < 10; i++) begin
-      word[i] = byte_word(port, 50 + 4 * i);
-      if (word[i] != expected[i]) fail($sformatf("%s word %0d is %h, expected %h", name, i, word[i], expected[i]));
+    if (count != expected.size()) fail($sformatf("%s has %0d words, expected %0d", name, count, expected.size()));
+    words = "";
+    for (int i = 0; i < count && i < expected.size(); i++) begin
+      word = byte_word(port, 50 + 4 * i);
+      words = {words, $sformatf(" %h", word)};
+      if (word != expected[i]) fail($sformatf("%s word %0d is %h, expected %h", name, i, word, expected[i]));
     end
-    response_ok = errors == 0;
-    $display("port 1 response of %0d words, sequence %0d", count, word[0]);
+    $display("port 1 response of %0d words, sequence %0d", count, byte_word(port, 50));
+    $display("trace response%s", words);
   endtask
 
-  // power-on, PLL lock and reset release, one command, the start PPS and the first VDIF frames
-  initial begin
-    realtime started;
-    build_command();
-    #40us;
-    send_command = 1'b1;
-    wait (responses > 0);
-    if (!response_ok) begin
+  // send the command and wait for its response, which must be exactly as expected
+  task automatic exchange();
+    int answered;
+    answered = responses;
+    finish_command();
+    commands_requested++;
+    wait (responses > answered);
+    if (errors != 0) begin
       $display("%0d errors", errors);
       $fatal(1, "command response wrong");
     end
+  endtask
+
+  // addresses, station, epoch, VDIF port, start second, reads of scratch and own_mac, then start
+  task automatic configure_and_start();
+    begin_command(32'd7);
+    write_register(16'h000, SCRATCH);
+    block = '{{16'd0, STATION}, {16'd0, PEER_STATION}, {26'd0, EPOCH}, {16'd0, VDIF_PORT}, OWN_IP, PEER_IP,
+              OWN_MAC[31:0], {16'd0, OWN_MAC[47:32]}, PEER_MAC[31:0], {16'd0, PEER_MAC[47:32]}};
+    write_block(16'h008);
+    write_register(16'h001, {2'd0, START_SECOND});
+    read_register(16'h000, SCRATCH);
+    read_register(16'h00E, OWN_MAC[31:0]);
+    write_register(16'h210, 32'd1);
+    exchange();
+  endtask
+
+  // all 64 words of mask_load, the commit, and the generations before any opening
+  task automatic load_and_commit_mask();
+    begin_command(32'd8);
+    block.delete();
+    for (int word = 0; word < 64; word++) block.push_back(mask[word / 4][32 * (word % 4) +: 32]);
+    write_block(16'h280);
+    write_register(16'h21A, {16'd0, GENERATION});
+    read_register(16'h20A, {15'd0, 1'b1, GENERATION});
+    read_register(16'h209, 32'd0);
+    exchange();
+  endtask
+
+  // after the opening the committed mask is in force and nothing waits
+  task automatic read_generations();
+    begin_command(32'd9);
+    read_register(16'h209, {16'd0, GENERATION});
+    read_register(16'h20A, 32'd0);
+    exchange();
+  endtask
+
+  // probes of both correlators: the bin at their inputs, the deciding cycle and the mask bit of c7
+  logic       probe_clock;
+  logic       probe_running;
+  logic [1:0] probe_valid;
+  logic [2:0] probe_channel [2];
+  logic [6:0] probe_bin [2];
+  logic [1:0] probe_open;
+  logic [1:0] probe_excluded;
+
+`ifdef NETLIST
+  // the netlist keeps the RTL names, escaped and one wire a bit
+  assign probe_clock = dut.\writer.proc_clk ;
+  assign probe_running = dut.tb_running;
+  assign probe_valid = {dut.\back[1].local_valid , dut.\back[0].local_valid };
+  assign probe_channel[0] = {dut.\back[0].local_channel[2] , dut.\back[0].local_channel[1] ,
+                             dut.\back[0].local_channel[0] };
+  assign probe_channel[1] = {dut.\back[1].local_channel[2] , dut.\back[1].local_channel[1] ,
+                             dut.\back[1].local_channel[0] };
+  assign probe_bin[0] = {dut.\back[0].local_bin[6] , dut.\back[0].local_bin[5] , dut.\back[0].local_bin[4] ,
+                         dut.\back[0].local_bin[3] , dut.\back[0].local_bin[2] , dut.\back[0].local_bin[1] ,
+                         dut.\back[0].local_bin[0] };
+  assign probe_bin[1] = {dut.\back[1].local_bin[6] , dut.\back[1].local_bin[5] , dut.\back[1].local_bin[4] ,
+                         dut.\back[1].local_bin[3] , dut.\back[1].local_bin[2] , dut.\back[1].local_bin[1] ,
+                         dut.\back[1].local_bin[0] };
+  assign probe_open = {dut.\back[1].correlate.mask_open , dut.\back[0].correlate.mask_open };
+  assign probe_excluded = {dut.\back[1].correlate.excluded_7 , dut.\back[0].correlate.excluded_7 };
+`else
+  assign probe_clock = dut.proc_clk;
+  assign probe_running = dut.tb_running;
+  assign probe_valid = {dut.back[1].local_valid, dut.back[0].local_valid};
+  assign probe_channel[0] = dut.back[0].local_channel;
+  assign probe_channel[1] = dut.back[1].local_channel;
+  assign probe_bin[0] = dut.back[0].local_bin;
+  assign probe_bin[1] = dut.back[1].local_bin;
+  assign probe_open = {dut.back[1].correlate.mask_open, dut.back[0].correlate.mask_open};
+  assign probe_excluded = {dut.back[1].correlate.excluded_7, dut.back[0].correlate.excluded_7};
+`endif
+
+  // Every bin from the opening spectrum on must show its mask bit in c7, eight cycles after it was at
+  // the inputs. Sampling on the falling edge keeps the probes clear of the flip-flop updates.
+  int open_cycle [2] = '{-1, -1};
+  int openings [2] = '{0, 0};
+  int spectra [2] = '{0, 0};
+  int complete [2] = '{0, 0};
+  int bins_checked [2] = '{0, 0};
+  int bins_excluded [2] = '{0, 0};
+  string first_excluded [2] = '{"", ""};
+
+  for (genvar band = 0; band < 2; band++) begin : gate_probe
+    logic       pipe_valid [0:8];
+    logic       pipe_checked [0:8];
+    logic [2:0] pipe_channel [0:8];
+    logic [6:0] pipe_bin [0:8];
+    bit         opened = 1'b0;
+    int         cycle = -1;
+    int         spectrum_bins = 0;
+    int         spectrum_excluded = 0;
+
+    initial for (int i = 0; i <= 8; i++) begin
+      pipe_valid[i] = 1'b0;
+      pipe_checked[i] = 1'b0;
+    end
+
+    always @(negedge probe_clock) begin
+      int channel;
+      if (probe_running === 1'b1 || cycle >= 0) cycle++;
+      for (int i = 8; i > 0; i--) begin
+        pipe_valid[i] = pipe_valid[i - 1];
+        pipe_checked[i] = pipe_checked[i - 1];
+        pipe_channel[i] = pipe_channel[i - 1];
+        pipe_bin[i] = pipe_bin[i - 1];
+      end
+      pipe_valid[0] = probe_valid[band] === 1'b1;
+      pipe_checked[0] = opened;
+      pipe_channel[0] = probe_channel[band];
+      pipe_bin[0] = probe_bin[band];
+
+      if (probe_open[band] === 1'b1) begin
+        if (!pipe_valid[1] || pipe_channel[1] != 0 || pipe_bin[1] != 0)
+          fail($sformatf("band %0d opened without channel 0 bin 0 at its inputs a cycle before", band));
+        openings[band]++;
+        if (!opened) open_cycle[band] = cycle;
+        opened = 1'b1;
+        pipe_checked[0] = 1'b1;
+        pipe_checked[1] = 1'b1;
+      end
+      if (cycle >= 0 && probe_open[band] !== 1'b0 && probe_open[band] !== 1'b1)
+        fail($sformatf("band %0d mask_open is %b", band, probe_open[band]));
+
+      if (pipe_valid[8] && pipe_checked[8]) begin
+        channel = 8 * band + pipe_channel[8];
+        if (pipe_channel[8] == 0 && pipe_bin[8] == 0) begin
+          if (spectra[band] > 0) begin
+            if (spectrum_bins != 1024 || spectrum_excluded != masked_bins[band])
+              fail($sformatf("band %0d spectrum %0d of %0d bins with %0d excluded, loaded %0d", band, spectra[band],
+                             spectrum_bins, spectrum_excluded, masked_bins[band]));
+            complete[band]++;
+          end
+          spectra[band]++;
+          spectrum_bins = 0;
+          spectrum_excluded = 0;
+        end
+        spectrum_bins++;
+        bins_checked[band]++;
+        if (probe_excluded[band] !== mask[channel][pipe_bin[8]])
+          fail($sformatf("band %0d channel %0d bin %0d of spectrum %0d: mask bit %b in c7, loaded %b", band,
+                         pipe_channel[8], pipe_bin[8], spectra[band], probe_excluded[band],
+                         mask[channel][pipe_bin[8]]));
+        if (probe_excluded[band] === 1'b1) begin
+          spectrum_excluded++;
+          bins_excluded[band]++;
+          if (spectra[band] == 1) first_excluded[band] = {first_excluded[band],
+                                                          $sformatf(" %0d:%0d", pipe_channel[8], pipe_bin[8])};
+        end
+      end
+    end
+  end
+
+  // power-on, PLL lock and reset release, configuration and start, the mask and its commit, the start PPS,
+  // the opening that applies the mask, a read of its generation and the first VDIF frames
+  initial begin
+    realtime started;
+    #40us;
+    configure_and_start();
+    load_and_commit_mask();
 
     // PPS edge 3 ns after a reference edge, well inside a proc_clk cycle
     #2us;
@@ -433,9 +626,26 @@ module tb_gate;
     $display("start PPS at %0t", $time);
     #10us pps_in = 1'b0;
 
+    // the opening spectrum and the one after it checked bin by bin
+    wait (complete[0] >= 2 && complete[1] >= 2);
+    read_generations();
+
     wait (vdif_frames[0] >= FRAMES_WANTED && vdif_frames[1] >= FRAMES_WANTED);
     $display("%0.1f us from the PPS to frame %0d of both threads", ($realtime - started) / 1000.0, FRAMES_WANTED - 1);
-    if (responses != 1) fail($sformatf("%0d responses on port 1", responses));
+    if (responses != 3) fail($sformatf("%0d responses on port 1", responses));
+
+    // one opening in each band, in the same cycle, each spectrum with the bins loaded
+    for (int band = 0; band < 2; band++) begin
+      if (openings[band] != 1) fail($sformatf("band %0d opened %0d times", band, openings[band]));
+      if (open_cycle[band] != D_OPEN)
+        fail($sformatf("band %0d deciding cycle %0d of the run, expected %0d", band, open_cycle[band], D_OPEN));
+      $display("band %0d: deciding cycle %0d of the run, %0d bins of %0d spectra checked (%0d complete), %0d excluded",
+               band, open_cycle[band], bins_checked[band], spectra[band], complete[band], bins_excluded[band]);
+      $display("trace band %0d deciding cycle %0d, excluded in the opening spectrum%s", band, open_cycle[band],
+               first_excluded[band]);
+    end
+    if (open_cycle[0] != open_cycle[1]) fail("the bands opened in different cycles");
+
     $display("%0d VDIF frames, %0d responses, %0d errors", vdif_frames[0] + vdif_frames[1], responses, errors);
     if (errors != 0) $fatal(1, "gate smoke test failed");
     $display("gate smoke test passed");
@@ -444,8 +654,8 @@ module tb_gate;
 
   initial begin
     #(TIME_LIMIT_US * 1us);
-    $display("FAIL time limit of %0.0f us: %0d responses, VDIF frames %0d and %0d", TIME_LIMIT_US, responses,
-             vdif_frames[0], vdif_frames[1]);
+    $display("FAIL time limit of %0.0f us: %0d responses, VDIF frames %0d and %0d, spectra %0d and %0d checked",
+             TIME_LIMIT_US, responses, vdif_frames[0], vdif_frames[1], spectra[0], spectra[1]);
     $fatal(1, "gate smoke test timed out");
   end
 
