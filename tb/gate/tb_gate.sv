@@ -100,13 +100,16 @@ module tb_gate;
 
   // ADCs: noise samples, bit 2i+1 of lane i for the rising DCO edge and bit 2i for the falling one,
   // with the DCO edges in the middle of each bit
+  // The rising DCO edges come 8.8 ns (band 0) and 7.9 ns (band 1) after each reference-aligned proc_clk
+  // edge. The RTL's simulation PLL runs proc_clk half a period later than the netlist's PLL model, and an
+  // edge in the first half of the period would leave the two crossing FIFOs one sample apart.
   for (genvar band = 0; band < 2; band++) begin : adc
     logic [31:0] state = 32'h1234_5678 + band;
     logic [11:0] sample;
 
     initial begin
       adc_lanes[band] = '0;
-      #(1.7 + 3.1 * band);
+      #(5.7 - 0.9 * band);
       forever begin
         state = state * 32'd1664525 + 32'd1013904223;
         sample = state[27:16];
@@ -452,10 +455,7 @@ module tb_gate;
     finish_command();
     commands_requested++;
     wait (responses > answered);
-    if (errors != 0) begin
-      $display("%0d errors", errors);
-      $fatal(1, "command response wrong");
-    end
+    if (errors != 0) $fatal(1, "stopped at the response of command %0d with %0d errors", payload[0], errors);
   endtask
 
   // addresses, station, epoch, VDIF port, start second, reads of scratch and own_mac, then start
