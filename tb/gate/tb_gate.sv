@@ -23,12 +23,12 @@ module tb_gate;
   localparam logic [29:0] START_SECOND = 30'd12345;
   localparam logic [31:0] SCRATCH = 32'h5AC3_96E1;
 
-  // interference mask: a few bins of two channels in each band, bit k of channel 8b + c excluding natural bin k
-  localparam logic [15:0] GENERATION = 16'h3A5C;
-
   // The first spectrum after the start opens the banks. With latency 0 its frame has g_f = 0, so its
   // deciding cycle is D_OPEN counted from the first cycle of tb_running.
   localparam int D_OPEN = 1420;
+
+  // interference mask: a few bins of two channels in each band, bit k of channel 8b + c excluding natural bin k
+  localparam logic [15:0] GENERATION = 16'h3A5C;
   logic [127:0] mask [16];
   int           masked_bins [2] = '{0, 0};
 
@@ -236,7 +236,6 @@ module tb_gate;
 
   // RGMII receive of both PHYs: in-band status of a 1000 Mb/s full-duplex link while idle, and the
   // command frame on port 1 once it is requested, data centred on RXC
-
   for (genvar port = 0; port < 2; port++) begin : phy_rx
     initial begin
       int position;
