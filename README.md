@@ -65,7 +65,8 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 | SRAM request queues | ready registered with one entry kept for the push it cannot see; the Murphi queue model passes (57,121 states) and stops on overflow without the kept entry; the SymbiYosys proof on the RTL passes at four entries and fails without it | `formal/request_queue.m`, `formal/sram_queue`, `runs/ooc_sram`, `runs/murphi` |
 | Murphi models | 14 of 15 runs of `formal/run.sh` passed on the timing branch of the release 1.1 RTL; `pipe_wait_lr` (unchanged) timed out at 287 s on two loaded cores and passed on three in 209 s | `runs/murphi` |
 | Four-state run | no unknown control output after reset on the release 1.1 RTL of 03d88ac (400 samples) | `tb/top/xcheck.sh` |
-| Line coverage, gate-level smoke test with a mask, bitstream | not run on the release 1.1 RTL; release 1.0 figures in `runs/release` | |
+| Gate-level smoke test | the netlist of the release 1.1 RTL (2a3de61) and one of 1df050b load a mask of 17 bins over port 1, commit it, read `mask_pending` and `mask_active` across the first opening and apply it to every bin of the opening spectra in both correlators, with the RTL and netlist traces alike; no period ends in the run, so the dump's mask fields are not exercised at gate level | `runs/gate` |
+| Line coverage, bitstream | not run on the release 1.1 RTL (no seed meets every clock); release 1.0 figures in `runs/release` | |
 
 A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit 9496647 in 1,417 s, beside four nextpnr runs, with 436 pytest tests passing and 2 expected failures, every unit testbench including `tb/interface`, all 32 top-level cases bit-exact (1,337 s on twelve jobs after 316 s of vectors and builds), synthesis, the pack, the crossing check (631 endpoints in 91 groups) and the planted faults F01 and F03 to F09 caught. The commits after it change documents and run records only.
 
@@ -93,4 +94,4 @@ Each missed target, failing test and open item, with its reason.
 18. A dump is cut off only while the port 1 transmitter stops taking bytes, because a port without link discards its queue, so a lost link never holds a dump. The top-level dump_cutoff case holds the transmitter and sees one whole segment leave before the cut; a cut in the middle of a segment, which discards the datagram through `tx_abort`, is covered by the control and port 1 testbenches only. The exact-cycle mask cases release a held command a fixed 540 cycles before its commit must execute, and that constant must be measured again when the command path changes; the testbench fails when it is off.
 19. The interface tests (`runs/interface`) leave these open: a two-word status register (`adc_align_tap`) read while it changes can mix an old low word with a new high word, as the interface allows; the control and Ethernet counter banks merge a second event of one counter that arrives while the first is still queued, which loses a count but was not reached at the real event rates (read from the RTL, not tested); the host-requests bench uses a stand-in correlator and fit and has no receive path, so a command sent to a new `ctrl_ip` is not tested; the MDIO cases rest on the project's PHY model, not checked against a PHY data sheet.
 20. The calibration pair copy is kept only if both records stay held for its 514 cycles, and a discarded copy keeps the stored pair in a third buffer. The one-bit break check is not exercised by the fit testbench, which writes a record at the rate the copy reads it, so a torn copy cannot happen there; it passes with and without the flag. The model's timing-dependence margins for pairs (1,000 cycles of a boundary, 9,000 cycles between the swap and `fit_start`) are estimates.
-21. `make release` has not run on the release 1.1 RTL, and the line coverage, the gate-level smoke test with a committed mask and a bitstream of a seed that meets every clock are missing for it. It would not pass in one piece while the zero-rate statistic is incomplete and proc_clk is missed. The release 1.0 run on commit 2a7d340 passed every lane except place and route and the statistics (`runs/release`).
+21. `make release` has not run on the release 1.1 RTL, and the line coverage and a bitstream of a seed that meets every clock are missing for it. It would not pass in one piece while the zero-rate statistic is incomplete and proc_clk is missed. The release 1.0 run on commit 2a7d340 passed every lane except place and route and the statistics (`runs/release`).
