@@ -9,7 +9,7 @@
 | power-on, PLL lock, reset release | a command frame on port 1 at 40 us is answered |
 | command on port 1 | the response has a good FCS, the addresses of `ctrl_mac`, `ctrl_ip` and `ctrl_port`, a valid IPv4 header checksum, status `ok` for the six operations, and reads of `scratch` and `own_mac` return the written values |
 | start | the command writes `start_second` (12345) and `start` |
-| mask on port 1 | a second command writes the 64 words of `mask_load`, commits them with generation 0x3A5C, and reads `mask_pending` as 0x13A5C and `mask_active` as 0; the PPS follows 2 us after its response, 3 ns after a reference edge |
+| mask on port 1 | a second command writes the 64 words of `mask_load`, commits them with generation 0x3A5C, and reads `mask_pending` as 0x13A5C and `mask_active` as 0, and the PPS follows 2 us after its response, 3 ns after a reference edge |
 | opening | both correlators raise `mask_open` once, in cycle 1,420 of the run (`D_OPEN`, because latency 0 gives the first frame g_f = 0), one cycle after channel 0 bin 0 is at their inputs |
 | mask bit in c7 | from the opening spectrum on, every bin carries in c7 (`excluded_7`) the bit of its channel and bin in the loaded mask, and every complete spectrum has 13 excluded bins in band 0 and 4 in band 1 |
 | read after the opening | once two spectra of each band have been checked, a third command reads `mask_active` as 0x3A5C and `mask_pending` as 0 |
@@ -20,7 +20,7 @@ The mask excludes 17 bins: bins 0, 1, 63, 64 and 127 of channel 0, bins 40 to 47
 
 The ADCs send 12-bit noise from a linear congruential generator with the DCO centred in each bit. The PHYs send the in-band status of a 1000 Mb/s full-duplex link between frames. No SRAM is connected: pull-downs return 0 on every read, so no ring word passes its tag and every spectrum reaches the correlators invalid. Their products are gated to zero whatever the mask holds, so the test sees the mask ahead of the gate, in the bit that each bin carries in c7, and not in the sums. The shortest period is one second, so no period ends within the run, and no dump is sent. The mask fields of the dump, the finished mask and the fit are therefore not exercised. The ADC lane alignment is not run, and the lanes keep tap 0, which the centred data allows.
 
-The probes read the correlator inputs (`back[b].local_valid`, `local_channel` and `local_bin`), `mask_open` and `excluded_7` of both correlators and `tb_running` by hierarchical name, on the falling edge of proc_clk. The netlist keeps these names as escaped identifiers, one wire a bit, and `run.sh` defines `NETLIST` for the Verilator build to select them. A name that the netlist lacks stops the build.
+The probes read the correlator inputs (`back[b].local_valid`, `local_channel` and `local_bin`), `mask_open` and `excluded_7` of both correlators and `tb_running` by hierarchical name, on the falling edge of proc_clk. The netlist keeps these names as escaped identifiers, one wire a bit, and `run.sh` defines `NETLIST` for the Verilator build to select them. A name that the netlist lacks stops the build. `GATE_JOBS` sets the number of Verilator jobs, 4 by default.
 
 The RTL's simulation PLL (`rtl/io/pll_a.sv`) runs proc_clk with its rising edges 6.25 ns after the reference edges, while the EHXPLLL model puts them on the reference edges, as the feedback from CLKOP does. An ADC whose DCO rises in the first half of the reference-aligned period therefore fills its crossing FIFO one sample deeper in one run than in the other, and its VDIF payloads differ. The DCO edges are placed 8.8 ns (band 0) and 7.9 ns (band 1) after the reference-aligned edges to avoid this.
 
@@ -113,7 +113,7 @@ Adding the mode showed a fault in the model itself. It read the high byte of eac
 
 ## Mask committed and applied, release 1.1
 
-The smoke test now loads and commits an interference mask over port 1 and follows it through the first opening, as in the first section (commits 7b60be1 and 1df050b). It ran on two netlists. The release 1.1 netlist was written by `make synth` before 03d88ac, so it lacks that commit's two RTL changes (`eth_udp_tx` holds the UDP source port with the source address, and `eth_mdio` sends a longer preamble in its first frame after a reset). Neither can change what this test reads, because `ctrl_port` does not change during the run and no PHY answers on MDIO. A second netlist was synthesized from 1df050b (58,877 LUT4, 157 DP16KD, 132 MULT18X18D) to run the test on the RTL it was written for.
+The smoke test now loads and commits an interference mask over port 1 and follows it through the first opening, as in the first section (commits 7b60be1 and 1df050b). It ran on two netlists. The release 1.1 netlist was written by `make synth` before 03d88ac, so it lacks that commit's two RTL changes (`eth_udp_tx` holds the UDP source port with the source address, and `eth_mdio` sends a longer preamble in its first frame after a reset). Neither can change what this test reads, because `ctrl_port` does not change during the run and no PHY answers on MDIO. A second netlist was synthesized from 1df050b (58,877 LUT4 and carry cells, 157 DP16KD, 132 MULT18X18D) to run the test on the RTL it was written for.
 
 The first run on the release netlist passed the RTL and the netlist checks but failed the comparison of the traces, on the FCS of every thread 0 frame:
 
@@ -133,9 +133,10 @@ Probes of `adc_sample` in both runs showed band 0 of the netlist one sample behi
 | release netlist, band 0 DCO at 4.8 ns | netlist pass, trace differs on the 4 thread 0 frames | write 10 s, build 560 s, run 120 s |
 | release netlist, band 0 DCO at 8.8 ns | pass, 13 trace lines alike | write 10 s, build 474 s, run 95 s |
 | netlist of 1df050b | pass, 13 trace lines alike | write 9 s, build 466 s, run 112 s |
+| release netlist, testbench of 7b8b376 (constants reordered) | pass, 13 trace lines alike | RTL 83 s, write 11 s, build 440 s, run 87 s |
 | previous testbench (c710df8) on the release netlist | pass, 1 response, 8 VDIF frames, 196.0 us simulated | RTL 101 s, write 13 s, build 461 s, run 89 s |
 
-Every build ran Verilator on 2 jobs (`GATE_JOBS=2`, the previous testbench edited to match) on a shared machine, whose load moves the times by about a quarter. The mask adds 8 us of simulated time, for the second command, and its netlist runs took 95 to 120 s against 89 s for the previous testbench. The pass on the release netlist printed these lines, and those of the RTL and the other netlist were the same:
+Every build ran Verilator on 2 jobs (`GATE_JOBS=2`, the previous testbench edited to match) on a shared machine, whose load moves the times by about a quarter. The mask adds 8 us of simulated time, for the second command, and its netlist runs took 87 to 120 s against 89 s for the previous testbench. The pass on the release netlist printed these lines, and those of the RTL and the other netlist were the same:
 
 ```
 port 1 response of 8 words, sequence 8
