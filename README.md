@@ -95,4 +95,4 @@ Each missed target, failing test and open item, with its reason.
 19. The interface tests (`runs/interface`) leave these open: a two-word status register (`adc_align_tap`) read while it changes can mix an old low word with a new high word, as the interface allows; the control and Ethernet counter banks merge a second event of one counter that arrives while the first is still queued, which loses a count but was not reached at the real event rates (read from the RTL, not tested); the host-requests bench uses a stand-in correlator and fit and has no receive path, so a command sent to a new `ctrl_ip` is not tested; the MDIO cases rest on the project's PHY model, not checked against a PHY data sheet.
 20. The calibration pair copy is kept only if both records stay held for its 514 cycles, and a discarded copy keeps the stored pair in a third buffer. The one-bit break check is not exercised by the fit testbench, which writes a record at the rate the copy reads it, so a torn copy cannot happen there; it passes with and without the flag. The model's timing-dependence margins for pairs (1,000 cycles of a boundary, 9,000 cycles between the swap and `fit_start`) are estimates.
 21. `make release` has not run on the release 1.1 RTL, and the line coverage and a bitstream of a seed that meets every clock are missing for it. It would not pass in one piece while the zero-rate statistic is incomplete and proc_clk is missed. The release 1.0 run on commit 2a7d340 passed every lane except place and route and the statistics (`runs/release`).
-13. The simulation model of PLL_A in `rtl/io/pll_a.sv` puts the edges of proc_clk half a period (6.25 ns) off the reference, while the netlist's PLL model aligns them, so an RTL testbench whose result depends on the phase of proc_clk against the reference sees a phase that the device does not have. The gate-level smoke test moves the band 0 ADC clock edge so that both runs fill the crossing FIFO alike (`runs/gate`); the model was not changed. In that test an unchecked progress count of frames begun reads 24 and 10 in the RTL against 8 and 3 in the netlist, which was not examined.
+22. The simulation model of PLL_A in `rtl/io/pll_a.sv` puts the edges of proc_clk half a period (6.25 ns) off the reference, while the netlist's PLL model aligns them, so an RTL testbench whose result depends on the phase of proc_clk against the reference sees a phase that the device does not have. The gate-level smoke test moves the band 0 ADC clock edge so that both runs fill the crossing FIFO alike (`runs/gate`); the model was not changed. In that test an unchecked progress count of frames begun reads 24 and 10 in the RTL against 8 and 3 in the netlist, which was not examined.
