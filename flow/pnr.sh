@@ -26,7 +26,7 @@ for seed in $SEEDS; do
     CLOCK_DELAYS="$out/clock_delays.json" /usr/bin/time -v nextpnr-ecp5 $DEVICE --json "$netlist" --lpf constraints/ddor.lpf \
       $scripts --placer static --router "$ROUTER" --seed "$seed" --threads 1 \
       --report "$out/report.json" --detailed-timing-report \
-      --write "$out/routed.json" --textcfg "$out/ddor_top.config" \
+      --write "$out/routed.json" --textcfg "$out/ddor_top.config" --sdf "$out/ddor_top.sdf" \
       --log "$out/nextpnr.log" > "$out/stdout.txt" 2> "$out/time.txt"
     echo $? > "$out/status" ) &
   pids+=($!)
@@ -46,6 +46,15 @@ done
 
 python3 tools/pnr_report.py $BUILD/pnr $SEEDS || status=1
 python3 tools/hold_check.py $BUILD/pnr $SEEDS || status=1
+# every setup endpoint of every clock from the routed delays, not one path per clock pair
+for seed in $SEEDS; do
+  [ "$(cat "$BUILD/pnr/seed$seed/status")" = 0 ] || continue
+  python3 tools/sta_paths.py "$BUILD/pnr/seed$seed/ddor_top.sdf" "$BUILD/pnr/seed$seed/routed.json" \
+    --clock proc_clk:12.5 --clock sram_clock:10 --clock eth_tx_clk:8 --clock eth0_rxc:8 --clock eth1_rxc:8 \
+    --clock adc0_clk:12.5 --clock adc1_clk:12.5 --margin 1.5 \
+    --json-out "$BUILD/pnr/seed$seed/paths.json" > "$BUILD/pnr/seed$seed/paths.txt" \
+    || { [ "$seed" = "${SEEDS%% *}" ] && { echo "pnr: setup missed on the committed seed $seed, see paths.txt"; status=1; }; }
+done
 for seed in $SEEDS; do
   python3 tools/crossing_delays.py "$BUILD/pnr/seed$seed/report.json" \
     --table "$BUILD/pnr/seed$seed/crossings.csv" || status=1

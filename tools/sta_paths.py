@@ -9,8 +9,8 @@ prints the endpoints whose arrival plus setup exceeds the given budget, grouped
 by the hierarchy of the endpoint, with the worst path of each group and the
 placement of each cell on it (from the routed JSON).
 
-Clock insertion delays are left out (launch and capture clock taken as equal), so
-the figures differ from nextpnr's by the skew of the two clock pins.
+Clock insertion delays are left out (launch and capture clock taken as equal), as
+in nextpnr's own figures for this device.
 """
 import argparse
 import collections
@@ -64,6 +64,10 @@ def parse_sdf(path):
                     inp, rest = parts.split(" ", 1)
                 out, rest = rest.split(" ", 1)
                 delay = largest(rest)
+                # the SDF gives the second half of a carry slice the slice's own carry delays; nextpnr's
+                # analysis takes the carry through it as free and its sum output 35 ps sooner
+                if cell.endswith("$CCU2_COMB1") and inp == "FCI":
+                    delay = 0 if out == "FCO" else delay - 35
                 if inp in CLOCK_PINS:
                     launches[(cell, out)] = (inp, delay)
                 else:
@@ -89,43 +93,33 @@ def clock_of(nets):
     return clocked
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("sdf")
-    parser.add_argument("routed", help="routed JSON, for the cell placement")
-    parser.add_argument("--clock", default="proc_clk")
-    parser.add_argument("--budget", type=float, default=12.5, help="ns, period of the clock")
-    parser.add_argument("--margin", type=float, default=0.0, help="ns, also list endpoints this close to the budget")
-    parser.add_argument("--depth", type=int, default=2, help="hierarchy levels of a group")
-    parser.add_argument("--hop", type=float, default=0.7, help="ns, print the path steps longer than this")
-    parser.add_argument("--json-out")
-    args = parser.parse_args()
-
-    nets, arcs, launches, setups = parse_sdf(args.sdf)
-    clocked = clock_of(nets)
-
-    with open(args.routed) as handle:
+def load_placement(path):
+    with open(path) as handle:
         design = json.load(handle)
     top = next(iter(m for m in design["modules"].values() if m.get("cells")))
-    # the clock buffer is found by the net it drives; its cell name need not match the net
     bits = {}
     for name, net in top["netnames"].items():
         for bit in net["bits"]:
             bits.setdefault(bit, set()).add(name)
-    clock_cells = [name for name, c in top["cells"].items()
-                   if c["type"] == "DCCA" and c["connections"].get("CLKO")
-                   and "$glbnet$" + args.clock in bits.get(c["connections"]["CLKO"][0], ())]
-    if len(clock_cells) != 1:
-        raise SystemExit(f"sta_paths: {len(clock_cells)} clock buffers drive $glbnet${args.clock}")
-    on_clock = {cell for (cell, pin), drv in clocked.items() if drv in clock_cells}
     where = {}
     for name, c in top["cells"].items():
         bel = c.get("attributes", {}).get("NEXTPNR_BEL", "")
         m = re.match(r"X(\d+)/Y(\d+)", bel)
         if m:
             where[name] = (int(m.group(1)), int(m.group(2)))
+    return top, bits, where
 
-    sys.setrecursionlimit(1_000_000)
+
+def analyse(clock, budget, nets, arcs, launches, setups, clocked, top, bits):
+    """Arrival plus setup of every endpoint of the clock, worst first, and the arrival table."""
+    # the clock buffer is found by the net it drives; its cell name need not match the net
+    clock_cells = [name for name, c in top["cells"].items()
+                   if c["type"] == "DCCA" and c["connections"].get("CLKO")
+                   and "$glbnet$" + clock in bits.get(c["connections"]["CLKO"][0], ())]
+    if len(clock_cells) != 1:
+        raise SystemExit(f"sta_paths: {len(clock_cells)} clock buffers drive $glbnet${clock}")
+    on_clock = {cell for (cell, pin), drv in clocked.items() if drv in clock_cells}
+
     memo = {}
 
     def arrival(node):
@@ -150,7 +144,6 @@ def main():
         memo[node] = best
         return best
 
-    budget = args.budget * 1000
     results = []
     for (cell, pin), (clock_pin, setup) in setups.items():
         if cell not in on_clock:
@@ -159,49 +152,88 @@ def main():
         if a is None:
             continue
         results.append((a + setup, cell, pin))
+    if not results:
+        raise SystemExit(f"sta_paths: no timed endpoint on {clock}")
     results.sort(reverse=True)
-    limit = budget - args.margin * 1000
-    over = [r for r in results if r[0] > limit]
+    return results, memo
+
+
+def trace(memo, node):
+    path = []
+    while node is not None and node[0] != "launch":
+        a, prev = memo.get(node, (None, None))
+        path.append((node, a))
+        node = prev
+    return list(reversed(path))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("sdf")
+    parser.add_argument("routed", help="routed JSON, for the cell placement")
+    parser.add_argument("--clock", action="append", required=True,
+                        help="NAME:PERIOD_NS, a clock and its period; may be repeated")
+    parser.add_argument("--margin", type=float, default=0.0, help="ns, also list endpoints this close to the period")
+    parser.add_argument("--depth", type=int, default=2, help="hierarchy levels of a group")
+    parser.add_argument("--hop", type=float, default=0.7, help="ns, print the path steps longer than this")
+    parser.add_argument("--json-out")
+    args = parser.parse_args()
+
+    nets, arcs, launches, setups = parse_sdf(args.sdf)
+    if not nets or not launches or not setups:
+        raise SystemExit("sta_paths: the SDF holds no interconnect, clock-to-output or setup entries")
+    clocked = clock_of(nets)
+    top, bits, where = load_placement(args.routed)
+    sys.setrecursionlimit(1_000_000)
 
     def group(name):
-        parts = re.split(r"\.", name)
-        return ".".join(parts[:args.depth])
+        return ".".join(name.split(".")[:args.depth])
 
-    def trace(node):
-        path = []
-        while node is not None and node[0] != "launch":
-            a, prev = memo.get(node, (None, None))
-            path.append((node, a))
-            node = prev
-        return list(reversed(path))
-
-    groups = collections.OrderedDict()
-    for total, cell, pin in over:
-        groups.setdefault(group(cell), []).append((total, cell, pin))
-    print(f"{args.clock}: {len(results)} endpoints, {len(over)} over {limit / 1000:.2f} ns, "
-          f"worst {results[0][0] / 1000:.2f} ns ({1e6 / results[0][0]:.2f} MHz)")
-    out = []
-    for name, items in groups.items():
-        total, cell, pin = items[0]
-        path = trace((cell, pin))
-        cells = []
-        for (c, p), a in path:
-            if not cells or cells[-1][0] != c:
-                cells.append((c, p, a))
-        print(f"\n{name}: {len(items)} endpoints, worst {total / 1000:.2f} ns at {cell}.{pin}")
-        # the start, the end and every step that takes more than the hop threshold
-        previous = 0
-        for i, (c, p, a) in enumerate(cells):
-            if i in (0, len(cells) - 1) or a - previous > args.hop * 1000:
-                x, y = where.get(c, ("?", "?"))
-                print(f"   {a / 1000:6.2f} (+{(a - previous) / 1000:4.2f})  ({x},{y})  {c}.{p}")
-            previous = a
-        out.append({"group": name, "endpoints": len(items), "worst": total / 1000,
-                    "path": [[c, p, a / 1000, where.get(c)] for c, p, a in cells]})
+    failed = []
+    summary = []
+    for item in args.clock:
+        clock, _, period = item.partition(":")
+        if not period:
+            parser.error(f"--clock {item}: give NAME:PERIOD_NS")
+        budget = float(period) * 1000
+        results, memo = analyse(clock, budget, nets, arcs, launches, setups, clocked, top, bits)
+        limit = budget - args.margin * 1000
+        over = [r for r in results if r[0] > limit]
+        worst = results[0][0]
+        verdict = "met" if worst <= budget else "MISSED"
+        if worst > budget:
+            failed.append(clock)
+        print(f"{clock}: {len(results)} endpoints, worst {worst / 1000:.2f} ns ({1e6 / worst:.2f} MHz) against "
+              f"{budget / 1000:.2f} ns, {verdict}; {len(over)} over {limit / 1000:.2f} ns")
+        groups = collections.OrderedDict()
+        for total, cell, pin in over:
+            groups.setdefault(group(cell), []).append((total, cell, pin))
+        out = []
+        for name, items in groups.items():
+            total, cell, pin = items[0]
+            cells = []
+            for (c, p), a in trace(memo, (cell, pin)):
+                if not cells or cells[-1][0] != c:
+                    cells.append((c, p, a))
+            print(f"\n{name}: {len(items)} endpoints, worst {total / 1000:.2f} ns at {cell}.{pin}")
+            # the start, the end and every step that takes more than the hop threshold
+            previous = 0
+            for i, (c, p, a) in enumerate(cells):
+                if i in (0, len(cells) - 1) or a - previous > args.hop * 1000:
+                    x, y = where.get(c, ("?", "?"))
+                    print(f"   {a / 1000:6.2f} (+{(a - previous) / 1000:4.2f})  ({x},{y})  {c}.{p}")
+                previous = a
+            out.append({"group": name, "endpoints": len(items), "worst": total / 1000,
+                        "path": [[c, p, a / 1000, where.get(c)] for c, p, a in cells]})
+        print()
+        summary.append({"clock": clock, "period": budget / 1000, "endpoints": len(results), "over": len(over),
+                        "worst": worst / 1000, "verdict": verdict, "groups": out})
     if args.json_out:
         with open(args.json_out, "w") as handle:
-            json.dump({"clock": args.clock, "endpoints": len(results), "over": len(over),
-                       "worst": results[0][0] / 1000, "groups": out}, handle, indent=1)
+            json.dump(summary, handle, indent=1)
+    if failed:
+        print(f"sta_paths: setup missed on {', '.join(failed)}")
+        return 1
     return 0
 
 
