@@ -510,3 +510,32 @@ Run 12 places the RTL of commit 0d5d277 with the dump change on the same four se
 ## Run 12: dump period tracking from the lowest frame bit (unfinished)
 
 The RTL of commit 0d5d277 differs from run 11 only in the dump's period tracking (58,839 LUTs, 157 DP16KD, 132 MULT18X18D). It was synthesized and placed on the same four seeds with `flow/pnr.sh` and stopped unfinished by the end of the working session, after 70 to 80 minutes of routing, so it decides nothing about closure. The static placer took 400 to 465 s a seed on the less loaded machine, and its proc_clk estimates were 61.82, 51.21, 49.99 and 51.07 MHz (run 11 seed 1: 60.00 MHz, routed to 79.73). When it was stopped, router1 on seed 1 had been at about 218,000 overused wires for 40 minutes without progress, and seeds 2 to 4 had come down to 38,000 to 41,000. The placement of seed 1 therefore differs from run 11's, and a one-path change in the RTL does not carry the other seeds' figures over. The next full-size run starts from this RTL.
+
+## Run 11 read again: every proc_clk path over 11 ns
+
+nextpnr's report gives one critical path per pair of clocks, so each run named one path per seed and the next run found another. `tools/sta_paths.py` reads the SDF that nextpnr writes for a routed design and lists every setup endpoint of a clock, grouped by unit, with its worst path and the placement of each cell. The SDFs of run 11 were written by reading each routed design back (`nextpnr-ecp5 ... --json routed.json --run noop.py --sdf F`, 60 s a seed).
+
+The SDF gives the second half of every carry slice (`$CCU2_COMB1`) the carry-in to carry-out delay of the whole slice (56 ps) and a carry-in to sum delay 35 ps above the figure of nextpnr's own analysis, which takes the carry through that half as free. Read as written, a 100-bit adder came out up to 2.8 ns longer than nextpnr's figure, and the first listing named the fit's accumulator on every seed. With those two arcs taken as nextpnr takes them, the worst path of every clock on every seed of run 11 equals nextpnr's Fmax to 0.01 MHz (seven clocks, four seeds), and the fit's accumulator drops to 11.22 ns at most. `flow/pnr.sh` now writes the SDF of every seed and runs the listing for seven clocks; a miss on the committed seed fails the flow. On run 11, seed 1 it exits 1 (`setup missed on proc_clk`, 12.54 ns against 12.50), and `tests/test_sta_paths.py` fails with the carry rule removed and with the verdict removed.
+
+Worst path and number of endpoints over 11 ns of each unit, ns:
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| time base (PPS to second enable) | | 11.33 (1) | | 13.66 (30) |
+| back[1] correlator opening (mask_open) | | | | 13.62 (3) |
+| back[0] remote engine, filter multiplier | 11.95 (21) | 11.48 (8) | 13.24 (45) | |
+| back[0] local engine, beat decode | | 13.11 (39) | 11.83 (5) | |
+| dump (port 1 free count to dump enables) | 12.54 (209) | 12.42 (40) | 12.04 (44) | 12.83 (330) |
+| port 0 framer (free count to header enables) | | 12.79 (46) | | 11.04 (1) |
+| band[1] front end (droop, phase calibration) | | 11.75 (30) | 12.01 (15) | 12.22 (12) |
+| back[1] local engine (beat decode, twiddle multiplier) | 11.34 (8) | 11.48 (20) | 11.81 (37) | 12.19 (31) |
+| dump transmission | | 11.21 (2) | | 12.11 (4) |
+| band[0] front end (droop) | | | | 12.00 (16) |
+| fit tap multiplier | | 11.55 (17) | | |
+| port 0 receive FIFO and table | | | | 11.40 (28) |
+| feeder remote read address | | | 11.37 (5) | |
+| back[1] remote engine, twiddle multiplier | | | | 11.29 (4) |
+| fit accumulator and CORDIC | | | | 11.22 (4) |
+| channel registers | | 11.15 (2) | | |
+
+The dump's chain is the only group over 12 ns on every seed: the free count of port 1's transmit FIFO, its compare, port 1's ready, the dump transmitter's valid and taken, the dump's segment and cut decisions, and its enables, in one cycle across three units. The other groups come and go with the placement, which is why each run named a different unit.
