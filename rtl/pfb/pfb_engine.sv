@@ -70,46 +70,72 @@ module pfb_engine #(
       if (beat_now == 10'd1023) first_frame <= 1'b0;
     end
 
-  // window validity per channel: this frame so far, then the seven before
-  logic [7:0] frame_good;
-  logic [6:0] earlier_good [8];
-  logic [7:0] spectrum_good;
-  logic       good_so_far;
-  logic [31:0] spectrum_tag;
-
-  assign good_so_far = good_r && (sample_now == 7'd0 || frame_good[channel_now]);
-
-  always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) begin
-      frame_good    <= '0;
-      spectrum_good <= '0;
-      spectrum_tag  <= '0;
-      for (int c = 0; c < 8; c++) earlier_good[c] <= '0;
-    end else if (accept) begin
-      frame_good[channel_now] <= good_so_far;
-      if (sample_now == 7'd127) begin
-        spectrum_good[channel_now] <= good_so_far && &earlier_good[channel_now];
-        earlier_good[channel_now]  <= {earlier_good[channel_now][5:0], good_so_far};
-        if (channel_now == 3'd0) spectrum_tag <= tag_r;
-      end
-    end
-
-  // filter bank
+  // filter bank input, and the decodes of the beat that the window bookkeeping uses as enables
   logic                          fir_valid;
   logic [9:0]                    fir_beat;
   logic                          fir_first;
   logic signed [INPUT_WIDTH-1:0] fir_re, fir_im;
+  logic                          fir_good;
+  logic [31:0]                   fir_tag;
+  logic                          first_sample;
+  logic [7:0]                    channel_enable;
+  logic [7:0]                    last_enable;
+  logic                          tag_enable;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) fir_valid <= 1'b0;
-    else          fir_valid <= accept;
+    if (proc_rst) begin
+      fir_valid      <= 1'b0;
+      channel_enable <= '0;
+      last_enable    <= '0;
+      tag_enable     <= 1'b0;
+    end else begin
+      fir_valid  <= accept;
+      tag_enable <= accept && beat_now == 10'd1016;
+      for (int c = 0; c < 8; c++) begin
+        channel_enable[c] <= accept && channel_now == 3'(c);
+        last_enable[c]    <= accept && sample_now == 7'd127 && channel_now == 3'(c);
+      end
+    end
 
   always_ff @(posedge proc_clk) begin
-    fir_beat  <= beat_now;
-    fir_first <= first_frame;
-    fir_re    <= re_r;
-    fir_im    <= im_r;
+    fir_beat     <= beat_now;
+    fir_first    <= first_frame;
+    fir_re       <= re_r;
+    fir_im       <= im_r;
+    fir_good     <= good_r;
+    fir_tag      <= tag_r;
+    first_sample <= sample_now == 7'd0;
   end
+
+  // window validity per channel: this frame so far, then the seven before.
+  // it runs one cycle behind the beat count, so that every enable comes straight from a register
+  logic [7:0]  frame_good;
+  logic [6:0]  earlier_good [8];
+  logic [7:0]  spectrum_good;
+  logic [31:0] spectrum_tag;
+
+  for (genvar c = 0; c < 8; c++) begin : window
+    logic good_so_far;
+
+    assign good_so_far = fir_good && (first_sample || frame_good[c]);
+
+    always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) begin
+        frame_good[c]    <= 1'b0;
+        spectrum_good[c] <= 1'b0;
+        earlier_good[c]  <= '0;
+      end else begin
+        if (channel_enable[c]) frame_good[c] <= good_so_far;
+        if (last_enable[c]) begin
+          spectrum_good[c] <= good_so_far && &earlier_good[c];
+          earlier_good[c]  <= {earlier_good[c][5:0], good_so_far};
+        end
+      end
+  end
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst)        spectrum_tag <= '0;
+    else if (tag_enable) spectrum_tag <= fir_tag;
 
   logic               fft_in_valid;
   logic signed [17:0] fft_in_re, fft_in_im;
@@ -135,9 +161,21 @@ module pfb_engine #(
   logic [6:0] position;
   logic [2:0] out_channel;
   logic [7:0] held_good;
+  logic       count_zero;
+  logic       position_zero;
 
   assign position    = out_count[9:3];
   assign out_channel = out_count[2:0];
+
+  // count 0 and position 0 are decoded from the count before it steps
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
+      count_zero    <= 1'b0;
+      position_zero <= 1'b0;
+    end else if (fft_valid) begin
+      count_zero    <= out_count == 10'd1023;
+      position_zero <= out_count == 10'd1023 || out_count < 10'd7;
+    end
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -148,14 +186,14 @@ module pfb_engine #(
       pfb_out_spectrum_good <= 1'b0;
       pfb_out_tag           <= '0;
     end else begin
-      pfb_out_valid <= fft_valid && (out_started || out_count == 10'd0);
+      pfb_out_valid <= fft_valid && (out_started || count_zero);
       if (fft_valid) begin
         out_count <= out_count + 10'd1;
-        if (out_count == 10'd0) begin
+        if (count_zero) begin
           out_started <= 1'b1;
           pfb_out_tag <= spectrum_tag;
         end
-        if (position == 7'd0) begin
+        if (position_zero) begin
           held_good[out_channel] <= spectrum_good[out_channel];
           pfb_out_spectrum_good  <= spectrum_good[out_channel];
         end else begin

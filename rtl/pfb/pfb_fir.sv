@@ -70,7 +70,8 @@ module pfb_fir
   assign tap_re[7] = re_2;
   assign tap_im[7] = im_2;
 
-  // stages 3 to 7: eight taps summed with the rounding half
+  // stages 3 to 7: eight taps summed with the rounding half, a register for the local engine and
+  // the input of the saturation stage for the remote one
   logic signed [SUM_WIDTH-1:0] total_re_7, total_im_7;
 
   if (REMOTE) begin : multiply
@@ -93,17 +94,20 @@ module pfb_fir
       coefficient_2 <= coefficient_1;
     end
 
-    // stage 3 registers the multiplier inputs, so that a multiplier placed away from the history
-    // read has one register on each side of its long wire; stage 4 is the product
+    // stage 3 registers the multiplier inputs and stages 4 and 5 its product, so that a multiplier
+    // placed away from the history read and the adders has a register beside it on each side.
+    // the last sum goes into the saturation stage to keep eight cycles, as the local engine has
     logic signed [XW-1:0]            tap_re_3 [8];
     logic signed [XW-1:0]            tap_im_3 [8];
     logic [143:0]                    coefficient_3;
     logic signed [PRODUCT_WIDTH-1:0] product_re_4 [8];
     logic signed [PRODUCT_WIDTH-1:0] product_im_4 [8];
-    logic signed [SUM_WIDTH-1:0]     pair_re_5 [4];
-    logic signed [SUM_WIDTH-1:0]     pair_im_5 [4];
-    logic signed [SUM_WIDTH-1:0]     quad_re_6 [2];
-    logic signed [SUM_WIDTH-1:0]     quad_im_6 [2];
+    logic signed [PRODUCT_WIDTH-1:0] product_re_5 [8];
+    logic signed [PRODUCT_WIDTH-1:0] product_im_5 [8];
+    logic signed [SUM_WIDTH-1:0]     pair_re_6 [4];
+    logic signed [SUM_WIDTH-1:0]     pair_im_6 [4];
+    logic signed [SUM_WIDTH-1:0]     quad_re_7 [2];
+    logic signed [SUM_WIDTH-1:0]     quad_im_7 [2];
 
     always_ff @(posedge proc_clk) begin
       for (int q = 0; q < 8; q++) begin
@@ -114,18 +118,21 @@ module pfb_fir
       for (int q = 0; q < 8; q++) begin
         product_re_4[q] <= tap_re_3[q] * signed'(coefficient_3[18*q +: 18]);
         product_im_4[q] <= tap_im_3[q] * signed'(coefficient_3[18*q +: 18]);
+        product_re_5[q] <= product_re_4[q];
+        product_im_5[q] <= product_im_4[q];
       end
       for (int i = 0; i < 4; i++) begin
-        pair_re_5[i] <= SUM_WIDTH'(product_re_4[2*i]) + SUM_WIDTH'(product_re_4[2*i+1]);
-        pair_im_5[i] <= SUM_WIDTH'(product_im_4[2*i]) + SUM_WIDTH'(product_im_4[2*i+1]);
+        pair_re_6[i] <= SUM_WIDTH'(product_re_5[2*i]) + SUM_WIDTH'(product_re_5[2*i+1]);
+        pair_im_6[i] <= SUM_WIDTH'(product_im_5[2*i]) + SUM_WIDTH'(product_im_5[2*i+1]);
       end
-      quad_re_6[0] <= pair_re_5[0] + pair_re_5[1] + SUM_WIDTH'(1 << (SHIFT - 1));
-      quad_im_6[0] <= pair_im_5[0] + pair_im_5[1] + SUM_WIDTH'(1 << (SHIFT - 1));
-      quad_re_6[1] <= pair_re_5[2] + pair_re_5[3];
-      quad_im_6[1] <= pair_im_5[2] + pair_im_5[3];
-      total_re_7   <= quad_re_6[0] + quad_re_6[1];
-      total_im_7   <= quad_im_6[0] + quad_im_6[1];
+      quad_re_7[0] <= pair_re_6[0] + pair_re_6[1] + SUM_WIDTH'(1 << (SHIFT - 1));
+      quad_im_7[0] <= pair_im_6[0] + pair_im_6[1] + SUM_WIDTH'(1 << (SHIFT - 1));
+      quad_re_7[1] <= pair_re_6[2] + pair_re_6[3];
+      quad_im_7[1] <= pair_im_6[2] + pair_im_6[3];
     end
+
+    assign total_re_7 = quad_re_7[0] + quad_re_7[1];
+    assign total_im_7 = quad_im_7[0] + quad_im_7[1];
   end else begin : planes
     // distributed arithmetic: with x = x[0] + 2 x[1] - 4 x[2] the sum over the taps is
     // S0 + 2 S1 - 4 S2, where Sk adds the coefficients of the taps whose bit k is set.
@@ -169,13 +176,13 @@ module pfb_fir
     end
   end
 
-  // stage 8: scale and saturate
+  // stage 8: scale and saturate, out of range when the bits above the 18-bit result differ from its sign
+  localparam int TOP = SUM_WIDTH - SHIFT - 17;
+
   function automatic logic signed [17:0] saturate(input logic signed [SUM_WIDTH-1:0] value);
-    logic signed [SUM_WIDTH-1:0] scaled;
-    scaled = value >>> SHIFT;
-    if (scaled > SUM_WIDTH'(131071))  return 18'sd131071;
-    if (scaled < -SUM_WIDTH'(131072)) return -18'sd131072;
-    return scaled[17:0];
+    if (value[SUM_WIDTH-1 -: TOP] != {TOP{value[SUM_WIDTH-1]}})
+      return value[SUM_WIDTH-1] ? -18'sd131072 : 18'sd131071;
+    return value[SHIFT +: 18];
   endfunction
 
   always_ff @(posedge proc_clk) begin

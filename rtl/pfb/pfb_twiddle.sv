@@ -60,34 +60,35 @@ module pfb_twiddle
     wi_2 <= factor_1[17:0];
   end
 
-  // products
+  // products, registered twice so that the first register can sit beside its multiplier
   logic signed [35:0] re_wr_3, im_wi_3, re_wi_3, im_wr_3;
+  logic signed [35:0] re_wr_4, im_wi_4, re_wi_4, im_wr_4;
 
   always_ff @(posedge proc_clk) begin
     re_wr_3 <= re_2 * wr_2;
     im_wi_3 <= im_2 * wi_2;
     re_wi_3 <= re_2 * wi_2;
     im_wr_3 <= im_2 * wr_2;
+    re_wr_4 <= re_wr_3;
+    im_wi_4 <= im_wi_3;
+    re_wi_4 <= re_wi_3;
+    im_wr_4 <= im_wr_3;
   end
 
-  // sums, rounded and scaled
-  logic signed [20:0] real_4, imag_4;
-
-  always_ff @(posedge proc_clk) begin
-    real_4 <= 21'((37'(re_wr_3) - 37'(im_wi_3) + 37'sd32768) >>> 16);
-    imag_4 <= 21'((37'(re_wi_3) + 37'(im_wr_3) + 37'sd32768) >>> 16);
-  end
-
-  // saturate
+  // sums, rounded, scaled and saturated in one stage, which keeps the stage latency at five
   function automatic logic signed [17:0] saturate(input logic signed [20:0] value);
-    if (value > 21'sd131071)  return 18'sd131071;
-    if (value < -21'sd131072) return -18'sd131072;
+    if (value[20:17] != {4{value[20]}}) return value[20] ? -18'sd131072 : 18'sd131071;
     return value[17:0];
   endfunction
 
+  logic signed [20:0] real_sum, imag_sum;
+
+  assign real_sum = 21'((37'(re_wr_4) - 37'(im_wi_4) + 37'sd32768) >>> 16);
+  assign imag_sum = 21'((37'(re_wi_4) + 37'(im_wr_4) + 37'sd32768) >>> 16);
+
   always_ff @(posedge proc_clk) begin
-    out_re <= saturate(real_4);
-    out_im <= saturate(imag_4);
+    out_re <= saturate(real_sum);
+    out_im <= saturate(imag_sum);
   end
 
   logic [3:0] valid_pipe;

@@ -37,8 +37,28 @@ module latency_tb;
     .pfb_out_re(remote_out_re), .pfb_out_im(remote_out_im), .pfb_out_spectrum_good(remote_good),
     .pfb_out_tag(remote_tag));
 
-  // same stream timing into both, bins compared cycle by cycle at the outputs
+  // same stream timing into both, bins compared cycle by cycle at the outputs.
+  // the first bin of spectrum f must leave FIRST_BIN + 1280 f cycles after the frame start of
+  // frame f went in, because the correlator's deciding cycle is counted from the engine latency
+  localparam int FIRST_BIN = 1317;
+
   int beats, errors, cycle;
+  int elapsed, spectra, late;
+
+  always @(posedge proc_clk)
+    if (proc_rst) elapsed <= 0;
+    else          elapsed <= elapsed + 1;
+
+  always @(negedge proc_clk)
+    if (!proc_rst && local_valid && local_channel == 3'd0 && local_bin == 7'd0) begin
+      if (elapsed != FIRST_BIN + 1280 * spectra) begin
+        late++;
+        if (late < 10)
+          $display("  spectrum %0d: first bin %0d cycles after its frame start, expected %0d",
+                   spectra, elapsed - 1280 * spectra, FIRST_BIN);
+      end
+      spectra++;
+    end
 
   always @(negedge proc_clk)
     if (!proc_rst) begin
@@ -62,6 +82,8 @@ module latency_tb;
     {local_re, local_im, remote_re, remote_im, pfb_in_tag} = '0;
     beats = 0;
     errors = 0;
+    spectra = 0;
+    late = 0;
     repeat (4) @(negedge proc_clk);
     proc_rst = 1'b0;
     for (cycle = 0; cycle < 6 * 1280; cycle++) begin
@@ -78,8 +100,9 @@ module latency_tb;
     end
     pfb_in_valid = 1'b0;
     repeat (100) @(negedge proc_clk);
-    $display("latency: %0d bins in step, %0d errors", beats, errors);
-    if (errors == 0 && beats == 6 * 1024 - 1016) $display("1 passed, 0 failed");
+    $display("latency: %0d bins in step, %0d errors, %0d spectra, %0d off the expected latency",
+             beats, errors, spectra, late);
+    if (errors == 0 && beats == 6 * 1024 - 1016 && spectra == 6 && late == 0) $display("1 passed, 0 failed");
     else begin
       $display("0 passed, 1 failed");
       $fatal(1);
