@@ -64,7 +64,7 @@ The frame history adds 14 blocks and the local tables 12, as planned. The coeffi
 Timing
 ~~~~~~
 
-The figures are from the run at commit e49ef35 (``summary.txt``).
+The figures are from the run at commit e49ef35. ``summary.txt`` now holds the run of the pipelined engines below.
 
 =========  =====  ===========  ===========  ===========  ===========
 Variant    Taps   seed 1       seed 2       seed 3       seed 4
@@ -122,6 +122,41 @@ Not checked
 -----------
 
 These runs place each engine alone, with its ports left unplaced, so routing to the feeder and the correlator and the delay of the clock network are not included. The full-design run covers them. Hold is not analysed, because nextpnr prints no hold figures for this device. The whole design was not synthesized with the 8-tap engines on this branch. Adding the engine differences above to the 4-tap synthesis (56,989 LUTs, 123 DP16KD, 116 MULT18X18D at commit 4861714) gives about 58,300 LUTs, 153 DP16KD (74% of 208) and 132 MULT18X18D (85% of 156), which is arithmetic, not a run.
+
+Pipelining for the full-size runs
+---------------------------------
+
+In full-size run 11 the placer spread the engines over the die, and three kinds of engine path missed proc_clk, each one short out of context:
+
+* The window bookkeeping of ``back[0].engine_local`` (seeds 2 and 3) and ``back[1].engine_local`` (seed 2). ``channel_r`` decoded through ``align``, ``beat_now`` and the channel and sample compares into the clock enables of ``frame_good``, ``earlier_good``, ``spectrum_good`` and ``spectrum_tag``, 39 endpoints between columns 9 and 89 on seed 2, worst 13.11 ns with three routes of 3.3 to 4.2 ns.
+* The remote FIR multipliers of ``back[0].engine_remote`` (seeds 1 to 3, 11.71 to 13.24 ns). ``tap_re_3`` went 40 to 77 columns to its MULT18X18D and the product 30 to 50 columns back to ``product_re_4``.
+* The 32-point twiddle of ``back[1].engine_local`` (seed 4, 12.19 ns), ``im_2`` to the multiplier and back to ``im_wr_3``, with 5.0 and 6.8 ns of routing.
+
+The worst seed 2 path of run 11::
+
+   0.40 (+0.40)  (9,88)   back[0].engine_local.channel_r_TRELLIS_FF_Q_1.Q
+   4.53 (+3.52)  (22,33)  back[0].engine_local.beat_now_LUT4_Z_6.D
+   9.85 (+4.17)  (89,55)  back[0].engine_local.beat_now_LUT4_Z_7_C_LUT4_A_Z_LUT4_D_Z_LUT4_D_3.D
+  13.11 (+3.26)  (36,42)  back[0].engine_local.beat_now_..._TRELLIS_FF_CE_Q_TRELLIS_FF_Q.CE
+
+The fixes keep the latency of both engines. The bookkeeping now runs one cycle behind the beat count, on the register stage that already fed the FIR. That stage also registers, for each channel, the enable of its frame flag and the enable of its window at sample 127, and a separate enable for the spectrum tag, so every enable is one register and each window flag needs one LUT of data logic per channel instead of a channel multiplexer. The flags are read at the output more than 40 cycles after they are written, so the later update changes no output. The output count registers its two decodes (count 0 and position 0) from the count before it steps.
+
+Each multiplier product of the remote FIR and of the three twiddle stages is registered twice, so that the first register can be placed beside its MULT18X18D and the long route runs between two registers. The cycle is taken out after the adders. The remote FIR adds its last two partial sums into the saturation stage, and each twiddle stage rounds, scales and saturates its sum in one stage. The saturation tests the bits above the 18-bit result against its sign, which is the same function as the range compare it replaces without a second carry chain. The FIR still takes eight cycles and each twiddle stage five.
+
+``latency_tb`` now also checks the absolute latency: the first bin of every spectrum must leave 1,317 cycles after the frame start of its frame went in, on the input schedule of the feeder (the correlator's deciding cycle ``D_OPEN`` = 1,420 rests on it). The figure is the one measured on the RTL before the change. With one cycle added to each twiddle stage in a scratch copy, the engines stayed in step with each other (5,128 bins, no error) and the check failed on all six spectra (1,320 cycles against 1,317).
+
+Out of context, the four seeds of each variant (same script, 107 MHz target):
+
+=========  ==========  ===========  ===========  ===========  ===========  ============  ======
+Variant    RTL         seed 1       seed 2       seed 3       seed 4       TRELLIS_COMB  FFs
+=========  ==========  ===========  ===========  ===========  ===========  ============  ======
+local      e49ef35     163.75 MHz   156.25 MHz   160.26 MHz   159.82 MHz   3,906         3,595
+local      pipelined   159.64 MHz   170.10 MHz   157.33 MHz   157.51 MHz   3,878         3,954
+remote     e49ef35     156.32 MHz   155.59 MHz   156.03 MHz   157.80 MHz   4,304         5,025
+remote     pipelined   142.25 MHz   152.37 MHz   157.36 MHz   153.68 MHz   4,272         5,510
+=========  ==========  ===========  ===========  ===========  ===========  ============  ======
+
+The engines lose 28 and 32 LUTs and gain 359 and 485 registers, so the four engines gain about 1,700 registers and lose about 120 LUTs. The beat decode no longer appears among the worst local paths. The slowest seed is now remote seed 1, limited by the route into a 128-point twiddle multiplier (``wi_2`` to ``im_wi_3``, logic 3.46 ns, routing 3.57 ns), which still has a full cycle for its multiplier and one route. Out of context these runs do not show the full-size effect, because the engine is placed alone and compact. Whether the spread paths of run 11 are gone needs a full-size run, which was not made.
 
 4-tap engines
 -------------
