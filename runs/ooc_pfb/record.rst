@@ -156,7 +156,21 @@ remote     e49ef35     156.32 MHz   155.59 MHz   156.03 MHz   157.80 MHz   4,304
 remote     pipelined   142.25 MHz   152.37 MHz   157.36 MHz   153.68 MHz   4,272         5,510
 =========  ==========  ===========  ===========  ===========  ===========  ============  ======
 
-The engines lose 28 and 32 LUTs and gain 359 and 485 registers, so the four engines gain about 1,700 registers and lose about 120 LUTs. The beat decode no longer appears among the worst local paths. The slowest seed is now remote seed 1, limited by the route into a 128-point twiddle multiplier (``wi_2`` to ``im_wi_3``, logic 3.46 ns, routing 3.57 ns), which still has a full cycle for its multiplier and one route. Out of context these runs do not show the full-size effect, because the engine is placed alone and compact. Whether the spread paths of run 11 are gone needs a full-size run, which was not made.
+Out of context the engines lose 28 and 32 LUTs and gain 359 and 485 registers. ``make synth`` of the whole design gives 58,740 LUTs (LUT4 + 2 x CCU2C), 61,618 flip-flops, 157 DP16KD and 132 MULT18X18D, against 58,839 LUTs and 59,404 flip-flops for the tree before the change (commit e8a0926, same command). Of the 2,214 added flip-flops, 358 are in each local engine and 749 in each remote engine, most of them the second product registers (464 in each remote FIR and 432 in the twiddle stages of every engine). The beat decode no longer appears among the worst local paths. The slowest seed is now remote seed 1, limited by the route into a 128-point twiddle multiplier (``wi_2`` to ``im_wi_3``, logic 3.46 ns, routing 3.57 ns), which still has a full cycle for its multiplier and one route. Out of context these runs do not show the full-size effect, because the engine is placed alone and compact. Whether the spread paths of run 11 are gone needs a full-size run, which was not made.
+
+The unit testbench (``bash tb/pfb/run.sh``) passes all 32 runs with the pipelined engines, and these top-level cases are bit-exact at commit 73e3302, with the deciding-cycle checks of the mask cases:
+
+==============  ============  ===========================================================================
+Case            Checks        Command
+==============  ============  ===========================================================================
+max_fringe      1,648 passed  ``TOP_JOBS=3 bash tb/top/run.sh max_fringe mask_midrun`` (450 s)
+mask_midrun     1,646 passed  the same run
+lost_frames     1,642 passed  ``TOP_JOBS=3 bash tb/top/run.sh lost_frames reset_proc mask_decide_at`` (424 s)
+reset_proc      1,968 passed  the same run
+mask_decide_at  1,650 passed  the same run
+==============  ============  ===========================================================================
+
+The other 27 top-level cases were not run on this change.
 
 4-tap engines
 -------------
