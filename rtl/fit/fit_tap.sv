@@ -118,24 +118,15 @@ module fit_tap
     select_mask      <= in_mask[8 * in_bin[4:3] +: 8];
   end
 
-  logic        word_valid;
-  logic [1:0]  word_kind;
-  logic [3:0]  word_channel;
-  logic [6:0]  word_bin;
-  logic [39:0] word_data;
-  logic [7:0]  word_weight;
+  // weight of the selected word, taken straight into its lane
+  logic [7:0] select_weight;
+  logic       passed_valid;
+
+  assign select_weight = select_range && !select_comb && !select_mask[select_bin[2:0]] ? FIT_WEIGHT(select_magnitude) : 8'd0;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) word_valid <= 1'b0;
-    else          word_valid <= select_valid;
-
-  always_ff @(posedge proc_clk) begin
-    word_kind    <= select_word;
-    word_channel <= select_channel;
-    word_bin     <= select_bin;
-    word_data    <= select_data;
-    word_weight  <= select_range && !select_comb && !select_mask[select_bin[2:0]] ? FIT_WEIGHT(select_magnitude) : 8'd0;
-  end
+    if (proc_rst) passed_valid <= 1'b0;
+    else          passed_valid <= select_valid;
 
   // two lanes, real part on one multiplier and imaginary part on the other; each runs four
   // products per word: a weight term, then the 40-bit word in three 17-bit pieces, top first
@@ -152,6 +143,12 @@ module fit_tap
   logic [1:0][1:0]          operand_phase;
   logic [1:0][6:0]          operand_bin;
 
+  logic [1:0]               factor_valid;
+  logic [1:0][17:0]         factor_a;
+  logic [1:0][17:0]         factor_b;
+  logic [1:0][1:0]          factor_phase;
+  logic [1:0][6:0]          factor_bin;
+
   logic [1:0]               product_valid;
   logic signed [35:0]       product [2];
   logic [1:0][1:0]          product_phase;
@@ -164,7 +161,7 @@ module fit_tap
 
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
     logic start;
-    assign start = word_valid && word_kind == 2'(lane);
+    assign start = select_valid && select_word == 2'(lane);
 
     always_ff @(posedge proc_clk or posedge proc_rst)
       if (proc_rst) begin
@@ -180,9 +177,9 @@ module fit_tap
 
     always_ff @(posedge proc_clk)
       if (start) begin
-        lane_data[lane]    <= word_data;
-        lane_weight[lane]  <= word_weight;
-        lane_bin[lane]     <= word_bin;
+        lane_data[lane]    <= select_data;
+        lane_weight[lane]  <= select_weight;
+        lane_bin[lane]     <= select_bin;
       end
 
     // weight squared on the real lane, weight times signed bin on the imaginary lane
@@ -194,16 +191,20 @@ module fit_tap
         default: operand[lane] = {1'b0, lane_data[lane][16:0]};
       endcase
 
-    // The multiplier can be placed far from the rest of the tap, so its operands and its
-    // product each get a register of their own and a route never spans both sides in one cycle.
+    // The multiplier can be placed far from the rest of the tap. Its operands are registered
+    // twice and its product once, so the placer can put a register beside it on either side and
+    // no cycle holds both a long route and the multiplier. The extra operand register costs no
+    // latency because the lanes load straight from the select stage.
     always_ff @(posedge proc_clk or posedge proc_rst)
       if (proc_rst) begin
         operand_valid[lane] <= 1'b0;
+        factor_valid[lane]  <= 1'b0;
         product_valid[lane] <= 1'b0;
         term_valid[lane]    <= 1'b0;
       end else begin
         operand_valid[lane] <= busy[lane];
-        product_valid[lane] <= operand_valid[lane];
+        factor_valid[lane]  <= operand_valid[lane];
+        product_valid[lane] <= factor_valid[lane];
         term_valid[lane]    <= product_valid[lane];
       end
 
@@ -213,9 +214,14 @@ module fit_tap
       operand_phase[lane]   <= phase[lane];
       operand_bin[lane]     <= lane_bin[lane];
 
-      product[lane]         <= $signed(operand_a[lane]) * $signed(operand_b[lane]);
-      product_phase[lane]   <= operand_phase[lane];
-      product_bin[lane]     <= operand_bin[lane];
+      factor_a[lane]        <= operand_a[lane];
+      factor_b[lane]        <= operand_b[lane];
+      factor_phase[lane]    <= operand_phase[lane];
+      factor_bin[lane]      <= operand_bin[lane];
+
+      product[lane]         <= $signed(factor_a[lane]) * $signed(factor_b[lane]);
+      product_phase[lane]   <= factor_phase[lane];
+      product_bin[lane]     <= factor_bin[lane];
 
       term[lane]            <= product[lane];
       term_phase[lane]      <= product_phase[lane];
@@ -227,17 +233,21 @@ module fit_tap
   logic [3:0] lane_channel;
   logic [7:0] operand_weight;
   logic [3:0] operand_channel;
+  logic [7:0] factor_weight;
+  logic [3:0] factor_channel;
   logic [7:0] product_weight;
   logic [3:0] product_channel;
   logic [7:0] term_weight;
   logic [3:0] term_channel;
 
   always_ff @(posedge proc_clk) begin
-    if (word_valid && word_kind == 2'd1) lane_channel <= word_channel;
+    if (select_valid && select_word == 2'd1) lane_channel <= select_channel;
     operand_weight  <= lane_weight[1];
     operand_channel <= lane_channel;
-    product_weight  <= operand_weight;
-    product_channel <= operand_channel;
+    factor_weight   <= operand_weight;
+    factor_channel  <= operand_channel;
+    product_weight  <= factor_weight;
+    product_channel <= factor_channel;
     term_weight     <= product_weight;
     term_channel    <= product_channel;
   end
@@ -296,9 +306,11 @@ module fit_tap
 
   always_ff @(posedge proc_clk) sum_channel <= term_channel;
 
-  // words still on their way to the channel sums
-  assign pending = fit_tap_valid || in_valid || select_valid || word_valid || busy != '0 || operand_valid != '0
-                   || product_valid != '0 || term_valid != '0 || sum_write;
+  // Words still on their way to the channel sums. A word of neither lane holds pending for one
+  // cycle after its select stage, as a lane word does through its start, because the fit's
+  // drain waits on pending and its cycle count must not move.
+  assign pending = fit_tap_valid || in_valid || select_valid || passed_valid || busy != '0 || operand_valid != '0
+                   || factor_valid != '0 || product_valid != '0 || term_valid != '0 || sum_write;
 
   assign sum_re       = closed[0];
   assign sum_im       = closed[1];
