@@ -28,8 +28,14 @@ module fit_records #(
   output logic [31:0]      read_data
 );
 
-  // local records of the four latest seconds, one RAM per band, slot = second mod 4
+  // Local records of the four latest seconds, one RAM per band, slot = second mod 4. A copy
+  // reads a slot only while both bands hold it complete. A capture into the slot clears its
+  // complete bit at pcal_ready, PCAL_LATENCY (at least 2) cycles before its first write, so the
+  // copy is marked broken by then and its pair is never stored. The RAMs therefore need no
+  // read bypass for a word read in the cycle it is written.
+  (* no_rw_check *)
   logic [31:0] local0 [512];
+  (* no_rw_check *)
   logic [31:0] local1 [512];
   logic [31:0] local0_q;
   logic [31:0] local1_q;
@@ -259,6 +265,15 @@ module fit_records #(
         if (stored_valid && stored_second <= last_second) used_slot <= stored_slot;
       end
     end
+
+`ifndef SYNTHESIS
+  // a local word read for the copy in the cycle it is written must belong to a broken copy
+  always_ff @(posedge proc_clk)
+    if (copying && !copy_broken
+        && (copy_count[8:7] == 2'd0 && write_enable[0] && write_address[0] == local_read
+            || copy_count[8:7] == 2'd1 && write_enable[1] && write_address[1] == local_read))
+      $fatal(1, "fit_records: local record read while it is written");
+`endif
 
   assign cal_present = used_valid;
   assign read_data   = !read_valid ? 32'd0 : read_slot == 2'd2 ? pair2_q : read_slot == 2'd1 ? pair1_q : pair0_q;
