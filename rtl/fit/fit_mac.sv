@@ -11,37 +11,26 @@ module fit_mac (
   output logic [99:0]  accumulator
 );
 
-  // Shift and add over the bits of b, whose top bit carries negative weight. The sum is kept
-  // in two halves so that no carry chain runs over more than 52 bits. The low half adds bit k
-  // of b in cycle k, counting the start cycle as 0, and the high half takes the same term and
-  // the low half's carry one cycle later, which ends in the cycle where a single 100-bit adder
-  // would have ended, so busy and the result keep their timing.
+  // Shift and add over the bits of b, whose top bit carries negative weight. Each term is
+  // formed and registered one cycle ahead of its add, the first one in the start cycle, so the
+  // 100-bit carry chain starts at registers and the operand logic never sits in front of it.
   logic [99:0] multiplicand;
   logic [47:0] multiplier;
   logic [5:0]  count;
   logic        subtract;
   logic        last;
   logic        stepping;
-  logic [47:0] sum_low;
-  logic [51:0] sum_high;
-  logic [51:0] held_high;
-  logic        carry;
-
-  // first term, straight from the operands
-  logic        first_minus;
-  logic [99:0] first_addend;
-  logic [47:0] first_base;
-
-  assign first_minus  = negate ^ (b_bits == 6'd1);
-  assign first_addend = b_in[0] ? (first_minus ? ~a_in : a_in) : 100'd0;
-  assign first_base   = clear ? 48'd0 : sum_low;
-
-  // later terms
-  logic        minus;
   logic [99:0] addend;
+  logic        addend_carry;
 
-  assign minus  = subtract ^ last;
-  assign addend = multiplier[0] ? (minus ? ~multiplicand : multiplicand) : 100'd0;
+  // next term, from the operands in the start cycle
+  logic [99:0] term_multiplicand;
+  logic [47:0] term_multiplier;
+  logic        term_minus;
+
+  assign term_multiplicand = start ? a_in : multiplicand;
+  assign term_multiplier   = start ? b_in : multiplier;
+  assign term_minus        = start ? negate ^ (b_bits == 6'd1) : subtract ^ last;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -52,42 +41,31 @@ module fit_mac (
       count        <= '0;
       subtract     <= 1'b0;
       last         <= 1'b0;
-      sum_low      <= '0;
-      sum_high     <= '0;
-      held_high    <= '0;
-      carry        <= 1'b0;
-    end else if (start) begin
-      busy                <= 1'b1;
-      stepping            <= b_bits != 6'd1;
-      multiplicand        <= {a_in[98:0], 1'b0};
-      multiplier          <= {1'b0, b_in[47:1]};
-      count               <= b_bits - 6'd2;
-      subtract            <= negate;
-      last                <= b_bits == 6'd2;
-      {carry, sum_low}    <= 49'(first_base) + 49'(first_addend[47:0]) + 49'(b_in[0] && first_minus);
-      held_high           <= first_addend[99:48];
-      if (clear) sum_high <= '0;
-    end else if (busy) begin
-      sum_high <= sum_high + held_high + 52'(carry);
-      if (stepping) begin
-        {carry, sum_low} <= 49'(sum_low) + 49'(addend[47:0]) + 49'(multiplier[0] && minus);
-        held_high        <= addend[99:48];
-        multiplicand     <= {multiplicand[98:0], 1'b0};
-        multiplier       <= {1'b0, multiplier[47:1]};
-        count            <= count - 1'b1;
-        last             <= count == 6'd1;
+      addend       <= '0;
+      addend_carry <= 1'b0;
+      accumulator  <= '0;
+    end else begin
+      if (start || stepping) begin
+        addend       <= term_multiplier[0] ? (term_minus ? ~term_multiplicand : term_multiplicand) : 100'd0;
+        addend_carry <= term_multiplier[0] && term_minus;
+        multiplicand <= {term_multiplicand[98:0], 1'b0};
+        multiplier   <= {1'b0, term_multiplier[47:1]};
+      end
+
+      if (start) begin
+        busy     <= 1'b1;
+        stepping <= b_bits != 6'd1;
+        count    <= b_bits - 6'd2;
+        subtract <= negate;
+        last     <= b_bits == 6'd2;
+        if (clear) accumulator <= '0;
+      end else if (busy) begin
+        accumulator <= accumulator + addend + 100'(addend_carry);
+        count       <= count - 1'b1;
+        last        <= count == 6'd1;
         if (last) stepping <= 1'b0;
-      end else begin
-        busy <= 1'b0;
+        if (!stepping) busy <= 1'b0;
       end
     end
-
-  assign accumulator = {sum_high, sum_low};
-
-`ifndef SYNTHESIS
-  // the high half of the previous result is still open while busy
-  always_ff @(posedge proc_clk)
-    if (start && busy) $fatal(1, "fit_mac: start while busy");
-`endif
 
 endmodule
