@@ -29,10 +29,10 @@ module fit_records #(
 );
 
   // Local records of the four latest seconds, one RAM per band, slot = second mod 4. A copy
-  // reads a slot only while both bands hold it complete. A capture into the slot clears its
-  // complete bit at pcal_ready, PCAL_LATENCY (at least 2) cycles before its first write, so the
-  // copy is marked broken by then and its pair is never stored. The RAMs therefore need no
-  // read bypass for a word read in the cycle it is written.
+  // starts only while both bands hold its slot complete, and a capture into the slot clears
+  // its complete bit at pcal_ready, PCAL_LATENCY (at least 2) cycles before its first write.
+  // The copy is then marked broken, and the RAMs are read only by a copy that is not broken,
+  // so no word is read in the cycle it is written and the RAMs need no read bypass.
   (* no_rw_check *)
   logic [31:0] local0 [512];
   (* no_rw_check *)
@@ -40,6 +40,7 @@ module fit_records #(
   logic [31:0] local0_q;
   logic [31:0] local1_q;
   logic [8:0]  local_read;
+  logic        local_enable;
 
   logic [27:0] slot_second [4];
   logic [3:0]  slot_complete0;
@@ -115,12 +116,12 @@ module fit_records #(
 
   always_ff @(posedge proc_clk) begin
     if (write_enable[0]) local0[write_address[0]] <= pcal_rd_data[0];
-    local0_q <= local0[local_read];
+    if (local_enable) local0_q <= local0[local_read];
   end
 
   always_ff @(posedge proc_clk) begin
     if (write_enable[1]) local1[write_address[1]] <= pcal_rd_data[1];
-    local1_q <= local1[local_read];
+    if (local_enable) local1_q <= local1[local_read];
   end
 
   // three pair buffers hold the pair in use, the stored pair and a copy, so a discarded copy
@@ -170,6 +171,7 @@ module fit_records #(
 
   // words 0 to 255 from the local store, 256 to 511 from the receive store
   assign local_read    = {copy_second[1:0], copy_count[6:0]};
+  assign local_enable  = copying && !copy_broken;
   assign rpcal_rd_addr = {entry, copy_count[7:0]};
 
   always_ff @(posedge proc_clk or posedge proc_rst)
@@ -267,12 +269,9 @@ module fit_records #(
     end
 
 `ifndef SYNTHESIS
-  // a local word read for the copy in the cycle it is written must belong to a broken copy
   always_ff @(posedge proc_clk)
-    if (copying && !copy_broken
-        && (copy_count[8:7] == 2'd0 && write_enable[0] && write_address[0] == local_read
-            || copy_count[8:7] == 2'd1 && write_enable[1] && write_address[1] == local_read))
-      $fatal(1, "fit_records: local record read while it is written");
+    if (local_enable && (write_enable[0] && write_address[0] == local_read || write_enable[1] && write_address[1] == local_read))
+      $fatal(1, "fit_records: local record read in the cycle it is written");
 `endif
 
   assign cal_present = used_valid;
