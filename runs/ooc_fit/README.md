@@ -2,6 +2,41 @@
 
 The fit unit with its record store is synthesized alone with `synth_ecp5 -nowidelut` (Yosys 0.69) and placed and routed with nextpnr-ecp5 0.11.1 `--out-of-context` on the LFE5U-85F, speed 8, CABGA554, at 107 MHz on `proc_clk`. Four seeds run side by side, one thread each. The command is `bash flow/ooc/fit/run.sh`, and `summary.txt` holds the figures of the last run.
 
+## Paths of the full-size run 11
+
+Run 11 (RTL of 2a3de61) missed proc_clk on every seed, and the fit appeared on each of them. The worst fit path on every seed ended in the 100-bit accumulator of the shift-and-add multiplier (12.74 to 13.41 ns). It started at the count register, went through the count decode to the sign of the term, often across half the die, and then through the term multiplexer into the carry chain, which alone took about 6.4 ns:
+
+```
+seed 4  fit.mac  13.41 ns
+     0.40 (+0.40)  (46,39)  fit.mac.negate_..._TRELLIS_FF_Q.Q
+     3.89 (+2.88)  (99,38)  fit.mac.negate_..._LUT4_A.D
+    13.11 (+1.17)  (114,39)  fit.mac.a_in_..._LUT4_Z_34.D
+```
+
+On seed 2 the tap multiplier was placed 48 columns from its operand register and 36 from its product register, so one cycle held two long routes and the multiplier (11.55 ns). On seed 4 a CORDIC step (11.61 ns) also passed 11.5 ns.
+
+The sign of each term is now a register, loaded at the start and then one cycle ahead from the count, so only the term multiplexer lies between registers and the carry chain. The sum stays one 100-bit adder. Each tap lane registers its operands twice in front of the multiplier, so the placer can put one register beside it on either side. The lanes load straight from the select stage, which removes the word stage and keeps the tap's latency and its `pending` flag, and with them the fit's cycle count, as they were. The local record RAMs carry `no_rw_check` and are read only by a copy that is not broken (see the hold list in the clock and reset plan). This removes the read-bypass registers, 150 flip-flops and 108 LUT4 when `fit_records` is synthesized alone (541 and 740 before).
+
+Two other ways of taking the carry chain out of the operand path were tried and failed out of context. Both kept the fit's port timing. The first kept the accumulator in a 48-bit low half and a 52-bit high half, with the high half one cycle behind. To end in the same cycle it added the low half of the first term in the start cycle, which put the sequencer's start decode and operand multiplexers in front of the 48-bit chain. The second registered each whole term one cycle ahead of its add, so the first term had to be formed from the operand multiplexers in the start cycle, with the start decode or the busy flag as the select of its 100 bits:
+
+```
+halves     ERROR: Max frequency for clock 'proc_clk': 101.86 MHz (FAIL at 107.00 MHz)
+whole term ERROR: Max frequency for clock 'proc_clk': 96.96 MHz (FAIL at 107.00 MHz)
+           mac.start_..._TRELLIS_FF_Q.Q -> ... -> mac.term_multiplicand[64] -> addend register (2.19 ns logic, 7.46 ns routing)
+```
+
+| Run | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| 0dca33f, before (same fit RTL as 2a3de61) | 5,653 | 831 | 3,961 | 112.30 | 108.55 | 112.69 | 108.58 |
+| halves, first low add in the start cycle | 5,639 | 831 | 3,879 | 103.24 | 101.99 | 102.16 | 101.86 |
+| e20da39, whole term registered, start as select | 5,605 | 830 | 3,927 | 98.53 | 104.94 | 96.96 | 103.28 |
+| whole term registered, busy as select | 5,612 | 830 | 3,927 | 103.54 | 110.62 | 105.59 | 109.78 |
+| b07ec09, term sign registered | 5,589 | 831 | 3,827 | 114.17 | 115.54 | 110.41 | 111.04 |
+
+Every row has the tap and record changes. The halves were measured on a variant of 304dec9 with one shared low adder, and the fourth row was not committed. In the last row every seed meets 107 MHz with at least 3.41 MHz to spare, and the worst path on each seed is a CORDIC step (`cordic.x` to `cordic.y`, 2.81 to 3.09 ns logic and 5.79 to 6.10 ns routing).
+
+The fit testbench passed in both simulators after each change (49 passed, 0 failed), and every fit took exactly as many cycles from `fit_start` to `fit_done` as before. The CORDIC is unchanged. Its full-size path met 12.5 ns on the only seed where it appeared, and the remaining depth is the variable shift, which an earlier attempt (71b8927) could not shorten. The summary shows only the worst path of each seed, so the slack of the accumulator and tap paths out of context is not known. None of the changes has been placed at full size.
+
 ## Weight table, exclusion input and third pair buffer
 
 Release 1.1 takes the bin weights from the generated `FIT_WEIGHT` function of `ddor_tables_pkg.sv` instead of the typed table of the tap, gives the tap the input `fit_tap_excluded`, and adds a third 512-word pair buffer to the record store, so a discarded copy keeps the stored pair. The break check of the copy is one flag. The run used the same command in two batches of two seeds (`OOC_SEEDS="1 2"`, then `"3 4"`), so that no more than two routes ran at once, at commit 0dca33f with the ports of the tie-off commit unchanged.
