@@ -35,7 +35,7 @@ whole term ERROR: Max frequency for clock 'proc_clk': 96.96 MHz (FAIL at 107.00 
 
 Every row has the tap and record changes. The halves were measured on a variant of 304dec9 with one shared low adder, and the fourth row was not committed. In the last row every seed meets 107 MHz with at least 3.41 MHz to spare, and the worst path on each seed is a CORDIC step (`cordic.x` to `cordic.y`, 2.81 to 3.09 ns logic and 5.79 to 6.10 ns routing).
 
-The fit testbench passed in both simulators after each change (49 passed, 0 failed), and every fit took exactly as many cycles from `fit_start` to `fit_done` as before. The CORDIC is unchanged. Its full-size path met 12.5 ns on the only seed where it appeared, and the remaining depth is the variable shift, which an earlier attempt (71b8927) could not shorten. The summary shows only the worst path of each seed, so the slack of the accumulator and tap paths out of context is not known. None of the changes has been placed at full size.
+The fit testbench passed in both simulators after each change (49 passed, 0 failed), and every fit took exactly as many cycles from `fit_start` to `fit_done` as before. The top-level cases `pcal_drop`, `mask_channel`, `max_fringe`, `reset_proc` and `mask_all` passed on b07ec09, and `make synth` of the whole design gives 58,764 LUTs, 157 DP16KD, 132 MULT18X18D and 59,270 flip-flops, against 58,875, 157, 132 and 59,383 at 2a3de61. The CORDIC is unchanged. Its full-size path met 12.5 ns on the only seed where it appeared, and the remaining depth is the variable shift, which an earlier attempt (71b8927) could not shorten. The summary shows only the worst path of each seed, so the slack of the accumulator and tap paths out of context is not known. None of the changes has been placed at full size.
 
 ## Weight table, exclusion input and third pair buffer
 
