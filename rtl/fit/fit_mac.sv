@@ -11,7 +11,9 @@ module fit_mac (
   output logic [99:0]  accumulator
 );
 
-  // shift and add over the bits of b, whose top bit carries negative weight
+  // Shift and add over the bits of b, whose top bit carries negative weight. The sign of each
+  // term is registered one cycle ahead, so the count decode stays out of the path into the
+  // 100-bit carry chain and only one LUT level lies between registers and the chain.
   logic [99:0] multiplicand;
   logic [47:0] multiplier;
   logic [5:0]  count;
@@ -19,7 +21,6 @@ module fit_mac (
   logic        minus;
   logic [99:0] addend;
 
-  assign minus  = subtract ^ (count == 6'd0);
   assign addend = multiplier[0] ? (minus ? ~multiplicand : multiplicand) : 100'd0;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
@@ -29,6 +30,7 @@ module fit_mac (
       multiplier   <= '0;
       count        <= '0;
       subtract     <= 1'b0;
+      minus        <= 1'b0;
       accumulator  <= '0;
     end else if (start) begin
       busy         <= 1'b1;
@@ -36,12 +38,14 @@ module fit_mac (
       multiplier   <= b_in;
       count        <= b_bits - 1'b1;
       subtract     <= negate;
+      minus        <= negate ^ (b_bits == 6'd1);
       if (clear) accumulator <= '0;
     end else if (busy) begin
       accumulator  <= accumulator + addend + 100'(multiplier[0] && minus);
       multiplicand <= {multiplicand[98:0], 1'b0};
       multiplier   <= {1'b0, multiplier[47:1]};
       count        <= count - 1'b1;
+      minus        <= subtract ^ (count == 6'd1);
       if (count == 6'd0) busy <= 1'b0;
     end
 
