@@ -6,7 +6,7 @@ module ddc_channel (
   input  logic [31:0]        phase_word,
   input  logic signed [11:0] x,
   input  logic signed [12:0] x_negated,
-  input  logic               comb_load,
+  input  logic               comb_first,
   input  logic               comb_step,
   input  logic               comb_done,
   output logic signed [15:0] d_re,
@@ -91,11 +91,17 @@ module ddc_channel (
       end
     end
 
-  // combs, one subtractor stepping through a ring of the five delays
+  // combs, one subtractor stepping through a ring of the five delays; the first
+  // step takes the integrator output directly, so the words reach the droop a cycle early
   logic [30:0]      comb_re;
   logic [30:0]      comb_im;
+  logic [30:0]      stage_re;
+  logic [30:0]      stage_im;
   logic [4:0][30:0] delay_re;
   logic [4:0][30:0] delay_im;
+
+  assign stage_re = comb_first ? integrator_re[4] : comb_re;
+  assign stage_im = comb_first ? integrator_im[4] : comb_im;
 
   always_ff @(posedge proc_clk)
     if (clear_local) begin
@@ -103,14 +109,11 @@ module ddc_channel (
       comb_im  <= '0;
       delay_re <= '0;
       delay_im <= '0;
-    end else if (comb_load) begin
-      comb_re <= integrator_re[4];
-      comb_im <= integrator_im[4];
     end else if (comb_step) begin
-      comb_re  <= comb_re - delay_re[0];
-      comb_im  <= comb_im - delay_im[0];
-      delay_re <= {comb_re, delay_re[4:1]};
-      delay_im <= {comb_im, delay_im[4:1]};
+      comb_re  <= stage_re - delay_re[0];
+      comb_im  <= stage_im - delay_im[0];
+      delay_re <= {stage_re, delay_re[4:1]};
+      delay_im <= {stage_im, delay_im[4:1]};
     end
 
   // d = rnd(c, 15)

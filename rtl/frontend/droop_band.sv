@@ -16,28 +16,35 @@ module droop_band #(
 
   localparam int LATENCY = 5;
 
-  // channel sequence, channel 0 in the start cycle
+  // fetch, channel 0 in the start cycle; the words come from eight channels spread
+  // over the die, so the select is a counter and the fetched word is registered
   logic                 busy;
-  logic [2:0]           next_channel;
+  logic                 fetching;
+  logic [2:0]           fetch_channel;
+  logic                 started;
   logic                 active;
   logic [2:0]           channel;
   logic [TAG_WIDTH-1:0] tag;
 
+  assign fetching = start || busy;
+
   always_ff @(posedge proc_clk)
     if (clear) begin
-      busy         <= 1'b0;
-      next_channel <= '0;
-    end else if (start) begin
-      busy         <= 1'b1;
-      next_channel <= 3'd1;
-      tag          <= tag_in;
-    end else if (busy) begin
-      busy         <= next_channel != 3'd7;
-      next_channel <= next_channel + 3'd1;
+      busy          <= 1'b0;
+      fetch_channel <= '0;
+      started       <= 1'b0;
+      active        <= 1'b0;
+    end else begin
+      busy          <= fetching && fetch_channel != 3'd7;
+      fetch_channel <= fetch_channel + 3'(fetching);
+      started       <= start;
+      active        <= fetching;
     end
 
-  assign active  = start || busy;
-  assign channel = start ? 3'd0 : next_channel;
+  always_ff @(posedge proc_clk) begin
+    channel <= fetch_channel;
+    if (started) tag <= tag_in;
+  end
 
   // lanes: 0 is re, 1 is im
   logic signed [15:0] limited [2];
@@ -47,7 +54,8 @@ module droop_band #(
     logic [15:0]           newest;
     logic [6:1][7:0][15:0] history;
 
-    assign newest = (lane == 0) ? d_re[channel] : d_im[channel];
+    always_ff @(posedge proc_clk)
+      newest <= (lane == 0) ? d_re[fetch_channel] : d_im[fetch_channel];
 
     always_ff @(posedge proc_clk)
       if (clear) history[1] <= '0;

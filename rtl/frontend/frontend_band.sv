@@ -123,9 +123,9 @@ module frontend_band #(
       .phase_word(phase_word[channel]),
       .x(x),
       .x_negated(x_negated),
-      .comb_load(strobe_delay[9]),
-      .comb_step(|strobe_delay[14:10]),
-      .comb_done(strobe_delay[15]),
+      .comb_first(strobe_delay[9]),
+      .comb_step(|strobe_delay[13:9]),
+      .comb_done(strobe_delay[14]),
       .d_re(d_re[channel]),
       .d_im(d_im[channel])
     );
@@ -157,7 +157,7 @@ module frontend_band #(
   droop_band #(.TAG_WIDTH(TAG_WIDTH)) droop (
     .proc_clk(proc_clk),
     .clear(clear),
-    .start(strobe_delay[16]),
+    .start(strobe_delay[15]),
     .d_re(d_re),
     .d_im(d_im),
     .tag_in(droop_tag),
