@@ -46,9 +46,22 @@ module pcal_extractor (
   logic [7:0][31:0] theta;
   logic [4:0]       rotation_step;
 
+  // the ring takes the channels in turn, so the word of the next code is selected by a
+  // counter and registered a cycle ahead, keeping the select off the adder
+  logic [2:0]  turn;
+  logic [2:0]  turn_next;
+  logic [31:0] increment;
+
+  assign turn_next = turn + 3'(code_valid);
+
+  always_ff @(posedge proc_clk) begin
+    turn      <= clear ? 3'd0 : turn_next;
+    increment <= pcal_word[turn_next];
+  end
+
   always_ff @(posedge proc_clk)
     if (clear) theta <= '0;
-    else if (code_valid) theta <= {theta[0] + pcal_word[code_channel], theta[7:1]};
+    else if (code_valid) theta <= {theta[0] + increment, theta[7:1]};
 
   assign rotation_step = 5'((theta[0] + 32'h0400_0000) >> 27);
 
@@ -63,11 +76,15 @@ module pcal_extractor (
   always_ff @(posedge proc_clk)
     rotation_read <= rotation[rotation_address];
 
-  // bins, one RAM per bank and component; the bank not in use serves the read port
-  logic [31:0] bins_re_0 [64];
-  logic [31:0] bins_re_1 [64];
-  logic [31:0] bins_im_0 [64];
-  logic [31:0] bins_im_1 [64];
+  // bins, one RAM per bank and component; the bank not in use serves the read port.
+  // No read that is used meets a write to its word: a bin is written three cycles after
+  // its read while the next code of that bin comes ten later, and the read port takes a
+  // bank only after its second has ended and its last write has landed. The bypass that
+  // synthesis would add for such a collision is therefore left out.
+  (* no_rw_check *) logic [31:0] bins_re_0 [64];
+  (* no_rw_check *) logic [31:0] bins_re_1 [64];
+  (* no_rw_check *) logic [31:0] bins_im_0 [64];
+  (* no_rw_check *) logic [31:0] bins_im_1 [64];
   logic [5:0]  address_0;
   logic [5:0]  address_1;
   logic [31:0] read_re_0;
