@@ -41,8 +41,9 @@ module droop_band #(
       active        <= fetching;
     end
 
+  // the channel also steps the history rings through their words while clear is held
   always_ff @(posedge proc_clk) begin
-    channel <= fetch_channel;
+    channel <= clear ? channel + 3'd1 : fetch_channel;
     if (started) tag <= tag_in;
   end
 
@@ -50,21 +51,27 @@ module droop_band #(
   logic signed [15:0] limited [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
-    // history rings, head [0] holds the channel in turn
-    logic [15:0]           newest;
-    logic [6:1][7:0][15:0] history;
+    // history rings in LUT RAM, one word per channel and tap. A clear writes zeros through
+    // them, tap after tap, so it must be held for 50 cycles to empty all six.
+    logic [15:0]      newest;
+    logic [6:0][15:0] tap;
+
+    assign tap[0] = newest;
 
     always_ff @(posedge proc_clk)
-      newest <= (lane == 0) ? d_re[fetch_channel] : d_im[fetch_channel];
+      if (clear) newest <= '0;
+      else       newest <= (lane == 0) ? d_re[fetch_channel] : d_im[fetch_channel];
 
-    always_ff @(posedge proc_clk)
-      if (clear) history[1] <= '0;
-      else if (active) history[1] <= {newest, history[1][7:1]};
+    for (genvar delay = 1; delay <= 6; delay++) begin : delays
+      logic [15:0] ring [8];
 
-    for (genvar delay = 2; delay <= 6; delay++) begin : delays
+      initial
+        for (int word = 0; word < 8; word++) ring[word] = '0;
+
+      assign tap[delay] = ring[channel];
+
       always_ff @(posedge proc_clk)
-        if (clear) history[delay] <= '0;
-        else if (active) history[delay] <= {history[delay-1][0], history[delay][7:1]};
+        if (active || clear) ring[channel] <= tap[delay-1];
     end
 
     // h = (-287, 1102, -3306, 9004, -3306, 1102, -287) as
@@ -82,10 +89,10 @@ module droop_band #(
     logic signed [21:0] rounded;
 
     always_ff @(posedge proc_clk) begin
-      sum_a  <= 17'($signed(newest)) + 17'($signed(history[6][0]));
-      sum_b  <= 17'($signed(history[1][0])) + 17'($signed(history[5][0]));
-      sum_c  <= 17'($signed(history[2][0])) + 17'($signed(history[4][0]));
-      centre <= $signed(history[3][0]);
+      sum_a  <= 17'($signed(newest)) + 17'($signed(tap[6]));
+      sum_b  <= 17'($signed(tap[1])) + 17'($signed(tap[5]));
+      sum_c  <= 17'($signed(tap[2])) + 17'($signed(tap[4]));
+      centre <= $signed(tap[3]);
 
       inner   <= 23'(sum_b) - 23'(sum_c) - (23'(sum_c) <<< 1) + (23'(centre) <<< 3);
       outer_a <= (27'(sum_a) <<< 8) + (27'(sum_a) <<< 5) - 27'(sum_a);
