@@ -55,6 +55,8 @@ module quantizer #(
   logic [1:0]             update_outer;
   logic [15:0]            update_level;
   logic [COUNT_WIDTH-1:0] update_count;
+  logic                   update_above;
+  logic [2:0]             update_at;
   logic [16:0]            raised;
   logic [16:0]            lowered;
 
@@ -77,18 +79,28 @@ module quantizer #(
     update_outer     <= 2'(head_re == 2'b11 || head_re == 2'b00) + 2'(head_im == 2'b11 || head_im == 2'b00);
     update_level     <= level_read;
     update_count     <= outer_count[y_channel];
+    update_above     <= outer_count[y_channel] > COUNT_WIDTH'(TARGET);
+    update_at[0]     <= outer_count[y_channel] == COUNT_WIDTH'(TARGET);
+    update_at[1]     <= outer_count[y_channel] == COUNT_WIDTH'(TARGET - 1);
+    update_at[2]     <= outer_count[y_channel] == COUNT_WIDTH'(TARGET - 2);
     raised           <= 17'(level_read) + 17'(level_read >> 5) + 17'd1;
     lowered          <= 17'(level_read) - 17'(level_read >> 5) - 17'd1;
   end
 
-  // update stage, at the end of a block only
+  // update stage, at the end of a block only. The count is compared with the target through
+  // the compares of the coding stage, so the adder stays off the threshold path.
   logic [COUNT_WIDTH-1:0] count_now;
+  logic                   count_equal;
+  logic                   count_above;
   logic [15:0]            level_next;
 
-  assign count_now  = update_count + COUNT_WIDTH'(update_outer);
-  assign level_next = (update_bad || count_now == COUNT_WIDTH'(TARGET)) ? update_level
-                    : (count_now > COUNT_WIDTH'(TARGET)) ? (raised[16] ? 16'hffff : raised[15:0])
-                    : (lowered[16] || lowered == 17'd0) ? 16'd1 : lowered[15:0];
+  assign count_now   = update_count + COUNT_WIDTH'(update_outer);
+  assign count_equal = (update_outer == 2'd0 && update_at[0]) || (update_outer == 2'd1 && update_at[1])
+                    || (update_outer == 2'd2 && update_at[2]);
+  assign count_above = update_above || (update_outer != 2'd0 && update_at[0]) || (update_outer == 2'd2 && update_at[1]);
+  assign level_next  = (update_bad || count_equal) ? update_level
+                     : count_above ? (raised[16] ? 16'hffff : raised[15:0])
+                     : (lowered[16] || lowered == 17'd0) ? 16'd1 : lowered[15:0];
 
   always_ff @(posedge proc_clk)
     if (clear) begin
