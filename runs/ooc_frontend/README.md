@@ -42,3 +42,39 @@ On seeds 1, 3 and 4 the worst path after the fix is still the threshold update (
 ## Not checked
 
 The capture is timed only in the full design: its DCO domain, the LUT RAM read across into proc_clk and the pointer synchronizers are unconstrained here. The flip-flop count (about 10,300 a band, mostly the CIC integrators and comb delays) was not compared with a budget, because the estimates give none.
+
+## Pipeline after run 11
+
+In the full-size run 11 three front-end groups were over 12.2 ns on proc_clk, each a short out-of-context path stretched by the placement. On seeds 3 and 4 (12.22 to 12.50 ns) the droop compensator's start bit left the strobe delay line, chose channel 0 or the next channel, passed the 8-to-1 word select over the eight down-converters and entered the `sum_a` adder, with three routes of 3 to 5 ns:
+
+```
+ 0.40 (+0.40)  (96,85)   band[1].frontend.strobe_delay_TRELLIS_FF_Q_9.Q
+ 4.48 (+4.09)  (79,17)   band[1].frontend.droop.channel_LUT4_Z_1.C
+ 7.96 (+3.48)  (100,63)  band[1].frontend.droop.lanes[1].newest_LUT4_Z_11_D_LUT4_Z_D_LUT4_Z.D
+12.50 (+0.45)  (96,59)   band[1].frontend.droop.lanes[1].sum_a_TRELLIS_FF_Q_16.DI
+```
+
+On seed 2 (12.51 ns) the quantizer's channel register selected the phase-calibration word of the code and the sum went through the 32-bit `theta` adder, with routes of 4.47 and 3.89 ns on either side of the select.
+
+The droop compensator now fetches each channel word into a register one cycle ahead of the filter, with the select taken from a counter that idles at channel 0. The cycle comes out of the CIC comb, whose first step subtracts from the integrator output directly instead of loading it first, so the words reach the droop one cycle earlier and every later stage keeps its cycle. The extractor selects the rotation word of the next code with its own turn counter, which follows the ring of phases, and registers it, so the adder sees a register. The out-of-context runs of both steps were limited by the quantizer's threshold update (outer count adder, compare and threshold select, 8.8 to 9.4 ns on every seed). The quantizer now compares the count it reads in the coding stage with the target and the two values below it, and the update stage picks the result by the number of outer codes. The band testbench, a cycle trace of the band (channel words, codes, droop outputs and `pcal_ready`) against the previous RTL, and a random comparison of 400,000 cycles of the old and new quantizer show the same values in the same cycles.
+
+Synthesis had added collision bypass registers to the bin memories. No used read meets a write to its word, because a bin is written three cycles after it is read and the next code of the same bin comes ten cycles later, and the read port takes a bank only after its second has ended. The memories are therefore marked `no_rw_check`, which took 147 LUT4 and 138 flip-flops out of a band.
+
+The droop history rings moved into LUT RAM, one 8-word ring per tap and lane addressed by the channel counter, so their words no longer move flop to flop (in run 11 the hold check gave them and the comb delays 0.456 to 0.477 ns of slack across a quadrant boundary, against 0.50 ns of uncertainty). A clear writes zeros through all six taps in 50 cycles, which a clear between runs always exceeds, since a restart needs a command and a PPS. A scratch testbench that runs the droop vectors twice with a clear between them passed with a clear of 50 and 60 cycles and failed with 20 (25 wrong outputs). The CIC comb delays stay in flip-flops. In LUT RAM they would take 128 TRELLIS_DPR16X4 a band, of which only 5 of 16 words are used, and cost 805 TRELLIS_COMB when packed (+37 LUT4) against 2,456 flip-flops saved. The design is bound by TRELLIS_COMB (78 to 81% in the full-size runs) and not by flip-flops (66 to 69%).
+
+| Band | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| e8a0926 | 2,589 | 2,370 | 0 | 10,257 | 8,047 | 108.8 | 108.1 | not run | not run |
+| fetch and turn registers, `no_rw_check`, history in LUT RAM | 2,457 | 2,361 | 48 | 8,655 | 8,181 | 113.4 | 106.9 | 110.9 | not run |
+| and the quantizer compares | 2,466 | 2,343 | 48 | 8,659 | 8,146 | 127.5 | 119.9 | 118.3 | 121.0 |
+| comb delays in LUT RAM too (not kept) | 2,494 | 2,361 | 176 | 6,199 | 8,986 | | | | |
+
+Frequencies are in MHz from `flow/ooc/frontend/run.sh` (107 MHz target, nextpnr 0.11), TRELLIS_COMB from nextpnr's packing, which puts each TRELLIS_DPR16X4 into six of them. The new worst path on seeds 2 to 4 is the quantizer's coding stage, the threshold select into the code compare and the outer code count (8.3 to 8.5 ns), and on seed 1 the read port of the bin memories (7.8 ns):
+
+```
+Info: Max frequency for clock 'proc_clk': 119.92 MHz (PASS at 107.00 MHz)
+clk-to-q  0.40  0.40 Source droop.y_channel_TRELLIS_FF_Q_2.Q
+setup     0.00  8.34 Source quantize.update_outer_TRELLIS_FF_Q_1.DI
+```
+
+Not checked: the full-size run, and with it the hold check of the history rings and whether the long routes of run 11 now land on the new registers. Seeds 3 and 4 of the previous RTL were not run out of context.
