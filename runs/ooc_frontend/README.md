@@ -77,4 +77,6 @@ clk-to-q  0.40  0.40 Source droop.y_channel_TRELLIS_FF_Q_2.Q
 setup     0.00  8.34 Source quantize.update_outer_TRELLIS_FF_Q_1.DI
 ```
 
+`make synth` of the whole design at b635cfa gives 58,537 LUTs (LUT4 and two per CCU2C), 157 DP16KD, 132 MULT18X18D, 56,208 flip-flops and 830 TRELLIS_DPR16X4, against 58,875 LUTs, 157 DP16KD, 132 MULT18X18D and 59,383 flip-flops at 2a3de61. The top-level cases `pcal_drop`, `reset_adc` and `max_fringe` pass at the same commit.
+
 Not checked: the full-size run, and with it the hold check of the history rings and whether the long routes of run 11 now land on the new registers. Seeds 3 and 4 of the previous RTL were not run out of context.
