@@ -22,41 +22,54 @@ module timebase #(
   localparam int SAMPLES_PER_SECOND = CYCLES_PER_SECOND / 10;
   localparam logic [26:0] LAST_CYCLE = 27'(CYCLES_PER_SECOND - 1);
 
-  // edge detector
-  logic pps_previous;
-  logic pps_edge;
-  logic history_loaded;
+  // The PPS register sits in its I/O cell at the die edge, so pps_level reaches every flop below
+  // through one LUT. Whatever else a decision needs is registered a cycle ahead.
 
-  always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) begin
-      pps_previous   <= 1'b0;
-      history_loaded <= 1'b0;
-    end else begin
-      pps_previous   <= pps_level;
-      history_loaded <= 1'b1;
-    end
+  // edge detector
+  logic edge_ready;
+  logic pps_edge;
 
   // history taken from the level itself in the first cycle after release, so a high PPS is no edge
-  assign pps_edge = history_loaded && pps_level && !pps_previous;
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) edge_ready <= 1'b0;
+    else          edge_ready <= !pps_level;
+
+  assign pps_edge = edge_ready && pps_level;
 
   // start request
   logic armed;
+  logic start_ready;
+  logic start_now;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) armed <= 1'b0;
-    else if (start) armed <= 1'b1;
-    else if (pps_edge) armed <= 1'b0;
+    if (proc_rst) begin
+      armed       <= 1'b0;
+      start_ready <= 1'b0;
+    end else begin
+      if (start)         armed <= 1'b1;
+      else if (pps_edge) armed <= 1'b0;
+      start_ready <= !pps_level && (start || armed);
+    end
 
-  // acceptance window
+  assign start_now = start_ready && pps_level;
+
+  // count flags, each for the cycle_in_second of the cycle it is read in
   logic [26:0] next_count;
-  logic        in_window;
-  logic        seen_this_second;
+  logic        last_cycle;
+  logic        window_open;
+  logic        window_closing;
+  logic        last_cycle_next;
+  logic        window_open_next;
+  logic        window_closing_next;
 
-  assign next_count = (cycle_in_second == LAST_CYCLE) ? 27'd0 : cycle_in_second + 27'd1;
-  assign in_window  = (next_count == LAST_CYCLE) || (next_count == 27'd0) || (next_count == 27'd1);
+  assign next_count          = last_cycle ? 27'd0 : cycle_in_second + 27'd1;
+  assign last_cycle_next     = next_count == LAST_CYCLE;
+  assign window_open_next    = (next_count == LAST_CYCLE - 27'd1) || (next_count == LAST_CYCLE) || (next_count == 27'd0);
+  assign window_closing_next = next_count == 27'd1;
 
   // counters
   logic [3:0] phase10;
+  logic       seen_this_second;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -68,51 +81,52 @@ module timebase #(
       sample_in_second <= '0;
       second_start     <= 1'b0;
       strobe           <= 1'b0;
-      pps_accept       <= 1'b0;
-      pps_off          <= 1'b0;
-      pps_missing      <= 1'b0;
+      last_cycle       <= 1'b0;
+      window_open      <= 1'b1;
+      window_closing   <= 1'b0;
       seen_this_second <= 1'b0;
-    end else begin
+    end else if (start_now) begin
+      running          <= 1'b1;
+      second           <= start_second;
+      cycle_in_second  <= '0;
+      cycle            <= '0;
+      phase10          <= '0;
+      sample_in_second <= '0;
+      second_start     <= 1'b1;
+      strobe           <= 1'b0;
+      last_cycle       <= 1'b0;
+      window_open      <= 1'b1;
+      window_closing   <= 1'b0;
+      seen_this_second <= 1'b1;
+    end else if (running) begin
+      cycle           <= cycle + 32'd1;
+      cycle_in_second <= next_count;
+      second_start    <= last_cycle;
+      phase10         <= (phase10 == 4'd9) ? 4'd0 : phase10 + 4'd1;
+      strobe          <= (phase10 == 4'd8);
+      last_cycle      <= last_cycle_next;
+      window_open     <= window_open_next;
+      window_closing  <= window_closing_next;
+
+      if (strobe)
+        sample_in_second <= (sample_in_second == 23'(SAMPLES_PER_SECOND - 1)) ? 23'd0 : sample_in_second + 23'd1;
+
+      if (last_cycle) second <= second + 30'd1;
+
+      if (window_closing)                seen_this_second <= 1'b0;
+      else if (pps_edge && window_open)  seen_this_second <= 1'b1;
+    end
+
+  // pps flags
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
       pps_accept  <= 1'b0;
       pps_off     <= 1'b0;
       pps_missing <= 1'b0;
-
-      if (armed && pps_edge) begin
-        running          <= 1'b1;
-        second           <= start_second;
-        cycle_in_second  <= '0;
-        cycle            <= '0;
-        phase10          <= '0;
-        sample_in_second <= '0;
-        second_start     <= 1'b1;
-        strobe           <= 1'b0;
-        pps_accept       <= 1'b1;
-        seen_this_second <= 1'b1;
-      end else if (running) begin
-        cycle           <= cycle + 32'd1;
-        cycle_in_second <= next_count;
-        second_start    <= (next_count == 27'd0);
-        phase10         <= (phase10 == 4'd9) ? 4'd0 : phase10 + 4'd1;
-        strobe          <= (phase10 == 4'd8);
-
-        if (strobe)
-          sample_in_second <= (sample_in_second == 23'(SAMPLES_PER_SECOND - 1)) ? 23'd0 : sample_in_second + 23'd1;
-
-        if (next_count == 27'd0) second <= second + 30'd1;
-
-        if (pps_edge) begin
-          if (in_window) pps_accept <= 1'b1;
-          else           pps_off    <= 1'b1;
-        end
-
-        // missing pps: window closed with no accepted edge
-        if (next_count == 27'd2) begin
-          if (!seen_this_second && !(pps_edge && in_window)) pps_missing <= 1'b1;
-          seen_this_second <= 1'b0;
-        end else if (pps_edge && in_window) begin
-          seen_this_second <= 1'b1;
-        end
-      end
+    end else begin
+      pps_accept  <= start_now || (running && pps_edge && window_open);
+      pps_off     <= !start_now && running && pps_edge && !window_open;
+      pps_missing <= !start_now && running && window_closing && !seen_this_second && !(pps_edge && window_open);
     end
 
 endmodule
