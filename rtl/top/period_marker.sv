@@ -13,7 +13,7 @@ module period_marker (
 
   logic        known;
   logic [29:0] full_second;
-  logic [13:0] last_low;
+  logic        last_odd;
   logic [4:0]  phase;
   logic [4:0]  next_phase;
   logic [4:0]  period_seen;
@@ -22,7 +22,8 @@ module period_marker (
 
   // a period register of 0 acts as 1
   assign length     = (period == 5'd0) ? 5'd1 : period;
-  assign new_second = known && tag_valid && (tag_second != last_low);
+  // The tag's second steps by one, so a new second shows in its lowest bit.
+  assign new_second = known && tag_valid && (tag_second[0] != last_odd);
   assign next_phase = (phase + 5'd1 >= length) ? 5'd0 : phase + 5'd1;
 
   // remainder of full_second by the period, one bit a cycle
@@ -38,7 +39,7 @@ module period_marker (
     if (proc_rst) begin
       known        <= 1'b0;
       full_second  <= '0;
-      last_low     <= '0;
+      last_odd     <= 1'b0;
       phase        <= '0;
       period_seen  <= '0;
       dividing     <= 1'b0;
@@ -53,7 +54,7 @@ module period_marker (
       if (!known && tag_valid) begin
         known       <= 1'b1;
         full_second <= start_second - 30'(14'(start_second[13:0] - tag_second));
-        last_low    <= tag_second;
+        last_odd    <= tag_second[0];
         dividing    <= 1'b1;
         step        <= 5'd0;
         dividend    <= start_second - 30'(14'(start_second[13:0] - tag_second));
@@ -61,7 +62,7 @@ module period_marker (
         period_seen <= length;
       end else if (new_second) begin
         full_second <= full_second + 30'd1;
-        last_low    <= tag_second;
+        last_odd    <= tag_second[0];
         phase       <= next_phase;
       end
 
@@ -88,6 +89,48 @@ module period_marker (
       end
     end
 
-  assign period_start = known && !dividing && tag_first && (new_second ? next_phase == 5'd0 : phase == 5'd0);
+  // The mark for the next cycle is registered twice, once for a tag whose second is odd and once
+  // for an even one, so that a first bin passes one LUT on its way to the correlator. The marks
+  // take the period of the cycle before.
+  logic       settled_new;
+  logic       settled_same;
+  logic [4:0] phase_same;
+  logic [4:0] after_next;
+  logic [4:0] after_same;
+  logic       mark_new;
+  logic       mark_same;
+  logic       odd_next;
+  logic       mark_odd;
+  logic       mark_even;
+
+  assign settled_new  = running && known && !dividing && period_seen == length;
+  assign settled_same = running && known && (dividing ? step == 5'd29 : period_seen == length);
+  assign phase_same   = dividing ? 5'((shifted >= {1'b0, length}) ? shifted - {1'b0, length} : shifted) : phase;
+  assign after_next   = (next_phase + 5'd1 >= length) ? 5'd0 : next_phase + 5'd1;
+  assign after_same   = (phase_same + 5'd1 >= length) ? 5'd0 : phase_same + 5'd1;
+
+  // marks of the next cycle for a new second and for the same one
+  always_comb
+    if (new_second) begin
+      mark_new  = settled_new && after_next == 5'd0;
+      mark_same = settled_new && next_phase == 5'd0;
+    end else begin
+      mark_new  = settled_same && after_same == 5'd0;
+      mark_same = settled_same && phase_same == 5'd0;
+    end
+
+  assign odd_next = running && ((!known && tag_valid) || new_second) ? tag_second[0] : last_odd;
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
+      mark_odd  <= 1'b0;
+      mark_even <= 1'b0;
+    end else begin
+      mark_odd  <= odd_next ? mark_same : mark_new;
+      mark_even <= odd_next ? mark_new : mark_same;
+    end
+
+  // read only with a valid tag
+  assign period_start = tag_first && (tag_second[0] ? mark_odd : mark_even);
 
 endmodule
