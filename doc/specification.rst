@@ -708,7 +708,7 @@ The period ``P`` (register ``period``, 1 to 16 s) runs on the feeder's time axis
 Correlator pipeline
 ^^^^^^^^^^^^^^^^^^^
 
-Each band has one correlator. It takes the bins of its local and remote engines in the same cycle, with ``tau_f`` from tag bits 15:0. The input ``pfb_period_start`` marks a spectrum that is the first of a period and is read only with the spectrum's first bin. At the top level it comes from the period marker. The marker rebuilds the full second from ``start_second`` and the tag's second modulo 2^14, counts it on at every new second of the tag, and marks the first spectrum of every second ``s`` with ``s mod P = 0`` (a ``period`` of 0 acts as 1). It needs 31 cycles after the first tag and after a change of ``period`` before it marks again, which the start and the rule that ``period`` changes only while idle make harmless. Its ports ``local_shift`` and ``remote_shift`` carry ``requant_shift`` of the two engines.
+Each band has one correlator. It takes the bins of its local and remote engines in the same cycle, with ``tau_f`` from tag bits 15:0. The input ``pfb_period_start`` marks a spectrum that is the first of a period and is read only with the spectrum's first bin. At the top level it comes from the period marker. The marker rebuilds the full second from ``start_second`` and the tag's second modulo 2^14, counts it on at every new second of the tag, and marks the first spectrum of every second ``s`` with ``s mod P = 0`` (a ``period`` of 0 acts as 1). A tag starts a new second when the lowest bit of its second differs from that of the tag before, because the second of consecutive spectra steps by at most one. It needs 31 cycles after the first tag and after a change of ``period`` before it marks again, which the start and the rule that ``period`` changes only while idle make harmless. Its ports ``local_shift`` and ``remote_shift`` carry ``requant_shift`` of the two engines.
 
 The bank, an opening flag and the mask slot are fixed for a whole spectrum at its first bin (channel 0, bin 0) and travel with every bin down the pipeline. A spectrum opens a bank when it starts a period or is the first spectrum after a proc reset. At an opening spectrum that is not the first after a reset, the banks swap. A bin of an opening spectrum writes its products (zero for an invalid spectrum or an excluded bin) over the stored word instead of adding to it, so a bank needs no clearing pass and the finished bank keeps its sums until the next swap. Bins of the old period still in the pipeline at a swap finish in the old bank. A word is read three cycles before it is written and is next read 1,024 bins later, so the read-modify-write needs no bypass.
 

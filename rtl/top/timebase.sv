@@ -22,8 +22,9 @@ module timebase #(
   localparam int SAMPLES_PER_SECOND = CYCLES_PER_SECOND / 10;
   localparam logic [26:0] LAST_CYCLE = 27'(CYCLES_PER_SECOND - 1);
 
-  // The PPS register sits in its I/O cell at the die edge, so pps_level reaches every flop below
-  // through one LUT. Whatever else a decision needs is registered a cycle ahead.
+  // The PPS register sits in its I/O cell at the die edge, far from the counters. Every decision
+  // on pps_level therefore takes only registered conditions besides the level itself, and the
+  // compares of the count are made a cycle ahead.
 
   // edge detector
   logic edge_ready;
@@ -62,10 +63,11 @@ module timebase #(
   logic        window_open_next;
   logic        window_closing_next;
 
+  // taken from the count itself and not from next_count, which passes the start select
   assign next_count          = last_cycle ? 27'd0 : cycle_in_second + 27'd1;
-  assign last_cycle_next     = next_count == LAST_CYCLE;
-  assign window_open_next    = (next_count == LAST_CYCLE - 27'd1) || (next_count == LAST_CYCLE) || (next_count == 27'd0);
-  assign window_closing_next = next_count == 27'd1;
+  assign last_cycle_next     = cycle_in_second == LAST_CYCLE - 27'd1;
+  assign window_open_next    = (cycle_in_second == LAST_CYCLE - 27'd2) || last_cycle_next || last_cycle;
+  assign window_closing_next = second_start;
 
   // counters
   logic [3:0] phase10;
@@ -74,11 +76,9 @@ module timebase #(
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
       running          <= 1'b0;
-      second           <= '0;
       cycle_in_second  <= '0;
       cycle            <= '0;
       phase10          <= '0;
-      sample_in_second <= '0;
       second_start     <= 1'b0;
       strobe           <= 1'b0;
       last_cycle       <= 1'b0;
@@ -87,11 +87,9 @@ module timebase #(
       seen_this_second <= 1'b0;
     end else if (start_now) begin
       running          <= 1'b1;
-      second           <= start_second;
       cycle_in_second  <= '0;
       cycle            <= '0;
       phase10          <= '0;
-      sample_in_second <= '0;
       second_start     <= 1'b1;
       strobe           <= 1'b0;
       last_cycle       <= 1'b0;
@@ -108,13 +106,22 @@ module timebase #(
       window_open     <= window_open_next;
       window_closing  <= window_closing_next;
 
-      if (strobe)
-        sample_in_second <= (sample_in_second == 23'(SAMPLES_PER_SECOND - 1)) ? 23'd0 : sample_in_second + 23'd1;
-
-      if (last_cycle) second <= second + 30'd1;
-
       if (window_closing)                seen_this_second <= 1'b0;
       else if (pps_edge && window_open)  seen_this_second <= 1'b1;
+    end
+
+  // strobe and last_cycle are only ever set while running
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
+      second           <= '0;
+      sample_in_second <= '0;
+    end else if (start_now) begin
+      second           <= start_second;
+      sample_in_second <= '0;
+    end else begin
+      if (last_cycle) second <= second + 30'd1;
+      if (strobe)
+        sample_in_second <= (sample_in_second == 23'(SAMPLES_PER_SECOND - 1)) ? 23'd0 : sample_in_second + 23'd1;
     end
 
   // pps flags
