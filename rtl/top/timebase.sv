@@ -63,7 +63,7 @@ module timebase #(
   logic        window_open_next;
   logic        window_closing_next;
 
-  // taken from the count itself and not from next_count, which passes the start select
+  // taken from the count and from second_start (count 0), not from next_count, which passes the start select
   assign next_count          = last_cycle ? 27'd0 : cycle_in_second + 27'd1;
   assign last_cycle_next     = cycle_in_second == LAST_CYCLE - 27'd1;
   assign window_open_next    = (cycle_in_second == LAST_CYCLE - 27'd2) || last_cycle_next || last_cycle;
