@@ -62,7 +62,7 @@ mask_decide_at     pass, 1,650 checks     pass, 1,650 checks
 mask_midrun        pass, 1,646 checks     pass, 1,646 checks
 =================  =====================  =====================
 
-``make lint`` is clean, and ``bash tb/corr/run.sh`` passes. ``make synth`` on the final RTL gives 58,831 LUTs (37,089 LUT4 and 10,871 CCU2C), 59,385 flip-flops, 157 DP16KD and 132 MULT18X18D, against 58,875 LUTs and 59,383 flip-flops at commit 2a3de61 (``runs/synth``).
+On the final RTL reset_proc (1,968 checks), mask_proc_reset (1,569) and stale_start (1,236) pass as well. ``make lint`` is clean, and ``bash tb/corr/run.sh`` passes. ``make synth`` on the final RTL gives 58,831 LUTs (37,089 LUT4 and 10,871 CCU2C), 59,385 flip-flops, 157 DP16KD and 132 MULT18X18D, against 58,875 LUTs and 59,383 flip-flops at commit 2a3de61 (``runs/synth``).
 
 Not checked
 -----------
