@@ -9,6 +9,7 @@ module eth_frame_fifo #(
 
   output logic                  wr_ready,
   output logic [ADDR_WIDTH:0]   wr_free,
+  output logic [ADDR_WIDTH:0]   wr_free_next,
   input  logic                  wr_en,
   input  logic [ADDR_WIDTH-1:0] wr_offset,
   input  logic [WIDTH-1:0]      wr_data,
@@ -75,11 +76,14 @@ module eth_frame_fifo #(
   // The free count is registered from the next write pointer and the read pointer as synchronized now,
   // so it carries the same value as a decode of the registered pointers would. The read pointer it
   // uses is never ahead of the read side, so the count may understate the space but never overstates it.
+  // Its input is an output too, so that a writer can register its own compare against it.
+  assign wr_free_next = (ADDR_WIDTH + 1)'(DEPTH) - (wr_pointer_next - rd_pointer_next_seen);
+
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst)
       wr_free <= (ADDR_WIDTH + 1)'(DEPTH);
     else
-      wr_free <= (ADDR_WIDTH + 1)'(DEPTH) - (wr_pointer_next - rd_pointer_next_seen);
+      wr_free <= wr_free_next;
 
   always_ff @(posedge wr_clk)
     if (wr_en && wr_ready)

@@ -32,6 +32,7 @@ module eth_mac #(
 
   output logic                     tx_ready,
   output logic [TX_ADDR_WIDTH:0]   tx_free,
+  output logic [TX_ADDR_WIDTH:0]   tx_free_next,
   input  logic                     tx_wr_en,
   input  logic [TX_ADDR_WIDTH-1:0] tx_wr_offset,
   input  logic [34:0]              tx_wr_data,
@@ -75,6 +76,7 @@ module eth_mac #(
   // receive
   logic rx_fifo_ready;
   logic [RX_ADDR_WIDTH:0] rx_fifo_free;
+  logic [RX_ADDR_WIDTH:0] unused_rx_fifo_free_next;
   logic rx_wr_en;
   logic [RX_ADDR_WIDTH-1:0] rx_wr_offset;
   logic [34:0] rx_wr_data;
@@ -99,7 +101,7 @@ module eth_mac #(
 
   eth_frame_fifo #(.WIDTH(35), .ADDR_WIDTH(RX_ADDR_WIDTH)) receive_fifo (
     .wr_clk(rx_clk), .wr_rst(rx_rst), .rd_clk(proc_clk), .rd_rst(proc_rst),
-    .wr_ready(rx_fifo_ready), .wr_free(rx_fifo_free), .wr_en(rx_wr_en), .wr_offset(rx_wr_offset),
+    .wr_ready(rx_fifo_ready), .wr_free(rx_fifo_free), .wr_free_next(unused_rx_fifo_free_next), .wr_en(rx_wr_en), .wr_offset(rx_wr_offset),
     .wr_data(rx_wr_data), .wr_commit(rx_commit), .wr_commit_words(rx_commit_words),
     .rd_side_rst(rx_side_rst), .rd_flush(rx_flush), .rd_valid(rx_valid), .rd_data(rx_data), .rd_ready(rx_ready)
   );
@@ -126,7 +128,7 @@ module eth_mac #(
 
   eth_frame_fifo #(.WIDTH(35), .ADDR_WIDTH(TX_ADDR_WIDTH)) transmit_fifo (
     .wr_clk(proc_clk), .wr_rst(proc_rst), .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst),
-    .wr_ready(tx_ready), .wr_free(tx_free), .wr_en(tx_wr_en), .wr_offset(tx_wr_offset),
+    .wr_ready(tx_ready), .wr_free(tx_free), .wr_free_next(tx_free_next), .wr_en(tx_wr_en), .wr_offset(tx_wr_offset),
     .wr_data(tx_wr_data), .wr_commit(tx_commit), .wr_commit_words(tx_commit_words),
     .rd_side_rst(unused_tx_side_rst), .rd_flush(tx_flush), .rd_valid(tx_fifo_valid), .rd_data(tx_fifo_data), .rd_ready(tx_fifo_ready)
   );

@@ -104,7 +104,8 @@ module eth_port0 #(
   logic [34:0] rx_data;
   logic rx_ready;
   logic tx_ready;
-  logic [TX_ADDR_WIDTH:0] tx_free;
+  logic [TX_ADDR_WIDTH:0] unused_tx_free;
+  logic [TX_ADDR_WIDTH:0] tx_free_next;
   logic tx_wr_en;
   logic [TX_ADDR_WIDTH-1:0] tx_wr_offset;
   logic [34:0] tx_wr_data;
@@ -120,7 +121,7 @@ module eth_port0 #(
     .proc_clk, .proc_rst, .eth_tx_clk, .eth_tx_rst, .eth_txc_clk, .rx_clk, .rx_rst,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rx_ctl, .rgmii_rxd, .mdc, .mdio, .phy_rst_n, .phy_int_n,
     .rx_flush, .rx_valid, .rx_data, .rx_ready,
-    .tx_ready, .tx_free, .tx_wr_en, .tx_wr_offset, .tx_wr_data, .tx_commit, .tx_commit_words,
+    .tx_ready, .tx_free(unused_tx_free), .tx_free_next, .tx_wr_en, .tx_wr_offset, .tx_wr_data, .tx_commit, .tx_commit_words,
     .link_up, .link_speed, .link_full_duplex,
     .drop_fcs(events[0]), .drop_length(drop_oversize), .drop_overflow(events[11]), .drop_link(events[12]),
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register, .mdio_write_data, .mdio_read_data, .mdio_busy,
@@ -183,7 +184,7 @@ module eth_port0 #(
     .pcal0_rd_addr, .pcal0_rd_data, .pcal0_second, .pcal0_ready, .pcal0_invalid,
     .pcal1_rd_addr, .pcal1_rd_data, .pcal1_second, .pcal1_ready, .pcal1_invalid,
     .arp_request, .arp_mac, .arp_ip,
-    .fifo_ready(tx_ready), .fifo_free(tx_free), .fifo_wr_en(tx_wr_en), .fifo_wr_offset(tx_wr_offset),
+    .fifo_ready(tx_ready), .fifo_free_next(tx_free_next), .fifo_wr_en(tx_wr_en), .fifo_wr_offset(tx_wr_offset),
     .fifo_wr_data(tx_wr_data), .fifo_commit(tx_commit), .fifo_commit_words(tx_commit_words),
     .sent_data(events[13]), .sent_pcal(events[14]), .sent_arp(unused_sent_arp), .skipped(events[15])
   );

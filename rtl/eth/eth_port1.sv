@@ -65,7 +65,8 @@ module eth_port1 #(
   logic [34:0] fifo_data;
   logic fifo_ready;
   logic fifo_wr_ready;
-  logic [TX_ADDR_WIDTH:0] fifo_free;
+  logic [TX_ADDR_WIDTH:0] unused_fifo_free;
+  logic [TX_ADDR_WIDTH:0] fifo_free_next;
   logic fifo_wr_en;
   logic [TX_ADDR_WIDTH-1:0] fifo_wr_offset;
   logic [34:0] fifo_wr_data;
@@ -79,7 +80,7 @@ module eth_port1 #(
     .proc_clk, .proc_rst, .eth_tx_clk, .eth_tx_rst, .eth_txc_clk, .rx_clk, .rx_rst,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rx_ctl, .rgmii_rxd, .mdc, .mdio, .phy_rst_n, .phy_int_n,
     .rx_flush, .rx_valid(fifo_valid), .rx_data(fifo_data), .rx_ready(fifo_ready),
-    .tx_ready(fifo_wr_ready), .tx_free(fifo_free), .tx_wr_en(fifo_wr_en), .tx_wr_offset(fifo_wr_offset),
+    .tx_ready(fifo_wr_ready), .tx_free(unused_fifo_free), .tx_free_next(fifo_free_next), .tx_wr_en(fifo_wr_en), .tx_wr_offset(fifo_wr_offset),
     .tx_wr_data(fifo_wr_data), .tx_commit(fifo_commit), .tx_commit_words(fifo_commit_words),
     .link_up, .link_speed, .link_full_duplex,
     .drop_fcs(events[0]), .drop_length(events[1]), .drop_overflow(events[2]), .drop_link(events[3]),
@@ -121,7 +122,7 @@ module eth_port1 #(
     .clk(proc_clk), .rst(proc_rst), .own_mac, .own_ip, .source_port(ctrl_port),
     .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
     .arp_request, .arp_mac, .arp_ip,
-    .fifo_ready(fifo_wr_ready), .fifo_free, .fifo_wr_en, .fifo_wr_offset, .fifo_wr_data,
+    .fifo_ready(fifo_wr_ready), .fifo_free_next, .fifo_wr_en, .fifo_wr_offset, .fifo_wr_data,
     .fifo_commit, .fifo_commit_words,
     .sent_udp(events[7]), .sent_arp(events[8]), .truncated(events[9])
   );

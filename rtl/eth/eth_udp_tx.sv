@@ -23,7 +23,7 @@ module eth_udp_tx #(
   input  logic [31:0]           arp_ip,
 
   input  logic                  fifo_ready,
-  input  logic [ADDR_WIDTH:0]   fifo_free,
+  input  logic [ADDR_WIDTH:0]   fifo_free_next,
   output logic                  fifo_wr_en,
   output logic [ADDR_WIDTH-1:0] fifo_wr_offset,
   output logic [34:0]           fifo_wr_data,
@@ -42,6 +42,7 @@ module eth_udp_tx #(
   typedef enum logic [2:0] {IDLE, PAYLOAD, TAIL, HEADER, ARP, SETTLE, ABORT} state_t;
 
   state_t state;
+  state_t state_next;
   logic [10:0] count;
   logic [31:0] word;
   logic [31:0] word_next;
@@ -62,14 +63,19 @@ module eth_udp_tx #(
   logic [15:0] udp_length;
   logic [31:0] header;
   logic arp_pending;
+  logic arp_pending_next;
   logic [47:0] arp_target_mac;
   logic [31:0] arp_target_ip;
-  logic room;
+  logic stream_ready;
+  logic idle_ready;
+  logic reply_room;
   logic take;
   logic [10:0] last_byte;
 
-  assign room = fifo_ready && fifo_free >= (ADDR_WIDTH + 1)'(MAX_WORDS);
-  assign tx_ready = state == PAYLOAD || state == ABORT || (state == IDLE && !arp_pending && room);
+  // The ready is decoded from the next state and the next free count and registered, because it heads
+  // a path through the control transmitter into the dump engine. It equals the decode of the current
+  // state and free count in every cycle, so the datagram timing does not change.
+  assign tx_ready = stream_ready || (idle_ready && fifo_ready);
   assign take = tx_valid && tx_ready;
   assign last_byte = count - 1'b1;
 
@@ -77,6 +83,52 @@ module eth_udp_tx #(
   assign header = header_word(index, state == ARP, state == ARP ? arp_target_mac : destination_mac, source_mac, source_ip,
                               state == ARP ? arp_target_ip : destination_ip, identification, checksum, held_source_port,
                               destination_port, ip_length, udp_length);
+
+  // next state
+  always_comb begin
+    state_next = state;
+    if (!fifo_ready && state != IDLE && state != SETTLE && state != ABORT)
+      state_next = state_t'(state == PAYLOAD ? ABORT : IDLE);
+    else
+      case (state)
+        IDLE:
+          if (take)
+            state_next = state_t'(tx_last ? TAIL : PAYLOAD);
+          else if (arp_pending && fifo_ready && reply_room)
+            state_next = ARP;
+        // an aborted datagram is never committed, so the bytes written for it are overwritten later
+        PAYLOAD:
+          if (tx_abort)
+            state_next = IDLE;
+          else if (take && tx_last)
+            state_next = TAIL;
+        TAIL:
+          state_next = HEADER;
+        HEADER, ARP:
+          if (index == 4'd10)
+            state_next = SETTLE;
+        ABORT:
+          if (tx_abort || (take && tx_last))
+            state_next = IDLE;
+        // the fifo free count trails a commit by a few cycles
+        default:
+          if (settle == 2'd1)
+            state_next = IDLE;
+      endcase
+  end
+
+  assign arp_pending_next = fifo_ready && !(state == ARP && index == 4'd10) && (arp_pending || arp_request);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stream_ready <= 1'b0;
+      idle_ready <= 1'b1;
+      reply_room <= 1'b1;
+    end else begin
+      stream_ready <= state_next == PAYLOAD || state_next == ABORT;
+      idle_ready <= state_next == IDLE && !arp_pending_next && fifo_free_next >= (ADDR_WIDTH + 1)'(MAX_WORDS);
+      reply_room <= fifo_free_next >= (ADDR_WIDTH + 1)'(11);
+    end
 
   // The checksum is summed over three cycles, the address part while the payload streams in.
   // The source address and port are held with it, so a register write during a datagram cannot change one without the other.
@@ -133,17 +185,15 @@ module eth_udp_tx #(
       sent_arp <= 1'b0;
       truncated <= 1'b0;
 
+      arp_pending <= arp_pending_next;
       if (arp_request && !arp_pending) begin
-        arp_pending <= 1'b1;
         arp_target_mac <= arp_mac;
         arp_target_ip <= arp_ip;
       end
 
       // a transmit reset empties the fifo, so an open datagram or reply is dropped
-      if (!fifo_ready) begin
+      if (!fifo_ready)
         identification <= '0;
-        arp_pending <= 1'b0;
-      end
 
       // payload starts at word 11, every completed word is written as it fills
       if (take && count < 11'(MAX_PAYLOAD)) begin
@@ -158,9 +208,9 @@ module eth_udp_tx #(
         cut <= 1'b1;
       end
 
-      if (!fifo_ready && state != IDLE && state != SETTLE && state != ABORT)
-        state <= state_t'(state == PAYLOAD ? ABORT : IDLE);
-      else
+      state <= state_next;
+
+      if (fifo_ready || state == IDLE || state == SETTLE || state == ABORT)
       case (state)
         IDLE: begin
           count <= take ? 11'd1 : 11'd0;
@@ -170,18 +220,8 @@ module eth_udp_tx #(
             destination_mac <= tx_destination_mac;
             destination_ip <= tx_destination_ip;
             destination_port <= tx_destination_port;
-            state <= state_t'(tx_last ? TAIL : PAYLOAD);
-          end else if (arp_pending && fifo_ready && fifo_free >= (ADDR_WIDTH + 1)'(11)) begin
-            state <= ARP;
           end
         end
-
-        // an aborted datagram is never committed, so the bytes written for it are overwritten later
-        PAYLOAD:
-          if (tx_abort)
-            state <= IDLE;
-          else if (take && tx_last)
-            state <= TAIL;
 
         TAIL: begin
           checksum_sum <= address_sum + 20'(count) + 20'd28 + 20'(identification);
@@ -190,7 +230,6 @@ module eth_udp_tx #(
           fifo_wr_en <= 1'b1;
           fifo_wr_offset <= ADDR_WIDTH'(11'd11 + (last_byte >> 2));
           fifo_wr_data <= {1'b1, last_byte[1:0], word};
-          state <= HEADER;
         end
 
         HEADER: begin
@@ -207,7 +246,6 @@ module eth_udp_tx #(
             sent_udp <= 1'b1;
             truncated <= cut;
             settle <= 2'd3;
-            state <= SETTLE;
           end
         end
 
@@ -219,23 +257,15 @@ module eth_udp_tx #(
           if (index == 4'd10) begin
             fifo_commit <= 1'b1;
             fifo_commit_words <= (ADDR_WIDTH + 1)'(11);
-            arp_pending <= 1'b0;
             sent_arp <= 1'b1;
             settle <= 2'd3;
-            state <= SETTLE;
           end
         end
 
-        ABORT:
-          if (tx_abort || (take && tx_last))
-            state <= IDLE;
-
-        // the fifo free count trails a commit by a few cycles
-        default: begin
+        SETTLE:
           settle <= settle - 1'b1;
-          if (settle == 2'd1)
-            state <= IDLE;
-        end
+
+        default: ;
       endcase
     end
 

@@ -39,7 +39,7 @@ module vdif_framer #(
   input  logic [31:0]           arp_ip,
 
   input  logic                  fifo_ready,
-  input  logic [ADDR_WIDTH:0]   fifo_free,
+  input  logic [ADDR_WIDTH:0]   fifo_free_next,
   output logic                  fifo_wr_en,
   output logic [ADDR_WIDTH-1:0] fifo_wr_offset,
   output logic [34:0]           fifo_wr_data,
@@ -98,6 +98,7 @@ module vdif_framer #(
 
   // arp reply request
   logic arp_pending;
+  logic arp_pending_next;
   logic [47:0] arp_target_mac;
   logic [31:0] arp_target_ip;
 
@@ -106,16 +107,28 @@ module vdif_framer #(
   job_t next_job;
   logic band0_first;
   logic band1_first;
-  logic room;
+  logic reply_go;
+  logic frame_room;
 
   assign band0_first = head_ready[0] && (!pcal_pending || head_second[0] <= pcal_second);
   assign band1_first = head_ready[1] && (!pcal_pending || head_second[1] <= pcal_second);
-  assign room = fifo_ready && fifo_free >= (ADDR_WIDTH + 1)'(275);
+
+  // The space checks are made on the free count of the next cycle and registered, so that the job
+  // choice and the header enables behind it start at flip-flops. Each flag equals the compare of
+  // the current count in every cycle in which the fifo is ready.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reply_go <= 1'b0;
+      frame_room <= 1'b1;
+    end else begin
+      reply_go <= arp_pending_next && fifo_free_next >= (ADDR_WIDTH + 1)'(11);
+      frame_room <= fifo_free_next >= (ADDR_WIDTH + 1)'(275);
+    end
 
   always_comb
-    if (arp_pending && fifo_ready && fifo_free >= (ADDR_WIDTH + 1)'(11))
+    if (reply_go && fifo_ready)
       next_job = ARP;
-    else if (!room)
+    else if (!fifo_ready || !frame_room)
       next_job = IDLE;
     else if (band0_first)
       next_job = BAND0;
@@ -147,6 +160,7 @@ module vdif_framer #(
     checksum <= ip_fold(address_sum + 20'(identification));
   end
   assign last_word = job == ARP ? 9'd10 : 9'd274;
+  assign arp_pending_next = fifo_ready && !(job == ARP && word == 9'd10) && (arp_pending || arp_request);
 
   logic [47:0] destination_mac;
   logic [31:0] destination_ip;
@@ -254,8 +268,8 @@ module vdif_framer #(
         pcal_invalid[1] <= pcal1_invalid;
       end
 
+      arp_pending <= arp_pending_next;
       if (arp_request && !arp_pending) begin
-        arp_pending <= 1'b1;
         arp_target_mac <= arp_mac;
         arp_target_ip <= arp_ip;
       end
@@ -272,7 +286,6 @@ module vdif_framer #(
       if (!fifo_ready) begin
         identification <= '0;
         pcal_flag <= '0;
-        arp_pending <= 1'b0;
         write_pending <= '0;
         job <= IDLE;
         settle <= 2'd3;
@@ -312,10 +325,8 @@ module vdif_framer #(
             job <= IDLE;
             settle <= 2'd3;
             case (job)
-              ARP: begin
-                arp_pending <= 1'b0;
+              ARP:
                 sent_arp <= 1'b1;
-              end
               PCAL: begin
                 pcal_flag <= '0;
                 sent_pcal <= 1'b1;

@@ -97,7 +97,7 @@ module tb_arp;
     .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort(1'b0),
     .tx_destination_mac(HOST_MAC), .tx_destination_ip(HOST_IP), .tx_destination_port(16'd40000),
     .arp_request(arp_request[1]), .arp_mac(arp_mac[1]), .arp_ip(arp_ip[1]),
-    .fifo_ready(1'b1), .fifo_free(10'd512), .fifo_wr_en(udp_wr_en), .fifo_wr_offset(udp_wr_offset),
+    .fifo_ready(1'b1), .fifo_free_next(10'd512), .fifo_wr_en(udp_wr_en), .fifo_wr_offset(udp_wr_offset),
     .fifo_wr_data(udp_wr_data), .fifo_commit(udp_commit), .fifo_commit_words(),
     .sent_udp(), .sent_arp(), .truncated()
   );
@@ -125,7 +125,7 @@ module tb_arp;
     .pcal0_rd_addr(), .pcal0_rd_data('0), .pcal0_second('0), .pcal0_ready(1'b0), .pcal0_invalid(1'b0),
     .pcal1_rd_addr(), .pcal1_rd_data('0), .pcal1_second('0), .pcal1_ready(1'b0), .pcal1_invalid(1'b0),
     .arp_request(arp_request[0]), .arp_mac(arp_mac[0]), .arp_ip(arp_ip[0]),
-    .fifo_ready(1'b1), .fifo_free(10'd512), .fifo_wr_en(vdif_wr_en), .fifo_wr_offset(vdif_wr_offset),
+    .fifo_ready(1'b1), .fifo_free_next(10'd512), .fifo_wr_en(vdif_wr_en), .fifo_wr_offset(vdif_wr_offset),
     .fifo_wr_data(vdif_wr_data), .fifo_commit(vdif_commit), .fifo_commit_words(),
     .sent_data(), .sent_pcal(), .sent_arp(), .skipped()
   );

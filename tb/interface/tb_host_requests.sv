@@ -179,7 +179,7 @@ module tb_host_requests;
     .clk(proc_clk), .rst(proc_rst), .own_mac(ctrl_mac), .own_ip(ctrl_ip), .source_port(ctrl_port),
     .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
     .arp_request(1'b0), .arp_mac('0), .arp_ip('0),
-    .fifo_ready(1'b1), .fifo_free(10'd512), .fifo_wr_en, .fifo_wr_offset, .fifo_wr_data, .fifo_commit,
+    .fifo_ready(1'b1), .fifo_free_next(10'd512), .fifo_wr_en, .fifo_wr_offset, .fifo_wr_data, .fifo_commit,
     .fifo_commit_words(), .sent_udp(), .sent_arp(), .truncated()
   );
   /* verilator lint_on PINCONNECTEMPTY */

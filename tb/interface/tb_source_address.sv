@@ -48,7 +48,7 @@ module tb_source_address;
     .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort(1'b0),
     .tx_destination_mac(48'h02_11_22_33_44_55), .tx_destination_ip(destination_ip), .tx_destination_port(16'd40000),
     .arp_request(1'b0), .arp_mac('0), .arp_ip('0),
-    .fifo_ready(1'b1), .fifo_free(10'd512), .fifo_wr_en, .fifo_wr_offset, .fifo_wr_data, .fifo_commit,
+    .fifo_ready(1'b1), .fifo_free_next(10'd512), .fifo_wr_en, .fifo_wr_offset, .fifo_wr_data, .fifo_commit,
     .fifo_commit_words(), .sent_udp(), .sent_arp(), .truncated()
   );
   /* verilator lint_on PINCONNECTEMPTY */
