@@ -279,6 +279,7 @@ module control_dump #(
   logic [8:0]  position;
   logic [14:0] dump_word;
   logic [8:0]  last_position;
+  logic        issue;
   logic [3:0]  fetch_pipe;
   logic [1:0]  fetch_kind [4];
   logic        fetch_half [4];
@@ -311,6 +312,7 @@ module control_dump #(
   logic [3:0]  copy_step;
   logic [31:0] header_counts [16];
   logic        dump_finish;
+  logic        last_segment;
   logic        stale;
   logic        excluded;
 
@@ -322,8 +324,9 @@ module control_dump #(
     if (state == TAP && copy_step != 4'd9) header_counts[copy_step] <= header_count;
 
   // A segment is handed over once the transmitter has taken its last byte. The opening that reuses
-  // the bank and mask slot of the period cuts off a dump that is still sending.
-  assign dump_finish = state == SEND && segment_taken && segment_index == 6'(SEGMENTS);
+  // the bank and mask slot of the period cuts off a dump that is still sending. The taken flag
+  // comes late from port 1, so the rest of the finish condition is held in last_segment.
+  assign dump_finish = last_segment && segment_taken;
   assign segment_cut = mask_open && (state == FIT_FLAGS || state == SEND) && !dump_finish;
 
   // The fit unit takes no second tap while it runs, so a dump whose fit is still running at that
@@ -460,6 +463,16 @@ module control_dump #(
   assign last_position = (segment_index == 6'(SEGMENTS - 1)) ? 9'(LAST_SEGMENT_WORDS + 1) : 9'(SEGMENT_WORDS + 1);
   assign accumulator = 14'(dump_word - 15'(ACC_FIRST));
   assign segment_request = state == SEND;
+  assign issue = !segment_valid && fetch_pipe == 4'd0 && segment_index != 6'(SEGMENTS);
+
+  // the sending state with every segment issued
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst)
+      last_segment <= 1'b0;
+    else
+      last_segment <= !dump_finish && !segment_cut
+                      && (last_segment || (state == SEND && issue && position == last_position
+                                           && segment_index == 6'(SEGMENTS - 1)));
 
   always_comb
     case (dump_word[4:0])
@@ -523,7 +536,7 @@ module control_dump #(
         segment_index <= '0;
         position      <= '0;
         dump_word     <= '0;
-      end else if (!segment_valid && fetch_pipe == 4'd0 && segment_index != 6'(SEGMENTS)) begin
+      end else if (issue) begin
         // issue one word; every kind is ready three cycles later
         fetch_pipe[0] <= 1'b1;
         fetch_last[0] <= position == last_position;
