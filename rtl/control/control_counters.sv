@@ -43,11 +43,12 @@ module control_counters #(
       selected <= lowest_index;
     end
 
-  // count it in the next cycle; the same counter a cycle later reads the new value
-  assign current = live[selected] ? value[selected] : 32'd0;
+  // Count it in the next cycle; the same counter a cycle later reads the new value. The live bit
+  // chooses between the sum and a first count after the adder, not in series with it.
+  assign current = value[selected];
 
   always_ff @(posedge proc_clk)
-    if (counting) value[selected] <= current + 32'd1;
+    if (counting) value[selected] <= live[selected] ? current + 32'd1 : 32'd1;
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst)      live <= '0;

@@ -209,10 +209,11 @@ module control_dump #(
       if (picked[i]) picked_index = picked_index | 4'(i);
   end
 
-  assign count_value = count_live[{count_bank, count_index}] ? count_ram[{count_bank, count_index}] : 32'd0;
+  // the live bit picks the sum or a fresh count after the adder, so that it is not in series with it
+  assign count_value = count_ram[{count_bank, count_index}];
 
   always_ff @(posedge proc_clk)
-    if (count_any) count_ram[{count_bank, count_index}] <= count_value + 1'b1;
+    if (count_any) count_ram[{count_bank, count_index}] <= count_live[{count_bank, count_index}] ? count_value + 1'b1 : 32'd1;
 
   // the bank that a swap opens starts from zero
   logic [31:0] live_next;
@@ -464,6 +465,13 @@ module control_dump #(
   assign accumulator = 14'(dump_word - 15'(ACC_FIRST));
   assign segment_request = state == SEND;
   assign issue = !segment_valid && fetch_pipe == 4'd0 && segment_index != 6'(SEGMENTS);
+
+`ifdef VERILATOR
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) ;
+    else if (last_segment != (state == SEND && segment_index == 6'(SEGMENTS)))
+      $fatal(1, "control_dump: last segment flag differs from its decode");
+`endif
 
   // the sending state with every segment issued
   always_ff @(posedge proc_clk or posedge proc_rst)
