@@ -107,6 +107,13 @@ module control_tx (
     end
   end
 
+`ifdef VERILATOR
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) ;
+    else if (dump_closing != (held && tx_last && from_dump))
+      $fatal(1, "control_tx: last byte flag differs from its decode");
+`endif
+
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
       open         <= 1'b0;

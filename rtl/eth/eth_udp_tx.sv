@@ -130,6 +130,26 @@ module eth_udp_tx #(
       reply_room <= fifo_free_next >= (ADDR_WIDTH + 1)'(11);
     end
 
+  // Each registered flag is checked against the decode it replaces, in Verilator runs only, because
+  // the out-of-context port runs leave SYNTHESIS undefined and yosys rejects $fatal.
+`ifdef VERILATOR
+  logic [ADDR_WIDTH:0] free_now;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      free_now <= (ADDR_WIDTH + 1)'(1 << ADDR_WIDTH);
+    end else begin
+      free_now <= fifo_free_next;
+      if (fifo_ready) begin
+        if (tx_ready != (state == PAYLOAD || state == ABORT
+                         || (state == IDLE && !arp_pending && free_now >= (ADDR_WIDTH + 1)'(MAX_WORDS))))
+          $fatal(1, "eth_udp_tx: registered ready differs from its decode");
+        if (reply_room != (free_now >= (ADDR_WIDTH + 1)'(11)))
+          $fatal(1, "eth_udp_tx: registered reply room differs from its decode");
+      end
+    end
+`endif
+
   // The checksum is summed over three cycles, the address part while the payload streams in.
   // The source address and port are held with it, so a register write during a datagram cannot change one without the other.
   always_ff @(posedge clk)

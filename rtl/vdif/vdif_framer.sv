@@ -125,6 +125,24 @@ module vdif_framer #(
       frame_room <= fifo_free_next >= (ADDR_WIDTH + 1)'(275);
     end
 
+  // registered flags against their decodes, in Verilator runs only
+`ifdef VERILATOR
+  logic [ADDR_WIDTH:0] free_now;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      free_now <= (ADDR_WIDTH + 1)'(1 << ADDR_WIDTH);
+    end else begin
+      free_now <= fifo_free_next;
+      if (fifo_ready) begin
+        if (frame_room != (free_now >= (ADDR_WIDTH + 1)'(275)))
+          $fatal(1, "vdif_framer: registered frame room differs from its decode");
+        if (reply_go != (arp_pending && free_now >= (ADDR_WIDTH + 1)'(11)))
+          $fatal(1, "vdif_framer: registered reply check differs from its decode");
+      end
+    end
+`endif
+
   always_comb
     if (reply_go && fifo_ready)
       next_job = ARP;
