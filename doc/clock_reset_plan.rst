@@ -879,10 +879,10 @@ ebc43e8, seed 1   0.397             -0.044                     5                
 
 No endpoint has a negative slack. The worst slack is a flip-flop fed straight from a flip-flop of the same tile (minimum arrival 0.639 ns, hold 0.232 ns, capture clock 0.010 ns later). The block RAM address inputs that the assumed skew of 0.30 ns had left at 0.027 ns beyond it gain the 0.074 ns by which a block RAM clock pin is earlier than a slice clock pin below the shared wire, for example 0.401 ns with an uncertainty of 0.25 ns at ``back[1].engine_local.fft.stage_32_first.line.0.0.ADB6`` of run 9, seed 1.
 
-Every endpoint below its uncertainty is a flip-flop fed straight from another proc_clk flip-flop one to three columns away, across the boundary between the left and right quadrants (columns 67 and 68). The two clock paths share only the DCCA output, so the uncertainty is 0.50 ns against slacks of 0.456 to 0.477 ns. A skew between the two quadrant networks of 0.456 ns or less would show hold on every seed. The paths are these, and none has been changed:
+Every endpoint below its uncertainty is a flip-flop fed straight from another proc_clk flip-flop one to three columns away, across the boundary between the left and right quadrants (columns 67 and 68). The two clock paths share only the DCCA output, so the uncertainty is 0.50 ns against slacks of 0.456 to 0.477 ns. A skew between the two quadrant networks of 0.456 ns or less would show hold on every seed. The paths of runs 9 and 11 were of three kinds:
 
-* the CIC comb delay lines of the down-converters (``band[*].frontend.channels[*].ddc.delay_re`` and ``delay_im``) and the history rings of the droop compensators (``band[*].frontend.droop.lanes[*].history``), which shift words from flip-flop to flip-flop and can be held in LUT RAM rings addressed by a counter instead;
-* the registers with which synthesis makes a block RAM return the old word when a read meets a write of the same address (``fit.records.local0``, ``band[1].frontend.pcal.bins_im_1``), which it leaves out when the memory carries the yosys attribute ``no_rw_check``, allowed only where the unit never reads a word in the cycle it is written;
+* the CIC comb delay lines of the down-converters (``band[*].frontend.channels[*].ddc.delay_re`` and ``delay_im``) and the history rings of the droop compensators (``band[*].frontend.droop.lanes[*].history``), which shift words from flip-flop to flip-flop. The droop history now sits in LUT RAM rings addressed by the channel counter (48 TRELLIS_DPR16X4 a band in place of 1,536 flip-flops). The comb delay lines stay in flip-flops, because the same change there would take about 805 more logic cells a band in a design already limited by logic cells;
+* the registers with which synthesis makes a block RAM return the old word when a read meets a write of the same address (``fit.records.local0``, ``band[1].frontend.pcal.bins_im_1``). Both memories, with ``fit.records.local1`` and the other phase-calibration bin memories, now carry the yosys attribute ``no_rw_check``. The fit reads its local records only during a copy that is not broken, and a copy is marked broken before the first write of a new record, so no word is read in the cycle it is written, which a simulation check asserts. The phase-calibration extractor writes a bin three cycles after reading it and next reads it ten cycles later;
 * single pipeline stages and the second flop of a synchronizer (``feed.pfb_in_tag``, ``band[0].frontend.meta_droop``, ``band[0].frontend.chan_sample_in_second``, ``back[0].correlate.local_re_5``, ``port1.mac.link_to_proc``), for which no RTL change keeps the two flops off the boundary. A region in ``flow/floorplan.py`` that keeps each unit on one side would.
 
 Resets

@@ -86,7 +86,7 @@ Each band has one 7-tap symmetric FIR shared by its eight channels and both comp
    y[k] = sat(rnd(sum over j = 0..6 of h[j] * d[k - j], 12), 16)
    h = (-287, 1102, -3306, 9004, -3306, 1102, -287)
 
-with ``d[k] = 0`` for k < 0. The taps are a least-squares fit to the inverse CIC response over 0 to 0.375 of the channel rate (ripple 0.972 to 1.017 of the ideal flat response), rounded to a scale of 2^12. The fit is taken at 401 equally spaced frequencies that include both ends. Any grid of 393 to 485 such points gives the same taps, while a dense grid moves the first four taps by up to 4, to -286, 1099, -3302 and 9000. Note the gain of 4.49 at the band edge, so ``y`` saturates on a full-scale edge tone.
+with ``d[k] = 0`` for k < 0. The history is held in LUT RAM, one ring per tap and component, and is cleared while the band is idle by writing zeros through all six taps, which takes 50 cycles. A run cannot start sooner, because it waits for a host command and a PPS edge. The taps are a least-squares fit to the inverse CIC response over 0 to 0.375 of the channel rate (ripple 0.972 to 1.017 of the ideal flat response), rounded to a scale of 2^12. The fit is taken at 401 equally spaced frequencies that include both ends. Any grid of 393 to 485 such points gives the same taps, while a dense grid moves the first four taps by up to 4, to -286, 1099, -3302 and 9000. Note the gain of 4.49 at the band edge, so ``y`` saturates on a full-scale edge tone.
 
 Channel sample validity
 ^^^^^^^^^^^^^^^^^^^^^^^
