@@ -132,3 +132,20 @@ Per instance (`tools/unit_utilization.py` on `build/synth/hierarchy.txt`) the re
 | total before the flatten | 58,427 | 58,965 | 59,220 | 59,792 | 153 | 157 |
 
 The mask takes three DP16KD, one in each correlator for its band's four slots and one in the control unit for the dump and the fit, against the plan's two to four. The fourth new block is the fit's third calibration pair buffer. The correlators grow by 86 LUTs each (the unit runs gave 36 for the mask store and gate and 66 for the rotator's retiming) and 175 to the control unit, the weight table 57 LUTs to the fit, and the 64-step fringe table 60 LUTs to the feeder, about 500 LUTs in all against the plan's allowance of about 500. The multipliers are unchanged. The later commits of the release 1.1 RTL (the dump engine's registered mask word, the port 1 source port and the MDIO preamble) change a few registers and were not synthesized apart.
+
+## Release 1.1 RTL with the full-size path fixes
+
+`make synth` on commit 4f69ef7 (the release 1.1 RTL with the pipeline and handshake changes that follow the path listing of run 11 in `runs/pnr`) took 10.0 minutes and gives 58,662 LUTs (36,836 LUT4 and 10,913 CCU2C), 157 DP16KD, 132 MULT18X18D, 830 TRELLIS_DPR16X4 and 58,276 flip-flops after the flatten. Per instance before the flatten, from `tools/unit_utilization.py`:
+
+| Instance | LUT4 + 2 x CCU2C, 2a3de61 | 4f69ef7 | FF, 2a3de61 | 4f69ef7 |
+|---|---|---|---|---|
+| band[0], band[1] (each) | | 7,305 | | 9,016 |
+| back[*].engine_remote (each) | | 3,805 | | 5,510 |
+| back[*].engine_local (each) | | 3,435 | | 3,954 |
+| fit | 7,504 | 7,448 | 3,961 | 3,827 |
+| control | 4,302 | 4,480 | 5,531 | 5,534 |
+| port0 | 3,602 | 3,615 | 2,667 | 2,671 |
+| port1 | 2,599 | 2,669 | 1,754 | 1,775 |
+| total before the flatten | 58,965 | 58,754 | 59,792 | 58,755 |
+
+The front end of each band loses 1,536 flip-flops to the droop history in LUT RAM (48 TRELLIS_DPR16X4 a band) and 138 to the phase-calibration bin memories without read bypass. The engines gain their second product registers (358 flip-flops in a local engine and 749 in a remote one, by the unit synthesis in `runs/ooc_pfb`). The control unit gains 178 LUTs with the registered dump and transmit flags and the counter change, not traced further. The band and engine figures of 2a3de61 were not split out in its record.
