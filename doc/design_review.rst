@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one. Rows R18 to R20 come from the review of the move to an 8-tap filter bank, and rows R21 and R22 from a review of the SRAM and RGMII I/O change by a reader who had no part in it. Rows R23 to R25 come from checks of the release candidate: the interface's concurrent requests read against the RTL, the gate-level block RAM model read against the synthesized netlist, and the quasar loss budget measured stage by stage. Rows R26 to R29 come from the review of the interference mask and the other changes of release 1.1 by a reader who had no part in them.
+The plan was read against the requirements before any design work, with concrete cases worked through its rates, buffers, crossings, resources and pins. Each row gives the failing case that was shown, its severity, the fix that the design now carries, and the test or run that covers it with the state of that test. Rows R1 to R14 come from the first reading of the plan and rows R15 to R17 from a second one. Rows R18 to R20 come from the review of the move to an 8-tap filter bank, and rows R21 and R22 from a review of the SRAM and RGMII I/O change by a reader who had no part in it. Rows R23 to R25 come from checks of the release candidate: the interface's concurrent requests read against the RTL, the gate-level block RAM model read against the synthesized netlist, and the quasar loss budget measured stage by stage. Rows R26 to R29 come from the review of the interference mask and the other changes of release 1.1 by a reader who had no part in them, and rows R30 to R32 from the listing of every long path of the release 1.1 full-size runs.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,21 @@ The plan was read against the requirements before any design work, with concrete
      - A dump still in progress at the deciding cycle of the opening that reuses its bank is cut off in that cycle: the segment being handed to the transmitter is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun``. A port without link discards its queue, so a lost link never holds a dump back, and a cut needs a transmitter that stops taking bytes.
      - Control testbench (the transmitter held across an opening, a dump finishing in the deciding cycle); port 1 testbench (aborted datagram); top-level dump_cutoff with the transmitter held off across a swap.
      - Fixed. ``tb/control`` holds the transmitter across an opening and cuts the dump there, and lets a dump whose last byte leaves in the deciding cycle count as sent; ``tb/eth`` aborts a port 1 datagram before its commit, and fails with the abort ignored. Top-level dump_cutoff holds port 1's transmitter across the deciding cycle of second 0's opening, one whole segment of the cut dump leaves bit-exact, ``dump_overrun`` reads 1 and the next dump leaves whole under its own mask (``runs/top``). The review's own case, a lost link, no longer holds a dump, because a port without link discards its queue.
+   * - R30
+     - serious
+     - Run 11 misses proc_clk on every seed, and each seed names a different unit. nextpnr's report gives one path per pair of clocks, so fixing the named path of one run leaves the rest of that run's long paths unknown, and the next run names another unit.
+     - Every setup endpoint of seven clocks is listed from the SDF of each routed seed (``tools/sta_paths.py`` in ``flow/pnr.sh``), grouped by unit with the worst path and its placement. The SDF gives the second half of a carry slice the whole slice's carry delays, so the listing takes those two arcs as nextpnr's analysis does.
+     - ``tests/test_sta_paths.py``; the listing of run 11 against nextpnr's Fmax of every clock on every seed (``runs/pnr``).
+     - Fixed. The listing equals nextpnr's Fmax to 0.01 MHz on all seven clocks of the four seeds of run 11, exits 1 on run 11 seed 1, and the tests fail with the carry rule and the verdict removed.
+   * - R31
+     - serious
+     - On every seed of run 11 one cycle carries port 1's transmit FIFO free count through its compare, port 1's ready, the dump transmitter's valid and taken, the dump's segment and cut decisions and its enables, across three units (12.04 to 12.83 ns). Port 0's framer has the same chain from its FIFO into its header enables (12.79 ns on seed 2).
+     - The senders register their ready and room checks from the FIFO's next free count, which equals the old compare in every cycle the FIFO is ready. The dump transmitter and the dump flag the last byte and the last segment a cycle ahead.
+     - ``tb/eth``, ``tb/vdif``, ``tb/control`` and ``tb/interface`` with simulation checks of each registered flag against the decode it replaces; every top-level case.
+     - Fixed in the RTL of 4f69ef7, with all 32 top-level cases bit-exact. A planted one-cycle-stale free count is caught only by the new simulation check, not by the top-level vectors, and a dump cut in its last segment is not exercised (README, known issues). Full size in run 13 (``runs/pnr``).
+   * - R32
+     - serious
+     - Units that the placer spreads over the die put a long route in front of several LUT levels or of a combinational multiplier: a local engine's beat decode driving clock enables from column 9 to 89 (13.11 ns), a remote engine's filter multiplier 77 columns from its tap register (13.24 ns), the time base between the PPS pad and its second register (13.66 ns), the period marker into the correlator's opening (13.62 ns), and the droop compensator's channel select and the phase-calibration rotation select (up to 12.22 ns).
+     - Decodes are registered a cycle ahead so that each enable comes from one register. The engine and fit multipliers get a second register on each side, with the cycle taken out of a later adder stage. The time base registers its start, window and second-end conditions ahead, so the PPS level is its only late input. The marker takes a new second from the lowest second bit, with both marks registered ahead. The droop's channel word is fetched into a register, with the cycle taken out of the CIC comb. No latency at a unit port moves, so D_OPEN stays 1,420.
+     - ``tb/pfb`` with its new engine latency check (1,317 cycles), ``tb/fit``, ``tb/timebase``, ``tb/frontend``, every top-level case, the units out of context.
+     - Fixed in the RTL of 4f69ef7, with the unit testbenches and all 32 top-level cases bit-exact and the units out of context on four seeds. Full size in run 13 (``runs/pnr``).
