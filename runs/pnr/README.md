@@ -539,3 +539,32 @@ Worst path and number of endpoints over 11 ns of each unit, ns:
 | channel registers | | 11.15 (2) | | |
 
 The dump's chain is the only group over 12 ns on every seed: the free count of port 1's transmit FIFO, its compare, port 1's ready, the dump transmitter's valid and taken, the dump's segment and cut decisions, and its enables, in one cycle across three units. The other groups come and go with the placement, which is why each run named a different unit.
+
+## Run 13: the path fixes of the run 11 listing
+
+The RTL of commit 4f69ef7 carries the fixes of every group in the listing above that reached 12 ns: the handshake chain through port 1's sender, the dump transmitter and the dump; port 0's framer; the local engines' beat decode; a second register beside every engine and fit multiplier; the time base and the period marker; the droop compensator's channel fetch and the phase-calibration rotation select; the fit tap, and the fit's local records without read bypass (`runs/ooc_pfb`, `runs/ooc_fit`, `runs/ooc_frontend`, `runs/pps_opening`). No latency at a unit port moved: every unit testbench and all 32 top-level cases pass bit-exact on it, and the planted faults F01 and F03 to F09 are caught after the anchors of F06 and F07 followed their lines. `make synth` gives 58,662 LUTs, 157 DP16KD, 132 MULT18X18D, 830 LUT RAMs and 58,276 flip-flops (`runs/synth`). `flow/pnr.sh` placed and routed all four seeds side by side on the frozen pins with router1 and no allow option (`git diff 2a6e85b -- constraints/` is empty), in 440 to 522 s of placement and 3,215 to 4,065 s of routing.
+
+| Clock (target MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| proc_clk (80) | 83.95 | **77.86** | **67.02** | 88.41 |
+| sram_clock (100) | 140.81 | 125.00 | 114.51 | 134.90 |
+| eth_tx_clk (125) | 176.83 | 178.54 | 177.21 | 158.78 |
+| eth0_rxc, eth1_rxc (125) | 186.95, 152.04 | 178.60, 177.46 | 150.11, **121.43** | 166.81, 156.23 |
+| adc0_clk, adc1_clk (80) | 171.14, 159.34 | 163.53, 159.44 | 159.64, 154.15 | 163.51, 157.51 |
+| Verdict | met | not met | not met | met |
+
+Seeds 1 and 4 meet every clock, the committed seed 1 among them, and seed 1 packs into a bitstream (not committed). The flow needs the committed seed and one other, the release criterion two others, so run 13 does not close the image. Every group of the run 11 listing is gone from the seeds over 12 ns. The worst paths now are these:
+
+```
+seed 2, 12.84 ns: feed.feed_sample -> remote read distance and slot compare (carry chain) -> rr_valid -> feed.remote_band, rr_addr and sram.rr_queue enables
+seed 3, 14.92 ns: the same path, (66,90) -> (98,90) -> (19,68) -> (101,91), 4.61 and 4.84 ns routes
+seed 3, eth1_rxc 8.23 ns: port 1 receive MAC position compare (carry chain) -> frame_good -> state -> fifo_wr_data enables, (105,7) -> (75,3) -> (108,13)
+seed 1, 11.91 ns: control.request_address -> status read multiplexer -> status_q
+seed 4, 11.28 ns (tools/sta_paths.py; nextpnr's own line gives 88.41 MHz, 11.31 ns)
+```
+
+The feeder's remote read request is a function of eight registers through a subtraction and two compares, and it enables the SRAM request queue and every remote read register. It was 11.37 ns on seed 3 of run 11 and was not among the groups fixed. Commit cba224d keeps the distance, the queue fill and the last-sample flag in registers of their own, and the receive MAC takes its minimum length from a flag set as the position passes 65. Both carry simulation checks against the values they replace, seen failing on a planted one-off flag in `tb/feeder` (0 of 6 cases pass) and in `tb/eth` (`length flag differs`). Run 14 places that commit.
+
+Hold with the routed clock delays: no endpoint of any seed has a negative slack (worst 0.397 ns), and 5, 6, 3 and 3 endpoints keep less slack than their uncertainty (smallest margins -0.044, -0.037, -0.044 and -0.037 ns), so hold is not shown. They are the remaining kinds of the list in `doc/clock_reset_plan.rst`: the CIC comb delay lines, single pipeline stages and a synchronizer's second flop, all across the quadrant boundary. No endpoint of the droop history or the two block RAMs is among them.
+
+Crossings: every routed cross-domain endpoint lies in a listed group on every seed (`tools/crossing_delays.py`, 45 groups, 25 gray pointers), largest gray-pointer bit skew 0.95 ns of 8.00. The placement picture of the committed seed is `placement_run13_seed1.png`.
