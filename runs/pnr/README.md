@@ -553,7 +553,7 @@ The RTL of commit 4f69ef7 carries the fixes of every group in the listing above 
 | adc0_clk, adc1_clk (80) | 171.14, 159.34 | 163.53, 159.44 | 159.64, 154.15 | 163.51, 157.51 |
 | Verdict | met | not met | not met | met |
 
-Seeds 1 and 4 meet every clock, the committed seed 1 among them, and seed 1 packs into a bitstream (not committed). The flow needs the committed seed and one other, the release criterion two others, so run 13 does not close the image. Every group of the run 11 listing is gone from the seeds over 12 ns. The worst paths now are these:
+Seeds 1 and 4 meet every clock, the committed seed 1 among them, and seed 1 packs into a bitstream (not committed). The flow needs the committed seed and one other, the release criterion two others, so run 13 does not close the image. No group of the run 11 listing reaches 12.5 ns on any seed, although on seed 2 the period marker (12.28 ns) and a dump flag (12.22 ns) stay above 12 ns. The worst paths now are these:
 
 ```
 seed 2, 12.84 ns: feed.feed_sample -> remote read distance and slot compare (carry chain) -> rr_valid -> feed.remote_band, rr_addr and sram.rr_queue enables
