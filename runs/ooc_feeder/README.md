@@ -43,3 +43,13 @@ The two 64-entry ROMs of each band cost 48 LUT4. Every seed meets 107 MHz, the w
 ## Not checked
 
 The runs are out of context, so the paths from the SRAM controller's ports and into the filter-bank engines are unconstrained here and are timed only in the full design. The block RAM's own output register was not tried as an alternative to the fabric register.
+
+## Registered remote read state
+
+Commit cba224d keeps the feeder's remote read distance, its queue fill and its last-sample flag in registers, so `rr_valid` is a few LUTs of registers instead of a subtraction and two compares (the path of seeds 2 and 3 of run 13 in `runs/pnr`, 12.84 and 14.92 ns at full size). `tb/feeder` passes (6 cases) with a simulation check that holds each register to the difference or compare it replaces, and the check stops the run in every case with the last-sample flag planted one sample early. `flow/ooc/feeder/run.sh` at that commit:
+
+| Unit | LUT4 | FF | DPR16X4 | CCU2C | seed 1 MHz | seed 2 MHz | seed 3 MHz | seed 4 MHz |
+|---|---|---|---|---|---|---|---|---|
+| feeder | 2,404 | 1,900 | 148 | 607 | 110.4 | 115.9 | 123.2 | 116.2 |
+
+Against 122.1 to 131.2 MHz before, every seed still meets 107 MHz. The worst paths out of context are the queue's allocation pointer into the LUT RAM write enable of `rq_data` (seed 1, 9.06 ns), the local queue's metadata into its base skip (seeds 2 and 3) and the frame index into the remote read enables through the slot compare (seed 4, 8.61 ns), which stays combinational.
