@@ -45,7 +45,6 @@ module eth_mac_rx #(
   logic [11:0] byte_count;
   logic frame_good;
   logic crc_good;
-  logic long_enough;
   logic [15:0] destination_head;
   logic status_seen;
   logic link_bit;
@@ -87,13 +86,7 @@ module eth_mac_rx #(
 
   assign word_index = (ADDR_WIDTH + 2)'(position >> 2);
   assign byte_count = position - 12'd2;
-  assign crc_good = crc == CRC_RESIDUE && long_enough;
-
-`ifdef VERILATOR
-  always @(posedge clk or posedge rst)
-    if (!rst && long_enough != (position >= 12'd66))
-      $fatal(1, "eth_mac_rx: length flag differs from the position it follows");
-`endif
+  assign crc_good = crc == CRC_RESIDUE && position >= 12'd66;
   assign frame_good = !error_seen && !overflow && !too_long && !link_lost && crc_good;
 
   always_ff @(posedge clk or posedge rst)
@@ -101,7 +94,6 @@ module eth_mac_rx #(
       state <= IDLE;
       crc <= '1;
       position <= 12'd2;
-      long_enough <= 1'b0;
       word <= '0;
       error_seen <= 1'b0;
       overflow <= 1'b0;
@@ -134,7 +126,6 @@ module eth_mac_rx #(
           if (rx_dv) begin
             crc <= '1;
             position <= 12'd2;
-            long_enough <= 1'b0;
             word <= '0;
             error_seen <= rx_err;
             overflow <= 1'b0;
@@ -165,11 +156,8 @@ module eth_mac_rx #(
               overflow <= 1'b1;
             if (position >= 12'(MAX_BYTES + 2))
               too_long <= 1'b1;
-            else begin
+            else
               position <= position + 1'b1;
-              // position only steps by one from 2, so this flag is position >= 66 without the compare
-              if (position == 12'd65) long_enough <= 1'b1;
-            end
             // every byte rewrites its word, so the last word is whole when the frame ends
             fifo_wr_en <= fifo_ready && word_index < (ADDR_WIDTH + 2)'(fifo_free) && !too_long;
             fifo_wr_offset <= ADDR_WIDTH'(word_index);

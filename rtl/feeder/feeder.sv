@@ -852,61 +852,14 @@ module feeder
   logic                 remote_miss;
   logic                 remote_hit;
 
-  // The distance to the output, the queue fill and the last-sample flag are kept in registers
-  // of their own, because the feeder can be spread over the die and rr_valid drives the SRAM
-  // queue and every remote read register. Each equals the difference or compare it replaces.
-  logic [7:0]       remote_gap;
-  logic [7:0]       remote_gap_next;
-  logic             gap_negative;
-  logic             gap_near;
-  logic             gap_far;
-  logic [RQ_BITS:0] rq_count;
-  logic             sample_last;
-
   assign remote_take   = !remote_busy && remote_base_valid;
   assign remote_ahead  = remote_item - remote_next;
   // reads of frame F end with the last sample time before n_(F+1), when its slot may be written again
-  assign remote_closed = remote_slot != frame_index[SLOT_BITS-1:0] || sample_last;
-  assign remote_behind = gap_negative || (out_run && gap_near) || remote_closed;
-  assign rq_full       = rq_count[RQ_BITS];
-  assign rr_valid      = remote_busy && !remote_behind && !gap_far && !rq_full && remote_quiet == 7'd0;
-
-  assign remote_gap_next = remote_gap + 8'(active && !remote_take && remote_advance && remote_band)
-                           - 8'(active && consume_remote && out_phase == 4'd1);
-
-  always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) begin
-      remote_gap   <= '0;
-      gap_negative <= 1'b0;
-      gap_near     <= 1'b1;
-      gap_far      <= 1'b0;
-    end else if (!active) begin
-      remote_gap   <= '0;
-      gap_negative <= 1'b0;
-      gap_near     <= 1'b1;
-      gap_far      <= 1'b0;
-    end else begin
-      remote_gap   <= remote_gap_next;
-      gap_negative <= remote_gap_next[7];
-      gap_near     <= remote_gap_next < 8'(REMOTE_NEAREST);
-      gap_far      <= remote_gap_next > 8'(REMOTE_AHEAD);
-    end
-
-`ifndef SYNTHESIS
-  always @(posedge proc_clk or posedge proc_rst)
-    if (!proc_rst && (remote_gap != remote_ahead || gap_negative != remote_ahead[7]
-                      || gap_near != (remote_ahead < 8'(REMOTE_NEAREST)) || gap_far != (remote_ahead > 8'(REMOTE_AHEAD))
-                      || rq_count != rq_alloc - rq_head || sample_last != (feed_sample[7:0] == 8'hFF)))
-      $fatal(1, "feeder: registered remote read state differs from the counters it follows");
-`endif
-
-  always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst)
-      sample_last <= 1'b0;
-    else if (running && !active)
-      sample_last <= first_sample[7:0] == 8'hFF;
-    else if (running && phase == 4'd9)
-      sample_last <= next_sample[7:0] == 8'hFF;
+  assign remote_closed = remote_slot != frame_index[SLOT_BITS-1:0] || feed_sample[7:0] == 8'hFF;
+  assign remote_behind = remote_ahead[7] || (out_run && remote_ahead < 8'(REMOTE_NEAREST)) || remote_closed;
+  assign rq_full       = (rq_alloc - rq_head) == (RQ_BITS + 1)'(2 ** RQ_BITS);
+  assign rr_valid      = remote_busy && !remote_behind && remote_ahead <= 8'(REMOTE_AHEAD)
+                         && !rq_full && remote_quiet == 7'd0;
   assign rr_addr       = REMOTE_BASE + 21'({remote_band, remote_slot, remote_half, remote_pair});
   assign remote_issue  = rr_valid && rr_ready;
   assign remote_advance = remote_issue || (remote_busy && remote_behind);
@@ -962,7 +915,6 @@ module feeder
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
       rq_alloc     <= '0;
-      rq_count     <= '0;
       rq_resp      <= '0;
       rq_head      <= '0;
       remote_quiet <= '0;
@@ -970,10 +922,8 @@ module feeder
       rq_alloc     <= rq_alloc + (RQ_BITS + 1)'(remote_issue);
       rq_resp      <= rq_alloc + (RQ_BITS + 1)'(remote_issue);
       rq_head      <= rq_alloc + (RQ_BITS + 1)'(remote_issue);
-      rq_count     <= '0;
       remote_quiet <= active ? 7'(QUIET_CYCLES) : 7'd0;
     end else begin
-      rq_count <= rq_count + (RQ_BITS + 1)'(remote_issue) - (RQ_BITS + 1)'(remote_hit);
       if (remote_issue)
         rq_alloc <= rq_alloc + 1'b1;
       if (rr_rdata_valid && rq_resp != rq_alloc)
