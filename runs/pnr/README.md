@@ -568,3 +568,27 @@ The feeder's remote read request is a function of eight registers through a subt
 Hold with the routed clock delays: no endpoint of any seed has a negative slack (worst 0.397 ns), and 5, 6, 3 and 3 endpoints keep less slack than their uncertainty (smallest margins -0.044, -0.037, -0.044 and -0.037 ns), so hold is not shown. They are the remaining kinds of the list in `doc/clock_reset_plan.rst`: the CIC comb delay lines, single pipeline stages and a synchronizer's second flop, all across the quadrant boundary. No endpoint of the droop history or the two block RAMs is among them.
 
 Crossings: every routed cross-domain endpoint lies in a listed group on every seed (`tools/crossing_delays.py`, 45 groups, 25 gray pointers), largest gray-pointer bit skew 0.95 ns of 8.00. The placement picture of the committed seed is `placement_run13_seed1.png`.
+
+## Run 14: registered remote read state in the feeder
+
+Commit cba224d added to run 13's RTL the feeder's registered remote read state and the receive MAC's length flag (`runs/ooc_feeder`), with every unit testbench and all 32 top-level cases bit-exact (1,513 s on eight jobs). `make synth` gave 58,646 LUTs, 157 DP16KD, 132 MULT18X18D and 58,275 flip-flops, and `flow/pnr.sh` placed and routed the four seeds on the frozen pins with router1, started at 05:04 UTC.
+
+| Clock (target MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| proc_clk (80) | not finished | **70.26** | 86.93 | **73.20** |
+| sram_clock (100) | | 132.54 | 134.84 | 131.98 |
+| eth_tx_clk (125) | | 158.86 | 166.11 | 161.60 |
+| eth0_rxc, eth1_rxc (125) | | 184.09, 175.25 | 185.84, 187.41 | 176.37, 184.81 |
+| adc0_clk, adc1_clk (80) | | 167.11, 167.00 | 159.39, 156.32 | 160.00, 163.45 |
+
+Only seed 3 meets every clock. Seed 1's router was still at about 20,000 arcs after 80 minutes and slowing to 49 s for every thousand, as seed 1 of run 12 did, and the run was left unfinished when the work stopped, so it gives no figure. The placer's proc_clk estimates were 59.56, 49.50, 59.99 and 53.26 MHz.
+
+```
+seed 2, 14.23 ns: a remote queue pointer (97,91) -> rr_valid (36,90) -> (103,91) -> remote_issue -> queue pointer and count adders (41,93) -> (43,93)
+seed 4, 13.66 ns: back[1].engine_remote.fir.multiply coefficient_3 (97,69) -> MULT18X18D (27,10), 6.04 ns -> product_im_4 (73,50), 7.23 ns
+seed 4, 13.01 ns: control.period -> dump period tracking (feed_frame_low) -> swap -> dump flag enables
+```
+
+The registered state took the compares out of `rr_valid`, but the feeder still spans columns 36 to 103 on seed 2, and the request now runs from the queue pointers through `rr_valid` and the issue back into the pointer and count adders in one cycle. On seed 4 the placer put a remote engine's multiplier 70 columns from its coefficient register and 46 from the first of its two product registers, so the second register of the engine change did not land beside it. The multiplier's own input and output registers (MULT18X18D REG_INPUTA/B, REG_OUTPUT) would hold both ends inside the block; the flow maps multipliers without them. Because run 14 met every clock on one seed and run 13 on two, the committed seed among them, the RTL goes back to that of run 13 (commit 0022857 restores the two files of 4f69ef7), and the change stays in the history at cba224d.
+
+The three full-size attempts on the release 1.1 RTL (runs 11, 13 and 14, each with the fixes that the reports of the one before justified) all miss the criterion of the committed seed and two more. The best is run 13: seeds 1 and 4 meet every clock, and seed 1 packs.
