@@ -329,6 +329,7 @@ def write_record(path, results, efficiency, check, command, elapsed, processes, 
             "that of the quasar cases.",
             "",
         ]
+    alias = stats.alias_share_weights(order)
     lines += [
         "## Loss budget",
         "",
@@ -339,12 +340,12 @@ def write_record(path, results, efficiency, check, command, elapsed, processes, 
         "|---|---|---|",
         f"| filter bank | {stats.pfb_efficiency():.3f} | consecutive spectra overlap by {pfb.TAPS - 1} of their "
         f"{pfb.TAPS} frames, so their noise is correlated |",
-        f"| alias weights | {stats.weighting_efficiency(False, order):.3f} | bins near the channel edge carry "
+        f"| alias weights | {stats.weighting_efficiency(False, order, alias):.3f} | bins near the channel edge carry "
         "CIC alias power |",
-        f"| comb bins | {stats.weighting_efficiency(True, order) / stats.weighting_efficiency(False, order):.3f} | "
+        f"| comb bins | {stats.weighting_efficiency(True, order, alias) / stats.weighting_efficiency(False, order, alias):.3f} | "
         "every 16th bin is left out of the sum |",
-        f"| product | {stats.pfb_efficiency() * stats.weighting_efficiency(True, order):.3f} | expected RMS / bound "
-        f"{1 / (stats.pfb_efficiency() * stats.weighting_efficiency(True, order)):.3f} |",
+        f"| product | {stats.pfb_efficiency() * stats.weighting_efficiency(True, order, alias):.3f} | expected RMS / bound "
+        f"{1 / (stats.pfb_efficiency() * stats.weighting_efficiency(True, order, alias)):.3f} |",
         "",
         "loss_audit.md accounts for the rest of the quasar figures.",
         "",

@@ -361,12 +361,18 @@ def pfb_efficiency():
     return signal / math.sqrt(variance * pfb.POINTS)
 
 
-def weighting_efficiency(comb_excluded, cic_order=CIC_ORDER):
+def alias_share_weights(cic_order=CIC_ORDER):
+    """Bin weights of release 1.0, round(255 x alias share), in natural bin order."""
+    kk = pfb.signed_bin(np.arange(pfb.POINTS))
+    return tuple(int(math.floor(255 * fit.alias_fraction(int(k), cic_order) + 0.5)) for k in kk)
+
+
+def weighting_efficiency(comb_excluded, cic_order=CIC_ORDER, weights=None):
     """SNR of the weighted channel sum over that of all 128 bins of an ideal channel, counting
     the alias fraction of each bin and the bins left out."""
     kk = pfb.signed_bin(np.arange(pfb.POINTS))
     share = np.array([fit.alias_fraction(int(k), cic_order) for k in kk])
-    weights = np.array(fit.bin_weights(cic_order), dtype=float)
+    weights = np.array(fit.bin_weights(cic_order) if weights is None else weights, dtype=float)
     if comb_excluded:
         weights[(np.arange(pfb.POINTS) & 15) == COMB_BIN] = 0
     return (weights * share).sum() / math.sqrt(pfb.POINTS * (weights ** 2).sum())

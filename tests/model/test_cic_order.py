@@ -132,3 +132,10 @@ def test_dor_trial_of_each_order(monkeypatch):
     assert diagnostics["threshold"] == [1284, 1284]
     assert abs(error) < 3 * stats.cramer_rao(stats.effective_frequencies("dor"), case.snr)
     assert tables_used == [fit.power_weights(5), fit.power_weights(6)]
+
+
+def test_alias_share_weights_of_the_loss_budget():
+    # the record's loss budget rates the release 1.0 weights, round(255 x alias share)
+    weights = stats.alias_share_weights(5)
+    assert max(weights) == 255 and len(weights) == 128
+    assert round(stats.weighting_efficiency(False, 5, weights), 5) == 0.96963
