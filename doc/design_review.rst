@@ -174,7 +174,7 @@ The plan was read against the requirements before any design work, with concrete
      - With the power weights and the 64-step fringe table the zero-rate quasar case reads 1.096 over 10,000 trials. At a scatter of 0.7% a run reads above 1.10 with probability 0.30, and the masked case runs through the same chain.
      - The remaining losses that the loss audit names are measured and taken where a well-founded measure exists, and the trial count of each quasar case and of the masked case is fixed in the specification before the run, so that 1.10 lies at least two standard errors above the expected figure.
      - Delay statistics at the counts of the specification with their 95% intervals (``runs/delay_stats``).
-     - Open. The counts are fixed in the specification: 150,250 trials at zero rate (expected 1.096), 14,000 at 18 kHz (1.087), and 10,000 for the masked case, whose expected 1.102 no count can bring under the rule. The 18 kHz case reads 1.095 (1.082 to 1.107), met; the zero-rate case has run 46,000 of its trials, 1.094 (1.087 to 1.101). The audit on the design chain names three measures for the remaining losses (a comb replica taken off ahead of the quantizer, the calibration from all eight comb tones, host-set channel weights in the fit), measured on paired trials at 0.9951, 0.9975 and 0.9980 of the RMS; none is in the chain or the RTL (``runs/delay_stats/attempts.md``).
+     - Open. The counts are fixed in the specification: 150,250 trials at zero rate (expected 1.096), 14,000 at 18 kHz (1.087), and 10,000 for the masked case, whose expected 1.102 no count can bring under the rule. The 18 kHz case reads 1.095 (1.082 to 1.107), met; the zero-rate case has run 110,250 of its trials, 1.092 (1.087 to 1.096). The audit on the design chain names three measures for the remaining losses (a comb replica taken off ahead of the quantizer, the calibration from all eight comb tones, host-set channel weights in the fit), measured on paired trials at 0.9951, 0.9975 and 0.9980 of the RMS; none is in the chain or the RTL (``runs/delay_stats/attempts.md``).
    * - R28
      - minor
      - Alias share over expected bin power peaks at 1.34 times its centre value at abs(kk) = 58 and 59, so weights of round(255 a) would reach 343 and the channel sums would pass the specification's 2^54 bound, which rests on 8-bit weights.
@@ -198,10 +198,10 @@ The plan was read against the requirements before any design work, with concrete
      - On every seed of run 11 one cycle carries port 1's transmit FIFO free count through its compare, port 1's ready, the dump transmitter's valid and taken, the dump's segment and cut decisions and its enables, across three units (12.04 to 12.83 ns). Port 0's framer has the same chain from its FIFO into its header enables (12.79 ns on seed 2).
      - The senders register their ready and room checks from the FIFO's next free count, which equals the old compare in every cycle the FIFO is ready. The dump transmitter and the dump flag the last byte and the last segment a cycle ahead.
      - ``tb/eth``, ``tb/vdif``, ``tb/control`` and ``tb/interface`` with simulation checks of each registered flag against the decode it replaces; every top-level case.
-     - Fixed in the RTL of 4f69ef7, with all 32 top-level cases bit-exact. A planted one-cycle-stale free count is caught only by the new simulation check, not by the top-level vectors, and a dump cut in its last segment is not exercised (README, known issues). Full size in run 13 (``runs/pnr``).
+     - Fixed in the RTL of 4f69ef7, with all 32 top-level cases bit-exact. A planted one-cycle-stale free count is caught only by the new simulation check, not by the top-level vectors, and a dump cut in its last segment is not exercised (README, known issues). No group of this chain reaches 12.5 ns on any seed of run 13 (``runs/pnr``).
    * - R32
      - serious
      - Units that the placer spreads over the die put a long route in front of several LUT levels or of a combinational multiplier: a local engine's beat decode driving clock enables from column 9 to 89 (13.11 ns), a remote engine's filter multiplier 77 columns from its tap register (13.24 ns), the time base between the PPS pad and its second register (13.66 ns), the period marker into the correlator's opening (13.62 ns), and the droop compensator's channel select and the phase-calibration rotation select (up to 12.22 ns).
      - Decodes are registered a cycle ahead so that each enable comes from one register. The engine and fit multipliers get a second register on each side, with the cycle taken out of a later adder stage. The time base registers its start, window and second-end conditions ahead, so the PPS level is its only late input. The marker takes a new second from the lowest second bit, with both marks registered ahead. The droop's channel word is fetched into a register, with the cycle taken out of the CIC comb. No latency at a unit port moves, so D_OPEN stays 1,420.
      - ``tb/pfb`` with its new engine latency check (1,317 cycles), ``tb/fit``, ``tb/timebase``, ``tb/frontend``, every top-level case, the units out of context.
-     - Fixed in the RTL of 4f69ef7, with the unit testbenches and all 32 top-level cases bit-exact and the units out of context on four seeds. Full size in run 13 (``runs/pnr``).
+     - Open. The named paths are gone from run 13 (seeds 1 and 4 meet every clock), but the feeder's remote read request, which the listing of run 11 had at 11.37 ns, misses on seeds 2 and 3, and a remote engine multiplier placed far from both its registers misses on seed 4 of run 14 (``runs/pnr``, README known issue 1).

@@ -28,9 +28,9 @@ The four filter-bank engines take 80 multipliers and the two correlators 18, so 
 Placement without regions
 -------------------------
 
-The committed flow places without regions, so the placement follows from the pins, the multiplier and block RAM rows and the netlist. The release netlist fills 80% of the TRELLIS_COMB cells (67,013 of 83,640), 73% of the block RAMs and 84% of the multipliers. Without regions it meets every clock on seeds 1 and 3 of run 9 of ``runs/pnr``, and seed 1 is the committed seed of ``flow/pnr.sh``. Its placement is in ``runs/pnr/placement_run9_seed1.png``: the four filter-bank engines on the left, the front end across the upper half, the correlators and the fit on the right, and the SRAM controller and feeder along the bottom. router1 took 32 to 77 minutes of routing a seed in run 9, and router2 does not converge at this fill.
+The committed flow places without regions, so the placement follows from the pins, the multiplier and block RAM rows and the netlist. The netlist of the image (commit 4f69ef7) fills 81% of the TRELLIS_COMB cells (68,032 of 83,640), 75% of the block RAMs and 84% of the multipliers. Without regions it meets every clock on seeds 1 and 4 of run 13 of ``runs/pnr``, and seed 1 is the committed seed of ``flow/pnr.sh``. Its placement is in ``runs/pnr/placement_run13_seed1.png``. router1 took 54 to 68 minutes a seed in run 13, and router2 does not converge at this fill. In runs 12 and 14 the router on seed 1 slowed to tens of seconds for every thousand arcs with about 20,000 to 218,000 arcs left and did not finish.
 
-The worst proc_clk path of each seed is routing across the die inside or between units that the placer spread: the port 1 parser on seed 1 (11.98 ns), a correlator's rotator on seed 3 (12.16 ns), the port 0 counters on seed 4 (12.55 ns, missed by 0.3 MHz) and the SRAM local-read queue's full flag into the feeder on seed 2 (13.59 ns, missed). The remote engine path of run 8, from a history register at column 9 to its multiplier at column 96, is gone since the engines register their multiplier inputs.
+``tools/sta_paths.py`` lists every proc_clk endpoint of a routed seed by unit. The units that the placer spreads decide each seed: on seeds 2 and 3 of run 13 the feeder reaches from column 19 to 103, and its remote read request misses proc_clk (12.84 and 14.92 ns), while on seed 4 of run 14 a remote engine's multiplier sits 70 columns from its coefficient register (13.66 ns). The release 1.0 paths, the remote engine's history register far from its multiplier in run 8 and the SRAM local-read queue's full flag into the feeder in run 9, are gone.
 
 Unit regions
 ------------

@@ -44,41 +44,41 @@ The top-level runner builds each parameter set once, then runs the cases `TOP_JO
 
 ## Status
 
-Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2a7d340 (`runs/release`). Release 1.1 is not declared. Its RTL is in this tree: the host-loaded interference mask, the power bin weights and the 64-step fringe table of the quasar measure, the registered ready of the SRAM request queues, the retimed port 1 parser, port 0 counter bank and correlator rotator, the dump cut-off at the opening that reuses its bank, the PHY setup status bits, one calibration pair rule in the model and the RTL, and the port 1 source port and MDIO preamble fixes found by the interface tests. It does not yet close at full size, and `make release` has not run on it. Each figure below names the commit and run that made it. The RTL changed last at commit 0d5d277, whose only change is the dump's period tracking, so rows that name an earlier commit of the release 1.1 RTL (2a3de61, 03d88ac) hold for every other unit.
+Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2a7d340 (`runs/release`). Release 1.1 is not declared. Its RTL is in this tree: the host-loaded interference mask, the power bin weights and the 64-step fringe table of the quasar measure, the registered ready of the SRAM request queues, the retimed port 1 parser, port 0 counter bank and correlator rotator, the dump cut-off at the opening that reuses its bank, the PHY setup status bits, one calibration pair rule in the model and the RTL, the port 1 source port and MDIO preamble fixes found by the interface tests, and the full-size path fixes that follow the listing of every long path of run 11 (registered handshake flags, engine and fit multipliers with a register on each side, registered decodes in the engines, time base and period marker, the droop history in LUT RAM). No latency at a unit port moved. `make release` has not run on it. Each figure below names the commit and run that made it. The RTL is that of commit 4f69ef7: commit cba224d added a registered remote read state to the feeder and a length flag to the receive MAC for run 14, and commit 0022857 took both back after that run.
 
 | Item | Result | Run |
 |---|---|---|
 | Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs; the pin table and the LPF are those of release 1.0 (`git diff 2a6e85b -- constraints/` is empty) | `make pincheck`, `tests/test_pincheck.py`, `runs/pnr` (run 11) |
-| Model and check tests | 436 pytest tests pass and 2 are expected failures (the ecppll comparison and the sixth-order droop ripple) in the clean-clone CI run at 9496647 | `make pytest` |
+| Model and check tests | 442 pytest tests pass and 2 are expected failures (the ecppll comparison and the sixth-order droop ripple) in the clean-clone CI run at c12266d, the path listing's six tests among them | `make pytest` |
 | Interference mask in the model | four-slot store, correlator gate, fit exclusion, dump version 2 (68,276 bytes); 45 tests written from the specification apart from the model code pass, and thirteen faults planted in the model are each caught | `tests/model/test_mask.py`, `tests/model/test_mask_slots.py` |
-| Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at 03d88ac, the control unit again at 0d5d277 (6,938 checks): the correlator with masked bins, a masked opening spectrum and slot changes at an opening, the control unit with the commit one cycle before and in the deciding cycle, a replaced commit, the proc reset and the cut-off with the transmitter held, the fit with excluded bins and at the largest sums, the feeder on the 64-step table | `make unit` |
+| Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at 4f69ef7 (`make unit`) and in the clean-clone CI run at c12266d; the engine testbench checks the engine latency of 1,317 cycles on which D_OPEN rests, and the registered handshake, feeder and receive MAC flags are checked against the decodes they replace. Covered cases include the correlator with masked bins, a masked opening spectrum and slot changes at an opening, the control unit with the commit one cycle before and in the deciding cycle, a replaced commit, the proc reset and the cut-off with the transmitter held, the fit with excluded bins and at the largest sums, the feeder on the 64-step table | `make unit` |
 | Interface tests | nine concurrent-request outcomes that rested on reading the RTL alone have directed tests in `tb/interface` (2,680 checks at 03d88ac); the tenth, the older dump after an overrun, gave way to the cut-off, which the control and top-level testbenches cover | `runs/interface` |
-| Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off (commits over port 1 in mid-run, exactly one cycle before and in a deciding cycle, a replaced commit, a commit dropped by a proc reset, a channel and every bin masked, port 1 held off across a swap); all 32 bit-exact in the clean-clone CI run at 9496647 (1,337 s on twelve jobs), after the testbench's release latency of a timed commit moved to 540 cycles with the parser's retiming | `runs/top` |
-| Planted faults | F01, F03 to F09 caught; F08 (mask bit of the bit-reversed bin in the correlator) and F09 (dump and fit reading the mask in force instead of the finished one) are new, both chosen; F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
-| Stated rates | one full station second on the release 1.1 RTL of 03d88ac: 40 of 40 checks, 2,386 s | `make rates` |
-| Delay statistics | design chain (power weights, 64-step fringe table) at the counts that the specification fixed before the run: quasar at 18 kHz 1.095 of the bound (95% 1.082 to 1.107, 14,000 trials), met; masked interference case 1.099 (1.084 to 1.114, 10,000), met, with the unmasked case at 4.200 (1,000); DOR tones 0.991 and 0.955 (1,000 each), met; quasar at zero rate **incomplete**, 1.094 (1.087 to 1.101) over 46,000 of its 150,250 trials | `runs/delay_stats` |
-| Synthesis | 58,875 LUTs, 157 DP16KD, 132 MULT18X18D, 59,383 flip-flops at 2a3de61 (70%, 75% and 85% of the device); the mask takes three DP16KD against the plan's two to four | `runs/synth` |
-| Units out of context | four seeds each on the release 1.1 RTL: SRAM controller 165.2 to 176.2 MHz (proc_clk) and 158.3 to 173.7 (sram_clock) against its own 133; correlator with mask and rotator 112.8 to 116.7; control 110.3 to 116.9; fit 108.6 to 112.7; feeder 122.1 to 131.2; port 0 119.0 to 127.6; port 1 135.1 to 148.5. The filter-bank engines and the front end are unchanged since the release 1.0 runs (155.4 to 163.8 and 108.1 to 113.7) | `runs/ooc_*` |
-| Full-size place and route | run 11 (2a3de61, router1, frozen pins): all four seeds route, and every clock but proc_clk is met on every seed; proc_clk **missed** at 79.73, 76.28, 75.53 and 73.19 MHz. Run 12 (0d5d277) was stopped unfinished, with seed 1's router not converging | `runs/pnr` |
-| Hold | not shown on any seed: with the routed clock delays no endpoint of run 9 or run 11 has a negative slack (worst 0.397 ns), but 1 to 7 flip-flop hops a seed across the boundary of the left and right quadrants keep less slack than the uncertainty of the clock delays (smallest margins -0.030 to -0.044 ns) | `runs/pnr` (runs 10 and 11), `doc/clock_reset_plan.rst` |
-| Clock crossings | 631 crossing endpoints in 91 listed groups at 0d5d277 (`make cdc`); the mask adds no crossing. On the four seeds of run 11 every routed cross-domain endpoint lies in a listed group, largest first-stage arrival 2.63 ns of 8.00, largest gray-pointer bit skew 0.86 ns | `runs/pnr` |
+| Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off (commits over port 1 in mid-run, exactly one cycle before and in a deciding cycle, a replaced commit, a commit dropped by a proc reset, a channel and every bin masked, port 1 held off across a swap); all 32 bit-exact at 4f69ef7 (1,315 s on ten jobs), in the clean-clone CI run at c12266d (1,352 s on twelve) | `runs/top` |
+| Planted faults | F01, F03 to F09 caught at 4f69ef7 and in the CI run at c12266d, after the anchors of F06 and F07 followed the pipelined engine and fit tap lines; F08 (mask bit of the bit-reversed bin in the correlator) and F09 (dump and fit reading the mask in force instead of the finished one) are new, both chosen; F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
+| Stated rates | one full station second at 4f69ef7: 40 of 40 checks, 2,547 s | `make rates` |
+| Delay statistics | design chain (power weights, 64-step fringe table) at the counts that the specification fixed before the run: quasar at 18 kHz 1.095 of the bound (95% 1.082 to 1.107, 14,000 trials), met; masked interference case 1.099 (1.084 to 1.114, 10,000), met, with the unmasked case at 4.200 (1,000); DOR tones 0.991 and 0.955 (1,000 each), met; quasar at zero rate **incomplete**, 1.092 (1.087 to 1.096) over 110,250 of its 150,250 trials | `runs/delay_stats` |
+| Synthesis | 58,662 LUTs, 157 DP16KD, 132 MULT18X18D, 830 LUT RAMs and 58,276 flip-flops at 4f69ef7 (70%, 75% and 85% of the device), against 58,875 LUTs and 59,383 flip-flops at 2a3de61; the mask takes three DP16KD against the plan's two to four | `runs/synth` |
+| Units out of context | four seeds each against 107 MHz: local engine 157.3 to 170.1 and remote engine 142.3 to 157.4 (4f69ef7 RTL); fit 110.4 to 115.5; one front-end band 118.3 to 127.5; control 124.2 to 131.2; port 0 116.0 to 124.1 and port 1 126.8 to 133.5 on proc_clk, with port 1's receive clock **missed** at 117.9 and 111.6 MHz on seeds 2 and 3 against 125 (unchanged receive MAC); correlator 112.8 to 116.7; SRAM controller 165.2 to 176.2 (proc_clk) and 158.3 to 173.7 (sram_clock). feeder 122.1 to 131.2 (unchanged since those runs) | `runs/ooc_*` |
+| Full-size place and route | run 13 (4f69ef7, router1, frozen pins): all four seeds route; seeds 1 (committed) and 4 meet every clock (proc_clk 83.95 and 88.41 MHz); seeds 2 and 3 **miss** proc_clk at 77.86 and 67.02 MHz on the feeder's remote read request, and seed 3 also eth1_rxc at 121.43 MHz. Run 14 (cba224d, since taken back) met every clock on seed 3 alone (86.93 MHz), and run 11 (2a3de61) on none | `runs/pnr` |
+| Hold | not shown on any seed: with the routed clock delays no endpoint of runs 9, 11 or 13 has a negative slack (worst 0.397 ns), but 3 to 6 flip-flop hops a seed of run 13 across the boundary of the left and right quadrants keep less slack than the uncertainty of the clock delays (smallest margins -0.037 to -0.044 ns); the droop history and the two block RAMs of the earlier lists are no longer among them | `runs/pnr` (runs 10, 11 and 13), `doc/clock_reset_plan.rst` |
+| Clock crossings | 631 crossing endpoints in 91 listed groups at 4f69ef7 (`make cdc`); the mask adds no crossing. On the four seeds of run 13 every routed cross-domain endpoint lies in a listed group, largest gray-pointer bit skew 0.95 ns of 8.00 | `runs/pnr` |
 | SRAM request queues | ready registered with one entry kept for the push it cannot see; the Murphi queue model passes (57,121 states) and stops on overflow without the kept entry; the SymbiYosys proof on the RTL passes at four entries and fails without it | `formal/request_queue.m`, `formal/sram_queue`, `runs/ooc_sram`, `runs/murphi` |
-| Murphi models | 14 of 15 runs of `formal/run.sh` passed on the timing branch of the release 1.1 RTL; `pipe_wait_lr` (unchanged) timed out at 287 s on two loaded cores and passed on three in 209 s | `runs/murphi` |
-| Four-state run | no unknown control output after reset on the release 1.1 RTL of 03d88ac (400 samples) | `tb/top/xcheck.sh` |
-| Gate-level smoke test | the netlist of the release 1.1 RTL (2a3de61) and one of 1df050b load a mask of 17 bins over port 1, commit it, read `mask_pending` and `mask_active` across the first opening and apply it to every bin of the opening spectra in both correlators, with the RTL and netlist traces alike; no period ends in the run, so the dump's mask fields are not exercised at gate level | `runs/gate` |
-| Line coverage, bitstream | not run on the release 1.1 RTL (no seed meets every clock); release 1.0 figures in `runs/release` | |
+| Murphi models | 14 of 15 runs of `formal/run.sh` passed on the timing branch of the release 1.1 RTL, not run again after the path fixes, whose flags equal the decodes they replace; `pipe_wait_lr` (unchanged) timed out at 287 s on two loaded cores and passed on three in 209 s | `runs/murphi` |
+| Four-state run | no unknown control output after reset at 4f69ef7 (400 samples) | `tb/top/xcheck.sh` |
+| Gate-level smoke test | the netlist of 4f69ef7 (13 trace lines alike, 768 s) and before it those of 2a3de61 and 1df050b load a mask of 17 bins over port 1, commit it, read `mask_pending` and `mask_active` across the first opening and apply it to every bin of the opening spectra in both correlators, with the RTL and netlist traces alike; no period ends in the run, so the dump's mask fields are not exercised at gate level | `runs/gate` |
+| Line coverage, bitstream | line coverage not measured on the release 1.1 RTL (release 1.0 figures in `runs/release`); the committed seed of run 13 packs into a bitstream with `ecppack` (not committed) | `runs/pnr` |
 
-A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit 9496647 in 1,417 s, beside four nextpnr runs, with 436 pytest tests passing and 2 expected failures, every unit testbench including `tb/interface`, all 32 top-level cases bit-exact (1,337 s on twelve jobs after 316 s of vectors and builds), synthesis, the pack, the crossing check (631 endpoints in 91 groups) and the planted faults F01 and F03 to F09 caught. The commits after it change documents and run records only.
+A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit c12266d beside four nextpnr runs, with 442 pytest tests passing and 2 expected failures, every unit testbench including `tb/interface`, all 32 top-level cases bit-exact (1,352 s on twelve jobs), synthesis, the pack, the crossing check (631 endpoints in 91 groups) and the planted faults F01 and F03 to F09 caught. The commits after it change documents, run records, the statistics record's loss budget (one model function and its test), and take the feeder and the receive MAC through the change of run 14 and back to that commit's RTL.
 
 ## Known issues
 
 Each missed target, failing test and open item, with its reason.
 
-1. Full-size timing of the release 1.1 RTL misses proc_clk on all four seeds of run 11 (79.73, 76.28, 75.53 and 73.19 MHz, `runs/pnr`). The four paths of release 1.0 are gone from the reports. The committed seed's worst path, the dump's 32-bit compare of `feed_frame`, is removed at commit 0d5d277. Run 12 placed that commit and was stopped unfinished, with seed 1's router not converging after 70 minutes, so no full-size figure of 0d5d277 exists. The other seeds are limited by units that the placer spread across the die: a local engine's beat decode between columns 9 and 89, a remote engine's multiplier 77 columns from its tap register, and the time base between the PPS pad and its second register at column 94. Each has at most one LUT on its long route except the beat decode, so a fix needs more pipeline registers in the engines and the time base (whose latencies the specification fixes, and the deciding cycle with them) or a placement that keeps each unit together, which the unit regions of runs 7 and 8 did not give (item 17). Release 1.0 met every clock on seeds 1 and 3 of run 9 (83.47 and 82.20 MHz).
-2. Hold is checked from nextpnr's detailed timing report and the routed clock delays (`tools/hold_check.py`, with `flow/clock_delays.py` as a post-route script of `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. nextpnr gives every pip of the global networks a placeholder delay of 50 ps, so the check counts the placeholder delay of the clock pips that launch and capture do not share as the uncertainty of the skew. That is a rule of the check, not a data-sheet figure. No endpoint of the four seeds of run 9 or run 11 has a negative slack, but on every seed 1 to 7 flip-flops fed straight from a flip-flop across the boundary between the left and right quadrants keep less slack (0.456 to 0.470 ns) than their 0.50 ns of uncertainty. Hold is therefore not shown on any seed, and `flow/pnr.sh` fails on it. A skew of 0.456 ns or less between the two quadrant networks would show it. `doc/clock_reset_plan.rst` names the paths and the RTL or region change that removes each kind; none was made. The earlier record of 0.107 ns beyond an assumed 0.30 ns on every seed of run 9 was the first clock line of each seed; the check's own proc_clk figures were 0.027 ns on seeds 1 and 4 (`runs/pnr`, run 10). Crossings from another clock source are compared as if both sources switched together and fail only on a negative slack. The delay-line controls of the input delays (36 endpoints) and the pad inputs and outputs are not checked.
-3. The quasar delay statistic at zero rate is incomplete: 46,000 of the 150,250 trials that the specification fixes give 1.094 of the bound (95% 1.087 to 1.101). The count follows the rule that puts 1.10 two standard errors above the expected 1.096, and the remaining 104,250 trials need 29 to 58 process-hours on this machine; the run resumes from its saved chunks (`tools/delay_stats.py --cases 0`). The loss audit on the design chain (`runs/delay_stats/loss_audit.md`, `attempts.md`) finds three measures for the two remaining losses, none in the model chain or the RTL: a comb replica taken off each channel ahead of the quantizer from the phase-calibration fold bins (RMS ratio 0.9951, about 4 DP16KD and 300 to 500 LUTs), the calibration taken from all eight comb tones (0.9975, about 200 LUTs and 3,600 fit cycles) and host-set channel weights in the fit (0.9980, about 40 LUTs and a register). With all three the expected figures become 1.086 at zero rate, 1.077 at 18 kHz and 1.092 masked, which need 12,250, 10,000 and 37,500 trials by the rule.
+1. Full-size timing of the release 1.1 RTL does not meet the criterion of the committed seed and two of the other three, after three attempts that each took the fixes the reports of the one before justified (`runs/pnr`). Run 11 (2a3de61) missed proc_clk on every seed (79.73, 76.28, 75.53 and 73.19 MHz). Its listing of every path over 11 ns (`tools/sta_paths.py`, now part of `flow/pnr.sh`) led to the pipeline and handshake fixes of 4f69ef7, and run 13 on that RTL meets every clock on seeds 1 (committed, proc_clk 83.95 MHz) and 4 (88.41 MHz) and misses proc_clk on seeds 2 and 3 (77.86 and 67.02 MHz) and eth1_rxc on seed 3 (121.43 MHz). This is the best figure, and the RTL of the image. Both proc_clk misses are the feeder's remote read request, a function of eight registers that enables the SRAM request queue and every remote read register, with the feeder spread over columns 19 to 103. Run 14 registered that request's distance, fill and last-sample terms (cba224d) and met every clock on seed 3 alone (86.93 MHz): the request still loops from the queue pointers through the issue into the pointer adders on seed 2 (70.26 MHz), a remote engine's multiplier sat 70 columns from its coefficient register on seed 4 (73.20 MHz), and seed 1's router did not finish. The change was taken back. What remains is a request interface of the feeder with a registered issue (a protocol change at the SRAM queue) and the multipliers' own input and output registers inside the MULT18X18D blocks, which the flow does not map; unit regions stalled the placer in release 1.0 (item 17) and were not tried again. Release 1.0 met every clock on seeds 1 and 3 of run 9 (83.47 and 82.20 MHz).
+2. Hold is checked from nextpnr's detailed timing report and the routed clock delays (`tools/hold_check.py`, with `flow/clock_delays.py` as a post-route script of `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. nextpnr gives every pip of the global networks a placeholder delay of 50 ps, so the check counts the placeholder delay of the clock pips that launch and capture do not share as the uncertainty of the skew. That is a rule of the check, not a data-sheet figure. No endpoint of the seeds of runs 9, 11 and 13 has a negative slack, but on every seed 3 to 7 flip-flops fed straight from a flip-flop across the boundary between the left and right quadrants keep less slack (0.456 to 0.470 ns) than their 0.50 ns of uncertainty. Hold is therefore not shown on any seed, and `flow/pnr.sh` fails on it. A skew of 0.456 ns or less between the two quadrant networks would show it. Of the kinds that `doc/clock_reset_plan.rst` names, the droop history now sits in LUT RAM and the fit's local records and the phase-calibration bins carry `no_rw_check`, and none of them is among the endpoints of run 13. The CIC comb delay lines stay in flip-flops, because LUT RAM there would take about 805 more logic cells a band in a design limited by logic cells, and single pipeline stages and a synchronizer's second flop have no RTL fix; a region per unit would keep them off the boundary (item 17). The earlier record of 0.107 ns beyond an assumed 0.30 ns on every seed of run 9 was the first clock line of each seed; the check's own proc_clk figures were 0.027 ns on seeds 1 and 4 (`runs/pnr`, run 10). Crossings from another clock source are compared as if both sources switched together and fail only on a negative slack. The delay-line controls of the input delays (36 endpoints) and the pad inputs and outputs are not checked.
+3. The quasar delay statistic at zero rate is incomplete: 110,250 of the 150,250 trials that the specification fixes give 1.092 of the bound (95% 1.087 to 1.096). The count follows the rule that puts 1.10 two standard errors above the expected 1.096, and the remaining 40,000 trials need about 11 to 22 process-hours on this machine; the run resumes from its saved chunks (`tools/delay_stats.py --cases 0`). The loss audit on the design chain (`runs/delay_stats/loss_audit.md`, `attempts.md`) finds three measures for the two remaining losses, none in the model chain or the RTL: a comb replica taken off each channel ahead of the quantizer from the phase-calibration fold bins (RMS ratio 0.9951, about 4 DP16KD and 300 to 500 LUTs), the calibration taken from all eight comb tones (0.9975, about 200 LUTs and 3,600 fit cycles) and host-set channel weights in the fit (0.9980, about 40 LUTs and a register). With all three the expected figures become 1.086 at zero rate, 1.077 at 18 kHz and 1.092 masked, which need 12,250, 10,000 and 37,500 trials by the rule.
 4. The masked interference case meets 1.10 at 1.099 (1.084 to 1.114, 10,000 trials), but its expected figure is 1.102, so no trial count meets the two-standard-error rule, and its count stays at 10,000 (specification, Delay error). The eight bins it leaves out carry the full alias share while the bound counts them as average bins, a loss of 0.55%. The noise-only check of the 2-bit efficiency of the bins left in passed at 1.95 standard errors (0.7900 against 0.7857), and a finer single-station measurement puts the model's efficiency 0.6% above the formula, so the bound is about 0.6% generous and a longer check would likely fail it. The 18 kHz quasar case meets 1.10 at 1.095 (1.082 to 1.107) over its 14,000 trials, with less margin than the rule intends, because its last 4,000 trials read 1.113 alone. The expected figures that set the counts come from the first trials of each case, so those cases are not independent of their counts.
-5. Estimates: the whole design is 58,875 LUTs at commit 2a3de61 (58,359 in release 1.0) against an estimate of 57,500 (the requirements' 53,500 with the architecture's two rows of additions), 157 DP16KD against about 177 (the plan adds 2 to 4 for the mask) and 132 multipliers against 148 (`runs/synth`). The four 8-tap engines take about 14,600 LUTs, 76 DP16KD and 80 MULT18X18D against the requirements' filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers, because the quasar delay target needs eight taps (`runs/delay_stats/attempts.md`): the seven-frame histories, the two-port copies of the local partial-sum table and the remote coefficient ROM take the added block RAMs, and the remote engines' eight more taps the multipliers. Inside the design the group-delay fit uses about 7,500 LUTs against 3,000 (its multiplier, divider and CORDIC datapath and sequencer, with the mask in block RAM and the settings in LUT RAM), the control unit 4,302 against 1,500 and the Ethernet ports 6,200 against 4,400. No unit was cut or padded to meet an estimate.
+5. Estimates: the whole design is 58,662 LUTs at commit 4f69ef7 (58,875 at 2a3de61 before the path fixes, 58,359 in release 1.0) against an estimate of 57,500 (the requirements' 53,500 with the architecture's two rows of additions), 157 DP16KD against about 177 (the plan adds 2 to 4 for the mask) and 132 multipliers against 148 (`runs/synth`). The four 8-tap engines take about 14,600 LUTs, 76 DP16KD and 80 MULT18X18D against the requirements' filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers, because the quasar delay target needs eight taps (`runs/delay_stats/attempts.md`): the seven-frame histories, the two-port copies of the local partial-sum table and the remote coefficient ROM take the added block RAMs, and the remote engines' eight more taps the multipliers. Inside the design the group-delay fit uses about 7,500 LUTs against 3,000 (its multiplier, divider and CORDIC datapath and sequencer, with the mask in block RAM and the settings in LUT RAM), the control unit 4,480 against 1,500 and the Ethernet ports 6,200 against 4,400. No unit was cut or padded to meet an estimate.
 6. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO 1 ms after every proc reset and every host PHY reset, reads back, and writes again until the read-back matches, at most eight times (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. After eight sequences without a match the port gives up and sets its status bit, which the next dump carries as a flag; on port 1 the host may still not reach the unit to read it. The top-level testbench runs with a wait of 8,000 cycles (100 us) and a PHY that ignores MDIO for 50 us after power-up and after its reset, not with the production 1 ms. The repeat after a wrong read-back and the rewrite after a host PHY reset are covered by the port 1 testbench only. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
 7. The SRAM interface rests on a two-cycle latency of the ECP5 ODDRX1F, to which the DQ output enable (two more sram_clk flops) and `READ_LATENCY` 6 are matched. The data sheet does not give this latency. It is taken from public reports of the vendor's simulation model and from an open-source project that matched it on hardware (`doc/io_timing.rst`), and the one-cycle latency of the IDDRX1F rests on the project's own model. Both must be confirmed on the board. Write-to-read turns clear by tLZC - s = 1.0 ns, because DQ is released on the rising edge at which the SRAM samples the write data and the data change in the second half of an ODDRX1F (`runs/io`). The hold of the last write of a run then rests on the undriven DQ net keeping its level for up to 1.0 ns, so the board must not put parallel termination on DQ. tLZC is taken equal to tOH, and the clock-to-output time of an ODDRX1F equal to that of an SDR output register. The read-to-write turn needs the controller's idle cycle (6.5 ns with it, -3.5 ns without). The Murphi reset run keeps the read-latency-4 return path to finish within five minutes (`runs/murphi`).
 8. The ECP5 I/O figures of every budget are assumed, because the data sheet's table could not be retrieved; they must be checked before the board is built.
@@ -94,5 +94,8 @@ Each missed target, failing test and open item, with its reason.
 18. A dump is cut off only while the port 1 transmitter stops taking bytes, because a port without link discards its queue, so a lost link never holds a dump. The top-level dump_cutoff case holds the transmitter and sees one whole segment leave before the cut; a cut in the middle of a segment, which discards the datagram through `tx_abort`, is covered by the control and port 1 testbenches only. The exact-cycle mask cases release a held command a fixed 540 cycles before its commit must execute, and that constant must be measured again when the command path changes; the testbench fails when it is off.
 19. The interface tests (`runs/interface`) leave these open: a two-word status register (`adc_align_tap`) read while it changes can mix an old low word with a new high word, as the interface allows; the control and Ethernet counter banks merge a second event of one counter that arrives while the first is still queued, which loses a count but was not reached at the real event rates (read from the RTL, not tested); the host-requests bench uses a stand-in correlator and fit and has no receive path, so a command sent to a new `ctrl_ip` is not tested; the MDIO cases rest on the project's PHY model, not checked against a PHY data sheet.
 20. The calibration pair copy is kept only if both records stay held for its 514 cycles, and a discarded copy keeps the stored pair in a third buffer. The one-bit break check is not exercised by the fit testbench, which writes a record at the rate the copy reads it, so a torn copy cannot happen there; it passes with and without the flag. The model's timing-dependence margins for pairs (1,000 cycles of a boundary, 9,000 cycles between the swap and `fit_start`) are estimates.
-21. `make release` has not run on the release 1.1 RTL, and the line coverage and a bitstream of a seed that meets every clock are missing for it. It would not pass in one piece while the zero-rate statistic is incomplete and proc_clk is missed. The release 1.0 run on commit 2a7d340 passed every lane except place and route and the statistics (`runs/release`).
+21. `make release` has not run on the release 1.1 RTL. It cannot pass in one piece while the zero-rate statistic is incomplete, because an empty build folder starts its 150,250 trials from the first; the release 1.0 run on commit 2a7d340 passed every lane except place and route and the statistics (`runs/release`). Line coverage has not been measured on the RTL of the image, and the bitstream of its committed seed (run 13, seed 1) packs but is not committed.
 22. The simulation model of PLL_A in `rtl/io/pll_a.sv` puts the edges of proc_clk half a period (6.25 ns) off the reference, while the netlist's PLL model aligns them, so an RTL testbench whose result depends on the phase of proc_clk against the reference sees a phase that the device does not have. The gate-level smoke test moves the band 0 ADC clock edge so that both runs fill the crossing FIFO alike (`runs/gate`); the model was not changed. In that test an unchecked progress count of frames begun reads 24 and 10 in the RTL against 8 and 3 in the netlist, which was not examined.
+23. `tools/sta_paths.py` lists every setup endpoint from the SDF that nextpnr writes, with the second half of every carry slice taken as nextpnr's analysis takes it (the SDF gives it the whole slice's carry delays). With that rule its worst path equals nextpnr's Fmax on all seven clocks of the four seeds of run 11 and on seed 1 of run 13, but on seed 4 of run 13 it gives 11.28 ns against nextpnr's 11.31 ns (88.68 against 88.41 MHz). The difference was not traced; the flow's verdict takes nextpnr's figure and the listing's, and either failing fails the committed seed.
+24. Port 1's receive clock misses 125 MHz out of context on seeds 2 and 3 of `flow/ooc/eth/run.sh` (117.9 and 111.6 MHz, a route of 6.6 ns from the receive MAC's state to its FIFO enable), and at full size on seed 3 of run 13 (121.43 MHz, the MAC's length compare behind its frame decision). The length flag of commit cba224d took the compare out and was taken back with the feeder change after run 14.
+25. The registered flags of the path fixes carry simulation checks against the decodes they replace, and those checks, not the top-level vectors, catch a flag one cycle stale: a planted stale free count in port 1's sender passes `tb/eth` and the top-level dump_cutoff case without the check. The handshake checks run in Verilator only, because yosys-slang rejects `$fatal` in the Ethernet unit runs out of context. No testbench cuts a dump during its last segment, so a planted fault that leaves the last-segment flag set after a cut passes `tb/control`. `tb/timebase` has no PPS edge in the cycle after the start input, and a planted late start there passes it (a bounded equivalence run of 97 to 126 cycles against the earlier time base caught it and was not committed). The period marker now takes a new second from the lowest bit of the tag's second, so it rests on consecutive spectra stepping by at most one second, as the feeder's frames do. The droop history needs its 50-cycle clear between runs, which the start's host command and PPS always give. `tb/frontend`'s band case compares values only and not their cycle, so the front end's latency was shown by a cycle trace against the earlier RTL (4,000 events alike), not by the testbench.
