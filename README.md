@@ -48,10 +48,10 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 
 | Item | Result | Run |
 |---|---|---|
-| Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs; the pin table and the LPF are those of release 1.0 (`git diff 2a6e85b -- constraints/` is empty) | `make pincheck`, `tests/test_pincheck.py`, `runs/pnr` (run 11) |
+| Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs; the pin table and the LPF are those of release 1.0 (`git diff 2a6e85b -- constraints/` is empty) | `make pincheck`, `tests/test_pincheck.py`, `runs/pnr` (runs 11, 13 and 14) |
 | Model and check tests | 442 pytest tests pass and 2 are expected failures (the ecppll comparison and the sixth-order droop ripple) in the clean-clone CI run at c12266d, the path listing's six tests among them | `make pytest` |
 | Interference mask in the model | four-slot store, correlator gate, fit exclusion, dump version 2 (68,276 bytes); 45 tests written from the specification apart from the model code pass, and thirteen faults planted in the model are each caught | `tests/model/test_mask.py`, `tests/model/test_mask_slots.py` |
-| Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at 4f69ef7 (`make unit`) and in the clean-clone CI run at c12266d; the engine testbench checks the engine latency of 1,317 cycles on which D_OPEN rests, and the registered handshake, feeder and receive MAC flags are checked against the decodes they replace. Covered cases include the correlator with masked bins, a masked opening spectrum and slot changes at an opening, the control unit with the commit one cycle before and in the deciding cycle, a replaced commit, the proc reset and the cut-off with the transmitter held, the fit with excluded bins and at the largest sums, the feeder on the 64-step table | `make unit` |
+| Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at 4f69ef7 (`make unit`) and in the clean-clone CI run at c12266d; the engine testbench checks the engine latency of 1,317 cycles on which D_OPEN rests, and the registered handshake flags are checked against the decodes they replace. Covered cases include the correlator with masked bins, a masked opening spectrum and slot changes at an opening, the control unit with the commit one cycle before and in the deciding cycle, a replaced commit, the proc reset and the cut-off with the transmitter held, the fit with excluded bins and at the largest sums, the feeder on the 64-step table | `make unit` |
 | Interface tests | nine concurrent-request outcomes that rested on reading the RTL alone have directed tests in `tb/interface` (2,680 checks at 03d88ac); the tenth, the older dump after an overrun, gave way to the cut-off, which the control and top-level testbenches cover | `runs/interface` |
 | Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off (commits over port 1 in mid-run, exactly one cycle before and in a deciding cycle, a replaced commit, a commit dropped by a proc reset, a channel and every bin masked, port 1 held off across a swap); all 32 bit-exact at 4f69ef7 (1,315 s on ten jobs), in the clean-clone CI run at c12266d (1,352 s on twelve) | `runs/top` |
 | Planted faults | F01, F03 to F09 caught at 4f69ef7 and in the CI run at c12266d, after the anchors of F06 and F07 followed the pipelined engine and fit tap lines; F08 (mask bit of the bit-reversed bin in the correlator) and F09 (dump and fit reading the mask in force instead of the finished one) are new, both chosen; F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |

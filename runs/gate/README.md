@@ -165,3 +165,7 @@ Each new check was run on a scratch copy with a fault planted, and failed:
 Every spectrum is invalid without an SRAM, so the gate's effect on the accumulator words is not seen, only the mask bit that reaches it. No period ends within the run, so the dump (its generation and mask fields), the finished mask and the fit's use of it are not exercised at gate level. Only the opening after the start is reached. A commit in the deciding cycle, a replaced commit and a commit during a proc reset are left to the RTL testbenches. Verilator is two-state, so the x check on `mask_open` acts in the RTL run only.
 
 The RTL's simulation PLL was left as it is, so any RTL testbench whose result depends on the phase of proc_clk against the reference sees a phase that the device does not have. The progress lines count rising edges of TX_CTL as frames begun, and at 200 us they read 24 and 10 in the RTL against 8 and 3 in the netlist. The counter is not checked, and the difference was not examined.
+
+## Netlist of the full-size path fixes
+
+`bash tb/gate/run.sh` on the netlist of commit 4f69ef7 (the RTL of run 13, with the droop history in LUT RAM and the block RAMs of the fit's records and the phase-calibration bins without read bypass) passes: RTL run 95 s, netlist build 546 s, netlist run and trace compare with 13 lines alike, 768 s in all. The block RAM model check ran first as before. The run shows that the LUT RAM rings and the `no_rw_check` memories simulate at gate level as in the RTL over the smoke test's span, which includes no period end.

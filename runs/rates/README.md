@@ -89,3 +89,7 @@ The last two rows show the checks failing (39 checks at that commit). With 1,000
 | frames lost, read misses, ring drops and holes, late, bad or dropped frames, SRAM setup and hold errors | 0 | 0 |
 
 The SRAM bus carried 16,000,000 reads and 16,000,000 writes in the 100,000,000 sram_clock cycles of the window.
+
+## RTL of the full-size path fixes
+
+`bash tb/rates/run.sh` on commit 4f69ef7 gives 40 of 40 checks over one full station second (wall time 2,547 s, 31,723 proc cycles a second on one thread, beside four nextpnr runs). The SRAM bus carried 16,000,000 reads and 16,000,000 writes in the 100,000,000 sram_clock cycles of the window, as before.

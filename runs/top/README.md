@@ -304,3 +304,7 @@ cases: 6 passed, 0 failed, 0 known misses, 497 s with 6 jobs
 ```
 
 The first full run of the 32 cases on that commit took 1,364 s on ten jobs beside place and route (26 passed, 6 failed as above).
+
+## RTL of the full-size path fixes
+
+All 32 cases pass bit-exact on commit 4f69ef7 with the model and vectors unchanged (`TOP_JOBS=10 bash tb/top/run.sh`, 1,315 s beside four nextpnr runs), and again in the clean-clone CI run at c12266d (1,352 s on twelve jobs). They also passed on commit cba224d with the feeder's registered remote read state (1,513 s on eight jobs), which was taken back after run 14 (`runs/pnr`). The deciding cycle of every opening is still checked against the model's g_f + 1420, so no engine or marker change moved it.
