@@ -49,11 +49,11 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 | Item | Result | Run |
 |---|---|---|
 | Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs; the pin table and the LPF are those of release 1.0 (`git diff 2a6e85b -- constraints/` is empty) | `make pincheck`, `tests/test_pincheck.py`, `runs/pnr` (runs 11, 13 and 14) |
-| Model and check tests | 442 pytest tests pass and 2 are expected failures (the ecppll comparison and the sixth-order droop ripple) in the clean-clone CI run at c12266d, the path listing's six tests among them | `make pytest` |
+| Model and check tests | 443 pytest tests pass and 2 are expected failures (the ecppll comparison and the sixth-order droop ripple) in the clean-clone CI run at a720394, the path listing's six tests and the loss budget's weight test among them | `make pytest` |
 | Interference mask in the model | four-slot store, correlator gate, fit exclusion, dump version 2 (68,276 bytes); 45 tests written from the specification apart from the model code pass, and thirteen faults planted in the model are each caught | `tests/model/test_mask.py`, `tests/model/test_mask_slots.py` |
-| Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at 4f69ef7 (`make unit`) and in the clean-clone CI run at c12266d; the engine testbench checks the engine latency of 1,317 cycles on which D_OPEN rests, and the registered handshake flags are checked against the decodes they replace. Covered cases include the correlator with masked bins, a masked opening spectrum and slot changes at an opening, the control unit with the commit one cycle before and in the deciding cycle, a replaced commit, the proc reset and the cut-off with the transmitter held, the fit with excluded bins and at the largest sums, the feeder on the 64-step table | `make unit` |
+| Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at 4f69ef7 (`make unit`) and in the clean-clone CI runs at c12266d and a720394; the engine testbench checks the engine latency of 1,317 cycles on which D_OPEN rests, and the registered handshake flags are checked against the decodes they replace. Covered cases include the correlator with masked bins, a masked opening spectrum and slot changes at an opening, the control unit with the commit one cycle before and in the deciding cycle, a replaced commit, the proc reset and the cut-off with the transmitter held, the fit with excluded bins and at the largest sums, the feeder on the 64-step table | `make unit` |
 | Interface tests | nine concurrent-request outcomes that rested on reading the RTL alone have directed tests in `tb/interface` (2,680 checks at 03d88ac); the tenth, the older dump after an overrun, gave way to the cut-off, which the control and top-level testbenches cover | `runs/interface` |
-| Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off (commits over port 1 in mid-run, exactly one cycle before and in a deciding cycle, a replaced commit, a commit dropped by a proc reset, a channel and every bin masked, port 1 held off across a swap); all 32 bit-exact at 4f69ef7 (1,315 s on ten jobs), in the clean-clone CI run at c12266d (1,352 s on twelve) | `runs/top` |
+| Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off (commits over port 1 in mid-run, exactly one cycle before and in a deciding cycle, a replaced commit, a commit dropped by a proc reset, a channel and every bin masked, port 1 held off across a swap); all 32 bit-exact at 4f69ef7 (1,315 s on ten jobs), in the clean-clone CI runs at c12266d (1,352 s on twelve) and a720394 (1,694 s on twelve) | `runs/top` |
 | Planted faults | F01, F03 to F09 caught at 4f69ef7 and in the CI run at c12266d, after the anchors of F06 and F07 followed the pipelined engine and fit tap lines; F08 (mask bit of the bit-reversed bin in the correlator) and F09 (dump and fit reading the mask in force instead of the finished one) are new, both chosen; F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
 | Stated rates | one full station second at 4f69ef7: 40 of 40 checks, 2,547 s | `make rates` |
 | Delay statistics | design chain (power weights, 64-step fringe table) at the counts that the specification fixed before the run: quasar at 18 kHz 1.095 of the bound (95% 1.082 to 1.107, 14,000 trials), met; masked interference case 1.099 (1.084 to 1.114, 10,000), met, with the unmasked case at 4.200 (1,000); DOR tones 0.991 and 0.955 (1,000 each), met; quasar at zero rate **incomplete**, 1.092 (1.087 to 1.096) over 110,250 of its 150,250 trials | `runs/delay_stats` |
@@ -68,7 +68,7 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 | Gate-level smoke test | the netlist of 4f69ef7 (13 trace lines alike, 768 s) and before it those of 2a3de61 and 1df050b load a mask of 17 bins over port 1, commit it, read `mask_pending` and `mask_active` across the first opening and apply it to every bin of the opening spectra in both correlators, with the RTL and netlist traces alike; no period ends in the run, so the dump's mask fields are not exercised at gate level | `runs/gate` |
 | Line coverage, bitstream | line coverage not measured on the release 1.1 RTL (release 1.0 figures in `runs/release`); the committed seed of run 13 packs into a bitstream with `ecppack` (not committed) | `runs/pnr` |
 
-A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit c12266d beside four nextpnr runs, with 442 pytest tests passing and 2 expected failures, every unit testbench including `tb/interface`, all 32 top-level cases bit-exact (1,352 s on twelve jobs), synthesis, the pack, the crossing check (631 endpoints in 91 groups) and the planted faults F01 and F03 to F09 caught. The commits after it change documents, run records, the statistics record's loss budget (one model function and its test), and take the feeder and the receive MAC through the change of run 14 and back to that commit's RTL.
+A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit a720394 in about 1,800 s beside a coverage run of eight jobs, with 443 pytest tests passing and 2 expected failures, every unit testbench including `tb/interface`, all 32 top-level cases bit-exact (1,694 s on twelve jobs), synthesis, the pack, the crossing check (631 endpoints in 91 groups) and the planted faults F01 and F03 to F09 caught. Its RTL is that of 4f69ef7, which the clean-clone run at c12266d had also passed. The commits after a720394 change this README and the run records only.
 
 ## Known issues
 
