@@ -838,7 +838,7 @@ For every register input the check traces the routed netlist back through logic 
 
    slack = minimum data arrival + launch clock delay - capture clock delay - hold time
 
-with the launch clock delay at its minimum and the capture clock delay at its maximum, both counted from the shared wire. The hold time is the largest of the three corners of the Trellis timing data. The endpoint's slack is the smallest over its launching registers, all taken with the endpoint's one minimum arrival.
+with the launch clock delay at its minimum and the capture clock delay at its maximum, both counted from the shared wire. The hold time is the largest of the three corners of the Trellis timing data, for the speed grade that the routed netlist records in its settings (``arch.speed``). A netlist that records no grade, or a grade other than 8, fails the check. The endpoint's slack is the smallest over its launching registers, all taken with the endpoint's one minimum arrival.
 
 nextpnr has no timing class for the pips of the global networks and gives each a placeholder of 50 ps, minimum and maximum. Only the last pip into a slice clock (24 to 34 ps), the block RAM clock input (0 ps) and the fabric route from a pad to its DCCA carry figures of the timing data. The routed skew between two loads of one clock is therefore mostly a count of pips. The check takes the placeholder delay on the parts of the two clock paths below the shared wire as the uncertainty of that skew, as if each placeholder pip could lie anywhere between zero and twice its value. The uncertainty is a rule of the check, not a device figure, and no primary clock skew from the ECP5 data sheet is used, because its switching characteristics could not be retrieved (``doc/io_timing.rst``).
 

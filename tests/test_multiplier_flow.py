@@ -100,11 +100,13 @@ def test_multiplier_clock_is_on_the_global_network(routed):
 
 
 def test_hold_check_times_the_block_registers(routed):
-    table = hold_check.load_hold_table(hold_check.find_database())
+    database = hold_check.find_database()
+    table = hold_check.load_hold_table(database, "8")
     assert hold_check.hold_time(table, "MULT18X18D", "A5") == pytest.approx(0.032)
     assert hold_check.hold_time(table, "MULT18X18D", "B17") == pytest.approx(0.032)
     result = hold_check.check_seed(os.path.join(routed, "report.json"), os.path.join(routed, "routed.json"),
-                                   os.path.join(routed, "clock_delays.json"), table)
+                                   os.path.join(routed, "clock_delays.json"), database)
+    assert result["speed"] == "8"
     assert result["faults"] == []
     assert result["crossings"] == []
     with open(os.path.join(routed, "report.json")) as handle:

@@ -16,11 +16,14 @@ meet hold.
 """
 import argparse
 import collections
+import functools
 import json
 import math
 import os
 import re
 import sys
+
+from flowcheck import PART
 
 DATABASE_DIRS = ["/usr/local/share/trellis/database", "/usr/share/trellis/database"]
 
@@ -49,8 +52,9 @@ def find_database(explicit=None):
     raise CheckError("no Trellis database with ECP5 timing data in %s" % ", ".join(filter(None, candidates)))
 
 
-def load_hold_table(database, speed="8"):
-    """Largest hold time in ns per (timing cell, pin), over the three corners."""
+@functools.lru_cache(maxsize=None)
+def load_hold_table(database, speed):
+    """Largest hold time in ns per (timing cell, pin), over the three corners of one speed grade."""
     path = os.path.join(database, "ECP5", "timing", "speed_%s" % speed, "cells.json")
     if not os.path.exists(path):
         raise CheckError("no timing data at %s" % path)
@@ -96,11 +100,12 @@ def hold_time(table, cell_type, port):
 
 
 class Netlist:
-    """Cell types and connections of nextpnr's written JSON, read line by line because it runs to 300 MB."""
+    """Settings, cell types and connections of nextpnr's written JSON, read line by line because it runs to 300 MB."""
 
     def __init__(self, path):
         if not os.path.exists(path):
             raise CheckError("no routed netlist at %s" % path)
+        self.settings = {}
         self.types = {}
         self.inputs = {}
         self.outputs = {}
@@ -108,12 +113,21 @@ class Netlist:
         in_cells = False
         name = None
         block = None
+        in_settings = False
+        setting_line = re.compile(r'^        ("(?:[^"\\]|\\.)*"): ("(?:[^"\\]|\\.)*"),?$')
         cell_line = re.compile(r'^        ("(?:[^"\\]|\\.)*"): \{$')
         port_line = re.compile(r'^            ("(?:[^"\\]|\\.)*"): (.*?),?$')
         directions = {}
         with open(path) as handle:
             for line in handle:
                 if not in_cells:
+                    # the settings of the run, among them arch.speed, come ahead of the cells
+                    if in_settings:
+                        match = setting_line.match(line.rstrip("\n"))
+                        if match:
+                            self.settings[json.loads(match.group(1))] = json.loads(match.group(2))
+                        in_settings = line.rstrip() not in ("      },", "      }")
+                    in_settings = in_settings or line.rstrip() == '      "settings": {'
                     in_cells = line.rstrip() == '      "cells": {'
                     continue
                 if line.startswith('      "netnames"'):
@@ -336,8 +350,9 @@ def choose_pin(pins, cell_type, port):
     return pins
 
 
-def check_seed(report_path, netlist_path, delays_path, table):
-    """Per clock: endpoints, worst slack and its endpoint, violations and margins below uncertainty."""
+def check_seed(report_path, netlist_path, delays_path, database):
+    """Per clock: endpoints, worst slack and its endpoint, violations and margins below uncertainty, with the hold
+    times of the speed grade that the routed netlist was made for."""
     if not os.path.exists(report_path):
         raise CheckError("no timing report at %s" % report_path)
     with open(report_path) as handle:
@@ -346,6 +361,10 @@ def check_seed(report_path, netlist_path, delays_path, table):
     if not nets:
         raise CheckError("%s has no detailed_net_timings (nextpnr needs --detailed-timing-report)" % report_path)
     netlist = Netlist(netlist_path)
+    speed = netlist.settings.get("arch.speed")
+    if not speed:
+        raise CheckError("%s names no speed grade (arch.speed in its settings)" % netlist_path)
+    table = load_hold_table(database, speed)
     types = netlist.types
     delays = ClockDelays(delays_path)
     launches = Launches(netlist, delays)
@@ -463,7 +482,7 @@ def check_seed(report_path, netlist_path, delays_path, table):
     if not clocks:
         faults.append("no clocked endpoint in the report")
     below.sort(key=margin)
-    return {"clocks": clocks, "faults": faults, "waived": waived, "unclocked": unclocked, "from_pads": from_pads,
+    return {"speed": speed, "clocks": clocks, "faults": faults, "waived": waived, "unclocked": unclocked, "from_pads": from_pads,
             "unknown_launch": unknown_launch, "through_logic": through_logic, "below": below,
             "tightest": tightest, "crossings": crossings}
 
@@ -479,16 +498,19 @@ def describe(figures):
                                    figures.launch, figures.capture, figures.hold, figures.uncertainty))
 
 
-def seed_lines(folder, seed, table):
+def seed_lines(folder, seed, database):
     base = os.path.join(folder, "seed%s" % seed)
     lines = ["seed %s: hold with routed clock delays" % seed]
     try:
         result = check_seed(os.path.join(base, "report.json"), os.path.join(base, "routed.json"),
-                            os.path.join(base, "clock_delays.json"), table)
+                            os.path.join(base, "clock_delays.json"), database)
     except (CheckError, OSError, ValueError) as error:
         return lines + ["  " + str(error), "  hold: not checked"], False
     clocks = result["clocks"]
     faults = result["faults"]
+    lines[0] += ", speed grade %s" % result["speed"]
+    if result["speed"] != PART["speed"]:
+        faults.insert(0, "routed for speed grade %s, the release part is grade %s" % (result["speed"], PART["speed"]))
 
     # the seed's worst figures first, so that a record cannot take another clock's line for them
     if result["tightest"]:
@@ -551,16 +573,15 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("seeds", nargs="+")
     parser.add_argument("--database")
-    parser.add_argument("--speed", default="8")
     args = parser.parse_args()
     try:
-        table = load_hold_table(find_database(args.database), args.speed)
+        database = find_database(args.database)
     except CheckError as error:
         sys.exit("hold_check: %s" % error)
     summary = []
     met = {}
     for seed in args.seeds:
-        lines, met[seed] = seed_lines(args.folder, seed, table)
+        lines, met[seed] = seed_lines(args.folder, seed, database)
         summary.extend(lines)
     text = "\n".join(summary)
     print(text)
