@@ -120,12 +120,12 @@ def tracked_files():
             if kind_of(path) and check_for(path) and os.path.exists(os.path.join(ROOT, check_for(path).split()[1]))]
 
 
-def draw(count, kinds, seed):
+def draw(count, kinds, seed, only_file=None, only_line=None):
     rows = read_table()
     taken = {(row["file"], row["anchor"]) for row in rows}
     seed = seed * 1000 + len(rows)
     generator = random.Random(seed)
-    files = [path for path in tracked_files() if kind_of(path) in kinds]
+    files = [path for path in tracked_files() if kind_of(path) in kinds and only_file in (None, path)]
     if not files:
         sys.exit("faults: no file of kind %s to draw from" % ",".join(kinds))
     added = 0
@@ -134,6 +134,7 @@ def draw(count, kinds, seed):
         attempts += 1
         path = generator.choice(files)
         lines, found = candidates(path, kind_of(path))
+        found = [entry for entry in found if only_line is None or only_line in entry[1]]
         if not found:
             continue
         number, line, name, pattern = generator.choice(found)
@@ -279,12 +280,15 @@ def main():
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--kind", action="append", choices=["rtl", "lpf", "flow"], required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
+    # a draw aimed at one file, or at the lines of a file that contain a text
+    draw_parser.add_argument("--file")
+    draw_parser.add_argument("--line")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.count, arguments.kind, arguments.seed)
+        draw(arguments.count, arguments.kind, arguments.seed, arguments.file, arguments.line)
     else:
         run(arguments.ids, arguments.timeout)
 
