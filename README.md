@@ -26,7 +26,7 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | Target | What it runs |
 |---|---|
 | `make tables` | the generated table and register-map packages against their generators |
-| `make pincheck` | the pin check against the Trellis package data and the frozen table, and the flow settings check |
+| `make pincheck` | the pin check against the Trellis package data and the frozen table, and the flow check (`tools/flowcheck.py`) of the device, package and speed grade of every nextpnr-ecp5 command and the IDCODE of every ecppack command in the Makefile, `flow/pnr.sh` and each `flow/ooc/*/run.sh`, the forbidden options in the Makefile and the files at the top of `flow/`, and the clock frequencies of the LPF |
 | `make lint` | Verilator lint of the whole RTL with `-Wall` |
 | `make pytest` | model unit tests, pin-check and crossing-check tests |
 | `make unit` | every unit testbench against vectors from the model, side by side |
@@ -54,7 +54,7 @@ Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2
 | Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at a39ac7a (`make unit`); new cases: a dump cut in the last word of its last segment, the start input against a PPS edge in its own cycle and one before and after, the cycle of every front-end band output, three back-to-back datagrams into port 1's FIFO with a deadline from its registered free count, and the feeder with its read queues refusing requests; registered decodes carry simulation checks against the decodes they replace. The engine testbench checks the engine latency of 1,317 cycles on which D_OPEN rests | `make unit` |
 | Interface tests | nine concurrent-request outcomes that rested on reading the RTL alone have directed tests in `tb/interface` (2,680 checks at 03d88ac); the tenth, the older dump after an overrun, gave way to the cut-off, which the control and top-level testbenches cover | `runs/interface` |
 | Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off; all 32 bit-exact at a39ac7a (1,679 s on seven jobs), and before that at 4f69ef7 and in the clean-clone CI run at a720394 | `runs/top` |
-| Planted faults | F01, F03 to F09 caught at a39ac7a (183 s); F02 does not build and left the run | `tests/faults/table.csv`, `make faults` |
+| Planted faults | F01, F03 to F09 caught at a39ac7a (183 s); F02 does not build and left the run. F10, grade 6 on the device line of `flow/pnr.sh`, is caught at 62dd478, where F04 and F05 are caught again; the testbench rows were not run there | `tests/faults/table.csv`, `make faults` |
 | Stated rates | one full station second at a39ac7a: 40 of 40 checks, 2,002 s | `make rates` |
 | Delay statistics | design chain (power weights, 64-step fringe table) at the counts that the specification fixes: quasar at zero rate 1.092 of the bound (95% 1.088 to 1.096, 150,250 trials) and at 18 kHz 1.095 (1.082 to 1.107, 14,000), masked interference case 1.099 (1.084 to 1.114, 10,000), DOR tones 0.991 and 0.955 (1,000 each), all met; the unmasked interference case reads 4.200 (1,000) and has no target. The model chain has not changed since the trials ran | `runs/delay_stats` (record at c94bb4b) |
 | Synthesis | 58,664 LUTs (LUT4 and carry), 157 DP16KD, 132 MULT18X18D (all with input and output registers), 830 LUT RAMs and 52,993 flip-flops at a39ac7a (70%, 75% and 85% of the device), against 58,662 LUTs and 58,276 flip-flops at 4f69ef7; the mask takes three DP16KD against the plan's two to four | `runs/synth`, `runs/pnr` (run 15) |
