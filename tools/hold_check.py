@@ -482,8 +482,8 @@ def check_seed(report_path, netlist_path, delays_path, database):
     if not clocks:
         faults.append("no clocked endpoint in the report")
     below.sort(key=margin)
-    return {"speed": speed, "clocks": clocks, "faults": faults, "waived": waived, "unclocked": unclocked, "from_pads": from_pads,
-            "unknown_launch": unknown_launch, "through_logic": through_logic, "below": below,
+    return {"speed": speed, "clocks": clocks, "faults": faults, "waived": waived, "unclocked": unclocked,
+            "from_pads": from_pads, "unknown_launch": unknown_launch, "through_logic": through_logic, "below": below,
             "tightest": tightest, "crossings": crossings}
 
 
