@@ -47,7 +47,7 @@ ADC lanes
 
 Each ADC sends 12-bit two's complement samples on six LVDS lanes at 160 Mb/s, with its data clock (DCO) centred in the data eye. Lane ``i`` carries sample bit ``2i + 1`` on the rising DCO edge and bit ``2i`` on the falling edge that follows. The capture logic takes both in an IDDRX1F clocked by the DCO. Each lane has a DELAYF of 128 taps that the alignment logic sets from the ADC test pattern (alternating 0xA5A and 0x5A5).
 
-The host starts an alignment with the ADC sending the test pattern. The sweep loads tap 0 and steps all lanes through taps 0 to 127. At each tap it waits 16 samples and then checks 256. A lane passes a tap when in every checked sample its two bits differ and both differ from the sample before. For each lane the widest run of passing taps is kept, the lower one on a tie, and the lane is set to tap ``s + (w - 1) / 2`` (rounded down) of a run that starts at ``s`` and is ``w`` taps wide. A lane with no passing tap is set to tap 0 and reports a failure. The taps and failures are readable per lane once the alignment is no longer busy. A lane reports a failure until its first alignment completes. A reset of either domain ends a sweep early, leaves the taps where they are and makes every lane report a failure until the next alignment. The taps survive any other reset. Samples taken while a sweep runs are marked invalid.
+The host starts an alignment with the ADC sending the test pattern. The sweep loads tap 0 and steps all lanes through taps 0 to 127. At each tap it waits 16 samples and then checks 256. A lane passes a tap when in every checked sample its two bits differ and both differ from the sample before. For each lane the widest run of passing taps is kept, the lower one on a tie, and the lane is set to tap ``s + (w - 1) / 2`` (rounded down) of a run that starts at ``s`` and is ``w`` taps wide. A lane with no passing tap is set to tap 0 and reports a failure. The taps and failures are readable per lane once the alignment is no longer busy. A lane reports a failure until its first alignment completes. A reset of either domain during a sweep ends it early, leaves the taps where they are and makes every lane report a failure until the next alignment. Outside a sweep the taps and failures survive every reset. Samples taken while a sweep runs are marked invalid.
 
 Samples cross to proc_clk through a 16-entry FIFO with gray-coded pointers. The read side starts taking one sample per proc cycle once it sees eight entries, whether or not the time base runs, so the latency from DCO to ``x[n]`` is fixed to within one sample. A read from an empty FIFO or a write to a full one is a slip. A slip is counted and resets the FIFO in both domains, which then fills to eight entries again.
 
@@ -1158,7 +1158,7 @@ Each register has one rule:
 * ``slot`` registers of segment slot ``s`` are refused while the slot is locked: from the write of its arm bit until the feeder shows it armed, while it is armed, and while it is the slot in force. The feeder copies a slot when it starts, so the other slot can be loaded while one runs.
 * ``action`` registers start an action and read as 0.
 
-Configuration registers keep their values through every domain reset, including proc. They take their reset values only when the device is configured. Status registers, counters, the run state, slot arms and pending actions are cleared by a proc reset.
+Configuration registers keep their values through every domain reset, including proc. They take their reset values only when the device is configured. Status registers except ``adc_align_status`` and ``adc_align_tap``, counters, the run state, slot arms and pending actions are cleared by a proc reset.
 
 Start and domain resets
 ^^^^^^^^^^^^^^^^^^^^^^^
