@@ -804,7 +804,7 @@ Unit status
      - 7
      - 2
      - ro
-     - 0
+     - 0x3f
      - adc
      - -
      - bit 6 busy, bits 5:0 lanes that found no eye

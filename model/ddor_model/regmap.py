@@ -143,7 +143,7 @@ REGISTERS = (
 
     # unit status
     _r("adc_spi_status", 0x220, 9, "ro", 0, "adc", "", "bit 8 busy, bits 7:0 data of the last read", 2),
-    _r("adc_align_status", 0x222, 7, "ro", 0, "adc", "", "bit 6 busy, bits 5:0 lanes that found no eye", 2),
+    _r("adc_align_status", 0x222, 7, "ro", 0x3F, "adc", "", "bit 6 busy, bits 5:0 lanes that found no eye", 2),
     _r("adc_align_tap", 0x224, 42, "ro", 0, "adc", "", "DELAYF setting of lane i in bits 7i + 6 .. 7i", 2),
     _r("eth_mdio_status", 0x228, 17, "ro", 0, "eth", "", "bit 16 busy, bits 15:0 data of the last read", 2),
     _r("eth_link", 0x22A, 5, "ro", 0, "eth", "",
