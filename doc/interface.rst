@@ -834,7 +834,7 @@ Unit status
      - 0
      - eth
      - -
-     - bit 0 link up, bits 2:1 speed, bit 3 full duplex, bit 4 PHY interrupt
+     - bit 0 link up, bits 2:1 speed, bit 3 full duplex, bit 4 PHY interrupt, 1 while ethN_int_n is low
    * - 0x230
      - ``threshold``
      - 16
@@ -896,7 +896,7 @@ Counters
      - 0
      - control
      - -
-     - datagrams shorter than 4 bytes
+     - datagrams of 1 to 3 bytes
    * - 0x244
      - ``dump_sent``
      - 32

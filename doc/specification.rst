@@ -195,15 +195,15 @@ A received frame is accepted as remote data only when every rule below holds:
 * The UDP destination port is ``vdif_port`` and the UDP length 1,064.
 * The VDIF frame length is 132, the thread 0, 1 or 2 and the station ``peer_station``.
 
-The IPv4 header checksum, the source addresses and the other VDIF fields are not checked. A dropped frame counts in ``frames_bad_fcs`` when its FCS is bad or it is shorter than 64 bytes, and in ``frames_other`` otherwise. An ARP request for ``own_ip`` is answered on either port and not counted. The reply goes to the sender's MAC, carries ``own_mac`` and ``own_ip`` as sender, and is padded with zeros to 60 bytes before its FCS.
+The IPv4 header checksum, the source addresses and the other VDIF fields are not checked. A dropped frame counts in ``frames_bad_fcs`` when its FCS is bad or it is shorter than 64 bytes, and in ``frames_other`` otherwise. Port 0 answers an ARP request for ``own_ip`` and port 1 one for ``ctrl_ip``, and neither request is counted. The reply goes to the sender's MAC, carries the port's own MAC and IP address as sender, and is padded with zeros to 60 bytes before its FCS.
 
-A port holds one ARP reply at a time, so a request that arrives while a reply waits to be sent is not answered. A frame during which RX_ER is asserted counts as a bad FCS. A frame longer than 1,522 bytes is dropped and, with a good FCS, counts in ``frames_other``.
+A port holds one ARP reply at a time, from the request until it has written the reply into its transmit FIFO, so a request that arrives meanwhile is not answered. A frame during which RX_ER is asserted counts as a bad FCS. A frame longer than 1,522 bytes is dropped and, with a good FCS, counts in ``frames_other``.
 
-Only 1000BASE-T full duplex is supported. The receiver takes the RGMII in-band status from RXD whenever RX_CTL is low on both edges (bit 0 link, bits 2:1 speed, bit 3 duplex). While the status reports anything but link up at 1,000 Mb/s full duplex, received frames are dropped and counted like any other dropped frame, and the transmitter sends nothing and discards whatever is queued for it. A frame that begins before the first status after an ``eth0_rx`` or ``eth1_rx`` reset is received, so a reset does not hold off the next frame. The link state is readable as ``link_up``, ``link_speed`` and ``link_full_duplex``.
+Only 1000BASE-T full duplex is supported. The receiver takes the RGMII in-band status from RXD whenever RX_CTL is low on both edges (bit 0 link, bits 2:1 speed, bit 3 duplex). While the status reports anything but link up at 1,000 Mb/s full duplex, received frames are dropped and counted like any other dropped frame, and the transmitter sends nothing and discards whatever is queued for it. A discarded frame counts as sent, and a discarded datagram takes its identification. A frame that begins before the first status after an ``eth0_rx`` or ``eth1_rx`` reset is received, so a reset does not hold off the next frame. The link state is readable as ``link_up``, ``link_speed`` and ``link_full_duplex``.
 
 Port 0 queues a data frame as soon as the 256th word of its band has arrived. Each band holds two frames, so a frame whose first word arrives while both are still waiting for the transmit FIFO is skipped whole and counted. A frame with a missing sample time is skipped and counted in the same way. The phase-calibration record of second ``s`` is built when both bands have pulsed ``pcal_ready`` for ``s``, from the front end's read port, whose ``pcal_rd_data`` follows ``pcal_rd_addr`` by two cycles. It leaves after every complete data frame of second ``s`` or earlier and before any later data frame. Its invalid bit is also set when the two bands report different seconds.
 
-Port 1 carries the control traffic as plain UDP datagrams. A received frame is delivered when its FCS is good, the destination MAC is ``own_mac``, the EtherType is 0x0800 with version 4 and IHL 5, the protocol is 17, the destination is ``own_ip`` and ``ctrl_port``, and the UDP length is at least 8 and fits in the frame. Its UDP payload is delivered byte by byte with the source MAC, IP address and port, marked by ``rx_start`` on the first byte and ``rx_end`` on the last, and a datagram without payload delivers nothing. A datagram sent on port 1 takes its destination MAC, IP address and port with its first byte, and carries ``ctrl_port`` as source port, the IPv4 fields of port 0 and UDP checksum 0. A payload longer than 1,472 bytes is cut to 1,472 bytes and counted.
+Port 1 carries the control traffic as plain UDP datagrams. A received frame is delivered when its FCS is good, the destination MAC is ``ctrl_mac``, the EtherType is 0x0800 with version 4 and IHL 5, the protocol is 17, the destination is ``ctrl_ip`` and ``ctrl_port``, and the UDP length is at least 8 and fits in the frame. Its UDP payload is delivered byte by byte with the source MAC, IP address and port, marked by ``rx_start`` on the first byte and ``rx_end`` on the last, and a datagram without payload delivers nothing and is counted nowhere. A datagram sent on port 1 takes its destination MAC, IP address and port with its first byte, and carries ``ctrl_port`` as source port, the IPv4 fields of port 0 and UDP checksum 0. A payload longer than 1,472 bytes is cut to 1,472 bytes and counted.
 
 Receive path
 ^^^^^^^^^^^^
@@ -259,6 +259,8 @@ Index  Port 0                              Port 1
 14     phase-calibration records sent
 15     data frames skipped
 =====  ==================================  ==================================
+
+On port 0, ``frames_other`` counts every frame dropped without a bad FCS before the window and duplicate rules, also those counted in indices 11 and 12. On port 1 a frame shorter than 64 bytes counts as a bad FCS, and one with another EtherType or IP protocol, other than an ARP request for ``ctrl_ip``, as a frame for another address or port.
 
 SRAM delay buffer
 -----------------
@@ -1113,7 +1115,7 @@ Segments leave in index order.
 Control protocol and registers
 ------------------------------
 
-The host controls a unit with UDP datagrams sent to ``ctrl_ip`` and ``ctrl_port`` on port 1, which has its own addresses ``ctrl_mac`` and ``ctrl_ip`` (ARP on port 1 answers for ``ctrl_ip``). Every register is a 32-bit word at a 12-bit word address. A register wider than 32 bits takes consecutive words, least significant first, and an array takes one such group per element in index order. Bits above a register's width read as 0 and are ignored on write. The register map is given in the Interface document, section Registers.
+The host controls a unit with UDP datagrams sent to ``ctrl_ip`` and ``ctrl_port`` on port 1, which has its own addresses ``ctrl_mac`` and ``ctrl_ip``. Every register is a 32-bit word at a 12-bit word address. A register wider than 32 bits takes consecutive words, least significant first, and an array takes one such group per element in index order. Bits above a register's width read as 0 and are ignored on write. The register map is given in the Interface document, section Registers.
 
 Commands
 ^^^^^^^^
@@ -1128,14 +1130,14 @@ Opcode  Operation      Words that follow
 3       write block    ``count`` data words, written to ``address``, ``address`` + 1 and so on
 ======  =============  ============================================================================
 
-Operations execute in datagram order, each before the next begins. The response datagram goes to the source MAC, IP address and port of the command. It holds the sequence number, a summary word and, for every executed operation in order, a status word followed for a read by its data word. The summary carries the number of executed operations in bits 15:0 and sets bit 31 when the response was full. A status word carries the status in bits 7:0, the opcode in bits 15:12 and the number of words written or read in bits 31:16.
+Operations execute in datagram order, each before the next begins. The response datagram goes to the source MAC, IP address and port of the command. It holds the sequence number, a summary word and, for every executed operation in order, a status word followed for a read by its data word. The summary carries the number of executed operations in bits 15:0 and sets bit 31 when the response was full. A status word carries the status in bits 7:0, the opcode in bits 15:12 and the number of words written or read in bits 31:16. A read of an unmapped address returns the data word 0 with a count of 0.
 
 ======  ==============  ========================================================================================
 Status  Name            Meaning
 ======  ==============  ========================================================================================
 0       ``ok``          done
 1       ``bad_opcode``  unknown opcode; the rest of the datagram is ignored
-2       ``unmapped``    no register at the address (a read returns 0)
+2       ``unmapped``    no register at the address
 3       ``read_only``   write to a status register
 4       ``running``     write to an ``idle`` register, or ``start``, after the start bit was set
 5       ``busy``        write to a ``fit`` register while the fit is busy, to a locked segment slot, or an action whose unit is busy
@@ -1143,7 +1145,7 @@ Status  Name            Meaning
 7       ``range``       ``period`` outside 1 to 16, or ``thresh_init`` of 0
 ======  ==============  ========================================================================================
 
-A write block stops writing at its first refused word and reports that status with the count of words written. A response holds at most 360 words (1,440 bytes). An operation whose status and data would not fit is not executed, and neither is any operation after it. A trailing part of a word is ignored, and a datagram shorter than 4 bytes gets no response and counts in ``cmd_bad``.
+A write block stops writing at its first refused word and reports that status with the count of words written. A response holds at most 360 words (1,440 bytes). An operation whose status and data would not fit is not executed, and neither is any operation after it. A trailing part of a word is ignored, and a datagram of 1 to 3 bytes gets no response and counts in ``cmd_bad``.
 
 The unit remembers the sequence number and response of the latest executed command, through a proc reset too. A command whose sequence number equals it is not executed again and gets the stored response, so a lost response never applies a write twice. Only one command is handled at a time. A datagram that arrives while a response is being built or waits for the transmitter is dropped and counts in ``cmd_dropped``, so the host sends its next command after the response of the previous one.
 

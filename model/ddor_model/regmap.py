@@ -147,14 +147,14 @@ REGISTERS = (
     _r("adc_align_tap", 0x224, 42, "ro", 0, "adc", "", "DELAYF setting of lane i in bits 7i + 6 .. 7i", 2),
     _r("eth_mdio_status", 0x228, 17, "ro", 0, "eth", "", "bit 16 busy, bits 15:0 data of the last read", 2),
     _r("eth_link", 0x22A, 5, "ro", 0, "eth", "",
-       "bit 0 link up, bits 2:1 speed, bit 3 full duplex, bit 4 PHY interrupt", 2),
+       "bit 0 link up, bits 2:1 speed, bit 3 full duplex, bit 4 PHY interrupt, 1 while ethN_int_n is low", 2),
     _r("threshold", 0x230, 16, "ro", 0, "frontend", "", "current quantizer threshold of channel 8b + c", 16),
 
     # health counters
     _r("cmd_executed", 0x240, 32, "ro", 0, "control", "", "command datagrams executed"),
     _r("cmd_repeated", 0x241, 32, "ro", 0, "control", "", "repeated sequence numbers answered from the stored response"),
     _r("cmd_dropped", 0x242, 32, "ro", 0, "control", "", "command datagrams dropped because a response was pending"),
-    _r("cmd_bad", 0x243, 32, "ro", 0, "control", "", "datagrams shorter than 4 bytes"),
+    _r("cmd_bad", 0x243, 32, "ro", 0, "control", "", "datagrams of 1 to 3 bytes"),
     _r("dump_sent", 0x244, 32, "ro", 0, "control", "", "dumps sent in full"),
     _r("dump_overrun", 0x245, 32, "ro", 0, "control", "", "dumps not sent because the previous was still going"),
     _r("pps_accepted", 0x246, 32, "ro", 0, "timebase", "", "PPS edges accepted"),
