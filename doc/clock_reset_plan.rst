@@ -979,7 +979,7 @@ A lost clock acts as a reset of its domain until the heartbeat is seen again. Co
      - As eth0_rx for port 1. Commands in flight are lost.
      - The first frame after the release.
    * - eth_tx
-     - Both transmit FIFOs are reset in both domains. Every frame queued or being sent on either port is lost, including a dump in transmission, and a frame cut on the wire ends without its FCS.
+     - Both transmit FIFOs are reset in both domains. Every frame queued or being sent on either port is lost, including the segments of a dump that are queued or being sent, and a frame cut on the wire ends without its FCS. The dump goes on with its next segment after the release and counts as sent.
      - The first frame begun after the release. The IPv4 identification of each port restarts at 0.
    * - proc
      - Everything in proc stops: the time base, frame table, counters, integration, remote phase-calibration store and the host reset bits that still wait for their response are cleared. Domain bits already applied keep their hold of ``reset_hold`` cycles, because the holds run outside the proc reset. Every crossing is reset on both sides, and adc0, adc1, eth0_rx and eth1_rx are held until their heartbeats are seen again.

@@ -456,7 +456,7 @@ A reset of one clock domain alone, or the loss of its clock, has the following e
      - Commands on port 1 are lost. The data path is not affected.
      - The first frame after the domain has left reset.
    * - ``eth_tx``
-     - Every frame queued or being built for either port is lost, including the VDIF frames whose sample times overlap the reset and a dump in transmission.
+     - Every frame queued or being built for either port is lost, including the VDIF frames whose sample times overlap the reset and the segments of a dump that are queued or being sent. The dump goes on with its next segment after the release and counts as sent.
      - The first frame begun after the domain has left reset.
    * - ``proc``
      - The unit stops. No frame or dump is sent, and the frame table, the counters and the integration are cleared.
@@ -586,7 +586,7 @@ Besides the streams of the unit interfaces, the feeder has these ports. The filt
 
 An entry written by ``ft_write`` in cycle ``n_F`` or earlier is seen by the check of frame ``F``. A write in cycles ``n_F + 1`` to ``n_F + 5`` waits in a queue of two entries and is written once the check and the clears are done, as are writes in the ``2S`` cycles after a proc reset, while the table is being cleared. The registers of an armed slot must not change until they have been read.
 
-Reads run ahead of the filter-bank input in request order. A local read for sample ``j`` of frame ``f`` is issued no earlier than ``g_f + 7`` and at most 8 sample times before its sample enters the filter bank. A remote read for the word pair of samples ``2p`` and ``2p + 1`` is issued at most 9 pairs ahead, band 0 first. In steady state the local read of sample ``j`` leaves in cycle ``g_f + 8 + 10j``, and the last remote read of frame ``F`` in cycle ``n_(F+1) - 121``. A remote read of frame ``F`` is issued in cycle ``n_(F+1) - 10`` at the latest and is otherwise given up. Once the output runs, a read that would be issued less than 4 sample times (local) or 3 pairs (remote) before its sample is given up too, and its samples are lost. A read whose data has not returned when its sample is due makes the sample lost, drops every read behind it in the same queue, pauses that queue's reads for 64 cycles and pulses ``read_miss``. This happens only when the SRAM crossing drops requests in a reset.
+Reads run ahead of the filter-bank input in request order. A local read for sample ``j`` of frame ``f`` is issued no earlier than ``g_f + 7`` and at most 8 sample times before its sample enters the filter bank. A remote read for the word pair of samples ``2p`` and ``2p + 1`` is issued at most 9 pairs ahead, band 0 first. The remote words of every frame are read, whether the frame was accepted or not. In steady state the local read of sample ``j`` leaves in cycle ``g_f + 8 + 10j``, and the last remote read of frame ``F`` in cycle ``n_(F+1) - 121``. A remote read of frame ``F`` is issued in cycle ``n_(F+1) - 10`` at the latest and is otherwise given up. Once the output runs, a read that would be issued less than 4 sample times (local) or 3 pairs (remote) before its sample is given up too, and its samples are lost. A read whose data has not returned when its sample is due makes the sample lost, drops every read behind it in the same queue, pauses that queue's reads for 64 cycles and pulses ``read_miss``. This happens only when the SRAM crossing drops requests in a reset.
 
 Every term of ``lr_valid`` and ``rr_valid`` is a register of the feeder, and the SRAM controller writes an accepted read into its queue one cycle after it leaves the port. The leads of a read over the cycle in which its sample is taken (``g_f + 97 + 10j``, five cycles before its filter-bank input) are these, and the read word must be back by the cycle before:
 
@@ -1039,7 +1039,7 @@ Offset            Bytes   Field
 4                 2       format version, 2
 6                 2       ``station_id``
 8                 4       dump sequence number, 0 for the first dump after a start
-12                4       first second of the period (bits 29:0)
+12                4       first second of the period, the second ``s`` with ``s mod P = 0`` that begins it, also for a shortened first period (bits 29:0)
 16                4       period length ``P`` in seconds
 20                4       flags, below
 24                4       ``s_cal`` (bits 29:0), 0 with ``cal_none``
@@ -1172,7 +1172,7 @@ A write to ``domain_reset`` takes effect 64 cycles after the response of its com
 Dump transmission
 ^^^^^^^^^^^^^^^^^
 
-When both correlators report their finished banks, the dump of the period starts if ``dump_enable`` is set. Its sequence number counts periods from 0 after a start, including periods whose dump was skipped, so a gap in the sequence marks a missing dump. The dump offers every accumulator word once to the fit, in dump order, then waits for ``fit_done`` and only then sends its segments, because the header carries the fit flags and ``s_cal``. Segments go to ``host_mac``, ``host_ip`` and ``host_port`` from ``ctrl_port``. A dump must leave before the correlators open the period after next, because that opening reuses the bank and the mask slot of the dump's period. A dump that has not handed its last segment to the transmitter by the deciding cycle of that opening is cut off in that cycle: the segment being handed over is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun`` instead of ``dump_sent``. Every segment that leaves therefore carries words and mask bits of its own period. The fit of a period ends long before that opening (Fit unit), so a dump is cut off only while it sends its segments and the port 1 transmitter takes none of them for most of a period. A port without link discards what is queued for it (Ethernet encapsulation), so a lost link does not hold a dump back: its segments are lost and it counts as sent. The dump of the period that has just finished then starts as usual.
+When both correlators report their finished banks, the dump of the period starts if ``dump_enable`` is set. Its sequence number counts periods from 0 after a start, including periods whose dump was skipped, so a gap in the sequence marks a missing dump. The dump offers every accumulator word once to the fit, in dump order, then waits for ``fit_done`` and only then sends its segments, because the header carries the fit flags and ``s_cal``. Segments go to ``host_mac``, ``host_ip`` and ``host_port`` from ``ctrl_port``. On a port 1 that carries nothing else, the 48 segments leave within 160,000 proc cycles (2 ms) of ``fit_done``. The dump hands over one word every six cycles, 2,160 cycles a segment. The port starts a datagram only with room for the largest (379 of the 512 words of its transmit FIFO), so each later segment also waits until 238 words of the one before have left at line rate, about 620 cycles. A dump therefore takes about 133,000 cycles. A dump must leave before the correlators open the period after next, because that opening reuses the bank and the mask slot of the dump's period. A dump that has not handed its last segment to the transmitter by the deciding cycle of that opening is cut off in that cycle: the segment being handed over is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun`` instead of ``dump_sent``. Every segment that leaves therefore carries words and mask bits of its own period. The fit of a period ends long before that opening (Fit unit), so a dump is cut off only while it sends its segments and the port 1 transmitter takes none of them for most of a period. A port without link discards what is queued for it (Ethernet encapsulation), so a lost link does not hold a dump back: its segments are lost and it counts as sent. The dump of the period that has just finished then starts as usual.
 
 The period counters of a dump are taken between swap cycles, where the swap cycle is the cycle in which ``feed_frame`` first shows the first frame of a period. An event in the swap cycle belongs to the new period.
 
