@@ -968,7 +968,7 @@ A lost clock acts as a reset of its domain until the heartbeat is seen again. Co
      - Recovery
    * - adc0, adc1
      - The sample FIFO and the alignment handshake are reset in both domains. ``adc_band_valid`` falls in the cycle in which the FIFO stops delivering, so the band's channels get zeros, its VDIF frames carry the invalid bit and its local ring words a clear valid bit. A sweep in progress ends and leaves the DELAYF taps and their mirrors where they are.
-     - The FIFO refills to 8 entries, and the band is valid again from the first accepted PPS, with ``adc_restart`` and the flag in the next dump. No slip is counted.
+     - The FIFO refills to 8 entries, and the band is valid again from the first accepted PPS, with ``adc_restart`` and the flag in the next dump. A host reset counts no slip, and a stopped DCO counts one, because the FIFO runs dry before the clock is declared lost.
    * - sram
      - All four request FIFOs and both return FIFOs are emptied. The request ports are not ready and ``rw_abort`` is high, so the frame being written to the remote ring writes no further word and gets no table entry. Local writes are dropped and ``local_hole`` is updated. Feeder reads are lost and their samples are marked lost. Data frames decided while ``rw_abort`` is high are dropped, and the receive FIFO keeps draining.
      - ``*_ready`` rise once both sides have seen each other out of reset.
