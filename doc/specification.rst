@@ -47,7 +47,7 @@ ADC lanes
 
 Each ADC sends 12-bit two's complement samples on six LVDS lanes at 160 Mb/s, with its data clock (DCO) centred in the data eye. Lane ``i`` carries sample bit ``2i + 1`` on the rising DCO edge and bit ``2i`` on the falling edge that follows. The capture logic takes both in an IDDRX1F clocked by the DCO. Each lane has a DELAYF of 128 taps that the alignment logic sets from the ADC test pattern (alternating 0xA5A and 0x5A5).
 
-The host starts an alignment with the ADC sending the test pattern. The sweep loads tap 0 and steps all lanes through taps 0 to 127. At each tap it waits 16 samples and then checks 256. A lane passes a tap when in every checked sample its two bits differ and both differ from the sample before. For each lane the widest run of passing taps is kept, the lower one on a tie, and the lane is set to tap ``s + (w - 1) / 2`` (rounded down) of a run that starts at ``s`` and is ``w`` taps wide. A lane with no passing tap is set to tap 0 and reports a failure. The taps and failures are readable per lane once the alignment is no longer busy. A lane reports a failure until its first alignment completes. A reset of either domain ends a sweep early, leaves the taps where they are and makes every lane report a failure until the next alignment. The taps survive any other reset. Samples taken while a sweep runs are marked invalid.
+The host starts an alignment with the ADC sending the test pattern. The sweep loads tap 0 and steps all lanes through taps 0 to 127. At each tap it waits 16 samples and then checks 256. A lane passes a tap when in every checked sample its two bits differ and both differ from the sample before. For each lane the widest run of passing taps is kept, the lower one on a tie, and the lane is set to tap ``s + (w - 1) / 2`` (rounded down) of a run that starts at ``s`` and is ``w`` taps wide. A lane with no passing tap is set to tap 0 and reports a failure. The taps and failures are readable per lane once the alignment is no longer busy. A lane reports a failure until its first alignment completes. A reset of either domain during a sweep ends it early, leaves the taps where they are and makes every lane report a failure until the next alignment. Outside a sweep the taps and failures survive every reset. Samples taken while a sweep runs are marked invalid.
 
 Samples cross to proc_clk through a 16-entry FIFO with gray-coded pointers. The read side starts taking one sample per proc cycle once it sees eight entries, whether or not the time base runs, so the latency from DCO to ``x[n]`` is fixed to within one sample. A read from an empty FIFO or a write to a full one is a slip. A slip is counted and resets the FIFO in both domains, which then fills to eight entries again.
 
@@ -195,15 +195,15 @@ A received frame is accepted as remote data only when every rule below holds:
 * The UDP destination port is ``vdif_port`` and the UDP length 1,064.
 * The VDIF frame length is 132, the thread 0, 1 or 2 and the station ``peer_station``.
 
-The IPv4 header checksum, the source addresses and the other VDIF fields are not checked. A dropped frame counts in ``frames_bad_fcs`` when its FCS is bad or it is shorter than 64 bytes, and in ``frames_other`` otherwise. An ARP request for ``own_ip`` is answered on either port and not counted. The reply goes to the sender's MAC, carries ``own_mac`` and ``own_ip`` as sender, and is padded with zeros to 60 bytes before its FCS.
+The IPv4 header checksum, the source addresses and the other VDIF fields are not checked. A dropped frame counts in ``frames_bad_fcs`` when its FCS is bad or it is shorter than 64 bytes, and in ``frames_other`` otherwise. Port 0 answers an ARP request for ``own_ip`` and port 1 one for ``ctrl_ip``, and neither request is counted. The reply goes to the sender's MAC, carries the port's own MAC and IP address as sender, and is padded with zeros to 60 bytes before its FCS.
 
-A port holds one ARP reply at a time, so a request that arrives while a reply waits to be sent is not answered. A frame during which RX_ER is asserted counts as a bad FCS. A frame longer than 1,522 bytes is dropped and, with a good FCS, counts in ``frames_other``.
+A port holds one ARP reply at a time, from the request until it has written the reply into its transmit FIFO, so a request that arrives meanwhile is not answered. A frame during which RX_ER is asserted counts as a bad FCS. A frame longer than 1,522 bytes is dropped and, with a good FCS, counts in ``frames_other``.
 
-Only 1000BASE-T full duplex is supported. The receiver takes the RGMII in-band status from RXD whenever RX_CTL is low on both edges (bit 0 link, bits 2:1 speed, bit 3 duplex). While the status reports anything but link up at 1,000 Mb/s full duplex, received frames are dropped and counted like any other dropped frame, and the transmitter sends nothing and discards whatever is queued for it. A frame that begins before the first status after an ``eth0_rx`` or ``eth1_rx`` reset is received, so a reset does not hold off the next frame. The link state is readable as ``link_up``, ``link_speed`` and ``link_full_duplex``.
+Only 1000BASE-T full duplex is supported. The receiver takes the RGMII in-band status from RXD whenever RX_CTL is low on both edges (bit 0 link, bits 2:1 speed, bit 3 duplex). While the status reports anything but link up at 1,000 Mb/s full duplex, received frames are dropped and counted like any other dropped frame, and the transmitter sends nothing and discards whatever is queued for it. A discarded frame counts as sent, and a discarded datagram takes its identification. A frame that begins before the first status after an ``eth0_rx`` or ``eth1_rx`` reset is received, so a reset does not hold off the next frame. The link state is readable as ``link_up``, ``link_speed`` and ``link_full_duplex``.
 
 Port 0 queues a data frame as soon as the 256th word of its band has arrived. Each band holds two frames, so a frame whose first word arrives while both are still waiting for the transmit FIFO is skipped whole and counted. A frame with a missing sample time is skipped and counted in the same way. The phase-calibration record of second ``s`` is built when both bands have pulsed ``pcal_ready`` for ``s``, from the front end's read port, whose ``pcal_rd_data`` follows ``pcal_rd_addr`` by two cycles. It leaves after every complete data frame of second ``s`` or earlier and before any later data frame. Its invalid bit is also set when the two bands report different seconds.
 
-Port 1 carries the control traffic as plain UDP datagrams. A received frame is delivered when its FCS is good, the destination MAC is ``own_mac``, the EtherType is 0x0800 with version 4 and IHL 5, the protocol is 17, the destination is ``own_ip`` and ``ctrl_port``, and the UDP length is at least 8 and fits in the frame. Its UDP payload is delivered byte by byte with the source MAC, IP address and port, marked by ``rx_start`` on the first byte and ``rx_end`` on the last, and a datagram without payload delivers nothing. A datagram sent on port 1 takes its destination MAC, IP address and port with its first byte, and carries ``ctrl_port`` as source port, the IPv4 fields of port 0 and UDP checksum 0. A payload longer than 1,472 bytes is cut to 1,472 bytes and counted.
+Port 1 carries the control traffic as plain UDP datagrams. A received frame is delivered when its FCS is good, the destination MAC is ``ctrl_mac``, the EtherType is 0x0800 with version 4 and IHL 5, the protocol is 17, the destination is ``ctrl_ip`` and ``ctrl_port``, and the UDP length is at least 8 and fits in the frame. Its UDP payload is delivered byte by byte with the source MAC, IP address and port, marked by ``rx_start`` on the first byte and ``rx_end`` on the last, and a datagram without payload delivers nothing and is counted nowhere. A datagram sent on port 1 takes its destination MAC, IP address and port with its first byte, and carries ``ctrl_port`` as source port, the IPv4 fields of port 0 and UDP checksum 0. A payload longer than 1,472 bytes is cut to 1,472 bytes and counted.
 
 Receive path
 ^^^^^^^^^^^^
@@ -259,6 +259,8 @@ Index  Port 0                              Port 1
 14     phase-calibration records sent
 15     data frames skipped
 =====  ==================================  ==================================
+
+On port 0, ``frames_other`` counts every frame dropped without a bad FCS before the window and duplicate rules, also those counted in indices 11 and 12. On port 1 a frame shorter than 64 bytes counts as a bad FCS, and one with another EtherType or IP protocol, other than an ARP request for ``ctrl_ip``, as a frame for another address or port.
 
 SRAM delay buffer
 -----------------
@@ -454,7 +456,7 @@ A reset of one clock domain alone, or the loss of its clock, has the following e
      - Commands on port 1 are lost. The data path is not affected.
      - The first frame after the domain has left reset.
    * - ``eth_tx``
-     - Every frame queued or being built for either port is lost, including the VDIF frames whose sample times overlap the reset and a dump in transmission.
+     - Every frame queued or being built for either port is lost, including the VDIF frames whose sample times overlap the reset and the segments of a dump that are queued or being sent. The dump goes on with its next segment after the release and counts as sent.
      - The first frame begun after the domain has left reset.
    * - ``proc``
      - The unit stops. No frame or dump is sent, and the frame table, the counters and the integration are cleared.
@@ -584,7 +586,7 @@ Besides the streams of the unit interfaces, the feeder has these ports. The filt
 
 An entry written by ``ft_write`` in cycle ``n_F`` or earlier is seen by the check of frame ``F``. A write in cycles ``n_F + 1`` to ``n_F + 5`` waits in a queue of two entries and is written once the check and the clears are done, as are writes in the ``2S`` cycles after a proc reset, while the table is being cleared. The registers of an armed slot must not change until they have been read.
 
-Reads run ahead of the filter-bank input in request order. A local read for sample ``j`` of frame ``f`` is issued no earlier than ``g_f + 7`` and at most 8 sample times before its sample enters the filter bank. A remote read for the word pair of samples ``2p`` and ``2p + 1`` is issued at most 9 pairs ahead, band 0 first. In steady state the local read of sample ``j`` leaves in cycle ``g_f + 8 + 10j``, and the last remote read of frame ``F`` in cycle ``n_(F+1) - 121``. A remote read of frame ``F`` is issued in cycle ``n_(F+1) - 10`` at the latest and is otherwise given up. Once the output runs, a read that would be issued less than 4 sample times (local) or 3 pairs (remote) before its sample is given up too, and its samples are lost. A read whose data has not returned when its sample is due makes the sample lost, drops every read behind it in the same queue, pauses that queue's reads for 64 cycles and pulses ``read_miss``. This happens only when the SRAM crossing drops requests in a reset.
+Reads run ahead of the filter-bank input in request order. A local read for sample ``j`` of frame ``f`` is issued no earlier than ``g_f + 7`` and at most 8 sample times before its sample enters the filter bank. A remote read for the word pair of samples ``2p`` and ``2p + 1`` is issued at most 9 pairs ahead, band 0 first. The remote words of every frame are read, whether the frame was accepted or not. In steady state the local read of sample ``j`` leaves in cycle ``g_f + 8 + 10j``, and the last remote read of frame ``F`` in cycle ``n_(F+1) - 121``. A remote read of frame ``F`` is issued in cycle ``n_(F+1) - 10`` at the latest and is otherwise given up. Once the output runs, a read that would be issued less than 4 sample times (local) or 3 pairs (remote) before its sample is given up too, and its samples are lost. A read whose data has not returned when its sample is due makes the sample lost, drops every read behind it in the same queue, pauses that queue's reads for 64 cycles and pulses ``read_miss``. This happens only when the SRAM crossing drops requests in a reset.
 
 Every term of ``lr_valid`` and ``rr_valid`` is a register of the feeder, and the SRAM controller writes an accepted read into its queue one cycle after it leaves the port. The leads of a read over the cycle in which its sample is taken (``g_f + 97 + 10j``, five cycles before its filter-bank input) are these, and the read word must be back by the cycle before:
 
@@ -1037,7 +1039,7 @@ Offset            Bytes   Field
 4                 2       format version, 2
 6                 2       ``station_id``
 8                 4       dump sequence number, 0 for the first dump after a start
-12                4       first second of the period (bits 29:0)
+12                4       first second of the period, the second ``s`` with ``s mod P = 0`` that begins it, also for a shortened first period (bits 29:0)
 16                4       period length ``P`` in seconds
 20                4       flags, below
 24                4       ``s_cal`` (bits 29:0), 0 with ``cal_none``
@@ -1113,7 +1115,7 @@ Segments leave in index order.
 Control protocol and registers
 ------------------------------
 
-The host controls a unit with UDP datagrams sent to ``ctrl_ip`` and ``ctrl_port`` on port 1, which has its own addresses ``ctrl_mac`` and ``ctrl_ip`` (ARP on port 1 answers for ``ctrl_ip``). Every register is a 32-bit word at a 12-bit word address. A register wider than 32 bits takes consecutive words, least significant first, and an array takes one such group per element in index order. Bits above a register's width read as 0 and are ignored on write. The register map is given in the Interface document, section Registers.
+The host controls a unit with UDP datagrams sent to ``ctrl_ip`` and ``ctrl_port`` on port 1, which has its own addresses ``ctrl_mac`` and ``ctrl_ip``. Every register is a 32-bit word at a 12-bit word address. A register wider than 32 bits takes consecutive words, least significant first, and an array takes one such group per element in index order. Bits above a register's width read as 0 and are ignored on write. The register map is given in the Interface document, section Registers.
 
 Commands
 ^^^^^^^^
@@ -1128,14 +1130,14 @@ Opcode  Operation      Words that follow
 3       write block    ``count`` data words, written to ``address``, ``address`` + 1 and so on
 ======  =============  ============================================================================
 
-Operations execute in datagram order, each before the next begins. The response datagram goes to the source MAC, IP address and port of the command. It holds the sequence number, a summary word and, for every executed operation in order, a status word followed for a read by its data word. The summary carries the number of executed operations in bits 15:0 and sets bit 31 when the response was full. A status word carries the status in bits 7:0, the opcode in bits 15:12 and the number of words written or read in bits 31:16.
+Operations execute in datagram order, each before the next begins. The response datagram goes to the source MAC, IP address and port of the command. It holds the sequence number, a summary word and, for every executed operation in order, a status word followed for a read by its data word. The summary carries the number of executed operations in bits 15:0 and sets bit 31 when the response was full. A status word carries the status in bits 7:0, the opcode in bits 15:12 and the number of words written or read in bits 31:16. A read of an unmapped address returns the data word 0 with a count of 0.
 
 ======  ==============  ========================================================================================
 Status  Name            Meaning
 ======  ==============  ========================================================================================
 0       ``ok``          done
 1       ``bad_opcode``  unknown opcode; the rest of the datagram is ignored
-2       ``unmapped``    no register at the address (a read returns 0)
+2       ``unmapped``    no register at the address
 3       ``read_only``   write to a status register
 4       ``running``     write to an ``idle`` register, or ``start``, after the start bit was set
 5       ``busy``        write to a ``fit`` register while the fit is busy, to a locked segment slot, or an action whose unit is busy
@@ -1143,7 +1145,7 @@ Status  Name            Meaning
 7       ``range``       ``period`` outside 1 to 16, or ``thresh_init`` of 0
 ======  ==============  ========================================================================================
 
-A write block stops writing at its first refused word and reports that status with the count of words written. A response holds at most 360 words (1,440 bytes). An operation whose status and data would not fit is not executed, and neither is any operation after it. A trailing part of a word is ignored, and a datagram shorter than 4 bytes gets no response and counts in ``cmd_bad``.
+A write block stops writing at its first refused word and reports that status with the count of words written. A response holds at most 360 words (1,440 bytes). An operation whose status and data would not fit is not executed, and neither is any operation after it. A trailing part of a word is ignored, and a datagram of 1 to 3 bytes gets no response and counts in ``cmd_bad``.
 
 The unit remembers the sequence number and response of the latest executed command, through a proc reset too. A command whose sequence number equals it is not executed again and gets the stored response, so a lost response never applies a write twice. Only one command is handled at a time. A datagram that arrives while a response is being built or waits for the transmitter is dropped and counts in ``cmd_dropped``, so the host sends its next command after the response of the previous one.
 
@@ -1158,7 +1160,7 @@ Each register has one rule:
 * ``slot`` registers of segment slot ``s`` are refused while the slot is locked: from the write of its arm bit until the feeder shows it armed, while it is armed, and while it is the slot in force. The feeder copies a slot when it starts, so the other slot can be loaded while one runs.
 * ``action`` registers start an action and read as 0.
 
-Configuration registers keep their values through every domain reset, including proc. They take their reset values only when the device is configured. Status registers, counters, the run state, slot arms and pending actions are cleared by a proc reset.
+Configuration registers keep their values through every domain reset, including proc. They take their reset values only when the device is configured. Status registers except ``adc_align_status`` and ``adc_align_tap``, counters, the run state, slot arms and pending actions are cleared by a proc reset.
 
 Start and domain resets
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1170,7 +1172,7 @@ A write to ``domain_reset`` takes effect 64 cycles after the response of its com
 Dump transmission
 ^^^^^^^^^^^^^^^^^
 
-When both correlators report their finished banks, the dump of the period starts if ``dump_enable`` is set. Its sequence number counts periods from 0 after a start, including periods whose dump was skipped, so a gap in the sequence marks a missing dump. The dump offers every accumulator word once to the fit, in dump order, then waits for ``fit_done`` and only then sends its segments, because the header carries the fit flags and ``s_cal``. Segments go to ``host_mac``, ``host_ip`` and ``host_port`` from ``ctrl_port``. A dump must leave before the correlators open the period after next, because that opening reuses the bank and the mask slot of the dump's period. A dump that has not handed its last segment to the transmitter by the deciding cycle of that opening is cut off in that cycle: the segment being handed over is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun`` instead of ``dump_sent``. Every segment that leaves therefore carries words and mask bits of its own period. The fit of a period ends long before that opening (Fit unit), so a dump is cut off only while it sends its segments and the port 1 transmitter takes none of them for most of a period. A port without link discards what is queued for it (Ethernet encapsulation), so a lost link does not hold a dump back: its segments are lost and it counts as sent. The dump of the period that has just finished then starts as usual.
+When both correlators report their finished banks, the dump of the period starts if ``dump_enable`` is set. Its sequence number counts periods from 0 after a start, including periods whose dump was skipped, so a gap in the sequence marks a missing dump. The dump offers every accumulator word once to the fit, in dump order, then waits for ``fit_done`` and only then sends its segments, because the header carries the fit flags and ``s_cal``. Segments go to ``host_mac``, ``host_ip`` and ``host_port`` from ``ctrl_port``. On a port 1 that carries nothing else, the 48 segments leave within 160,000 proc cycles (2 ms) of ``fit_done``. The dump hands over one word every six cycles, 2,160 cycles a segment. The port starts a datagram only with room for the largest (379 of the 512 words of its transmit FIFO), so each later segment also waits until 238 words of the one before have left at line rate, about 620 cycles. A dump therefore takes about 133,000 cycles. A dump must leave before the correlators open the period after next, because that opening reuses the bank and the mask slot of the dump's period. A dump that has not handed its last segment to the transmitter by the deciding cycle of that opening is cut off in that cycle: the segment being handed over is discarded whole, no later segment is sent, and the dump counts in ``dump_overrun`` instead of ``dump_sent``. Every segment that leaves therefore carries words and mask bits of its own period. The fit of a period ends long before that opening (Fit unit), so a dump is cut off only while it sends its segments and the port 1 transmitter takes none of them for most of a period. A port without link discards what is queued for it (Ethernet encapsulation), so a lost link does not hold a dump back: its segments are lost and it counts as sent. The dump of the period that has just finished then starts as usual.
 
 The period counters of a dump are taken between swap cycles, where the swap cycle is the cycle in which ``feed_frame`` first shows the first frame of a period. An event in the swap cycle belongs to the new period.
 
