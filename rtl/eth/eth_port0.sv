@@ -133,6 +133,7 @@ module eth_port0 #(
   logic [47:0] arp_mac;
   logic [31:0] arp_ip;
   logic udp_start;
+  logic udp_empty;
   logic [15:0] udp_length;
   logic udp_valid;
   logic [31:0] udp_data;
@@ -180,7 +181,7 @@ module eth_port0 #(
     .clk(proc_clk), .rst(proc_rst), .flush(rx_flush), .own_mac, .own_ip, .udp_port(vdif_port),
     .in_valid(parse_valid), .in_data(parse_data), .in_ready(parse_ready),
     .arp_request, .arp_mac, .arp_ip,
-    .udp_start, .source_mac(unused_source_mac), .source_ip(unused_source_ip), .source_port(unused_source_port),
+    .udp_start, .udp_empty, .source_mac(unused_source_mac), .source_ip(unused_source_ip), .source_port(unused_source_port),
     .udp_length, .frame_bytes, .ip_length, .udp_valid, .udp_data, .udp_last, .udp_ready,
     .drop_address, .drop_format
   );
@@ -197,7 +198,7 @@ module eth_port0 #(
     .drop_duplicate(events[7:6]), .accept_data(events[9:8]), .accept_pcal(events[10])
   );
 
-  assign events[1] = drop_oversize || events[11] || events[12] || drop_address || drop_format || drop_vdif;
+  assign events[1] = drop_oversize || events[11] || events[12] || drop_address || drop_format || udp_empty || drop_vdif;
   assign frame_bad_fcs = events[0];
   assign frame_other = events[1];
   assign frame_late = events[3:2];

@@ -93,6 +93,7 @@ module eth_port1 #(
   logic [47:0] arp_mac;
   logic [31:0] arp_ip;
   logic udp_start;
+  logic unused_udp_empty;
   logic [15:0] udp_length;
   logic udp_valid;
   logic [31:0] udp_data;
@@ -105,7 +106,7 @@ module eth_port1 #(
     .clk(proc_clk), .rst(proc_rst), .flush(rx_flush), .own_mac, .own_ip, .udp_port(ctrl_port),
     .in_valid(fifo_valid), .in_data(fifo_data), .in_ready(fifo_ready),
     .arp_request, .arp_mac, .arp_ip,
-    .udp_start, .source_mac(rx_source_mac), .source_ip(rx_source_ip), .source_port(rx_source_port),
+    .udp_start, .udp_empty(unused_udp_empty), .source_mac(rx_source_mac), .source_ip(rx_source_ip), .source_port(rx_source_port),
     .udp_length, .frame_bytes(unused_frame_bytes), .ip_length(unused_ip_length),
     .udp_valid, .udp_data, .udp_last(unused_udp_last), .udp_ready,
     .drop_address(events[4]), .drop_format(events[5])

@@ -16,6 +16,7 @@ module eth_rx_parse (
   output logic [31:0] arp_ip,
 
   output logic        udp_start,
+  output logic        udp_empty,
   output logic [47:0] source_mac,
   output logic [31:0] source_ip,
   output logic [15:0] source_port,
@@ -122,6 +123,7 @@ module eth_rx_parse (
       arp_mac <= '0;
       arp_ip <= '0;
       udp_start <= 1'b0;
+      udp_empty <= 1'b0;
       source_mac <= '0;
       source_ip <= '0;
       source_port <= '0;
@@ -131,6 +133,7 @@ module eth_rx_parse (
     end else begin
       arp_request <= 1'b0;
       udp_start <= 1'b0;
+      udp_empty <= 1'b0;
       drop_address <= 1'b0;
       drop_format <= 1'b0;
 
@@ -149,7 +152,10 @@ module eth_rx_parse (
         end else if (!header_ok) begin
           drop_format <= 1'b1;
         end else begin
-          udp_start <= 1'b1;
+          // a datagram without payload gets udp_empty in place of a start, because every start is
+          // answered by a wait for udp_last
+          udp_start <= udp_length_now != 16'd8;
+          udp_empty <= udp_length_now == 16'd8;
           source_ip <= {word7[7:0], word7[15:8], word7[23:16], word7[31:24]};
           source_port <= be16(word9[7:0], word9[15:8]);
           udp_length <= udp_length_now;

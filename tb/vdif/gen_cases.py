@@ -186,6 +186,18 @@ def main(folder):
     stream.frame(data_frame(rng, 1006, 1)[0], error_at=300)
     counts["bad_fcs"] += 1
 
+    # datagrams without payload to vdif_port, back to back with a data frame and between short ones
+    empty = ethernet.udp_frame(port(), 0, b"")
+    short = ethernet.udp_frame(port(), 0, bytes(30))
+    stream.frame(empty)
+    counts["other"] += 1
+    send_data(1006, 1)
+    for _ in range(30):
+        stream.frame(empty)
+        stream.frame(short)
+        counts["other"] += 2
+    send_data(1007, 1)
+
     # arp request for own ip and one for another address
     request = ethernet.arp_request(HOST_MAC, HOST_IP, OWN_IP)
     stream.frame(request)
