@@ -48,7 +48,7 @@ module eth_udp_rx (
       if (flush) begin
         active <= 1'b0;
         first <= 1'b0;
-      end else if (udp_start && udp_length > 16'd8) begin
+      end else if (udp_start) begin
         active <= 1'b1;
         remaining <= udp_length - 16'd8;
         final_byte <= udp_length == 16'd9;

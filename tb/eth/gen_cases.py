@@ -147,6 +147,12 @@ def main(folder):
     expect(*send(47))
     stream.idle(3000)
 
+    # datagrams without payload deliver nothing and count nowhere, also back to back with short ones
+    for length in (1, 3, 200):
+        send(0, gap=12)
+        expect(*send(length, gap=12))
+    stream.idle(3000)
+
     write_hex(folder / "rx_stream.hex", stream.words + [0xF << 28], 8)
     write_hex(folder / "rx_expected.hex", delivered, 3)
     write_hex(folder / "rx_sources.hex", sources, 24)
