@@ -223,7 +223,9 @@ def write_record(path, results, efficiency, check, command, elapsed, processes, 
         "each zone), then rounded to the droop compensator input and passed through the model's droop "
         "compensator, 2-bit quantizer (threshold at 32% outer samples), delay model and fringe rotation "
         f"({stats.FRINGE_STEPS}-step table), filter banks, correlator and fit (bin weights of alias share "
-        "over the expected bin power). "
+        "over the expected bin power). The droop compensator, the delay model's frames, the filter banks "
+        "and the correlator of a trial are computed over whole channels and frames, in arithmetic that "
+        "gives the model's integers bit for bit (tests/model/test_stats_units.py). "
         f"Each trial integrates {quasar.spectra} spectra (32 ms), so the correlation is raised to give the "
         "same SNR as a longer integration.",
         "",

@@ -55,6 +55,31 @@ def test_quasar_trial_runs_the_design_chain(recorded):
     assert recorded["weights"] == [fit.power_weights()] and recorded["steps"] == [64]
 
 
+# second trial of every case of delay_stats.CASES, bit for bit
+OUTCOMES = (
+    (-3.756953280695811e-11, 0, {"valid": 256, "peak": 1716, "spread": 325.28435303594426, "clipped": 0.0,
+                                 "threshold": [1029, 1026]}),
+    (2.8607879148840697e-11, 0, {"valid": 256, "peak": 1681, "spread": 323.9366724813827, "clipped": 0.0,
+                                 "threshold": [1029, 1027]}),
+    (2.8883344753771285e-10, 0, {"valid": 256, "peak": 1717, "spread": 325.6699189195899, "clipped": 0.0,
+                                 "threshold": [1038, 1040]}),
+    (8.58696223375572e-11, 0, {"valid": 256, "peak": 1594, "spread": 323.2109801821536, "clipped": 0.0,
+                               "threshold": [1036, 1035]}),
+    (-1.1119967477705771e-09, 0, {"valid": 256, "peak": 1626, "spread": 323.9202174054229, "clipped": 0.0,
+                                  "threshold": [1029, 1027]}),
+    (-1.0056139373193535e-11, 0, {"valid": 256, "peak": 3961, "spread": 324.8880982583203,
+                                  "clipped": 0.001528895853136882, "threshold": [1457, 1457]}),
+    (-4.597439890072778e-11, 0, {"valid": 256, "peak": 3961, "spread": 324.8880982583203,
+                                 "clipped": 0.001528895853136882, "threshold": [1457, 1457]}),
+)
+
+
+@pytest.mark.parametrize("index", range(len(OUTCOMES)))
+def test_trial_outcome(index):
+    case = delay_stats.CASES[index]
+    assert delay_stats.run_trial((case, case.seed_base + 1, stats.CIC_ORDER)) == OUTCOMES[index]
+
+
 # interference case
 
 def test_interference_bound():

@@ -17,7 +17,7 @@ The interference cases take the bound over the 120 bins left in, with the 2-bit 
 
 ## Setup
 
-The trials are simulated at the channel level, because a second of 80 MS/s samples per trial is too slow in Python. Each channel is generated as complex 8 MS/s samples whose spectrum carries the CIC response of the channel and of its two nearest alias zones (sky signal and receiver noise in each zone), then rounded to the droop compensator input and passed through the model's droop compensator, 2-bit quantizer (threshold at 32% outer samples), delay model and fringe rotation (64-step table), filter banks, correlator and fit (bin weights of alias share over the expected bin power). Each trial integrates 256 spectra (32 ms), so the correlation is raised to give the same SNR as a longer integration.
+The trials are simulated at the channel level, because a second of 80 MS/s samples per trial is too slow in Python. Each channel is generated as complex 8 MS/s samples whose spectrum carries the CIC response of the channel and of its two nearest alias zones (sky signal and receiver noise in each zone), then rounded to the droop compensator input and passed through the model's droop compensator, 2-bit quantizer (threshold at 32% outer samples), delay model and fringe rotation (64-step table), filter banks, correlator and fit (bin weights of alias share over the expected bin power). The droop compensator, the delay model's frames, the filter banks and the correlator of a trial are computed over whole channels and frames, in arithmetic that gives the model's integers bit for bit (tests/model/test_stats_units.py). Each trial integrates 256 spectra (32 ms), so the correlation is raised to give the same SNR as a longer integration.
 
 * Quasar: correlation rho = 20 / (0.88 sqrt(2 x 128 x 256)) = 0.0888 at the band centre of every channel, flat sky spectrum, all 128 bins summed, comb bins excluded.
 * DOR tones: one tone per channel on bin 12 after fringe rotation, no quasar. The tone phase SNR is sqrt(2N) r / sqrt(1 + 2r) for N spectra and in-bin tone to noise ratio r, so SNR 20 gives r = 1.96 (a tone power of 0.0174 of the channel). The fit sums only that bin.
