@@ -76,7 +76,7 @@ Each missed target, failing test and open item, with its reason.
 
 1. Full-size timing of the release 1.1 RTL meets the criterion in run 15 (a39ac7a): all four seeds meet every clock, setup and hold, proc_clk 90.13 (committed seed 1), 86.02, 89.25 and 85.59 MHz (`runs/pnr`). It took four runs: run 11 (2a3de61) met on no seed, run 13 (4f69ef7) on seeds 1 and 4, run 14 (cba224d) on seed 3. The margin is 6.9% on the slowest seed, and the worst paths left are single long routes into a compare (port 0's receiver after the feeder's frame mux at 11.10 ns, the quantizer's level read by channel at 11.62 ns, the correlator's rotator and size paths at 11.13 and 11.58 ns), so a change that moves the placement can take the margin back. router1 took 20 to 85 minutes a seed, and on seed 1 of runs 12 and 14 it did not finish.
 2. Hold is checked from nextpnr's detailed timing report and the routed clock delays (`tools/hold_check.py`, with `flow/clock_delays.py` as a post-route script of `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. nextpnr gives every pip of the global networks a placeholder delay of 50 ps, so the check counts the placeholder delay of the clock pips that launch and capture do not share as the uncertainty of the skew. That is a rule of the check, not a data-sheet figure, because the data sheet's switching characteristics could not be retrieved. Under that rule hold is shown on every seed of run 15, after `flow/hold_place.py` moved the flops of short direct hops across a quadrant boundary, but the smallest margins are 0.007 ns on three seeds, on hops through one LUT that the script does not move (0.507 ns against 0.500 ns). A real skew between two quadrant networks larger than the rule allows would fail those hops first. The script moves flops by distance, not by timing, and left 11 to 32 hops a seed that it could not clear, none of them below its uncertainty after routing. Crossings from another clock source are compared as if both sources switched together and fail only on a negative slack. The delay-line controls of the input delays (36 endpoints) and the pad inputs and outputs are not checked.
-3. The quasar delay statistic at zero rate meets 1.10 at 1.092 of the bound (95% 1.088 to 1.096) over the 150,250 trials that the specification fixes (`runs/delay_stats`, record of commit c94bb4b). The count follows the rule that puts 1.10 two standard errors above the expected 1.096. The trials ran as saved chunks over several sessions, and an empty build folder computes them again from the first, which takes about 6 hours on eight processes of this machine. The loss audit on the design chain (`runs/delay_stats/loss_audit.md`, `attempts.md`) finds three measures for the two remaining losses, none in the model chain or the RTL: a comb replica taken off each channel ahead of the quantizer from the phase-calibration fold bins (RMS ratio 0.9951, about 4 DP16KD and 300 to 500 LUTs), the calibration taken from all eight comb tones (0.9975, about 200 LUTs and 3,600 fit cycles) and host-set channel weights in the fit (0.9980, about 40 LUTs and a register). With all three the expected figures become 1.086 at zero rate, 1.077 at 18 kHz and 1.092 masked, which need 12,250, 10,000 and 37,500 trials by the rule.
+3. The quasar delay statistic at zero rate meets 1.10 at 1.092 of the bound (95% 1.088 to 1.096) over the 150,250 trials that the specification fixes (`runs/delay_stats`, record of commit c94bb4b). The count follows the rule that puts 1.10 two standard errors above the expected 1.096. The trials ran as saved chunks over several sessions, and an empty build folder computes them again from the first, about 22.5 process-hours, 2.8 hours on eight processes of this machine and 4.5 hours on the five that a release gives it (`runs/delay_stats/trial_speed.md`). The loss audit on the design chain (`runs/delay_stats/loss_audit.md`, `attempts.md`) finds three measures for the two remaining losses, none in the model chain or the RTL: a comb replica taken off each channel ahead of the quantizer from the phase-calibration fold bins (RMS ratio 0.9951, about 4 DP16KD and 300 to 500 LUTs), the calibration taken from all eight comb tones (0.9975, about 200 LUTs and 3,600 fit cycles) and host-set channel weights in the fit (0.9980, about 40 LUTs and a register). With all three the expected figures become 1.086 at zero rate, 1.077 at 18 kHz and 1.092 masked, which need 12,250, 10,000 and 37,500 trials by the rule.
 4. The masked interference case meets 1.10 at 1.099 (1.084 to 1.114, 10,000 trials), but its expected figure is 1.102, so no trial count meets the two-standard-error rule, and its count stays at 10,000 (specification, Delay error). The eight bins it leaves out carry the full alias share while the bound counts them as average bins, a loss of 0.55%. The noise-only check of the 2-bit efficiency of the bins left in passed at 1.95 standard errors (0.7900 against 0.7857), and a finer single-station measurement puts the model's efficiency 0.6% above the formula, so the bound is about 0.6% generous and a longer check would likely fail it. The 18 kHz quasar case meets 1.10 at 1.095 (1.082 to 1.107) over its 14,000 trials, with less margin than the rule intends, because its last 4,000 trials read 1.113 alone. The expected figures that set the counts come from the first trials of each case, so those cases are not independent of their counts.
 5. Estimates: the whole design is 58,664 LUTs at commit a39ac7a (58,662 at 4f69ef7, 58,875 at 2a3de61, 58,359 in release 1.0) against an estimate of 57,500 (the requirements' 53,500 with the architecture's two rows of additions), 157 DP16KD against about 177 (the plan adds 2 to 4 for the mask) and 132 multipliers against 148 (`runs/synth`). The four 8-tap engines take about 14,600 LUTs, 76 DP16KD and 80 MULT18X18D against the requirements' filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers, because the quasar delay target needs eight taps (`runs/delay_stats/attempts.md`): the seven-frame histories, the two-port copies of the local partial-sum table and the remote coefficient ROM take the added block RAMs, and the remote engines' eight more taps the multipliers. Inside the design the group-delay fit uses about 7,500 LUTs against 3,000 (its multiplier, divider and CORDIC datapath and sequencer, with the mask in block RAM and the settings in LUT RAM), the control unit 4,480 against 1,500 and the Ethernet ports 6,200 against 4,400. No unit was cut or padded to meet an estimate.
 6. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO 1 ms after every proc reset and every host PHY reset, reads back, and writes again until the read-back matches, at most eight times (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. After eight sequences without a match the port gives up and sets its status bit, which the next dump carries as a flag; on port 1 the host may still not reach the unit to read it. The top-level testbench runs with a wait of 8,000 cycles (100 us) and a PHY that ignores MDIO for 50 us after power-up and after its reset, not with the production 1 ms. The repeat after a wrong read-back and the rewrite after a host PHY reset are covered by the port 1 testbench only. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.

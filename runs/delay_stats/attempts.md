@@ -80,6 +80,8 @@ The counts of the specification follow from N = 2 E^2 / (1.10 - E)^2. A trial to
 
 2.5 hours on 8 processes is 20 process-hours, so the zero-rate quasar case cannot reach its count in that time, and no count meets the rule for the masked case.
 
+From commit f5d559f the trial chain gives the same outcomes at 0.40 to 0.48 s a quasar trial (load about 9), so all the counts together take about 22.5 process-hours (`trial_speed.md`).
+
 ### Run
 
 | Invocation | Processes | Time | Trials computed |
