@@ -3,7 +3,8 @@
 # which also makes build/venv); the full-size steps that do not depend on each other then run side by
 # side in six lanes, each lane's steps in order, and the run fails if any step fails.
 # Lanes and their cores: place and route (four seeds, one core each), delay statistics
-# (STATS_PROCESSES, default 5, about ten CPU hours in all), the rate bench (one), the unit timing
+# (STATS_PROCESSES, default 8, about 23 process-hours in all, at a lower priority so the other lanes
+# keep their cores), the rate bench (one), the unit timing
 # (four seeds side by side), the Murphi models then the gate-level and four-state runs (one to four),
 # and the top-level cases then coverage (TOP_JOBS, default 4).
 set -uo pipefail
@@ -49,7 +50,7 @@ export PATH="$PWD/build/venv/bin:$PATH"
   || { echo "release: matplotlib could not be installed" | tee -a "$log"; exit 1; }
 
 export TOP_JOBS=${TOP_JOBS:-4}
-stats_processes=${STATS_PROCESSES:-5}
+stats_processes=${STATS_PROCESSES:-8}
 
 lane_pnr() {
   step "make pnr" make pnr PYTHON="$python" || return 1
@@ -57,7 +58,7 @@ lane_pnr() {
   step "bitstream of seed $committed" cp "build/pnr/seed$committed/ddor_top.bit" build/release/ddor_top.bit
 }
 lane_stats() {
-  step "make stats" make stats PYTHON="$python" STATS_PROCESSES="$stats_processes"
+  step "make stats" nice -n 10 make stats PYTHON="$python" STATS_PROCESSES="$stats_processes"
 }
 lane_rates() {
   step "make rates" make rates PYTHON="$python"
