@@ -15,6 +15,8 @@ module eth_frame_fifo #(
   input  logic [WIDTH-1:0]      wr_data,
   input  logic                  wr_commit,
   input  logic [ADDR_WIDTH:0]   wr_commit_words,
+  output logic [ADDR_WIDTH:0]   wr_position,
+  output logic [ADDR_WIDTH:0]   wr_read_position,
 
   output logic                  rd_side_rst,
   output logic                  rd_flush,
@@ -72,6 +74,10 @@ module eth_frame_fifo #(
 
   assign wr_pointer_next = wr_commit ? wr_pointer + wr_commit_words : wr_pointer;
   assign rd_pointer_next_seen = from_gray(rd_gray_synced);
+
+  // committed end and the read side's fetch pointer as seen here, for a writer that follows a frame out
+  assign wr_position = wr_pointer;
+  assign wr_read_position = rd_pointer_next_seen;
 
   // The free count is registered from the next write pointer and the read pointer as synchronized now,
   // so it carries the same value as a decode of the registered pointers would. The read pointer it

@@ -38,6 +38,8 @@ module eth_mac #(
   input  logic [34:0]              tx_wr_data,
   input  logic                     tx_commit,
   input  logic [TX_ADDR_WIDTH:0]   tx_commit_words,
+  output logic [TX_ADDR_WIDTH:0]   tx_position,
+  output logic [TX_ADDR_WIDTH:0]   tx_read_position,
 
   output logic                     link_up,
   output logic [1:0]               link_speed,
@@ -77,6 +79,8 @@ module eth_mac #(
   logic rx_fifo_ready;
   logic [RX_ADDR_WIDTH:0] rx_fifo_free;
   logic [RX_ADDR_WIDTH:0] unused_rx_fifo_free_next;
+  logic [RX_ADDR_WIDTH:0] unused_rx_position;
+  logic [RX_ADDR_WIDTH:0] unused_rx_read_position;
   logic rx_wr_en;
   logic [RX_ADDR_WIDTH-1:0] rx_wr_offset;
   logic [34:0] rx_wr_data;
@@ -103,7 +107,7 @@ module eth_mac #(
     .wr_clk(rx_clk), .wr_rst(rx_rst), .rd_clk(proc_clk), .rd_rst(proc_rst),
     .wr_ready(rx_fifo_ready), .wr_free(rx_fifo_free), .wr_free_next(unused_rx_fifo_free_next), .wr_en(rx_wr_en), .wr_offset(rx_wr_offset),
     .wr_data(rx_wr_data), .wr_commit(rx_commit), .wr_commit_words(rx_commit_words),
-    .rd_side_rst(rx_side_rst), .rd_flush(rx_flush), .rd_valid(rx_valid), .rd_data(rx_data), .rd_ready(rx_ready)
+    .wr_position(unused_rx_position), .wr_read_position(unused_rx_read_position), .rd_side_rst(rx_side_rst), .rd_flush(rx_flush), .rd_valid(rx_valid), .rd_data(rx_data), .rd_ready(rx_ready)
   );
 
   // drop events and link state into proc, cleared with the fifo so a receive reset adds no count
@@ -130,7 +134,7 @@ module eth_mac #(
     .wr_clk(proc_clk), .wr_rst(proc_rst), .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst),
     .wr_ready(tx_ready), .wr_free(tx_free), .wr_free_next(tx_free_next), .wr_en(tx_wr_en), .wr_offset(tx_wr_offset),
     .wr_data(tx_wr_data), .wr_commit(tx_commit), .wr_commit_words(tx_commit_words),
-    .rd_side_rst(unused_tx_side_rst), .rd_flush(tx_flush), .rd_valid(tx_fifo_valid), .rd_data(tx_fifo_data), .rd_ready(tx_fifo_ready)
+    .wr_position(tx_position), .wr_read_position(tx_read_position), .rd_side_rst(unused_tx_side_rst), .rd_flush(tx_flush), .rd_valid(tx_fifo_valid), .rd_data(tx_fifo_data), .rd_ready(tx_fifo_ready)
   );
 
   eth_sync port_up_to_tx (.clk(eth_tx_clk), .rst(eth_tx_rst), .in(rx_port_up), .out(tx_port_up));

@@ -105,6 +105,8 @@ module eth_port0 #(
   logic rx_ready;
   logic tx_ready;
   logic [TX_ADDR_WIDTH:0] unused_tx_free;
+  logic [TX_ADDR_WIDTH:0] unused_tx_position;
+  logic [TX_ADDR_WIDTH:0] unused_tx_read_position;
   logic [TX_ADDR_WIDTH:0] tx_free_next;
   logic tx_wr_en;
   logic [TX_ADDR_WIDTH-1:0] tx_wr_offset;
@@ -122,7 +124,7 @@ module eth_port0 #(
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rx_ctl, .rgmii_rxd, .mdc, .mdio, .phy_rst_n, .phy_int_n,
     .rx_flush, .rx_valid, .rx_data, .rx_ready,
     .tx_ready, .tx_free(unused_tx_free), .tx_free_next, .tx_wr_en, .tx_wr_offset, .tx_wr_data, .tx_commit, .tx_commit_words,
-    .link_up, .link_speed, .link_full_duplex,
+    .tx_position(unused_tx_position), .tx_read_position(unused_tx_read_position), .link_up, .link_speed, .link_full_duplex,
     .drop_fcs(events[0]), .drop_length(drop_oversize), .drop_overflow(events[11]), .drop_link(events[12]),
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register, .mdio_write_data, .mdio_read_data, .mdio_busy,
     .phy_reset, .phy_interrupt, .phy_setup_failed

@@ -40,6 +40,8 @@ module eth_port1 #(
   input  logic [47:0] tx_destination_mac,
   input  logic [31:0] tx_destination_ip,
   input  logic [15:0] tx_destination_port,
+  input  logic        tx_watch = 1'b0,
+  output logic        tx_watch_busy,
 
   output logic        link_up,
   output logic [1:0]  link_speed,
@@ -72,6 +74,8 @@ module eth_port1 #(
   logic [34:0] fifo_wr_data;
   logic fifo_commit;
   logic [TX_ADDR_WIDTH:0] fifo_commit_words;
+  logic [TX_ADDR_WIDTH:0] fifo_position;
+  logic [TX_ADDR_WIDTH:0] fifo_read_position;
   logic [9:0] events;
   logic rx_flush;
 
@@ -82,6 +86,7 @@ module eth_port1 #(
     .rx_flush, .rx_valid(fifo_valid), .rx_data(fifo_data), .rx_ready(fifo_ready),
     .tx_ready(fifo_wr_ready), .tx_free(unused_fifo_free), .tx_free_next(fifo_free_next), .tx_wr_en(fifo_wr_en), .tx_wr_offset(fifo_wr_offset),
     .tx_wr_data(fifo_wr_data), .tx_commit(fifo_commit), .tx_commit_words(fifo_commit_words),
+    .tx_position(fifo_position), .tx_read_position(fifo_read_position),
     .link_up, .link_speed, .link_full_duplex,
     .drop_fcs(events[0]), .drop_length(events[1]), .drop_overflow(events[2]), .drop_link(events[3]),
     .mdio_start, .mdio_write, .mdio_phy_address, .mdio_register, .mdio_write_data, .mdio_read_data, .mdio_busy,
@@ -126,6 +131,52 @@ module eth_port1 #(
     .fifo_commit, .fifo_commit_words,
     .sent_udp(events[7]), .sent_arp(events[8]), .truncated(events[9])
   );
+
+  // The datagram committed first after tx_watch is followed until the transmit side has fetched its
+  // last word, or until the FIFO is reset and the datagram with it. A port without link discards its
+  // queue, so the fetch pointer passes the datagram then too.
+  logic                   watch_commit;
+  logic                   watch_queued;
+  logic                   watch_settle;
+  logic [TX_ADDR_WIDTH:0] watch_end;
+  logic [TX_ADDR_WIDTH:0] watch_distance;
+  logic                   watch_behind;
+
+  assign watch_distance = fifo_read_position - watch_end;
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
+      watch_commit  <= 1'b0;
+      watch_queued  <= 1'b0;
+      watch_settle  <= 1'b0;
+      watch_end     <= '0;
+      watch_behind  <= 1'b0;
+      tx_watch_busy <= 1'b0;
+    end else begin
+      // compare registered for timing, one cycle late
+      watch_behind <= watch_distance[TX_ADDR_WIDTH];
+      watch_settle <= 1'b0;
+
+      if (tx_watch) begin
+        watch_commit  <= 1'b1;
+        watch_queued  <= 1'b0;
+        tx_watch_busy <= 1'b1;
+      end else if (watch_commit && events[7]) begin
+        watch_commit <= 1'b0;
+        watch_queued <= 1'b1;
+        watch_settle <= 1'b1;
+        watch_end    <= fifo_position + fifo_commit_words;
+      end else if (watch_queued && !watch_settle && !watch_behind) begin
+        watch_queued  <= 1'b0;
+        tx_watch_busy <= 1'b0;
+      end
+
+      if (!fifo_wr_ready) begin
+        watch_commit  <= 1'b0;
+        watch_queued  <= 1'b0;
+        tx_watch_busy <= 1'b0;
+      end
+    end
 
   eth_counters #(.COUNT(10)) counters (
     .clk(proc_clk), .rst(proc_rst), .event_pulse(events), .read_index(counter_index), .read_value(counter_value)
