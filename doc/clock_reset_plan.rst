@@ -903,7 +903,7 @@ The script was first run on the placement of run 13, seed 1, read back from its 
 Resets
 ------
 
-Each clock domain has one reset, ``<domain>_rst``, asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) on its own clock. PLL lock is one of its sources, so the five PLL domains stay in reset until their PLL reports lock. Power-on (``por``) is high for the first 255 cycles of the 10 MHz reference after configuration. It comes from a counter on ref_clk_10m that stops at 255, so it cannot pulse again once released. The host bits come from the ``domain_reset`` register. Bits 0 to 5 hold their domain in reset for ``reset_hold`` proc cycles, and bit 6 holds proc for 16 cycles. proc_rst clears neither counter, so a proc reset cuts short neither its own request nor the domain bits written with it.
+Each clock domain has one reset, ``<domain>_rst``, asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) on its own clock. PLL lock is one of its sources, so the five PLL domains stay in reset until their PLL reports lock. Power-on (``por``) is high for the first 255 cycles of the 10 MHz reference after configuration. It comes from a counter on ref_clk_10m that stops at 255, so it cannot pulse again once released. The host bits come from the ``domain_reset`` register and take effect only after the response of their command has left port 1 (Specification, Start and domain resets). Bits 0 to 5 hold their domain in reset for ``reset_hold`` proc cycles, and bit 6 holds proc for 16 cycles. proc_rst clears neither counter, so a proc reset cuts short neither its own request nor the domain bits written with it.
 
 =============  ============  ======================================================  ============================================
 Reset          Clock         Sources                                                 Release
@@ -979,7 +979,7 @@ A lost clock acts as a reset of its domain until the heartbeat is seen again. Co
      - As eth0_rx for port 1. Commands in flight are lost.
      - The first frame after the release.
    * - eth_tx
-     - Both transmit FIFOs are reset in both domains. Every frame queued or being sent on either port is lost, including a dump in transmission, and a frame cut on the wire ends without its FCS.
+     - Both transmit FIFOs are reset in both domains. Every frame queued or being sent on either port is lost, including a dump in transmission, and a frame cut on the wire ends without its FCS. The response of the command that writes a host reset has left by then and is never among them.
      - The first frame begun after the release. The IPv4 identification of each port restarts at 0.
    * - proc
      - Everything in proc stops: the time base, frame table, counters, integration, remote phase-calibration store and the host reset bits that still wait for their response are cleared. Domain bits already applied keep their hold of ``reset_hold`` cycles, because the holds run outside the proc reset. Every crossing is reset on both sides, and adc0, adc1, eth0_rx and eth1_rx are held until their heartbeats are seen again.

@@ -111,9 +111,9 @@ Host requests
    * - Event in the swap cycle
      - Counted in the next period.
    * - Host reset bit during traffic
-     - The domain is reset 64 cycles after the response of the command has been handed to the transmitter, for ``reset_hold`` cycles. Its effect on data and counters is that of the Domain resets table of the Specification.
+     - The domain is reset for ``reset_hold`` cycles once the response of the command has left port 1 whole, at the time given in the Specification, section Start and domain resets. Its effect on data and counters is that of the Domain resets table of the Specification.
    * - Several ``domain_reset`` bits
-     - Bits written in one command are applied together and held for ``reset_hold`` cycles, the proc bit for 16. Bits written in a later command within the 64 cycles in which earlier bits wait join them, so the later response can be lost to a reset of ``eth_tx``, ``eth1_rx`` or proc. Bits written while earlier ones are held start a new hold of ``reset_hold`` cycles for all of them. A write that executes in the last cycle of the wait waits for its own response instead. The holds of bits 0 to 5 run outside the proc reset, so bits written with the proc bit are held for ``reset_hold`` cycles too.
+     - Bits written in one command are applied together and held for ``reset_hold`` cycles, the proc bit for 16. Bits of a later command join earlier ones that have not yet taken effect and wait with them for the later response, as the Specification states under Start and domain resets, so neither response is cut. Bits still held when later bits take effect are held again with them for ``reset_hold`` cycles. A hold does not count during the last 64 cycles before later bits take effect, so a hold that reaches them lasts until then. The holds of bits 0 to 5 run outside the proc reset, so bits written with the proc bit are held for ``reset_hold`` cycles too.
    * - Host reset and loss of clock in one domain
      - Both drive the asynchronous reset of the domain, which leaves reset when the later one ends.
    * - Action written while its unit is busy

@@ -1165,7 +1165,11 @@ Start and domain resets
 
 A write of 1 to ``start`` leaves the idle state. The unit then computes the feeder's first second modulo ``period``, which takes 31 cycles, and asserts the time base ``start`` input, so the unit starts at the first accepted PPS after that. With ``latency`` above 0 the feeder's first second is ``start_second`` - 1.
 
-A write to ``domain_reset`` takes effect 64 cycles after the response of its command has been handed to the transmitter, so resets of ``eth_tx``, ``eth1_rx`` and ``proc`` do not eat it. Each domain bit then holds its domain in reset for ``reset_hold`` proc cycles (at least one). The proc bit holds proc_rst for 16 cycles. The response of a command that resets proc may still be lost in the reset, and a repeat of the command gets the stored response without a second reset.
+A write to ``domain_reset`` takes effect 64 cycles after the response of its command has left port 1, for every domain bit, so resets of ``eth_tx``, ``eth1_rx`` and ``proc`` cannot cut it. Port 1 reports the response gone once the proc side sees the read pointer of the transmit FIFO past the end of the response frame, or the FIFO in reset. A port without link discards its queue, so there the response is gone as soon as it is read. The read pointer runs at most two words ahead of the MAC, and a response frame has at least 50 bytes. After the read of its last word the MAC therefore sends at most 18 bytes of data and padding and the 4 FCS bytes, and the output cells add up to 3 cycles. That tail takes at most 25 eth_tx cycles (200 ns) against the 64 proc cycles (800 ns), and the crossing of the read pointer only adds to the margin. Each domain bit then holds its domain in reset for ``reset_hold`` proc cycles (at least one). The proc bit holds proc_rst for 16 cycles. A write of 0 changes nothing.
+
+A later command that writes ``domain_reset`` before the bits of an earlier one have taken effect adds its bits to them, and all of them wait for the later response. A write executed in the last of the 64 cycles is still in time to join. The response of every command that writes ``domain_reset`` therefore leaves whole, within the bound below. A command that writes nothing there can lose its response to a reset written before it.
+
+The bits take effect at the latest 32,768 cycles (409.6 us) and the 64 after the latest write, whether or not the response has left. A response that can leave at all does so within about 8,000 cycles of the write, a quarter of that bound. This allows for the rest of a command of 1,472 bytes, a dump segment handed over first (about 2,200 cycles), room in the transmit FIFO for a whole datagram (about 1,000 cycles), a response of 1,440 bytes (about 1,800 cycles) and the queue ahead of it on the wire (at most 512 words, about 1,400 cycles). The bound is reached only when the response cannot leave, for example while ``eth_tx`` is held in reset, or when a reset of ``eth1_rx`` has cut the command short so that it has no response. A response that has not left by then may be lost in the reset, and a repeat of the command gets the stored response without a second reset.
 
 Dump transmission
 ^^^^^^^^^^^^^^^^^

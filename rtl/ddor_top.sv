@@ -345,6 +345,8 @@ module ddor_top #(
   logic [47:0] ctrl_tx_destination_mac;
   logic [31:0] ctrl_tx_destination_ip;
   logic [15:0] ctrl_tx_destination_port;
+  logic        ctrl_tx_watch;
+  logic        ctrl_tx_watch_busy;
 
   eth_port1 #(.PHY_WAIT(PHY_WAIT)) port1 (
     .proc_clk, .proc_rst(proc_rst_copy[7]), .eth_tx_clk, .eth_tx_rst, .eth_txc_clk, .rx_clk(eth1_rxc), .rx_rst(eth1_rx_rst),
@@ -357,6 +359,7 @@ module ddor_top #(
     .tx_valid(ctrl_tx_valid), .tx_data(ctrl_tx_data), .tx_last(ctrl_tx_last), .tx_ready(ctrl_tx_ready),
     .tx_abort(ctrl_tx_abort), .tx_destination_mac(ctrl_tx_destination_mac),
     .tx_destination_ip(ctrl_tx_destination_ip), .tx_destination_port(ctrl_tx_destination_port),
+    .tx_watch(ctrl_tx_watch), .tx_watch_busy(ctrl_tx_watch_busy),
     .link_up(link_up[1]), .link_speed(link_speed[1]), .link_full_duplex(link_full_duplex[1]),
     .counter_index(counter_index[1]), .counter_value(counter_value[1]),
     .mdio_start(mdio_start[1]), .mdio_write(mdio_write[1]), .mdio_phy_address(mdio_phy_address[1]),
@@ -581,6 +584,7 @@ module ddor_top #(
     .tx_valid(ctrl_tx_valid), .tx_data(ctrl_tx_data), .tx_last(ctrl_tx_last), .tx_ready(ctrl_tx_ready),
     .tx_abort(ctrl_tx_abort), .tx_destination_mac(ctrl_tx_destination_mac),
     .tx_destination_ip(ctrl_tx_destination_ip), .tx_destination_port(ctrl_tx_destination_port),
+    .tx_watch(ctrl_tx_watch), .tx_watch_busy(ctrl_tx_watch_busy),
     .ctrl_mac, .ctrl_ip, .ctrl_port,
     .own_mac, .peer_mac, .own_ip, .peer_ip, .vdif_port, .station_id, .peer_station, .vdif_epoch,
     .frame_bad_fcs, .frame_late, .frame_early, .frame_duplicate,

@@ -24,6 +24,9 @@ module control_unit
   output logic [47:0]           tx_destination_mac,
   output logic [31:0]           tx_destination_ip,
   output logic [15:0]           tx_destination_port,
+  output logic                  tx_watch,
+  // left open, a response counts as gone once it is handed over
+  input  logic                  tx_watch_busy = 1'b0,
   output logic [47:0]           ctrl_mac,
   output logic [31:0]           ctrl_ip,
   output logic [15:0]           ctrl_port,
@@ -538,8 +541,11 @@ module control_unit
   logic        in_force;
   logic [1:0]  armed_before;
   logic [6:0]  reset_pending;
+  logic        reset_answered;
+  logic [15:0] reset_age;
   logic [6:0]  reset_wait;
   logic        reset_waiting;
+  logic        reset_write;
   logic [5:0]  hold_request;
   logic [5:0]  hold_bits;
   logic [23:0] hold_count;
@@ -563,6 +569,8 @@ module control_unit
       mdio_write       <= '0;
       mdio_fields      <= '0;
       reset_pending    <= '0;
+      reset_answered   <= 1'b0;
+      reset_age        <= '0;
       reset_wait       <= '0;
       reset_waiting    <= 1'b0;
       proc_request     <= 1'b0;
@@ -604,23 +612,35 @@ module control_unit
         mdio_fields[26 * address[0] +: 26] <= value[25:0];
       end
 
-      // Domain resets wait until the response of their command has been handed to the
-      // transmitter and committed, so a reset of eth_tx, eth1_rx or proc does not eat it.
-      if (write_apply && address == A_DOMAIN_RESET) reset_pending <= reset_pending | value[6:0];
-      if (response_sent && reset_pending != '0 && !reset_waiting) begin
-        reset_waiting <= 1'b1;
-        reset_wait    <= 7'd64;
-      end
-      // a write in the last cycle of the wait stays pending for a wait of its own
-      if (reset_waiting) begin
-        reset_wait <= reset_wait - 1'b1;
-        if (reset_wait == 7'd1) begin
-          reset_waiting <= 1'b0;
-          reset_pending <= write_apply && address == A_DOMAIN_RESET ? value[6:0] : '0;
-          proc_request  <= reset_pending[6];
+      // Domain bits wait for the response of the latest command that wrote them to leave port 1,
+      // then 64 cycles more for the tail of its frame in the MAC. A later write restarts the wait
+      // for all pending bits, and reset_age bounds it when the response never leaves.
+      if (reset_write) begin
+        reset_pending  <= reset_pending | value[6:0];
+        reset_answered <= 1'b0;
+        reset_age      <= '0;
+        reset_waiting  <= 1'b0;
+      end else if (reset_pending != '0) begin
+        if (response_sent) reset_answered <= 1'b1;
+        if (!reset_waiting) begin
+          reset_age <= reset_age + 1'b1;
+          if ((reset_answered && !tx_watch_busy) || reset_age[15]) begin
+            reset_waiting <= 1'b1;
+            reset_wait    <= 7'd64;
+          end
+        end else begin
+          reset_wait <= reset_wait - 1'b1;
+          if (reset_wait == 7'd1) begin
+            reset_waiting <= 1'b0;
+            reset_pending <= '0;
+            proc_request  <= reset_pending[6];
+          end
         end
       end
     end
+
+  assign reset_write = write_apply && address == A_DOMAIN_RESET && value[6:0] != '0;
+  assign tx_watch    = response_sent && reset_pending != '0 && !reset_answered;
 
   for (genvar p = 0; p < 2; p++) begin : mdio
     assign mdio_phy_address[p] = mdio_fields[26 * p + 21 +: 5];
@@ -642,10 +662,10 @@ module control_unit
     if (proc_request)            proc_hold <= 5'd16;
     else if (proc_hold != 5'd0)  proc_hold <= proc_hold - 1'b1;
 
-  assign hold_request = reset_waiting && reset_wait == 7'd1 ? reset_pending[5:0] : 6'd0;
+  assign hold_request = reset_waiting && reset_wait == 7'd1 && !reset_write ? reset_pending[5:0] : 6'd0;
 
   // The domain holds are kept outside the proc reset too, so a proc bit written with
-  // other bits does not cut their reset_hold short. A hold pauses during a later wait.
+  // other bits does not cut their reset_hold short. A hold pauses while later bits count their 64 cycles.
   initial begin
     hold_bits       = '0;
     hold_count      = '0;

@@ -38,6 +38,8 @@ module tb_control;
   logic [47:0] tx_destination_mac;
   logic [31:0] tx_destination_ip;
   logic [15:0] tx_destination_port;
+  logic        tx_watch;
+  logic        tx_watch_busy = 1'b0;
   logic [47:0] ctrl_mac, own_mac, peer_mac;
   logic [31:0] ctrl_ip, own_ip, peer_ip;
   logic [15:0] ctrl_port, vdif_port, station_id, peer_station;
@@ -127,7 +129,7 @@ module tb_control;
     .rx_valid, .rx_data, .rx_start, .rx_end, .rx_source_mac(HOST_MAC), .rx_source_ip(HOST_IP),
     .rx_source_port(HOST_PORT),
     .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort, .tx_destination_mac, .tx_destination_ip,
-    .tx_destination_port, .ctrl_mac, .ctrl_ip, .ctrl_port,
+    .tx_destination_port, .tx_watch, .tx_watch_busy, .ctrl_mac, .ctrl_ip, .ctrl_port,
     .own_mac, .peer_mac, .own_ip, .peer_ip, .vdif_port, .station_id, .peer_station, .vdif_epoch,
     .frame_bad_fcs, .frame_late, .frame_early, .frame_duplicate,
     .link_up, .link_speed, .link_full_duplex, .counter_index, .counter_value,
@@ -380,6 +382,23 @@ module tb_control;
   end
 
   always @(negedge proc_clk) tx_ready = gap == 0 && !hold_tx;
+
+  // port 1 as the control unit sees it: a watched response leaves queue_cycles after it is handed
+  // over, or never while queue_stuck is set
+  int  queue_cycles = 0;
+  bit  queue_stuck = 1'b0;
+  int  queue_count = 0;
+  int  watches = 0;
+
+  always @(posedge proc_clk)
+    if (tx_watch) begin
+      tx_watch_busy <= 1'b1;
+      queue_count   <= queue_cycles;
+      watches       <= watches + 1;
+    end else if (tx_watch_busy && !queue_stuck) begin
+      if (queue_count == 0) tx_watch_busy <= 1'b0;
+      else                  queue_count   <= queue_count - 1;
+    end
 
   // host model
   logic [7:0]  command [4096];
@@ -635,6 +654,9 @@ module tb_control;
   logic [79:0] entry;
   int          errors;
   int          first_response;
+  longint      rise [7];
+  longint      left;
+  int          watched;
   logic [31:0] saved [1024];
   int          saved_length;
   int          held_segments;
@@ -1221,7 +1243,8 @@ module tb_control;
           $sformatf("slot write in the cycle of the first switch returns status %0d, busy (5) expected", result_status[0]));
     write_register(A_SEGMENT_PHASE + 12'd2, 32'h78, STATUS_BUSY, "slot in force after the first switch");
 
-    // a domain_reset write that executes in the last cycle of an earlier write's wait
+    // a domain_reset write that executes in the last cycle of an earlier write's 64-cycle count joins it,
+    // and both bits wait for the later response
     begin_command(next_sequence);
     next_sequence++;
     op_write(A_SCRATCH, 32'h51);
@@ -1244,23 +1267,127 @@ module tb_control;
     begin_command(next_sequence);
     next_sequence++;
     op_write(A_DOMAIN_RESET, 32'b001_0000);
+    for (int b = 0; b < 7; b++) rise[b] = -1;
     errors = 0;
     aligned = 1'b0;
     fork
-      exchange("eth1_rx reset at the end of the wait");
+      exchange("eth1_rx reset at the end of the count");
       begin
         do @(negedge proc_clk); while (!dut.write_apply);
         aligned = dut.reset_waiting && dut.reset_wait == 7'd1;
       end
       for (int i = 0; i < 600; i++) begin
-        @(posedge proc_clk);
+        @(negedge proc_clk);
+        for (int b = 0; b < 7; b++) if (host_reset[b] && rise[b] < 0) rise[b] = mid_cycle;
         if (host_reset[4]) errors++;
       end
     join
-    check(aligned, "eth1_rx reset write executed in the last cycle of the wait");
+    check(aligned, "eth1_rx reset write executed in the last cycle of the count");
     check(result_status[0] == STATUS_OK, "eth1_rx reset write accepted");
-    check(errors >= 50, $sformatf("eth1_rx bit written in the last cycle of an earlier wait held %0d cycles, reset_hold 50",
+    check(errors >= 50, $sformatf("eth1_rx bit written in the last cycle of an earlier count held %0d cycles, reset_hold 50",
                                   errors));
+    check(rise[3] > 0 && rise[3] == rise[4] && rise[3] > last_byte_cycle,
+          $sformatf("eth0_rx and eth1_rx reset together after the later response, cycles %0d and %0d, response %0d",
+                    rise[3], rise[4], last_byte_cycle));
+    repeat (100) @(negedge proc_clk);
+
+    // a reset waits until its response has left port 1, then 64 cycles, for every domain bit
+    queue_cycles = 2000;
+    for (int b = 0; b < 6; b++) begin
+      begin_command(next_sequence);
+      next_sequence++;
+      op_write(A_DOMAIN_RESET, 32'(1 << b));
+      rise[b] = -1;
+      left = -1;
+      fork
+        exchange($sformatf("domain bit %0d with its response queued", b));
+        begin
+          wait (tx_watch_busy);
+          while (tx_watch_busy) begin
+            @(negedge proc_clk);
+            if (host_reset[b] && rise[b] < 0) rise[b] = mid_cycle;
+          end
+          left = mid_cycle;
+          while (rise[b] < 0 && mid_cycle < left + 200) begin
+            @(negedge proc_clk);
+            if (host_reset[b]) rise[b] = mid_cycle;
+          end
+        end
+      join
+      check(left > 0 && rise[b] - left >= 64 && rise[b] - left <= 68,
+            $sformatf("domain bit %0d reset %0d cycles after its response left port 1", b, rise[b] - left));
+      repeat (100) @(negedge proc_clk);
+    end
+    begin_command(32'hF000_0A00);
+    op_write(A_SCRATCH, 32'hA0A0);
+    op_write(A_DOMAIN_RESET, 32'b100_0000);
+    first_response = response_count;
+    send_datagram();
+    wait (response_count == first_response + 1);
+    wait (tx_watch_busy);
+    errors = 0;
+    while (tx_watch_busy) begin
+      @(negedge proc_clk);
+      if (proc_rst) errors++;
+    end
+    left = mid_cycle;
+    while (!proc_rst && mid_cycle < left + 200) @(negedge proc_clk);
+    check(errors == 0 && proc_rst && mid_cycle - left >= 64 && mid_cycle - left <= 70,
+          $sformatf("proc reset %0d cycles after its response left port 1", mid_cycle - left));
+    while (proc_rst) @(negedge proc_clk);
+
+    // a later command within the wait: its bits join, and all wait for its own response
+    queue_cycles = 500;
+    for (int b = 0; b < 7; b++) rise[b] = -1;
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_DOMAIN_RESET, 32'b000_0001);
+    exchange("adc0 reset with its response queued");
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_DOMAIN_RESET, 32'b000_0100);
+    watched = watches;
+    fork
+      exchange("sram reset while the adc0 response is queued");
+      begin
+        wait (watches == watched + 1);
+        @(negedge proc_clk);
+        while (tx_watch_busy) begin
+          @(negedge proc_clk);
+          for (int b = 0; b < 7; b++) if (host_reset[b] && rise[b] < 0) rise[b] = mid_cycle;
+        end
+        left = mid_cycle;
+        for (int i = 0; i < 200; i++) begin
+          @(negedge proc_clk);
+          for (int b = 0; b < 7; b++) if (host_reset[b] && rise[b] < 0) rise[b] = mid_cycle;
+        end
+      end
+    join
+    check(rise[0] == rise[2] && rise[2] - left >= 64 && rise[2] - left <= 68,
+          $sformatf("adc0 and sram reset together %0d and %0d cycles after the later response left", rise[0] - left,
+                    rise[2] - left));
+    queue_cycles = 0;
+    repeat (100) @(negedge proc_clk);
+
+    // a response that never leaves: the bits take effect 32,768 cycles after the write
+    queue_stuck = 1'b1;
+    begin_command(next_sequence);
+    next_sequence++;
+    op_write(A_DOMAIN_RESET, 32'b000_0010);
+    rise[1] = -1;
+    fork
+      exchange("adc1 reset with a response that never leaves");
+      begin
+        do @(negedge proc_clk); while (!dut.write_apply);
+        left = mid_cycle;
+        while (!host_reset[1] && mid_cycle < left + 40000) @(negedge proc_clk);
+        rise[1] = mid_cycle;
+      end
+    join
+    check(host_reset[1] && rise[1] - left >= 32768 + 64 && rise[1] - left <= 32768 + 70,
+          $sformatf("adc1 reset %0d cycles after its write with the response stuck", rise[1] - left));
+    queue_stuck = 1'b0;
+    repeat (100) @(negedge proc_clk);
 
     // actions on a busy unit start nothing
     align_busy[0] = 1'b1;
