@@ -11,8 +11,9 @@ tb=$root/tb/interface
 rm -rf "$out"
 mkdir -p "$out"
 
-# the top level's own reset lines for the monitored domains
+# the top level's own reset lines for the monitored domains, and its nets between port 1 and the control unit
 python3 "$tb/domain_resets.py" "$rtl/ddor_top.sv" "$out/domain_resets.sv"
+python3 "$tb/port1_links.py" "$rtl/ddor_top.sv" "$out/port1_links.svh"
 
 control="$rtl/control/regmap_pkg.sv $rtl/control/control_counters.sv $rtl/control/control_spi.sv $rtl/control/control_mask.sv
          $rtl/control/control_tx.sv $rtl/control/control_command.sv $rtl/control/control_dump.sv
@@ -20,6 +21,8 @@ control="$rtl/control/regmap_pkg.sv $rtl/control/control_counters.sv $rtl/contro
 eth="$rtl/eth/eth_pkg.sv $rtl/eth/eth_sync.sv $rtl/eth/eth_reset_join.sv $rtl/eth/eth_toggle_pulse.sv
      $rtl/eth/eth_frame_fifo.sv $rtl/eth/eth_mac_rx.sv $rtl/eth/eth_mac_tx.sv $rtl/eth/eth_mdio.sv
      $rtl/eth/eth_mac.sv $rtl/io/rgmii_io.sv"
+port1="$eth $rtl/eth/eth_rx_parse.sv $rtl/eth/eth_counters.sv $rtl/eth/eth_udp_rx.sv $rtl/eth/eth_udp_tx.sv
+       $rtl/eth/eth_port1.sv $control $rtl/top/reset_sync.sv $rtl/top/reset_fanout.sv"
 
 declare -A sources
 sources[tb_start_pps]="$rtl/top/timebase.sv"
@@ -29,8 +32,11 @@ sources[tb_host_requests]="$control $rtl/eth/eth_pkg.sv $rtl/eth/eth_counters.sv
 sources[tb_source_address]="$rtl/eth/eth_pkg.sv $rtl/eth/eth_udp_tx.sv"
 sources[tb_arp]="$rtl/eth/eth_pkg.sv $rtl/eth/eth_udp_tx.sv $rtl/vdif/vdif_band_buffer.sv $rtl/vdif/vdif_framer.sv"
 sources[tb_domain_reset]="$rtl/top/reset_sync.sv $rtl/top/clock_heartbeat.sv $rtl/top/clock_monitor.sv $out/domain_resets.sv"
+sources[tb_empty_datagram]="$port1 $rtl/eth/eth_port0.sv $rtl/vdif/vdif_band_buffer.sv $rtl/vdif/vdif_framer.sv
+                            $rtl/vdif/vdif_receive.sv"
 
-benches=(tb_host_requests tb_source_address tb_start_pps tb_pair_copy tb_domain_reset tb_mdio_setup tb_arp)
+benches=(tb_host_requests tb_source_address tb_start_pps tb_pair_copy tb_domain_reset tb_mdio_setup tb_arp
+         tb_empty_datagram)
 if [ -n "${INTERFACE_BENCHES:-}" ]; then
   read -r -a benches <<< "$INTERFACE_BENCHES"
 fi
@@ -39,13 +45,14 @@ build_and_run() {
   local bench=$1
   local dir=$out/$bench
   mkdir -p "$dir"
-  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -I"$tb" -I"$out" \
        --Mdir "$dir/verilator" -o "$bench" ${sources[$bench]} "$tb/$bench.sv" > "$dir/verilator_build.log" 2>&1; then
     "$dir/verilator/$bench" > "$dir/verilator.log" 2>&1 && echo 0 > "$dir/verilator.rc" || echo $? > "$dir/verilator.rc"
   else
     cp "$dir/verilator_build.log" "$dir/verilator.log"
   fi
-  if iverilog -g2012 -o "$dir/$bench.vvp" -s "$bench" ${sources[$bench]} "$tb/$bench.sv" > "$dir/icarus_build.log" 2>&1; then
+  if iverilog -g2012 -I "$tb" -I "$out" -o "$dir/$bench.vvp" -s "$bench" ${sources[$bench]} "$tb/$bench.sv" \
+       > "$dir/icarus_build.log" 2>&1; then
     vvp -n "$dir/$bench.vvp" > "$dir/icarus.log" 2>&1 && echo 0 > "$dir/icarus.rc" || echo $? > "$dir/icarus.rc"
   else
     cp "$dir/icarus_build.log" "$dir/icarus.log"
