@@ -34,9 +34,10 @@ sources[tb_arp]="$rtl/eth/eth_pkg.sv $rtl/eth/eth_udp_tx.sv $rtl/vdif/vdif_band_
 sources[tb_domain_reset]="$rtl/top/reset_sync.sv $rtl/top/clock_heartbeat.sv $rtl/top/clock_monitor.sv $out/domain_resets.sv"
 sources[tb_empty_datagram]="$port1 $rtl/eth/eth_port0.sv $rtl/vdif/vdif_band_buffer.sv $rtl/vdif/vdif_framer.sv
                             $rtl/vdif/vdif_receive.sv"
+sources[tb_reset_response]="$port1"
 
 benches=(tb_host_requests tb_source_address tb_start_pps tb_pair_copy tb_domain_reset tb_mdio_setup tb_arp
-         tb_empty_datagram)
+         tb_empty_datagram tb_reset_response)
 if [ -n "${INTERFACE_BENCHES:-}" ]; then
   read -r -a benches <<< "$INTERFACE_BENCHES"
 fi
