@@ -4,8 +4,9 @@ module tb_reset_response;
 
   `include "port1_bench.svh"
 
-  // the domain reset of a trial must follow the end of its response on the wire within this bound
-  localparam int RESET_BOUND = 1000;
+  // A domain reset takes effect 64 cycles after the response has left port 1, which is no later than
+  // its last byte at the pins. The bound leaves room for the pointer crossing and the reset flops.
+  localparam int RESET_BOUND = 100;
 
   // host_reset edges in proc cycles, and the reset nets of the eth_tx and proc domains in ns
   int      host_rises [7];
