@@ -26,7 +26,7 @@ module control_unit
   output logic [15:0]           tx_destination_port,
   output logic                  tx_watch,
   // left open, a response counts as gone once it is handed over
-  input  logic                  tx_watch_busy = 1'b0,
+  input  logic                  tx_watch_busy,
   output logic [47:0]           ctrl_mac,
   output logic [31:0]           ctrl_ip,
   output logic [15:0]           ctrl_port,

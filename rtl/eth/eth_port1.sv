@@ -40,7 +40,7 @@ module eth_port1 #(
   input  logic [47:0] tx_destination_mac,
   input  logic [31:0] tx_destination_ip,
   input  logic [15:0] tx_destination_port,
-  input  logic        tx_watch = 1'b0,
+  input  logic        tx_watch,
   output logic        tx_watch_busy,
 
   output logic        link_up,

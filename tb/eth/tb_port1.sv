@@ -83,7 +83,7 @@ module tb_port1;
     .own_mac(OWN_MAC), .own_ip(OWN_IP), .ctrl_port(CTRL_PORT),
     .rx_valid, .rx_data, .rx_start, .rx_end, .rx_source_mac, .rx_source_ip, .rx_source_port,
     .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_abort, .tx_destination_mac, .tx_destination_ip,
-    .tx_destination_port, .link_up, .link_speed, .link_full_duplex, .counter_index, .counter_value,
+    .tx_destination_port, .tx_watch(1'b0), .tx_watch_busy(), .link_up, .link_speed, .link_full_duplex, .counter_index, .counter_value,
     .mdio_start, .mdio_write, .mdio_phy_address(5'd3), .mdio_register(5'd9), .mdio_write_data,
     .mdio_read_data, .mdio_busy, .phy_reset, .phy_interrupt, .phy_setup_failed
   );

@@ -126,6 +126,7 @@ module tb_host_requests;
     .rx_valid, .rx_data, .rx_start, .rx_end, .rx_source_mac(COMMAND_MAC), .rx_source_ip(COMMAND_IP),
     .rx_source_port(COMMAND_PORT),
     .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_destination_mac, .tx_destination_ip, .tx_destination_port,
+    .tx_watch(), .tx_watch_busy(1'b0),
     .ctrl_mac, .ctrl_ip, .ctrl_port,
     .own_mac, .peer_mac, .own_ip, .peer_ip, .vdif_port, .station_id, .peer_station, .vdif_epoch,
     .frame_bad_fcs(1'b0), .frame_late(2'b00), .frame_early(2'b00), .frame_duplicate(2'b00),
