@@ -154,9 +154,14 @@ class System:
         comb = tuple((-f) % 1e6 for f in self.sky_freqs)
         config = host.unit_config(unit, self.start_second, self.latency, self.period, self.sky_freqs, comb)
         f0 = self.start_second * self.params.FFT_PER_SECOND
-        segments = host.delay_segments(unit, f0, self.delay_poly, self.sky_freqs,
-                                       count=int(self.scenario.get("segments", 1)),
-                                       frames_per_segment=self.params.FFT_PER_SECOND)
+        starts = self.scenario.get("segment_frames")
+        if starts is None:
+            segments = host.delay_segments(unit, f0, self.delay_poly, self.sky_freqs,
+                                           count=int(self.scenario.get("segments", 1)),
+                                           frames_per_segment=self.params.FFT_PER_SECOND)
+        else:
+            segments = [host.delay_segments(unit, f0 + int(frame), self.delay_poly, self.sky_freqs)[0]
+                        for frame in starts]
         # slot 0 before the start, then alternate slots. A slot is refused while its segment is in force,
         # which lasts until the feeder reaches the next segment 10 * latency cycles after its second, so
         # segment i is written half a second after segment i - 1 has taken over.

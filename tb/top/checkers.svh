@@ -94,6 +94,62 @@
     if (offset > 0) $readmemh($sformatf("%s/u%0d_dumps.hex", vectors, UNIT), dump_store, 0, offset - 1);
   end
 
+  // flag rules of the case, checked on the header of every dump whose first segment arrives
+  int          flag_second [$];
+  int          flag_bit [$];
+  int          flag_least [$];
+  int          flag_most [$];
+  int          flag_dumps [$];
+  int          header_second [$];
+  logic [31:0] header_flags [$];
+
+  initial begin
+    int file;
+    int second;
+    int bit_index;
+    int least;
+    int most;
+    int dumps;
+    file = open_index($sformatf("%s/u%0d_flags.txt", run, UNIT));
+    while ($fscanf(file, "%d %d %d %d %d", second, bit_index, least, most, dumps) == 5) begin
+      flag_second.push_back(second);
+      flag_bit.push_back(bit_index);
+      flag_least.push_back(least);
+      flag_most.push_back(most);
+      flag_dumps.push_back(dumps);
+    end
+    $fclose(file);
+  end
+
+  function automatic void check_flags();
+    int    received;
+    int    flagged;
+    string words;
+    string which;
+    for (int i = 0; i < flag_bit.size(); i++) begin
+      received = 0;
+      flagged = 0;
+      words = "";
+      for (int j = 0; j < header_second.size(); j++)
+        if (flag_second[i] < 0 || header_second[j] == flag_second[i]) begin
+          received++;
+          flagged += int'(header_flags[j][flag_bit[i]]);
+          words = {words, $sformatf(" %08x", header_flags[j])};
+        end
+      which = flag_second[i] < 0 ? "every dump" : $sformatf("the dumps of second %0d", flag_second[i]);
+      if (received < flag_dumps[i])
+        fail($sformatf("flag %0d of %s unchecked, %0d of %0d dumps received", flag_bit[i], which, received,
+                       flag_dumps[i]));
+      else if (flagged < flag_least[i])
+        fail($sformatf("flag %0d set in %0d of %s (flags%s), expected at least %0d", flag_bit[i], flagged, which,
+                       words, flag_least[i]));
+      else if (flag_most[i] >= 0 && flagged > flag_most[i])
+        fail($sformatf("flag %0d set in %0d of %s (flags%s), expected at most %0d", flag_bit[i], flagged, which,
+                       words, flag_most[i]));
+      else pass();
+    end
+  endfunction
+
   function automatic logic [31:0] crc32(ref logic [7:0] bytes [$], input int first, input int last);
     logic [31:0] crc;
     crc = 32'hFFFF_FFFF;
@@ -259,6 +315,10 @@
       end
       index = int'({frame[47], frame[46]});
       total = int'({frame[49], frame[48]});
+      if (index == 0 && payload_length >= 32) begin
+        header_second.push_back(int'(word_le(frame, 62) & 32'h3FFF_FFFF));
+        header_flags.push_back(word_le(frame, 70));
+      end
       if (index == 0) begin
         dump_unfinished();
         dump_buffer.delete();
@@ -466,6 +526,7 @@
       if (rx_window_misses[port] != 0)
         fail($sformatf("port %0d: %0d receive edges of frames outside the FPGA's window", port, rx_window_misses[port]));
     if (!host_done) fail("host commands still pending at the end of the run");
+    check_flags();
     check_rxc(0, phy[0].measured_time, phy[0].measured_edges);
     check_rxc(1, phy[1].measured_time, phy[1].measured_edges);
 

@@ -64,4 +64,4 @@ On one core the front end takes about 0.3 s per band for a simulated second (256
 
 Each unit keeps one `MaskStore`. `write(channel, word, value)` and `commit(generation)` are the host writes, `open_period()` is the deciding cycle of an opening spectrum and `proc_reset()` drops a pending commit. The correlator takes the band's eight channel masks of the mask in force with every spectrum (`Correlator.spectrum(..., mask=)`), the fit the finished mask (`fit.fit(..., interference=)`), and `dump.Dump` carries its generation and bits in format version 2.
 
-`Unit.back_end` opens the mask at `g_f + D_OPEN` of every opening frame (`unit.D_OPEN`, 1,420 cycles at the correlator ports), after every mask command executed in an earlier cycle. A top-level scenario gives the commands under `masks`, each with `unit`, `generation`, `bins` (channel to a list of natural bins or `"all"`, other channels clear) and optionally `"commit": false`, timed either by `at` (seconds after the start PPS, executed about 1,000 cycles later) or by `decision` (`[s, offset]`, exactly `offset` cycles from the deciding cycle of the period that opens at scenario second `s`). A command timed by `at` within 20,000 cycles of a deciding cycle or a proc reset is timing-dependent. `port1_off` (`[at, seconds]` for both units, `[at, seconds, unit]` for one) holds the port 1 transmitter off, and a dump that cannot leave before the next deciding cycle is cut off there. The vectors mark it `cut`, because the host receives an unknown number of its first segments. `phy_setup_failed` (`[unit, port, scenario second]`) sets dump flag 11 or 12 of that period. `reads` (`unit`, `at`, `register` of `mask_active`, `mask_pending` or `dump_overrun`) has the host read a register, and the vectors give the value that the model holds at the read, which is timing-dependent within 20,000 cycles of a mask command, an opening, a cut-off or a proc reset. The vectors also list the deciding cycle of every opening.
+`Unit.back_end` opens the mask at `g_f + D_OPEN` of every opening frame (`unit.D_OPEN`, 1,420 cycles at the correlator ports), after every mask command executed in an earlier cycle. A top-level scenario gives the commands under `masks`, each with `unit`, `generation`, `bins` (channel to a list of natural bins or `"all"`, other channels clear) and optionally `"commit": false`, timed either by `at` (seconds after the start PPS, executed about 1,000 cycles later) or by `decision` (`[s, offset]`, exactly `offset` cycles from the deciding cycle of the period that opens at scenario second `s`). A command timed by `at` within 20,000 cycles of a deciding cycle or a proc reset is timing-dependent. `port1_off` (`[at, seconds]` for both units, `[at, seconds, unit]` for one) holds the port 1 transmitter off, and a dump that cannot leave before the next deciding cycle is cut off there. The vectors mark it `cut`, because the host receives an unknown number of its first segments. `phy_setup_failed` (`[unit, port, scenario second]`) sets dump flag 11 or 12 of that period. `reads` (`unit`, `at`, `register` of `mask_active`, `mask_pending` or `dump_overrun`) has the host read a register, and the vectors give the value that the model holds at the read, which is timing-dependent within 20,000 cycles of a mask command, an opening, a cut-off or a proc reset. The vectors also list the deciding cycle of every opening. `segment_frames` gives the start frame of each delay segment in FFT frames from the first frame of the start second, in place of `segments` and its one segment a second, and each segment's registers are those of its own start frame. Segment 0 is written before the start and segment i half a second after segment i - 1 would take over at its default start, so a start frame that the feeder has already passed gives a late segment.
