@@ -323,3 +323,25 @@ cases: 32 passed, 0 failed, 0 known misses, 2803 s with 4 jobs
 ```
 
 Commit 2be699a, which writes the status select as one function and adds the check of the sampled status word, passed `tb/control` and the cases mask_midrun, phy_skew and mask_decide_at (478 s on three jobs), which read the mask generations and the MDIO status. The other 29 cases were not run on it.
+
+## Dump flags checked on the RTL's headers
+
+The flags items under `expect` in a case were checked on the model's dumps only, and the RTL only by its byte compare with the model, so a flag that both leave out passed. `tb/top/prepare.py` now writes each unit's flags items to `u<unit>_flags.txt`, with the number of dumps that the model sends whole for the item's second, and the station checker reads the flags word of every dump whose first segment arrives and checks each item's min and max on it. An item fails when fewer dumps arrive than the model sends, and the prepare step fails on an item that names no whole dump. `segment_frames` in a case places each delay segment's start frame, so a case can arm a segment whose start the feeder has passed.
+
+Five cases ask for `segment_late` in every dump while a late segment is in force and for `adc_lost_0` and `adc_lost_1` (flags 13 and 14) in every dump whose frames read local words that a stopped ADC clock or an adc reset left invalid, up to the restart. segment_late_start (3 s) arms slot 0 with a start 20 FFT frames before the first frame processed, and segment_late_armed (4 s) arms slot 1 at frame 100 of second 0 with start frame 50. adc_clock_lost (4 s, latency 6,400, a 40,000-cycle network) stops the DCO of band 0 of unit 0 and band 1 of unit 1 before the end of second 0 for 65,000 and 85,000 cycles, so each band is lost over the PPS of second 1 and restarts at that of second 2. adc_clock_stop and reset_adc gain the same flag items for their single-period outages. Every new item is stated by the rule of the flag table, not by the model's output.
+
+`TOP_JOBS=4 bash tb/top/run.sh` with the five cases at commit 6ea6bbc (RTL and model of 1d88d3e), and on an uncommitted merge of that commit with be80670, 777ed64 and cc7a989 (the feeder's late mark and ADC loss pulses, the dump's flags 5, 13 and 14, their documents), with the five lines taken off the known misses:
+
+| Case | Before: verdict, checks, first failure | After: verdict, checks, CPU (s) |
+|---|---|---|
+| segment_late_start | known, 1238 passed 2 failed, `flag 5 set in 0 of the dumps of second 1000 (flags 00000000), expected at least 1` | pass, 1240, 248 |
+| segment_late_armed | known, 1648 passed 2 failed, `flag 5 set in 0 of the dumps of second 1001 (flags 00000000)` | pass, 1650, 324 |
+| adc_clock_lost | known, 1648 passed 6 failed, `flag 13 set in 0 of the dumps of second 1000 (flags 00000100)` | pass, 1654, 365 |
+| adc_clock_stop | known, 1647 passed 2 failed, `flag 14 set in 0 of the dumps of second 1001 (flags 00000102)` | pass, 1649, 342 |
+| reset_adc | known, 1645 passed 2 failed, `flag 13 set in 0 of the dumps of second 1001 (flags 00000101)` | pass, 1647, 328 |
+
+Before the merge every frame and dump matched the model, the flags items were the only failures, and the model missed the same items (`the model misses its own stated outcome`). The first dump of segment_late_start carries flag 5 (000002a0) and passes its item, as the defect leaves only the period in which the late segment starts flagged. After the merge every dump of both segment cases from the late start on carries flag 5 (00000020 in the full periods), and flag 13 or 14 of the lost band is set in the dumps of seconds 0 to 2 of adc_clock_lost and of seconds 1 and 2 of adc_clock_stop and reset_adc, in the model and the RTL alike. The nine cases with earlier flags items (pps_glitch, max_fringe, mask_all, mask_channel, dead_link, pcal_drop, pps_missing, reset_proc, rxc_stop) pass with the new check both before and after the merge, and bad_fcs and late_early, which have no flags item, pass before it. Of the 35 cases, 19 were not run with the check and 21 were not run on the merge.
+
+The check was seen to fail on bad input: a 2-second variant of segment_late_start run with a hand-edited flags file gives `flag 5 set in 1 of the dumps of second 999 (flags 000002a0), expected at most 0`, `flag 5 of the dumps of second 1000 unchecked, 1 of 2 dumps received` and `flag 5 of every dump unchecked, 2 of 9 dumps received`, and an item for scenario second 5 of a 3-second case stops `prepare.py` with `no whole dump for {'unit': 1, 'second': 5, ...}`.
+
+The items on the dump of second 2 in the three adc cases, and pps_glitch's and max_fringe's earlier items, name a dump that the vectors mark optional, because it ends less than a second before the end of the run. Its header arrived in every run above, but a change that delays the fit or the first segment by tens of thousands of cycles would fail those items as unchecked. The new cases take 250 to 400 s of CPU each and are not in `ci_cases.txt`. adc_clock_stop and reset_adc are CI cases, so CI checks flags 13 and 14 for an outage within one period, while the several-period outage and both segment cases run outside CI.
