@@ -39,12 +39,15 @@ class Segment:
 
 @dataclass
 class FrameModel:
+    """Delay and phases of one FFT frame. segment_late marks the frame at which a late segment starts,
+    late_segment every frame that such a segment runs."""
     frame: int
     integer_delay: int
     fractional_delay: int
     phase: np.ndarray
     rate: np.ndarray
     segment_late: bool = False
+    late_segment: bool = False
 
     def fringe_phase(self):
         """theta of samples j = 0..127 of every channel, (16, 128)."""
@@ -94,6 +97,7 @@ class DelayModel:
     def __init__(self):
         self.slots = [None, None]
         self.late = [False, False]
+        self.late_in_force = False
         self.state = SegmentState()
         self.next_frame = None
 
@@ -113,11 +117,12 @@ class DelayModel:
             slot = max(due, key=lambda s: (self.slots[s].start_frame, s))
             self.state = SegmentState.load(self.slots[slot])
             late = self.late[slot]
+            self.late_in_force = late
             for s in due:
                 self.slots[s] = None
                 self.late[s] = False
         model = FrameModel(f, self.state.integer_delay(), self.state.fractional_delay(),
-                           self.state.phase_word(), self.state.rate_word(), late)
+                           self.state.phase_word(), self.state.rate_word(), late, self.late_in_force)
         self.state.advance()
         self.next_frame = f + 1
         return model

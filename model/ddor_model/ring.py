@@ -111,6 +111,16 @@ class LocalRing:
         words[~good] = 0
         return words, good
 
+    def lost(self, u, served=None, hole=None):
+        """Band samples at indices u that a read finds with a matching tag and a clear valid bit, (n, 2)."""
+        u = np.asarray(u, dtype=np.int64)
+        address = u % self.length
+        hole = self.hole if hole is None else np.asarray(hole)
+        found = (self.tag[address] == self.tag_of(u)) & (u >= 0) & (u > hole)
+        if served is not None:
+            found &= np.asarray(served, dtype=bool)
+        return ~self.valid[address] & found[:, None]
+
 
 class RemoteRing:
     """Remote ring of both bands with its frame table and receive counters."""

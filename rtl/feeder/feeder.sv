@@ -25,6 +25,7 @@ module feeder
   output logic [1:0]              slot_armed,
   output logic                    current_slot,
   output logic                    segment_late,
+  output logic                    late_segment_frame,
 
   input  logic                    local_hole_valid,
   input  logic [20:0]             local_hole,
@@ -35,6 +36,7 @@ module feeder
   input  logic [30:0]             ft_frame,
   output logic [31:0]             feed_frame,
   output logic [1:0]              frame_lost,
+  output logic [1:0]              adc_lost,
 
   output logic                    lr_valid,
   input  logic                    lr_ready,
@@ -205,6 +207,8 @@ module feeder
   logic        choose;
   logic        load_valid;
   logic        load_slot;
+  logic        late_in_force;
+  logic [4:0]  eval_step;
 
   assign frame_in_second = feed_sample[22:7];
 
@@ -223,39 +227,44 @@ module feeder
   assign choose = due[1] && !(due[0] && slot0_later);
 
   // An arm pulse is delayed by one cycle, so a pulse in cycle n counts for the
-  // frames that start after n.
+  // frames that start after n. A segment that started late stays marked while
+  // it is in force, and every frame that it runs reports it.
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
-      arm_delayed  <= '0;
-      armed        <= '0;
-      fresh        <= '0;
-      load_valid   <= 1'b0;
-      load_slot    <= 1'b0;
-      current_slot <= 1'b0;
-      segment_late <= 1'b0;
+      arm_delayed        <= '0;
+      armed              <= '0;
+      fresh              <= '0;
+      load_valid         <= 1'b0;
+      load_slot          <= 1'b0;
+      current_slot       <= 1'b0;
+      segment_late       <= 1'b0;
+      late_in_force      <= 1'b0;
+      late_segment_frame <= 1'b0;
     end else begin
-      arm_delayed  <= slot_arm;
-      segment_late <= 1'b0;
+      arm_delayed        <= slot_arm;
+      segment_late       <= 1'b0;
+      late_segment_frame <= eval_step == 5'd1 && late_in_force;
       if (boundary) begin
         armed      <= (armed & ~due) | arm_delayed;
         fresh      <= arm_delayed;
         load_valid <= due != 2'b00;
         load_slot  <= choose;
         if (due != 2'b00) begin
-          current_slot <= choose;
-          segment_late <= fresh[choose] && start_before[choose];
+          current_slot  <= choose;
+          segment_late  <= fresh[choose] && start_before[choose];
+          late_in_force <= fresh[choose] && start_before[choose];
         end
       end else begin
         armed <= armed | arm_delayed;
         fresh <= fresh | arm_delayed;
       end
+      if (!active)
+        late_in_force <= 1'b0;
     end
 
   assign slot_armed = armed;
 
   // evaluation steps after a frame boundary
-  logic [4:0] eval_step;
-
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst)
       eval_step <= '0;
@@ -1069,29 +1078,60 @@ module feeder
   // words of the sample in output
   logic [63:0]      local_word;
   logic [1:0]       local_word_good;
+  logic [1:0]       local_word_lost;
   logic [1:0][63:0] remote_word;
   logic [1:0]       remote_word_good;
+  logic             local_tag_match;
+
+  assign local_tag_match = local_hit && lq_head_meta[0] && lq_head_data[71:66] == lq_head_meta[6:1];
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
       local_word       <= '0;
       local_word_good  <= '0;
+      local_word_lost  <= '0;
       remote_word      <= '0;
       remote_word_good <= '0;
       read_miss        <= 1'b0;
     end else begin
       read_miss <= local_miss || remote_miss;
+      for (int b = 0; b < 2; b++)
+        local_word_lost[b] <= consume_local && local_tag_match && !lq_head_data[64 + b];
       if (consume_local) begin
         local_word <= lq_head_data[63:0];
         for (int b = 0; b < 2; b++)
-          local_word_good[b] <= local_hit && lq_head_meta[0] && lq_head_data[71:66] == lq_head_meta[6:1]
-                                && lq_head_data[64 + b];
+          local_word_good[b] <= local_tag_match && lq_head_data[64 + b];
       end
       if (consume_remote) begin
         remote_word[out_phase[0]]      <= rq_head_data[63:0];
         remote_word_good[out_phase[0]] <= remote_hit && rq_head_data[71:65] == rq_head_meta[6:0]
                                           && rq_head_data[64];
       end
+    end
+
+  // Local words of a band with a matching tag and a clear valid bit, gathered over the two FFT
+  // frames of frame F. The last local word of F is taken after n_(F+1), so the report comes in
+  // the next frame, in cycle n_(F+1) + 89.
+  logic       pair_first;
+  logic       pair_last;
+  logic [1:0] pair_lost;
+
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
+      pair_first <= 1'b0;
+      pair_last  <= 1'b0;
+      pair_lost  <= '0;
+      adc_lost   <= '0;
+    end else begin
+      pair_first <= consume_local && !out_parity && out_sample == 7'd0;
+      pair_last  <= consume_local && out_parity && out_sample == 7'd127;
+      if (!active)
+        pair_lost <= '0;
+      else if (pair_first)
+        pair_lost <= local_word_lost;
+      else
+        pair_lost <= pair_lost | local_word_lost;
+      adc_lost <= pair_last ? pair_lost | local_word_lost : 2'b00;
     end
 
   // channel samples: fringe phase, table index, rotation

@@ -12,6 +12,9 @@ module feeder_tb;
   // a remote read of frame F is issued in cycle n_(F+1) - 10 at the latest; frame_cycle is the cycle
   // in which feed_frame first shows F
   localparam int LAST_REMOTE_READ = 10 * 256 - 10;
+  // late_segment_frame comes in g_f + 3 and adc_lost in n_(F+1) + 89, counted here from n_F + 1
+  localparam int LATE_FRAME_CYCLE = 2;
+  localparam int ADC_LOST_CYCLE = 88;
 
   logic proc_clk = 1'b0;
   logic proc_rst = 1'b1;
@@ -44,6 +47,7 @@ module feeder_tb;
   logic [1:0]        slot_armed;
   logic              current_slot;
   logic              segment_late;
+  logic              late_segment_frame;
   logic [47:0]       phase_register [2][16];
   logic [47:0]       phase_rate_register [2][16];
   logic [47:0]       phase_accel_register [2][16];
@@ -62,6 +66,7 @@ module feeder_tb;
   logic [30:0] ft_frame = '0;
   logic [31:0] feed_frame;
   logic [1:0]  frame_lost;
+  logic [1:0]  adc_lost;
 
   // ring ports
   logic        lw_valid, lw_ready = 1'b0;
@@ -302,9 +307,20 @@ module feeder_tb;
     last_feed = feed_frame;
     if (segment_late)
       check_event("late");
+    if (late_segment_frame) begin
+      check_event("late frame");
+      if ((cycle - frame_cycle) % 1280 != LATE_FRAME_CYCLE)
+        report($sformatf("late_segment_frame %0d cycles after feed_frame changed", cycle - frame_cycle));
+    end
     for (int b = 0; b < 2; b++)
       if (frame_lost[b])
         check_event($sformatf("lost %0d %0d", feed_frame, b));
+    // reported in the frame after the one whose local words it covers
+    for (int b = 0; b < 2; b++)
+      if (adc_lost[b])
+        check_event($sformatf("adc_lost %0d %0d", feed_frame - 1, b));
+    if (adc_lost != 2'b00 && cycle - frame_cycle != ADC_LOST_CYCLE)
+      report($sformatf("adc_lost %0d cycles after feed_frame changed", cycle - frame_cycle));
     if (read_miss)
       misses++;
     if (write_drop)

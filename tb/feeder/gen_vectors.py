@@ -235,15 +235,20 @@ class Case:
                          key=lambda item: item[0])
         checked = {}
         previous = None
+        pair_lost = [False, False]
         last_feed = epoch.feed_frame_at(epoch.begin)
         self.events.append("feed %d" % (last_feed & 0xFFFFFFFF))
         for f in epoch.fft_range():
             frame = f // 2
             processing = epoch.fft_cycle(f)
             n_check = epoch.frame_cycle(frame)
-            late = False
             events = []
+            reports = []
             if frame not in checked:
+                # ADC losses of the previous frame are reported after its last local word, in this frame
+                reports = ["adc_lost %d %d" % ((frame - 1) & 0xFFFFFFFF, band) for band in range(2)
+                           if pair_lost[band]]
+                pair_lost = [False, False]
                 if previous is not None:
                     for band in range(2):
                         remote.clear(band, previous)
@@ -273,7 +278,9 @@ class Case:
             model = delay.frame(f)
             if model.segment_late:
                 self.events.append("late")
-            self.events += events
+            if model.late_segment:
+                self.events.append("late frame")
+            self.events += events + reports
 
             read_cycle = processing + 10 * np.arange(FFT, dtype=np.int64)
             served = np.ones(FFT, dtype=bool)
@@ -284,10 +291,16 @@ class Case:
             u = FFT * f + model.integer_delay - epoch.t0 + np.arange(FFT)
             hole = local.hole_seen(read_cycle, holes)
             local_words, local_good = local.read(u, served, hole)
+            lost = local.lost(u, served, hole)
             local_edge = near_edge.copy()
             for edge in edge_words:
                 local_edge |= np.abs(u - edge) <= EDGE_WORDS
             local_edge |= (hole >= 0) & (np.abs(u - hole) <= EDGE_WORDS)
+            if (lost & local_edge[:, None]).any():
+                raise SystemExit(f"{self.name}: a band sample of frame {f} with a clear valid bit is read near an "
+                                 "SRAM outage edge, so its report depends on queue timing")
+            for band in range(2):
+                pair_lost[band] |= bool(lost[:, band].any())
 
             half = slice((f % 2) * FFT, (f % 2 + 1) * FFT)
             inputs = []
@@ -344,7 +357,9 @@ def tracking_case():
     case = Case("tracking", seed=11, length=80_000)
     epoch = case.epoch(begin=1_000, end=1 << 40, start_second=1_000, latency=1_800)
     f0 = epoch.first_fft()
-    case.channel_words(epoch, invalid_runs=((0, 1_500, 40), (1, 2_600, 300), (0, 6_000, 1)))
+    # the band 1 runs at 3,400 and 4,460 are read twice, in frames some way apart
+    case.channel_words(epoch, invalid_runs=((0, 1_500, 40), (1, 2_600, 300), (0, 6_000, 1), (1, 3_400, 10),
+                                            (1, 4_460, 3)))
 
     rates = list(case.rng.uniform(-FRINGE_18KHZ, FRINGE_18KHZ, CHANNELS))
     rates[3] = FRINGE_18KHZ
@@ -407,7 +422,8 @@ def outage_case():
     case = Case("outage", seed=12, length=72_000)
     epoch = case.epoch(begin=700, end=1 << 40, start_second=77, latency=2_000)
     f0 = epoch.first_fft()
-    case.channel_words(epoch)
+    # band 1 words that the second outage leaves in place, so the next pass reads them with a stale tag
+    case.channel_words(epoch, invalid_runs=((1, 1_700, 100),))
     phase, rates, accel = case.random_phases()
     case.segment(epoch, 300, 1, f0, 640.5, 0.0, phase, rates, phase_accel=accel)
     case.outage(epoch.begin + 14_010, 1_500)

@@ -123,26 +123,27 @@ def test_late_and_future_segments():
     for f in range(10, 15):
         frame = model.frame(f)
         check_frame(frame, state, [0, 15])
-        assert not frame.segment_late
+        assert not frame.segment_late and not frame.late_segment
         state.advance()
 
     model.arm(1, late, next_frame=15)
     state = LiteralState(late)
     frame = model.frame(15)
     check_frame(frame, state, [0, 15])
-    assert frame.segment_late
+    assert frame.segment_late and frame.late_segment
     state.advance()
 
+    # the late segment stays marked on every frame it runs, the start only on its first
     model.arm(0, future, next_frame=16)
     for f in range(16, 20):
         frame = model.frame(f)
         check_frame(frame, state, [0, 15])
-        assert not frame.segment_late
+        assert not frame.segment_late and frame.late_segment
         state.advance()
     state = LiteralState(future)
     frame = model.frame(20)
     check_frame(frame, state, [0, 15])
-    assert not frame.segment_late
+    assert not frame.segment_late and not frame.late_segment
 
 
 def test_segment_armed_for_the_next_frame_is_not_late():

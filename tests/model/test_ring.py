@@ -71,6 +71,29 @@ def test_local_good_rules():
                              [True, False], [False, False]]
 
 
+def test_local_lost_needs_a_matching_tag_and_a_clear_valid_bit():
+    local = ring.LocalRing(SIMULATION)
+    length = SIMULATION.LOCAL_RING_WORDS
+    local.load([(1 << 64) | address for address in range(length)])
+    count = length + 100
+    band_valid = np.ones((count, 2), dtype=bool)
+    band_valid[60:70, 1] = False
+    band_valid[length + 40:length + 60, 0] = False
+    written = np.ones(count, dtype=bool)
+    written[length + 50:length + 100] = False
+    written[30:40] = False
+    local.write(0, local_data(np.arange(count)), band_valid, written=written)
+    local.mark_outage(39)
+    probe = np.array([-5, 65, 35, 45, length + 45, length + 55, length + 70])
+    served = np.array([True, True, True, True, True, True, True])
+    lost = local.lost(probe, served)
+    # a negative index, a word up to the hole and a stale tag never count, whatever their valid bits
+    assert lost.tolist() == [[False, False], [False, True], [False, False], [False, False], [True, False],
+                             [False, False], [False, False]]
+    served[1] = False
+    assert not local.lost(probe, served)[1].any()
+
+
 def test_local_hole_in_first_pass():
     local = ring.LocalRing(SIMULATION)
     length = SIMULATION.LOCAL_RING_WORDS
