@@ -405,7 +405,9 @@ module ddor_top #(
   logic [1:0]        slot_armed;
   logic              current_slot;
   logic              segment_late;
+  logic              late_segment_frame;
   logic [1:0]        frame_lost;
+  logic [1:0]        adc_lost;
   logic              read_miss;
 
   logic              pfb_in_valid;
@@ -426,8 +428,8 @@ module ddor_top #(
     .proc_clk, .proc_rst(proc_rst_copy[10]), .running(tb_running), .start_second(tb_start_second), .latency,
     .slot_arm, .slot_start_second, .slot_start_frame, .slot_delay, .slot_delay_rate, .slot_delay_accel,
     .slot_channel, .slot_phase, .slot_phase_rate, .slot_phase_accel, .slot_armed, .current_slot, .segment_late,
-    .local_hole_valid, .local_hole,
-    .ft_write, .ft_band, .ft_slot, .ft_frame, .feed_frame, .frame_lost,
+    .late_segment_frame, .local_hole_valid, .local_hole,
+    .ft_write, .ft_band, .ft_slot, .ft_frame, .feed_frame, .frame_lost, .adc_lost,
     .lr_valid, .lr_ready, .lr_addr, .lr_rdata_valid, .lr_rdata,
     .rr_valid, .rr_ready, .rr_addr, .rr_rdata_valid, .rr_rdata,
     .pfb_in_valid, .pfb_in_channel, .pfb_in_frame_start, .pfb_in_tag,
@@ -595,7 +597,8 @@ module ddor_top #(
     .clock_lost, .clock_restart, .host_reset,
     .latency, .slot_arm, .slot_start_second, .slot_start_frame, .slot_delay, .slot_delay_rate, .slot_delay_accel,
     .slot_channel, .slot_phase, .slot_phase_rate, .slot_phase_accel, .slot_armed, .current_slot, .segment_late,
-    .feed_frame, .frame_lost, .read_miss, .local_hole_valid, .local_hole, .write_drop, .sram_up,
+    .late_segment_frame, .feed_frame, .frame_lost, .adc_lost, .read_miss, .local_hole_valid, .local_hole,
+    .write_drop, .sram_up,
     .period, .local_shift, .remote_shift, .dump_rd_addr, .dump_rd_data, .dump_ready, .dump_spectra,
     .dump_valid_spectra,
     .mask_write, .mask_write_slot, .mask_write_channel, .mask_write_word, .mask_write_data, .mask_active_slot,

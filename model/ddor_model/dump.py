@@ -26,6 +26,8 @@ FLAG_PPS_MISSING = 1 << 4
 FLAG_SEGMENT_LATE = 1 << 5
 FLAG_PHY_SETUP_0 = 1 << 11
 FLAG_PHY_SETUP_1 = 1 << 12
+FLAG_ADC_LOST_0 = 1 << 13
+FLAG_ADC_LOST_1 = 1 << 14
 # the five fit flags sit in bits 10:6
 FIT_FLAG_SHIFT = 6
 FIT_FLAG_BITS = 0x1F

@@ -535,8 +535,13 @@ class System:
         first_fft = feed.first_fft
         for index, model in enumerate(feed.models):
             f = first_fft + index
-            if model.segment_late and start <= (128 * f) // params.SAMPLES_PER_SECOND < start + period:
+            if not start <= (128 * f) // params.SAMPLES_PER_SECOND < start + period:
+                continue
+            if model.late_segment:
                 flags |= dump_format.FLAG_SEGMENT_LATE
+            for b in range(2):
+                if feed.local_lost[b][index]:
+                    flags |= dump_format.FLAG_ADC_LOST_0 << b
         status["flags"] = flags
         return status
 
@@ -628,6 +633,7 @@ def _summary(system, u, epoch, feed):
     for b in range(2):
         summary[f"local good band {b}"] = list(feed.local_good[b])
         summary[f"remote good band {b}"] = list(feed.remote_good[b])
+        summary[f"local lost band {b}"] = list(feed.local_lost[b])
     summary["frames lost"] = sorted(feed.lost_log)
     periods = {}
     fps = system.params.FRAMES_PER_SECOND

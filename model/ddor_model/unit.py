@@ -306,7 +306,9 @@ class Unit:
             read_cycle = processing + 10 * np.arange(FFT_SAMPLES, dtype=np.int64)
             served = ~inside_mask(read_cycle, outages.sram)
             u = FFT_SAMPLES * f + model.integer_delay - t0 + np.arange(FFT_SAMPLES)
-            local_words, local_good = local.read(u, served, local.hole_seen(read_cycle, holes))
+            hole = local.hole_seen(read_cycle, holes)
+            local_words, local_good = local.read(u, served, hole)
+            local_lost = local.lost(u, served, hole)
             t = FFT_SAMPLES * f + np.arange(FFT_SAMPLES)
             half = slice((f % 2) * FFT_SAMPLES, (f % 2 + 1) * FFT_SAMPLES)
             for band in range(2):
@@ -315,6 +317,7 @@ class Unit:
                 remote_good = remote_good[half] & served
                 lgood = local_good[:, band]
                 out.local_good[band].append(lgood.all())
+                out.local_lost[band].append(bool(local_lost[:, band].any()))
                 out.remote_good[band].append(remote_good.all())
                 if keep_data:
                     local_codes = split_word(local_words[:, band].astype(np.int64))
@@ -419,6 +422,7 @@ class FeedResult:
     first_fft: int = 0
     inputs: list = field(default_factory=lambda: [[], []])
     local_good: list = field(default_factory=lambda: [[], []])
+    local_lost: list = field(default_factory=lambda: [[], []])
     remote_good: list = field(default_factory=lambda: [[], []])
     models: list = field(default_factory=list)
     rx_log: list = field(default_factory=list)

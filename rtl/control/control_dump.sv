@@ -15,7 +15,8 @@ module control_dump #(
 
   input  logic                  feed_frame_low,
   input  logic [1:0]            frame_lost,
-  input  logic                  segment_late,
+  input  logic [1:0]            adc_lost,
+  input  logic                  late_segment_frame,
   input  logic [1:0]            frame_late,
   input  logic [1:0]            frame_early,
   input  logic [1:0]            frame_duplicate,
@@ -214,6 +215,11 @@ module control_dump #(
   logic [7:0]       flag_live;
   logic [7:0]       flag_event;
   logic [7:0]       flag_done;
+  logic             late_seen;
+  logic [1:0]       adc_lost_seen;
+  logic             period_opening;
+  logic [1:0]       adc_lost_live;
+  logic [1:0]       adc_lost_done;
   logic [1:0][5:0]  lost_run;
   logic [1:0]       lost_seen;
   logic [1:0]       run_hit;
@@ -223,7 +229,30 @@ module control_dump #(
   // that the peer sends, and those counts must not reach the first dump after a restart.
   assign count_event = running ? {frame_bad_fcs, frame_duplicate[1], frame_early[1], frame_late[1], frame_lost[1],
                                   frame_duplicate[0], frame_early[0], frame_late[0], frame_lost[0]} : 9'd0;
-  assign flag_event  = running ? {phy_setup_failed, segment_late, pps_missing, pps_off, 1'b0, adc_restart} : 8'd0;
+  assign flag_event  = running ? {phy_setup_failed, late_seen, pps_missing, pps_off, 1'b0, adc_restart} : 8'd0;
+
+  // The feeder marks each FFT frame run by a late segment in g_f + 3, within the frame. It reports
+  // the ADC losses of frame F in the next frame, so a report in the first frame of a period still
+  // belongs to the period before.
+  always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) begin
+      late_seen      <= 1'b0;
+      adc_lost_seen  <= '0;
+      period_opening <= 1'b0;
+      adc_lost_live  <= '0;
+      adc_lost_done  <= '0;
+    end else begin
+      late_seen      <= running && late_segment_frame;
+      adc_lost_seen  <= running ? adc_lost : 2'b00;
+      period_opening <= swap || (period_opening && !frame_step);
+      if (swap) begin
+        adc_lost_done <= adc_lost_live | adc_lost_seen;
+        adc_lost_live <= '0;
+      end else if (period_opening && !frame_step)
+        adc_lost_done <= adc_lost_done | adc_lost_seen;
+      else
+        adc_lost_live <= adc_lost_live | adc_lost_seen;
+    end
 
   initial for (int i = 0; i < 32; i++) count_ram[i] = '0;
 
@@ -337,7 +366,7 @@ module control_dump #(
   logic [2:0]  tap_pipe;
   logic [12:0] tap_tag [3];
   logic [2:0]  flag_step;
-  logic [7:0]  dump_flags;
+  logic [9:0]  dump_flags;
   logic [29:0] dump_first_second;
   logic [3:0]  copy_step;
   logic [31:0] header_counts [16];
@@ -439,7 +468,7 @@ module control_dump #(
           dump_number       <= sequence_number;
           total             <= dump_spectra;
           valid             <= dump_valid_spectra;
-          dump_flags        <= flag_done;
+          dump_flags        <= {adc_lost_done, flag_done};
           dump_first_second <= done_first_second;
           copy_step         <= '0;
           stale             <= 1'b0;
@@ -460,6 +489,22 @@ module control_dump #(
   always @(posedge proc_clk or posedge proc_rst)
     if (!proc_rst && fit_start && fit_period_last_second != dump_first_second + 30'(period) - 1'b1)
       $fatal(1, "control_dump: fit_period_last_second differs from the period it follows");
+
+  // an ADC loss reported for a finished period must come before its dump takes the flags
+  logic flags_taken;
+
+  always @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst)
+      flags_taken <= 1'b0;
+    else begin
+      if (adc_lost_seen != '0 && (swap || (period_opening && !frame_step))
+          && (flags_taken || (ready_seen | dump_ready) != '0))
+        $fatal(1, "control_dump: ADC loss of a finished period reported after its dump took the flags");
+      if (swap)
+        flags_taken <= 1'b0;
+      else if (&(ready_seen | dump_ready))
+        flags_taken <= 1'b1;
+    end
 `endif
 
   // correlator address in cycle k, data in cycle k + 2
@@ -527,7 +572,7 @@ module control_dump #(
       5'd2:  header_word = dump_number;
       5'd3:  header_word = {2'd0, dump_first_second};
       5'd4:  header_word = {27'd0, period};
-      5'd5:  header_word = {19'd0, dump_flags[7:6], fit_flags, dump_flags[5:0]};
+      5'd5:  header_word = {17'd0, dump_flags[9:6], fit_flags, dump_flags[5:0]};
       5'd6:  header_word = {2'd0, cal_second};
       5'd7:  header_word = {12'd0, total[0]};
       5'd8:  header_word = {12'd0, valid[0]};

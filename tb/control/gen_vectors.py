@@ -23,12 +23,14 @@ STATION = 0x4B31
 # event pulses that the testbench drives before the first swap, in header order:
 # lost 0, late 0, early 0, duplicate 0, lost 1, late 1, early 1, duplicate 1, bad FCS
 COUNTS = (3, 1, 2, 4, 5, 6, 7, 8, 9)
-FLAGS = dump.FLAG_PPS_OFF | dump.FLAG_SEGMENT_LATE
+# segment_late from a frame run by a late segment, adc_lost_0 reported in the first frame of the next period
+FLAGS = dump.FLAG_PPS_OFF | dump.FLAG_SEGMENT_LATE | dump.FLAG_ADC_LOST_0
 # the bad FCS event and pps_missing in the swap cycle count in the second period, whose dump also
-# carries phy_setup_1; the third period carries phy_setup_0
+# carries phy_setup_1 and both ADC losses but not the start of a late segment alone; the third period
+# carries phy_setup_0 and segment_late
 SECOND_COUNTS = (0, 0, 0, 0, 0, 0, 0, 0, 1)
-SECOND_FLAGS = dump.FLAG_PPS_MISSING | dump.FLAG_PHY_SETUP_1
-THIRD_FLAGS = dump.FLAG_PHY_SETUP_0
+SECOND_FLAGS = dump.FLAG_PPS_MISSING | dump.FLAG_PHY_SETUP_1 | dump.FLAG_ADC_LOST_0 | dump.FLAG_ADC_LOST_1
+THIRD_FLAGS = dump.FLAG_PHY_SETUP_0 | dump.FLAG_SEGMENT_LATE
 TOTALS = (((12345, 12000), (12345, 11999)), ((25000, 24999), (25000, 0)), ((25000, 1), (24998, 24997)))
 
 # masks in testbench order; a partial mask writes the words of channels 0 to 7 only

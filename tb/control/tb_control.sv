@@ -42,7 +42,7 @@ module tb_control;
   logic [31:0] ctrl_ip, own_ip, peer_ip;
   logic [15:0] ctrl_port, vdif_port, station_id, peer_station;
   logic [5:0]  vdif_epoch;
-  logic [11:0] events = '0;
+  logic [14:0] events = '0;
   logic        frame_bad_fcs;
   logic [1:0]  frame_late, frame_early, frame_duplicate;
   logic [1:0]  link_up = 2'b01;
@@ -85,8 +85,10 @@ module tb_control;
   logic [1:0]  slot_armed = '0;
   logic        current_slot = 1'b0;
   logic        segment_late;
+  logic        late_segment_frame;
   logic [31:0] feed_frame = '0;
   logic [1:0]  frame_lost;
+  logic [1:0]  adc_lost;
   logic        read_miss = 1'b0, local_hole_valid = 1'b0, write_drop = 1'b0, sram_up = 1'b1;
   logic [20:0] local_hole = '0;
   logic [4:0]  period;
@@ -141,7 +143,7 @@ module tb_control;
     .clock_lost, .clock_restart, .host_reset,
     .latency, .slot_arm, .slot_start_second, .slot_start_frame, .slot_delay, .slot_delay_rate, .slot_delay_accel,
     .slot_channel, .slot_phase, .slot_phase_rate, .slot_phase_accel, .slot_armed, .current_slot, .segment_late,
-    .feed_frame, .frame_lost, .read_miss, .local_hole_valid, .local_hole, .write_drop, .sram_up,
+    .late_segment_frame, .feed_frame, .frame_lost, .adc_lost, .read_miss, .local_hole_valid, .local_hole, .write_drop, .sram_up,
     .period, .local_shift, .remote_shift, .dump_rd_addr, .dump_rd_data, .dump_ready, .dump_spectra,
     .dump_valid_spectra,
     .mask_write, .mask_write_slot, .mask_write_channel, .mask_write_word, .mask_write_data, .mask_active_slot,
@@ -161,6 +163,8 @@ module tb_control;
   assign pps_off         = events[9];
   assign pps_missing     = events[10];
   assign segment_late    = events[11];
+  assign late_segment_frame = events[12];
+  assign adc_lost        = events[14:13];
 
   int passed = 0;
   int failed = 0;
@@ -942,7 +946,9 @@ module tb_control;
     load_mask(MASK_B, 1'b1, "mask B");
     mask_check(3, "mask B pending");
 
-    // one period: events before the swap count, the one in the swap cycle does not
+    // One period: events before the swap count, the one in the swap cycle does not. The start of
+    // a late segment alone sets no flag, a frame run by it does. An ADC loss reported in the
+    // first frame of the next period still belongs to this one.
     for (int f = 0; f < 111; f++) begin
       step_frame();
       if (f < 3) pulse(0);
@@ -956,6 +962,7 @@ module tb_control;
       if (f >= 50 && f < 59) pulse(8);
       if (f == 60) pulse(9);
       if (f == 61) pulse(11);
+      if (f == 62) pulse(12);
     end
     repeat (6) @(negedge proc_clk);
     feed_frame = feed_frame + 1'b1;
@@ -963,6 +970,7 @@ module tb_control;
     events[10] = 1'b1;
     @(negedge proc_clk);
     events = '0;
+    pulse(13);
     repeat (100) @(negedge proc_clk);
     open_period();
     mask_check(4, "mask B in force, A finished");
@@ -1009,11 +1017,14 @@ module tb_control;
     check(value[15:14] == 2'b10, $sformatf("status bits 15:14 read %b", value[15:14]));
     for (int f = 0; f < 199; f++) begin
       step_frame();
+      if (f == 30) pulse(11);
       if (f == 50) phy_setup_failed = 2'b00;
+      if (f == 100) pulse(14);
     end
     read_register(A_STATUS, value, "status after the setup");
     check(value[15:14] == 2'b00, "status bits 15:14 clear again");
     step_frame();
+    pulse(13);
     repeat (100) @(negedge proc_clk);
     open_period();
     mask_check(6, "mask C in force, B finished");
@@ -1041,7 +1052,10 @@ module tb_control;
     fit_done = 1'b1;
     @(negedge proc_clk);
     fit_done = 1'b0;
-    for (int f = 0; f < 200; f++) step_frame();
+    for (int f = 0; f < 200; f++) begin
+      step_frame();
+      if (f == 1) pulse(12);
+    end
     check(dump_segments[1] == 0, "no segment before the swap");
     hold_tx = 1'b0;
     wait (dump_segments[1] >= 3);
