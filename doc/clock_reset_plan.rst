@@ -967,7 +967,7 @@ A lost clock acts as a reset of its domain until the heartbeat is seen again. Co
      - Effect at the ports and counters
      - Recovery
    * - adc0, adc1
-     - The sample FIFO and the alignment handshake are reset in both domains. ``adc_band_valid`` falls in the cycle in which the FIFO stops delivering, so the band's channels get zeros, its VDIF frames carry the invalid bit and its local ring words a clear valid bit. A sweep in progress ends and leaves the DELAYF taps and their mirrors where they are.
+     - The sample FIFO and the alignment handshake are reset in both domains. ``adc_band_valid`` falls in the cycle in which the FIFO stops delivering, so the band's channels get zeros, its VDIF frames carry the invalid bit and its local ring words a clear valid bit. The dump of every period for which the feeder reads such words flags the band (``adc_lost_0``, ``adc_lost_1``). A sweep in progress ends and leaves the DELAYF taps and their mirrors where they are.
      - The FIFO refills to 8 entries, and the band is valid again from the first accepted PPS, with ``adc_restart`` and the flag in the next dump. No slip is counted.
    * - sram
      - All four request FIFOs and both return FIFOs are emptied. The request ports are not ready and ``rw_abort`` is high, so the frame being written to the remote ring writes no further word and gets no table entry. Local writes are dropped and ``local_hole`` is updated. Feeder reads are lost and their samples are marked lost. Data frames decided while ``rw_abort`` is high are dropped, and the receive FIFO keeps draining.

@@ -85,7 +85,7 @@ Host requests
    * - Write to an armed or running segment slot
      - Refused with ``busy``, with nothing changed, from the write of the slot's arm bit until the feeder shows it armed, while it is armed and while it is in force. A slot is therefore locked without a break from its arm until the next switch, and a write never reaches a slot that a switch is taking. The other slot takes the write.
    * - Segment armed during a switch
-     - The arm reaches the feeder in the cycle after the write and counts for the FFT frames whose boundary comes after it. An arm in the cycle of a switch is taken at the next frame boundary. If its start frame has then passed, the segment starts late and sets ``segment_late``.
+     - The arm reaches the feeder in the cycle after the write and counts for the FFT frames whose boundary comes after it. An arm in the cycle of a switch is taken at the next frame boundary. If its start frame has then passed, the segment starts late. ``segment_late_count`` counts the start, and the dump of every period with a spectrum under that segment carries ``segment_late``.
    * - Both slots due at one frame
      - The slot with the later start is taken, slot 1 on a tie. The other slot is disarmed without running, and its registers take writes again.
    * - ``fit`` register written during a fit

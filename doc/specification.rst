@@ -427,7 +427,7 @@ Every counter is 32 bits, wraps, and is cleared at the start. A dump reports the
      - at the end of a frame with a bad FCS, or of any frame shorter than 64 bytes
      - the dump with the first swap cycle after the end of the frame
 
-The swap cycle of a period is ``n_F`` of the first frame of the next period, the cycle in which the feeder reaches it. Flags that are not tied to a frame (PPS, ADC restart) are collected from one swap cycle to the next in the same way. The dump of a period sets ``link_lost`` when both bands lost at least 32 consecutive frames (1.02 ms) within the period. The fit of a period takes the phase-calibration records stored before its swap cycle.
+The swap cycle of a period is ``n_F`` of the first frame of the next period, the cycle in which the feeder reaches it. Flags that are not tied to a frame (PPS, ADC restart) are collected from one swap cycle to the next in the same way. The flags that are tied to a frame are set by the frames of the period, as ``frames_lost`` is counted. The dump of a period sets ``link_lost`` when both bands lost at least 32 consecutive frames (1.02 ms) within the period, ``segment_late`` when a frame of the period ran under a segment that started late, and ``adc_lost_0`` or ``adc_lost_1`` when the feeder read a local word of that band for a frame of the period with a matching tag and a clear band valid bit. The feeder reports the ADC losses of frame ``F`` after the last local word of the frame, in cycle ``n_(F+1) + 89``, so a report in the first frame of a period belongs to the period before. The fit of a period takes the phase-calibration records stored before its swap cycle.
 
 Domain resets
 ^^^^^^^^^^^^^
@@ -442,7 +442,7 @@ A reset of one clock domain alone, or the loss of its clock, has the following e
      - Effect
      - Recovery
    * - ``adc0``, ``adc1``
-     - The band is invalid from the cycle in which its crossing FIFO stops delivering. Its VDIF frames carry the invalid bit and its local words a clear valid bit.
+     - The band is invalid from the cycle in which its crossing FIFO stops delivering. Its VDIF frames carry the invalid bit and its local words a clear valid bit. The dump of every period in which the feeder reads such a word sets ``adc_lost_0`` or ``adc_lost_1``.
      - The FIFO restarts at the first accepted PPS after the domain has left reset with its clock running. The next dump flags the restart.
    * - ``sram``
      - Local writes and feeder reads issued while the crossing is down are lost, and ``local_hole`` is updated. Data frames decided while the crossing is down, and a frame whose writes it cuts, are dropped, so the feeder counts them as lost. Phase-calibration records are stored as usual.
@@ -491,7 +491,7 @@ When the feeder reaches frame ``f0`` of an armed slot, that slot becomes current
    D  <- D + dD          dD <- dD + ddD
    P_c <- P_c + dP_c     dP_c <- dP_c + ddP_c        (all modulo 2^64 or 2^48)
 
-The integer delay of frame ``f`` is ``I_f = D >> 32`` (signed) and its fractional delay ``tau_f = (D >> 16) mod 2^16``. The fringe rate per sample is ``r = wrap(dP_c, 48) >> 23`` (25 bits signed), and remote sample ``j`` of the frame (0 to 127) of channel ``c`` has the phase ``theta = ((P_c >> 16) + j * r) mod 2^32``. A slot armed with ``f0`` earlier than the next frame to be processed starts at that next frame with its registers as loaded and sets ``segment_late`` for that frame.
+The integer delay of frame ``f`` is ``I_f = D >> 32`` (signed) and its fractional delay ``tau_f = (D >> 16) mod 2^16``. The fringe rate per sample is ``r = wrap(dP_c, 48) >> 23`` (25 bits signed), and remote sample ``j`` of the frame (0 to 127) of channel ``c`` has the phase ``theta = ((P_c >> 16) + j * r) mod 2^32``. A slot armed with ``f0`` earlier than the next frame to be processed starts at that next frame with its registers as loaded. It is then a late segment for as long as it is in force: ``segment_late`` pulses when it starts, and ``late_segment_frame`` for every frame that it runs.
 
 Fringe rotation
 ^^^^^^^^^^^^^^^
@@ -513,7 +513,7 @@ The dither is needed at low fringe rates. With a fixed rounding offset, a consta
 Sample validity
 ^^^^^^^^^^^^^^^
 
-A remote sample is lost when its frame is not accepted from the frame table, its word tag differs, or its word valid bit is clear. A local sample is lost when its word tag differs or its band valid bit is clear. A lost local sample enters the filter bank as 0, and a good one as its code value. The feeder drives the same good flag for the eight channels of a band.
+A remote sample is lost when its frame is not accepted from the frame table, its word tag differs, or its word valid bit is clear. A local sample is lost when its word tag differs or its band valid bit is clear. A lost local sample enters the filter bank as 0, and a good one as its code value. The feeder drives the same good flag for the eight channels of a band. A local word that returns in time, lies above ``local_hole`` in the first ring pass and has a matching tag but a clear band valid bit marks that band on ``adc_lost``. A word with a tag that differs never does.
 
 Feeder timing
 ^^^^^^^^^^^^^
@@ -526,10 +526,12 @@ Cycle                          Action
 ``n_F + 1``                    ``feed_frame`` changes to ``F``. It is 0 while ``tb_running`` is low.
 ``g_f + 1``                    The slot decision of frame ``f``. An arm pulse in a cycle before ``g_f`` counts for frame ``f``, one in ``g_f`` or later for the next frame.
 ``g_f + 2``                    The scalar registers of the chosen slot are read. ``segment_late`` pulses and ``current_slot`` changes.
+``g_f + 3``                    ``late_segment_frame`` pulses when the segment in force for frame ``f`` started late.
 ``g_f + 2 + c``                ``slot_channel`` is ``c`` (0 to 15). The slot's phase registers of channel ``c`` must be at the port in the next cycle.
 ``n_F + 1``, ``n_F + 2``       The entries of slot ``F mod S`` of band 0 and band 1 are read.
 ``n_F + 3``, ``n_F + 4``       The entries of slot ``(F - 1) mod S`` of band 0 and band 1 are cleared, except at the first check of a run.
 ``n_F + 6``                    ``frame_lost`` pulses for each band whose frame was not accepted.
+``n_(F+1) + 89``               ``adc_lost`` pulses for each band that lost a local sample of frame ``F`` to a clear band valid bit.
 ``g_f + 102 + 10j + c``        Filter-bank input of sample ``j``, channel ``c`` of frame ``f``.
 =============================  ==========================================================================
 
@@ -566,9 +568,15 @@ Besides the streams of the unit interfaces, the feeder has these ports. The filt
    * - ``segment_late``
      - out
      - pulse, a late segment has started
+   * - ``late_segment_frame``
+     - out
+     - pulse per FFT frame run by a segment that started late
    * - ``frame_lost[1:0]``
      - out
      - pulse per band, frame ``F`` (still on ``feed_frame``) was not accepted
+   * - ``adc_lost[1:0]``
+     - out
+     - pulse per band, frame ``F - 1`` read a local word of the band with a matching tag and a clear band valid bit
    * - ``read_miss``
      - out
      - pulse, ring read data missed its sample
@@ -1072,6 +1080,8 @@ Bit    Flag                   Set when
 10     ``grid_edge``          the grid peak lies at its first or last point
 11     ``phy_setup_0``        the pad skew setup of port 0 had given up (status bit ``eth0_phy_setup_failed``)
 12     ``phy_setup_1``        the pad skew setup of port 1 had given up (status bit ``eth1_phy_setup_failed``)
+13     ``adc_lost_0``         for a frame of the period the feeder read a local word of band 0 with a matching tag and a clear band valid bit, so samples of the band were lost to a stopped ADC clock, an ``adc0`` reset or a crossing FIFO not yet restarted
+14     ``adc_lost_1``         as ``adc_lost_0`` for band 1
 =====  =====================  ==========================================================================
 
 The accumulators are 64-bit words, sign-extended from 40 bits, in the order band, channel, natural bin ``k``, word, with the words cross real, cross imaginary, local auto and remote auto. A calibration record is the payload of the phase-calibration VDIF record in the order band, channel, bin, real, imaginary, each 32-bit signed.
