@@ -1081,9 +1081,10 @@ module feeder
   logic [1:0]       local_word_lost;
   logic [1:0][63:0] remote_word;
   logic [1:0]       remote_word_good;
-  logic             local_tag_match;
+  logic             local_word_found;
 
-  assign local_tag_match = local_hit && lq_head_meta[0] && lq_head_data[71:66] == lq_head_meta[6:1];
+  // read in time, in a written pass, with its own tag
+  assign local_word_found = local_hit && lq_head_meta[0] && lq_head_data[71:66] == lq_head_meta[6:1];
 
   always_ff @(posedge proc_clk or posedge proc_rst)
     if (proc_rst) begin
@@ -1096,11 +1097,11 @@ module feeder
     end else begin
       read_miss <= local_miss || remote_miss;
       for (int b = 0; b < 2; b++)
-        local_word_lost[b] <= consume_local && local_tag_match && !lq_head_data[64 + b];
+        local_word_lost[b] <= consume_local && local_word_found && !lq_head_data[64 + b];
       if (consume_local) begin
         local_word <= lq_head_data[63:0];
         for (int b = 0; b < 2; b++)
-          local_word_good[b] <= local_tag_match && lq_head_data[64 + b];
+          local_word_good[b] <= local_word_found && lq_head_data[64 + b];
       end
       if (consume_remote) begin
         remote_word[out_phase[0]]      <= rq_head_data[63:0];
