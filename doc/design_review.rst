@@ -229,3 +229,33 @@ The plan was read against the requirements before any design work, with concrete
      - Before routing, ``flow/hold_place.py`` moves the capturing flop of every direct hop that crosses a quadrant within six tiles to the nearest site of its own quadrant at least six tiles from the launching flop, or the launching flop when the capture is tied to its LUT.
      - ``tests/test_hold_place.py`` (a 400-stage chain across the die, seen failing with the span set to one tile); the hold check on every seed.
      - Fixed. Hold is shown on all four seeds of run 15, with 201 to 299 flops moved a seed and no endpoint below its uncertainty (smallest margin 0.007 ns on hops through one LUT, which the script does not move). The uncertainty remains a rule of the check, not a data-sheet figure (README known issue 2).
+   * - R37
+     - serious
+     - An Ethernet II frame to port 0 with a UDP datagram to ``vdif_port`` of UDP length 8 (no payload), padded to 64 bytes, back to back with a data frame. The parser starts a datagram that has no payload and so no last word, and the VDIF receiver, which drains a datagram of the wrong length until its last word, takes the data frame's payload as that drain. The data frame writes no ring word and no table entry, and 60 such frames alternating with 76-byte datagrams raise ``frames_other`` by 30 or 31 instead of 60.
+     - The parser gives a datagram without payload as a pulse of its own (``udp_empty``) and no start, so every start is followed by payload words and a last word. Port 0 counts the pulse in ``frames_other``. Port 1 delivers nothing for it and counts it nowhere.
+     - ``tb/interface`` (``tb_empty_datagram``: both cases on port 0 and an empty datagram before a command on port 1), ``tb/vdif``, ``tb/eth``.
+     - Fixed. ``tb_empty_datagram`` fails on the RTL before the fix (6 of 50 checks, the data frame behind the empty datagram writes 0 of 128 words) and passes after it.
+   * - R38
+     - serious
+     - A command writes ``scratch`` and ``domain_reset`` = 0x20 (eth_tx) or 0x40 (proc). The 64-cycle wait starts when the last payload word of the response reaches the UDP sender, but the sender still writes its header words, the frame FIFO publishes the frame, two flops carry it to eth_tx_clk and the MAC needs at least 576 ns for the frame, against the 800 ns of the wait. The response is cut with TX_ER or lost, more so behind a dump segment.
+     - The control unit marks the response of a command that writes ``domain_reset``. Port 1 records the FIFO position at which that datagram is committed and holds a busy flag until the transmit side's read pointer, already synchronized into proc for the free count, has passed it. The 64 cycles count from the flag's fall and cover the MAC's tail of at most 25 eth_tx cycles. A later write adds its bits and all wait for the later response, and the bits take effect at the latest 32,768 cycles after the last write.
+     - ``tb/interface`` (``tb_reset_response``: the real UDP sender, frame FIFO and MAC, 0x20 and 0x40 on an idle port and behind a dump segment), ``tb/control`` (each domain bit, a later write, a response that never leaves).
+     - Fixed. ``tb_reset_response`` fails before the fix (8 of 95 checks, the eth_tx response cut at 69 bytes) and passes after it, with the reset 57.7 to 58.6 proc cycles after the response's last byte.
+   * - R39
+     - minor
+     - Slot 0 is loaded with a segment whose start frame lies before the first frame that the feeder processes, and armed before the start. The dump takes ``segment_late`` from the feeder's one-cycle pulse at the late start, so only the first period's dump carries it, although every later period runs under the same segment with its registers as loaded.
+     - The feeder keeps the late mark of the segment in force and reports it with every frame that the segment runs. The dump collects it per frame of the period.
+     - Top-level cases ``segment_late_start`` and ``segment_late_armed``, with the flag items checked on the RTL's own dump headers; ``tb/feeder``, ``tb/control``.
+     - Fixed. Both cases fail on the RTL before the fix and pass after it.
+   * - R40
+     - serious
+     - The DCO of one ADC stops 30,000 to 60,000 cycles before a PPS and runs again 60,000 to 90,000 cycles later. The dump of the period that holds the lost samples carries no flag of the band, and ``adc_restart`` comes a dump later, so a clock lost over several periods leaves every dump of them unflagged, against the requirement that a lost ADC clock is flagged in the next dump.
+     - Flags ``adc_lost_0`` and ``adc_lost_1`` (bits 13 and 14), set in the dump of every period for which the feeder read a local word of the band with a matching tag and a clear band valid bit.
+     - Top-level cases ``adc_clock_lost`` (two clocks lost over a PPS), ``adc_clock_stop`` and ``reset_adc`` with the flag items checked on the RTL's dump headers; ``tb/feeder``, ``tb/control``.
+     - Fixed. The three cases fail on the RTL before the fix and pass after it.
+   * - R41
+     - minor
+     - ``flow/pnr.sh`` sets its own device options, from which every timing figure comes. With its grade changed to 6, or the device to another package and grade, the flow check still passes, because it read only the Makefile's line. The out-of-context scripts were not read at all, and the hold check took the grade 8 table whatever the run.
+     - The flow check reads the device, package and grade of every ``nextpnr-ecp5`` and ``ecppack`` command of the Makefile and the flow scripts, and fails on anything else or anything it cannot read. The hold check takes the grade from the routed netlist.
+     - ``tests/test_flowcheck.py``, ``tests/test_hold_check.py``, planted fault F10 on the device line of ``flow/pnr.sh``.
+     - Fixed (``runs/flow_check``).
