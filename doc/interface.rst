@@ -54,7 +54,7 @@ The unit answers on port 1 at ``ctrl_ip`` and ``ctrl_port`` with MAC address ``c
 3. loads the next segment into the slot that is not in force and arms it, for every later segment,
 4. reads the status registers and counters as it needs, and receives the dumps.
 
-To change an ``idle`` register after a start, the host resets the proc domain (``domain_reset`` bit 6), writes the register and starts again. Configuration registers survive the reset.
+To change an ``idle`` register after a start, the host resets the proc domain (``domain_reset`` bit 6), writes the register and starts again. Configuration registers survive the reset. A segment armed again after the reset whose start frame has passed starts late, so every dump carries ``segment_late`` until the next segment takes over. A host that restarts therefore loads a segment that starts after the new start.
 
 Concurrent requests
 -------------------

@@ -1170,7 +1170,7 @@ Each register has one rule:
 * ``slot`` registers of segment slot ``s`` are refused while the slot is locked: from the write of its arm bit until the feeder shows it armed, while it is armed, and while it is the slot in force. The feeder copies a slot when it starts, so the other slot can be loaded while one runs.
 * ``action`` registers start an action and read as 0.
 
-Configuration registers keep their values through every domain reset, including proc. They take their reset values only when the device is configured. Status registers except ``adc_align_status`` and ``adc_align_tap``, counters, the run state, slot arms and pending actions are cleared by a proc reset.
+Configuration registers keep their values through every domain reset, including proc. They take their reset values only when the device is configured. Status registers except ``adc_align_status``, ``adc_align_tap`` and ``mask_active``, counters, the run state, slot arms and pending actions are cleared by a proc reset. ``threshold`` reads ``thresh_init`` while the unit is idle.
 
 Start and domain resets
 ^^^^^^^^^^^^^^^^^^^^^^^
