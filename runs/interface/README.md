@@ -122,3 +122,18 @@ Every new check was seen failing on a fault planted in a scratch copy of the RTL
 ### Not checked
 
 The bench of host requests drives the dump with a stand-in correlator and fit and checks only the segments' addresses, and it has no receive path, so the rule that later commands go to the new `ctrl_ip` is not tested. The domain reset bench runs the cut-out lines of the top level, not the whole top level. The MMD outcomes rest on the PHY model, whose MMD access and 32-bit preamble follow clause 22 of IEEE 802.3 and were not compared with a PHY data sheet.
+
+## Empty datagrams and the response of a domain reset
+
+Two benches at the ports. `tb_empty_datagram` runs port 0 with the VDIF receiver and sends an empty UDP datagram to `vdif_port` (UDP length 8, padded to 60 bytes) 12 bytes ahead of a data frame, then 60 frames alternating 64 and 76 bytes at the least gap and one more data frame. It checks that `frames_other` rises once for each dropped datagram, that each data frame writes its 128 ring words and its table entry within 700 cycles and that `frames_bad_fcs` stays 0. On port 1 an empty datagram goes back to back with a command, which must get its own response byte for byte, with no counter moved by the empty one. `tb_reset_response` runs `eth_port1` and `control_unit` with the real UDP sender, frame FIFO and MAC, and the reset synchronizers and fan-out wired as in `ddor_top` (the nets between port 1 and the control unit are read from `ddor_top` by `port1_links.py`). A command writes `scratch` = 5 and `domain_reset` = 0x20, then 0x40, on an idle port and with the response queued behind a dump segment. The response must leave whole (every byte, the FCS, no TX_ER), the reset must rise after its last byte and within 100 proc cycles, once and in its own domain, and a repeat must get the stored response without a second reset.
+
+| RTL | `tb_empty_datagram` | `tb_reset_response` |
+|---|---|---|
+| 1d88d3e | 44 passed, 6 failed | 87 passed, 8 failed |
+| with the parser fix (59fea09, fb271e5) | 54 passed, 0 failed | 87 passed, 8 failed |
+| with the reset wait (d50cffb, 4490e4b) | 44 passed, 6 failed | 105 passed, 0 failed |
+| both | 54 passed, 0 failed | 105 passed, 0 failed |
+
+On 1d88d3e the data frame behind the empty datagram wrote 0 of 128 ring words and no table entry, the 60 short frames raised `frames_other` by 30, and the last data frame was lost too. The eth_tx response was cut at 69 bytes with TX_ER, the proc reset came 3.1 cycles before the response's last byte, and behind a dump segment both responses were lost and the segment ahead of them cut. With both fixes the reset rises 57.7 to 58.6 proc cycles after the response's last byte. The whole `bash tb/interface/run.sh` then passed 2,998 checks (1 min 42 s, three jobs).
+
+The port 1 part of `tb_empty_datagram` passes on 1d88d3e too, because port 1's datagram receiver already ignored a datagram of length 8. The 0x40 case on an idle port left whole on 1d88d3e in this bench and failed only on the reset's timing. Not tested at the pins: the `eth1_rx` bit (0x10), a later command that writes `domain_reset` while earlier bits wait, and the 32,768-cycle bound. `tb/control` covers each domain bit, the later write and a response that never leaves with a stand-in for port 1's busy flag. The dump in `tb_reset_response` is started by the bench pulsing the correlators' ready and the fit's done, and the reset wiring leaves out the PLL lock and clock loss sources.

@@ -134,3 +134,7 @@ worst path dump.count_index_TRELLIS_FF_Q_3 -> dump.count_ram.0.15$DPRAM_COMB3 (l
 ```
 
 The gain at full size has not been measured, because no full-size place and route was run on this RTL.
+
+## Frame-tied dump flags
+
+The dump registers the feeder's late frame and ADC loss pulses and collects them per frame of the period (commit 777ed64). Out of context at 107 MHz on seeds 1 to 4: 123.3 to 127.5 MHz, 11 LUTs and 10 flip-flops more, with the worst path in the register read-back and not in the new logic. The response watch of the domain reset wait (4490e4b) was not timed out of context on its own; the release run times the control unit with both changes.

@@ -159,3 +159,16 @@ Counting a CCU2C and a DPR16X4 as two LUTs each, that is about 3,550 and 2,500 L
 ## Not checked
 
 The units were timed alone, so routing across the die is not in these figures, and the crossing paths between clock domains are not constrained here. The I/O cells of `rgmii_io` and the pin timing of RGMII are outside this run. The full-device run must still report every clock of both ports.
+
+## Empty datagram in the parser
+
+The parser gives a datagram without payload as `udp_empty` and no start (commit 59fea09), and port 1's datagram receiver lost its length test (fb271e5). `flow/ooc/eth/run.sh` at 107 MHz, seeds 1 to 3, against 1d88d3e:
+
+| Unit, clock | 1d88d3e (MHz) | fb271e5 (MHz) | Logic cells |
+|---|---|---|---|
+| `eth_rx_parse` | 145.3, 154.3, 147.2 | 135.9, 140.4, 149.8 | 355 to 416 |
+| `eth_udp_rx` | 336.6, 321.9, 342.1 | 323.6, 310.8, 324.4 | 106 to 104 |
+| `eth_port0`, proc_clk | 112.5, 117.6, 111.5 | 116.2, 118.2, 118.0 | 4,136 to 4,150 |
+| `eth_port1`, proc_clk | 133.7, 130.4, 133.6 | 133.8, 130.2, 128.5 | 2,882 to 2,848 |
+
+The parser's worst path after the change runs from `word10` into `payload_words`, which the change did not touch. Seed 4 was not run.

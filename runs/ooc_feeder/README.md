@@ -91,3 +91,7 @@ The change costs 98 LUT4, 25 flip-flops and 23 carry cells. Most of the LUTs com
 ## Not checked with the registered read issue
 
 The out-of-context runs leave the paths into and out of the SRAM controller unconstrained, so the route from the feeder's decision to the controller's write-side register and back through the ready is timed only at full size, which was not run. No testbench case holds the remote ready back until a slot closes, so the closed-slot check binds only in the scratch run above.
+
+## Late mark and ADC loss report
+
+The feeder keeps the late mark of the segment in force and reports local words lost to the ADC per frame (commit be80670). Out of context at 107 MHz, seeds 1 and 2: 130.4 and 127.7 MHz, 10 flip-flops more, with the worst path in the rotation stage and not in the new logic. Seeds 3 and 4 were not run.
