@@ -36,7 +36,7 @@ The test command is `bash .ci/run`. It checks that the tools are installed (Yosy
 | `make cdc` | the clock-crossing check of the synthesized netlist |
 | `make faults` | the planted-fault check (`tests/faults/table.csv`) |
 
-The CI stage of the release run took 501 s at commit 2a7d340 on an otherwise idle machine, synthesis included (`runs/release`). Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur from Debian's packages when it is missing), `make stats` the delay-error statistics (`tools/delay_stats.py --cic-order 6` runs them with a sixth-order CIC in the model alone and writes `runs/delay_stats/cic6.md`, and `--recovery` with the power bin weights and a 64-step fringe table in the model alone and writes `runs/delay_stats/recovery_stats.md`), `make rates` the rate bench over one station second, and `make release` all of them from a clean checkout into an empty build folder through `flow/release.sh`, with the gate-level smoke test, the four-state run, every top-level case and line coverage. `tb/top/run.sh --all` runs all 24 top-level cases.
+The CI stage of the release run took 501 s at commit 2a7d340 on an otherwise idle machine, synthesis included (`runs/release`). Full-size runs stay outside CI: `make pnr` places and routes on four seeds side by side (router1), `make ooc` times each unit alone, `make model` runs the Murphi models (installs rumur from Debian's packages when it is missing), `make stats` the delay-error statistics (`tools/delay_stats.py --cic-order 6` runs them with a sixth-order CIC in the model alone and writes `runs/delay_stats/cic6.md`, and `--recovery` with the power bin weights and a 64-step fringe table in the model alone and writes `runs/delay_stats/recovery_stats.md`), `make rates` the rate bench over one station second, and `make release` all of them from a clean checkout into an empty build folder through `flow/release.sh`, with the gate-level smoke test, the four-state run, every top-level case and line coverage. `tb/top/run.sh --all` runs all 35 top-level cases, the 32 of CI and three more of the dump flags (segment_late_start, segment_late_armed and adc_clock_lost, 250 to 400 s of CPU each).
 
 Every top-level case runs each PHY receive clock at an offset from 125 MHz, in ppm: +100 on port 0 and -100 on port 1 of unit 0, the opposite on unit 1, unless the case sets its own with `rx_clocks`. rxc_step changes the offsets in mid-run. The ADC clocks keep their phase wander and no frequency offset, because they are locked to the station reference like proc_clk (`runs/top`).
 
@@ -76,7 +76,7 @@ Each missed target, failing test and open item, with its reason.
 
 1. Full-size timing of the release 1.1 RTL meets the criterion in run 15 (a39ac7a): all four seeds meet every clock, setup and hold, proc_clk 90.13 (committed seed 1), 86.02, 89.25 and 85.59 MHz (`runs/pnr`). It took four runs: run 11 (2a3de61) met on no seed, run 13 (4f69ef7) on seeds 1 and 4, run 14 (cba224d) on seed 3. The margin is 6.9% on the slowest seed, and the worst paths left are single long routes into a compare (port 0's receiver after the feeder's frame mux at 11.10 ns, the quantizer's level read by channel at 11.62 ns, the correlator's rotator and size paths at 11.13 and 11.58 ns), so a change that moves the placement can take the margin back. router1 took 20 to 85 minutes a seed, and on seed 1 of runs 12 and 14 it did not finish.
 2. Hold is checked from nextpnr's detailed timing report and the routed clock delays (`tools/hold_check.py`, with `flow/clock_delays.py` as a post-route script of `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. nextpnr gives every pip of the global networks a placeholder delay of 50 ps, so the check counts the placeholder delay of the clock pips that launch and capture do not share as the uncertainty of the skew. That is a rule of the check, not a data-sheet figure, because the data sheet's switching characteristics could not be retrieved. Under that rule hold is shown on every seed of run 15, after `flow/hold_place.py` moved the flops of short direct hops across a quadrant boundary, but the smallest margins are 0.007 ns on three seeds, on hops through one LUT that the script does not move (0.507 ns against 0.500 ns). A real skew between two quadrant networks larger than the rule allows would fail those hops first. The script moves flops by distance, not by timing, and left 11 to 32 hops a seed that it could not clear, none of them below its uncertainty after routing. Crossings from another clock source are compared as if both sources switched together and fail only on a negative slack. The delay-line controls of the input delays (36 endpoints) and the pad inputs and outputs are not checked.
-3. The quasar delay statistic at zero rate meets 1.10 at 1.092 of the bound (95% 1.088 to 1.096) over the 150,250 trials that the specification fixes (`runs/delay_stats`, record of commit c94bb4b). The count follows the rule that puts 1.10 two standard errors above the expected 1.096. The trials ran as saved chunks over several sessions, and an empty build folder computes them again from the first, about 22.5 process-hours, 2.8 hours on eight processes of this machine and 4.5 hours on the five that a release gives it (`runs/delay_stats/trial_speed.md`). The loss audit on the design chain (`runs/delay_stats/loss_audit.md`, `attempts.md`) finds three measures for the two remaining losses, none in the model chain or the RTL: a comb replica taken off each channel ahead of the quantizer from the phase-calibration fold bins (RMS ratio 0.9951, about 4 DP16KD and 300 to 500 LUTs), the calibration taken from all eight comb tones (0.9975, about 200 LUTs and 3,600 fit cycles) and host-set channel weights in the fit (0.9980, about 40 LUTs and a register). With all three the expected figures become 1.086 at zero rate, 1.077 at 18 kHz and 1.092 masked, which need 12,250, 10,000 and 37,500 trials by the rule.
+3. The quasar delay statistic at zero rate meets 1.10 at 1.092 of the bound (95% 1.088 to 1.096) over the 150,250 trials that the specification fixes (`runs/delay_stats`, record of commit c94bb4b). The count follows the rule that puts 1.10 two standard errors above the expected 1.096. The trials ran as saved chunks over several sessions, and an empty build folder computes them again from the first, about 22.5 process-hours, 2.8 hours on eight processes of this machine (`runs/delay_stats/trial_speed.md`). The loss audit on the design chain (`runs/delay_stats/loss_audit.md`, `attempts.md`) finds three measures for the two remaining losses, none in the model chain or the RTL: a comb replica taken off each channel ahead of the quantizer from the phase-calibration fold bins (RMS ratio 0.9951, about 4 DP16KD and 300 to 500 LUTs), the calibration taken from all eight comb tones (0.9975, about 200 LUTs and 3,600 fit cycles) and host-set channel weights in the fit (0.9980, about 40 LUTs and a register). With all three the expected figures become 1.086 at zero rate, 1.077 at 18 kHz and 1.092 masked, which need 12,250, 10,000 and 37,500 trials by the rule.
 4. The masked interference case meets 1.10 at 1.099 (1.084 to 1.114, 10,000 trials), but its expected figure is 1.102, so no trial count meets the two-standard-error rule, and its count stays at 10,000 (specification, Delay error). The eight bins it leaves out carry the full alias share while the bound counts them as average bins, a loss of 0.55%. The noise-only check of the 2-bit efficiency of the bins left in passed at 1.95 standard errors (0.7900 against 0.7857), and a finer single-station measurement puts the model's efficiency 0.6% above the formula, so the bound is about 0.6% generous and a longer check would likely fail it. The 18 kHz quasar case meets 1.10 at 1.095 (1.082 to 1.107) over its 14,000 trials, with less margin than the rule intends, because its last 4,000 trials read 1.113 alone. The expected figures that set the counts come from the first trials of each case, so those cases are not independent of their counts.
 5. Estimates: the whole design is 58,664 LUTs at commit a39ac7a (58,662 at 4f69ef7, 58,875 at 2a3de61, 58,359 in release 1.0) against an estimate of 57,500 (the requirements' 53,500 with the architecture's two rows of additions), 157 DP16KD against about 177 (the plan adds 2 to 4 for the mask) and 132 multipliers against 148 (`runs/synth`). The four 8-tap engines take about 14,600 LUTs, 76 DP16KD and 80 MULT18X18D against the requirements' filter-bank estimate of 14,400 LUTs, 56 RAMs and 64 multipliers, because the quasar delay target needs eight taps (`runs/delay_stats/attempts.md`): the seven-frame histories, the two-port copies of the local partial-sum table and the remote coefficient ROM take the added block RAMs, and the remote engines' eight more taps the multipliers. Inside the design the group-delay fit uses about 7,500 LUTs against 3,000 (its multiplier, divider and CORDIC datapath and sequencer, with the mask in block RAM and the settings in LUT RAM), the control unit 4,480 against 1,500 and the Ethernet ports 6,200 against 4,400. No unit was cut or padded to meet an estimate.
 6. The RGMII receive budget closes (0.4/0.4 ns) only through the PHYs' RX_CLK pad skew, which each port writes over MDIO 1 ms after every proc reset and every host PHY reset, reads back, and writes again until the read-back matches, at most eight times (`doc/io_timing.rst`, `runs/io`). The pad skew step of 0.06 ns, the PHY strap address 1 and the 1 ms wait are assumed and must be checked against the PHY data sheet and the board. A PHY that resets itself, for example on a supply dip, keeps its default until the next proc or host PHY reset, and its port receives corrupt frames meanwhile. After eight sequences without a match the port gives up and sets its status bit, which the next dump carries as a flag; on port 1 the host may still not reach the unit to read it. The top-level testbench runs with a wait of 8,000 cycles (100 us) and a PHY that ignores MDIO for 50 us after power-up and after its reset, not with the production 1 ms. The repeat after a wrong read-back and the rewrite after a host PHY reset are covered by the port 1 testbench only. A host procedure alone cannot set the skew, because port 1 carries the commands that would set it.
@@ -102,3 +102,8 @@ Each missed target, failing test and open item, with its reason.
 26. The feeder's registered read issue grew the feeder by 98 LUT4 against 25 flip-flops, more logic than registers, because each distance flag is computed for every outcome of the issue. Its check that no remote read is issued for a closed slot has fired only in a planted run with the testbench's ready held low at the end of each frame, because no committed case makes reads lag to the end of a slot. `tb/sram` would not catch an overfill of the staged read queues; only the proof in `formal/sram_queue` does, and the Murphi queue model has no write-side register. The read margins left by the extra cycle (16 cycles local and 21 remote at the longest round trip of the saturated SRAM testbench) are given in the specification.
 27. The registered multipliers start their registers at zero through GSR, as the fabric flip-flops start, which was not confirmed in the vendor documentation. In the mixers and twiddles a block RAM read now goes straight into the multiplier's B register, so the RAM's clock-to-output and the route share one cycle (up to 6.15 ns out of context), and the rotator's phase path starts at a block output. The crossing check treats a block with only some registers as fully clocked; no such block exists in the design. The hold figures of the block inputs were checked only on the one-multiplier test case.
 28. Port 0's skid register in front of its parser and the status samples of the control unit have no checks of their own beyond the unit and top-level testbenches and the status select's simulation check. The period marker's length check fires only while a tag is read. The Ethernet checks run in Verilator only.
+29. The clock monitors clear their synchronizer history to 0 at a proc reset. A clock that has stopped with its heartbeat level high therefore shows a false edge after a proc reset, so `clock_lost` clears for about 255 cycles and `clock_restart_count` counts a restart that did not happen (read from the RTL of `rtl/top/clock_monitor.sv`, not tested). Loading the history from the synchronized level, as the PPS edge detector does, would remove it; it is not made.
+30. Port 0 counts several one-cycle drop pulses in the one `frames_other` input, and the counter bank merges events of one counter in one cycle, so a drop from the MAC side (oversize, overflow, link down) in the same proc cycle as a parser or receiver drop counts once (read from the RTL, not reached in a test). The new `udp_empty` pulse cannot meet the parser's or receiver's own pulses. Port 1's unit testbench checks its counters only after its proc reset, so the counts of the first part of its stream are not checked.
+31. The response watch of a domain reset is tested at the pins for the eth_tx and proc bits, on an idle port and behind a dump segment (`tb_reset_response`), and in `tb/control` with a stand-in for port 1's busy flag for every bit, a later write and a response that never leaves. The `eth1_rx` bit, a later write and the 32,768-cycle bound are not tested with the real sender, FIFO and MAC. A hold of an earlier write still pauses only during its 64-cycle count, so it can end while a later write waits for its response, and the domain leaves reset briefly before the new hold (stated in the interface).
+32. The dump takes an `adc_lost` report that arrives in the first frame of a period into the period before, which rests on the feeder's report at n_(F+1) + 89 and on the dump taking its flags about 1,330 cycles after the swap; a simulation check stops if a report comes after the flags were taken. No case reads a band-invalid word during an SRAM read miss, so the read-in-time term of `adc_lost` is not exercised. The model does not apply the rule that local samples are lost without a read when the local read index leaves the ring's range (a delay at or above the latency, outside the specification's range), and `adc_lost` follows it there. The cases segment_late_start, segment_late_armed and adc_clock_lost (250 to 400 s of CPU each) run outside CI; CI checks flags 13 and 14 through adc_clock_stop and reset_adc. The flag items on the dump of second 2 of the three ADC cases name a dump that the vectors mark optional, and unit 1's item there rests on two samples. In pps_glitch the last dump did not arrive whole before the run ended, although the model's delivery estimate puts it at cycle 716,331 of 768,000; no item names that dump, and the estimate was not examined.
+33. The faster statistics trial gives the outcomes of the earlier code bit for bit on 14 sampled chunks of every case (3,450 outcomes, `runs/delay_stats/trial_speed.md`), with numpy 2.4.6 as `.ci/run` installs it; another numpy version can change the normal draws and the outcomes. `tools/loss_audit.py` keeps its own copy of the trial's signal generation, which matches the trial today.
