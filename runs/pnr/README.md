@@ -625,3 +625,32 @@ seed 4, 11.58 ns: back[0].correlate.size_4 (55,37) -> low_5 carry chains (118,61
 ```
 
 None of the groups of runs 13 and 14 reaches 11 ns on any seed: the feeder's read requests, the SRAM queues, the multipliers, the dump, the marker, the status read and port 1's receive MAC are gone from the list. The listing gives 89.81 and 86.37 MHz on seeds 3 and 4 against nextpnr's 89.25 and 85.59 MHz, a larger difference than on run 13 (README known issue 23); the verdict takes the lower figure. The paths above are the next to fix if a later change costs margin: the port 0 receiver's frame compare after the feeder's frame mux, the quantizer's level read by channel, and the rotator's output adder between two multiplier blocks.
+
+## Run 16: the four repairs, in the release run of c7c940e
+
+The netlist of commit c7c940e (RTL of 9cd1048) adds to a39ac7a the parser's pulse for a datagram without payload, port 1's response watch before a domain reset, the feeder's late mark and ADC loss report and the dump's frame-tied flags. `make synth` in the release run gave 58,648 LUTs (LUT4 and carry), 157 DP16KD, 132 MULT18X18D all with input and output registers, 830 LUT RAMs and 53,046 flip-flops. `make pnr` ran inside `make release` from an empty build folder (`runs/release`), on the frozen pins (`git diff 2a6e85b -- constraints/` is empty) with router1, no allow option and `flow/hold_place.py` before routing. The four seeds ran side by side beside the other lanes of the release, with the statistics at lower priority (load average 18 to 31 on 15 cores).
+
+| Clock (target MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| proc_clk (80) | 93.90 | 92.49 | 88.43 | 87.88 |
+| sram_clock (100) | 136.37 | 143.62 | 143.95 | 147.86 |
+| eth_tx_clk (125) | 180.38 | 154.27 | 165.56 | 155.59 |
+| eth0_rxc, eth1_rxc (125) | 196.66, 186.53 | 178.73, 187.30 | 183.62, 186.12 | 185.32, 171.29 |
+| adc0_clk, adc1_clk (80) | 155.93, 166.11 | 168.78, 163.37 | 163.67, 160.18 | 153.37, 152.88 |
+| Wall time of nextpnr (h:mm) | 1:14 | 1:38 | 1:29 | 1:29 |
+| Flops moved by hold_place, hops left | 228, 0 | 163, 0 | 153, 1 | 214, 0 |
+| Smallest hold margin over uncertainty (ns) | 0.007 | 0.007 | 0.007 | 0.007 |
+| Verdict | met | met | met | met |
+
+Every seed meets every clock, setup and hold, and `make pnr` exited 0 after 6,047 s. No hold endpoint has a negative slack or a margin below its uncertainty on any seed (124,240 proc_clk endpoints a seed), with the grade taken from each routed netlist (speed 8). The smallest margins are hops through one LUT in port 0's receive MAC and in the time base, at 0.507 ns against 0.500 ns. Every routed cross-domain endpoint lies in a listed group on every seed (45 groups, 25 gray pointers), largest arrival 3.09 ns of 12.50 (the control unit's status samples) and largest gray-pointer bit skew 1.04 ns of 8.00 (port 0's transmit FIFO read pointer, seed 2). The crossing table in `doc/clock_reset_plan.rst` is generated from these four seeds. The bitstream of seed 1 was packed by `ecppack` inside `make pnr` and copied by the release (not committed). The placement of the committed seed is `placement_run16_seed1.png`.
+
+`tools/sta_paths.py` on each seed:
+
+```
+seed 1: proc_clk 123989 endpoints, worst 10.65 ns (93.92 MHz), 0 over 11.00 ns  (back[1].correlate.size_4 -> low_5)
+seed 2: proc_clk 123989 endpoints, worst 10.78 ns (92.73 MHz), 0 over 11.00 ns
+seed 3: proc_clk 123989 endpoints, worst 11.27 ns (88.71 MHz), 4 over 11.00 ns  (back[0].correlate.rotator.multiply_im_cos.block.B5)
+seed 4: proc_clk 123989 endpoints, worst 11.38 ns (87.88 MHz), 200 over 11.00 ns (port0.receive.present.0.13 LUT RAM WRE)
+```
+
+The worst paths are those that run 15 left: the correlator's size and rotator paths and port 0's receiver into its present table. The repairs add no path over 11 ns. The committed seed gains 3.8 MHz over run 15 and the slowest seed 2.3 MHz, which is placement variation rather than the repairs, since no path of run 15 was changed.
