@@ -44,37 +44,37 @@ The top-level runner builds each parameter set once, then runs the cases `TOP_JO
 
 ## Status
 
-Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2a7d340 (`runs/release`). The release 1.1 RTL is that of commit a39ac7a: the host-loaded interference mask, the power bin weights and the 64-step fringe table of the quasar measure, the registered ready of the SRAM request queues, the retimed port 1 parser, port 0 counter bank and correlator rotator, the dump cut-off at the opening that reuses its bank, the PHY setup status bits, one calibration pair rule in the model and the RTL, the port 1 source port and MDIO preamble fixes found by the interface tests, and the full-size path fixes that follow the listings of runs 11, 13 and 14 (registered handshake flags, registered decodes in the engines, time base and period marker, the droop history in LUT RAM, the feeder's reads decided from registers and written into the SRAM read queues through a write-side register, every multiplier with its operand and product registers inside its MULT18X18D, the status sources sampled ahead of the read-back select, the dump's period end decoded a frame step ahead, the marker's length registered, a skid register in front of port 0's parser and the receive MAC's length flag). No latency at a unit port moved, except that port 0's parser takes each received word one cycle later and the SRAM read requests reach the queues one cycle later. On that RTL every target of the release is met, each with the run below, but `make release` has not run on it in one piece, so release 1.1 is not declared (known issue 21). Each figure below names the commit and run that made it. The commits after a39ac7a change the crossing list (names only), the flow's hold placement script and its test, the documents and the run records.
+Release 1.0 is the RTL of commit 2a6e85b, run through `make release` on commit 2a7d340 (`runs/release`). The release 1.1 RTL is that of commit 9cd1048. It holds the interference mask and the closure measures of a39ac7a (the host-loaded mask, the power bin weights and the 64-step fringe table, the registered SRAM queue ready, the dump cut-off, the PHY setup status bits and the full-size path fixes of runs 11, 13 and 14, `runs/pnr`) and four repairs: a UDP datagram without payload no longer makes port 0 take the next datagram's payload, a domain reset waits 64 cycles from the end of its response's frame at port 1 instead of from the last payload word, `segment_late` is set in every period under a late segment, and the new flags `adc_lost_0` and `adc_lost_1` mark every period whose local samples a lost ADC clock or domain reset left invalid. `make release` ran on commit c7c940e (the RTL of 9cd1048) from an empty build folder: its CI stage, the Murphi models, the gate-level and four-state runs, the unit timing, all 35 top-level cases, the rate bench and place and route on four seeds passed, line coverage had run every unit testbench and the rate bench and was in its top-level part, and the delay statistics had computed every case but the zero-rate quasar case and 110,750 of that case's 150,250 trials by 11:03 UTC when the run was stopped unfinished, so release 1.1 is not declared (known issue 21, `runs/release`). Each figure below names the commit and run that made it. The commits after c7c940e change the documents and the run records only.
 
 | Item | Result | Run |
 |---|---|---|
 | Pin and bank plan | 173 pins on 159 ports, every bank within its capacity, pin check passes and fails on each of 26 bad inputs; the pin table and the LPF are those of release 1.0 (`git diff 2a6e85b -- constraints/` is empty) | `make pincheck`, `tests/test_pincheck.py`, `runs/pnr` (runs 11, 13 and 14) |
-| Model and check tests | 453 pytest tests pass and 2 are expected failures (the ecppll comparison and the sixth-order droop ripple) on the RTL of a39ac7a, the multiplier flow's ten tests among them; the hold placement's two tests were added after it | `make pytest` |
+| Model and check tests | 512 pytest tests pass and 2 are expected failures (the ecppll comparison and the sixth-order droop ripple) at 9cd1048, with the flow check's 24 tests and the statistics trial's 29 | `make pytest` (clean-clone CI at 9cd1048 and the release run of c7c940e) |
 | Interference mask in the model | four-slot store, correlator gate, fit exclusion, dump version 2 (68,276 bytes); 45 tests written from the specification apart from the model code pass, and thirteen faults planted in the model are each caught | `tests/model/test_mask.py`, `tests/model/test_mask_slots.py` |
-| Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at a39ac7a (`make unit`); new cases: a dump cut in the last word of its last segment, the start input against a PPS edge in its own cycle and one before and after, the cycle of every front-end band output, three back-to-back datagrams into port 1's FIFO with a deadline from its registered free count, and the feeder with its read queues refusing requests; registered decodes carry simulation checks against the decodes they replace. The engine testbench checks the engine latency of 1,317 cycles on which D_OPEN rests | `make unit` |
-| Interface tests | nine concurrent-request outcomes that rested on reading the RTL alone have directed tests in `tb/interface` (2,680 checks at 03d88ac); the tenth, the older dump after an overrun, gave way to the cut-off, which the control and top-level testbenches cover | `runs/interface` |
-| Top-level testbench | 32 cases: the 24 of release 1.0 and 8 of the mask and the cut-off; all 32 bit-exact at a39ac7a (1,679 s on seven jobs), and before that at 4f69ef7 and in the clean-clone CI run at a720394 | `runs/top` |
-| Planted faults | F01, F03 to F09 caught at a39ac7a (183 s); F02 does not build and left the run. F10, grade 6 on the device line of `flow/pnr.sh`, is caught at 62dd478, where F04 and F05 are caught again; the testbench rows were not run there | `tests/faults/table.csv`, `make faults` |
-| Stated rates | one full station second at a39ac7a: 40 of 40 checks, 2,002 s | `make rates` |
+| Unit testbenches | every unit testbench bit-exact against the model in Verilator and Icarus at 9cd1048 (`make unit`); the feeder checks its late-frame and ADC-loss pulses against the model to the cycle, the control testbench the frame-tied flags and every domain bit's wait for its response, the VDIF and port 1 testbenches empty datagrams back to back with others | `make unit` |
+| Interface tests | ten benches in `tb/interface` (2,998 checks): nine concurrent-request outcomes, an empty UDP datagram ahead of a data frame on port 0 and ahead of a command on port 1, and a domain reset written over port 1 with the real UDP sender, frame FIFO and MAC, whose response must leave whole before the reset; the two new benches fail on the RTL of 1d88d3e (6 of 50 and 8 of 95 checks) | `runs/interface` |
+| Top-level testbench | 35 cases: the 32 of CI and three of the dump flags; every case's flag items are checked on the RTL's own dump headers as well as on the model's. All 35 bit-exact at c7c940e (2,361 s on six jobs, release run of c7c940e); the 32 of CI in the clean-clone CI run at 9cd1048 (1,169 s on twelve jobs). The five flag cases fail on the RTL of 1d88d3e | `runs/top` |
+| Planted faults | F01, F03 to F10 caught at 9cd1048 in the clean-clone CI run and at c7c940e in the release run of c7c940e; F02 does not build and left the run. F10 sets grade 6 on the device line of `flow/pnr.sh`, which the earlier flow check passed | `tests/faults/table.csv`, `make faults`, `runs/flow_check` |
+| Stated rates | one full station second at c7c940e: 40 of 40 checks, 2,732 s | `make rates` (release run of c7c940e) |
 | Delay statistics | design chain (power weights, 64-step fringe table) at the counts that the specification fixes: quasar at zero rate 1.092 of the bound (95% 1.088 to 1.096, 150,250 trials) and at 18 kHz 1.095 (1.082 to 1.107, 14,000), masked interference case 1.099 (1.084 to 1.114, 10,000), DOR tones 0.991 and 0.955 (1,000 each), all met; the unmasked interference case reads 4.200 (1,000) and has no target. The model chain has not changed since the trials ran | `runs/delay_stats` (record at c94bb4b) |
-| Synthesis | 58,664 LUTs (LUT4 and carry), 157 DP16KD, 132 MULT18X18D (all with input and output registers), 830 LUT RAMs and 52,993 flip-flops at a39ac7a (70%, 75% and 85% of the device), against 58,662 LUTs and 58,276 flip-flops at 4f69ef7; the mask takes three DP16KD against the plan's two to four | `runs/synth`, `runs/pnr` (run 15) |
-| Units out of context | four seeds each against 107 MHz, on the unit RTL of a39ac7a: local engine 158.6 to 164.4 and remote engine 152.4 to 167.0; correlator 114.4 to 116.9; one front-end band 112.6 to 124.8; fit 111.4 to 114.3; feeder 124.1 to 135.0; control 119.1 to 129.8; port 0 111.5 to 121.8 on proc_clk; port 1's receive clock 170.0 to 174.2 against 125; SRAM controller 165.2 to 176.2 (proc_clk) and 158.3 to 173.7 (sram_clock) | `runs/ooc_*`, `runs/mult_registers` |
-| Full-size place and route | run 15 (a39ac7a, router1, frozen pins, no allow option): all four seeds meet every clock, setup and hold, proc_clk 90.13 (committed seed 1), 86.02, 89.25 and 85.59 MHz, every other clock with margin; the bitstream of seed 1 packs (not committed). Run 13 (4f69ef7) met on seeds 1 and 4, run 14 (cba224d) on seed 3, run 11 (2a3de61) on none | `runs/pnr` |
-| Hold | shown on all four seeds of run 15 with the routed clock delays: no endpoint has a negative slack (worst 0.397 ns) and none keeps less slack than its uncertainty (smallest margins 0.007, 0.007, 0.031 and 0.007 ns), after `flow/hold_place.py` moved 201 to 299 flip-flops a seed off short hops across a quadrant boundary; up to run 13, 3 to 7 such hops a seed were below their uncertainty | `runs/pnr` (runs 10, 13 and 15), `doc/clock_reset_plan.rst` |
-| Clock crossings | 663 crossing endpoints in 91 listed groups at a39ac7a (`make cdc`); on the four seeds of run 15 every routed cross-domain endpoint lies in a listed group, largest arrival 1.76 ns and largest gray-pointer bit skew 0.87 ns of 8.00 | `runs/pnr` |
+| Synthesis | 58,648 LUTs (LUT4 and carry), 157 DP16KD, 132 MULT18X18D (all with input and output registers), 830 LUT RAMs and 53,046 flip-flops at 9cd1048 (70%, 75% and 85% of the device), against 58,664 LUTs and 52,993 flip-flops at a39ac7a | `make synth` (clean-clone CI at 9cd1048, release run of c7c940e) |
+| Units out of context | four seeds each at c7c940e, every unit meeting its target on every seed: control 117.9 to 121.6 MHz and correlator 114.4 to 116.9 against 107; fit 111.4 to 114.3; one front-end band 112.6 to 124.8; local engine 158.6 to 164.4 and remote engine 152.4 to 167.0; feeder 127.7 to 132.8; port 0 117.4 to 121.8 on proc_clk; parser 128.9 to 149.8; port 1's receive and transmit units 167 MHz or more; SRAM controller 170.8 to 178.7 (proc_clk) and 149.8 to 169.1 (sram_clock) against 133 | `make ooc` (release run of c7c940e), `runs/ooc_*` |
+| Full-size place and route | run 16 (c7c940e, in the release run, router1, frozen pins, no allow option): all four seeds meet every clock, setup and hold, proc_clk 93.90 (committed seed 1), 92.49, 88.43 and 87.88 MHz, every other clock with margin (sram_clock 136.37 or more, eth_tx_clk 154.27 or more); the bitstream of seed 1 packs (not committed). Run 15 (a39ac7a) met on all four seeds too, run 13 (4f69ef7) on two, run 14 (cba224d) on one, run 11 (2a3de61) on none | `runs/pnr` (run 16) |
+| Hold | shown on all four seeds of run 16 with the routed clock delays and the grade read from each routed netlist: no endpoint has a negative slack (worst 0.397 ns) and none keeps less slack than its uncertainty (smallest margin 0.007 ns on every seed), after `flow/hold_place.py` moved 153 to 228 flip-flops a seed off short hops across a quadrant boundary | `runs/pnr` (run 16), `doc/clock_reset_plan.rst` |
+| Clock crossings | 663 crossing endpoints in 91 listed groups at 9cd1048 (`make cdc`); on the four seeds of run 16 every routed cross-domain endpoint lies in a listed group (45 groups, 25 gray pointers), largest arrival 3.09 ns of 12.50 and largest gray-pointer bit skew 1.04 ns of 8.00 | `runs/pnr` (run 16) |
 | SRAM request queues | ready registered with one entry kept for the push it cannot see, and on the two read queues a write-side register with a second entry kept; the SymbiYosys proof on the RTL passes in both forms and fails in each with the ready left up one entry too long; the Murphi queue model passes (57,121 states) and stops on overflow without the kept entry, but does not model the write-side register | `formal/request_queue.m`, `formal/sram_queue`, `runs/ooc_feeder`, `runs/murphi` |
-| Murphi models | 15 of 15 runs of `formal/run.sh` at d7955d1, the model files unchanged since (ring 71 s, `pipe_wait_lr` 85 s) | `runs/murphi` |
-| Four-state run | no unknown control output after reset at a39ac7a (400 samples, 54 s) | `tb/top/xcheck.sh` |
-| Gate-level smoke test | the netlist of a39ac7a, with its registered multipliers modelled and the model checked against the multiplier module first, loads a mask of 17 bins over port 1, commits it, reads `mask_pending` and `mask_active` across the first opening and applies it to every bin of the opening spectra in both correlators, with the RTL and netlist traces alike (13 lines, 611 s); no period ends in the run, so the dump's mask fields are not exercised at gate level | `runs/gate` |
-| Line coverage, bitstream | 99.5% of 5,077 line points over every unit testbench, the rate bench and all 32 top-level cases at c94bb4b (RTL of a39ac7a), no file below 90% (lowest `quantizer.sv` 91.1%); the committed seed of run 15 packs into a bitstream with `ecppack` (not committed) | `runs/coverage`, `runs/pnr` |
+| Murphi models | 15 of 15 runs of `formal/run.sh` at c7c940e (331 s, release run of c7c940e), the model files unchanged since d7955d1 | `runs/murphi` |
+| Four-state run | no unknown control output after reset at c7c940e (400 samples, 72 s, release run of c7c940e) | `tb/top/xcheck.sh` |
+| Gate-level smoke test | the netlist of c7c940e in the release run of c7c940e (870 s): the mask of 17 bins loaded over port 1, committed and applied to every bin of the opening spectra in both correlators, 8 VDIF frames and 3 responses, 13 trace lines alike between RTL and netlist; no period ends in the run, so the dump's mask fields and flags are not exercised at gate level | `runs/gate` |
+| Line coverage, bitstream | the coverage of c7c940e in the release run had passed every unit testbench and the rate bench and was in its top-level part at the stop, so no figure of the repaired RTL exists; the last complete figure is 99.5% of 5,077 line points at c94bb4b (RTL of a39ac7a), no file below 90%, over every unit testbench, the rate bench and the 32 top-level cases of then. The committed seed of run 16 packs into a bitstream with `ecppack` (not committed) | `runs/coverage`, `runs/pnr` (run 16) |
 
-A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit ab90c8f in about 1,260 s, with 455 pytest tests passing and 2 expected failures, every unit testbench including `tb/interface`, both proofs, all 32 top-level cases bit-exact (1,150 s on twelve jobs), synthesis with every multiplier registered, the pack, the crossing check (663 endpoints in 91 groups) and the planted faults F01 and F03 to F09 caught. Its RTL is that of a39ac7a. The commits after ab90c8f change this README, the known issues, the design review and the synthesis record only.
+A CI run of a clean clone with an empty HOME and no standard input (`bash .ci/run`, CI=true) passed every stage at commit 9cd1048, with 512 pytest tests passing and 2 expected failures, every unit testbench including the ten benches of `tb/interface`, both proofs, all 32 top-level cases bit-exact (1,169 s on twelve jobs), synthesis with every multiplier registered, the pack, the crossing check (663 endpoints in 91 groups) and the planted faults F01 and F03 to F10 caught. The CI stage of the release run passed the same stages at c7c940e in 1,989 s, with the top-level cases on six jobs (1,903 s). The commits after c7c940e change the documents and the run records only.
 
 ## Known issues
 
 Each missed target, failing test and open item, with its reason.
 
-1. Full-size timing of the release 1.1 RTL meets the criterion in run 15 (a39ac7a): all four seeds meet every clock, setup and hold, proc_clk 90.13 (committed seed 1), 86.02, 89.25 and 85.59 MHz (`runs/pnr`). It took four runs: run 11 (2a3de61) met on no seed, run 13 (4f69ef7) on seeds 1 and 4, run 14 (cba224d) on seed 3. The margin is 6.9% on the slowest seed, and the worst paths left are single long routes into a compare (port 0's receiver after the feeder's frame mux at 11.10 ns, the quantizer's level read by channel at 11.62 ns, the correlator's rotator and size paths at 11.13 and 11.58 ns), so a change that moves the placement can take the margin back. router1 took 20 to 85 minutes a seed, and on seed 1 of runs 12 and 14 it did not finish.
+1. Full-size timing meets the criterion in run 16 (c7c940e, the release run): all four seeds meet every clock, setup and hold, proc_clk 93.90 (committed seed 1), 92.49, 88.43 and 87.88 MHz (`runs/pnr`). Run 15 (a39ac7a) met on all four seeds, run 13 (4f69ef7) on seeds 1 and 4, run 14 (cba224d) on seed 3, run 11 (2a3de61) on none. The margin is 9.9% on the slowest seed, and the worst paths left are single long routes into a compare or between two multiplier blocks (port 0's receiver into its present table at 11.38 ns, the correlator's rotator at 11.27 ns and size path at 10.65 ns), so a change that moves the placement can take the margin back. router1 took 74 to 98 minutes a seed in the release run, beside its other lanes, and on seed 1 of runs 12 and 14 it did not finish.
 2. Hold is checked from nextpnr's detailed timing report and the routed clock delays (`tools/hold_check.py`, with `flow/clock_delays.py` as a post-route script of `flow/pnr.sh`), because nextpnr prints no hold analysis for this device. nextpnr gives every pip of the global networks a placeholder delay of 50 ps, so the check counts the placeholder delay of the clock pips that launch and capture do not share as the uncertainty of the skew. That is a rule of the check, not a data-sheet figure, because the data sheet's switching characteristics could not be retrieved. Under that rule hold is shown on every seed of run 15, after `flow/hold_place.py` moved the flops of short direct hops across a quadrant boundary, but the smallest margins are 0.007 ns on three seeds, on hops through one LUT that the script does not move (0.507 ns against 0.500 ns). A real skew between two quadrant networks larger than the rule allows would fail those hops first. The script moves flops by distance, not by timing, and left 11 to 32 hops a seed that it could not clear, none of them below its uncertainty after routing. Crossings from another clock source are compared as if both sources switched together and fail only on a negative slack. The delay-line controls of the input delays (36 endpoints) and the pad inputs and outputs are not checked.
 3. The quasar delay statistic at zero rate meets 1.10 at 1.092 of the bound (95% 1.088 to 1.096) over the 150,250 trials that the specification fixes (`runs/delay_stats`, record of commit c94bb4b). The count follows the rule that puts 1.10 two standard errors above the expected 1.096. The trials ran as saved chunks over several sessions, and an empty build folder computes them again from the first, about 22.5 process-hours, 2.8 hours on eight processes of this machine (`runs/delay_stats/trial_speed.md`). The loss audit on the design chain (`runs/delay_stats/loss_audit.md`, `attempts.md`) finds three measures for the two remaining losses, none in the model chain or the RTL: a comb replica taken off each channel ahead of the quantizer from the phase-calibration fold bins (RMS ratio 0.9951, about 4 DP16KD and 300 to 500 LUTs), the calibration taken from all eight comb tones (0.9975, about 200 LUTs and 3,600 fit cycles) and host-set channel weights in the fit (0.9980, about 40 LUTs and a register). With all three the expected figures become 1.086 at zero rate, 1.077 at 18 kHz and 1.092 masked, which need 12,250, 10,000 and 37,500 trials by the rule.
 4. The masked interference case meets 1.10 at 1.099 (1.084 to 1.114, 10,000 trials), but its expected figure is 1.102, so no trial count meets the two-standard-error rule, and its count stays at 10,000 (specification, Delay error). The eight bins it leaves out carry the full alias share while the bound counts them as average bins, a loss of 0.55%. The noise-only check of the 2-bit efficiency of the bins left in passed at 1.95 standard errors (0.7900 against 0.7857), and a finer single-station measurement puts the model's efficiency 0.6% above the formula, so the bound is about 0.6% generous and a longer check would likely fail it. The 18 kHz quasar case meets 1.10 at 1.095 (1.082 to 1.107) over its 14,000 trials, with less margin than the rule intends, because its last 4,000 trials read 1.113 alone. The expected figures that set the counts come from the first trials of each case, so those cases are not independent of their counts.
@@ -94,7 +94,7 @@ Each missed target, failing test and open item, with its reason.
 18. A dump is cut off only while the port 1 transmitter stops taking bytes, because a port without link discards its queue, so a lost link never holds a dump. The top-level dump_cutoff case holds the transmitter and sees one whole segment leave before the cut; a cut in the middle of a segment, which discards the datagram through `tx_abort`, is covered by the control and port 1 testbenches only. The exact-cycle mask cases release a held command a fixed 540 cycles before its commit must execute, and that constant must be measured again when the command path changes; the testbench fails when it is off.
 19. The interface tests (`runs/interface`) leave these open: a two-word status register (`adc_align_tap`) read while it changes can mix an old low word with a new high word, as the interface allows; the control and Ethernet counter banks merge a second event of one counter that arrives while the first is still queued, which loses a count but was not reached at the real event rates (read from the RTL, not tested); the host-requests bench uses a stand-in correlator and fit and has no receive path, so a command sent to a new `ctrl_ip` is not tested; the MDIO cases rest on the project's PHY model, not checked against a PHY data sheet.
 20. The calibration pair copy is kept only if both records stay held for its 514 cycles, and a discarded copy keeps the stored pair in a third buffer. The one-bit break check is not exercised by the fit testbench, which writes a record at the rate the copy reads it, so a torn copy cannot happen there; it passes with and without the flag. The model's timing-dependence margins for pairs (1,000 cycles of a boundary, 9,000 cycles between the swap and `fit_start`) are estimates.
-21. `make release` has not run on the release 1.1 RTL, so release 1.1 is not declared although every target is met on a39ac7a by the runs in the status table. From an empty build folder it recomputes the 150,250 zero-rate trials, about 6 hours on eight processes, beside four place-and-route seeds of 20 to 85 minutes and the coverage run of 100 minutes; it was not started. The release 1.0 run on commit 2a7d340 passed every lane except place and route and the statistics (`runs/release`). The bitstream of the committed seed of run 15 packs but is not committed.
+21. `make release` ran on commit c7c940e from an empty build folder, beginning at 08:16 UTC (`runs/release`). Its CI stage, the Murphi models, the gate-level and four-state runs, the unit timing, all 35 top-level cases, the rate bench and place and route on four seeds passed. Line coverage and the delay statistics were still running when the run was stopped unfinished at 11:05 UTC, so release 1.1 is not declared. The statistics had every case but the zero-rate quasar case complete, and that case had 112,250 of its 150,250 trials; with the faster trial (`runs/delay_stats/trial_speed.md`) the whole statistics lane needs about 3.3 hours beside the other lanes on this machine, so the whole release takes about 3.5 hours and fits when it starts early in a session. Coverage's top-level part runs the 35 cases again with coverage on `TOP_JOBS` jobs after the top-level step, and six jobs were too few to finish it in that time. The release 1.0 run on commit 2a7d340 passed every lane except place and route and the statistics.
 22. The simulation model of PLL_A in `rtl/io/pll_a.sv` puts the edges of proc_clk half a period (6.25 ns) off the reference, while the netlist's PLL model aligns them, so an RTL testbench whose result depends on the phase of proc_clk against the reference sees a phase that the device does not have. The gate-level smoke test moves the band 0 ADC clock edge so that both runs fill the crossing FIFO alike (`runs/gate`); the model was not changed. In that test an unchecked progress count of frames begun reads 24 and 10 in the RTL against 8 and 3 in the netlist, which was not examined.
 23. `tools/sta_paths.py` lists every setup endpoint from the SDF that nextpnr writes, with the second half of every carry slice taken as nextpnr's analysis takes it (the SDF gives it the whole slice's carry delays). With that rule its worst path equals nextpnr's Fmax on all seven clocks of the four seeds of run 11 and on seeds 1 and 2 of run 15, but it reads higher on seed 4 of run 13 (88.68 against 88.41 MHz) and on seeds 3 and 4 of run 15 (89.81 against 89.25 and 86.37 against 85.59 MHz). The difference was not traced; the flow's verdict takes nextpnr's figure and the listing's, and either failing fails the committed seed.
 24. Port 1's receive clock missed 125 MHz at full size on seed 3 of run 13 (121.43 MHz) and out of context on seeds 2 and 3 (117.9 and 111.6 MHz). With the length flag and the last word loaded whatever the FCS decision it reaches 170.0 to 174.2 MHz out of context (`runs/ooc_eth`) and 170.30 to 193.05 MHz on the four seeds of run 15. The receive MAC now loads its FIFO word and offset for a bad frame too, which the FIFO ignores without its write enable; no check covers that change.
