@@ -78,3 +78,23 @@ Clone of commit 94edd2d (the RTL of 2a6e85b with later testbench, tool and recor
 | coverage (`tb/coverage/run.sh`, every unit testbench, the rate bench and all 24 top-level cases) | pass, 99.5% of 4,744 line points, no file below 90% (`runs/coverage`) | 4,948 |
 
 The run ended after 7,549 s with two of six lanes failed (`release: 2 of 6 lanes failed after 7549 s`). The statistics lane fails on the quasar target, which stays missed (README, known issues). The place-and-route lane failed only on the choice of the committed seed: seeds 1 and 3 meet every clock, setup and hold, and `tools/pnr_report.py build/pnr 1 2 3 4` on the same results exits 0 with seed 1 committed, as `flow/pnr.sh` now has it (run 9 of `runs/pnr`). The figures of every step were the same as those of the second attempt where both ran (unit timing to the hundredth of a MHz, the top-level and rate checks), and the statistics reproduce the recorded 8-tap run: 1.103 (95% 1.088 to 1.120) and 1.097 (1.082 to 1.112) in the quasar cases, 0.999 and 0.956 in the DOR-tone cases. The CI stage, the top-level cases and the rate bench took a third to a half of their time on the earlier, loaded machine.
+
+## Release run, commit c7c940e
+
+`make release` on a clone of commit c7c940e (the RTL of 9cd1048: release 1.1 with the four repairs) into an empty build folder, begun at 08:16:34 UTC on 24 December, with `STATS_PROCESSES=12` (at lower priority, as the script now runs the statistics) and `TOP_JOBS=6`. Nothing else ran on the machine after 08:50.
+
+| Step | Result | Time (s) |
+|---|---|---|
+| `bash .ci/run` (tables, pin and flow check, lint, 512 pytest tests passing and 2 expected failures, unit testbenches, 32 top-level cases on six jobs, both proofs, synthesis, pack, crossing check with 663 endpoints in 91 groups, planted faults F01 and F03 to F10) | pass | 1,989 |
+| `make model` (Murphi) | pass, 15 of 15 | 331 |
+| gate smoke test (netlist of c7c940e) | pass, 8 VDIF frames, 3 responses, 0 errors, 13 trace lines alike | 870 |
+| four-state run | pass, 400 samples, 0 unknown control outputs | 72 |
+| `make ooc` | pass, every unit at its target on every seed (`runs/ooc_*`) | 1,771 |
+| top-level cases (`tb/top/run.sh --all`, six jobs) | pass, 35 of 35 bit-exact, no known miss | 2,361 |
+| `make rates` | pass, 40 of 40 over one full station second | 2,732 |
+| `make pnr` | pass, all four seeds meet every clock, setup and hold (run 16, `runs/pnr`) | 6,047 |
+| bitstream of the committed seed 1 | copied from `make pnr`, which packed it with `ecppack` | 0 |
+| coverage | not finished: every unit testbench and the rate bench passed with coverage data, and the top-level part (35 cases on six jobs, begun at 10:36) was running at the stop | |
+| `make stats` (twelve processes) | not finished: the noise-only check (0.7900 ± 0.0022 against 0.7857, as recorded), the masked and unmasked interference cases, 18 kHz, both DOR-tone cases and the comb-kept case complete, the zero-rate case at 113,750 of 150,250 trials at 11:06 UTC | |
+
+The run was stopped unfinished at 11:06 UTC with two lanes running. The statistics lane took chunks of 250 trials at 0.2 to 1.9 minutes each on twelve processes, slowest while place and route, the top-level cases and the unit timing shared the cores, and about 4 to 6 chunks a minute after them; the 601 chunks of the zero-rate case need about 3.3 hours from the start of the lanes on this machine. Coverage's top-level part runs all 35 cases a second time with line coverage after the top-level step, on `TOP_JOBS` jobs, and at six jobs it would have ended after the stop. A release that begins early enough, or with more top-level jobs once place and route has finished, fits both. Place and route, the top-level cases and every other lane passed on the repaired RTL, and their figures are those of the README.
